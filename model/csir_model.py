@@ -1,0 +1,658 @@
+#!/usr/bin/env python3
+# Bit-exact reference model of the CSI reconstructor (slice arithmetic and spine).
+
+import math
+from operator import mul
+
+USERS = 32
+SLICES = 4
+LOCAL_USERS = 8
+ANTENNAS = 64
+BINS = 32
+RANK = 8
+HOP_BINS = 8
+HOP_BEATS = 128
+RECORD_BEATS = 256
+
+LAMBDA_RESET = 0x7800
+EPS_RESET = 0x0400
+DELTA_RESET = 0x0040
+
+ACCUMULATOR_LIMIT = 1 << 39
+DEGENERATE_FLOOR = 1 << 14
+REPLACEMENT_FLOOR = 1 << 28
+PIVOT_FLOOR = 1 << 21
+
+
+# integer primitives
+
+def asr(value, shift):
+    if shift >= 0:
+        return value >> shift
+    return value << -shift
+
+
+def rnd(value, shift):
+    if shift >= 1:
+        return (value + (1 << (shift - 1))) >> shift
+    return asr(value, shift)
+
+
+def sat(value, bits):
+    limit = (1 << (bits - 1)) - 1
+    if value > limit:
+        return limit
+    if value < -limit:
+        return -limit
+    return value
+
+
+def sat16(value):
+    return sat(value, 16)
+
+
+def sat12(value):
+    return sat(value, 12)
+
+
+def accumulate(value):
+    # The lanes keep 40-bit sums that the arithmetic never fills, so an
+    # overflow here means the model or a format is wrong.
+    if not -ACCUMULATOR_LIMIT <= value < ACCUMULATOR_LIMIT:
+        raise OverflowError(f"accumulator overflow: {value}")
+    return value
+
+
+def cround(real, imag, shift, bits):
+    return (sat(rnd(accumulate(real), shift), bits), sat(rnd(accumulate(imag), shift), bits))
+
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def cmul_conj(a, b):
+    # conj(a) * b
+    return (a[0] * b[0] + a[1] * b[1], a[0] * b[1] - a[1] * b[0])
+
+
+def conj(a):
+    return (a[0], -a[1])
+
+
+def magnitude2(a):
+    return a[0] * a[0] + a[1] * a[1]
+
+
+def msb(value):
+    return value.bit_length() - 1
+
+
+# reciprocal square root
+
+RSQRT_TABLE = [min(32767, math.floor(32768 / math.sqrt((index + 0.5) / 16) + 0.5)) for index in range(16, 64)]
+
+
+def rsqrt(x):
+    if x < 0 or x >= 1 << 40:
+        raise ValueError(f"rsqrt input out of range: {x}")
+    if x == 0:
+        return 0, 0, 1
+    k = msb(x) // 2
+    xq = asr(x, 2 * k - 14)
+    y = RSQRT_TABLE[(xq >> 10) - 16]
+    for _ in range(2):
+        y2 = (y * y) >> 15
+        t = (xq * y2) >> 14
+        h = 98304 - t
+        y = min(32767, (y * h) >> 16)
+    return y, k, 0
+
+
+# start basis
+
+def round_half_away(value):
+    if value < 0:
+        return -math.floor(-value + 0.5)
+    return math.floor(value + 0.5)
+
+
+def dft_basis():
+    scale = 5792.618751
+    table = []
+    for n in range(BINS):
+        row = []
+        for k in range(BINS):
+            angle = 2 * math.pi * n * k / BINS
+            row.append((round_half_away(scale * math.cos(angle)), round_half_away(-scale * math.sin(angle))))
+        table.append(row)
+    return table
+
+
+DFT = dft_basis()
+START_BASIS = [row[:RANK] for row in DFT]
+
+
+# fit
+
+def fit(B, Y, h, eps):
+    rows = B[HOP_BINS * h:HOP_BINS * h + HOP_BINS]
+
+    # Gram matrix
+    G = [[None] * RANK for _ in range(RANK)]
+    for k in range(RANK):
+        for l in range(k, RANK):
+            real = 0
+            imag = 0
+            for row in rows:
+                product = cmul_conj(row[k], row[l])
+                real += product[0]
+                imag += product[1]
+            G[k][l] = cround(real, imag, 16, 16)
+        G[k][k] = (sat16(G[k][k][0] + eps), 0)
+        for l in range(k + 1, RANK):
+            G[l][k] = conj(G[k][l])
+
+    # Cholesky with reciprocal pivots
+    L = [[(0, 0)] * RANK for _ in range(RANK)]
+    r = [0] * RANK
+    d = [0] * RANK
+    for j in range(RANK):
+        pivot = (G[j][j][0] << 14) - sum(magnitude2(L[j][k]) for k in range(j))
+        pivot = max(accumulate(pivot), PIVOT_FLOOR)
+        d[j] = pivot
+        m, s, _ = rsqrt(pivot)
+        r[j] = sat16(rnd(m, s - 11))
+        for i in range(j + 1, RANK):
+            real = G[i][j][0] << 14
+            imag = G[i][j][1] << 14
+            for k in range(j):
+                product = cmul(L[i][k], conj(L[j][k]))
+                real -= product[0]
+                imag -= product[1]
+            t = cround(real, imag, 14, 16)
+            L[i][j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
+
+    # right-hand sides and substitution per antenna
+    z = []
+    u = []
+    c = []
+    cq = []
+    for samples in Y:
+        z_a = []
+        for k in range(RANK):
+            real = 0
+            imag = 0
+            for n in range(HOP_BINS):
+                product = cmul_conj(rows[n][k], samples[n])
+                real += product[0]
+                imag += product[1]
+            z_a.append(cround(real, imag, 15, 16))
+
+        u_a = [None] * RANK
+        for j in range(RANK):
+            real = z_a[j][0] << 14
+            imag = z_a[j][1] << 14
+            for k in range(j):
+                product = cmul(L[j][k], u_a[k])
+                real -= product[0]
+                imag -= product[1]
+            t = cround(real, imag, 14, 16)
+            u_a[j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
+
+        c_a = [None] * RANK
+        for j in range(RANK - 1, -1, -1):
+            real = u_a[j][0] << 14
+            imag = u_a[j][1] << 14
+            for k in range(j + 1, RANK):
+                product = cmul_conj(L[k][j], c_a[k])
+                real -= product[0]
+                imag -= product[1]
+            t = cround(real, imag, 14, 16)
+            c_a[j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
+
+        z.append(z_a)
+        u.append(u_a)
+        c.append(c_a)
+        cq.append([cround(value[0], value[1], 4, 12) for value in c_a])
+
+    return {"G": G, "d": d, "L": L, "r": r, "z": z, "u": u, "c": c, "cq": cq}
+
+
+# align
+
+def align(cref, c, cq):
+    real = 0
+    imag = 0
+    if cref is not None:
+        for reference, coefficients in zip(cref, c):
+            for k in range(RANK):
+                product = cmul_conj(reference[k], coefficients[k])
+                real += product[0]
+                imag += product[1]
+    rho = (accumulate(real), accumulate(imag))
+
+    s_r = max(0, msb(max(abs(rho[0]), abs(rho[1]))) - 14)
+    rho16 = (asr(rho[0], s_r), asr(rho[1], s_r))
+    P = magnitude2(rho16)
+    if s_r == 0 and P < 1 << 16:
+        p = (32767, 0)
+    else:
+        m, s, _ = rsqrt(P)
+        p = (sat16(rnd(rho16[0] * m, s)), sat16(rnd(-rho16[1] * m, s)))
+
+    cprime = []
+    for row in cq:
+        aligned = []
+        for value in row:
+            product = cmul(p, value)
+            aligned.append(cround(product[0], product[1], 15, 12))
+        cprime.append(aligned)
+    return {"rho": rho, "s_r": s_r, "rho16": rho16, "P": P, "p": p, "cprime": cprime}
+
+
+# stitch
+
+def stitch(B, p, Y, cprime, h):
+    first = HOP_BINS * h
+    X = []
+    for samples, coefficients in zip(Y, cprime):
+        record = []
+        for n in range(BINS):
+            if first <= n < first + HOP_BINS:
+                product = cmul(p, samples[n - first])
+                record.append(cround(product[0], product[1], 15, 12))
+            else:
+                basis_row = B[n]
+                real = 0
+                imag = 0
+                for k in range(RANK):
+                    product = cmul(basis_row[k], coefficients[k])
+                    real += product[0]
+                    imag += product[1]
+                record.append(cround(real, imag, 11, 12))
+        X.append(record)
+    return X
+
+
+# covariance, stored as the upper block triangle of 8x8 blocks
+
+BLOCKS = [(0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3), (2, 2), (2, 3), (3, 3)]
+STORED_ENTRIES = [(8 * bi + i, 8 * bj + j) for bi, bj in BLOCKS for i in range(8) for j in range(8)]
+
+
+def is_stored(i, j):
+    return (i >> 3) <= (j >> 3)
+
+
+def covariance(X, valid, E_old, MR_old, R_old, lam):
+    column_real = [[X[a][n][0] for a in range(ANTENNAS)] for n in range(BINS)]
+    column_imag = [[X[a][n][1] for a in range(ANTENNAS)] for n in range(BINS)]
+
+    PS = [sum(map(mul, column_real[n], column_real[n])) + sum(map(mul, column_imag[n], column_imag[n])) for n in range(BINS)]
+    MS = accumulate(max(PS))
+    mu = 32768 - lam
+
+    # block exponent
+    def scaled_peak(exponent):
+        return sat16(rnd(MS, 13 - exponent))
+
+    if not valid:
+        E_new = 0
+        for exponent in range(15, -1, -1):
+            if scaled_peak(exponent) <= 16383:
+                E_new = exponent
+                break
+    else:
+        def bound(exponent):
+            return rnd(((lam * MR_old) << (1 + exponent - E_old)) + ((mu * scaled_peak(exponent)) << 1), 16)
+
+        if E_old < 15 and bound(E_old + 1) <= 16383:
+            E_new = E_old + 1
+        elif bound(E_old) <= 32766:
+            E_new = E_old
+        elif E_old > 0:
+            E_new = E_old - 1
+        else:
+            E_new = E_old
+    dE = E_new - E_old if valid else 0
+
+    # update of the stored entries
+    R = {}
+    S = {}
+    shift = 13 - E_new
+    for i, j in STORED_ENTRIES:
+        real = sum(map(mul, column_real[i], column_real[j])) + sum(map(mul, column_imag[i], column_imag[j]))
+        imag = sum(map(mul, column_imag[i], column_real[j])) - sum(map(mul, column_real[i], column_imag[j]))
+        sample = cround(real, imag, shift, 16)
+        S[(i, j)] = sample
+        if not valid:
+            R[(i, j)] = sample
+        else:
+            old = R_old[(i, j)]
+            R[(i, j)] = cround(((lam * old[0]) << (1 + dE)) + ((mu * sample[0]) << 1),
+                               ((lam * old[1]) << (1 + dE)) + ((mu * sample[1]) << 1), 16, 16)
+    MR = max(R[(i, i)][0] for i in range(BINS))
+    return {"PS": PS, "MS": MS, "Enew": E_new, "dE": dE, "S": S, "R": R, "MR": MR}
+
+
+# subspace iteration
+
+def subspace(R, B, E, delta):
+    load = min(delta << E, 32767)
+    Rp = [[None] * BINS for _ in range(BINS)]
+    for i, j in STORED_ENTRIES:
+        value = R[(i, j)]
+        if i == j:
+            value = (sat16(value[0] + load), value[1])
+        Rp[i][j] = value
+    for i in range(BINS):
+        for j in range(BINS):
+            if not is_stored(i, j):
+                Rp[i][j] = conj(Rp[j][i])
+
+    basis_real = [[B[j][k][0] for j in range(BINS)] for k in range(RANK)]
+    basis_imag = [[B[j][k][1] for j in range(BINS)] for k in range(RANK)]
+    W = []
+    for i in range(BINS):
+        row_real = [value[0] for value in Rp[i]]
+        row_imag = [value[1] for value in Rp[i]]
+        W_row = []
+        for k in range(RANK):
+            real = sum(map(mul, row_real, basis_real[k])) - sum(map(mul, row_imag, basis_imag[k]))
+            imag = sum(map(mul, row_real, basis_imag[k])) + sum(map(mul, row_imag, basis_real[k]))
+            W_row.append(cround(real, imag, 20, 16))
+        W.append(W_row)
+    return W
+
+
+# modified Gram-Schmidt
+
+def project_out(v, columns):
+    projections = []
+    for q in columns:
+        real = 0
+        imag = 0
+        for q_n, v_n in zip(q, v):
+            product = cmul_conj(q_n, v_n)
+            real += product[0]
+            imag += product[1]
+        pj = cround(real, imag, 15, 16)
+        projections.append(pj)
+        updated = []
+        for q_n, v_n in zip(q, v):
+            product = cmul(pj, q_n)
+            updated.append(cround((v_n[0] << 15) - product[0], (v_n[1] << 15) - product[1], 15, 16))
+        v = updated
+    return v, projections
+
+
+def normalize(v, norm):
+    m, s, _ = rsqrt(norm)
+    return [(sat16(rnd(value[0] * m, s)), sat16(rnd(value[1] * m, s))) for value in v]
+
+
+def gram_schmidt(W):
+    columns = []
+    degenerate = []
+    replacement = {}
+    norms = []
+    projections = []
+    for k in range(RANK):
+        v, column_projections = project_out([W[n][k] for n in range(BINS)], columns)
+        norm = accumulate(sum(magnitude2(value) for value in v))
+        norms.append(norm)
+        projections.append(column_projections)
+        if norm >= DEGENERATE_FLOOR:
+            q = normalize(v, norm)
+        else:
+            degenerate.append(k)
+            for t in range(BINS):
+                source = (k + t) % BINS
+                v, _ = project_out([DFT[n][source] for n in range(BINS)], columns)
+                norm = accumulate(sum(magnitude2(value) for value in v))
+                if norm >= REPLACEMENT_FLOOR or t == BINS - 1:
+                    q = normalize(v, norm)
+                    replacement[k] = {"t": t, "source": source, "N": norm}
+                    break
+        columns.append(q)
+    Q = [[columns[k][n] for k in range(RANK)] for n in range(BINS)]
+    return {"Q": Q, "degenerate": degenerate, "replacement": replacement, "N": norms, "projections": projections}
+
+
+# reference transform
+
+def ref_update(Bnew, Bold, cprime):
+    M = [[None] * RANK for _ in range(RANK)]
+    for k in range(RANK):
+        for l in range(RANK):
+            real = 0
+            imag = 0
+            for n in range(BINS):
+                product = cmul_conj(Bnew[n][k], Bold[n][l])
+                real += product[0]
+                imag += product[1]
+            M[k][l] = cround(real, imag, 15, 16)
+    cref = []
+    for coefficients in cprime:
+        row = []
+        for k in range(RANK):
+            real = 0
+            imag = 0
+            for l in range(RANK):
+                product = cmul(M[k][l], coefficients[l])
+                real += product[0]
+                imag += product[1]
+            row.append(cround(real, imag, 15, 12))
+        cref.append(row)
+    return {"M": M, "cref": cref}
+
+
+# configuration registers
+
+def clamp_lambda(word):
+    return min(max(word & 0x7FFF, 0x4000), 0x7FFF)
+
+
+def clamp_eps(word):
+    return max(word & 0x7FFF, 0x0100)
+
+
+def clamp_delta(word):
+    return max(word & 0x7FFF, 0x0008)
+
+
+def slice_configs(words):
+    configs = []
+    for s in range(SLICES):
+        lam, eps, delta = words[3 * s:3 * s + 3]
+        configs.append({"lambda": clamp_lambda(lam), "eps": clamp_eps(eps), "delta": clamp_delta(delta)})
+    return configs
+
+
+RESET_CONFIG_WORDS = [LAMBDA_RESET, EPS_RESET, DELTA_RESET] * SLICES
+
+
+# slice
+
+class SliceModel:
+    def __init__(self):
+        self.users = [self.empty_user() for _ in range(LOCAL_USERS)]
+
+    @staticmethod
+    def empty_user():
+        return {"valid": 0, "E": 0, "MR": 0, "R": None, "cref": None, "B": START_BASIS}
+
+    def process_hop(self, local_user, hop_index, restart, Y, cfg):
+        state = self.users[local_user]
+        if restart:
+            state["valid"] = 0
+        valid = state["valid"]
+        B_old = state["B"] if valid else START_BASIS
+        cref_old = state["cref"] if valid else None
+
+        fit_result = fit(B_old, Y, hop_index, cfg["eps"])
+        align_result = align(cref_old, fit_result["c"], fit_result["cq"])
+        X = stitch(B_old, align_result["p"], Y, align_result["cprime"], hop_index)
+        cov_result = covariance(X, valid, state["E"], state["MR"], state["R"], cfg["lambda"])
+        W = subspace(cov_result["R"], B_old, cov_result["Enew"], cfg["delta"])
+        gs_result = gram_schmidt(W)
+        ref_result = ref_update(gs_result["Q"], B_old, align_result["cprime"])
+
+        before = {"valid": valid, "E": state["E"], "MR": state["MR"], "R": state["R"] if valid else None,
+                  "cref": cref_old, "B": B_old}
+        state.update(valid=1, E=cov_result["Enew"], MR=cov_result["MR"], R=cov_result["R"],
+                     cref=ref_result["cref"], B=gs_result["Q"])
+        return {"local_user": local_user, "hop_index": hop_index, "restart": restart, "cfg": dict(cfg),
+                "Y": Y, "before": before, "fit": fit_result, "align": align_result, "X": X,
+                "cov": cov_result, "W": W, "gs": gs_result, "ref": ref_result}
+
+
+# stream formats
+
+def to_field(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def from_field(field, bits):
+    field &= (1 << bits) - 1
+    if field >> (bits - 1):
+        return field - (1 << bits)
+    return field
+
+
+def pack_sample(value):
+    return (to_field(value[1], 12) << 12) | to_field(value[0], 12)
+
+
+def unpack_sample(word):
+    return (from_field(word, 12), from_field(word >> 12, 12))
+
+
+def hop_tuser(user, hop_index, restart):
+    return (restart << 7) | (hop_index << 5) | user
+
+
+def hop_beats(user, hop_index, restart, Y):
+    beats = []
+    for k in range(HOP_BEATS):
+        antenna = k >> 1
+        data = 0
+        for s in range(4):
+            data |= pack_sample(Y[antenna][4 * (k & 1) + s]) << (24 * s)
+        tuser = hop_tuser(user, hop_index, restart) if k == 0 else 0
+        beats.append((data, tuser, int(k == HOP_BEATS - 1)))
+    return beats
+
+
+def hop_samples(beats):
+    Y = [[None] * HOP_BINS for _ in range(ANTENNAS)]
+    for k, (data, _, _) in enumerate(beats):
+        for s in range(4):
+            Y[k >> 1][4 * (k & 1) + s] = unpack_sample(data >> (24 * s))
+    return Y
+
+
+def record_beats(user, hop_index, X, status=0):
+    tuser = (status << 7) | (hop_index << 5) | user
+    beats = []
+    for row in range(RECORD_BEATS):
+        antenna = row >> 2
+        data = 0
+        for s in range(8):
+            data |= pack_sample(X[antenna][8 * (row & 3) + s]) << (24 * s)
+        beats.append((tuser, data))
+    return beats
+
+
+# memory images (unit bench aids)
+
+def basis_rows(B):
+    rows = []
+    for n in range(BINS):
+        for half in range(2):
+            word = 0
+            for entry in range(4):
+                value = B[n][4 * half + entry]
+                word |= ((to_field(value[1], 16) << 16) | to_field(value[0], 16)) << (32 * entry)
+            rows.append(word)
+    return rows
+
+
+def covariance_rows(R, cref):
+    rows = [0] * 256
+    if R is not None:
+        for (i, j), value in R.items():
+            block = BLOCKS.index((i >> 3, j >> 3))
+            row = 16 * block + 2 * (i & 7) + ((j & 7) >> 2)
+            rows[row] |= ((to_field(value[1], 16) << 16) | to_field(value[0], 16)) << (32 * (j & 3))
+    if cref is not None:
+        for pair in range(ANTENNAS // 2):
+            word = 0
+            for e in range(2):
+                for k in range(RANK):
+                    word |= pack_sample(cref[2 * pair + e][k]) << (24 * (8 * e + k))
+            for part in range(3):
+                rows[160 + 3 * pair + part] = (word >> (128 * part)) & ((1 << 128) - 1)
+    return rows
+
+
+# spine
+
+class TopModel:
+    def __init__(self, config_words=None, keep_intermediates=False):
+        self.configs = slice_configs(config_words if config_words is not None else RESET_CONFIG_WORDS)
+        self.slices = [SliceModel() for _ in range(SLICES)]
+        self.keep_intermediates = keep_intermediates
+        self.pending_restart = [0] * USERS
+        self.records = {user: [] for user in range(USERS)}
+        self.current = []
+        self.discarding = False
+        self.malformed_count = 0
+        self.hop_count = 0
+        self.degenerate_count = 0
+
+    def request_restart(self, user):
+        self.pending_restart[user] = 1
+
+    def feed(self, beats):
+        new_records = {user: [] for user in range(USERS)}
+        for beat in beats:
+            data, tuser, last = beat
+            if self.discarding:
+                if last:
+                    self.discarding = False
+                continue
+            self.current.append(beat)
+            position = len(self.current) - 1
+            if last:
+                hop = self.current
+                self.current = []
+                if position == HOP_BEATS - 1:
+                    record = self.process(hop)
+                    new_records[record["user"]].append(record)
+                else:
+                    self.malformed_count += 1
+            elif position == HOP_BEATS - 1:
+                self.current = []
+                self.discarding = True
+                self.malformed_count += 1
+        return new_records
+
+    def process(self, beats):
+        tuser = beats[0][1]
+        user = tuser & 0x1F
+        hop_index = (tuser >> 5) & 3
+        restart = ((tuser >> 7) & 1) | self.pending_restart[user]
+        self.pending_restart[user] = 0
+        slice_index = user & 3
+        result = self.slices[slice_index].process_hop(user >> 2, hop_index, restart, hop_samples(beats),
+                                                      self.configs[slice_index])
+        self.hop_count += 1
+        self.degenerate_count += len(result["gs"]["degenerate"])
+        record = {"user": user, "hop_index": hop_index, "restart": restart, "X": result["X"],
+                  "beats": record_beats(user, hop_index, result["X"])}
+        if self.keep_intermediates:
+            record["result"] = result
+        self.records[user].append(record)
+        return record
