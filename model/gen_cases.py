@@ -1,0 +1,425 @@
+#!/usr/bin/env python3
+# Writes the test vectors in tests/cases from the reference model.
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+import csir_model as model
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(REPO, "tests", "cases")
+
+STIM_SENTINEL = "f" * 27
+EXPECT_SENTINEL = "f" * 50
+
+
+# channel synthesis
+
+def multipath(rng, delays, powers, amplitude):
+    channel = []
+    for _ in range(model.ANTENNAS):
+        gains = [math.sqrt(power / 2) * complex(rng.gauss(0, 1), rng.gauss(0, 1)) for power in powers]
+        channel.append([amplitude * sum(gain * cmath.exp(-2j * math.pi * n * delay / model.BINS)
+                                        for gain, delay in zip(gains, delays))
+                        for n in range(model.BINS)])
+    return channel
+
+
+def rank_one(rng, delays, weights, amplitude):
+    # Every antenna sees the same frequency response, so the covariance has rank one.
+    response = [sum(weight * cmath.exp(-2j * math.pi * n * delay / model.BINS) for weight, delay in zip(weights, delays))
+                for n in range(model.BINS)]
+    channel = []
+    for _ in range(model.ANTENNAS):
+        gain = cmath.rect(amplitude * (0.5 + 0.5 * rng.random()), rng.uniform(0, 2 * math.pi))
+        channel.append([gain * value for value in response])
+    return channel
+
+
+def random_multipath(rng, taps, max_delay, amplitude):
+    delays = sorted(rng.uniform(0, max_delay) for _ in range(taps))
+    powers = [10 ** (-rng.uniform(0, 1.0) * index / max(1, taps - 1)) for index in range(taps)]
+    total = sum(powers)
+    return multipath(rng, delays, [power / total for power in powers], amplitude), delays
+
+
+def clip(value, low=-2047, high=2047):
+    return max(low, min(high, value))
+
+
+def quantize(value, low=-2047):
+    return (clip(round(value.real), low), clip(round(value.imag), low))
+
+
+def hop_samples(channel, hop_index, rng, phase=0.0, noise=0.0, low=-2047):
+    turn = cmath.exp(1j * phase)
+    samples = []
+    for response in channel:
+        row = []
+        for j in range(model.HOP_BINS):
+            value = response[model.HOP_BINS * hop_index + j] * turn
+            if noise:
+                value += complex(rng.gauss(0, noise), rng.gauss(0, noise))
+            row.append(quantize(value, low))
+        samples.append(row)
+    return samples
+
+
+ZERO_HOP = [[(0, 0)] * model.HOP_BINS for _ in range(model.ANTENNAS)]
+
+
+# stimulus
+
+class Stimulus:
+    def __init__(self, rng):
+        self.rng = rng
+        self.beats = []
+        self.hops_sent = 0
+
+    def hop(self, user, hop_index, samples, restart=0, noisy_tuser=False):
+        beats = model.hop_beats(user, hop_index, restart, samples)
+        if noisy_tuser:
+            beats = [beats[0]] + [(data, self.rng.randrange(256), last) for data, _, last in beats[1:]]
+        self.hops_sent += 1
+        return beats
+
+    def send(self, beats):
+        self.beats.extend(beats)
+
+
+def config_words(overrides=None):
+    words = list(model.RESET_CONFIG_WORDS)
+    for (slice_index, name), value in (overrides or {}).items():
+        words[3 * slice_index + ["lambda", "eps", "delta"].index(name)] = value
+    return words
+
+
+# cases
+
+def case_workload():
+    rng = random.Random(101)
+    stimulus = Stimulus(rng)
+    for user in range(model.USERS):
+        channel, _ = random_multipath(rng, rng.randint(2, 4), 8.0, 420)
+        stimulus.send(stimulus.hop(user, 0, hop_samples(channel, 0, rng, noise=12)))
+    return stimulus, config_words(), "users 0 to 31 in order, hop index 0, random multipath of 2 to 4 taps"
+
+
+PHASE_STEPS = [0.9, -1.3, 2.0, 3.0]
+
+
+def case_phase():
+    rng = random.Random(102)
+    stimulus = Stimulus(rng)
+    channels = [multipath(rng, [2.2 + 0.3 * user, 3.4, 4.6 - 0.2 * user], [0.6, 0.3, 0.1], 450) for user in range(4)]
+    for step in range(4):
+        for user in range(4):
+            samples = hop_samples(channels[user], step, rng, phase=PHASE_STEPS[user] * step, noise=4)
+            stimulus.send(stimulus.hop(user, step, samples))
+    return stimulus, config_words(), "users 0 to 3, hop indices 0 to 3, one channel turned by 0.9, -1.3, 2.0 and 3.0 rad per hop"
+
+
+def case_extremes():
+    rng = random.Random(103)
+    stimulus = Stimulus(rng)
+    normal = [multipath(rng, [1.5, 3.0, 5.5], [0.5, 0.3, 0.2], 450) for _ in range(4)]
+    strong = multipath(rng, [2.0, 4.0], [0.7, 0.3], 2600)
+    weak = multipath(rng, [2.5, 4.5], [0.6, 0.4], 3.0)
+
+    full_scale = [[(rng.choice((-2047, 2047)), rng.choice((-2047, 2047))) for _ in range(model.HOP_BINS)]
+                  for _ in range(model.ANTENNAS)]
+    hops = [
+        (0, 0, ZERO_HOP),
+        (1, 0, full_scale),
+        (2, 0, hop_samples(normal[2], 0, rng, noise=4)),
+        (3, 0, hop_samples(weak, 0, rng, noise=0.5)),
+        (0, 1, hop_samples(normal[0], 1, rng, noise=4)),
+        (1, 1, hop_samples(strong, 1, rng, low=-2048)),
+        (2, 1, hop_samples(normal[2], 1, rng, noise=4)),
+        (7, 0, hop_samples(normal[3], 0, rng, noise=4)),
+        (0, 2, hop_samples(normal[0], 2, rng, noise=4)),
+        (5, 0, hop_samples(normal[1], 0, rng, noise=4)),
+        (2, 2, hop_samples(normal[2], 2, rng, noise=4)),
+        (7, 1, hop_samples(weak, 1, rng, noise=0.5)),
+        (0, 3, hop_samples(normal[0], 3, rng, noise=4)),
+        (5, 1, ZERO_HOP),
+        (6, 3, hop_samples(normal[1], 3, rng, noise=4)),
+        (7, 2, hop_samples(weak, 2, rng, noise=0.5)),
+    ]
+    for user, hop_index, samples in hops:
+        stimulus.send(stimulus.hop(user, hop_index, samples))
+    words = config_words({(1, "lambda"): 0x0000, (1, "delta"): 0x7FFF, (2, "eps"): 0x0000,
+                          (3, "lambda"): 0x4000, (3, "delta"): 0x0000})
+    return stimulus, words, ("zero hops (first and later), full-scale and -2048 samples, eps and delta written 0, "
+                             "lambda written 0, delta at maximum, weak users")
+
+
+def case_malformed():
+    rng = random.Random(104)
+    stimulus = Stimulus(rng)
+    channels = [multipath(rng, [1.0, 3.5], [0.7, 0.3], 450) for _ in range(8)]
+
+    def good(user, hop_index, restart=0):
+        return stimulus.hop(user, hop_index, hop_samples(channels[user], hop_index, rng, noise=4), restart, noisy_tuser=True)
+
+    def early(beats, length):
+        cut = beats[:length]
+        data, tuser, _ = cut[-1]
+        cut[-1] = (data, tuser, 1)
+        return cut
+
+    def missing_last(beats):
+        return [(data, tuser, 0) for data, tuser, _ in beats]
+
+    stimulus.send(good(0, 0))
+    stimulus.send(early(good(1, 0), 64))
+    stimulus.send(good(1, 0))
+    stimulus.send(missing_last(good(2, 0)))
+    stimulus.send([(rng.getrandbits(96), rng.randrange(256), 0), (rng.getrandbits(96), rng.randrange(256), 0),
+                   (rng.getrandbits(96), rng.randrange(256), 1)])
+    stimulus.send(good(2, 0))
+    stimulus.send(early(good(3, 0), 1))
+    stimulus.send(missing_last(good(3, 0)))
+    stimulus.send(good(7, 1))
+    stimulus.send(good(3, 1))
+    stimulus.send(good(0, 1))
+    stimulus.send(early(good(4, 0, restart=1), 127))
+    stimulus.send(good(4, 0))
+    return stimulus, config_words(), ("early tlast at beats 63, 0 and 126, missing tlast with a 3-beat tail, "
+                                      "missing tlast that swallows the next whole hop (user 7)")
+
+
+def case_restart():
+    rng = random.Random(105)
+    stimulus = Stimulus(rng)
+    first = multipath(rng, [1.0, 2.5, 4.0], [0.5, 0.3, 0.2], 450)
+    second = multipath(rng, [3.0, 6.0], [0.6, 0.4], 450)
+    other = [multipath(rng, [2.0, 5.0], [0.6, 0.4], 450) for _ in range(2)]
+
+    stimulus.send(stimulus.hop(5, 0, hop_samples(first, 0, rng, noise=4)))
+    stimulus.send(stimulus.hop(0, 0, hop_samples(other[0], 0, rng, noise=4), restart=1))
+    stimulus.send(stimulus.hop(2, 0, hop_samples(other[1], 0, rng, noise=4)))
+    stimulus.send(stimulus.hop(5, 1, hop_samples(first, 1, rng, noise=4), noisy_tuser=True))
+    stimulus.send(stimulus.hop(0, 1, hop_samples(other[0], 1, rng, noise=4)))
+    stimulus.send(stimulus.hop(5, 2, hop_samples(second, 2, rng, noise=4), restart=1))
+    stimulus.send(stimulus.hop(2, 1, hop_samples(second, 1, rng, noise=4), restart=1))
+    stimulus.send(stimulus.hop(5, 3, hop_samples(second, 3, rng, noise=4)))
+    return stimulus, config_words(), ("restart of user 5 at its third hop after a channel change, restart on a "
+                                      "user's first hop, restart of user 2, tuser bit 7 set on non-first beats")
+
+
+TRACKING_DELAYS = [[12.3], [16.0, 18.7], [20.5], [9.5, 26.0]]
+TRACKING_HOPS = [0, 1, 2, 3, 0]
+
+
+def case_tracking():
+    rng = random.Random(106)
+    stimulus = Stimulus(rng)
+    channels = [multipath(rng, delays, [1.0 / len(delays)] * len(delays), 500) for delays in TRACKING_DELAYS]
+    for hop_index in TRACKING_HOPS:
+        for user in range(4):
+            stimulus.send(stimulus.hop(user, hop_index, hop_samples(channels[user], hop_index, rng, noise=3)))
+    words = config_words({(1, "lambda"): 0x6000, (2, "lambda"): 0x4000, (3, "lambda"): 0x7000, (3, "eps"): 0x0100})
+    return stimulus, words, ("users 0 to 3, one static channel each with delays outside the start span, "
+                             "hop indices 0, 1, 2, 3, 0, lambda 0x7800, 0x6000, 0x4000, 0x7000")
+
+
+def case_degenerate():
+    rng = random.Random(107)
+    stimulus = Stimulus(rng)
+    channels = [rank_one(rng, [5.0], [1.0], 600), rank_one(rng, [3.0], [1.0], 600),
+                rank_one(rng, [0.0, 3.0], [0.3, 1.0], 500), rank_one(rng, [5.0], [1.0], 600)]
+    for hop_index in range(2):
+        for user in range(4):
+            stimulus.send(stimulus.hop(user, hop_index, hop_samples(channels[user], hop_index, rng)))
+    words = config_words({(0, "delta"): 0x0008, (3, "delta"): 0x0000})
+    return stimulus, words, "rank-one channels, so Gram-Schmidt replaces columns, some from a later DFT column"
+
+
+CASES = {
+    "workload": case_workload,
+    "phase": case_phase,
+    "extremes": case_extremes,
+    "malformed": case_malformed,
+    "restart": case_restart,
+    "tracking": case_tracking,
+    "degenerate": case_degenerate,
+}
+
+
+# coverage checks on the model's results
+
+def check_case(name, top):
+    results = {user: [record["result"] for record in records] for user, records in top.records.items()}
+    counts = {user: len(records) for user, records in top.records.items() if records}
+    if name == "workload":
+        assert counts == {user: 1 for user in range(model.USERS)}
+    elif name == "phase":
+        assert counts == {user: 4 for user in range(4)}
+    elif name == "extremes":
+        assert top.configs[2]["eps"] == 0x0100 and top.configs[3]["delta"] == 0x0008
+        assert top.configs[1]["lambda"] == 0x4000 and top.configs[1]["delta"] == 0x7FFF
+        assert results[0][0]["cov"]["MS"] == 0 and results[0][0]["cov"]["Enew"] == 15
+        assert results[5][1]["align"]["rho"] == (0, 0) and results[5][1]["before"]["valid"] == 1
+        assert any(abs(value[0]) == 2047 for row in results[1][0]["X"] for value in row)
+        assert results[3][0]["cov"]["Enew"] == 15
+        exponents = [result["cov"]["Enew"] for result in results[7]]
+        assert exponents[2] > exponents[0], exponents
+    elif name == "malformed":
+        assert top.malformed_count == 5
+        assert counts == {0: 2, 1: 1, 2: 1, 3: 1, 4: 1}
+        assert results[4][0]["restart"] == 0
+    elif name == "restart":
+        assert [result["restart"] for result in results[5]] == [0, 0, 1, 0]
+        assert results[5][2]["before"]["valid"] == 0 and results[2][1]["before"]["valid"] == 0
+    elif name == "tracking":
+        assert counts == {user: 5 for user in range(4)}
+    elif name == "degenerate":
+        replacements = [info["t"] for user in range(4) for result in results[user]
+                        for info in result["gs"]["replacement"].values()]
+        assert replacements and max(replacements) >= 1, replacements
+
+
+# files
+
+def write_case(name, stimulus, words, top):
+    folder = os.path.join(CASES_DIR, name)
+    os.makedirs(folder, exist_ok=True)
+
+    with open(os.path.join(folder, "cfg.hex"), "w") as handle:
+        for word in words:
+            handle.write(f"{word:08x}\n")
+
+    with open(os.path.join(folder, "stim.hex"), "w") as handle:
+        for data, tuser, last in stimulus.beats:
+            handle.write(f"{(last << 104) | (tuser << 96) | data:027x}\n")
+        handle.write(STIM_SENTINEL + "\n")
+
+    first = 0
+    index_lines = []
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        for user in range(model.USERS):
+            records = top.records[user]
+            for record in records:
+                for tuser, data in record["beats"]:
+                    handle.write(f"{(tuser << 192) | data:050x}\n")
+            index_lines.append(f"{(first << 16) | len(records):08x}\n")
+            first += len(records)
+        handle.write(EXPECT_SENTINEL + "\n")
+
+    with open(os.path.join(folder, "expect_index.hex"), "w") as handle:
+        handle.writelines(index_lines)
+
+
+def read_case(name):
+    folder = os.path.join(CASES_DIR, name)
+    with open(os.path.join(folder, "cfg.hex")) as handle:
+        words = [int(line, 16) for line in handle if line.strip()]
+    beats = []
+    with open(os.path.join(folder, "stim.hex")) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line == STIM_SENTINEL:
+                continue
+            value = int(line, 16)
+            beats.append((value & ((1 << 96) - 1), (value >> 96) & 0xFF, (value >> 104) & 1))
+    return words, beats
+
+
+def slice_hops(beats_top):
+    return [sum(len(beats_top.records[user]) for user in range(s, model.USERS, model.SLICES)) for s in range(model.SLICES)]
+
+
+def write_readme(summaries):
+    lines = [
+        "Test vectors",
+        "============",
+        "",
+        "Every file below this folder is generated by ``model/gen_cases.py`` from the bit-exact reference",
+        "model ``model/csir_model.py`` and must not be edited by hand. Run ``python3 model/gen_cases.py``",
+        "to write them again. The generator uses fixed seeds, so a second run gives identical files.",
+        "",
+        "Each case starts from one joint reset. The testbench writes the twelve configuration words,",
+        "sets CTRL.ENABLE, sends the stimulus and checks the records of each user in order. Records of",
+        "different users may arrive in any order.",
+        "",
+        "File format",
+        "-----------",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - file",
+        "     - contents",
+        "   * - ``cfg.hex``",
+        "     - 12 lines of 8 hex digits, the words written to LAMBDA, EPS and DELTA of slices 0 to 3 in",
+        "       that order. The model applies the register clamps to them.",
+        "   * - ``stim.hex``",
+        "     - one line per ingest beat, 27 hex digits: ``{3'b000, tlast, tuser[7:0], tdata[95:0]}``, then",
+        "       a line of 27 ``f``.",
+        "   * - ``expect.hex``",
+        "     - one line per egress beat, 50 hex digits: ``{tuser[7:0], tdata[191:0]}``. Records (256",
+        "       lines each) are grouped by global user 0 to 31, in hop order within a user, then a line of",
+        "       50 ``f``.",
+        "   * - ``expect_index.hex``",
+        "     - 32 lines of 8 hex digits, ``{first_record[15:0], count[15:0]}`` per global user. The first",
+        "       record is counted in records from the start of ``expect.hex``. A user without records has",
+        "       the count 0 and the index where its records would start.",
+        "",
+        "Cases",
+        "-----",
+        "",
+        "Hops counts the hops sent, records the records expected, and the slice hops give the records",
+        "that each slice computes, which sets the simulation length (about 10,700 cycles per hop and",
+        "slice at 8 lanes).",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - hops",
+        "     - records",
+        "     - malformed",
+        "     - slice hops",
+        "     - contents",
+    ]
+    for name, hops, records, malformed, per_slice, description in summaries:
+        lines += [
+            f"   * - {name}",
+            f"     - {hops}",
+            f"     - {records}",
+            f"     - {malformed}",
+            f"     - {' '.join(str(count) for count in per_slice)}",
+            f"     - {description}",
+        ]
+    with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.cases or list(CASES)
+
+    summaries = []
+    for name in names:
+        stimulus, words, description = CASES[name]()
+        top = model.TopModel(words, keep_intermediates=True)
+        top.feed(stimulus.beats)
+        check_case(name, top)
+        write_case(name, stimulus, words, top)
+        records = sum(len(records) for records in top.records.values())
+        summaries.append((name, stimulus.hops_sent, records, top.malformed_count, slice_hops(top), description))
+        print(f"{name}: {stimulus.hops_sent} hops, {records} records, {top.malformed_count} malformed, "
+              f"{top.degenerate_count} replaced columns")
+    if not arguments.cases:
+        write_readme(summaries)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
