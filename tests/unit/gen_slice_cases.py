@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+# Writes the slice bench's cases into tests/cases/slice_*/ from the reference model.
+
+import cmath
+import math
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import csir_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+
+def channel(rng, paths, amplitude):
+    taps = []
+    for _ in range(paths):
+        delay = rng.uniform(0, 32)
+        angle = rng.uniform(-1, 1)
+        gain = amplitude * rng.uniform(0.3, 1.0) * cmath.exp(1j * rng.uniform(0, 2 * math.pi))
+        taps.append((delay, angle, gain))
+    return taps
+
+
+def hop_samples(taps, hop_index, phase, noise, rng):
+    Y = []
+    for a in range(model.ANTENNAS):
+        row = []
+        for j in range(model.HOP_BINS):
+            n = model.HOP_BINS * hop_index + j
+            value = sum(g * cmath.exp(-2j * math.pi * n * d / 32) * cmath.exp(1j * math.pi * a * s) for d, s, g in taps)
+            value = value * cmath.exp(1j * phase) + complex(rng.gauss(0, noise), rng.gauss(0, noise))
+            row.append((quantize(value.real), quantize(value.imag)))
+        Y.append(row)
+    return Y
+
+
+def quantize(value):
+    return max(-2047, min(2047, int(round(value * 2048))))
+
+
+def constant_hop(value):
+    return [[value] * model.HOP_BINS for _ in range(model.ANTENNAS)]
+
+
+def write_case(name, config, hops):
+    # hops: list of (user, hop_index, restart, good, Y or beat count)
+    slice_model = model.SliceModel()
+    directory = CASES / name
+    directory.mkdir(parents=True, exist_ok=True)
+    stim = []
+    expect = []
+    status = []
+    for user, hop_index, restart, good, samples in hops:
+        header = (good << 6) | (restart << 5) | (hop_index << 3) | user
+        if good:
+            beats = model.hop_beats(user, hop_index, restart, samples)
+            result = slice_model.process_hop(user, hop_index, restart, samples, config)
+            for tuser, data in model.record_beats(user, hop_index, result["X"]):
+                expect.append(f"{tuser & 0x7F:02x}{data:048x}")
+            status.append(f"{len(result['gs']['degenerate']):02x}")
+        else:
+            rng = random.Random(len(stim))
+            beats = [(rng.getrandbits(96), 0, 0) for _ in range(samples)]
+        for position, (data, _, _) in enumerate(beats):
+            last = int(position == len(beats) - 1)
+            stim.append(f"{(last << 7) | header:02x}{data:024x}")
+    stim.append("f" * 26)
+    expect.append("f" * 50)
+    status.append("ff")
+    (directory / "stim.hex").write_text("\n".join(stim) + "\n")
+    (directory / "expect.hex").write_text("\n".join(expect) + "\n")
+    (directory / "status.hex").write_text("\n".join(status) + "\n")
+    words = [config["lambda"], config["eps"], config["delta"]]
+    (directory / "cfg.hex").write_text("\n".join(f"{word:04x}" for word in words) + "\n")
+
+
+def tracking_case():
+    # three users in turn, each moving through its four hops with a phase step
+    # between hops, one discarded hop, a restart and a short discarded hop
+    rng = random.Random(11)
+    users = {user: channel(rng, 12, 0.12) for user in (0, 3, 6)}
+    hops = []
+    for round_index in range(4):
+        for user in (0, 3, 6):
+            phase = 0.7 * round_index + 0.4 * user
+            samples = hop_samples(users[user], round_index, phase, 0.01, rng)
+            restart = int(user == 3 and round_index == 3)
+            hops.append((user, round_index, restart, 1, samples))
+        if round_index == 1:
+            hops.append((5, 2, 0, 0, model.HOP_BEATS))
+        if round_index == 2:
+            hops.append((6, 0, 0, 0, 57))
+    config = {"lambda": 0x7000, "eps": 0x0400, "delta": 0x0040}
+    write_case("slice_track", config, hops)
+
+
+def extremes_case():
+    # a zero hop, a full-scale hop, a weak user and eps and delta at their floors
+    rng = random.Random(23)
+    weak = channel(rng, 2, 0.002)
+    strong = channel(rng, 3, 0.3)
+    hops = [
+        (1, 0, 0, 1, constant_hop((0, 0))),
+        (2, 1, 0, 1, constant_hop((2047, -2047))),
+        (4, 2, 0, 1, hop_samples(weak, 2, 0.0, 0.0005, rng)),
+        (1, 1, 0, 1, hop_samples(strong, 1, 1.0, 0.002, rng)),
+        (4, 3, 0, 1, hop_samples(weak, 3, 2.0, 0.0005, rng)),
+        (2, 2, 0, 1, constant_hop((-2047, 2047))),
+    ]
+    config = {"lambda": model.clamp_lambda(0x4000), "eps": model.clamp_eps(0), "delta": model.clamp_delta(0)}
+    write_case("slice_extremes", config, hops)
+
+
+def main():
+    tracking_case()
+    extremes_case()
+
+
+if __name__ == "__main__":
+    main()
