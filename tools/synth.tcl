@@ -6,15 +6,12 @@ file mkdir $out
 set_thread_count $::env(SYNTH_THREADS)
 
 # libraries
-# The first file sets the time unit (ps), so the low-Vt sequential library
-# comes first and the macros' views (in ns) come last.
-set lib_dir $::env(LIB_DIR)
-foreach vt $::env(SYNTH_VTS) {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# The first file sets the time unit (ps), so the LVT sequential library comes
+# first and the memories' views (in ns) come last.
+foreach lib $::env(LIBS_SS) {
+  read_liberty $lib
 }
-foreach lib $::env(MACRO_LIBS_SS) {
+foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
 
@@ -44,7 +41,11 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     lappend boxes -blackbox $box
   }
 }
-read_rtl -top $top {*}$params {*}$boxes $::env(SYNTH_SOURCES)
+read_rtl -top $top -library_dir $::env(SYNTH_LIBRARY_DIR) {*}$params {*}$boxes $::env(SYNTH_SOURCES)
+
+# Logic is optimised across module borders, and each cell is then put back
+# into a module, so that the flat netlist names it by its unit.
+set_keep_hierarchy -all -across
 
 # constraints
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
@@ -63,7 +64,7 @@ report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 report_cell_usage > $out/cell_usage.txt
-write_netlist -flat $out/$top.v
+write_netlist -flat -paths $out/$top.v
 write_register_record -flat $out/registers.tsv
 
 # cells by unit and by threshold voltage
@@ -74,7 +75,7 @@ set flavours {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
-  if {[regexp {^(\\?[^.]+)\.} $name -> unit]} {
+  if {[regexp {^([^./]+)[./]} $name -> unit]} {
     regsub -all {\[[0-9]+\]} $unit {} unit
   } else {
     set unit (top)
