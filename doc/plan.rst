@@ -1,0 +1,294 @@
+Maipo-CSIR plan
+===============
+
+The wideband CSI reconstructor sits between the SRS channel estimator and the
+beamforming-weight engine of a massive-MIMO baseband SoC. The estimator
+delivers one port-hop at a time: 64 antennas by 8 of the 32 frequency bins of
+one user. We keep a rank-8 frequency basis for each of the 32 users, fit every
+hop to it, align the hop's common phase to the user's prediction, and send a
+record of all 32 bins for every antenna. Each hop also updates the user's
+covariance, which moves the basis by one subspace iteration and a
+Gram-Schmidt pass, so the basis follows the channel.
+
+The block is built in ASAP7 as four copies of one hardened slice,
+``csir_slice``, on a spine of top-level logic in ``csir_top``. Each slice owns
+8 users. The ports, registers and reset behaviour are in the interface
+specification. This page gives the structure, the arithmetic, the schedule of
+one hop, the floorplan and the clocking.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ingest
+     - spine, north
+     - registers the 96-bit stream, checks hop length, routes each hop to
+       slice *u*\ [1:0], keeps two hop-buffer credits per slice, takes
+       restart bits
+   * - north and south stations
+     - spine, beside the slices
+     - boundary registers of the slices' ``hop_``, ``cfg_``, ``est_`` and
+       ``sts_`` buses; the north station merges its two slices' records
+   * - egress
+     - spine, south
+     - round-robin merge of the north stream and the two south slices, one
+       record at a time, with a 16-beat FIFO per slice; the framer that
+       completes a cut record
+   * - register block
+     - spine, north, ``clk_reg``
+     - AXI4-Lite registers, counters, restart bits, configuration copies
+   * - sequencer
+     - slice
+     - runs the phases of each hop in order and keeps the per-user state
+   * - MAC lanes, adder tree
+     - slice
+     - ``LANES`` complex 16x16 multipliers with 40-bit accumulators, and the
+       sum across lanes
+   * - reciprocal square root
+     - slice
+     - normalize, table seed, two Newton steps, 12-cycle pipeline
+   * - phase engines
+     - slice
+     - fit, align and stitch, covariance, subspace iteration, Gram-Schmidt,
+       reference transform; each drives the shared lanes while it runs
+   * - hop writer, egress reader
+     - slice
+     - fill the hop ping-pong, stream the record out of the estimates memory
+
+Memories
+--------
+
+Each slice holds 16 macros, 64 in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Layout
+   * - covariance
+     - ``fakeram_256x128``
+     - 8
+     - one local user each: covariance in rows 0 to 159, reference in rows
+       160 to 255
+   * - basis
+     - ``fakeram_256x128``
+     - 2
+     - four users each, 64 rows a user, row 2 *n* + (*k* >> 2) holds
+       columns 4 (*k* >> 2) to 4 (*k* >> 2) + 3 of bin *n*
+   * - hop ping-pong
+     - ``fakeregfile_128x64``
+     - 3
+     - 192-bit rows, row *k* holds beat *k* of half 0 in [95:0] and of half 1
+       in [191:96], written with the mask of one half
+   * - estimates
+     - ``fakeram_256x64``
+     - 3
+     - 192-bit rows, row *r* is record beat *r*
+
+The covariance is stored as the upper block triangle of its 8x8 blocks: the
+ten blocks (*I*, *J*) with *I* <= *J*, including both halves of the four
+diagonal blocks. Block *b* (in the order (0,0), (0,1), (0,2), (0,3), (1,1),
+(1,2), (1,3), (2,2), (2,3), (3,3)) takes rows 16 *b* to 16 *b* + 15, and entry
+(*i*, *j*) sits in row 16 *b* + 2 (*i* mod 8) + ((*j* mod 8) >> 2), bits
+32 (*j* mod 4) + 31 to 32 (*j* mod 4). This takes 160 rows rather than the 132
+of a packed triangle. We chose it because the covariance and subspace phases
+work on 8-wide bin groups, one lane per column, and an aligned block makes
+every row read useful with no partial-row read-modify-write. The 512 reference
+coefficients at 12-bit I and Q then fill the other 96 rows exactly: antennas
+2 *p* and 2 *p* + 1 share rows 160 + 3 *p* to 162 + 3 *p* as one 384-bit word,
+coefficient *k* of antenna 2 *p* + *e* at bits 24 (8 *e* + *k*) + 23 to
+24 (8 *e* + *k*).
+
+No memory row is read before it is written. A user whose valid bit is clear
+takes its basis from the DFT table and has no reference, and its first hop
+writes the covariance whole.
+
+Arithmetic
+----------
+
+Every operation below is exact integer arithmetic, so the reference model and
+the RTL agree bit for bit, whatever the number of lanes and the order of the
+sums. An accumulator holds an exact sum (40 bits for I and for Q), and
+rounding happens only where a formula shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Definition
+   * - asr(*v*, *s*)
+     - floor(*v* / 2^\ *s*) for *s* >= 0, *v* x 2^-\ *s* for *s* < 0
+   * - rnd(*v*, *s*)
+     - asr(*v* + 2^(*s* - 1), *s*) for *s* >= 1, else asr(*v*, *s*)
+   * - sat\ *N*\ (*v*)
+     - *v* limited to +/-(2^(*N* - 1) - 1), symmetric, so a conjugate never
+       overflows
+   * - *a* *b*, conj(*a*), \|\ *a*\ \|^2
+     - complex product, conjugate and squared magnitude of (I, Q) integers
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale (integer for 1.0)
+   * - hop sample *y*, record sample *x*
+     - 12-bit I and Q
+     - 2048
+   * - basis *B*, orthonormal column *q*, phase *p*, transform *M*
+     - 16-bit I and Q
+     - 32768
+   * - Gram matrix *G*, Cholesky factor *L*
+     - 16-bit I and Q
+     - 16384
+   * - reciprocal pivot *r*
+     - 16-bit
+     - 4096
+   * - right-hand side *z*, solution *u*, coefficient *c*
+     - 16-bit I and Q
+     - 2048
+   * - stored coefficient *cq*, aligned *c'*, reference *cref*
+     - 12-bit I and Q
+     - 128
+   * - covariance *R*
+     - 16-bit I and Q
+     - 2^(15 + *E*), with the user's exponent *E* from 0 to 15
+   * - subspace product *W*, Gram-Schmidt residual *v*
+     - 16-bit I and Q
+     - free: each column is normalized afterwards
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+For an unsigned input *X* of up to 40 bits the unit returns (*m*, *k*) with
+1/sqrt(*X*) close to *m* x 2^-15 x 2^-\ *k*, and *m* = 0 for *X* = 0.
+
+1. *n* is the position of the leading one of *X*, *k* = floor(*n* / 2), and
+   *xq* = asr(*X*, 2 *k* - 14), so 2^14 <= *xq* < 2^16.
+2. The seed is *y* = T[*xq* >> 10], with
+   T[*i*] = min(32767, floor(32768 / sqrt((*i* + 0.5) / 16) + 0.5)) for
+   *i* = 16 to 63.
+3. Two Newton steps, each *y2* = (*y* *y*) >> 15, *t* = (*xq* *y2*) >> 14,
+   *h* = 98304 - *t*, *y* = min(32767, (*y* *h*) >> 16).
+
+The result *m* = *y* lies between about 16384 and 32767.
+
+One hop
+~~~~~~~
+
+The start basis is *F*\ [*n*][*k*] = (round(5792.618751 cos(2 pi *n* *k* / 32)),
+round(-5792.618751 sin(2 pi *n* *k* / 32))) for *k* = 0 to 7, rounded half away
+from zero (5792.618751 is 2^15 / sqrt(32)). For a hop of user *l* with index
+*h*, *H* is the set of bins 8 *h* to 8 *h* + 7, and *B* the basis at the start
+of the hop.
+
+Fit:
+
+* *G*\ [*k*][*j*] = sat16(rnd(sum over *n* in *H* of conj(*B*\ [*n*][*k*])
+  *B*\ [*n*][*j*], 16)) for *k* <= *j*, the lower half by conjugation, and the
+  diagonal's real part plus ``EPS``.
+* Cholesky, for *j* = 0 to 7:
+  *d* = max((*G*\ [*j*][*j*] << 14) - sum over *k* < *j* of
+  \|\ *L*\ [*j*][*k*]\ \|^2, 2^21); (*m*, *s*) = rsqrt(*d*);
+  *r*\ [*j*] = sat16(rnd(*m*, *s* - 11)); and for *i* > *j*,
+  *t* = sat16(rnd((*G*\ [*i*][*j*] << 14) - sum over *k* < *j* of
+  *L*\ [*i*][*k*] conj(*L*\ [*j*][*k*]), 14)) and
+  *L*\ [*i*][*j*] = sat16(rnd(*t* *r*\ [*j*], 12)).
+  The floor on *d* is half the smallest ``EPS``, so a pivot is never zero or
+  negative.
+* For each antenna *a*: *z*\ [*k*] = sat16(rnd(sum over *n* in *H* of
+  conj(*B*\ [*n*][*k*]) *y*\ [*a*][*n*], 15)); forward substitution
+  *u*\ [*j*] = sat16(rnd(sat16(rnd((*z*\ [*j*] << 14) - sum over *k* < *j* of
+  *L*\ [*j*][*k*] *u*\ [*k*], 14)) *r*\ [*j*], 12)); back substitution
+  *c*\ [*j*] alike from *u* with conj(*L*\ [*k*][*j*]) for *k* > *j*, *j* from 7
+  down to 0; and *cq*\ [*a*][*j*] = sat12(rnd(*c*\ [*j*], 4)).
+
+Align:
+
+* rho = sum over antennas and columns of conj(*cref*\ [*a*][*k*])
+  *c*\ [*a*][*k*], with the 16-bit *c*, and 0 for a user without a reference.
+* *s_r* = max(0, msb(max(\|rho.I\|, \|rho.Q\|)) - 14), with msb(0) = -1, and
+  rho16 = asr(rho, *s_r*), *P* = \|rho16\|^2.
+* If *s_r* = 0 and *P* < 2^16, *p* = (32767, 0). Otherwise
+  (*m*, *s*) = rsqrt(*P*) and *p* = sat16(rnd(conj(rho16) *m*, *s*)).
+* *c'*\ [*a*][*k*] = sat12(rnd(*p* *cq*\ [*a*][*k*], 15)).
+
+The conjugate turns the hop back onto the prediction: a hop that sees the
+channel turned by 90 degrees has rho = j \|c\|^2 and *p* = -j. The floor makes
+a hop with no usable reference (for example the one after an all-zero hop)
+keep its own phase rather than collapse to zero.
+
+Stitch, the record:
+
+* *x*\ [*a*][*n*] = sat12(rnd(*p* *y*\ [*a*][*n*], 15)) for *n* in *H*;
+* *x*\ [*a*][*n*] = sat12(rnd(sum over *k* of *B*\ [*n*][*k*]
+  *c'*\ [*a*][*k*], 11)) for the other 24 bins.
+
+Because the measured bins enter the record, the covariance sees energy outside
+the span of *B*, and the basis can leave its starting span.
+
+Covariance, for the stored entries only:
+
+* *PS*\ [*n*] = sum over *a* of \|\ *x*\ [*a*][*n*]\ \|^2 and *MS* = max over
+  *n* of *PS*\ [*n*].
+* The exponent: on a user's first hop, *E* is the largest value in 0 to 15
+  with sat16(rnd(*MS*, 13 - *E*)) <= 16383. Afterwards, with
+  *Sd*\ (*E*) = sat16(rnd(*MS*, 13 - *E*)), mu = 32768 - lambda and
+  bound(*E*) = rnd(((lambda *MR*) << (1 + *E* - *E_old*)) + ((mu *Sd*\ (*E*))
+  << 1), 16), *E* rises by one if *E_old* < 15 and bound(*E_old* + 1) <= 16383,
+  stays if bound(*E_old*) <= 32766, and falls by one otherwise (not below 0).
+  *MR* is the largest real diagonal entry of the stored covariance.
+* *S* = sat16(rnd(sum over *a* of *x*\ [*a*][*i*] conj(*x*\ [*a*][*j*]),
+  13 - *E*)). A first hop writes *R* = *S*. Otherwise
+  *R* = sat16(rnd(((lambda *R_old*) << (1 + *dE*)) + ((mu *S*) << 1), 16)),
+  with *dE* the exponent's change.
+
+Subspace iteration: *Rp* is *R* with ``min(DELTA << E, 32767)`` added to each
+diagonal real part (saturating), and *W*\ [*i*][*k*] =
+sat16(rnd(sum over *j* of *Rp*\ [*i*][*j*] *B*\ [*j*][*k*], 20)).
+
+Gram-Schmidt, modified, columns 0 to 7 in order:
+
+* For each earlier column *j*: *pj* = sat16(rnd(sum over *n* of
+  conj(*q_j*\ [*n*]) *v*\ [*n*], 15)) and *v*\ [*n*] = sat16(rnd((*v*\ [*n*]
+  << 15) - *pj* *q_j*\ [*n*], 15)).
+* *N* = sum over *n* of \|\ *v*\ [*n*]\ \|^2. If *N* >= 2^14,
+  (*m*, *s*) = rsqrt(*N*) and *q*\ [*n*] = sat16(rnd(*v*\ [*n*] *m*, *s*)).
+* Otherwise the column is degenerate. The candidates are DFT columns
+  *c* = (*k* + *t*) mod 32, *t* = 0 to 31; each is projected off the accepted
+  columns in the same way, and the first with *N* >= 2^28 (or the last) is
+  normalized and taken. The event is counted. Because 32 orthonormal
+  candidates lose at most 7 dimensions to the accepted columns, some candidate
+  keeps at least 25/32 of its energy, so the search always ends with an
+  orthogonal column.
+
+Reference transform: the reference must follow the basis, or the next hop is
+aligned to coefficients of the old basis. *M*\ [*k*][*l*] = sat16(rnd(sum over
+*n* of conj(*Bnew*\ [*n*][*k*]) *B*\ [*n*][*l*], 15)) and
+*cref*\ [*a*][*k*] = sat12(rnd(sum over *l* of *M*\ [*k*][*l*]
+*c'*\ [*a*][*l*], 15)). The old basis stays in registers for the whole hop for
+this.
+
+Clocking
+--------
+
+``clk`` (952 ps) enters at the north edge and runs down the spine to a tap
+beside each slice's ``clk`` pin and each station. ``clk_reg`` (1904 ps) is
+divided in the SoC's clock generator and enters as a port. It rises with every
+other rising edge of ``clk``, so the two are timed as synchronous clocks. The
+core domain knows which of its edges is also a ``clk_reg`` edge from a toggle
+register in the register domain, and moves configuration and events across
+only on those edges.
+
+In ``test_mode`` a clock multiplexer behind a wrapper gives the register domain
+``clk``, so scan shift runs on one clock at 200 MHz.
