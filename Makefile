@@ -1,0 +1,137 @@
+# Maipo-CSIR: synthesis and layout of the slice and the top
+#
+# make synth-slice floorplan-slice place-slice cts-slice route-slice abstract-slice
+# make synth-top floorplan-top place-top cts-top route-top
+# make images
+
+include tools/tools.mk
+include flow/kit.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+RTL = $(sort $(wildcard rtl/*.v))
+LANES ?=
+
+# The slice view that the top reads: the placed slice until the slice routes
+SLICE_VIEW_FROM ?= place
+
+export FLOW_HOME PLATFORM_DIR LIB_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MEMORIES
+export LIBS_SS LIBS_TT LIBS_FF
+export FLOW_DIR = flow
+export CONSTRAINTS_DIR = constraints
+export SIGNOFF_SDC_DIR = /opt/signoff
+
+.PHONY: all slice top images versions clean-slice clean-top FORCE
+.DELETE_ON_ERROR:
+
+all: place-slice place-top
+
+versions:
+	@$(TOOL_VERSIONS)
+
+# Stamps
+# A stage's stamp holds one hash of the contents of its inputs and of its
+# settings, and is rewritten only when that hash changes. The stage depends
+# on the stamp, so make reruns it for a change of content, never for a date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Layout stage $(2) of block $(1): its stamp, its run and its database
+lib_scripts = flow/lib/common.tcl flow/lib/scan.tcl
+define stage_rules
+build/$(1)/stamps/$(2): $$($(1)_$(2)_inputs) FORCE
+	$$(call stamp,$$($(1)_$(2)_inputs) $(lib_scripts) flow/lib/$(2).tcl flow/$(1)/setup.tcl tools/tools.mk,$(1) $(2))
+
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
+	@mkdir -p build/$(1)/logs
+	BLOCK=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth/$(1).v \
+	BLOCK_LEFS="$$($(1)_block_lefs)" BLOCK_LIBS_SS="$$($(1)_block_libs_ss)" BLOCK_LIBS_FF="$$($(1)_block_libs_ff)" \
+	$$(PNR) $$(PNR_LOG) build/$(1)/logs/$(2).log flow/lib/$(2).tcl
+endef
+
+# csir_slice
+csir_slice_synth_inputs = $(RTL) $(SYNTH_SCRIPT) constraints/csir_slice.func.sdc
+csir_slice_floorplan_inputs = build/csir_slice/synth/csir_slice.v flow/csir_slice/floorplan.tcl constraints/csir_slice.func.sdc
+csir_slice_place_inputs = build/csir_slice/floorplan.odb constraints/csir_slice.func.sdc
+csir_slice_cts_inputs = build/csir_slice/place.odb flow/csir_slice/clock.tcl constraints/csir_slice.func.sdc
+csir_slice_route_inputs = build/csir_slice/cts.odb constraints/csir_slice.func.sdc
+csir_slice_eco_inputs = build/csir_slice/route.odb flow/csir_slice/eco.tcl constraints/csir_slice.func.sdc
+csir_slice_abstract_inputs = build/csir_slice/$(SLICE_VIEW_FROM).odb $(wildcard constraints/csir_slice.*.sdc)
+
+# csir_top, with the slice as a hardened block
+csir_top_synth_inputs = $(RTL) $(SYNTH_SCRIPT) constraints/csir_top.func.sdc
+csir_top_block_lefs = build/csir_slice/views/csir_slice.lef
+csir_top_block_libs_ss = build/csir_slice/views/csir_slice_ss.lib
+csir_top_block_libs_ff = build/csir_slice/views/csir_slice_ff.lib
+csir_top_floorplan_inputs = build/csir_top/synth/csir_top.v flow/csir_top/floorplan.tcl constraints/csir_top.func.sdc \
+  $(SLICE_VIEWS)
+csir_top_place_inputs = build/csir_top/floorplan.odb constraints/csir_top.func.sdc
+csir_top_cts_inputs = build/csir_top/place.odb flow/csir_top/clock.tcl constraints/csir_top.func.sdc
+csir_top_route_inputs = build/csir_top/cts.odb constraints/csir_top.func.sdc
+csir_top_eco_inputs = build/csir_top/route.odb flow/csir_top/eco.tcl constraints/csir_top.func.sdc
+
+# synthesis
+define synth_rules
+build/$(1)/stamps/synth: $$($(1)_synth_inputs) FORCE
+	$$(call stamp,$$($(1)_synth_inputs) tools/tools.mk flow/kit.mk,$(1) $(LANES) $(SYNTH_EFFORT) $$($(1)_blackboxes))
+
+build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)/logs
+	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_SOURCES=rtl/$(1).v SYNTH_LIBRARY_DIR=rtl SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_PARAMS="$(if $(LANES),LANES=$(LANES))" SYNTH_BLACKBOXES="$$($(1)_blackboxes)" \
+	$$(SYNTH) $$(SYNTH_SCRIPT) > build/$(1)/logs/synth.log 2>&1 || { tail -20 build/$(1)/logs/synth.log; exit 1; }
+	@cat build/$(1)/synth/cells_by_unit.txt
+endef
+csir_top_blackboxes = csir_slice
+
+$(eval $(call synth_rules,csir_slice))
+$(eval $(call synth_rules,csir_top))
+$(foreach block,csir_slice csir_top,$(foreach stage,floorplan place cts route eco,$(eval $(call stage_rules,$(block),$(stage)))))
+
+# Views of the slice for the top: its abstract and one timing model a corner,
+# each corner in a session of its own
+SLICE_VIEWS = build/csir_slice/views/csir_slice.lef build/csir_slice/views/csir_slice_ss.lib build/csir_slice/views/csir_slice_ff.lib
+build/csir_slice/stamps/abstract: $(csir_slice_abstract_inputs) FORCE
+	$(call stamp,$(csir_slice_abstract_inputs) $(lib_scripts) flow/lib/abstract.tcl tools/tools.mk,csir_slice abstract $(SLICE_VIEW_FROM))
+
+$(SLICE_VIEWS) &: build/csir_slice/stamps/abstract
+	@mkdir -p build/csir_slice/logs
+	for corner in ss ff; do \
+	  BLOCK=csir_slice BUILD_DIR=build/csir_slice VIEW_FROM=$(SLICE_VIEW_FROM) VIEW_CORNER=$$corner \
+	  $(PNR) $(PNR_LOG) build/csir_slice/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	done
+
+# targets by level and stage
+synth-slice: build/csir_slice/synth/csir_slice.v
+floorplan-slice: build/csir_slice/floorplan.odb
+place-slice: build/csir_slice/place.odb
+cts-slice: build/csir_slice/cts.odb
+route-slice: build/csir_slice/route.odb
+eco-slice: build/csir_slice/eco.odb
+abstract-slice: $(SLICE_VIEWS)
+synth-top: build/csir_top/synth/csir_top.v
+floorplan-top: build/csir_top/floorplan.odb
+place-top: build/csir_top/place.odb
+cts-top: build/csir_top/cts.odb
+route-top: build/csir_top/route.odb
+eco-top: build/csir_top/eco.odb
+slice: route-slice
+top: route-top
+
+# pictures of the placed layouts, drawn by OpenROAD from the DEF
+IMAGES = doc/images/csir_slice_place.png doc/images/csir_top_place.png
+images: $(IMAGES)
+doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	BLOCK=$* DEF=build/$*/place.def IMAGE=$@ BLOCK_LEFS="$($*_block_lefs)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/lib/image.tcl > build/$*/logs/image.log 2>&1
+
+clean-slice:
+	rm -rf build/csir_slice
+clean-top:
+	rm -rf build/csir_top

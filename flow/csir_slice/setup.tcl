@@ -1,0 +1,33 @@
+# csir_slice settings by stage
+
+# floorplan
+# The outline follows from the scan netlist until the RTL is frozen, when
+# its width and height are written here in place of the empty list.
+set utilization 0.63
+set aspect 1.8
+set outline {}
+set memory_halo 1.0
+set memory_channel 10.0
+set tap_distance 25
+
+# scan
+set scan_exclude {}
+set scan_first_bit 0
+set scan_chains 8
+set scan_strips 6
+
+# placement
+set place_density 0.70
+
+# layers
+set signal_layers M2-M6
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 5
+
+# routing
+set clock_layers M4-M6
+set route_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,0 +1,24 @@
+# Placement stage: a first global placement, the scan chains stitched by
+# place, then placement again from there, buffering and legal placement
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $flow_dir/lib/scan.tcl
+
+open_stage floorplan
+read_constraints func
+source $flow_dir/$block_name/setup.tcl
+
+global_placement -density $place_density -skip_io
+stitch_scan_chains scan_in scan_out $scan_first_bit $scan_chains $scan_strips
+
+global_placement -timing_driven -density $place_density -skip_initial_place
+
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+save_stage place
