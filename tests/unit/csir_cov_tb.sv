@@ -204,6 +204,24 @@ module csir_cov_tb;
   reg [127:0] cov_after [0:256*MAX_VECTORS-1];
   reg [31:0]  power [0:32*MAX_VECTORS-1];
 
+  // edges from the one that samples start to the one that samples done
+  int run_cycles = 0;
+  int done_cycles = 0;
+  bit finished = 1'b0;
+
+  always @(posedge clk) begin
+    if (start) begin
+      run_cycles <= 1;
+      finished <= 1'b0;
+    end else begin
+      run_cycles <= run_cycles + 1;
+    end
+    if (done) begin
+      done_cycles <= run_cycles;
+      finished <= 1'b1;
+    end
+  end
+
   int errors = 0;
   int checks = 0;
   int vector = 0;
@@ -267,8 +285,7 @@ module csir_cov_tb;
     $readmemh({folder, "/power.hex"}, power);
     count = params[0][31:0];
     if ((count < 1) || (count > MAX_VECTORS)) begin
-      $display("FAIL: no vectors read from %s", folder);
-      $finish;
+      $fatal(1, "FAIL: no vectors read from %s", folder);
     end
 
     repeat (10) @(posedge clk);
@@ -306,14 +323,14 @@ module csir_cov_tb;
       user_max_diag <= 16'bx;
       cfg_lambda <= 16'bx;
       cycles = 1;
-      while (!done) begin
+      do begin
         @(posedge clk);
         cycles++;
         if (cycles > 40000) begin
           $display("FAIL: vector %0d never finished: issuing %b stage %0d column %0d sweep %0d antenna %0d hold_busy %b exp_ready %b step %0d open %b running %b request %b grant %b chunk %b block %0d", vector, dut.issuing, dut.stage, dut.column, dut.sweep, dut.antenna, dut.hold_busy, dut.exp_ready, dut.step, dut.open_valid, dut.running, dut.issue_request, est_grant, dut.chunk, dut.power_block);
-          $finish;
+          $fatal(1, "FAIL: %s timed out", "engine");
         end
-      end
+      end while (!finished);
       busy <= 1'b0;
 
       check("bins with a power", power_seen, 32);
@@ -334,7 +351,7 @@ module csir_cov_tb;
           end
         end
       end
-      $display("vector %0d: %0d cycles, E %0d -> %0d, MR %0d, %0d wrong covariance entries", vector, cycles, p[95:92], new_exp, $signed(new_max_diag), row_errors);
+      $display("vector %0d: %0d cycles, E %0d -> %0d, MR %0d, %0d wrong covariance entries", vector, done_cycles, p[95:92], new_exp, $signed(new_max_diag), row_errors);
       repeat (3) @(posedge clk);
     end
 
