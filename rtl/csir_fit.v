@@ -1,0 +1,1210 @@
+// Fits one hop to the user's basis. The Gram matrix is built on all lanes,
+// then lane 0 alone factors it, with one reciprocal square root per pivot.
+// The antennas pass through the lanes in groups of LANES, one antenna per
+// lane: right-hand side, forward and back substitution, the correlation rho
+// with the old reference, and the write-back of cq over that reference.
+// Operations issue in program order, and a small scoreboard holds back an
+// operation whose operand has not yet come back from the lanes.
+module csir_fit #(
+  parameter LANES = 8
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                start,
+  output reg                 done,
+  output reg  [39:0]         rho_i,
+  output reg  [39:0]         rho_q,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // hop context
+  input  wire [2:0]          hop_user,
+  input  wire [1:0]          hop_index,
+  input  wire                user_valid,
+  input  wire [3:0]          user_exp,
+  input  wire [15:0]         user_max_diag,
+  input  wire [15:0]         cfg_lambda,
+  input  wire [15:0]         cfg_eps,
+  input  wire [15:0]         cfg_delta,
+  input  wire                half,
+
+  // lanes and adder tree
+  output reg  [LANES-1:0]    lane_valid,
+  output reg  [2*LANES-1:0]  lane_op,
+  output reg  [32*LANES-1:0] lane_a,
+  output reg  [32*LANES-1:0] lane_b,
+  output reg  [LANES-1:0]    lane_conj,
+  output wire [2*LANES-1:0]  lane_pshift,
+  output reg  [40*LANES-1:0] lane_preload_i,
+  output reg  [40*LANES-1:0] lane_preload_q,
+  input  wire [40*LANES-1:0] lane_acc_i,
+  input  wire [40*LANES-1:0] lane_acc_q,
+  input  wire [42:0]         tree_sum_i,
+  input  wire [42:0]         tree_sum_q,
+
+  // reciprocal square root
+  output reg                 rsq_valid,
+  output reg  [39:0]         rsq_x,
+  input  wire                rsq_out_valid,
+  input  wire [15:0]         rsq_m,
+  input  wire [5:0]          rsq_k,
+  input  wire                rsq_zero,
+
+  // basis registers
+  output wire [4:0]          breg_row_addr,
+  input  wire [255:0]        breg_row_data,
+  output wire [2:0]          breg_col_addr,
+  input  wire [1023:0]       breg_col_data,
+
+  // memories
+  output reg                 hop_rd_en,
+  output reg  [6:0]          hop_rd_addr,
+  input  wire [95:0]         hop_rd_data,
+  output wire                est_ce,
+  output wire                est_we,
+  output wire [7:0]          est_addr,
+  output wire [191:0]        est_wdata,
+  input  wire [191:0]        est_rdata,
+  input  wire                est_grant,
+  output reg                 cov_ce,
+  output reg                 cov_we,
+  output reg  [7:0]          cov_addr,
+  output reg  [127:0]        cov_wdata,
+  input  wire [127:0]        cov_rdata,
+  output wire                bas_ce,
+  output wire                bas_we,
+  output wire [7:0]          bas_addr,
+  output wire [127:0]        bas_wdata,
+  input  wire [127:0]        bas_rdata
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  localparam integer GROUPS = (64 + LANES - 1) / LANES;
+  localparam integer GRAM_PASSES = (8 + LANES - 1) / LANES;
+  localparam integer LOAD_CYCLES = 2 * LANES + 3;
+  localparam integer READ_CYCLES = 2 * LANES;
+  localparam integer GROUP_FINAL = GROUPS - 1;
+  localparam integer GRAM_FINAL = GRAM_PASSES - 1;
+  localparam integer FIRST_ROWS = (LANES >= 8) ? 7 : LANES - 1;
+  localparam [5:0] LOAD_LAST = LOAD_CYCLES[5:0];
+  localparam [5:0] READ_STEPS = READ_CYCLES[5:0];
+  localparam [4:0] GROUP_LAST = GROUP_FINAL[4:0];
+  localparam [1:0] GRAM_PASS_LAST = GRAM_FINAL[1:0];
+  localparam [2:0] FIRST_PASS_LAST = FIRST_ROWS[2:0];
+  localparam [6:0] GROUP_STRIDE = LANES[6:0];
+
+  // operation kinds
+  localparam [2:0] K_GRAM = 3'd1;
+  localparam [2:0] K_CHAIN = 3'd2;
+  localparam [2:0] K_SCALE = 3'd3;
+  localparam [2:0] K_RHS = 3'd4;
+  localparam [2:0] K_MULT = 3'd5;
+  localparam [2:0] K_SUB = 3'd6;
+  localparam [2:0] K_RHO = 3'd7;
+
+  // lane commands
+  localparam [1:0] OP_MAC = 2'd0;
+  localparam [1:0] OP_CLR = 2'd1;
+  localparam [1:0] OP_LOAD = 2'd2;
+
+  // phases
+  localparam [2:0] P_IDLE = 3'd0;
+  localparam [2:0] P_GRAM = 3'd1;
+  localparam [2:0] P_GRAM_DRAIN = 3'd2;
+  localparam [2:0] P_CHOL = 3'd3;
+  localparam [2:0] P_GROUP = 3'd4;
+  localparam [2:0] P_FLUSH = 3'd5;
+
+  // Cholesky steps
+  localparam [2:0] C_PIVOT = 3'd0;
+  localparam [2:0] C_COLUMN = 3'd1;
+  localparam [2:0] C_WAIT = 3'd2;
+  localparam [2:0] C_SCALE = 3'd3;
+  localparam [2:0] C_DRAIN = 3'd4;
+
+  // substitution blocks
+  localparam [2:0] B_RHS = 3'd0;
+  localparam [2:0] B_FMULT = 3'd1;
+  localparam [2:0] B_FSUB = 3'd2;
+  localparam [2:0] B_BMULT = 3'd3;
+  localparam [2:0] B_BSUB = 3'd4;
+  localparam [2:0] B_RHO = 3'd5;
+
+  integer l;
+  integer m;
+  integer n;
+
+  // unused shared outputs
+  assign lane_pshift = {(2*LANES){1'b0}};
+  assign breg_col_addr = 3'd0;
+  assign est_ce = 1'b0;
+  assign est_we = 1'b0;
+  assign est_addr = 8'd0;
+  assign est_wdata = 192'd0;
+  assign bas_ce = 1'b0;
+  assign bas_we = 1'b0;
+  assign bas_addr = 8'd0;
+  assign bas_wdata = 128'd0;
+
+  // packed position of L[row][col], row > col
+  function [4:0] slot_of;
+    input [2:0] row;
+    input [2:0] col;
+    reg [4:0] base;
+    begin
+      case (row)
+        3'd2: base = 5'd1;
+        3'd3: base = 5'd3;
+        3'd4: base = 5'd6;
+        3'd5: base = 5'd10;
+        3'd6: base = 5'd15;
+        3'd7: base = 5'd21;
+        default: base = 5'd0;
+      endcase
+      slot_of = base + {2'b00, col};
+    end
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // sat16(rnd(value, shift)), shift 12, 14, 15 or 16
+  function [15:0] round16;
+    input [39:0] value;
+    input [1:0]  shift;
+    reg [27:0] field;
+    reg        half_bit;
+    reg [28:0] sum;
+    begin
+      case (shift)
+        2'd0: begin
+          field = value[39:12];
+          half_bit = value[11];
+        end
+        2'd1: begin
+          field = {{2{value[39]}}, value[39:14]};
+          half_bit = value[13];
+        end
+        2'd2: begin
+          field = {{3{value[39]}}, value[39:15]};
+          half_bit = value[14];
+        end
+        default: begin
+          field = {{4{value[39]}}, value[39:16]};
+          half_bit = value[15];
+        end
+      endcase
+      sum = {field[27], field} + {28'd0, half_bit};
+      if (!sum[28] && (sum[27:15] != 13'd0)) begin
+        round16 = 16'h7FFF;
+      end else if (sum[28] && ((sum[27:15] != 13'h1FFF) || (sum[14:0] == 15'd0))) begin
+        round16 = 16'h8001;
+      end else begin
+        round16 = sum[15:0];
+      end
+    end
+  endfunction
+
+  // sat12(rnd(value, 4))
+  function [11:0] round12;
+    input [15:0] value;
+    reg [12:0] sum;
+    begin
+      sum = {value[15], value[15:4]} + {12'd0, value[3]};
+      if (!sum[12] && sum[11]) begin
+        round12 = 12'h7FF;
+      end else if (sum[12] && (!sum[11] || (sum[10:0] == 11'd0))) begin
+        round12 = 12'h801;
+      end else begin
+        round12 = sum[11:0];
+      end
+    end
+  endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function [15:0] negate16;
+    input [15:0] value;
+    begin
+      negate16 = 16'd0 - value;
+    end
+  endfunction
+
+  // c12 sample to c16
+  function [31:0] widen;
+    input [23:0] sample;
+    begin
+      widen = {{4{sample[23]}}, sample[23:12], {4{sample[11]}}, sample[11:0]};
+    end
+  endfunction
+
+  // group program: block kind and index
+  function [5:0] block_of;
+    input [5:0] index;
+    begin
+      case (index)
+        6'd0: block_of = {B_RHS, 3'd0};
+        6'd1: block_of = {B_RHS, 3'd1};
+        6'd2: block_of = {B_FMULT, 3'd0};
+        6'd3: block_of = {B_RHS, 3'd2};
+        6'd4: block_of = {B_FSUB, 3'd1};
+        6'd5: block_of = {B_RHS, 3'd3};
+        6'd6: block_of = {B_FMULT, 3'd1};
+        6'd7: block_of = {B_RHS, 3'd4};
+        6'd8: block_of = {B_FSUB, 3'd2};
+        6'd9: block_of = {B_RHS, 3'd5};
+        6'd10: block_of = {B_FMULT, 3'd2};
+        6'd11: block_of = {B_RHS, 3'd6};
+        6'd12: block_of = {B_FSUB, 3'd3};
+        6'd13: block_of = {B_RHS, 3'd7};
+        6'd14: block_of = {B_FMULT, 3'd3};
+        6'd15: block_of = {B_FSUB, 3'd4};
+        6'd16: block_of = {B_FMULT, 3'd4};
+        6'd17: block_of = {B_FSUB, 3'd5};
+        6'd18: block_of = {B_FMULT, 3'd5};
+        6'd19: block_of = {B_FSUB, 3'd6};
+        6'd20: block_of = {B_FMULT, 3'd6};
+        6'd21: block_of = {B_FSUB, 3'd7};
+        6'd22: block_of = {B_FMULT, 3'd7};
+        6'd23: block_of = {B_BMULT, 3'd7};
+        6'd24: block_of = {B_BSUB, 3'd6};
+        6'd25: block_of = {B_RHO, 3'd7};
+        6'd26: block_of = {B_BMULT, 3'd6};
+        6'd27: block_of = {B_BSUB, 3'd5};
+        6'd28: block_of = {B_RHO, 3'd6};
+        6'd29: block_of = {B_BMULT, 3'd5};
+        6'd30: block_of = {B_BSUB, 3'd4};
+        6'd31: block_of = {B_RHO, 3'd5};
+        6'd32: block_of = {B_BMULT, 3'd4};
+        6'd33: block_of = {B_BSUB, 3'd3};
+        6'd34: block_of = {B_RHO, 3'd4};
+        6'd35: block_of = {B_BMULT, 3'd3};
+        6'd36: block_of = {B_BSUB, 3'd2};
+        6'd37: block_of = {B_RHO, 3'd3};
+        6'd38: block_of = {B_BMULT, 3'd2};
+        6'd39: block_of = {B_BSUB, 3'd1};
+        6'd40: block_of = {B_RHO, 3'd2};
+        6'd41: block_of = {B_BMULT, 3'd1};
+        6'd42: block_of = {B_BSUB, 3'd0};
+        6'd43: block_of = {B_RHO, 3'd1};
+        6'd44: block_of = {B_BMULT, 3'd0};
+        default: block_of = {B_RHO, 3'd0};
+      endcase
+    end
+  endfunction
+
+  localparam [5:0] BLOCK_LAST = 6'd45;
+  localparam [5:0] BLOCK_CREF = 6'd14;
+
+  // hop context
+  reg [2:0]  phase;
+  reg [1:0]  hop;
+  reg        ref_valid;
+  reg [15:0] eps;
+
+  // generator counters
+  reg [1:0] gram_pass;
+  reg [2:0] gram_row;
+  reg [2:0] gram_bin;
+  reg [2:0] chol_step;
+  reg [2:0] chol_col;
+  reg [2:0] chol_row;
+  reg [2:0] chol_index;
+  reg [4:0] group;
+  reg       group_wait;
+  reg [5:0] block;
+  reg [2:0] block_op;
+
+  // operation in the generator
+  reg       gen_valid;
+  reg [2:0] gen_kind;
+  reg       gen_first;
+  reg       gen_last;
+  reg [2:0] gen_row;
+  reg [2:0] gen_col;
+  reg [2:0] gen_index;
+  reg [1:0] gen_pass;
+  reg       gen_conj;
+  reg       gen_direct;
+  reg       gen_zero;
+  reg [4:0] gen_aslot;
+  reg [4:0] gen_bslot;
+  reg [4:0] gen_dslot;
+
+  // operation waiting to issue
+  reg       op0_valid;
+  reg [2:0] op0_kind;
+  reg       op0_first;
+  reg       op0_last;
+  reg [2:0] op0_row;
+  reg [2:0] op0_col;
+  reg [2:0] op0_index;
+  reg [1:0] op0_pass;
+  reg       op0_conj;
+  reg       op0_direct;
+  reg       op0_zero;
+  reg [4:0] op0_aslot;
+  reg [4:0] op0_bslot;
+  reg [4:0] op0_dslot;
+
+  // operation at the lanes
+  reg        op1_valid;
+  reg [2:0]  op1_kind;
+  reg        op1_first;
+  reg        op1_last;
+  reg [2:0]  op1_row;
+  reg [2:0]  op1_col;
+  reg [2:0]  op1_index;
+  reg [1:0]  op1_pass;
+  reg        op1_conj;
+  reg        op1_direct;
+  reg        op1_zero;
+  reg [4:0]  op1_aslot;
+  reg [4:0]  op1_bslot;
+  reg [4:0]  op1_dslot;
+  reg [31:0] op1_preload;
+
+  // operations on their way back from the lanes
+  reg       d1_valid;
+  reg [2:0] d1_kind;
+  reg       d1_last;
+  reg [2:0] d1_row;
+  reg [2:0] d1_col;
+  reg [1:0] d1_pass;
+  reg [4:0] d1_dslot;
+  reg       d2_valid;
+  reg [2:0] d2_kind;
+  reg       d2_last;
+  reg [2:0] d2_row;
+  reg [2:0] d2_col;
+  reg [1:0] d2_pass;
+  reg [4:0] d2_dslot;
+  reg       d3_valid;
+  reg [2:0] d3_kind;
+  reg       d3_last;
+  reg [2:0] d3_row;
+  reg [2:0] d3_col;
+  reg [1:0] d3_pass;
+  reg [4:0] d3_dslot;
+  reg       d4_rho;
+  reg       d5_rho;
+
+  // Cholesky factor, G below the diagonal before it is replaced by t and L
+  reg [31:0] slot [0:27];
+  reg [15:0] diag [0:7];
+  reg [15:0] recip [0:7];
+
+  // per-lane antenna state: z, then u, then c, in place
+  reg [255:0] state [0:LANES-1];
+  reg [31:0]  partial [0:LANES-1];
+  reg [191:0] sample [0:LANES-1];
+
+  // scoreboard
+  reg [7:0] busy;
+  reg       busy_partial;
+
+  // loader
+  reg         load_busy;
+  reg         load_cref;
+  reg [5:0]   load_count;
+  reg [6:0]   load_in_base;
+  reg [6:0]   load_out_base;
+  reg         load_out_en;
+  reg [3:0]   load_tag;
+  reg [127:0] load_first;
+  reg [63:0]  carry;
+  reg         cref_ready;
+
+  // reciprocal pivot
+  reg        rsq_wait;
+  reg        recip_stage;
+  reg [27:0] recip_field;
+  reg        recip_ready;
+
+  // rounded lane results
+  reg [1:0] round_shift;
+
+  always @(*) begin
+    case (d3_kind)
+      K_GRAM: round_shift = 2'd3;
+      K_RHS: round_shift = 2'd2;
+      K_CHAIN: round_shift = 2'd1;
+      K_SUB: round_shift = 2'd1;
+      default: round_shift = 2'd0;
+    endcase
+  end
+
+  wire [31:0] result [0:LANES-1];
+
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_result
+      assign result[lane] = {round16(lane_acc_q[40*lane +: 40], round_shift), round16(lane_acc_i[40*lane +: 40], round_shift)};
+    end
+  endgenerate
+
+  wire capture_state = d3_valid && (((d3_kind == K_RHS) && d3_last) || (d3_kind == K_MULT));
+  wire capture_partial = d3_valid && (d3_kind == K_SUB) && d3_last;
+  wire capture_pivot = d3_valid && (d3_kind == K_CHAIN) && d3_last && (d3_row == d3_col);
+  wire capture_slot = d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE));
+  wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last;
+
+  // scoreboard check
+  wire [7:0] state_back = capture_state ? (8'd1 << d3_col) : 8'd0;
+  wire [7:0] state_ready = ~busy | state_back;
+  wire       partial_ready = !busy_partial || capture_partial;
+
+  reg op0_ready;
+
+  always @(*) begin
+    case (op0_kind)
+      K_MULT: op0_ready = op0_direct ? state_ready[op0_col] : partial_ready;
+      K_SUB: op0_ready = state_ready[op0_index] && (!op0_first || state_ready[op0_col]);
+      K_RHO: op0_ready = state_ready[op0_col] && cref_ready;
+      default: op0_ready = 1'b1;
+    endcase
+  end
+
+  wire op0_take = op0_valid && op0_ready;
+  wire op0_load = !op0_valid || op0_take;
+  wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_rho && !d5_rho;
+
+  wire [2:0] gram_row_last = (gram_pass == 2'd0) ? FIRST_PASS_LAST : 3'd7;
+  wire [2:0] chain_last = (chol_col == 3'd0) ? 3'd0 : (chol_col - 3'd1);
+
+  wire [5:0] block_word = block_of(block);
+  wire [2:0] block_kind = block_word[5:3];
+  wire [2:0] block_index = block_word[2:0];
+  reg        block_end;
+
+  // operation generator
+  always @(*) begin
+    gen_valid = 1'b0;
+    gen_kind = K_GRAM;
+    gen_first = 1'b0;
+    gen_last = 1'b0;
+    gen_row = 3'd0;
+    gen_col = 3'd0;
+    gen_index = 3'd0;
+    gen_pass = gram_pass;
+    gen_conj = 1'b0;
+    gen_direct = 1'b0;
+    gen_zero = 1'b0;
+    gen_aslot = 5'd0;
+    gen_bslot = 5'd0;
+    gen_dslot = 5'd0;
+    block_end = 1'b0;
+    case (phase)
+      P_GRAM: begin
+        gen_valid = 1'b1;
+        gen_kind = K_GRAM;
+        gen_col = gram_row;
+        gen_index = gram_bin;
+        gen_first = (gram_bin == 3'd0);
+        gen_last = (gram_bin == 3'd7);
+      end
+      P_CHOL: begin
+        case (chol_step)
+          C_PIVOT: begin
+            gen_valid = 1'b1;
+            gen_kind = K_CHAIN;
+            gen_row = chol_col;
+            gen_col = chol_col;
+            gen_index = chol_index;
+            gen_first = (chol_index == 3'd0);
+            gen_last = (chol_index == chain_last);
+            gen_zero = (chol_col == 3'd0);
+            gen_aslot = slot_of(chol_col, chol_index);
+            gen_bslot = slot_of(chol_col, chol_index);
+          end
+          C_COLUMN: begin
+            gen_valid = 1'b1;
+            gen_kind = K_CHAIN;
+            gen_row = chol_row;
+            gen_col = chol_col;
+            gen_index = chol_index;
+            gen_first = (chol_index == 3'd0);
+            gen_last = (chol_index == chain_last);
+            gen_zero = (chol_col == 3'd0);
+            gen_aslot = slot_of(chol_row, chol_index);
+            gen_bslot = slot_of(chol_col, chol_index);
+            gen_dslot = slot_of(chol_row, chol_col);
+          end
+          C_SCALE: begin
+            gen_valid = 1'b1;
+            gen_kind = K_SCALE;
+            gen_row = chol_row;
+            gen_col = chol_col;
+            gen_aslot = slot_of(chol_row, chol_col);
+            gen_dslot = slot_of(chol_row, chol_col);
+          end
+          default: begin
+            gen_valid = 1'b0;
+          end
+        endcase
+      end
+      P_GROUP: begin
+        gen_valid = !group_wait;
+        gen_col = block_index;
+        case (block_kind)
+          B_RHS: begin
+            gen_kind = K_RHS;
+            gen_index = block_op;
+            gen_first = (block_op == 3'd0);
+            gen_last = (block_op == 3'd7);
+            block_end = gen_last;
+          end
+          B_FMULT: begin
+            gen_kind = K_MULT;
+            gen_direct = (block_index == 3'd0);
+            gen_last = 1'b1;
+            block_end = 1'b1;
+          end
+          B_FSUB: begin
+            gen_kind = K_SUB;
+            gen_index = block_op;
+            gen_first = (block_op == 3'd0);
+            gen_last = (block_op == block_index - 3'd1);
+            gen_bslot = slot_of(block_index, block_op);
+            block_end = gen_last;
+          end
+          B_BMULT: begin
+            gen_kind = K_MULT;
+            gen_direct = (block_index == 3'd7);
+            gen_last = 1'b1;
+            block_end = 1'b1;
+          end
+          B_BSUB: begin
+            gen_kind = K_SUB;
+            gen_index = 3'd7 - block_op;
+            gen_first = (block_op == 3'd0);
+            gen_last = (block_op == 3'd6 - block_index);
+            gen_conj = 1'b1;
+            gen_bslot = slot_of(3'd7 - block_op, block_index);
+            block_end = gen_last;
+          end
+          default: begin
+            gen_kind = K_RHO;
+            gen_last = 1'b1;
+            block_end = 1'b1;
+          end
+        endcase
+      end
+      default: begin
+        gen_valid = 1'b0;
+      end
+    endcase
+  end
+
+  // The last operation of a group is generated once, and the generator then
+  // waits for it to issue, because the next loader may not start before.
+  reg last_generated;
+
+  wire gen_allowed = gen_valid && !((phase == P_GROUP) && last_generated);
+  wire gen_take = op0_load && gen_allowed;
+  wire last_rho_taken = op0_take && (op0_kind == K_RHO) && (op0_col == 3'd0);
+  wire cref_start = gen_take && (phase == P_GROUP) && (block == BLOCK_CREF) && (block_op == 3'd0);
+
+  // phase and counters
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= P_IDLE;
+      done <= 1'b0;
+      group_wait <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (phase)
+        P_IDLE: begin
+          if (start) begin
+            phase <= P_GRAM;
+            gram_pass <= 2'd0;
+            gram_row <= 3'd0;
+            gram_bin <= 3'd0;
+          end
+        end
+        P_GRAM: begin
+          if (gen_take) begin
+            gram_bin <= gram_bin + 3'd1;
+            if (gram_bin == 3'd7) begin
+              if (gram_row == gram_row_last) begin
+                gram_row <= 3'd0;
+                gram_pass <= gram_pass + 2'd1;
+                if (gram_pass == GRAM_PASS_LAST) begin
+                  phase <= P_GRAM_DRAIN;
+                end
+              end else begin
+                gram_row <= gram_row + 3'd1;
+              end
+            end
+          end
+        end
+        P_GRAM_DRAIN: begin
+          if (pipe_empty) begin
+            phase <= P_CHOL;
+            chol_step <= C_PIVOT;
+            chol_col <= 3'd0;
+            chol_index <= 3'd0;
+          end
+        end
+        P_CHOL: begin
+          case (chol_step)
+            C_PIVOT: begin
+              if (gen_take) begin
+                if (gen_last) begin
+                  chol_index <= 3'd0;
+                  chol_row <= chol_col + 3'd1;
+                  chol_step <= (chol_col == 3'd7) ? C_WAIT : C_COLUMN;
+                end else begin
+                  chol_index <= chol_index + 3'd1;
+                end
+              end
+            end
+            C_COLUMN: begin
+              if (gen_take) begin
+                if (gen_last) begin
+                  chol_index <= 3'd0;
+                  if (chol_row == 3'd7) begin
+                    chol_step <= C_WAIT;
+                  end else begin
+                    chol_row <= chol_row + 3'd1;
+                  end
+                end else begin
+                  chol_index <= chol_index + 3'd1;
+                end
+              end
+            end
+            C_WAIT: begin
+              if (recip_ready) begin
+                chol_row <= chol_col + 3'd1;
+                if (chol_col == 3'd7) begin
+                  phase <= P_GROUP;
+                  group <= 5'd0;
+                  group_wait <= 1'b1;
+                  block <= 6'd0;
+                  block_op <= 3'd0;
+                end else begin
+                  chol_step <= C_SCALE;
+                end
+              end
+            end
+            C_SCALE: begin
+              if (gen_take) begin
+                if (chol_row == 3'd7) begin
+                  chol_step <= C_DRAIN;
+                end else begin
+                  chol_row <= chol_row + 3'd1;
+                end
+              end
+            end
+            default: begin
+              if (pipe_empty) begin
+                chol_step <= C_PIVOT;
+                chol_col <= chol_col + 3'd1;
+                chol_index <= 3'd0;
+              end
+            end
+          endcase
+        end
+        P_GROUP: begin
+          if (group_wait) begin
+            if (!load_busy) begin
+              group_wait <= 1'b0;
+            end
+          end else if (last_rho_taken) begin
+            block <= 6'd0;
+            block_op <= 3'd0;
+            group <= group + 5'd1;
+            if (group == GROUP_LAST) begin
+              phase <= P_FLUSH;
+            end else begin
+              group_wait <= 1'b1;
+            end
+          end else if (gen_take && (block != BLOCK_LAST)) begin
+            if (block_end) begin
+              block <= block + 6'd1;
+              block_op <= 3'd0;
+            end else begin
+              block_op <= block_op + 3'd1;
+            end
+          end
+        end
+        P_FLUSH: begin
+          if (!load_busy && pipe_empty) begin
+            phase <= P_IDLE;
+            done <= 1'b1;
+          end
+        end
+        default: begin
+          phase <= P_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_generated <= 1'b0;
+    end else if (last_rho_taken || start) begin
+      last_generated <= 1'b0;
+    end else if (gen_take && (phase == P_GROUP) && (block == BLOCK_LAST)) begin
+      last_generated <= 1'b1;
+    end
+  end
+
+
+  // hop context
+  always @(posedge clk) begin
+    if (start && (phase == P_IDLE)) begin
+      hop <= hop_index;
+      ref_valid <= user_valid;
+      eps <= cfg_eps;
+    end
+  end
+
+  // issue stage
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      op0_valid <= 1'b0;
+    end else if (op0_load) begin
+      op0_valid <= gen_allowed;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (gen_take) begin
+      op0_kind <= gen_kind;
+      op0_first <= gen_first;
+      op0_last <= gen_last;
+      op0_row <= gen_row;
+      op0_col <= gen_col;
+      op0_index <= gen_index;
+      op0_pass <= gen_pass;
+      op0_conj <= gen_conj;
+      op0_direct <= gen_direct;
+      op0_zero <= gen_zero;
+      op0_aslot <= gen_aslot;
+      op0_bslot <= gen_bslot;
+      op0_dslot <= gen_dslot;
+    end
+  end
+
+  // eps joins the pivot here, on its way to the lane
+  wire [16:0] pivot_sum = {1'b0, diag[op0_col]} + {1'b0, eps};
+  wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      op1_valid <= 1'b0;
+    end else begin
+      op1_valid <= op0_take;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (op0_take) begin
+      op1_kind <= op0_kind;
+      op1_first <= op0_first;
+      op1_last <= op0_last;
+      op1_row <= op0_row;
+      op1_col <= op0_col;
+      op1_index <= op0_index;
+      op1_pass <= op0_pass;
+      op1_conj <= op0_conj;
+      op1_direct <= op0_direct;
+      op1_zero <= op0_zero;
+      op1_aslot <= op0_aslot;
+      op1_bslot <= op0_bslot;
+      op1_dslot <= op0_dslot;
+      op1_preload <= (op0_row == op0_col) ? {16'd0, pivot_value} : slot[op0_dslot];
+    end
+  end
+
+  // return pipeline
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+      d2_valid <= 1'b0;
+      d3_valid <= 1'b0;
+      d4_rho <= 1'b0;
+      d5_rho <= 1'b0;
+    end else begin
+      d1_valid <= op1_valid;
+      d2_valid <= d1_valid;
+      d3_valid <= d2_valid;
+      d4_rho <= d3_valid && (d3_kind == K_RHO);
+      d5_rho <= d4_rho;
+    end
+  end
+
+  always @(posedge clk) begin
+    d1_kind <= op1_kind;
+    d1_last <= op1_last;
+    d1_row <= op1_row;
+    d1_col <= op1_col;
+    d1_pass <= op1_pass;
+    d1_dslot <= op1_dslot;
+    d2_kind <= d1_kind;
+    d2_last <= d1_last;
+    d2_row <= d1_row;
+    d2_col <= d1_col;
+    d2_pass <= d1_pass;
+    d2_dslot <= d1_dslot;
+    d3_kind <= d2_kind;
+    d3_last <= d2_last;
+    d3_row <= d2_row;
+    d3_col <= d2_col;
+    d3_pass <= d2_pass;
+    d3_dslot <= d2_dslot;
+  end
+
+  // basis row for the operation about to issue
+  wire breg_use = op0_valid && ((op0_kind == K_GRAM) || (op0_kind == K_RHS));
+
+  assign breg_row_addr = breg_use ? {hop, op0_index} : 5'd0;
+
+  // lane commands
+  reg [31:0] entry_b;
+  reg [31:0] slot_a;
+  reg [31:0] slot_b;
+  reg [31:0] slot_b_neg;
+  reg [31:0] recip_b;
+  reg [31:0] state_col;
+  reg [31:0] state_index;
+
+  always @(*) begin
+    entry_b = breg_row_data[32*op1_col +: 32];
+    slot_a = op1_zero ? 32'd0 : slot[op1_aslot];
+    slot_b = op1_zero ? 32'd0 : slot[op1_bslot];
+    slot_b_neg = {negate16(slot_b[31:16]), negate16(slot_b[15:0])};
+    recip_b = {16'd0, recip[op1_col]};
+    state_col = 32'd0;
+    state_index = 32'd0;
+    lane_valid = {LANES{1'b0}};
+    lane_op = {(2*LANES){1'b0}};
+    lane_a = {(32*LANES){1'b0}};
+    lane_b = {(32*LANES){1'b0}};
+    lane_conj = {LANES{1'b0}};
+    lane_preload_i = {(40*LANES){1'b0}};
+    lane_preload_q = {(40*LANES){1'b0}};
+    if (op1_valid) begin
+      for (l = 0; l < LANES; l = l + 1) begin
+        state_col = state[l][32*op1_col +: 32];
+        state_index = state[l][32*op1_index +: 32];
+        case (op1_kind)
+          K_GRAM: begin
+            lane_valid[l] = 1'b1;
+            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
+            if (op1_pass == 2'd0) begin
+              lane_a[32*l +: 32] = breg_row_data[32*l +: 32];
+            end else if (l + LANES < 8) begin
+              lane_a[32*l +: 32] = breg_row_data[32*(l + LANES) +: 32];
+            end
+            lane_b[32*l +: 32] = entry_b;
+            lane_conj[l] = 1'b1;
+          end
+          K_CHAIN: begin
+            if (l == 0) begin
+              lane_valid[l] = 1'b1;
+              lane_op[2*l +: 2] = op1_first ? OP_LOAD : OP_MAC;
+              lane_a[32*l +: 32] = slot_a;
+              lane_b[32*l +: 32] = slot_b_neg;
+              lane_conj[l] = 1'b1;
+              lane_preload_i[40*l +: 40] = {{10{op1_preload[15]}}, op1_preload[15:0], 14'd0};
+              lane_preload_q[40*l +: 40] = {{10{op1_preload[31]}}, op1_preload[31:16], 14'd0};
+            end
+          end
+          K_SCALE: begin
+            if (l == 0) begin
+              lane_valid[l] = 1'b1;
+              lane_op[2*l +: 2] = OP_CLR;
+              lane_a[32*l +: 32] = slot[op1_aslot];
+              lane_b[32*l +: 32] = recip_b;
+            end
+          end
+          K_RHS: begin
+            lane_valid[l] = 1'b1;
+            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
+            lane_a[32*l +: 32] = widen(sample[l][24*op1_index +: 24]);
+            lane_b[32*l +: 32] = entry_b;
+            lane_conj[l] = 1'b1;
+          end
+          K_MULT: begin
+            lane_valid[l] = 1'b1;
+            lane_op[2*l +: 2] = OP_CLR;
+            lane_a[32*l +: 32] = op1_direct ? state_col : partial[l];
+            lane_b[32*l +: 32] = recip_b;
+          end
+          K_SUB: begin
+            lane_valid[l] = 1'b1;
+            lane_op[2*l +: 2] = op1_first ? OP_LOAD : OP_MAC;
+            lane_a[32*l +: 32] = state_index;
+            lane_b[32*l +: 32] = slot_b_neg;
+            lane_conj[l] = op1_conj;
+            lane_preload_i[40*l +: 40] = {{10{state_col[15]}}, state_col[15:0], 14'd0};
+            lane_preload_q[40*l +: 40] = {{10{state_col[31]}}, state_col[31:16], 14'd0};
+          end
+          default: begin
+            lane_valid[l] = 1'b1;
+            lane_op[2*l +: 2] = OP_CLR;
+            lane_a[32*l +: 32] = state_col;
+            lane_b[32*l +: 32] = widen(sample[l][24*op1_col +: 24]);
+            lane_conj[l] = 1'b1;
+          end
+        endcase
+      end
+    end
+  end
+
+  // scoreboard
+  wire state_issue = op0_take && (((op0_kind == K_RHS) && op0_last) || (op0_kind == K_MULT));
+  wire partial_issue = op0_take && (op0_kind == K_SUB) && op0_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 8'd0;
+      busy_partial <= 1'b0;
+    end else begin
+      busy <= (busy & ~state_back) | (state_issue ? (8'd1 << op0_col) : 8'd0);
+      busy_partial <= (busy_partial && !capture_partial) || partial_issue;
+    end
+  end
+
+  // lane results into the antenna state
+  always @(posedge clk) begin
+    for (m = 0; m < LANES; m = m + 1) begin
+      if (capture_state) begin
+        state[m][32*d3_col +: 32] <= result[m];
+      end
+      if (capture_partial) begin
+        partial[m] <= result[m];
+      end
+    end
+  end
+
+  // Gram entries and the factor
+  genvar position;
+
+  generate
+    for (position = 0; position < 28; position = position + 1) begin : g_slot
+      localparam integer ROW = (position >= 21) ? 7 : (position >= 15) ? 6 : (position >= 10) ? 5 : (position >= 6) ? 4 : (position >= 3) ? 3 : (position >= 1) ? 2 : 1;
+      localparam integer COL_VALUE = position - ROW * (ROW - 1) / 2;
+      localparam integer PASS_VALUE = ROW / LANES;
+      localparam [2:0] COL = COL_VALUE[2:0];
+      localparam [1:0] PASS = PASS_VALUE[1:0];
+      localparam [4:0] INDEX = position;
+
+      always @(posedge clk) begin
+        if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
+          slot[position] <= {negate16(result[ROW % LANES][31:16]), result[ROW % LANES][15:0]};
+        end else if (capture_slot && (d3_dslot == INDEX)) begin
+          slot[position] <= result[0];
+        end
+      end
+    end
+
+    for (position = 0; position < 8; position = position + 1) begin : g_diag
+      localparam integer PASS_VALUE = position / LANES;
+      localparam [2:0] COL = position;
+      localparam [1:0] PASS = PASS_VALUE[1:0];
+
+      always @(posedge clk) begin
+        if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
+          diag[position] <= result[position % LANES][15:0];
+        end
+      end
+    end
+  endgenerate
+
+  // pivot to the reciprocal square root, floored at 2^21
+  wire [39:0] pivot_acc = lane_acc_i[39:0];
+  wire        pivot_low = pivot_acc[39] || (pivot_acc[38:21] == 18'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rsq_valid <= 1'b0;
+      rsq_x <= 40'd0;
+    end else begin
+      rsq_valid <= capture_pivot;
+      if (capture_pivot) begin
+        rsq_x <= pivot_low ? 40'd2097152 : pivot_acc;
+      end else begin
+        rsq_x <= 40'd0;
+      end
+    end
+  end
+
+  // r = sat16(rnd(m, k - 11)), taken as rnd(m * 2^11, k) in two steps
+  wire [27:0] recip_scaled = {rsq_m, 12'd0} >> rsq_k;
+  wire [26:0] recip_half = recip_field[27:1] + {26'd0, recip_field[0]};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rsq_wait <= 1'b0;
+      recip_stage <= 1'b0;
+      recip_ready <= 1'b0;
+    end else begin
+      if (capture_pivot) begin
+        rsq_wait <= 1'b1;
+      end else if (rsq_out_valid) begin
+        rsq_wait <= 1'b0;
+      end
+      recip_stage <= rsq_wait && rsq_out_valid;
+      if (recip_stage) begin
+        recip_ready <= 1'b1;
+      end else if ((phase != P_CHOL) || (chol_step != C_WAIT)) begin
+        recip_ready <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rsq_wait && rsq_out_valid) begin
+      recip_field <= recip_scaled;
+    end
+    if (recip_stage) begin
+      recip[chol_col] <= (recip_half[26:15] != 12'd0) ? 16'h7FFF : recip_half[15:0];
+    end
+  end
+
+  // correlation with the old reference
+  always @(posedge clk) begin
+    if (start && (phase == P_IDLE)) begin
+      rho_i <= 40'd0;
+      rho_q <= 40'd0;
+    end else if (d5_rho) begin
+      rho_i <= rho_i + tree_sum_i[39:0];
+      rho_q <= rho_q + tree_sum_q[39:0];
+    end
+  end
+
+  // Loader. A step moves every lane's sample buffer down by one antenna: the
+  // buffer of lane 0 leaves for the reference rows and a new antenna, read
+  // as two hop beats or as two reference rows, enters at the top lane.
+  wire [5:0] read_step = {1'b0, load_count[5:1]};
+  wire [6:0] read_antenna = load_in_base + {1'b0, read_step};
+  wire       read_ok = load_busy && (load_count < READ_STEPS) && !read_antenna[6] && (!load_cref || ref_valid);
+  wire [7:0] read_pair_row = 8'd160 + 8'd3 * {3'd0, read_antenna[5:1]} + {7'd0, read_antenna[0]} + {7'd0, load_count[0]};
+
+  wire [5:0] move_step = (load_count - 6'd4) >> 1;
+  wire       move_window = load_busy && (load_count >= 6'd4);
+  wire       move_now = move_window && load_count[0];
+  wire       in_odd = load_in_base[0] ^ move_step[0];
+  wire [6:0] out_antenna = load_out_base + {1'b0, move_step};
+  wire       write_ok = move_window && !load_cref && load_out_en && !out_antenna[6];
+  wire [7:0] out_pair_row = 8'd160 + 8'd3 * {3'd0, out_antenna[5:1]};
+
+  wire [127:0] arrived = load_cref ? cov_rdata : {32'd0, hop_rd_data};
+  wire [127:0] arrived_masked = load_tag[3] ? arrived : 128'd0;
+
+  reg [191:0] entering;
+
+  always @(*) begin
+    if (!load_cref) begin
+      entering = {arrived_masked[95:0], load_first[95:0]};
+    end else if (!in_odd) begin
+      entering = {arrived_masked[63:0], load_first};
+    end else begin
+      entering = {arrived_masked, load_first[127:64]};
+    end
+  end
+
+  wire load_start_hop = (start && (phase == P_IDLE)) || last_rho_taken;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      load_busy <= 1'b0;
+      load_tag <= 4'd0;
+      cref_ready <= 1'b0;
+    end else begin
+      load_tag <= {load_tag[2:0], read_ok};
+      if (load_start_hop) begin
+        load_busy <= 1'b1;
+        load_cref <= 1'b0;
+        load_count <= 6'd0;
+        load_out_en <= !(start && (phase == P_IDLE));
+        load_in_base <= (start && (phase == P_IDLE)) ? 7'd0 : ({2'd0, group} + 7'd1) * GROUP_STRIDE;
+        load_out_base <= {2'd0, group} * GROUP_STRIDE;
+      end else if (cref_start) begin
+        load_busy <= 1'b1;
+        load_cref <= 1'b1;
+        load_count <= 6'd0;
+        load_out_en <= 1'b0;
+        load_in_base <= {2'd0, group} * GROUP_STRIDE;
+        cref_ready <= 1'b0;
+      end else if (load_busy) begin
+        load_count <= load_count + 6'd1;
+        if (load_count == LOAD_LAST) begin
+          load_busy <= 1'b0;
+          if (load_cref) begin
+            cref_ready <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (move_window && !load_count[0]) begin
+      load_first <= arrived_masked;
+    end
+  end
+
+  // memory requests
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hop_rd_en <= 1'b0;
+      hop_rd_addr <= 7'd0;
+      cov_ce <= 1'b0;
+      cov_we <= 1'b0;
+      cov_addr <= 8'd0;
+      cov_wdata <= 128'd0;
+    end else begin
+      hop_rd_en <= read_ok && !load_cref;
+      hop_rd_addr <= (read_ok && !load_cref) ? {read_antenna[5:0], load_count[0]} : 7'd0;
+      cov_ce <= 1'b0;
+      cov_we <= 1'b0;
+      cov_addr <= 8'd0;
+      cov_wdata <= 128'd0;
+      if (read_ok && load_cref) begin
+        cov_ce <= 1'b1;
+        cov_addr <= read_pair_row;
+      end else if (write_ok && !load_count[0]) begin
+        cov_ce <= 1'b1;
+        cov_we <= 1'b1;
+        if (!out_antenna[0]) begin
+          cov_addr <= out_pair_row;
+          cov_wdata <= sample[0][127:0];
+        end else begin
+          cov_addr <= out_pair_row + 8'd2;
+          cov_wdata <= sample[0][191:64];
+        end
+      end else if (write_ok && out_antenna[0]) begin
+        cov_ce <= 1'b1;
+        cov_we <= 1'b1;
+        cov_addr <= out_pair_row + 8'd1;
+        cov_wdata <= {sample[0][63:0], carry};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (write_ok && !load_count[0] && !out_antenna[0]) begin
+      carry <= sample[0][191:128];
+    end
+  end
+
+  // Sample buffers: loader moves, and cq written over the reference entry
+  // that the same rho operation reads.
+  always @(posedge clk) begin
+    for (n = 0; n < LANES; n = n + 1) begin
+      if (move_now) begin
+        if (n == LANES - 1) begin
+          sample[n] <= entering;
+        end else begin
+          sample[n] <= sample[n + 1];
+        end
+      end else if (op1_valid && (op1_kind == K_RHO)) begin
+        sample[n][24*op1_col +: 24] <= {round12(state[n][32*op1_col + 16 +: 16]), round12(state[n][32*op1_col +: 16])};
+      end
+    end
+  end
+
+endmodule
