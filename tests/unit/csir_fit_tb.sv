@@ -282,6 +282,8 @@ module csir_fit_tb;
   int cycles;
   int gram_cycles;
   int chol_cycles;
+  int run_cycles = 0;
+  int done_cycles = 0;
   reg [2:0] last_phase = 3'd0;
 
   function automatic int slot_index(int row, int col);
@@ -289,10 +291,14 @@ module csir_fit_tb;
   endfunction
 
   always @(posedge clk) begin
+    run_cycles <= start ? 0 : run_cycles + 1;
+    if (done) begin
+      done_cycles = run_cycles;
+    end
     if (busy) begin
       last_phase <= dut.phase;
       if ((dut.phase == P_CHOL) && (last_phase != P_CHOL)) begin
-        gram_cycles = cycles;
+        gram_cycles = run_cycles;
         for (int i = 0; i < 8; i++) begin
           for (int j = 0; j < i; j++) begin
             check($sformatf("G[%0d][%0d]", i, j), dut.slot[slot_index(i, j)], gram[64*vector + 8*i + j]);
@@ -302,7 +308,7 @@ module csir_fit_tb;
         end
       end
       if ((dut.phase == P_GROUP) && (last_phase != P_GROUP)) begin
-        chol_cycles = cycles - gram_cycles;
+        chol_cycles = run_cycles - gram_cycles;
         for (int i = 0; i < 8; i++) begin
           for (int j = 0; j < i; j++) begin
             check($sformatf("L[%0d][%0d]", i, j), dut.slot[slot_index(i, j)], factor[64*vector + 8*i + j]);
@@ -403,6 +409,8 @@ module csir_fit_tb;
         end
       end
       busy <= 1'b0;
+      @(posedge clk);
+      cycles = done_cycles;
       total += cycles;
 
       check("rho.I", rho_i, p[103:64]);
