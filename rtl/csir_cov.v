@@ -1,10 +1,10 @@
 // Covariance phase of a hop: bin powers, the block exponent and the update of
 // every stored entry of R. We run 64-antenna passes over the record, one
-// estimates row per antenna, and each lane sums one entry of S. A record
-// column held in a rotating buffer meets the rows of a later bin block, and a
-// diagonal block takes its upper triangle from one row per antenna and writes
-// the lower half as the conjugate. Each finished pass is rounded one entry
-// per cycle, gathered into covariance rows and written back by a
+// estimates row per antenna, and each lane sums one entry of S. One record
+// column held in a buffer meets the rows of a later bin block, and a diagonal
+// block takes its upper triangle from one row per antenna and writes the
+// lower half as the conjugate. Each finished pass is rounded one entry per
+// cycle, gathered into covariance rows and written back by a
 // read-modify-write pipeline that takes a new row every four cycles.
 module csir_cov #(
   parameter LANES = 8
@@ -210,12 +210,14 @@ module csir_cov #(
   // pass sequence
   //
   // Powers of blocks 3..0 come first, and the last captures column 0 of
-  // block 0. Then for each column c: a lead pass over block 0 captures
-  // column c (a diagonal pass of block 0 while any are left, else a pass
-  // without lane work), and six sweeps pair it with blocks 1..3, column c of
-  // block 1 with blocks 2..3 and column c of block 2 with block 3. Block 1's
-  // and block 2's columns are captured during the sweeps that read their
-  // rows. The remaining diagonal passes close the sequence.
+  // block 0 into the column buffer. Then for each column c: a lead pass over
+  // block 0 captures column c (a diagonal pass of block 0 while any are
+  // left, else a pass without lane work), and six sweeps pair column c of
+  // block 0 with blocks 2, 3 and 1, column c of block 1 with blocks 3 and 2,
+  // and column c of block 2 with block 3. The last sweep of a column reads
+  // the rows of the block whose column comes next and writes that column
+  // over the buffer, each entry in the cycle after its last use. The
+  // remaining diagonal passes close the sequence.
 
   reg        running;
   reg        issuing;
@@ -237,27 +239,29 @@ module csir_cov #(
   reg [1:0]  sweep_source;
   reg [1:0]  sweep_rows;
 
+  wire       chunk_last = (chunk == LAST_CHUNK);
+
   always @(*) begin
     case (sweep)
       3'd0: begin
         sweep_source = 2'd0;
-        sweep_rows = 2'd1;
+        sweep_rows = 2'd2;
       end
       3'd1: begin
         sweep_source = 2'd0;
-        sweep_rows = 2'd2;
+        sweep_rows = 2'd3;
       end
       3'd2: begin
         sweep_source = 2'd0;
-        sweep_rows = 2'd3;
+        sweep_rows = 2'd1;
       end
       3'd3: begin
         sweep_source = 2'd1;
-        sweep_rows = 2'd2;
+        sweep_rows = 2'd3;
       end
       3'd4: begin
         sweep_source = 2'd1;
-        sweep_rows = 2'd3;
+        sweep_rows = 2'd2;
       end
       default: begin
         sweep_source = 2'd2;
@@ -270,18 +274,14 @@ module csir_cov #(
   reg [1:0] pass_rows;
   reg [1:0] pass_source;
   reg [3:0] pass_index;
-  reg       pass_buffer;
   reg       pass_capture;
-  reg       pass_capture_buffer;
 
   always @(*) begin
     pass_kind = KIND_POWER;
     pass_rows = power_block;
     pass_source = power_block;
     pass_index = {3'd0, chunk};
-    pass_buffer = 1'b0;
     pass_capture = 1'b0;
-    pass_capture_buffer = 1'b0;
     case (stage)
       STAGE_POWER: begin
         pass_capture = (power_block == 2'd0) && !chunk;
@@ -290,9 +290,7 @@ module csir_cov #(
         pass_kind = KIND_SWEEP;
         pass_rows = sweep_rows;
         pass_source = sweep_source;
-        pass_buffer = (sweep_source == 2'd1);
-        pass_capture = !chunk && ((sweep == 3'd0) || (sweep == 3'd3));
-        pass_capture_buffer = (sweep == 3'd0);
+        pass_capture = chunk_last && ((sweep == 3'd2) || (sweep == 3'd4));
       end
       STAGE_LEAD: begin
         pass_kind = ({1'b0, column} <= DIAG_COUNT) ? KIND_DIAG : KIND_SKIP;
@@ -315,7 +313,6 @@ module csir_cov #(
   wire issue_request = running && issuing && !((antenna == 6'd63) && hold_busy);
   wire issue_fire = issue_request && est_grant;
   wire pass_end = issue_fire && (antenna == 6'd63);
-  wire chunk_last = (chunk == LAST_CHUNK);
 
   assign est_ce = issue_request;
   assign est_we = 1'b0;
@@ -411,12 +408,12 @@ module csir_cov #(
   // estimates reads to lane commands
   //
   // tag: [1:0] kind, [3:2] rows, [5:4] source, [8:6] column, [12:9] index,
-  // [13] buffer, [14] capture, [15] capture buffer, [16] first, [17] last
+  // [13] capture, [19:14] antenna
 
-  wire [17:0] issue_tag = {antenna == 6'd63, antenna == 6'd0, pass_capture_buffer, pass_capture, pass_buffer, pass_index, column, pass_source, pass_rows, pass_kind};
+  wire [19:0] issue_tag = {antenna, pass_capture, pass_index, column, pass_source, pass_rows, pass_kind};
 
   reg [MEM_LATENCY:1] fetch_valid;
-  reg [17:0]          fetch_tag [1:MEM_LATENCY];
+  reg [19:0]          fetch_tag [1:MEM_LATENCY];
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
@@ -434,45 +431,37 @@ module csir_cov #(
   end
 
   wire        data_valid = fetch_valid[MEM_LATENCY];
-  wire [17:0] data_tag = fetch_tag[MEM_LATENCY];
+  wire [19:0] data_tag = fetch_tag[MEM_LATENCY];
   wire [1:0]  data_kind = data_tag[1:0];
   wire [2:0]  data_column = data_tag[8:6];
   wire [3:0]  data_index = data_tag[12:9];
-  wire        data_buffer = data_tag[13];
-  wire        data_capture = data_tag[14];
-  wire        data_capture_buffer = data_tag[15];
-  wire        data_first = data_tag[16];
+  wire        data_capture = data_tag[13];
+  wire [5:0]  data_antenna = data_tag[19:14];
+  wire        data_first = (data_antenna == 6'd0);
+  wire        data_last = (data_antenna == 6'd63);
 
-  // column buffers, head entry = antenna of the current row
-  reg [23:0] buffer0 [0:63];
-  reg [23:0] buffer1 [0:63];
+  // Column buffer, one sample per antenna. The entry for a row is read one
+  // cycle before the row arrives, which keeps the 64-way multiplexer out of
+  // the lane path; the entry written in that cycle always belongs to an
+  // earlier antenna.
+  reg [23:0] buffer [0:63];
+  reg [23:0] buffer_sample;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [19:0] early_tag = fetch_tag[MEM_LATENCY-1];
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [5:0]  early_antenna = early_tag[19:14];
   wire [23:0] capture_sample = est_rdata[24*data_column +: 24];
-  wire        capture0 = data_valid && data_capture && !data_capture_buffer;
-  wire        capture1 = data_valid && data_capture && data_capture_buffer;
-  wire        rotate0 = data_valid && (data_kind == KIND_SWEEP) && !data_buffer;
-  wire        rotate1 = data_valid && (data_kind == KIND_SWEEP) && data_buffer;
 
   always @(posedge clk) begin
-    if (capture0 || rotate0) begin
-      for (k = 0; k < 63; k = k + 1) begin
-        buffer0[k] <= buffer0[k+1];
-      end
-      buffer0[63] <= capture0 ? capture_sample : buffer0[0];
+    buffer_sample <= buffer[early_antenna];
+    if (data_valid && data_capture) begin
+      buffer[data_antenna] <= capture_sample;
     end
   end
 
-  always @(posedge clk) begin
-    if (capture1 || rotate1) begin
-      for (k = 0; k < 63; k = k + 1) begin
-        buffer1[k] <= buffer1[k+1];
-      end
-      buffer1[63] <= capture1 ? capture_sample : buffer1[0];
-    end
-  end
-
-  wire [23:0] buffer_head = data_buffer ? buffer1[0] : buffer0[0];
-
+  // Lane commands leave in the cycle the row arrives; the lanes register
+  // them on entry.
   genvar lane;
 
   generate
@@ -484,45 +473,33 @@ module csir_cov #(
       wire        used = (data_kind == KIND_DIAG) ? (job < 7'd36) : (data_kind != KIND_SKIP) && (job < 7'd8);
       wire [2:0]  pick_a = (data_kind == KIND_DIAG) ? pair[5:3] : job[2:0];
       wire [2:0]  pick_b = (data_kind == KIND_DIAG) ? pair[2:0] : job[2:0];
-      wire [23:0] sample_a = (data_kind == KIND_SWEEP) ? buffer_head : est_rdata[24*pick_a +: 24];
+      wire [23:0] sample_a = (data_kind == KIND_SWEEP) ? buffer_sample : est_rdata[24*pick_a +: 24];
       wire [23:0] sample_b = est_rdata[24*pick_b +: 24];
-      wire        fire = rst_n && data_valid && used;
+      wire        fire = data_valid && used;
 
-      reg         command_valid;
-      reg [1:0]   command_op;
-      reg [31:0]  command_a;
-      reg [31:0]  command_b;
-
-      always @(posedge clk) begin
-        command_valid <= fire;
-        command_op <= (fire && data_first) ? OP_CLR : OP_MAC;
-        command_a <= fire ? widen(sample_a) : 32'd0;
-        command_b <= fire ? widen(sample_b) : 32'd0;
-      end
-
-      assign lane_valid[lane] = command_valid;
-      assign lane_op[2*lane +: 2] = command_op;
-      assign lane_a[32*lane +: 32] = command_a;
-      assign lane_b[32*lane +: 32] = command_b;
-      assign lane_conj[lane] = command_valid;
+      assign lane_valid[lane] = fire;
+      assign lane_op[2*lane +: 2] = (fire && data_first) ? OP_CLR : OP_MAC;
+      assign lane_a[32*lane +: 32] = fire ? widen(sample_a) : 32'd0;
+      assign lane_b[32*lane +: 32] = fire ? widen(sample_b) : 32'd0;
+      assign lane_conj[lane] = fire;
     end
   endgenerate
 
   // the last command of a pass, followed until its sums show
-  reg [LANE_LATENCY:0] finish_valid;
-  reg [17:0]           finish_tag [0:LANE_LATENCY];
+  reg [LANE_LATENCY:1] finish_valid;
+  reg [12:0]           finish_tag [1:LANE_LATENCY];
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
-      finish_valid <= {(LANE_LATENCY+1){1'b0}};
+      finish_valid <= {LANE_LATENCY{1'b0}};
     end else begin
-      finish_valid <= {finish_valid[LANE_LATENCY-1:0], data_valid && data_tag[17]};
+      finish_valid <= {finish_valid[LANE_LATENCY-1:1], data_valid && data_last};
     end
   end
 
   always @(posedge clk) begin
-    finish_tag[0] <= data_tag;
-    for (k = 1; k <= LANE_LATENCY; k = k + 1) begin
+    finish_tag[1] <= data_tag[12:0];
+    for (k = 2; k <= LANE_LATENCY; k = k + 1) begin
       finish_tag[k] <= finish_tag[k-1];
     end
   end
@@ -532,19 +509,19 @@ module csir_cov #(
   // ---------------------------------------------------------------------
   // hold registers and readout
 
-  // Sums stay below 2^29 in magnitude, so 32 bits of each accumulator hold
+  // Sums stay below 2^29 in magnitude, so 30 bits of each accumulator hold
   // them exactly.
-  reg [32*LANES-1:0] hold_i;
-  reg [32*LANES-1:0] hold_q;
+  reg [30*LANES-1:0] hold_i;
+  reg [30*LANES-1:0] hold_q;
   reg [12:0] hold_tag;
 
   always @(posedge clk) begin
     if (capture_now) begin
       for (k = 0; k < LANES; k = k + 1) begin
-        hold_i[32*k +: 32] <= lane_acc_i[40*k +: 32];
-        hold_q[32*k +: 32] <= lane_acc_q[40*k +: 32];
+        hold_i[30*k +: 30] <= lane_acc_i[40*k +: 30];
+        hold_q[30*k +: 30] <= lane_acc_q[40*k +: 30];
       end
-      hold_tag <= finish_tag[LANE_LATENCY][12:0];
+      hold_tag <= finish_tag[LANE_LATENCY];
     end
   end
 
@@ -576,8 +553,8 @@ module csir_cov #(
   wire [2:0] target_i = (hold_kind == KIND_SWEEP) ? hold_column : (step_mirror ? pair_j : pair_i);
   wire [2:0] target_j = (hold_kind == KIND_SWEEP) ? step_job[2:0] : (step_mirror ? pair_i : pair_j);
   wire [7:0] target_row = {step_block, target_i, target_j[2]};
-  wire [31:0] step_value_i = hold_i[32*step_lane +: 32];
-  wire [31:0] step_value_q = hold_q[32*step_lane +: 32];
+  wire [29:0] step_value_i = hold_i[30*step_lane +: 30];
+  wire [29:0] step_value_q = hold_q[30*step_lane +: 30];
 
   wire power_step = step_fire && step_used && (hold_kind == KIND_POWER);
   wire power_done = step_fire && step_last && (hold_kind == KIND_POWER) && (hold_rows == 2'd0) && (hold_index == {3'd0, LAST_CHUNK});
@@ -618,29 +595,23 @@ module csir_cov #(
   reg [3:0]         exp_try;
   reg [31:0]        scale_sum;
   reg [15:0]        scaled_up;
-  reg [15:0]        scaled_same;
   reg signed [33:0] product;
-  reg signed [33:0] product_lm;
-  reg signed [33:0] product_up;
-  reg signed [33:0] product_same;
-  reg signed [19:0] bound_up;
-  reg signed [19:0] bound_same;
+  reg signed [35:0] bound_up;
+  reg signed [35:0] bound_same;
 
   wire [31:0] scale_constant = (exp_try <= 4'd12) ? (32'd1 << (4'd12 - exp_try)) : 32'd0;
   wire [33:0] scale_wide = {2'b00, scale_sum};
   wire [33:0] scale_shifted = (exp_try <= 4'd12) ? (scale_wide >> (4'd13 - exp_try)) : (scale_wide << (exp_try - 4'd13));
   wire [15:0] scale_result = (scale_shifted > 34'd32767) ? 16'd32767 : scale_shifted[15:0];
 
-  wire signed [16:0] multiply_a = (exp_step == 4'd2) ? {2'b00, lambda} : {1'b0, mu};
-  wire signed [16:0] multiply_b = (exp_step == 4'd2) ? {max_diag_old[15], max_diag_old} : ((exp_step == 4'd4) ? {1'b0, scaled_up} : {1'b0, scaled_same});
+  reg signed [16:0] factor_a;
+  reg signed [16:0] factor_b;
 
-  wire signed [35:0] wide_lm = {{2{product_lm[33]}}, product_lm};
-  wire signed [35:0] wide_up = {{2{product_up[33]}}, product_up};
-  wire signed [35:0] wide_same = {{2{product_same[33]}}, product_same};
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [35:0] bound_sum_up = (wide_lm <<< 2) + (wide_up <<< 1) + 36'sd32768;
-  wire signed [35:0] bound_sum_same = (wide_lm <<< 1) + (wide_same <<< 1) + 36'sd32768;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // bound(E) = rnd(lambda MR 2^(1 + E - Eold) + 2 mu Sd(E), 16), summed in
+  // place and compared on bits 35:16
+  wire signed [35:0] product_wide = {{2{product[33]}}, product};
+  wire signed [19:0] bound_up_rounded = bound_up[35:16];
+  wire signed [19:0] bound_same_rounded = bound_same[35:16];
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
@@ -651,7 +622,7 @@ module csir_cov #(
   end
 
   always @(posedge clk) begin
-    product <= multiply_a * multiply_b;
+    product <= factor_a * factor_b;
   end
 
   always @(posedge clk) begin
@@ -660,6 +631,8 @@ module csir_cov #(
       exp_ready <= 1'b0;
     end else if (exp_start) begin
       exp_step <= 4'd1;
+      factor_a <= {2'b00, lambda};
+      factor_b <= {max_diag_old[15], max_diag_old};
       if (first_hop || (exp_old == 4'd15)) begin
         exp_try <= 4'd15;
       end else begin
@@ -690,31 +663,29 @@ module csir_cov #(
         end
         4'd3: begin
           scale_sum <= {2'b00, max_power} + scale_constant;
-          product_lm <= product;
+          bound_up <= (product_wide <<< 2) + 36'sd32768;
+          bound_same <= (product_wide <<< 1) + 36'sd32768;
+          factor_a <= {1'b0, mu};
+          factor_b <= {1'b0, scaled_up};
           exp_step <= 4'd4;
         end
         4'd4: begin
-          scaled_same <= scale_result;
+          factor_b <= {1'b0, scale_result};
           exp_step <= 4'd5;
         end
         4'd5: begin
-          product_up <= product;
+          bound_up <= bound_up + (product_wide <<< 1);
           exp_step <= 4'd6;
         end
         4'd6: begin
-          product_same <= product;
+          bound_same <= bound_same + (product_wide <<< 1);
           exp_step <= 4'd7;
         end
         4'd7: begin
-          bound_up <= bound_sum_up[35:16];
-          bound_same <= bound_sum_same[35:16];
-          exp_step <= 4'd8;
-        end
-        4'd8: begin
-          if ((exp_old < 4'd15) && (bound_up <= 20'sd16383)) begin
+          if ((exp_old < 4'd15) && (bound_up_rounded <= 20'sd16383)) begin
             exp_new <= exp_old + 4'd1;
             exp_shift <= 2'd2;
-          end else if (bound_same <= 20'sd32766) begin
+          end else if (bound_same_rounded <= 20'sd32766) begin
             exp_new <= exp_old;
             exp_shift <= 2'd1;
           end else if (exp_old > 4'd0) begin
@@ -740,23 +711,25 @@ module csir_cov #(
   reg               round1_valid;
   reg [7:0]         round1_row;
   reg [1:0]         round1_slot;
-  reg signed [35:0] round1_i;
-  reg signed [35:0] round1_q;
+  reg signed [30:0] round1_i;
+  reg signed [30:0] round1_q;
   reg               round2_valid;
   reg [7:0]         round2_row;
   reg [1:0]         round2_slot;
-  reg signed [35:0] round2_i;
-  reg signed [35:0] round2_q;
+  reg signed [30:0] round2_i;
+  reg signed [30:0] round2_q;
   reg               gather_valid;
   reg [7:0]         gather_row;
   reg [1:0]         gather_slot;
   reg [31:0]        gather_sample;
 
-  wire signed [35:0] value_i_wide = {{4{step_value_i[31]}}, step_value_i};
-  wire signed [35:0] value_q_wide = {{4{step_value_q[31]}}, step_value_q};
-  wire signed [35:0] round_constant = (exp_new <= 4'd12) ? (36'sd1 <<< (4'd12 - exp_new)) : 36'sd0;
-  wire signed [35:0] shifted_i = (exp_new <= 4'd12) ? (round2_i >>> (4'd13 - exp_new)) : (round2_i <<< (exp_new - 4'd13));
-  wire signed [35:0] shifted_q = (exp_new <= 4'd12) ? (round2_q >>> (4'd13 - exp_new)) : (round2_q <<< (exp_new - 4'd13));
+  wire signed [30:0] value_i_wide = {step_value_i[29], step_value_i};
+  wire signed [30:0] value_q_wide = {step_value_q[29], step_value_q};
+  wire signed [30:0] round_constant = (exp_new <= 4'd12) ? (31'sd1 <<< (4'd12 - exp_new)) : 31'sd0;
+  wire signed [35:0] round2_i_wide = {{5{round2_i[30]}}, round2_i};
+  wire signed [35:0] round2_q_wide = {{5{round2_q[30]}}, round2_q};
+  wire signed [35:0] shifted_i = (exp_new <= 4'd12) ? (round2_i_wide >>> (4'd13 - exp_new)) : (round2_i_wide <<< (exp_new - 4'd13));
+  wire signed [35:0] shifted_q = (exp_new <= 4'd12) ? (round2_q_wide >>> (4'd13 - exp_new)) : (round2_q_wide <<< (exp_new - 4'd13));
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
@@ -812,7 +785,7 @@ module csir_cov #(
   // never while an earlier update of the same row is still in flight.
   wire rmw_ready = (history_valid[3:1] == 3'd0) && !history_valid[RMW_SPAN] && !hazard;
 
-  wire upstream_empty = !issuing && (fetch_valid == {MEM_LATENCY{1'b0}}) && (finish_valid == {(LANE_LATENCY+1){1'b0}}) && !hold_busy && !round1_valid && !round2_valid && !gather_valid;
+  wire upstream_empty = !issuing && (fetch_valid == {MEM_LATENCY{1'b0}}) && (finish_valid == {LANE_LATENCY{1'b0}}) && !hold_busy && !round1_valid && !round2_valid && !gather_valid;
   wire row_change = gather_valid && open_valid && (gather_row != open_row);
   wire flush_request = running && open_valid && upstream_empty;
   wire emit = (row_change || flush_request) && rmw_ready;
@@ -848,12 +821,12 @@ module csir_cov #(
   // entry k is multiplied in T+4+k, summed in T+5+k, saturated in T+6+k and
   // the row is written back in T+10.
 
-  reg [3:0]  start_mask;
-  reg [31:0] start_value [0:3];
-  reg [7:0]  work_row;
-  reg [3:0]  work_mask;
-  reg [31:0] work_value [0:3];
-  reg [127:0] old_row;
+  reg [3:0]   start_mask;
+  reg [127:0] start_value;
+  reg [3:0]   work_mask;
+  reg [3:0]   work_diag;
+  reg [127:0] work_new;
+  reg [127:0] work_old;
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
@@ -873,33 +846,38 @@ module csir_cov #(
   always @(posedge clk) begin
     if (emit) begin
       start_mask <= open_mask;
-      for (k = 0; k < 4; k = k + 1) begin
-        start_value[k] <= open_value[k];
-      end
+      start_value <= {open_value[3], open_value[2], open_value[1], open_value[0]};
     end
   end
 
-  always @(posedge clk) begin
-    if (history_valid[MEM_LATENCY]) begin
-      old_row <= cov_rdata;
-      work_row <= history_row[MEM_LATENCY];
-      work_mask <= start_mask;
-      for (k = 0; k < 4; k = k + 1) begin
-        work_value[k] <= start_value[k];
-      end
-    end
-  end
+  // the diagonal entry of a row in a diagonal block, one-hot
+  wire [7:0] arrive_row = history_row[MEM_LATENCY];
+  wire [3:0] arrive_block = arrive_row[7:4];
+  wire [2:0] arrive_i = arrive_row[3:1];
+  wire       arrive_diag_block = (arrive_block == 4'd0) || (arrive_block == 4'd4) || (arrive_block == 4'd7) || (arrive_block == 4'd9);
+  wire [3:0] arrive_diag = (arrive_diag_block && (arrive_row[0] == arrive_i[2])) ? (4'b0001 << arrive_i[1:0]) : 4'b0000;
 
-  // entry under multiplication
+  // Entries move down to slot 0 one per cycle, so the multipliers see no
+  // slot multiplexer.
   wire [3:0] entry_select = history_valid[MEM_LATENCY+4:MEM_LATENCY+1];
   wire       entry_active = (entry_select != 4'd0);
   wire [1:0] entry_slot = {entry_select[3] || entry_select[2], entry_select[3] || entry_select[1]};
-  wire [31:0] entry_old = old_row[32*entry_slot +: 32];
-  wire [31:0] entry_new = work_value[entry_slot];
-  wire [3:0] work_block = work_row[7:4];
-  wire [2:0] work_i = work_row[3:1];
-  wire       work_diag_block = (work_block == 4'd0) || (work_block == 4'd4) || (work_block == 4'd7) || (work_block == 4'd9);
-  wire       entry_diag = work_diag_block && (work_row[0] == work_i[2]) && (entry_slot == work_i[1:0]);
+  wire [31:0] entry_old = work_old[31:0];
+  wire [31:0] entry_new = work_new[31:0];
+
+  always @(posedge clk) begin
+    if (history_valid[MEM_LATENCY]) begin
+      work_old <= cov_rdata;
+      work_new <= start_value;
+      work_mask <= start_mask;
+      work_diag <= arrive_diag;
+    end else if (entry_active) begin
+      work_old <= {32'd0, work_old[127:32]};
+      work_new <= {32'd0, work_new[127:32]};
+      work_mask <= {1'b0, work_mask[3:1]};
+      work_diag <= {1'b0, work_diag[3:1]};
+    end
+  end
 
   reg               multiply_valid;
   reg [1:0]         multiply_slot;
@@ -922,8 +900,8 @@ module csir_cov #(
 
   always @(posedge clk) begin
     multiply_slot <= entry_slot;
-    multiply_mask <= work_mask[entry_slot];
-    multiply_diag <= entry_diag;
+    multiply_mask <= work_mask[0];
+    multiply_diag <= work_diag[0];
     multiply_old <= entry_old;
     multiply_new <= entry_new;
     multiply_ri <= $signed({2'b00, lambda}) * $signed(entry_old[15:0]);

@@ -276,55 +276,42 @@ module csir_subspace #(
   wire [15:0] loaded_i = (select_diag && ($signed(loaded_sum) > $signed(17'd32767))) ? 16'h7fff : (select_diag ? loaded_sum[15:0] : select_entry[15:0]);
   wire [31:0] entry_rp = {select_entry[31:16], loaded_i};
 
+  // Lane commands leave from the select registers; the lanes register them
+  // on entry. conj(R[j][i]) B enters as B conj(R[j][i]), so the lane's own
+  // conjugate serves the entries below the stored triangle.
   genvar lane;
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-      wire fire = rst_n && select_valid && ((select_chunk * LANES + lane) < 8);
+      wire fire = select_valid && ((select_chunk * LANES + lane) < 8);
 
-      reg        command_valid;
-      reg [1:0]  command_op;
-      reg [31:0] command_a;
-      reg [31:0] command_b;
-      reg        command_conj;
-
-      // conj(R[j][i]) B enters as B conj(R[j][i]), so the lane's own
-      // conjugate serves the entries below the stored triangle
-      always @(posedge clk) begin
-        command_valid <= fire;
-        command_op <= (fire && select_first) ? OP_CLR : OP_MAC;
-        command_a <= fire ? select_basis[32*lane +: 32] : 32'd0;
-        command_b <= fire ? entry_rp : 32'd0;
-        command_conj <= fire && select_conj;
-      end
-
-      assign lane_valid[lane] = command_valid;
-      assign lane_op[2*lane +: 2] = command_op;
-      assign lane_a[32*lane +: 32] = command_a;
-      assign lane_b[32*lane +: 32] = command_b;
-      assign lane_conj[lane] = command_conj;
+      assign lane_valid[lane] = fire;
+      assign lane_op[2*lane +: 2] = (fire && select_first) ? OP_CLR : OP_MAC;
+      assign lane_a[32*lane +: 32] = fire ? select_basis[32*lane +: 32] : 32'd0;
+      assign lane_b[32*lane +: 32] = fire ? entry_rp : 32'd0;
+      assign lane_conj[lane] = fire && select_conj;
     end
   endgenerate
 
   // ---------------------------------------------------------------------
   // bin results and write-back
 
-  reg [LANE_LATENCY:0] finish_valid;
-  reg                  finish_chunk [0:LANE_LATENCY];
-  reg [4:0]            finish_bin [0:LANE_LATENCY];
+  reg [LANE_LATENCY:1] finish_valid;
+  reg                  finish_chunk [1:LANE_LATENCY];
+  reg [4:0]            finish_bin [1:LANE_LATENCY];
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
-      finish_valid <= {(LANE_LATENCY+1){1'b0}};
+      finish_valid <= {LANE_LATENCY{1'b0}};
     end else begin
-      finish_valid <= {finish_valid[LANE_LATENCY-1:0], select_valid && select_last};
+      finish_valid <= {finish_valid[LANE_LATENCY-1:1], select_valid && select_last};
     end
   end
 
   always @(posedge clk) begin
-    finish_chunk[0] <= select_chunk;
-    finish_bin[0] <= select_bin;
-    for (k = 1; k <= LANE_LATENCY; k = k + 1) begin
+    finish_chunk[1] <= select_chunk;
+    finish_bin[1] <= select_bin;
+    for (k = 2; k <= LANE_LATENCY; k = k + 1) begin
       finish_chunk[k] <= finish_chunk[k-1];
       finish_bin[k] <= finish_bin[k-1];
     end
@@ -375,7 +362,7 @@ module csir_subspace #(
   // ---------------------------------------------------------------------
   // completion
 
-  wire drained = running && !issuing && (fetch_valid == {MEM_LATENCY{1'b0}}) && !select_valid && (finish_valid == {(LANE_LATENCY+1){1'b0}}) && (write_pending == 2'd0);
+  wire drained = running && !issuing && (fetch_valid == {MEM_LATENCY{1'b0}}) && !select_valid && (finish_valid == {LANE_LATENCY{1'b0}}) && (write_pending == 2'd0);
 
   always @(posedge clk) begin
     if (!rst_n) begin
