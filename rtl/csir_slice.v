@@ -416,7 +416,9 @@ module csir_slice #(
   csir_align #(
     .LANES (LANES)
   ) u_align (
-    .samples_done (align_samples_done),
+    .samples_done   (align_samples_done),
+    .rho_i          (seq_rho_i),
+    .rho_q          (seq_rho_q),
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .start          (align_start),
@@ -476,8 +478,8 @@ module csir_slice #(
   csir_cov #(
     .LANES (LANES)
   ) u_cov (
-    .new_exp (cov_exp),
-    .new_max_diag (cov_max_diag),
+    .new_exp        (cov_exp),
+    .new_max_diag   (cov_max_diag),
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .start          (cov_start),
@@ -596,8 +598,8 @@ module csir_slice #(
   csir_gram_schmidt #(
     .LANES (LANES)
   ) u_gram_schmidt (
-    .degenerate (gs_degenerate),
-    .gap_max (gs_gap_max),
+    .degenerate     (gs_degenerate),
+    .gap_max        (gs_gap_max),
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .start          (gs_start),

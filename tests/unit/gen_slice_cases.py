@@ -59,8 +59,8 @@ def write_case(name, config, hops):
         if good:
             beats = model.hop_beats(user, hop_index, restart, samples)
             result = slice_model.process_hop(user, hop_index, restart, samples, config)
-            for tuser, data in model.record_beats(user, hop_index, result["X"]):
-                expect.append(f"{tuser & 0x7F:02x}{data:048x}")
+            for _, data in model.record_beats(user, hop_index, result["X"]):
+                expect.append(f"{(hop_index << 3) | user:02x}{data:048x}")
             status.append(f"{len(result['gs']['degenerate']):02x}")
         else:
             rng = random.Random(len(stim))
