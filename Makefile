@@ -5,6 +5,7 @@
 # make images
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/kit.mk
 
 SHELL := /bin/bash
@@ -22,7 +23,9 @@ export FLOW_DIR = flow
 export CONSTRAINTS_DIR = constraints
 export SIGNOFF_SDC_DIR = /opt/signoff
 
-.PHONY: all slice top images versions clean-slice clean-top FORCE
+comma := ,
+
+.PHONY: all slice top images versions equiv-slice equiv-top clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -91,6 +94,8 @@ csir_top_blackboxes = csir_slice
 
 $(eval $(call synth_rules,csir_slice))
 $(eval $(call synth_rules,csir_top))
+$(eval $(call equiv_rules,csir_slice,slice,clk))
+$(eval $(call equiv_rules,csir_top,top,clk$(comma) clk_reg,two clocks))
 $(foreach block,csir_slice csir_top,$(foreach stage,floorplan place cts route eco,$(eval $(call stage_rules,$(block),$(stage)))))
 
 # Views of the slice for the top: its abstract and one timing model a corner,
@@ -123,12 +128,14 @@ eco-top: build/csir_top/eco.odb
 slice: route-slice
 top: route-top
 
-# pictures of the placed layouts, drawn by OpenROAD from the DEF
+# pictures of the placed layouts, drawn by OpenROAD from the DEF without the
+# power grid, which would hide the cells
 IMAGES = doc/images/csir_slice_place.png doc/images/csir_top_place.png
 images: $(IMAGES)
-doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl
+doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl flow/lib/picture.awk
 	@mkdir -p $(@D)
-	BLOCK=$* DEF=build/$*/place.def IMAGE=$@ BLOCK_LEFS="$($*_block_lefs)" \
+	awk -f flow/lib/picture.awk build/$*/place.def > build/$*/place.image.def
+	BLOCK=$* DEF=build/$*/place.image.def IMAGE=$@ BLOCK_LEFS="$($*_block_lefs)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/lib/image.tcl > build/$*/logs/image.log 2>&1
 
 clean-slice:
