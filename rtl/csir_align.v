@@ -1,0 +1,843 @@
+// Aligns the hop to the user's prediction and writes the record. The phase
+// p comes from rho on lane 0 and the reciprocal square root. The stitch then
+// walks the antennas in pairs: the pair's cq is read from the reference rows,
+// turned into c' = p * cq on the lanes and written back in place, and each
+// record row is made with one lane per bin, as p * y for the hop's bins and
+// as the expansion B c' for the others. The next pair's c' is made while the
+// current pair's rows run, so the lanes never wait for the memory.
+module csir_align #(
+  parameter LANES = 8
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                start,
+  output reg                 done,
+  output reg                 samples_done,
+  input  wire [39:0]         rho_i,
+  input  wire [39:0]         rho_q,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // hop context
+  input  wire [2:0]          hop_user,
+  input  wire [1:0]          hop_index,
+  input  wire                user_valid,
+  input  wire [3:0]          user_exp,
+  input  wire [15:0]         user_max_diag,
+  input  wire [15:0]         cfg_lambda,
+  input  wire [15:0]         cfg_eps,
+  input  wire [15:0]         cfg_delta,
+  input  wire                half,
+
+  // lanes and adder tree
+  output reg  [LANES-1:0]    lane_valid,
+  output reg  [2*LANES-1:0]  lane_op,
+  output reg  [32*LANES-1:0] lane_a,
+  output reg  [32*LANES-1:0] lane_b,
+  output reg  [LANES-1:0]    lane_conj,
+  output wire [2*LANES-1:0]  lane_pshift,
+  output wire [40*LANES-1:0] lane_preload_i,
+  output wire [40*LANES-1:0] lane_preload_q,
+  input  wire [40*LANES-1:0] lane_acc_i,
+  input  wire [40*LANES-1:0] lane_acc_q,
+  input  wire [42:0]         tree_sum_i,
+  input  wire [42:0]         tree_sum_q,
+
+  // reciprocal square root
+  output reg                 rsq_valid,
+  output reg  [39:0]         rsq_x,
+  input  wire                rsq_out_valid,
+  input  wire [15:0]         rsq_m,
+  input  wire [5:0]          rsq_k,
+  input  wire                rsq_zero,
+
+  // basis registers
+  output wire [4:0]          breg_row_addr,
+  input  wire [255:0]        breg_row_data,
+  output wire [2:0]          breg_col_addr,
+  input  wire [1023:0]       breg_col_data,
+
+  // memories
+  output reg                 hop_rd_en,
+  output reg  [6:0]          hop_rd_addr,
+  input  wire [95:0]         hop_rd_data,
+  output reg                 est_ce,
+  output reg                 est_we,
+  output reg  [7:0]          est_addr,
+  output reg  [191:0]        est_wdata,
+  input  wire [191:0]        est_rdata,
+  input  wire                est_grant,
+  output reg                 cov_ce,
+  output reg                 cov_we,
+  output reg  [7:0]          cov_addr,
+  output reg  [127:0]        cov_wdata,
+  input  wire [127:0]        cov_rdata,
+  output wire                bas_ce,
+  output wire                bas_we,
+  output wire [7:0]          bas_addr,
+  output wire [127:0]        bas_wdata,
+  input  wire [127:0]        bas_rdata
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  localparam integer PASSES = (8 + LANES - 1) / LANES;
+  localparam integer CPRIME_STEPS = (16 + LANES - 1) / LANES;
+  localparam integer PASS_FINAL = PASSES - 1;
+  localparam integer CPRIME_FINAL = CPRIME_STEPS - 1;
+  localparam [0:0] PASS_LAST = PASS_FINAL[0:0];
+  localparam [1:0] CPRIME_LAST = CPRIME_FINAL[1:0];
+
+  // operation kinds
+  localparam [2:0] K_SQUARE = 3'd1;
+  localparam [2:0] K_PHASE = 3'd2;
+  localparam [2:0] K_CPRIME = 3'd3;
+  localparam [2:0] K_EXPAND = 3'd4;
+  localparam [2:0] K_HOP = 3'd5;
+
+  // lane commands
+  localparam [1:0] OP_MAC = 2'd0;
+  localparam [1:0] OP_CLR = 2'd1;
+
+  // phases
+  localparam [3:0] A_IDLE = 4'd0;
+  localparam [3:0] A_NORM = 4'd1;
+  localparam [3:0] A_SHIFT = 4'd2;
+  localparam [3:0] A_SCALE = 4'd3;
+  localparam [3:0] A_SQUARE = 4'd4;
+  localparam [3:0] A_SQUARE_WAIT = 4'd5;
+  localparam [3:0] A_RSQ_WAIT = 4'd6;
+  localparam [3:0] A_PHASE = 4'd7;
+  localparam [3:0] A_PHASE_WAIT = 4'd8;
+  localparam [3:0] A_LOAD = 4'd9;
+  localparam [3:0] A_FIRST_CPRIME = 4'd10;
+  localparam [3:0] A_SETTLE = 4'd11;
+  localparam [3:0] A_STITCH = 4'd12;
+  localparam [3:0] A_FINISH = 4'd13;
+
+  integer l;
+  integer m;
+  integer slot;
+  integer bin;
+
+  // unused shared outputs
+  assign lane_pshift = {(2*LANES){1'b0}};
+  assign lane_preload_i = {(40*LANES){1'b0}};
+  assign lane_preload_q = {(40*LANES){1'b0}};
+  assign breg_row_addr = 5'd0;
+  assign bas_ce = 1'b0;
+  assign bas_we = 1'b0;
+  assign bas_addr = 8'd0;
+  assign bas_wdata = 128'd0;
+
+  // c12 sample to c16
+  function [31:0] widen;
+    input [23:0] sample;
+    begin
+      widen = {{4{sample[23]}}, sample[23:12], {4{sample[11]}}, sample[11:0]};
+    end
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // sat12(rnd(value, shift)), shift 11 or 15
+  function [11:0] round12;
+    input [39:0] value;
+    input        wide;
+    reg [28:0] field;
+    reg        half_bit;
+    reg [29:0] sum;
+    begin
+      if (wide) begin
+        field = {value[39], value[39], value[39], value[39], value[39:15]};
+        half_bit = value[14];
+      end else begin
+        field = value[39:11];
+        half_bit = value[10];
+      end
+      sum = {field[28], field} + {29'd0, half_bit};
+      if (!sum[29] && (sum[28:11] != 18'd0)) begin
+        round12 = 12'h7FF;
+      end else if (sum[29] && ((sum[28:11] != 18'h3FFFF) || (sum[10:0] == 11'd0))) begin
+        round12 = 12'h801;
+      end else begin
+        round12 = sum[11:0];
+      end
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // sat16 of a value already shifted down by one less than the rounding shift
+  function [15:0] finish16;
+    input [39:0] value;
+    reg [40:0] sum;
+    reg [39:0] halved;
+    begin
+      sum = {value[39], value} + 41'd1;
+      halved = sum[40:1];
+      if (!halved[39] && (halved[38:15] != 24'd0)) begin
+        finish16 = 16'h7FFF;
+      end else if (halved[39] && ((halved[38:15] != 24'hFFFFFF) || (halved[14:0] == 15'd0))) begin
+        finish16 = 16'h8001;
+      end else begin
+        finish16 = halved[15:0];
+      end
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // hop context
+  reg [3:0]  phase;
+  reg [1:0]  hop;
+  reg [39:0] rho_hold_i;
+  reg [39:0] rho_hold_q;
+
+  // phase from rho
+  reg [39:0] magnitude;
+  reg [4:0]  rho_shift;
+  reg [15:0] rho16_i;
+  reg [15:0] rho16_q;
+  reg        phase_default;
+  reg [15:0] root_m;
+  reg [5:0]  root_k;
+  reg [39:0] phase_stage_i;
+  reg [39:0] phase_stage_q;
+  reg        phase_stage_valid;
+  reg [31:0] p;
+
+  wire [39:0] abs_i = rho_hold_i[39] ? (40'd0 - rho_hold_i) : rho_hold_i;
+  wire [39:0] abs_q = rho_hold_q[39] ? (40'd0 - rho_hold_q) : rho_hold_q;
+
+  // s_r = msb(max(|rho.I|, |rho.Q|)) - 14, at least 0
+  reg [4:0] top_bit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  integer   top_index;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(*) begin
+    top_bit = 5'd0;
+    top_index = 0;
+    for (l = 15; l < 40; l = l + 1) begin
+      if (magnitude[l]) begin
+        top_index = l - 14;
+      end
+    end
+    top_bit = top_index[4:0];
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [39:0] shifted_i = $signed(rho_hold_i) >>> rho_shift;
+  wire [39:0] shifted_q = $signed(rho_hold_q) >>> rho_shift;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // stitch counters
+  reg [4:0] pair;
+  reg       odd;
+  reg [1:0] row;
+  reg [0:0] pass;
+  reg [2:0] term;
+  reg       cprime_section;
+  reg [1:0] cprime_step;
+  reg [3:0] wait_count;
+
+  // operation in the generator
+  reg       gen_valid;
+  reg [2:0] gen_kind;
+  reg       gen_first;
+  reg       gen_row_done;
+  reg       gen_pair_first;
+  reg       gen_samples_next;
+
+  // operation waiting to issue, then at the lanes
+  reg       op0_valid;
+  reg [2:0] op0_kind;
+  reg       op0_first;
+  reg       op0_row_done;
+  reg       op0_pair_first;
+  reg       op0_samples_next;
+  reg [5:0] op0_antenna;
+  reg [1:0] op0_row;
+  reg [0:0] op0_pass;
+  reg [2:0] op0_term;
+  reg [1:0] op0_step;
+  reg       op1_valid;
+  reg [2:0] op1_kind;
+  reg       op1_first;
+  reg       op1_row_done;
+  reg [5:0] op1_antenna;
+  reg [1:0] op1_row;
+  reg [0:0] op1_pass;
+  reg [2:0] op1_term;
+  reg [1:0] op1_step;
+
+  // operations on their way back from the lanes
+  reg       d1_valid;
+  reg [2:0] d1_kind;
+  reg       d1_row_done;
+  reg [5:0] d1_antenna;
+  reg [1:0] d1_row;
+  reg [0:0] d1_pass;
+  reg [1:0] d1_step;
+  reg       d2_valid;
+  reg [2:0] d2_kind;
+  reg       d2_row_done;
+  reg [5:0] d2_antenna;
+  reg [1:0] d2_row;
+  reg [0:0] d2_pass;
+  reg [1:0] d2_step;
+  reg       d3_valid;
+  reg [2:0] d3_kind;
+  reg       d3_row_done;
+  reg [5:0] d3_antenna;
+  reg [1:0] d3_row;
+  reg [0:0] d3_pass;
+  reg [1:0] d3_step;
+
+  // coefficient words of a pair, hop samples of an antenna, the record row
+  reg [383:0] coefficients;
+  reg [383:0] current;
+  reg [191:0] samples;
+  reg [191:0] record_row;
+
+  // memory sequencers
+  reg       pair_busy;
+  reg [2:0] pair_count;
+  reg [4:0] pair_index;
+  reg [3:0] pair_tag;
+  reg [1:0] pair_part [0:3];
+  reg       samples_busy;
+  reg       samples_count;
+  reg [5:0] samples_antenna;
+  reg [3:0] samples_tag;
+  reg [3:0] samples_last;
+
+  wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid;
+  wire hop_row = (row == hop);
+  wire row_end = hop_row || (term == 3'd7);
+  wire pass_end = (pass == PASS_LAST);
+
+  // operation generator
+  always @(*) begin
+    gen_valid = 1'b0;
+    gen_kind = K_EXPAND;
+    gen_first = 1'b0;
+    gen_row_done = 1'b0;
+    gen_pair_first = 1'b0;
+    gen_samples_next = 1'b0;
+    case (phase)
+      A_SQUARE: begin
+        gen_valid = 1'b1;
+        gen_kind = K_SQUARE;
+      end
+      A_PHASE: begin
+        gen_valid = 1'b1;
+        gen_kind = K_PHASE;
+      end
+      A_FIRST_CPRIME: begin
+        gen_valid = (wait_count == 4'd0);
+        gen_kind = K_CPRIME;
+      end
+      A_STITCH: begin
+        gen_valid = 1'b1;
+        if (cprime_section) begin
+          gen_kind = K_CPRIME;
+        end else begin
+          gen_kind = hop_row ? K_HOP : K_EXPAND;
+          gen_first = (term == 3'd0);
+          gen_row_done = row_end && pass_end;
+          gen_pair_first = !odd && (row == 2'd0) && (pass == 1'b0) && (term == 3'd0);
+          gen_samples_next = hop_row && pass_end;
+        end
+      end
+      default: begin
+        gen_valid = 1'b0;
+      end
+    endcase
+  end
+
+  wire gen_take = gen_valid;
+  wire pair_start = op0_valid && op0_pair_first;
+
+  // phase and counters
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= A_IDLE;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (phase)
+        A_IDLE: begin
+          if (start) begin
+            phase <= A_NORM;
+          end
+        end
+        A_NORM: begin
+          phase <= A_SHIFT;
+        end
+        A_SHIFT: begin
+          phase <= A_SCALE;
+        end
+        A_SCALE: begin
+          phase <= A_SQUARE;
+        end
+        A_SQUARE: begin
+          phase <= A_SQUARE_WAIT;
+        end
+        A_SQUARE_WAIT: begin
+          if (d3_valid && (d3_kind == K_SQUARE)) begin
+            phase <= A_RSQ_WAIT;
+          end
+        end
+        A_RSQ_WAIT: begin
+          if (rsq_out_valid) begin
+            phase <= A_PHASE;
+          end
+        end
+        A_PHASE: begin
+          phase <= A_PHASE_WAIT;
+        end
+        A_PHASE_WAIT: begin
+          if (phase_stage_valid) begin
+            phase <= A_LOAD;
+            wait_count <= 4'd8;
+          end
+        end
+        A_LOAD: begin
+          wait_count <= wait_count - 4'd1;
+          if (wait_count == 4'd1) begin
+            phase <= A_FIRST_CPRIME;
+            cprime_step <= 2'd0;
+            wait_count <= 4'd0;
+          end
+        end
+        A_FIRST_CPRIME: begin
+          cprime_step <= cprime_step + 2'd1;
+          if (cprime_step == CPRIME_LAST) begin
+            phase <= A_SETTLE;
+            wait_count <= 4'd4;
+          end
+        end
+        A_SETTLE: begin
+          wait_count <= wait_count - 4'd1;
+          if (wait_count == 4'd1) begin
+            phase <= A_STITCH;
+            pair <= 5'd0;
+            odd <= 1'b0;
+            row <= 2'd0;
+            pass <= 1'b0;
+            term <= 3'd0;
+            cprime_section <= 1'b0;
+            cprime_step <= 2'd0;
+          end
+        end
+        A_STITCH: begin
+          if (cprime_section) begin
+            cprime_step <= cprime_step + 2'd1;
+            if (cprime_step == CPRIME_LAST) begin
+              cprime_section <= 1'b0;
+              cprime_step <= 2'd0;
+            end
+          end else begin
+            term <= term + 3'd1;
+            if (row_end) begin
+              term <= 3'd0;
+              pass <= pass + 1'b1;
+              if (pass_end) begin
+                pass <= 1'b0;
+                row <= row + 2'd1;
+                if (row == 2'd3) begin
+                  odd <= !odd;
+                  if (odd) begin
+                    pair <= pair + 5'd1;
+                    if (pair == 5'd31) begin
+                      phase <= A_FINISH;
+                    end
+                  end else if (pair != 5'd31) begin
+                    cprime_section <= 1'b1;
+                  end
+                end
+              end
+            end
+          end
+        end
+        A_FINISH: begin
+          if (pipe_empty && !pair_busy) begin
+            phase <= A_IDLE;
+            done <= 1'b1;
+          end
+        end
+        default: begin
+          phase <= A_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // hop context and the phase p
+  always @(posedge clk) begin
+    if (start && (phase == A_IDLE)) begin
+      hop <= hop_index;
+      rho_hold_i <= rho_i;
+      rho_hold_q <= rho_q;
+    end
+    if (phase == A_NORM) begin
+      magnitude <= (abs_i > abs_q) ? abs_i : abs_q;
+    end
+    if (phase == A_SHIFT) begin
+      rho_shift <= top_bit;
+    end
+    if (phase == A_SCALE) begin
+      rho16_i <= shifted_i[15:0];
+      rho16_q <= shifted_q[15:0];
+    end
+  end
+
+  // issue stage
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      op0_valid <= 1'b0;
+      op1_valid <= 1'b0;
+    end else begin
+      op0_valid <= gen_take;
+      op1_valid <= op0_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    op0_kind <= gen_kind;
+    op0_first <= gen_first;
+    op0_row_done <= gen_row_done;
+    op0_pair_first <= gen_pair_first;
+    op0_samples_next <= gen_samples_next;
+    op0_antenna <= {pair, odd};
+    op0_row <= row;
+    op0_pass <= pass;
+    op0_term <= term;
+    op0_step <= cprime_step;
+    op1_kind <= op0_kind;
+    op1_first <= op0_first;
+    op1_row_done <= op0_row_done;
+    op1_antenna <= op0_antenna;
+    op1_row <= op0_row;
+    op1_pass <= op0_pass;
+    op1_term <= op0_term;
+    op1_step <= op0_step;
+  end
+
+  // return pipeline
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+      d2_valid <= 1'b0;
+      d3_valid <= 1'b0;
+    end else begin
+      d1_valid <= op1_valid;
+      d2_valid <= d1_valid;
+      d3_valid <= d2_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    d1_kind <= op1_kind;
+    d1_row_done <= op1_row_done;
+    d1_antenna <= op1_antenna;
+    d1_row <= op1_row;
+    d1_pass <= op1_pass;
+    d1_step <= op1_step;
+    d2_kind <= d1_kind;
+    d2_row_done <= d1_row_done;
+    d2_antenna <= d1_antenna;
+    d2_row <= d1_row;
+    d2_pass <= d1_pass;
+    d2_step <= d1_step;
+    d3_kind <= d2_kind;
+    d3_row_done <= d2_row_done;
+    d3_antenna <= d2_antenna;
+    d3_row <= d2_row;
+    d3_pass <= d2_pass;
+    d3_step <= d2_step;
+  end
+
+  // basis column for the operation about to issue
+  assign breg_col_addr = (op0_valid && (op0_kind == K_EXPAND)) ? op0_term : 3'd0;
+
+  // lane commands
+  reg [31:0] coefficient;
+
+  always @(*) begin
+    coefficient = widen(current[24*{op1_antenna[0], op1_term} +: 24]);
+    lane_valid = {LANES{1'b0}};
+    lane_op = {(2*LANES){1'b0}};
+    lane_a = {(32*LANES){1'b0}};
+    lane_b = {(32*LANES){1'b0}};
+    lane_conj = {LANES{1'b0}};
+    slot = 0;
+    bin = 0;
+    if (op1_valid) begin
+      for (l = 0; l < LANES; l = l + 1) begin
+        slot = {30'd0, op1_step} * LANES + l;
+        bin = {31'd0, op1_pass} * LANES + l;
+        lane_valid[l] = (l == 0) || ((op1_kind != K_SQUARE) && (op1_kind != K_PHASE));
+        lane_op[2*l +: 2] = OP_CLR;
+        case (op1_kind)
+          K_SQUARE: begin
+            if (l == 0) begin
+              lane_a[32*l +: 32] = {rho16_q, rho16_i};
+              lane_b[32*l +: 32] = {rho16_q, rho16_i};
+              lane_conj[l] = 1'b1;
+            end
+          end
+          K_PHASE: begin
+            if (l == 0) begin
+              lane_a[32*l +: 32] = {16'd0, root_m};
+              lane_b[32*l +: 32] = {rho16_q, rho16_i};
+              lane_conj[l] = 1'b1;
+            end
+          end
+          K_CPRIME: begin
+            if (slot < 16) begin
+              lane_a[32*l +: 32] = widen(coefficients[24*slot +: 24]);
+              lane_b[32*l +: 32] = p;
+            end
+          end
+          K_HOP: begin
+            if (bin < 8) begin
+              lane_a[32*l +: 32] = widen(samples[24*bin +: 24]);
+              lane_b[32*l +: 32] = p;
+            end
+          end
+          default: begin
+            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
+            if (bin < 8) begin
+              lane_a[32*l +: 32] = breg_col_data[32*(8*op1_row + bin) +: 32];
+              lane_b[32*l +: 32] = coefficient;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // lane results, rounded to c12
+  wire        wide_round = (d3_kind != K_EXPAND);
+  wire [23:0] rounded [0:LANES-1];
+
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_round
+      assign rounded[lane] = {round12(lane_acc_q[40*lane +: 40], wide_round), round12(lane_acc_i[40*lane +: 40], wide_round)};
+    end
+  endgenerate
+
+  // A pass is complete when its last term comes back, and a row with its
+  // last pass, which then goes to the estimates memory.
+  reg d1_term_last;
+  reg d2_term_last;
+  reg d3_term_last;
+
+  always @(posedge clk) begin
+    d1_term_last <= (op1_kind == K_HOP) || (op1_term == 3'd7);
+    d2_term_last <= d1_term_last;
+    d3_term_last <= d2_term_last;
+  end
+
+  wire pass_ready = d3_valid && ((d3_kind == K_HOP) || ((d3_kind == K_EXPAND) && d3_term_last));
+  wire row_ready = pass_ready && d3_row_done;
+
+  reg [191:0] row_merged;
+
+  always @(*) begin
+    row_merged = record_row;
+    for (m = 0; m < LANES; m = m + 1) begin
+      if (({31'd0, d3_pass} * LANES + m) < 8) begin
+        row_merged[24*({31'd0, d3_pass} * LANES + m) +: 24] = rounded[m];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pass_ready) begin
+      record_row <= row_merged;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      est_ce <= 1'b0;
+      est_we <= 1'b0;
+      est_addr <= 8'd0;
+      est_wdata <= 192'd0;
+    end else begin
+      est_ce <= row_ready;
+      est_we <= row_ready;
+      est_addr <= row_ready ? {d3_antenna, d3_row} : 8'd0;
+      est_wdata <= row_ready ? row_merged : 192'd0;
+    end
+  end
+
+  // coefficient word: reference rows as they arrive, then c' in place
+  wire capture_cprime = d3_valid && (d3_kind == K_CPRIME);
+
+  always @(posedge clk) begin
+    for (m = 0; m < LANES; m = m + 1) begin
+      if (capture_cprime && (({30'd0, d3_step} * LANES + m) < 16)) begin
+        coefficients[24*({30'd0, d3_step} * LANES + m) +: 24] <= rounded[m];
+      end
+    end
+    if (pair_tag[3]) begin
+      coefficients[128*pair_part[3] +: 128] <= cov_rdata;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pair_start) begin
+      current <= coefficients;
+    end
+  end
+
+  // P, then the reciprocal square root, then p
+  wire [39:0] acc0_i = lane_acc_i[39:0];
+  wire [39:0] acc0_q = lane_acc_q[39:0];
+  wire [5:0]  stage_shift = root_k - 6'd1;
+
+  always @(posedge clk) begin
+    if (d3_valid && (d3_kind == K_SQUARE)) begin
+      phase_default <= (rho_shift == 5'd0) && (acc0_i[31:16] == 16'd0);
+    end
+    if (rsq_out_valid && (phase == A_RSQ_WAIT)) begin
+      root_m <= rsq_m;
+      root_k <= rsq_k;
+    end
+    if (d3_valid && (d3_kind == K_PHASE)) begin
+      phase_stage_i <= $signed(acc0_i) >>> stage_shift;
+      phase_stage_q <= $signed(acc0_q) >>> stage_shift;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      phase_stage_valid <= 1'b0;
+    end else begin
+      phase_stage_valid <= d3_valid && (d3_kind == K_PHASE);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (phase_stage_valid) begin
+      p <= phase_default ? {16'd0, 16'h7FFF} : {finish16(phase_stage_q), finish16(phase_stage_i)};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rsq_valid <= 1'b0;
+      rsq_x <= 40'd0;
+    end else begin
+      rsq_valid <= d3_valid && (d3_kind == K_SQUARE);
+      rsq_x <= (d3_valid && (d3_kind == K_SQUARE)) ? {8'd0, acc0_i[31:0]} : 40'd0;
+    end
+  end
+
+  // Pair sequencer: c' of the pair just taken into use goes back to its
+  // reference rows, and cq of the next pair is read.
+  reg pair_read_ok;
+
+  wire load_first = (phase == A_PHASE_WAIT) && phase_stage_valid;
+  wire pair_writes = pair_busy && (pair_count < 3'd3);
+  wire pair_reads = pair_busy && (pair_count >= 3'd3) && pair_read_ok;
+  wire [1:0] pair_part_now = pair_count[1:0] - ((pair_count >= 3'd3) ? 2'd3 : 2'd0);
+  wire [4:0] pair_target = pair_writes ? pair_index : pair_index + 5'd1;
+  wire [7:0] pair_row = 8'd160 + 8'd3 * {3'd0, pair_target} + {6'd0, pair_part_now};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pair_busy <= 1'b0;
+      pair_tag <= 4'd0;
+    end else begin
+      pair_tag <= {pair_tag[2:0], pair_reads};
+      if (load_first) begin
+        pair_busy <= 1'b1;
+        pair_count <= 3'd3;
+        pair_index <= 5'd31;
+        pair_read_ok <= 1'b1;
+      end else if (pair_start) begin
+        pair_busy <= 1'b1;
+        pair_count <= 3'd0;
+        pair_index <= op0_antenna[5:1];
+        pair_read_ok <= (op0_antenna[5:1] != 5'd31);
+      end else if (pair_busy) begin
+        pair_count <= pair_count + 3'd1;
+        if (pair_count == 3'd5) begin
+          pair_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    pair_part[0] <= pair_part_now;
+    pair_part[1] <= pair_part[0];
+    pair_part[2] <= pair_part[1];
+    pair_part[3] <= pair_part[2];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cov_ce <= 1'b0;
+      cov_we <= 1'b0;
+      cov_addr <= 8'd0;
+      cov_wdata <= 128'd0;
+    end else begin
+      cov_ce <= pair_writes || pair_reads;
+      cov_we <= pair_writes;
+      cov_addr <= (pair_writes || pair_reads) ? pair_row : 8'd0;
+      cov_wdata <= pair_writes ? current[128*pair_part_now +: 128] : 128'd0;
+    end
+  end
+
+  // Hop samples of the next antenna, read once its predecessor's hop row
+  // has issued. The last antenna's arrival frees the ping-pong half.
+  wire samples_start = load_first || (op0_valid && op0_samples_next && (op0_antenna != 6'd63));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      samples_busy <= 1'b0;
+      samples_tag <= 4'd0;
+      samples_last <= 4'd0;
+      samples_done <= 1'b0;
+    end else begin
+      samples_tag <= {samples_tag[2:0], samples_busy};
+      samples_last <= {samples_last[2:0], samples_busy && samples_count && (samples_antenna == 6'd63)};
+      samples_done <= samples_last[3];
+      if (samples_start) begin
+        samples_busy <= 1'b1;
+        samples_count <= 1'b0;
+        samples_antenna <= load_first ? 6'd0 : op0_antenna + 6'd1;
+      end else if (samples_busy) begin
+        samples_count <= 1'b1;
+        if (samples_count) begin
+          samples_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  reg [3:0] samples_half;
+
+  always @(posedge clk) begin
+    samples_half <= {samples_half[2:0], samples_count};
+    if (samples_tag[3]) begin
+      samples[96*samples_half[3] +: 96] <= hop_rd_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hop_rd_en <= 1'b0;
+      hop_rd_addr <= 7'd0;
+    end else begin
+      hop_rd_en <= samples_busy;
+      hop_rd_addr <= samples_busy ? {samples_antenna, samples_count} : 7'd0;
+    end
+  end
+
+endmodule
