@@ -1,0 +1,6 @@
++incdir+tests/unit
+tests/unit/csir_align_tb.sv
+rtl/csir_align.v
+rtl/csir_mac_lane.v
+rtl/csir_adder_tree.v
+rtl/csir_basis_regs.v

@@ -1,0 +1,442 @@
+// Align engine on real MAC lanes and basis registers, with behavioural
+// memories and reciprocal square root, checked bit-exactly against the
+// model's vectors: p, the c' rows and every sample of the record
+`timescale 1ns/1ps
+module csir_align_tb;
+
+  parameter LANES = 8;
+  localparam MAX_VECTORS = 16;
+  localparam RSQRT_LATENCY = 12;
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+
+  always #0.476 clk = ~clk;
+
+  // engine ports
+  reg          start = 1'b0;
+  wire         done;
+  wire         samples_done;
+  reg  [39:0]  rho_i = 40'd0;
+  reg  [39:0]  rho_q = 40'd0;
+  reg  [1:0]   hop_index = 2'd0;
+
+  wire [LANES-1:0]    lane_valid;
+  wire [2*LANES-1:0]  lane_op;
+  wire [32*LANES-1:0] lane_a;
+  wire [32*LANES-1:0] lane_b;
+  wire [LANES-1:0]    lane_conj;
+  wire [2*LANES-1:0]  lane_pshift;
+  wire [40*LANES-1:0] lane_preload_i;
+  wire [40*LANES-1:0] lane_preload_q;
+  wire [40*LANES-1:0] lane_acc_i;
+  wire [40*LANES-1:0] lane_acc_q;
+  wire [42:0]         tree_sum_i;
+  wire [42:0]         tree_sum_q;
+  wire                rsq_valid;
+  wire [39:0]         rsq_x;
+  reg                 rsq_out_valid;
+  reg  [15:0]         rsq_m;
+  reg  [5:0]          rsq_k;
+  reg                 rsq_zero;
+  wire [4:0]          breg_row_addr;
+  wire [2:0]          breg_col_addr;
+  wire [255:0]        breg_row_data;
+  wire [1023:0]       breg_col_data;
+  wire                hop_rd_en;
+  wire [6:0]          hop_rd_addr;
+  reg  [95:0]         hop_rd_data;
+  wire                est_ce;
+  wire                est_we;
+  wire [7:0]          est_addr;
+  wire [191:0]        est_wdata;
+  wire                cov_ce;
+  wire                cov_we;
+  wire [7:0]          cov_addr;
+  wire [127:0]        cov_wdata;
+  reg  [127:0]        cov_rdata;
+  wire                bas_ce;
+  wire                bas_we;
+  wire [7:0]          bas_addr;
+  wire [127:0]        bas_wdata;
+
+  csir_align #(.LANES(LANES)) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (start),
+    .done           (done),
+    .samples_done   (samples_done),
+    .rho_i          (rho_i),
+    .rho_q          (rho_q),
+    .hop_user       (3'd2),
+    .hop_index      (hop_index),
+    .user_valid     (1'b1),
+    .user_exp       (4'd0),
+    .user_max_diag  (16'd0),
+    .cfg_lambda     (16'h7800),
+    .cfg_eps        (16'h0400),
+    .cfg_delta      (16'h0040),
+    .half           (1'b1),
+    .lane_valid     (lane_valid),
+    .lane_op        (lane_op),
+    .lane_a         (lane_a),
+    .lane_b         (lane_b),
+    .lane_conj      (lane_conj),
+    .lane_pshift    (lane_pshift),
+    .lane_preload_i (lane_preload_i),
+    .lane_preload_q (lane_preload_q),
+    .lane_acc_i     (lane_acc_i),
+    .lane_acc_q     (lane_acc_q),
+    .tree_sum_i     (tree_sum_i),
+    .tree_sum_q     (tree_sum_q),
+    .rsq_valid      (rsq_valid),
+    .rsq_x          (rsq_x),
+    .rsq_out_valid  (rsq_out_valid),
+    .rsq_m          (rsq_m),
+    .rsq_k          (rsq_k),
+    .rsq_zero       (rsq_zero),
+    .breg_row_addr  (breg_row_addr),
+    .breg_row_data  (breg_row_data),
+    .breg_col_addr  (breg_col_addr),
+    .breg_col_data  (breg_col_data),
+    .hop_rd_en      (hop_rd_en),
+    .hop_rd_addr    (hop_rd_addr),
+    .hop_rd_data    (hop_rd_data),
+    .est_ce         (est_ce),
+    .est_we         (est_we),
+    .est_addr       (est_addr),
+    .est_wdata      (est_wdata),
+    .est_rdata      (192'd0),
+    .est_grant      (1'b1),
+    .cov_ce         (cov_ce),
+    .cov_we         (cov_we),
+    .cov_addr       (cov_addr),
+    .cov_wdata      (cov_wdata),
+    .cov_rdata      (cov_rdata),
+    .bas_ce         (bas_ce),
+    .bas_we         (bas_we),
+    .bas_addr       (bas_addr),
+    .bas_wdata      (bas_wdata),
+    .bas_rdata      (128'd0)
+  );
+
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+      csir_mac_lane u_lane (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .valid     (lane_valid[lane]),
+        .op        (lane_op[2*lane +: 2]),
+        .a         (lane_a[32*lane +: 32]),
+        .b         (lane_b[32*lane +: 32]),
+        .conj_b    (lane_conj[lane]),
+        .pshift    (lane_pshift[2*lane +: 2]),
+        .preload_i (lane_preload_i[40*lane +: 40]),
+        .preload_q (lane_preload_q[40*lane +: 40]),
+        .acc_i     (lane_acc_i[40*lane +: 40]),
+        .acc_q     (lane_acc_q[40*lane +: 40])
+      );
+    end
+  endgenerate
+
+  csir_adder_tree #(.LANES(LANES)) u_tree (
+    .clk   (clk),
+    .acc_i (lane_acc_i),
+    .acc_q (lane_acc_q),
+    .sum_i (tree_sum_i),
+    .sum_q (tree_sum_q)
+  );
+
+  // basis registers, loaded before each vector as the sequencer does
+  reg         breg_wr_en = 1'b0;
+  reg [5:0]   breg_wr_addr = 6'd0;
+  reg [127:0] breg_wr_data = 128'd0;
+
+  csir_basis_regs u_breg (
+    .clk      (clk),
+    .wr_en    (breg_wr_en),
+    .wr_addr  (breg_wr_addr),
+    .wr_data  (breg_wr_data),
+    .row_addr (breg_row_addr),
+    .row_data (breg_row_data),
+    .col_addr (breg_col_addr),
+    .col_data (breg_col_data)
+  );
+
+  `include "csir_rsqrt_model.svh"
+
+  // Reciprocal square root stand-in with the unit's fixed latency
+  reg [22:0] rsq_pipe [0:RSQRT_LATENCY-1];
+  reg        rsq_pipe_valid [0:RSQRT_LATENCY-1];
+
+  always @(posedge clk) begin
+    rsq_pipe_valid[0] <= rsq_valid;
+    rsq_pipe[0] <= rsq_valid ? rsqrt_reference(rsq_x) : 23'd0;
+    for (int stage = 1; stage < RSQRT_LATENCY; stage++) begin
+      rsq_pipe_valid[stage] <= rsq_pipe_valid[stage - 1];
+      rsq_pipe[stage] <= rsq_pipe[stage - 1];
+    end
+  end
+
+  always @(*) begin
+    rsq_out_valid = rsq_pipe_valid[RSQRT_LATENCY-1];
+    rsq_m = rsq_pipe[RSQRT_LATENCY-1][15:0];
+    rsq_k = rsq_pipe[RSQRT_LATENCY-1][21:16];
+    rsq_zero = rsq_pipe[RSQRT_LATENCY-1][22];
+  end
+
+  // Memories as the router presents them: request registered, macro, read
+  // data registered, so data show three cycles after the address.
+  reg [95:0]  hop_mem [0:127];
+  reg [127:0] cov_mem [0:255];
+  reg [191:0] est_mem [0:255];
+  int         est_writes [0:255];
+
+  reg         hop_req_en = 1'b0;
+  reg [6:0]   hop_req_addr;
+  reg [95:0]  hop_macro_out;
+  reg         cov_req_ce = 1'b0;
+  reg         cov_req_we = 1'b0;
+  reg [7:0]   cov_req_addr;
+  reg [127:0] cov_req_wdata;
+  reg [127:0] cov_macro_out;
+  reg         est_req_we = 1'b0;
+  reg [7:0]   est_req_addr;
+  reg [191:0] est_req_wdata;
+
+  always @(posedge clk) begin
+    hop_req_en <= hop_rd_en;
+    hop_req_addr <= hop_rd_addr;
+    if (hop_req_en) begin
+      hop_macro_out <= hop_mem[hop_req_addr];
+    end else begin
+      hop_macro_out <= {96{1'bx}};
+    end
+    hop_rd_data <= hop_macro_out;
+  end
+
+  always @(posedge clk) begin
+    cov_req_ce <= cov_ce;
+    cov_req_we <= cov_we;
+    cov_req_addr <= cov_addr;
+    cov_req_wdata <= cov_wdata;
+    if (cov_req_ce) begin
+      if (cov_req_we) begin
+        cov_mem[cov_req_addr] <= cov_req_wdata;
+      end
+      cov_macro_out <= cov_mem[cov_req_addr];
+    end else begin
+      cov_macro_out <= {128{1'bx}};
+    end
+    cov_rdata <= cov_macro_out;
+  end
+
+  always @(posedge clk) begin
+    est_req_we <= est_ce && est_we;
+    est_req_addr <= est_addr;
+    est_req_wdata <= est_wdata;
+    if (est_req_we) begin
+      est_mem[est_req_addr] <= est_req_wdata;
+      est_writes[est_req_addr] <= est_writes[est_req_addr] + 1;
+    end
+  end
+
+  // vectors
+  reg [159:0] params [0:MAX_VECTORS];
+  reg [31:0]  basis [0:256*MAX_VECTORS-1];
+  reg [95:0]  hop [0:128*MAX_VECTORS-1];
+  reg [127:0] cov_fit [0:256*MAX_VECTORS-1];
+  reg [127:0] cov_align [0:256*MAX_VECTORS-1];
+  reg [191:0] record [0:256*MAX_VECTORS-1];
+
+  int errors = 0;
+  int checks = 0;
+  int vector = 0;
+  bit busy = 1'b0;
+
+  task automatic check(input string what, input logic [63:0] got, input logic [63:0] want);
+    checks++;
+    if (got !== want) begin
+      errors++;
+      if (errors <= 20) begin
+        $display("FAIL: vector %0d %s = %h, expected %h", vector, what, got, want);
+      end
+    end
+  endtask
+
+  // shared outputs are zero while idle, ports the engine does not own always
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (!busy && ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0)
+                    || rsq_valid || (rsq_x != 0) || (breg_col_addr != 0) || hop_rd_en || (hop_rd_addr != 0)
+                    || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we
+                    || (cov_addr != 0) || (cov_wdata != 0))) begin
+        errors++;
+        $display("FAIL: a shared output is not zero while idle at %0t", $time);
+      end
+      if ((lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || (breg_row_addr != 0)
+          || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
+        errors++;
+        $display("FAIL: a port the engine does not own is driven at %0t", $time);
+      end
+    end
+  end
+
+  // p when the stitch starts, the hop samples released once after their last read
+  localparam [3:0] A_LOAD = 4'd9;
+
+  int run_cycles = 0;
+  int done_cycles = 0;
+  int phase_cycles = 0;
+  int release_count = 0;
+  int release_cycle = 0;
+  int last_read_cycle = 0;
+  reg [3:0] last_phase = 4'd0;
+
+  always @(posedge clk) begin
+    run_cycles <= start ? 0 : run_cycles + 1;
+    if (done) begin
+      done_cycles = run_cycles;
+    end
+    if (busy) begin
+      last_phase <= dut.phase;
+      if ((dut.phase == A_LOAD) && (last_phase != A_LOAD)) begin
+        phase_cycles = run_cycles;
+        check("p", dut.p, params[vector + 1][63:32]);
+      end
+      if (hop_rd_en) begin
+        last_read_cycle = run_cycles;
+        if (release_count != 0) begin
+          errors++;
+          $display("FAIL: vector %0d hop samples read after their release at %0t", vector, $time);
+        end
+      end
+      if (samples_done) begin
+        release_count++;
+        release_cycle = run_cycles;
+      end
+    end
+  end
+
+  initial begin
+    string folder;
+    int count;
+    int flip;
+    int row_errors;
+    int total;
+    int cycles;
+
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases/engine_fit";
+    end
+    $readmemh({folder, "/params.hex"}, params);
+    $readmemh({folder, "/basis.hex"}, basis);
+    $readmemh({folder, "/hop.hex"}, hop);
+    $readmemh({folder, "/cov_fit.hex"}, cov_fit);
+    $readmemh({folder, "/cov_align.hex"}, cov_align);
+    $readmemh({folder, "/record.hex"}, record);
+    count = params[0][31:0];
+    if ((count < 1) || (count > MAX_VECTORS)) begin
+      $fatal(1, "FAIL: no vectors read from %s", folder);
+    end
+
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+
+    total = 0;
+    for (vector = 0; vector < count; vector++) begin
+      automatic bit [159:0] p = params[vector + 1];
+
+      for (int r = 0; r < 256; r++) begin
+        cov_mem[r] = cov_fit[256*vector + r];
+        est_mem[r] = {192{1'bx}};
+        est_writes[r] = 0;
+      end
+      for (int r = 0; r < 128; r++) begin
+        hop_mem[r] = hop[128*vector + r];
+      end
+      // a deliberately wrong input, to see the bench fail
+      if ($value$plusargs("corrupt=%d", flip) && (flip == vector)) begin
+        hop_mem[77][30] = !hop_mem[77][30];
+        $display("corrupting hop beat 77 of vector %0d", vector);
+      end
+      for (int r = 0; r < 64; r++) begin
+        @(posedge clk);
+        breg_wr_en <= 1'b1;
+        breg_wr_addr <= r[5:0];
+        for (int e = 0; e < 4; e++) begin
+          breg_wr_data[32*e +: 32] <= basis[256*vector + 8*(r >> 1) + 4*(r & 1) + e];
+        end
+      end
+      @(posedge clk);
+      breg_wr_en <= 1'b0;
+
+      hop_index <= p[1:0];
+      rho_i <= p[103:64];
+      rho_q <= p[143:104];
+      release_count = 0;
+      @(posedge clk);
+      start <= 1'b1;
+      busy <= 1'b1;
+      cycles = 0;
+      @(posedge clk);
+      start <= 1'b0;
+      rho_i <= 40'bx;
+      rho_q <= 40'bx;
+      hop_index <= 2'bx;
+      while (!done) begin
+        @(posedge clk);
+        cycles++;
+        if (cycles > 20000) begin
+          $fatal(1, "FAIL: vector %0d never finished", vector);
+        end
+      end
+      busy <= 1'b0;
+      @(posedge clk);
+      cycles = done_cycles;
+      total += cycles;
+      repeat (4) @(posedge clk);
+
+      checks++;
+      if (release_count != 1) begin
+        errors++;
+        $display("FAIL: vector %0d released the hop samples %0d times", vector, release_count);
+      end
+      row_errors = 0;
+      for (int r = 0; r < 256; r++) begin
+        checks++;
+        if (cov_mem[r] !== cov_align[256*vector + r]) begin
+          errors++;
+          row_errors++;
+          if (row_errors <= 4) begin
+            $display("FAIL: vector %0d covariance row %0d = %h, expected %h", vector, r, cov_mem[r], cov_align[256*vector + r]);
+          end
+        end
+      end
+      for (int r = 0; r < 256; r++) begin
+        checks++;
+        if (est_writes[r] != 1) begin
+          errors++;
+          $display("FAIL: vector %0d record row %0d written %0d times", vector, r, est_writes[r]);
+        end
+        for (int s = 0; s < 8; s++) begin
+          check($sformatf("x[%0d][%0d]", r >> 2, 8 * (r & 3) + s), est_mem[r][24*s +: 24], record[256*vector + r][24*s +: 24]);
+        end
+      end
+      $display("vector %0d: %0d cycles (phase %0d, stitch %0d), samples released at cycle %0d after the last read at %0d",
+               vector, cycles, phase_cycles, cycles - phase_cycles, release_cycle, last_read_cycle);
+    end
+
+    if (errors == 0) begin
+      $display("PASS: csir_align LANES=%0d, %0d vectors, %0d checks, %0d cycles per hop on average", LANES, count,
+               checks, total / count);
+    end else begin
+      $fatal(1, "FAIL: csir_align LANES=%0d, %0d errors in %0d checks", LANES, errors, checks);
+    end
+    $finish;
+  end
+
+endmodule
