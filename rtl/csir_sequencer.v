@@ -284,14 +284,16 @@ module csir_sequencer (
   end
 
   always @(posedge clk) begin
-    if (gs_done) begin
-      gap_max <= gs_gap_max;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (state_wr_en) begin
-      sts_gs_gap <= gap_max;
+    if (!rst_n) begin
+      gap_max <= 8'd0;
+      sts_gs_gap <= 8'd0;
+    end else begin
+      if (gs_done) begin
+        gap_max <= gs_gap_max;
+      end
+      if (state_wr_en) begin
+        sts_gs_gap <= gap_max;
+      end
     end
   end
 

@@ -26,14 +26,18 @@ module csir_slice #(
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire         test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // status
   output reg          sts_hop_done,
   output reg          sts_degenerate,
   output reg  [7:0]   sts_gs_gap,
 
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [7:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [7:0]   scan_out,
 
   // record output
@@ -977,12 +981,18 @@ module csir_slice #(
       sts_degenerate <= 1'b0;
       est_valid <= 1'b0;
       est_last <= 1'b0;
+      est_user <= 3'd0;
+      est_index <= 2'd0;
     end else begin
       hop_release <= writer_release;
       sts_hop_done <= seq_hop_done;
       sts_degenerate <= seq_degenerate;
       est_valid <= beat_valid;
       est_last <= beat_last;
+      if (beat_valid) begin
+        est_user <= beat_user;
+        est_index <= beat_index;
+      end
     end
   end
 
@@ -990,8 +1000,6 @@ module csir_slice #(
     sts_gs_gap <= seq_gs_gap;
     if (beat_valid) begin
       est_data <= beat_data;
-      est_user <= beat_user;
-      est_index <= beat_index;
     end
   end
 
