@@ -43,9 +43,86 @@ def rsqrt_cases(rng):
     write("unit_rsqrt", "vectors.hex", [len(lines)] + lines, 16)
 
 
+# Gram-Schmidt: W rows in, Q rows out, one params line {degenerate columns[7:0]} a vector
+
+def tracked_hops():
+    sys.path.insert(0, os.path.join(REPO, "model"))
+    import gen_cases  # noqa: E402
+    words, beats = gen_cases.read_case("tracking")
+    top = model.TopModel(words, keep_intermediates=True)
+    top.feed(beats)
+    return [record["result"] for user in range(model.USERS) for record in top.records[user]]
+
+
+def random_c16(rng, limit=32767):
+    return (rng.randint(-limit, limit), rng.randint(-limit, limit))
+
+
+def random_matrix(rng, limit=32767):
+    return [[random_c16(rng, limit) for _ in range(model.RANK)] for _ in range(model.BINS)]
+
+
+def set_column(W, k, column):
+    for n in range(model.BINS):
+        W[n][k] = column[n]
+
+
+def dft_column(c, scale=1):
+    return [(model.DFT[n][c][0] * scale, model.DFT[n][c][1] * scale) for n in range(model.BINS)]
+
+
+def gs_vectors(rng, hops):
+    vectors = []
+    first = next(hop for hop in hops if not hop["before"]["valid"])
+    vectors.append(("first hop of a tracked user", first["W"]))
+    tracked = [hop for hop in hops if hop["before"]["valid"]][-1]
+    vectors.append(("tracked hop", tracked["W"]))
+    vectors.append(("full-scale random W, saturated projections", random_matrix(rng)))
+    vectors.append(("small random W near the floor", random_matrix(rng, 12)))
+
+    # Column 1 is zero, and its first candidate F[:,1] is column 0, so the second is taken.
+    W = random_matrix(rng, 20000)
+    set_column(W, 0, dft_column(1, 4))
+    set_column(W, 1, [(0, 0)] * model.BINS)
+    set_column(W, 3, [W[n][2] for n in range(model.BINS)])
+    set_column(W, 5, [(0, 0)] * model.BINS)
+    vectors.append(("degenerate columns 1, 3 and 5", W))
+
+    # The first group spans F[:,4..7], so column 4 passes over four candidates, and
+    # column 6, a copy of column 5, over F[:,6..8].
+    W = random_matrix(rng, 20000)
+    for k in range(4):
+        set_column(W, k, dft_column(4 + k, 5))
+    set_column(W, 4, [(0, 0)] * model.BINS)
+    set_column(W, 6, [W[n][5] for n in range(model.BINS)])
+    vectors.append(("degenerate columns 4 and 6 after several candidates", W))
+
+    vectors.append(("zero W, every column replaced", [[(0, 0)] * model.RANK for _ in range(model.BINS)]))
+    return vectors
+
+
+def gs_cases(rng, hops):
+    vectors = gs_vectors(rng, hops)
+    params = [len(vectors)]
+    w_rows = []
+    q_rows = []
+    for name, W in vectors:
+        result = model.gram_schmidt(W)
+        mask = sum(1 << k for k in result["degenerate"])
+        params.append(mask)
+        w_rows += model.basis_rows(W)
+        q_rows += model.basis_rows(result["Q"])
+        print(f"gram_schmidt: {name}: degenerate {result['degenerate']}, replacements {result['replacement']}")
+    write("unit_gram_schmidt", "params.hex", params, 8)
+    write("unit_gram_schmidt", "w.hex", w_rows, 32)
+    write("unit_gram_schmidt", "q.hex", q_rows, 32)
+
+
 def main():
     rng = random.Random(20261224)
     rsqrt_cases(rng)
+    hops = tracked_hops()
+    gs_cases(random.Random(20261225), hops)
 
 
 if __name__ == "__main__":
