@@ -70,8 +70,10 @@ layout cannot mend:
   netlist reader and the equivalence checker refuse (``parameters on an
   instance``). The slice must be instantiated without an override.
 * ``m_axis_csi_tready`` arrives 480 ps into the period and enables about 200
-  output registers of the egress merge, so that path misses by some 550 ps
-  after placement. The ready needs a register (a skid buffer) at the port.
+  output registers of the egress merge. In a trial placement of the top
+  around a scratch slice of about the same outline (the real slice could not
+  be built) that path missed by 557 ps. The ready needs a register (a skid
+  buffer) at the port.
 
 Not checked: placement of either level on the real slice, since the slice
 cannot be completed; timing figures of these runs are synthesis estimates
