@@ -118,11 +118,59 @@ def gs_cases(rng, hops):
     write("unit_gram_schmidt", "q.hex", q_rows, 32)
 
 
+# reference transform: Bnew and Bold rows, the covariance memory before and after
+
+def covariance_image(cprime, rng):
+    rows = [rng.getrandbits(128) for _ in range(256)]
+    rows[160:] = model.covariance_rows(None, cprime)[160:]
+    return rows
+
+
+def random_coefficients(rng, limit=2047):
+    return [[(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(model.RANK)]
+            for _ in range(model.ANTENNAS)]
+
+
+def ref_vectors(rng, hops):
+    vectors = []
+    first = next(hop for hop in hops if not hop["before"]["valid"])
+    vectors.append(("first hop of a tracked user", first["gs"]["Q"], first["before"]["B"], first["align"]["cprime"]))
+    tracked = [hop for hop in hops if hop["before"]["valid"]][-1]
+    vectors.append(("tracked hop", tracked["gs"]["Q"], tracked["before"]["B"], tracked["align"]["cprime"]))
+    vectors.append(("full-scale random bases and coefficients, saturated M and cref", random_matrix(rng),
+                    random_matrix(rng), random_coefficients(rng)))
+    vectors.append(("same basis, small coefficients", tracked["gs"]["Q"], tracked["gs"]["Q"],
+                    random_coefficients(rng, 20)))
+    return vectors
+
+
+def ref_cases(rng, hops):
+    vectors = ref_vectors(rng, hops)
+    bnew_rows = []
+    bold_rows = []
+    before = []
+    after = []
+    for name, Bnew, Bold, cprime in vectors:
+        result = model.ref_update(Bnew, Bold, cprime)
+        image = covariance_image(cprime, rng)
+        bnew_rows += model.basis_rows(Bnew)
+        bold_rows += model.basis_rows(Bold)
+        before += image
+        after += image[:160] + model.covariance_rows(None, result["cref"])[160:]
+        print(f"ref_update: {name}")
+    write("unit_ref_update", "params.hex", [len(vectors)], 8)
+    write("unit_ref_update", "bnew.hex", bnew_rows, 32)
+    write("unit_ref_update", "bold.hex", bold_rows, 32)
+    write("unit_ref_update", "cov_before.hex", before, 32)
+    write("unit_ref_update", "cov_after.hex", after, 32)
+
+
 def main():
     rng = random.Random(20261224)
     rsqrt_cases(rng)
     hops = tracked_hops()
     gs_cases(random.Random(20261225), hops)
+    ref_cases(random.Random(20261226), hops)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,389 @@
+// Reference transform cref = M c' with M = Bnew^H Bold, for the 64 antennas of a user.
+// First each row k of M is summed over the 32 bins, lane l taking column l: Bnew
+// comes one entry per basis-memory row read and Bold a row at a time from the basis
+// registers. Then the antenna pairs are worked one per period: the three reference
+// rows of the next pair are read, the lanes form the 16 outputs of this pair, and the
+// rounded outputs of the previous pair are written back over its c'.
+module csir_ref_update #(
+  parameter LANES = 8
+) (
+  // Every engine has the same ports, so some inputs go unused here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                start,
+  output reg                 done,
+
+  // hop context
+  input  wire [2:0]          hop_user,
+  input  wire [1:0]          hop_index,
+  input  wire                user_valid,
+  input  wire [3:0]          user_exp,
+  input  wire [15:0]         user_max_diag,
+  input  wire [15:0]         cfg_lambda,
+  input  wire [15:0]         cfg_eps,
+  input  wire [15:0]         cfg_delta,
+  input  wire                half,
+
+  // lanes
+  output wire [LANES-1:0]    lane_valid,
+  output wire [2*LANES-1:0]  lane_op,
+  output wire [32*LANES-1:0] lane_a,
+  output wire [32*LANES-1:0] lane_b,
+  output wire [LANES-1:0]    lane_conj,
+  output wire [2*LANES-1:0]  lane_pshift,
+  output wire [40*LANES-1:0] lane_preload_i,
+  output wire [40*LANES-1:0] lane_preload_q,
+  input  wire [40*LANES-1:0] lane_acc_i,
+  input  wire [40*LANES-1:0] lane_acc_q,
+  input  wire [42:0]         tree_sum_i,
+  input  wire [42:0]         tree_sum_q,
+
+  // rsqrt and basis registers
+  output wire                rsq_valid,
+  output wire [39:0]         rsq_x,
+  input  wire                rsq_out_valid,
+  input  wire [15:0]         rsq_m,
+  input  wire [5:0]          rsq_k,
+  input  wire                rsq_zero,
+  output reg  [4:0]          breg_row_addr,
+  output wire [2:0]          breg_col_addr,
+  input  wire [255:0]        breg_row_data,
+  input  wire [1023:0]       breg_col_data,
+
+  // memories
+  output wire                hop_rd_en,
+  output wire [6:0]          hop_rd_addr,
+  input  wire [95:0]         hop_rd_data,
+  output wire                est_ce,
+  output wire                est_we,
+  output wire [7:0]          est_addr,
+  output wire [191:0]        est_wdata,
+  input  wire [191:0]        est_rdata,
+  input  wire                est_grant,
+  output reg                 cov_ce,
+  output reg                 cov_we,
+  output reg  [7:0]          cov_addr,
+  output reg  [127:0]        cov_wdata,
+  input  wire [127:0]        cov_rdata,
+  output reg                 bas_ce,
+  output wire                bas_we,
+  output reg  [7:0]          bas_addr,
+  output wire [127:0]        bas_wdata,
+  input  wire [127:0]        bas_rdata
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  localparam integer CHUNKS = (8 + LANES - 1) / LANES;
+  localparam integer PERIOD = 16 * CHUNKS;
+  localparam integer MEM_LATENCY = 4;
+  localparam integer LANE_LATENCY = 3;
+  localparam integer PRODUCT_LAST = MEM_LATENCY + LANE_LATENCY;
+  localparam [7:0] REFERENCE_ROW = 8'd160;
+
+  localparam [1:0] OP_MAC = 2'd0;
+  localparam [1:0] OP_LOAD = 2'd2;
+  localparam [39:0] HALF_LSB15 = 40'h0000004000;
+
+  localparam [1:0] STATE_IDLE = 2'd0;
+  localparam [1:0] STATE_PRODUCT = 2'd1;
+  localparam [1:0] STATE_TRANSFORM = 2'd2;
+
+  genvar lane;
+  integer index;
+
+  function [15:0] sat16;
+    input [39:0] value;
+    begin
+      if ($signed(value[39:15]) > 25'sd32767) begin
+        sat16 = 16'h7fff;
+      end else if ($signed(value[39:15]) < -25'sd32767) begin
+        sat16 = 16'h8001;
+      end else begin
+        sat16 = value[30:15];
+      end
+    end
+  endfunction
+
+  function [11:0] sat12;
+    input [39:0] value;
+    begin
+      if ($signed(value[39:15]) > 25'sd2047) begin
+        sat12 = 12'h7ff;
+      end else if ($signed(value[39:15]) < -25'sd2047) begin
+        sat12 = 12'h801;
+      end else begin
+        sat12 = value[26:15];
+      end
+    end
+  endfunction
+
+  reg [1:0] state;
+
+  // ---------------------------------------------------------------------------
+  // M: one memory read a cycle, bin n of column k for lane chunk h
+  reg [2:0] product_k;
+  reg [1:0] product_chunk;
+  reg [4:0] product_bin;
+  reg       product_active;
+  wire      product_issue = (state == STATE_PRODUCT) && product_active;
+  wire      product_issue_last = product_issue && (product_k == 3'd7) && (product_chunk == CHUNKS - 1) && (product_bin == 5'd31);
+
+  // tags of each read: k, chunk, first and last bin
+  reg [PRODUCT_LAST:1] ptag_valid;
+  reg [PRODUCT_LAST:1] ptag_first;
+  reg [PRODUCT_LAST:1] ptag_last;
+  reg [PRODUCT_LAST:1] ptag_end;
+  reg [2:0]            ptag_k [1:PRODUCT_LAST];
+  reg [1:0]            ptag_chunk [1:PRODUCT_LAST];
+
+  always @(posedge clk) begin
+    ptag_k[1] <= product_k;
+    ptag_chunk[1] <= product_chunk;
+    for (index = 2; index <= PRODUCT_LAST; index = index + 1) begin
+      ptag_k[index] <= ptag_k[index-1];
+      ptag_chunk[index] <= ptag_chunk[index-1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // cref: pair p is worked in one period, reads of pair p + 1 and writes of pair
+  // p - 1 take cycles 0..5 of it
+  reg  [5:0]   pair;
+  reg  [6:0]   tick;
+  reg  [383:0] pair_next;
+  reg  [383:0] pair_now;
+  reg  [383:0] pair_result;
+
+  wire [2:0] tick_op = tick[2:0];
+  wire [3:0] tick_group = tick[6:3];
+  wire       tick_antenna = (tick_group >= CHUNKS);
+  wire [1:0] tick_chunk = tick_antenna ? tick_group - CHUNKS : tick_group[1:0];
+  wire       pair_computes = (pair >= 6'd1) && (pair <= 6'd32);
+  wire       transform_issue = (state == STATE_TRANSFORM) && pair_computes;
+  wire       read_slot = (state == STATE_TRANSFORM) && (pair <= 6'd31) && (tick < 7'd3);
+  wire       write_slot = (state == STATE_TRANSFORM) && (pair >= 6'd2) && (tick >= 7'd3) && (tick < 7'd6);
+  wire       period_end = (state == STATE_TRANSFORM) && (tick == PERIOD - 1);
+
+  // the pair being computed is pair - 1, the one read is pair, the one written pair - 2
+  wire [7:0] read_row = REFERENCE_ROW + 8'd3 * {2'd0, pair} + {6'd0, tick[1:0]};
+  wire [5:0] written_pair = pair - 6'd2;
+  wire [1:0] write_part = tick[1:0] - 2'd3;
+  wire [7:0] write_row = REFERENCE_ROW + 8'd3 * {2'd0, written_pair} + {6'd0, write_part};
+
+  reg [LANE_LATENCY:1] ttag_valid;
+  reg [LANE_LATENCY:1] ttag_last;
+  reg [LANE_LATENCY:1] ttag_antenna;
+  reg [1:0]            ttag_chunk [1:LANE_LATENCY];
+
+  always @(posedge clk) begin
+    ttag_chunk[1] <= tick_chunk;
+    for (index = 2; index <= LANE_LATENCY; index = index + 1) begin
+      ttag_chunk[index] <= ttag_chunk[index-1];
+    end
+  end
+
+  // reads arrive four cycles after they are issued
+  reg [MEM_LATENCY:1] read_tag;
+  reg [1:0]           read_part [1:MEM_LATENCY];
+
+  always @(posedge clk) begin
+    read_part[1] <= tick[1:0];
+    for (index = 2; index <= MEM_LATENCY; index = index + 1) begin
+      read_part[index] <= read_part[index-1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // control
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      done <= 1'b0;
+      product_k <= 3'd0;
+      product_chunk <= 2'd0;
+      product_bin <= 5'd0;
+      product_active <= 1'b0;
+      pair <= 6'd0;
+      tick <= 7'd0;
+      ptag_valid <= 0;
+      ptag_first <= 0;
+      ptag_last <= 0;
+      ptag_end <= 0;
+      ttag_valid <= 0;
+      ttag_last <= 0;
+      ttag_antenna <= 0;
+      read_tag <= 0;
+    end else begin
+      done <= 1'b0;
+      ptag_valid <= {ptag_valid[PRODUCT_LAST-1:1], product_issue};
+      ptag_first <= {ptag_first[PRODUCT_LAST-1:1], product_bin == 5'd0};
+      ptag_last <= {ptag_last[PRODUCT_LAST-1:1], product_bin == 5'd31};
+      ptag_end <= {ptag_end[PRODUCT_LAST-1:1], product_issue_last};
+      ttag_valid <= {ttag_valid[LANE_LATENCY-1:1], transform_issue};
+      ttag_last <= {ttag_last[LANE_LATENCY-1:1], tick_op == 3'd7};
+      ttag_antenna <= {ttag_antenna[LANE_LATENCY-1:1], tick_antenna};
+      read_tag <= {read_tag[MEM_LATENCY-1:1], read_slot};
+      case (state)
+        STATE_IDLE: begin
+          if (start) begin
+            state <= STATE_PRODUCT;
+            product_k <= 3'd0;
+            product_chunk <= 2'd0;
+            product_bin <= 5'd0;
+            product_active <= 1'b1;
+          end
+        end
+        STATE_PRODUCT: begin
+          if (product_issue_last) begin
+            product_active <= 1'b0;
+          end
+          if (product_issue) begin
+            product_bin <= product_bin + 5'd1;
+            if (product_bin == 5'd31) begin
+              if (product_chunk == CHUNKS - 1) begin
+                product_chunk <= 2'd0;
+                product_k <= product_k + 3'd1;
+              end else begin
+                product_chunk <= product_chunk + 2'd1;
+              end
+            end
+          end
+          if (ptag_valid[PRODUCT_LAST] && ptag_end[PRODUCT_LAST]) begin
+            state <= STATE_TRANSFORM;
+            pair <= 6'd0;
+            tick <= 7'd0;
+          end
+        end
+        STATE_TRANSFORM: begin
+          tick <= tick + 7'd1;
+          if (period_end) begin
+            tick <= 7'd0;
+            pair <= pair + 6'd1;
+            if (pair == 6'd33) begin
+              state <= STATE_IDLE;
+              done <= 1'b1;
+            end
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // memory requests and the Bold row of each bin, registered
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bas_ce <= 1'b0;
+      bas_addr <= 8'd0;
+      cov_ce <= 1'b0;
+      cov_we <= 1'b0;
+      cov_addr <= 8'd0;
+      cov_wdata <= 128'd0;
+    end else begin
+      bas_ce <= product_issue;
+      bas_addr <= product_issue ? {2'd0, product_bin, product_k[2]} : 8'd0;
+      cov_ce <= read_slot || write_slot;
+      cov_we <= write_slot;
+      cov_addr <= read_slot ? read_row : (write_slot ? write_row : 8'd0);
+      cov_wdata <= write_slot ? pair_result[128*write_part +: 128] : 128'd0;
+    end
+  end
+
+  reg [4:0] bold_bin [1:2];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      breg_row_addr <= 5'd0;
+    end else begin
+      breg_row_addr <= ptag_valid[2] ? bold_bin[2] : 5'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    bold_bin[1] <= product_bin;
+    bold_bin[2] <= bold_bin[1];
+  end
+
+  // reference words of the next pair, and of the pair being computed
+  always @(posedge clk) begin
+    if (read_tag[MEM_LATENCY]) begin
+      pair_next[128*read_part[MEM_LATENCY] +: 128] <= cov_rdata;
+    end
+    if (period_end) begin
+      pair_now <= pair_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // lanes: in the product, lane j sums column l = chunk * LANES + j of row k;
+  // in the transform, lane j sums output k = chunk * LANES + j of one antenna
+  reg [31:0] m_entry [0:63];
+
+  wire [2:0]  bnew_field = ptag_k[MEM_LATENCY];
+  wire [31:0] bnew = bas_rdata[32*bnew_field[1:0] +: 32];
+  wire [3:0]  coefficient_index = {tick_antenna, tick_op};
+  wire [23:0] coefficient = pair_now[24*coefficient_index +: 24];
+  wire [31:0] coefficient_wide = {{4{coefficient[23]}}, coefficient[23:12], {4{coefficient[11]}}, coefficient[11:0]};
+
+  wire product_lanes = ptag_valid[MEM_LATENCY];
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+      wire [3:0]  column = ptag_chunk[MEM_LATENCY] * LANES + lane;
+      wire [3:0]  output_k = tick_chunk * LANES + lane;
+      wire [31:0] bold = (column < 4'd8) ? breg_row_data[32*column[2:0] +: 32] : 32'd0;
+      wire [31:0] m_value = (output_k < 4'd8) ? m_entry[{output_k[2:0], tick_op}] : 32'd0;
+      wire        first = product_lanes ? ptag_first[MEM_LATENCY] : (tick_op == 3'd0);
+
+      assign lane_valid[lane] = product_lanes || transform_issue;
+      assign lane_op[2*lane +: 2] = (product_lanes || transform_issue) ? (first ? OP_LOAD : OP_MAC) : 2'd0;
+      assign lane_a[32*lane +: 32] = product_lanes ? bold : (transform_issue ? m_value : 32'd0);
+      assign lane_b[32*lane +: 32] = product_lanes ? bnew : (transform_issue ? coefficient_wide : 32'd0);
+      assign lane_conj[lane] = product_lanes;
+      assign lane_preload_i[40*lane +: 40] = ((product_lanes || transform_issue) && first) ? HALF_LSB15 : 40'd0;
+      assign lane_preload_q[40*lane +: 40] = ((product_lanes || transform_issue) && first) ? HALF_LSB15 : 40'd0;
+    end
+  endgenerate
+
+  assign lane_pshift = {2*LANES{1'b0}};
+
+  // rounded sums
+  wire [2:0] result_k = ptag_k[PRODUCT_LAST];
+  wire [1:0] result_chunk = ptag_chunk[PRODUCT_LAST];
+  wire [1:0] output_chunk = ttag_chunk[LANE_LATENCY];
+
+  always @(posedge clk) begin
+    if (ptag_valid[PRODUCT_LAST] && ptag_last[PRODUCT_LAST]) begin
+      for (index = 0; index < LANES; index = index + 1) begin
+        if (result_chunk * LANES + index < 8) begin
+          m_entry[8*result_k + result_chunk * LANES + index] <= {sat16(lane_acc_q[40*index +: 40]), sat16(lane_acc_i[40*index +: 40])};
+        end
+      end
+    end
+    if (ttag_valid[LANE_LATENCY] && ttag_last[LANE_LATENCY]) begin
+      for (index = 0; index < LANES; index = index + 1) begin
+        if (output_chunk * LANES + index < 8) begin
+          pair_result[24*(8*ttag_antenna[LANE_LATENCY] + output_chunk * LANES + index) +: 24] <= {sat12(lane_acc_q[40*index +: 40]), sat12(lane_acc_i[40*index +: 40])};
+        end
+      end
+    end
+  end
+
+  // unused shared ports
+  assign rsq_valid = 1'b0;
+  assign rsq_x = 40'd0;
+  assign breg_col_addr = 3'd0;
+  assign hop_rd_en = 1'b0;
+  assign hop_rd_addr = 7'd0;
+  assign est_ce = 1'b0;
+  assign est_we = 1'b0;
+  assign est_addr = 8'd0;
+  assign est_wdata = 192'd0;
+  assign bas_we = 1'b0;
+  assign bas_wdata = 128'd0;
+
+endmodule
