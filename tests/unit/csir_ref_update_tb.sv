@@ -266,7 +266,7 @@ module csir_ref_update_tb;
         bas_mem[r] = bnew_rows[64*vector + r];
       end
       if (flip == vector) begin
-        bas_mem[9][100] = !bas_mem[9][100];
+        bas_mem[9][126] = !bas_mem[9][126];
         $display("corrupting Bnew row 9 of vector %0d", vector);
       end
 
