@@ -30,14 +30,14 @@ module csir_gram_schmidt #(
   input  wire                half,
 
   // lanes
-  output wire [LANES-1:0]    lane_valid,
-  output wire [2*LANES-1:0]  lane_op,
-  output wire [32*LANES-1:0] lane_a,
-  output wire [32*LANES-1:0] lane_b,
-  output wire [LANES-1:0]    lane_conj,
+  output reg  [LANES-1:0]    lane_valid,
+  output reg  [2*LANES-1:0]  lane_op,
+  output reg  [32*LANES-1:0] lane_a,
+  output reg  [32*LANES-1:0] lane_b,
+  output reg  [LANES-1:0]    lane_conj,
   output wire [2*LANES-1:0]  lane_pshift,
-  output wire [40*LANES-1:0] lane_preload_i,
-  output wire [40*LANES-1:0] lane_preload_q,
+  output reg  [40*LANES-1:0] lane_preload_i,
+  output reg  [40*LANES-1:0] lane_preload_q,
   input  wire [40*LANES-1:0] lane_acc_i,
   input  wire [40*LANES-1:0] lane_acc_q,
   input  wire [42:0]         tree_sum_i,
@@ -81,10 +81,13 @@ module csir_gram_schmidt #(
   localparam integer BATCHES = (32 + LANES - 1) / LANES;
   localparam integer ROW_STEP = (LANES >= 8) ? 1 : 2;
   localparam integer DOT_LANE = (LANES >= 8) ? 4 : 0;
-  localparam integer DOT_DELAY = 3 + ROW_STEP;
   localparam integer MEM_LATENCY = 4;
-  localparam integer LANE_LATENCY = 3;
-  localparam integer TREE_LATENCY = 5;
+  localparam integer LANE_LATENCY = 4;
+  localparam integer TREE_LATENCY = 6;
+  localparam integer DOT_DELAY = LANE_LATENCY + 1;
+  localparam integer SPACING = (BATCHES > LANE_LATENCY) ? 0 : 1;
+  localparam integer LAST_BATCH_INT = BATCHES - 1;
+  localparam [2:0] LAST_BATCH = LAST_BATCH_INT[2:0];
 
   localparam [1:0] OP_MAC = 2'd0;
   localparam [1:0] OP_CLR = 2'd1;
@@ -113,8 +116,8 @@ module csir_gram_schmidt #(
 
   genvar lane;
   integer index;
-  integer entry;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function [15:0] sat16;
     input [42:0] value;
     begin
@@ -134,6 +137,7 @@ module csir_gram_schmidt #(
       shr15 = {{18{value[39]}}, value[39:15]};
     end
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function [39:0] widen15;
     input [15:0] value;
@@ -151,7 +155,6 @@ module csir_gram_schmidt #(
   reg [2:0] phase;
   reg       group;
   reg       kernel_run;
-  reg       kernel_finished;
   reg       burst_active;
   reg       burst_pending;
   reg [3:0] bursts;
@@ -305,7 +308,7 @@ module csir_gram_schmidt #(
   // results the jobs wait for
   reg [31:0] neg_projection [0:3];
   reg [3:0]  projection_valid;
-  reg [39:0] norm;
+  reg [39:14] norm;
   reg        norm_valid;
   reg [1:0]  rsq_outstanding;
   reg [15:0] scale_m;
@@ -315,12 +318,16 @@ module csir_gram_schmidt #(
   // and the last candidate is taken whatever its norm.
   wire norm_accepted = kernel_degenerate ? ((norm[39:28] != 12'd0) || (attempt == 5'd31)) : (norm[39:14] != 26'd0);
 
-  wire job_ready = (job_kind == JOB_DOT) || (job_kind == JOB_NORM) || (job_kind == JOB_DFT)
+  // At eight lanes a column is four batches, one short of the lane latency, so
+  // a job that reads a column written by the job before it starts a cycle late.
+  reg spacing;
+
+  wire job_ready = !spacing && ((job_kind == JOB_DOT) || (job_kind == JOB_NORM) || (job_kind == JOB_DFT)
                  || ((job_kind == JOB_UPDATE) && projection_valid[job_v])
-                 || ((job_kind == JOB_SCALE) && (rsq_outstanding == 2'd0) && !burst_busy);
+                 || ((job_kind == JOB_SCALE) && (rsq_outstanding == 2'd0) && !burst_busy));
   wire job_batched = (job_kind == JOB_DOT) || (job_kind == JOB_UPDATE) || (job_kind == JOB_NORM) || (job_kind == JOB_SCALE) || (job_kind == JOB_DFT);
   wire issue = kernel_run && job_batched && (job_issuing || job_ready);
-  wire issue_last = issue && (batch == BATCHES - 1);
+  wire issue_last = issue && (batch == LAST_BATCH);
   wire check_done = kernel_run && (job_kind == JOB_CHECK) && norm_valid;
   wire skip_job = kernel_run && (job_kind == JOB_NONE) && kernel_degenerate;
   wire passes_done_for_kernel = kernel_run && (job_kind == JOB_PASSES) && passes_finished;
@@ -331,7 +338,6 @@ module csir_gram_schmidt #(
   always @(posedge clk) begin
     if (!rst_n) begin
       kernel_run <= 1'b0;
-      kernel_finished <= 1'b0;
       kernel_degenerate <= 1'b0;
       step <= 2'd0;
       job_index <= 4'd0;
@@ -340,8 +346,9 @@ module csir_gram_schmidt #(
       batch <= 3'd0;
       job_issuing <= 1'b0;
       degenerate <= 1'b0;
+      spacing <= 1'b0;
     end else begin
-      kernel_finished <= 1'b0;
+      spacing <= (SPACING != 0) && issue_last && ((job_kind == JOB_UPDATE) || (job_kind == JOB_SCALE));
       degenerate <= 1'b0;
       if (phase_start_kernel) begin
         kernel_run <= 1'b1;
@@ -360,7 +367,6 @@ module csir_gram_schmidt #(
           step <= step + 2'd1;
           if (step == 2'd3) begin
             kernel_run <= 1'b0;
-            kernel_finished <= 1'b1;
           end
         end
       end
@@ -388,7 +394,7 @@ module csir_gram_schmidt #(
 
   // ---------------------------------------------------------------------------
   // kernel operands, batch b covers bins b * LANES + lane
-  wire [4:0] dft_source = {group, step} + attempt;
+  wire [4:0] dft_source = {2'd0, group, step} + attempt;
 
   wire [LANES-1:0]    kernel_valid;
   wire [2*LANES-1:0]  kernel_op;
@@ -403,12 +409,18 @@ module csir_gram_schmidt #(
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_kernel
-      wire [7:0]  bin_wide = batch * LANES + lane;
+      localparam [7:0] LANE_INDEX = lane;
+      localparam [7:0] LANE_COUNT = LANES[7:0];
+      wire [7:0]  bin_wide = {5'd0, batch} * LANE_COUNT + LANE_INDEX;
       wire        in_range = (bin_wide < 8'd32);
       wire [4:0]  bin = bin_wide[4:0];
       wire [31:0] v_entry = in_range ? slot[{job_v, bin}] : 32'd0;
       wire [31:0] q_entry = in_range ? slot[{job_q, bin}] : 32'd0;
-      wire [9:0]  dft_product = bin * dft_source;
+      // Only the product modulo 32 indexes the twiddle table.
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [9:0]  dft_product = {5'd0, bin} * {5'd0, dft_source};
+      /* verilator lint_on UNUSEDSIGNAL */
+      wire [4:0]  dft_index = dft_product[4:0];
       reg  [31:0] a_value;
       reg  [31:0] b_value;
       reg  [1:0]  op_value;
@@ -417,7 +429,7 @@ module csir_gram_schmidt #(
       reg         conj_value;
 
       csir_dft_rom u_twiddle (
-        .index   (dft_product[4:0]),
+        .index   (dft_index),
         .twiddle (dft_value[32*lane +: 32])
       );
 
@@ -575,7 +587,7 @@ module csir_gram_schmidt #(
       neg_projection[tag_v[TREE_LATENCY]] <= {16'd0 - sat16(shr15(tree_sum_q[39:0])), 16'd0 - sat16(shr15(tree_sum_i[39:0]))};
     end
     if (tree_result && (tag_kind[TREE_LATENCY] == JOB_NORM)) begin
-      norm <= tree_sum_i[39:0];
+      norm <= tree_sum_i[39:14];
     end
     if (pass_projection_ready) begin
       for (index = 0; index < 4; index = index + 1) begin
@@ -695,8 +707,8 @@ module csir_gram_schmidt #(
 
   assign entry_row = {slot[{2'd3, entry_index}], slot[{2'd2, entry_index}], slot[{2'd1, entry_index}], slot[{2'd0, entry_index}]};
 
-  wire [2:0]  field_update = pass_j - 3'd1;
-  wire [31:0] q_update = bas_rdata[32*field_update[1:0] +: 32];
+  wire [1:0]  field_update = pass_j[1:0] - 2'd1;
+  wire [31:0] q_update = bas_rdata[32*field_update +: 32];
   wire [31:0] q_dot_now = bas_rdata[32*pass_j[1:0] +: 32];
 
   reg [31:0] q_dot [P_DATA+1:P_DOT];
@@ -715,14 +727,20 @@ module csir_gram_schmidt #(
 
   // updated entries, held for the dot
   reg [31:0] pass_v [0:3];
-  reg [31:0] pass_v_hold [0:3];
+
+  wire [127:0] pass_v_next;
+
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_pass_round
+      assign pass_v_next[32*lane +: 32] = {sat16(shr15(lane_acc_q[40*lane +: 40])), sat16(shr15(lane_acc_i[40*lane +: 40]))};
+    end
+  endgenerate
 
   always @(posedge clk) begin
     for (index = 0; index < 4; index = index + 1) begin
       if (pass_result) begin
-        pass_v[index] <= {sat16(shr15(lane_acc_q[40*index +: 40])), sat16(shr15(lane_acc_i[40*index +: 40]))};
+        pass_v[index] <= pass_v_next[32*index +: 32];
       end
-      pass_v_hold[index] <= pass_v[index];
     end
   end
 
@@ -764,10 +782,11 @@ module csir_gram_schmidt #(
       wire        update_lane = (lane < 4) && pass_update_issue;
       wire        dot_lane = (lane >= DOT_LANE) && (lane < DOT_LANE + 4) && pass_dot_issue;
       wire [1:0]  update_column = lane[1:0];
-      wire [1:0]  dot_column = lane - DOT_LANE;
+      localparam integer DOT_COLUMN = (lane >= DOT_LANE) ? (lane - DOT_LANE) % 4 : 0;
+      wire [1:0]  dot_column = DOT_COLUMN[1:0];
       wire [31:0] v_entry = entry_row[32*update_column +: 32];
       wire [31:0] factor = (pass_j == 3'd0) ? 32'd0 : neg_projection[update_column];
-      wire [31:0] dot_v = (ROW_STEP == 2) ? pass_v_hold[dot_column] : pass_v[dot_column];
+      wire [31:0] dot_v = pass_v[dot_column];
 
       assign pass_valid[lane] = update_lane || dot_lane;
       assign pass_op[2*lane +: 2] = update_lane ? OP_LOAD : (dot_lane ? OP_CLR : 2'd0);
@@ -779,44 +798,75 @@ module csir_gram_schmidt #(
     end
   endgenerate
 
-  assign lane_valid = kernel_valid | pass_valid;
-  assign lane_op = kernel_op | pass_op;
-  assign lane_a = kernel_a | pass_a;
-  assign lane_b = kernel_b | pass_b;
-  assign lane_conj = kernel_conj | pass_conj;
+  // Lane commands leave from registers, so the slot multiplexers do not meet
+  // the router's OR in one cycle.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= {LANES{1'b0}};
+      lane_op <= {2*LANES{1'b0}};
+      lane_a <= {32*LANES{1'b0}};
+      lane_b <= {32*LANES{1'b0}};
+      lane_conj <= {LANES{1'b0}};
+      lane_preload_i <= {40*LANES{1'b0}};
+      lane_preload_q <= {40*LANES{1'b0}};
+    end else begin
+      lane_valid <= kernel_valid | pass_valid;
+      lane_op <= kernel_op | pass_op;
+      lane_a <= kernel_a | pass_a;
+      lane_b <= kernel_b | pass_b;
+      lane_conj <= kernel_conj | pass_conj;
+      lane_preload_i <= kernel_preload_i | pass_preload_i;
+      lane_preload_q <= kernel_preload_q | pass_preload_q;
+    end
+  end
+
   assign lane_pshift = {2*LANES{1'b0}};
-  assign lane_preload_i = kernel_preload_i | pass_preload_i;
-  assign lane_preload_q = kernel_preload_q | pass_preload_q;
 
   // ---------------------------------------------------------------------------
-  // column register writes
+  // column register writes: every entry takes its slot's bus of lane n mod LANES,
+  // so each register bit sees one data input
+  wire        entry_write = (ptag_valid[P_DATA] && pass_load) || pass_result;
+  wire [4:0]  entry_bin = pass_load ? ptag_row[P_DATA] : ptag_row[P_UPDATE];
+  wire [3:0]  entry_slots = pass_load ? 4'hf : pass_mask;
+  wire        dft_write = issue && (job_kind == JOB_DFT);
+
+  reg [31:0] write_bus [0:4*LANES-1];
+  reg        write_enable [0:127];
+
+  integer bus_slot;
+  integer bus_lane;
+  /* verilator lint_off UNUSEDSIGNAL */
+  integer entry_slot;
+  integer entry_batch;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(*) begin
+    for (index = 0; index < 4 * LANES; index = index + 1) begin
+      bus_slot = index / LANES;
+      bus_lane = index % LANES;
+      if (lane_result && (tag_v[LANE_LATENCY] == bus_slot[1:0])) begin
+        write_bus[index] = kernel_result[32*bus_lane +: 32];
+      end else if (dft_write && (job_v == bus_slot[1:0])) begin
+        write_bus[index] = dft_value[32*bus_lane +: 32];
+      end else if (pass_load) begin
+        write_bus[index] = bas_rdata[32*bus_slot +: 32];
+      end else begin
+        write_bus[index] = pass_v_next[32*bus_slot +: 32];
+      end
+    end
+    for (index = 0; index < 128; index = index + 1) begin
+      entry_slot = index / 32;
+      entry_batch = (index % 32) / LANES;
+      write_enable[index] = (lane_result && (tag_v[LANE_LATENCY] == entry_slot[1:0]) && (tag_batch[LANE_LATENCY] == entry_batch[2:0]))
+                          || (dft_write && (job_v == entry_slot[1:0]) && (batch == entry_batch[2:0]))
+                          || (entry_write && entry_slots[entry_slot] && (entry_bin == index[4:0]));
+    end
+  end
+
   always @(posedge clk) begin
-    if (ptag_valid[P_DATA] && pass_load) begin
-      for (index = 0; index < 4; index = index + 1) begin
-        slot[32*index + ptag_row[P_DATA]] <= bas_rdata[32*index +: 32];
-      end
-    end
-    if (pass_result) begin
-      for (index = 0; index < 4; index = index + 1) begin
-        if (pass_mask[index]) begin
-          slot[32*index + ptag_row[P_UPDATE]] <= {sat16(shr15(lane_acc_q[40*index +: 40])), sat16(shr15(lane_acc_i[40*index +: 40]))};
-        end
-      end
-    end
-    if (lane_result) begin
-      for (index = 0; index < LANES; index = index + 1) begin
-        entry = tag_batch[LANE_LATENCY] * LANES + index;
-        if (entry < 32) begin
-          slot[32*tag_v[LANE_LATENCY] + entry] <= kernel_result[32*index +: 32];
-        end
-      end
-    end
-    if (issue && (job_kind == JOB_DFT)) begin
-      for (index = 0; index < LANES; index = index + 1) begin
-        entry = batch * LANES + index;
-        if (entry < 32) begin
-          slot[32*job_v + entry] <= dft_value[32*index +: 32];
-        end
+    for (index = 0; index < 128; index = index + 1) begin
+      if (write_enable[index]) begin
+        slot[index] <= write_bus[LANES * (index / 32) + (index % 32) % LANES];
       end
     end
   end

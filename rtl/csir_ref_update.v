@@ -76,6 +76,11 @@ module csir_ref_update #(
 
   localparam integer CHUNKS = (8 + LANES - 1) / LANES;
   localparam integer PERIOD = 16 * CHUNKS;
+  localparam integer LAST_CHUNK_INT = CHUNKS - 1;
+  localparam integer LAST_TICK_INT = PERIOD - 1;
+  localparam [1:0] LAST_CHUNK = LAST_CHUNK_INT[1:0];
+  localparam [3:0] ANTENNA_GROUP = CHUNKS[3:0];
+  localparam [6:0] LAST_TICK = LAST_TICK_INT[6:0];
   localparam integer MEM_LATENCY = 4;
   localparam integer LANE_LATENCY = 3;
   localparam integer PRODUCT_LAST = MEM_LATENCY + LANE_LATENCY;
@@ -92,6 +97,8 @@ module csir_ref_update #(
   genvar lane;
   integer index;
 
+  // The rounding half is in the sum already, so the low 15 bits drop.
+  /* verilator lint_off UNUSEDSIGNAL */
   function [15:0] sat16;
     input [39:0] value;
     begin
@@ -117,6 +124,7 @@ module csir_ref_update #(
       end
     end
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   reg [1:0] state;
 
@@ -127,7 +135,7 @@ module csir_ref_update #(
   reg [4:0] product_bin;
   reg       product_active;
   wire      product_issue = (state == STATE_PRODUCT) && product_active;
-  wire      product_issue_last = product_issue && (product_k == 3'd7) && (product_chunk == CHUNKS - 1) && (product_bin == 5'd31);
+  wire      product_issue_last = product_issue && (product_k == 3'd7) && (product_chunk == LAST_CHUNK) && (product_bin == 5'd31);
 
   // tags of each read: k, chunk, first and last bin
   reg [PRODUCT_LAST:1] ptag_valid;
@@ -157,13 +165,16 @@ module csir_ref_update #(
 
   wire [2:0] tick_op = tick[2:0];
   wire [3:0] tick_group = tick[6:3];
-  wire       tick_antenna = (tick_group >= CHUNKS);
-  wire [1:0] tick_chunk = tick_antenna ? tick_group - CHUNKS : tick_group[1:0];
+  wire       tick_antenna = (tick_group >= ANTENNA_GROUP);
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [3:0] tick_chunk_wide = tick_antenna ? tick_group - ANTENNA_GROUP : tick_group;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [1:0] tick_chunk = tick_chunk_wide[1:0];
   wire       pair_computes = (pair >= 6'd1) && (pair <= 6'd32);
   wire       transform_issue = (state == STATE_TRANSFORM) && pair_computes;
   wire       read_slot = (state == STATE_TRANSFORM) && (pair <= 6'd31) && (tick < 7'd3);
   wire       write_slot = (state == STATE_TRANSFORM) && (pair >= 6'd2) && (tick >= 7'd3) && (tick < 7'd6);
-  wire       period_end = (state == STATE_TRANSFORM) && (tick == PERIOD - 1);
+  wire       period_end = (state == STATE_TRANSFORM) && (tick == LAST_TICK);
 
   // the pair being computed is pair - 1, the one read is pair, the one written pair - 2
   wire [7:0] read_row = REFERENCE_ROW + 8'd3 * {2'd0, pair} + {6'd0, tick[1:0]};
@@ -241,7 +252,7 @@ module csir_ref_update #(
           if (product_issue) begin
             product_bin <= product_bin + 5'd1;
             if (product_bin == 5'd31) begin
-              if (product_chunk == CHUNKS - 1) begin
+              if (product_chunk == LAST_CHUNK) begin
                 product_chunk <= 2'd0;
                 product_k <= product_k + 3'd1;
               end else begin
@@ -323,8 +334,8 @@ module csir_ref_update #(
   // in the transform, lane j sums output k = chunk * LANES + j of one antenna
   reg [31:0] m_entry [0:63];
 
-  wire [2:0]  bnew_field = ptag_k[MEM_LATENCY];
-  wire [31:0] bnew = bas_rdata[32*bnew_field[1:0] +: 32];
+  wire [1:0]  bnew_field = ptag_k[MEM_LATENCY][1:0];
+  wire [31:0] bnew = bas_rdata[32*bnew_field +: 32];
   wire [3:0]  coefficient_index = {tick_antenna, tick_op};
   wire [23:0] coefficient = pair_now[24*coefficient_index +: 24];
   wire [31:0] coefficient_wide = {{4{coefficient[23]}}, coefficient[23:12], {4{coefficient[11]}}, coefficient[11:0]};
@@ -333,8 +344,10 @@ module csir_ref_update #(
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-      wire [3:0]  column = ptag_chunk[MEM_LATENCY] * LANES + lane;
-      wire [3:0]  output_k = tick_chunk * LANES + lane;
+      localparam [3:0] LANE_INDEX = lane;
+      localparam [3:0] LANE_COUNT = LANES[3:0];
+      wire [3:0]  column = {2'd0, ptag_chunk[MEM_LATENCY]} * LANE_COUNT + LANE_INDEX;
+      wire [3:0]  output_k = {2'd0, tick_chunk} * LANE_COUNT + LANE_INDEX;
       wire [31:0] bold = (column < 4'd8) ? breg_row_data[32*column[2:0] +: 32] : 32'd0;
       wire [31:0] m_value = (output_k < 4'd8) ? m_entry[{output_k[2:0], tick_op}] : 32'd0;
       wire        first = product_lanes ? ptag_first[MEM_LATENCY] : (tick_op == 3'd0);
