@@ -63,13 +63,13 @@ module csir_align #(
   output reg                 est_ce,
   output reg                 est_we,
   output reg  [7:0]          est_addr,
-  output reg  [191:0]        est_wdata,
+  output wire [191:0]        est_wdata,
   input  wire [191:0]        est_rdata,
   input  wire                est_grant,
   output reg                 cov_ce,
   output reg                 cov_we,
   output reg  [7:0]          cov_addr,
-  output reg  [127:0]        cov_wdata,
+  output wire [127:0]        cov_wdata,
   input  wire [127:0]        cov_rdata,
   output wire                bas_ce,
   output wire                bas_we,
@@ -206,7 +206,8 @@ module csir_align #(
   wire [39:0] abs_i = rho_hold_i[39] ? (40'd0 - rho_hold_i) : rho_hold_i;
   wire [39:0] abs_q = rho_hold_q[39] ? (40'd0 - rho_hold_q) : rho_hold_q;
 
-  // s_r = msb(max(|rho.I|, |rho.Q|)) - 14, at least 0
+  // s_r = msb(max(|rho.I|, |rho.Q|)) - 14, at least 0, where the msb of the
+  // larger magnitude is the msb of the two ORed
   reg [4:0] top_bit;
   /* verilator lint_off UNUSEDSIGNAL */
   integer   top_index;
@@ -479,7 +480,7 @@ module csir_align #(
       rho_hold_q <= rho_q;
     end
     if (phase == A_NORM) begin
-      magnitude <= (abs_i > abs_q) ? abs_i : abs_q;
+      magnitude <= abs_i | abs_q;
     end
     if (phase == A_SHIFT) begin
       rho_shift <= top_bit;
@@ -665,14 +666,15 @@ module csir_align #(
       est_ce <= 1'b0;
       est_we <= 1'b0;
       est_addr <= 8'd0;
-      est_wdata <= 192'd0;
     end else begin
       est_ce <= row_ready;
       est_we <= row_ready;
       est_addr <= row_ready ? {d3_antenna, d3_row} : 8'd0;
-      est_wdata <= row_ready ? row_merged : 192'd0;
     end
   end
+
+  // the finished row stays in record_row for the cycle of its write
+  assign est_wdata = est_we ? record_row : 192'd0;
 
   // coefficient word: reference rows as they arrive, then c' in place
   wire capture_cprime = d3_valid && (d3_kind == K_CPRIME);
@@ -785,14 +787,21 @@ module csir_align #(
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
       cov_addr <= 8'd0;
-      cov_wdata <= 128'd0;
     end else begin
       cov_ce <= pair_writes || pair_reads;
       cov_we <= pair_writes;
       cov_addr <= (pair_writes || pair_reads) ? pair_row : 8'd0;
-      cov_wdata <= pair_writes ? current[128*pair_part_now +: 128] : 128'd0;
     end
   end
+
+  // c' stays in current for the whole pair
+  reg [1:0] write_part;
+
+  always @(posedge clk) begin
+    write_part <= pair_part_now;
+  end
+
+  assign cov_wdata = cov_we ? current[128*write_part +: 128] : 128'd0;
 
   // Hop samples of the next antenna, read once its predecessor's hop row
   // has issued. The last antenna's arrival frees the ping-pong half.

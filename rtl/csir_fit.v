@@ -4,7 +4,9 @@
 // lane: right-hand side, forward and back substitution, the correlation rho
 // with the old reference, and the write-back of cq over that reference.
 // Operations issue in program order, and a small scoreboard holds back an
-// operation whose operand has not yet come back from the lanes.
+// operation whose operand has not yet come back from the lanes. A chain that
+// starts from a scaled value, such as z << 14, starts with that value times
+// 2^14 on the lane, so no preload path is needed.
 module csir_fit #(
   parameter LANES = 8
 ) (
@@ -34,8 +36,8 @@ module csir_fit #(
   output reg  [32*LANES-1:0] lane_b,
   output reg  [LANES-1:0]    lane_conj,
   output wire [2*LANES-1:0]  lane_pshift,
-  output reg  [40*LANES-1:0] lane_preload_i,
-  output reg  [40*LANES-1:0] lane_preload_q,
+  output wire [40*LANES-1:0] lane_preload_i,
+  output wire [40*LANES-1:0] lane_preload_q,
   input  wire [40*LANES-1:0] lane_acc_i,
   input  wire [40*LANES-1:0] lane_acc_q,
   input  wire [42:0]         tree_sum_i,
@@ -104,7 +106,9 @@ module csir_fit #(
   // lane commands
   localparam [1:0] OP_MAC = 2'd0;
   localparam [1:0] OP_CLR = 2'd1;
-  localparam [1:0] OP_LOAD = 2'd2;
+
+  // 2^14 as a c16 factor
+  localparam [31:0] SCALE_14 = 32'h0000_4000;
 
   // phases
   localparam [2:0] P_IDLE = 3'd0;
@@ -135,6 +139,8 @@ module csir_fit #(
 
   // unused shared outputs
   assign lane_pshift = {(2*LANES){1'b0}};
+  assign lane_preload_i = {(40*LANES){1'b0}};
+  assign lane_preload_q = {(40*LANES){1'b0}};
   assign breg_col_addr = 3'd0;
   assign est_ce = 1'b0;
   assign est_we = 1'b0;
@@ -165,13 +171,15 @@ module csir_fit #(
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
-  // sat16(rnd(value, shift)), shift 12, 14, 15 or 16
+  // sat16(rnd(value, shift)), shift 12, 14, 15 or 16. The saturation is
+  // decided from the field before rounding, so only 16 bits are incremented.
   function [15:0] round16;
     input [39:0] value;
     input [1:0]  shift;
     reg [27:0] field;
     reg        half_bit;
-    reg [28:0] sum;
+    reg        high;
+    reg        low;
     begin
       case (shift)
         2'd0: begin
@@ -191,13 +199,14 @@ module csir_fit #(
           half_bit = value[15];
         end
       endcase
-      sum = {field[27], field} + {28'd0, half_bit};
-      if (!sum[28] && (sum[27:15] != 13'd0)) begin
+      high = !field[27] && ((field[26:15] != 12'd0) || ((field[14:0] == 15'h7FFF) && half_bit));
+      low = field[27] && ((field[26:15] != 12'hFFF) || (field[14:0] == 15'd0));
+      if (high) begin
         round16 = 16'h7FFF;
-      end else if (sum[28] && ((sum[27:15] != 13'h1FFF) || (sum[14:0] == 15'd0))) begin
+      end else if (low) begin
         round16 = 16'h8001;
       end else begin
-        round16 = sum[15:0];
+        round16 = field[15:0] + {15'd0, half_bit};
       end
     end
   endfunction
@@ -316,6 +325,7 @@ module csir_fit #(
   reg       gen_valid;
   reg [2:0] gen_kind;
   reg       gen_first;
+  reg       gen_scale;
   reg       gen_last;
   reg [2:0] gen_row;
   reg [2:0] gen_col;
@@ -323,7 +333,6 @@ module csir_fit #(
   reg [1:0] gen_pass;
   reg       gen_conj;
   reg       gen_direct;
-  reg       gen_zero;
   reg [4:0] gen_aslot;
   reg [4:0] gen_bslot;
   reg [4:0] gen_dslot;
@@ -332,6 +341,7 @@ module csir_fit #(
   reg       op0_valid;
   reg [2:0] op0_kind;
   reg       op0_first;
+  reg       op0_scale;
   reg       op0_last;
   reg [2:0] op0_row;
   reg [2:0] op0_col;
@@ -339,7 +349,6 @@ module csir_fit #(
   reg [1:0] op0_pass;
   reg       op0_conj;
   reg       op0_direct;
-  reg       op0_zero;
   reg [4:0] op0_aslot;
   reg [4:0] op0_bslot;
   reg [4:0] op0_dslot;
@@ -348,6 +357,7 @@ module csir_fit #(
   reg        op1_valid;
   reg [2:0]  op1_kind;
   reg        op1_first;
+  reg        op1_scale;
   reg        op1_last;
   reg [2:0]  op1_row;
   reg [2:0]  op1_col;
@@ -355,7 +365,6 @@ module csir_fit #(
   reg [1:0]  op1_pass;
   reg        op1_conj;
   reg        op1_direct;
-  reg        op1_zero;
   reg [4:0]  op1_aslot;
   reg [4:0]  op1_bslot;
   reg [4:0]  op1_dslot;
@@ -386,7 +395,8 @@ module csir_fit #(
   reg       d4_rho;
   reg       d5_rho;
 
-  // Cholesky factor, G below the diagonal before it is replaced by t and L
+  // Cholesky factor. Position (i, j) below the diagonal holds G[j][i] until
+  // the column's t and then L[i][j] replace it.
   reg [31:0] slot [0:27];
   reg [15:0] diag [0:7];
   reg [15:0] recip [0:7];
@@ -456,9 +466,9 @@ module csir_fit #(
 
   always @(*) begin
     case (op0_kind)
-      K_MULT: op0_ready = op0_direct ? state_ready[op0_col] : partial_ready;
-      K_SUB: op0_ready = state_ready[op0_index] && (!op0_first || state_ready[op0_col]);
-      K_RHO: op0_ready = state_ready[op0_col] && cref_ready;
+      K_MULT: op0_ready = op0_direct ? state_ready[op0_index] : partial_ready;
+      K_SUB: op0_ready = state_ready[op0_index];
+      K_RHO: op0_ready = state_ready[op0_index] && cref_ready;
       default: op0_ready = 1'b1;
     endcase
   end
@@ -468,7 +478,8 @@ module csir_fit #(
   wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_rho && !d5_rho;
 
   wire [2:0] gram_row_last = (gram_pass == 2'd0) ? FIRST_PASS_LAST : 3'd7;
-  wire [2:0] chain_last = (chol_col == 3'd0) ? 3'd0 : (chol_col - 3'd1);
+  wire [2:0] chain_last = chol_col;
+  wire [2:0] chol_term = chol_index - 3'd1;
 
   wire [5:0] block_word = block_of(block);
   wire [2:0] block_kind = block_word[5:3];
@@ -480,6 +491,7 @@ module csir_fit #(
     gen_valid = 1'b0;
     gen_kind = K_GRAM;
     gen_first = 1'b0;
+    gen_scale = 1'b0;
     gen_last = 1'b0;
     gen_row = 3'd0;
     gen_col = 3'd0;
@@ -487,7 +499,6 @@ module csir_fit #(
     gen_pass = gram_pass;
     gen_conj = 1'b0;
     gen_direct = 1'b0;
-    gen_zero = 1'b0;
     gen_aslot = 5'd0;
     gen_bslot = 5'd0;
     gen_dslot = 5'd0;
@@ -510,10 +521,10 @@ module csir_fit #(
             gen_col = chol_col;
             gen_index = chol_index;
             gen_first = (chol_index == 3'd0);
+            gen_scale = gen_first;
             gen_last = (chol_index == chain_last);
-            gen_zero = (chol_col == 3'd0);
-            gen_aslot = slot_of(chol_col, chol_index);
-            gen_bslot = slot_of(chol_col, chol_index);
+            gen_aslot = slot_of(chol_col, chol_term);
+            gen_bslot = slot_of(chol_col, chol_term);
           end
           C_COLUMN: begin
             gen_valid = 1'b1;
@@ -522,10 +533,10 @@ module csir_fit #(
             gen_col = chol_col;
             gen_index = chol_index;
             gen_first = (chol_index == 3'd0);
+            gen_scale = gen_first;
             gen_last = (chol_index == chain_last);
-            gen_zero = (chol_col == 3'd0);
-            gen_aslot = slot_of(chol_row, chol_index);
-            gen_bslot = slot_of(chol_col, chol_index);
+            gen_aslot = slot_of(chol_row, chol_term);
+            gen_bslot = slot_of(chol_col, chol_term);
             gen_dslot = slot_of(chol_row, chol_col);
           end
           C_SCALE: begin
@@ -554,35 +565,40 @@ module csir_fit #(
           end
           B_FMULT: begin
             gen_kind = K_MULT;
+            gen_index = block_index;
             gen_direct = (block_index == 3'd0);
             gen_last = 1'b1;
             block_end = 1'b1;
           end
           B_FSUB: begin
             gen_kind = K_SUB;
-            gen_index = block_op;
             gen_first = (block_op == 3'd0);
-            gen_last = (block_op == block_index - 3'd1);
-            gen_bslot = slot_of(block_index, block_op);
+            gen_last = (block_op == block_index);
+            gen_scale = (block_op == block_index - 3'd1);
+            gen_index = gen_scale ? block_index : gen_last ? block_index - 3'd1 : block_op;
+            gen_bslot = slot_of(block_index, gen_index);
             block_end = gen_last;
           end
           B_BMULT: begin
             gen_kind = K_MULT;
+            gen_index = block_index;
             gen_direct = (block_index == 3'd7);
             gen_last = 1'b1;
             block_end = 1'b1;
           end
           B_BSUB: begin
             gen_kind = K_SUB;
-            gen_index = 3'd7 - block_op;
             gen_first = (block_op == 3'd0);
-            gen_last = (block_op == 3'd6 - block_index);
+            gen_last = (block_op == 3'd7 - block_index);
+            gen_scale = (block_op == 3'd6 - block_index);
+            gen_index = gen_scale ? block_index : gen_last ? block_index + 3'd1 : 3'd7 - block_op;
             gen_conj = 1'b1;
-            gen_bslot = slot_of(3'd7 - block_op, block_index);
+            gen_bslot = slot_of(gen_index, block_index);
             block_end = gen_last;
           end
           default: begin
             gen_kind = K_RHO;
+            gen_index = block_index;
             gen_last = 1'b1;
             block_end = 1'b1;
           end
@@ -600,7 +616,7 @@ module csir_fit #(
 
   wire gen_allowed = gen_valid && !((phase == P_GROUP) && last_generated);
   wire gen_take = op0_load && gen_allowed;
-  wire last_rho_taken = op0_take && (op0_kind == K_RHO) && (op0_col == 3'd0);
+  wire last_rho_taken = op0_take && (op0_kind == K_RHO) && (op0_index == 3'd0);
   wire cref_start = gen_take && (phase == P_GROUP) && (block == BLOCK_CREF) && (block_op == 3'd0);
 
   // phase and counters
@@ -772,6 +788,7 @@ module csir_fit #(
     if (gen_take) begin
       op0_kind <= gen_kind;
       op0_first <= gen_first;
+      op0_scale <= gen_scale;
       op0_last <= gen_last;
       op0_row <= gen_row;
       op0_col <= gen_col;
@@ -779,16 +796,18 @@ module csir_fit #(
       op0_pass <= gen_pass;
       op0_conj <= gen_conj;
       op0_direct <= gen_direct;
-      op0_zero <= gen_zero;
       op0_aslot <= gen_aslot;
       op0_bslot <= gen_bslot;
       op0_dslot <= gen_dslot;
     end
   end
 
-  // eps joins the pivot here, on its way to the lane
+  // eps joins the pivot, and G[i][j] = conj(G[j][i]) is formed, on the way
+  // to the lane
   wire [16:0] pivot_sum = {1'b0, diag[op0_col]} + {1'b0, eps};
   wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
+  wire [31:0] gram_upper = slot[op0_dslot];
+  wire [31:0] gram_lower = {negate16(gram_upper[31:16]), gram_upper[15:0]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -802,6 +821,7 @@ module csir_fit #(
     if (op0_take) begin
       op1_kind <= op0_kind;
       op1_first <= op0_first;
+      op1_scale <= op0_scale;
       op1_last <= op0_last;
       op1_row <= op0_row;
       op1_col <= op0_col;
@@ -809,11 +829,10 @@ module csir_fit #(
       op1_pass <= op0_pass;
       op1_conj <= op0_conj;
       op1_direct <= op0_direct;
-      op1_zero <= op0_zero;
       op1_aslot <= op0_aslot;
       op1_bslot <= op0_bslot;
       op1_dslot <= op0_dslot;
-      op1_preload <= (op0_row == op0_col) ? {16'd0, pivot_value} : slot[op0_dslot];
+      op1_preload <= (op0_row == op0_col) ? {16'd0, pivot_value} : gram_lower;
     end
   end
 
@@ -866,27 +885,22 @@ module csir_fit #(
   reg [31:0] slot_b;
   reg [31:0] slot_b_neg;
   reg [31:0] recip_b;
-  reg [31:0] state_col;
   reg [31:0] state_index;
 
   always @(*) begin
     entry_b = breg_row_data[32*op1_col +: 32];
-    slot_a = op1_zero ? 32'd0 : slot[op1_aslot];
-    slot_b = op1_zero ? 32'd0 : slot[op1_bslot];
+    slot_a = slot[op1_aslot];
+    slot_b = slot[op1_bslot];
     slot_b_neg = {negate16(slot_b[31:16]), negate16(slot_b[15:0])};
     recip_b = {16'd0, recip[op1_col]};
-    state_col = 32'd0;
     state_index = 32'd0;
     lane_valid = {LANES{1'b0}};
     lane_op = {(2*LANES){1'b0}};
     lane_a = {(32*LANES){1'b0}};
     lane_b = {(32*LANES){1'b0}};
     lane_conj = {LANES{1'b0}};
-    lane_preload_i = {(40*LANES){1'b0}};
-    lane_preload_q = {(40*LANES){1'b0}};
     if (op1_valid) begin
       for (l = 0; l < LANES; l = l + 1) begin
-        state_col = state[l][32*op1_col +: 32];
         state_index = state[l][32*op1_index +: 32];
         case (op1_kind)
           K_GRAM: begin
@@ -903,12 +917,10 @@ module csir_fit #(
           K_CHAIN: begin
             if (l == 0) begin
               lane_valid[l] = 1'b1;
-              lane_op[2*l +: 2] = op1_first ? OP_LOAD : OP_MAC;
-              lane_a[32*l +: 32] = slot_a;
-              lane_b[32*l +: 32] = slot_b_neg;
-              lane_conj[l] = 1'b1;
-              lane_preload_i[40*l +: 40] = {{10{op1_preload[15]}}, op1_preload[15:0], 14'd0};
-              lane_preload_q[40*l +: 40] = {{10{op1_preload[31]}}, op1_preload[31:16], 14'd0};
+              lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
+              lane_a[32*l +: 32] = op1_scale ? op1_preload : slot_a;
+              lane_b[32*l +: 32] = op1_scale ? SCALE_14 : slot_b_neg;
+              lane_conj[l] = !op1_scale;
             end
           end
           K_SCALE: begin
@@ -929,23 +941,21 @@ module csir_fit #(
           K_MULT: begin
             lane_valid[l] = 1'b1;
             lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = op1_direct ? state_col : partial[l];
+            lane_a[32*l +: 32] = op1_direct ? state_index : partial[l];
             lane_b[32*l +: 32] = recip_b;
           end
           K_SUB: begin
             lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = op1_first ? OP_LOAD : OP_MAC;
+            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
             lane_a[32*l +: 32] = state_index;
-            lane_b[32*l +: 32] = slot_b_neg;
-            lane_conj[l] = op1_conj;
-            lane_preload_i[40*l +: 40] = {{10{state_col[15]}}, state_col[15:0], 14'd0};
-            lane_preload_q[40*l +: 40] = {{10{state_col[31]}}, state_col[31:16], 14'd0};
+            lane_b[32*l +: 32] = op1_scale ? SCALE_14 : slot_b_neg;
+            lane_conj[l] = op1_conj && !op1_scale;
           end
           default: begin
             lane_valid[l] = 1'b1;
             lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = state_col;
-            lane_b[32*l +: 32] = widen(sample[l][24*op1_col +: 24]);
+            lane_a[32*l +: 32] = state_index;
+            lane_b[32*l +: 32] = widen(sample[l][24*op1_index +: 24]);
             lane_conj[l] = 1'b1;
           end
         endcase
@@ -993,7 +1003,7 @@ module csir_fit #(
 
       always @(posedge clk) begin
         if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
-          slot[position] <= {negate16(result[ROW % LANES][31:16]), result[ROW % LANES][15:0]};
+          slot[position] <= result[ROW % LANES];
         end else if (capture_slot && (d3_dslot == INDEX)) begin
           slot[position] <= result[0];
         end
@@ -1064,15 +1074,46 @@ module csir_fit #(
     end
   end
 
-  // correlation with the old reference
+  // Correlation with the old reference. The sum is kept in two halves and
+  // the low half's carry joins the high half one cycle later, because a
+  // 40-bit carry chain does not fit the cycle after the tree.
+  reg [20:0] rho_low_i;
+  reg [20:0] rho_low_q;
+  reg [19:0] rho_high_i;
+  reg [19:0] rho_high_q;
+  reg [19:0] rho_late_i;
+  reg [19:0] rho_late_q;
+  reg        rho_late;
+
   always @(posedge clk) begin
     if (start && (phase == P_IDLE)) begin
-      rho_i <= 40'd0;
-      rho_q <= 40'd0;
-    end else if (d5_rho) begin
-      rho_i <= rho_i + tree_sum_i[39:0];
-      rho_q <= rho_q + tree_sum_q[39:0];
+      rho_low_i <= 21'd0;
+      rho_low_q <= 21'd0;
+      rho_high_i <= 20'd0;
+      rho_high_q <= 20'd0;
+      rho_late <= 1'b0;
+    end else begin
+      rho_late <= d5_rho;
+      if (d5_rho) begin
+        rho_low_i <= {1'b0, rho_low_i[19:0]} + {1'b0, tree_sum_i[19:0]};
+        rho_low_q <= {1'b0, rho_low_q[19:0]} + {1'b0, tree_sum_q[19:0]};
+      end else begin
+        rho_low_i[20] <= 1'b0;
+        rho_low_q[20] <= 1'b0;
+      end
+      rho_high_i <= rho_high_i + (rho_late ? rho_late_i : 20'd0) + {19'd0, rho_low_i[20]};
+      rho_high_q <= rho_high_q + (rho_late ? rho_late_q : 20'd0) + {19'd0, rho_low_q[20]};
     end
+  end
+
+  always @(posedge clk) begin
+    rho_late_i <= tree_sum_i[39:20];
+    rho_late_q <= tree_sum_q[39:20];
+  end
+
+  always @(*) begin
+    rho_i = {rho_high_i, rho_low_i[19:0]};
+    rho_q = {rho_high_q, rho_low_q[19:0]};
   end
 
   // Loader. A step moves every lane's sample buffer down by one antenna: the
@@ -1202,7 +1243,7 @@ module csir_fit #(
           sample[n] <= sample[n + 1];
         end
       end else if (op1_valid && (op1_kind == K_RHO)) begin
-        sample[n][24*op1_col +: 24] <= {round12(state[n][32*op1_col + 16 +: 16]), round12(state[n][32*op1_col +: 16])};
+        sample[n][24*op1_index +: 24] <= {round12(state[n][32*op1_index + 16 +: 16]), round12(state[n][32*op1_index +: 16])};
       end
     end
   end

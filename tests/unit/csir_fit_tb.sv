@@ -301,7 +301,7 @@ module csir_fit_tb;
         gram_cycles = run_cycles;
         for (int i = 0; i < 8; i++) begin
           for (int j = 0; j < i; j++) begin
-            check($sformatf("G[%0d][%0d]", i, j), dut.slot[slot_index(i, j)], gram[64*vector + 8*i + j]);
+            check($sformatf("G[%0d][%0d]", j, i), dut.slot[slot_index(i, j)], gram[64*vector + 8*j + i]);
           end
           check($sformatf("G[%0d][%0d]", i, i), {16'd0, ((dut.diag[i] + cfg_eps) > 32767) ? 16'h7fff : dut.diag[i] + cfg_eps},
                 gram[64*vector + 9*i]);
