@@ -67,6 +67,7 @@ module csir_sequencer (
   input  wire [7:0]   gs_gap_max,
   output reg          ref_start,
   input  wire         ref_done,
+  output wire [5:0]   engine_active,
 
   // ping-pong half and record
   output wire         release_en,
@@ -98,6 +99,14 @@ module csir_sequencer (
   wire load_last = breg_wr_en && (breg_wr_addr == 6'd63);
 
   assign queue_pop = (phase == PHASE_IDLE) && queue_valid;
+
+  // running engine, in the order fit, align, cov, subspace, Gram-Schmidt, reference
+  assign engine_active[0] = (phase == PHASE_FIT);
+  assign engine_active[1] = (phase == PHASE_ALIGN);
+  assign engine_active[2] = (phase == PHASE_COV);
+  assign engine_active[3] = (phase == PHASE_SUBSPACE);
+  assign engine_active[4] = (phase == PHASE_GS);
+  assign engine_active[5] = (phase == PHASE_REF);
   assign state_clear_en = queue_pop && queue_restart;
   assign release_en = align_samples_done;
   assign release_half = hop_half;

@@ -259,6 +259,7 @@ module csir_slice #(
   wire [7:0]   gs_gap_max;
   wire         ref_start;
   wire         ref_done;
+  wire [5:0]   engine_active;
   wire         egress_busy;
   wire         egress_start;
   wire         breg_wr_en;
@@ -321,6 +322,7 @@ module csir_slice #(
     .gs_gap_max         (gs_gap_max),
     .ref_start          (ref_start),
     .ref_done           (ref_done),
+    .engine_active      (engine_active),
     .release_en         (release_en),
     .release_half       (release_half),
     .egress_busy        (egress_busy),
@@ -356,15 +358,17 @@ module csir_slice #(
   assign src_cov_addr[8*SEQ +: 8] = 8'd0;
   assign src_cov_wdata[128*SEQ +: 128] = 128'd0;
 
+  // Each engine sees rsqrt results only while it runs, so that results of
+  // another phase never reach an idle engine's bookkeeping.
   csir_fit #(
     .LANES (LANES)
   ) u_fit (
-    .rho_i         (fit_rho_i),
-    .rho_q         (fit_rho_q),
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .start          (fit_start),
     .done           (fit_done),
+    .rho_i         (fit_rho_i),
+    .rho_q         (fit_rho_q),
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
@@ -404,7 +408,7 @@ module csir_slice #(
     .lane_acc_q     (lane_acc_q),
     .tree_sum_i     (tree_sum_i),
     .tree_sum_q     (tree_sum_q),
-    .rsq_out_valid  (rsq_out_valid),
+    .rsq_out_valid  (rsq_out_valid && engine_active[FIT]),
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
@@ -420,13 +424,13 @@ module csir_slice #(
   csir_align #(
     .LANES (LANES)
   ) u_align (
-    .samples_done   (align_samples_done),
-    .rho_i          (seq_rho_i),
-    .rho_q          (seq_rho_q),
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .start          (align_start),
     .done           (align_done),
+    .samples_done   (align_samples_done),
+    .rho_i          (seq_rho_i),
+    .rho_q          (seq_rho_q),
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
@@ -466,7 +470,7 @@ module csir_slice #(
     .lane_acc_q     (lane_acc_q),
     .tree_sum_i     (tree_sum_i),
     .tree_sum_q     (tree_sum_q),
-    .rsq_out_valid  (rsq_out_valid),
+    .rsq_out_valid  (rsq_out_valid && engine_active[ALIGN]),
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
@@ -482,12 +486,12 @@ module csir_slice #(
   csir_cov #(
     .LANES (LANES)
   ) u_cov (
-    .new_exp        (cov_exp),
-    .new_max_diag   (cov_max_diag),
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .start          (cov_start),
     .done           (cov_done),
+    .new_exp        (cov_exp),
+    .new_max_diag   (cov_max_diag),
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
@@ -527,7 +531,7 @@ module csir_slice #(
     .lane_acc_q     (lane_acc_q),
     .tree_sum_i     (tree_sum_i),
     .tree_sum_q     (tree_sum_q),
-    .rsq_out_valid  (rsq_out_valid),
+    .rsq_out_valid  (rsq_out_valid && engine_active[COV]),
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
@@ -586,7 +590,7 @@ module csir_slice #(
     .lane_acc_q     (lane_acc_q),
     .tree_sum_i     (tree_sum_i),
     .tree_sum_q     (tree_sum_q),
-    .rsq_out_valid  (rsq_out_valid),
+    .rsq_out_valid  (rsq_out_valid && engine_active[SUBSPACE]),
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
@@ -602,12 +606,12 @@ module csir_slice #(
   csir_gram_schmidt #(
     .LANES (LANES)
   ) u_gram_schmidt (
-    .degenerate     (gs_degenerate),
-    .gap_max        (gs_gap_max),
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .start          (gs_start),
     .done           (gs_done),
+    .degenerate     (gs_degenerate),
+    .gap_max        (gs_gap_max),
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
@@ -647,7 +651,7 @@ module csir_slice #(
     .lane_acc_q     (lane_acc_q),
     .tree_sum_i     (tree_sum_i),
     .tree_sum_q     (tree_sum_q),
-    .rsq_out_valid  (rsq_out_valid),
+    .rsq_out_valid  (rsq_out_valid && engine_active[GS]),
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
@@ -706,7 +710,7 @@ module csir_slice #(
     .lane_acc_q     (lane_acc_q),
     .tree_sum_i     (tree_sum_i),
     .tree_sum_q     (tree_sum_q),
-    .rsq_out_valid  (rsq_out_valid),
+    .rsq_out_valid  (rsq_out_valid && engine_active[REF]),
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
