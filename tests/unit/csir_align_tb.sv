@@ -1,12 +1,11 @@
-// Align engine on real MAC lanes and basis registers, with behavioural
-// memories and reciprocal square root, checked bit-exactly against the
-// model's vectors: p, the c' rows and every sample of the record
+// Align engine on real MAC lanes, basis registers and reciprocal square
+// root, with behavioural memories, checked bit-exactly against the model's
+// vectors: p, the c' rows and every sample of the record
 `timescale 1ns/1ps
 module csir_align_tb;
 
   parameter LANES = 8;
   localparam MAX_VECTORS = 16;
-  localparam RSQRT_LATENCY = 12;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -35,10 +34,10 @@ module csir_align_tb;
   wire [42:0]         tree_sum_q;
   wire                rsq_valid;
   wire [39:0]         rsq_x;
-  reg                 rsq_out_valid;
-  reg  [15:0]         rsq_m;
-  reg  [5:0]          rsq_k;
-  reg                 rsq_zero;
+  wire                rsq_out_valid;
+  wire [15:0]         rsq_m;
+  wire [5:0]          rsq_k;
+  wire                rsq_zero;
   wire [4:0]          breg_row_addr;
   wire [2:0]          breg_col_addr;
   wire [255:0]        breg_row_data;
@@ -165,27 +164,17 @@ module csir_align_tb;
     .col_data (breg_col_data)
   );
 
-  `include "csir_rsqrt_model.svh"
-
-  // Reciprocal square root stand-in with the unit's fixed latency
-  reg [22:0] rsq_pipe [0:RSQRT_LATENCY-1];
-  reg        rsq_pipe_valid [0:RSQRT_LATENCY-1];
-
-  always @(posedge clk) begin
-    rsq_pipe_valid[0] <= rsq_valid;
-    rsq_pipe[0] <= rsq_valid ? rsqrt_reference(rsq_x) : 23'd0;
-    for (int stage = 1; stage < RSQRT_LATENCY; stage++) begin
-      rsq_pipe_valid[stage] <= rsq_pipe_valid[stage - 1];
-      rsq_pipe[stage] <= rsq_pipe[stage - 1];
-    end
-  end
-
-  always @(*) begin
-    rsq_out_valid = rsq_pipe_valid[RSQRT_LATENCY-1];
-    rsq_m = rsq_pipe[RSQRT_LATENCY-1][15:0];
-    rsq_k = rsq_pipe[RSQRT_LATENCY-1][21:16];
-    rsq_zero = rsq_pipe[RSQRT_LATENCY-1][22];
-  end
+  // the shared reciprocal square root
+  csir_rsqrt u_rsqrt (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (rsq_valid),
+    .x         (rsq_x),
+    .out_valid (rsq_out_valid),
+    .m         (rsq_m),
+    .k         (rsq_k),
+    .zero      (rsq_zero)
+  );
 
   // Memories as the router presents them: request registered, macro, read
   // data registered, so data show three cycles after the address.
