@@ -167,6 +167,9 @@ module csir_gram_schmidt #(
   reg [2:0] pass_number;
 
   wire kernel_passes_request;
+  wire pass_projection_ready;
+  wire [127:0] pass_projection;
+  reg  [4:0] burst_row;
   wire burst_busy = burst_active || burst_pending;
 
   always @(posedge clk) begin
@@ -311,6 +314,10 @@ module csir_gram_schmidt #(
   reg [39:14] norm;
   reg        norm_valid;
   reg [1:0]  rsq_outstanding;
+
+  // The unit also returns the results of other engines, which come only while
+  // none of ours is outstanding, so only those count.
+  wire rsq_own = rsq_out_valid && (rsq_outstanding != 2'd0);
   reg [15:0] scale_m;
   reg [4:0]  scale_s;
 
@@ -574,9 +581,9 @@ module csir_gram_schmidt #(
         rsq_valid <= 1'b1;
         rsq_x <= tree_sum_i[39:0];
       end
-      if ((tree_result && (tag_kind[TREE_LATENCY] == JOB_NORM)) && !rsq_out_valid) begin
+      if ((tree_result && (tag_kind[TREE_LATENCY] == JOB_NORM)) && !rsq_own) begin
         rsq_outstanding <= rsq_outstanding + 2'd1;
-      end else if (!(tree_result && (tag_kind[TREE_LATENCY] == JOB_NORM)) && rsq_out_valid) begin
+      end else if (!(tree_result && (tag_kind[TREE_LATENCY] == JOB_NORM)) && rsq_own) begin
         rsq_outstanding <= rsq_outstanding - 2'd1;
       end
     end
@@ -596,7 +603,7 @@ module csir_gram_schmidt #(
         end
       end
     end
-    if (rsq_out_valid) begin
+    if (rsq_own) begin
       scale_m <= rsq_m;
       scale_s <= rsq_k[4:0];
     end
@@ -720,6 +727,8 @@ module csir_gram_schmidt #(
     end
   end
 
+  assign pass_projection_ready = pass_finished && !pass_load && (pass_j != 3'd4);
+
   wire pass_update_issue = ptag_valid[P_DATA] && !pass_load;
   wire pass_dot_issue = ptag_valid[P_DOT] && !pass_load && (pass_j != 3'd4);
   wire pass_result = ptag_valid[P_UPDATE] && !pass_load;
@@ -747,8 +756,6 @@ module csir_gram_schmidt #(
   // sums of the dots, started at the rounding half
   reg  [39:0] pass_sum_i [0:3];
   reg  [39:0] pass_sum_q [0:3];
-  wire [127:0] pass_projection;
-  wire        pass_projection_ready = pass_finished && !pass_load && (pass_j != 3'd4);
 
   always @(posedge clk) begin
     for (index = 0; index < 4; index = index + 1) begin
@@ -873,7 +880,6 @@ module csir_gram_schmidt #(
 
   // ---------------------------------------------------------------------------
   // bursts: 32 full rows of the group, started by the first scaled batch
-  reg [4:0] burst_row;
   reg       burst_counting;
   reg [7:0] gap;
   reg       burst_seen;

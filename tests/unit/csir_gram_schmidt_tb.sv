@@ -140,11 +140,16 @@ module csir_gram_schmidt_tb;
     .sum_q (tree_sum_q)
   );
 
+  // The unit is shared: between runs the bench feeds it requests of its own, so
+  // that their results reach the engine while it is idle.
+  reg        foreign_valid = 1'b0;
+  reg [39:0] foreign_x = 40'd0;
+
   csir_rsqrt u_rsqrt (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (rsq_valid),
-    .x         (rsq_x),
+    .in_valid  (rsq_valid || foreign_valid),
+    .x         (rsq_x | foreign_x),
     .out_valid (rsq_out_valid),
     .m         (rsq_m),
     .k         (rsq_k),
@@ -282,6 +287,14 @@ module csir_gram_schmidt_tb;
         bas_mem[21][70] = !bas_mem[21][70];
         $display("corrupting W row 21 of vector %0d", vector);
       end
+      for (int request = 0; request < 5 + vector; request++) begin
+        foreign_valid <= 1'b1;
+        foreign_x <= 40'd12345 * (request + 1);
+        @(posedge clk);
+      end
+      foreign_valid <= 1'b0;
+      foreign_x <= 40'd0;
+      repeat (6) @(posedge clk);
       writes = 0;
       degenerate_pulses = 0;
       finished <= 1'b0;
