@@ -112,8 +112,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 17.28 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 4.32
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

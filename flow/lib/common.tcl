@@ -74,6 +74,7 @@ proc report_stage {stage} {
     -fields {slew cap input_pins fanout} -digits 1 > $reports/$stage.setup.txt
   report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded \
     -digits 1 > $reports/$stage.hold.txt
+  check_setup -verbose > $reports/$stage.check_setup.txt
   report_design_area > $reports/$stage.area.txt
   report_cell_usage > $reports/$stage.cells.txt
 
