@@ -889,6 +889,7 @@ module csir_slice #(
 
   csir_basis_regs u_basis_regs (
     .clk      (clk),
+    .scan_en  (scan_en),
     .wr_en    (breg_wr_en),
     .wr_addr  (breg_wr_addr),
     .wr_data  (breg_wr_data),
