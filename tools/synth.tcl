@@ -65,6 +65,21 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 report_cell_usage > $out/cell_usage.txt
 write_netlist -flat -paths $out/$top.v
+
+# A hardened block has one build, which its views carry, and the layout's
+# netlist reader refuses parameters on its instances (OUT-019), so they are
+# dropped from the black boxes' instances.
+if {[llength $boxes]} {
+  set file [open $out/$top.v]
+  set text [read $file]
+  close $file
+  foreach box $::env(SYNTH_BLACKBOXES) {
+    regsub -all [format {\m%s #\((\.\w+\([^()]*\)(, )?)+\) } $box] $text "$box " text
+  }
+  set file [open $out/$top.v w]
+  puts -nonewline $file $text
+  close $file
+}
 write_register_record -flat $out/registers.tsv
 
 # cells by unit and by threshold voltage
