@@ -646,14 +646,14 @@ module csir_gram_schmidt #(
                   || (passes_run && pass_finished && (pass_number != 3'd4));
 
   // pass tags
-  reg [MEM_LATENCY+DOT_DELAY+LANE_LATENCY:1] ptag_valid;
-  reg [MEM_LATENCY+DOT_DELAY+LANE_LATENCY:1] ptag_last;
-  reg [4:0] ptag_row [1:MEM_LATENCY+DOT_DELAY+LANE_LATENCY];
-
   localparam integer P_DATA = MEM_LATENCY;
   localparam integer P_UPDATE = MEM_LATENCY + LANE_LATENCY;
   localparam integer P_DOT = MEM_LATENCY + DOT_DELAY;
   localparam integer P_SUM = MEM_LATENCY + DOT_DELAY + LANE_LATENCY;
+
+  reg [P_SUM:1] ptag_valid;
+  reg [P_SUM:1] ptag_last;
+  reg [4:0]     ptag_row [1:P_SUM];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -692,9 +692,11 @@ module csir_gram_schmidt #(
           end
         end
       end
-      ptag_valid <= {ptag_valid[MEM_LATENCY+DOT_DELAY+LANE_LATENCY-1:1], pass_issue};
-      ptag_last <= {ptag_last[MEM_LATENCY+DOT_DELAY+LANE_LATENCY-1:1], pass_issue_last};
-      if (pass_run && ptag_valid[P_SUM] && ptag_last[P_SUM]) begin
+      // A load is finished once its last row is in the registers, and the
+      // stages behind it are dropped when the next pass begins.
+      ptag_valid <= pass_begin ? {P_SUM{1'b0}} : {ptag_valid[P_SUM-1:1], pass_issue};
+      ptag_last <= {ptag_last[P_SUM-1:1], pass_issue_last};
+      if (pass_run && (pass_load ? (ptag_valid[P_DATA] && ptag_last[P_DATA]) : (ptag_valid[P_SUM] && ptag_last[P_SUM]))) begin
         pass_run <= 1'b0;
         pass_finished <= 1'b1;
       end
