@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module csir_mac_lane_tb;
 
-  localparam LANES = 8;
+  parameter LANES = 8;
   localparam COMMANDS = 4000;
 
   reg clk = 1'b0;
@@ -57,6 +57,8 @@ module csir_mac_lane_tb;
   longint expect_q [0:LANES-1][0:COMMANDS+8];
   longint model_i [0:LANES-1];
   longint model_q [0:LANES-1];
+  longint total_i [0:COMMANDS+8];
+  longint total_q [0:COMMANDS+8];
   int errors = 0;
   int checks = 0;
 
@@ -86,8 +88,19 @@ module csir_mac_lane_tb;
     endcase
   endfunction
 
+  // Commands are driven after each rising edge and acc and the sum are
+  // checked at the falling edge.
+  reg started = 1'b0;
+  reg driving = 1'b0;
+  reg finished = 1'b0;
+  int issued = 0;
+  int now = 0;
+
   initial begin
-    int cycle;
+    for (int n = 0; n < LANES; n++) begin
+      model_i[n] = 0;
+      model_q[n] = 0;
+    end
     valid = '0;
     op = '0;
     a = '0;
@@ -98,13 +111,20 @@ module csir_mac_lane_tb;
     preload_q = '0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
-    for (int n = 0; n < LANES; n++) begin
-      model_i[n] = 0;
-      model_q[n] = 0;
+    @(posedge clk);
+    started <= 1'b1;
+    wait (finished);
+    $display("mac lane: %0d checks, %0d errors", checks, errors);
+    if (errors == 0 && checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("BENCH FAIL");
     end
+    $finish;
+  end
 
-    for (cycle = 0; cycle < COMMANDS; cycle++) begin
-      @(negedge clk);
+  always @(posedge clk) begin
+    if (started && issued < COMMANDS) begin
       for (int n = 0; n < LANES; n++) begin
         logic        cmd_valid;
         logic [1:0]  cmd_op;
@@ -118,8 +138,8 @@ module csir_mac_lane_tb;
         longint      pq;
         longint      pre_i;
         longint      pre_q;
-        cmd_valid = (cycle < 4) ? 1'b1 : ($urandom_range(0, 7) != 0);
-        cmd_op = (cycle < 4) ? 2'd1 : 2'($urandom_range(0, 3));
+        cmd_valid = (issued < 4) ? 1'b1 : ($urandom_range(0, 7) != 0);
+        cmd_op = (issued < 4) ? 2'd1 : 2'($urandom_range(0, 3));
         ai = pick16($urandom_range(0, 9));
         aq = pick16($urandom_range(0, 9));
         bi = pick16($urandom_range(0, 9));
@@ -128,14 +148,14 @@ module csir_mac_lane_tb;
         sh = 2'($urandom);
         pre_i = wrap40({$urandom, $urandom});
         pre_q = wrap40({$urandom, $urandom});
-        valid[n] = cmd_valid;
-        op[2*n +: 2] = cmd_op;
-        a[32*n +: 32] = {aq, ai};
-        b[32*n +: 32] = {bq, bi};
-        conj_b[n] = cj;
-        pshift[2*n +: 2] = sh;
-        preload_i[40*n +: 40] = pre_i[39:0];
-        preload_q[40*n +: 40] = pre_q[39:0];
+        valid[n] <= cmd_valid;
+        op[2*n +: 2] <= cmd_op;
+        a[32*n +: 32] <= {aq, ai};
+        b[32*n +: 32] <= {bq, bi};
+        conj_b[n] <= cj;
+        pshift[2*n +: 2] <= sh;
+        preload_i[40*n +: 40] <= pre_i[39:0];
+        preload_q[40*n +: 40] <= pre_q[39:0];
         if (cj) begin
           pi = sx16(ai) * sx16(bi) + sx16(aq) * sx16(bq);
           pq = sx16(aq) * sx16(bi) - sx16(ai) * sx16(bq);
@@ -163,67 +183,57 @@ module csir_mac_lane_tb;
             end
           endcase
         end
-        expect_i[n][cycle + 3] = model_i[n];
-        expect_q[n][cycle + 3] = model_q[n];
+        expect_i[n][issued + 3] = model_i[n];
+        expect_q[n][issued + 3] = model_q[n];
       end
-    end
-    @(negedge clk);
-    valid = '0;
-    repeat (8) @(posedge clk);
-    $display("mac lane: %0d checks, %0d errors", checks, errors);
-    if (errors == 0 && checks > 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
-  end
-
-  // compare acc and sum in every cycle once the lanes hold defined values
-  int now = -1;
-  longint total_i [0:COMMANDS+8];
-  longint total_q [0:COMMANDS+8];
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      now <= now + 1;
+      issued <= issued + 1;
+      driving <= 1'b1;
+    end else if (started) begin
+      valid <= '0;
     end
   end
 
+  // The count starts in the cycle of the first command.
   always @(negedge clk) begin
-    if (now >= 3 && now < COMMANDS + 3) begin
-      longint ti;
-      longint tq;
-      ti = 0;
-      tq = 0;
-      for (int n = 0; n < LANES; n++) begin
-        checks++;
-        if (sx40(acc_i[40*n +: 40]) != expect_i[n][now] || sx40(acc_q[40*n +: 40]) != expect_q[n][now]) begin
-          errors++;
-          if (errors < 10) begin
-            $display("lane %0d cycle %0d: acc (%0d, %0d) expected (%0d, %0d)", n, now, sx40(acc_i[40*n +: 40]), sx40(acc_q[40*n +: 40]), expect_i[n][now], expect_q[n][now]);
+    if (driving) begin
+      if (now >= 3 && now < COMMANDS + 3) begin
+        longint ti;
+        longint tq;
+        ti = 0;
+        tq = 0;
+        for (int n = 0; n < LANES; n++) begin
+          checks++;
+          if (sx40(acc_i[40*n +: 40]) != expect_i[n][now] || sx40(acc_q[40*n +: 40]) != expect_q[n][now]) begin
+            errors++;
+            if (errors < 10) begin
+              $display("lane %0d cycle %0d: acc (%0d, %0d) expected (%0d, %0d)", n, now, sx40(acc_i[40*n +: 40]), sx40(acc_q[40*n +: 40]), expect_i[n][now], expect_q[n][now]);
+            end
+          end
+          ti += expect_i[n][now];
+          tq += expect_q[n][now];
+        end
+        total_i[now] = ti;
+        total_q[now] = tq;
+        if (now >= 5) begin
+          checks++;
+          if ({{21{sum_i[42]}}, sum_i} != total_i[now - 2] || {{21{sum_q[42]}}, sum_q} != total_q[now - 2]) begin
+            errors++;
+            if (errors < 10) begin
+              $display("tree cycle %0d: sum (%0d, %0d) expected (%0d, %0d)", now, $signed(sum_i), $signed(sum_q), total_i[now - 2], total_q[now - 2]);
+            end
           end
         end
-        ti += expect_i[n][now];
-        tq += expect_q[n][now];
       end
-      total_i[now] = ti;
-      total_q[now] = tq;
-      if (now >= 5) begin
-        checks++;
-        if ({{21{sum_i[42]}}, sum_i} != total_i[now - 2] || {{21{sum_q[42]}}, sum_q} != total_q[now - 2]) begin
-          errors++;
-          if (errors < 10) begin
-            $display("tree cycle %0d: sum (%0d, %0d) expected (%0d, %0d)", now, $signed(sum_i), $signed(sum_q), total_i[now - 2], total_q[now - 2]);
-          end
-        end
+      if (now == COMMANDS + 3) begin
+        finished <= 1'b1;
       end
+      now <= now + 1;
     end
   end
 
   initial begin
     #100000;
-    $display("BENCH FAIL watchdog");
+    $error("BENCH FAIL watchdog");
     $finish;
   end
 

@@ -250,7 +250,7 @@ module csir_slice_tb;
       hops_total++;
     end
     if (expect_total == 0 || expect_total != 256 * hops_total) begin
-      $display("BENCH FAIL: case %s has %0d expected beats for %0d hops", case_name, expect_total, hops_total);
+      $error("BENCH FAIL: case %s has %0d expected beats for %0d hops", case_name, expect_total, hops_total);
       $finish;
     end
     cfg_lambda = cfg_words[0];
@@ -301,14 +301,14 @@ module csir_slice_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $error("BENCH FAIL: %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #5ms;
-    $display("BENCH FAIL: watchdog, %0d of %0d hops done, %0d of %0d beats", hops_done, hops_total, received, expect_total);
+    $error("BENCH FAIL: watchdog, %0d of %0d hops done, %0d of %0d beats", hops_done, hops_total, received, expect_total);
     $finish;
   end
 
