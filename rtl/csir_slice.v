@@ -61,7 +61,9 @@ module csir_slice #(
   // The layout stitches the scan chains, so the RTL ties the outputs off.
   assign scan_out = 8'd0;
 
-  // local reset
+  // Local reset, one register behind the port. The edge registers take the
+  // port's reset itself, so a beat in the first cycle after the reset ends
+  // is captured and reaches the logic behind it as that logic leaves reset.
   reg slice_rst_n;
 
   always @(posedge clk) begin
@@ -83,7 +85,7 @@ module csir_slice #(
   reg         in_est_credit;
 
   always @(posedge clk) begin
-    if (!slice_rst_n) begin
+    if (!rst_n) begin
       in_hop_valid <= 1'b0;
       in_hop_end <= 1'b0;
       in_est_credit <= 1'b0;
@@ -980,7 +982,7 @@ module csir_slice #(
 
   // output edge registers
   always @(posedge clk) begin
-    if (!slice_rst_n) begin
+    if (!rst_n) begin
       hop_release <= 1'b0;
       sts_hop_done <= 1'b0;
       sts_degenerate <= 1'b0;

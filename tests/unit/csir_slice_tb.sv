@@ -217,12 +217,25 @@ module csir_slice_tb;
     end
   end
 
+  // Reset for the minimum of 8 cycles. The caller drives its first beat
+  // in the first cycle after the reset ends.
   task automatic reset_slice();
     rst_n <= 1'b0;
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
-    @(posedge clk);
   endtask
+
+  // no status or handshake output is unknown once the reset has acted
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && $isunknown({hop_release, sts_hop_done, sts_degenerate, sts_gs_gap, est_valid, est_last, est_user, est_index, scan_out})) begin
+      fail("an output is unknown after reset");
+    end
+  end
 
   initial begin
     longint interval;
