@@ -132,6 +132,7 @@ module csir_ref_update_tb;
 
   csir_basis_regs u_basis_regs (
     .clk      (clk),
+    .scan_en  (1'b0),
     .wr_en    (breg_wr_en),
     .wr_addr  (breg_wr_addr),
     .wr_data  (breg_wr_data),

@@ -1,4 +1,3 @@
 tests/unit/csir_rsqrt_tb.sv
 rtl/csir_rsqrt.v
 rtl/csir_rsqrt_seed.v
-+incdir+tests/unit

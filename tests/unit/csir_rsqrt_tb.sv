@@ -6,7 +6,33 @@ module csir_rsqrt_tb;
   localparam LATENCY = 12;
   localparam MAX_VECTORS = 8192;
 
-  `include "csir_rsqrt_model.svh"
+  // The unit's formula, written out apart from the RTL: {zero, k[5:0], m[15:0]}
+  function automatic [22:0] rsqrt_reference(input [39:0] value);
+    int msb;
+    int shift;
+    longint xq;
+    longint y;
+    if (value == 40'd0) begin
+      return {1'b1, 6'd0, 16'd0};
+    end
+    msb = 39;
+    while (!value[msb]) begin
+      msb--;
+    end
+    shift = 2 * (msb / 2) - 14;
+    xq = (shift >= 0) ? (longint'(value) >> shift) : (longint'(value) << (-shift));
+    y = longint'($floor(32768.0 / $sqrt(((xq >> 10) + 0.5) / 16.0) + 0.5));
+    if (y > 32767) begin
+      y = 32767;
+    end
+    for (int step = 0; step < 2; step++) begin
+      y = (y * (98304 - ((xq * ((y * y) >> 15)) >> 14))) >> 16;
+      if (y > 32767) begin
+        y = 32767;
+      end
+    end
+    return {1'b0, 6'(msb / 2), y[15:0]};
+  endfunction
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
