@@ -271,15 +271,18 @@ module csir_ref_update_tb;
         $display("corrupting Bnew row 9 of vector %0d", vector);
       end
 
-      // Bold into the registers, one memory row per cycle
+      // Bold into the registers, one memory row per cycle. The writes change on
+      // the falling edge, because the registers' clock gates delay the rising one.
       for (int r = 0; r < 64; r++) begin
+        @(negedge clk);
         breg_wr_en <= 1'b1;
         breg_wr_addr <= r[5:0];
         breg_wr_data <= bold_rows[64*vector + r];
-        @(posedge clk);
       end
+      @(negedge clk);
       breg_wr_en <= 1'b0;
       breg_wr_data <= {128{1'bx}};
+      @(posedge clk);
 
       @(posedge clk);
       start <= 1'b1;
