@@ -4,7 +4,8 @@
 // lane: right-hand side, forward and back substitution, the correlation rho
 // with the old reference, and the write-back of cq over that reference.
 // Operations issue in program order, and a small scoreboard holds back an
-// operation whose operand has not yet come back from the lanes. A chain that
+// operation whose operand has not yet come back from the lanes; an operand
+// that comes back in the cycle of issue is taken from the rounding directly. A chain that
 // starts from a scaled value, such as z << 14, starts with that value times
 // 2^14 on the lane, so no preload path is needed.
 module csir_fit #(
@@ -358,6 +359,7 @@ module csir_fit #(
   reg [2:0]  op1_kind;
   reg        op1_first;
   reg        op1_scale;
+  reg        op1_forward;
   reg        op1_last;
   reg [2:0]  op1_row;
   reg [2:0]  op1_col;
@@ -406,10 +408,6 @@ module csir_fit #(
   reg [31:0]  partial [0:LANES-1];
   reg [191:0] sample [0:LANES-1];
 
-  // scoreboard
-  reg [7:0] busy;
-  reg       busy_partial;
-
   // loader
   reg         load_busy;
   reg         load_cref;
@@ -428,16 +426,17 @@ module csir_fit #(
   reg [27:0] recip_field;
   reg        recip_ready;
 
-  // rounded lane results
+  // Rounded lane results. The shift is decoded a stage early because the
+  // rounding feeds the forwarded operand, a path of half a cycle to the lanes.
   reg [1:0] round_shift;
 
-  always @(*) begin
-    case (d3_kind)
-      K_GRAM: round_shift = 2'd3;
-      K_RHS: round_shift = 2'd2;
-      K_CHAIN: round_shift = 2'd1;
-      K_SUB: round_shift = 2'd1;
-      default: round_shift = 2'd0;
+  always @(posedge clk) begin
+    case (d2_kind)
+      K_GRAM: round_shift <= 2'd3;
+      K_RHS: round_shift <= 2'd2;
+      K_CHAIN: round_shift <= 2'd1;
+      K_SUB: round_shift <= 2'd1;
+      default: round_shift <= 2'd0;
     endcase
   end
 
@@ -457,19 +456,44 @@ module csir_fit #(
   wire capture_slot = d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE));
   wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last;
 
-  // scoreboard check
-  wire [7:0] state_back = capture_state ? (8'd1 << d3_col) : 8'd0;
-  wire [7:0] state_ready = ~busy | state_back;
-  wire       partial_ready = !busy_partial || capture_partial;
+  // Scoreboard. A value is waited for while its latest producer is at the
+  // lanes or one stage back. Two stages back it returns in the cycle the
+  // waiting operation would issue, which then takes it from the rounding.
+  wire       state_op1 = op1_valid && (((op1_kind == K_RHS) && op1_last) || (op1_kind == K_MULT));
+  wire       state_d1 = d1_valid && (((d1_kind == K_RHS) && d1_last) || (d1_kind == K_MULT));
+  wire       state_d2 = d2_valid && (((d2_kind == K_RHS) && d2_last) || (d2_kind == K_MULT));
+  wire [7:0] state_wait = (state_op1 ? (8'd1 << op1_col) : 8'd0) | (state_d1 ? (8'd1 << d1_col) : 8'd0);
+  wire [7:0] state_soon = (state_d2 ? (8'd1 << d2_col) : 8'd0) & ~state_wait;
+  wire [7:0] state_ready = ~state_wait;
+  wire       partial_wait = (op1_valid && (op1_kind == K_SUB) && op1_last) || (d1_valid && (d1_kind == K_SUB) && d1_last);
+  wire       partial_next = d2_valid && (d2_kind == K_SUB) && d2_last && !partial_wait;
 
   reg op0_ready;
+  reg op0_forward;
 
   always @(*) begin
+    op0_forward = 1'b0;
     case (op0_kind)
-      K_MULT: op0_ready = op0_direct ? state_ready[op0_index] : partial_ready;
-      K_SUB: op0_ready = state_ready[op0_index];
-      K_RHO: op0_ready = state_ready[op0_index] && cref_ready;
-      default: op0_ready = 1'b1;
+      K_MULT: begin
+        if (op0_direct) begin
+          op0_forward = state_soon[op0_index];
+          op0_ready = state_ready[op0_index];
+        end else begin
+          op0_forward = partial_next;
+          op0_ready = !partial_wait;
+        end
+      end
+      K_SUB: begin
+        op0_forward = state_soon[op0_index];
+        op0_ready = state_ready[op0_index];
+      end
+      K_RHO: begin
+        op0_forward = state_soon[op0_index];
+        op0_ready = state_ready[op0_index] && cref_ready;
+      end
+      default: begin
+        op0_ready = 1'b1;
+      end
     endcase
   end
 
@@ -822,6 +846,7 @@ module csir_fit #(
       op1_kind <= op0_kind;
       op1_first <= op0_first;
       op1_scale <= op0_scale;
+      op1_forward <= op0_forward;
       op1_last <= op0_last;
       op1_row <= op0_row;
       op1_col <= op0_col;
@@ -901,7 +926,7 @@ module csir_fit #(
     lane_conj = {LANES{1'b0}};
     if (op1_valid) begin
       for (l = 0; l < LANES; l = l + 1) begin
-        state_index = state[l][32*op1_index +: 32];
+        state_index = op1_forward ? result[l] : state[l][32*op1_index +: 32];
         case (op1_kind)
           K_GRAM: begin
             lane_valid[l] = 1'b1;
@@ -941,7 +966,7 @@ module csir_fit #(
           K_MULT: begin
             lane_valid[l] = 1'b1;
             lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = op1_direct ? state_index : partial[l];
+            lane_a[32*l +: 32] = (op1_direct || op1_forward) ? state_index : partial[l];
             lane_b[32*l +: 32] = recip_b;
           end
           K_SUB: begin
@@ -960,20 +985,6 @@ module csir_fit #(
           end
         endcase
       end
-    end
-  end
-
-  // scoreboard
-  wire state_issue = op0_take && (((op0_kind == K_RHS) && op0_last) || (op0_kind == K_MULT));
-  wire partial_issue = op0_take && (op0_kind == K_SUB) && op0_last;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 8'd0;
-      busy_partial <= 1'b0;
-    end else begin
-      busy <= (busy & ~state_back) | (state_issue ? (8'd1 << op0_col) : 8'd0);
-      busy_partial <= (busy_partial && !capture_partial) || partial_issue;
     end
   end
 
@@ -1234,6 +1245,14 @@ module csir_fit #(
 
   // Sample buffers: loader moves, and cq written over the reference entry
   // that the same rho operation reads.
+  wire [31:0] coefficient [0:LANES-1];
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_coefficient
+      assign coefficient[lane] = op1_forward ? result[lane] : state[lane][32*op1_index +: 32];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     for (n = 0; n < LANES; n = n + 1) begin
       if (move_now) begin
@@ -1243,7 +1262,7 @@ module csir_fit #(
           sample[n] <= sample[n + 1];
         end
       end else if (op1_valid && (op1_kind == K_RHO)) begin
-        sample[n][24*op1_index +: 24] <= {round12(state[n][32*op1_index + 16 +: 16]), round12(state[n][32*op1_index +: 16])};
+        sample[n][24*op1_index +: 24] <= {round12(coefficient[n][31:16]), round12(coefficient[n][15:0])};
       end
     end
   end

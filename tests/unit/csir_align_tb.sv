@@ -155,6 +155,7 @@ module csir_align_tb;
 
   csir_basis_regs u_breg (
     .clk      (clk),
+    .scan_en  (1'b0),
     .wr_en    (breg_wr_en),
     .wr_addr  (breg_wr_addr),
     .wr_data  (breg_wr_data),
@@ -352,16 +353,19 @@ module csir_align_tb;
         hop_mem[77][30] = !hop_mem[77][30];
         $display("corrupting hop beat 77 of vector %0d", vector);
       end
+      // Bold is written on the falling edge, because the basis registers'
+      // write clocks are gated and would race a write on the rising edge.
       for (int r = 0; r < 64; r++) begin
-        @(posedge clk);
+        @(negedge clk);
         breg_wr_en <= 1'b1;
         breg_wr_addr <= r[5:0];
         for (int e = 0; e < 4; e++) begin
           breg_wr_data[32*e +: 32] <= basis[256*vector + 8*(r >> 1) + 4*(r & 1) + e];
         end
       end
-      @(posedge clk);
+      @(negedge clk);
       breg_wr_en <= 1'b0;
+      @(posedge clk);
 
       hop_index <= p[1:0];
       rho_i <= p[103:64];

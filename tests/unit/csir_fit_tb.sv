@@ -155,6 +155,7 @@ module csir_fit_tb;
 
   csir_basis_regs u_breg (
     .clk      (clk),
+    .scan_en  (1'b0),
     .wr_en    (breg_wr_en),
     .wr_addr  (breg_wr_addr),
     .wr_data  (breg_wr_data),
@@ -308,17 +309,21 @@ module csir_fit_tb;
     end
   end
 
-  // c of each group, in the lanes one cycle after the group's last rho
+  // c of each group, in the lanes two cycles after the group's last rho
   // operation issues, when its c[0] has landed
   bit c_pending = 1'b0;
+  bit c_ready = 1'b0;
   int c_group;
+  int c_group_ready;
 
   always @(posedge clk) begin
     c_pending <= busy && dut.last_rho_taken;
+    c_ready <= c_pending;
     c_group <= int'(dut.group);
-    if (c_pending) begin
+    c_group_ready <= c_group;
+    if (c_ready) begin
       for (int l = 0; l < LANES; l++) begin
-        automatic int antenna = c_group * LANES + l;
+        automatic int antenna = c_group_ready * LANES + l;
         if (antenna < 64) begin
           for (int k = 0; k < 8; k++) begin
             check($sformatf("c[%0d][%0d]", antenna, k), dut.state[l][32*k +: 32], coef[512*vector + 8*antenna + k]);
@@ -370,16 +375,19 @@ module csir_fit_tb;
         hop_mem[77][30] = !hop_mem[77][30];
         $display("corrupting hop beat 77 of vector %0d", vector);
       end
+      // Bold is written on the falling edge, because the basis registers'
+      // write clocks are gated and would race a write on the rising edge.
       for (int r = 0; r < 64; r++) begin
-        @(posedge clk);
+        @(negedge clk);
         breg_wr_en <= 1'b1;
         breg_wr_addr <= r[5:0];
         for (int e = 0; e < 4; e++) begin
           breg_wr_data[32*e +: 32] <= basis[256*vector + 8*(r >> 1) + 4*(r & 1) + e];
         end
       end
-      @(posedge clk);
+      @(negedge clk);
       breg_wr_en <= 1'b0;
+      @(posedge clk);
 
       hop_index <= p[1:0];
       user_valid <= p[4];
