@@ -68,11 +68,11 @@ module csir_mac_lane (
     in_shift <= pshift;
   end
 
+  // The preload moves with its command, so it needs no load enable. Outside
+  // a LOAD the engines drive it to zero and it does not toggle.
   always @(posedge clk) begin
-    if (valid && (op == OP_LOAD)) begin
-      in_preload_i <= preload_i;
-      in_preload_q <= preload_q;
-    end
+    in_preload_i <= preload_i;
+    in_preload_q <= preload_q;
   end
 
   // multiply stage
@@ -104,10 +104,8 @@ module csir_mac_lane (
   end
 
   always @(posedge clk) begin
-    if (in_valid && (in_op == OP_LOAD)) begin
-      mul_preload_i <= in_preload_i;
-      mul_preload_q <= in_preload_q;
-    end
+    mul_preload_i <= in_preload_i;
+    mul_preload_q <= in_preload_q;
   end
 
   // shifted products, sign-extended to the accumulator width
