@@ -14,10 +14,10 @@
 //       only, a full clk_reg period after the value was written
 //     u_regs take_bit -> u_ingest hop_restart: read one clk after the edge
 //       that set it, and it holds for two
-//     u_reg_reset rst_q -> load_config: gates loads while the block is reset
+//     u_reg_reset rst_q -> load_config: stops loads while the block is reset
 //   clk to clk_reg
-//     count_* -> u_regs counters and STATUS: the block reads them on the
-//       edge where they restart, their value held since the clk edge before
+//     count_* -> u_regs *_in: plain registers that take them on the edge
+//       where they restart, their value held since the clk edge before
 //     u_ingest take_req, take_user -> u_regs: raised at least one clk before
 //       the edge of the take, dropped on it
 //     joint_rst_n -> reg_toggle: reset only
@@ -69,19 +69,23 @@ module csir_crossing (
     end
   end
 
+  // Configuration copies hold while the register block is in reset, and
+  // return to their reset values on a core reset until the next clk_reg edge.
+  // The register reset only changes on clk_reg edges, so load_config samples
+  // it one clk early and drives the copies' enables straight from a flop.
+  reg load_config;
+
   always @(posedge clk) begin
     if (!joint_rst_n) begin
       reg_toggle_seen <= 1'b0;
       reg_edge <= 1'b0;
+      load_config <= 1'b0;
     end else begin
       reg_toggle_seen <= reg_toggle;
       reg_edge <= (reg_toggle != reg_toggle_seen);
+      load_config <= (reg_toggle != reg_toggle_seen) && reg_rst_n;
     end
   end
-
-  // Configuration copies hold while the register block is in reset, and
-  // return to their reset values on a core reset until the next clk_reg edge.
-  wire load_config = reg_edge && reg_rst_n;
 
   genvar s;
 
@@ -121,13 +125,27 @@ module csir_crossing (
   wire [2:0] hop_done_now = {2'd0, ev_hop_done[0]} + {2'd0, ev_hop_done[1]} + {2'd0, ev_hop_done[2]} + {2'd0, ev_hop_done[3]};
   wire [2:0] degenerate_now = {2'd0, ev_degenerate[0]} + {2'd0, ev_degenerate[1]} + {2'd0, ev_degenerate[2]} + {2'd0, ev_degenerate[3]};
 
-  wire [7:0] gap0 = ev_hop_done[0] ? ev_gs_gap[7:0] : 8'd0;
-  wire [7:0] gap1 = ev_hop_done[1] ? ev_gs_gap[15:8] : 8'd0;
-  wire [7:0] gap2 = ev_hop_done[2] ? ev_gs_gap[23:16] : 8'd0;
-  wire [7:0] gap3 = ev_hop_done[3] ? ev_gs_gap[31:24] : 8'd0;
-  wire [7:0] gap01 = (gap0 > gap1) ? gap0 : gap1;
-  wire [7:0] gap23 = (gap2 > gap3) ? gap2 : gap3;
-  wire [7:0] gap_now = (gap01 > gap23) ? gap01 : gap23;
+  // The gaps arrive from the stations across the die, so they are masked and
+  // registered here first, then compared between local flops; each still
+  // joins the count exactly once, two cycles later.
+  reg  [31:0] gap_seen;
+  reg  [7:0]  gap_now;
+
+  wire [7:0] gap01 = (gap_seen[7:0] > gap_seen[15:8]) ? gap_seen[7:0] : gap_seen[15:8];
+  wire [7:0] gap23 = (gap_seen[23:16] > gap_seen[31:24]) ? gap_seen[23:16] : gap_seen[31:24];
+
+  always @(posedge clk) begin
+    if (!joint_rst_n) begin
+      gap_seen <= 32'd0;
+      gap_now <= 8'd0;
+    end else begin
+      gap_seen[7:0] <= ev_hop_done[0] ? ev_gs_gap[7:0] : 8'd0;
+      gap_seen[15:8] <= ev_hop_done[1] ? ev_gs_gap[15:8] : 8'd0;
+      gap_seen[23:16] <= ev_hop_done[2] ? ev_gs_gap[23:16] : 8'd0;
+      gap_seen[31:24] <= ev_hop_done[3] ? ev_gs_gap[31:24] : 8'd0;
+      gap_now <= (gap01 > gap23) ? gap01 : gap23;
+    end
+  end
 
   // The counts restart on each clk_reg edge, where the register block takes
   // the value they had before it. Only the joint reset clears them, because

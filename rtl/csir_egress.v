@@ -251,11 +251,13 @@ module csir_egress #(
     end
   end
 
+  // A free slot takes the data on offer whether valid or not, so the wide
+  // enables come from registers only.
   always @(posedge clk) begin
-    if (load && !write_slot) begin
+    if (slot_free && !write_slot) begin
       slot_data0 <= next_data;
     end
-    if (load && write_slot) begin
+    if (slot_free && write_slot) begin
       slot_data1 <= next_data;
     end
   end
@@ -297,8 +299,10 @@ module csir_egress #(
   end
 
   // framer
+  // A record's last beat always carries tlast, so a record is open after a
+  // transfer exactly when the beat had none.
   wire [7:0] beat_next = transfer ? (m_tlast ? 8'd0 : beat + 8'd1) : beat;
-  wire       record_open = (beat_next != 8'd0);
+  wire       record_open = transfer ? !m_tlast : (beat != 8'd0);
 
   always @(posedge clk) begin
     if (!joint_rst_n) begin

@@ -110,7 +110,10 @@ module csir_ingest (
     end
   end
 
-  // input buffer, two entries
+  // Input buffer, two slots in a ring. While tready is high the slot under
+  // the write pointer is free, so it loads on the registered tready alone and
+  // the late tvalid only moves the pointer; a slot that took no beat stays
+  // invalid.
   localparam ENTRY = 107;
 
   reg [ENTRY-1:0] slot0;
@@ -130,10 +133,10 @@ module csir_ingest (
   wire [1:0]       head_slice = head_tuser[1:0];
 
   always @(posedge clk) begin
-    if (beat_keep && !write_slot) begin
+    if (s_tready && !write_slot) begin
       slot0 <= new_entry;
     end
-    if (beat_keep && write_slot) begin
+    if (s_tready && write_slot) begin
       slot1 <= new_entry;
     end
   end

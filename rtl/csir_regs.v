@@ -99,6 +99,34 @@ module csir_regs #(
   wire write_gap = write_fire && (write_word == 10'h009);
   wire write_restart = write_fire && (write_word == 10'h00c);
 
+  // Event counts from the crossing are captured by plain registers first, so
+  // the clk to clk_reg paths hold no logic; each count is then applied on the
+  // next clk_reg edge, and a clearing write on that edge wins over it.
+  reg [1:0] malformed_in;
+  reg [1:0] lost_in;
+  reg [1:0] cut_in;
+  reg [3:0] degenerate_in;
+  reg [3:0] hop_done_in;
+  reg [7:0] gap_in;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      malformed_in <= 2'd0;
+      lost_in <= 2'd0;
+      cut_in <= 2'd0;
+      degenerate_in <= 4'd0;
+      hop_done_in <= 4'd0;
+      gap_in <= 8'd0;
+    end else begin
+      malformed_in <= ev_malformed;
+      lost_in <= ev_lost;
+      cut_in <= ev_cut;
+      degenerate_in <= ev_degenerate;
+      hop_done_in <= ev_hop_done;
+      gap_in <= ev_gs_gap;
+    end
+  end
+
   // CTRL
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -111,7 +139,7 @@ module csir_regs #(
   // STATUS: an event on the edge of a clearing write leaves its bit set
   reg  [3:0] status;
 
-  wire [3:0] status_set = {ev_degenerate != 4'd0, ev_cut != 2'd0, ev_lost != 2'd0, ev_malformed != 2'd0};
+  wire [3:0] status_set = {degenerate_in != 4'd0, cut_in != 2'd0, lost_in != 2'd0, malformed_in != 2'd0};
   wire [3:0] status_clear = write_status ? write_bits[3:0] : 4'd0;
 
   always @(posedge clk) begin
@@ -128,10 +156,10 @@ module csir_regs #(
   reg  [15:0] cut_count;
   reg  [15:0] degenerate_count;
 
-  wire [16:0] malformed_sum = {1'b0, malformed_count} + {15'd0, ev_malformed};
-  wire [16:0] lost_sum = {1'b0, lost_count} + {15'd0, ev_lost};
-  wire [16:0] cut_sum = {1'b0, cut_count} + {15'd0, ev_cut};
-  wire [16:0] degenerate_sum = {1'b0, degenerate_count} + {13'd0, ev_degenerate};
+  wire [16:0] malformed_sum = {1'b0, malformed_count} + {15'd0, malformed_in};
+  wire [16:0] lost_sum = {1'b0, lost_count} + {15'd0, lost_in};
+  wire [16:0] cut_sum = {1'b0, cut_count} + {15'd0, cut_in};
+  wire [16:0] degenerate_sum = {1'b0, degenerate_count} + {13'd0, degenerate_in};
 
   always @(posedge clk) begin
     if (!rst_n || write_malformed) begin
@@ -173,15 +201,15 @@ module csir_regs #(
     if (!rst_n || write_hop_count) begin
       hop_count <= 32'd0;
     end else begin
-      hop_count <= hop_count + {28'd0, ev_hop_done};
+      hop_count <= hop_count + {28'd0, hop_done_in};
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n || write_gap) begin
       gap_max <= 8'd0;
-    end else if (ev_gs_gap > gap_max) begin
-      gap_max <= ev_gs_gap;
+    end else if (gap_in > gap_max) begin
+      gap_max <= gap_in;
     end
   end
 
