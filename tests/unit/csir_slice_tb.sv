@@ -113,7 +113,7 @@ module csir_slice_tb;
         end
         hops_sent++;
       end
-      if (stall != 0) begin
+      if (stall == 1) begin
         repeat ($urandom_range(0, 3) == 0 ? $urandom_range(1, 4) : 0) @(posedge clk);
       end
       hop_valid <= 1'b1;
@@ -143,7 +143,9 @@ module csir_slice_tb;
     end
   endtask
 
-  // egress FIFO of the spine, drained at random in stall runs
+  // Egress FIFO of the spine. Stall level 1 drains three beats in four and
+  // gaps the hop beats; level 2 drains one beat in 64, so a record takes
+  // longer to leave than a hop takes to compute and the next stitch waits.
   int fifo_level = 0;
   int received = 0;
   int record_beat = 0;
@@ -151,7 +153,11 @@ module csir_slice_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       reg drain;
-      drain = (fifo_level > 0) && ((stall == 0) || ($urandom_range(0, 3) != 0));
+      case (stall)
+        0: drain = (fifo_level > 0);
+        1: drain = (fifo_level > 0) && ($urandom_range(0, 3) != 0);
+        default: drain = (fifo_level > 0) && ($urandom_range(0, 63) == 0);
+      endcase
       est_credit <= drain;
       fifo_level <= fifo_level + (est_valid ? 1 : 0) - (drain ? 1 : 0);
       if (fifo_level > EST_CREDITS) begin
@@ -320,7 +326,7 @@ module csir_slice_tb;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $error("BENCH FAIL: watchdog, %0d of %0d hops done, %0d of %0d beats", hops_done, hops_total, received, expect_total);
     $finish;
   end
