@@ -1,5 +1,16 @@
 #!/usr/bin/env python3
 # Writes the slice bench's cases into tests/cases/slice_*/ from the reference model.
+#
+# Files of a case, all for $readmemh:
+#   cfg.hex     3 lines of 4 hex digits: cfg_lambda, cfg_eps, cfg_delta as the
+#               slice receives them (already clamped)
+#   stim.hex    one line per beat, 26 hex digits: {last, good, restart,
+#               hop[1:0], user[2:0]} then the 96-bit beat; the fields other
+#               than last count on a hop's first beat only; then 26 'f'
+#   expect.hex  one line per record beat, 50 hex digits: {3'b000, hop[1:0],
+#               user[2:0]} then the 192-bit beat, in hop order; then 50 'f'
+#   status.hex  one line per good hop, 2 hex digits: the number of replaced
+#               Gram-Schmidt columns; then 'ff'
 
 import cmath
 import math
