@@ -122,9 +122,9 @@ module csir_fit #(
   // Cholesky steps
   localparam [2:0] C_PIVOT = 3'd0;
   localparam [2:0] C_COLUMN = 3'd1;
-  localparam [2:0] C_WAIT = 3'd2;
-  localparam [2:0] C_SCALE = 3'd3;
-  localparam [2:0] C_DRAIN = 3'd4;
+  localparam [2:0] C_SCALE = 3'd2;
+  localparam [2:0] C_FINISH = 3'd3;
+  localparam [2:0] C_RHS = 3'd4;
 
   // substitution blocks
   localparam [2:0] B_RHS = 3'd0;
@@ -302,6 +302,7 @@ module csir_fit #(
 
   localparam [5:0] BLOCK_LAST = 6'd45;
   localparam [5:0] BLOCK_CREF = 6'd14;
+  localparam [5:0] BLOCK_FIRST_MULT = 6'd2;
 
   // hop context
   reg [2:0]  phase;
@@ -317,6 +318,7 @@ module csir_fit #(
   reg [2:0] chol_col;
   reg [2:0] chol_row;
   reg [2:0] chol_index;
+  reg [2:0] rhs_next;
   reg [4:0] group;
   reg       group_wait;
   reg [5:0] block;
@@ -424,7 +426,8 @@ module csir_fit #(
   reg        rsq_wait;
   reg        recip_stage;
   reg [27:0] recip_field;
-  reg        recip_ready;
+  reg [7:0]  recip_valid;
+  reg [2:0]  pivot_col;
 
   // Rounded lane results. The shift is decoded a stage early because the
   // rounding feeds the forwarded operand, a path of half a cycle to the lanes.
@@ -468,6 +471,19 @@ module csir_fit #(
   wire       partial_wait = (op1_valid && (op1_kind == K_SUB) && op1_last) || (d1_valid && (d1_kind == K_SUB) && d1_last);
   wire       partial_next = d2_valid && (d2_kind == K_SUB) && d2_last && !partial_wait;
 
+  // The factor's positions are read from their registers, so a position is
+  // waited for while its producer is anywhere before the capture.
+  wire slot_op1 = op1_valid && (((op1_kind == K_CHAIN) && op1_last && (op1_row != op1_col)) || (op1_kind == K_SCALE));
+  wire slot_d1 = d1_valid && (((d1_kind == K_CHAIN) && d1_last && (d1_row != d1_col)) || (d1_kind == K_SCALE));
+  wire slot_d2 = d2_valid && (((d2_kind == K_CHAIN) && d2_last && (d2_row != d2_col)) || (d2_kind == K_SCALE));
+
+  function slot_busy;
+    input [4:0] position;
+    begin
+      slot_busy = (slot_op1 && (op1_dslot == position)) || (slot_d1 && (d1_dslot == position)) || (slot_d2 && (d2_dslot == position));
+    end
+  endfunction
+
   reg op0_ready;
   reg op0_forward;
 
@@ -491,6 +507,12 @@ module csir_fit #(
         op0_forward = state_soon[op0_index];
         op0_ready = state_ready[op0_index] && cref_ready;
       end
+      K_CHAIN: begin
+        op0_ready = op0_scale || !(slot_busy(op0_aslot) || slot_busy(op0_bslot));
+      end
+      K_SCALE: begin
+        op0_ready = !slot_busy(op0_aslot) && recip_valid[op0_col];
+      end
       default: begin
         op0_ready = 1'b1;
       end
@@ -508,6 +530,14 @@ module csir_fit #(
   wire [5:0] block_word = block_of(block);
   wire [2:0] block_kind = block_word[5:3];
   wire [2:0] block_index = block_word[2:0];
+
+  // Group 0's right-hand sides are made during the factorization, so its
+  // program steps over them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [5:0] block_after_word = block_of(block + 6'd1);
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire       block_after_skip = (group == 5'd0) && (block_after_word[5:3] == B_RHS);
+  wire [5:0] block_next = block_after_skip ? block + 6'd2 : block + 6'd1;
   reg        block_end;
 
   // operation generator
@@ -562,6 +592,14 @@ module csir_fit #(
             gen_aslot = slot_of(chol_row, chol_term);
             gen_bslot = slot_of(chol_col, chol_term);
             gen_dslot = slot_of(chol_row, chol_col);
+          end
+          C_RHS: begin
+            gen_valid = 1'b1;
+            gen_kind = K_RHS;
+            gen_col = rhs_next;
+            gen_index = chol_index;
+            gen_first = (chol_index == 3'd0);
+            gen_last = (chol_index == 3'd7);
           end
           C_SCALE: begin
             gen_valid = 1'b1;
@@ -691,7 +729,10 @@ module csir_fit #(
                 if (gen_last) begin
                   chol_index <= 3'd0;
                   chol_row <= chol_col + 3'd1;
-                  chol_step <= (chol_col == 3'd7) ? C_WAIT : C_COLUMN;
+                  chol_step <= (chol_col == 3'd7) ? C_RHS : C_COLUMN;
+                  if (chol_col == 3'd0) begin
+                    rhs_next <= 3'd0;
+                  end
                 end else begin
                   chol_index <= chol_index + 3'd1;
                 end
@@ -702,7 +743,8 @@ module csir_fit #(
                 if (gen_last) begin
                   chol_index <= 3'd0;
                   if (chol_row == 3'd7) begin
-                    chol_step <= C_WAIT;
+                    chol_step <= (chol_col == 3'd3) ? C_SCALE : C_RHS;
+                    chol_row <= chol_col + 3'd1;
                   end else begin
                     chol_row <= chol_row + 3'd1;
                   end
@@ -711,34 +753,37 @@ module csir_fit #(
                 end
               end
             end
-            C_WAIT: begin
-              if (recip_ready) begin
-                chol_row <= chol_col + 3'd1;
-                if (chol_col == 3'd7) begin
-                  phase <= P_GROUP;
-                  group <= 5'd0;
-                  group_wait <= 1'b1;
-                  block <= 6'd0;
-                  block_op <= 3'd0;
-                end else begin
-                  chol_step <= C_SCALE;
+            C_RHS: begin
+              if (gen_take) begin
+                chol_index <= chol_index + 3'd1;
+                if (chol_index == 3'd7) begin
+                  rhs_next <= rhs_next + 3'd1;
+                  if (chol_col != 3'd7) begin
+                    chol_step <= C_SCALE;
+                  end else if (rhs_next == 3'd7) begin
+                    chol_step <= C_FINISH;
+                  end
                 end
               end
             end
             C_SCALE: begin
               if (gen_take) begin
                 if (chol_row == 3'd7) begin
-                  chol_step <= C_DRAIN;
+                  chol_step <= C_PIVOT;
+                  chol_col <= chol_col + 3'd1;
+                  chol_index <= 3'd0;
                 end else begin
                   chol_row <= chol_row + 3'd1;
                 end
               end
             end
             default: begin
-              if (pipe_empty) begin
-                chol_step <= C_PIVOT;
-                chol_col <= chol_col + 3'd1;
-                chol_index <= 3'd0;
+              if (recip_valid[7] && pipe_empty) begin
+                phase <= P_GROUP;
+                group <= 5'd0;
+                group_wait <= 1'b1;
+                block <= BLOCK_FIRST_MULT;
+                block_op <= 3'd0;
               end
             end
           endcase
@@ -759,7 +804,7 @@ module csir_fit #(
             end
           end else if (gen_take && (block != BLOCK_LAST)) begin
             if (block_end) begin
-              block <= block + 6'd1;
+              block <= block_next;
               block_op <= 3'd0;
             end else begin
               block_op <= block_op + 3'd1;
@@ -1060,7 +1105,7 @@ module csir_fit #(
     if (!rst_n) begin
       rsq_wait <= 1'b0;
       recip_stage <= 1'b0;
-      recip_ready <= 1'b0;
+      recip_valid <= 8'd0;
     end else begin
       if (capture_pivot) begin
         rsq_wait <= 1'b1;
@@ -1068,10 +1113,10 @@ module csir_fit #(
         rsq_wait <= 1'b0;
       end
       recip_stage <= rsq_wait && rsq_out_valid;
-      if (recip_stage) begin
-        recip_ready <= 1'b1;
-      end else if ((phase != P_CHOL) || (chol_step != C_WAIT)) begin
-        recip_ready <= 1'b0;
+      if (start && (phase == P_IDLE)) begin
+        recip_valid <= 8'd0;
+      end else if (recip_stage) begin
+        recip_valid[pivot_col] <= 1'b1;
       end
     end
   end
@@ -1080,8 +1125,11 @@ module csir_fit #(
     if (rsq_wait && rsq_out_valid) begin
       recip_field <= recip_scaled;
     end
+    if (capture_pivot) begin
+      pivot_col <= d3_col;
+    end
     if (recip_stage) begin
-      recip[chol_col] <= (recip_half[26:15] != 12'd0) ? 16'h7FFF : recip_half[15:0];
+      recip[pivot_col] <= (recip_half[26:15] != 12'd0) ? 16'h7FFF : recip_half[15:0];
     end
   end
 
