@@ -54,10 +54,11 @@ set_output_delay {*}$register -min 0 [get_ports {s_axil_awready s_axil_wready s_
 
 # test (clk)
 # The scan ports carry nothing in this mode, but the scan flops still check
-# their scan inputs, so the ports get half the period on each side.
-set_input_delay {*}$core -max 476 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 50 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 476 [get_ports scan_out*]
+# their scan inputs, so the ports are timed against the whole period. The
+# slices' chains end across the die from these pins.
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # resets
