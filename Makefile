@@ -129,14 +129,15 @@ slice: route-slice
 top: route-top
 
 # pictures of the placed layouts, drawn by OpenROAD from the DEF without the
-# power grid, which would hide the cells
+# power grid, which would hide the cells, then scaled down for the documents
 IMAGES = doc/images/csir_slice_place.png doc/images/csir_top_place.png
 images: $(IMAGES)
 doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl flow/lib/picture.awk
 	@mkdir -p $(@D)
 	awk -f flow/lib/picture.awk build/$*/place.def > build/$*/place.image.def
-	BLOCK=$* DEF=build/$*/place.image.def IMAGE=$@ BLOCK_LEFS="$($*_block_lefs)" \
+	BLOCK=$* DEF=build/$*/place.image.def IMAGE=build/$*/place.png BLOCK_LEFS="$($*_block_lefs)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/lib/image.tcl > build/$*/logs/image.log 2>&1
+	convert build/$*/place.png -resize 600x -colors 64 $@
 
 clean-slice:
 	rm -rf build/csir_slice
