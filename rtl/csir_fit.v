@@ -1,13 +1,10 @@
-// Fits one hop to the user's basis. The Gram matrix is built on all lanes,
-// then lane 0 alone factors it, with one reciprocal square root per pivot.
-// The antennas pass through the lanes in groups of LANES, one antenna per
-// lane: right-hand side, forward and back substitution, the correlation rho
-// with the old reference, and the write-back of cq over that reference.
-// Operations issue in program order, and a small scoreboard holds back an
-// operation whose operand has not yet come back from the lanes; an operand
-// that comes back in the cycle of issue is taken from the rounding directly. A chain that
-// starts from a scaled value, such as z << 14, starts with that value times
-// 2^14 on the lane, so no preload path is needed.
+// Fits one hop to the user's basis. The Gram matrix is built on all lanes and
+// factored on lane 0 with one reciprocal square root per pivot, and the first
+// group's right-hand sides fill the pivots' latency. The antennas then pass
+// through the lanes in groups of LANES, one antenna per lane, for right-hand
+// side, substitution, rho against the old reference and the write-back of cq
+// over it. Operations issue in program order behind a small scoreboard, and an
+// operand that returns in the cycle of issue is taken from the rounding.
 module csir_fit #(
   parameter LANES = 8
 ) (
@@ -108,7 +105,8 @@ module csir_fit #(
   localparam [1:0] OP_MAC = 2'd0;
   localparam [1:0] OP_CLR = 2'd1;
 
-  // 2^14 as a c16 factor
+  // A chain that starts from a scaled value, such as z << 14, starts with a
+  // product by 2^14, so the lanes need no preload from this engine.
   localparam [31:0] SCALE_14 = 32'h0000_4000;
 
   // phases
@@ -245,7 +243,9 @@ module csir_fit #(
     end
   endfunction
 
-  // group program: block kind and index
+  // Group program, block kind and index. The right-hand-side chains fill
+  // the latency of the forward steps, and each back step is followed by the
+  // rho operation of the coefficient it has just finished.
   function [5:0] block_of;
     input [5:0] index;
     begin
