@@ -75,6 +75,33 @@ layout cannot mend:
   be built) that path missed by 557 ps. The ready needs a register (a skid
   buffer) at the port.
 
+With all engines
+----------------
+
+Once every engine had landed (RTL of the working tree at commit 6bd35d7,
+with the basis registers cut to 17,896 cells), the complete slice came to
+163,209 cells at eight lanes and 130,378 at four. Four lanes land nearest
+the planned 70,000, and no value of the sizing parameter brings the slice
+under 110,000.
+
+========================= ========= =========
+Unit (csir_slice)         LANES=4   LANES=8
+========================= ========= =========
+MAC lanes                 19,508    35,377
+Gram-Schmidt engine       26,026    30,271
+fit engine                13,601    19,059
+basis registers           17,879    17,896
+covariance engine         15,836    16,663
+slice top (edge, glue)    8,100     12,200
+reference update          10,210    9,945
+align engine              6,777     8,139
+reciprocal square root    3,582     3,679
+operand router            3,129     3,122
+subspace engine           2,500     3,060
+other units               under 1,700 each
+**total**                 130,378   163,209
+========================= ========= =========
+
 Not checked: placement of either level on the real slice, since the slice
 cannot be completed; timing figures of these runs are synthesis estimates
 only.
