@@ -1105,7 +1105,8 @@ module csir_spine_tb #(
     begin_test("both resets");
     idle_percent = 0;
     ready_percent = 100;
-    for (int offset = 0; offset < 6; offset++) begin
+    // up to one cycle of overlap with the core reset
+    for (int offset = 0; offset < 8; offset++) begin
       axil_write(CTRL, 32'h1);
       hold_at = 77 + offset;
       send_hop(1, 0, 1'b0, $urandom);
@@ -1118,8 +1119,9 @@ module csir_spine_tb #(
         @(posedge clk);
       end
       cut_before = cut_records;
-      joint_reset(offset);
+      // the sender is reset with the design and withdraws its beats at once
       source_flush = 1'b1;
+      joint_reset(offset);
       flush_expectations();
       sink_hold = 1'b0;
       silent = 1'b1;
