@@ -40,7 +40,9 @@ the egress FIFOs and the merge. Every user restarts at its next hop, and hops
 queued inside the slices are lost. ``s_axis_srs_tready`` is low from the edge
 on which the synchronized reset asserts until four ``clk`` cycles after it
 releases. A hop whose beats were being received at ingest is dropped and
-counted in ``LOST_COUNT``. The register block keeps its values.
+counted once in ``LOST_COUNT``. After the reset ingest discards the rest of
+that hop up to and including its beat with ``tlast``, so the rest is not
+counted again as malformed. The register block keeps its values.
 
 A record that was leaving on ``m_axis_csi_`` when a core reset alone asserted is
 completed after the reset: the egress framer, which only a joint reset clears,

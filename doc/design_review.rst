@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+(ordinary operation, limits and errors, and the budgets), and again by a second
+reading of the plan against the requirements. Each row below gives the failing
+case, its severity, the fix that is now in the plan or the interface
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs (``+test=NAME``) in the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The alignment reference of 8 users x 512 coefficients had no storage,
+       and in flops it would be larger than the slice.
+     - high
+     - The reference lives in 96 rows of the user's own covariance memory.
+     - ``+test=phase``, ``+test=tracking``; model test of a known phase step
+   * - R2
+     - With slice = *u*\ [4:3], hops in user order all go to slice 0 first and
+       ingest stalls for about 9,300 cycles while three slices idle.
+     - high
+     - Slice = *u*\ [1:0], a credit count of free hop buffers per slice in
+       ingest, and the arrival pattern stated in the interface.
+     - ``+test=workload`` (``FIGURE hop_cycles``)
+   * - R3
+     - The record was the expansion *B c* alone, so the covariance and the
+       basis never left the starting span.
+     - high
+     - The record carries the aligned measured samples at the hop's 8 bins.
+     - ``+test=tracking``; model test of captured energy over hops
+   * - R4
+     - An internally divided register clock stops during a joint reset, so
+       register-domain flops keep random handshake values.
+     - high
+     - ``clk_reg`` is a port from the SoC's clock generator and runs through
+       every reset, and each reset is synchronized on its own clock.
+     - ``+test=resets``
+   * - R5
+     - An internal divider's phase was random after reset, leaving -28 ps on an
+       AXI4-Lite input against a master on the other phase.
+     - high
+     - ``clk_reg`` is a port that rises with a rising edge of ``clk``.
+     - top sign-off timing of the ``s_axil_`` ports on ``clk_reg``
+   * - R6
+     - The DFT start basis makes the hop's Gram matrix singular (condition
+       8.8e10), and a weak user rounds *R* to zero and makes the basis zero for
+       good.
+     - high
+     - ``EPS`` and ``DELTA`` are clamped to floors, *W* = (*R* + delta *I*) *B*,
+       a first hop writes *R* = *S*, a per-user block exponent, rsqrt(0) is
+       defined and a column under a norm floor is replaced.
+     - ``+test=extremes`` (zero hop, full-scale hop, ``EPS`` written as 0, weak
+       user)
+   * - R7
+     - The cycle table ignored single-port memory limits (a column of *W* per
+       pass over all 256 rows).
+     - medium
+     - Each stored covariance row is read once per column for both products,
+       and the schedule is costed by ports.
+     - ``+test=workload``; the schedule in the plan
+   * - R8
+     - With one working column in memory the Gram-Schmidt gap was about 95
+       cycles against 40.
+     - medium
+     - Working columns and the current *q* in registers, projections run ahead.
+     - ``+test=workload`` (``FIGURE gs_gap_cycles``) and the gap assertion
+   * - R9
+     - A restart bit sampled as a level restarts a user on every hop or is lost.
+     - medium
+     - A write-1-to-set pending bit per user, taken once by ingest.
+     - ``+test=restart``
+   * - R10
+     - A core reset during a record gave a 357-beat frame with the wrong user.
+     - medium
+     - Handshake outputs clear on the reset, and the framer completes a cut
+       record with zero beats and the status bit.
+     - ``+test=resets``
+   * - R11
+     - About 2,000 memory inputs per slice miss the macros' 50 ps hold at FF by
+       15 to 20 ps.
+     - medium
+     - Memory clock pins are clocked about 20 ps early, paid from their input
+       paths' setup margin.
+     - slice FF hold and the hold buffer count (not run yet)
+
+Lesser points taken into the plan: egress reads of the estimates memory win
+over the covariance phase, the coefficients between fit and expansion stay in
+the reference rows, ingest resynchronizes on the next ``tlast`` after a missing
+one, the core-domain configuration copies reload after a core reset alone,
+``test_mode`` changes only while ``clk`` is stopped, and the 12 um channel rule
+holds for the spine column too.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Scaling by rho/\|rho\| turns a hop that the channel turned by 90 degrees
+       by another 90, and model and RTL agree on the error.
+     - high
+     - Scale by conj(rho)/\|rho\|.
+     - model test that compares the record with the original channel after a
+       known phase step; ``+test=phase``
+   * - S2
+     - An all-zero hop makes the reference zero, so rho is zero at every later
+       hop and the user stays silent.
+     - high
+     - *p* = 1 when rho is below a floor, so the next normal hop keeps its own
+       phase and becomes the reference.
+     - ``+test=extremes`` (zero hop then normal hops); model test
+   * - S3
+     - After Gram-Schmidt the reference coefficients belong to the old basis,
+       so a hop with an unchanged channel is turned by 42 degrees.
+     - high
+     - The reference is mapped into the new basis with *M* = *Bnew*\ :sup:`H`
+       *Bold*; the old basis stays in registers for the hop.
+     - model test of an unchanged channel after a basis change;
+       ``+test=tracking``
+   * - S4
+     - An asynchronously gated ``tvalid`` can give a cut record of 255 or 257
+       beats at the receiver.
+     - high
+     - Reset assertion is synchronized too, handshake outputs are registers
+       that clear on the synchronized reset, and the framer counts the same
+       registered ``tvalid``.
+     - ``+test=resets`` (core reset in each cycle of a record transfer)
+   * - S5
+     - A degenerate column replaced by its starting column is not orthogonal to
+       the accepted ones.
+     - medium
+     - The replacement is projected off the accepted columns and normalized,
+       trying further DFT columns until one keeps enough energy.
+     - ``+test=degenerate``; model test of orthonormality
+   * - S6
+     - A restart written while the previous clear is in flight is lost.
+     - medium
+     - Ingest takes the bit on one ``clk_reg`` edge, and a write on that edge
+       leaves it set.
+     - ``+test=restart`` (write racing the take)
+
+Changes to the plan
+-------------------
+
+These changes were made after the reviews and were checked against the same
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - Covariance stored as 10 blocks of 8x8 (160 rows), reference in 96 rows
+     - An aligned 8-wide block keeps every row read useful for one lane per
+       column, with no partial-row read-modify-write.
+     - every bench run, bit-exact against the model
+   * - A hop buffer is released after the stitch, not after the fit
+     - The stitch reads the measured samples a second time. The release still
+       comes thousands of cycles before the hop ends, so a slice always holds
+       its next hop.
+     - ``+test=workload`` (``FIGURE hop_cycles``)
+   * - Reset assertion synchronized as well as release
+     - Second-review case S4.
+     - ``+test=resets``
