@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module csir_gram_schmidt_tb;
 
-  parameter LANES = 8;
+  parameter LANES = 4;
   localparam MAX_VECTORS = 16;
   localparam GAP_LIMIT = 40;
 
@@ -15,6 +15,13 @@ module csir_gram_schmidt_tb;
   wire         done;
   wire         degenerate;
   wire [7:0]   gap_max;
+
+  reg          gs_w_valid = 1'b0;
+  reg  [4:0]   gs_w_bin = 5'd0;
+  reg          gs_w_half = 1'b0;
+  reg  [127:0] gs_w_data = 128'd0;
+  reg  [4:0]   q_rd_bin = 5'd0;
+  wire [255:0] q_rd_data;
 
   wire [LANES-1:0]    lane_valid;
   wire [2*LANES-1:0]  lane_op;
@@ -34,40 +41,21 @@ module csir_gram_schmidt_tb;
   wire [15:0]         rsq_m;
   wire [5:0]          rsq_k;
   wire                rsq_zero;
-  wire [4:0]          breg_row_addr;
-  wire [2:0]          breg_col_addr;
-  wire                hop_rd_en;
-  wire [6:0]          hop_rd_addr;
-  wire                est_ce;
-  wire                est_we;
-  wire [7:0]          est_addr;
-  wire [191:0]        est_wdata;
-  wire                cov_ce;
-  wire                cov_we;
-  wire [7:0]          cov_addr;
-  wire [127:0]        cov_wdata;
-  wire                bas_ce;
-  wire                bas_we;
-  wire [7:0]          bas_addr;
-  wire [127:0]        bas_wdata;
-  reg  [127:0]        bas_rdata;
 
   csir_gram_schmidt #(.LANES(LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .done           (done),
     .degenerate     (degenerate),
     .gap_max        (gap_max),
-    .hop_user       (3'd5),
-    .hop_index      (2'd1),
-    .user_valid     (1'b1),
-    .user_exp       (4'd3),
-    .user_max_diag  (16'd0),
-    .cfg_lambda     (16'h7800),
-    .cfg_eps        (16'h0400),
-    .cfg_delta      (16'h0040),
-    .half           (1'b0),
+    .gs_w_valid     (gs_w_valid),
+    .gs_w_bin       (gs_w_bin),
+    .gs_w_half      (gs_w_half),
+    .gs_w_data      (gs_w_data),
+    .q_rd_bin       (q_rd_bin),
+    .q_rd_data      (q_rd_data),
     .lane_valid     (lane_valid),
     .lane_op        (lane_op),
     .lane_a         (lane_a),
@@ -85,30 +73,7 @@ module csir_gram_schmidt_tb;
     .rsq_out_valid  (rsq_out_valid),
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
-    .rsq_zero       (rsq_zero),
-    .breg_row_addr  (breg_row_addr),
-    .breg_col_addr  (breg_col_addr),
-    .breg_row_data  (256'd0),
-    .breg_col_data  (1024'd0),
-    .hop_rd_en      (hop_rd_en),
-    .hop_rd_addr    (hop_rd_addr),
-    .hop_rd_data    (96'd0),
-    .est_ce         (est_ce),
-    .est_we         (est_we),
-    .est_addr       (est_addr),
-    .est_wdata      (est_wdata),
-    .est_rdata      (192'd0),
-    .est_grant      (1'b1),
-    .cov_ce         (cov_ce),
-    .cov_we         (cov_we),
-    .cov_addr       (cov_addr),
-    .cov_wdata      (cov_wdata),
-    .cov_rdata      (128'd0),
-    .bas_ce         (bas_ce),
-    .bas_we         (bas_we),
-    .bas_addr       (bas_addr),
-    .bas_wdata      (bas_wdata),
-    .bas_rdata      (bas_rdata)
+    .rsq_zero       (rsq_zero)
   );
 
   genvar lane;
@@ -156,32 +121,6 @@ module csir_gram_schmidt_tb;
     .zero      (rsq_zero)
   );
 
-  // the user's 64 basis rows at the router's three-cycle read latency
-  reg [127:0] bas_mem [0:63];
-  reg         bas_req_ce = 1'b0;
-  reg         bas_req_we = 1'b0;
-  reg [5:0]   bas_req_addr;
-  reg [127:0] bas_req_wdata;
-  reg [127:0] bas_macro_out;
-
-  always @(posedge clk) begin
-    bas_req_ce <= bas_ce;
-    bas_req_we <= bas_we;
-    bas_req_addr <= bas_addr[5:0];
-    bas_req_wdata <= bas_wdata;
-    if (bas_req_ce) begin
-      if (bas_req_we) begin
-        bas_mem[bas_req_addr] <= bas_req_wdata;
-        bas_macro_out <= {128{1'bx}};
-      end else begin
-        bas_macro_out <= bas_mem[bas_req_addr];
-      end
-    end else begin
-      bas_macro_out <= {128{1'bx}};
-    end
-    bas_rdata <= bas_macro_out;
-  end
-
   // vectors
   reg [31:0]  params [0:MAX_VECTORS];
   reg [127:0] w_rows [0:64*MAX_VECTORS-1];
@@ -196,39 +135,40 @@ module csir_gram_schmidt_tb;
     cycle <= cycle + 1;
   end
 
-  // Column writes seen at the engine's ports: each column is one burst of 32
-  // row writes in bin order, and the gap is counted between bursts.
-  int writes = 0;
-  int last_write = 0;
+  // Column writes inside the engine: the gap runs from the write of the last
+  // entry of q(k-1) to the write of the first entry of q(k).
+  int writes [0:7];
   int first_write [0:7];
-  int burst_end [0:7];
+  int last_write [0:7];
   int degenerate_pulses = 0;
+  int last_pulse = -10;
   bit finished = 1'b0;
   int done_cycle = 0;
   int start_cycle = 0;
 
   always @(posedge clk) begin
-    if (rst_n && busy && bas_we) begin
-      automatic int column = writes / 32;
-      automatic int row = writes % 32;
-      if ((bas_addr[7:6] != 2'd0) || (bas_addr[5:1] != row[4:0]) || (bas_addr[0] != (column >= 4))) begin
+    if (rst_n && busy && dut.scale_write) begin
+      automatic int column = dut.scale_write_column;
+      if (dut.scale_write_bin != writes[column]) begin
         errors++;
-        $display("FAIL: write %0d of column %0d went to row %0d", row, column, bas_addr);
+        $display("FAIL: q%0d entry %0d written as entry %0d", column, dut.scale_write_bin, writes[column]);
       end
-      if (row == 0) begin
+      if (writes[column] == 0) begin
         first_write[column] = cycle;
       end
-      if (row == 31) begin
-        burst_end[column] = cycle;
-      end
-      if ((row != 0) && (cycle != last_write + 1)) begin
-        errors++;
-        $display("FAIL: column %0d burst broken at row %0d", column, row);
-      end
-      last_write = cycle;
-      writes++;
+      last_write[column] = cycle;
+      writes[column]++;
+    end
+    if (rst_n && busy && dut.rsq_result && !rsq_out_valid) begin
+      errors++;
+      $display("FAIL: the engine took a reciprocal square root that was not there at %0t", $time);
     end
     if (rst_n && busy && degenerate) begin
+      if (cycle - last_pulse < 2) begin
+        errors++;
+        $display("FAIL: degenerate pulses closer than two cycles");
+      end
+      last_pulse = cycle;
       degenerate_pulses++;
     end
     if (done) begin
@@ -239,16 +179,53 @@ module csir_gram_schmidt_tb;
 
   always @(posedge clk) begin
     if (rst_n && !busy) begin
-      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || (breg_row_addr != 0) || (breg_col_addr != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
+      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0)
+          || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0)) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
     end
-    if (rst_n && busy && (cov_ce || est_ce || hop_rd_en || (bas_ce && (bas_addr[7:6] != 2'd0)))) begin
-      errors++;
-      $display("FAIL: an access the engine must not make at %0t", $time);
-    end
   end
+
+  task automatic load_w(input int vector, input int flip);
+    for (int r = 0; r < 64; r++) begin
+      gs_w_valid <= 1'b1;
+      gs_w_bin <= r[5:1];
+      gs_w_half <= r[0];
+      gs_w_data <= w_rows[64*vector + r];
+      if ((flip == vector) && (r == 21)) begin
+        gs_w_data[70] <= !w_rows[64*vector + r][70];
+        $display("corrupting W row 21 of vector %0d", vector);
+      end
+      @(posedge clk);
+    end
+    gs_w_valid <= 1'b0;
+    gs_w_bin <= 5'd0;
+    gs_w_half <= 1'b0;
+    gs_w_data <= 128'd0;
+  endtask
+
+  // Q through the read port, bins in a scrambled order, data one cycle after the bin
+  task automatic check_q(input int vector, output int entry_errors);
+    entry_errors = 0;
+    for (int step = 0; step < 32; step++) begin
+      automatic int n = (step * 13 + vector) % 32;
+      q_rd_bin <= n[4:0];
+      @(posedge clk);
+      #0.1;
+      for (int k = 0; k < 8; k++) begin
+        automatic logic [31:0] expected = q_rows[64*vector + 2*n + k / 4][32*(k % 4) +: 32];
+        checks++;
+        if (q_rd_data[32*k +: 32] !== expected) begin
+          errors++;
+          entry_errors++;
+          if (entry_errors <= 4) begin
+            $display("FAIL: vector %0d q%0d[%0d] = %h, expected %h", vector, k, n, q_rd_data[32*k +: 32], expected);
+          end
+        end
+      end
+    end
+  endtask
 
   initial begin
     string folder;
@@ -257,7 +234,6 @@ module csir_gram_schmidt_tb;
     int entry_errors;
     int gap;
     int largest;
-    int total_cycles;
     bit [7:0] replaced;
 
     if (!$value$plusargs("cases=%s", folder)) begin
@@ -280,13 +256,7 @@ module csir_gram_schmidt_tb;
 
     for (int vector = 0; vector < count; vector++) begin
       replaced = params[vector + 1][7:0];
-      for (int r = 0; r < 64; r++) begin
-        bas_mem[r] = w_rows[64*vector + r];
-      end
-      if (flip == vector) begin
-        bas_mem[21][70] = !bas_mem[21][70];
-        $display("corrupting W row 21 of vector %0d", vector);
-      end
+      load_w(vector, flip);
       for (int request = 0; request < 5 + vector; request++) begin
         foreign_valid <= 1'b1;
         foreign_x <= 40'd12345 * (request + 1);
@@ -295,7 +265,9 @@ module csir_gram_schmidt_tb;
       foreign_valid <= 1'b0;
       foreign_x <= 40'd0;
       repeat (6) @(posedge clk);
-      writes = 0;
+      for (int k = 0; k < 8; k++) begin
+        writes[k] = 0;
+      end
       degenerate_pulses = 0;
       finished <= 1'b0;
       @(posedge clk);
@@ -304,34 +276,22 @@ module csir_gram_schmidt_tb;
       start_cycle = cycle;
       @(posedge clk);
       start <= 1'b0;
-      total_cycles = 0;
       do begin
         @(posedge clk);
-        total_cycles++;
-        if (total_cycles > 40000) begin
+        if (cycle - start_cycle > 40000) begin
           $fatal(1, "FAIL: vector %0d never finished", vector);
         end
       end while (!finished);
       busy <= 1'b0;
       @(posedge clk);
 
-      entry_errors = 0;
-      for (int r = 0; r < 64; r++) begin
-        for (int e = 0; e < 4; e++) begin
-          checks++;
-          if (bas_mem[r][32*e +: 32] !== q_rows[64*vector + r][32*e +: 32]) begin
-            errors++;
-            entry_errors++;
-            if (entry_errors <= 4) begin
-              $display("FAIL: vector %0d q%0d[%0d] = %h, expected %h", vector, 4*(r & 1) + e, r >> 1, bas_mem[r][32*e +: 32], q_rows[64*vector + r][32*e +: 32]);
-            end
-          end
+      check_q(vector, entry_errors);
+      for (int k = 0; k < 8; k++) begin
+        checks++;
+        if (writes[k] != 32) begin
+          errors++;
+          $display("FAIL: vector %0d wrote %0d entries of q%0d", vector, writes[k], k);
         end
-      end
-      checks++;
-      if (writes != 256) begin
-        errors++;
-        $display("FAIL: vector %0d wrote %0d rows, expected 256", vector, writes);
       end
       checks++;
       if (degenerate_pulses != $countones(replaced)) begin
@@ -339,15 +299,15 @@ module csir_gram_schmidt_tb;
         $display("FAIL: vector %0d gave %0d degenerate pulses, expected %0d", vector, degenerate_pulses, $countones(replaced));
       end
 
-      // gaps against the engine's own figure; the bound holds inside a group for regular columns
       largest = 0;
       for (int k = 1; k < 8; k++) begin
-        gap = first_write[k] - burst_end[k-1];
+        gap = first_write[k] - last_write[k-1];
         if (gap > largest) begin
           largest = gap;
         end
-        $display("vector %0d column %0d: gap %0d cycles%s", vector, k, gap, replaced[k] ? ", replaced column" : ((k == 4) ? ", group change" : ""));
-        if ((k != 4) && !replaced[k] && (gap > GAP_LIMIT)) begin
+        $display("vector %0d column %0d: gap %0d cycles%s", vector, k, gap, replaced[k] ? ", replaced column" : "");
+        checks++;
+        if (!replaced[k] && (gap > GAP_LIMIT)) begin
           errors++;
           $display("FAIL: vector %0d column %0d gap %0d over %0d", vector, k, gap, GAP_LIMIT);
         end
