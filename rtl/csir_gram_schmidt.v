@@ -8,6 +8,9 @@
 // pairs), and the dot products are summed outside the lanes so that batches
 // of different jobs can interleave. The scale writes one entry a cycle and
 // holds its last entry until the work that the next gap depends on is done.
+// A column whose norm is low enough in the background is certain to be
+// degenerate, so its first candidate F[:,c] takes its place right away and is
+// projected in the background too.
 module csir_gram_schmidt #(
   parameter LANES = 4
 ) (
@@ -62,6 +65,9 @@ module csir_gram_schmidt #(
   localparam integer COOL_INT = (7 - BATCHES > 1) ? (7 - BATCHES) : 1;
   localparam integer COOL_LOAD_INT = COOL_INT - 1;
   localparam [2:0] COOL_LOAD = COOL_LOAD_INT[2:0];
+
+  // A background pair keeps its column until its norm is summed.
+  localparam [2:0] BACKGROUND_COOL_LOAD = 3'd7;
 
   localparam [1:0] OP_LOAD = 2'd2;
   localparam [1:0] OP_CLR = 2'd1;
@@ -160,8 +166,41 @@ module csir_gram_schmidt #(
   reg       critical_norm;
   reg       critical_zero;
 
-  // projections done per column by the next and background slots
+  // background pair options
+  reg [3:0] slot_rom;
+  reg [3:0] slot_small;
+  reg [39:0] norm_sum [0:3];
+
+  // Each later projection adds at most 4.71 to the length of a column shorter
+  // than 128: 0.71 |q| 2^-15 from the rounding of p and 4 from the 32 rounded
+  // entries, with |q|^2 below 2^31 for every normalized column. A column with
+  // r projections still to come whose norm is below (128 - 4.72 r)^2 therefore
+  // ends below 2^14, and the bound is taken from that.
+  function [13:0] certain_floor;
+    input [2:0] remaining;
+    begin
+      case (remaining)
+        3'd1: certain_floor = 14'd15197;
+        3'd2: certain_floor = 14'd14056;
+        3'd3: certain_floor = 14'd12959;
+        3'd4: certain_floor = 14'd11907;
+        3'd5: certain_floor = 14'd10899;
+        default: certain_floor = 14'd9936;
+      endcase
+    end
+  endfunction
+
+  always @(*) begin
+    slot_small[0] = 1'b0;
+    for (index = 1; index < 4; index = index + 1) begin
+      slot_small[index] = (norm_sum[index][39:14] == 26'd0) && (norm_sum[index][13:0] < certain_floor(slot_c[index] - slot_j[index] - 3'd1));
+    end
+  end
+
+  // projections done per column by the next and background slots, and the
+  // columns that carry their first candidate instead of W
   reg [2:0] projected [0:7];
+  reg [7:0] replaced;
 
   reg [7:0] busy;
 
@@ -265,11 +304,12 @@ module csir_gram_schmidt #(
 
   // A norm at or above the floor is taken. A replacement candidate needs 2^28,
   // and the last candidate is taken whatever its norm.
-  wire norm_accept = (mode == MODE_REPLACE) ? ((norm_value[39:28] != 12'd0) || (attempt == 5'd31)) : (norm_value[39:14] != 26'd0);
+  wire candidate = (mode == MODE_REPLACE) || replaced[column_k];
+  wire norm_accept = candidate ? ((norm_value[39:28] != 12'd0) || (attempt == 5'd31)) : (norm_value[39:14] != 26'd0);
   wire verdict_reject = norm_check && !norm_accept;
   wire rsq_result = rsq_armed && (rsq_timer == 4'd0);
   wire scale_go = rsq_armed && (rsq_timer == 4'd2) && !verdict_reject;
-  wire [4:0] next_attempt = (mode == MODE_REPLACE) ? attempt + 5'd1 : 5'd0;
+  wire [4:0] next_attempt = candidate ? attempt + 5'd1 : 5'd0;
   wire [4:0] replace_source = {2'd0, column_k} + next_attempt;
   wire       chain_next = (mode == MODE_REPLACE) && (slot_phase[0] == PHASE_COOL) && (slot_timer[0] == 3'd0)
                         && ((slot_j[0] + 3'd1) < column_k);
@@ -285,15 +325,18 @@ module csir_gram_schmidt #(
   reg       pick_valid;
 
   always @(*) begin
+    // Pair (c - 2, c) belongs to the next slot, unless a candidate has to
+    // catch up after that slot has passed the column.
     eligible = 8'd0;
-    for (index = 3; index < 8; index = index + 1) begin
-      if (({1'b0, projected[index]} + 4'd3 <= index[3:0]) && ({1'b0, projected[index]} < q_count) && !busy[index]) begin
+    for (index = 2; index < 8; index = index + 1) begin
+      if ((({1'b0, projected[index]} + 4'd3 <= index[3:0]) || (({1'b0, projected[index]} + 4'd2 == index[3:0]) && (q_count + 4'd1 >= index[3:0])))
+          && ({1'b0, projected[index]} < q_count) && !busy[index]) begin
         eligible[index] = 1'b1;
       end
     end
     pick = 3'd0;
     pick_valid = 1'b0;
-    for (index = 7; index >= 3; index = index - 1) begin
+    for (index = 7; index >= 2; index = index - 1) begin
       if (eligible[index]) begin
         pick = index[2:0];
         pick_valid = 1'b1;
@@ -317,6 +360,8 @@ module csir_gram_schmidt #(
       for (index = 0; index < 8; index = index + 1) begin
         projected[index] <= 3'd0;
       end
+      replaced <= 8'd0;
+      slot_rom <= 4'd0;
     end else begin
       for (index = 0; index < 4; index = index + 1) begin
         case (slot_phase[index])
@@ -330,7 +375,10 @@ module csir_gram_schmidt #(
           PHASE_COOL: begin
             if (slot_timer[index] == 3'd0) begin
               slot_phase[index] <= PHASE_FREE;
-              if (index != 0) begin
+              if ((index != 0) && slot_small[index] && !replaced[slot_c[index]]) begin
+                projected[slot_c[index]] <= 3'd0;
+                replaced[slot_c[index]] <= 1'b1;
+              end else if (index != 0) begin
                 projected[slot_c[index]] <= projected[slot_c[index]] + 3'd1;
               end
             end else begin
@@ -346,7 +394,7 @@ module csir_gram_schmidt #(
         slot_batch[grant_slot] <= grant_last ? 3'd0 : grant_batch + 3'd1;
         if (grant_last) begin
           slot_phase[grant_slot] <= grant_update ? PHASE_COOL : PHASE_WAIT;
-          slot_timer[grant_slot] <= grant_update ? COOL_LOAD : 3'd5;
+          slot_timer[grant_slot] <= grant_update ? (grant_critical ? COOL_LOAD : BACKGROUND_COOL_LOAD) : 3'd5;
         end
       end
 
@@ -362,6 +410,7 @@ module csir_gram_schmidt #(
         for (index = 0; index < 8; index = index + 1) begin
           projected[index] <= 3'd0;
         end
+        replaced <= 8'd0;
       end
       if (verdict_reject) begin
         slot_phase[0] <= (column_k == 3'd0) ? PHASE_UPDATE : PHASE_DOT;
@@ -386,6 +435,7 @@ module csir_gram_schmidt #(
         slot_batch[1] <= 3'd0;
         slot_j[1] <= finished_q;
         slot_c[1] <= finished_q + 3'd2;
+        slot_rom[1] <= replaced[finished_q + 3'd2] && (projected[finished_q + 3'd2] == 3'd0);
       end
 
       if (allocate_first || allocate_second) begin
@@ -393,6 +443,7 @@ module csir_gram_schmidt #(
         slot_batch[allocate_first ? 2 : 3] <= 3'd0;
         slot_j[allocate_first ? 2 : 3] <= projected[pick];
         slot_c[allocate_first ? 2 : 3] <= pick;
+        slot_rom[allocate_first ? 2 : 3] <= replaced[pick] && (projected[pick] == 3'd0);
       end
     end
   end
@@ -409,9 +460,7 @@ module csir_gram_schmidt #(
       critical_write <= 1'b0;
       critical_norm <= 1'b0;
       critical_zero <= 1'b0;
-      degenerate <= 1'b0;
     end else begin
-      degenerate <= 1'b0;
       if (start_run) begin
         mode <= MODE_COLUMN;
         column_k <= 3'd0;
@@ -423,7 +472,6 @@ module csir_gram_schmidt #(
         critical_zero <= 1'b1;
       end
       if (verdict_reject) begin
-        degenerate <= (mode != MODE_REPLACE);
         mode <= MODE_REPLACE;
         attempt <= next_attempt;
         critical_paced <= 1'b0;
@@ -480,8 +528,8 @@ module csir_gram_schmidt #(
     issue_v <= slot_c[grant_slot];
     issue_q <= slot_j[grant_slot];
     issue_batch <= grant_batch;
-    issue_rom <= grant_critical && critical_rom;
-    issue_source <= critical_source;
+    issue_rom <= grant_critical ? critical_rom : slot_rom[grant_slot];
+    issue_source <= grant_critical ? critical_source : {2'd0, slot_c[grant_slot]};
     issue_zero <= grant_critical && critical_zero;
     issue_write <= !grant_critical || critical_write;
     issue_norm <= grant_critical && critical_norm && grant_update;
@@ -673,7 +721,6 @@ module csir_gram_schmidt #(
 
   // norm on our own squarers
   reg  [31:0] square [0:2*LANES-1];
-  reg  [39:0] norm_sum;
   reg  [39:0] square_total;
 
   always @(*) begin
@@ -683,17 +730,17 @@ module csir_gram_schmidt #(
     end
   end
 
-  wire [39:0] norm_next = (tag_first[7] ? 40'd0 : norm_sum) + square_total;
+  wire [39:0] norm_next = (tag_first[7] ? 40'd0 : norm_sum[tag_slot[7]]) + square_total;
 
   always @(posedge clk) begin
-    if (tag_valid[6] && tag_norm[6]) begin
+    if (tag_valid[6] && tag_update[6]) begin
       for (index = 0; index < LANES; index = index + 1) begin
         square[2*index] <= $signed(update_value[32*index +: 16]) * $signed(update_value[32*index +: 16]);
         square[2*index+1] <= $signed(update_value[32*index + 16 +: 16]) * $signed(update_value[32*index + 16 +: 16]);
       end
     end
-    if (tag_valid[7] && tag_norm[7]) begin
-      norm_sum <= norm_next;
+    if (tag_valid[7] && tag_update[7]) begin
+      norm_sum[tag_slot[7]] <= norm_next;
     end
   end
 
@@ -876,6 +923,32 @@ module csir_gram_schmidt #(
       end
     end
   endgenerate
+
+  // one pulse per replaced column, never in two cycles in a row
+  reg [3:0] degenerate_pending;
+  reg       early_event;
+
+  always @(*) begin
+    early_event = 1'b0;
+    for (index = 1; index < 4; index = index + 1) begin
+      if ((slot_phase[index] == PHASE_COOL) && (slot_timer[index] == 3'd0) && slot_small[index] && !replaced[slot_c[index]]) begin
+        early_event = 1'b1;
+      end
+    end
+  end
+
+  wire critical_event = verdict_reject && (mode == MODE_COLUMN) && !replaced[column_k];
+  wire [3:0] degenerate_events = {3'd0, early_event} + {3'd0, critical_event};
+
+  always @(posedge clk) begin
+    if (!rst_n || start_run) begin
+      degenerate_pending <= 4'd0;
+      degenerate <= 1'b0;
+    end else begin
+      degenerate <= (degenerate_pending != 4'd0) && !degenerate;
+      degenerate_pending <= degenerate_pending + degenerate_events - {3'd0, (degenerate_pending != 4'd0) && !degenerate};
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // run, q count and gap: from the write of the last entry of one column to

@@ -98,6 +98,27 @@ def gs_vectors(rng, hops):
     vectors.append(("degenerate columns 4 and 6 after several candidates", W))
 
     vectors.append(("zero W, every column replaced", [[(0, 0)] * model.RANK for _ in range(model.BINS)]))
+
+    # Two strong directions and a small load: columns 2 to 7 fall to the floor
+    # after two projections, most of them while still in the background.
+    u = [random_c16(rng, 6000) for _ in range(model.BINS)]
+    w = [random_c16(rng, 6000) for _ in range(model.BINS)]
+    W = []
+    for n in range(model.BINS):
+        row = []
+        for k in range(model.RANK):
+            a = (k % 3) - 1 + 2 * (k == 0)
+            b = 1 - (k % 2)
+            row.append((a * u[n][0] + b * w[n][0] + rng.randint(-3, 3), a * u[n][1] + b * w[n][1] + rng.randint(-3, 3)))
+        W.append(row)
+    vectors.append(("rank-two W with a small load", W))
+
+    # Column 3 is zero and found degenerate in the background, but its first
+    # candidate F[:,3] is column 0, so the second candidate is taken.
+    W = random_matrix(rng, 20000)
+    set_column(W, 0, dft_column(3, 4))
+    set_column(W, 3, [(0, 0)] * model.BINS)
+    vectors.append(("column 3 replaced early, first candidate rejected", W))
     return vectors
 
 
