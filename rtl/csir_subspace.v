@@ -1,11 +1,13 @@
-// Subspace iteration W = (R + delta I) Bold for one hop. One output bin i is
-// worked at a time: lane l sums Rp[i][j] B[j][k] over j for column k, taking
-// one entry of R and one row of the basis registers per cycle. Entries of the
-// stored block triangle come four to a covariance row, entries below it are
-// read one per row as conj(R[j][i]). Each finished bin is rounded in
-// parallel and written over the user's old basis rows.
+// Subspace iteration W = (R + delta I) Bold for one hop. A group of four lanes
+// works one output bin i and one basis row half (columns 4h..4h+3): lane e
+// sums Rp[i][j] B[j][4h+e] over j, taking one entry of R and basis row 2j + h
+// per cycle. Entries of the stored block triangle come four to a covariance
+// row, entries below it are read one per row as conj(R[j][i]). With eight
+// lanes a second group works bin i + 1 one cycle behind the first, on the same
+// basis row, and reads its own triangle rows in the cycles the first leaves
+// free. Each finished bin half goes to the Gram-Schmidt column registers.
 module csir_subspace #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   // Every engine has the same ports, so some inputs go unused here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -39,17 +41,13 @@ module csir_subspace #(
   input  wire [42:0]         tree_sum_i,
   input  wire [42:0]         tree_sum_q,
 
-  // rsqrt and basis registers
+  // rsqrt
   output wire                rsq_valid,
   output wire [39:0]         rsq_x,
   input  wire                rsq_out_valid,
   input  wire [15:0]         rsq_m,
   input  wire [5:0]          rsq_k,
   input  wire                rsq_zero,
-  output wire [4:0]          breg_row_addr,
-  output wire [2:0]          breg_col_addr,
-  input  wire [255:0]        breg_row_data,
-  input  wire [1023:0]       breg_col_data,
 
   // memories
   output wire                hop_rd_en,
@@ -70,20 +68,26 @@ module csir_subspace #(
   output wire                bas_we,
   output wire [7:0]          bas_addr,
   output wire [127:0]        bas_wdata,
-  input  wire [127:0]        bas_rdata
+  input  wire [127:0]        bas_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // W into the Gram-Schmidt column registers
+  output reg                 gs_w_valid,
+  output reg  [4:0]          gs_w_bin,
+  output reg                 gs_w_half,
+  output reg  [127:0]        gs_w_data
 );
 
-  localparam CHUNKS = (LANES >= 8) ? 1 : 2;
-  localparam MEM_LATENCY = 3;
-  localparam LANE_LATENCY = 3;
-  localparam integer LAST_CHUNK_INT = CHUNKS - 1;
-  localparam [0:0] LAST_CHUNK = LAST_CHUNK_INT[0:0];
+  localparam integer GROUPS = (LANES >= 8) ? 2 : 1;
+  localparam integer MEM_LATENCY = 3;
+  localparam integer LANE_LATENCY = 3;
+  localparam [4:0] LAST_BIN = (GROUPS == 2) ? 5'd30 : 5'd31;
 
   localparam [1:0] OP_MAC = 2'd0;
   localparam [1:0] OP_CLR = 2'd1;
 
   integer k;
+  genvar lane;
 
   // unused shared ports
   assign lane_pshift = {(2*LANES){1'b0}};
@@ -91,7 +95,6 @@ module csir_subspace #(
   assign lane_preload_q = {(40*LANES){1'b0}};
   assign rsq_valid = 1'b0;
   assign rsq_x = 40'd0;
-  assign breg_col_addr = 3'd0;
   assign hop_rd_en = 1'b0;
   assign hop_rd_addr = 7'd0;
   assign est_ce = 1'b0;
@@ -100,6 +103,8 @@ module csir_subspace #(
   assign est_wdata = 192'd0;
   assign cov_we = 1'b0;
   assign cov_wdata = 128'd0;
+  assign bas_we = 1'b0;
+  assign bas_wdata = 128'd0;
 
   function [3:0] block_of;
     input [1:0] low;
@@ -138,7 +143,7 @@ module csir_subspace #(
   endfunction
 
   // ---------------------------------------------------------------------
-  // step sequence: bin i, column chunk, then j = 0..31
+  // step sequence: bin i (a pair of bins with two groups), basis half, then j
 
   reg        running;
   reg        issuing;
@@ -147,12 +152,14 @@ module csir_subspace #(
   reg [4:0]  bin_j;
   reg [15:0] load;
 
-  wire chunk_last = (chunk == LAST_CHUNK);
   wire [29:0] load_wide = {15'd0, cfg_delta[14:0]} << user_exp;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
+      bin_i <= 5'd0;
+      chunk <= 1'b0;
+      bin_j <= 5'd0;
     end else if (start) begin
       issuing <= 1'b1;
       bin_i <= 5'd0;
@@ -161,14 +168,12 @@ module csir_subspace #(
     end else if (issuing) begin
       bin_j <= bin_j + 5'd1;
       if (bin_j == 5'd31) begin
-        if (chunk_last) begin
-          chunk <= 1'b0;
-          bin_i <= bin_i + 5'd1;
-          if (bin_i == 5'd31) begin
+        chunk <= !chunk;
+        if (chunk) begin
+          bin_i <= bin_i + GROUPS[4:0];
+          if (bin_i == LAST_BIN) begin
             issuing <= 1'b0;
           end
-        end else begin
-          chunk <= 1'b1;
         end
       end
     end
@@ -180,25 +185,34 @@ module csir_subspace #(
     end
   end
 
-  // where R[i][j] is stored
+  // where R[i][j] is stored: row i of the upper block, or row j below it
   wire [1:0] block_i = bin_i[4:3];
   wire [1:0] block_j = bin_j[4:3];
   wire       upper = (block_j >= block_i);
   wire [3:0] storage = upper ? block_of(block_i, block_j) : block_of(block_j, block_i);
-  wire [2:0] local_row = upper ? bin_i[2:0] : bin_j[2:0];
-  wire [2:0] local_column = upper ? bin_j[2:0] : bin_i[2:0];
-  wire       step_read = !upper || (bin_j[1:0] == 2'd0);
+  wire [4:0] second_i = bin_i + 5'd1;
 
-  assign cov_ce = issuing && step_read;
-  assign cov_addr = cov_ce ? {storage, local_row, local_column[2]} : 8'd0;
+  // The first group reads a row at the start of each group of four upper
+  // entries and at every entry below; the second group reads its own upper
+  // row one cycle later.
+  wire first_read = !upper || (bin_j[1:0] == 2'd0);
+  wire second_read = (GROUPS == 2) && upper && (bin_j[1:0] == 2'd1);
+  wire [2:0] read_row = upper ? (second_read ? second_i[2:0] : bin_i[2:0]) : bin_j[2:0];
+  wire       read_column = upper ? bin_j[2] : bin_i[2];
 
-  // tag: [0] read, [2:1] slot, [3] conjugate, [4] diagonal, [5] first,
-  // [6] last, [7] chunk, [12:8] bin i
-  wire [12:0] issue_tag = {bin_i, chunk, bin_j == 5'd31, bin_j == 5'd0, bin_i == bin_j, !upper, local_column[1:0], step_read};
+  assign cov_ce = issuing && (first_read || second_read);
+  assign cov_addr = cov_ce ? {storage, read_row, read_column} : 8'd0;
+
+  // basis row 2j + h, one every cycle
+  assign bas_ce = issuing;
+  assign bas_addr = issuing ? {2'b00, bin_j, chunk} : 8'd0;
+
+  // tag: [0] first read, [1] second read, [2] upper, [3] first, [4] last,
+  // [5] chunk, [10:6] bin i, [15:11] bin j
+  wire [15:0] issue_tag = {bin_j, bin_i, chunk, bin_j == 5'd31, bin_j == 5'd0, upper, second_read, first_read && issuing};
 
   reg [MEM_LATENCY:1] fetch_valid;
-  reg [12:0]          fetch_tag [1:MEM_LATENCY];
-  reg [4:0]           fetch_bin [1:MEM_LATENCY-1];
+  reg [15:0]          fetch_tag [1:MEM_LATENCY];
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
@@ -210,159 +224,204 @@ module csir_subspace #(
 
   always @(posedge clk) begin
     fetch_tag[1] <= issue_tag;
-    fetch_bin[1] <= bin_j;
     for (k = 2; k <= MEM_LATENCY; k = k + 1) begin
       fetch_tag[k] <= fetch_tag[k-1];
     end
-    for (k = 2; k < MEM_LATENCY; k = k + 1) begin
-      fetch_bin[k] <= fetch_bin[k-1];
-    end
   end
 
-  // the basis row is asked for one cycle before the covariance data arrive
-  assign breg_row_addr = fetch_valid[MEM_LATENCY-1] ? fetch_bin[MEM_LATENCY-1] : 5'd0;
+  wire        data_valid = fetch_valid[MEM_LATENCY];
+  wire [15:0] data_tag = fetch_tag[MEM_LATENCY];
 
   // ---------------------------------------------------------------------
-  // select stage: one R entry and the chunk's basis entries
-
-  wire        data_valid = fetch_valid[MEM_LATENCY];
-  wire [12:0] data_tag = fetch_tag[MEM_LATENCY];
+  // first group: the entry of bin i and the basis row, as they arrive
 
   reg [127:0] row_hold;
 
   wire [127:0] row_now = data_tag[0] ? cov_rdata : row_hold;
 
   always @(posedge clk) begin
-    if (data_valid) begin
-      row_hold <= row_now;
+    if (data_valid && data_tag[0]) begin
+      row_hold <= cov_rdata;
     end
   end
 
-  reg                  select_valid;
-  reg [31:0]           select_entry;
-  reg [32*LANES-1:0]   select_basis;
-  reg [4:0]            select_tag;
-  reg [4:0]            select_bin;
+  wire [4:0] data_i = data_tag[10:6];
+  wire [4:0] data_j = data_tag[15:11];
+  wire [1:0] first_field = data_tag[2] ? data_j[1:0] : data_i[1:0];
+
+  // The lanes take their commands from these registers and register them again.
+  reg        select_valid [0:1];
+  reg [31:0] select_entry [0:1];
+  reg [127:0] select_basis [0:1];
+  reg [15:0] select_tag [0:1];
+  reg        select_diag [0:1];
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
-      select_valid <= 1'b0;
+      select_valid[0] <= 1'b0;
     end else begin
-      select_valid <= data_valid;
+      select_valid[0] <= data_valid;
     end
   end
 
   always @(posedge clk) begin
-    select_entry <= row_now[32*data_tag[2:1] +: 32];
-    select_tag <= data_tag[7:3];
-    select_bin <= data_tag[12:8];
-    for (k = 0; k < LANES; k = k + 1) begin
-      if ((data_tag[7] * LANES + k) < 8) begin
-        select_basis[32*k +: 32] <= breg_row_data[32*(data_tag[7] * LANES + k) +: 32];
-      end else begin
-        select_basis[32*k +: 32] <= 32'd0;
-      end
-    end
+    select_entry[0] <= row_now[32*first_field +: 32];
+    select_basis[0] <= bas_rdata;
+    select_tag[0] <= data_tag;
+    select_diag[0] <= (data_i == data_j);
   end
 
-  wire select_conj = select_tag[0];
-  wire select_diag = select_tag[1];
-  wire select_first = select_tag[2];
-  wire select_last = select_tag[3];
-  wire select_chunk = select_tag[4];
-
-  // diagonal loading
-  wire [16:0] loaded_sum = {select_entry[15], select_entry[15:0]} + {1'b0, load};
-  wire [15:0] loaded_i = (select_diag && ($signed(loaded_sum) > $signed(17'd32767))) ? 16'h7fff : (select_diag ? loaded_sum[15:0] : select_entry[15:0]);
-  wire [31:0] entry_rp = {select_entry[31:16], loaded_i};
-
-  // Lane commands leave from the select registers; the lanes register them
-  // on entry. conj(R[j][i]) B enters as B conj(R[j][i]), so the lane's own
-  // conjugate serves the entries below the stored triangle.
-  genvar lane;
+  // ---------------------------------------------------------------------
+  // second group: bin i + 1, one cycle behind, on the same basis row
 
   generate
-    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-      wire fire = select_valid && ((select_chunk * LANES + lane) < 8);
+    if (GROUPS == 2) begin : g_second
+      reg [127:0] second_hold;
+      reg [127:0] row_late;
 
-      assign lane_valid[lane] = fire;
-      assign lane_op[2*lane +: 2] = (fire && select_first) ? OP_CLR : OP_MAC;
-      assign lane_a[32*lane +: 32] = fire ? select_basis[32*lane +: 32] : 32'd0;
-      assign lane_b[32*lane +: 32] = fire ? entry_rp : 32'd0;
-      assign lane_conj[lane] = fire && select_conj;
+      wire [4:0]  late_i = select_tag[0][10:6] + 5'd1;
+      wire [4:0]  late_j = select_tag[0][15:11];
+      wire        late_upper = select_tag[0][2];
+      wire        own_row = data_valid && data_tag[1];
+      wire [127:0] second_now = late_upper ? (own_row ? cov_rdata : second_hold) : row_late;
+      wire [1:0]  second_field = late_upper ? late_j[1:0] : late_i[1:0];
+
+      always @(posedge clk) begin
+        row_late <= row_now;
+        if (own_row) begin
+          second_hold <= cov_rdata;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n || start) begin
+          select_valid[1] <= 1'b0;
+        end else begin
+          select_valid[1] <= select_valid[0];
+        end
+      end
+
+      always @(posedge clk) begin
+        select_entry[1] <= second_now[32*second_field +: 32];
+        select_basis[1] <= select_basis[0];
+        select_tag[1] <= {select_tag[0][15:11], late_i, select_tag[0][5:0]};
+        select_diag[1] <= (late_i == late_j);
+      end
+    end else begin : g_single
+      always @(posedge clk) begin
+        select_valid[1] <= 1'b0;
+        select_entry[1] <= 32'd0;
+        select_basis[1] <= 128'd0;
+        select_tag[1] <= 16'd0;
+        select_diag[1] <= 1'b0;
+      end
+    end
+  endgenerate
+
+  // diagonal loading, then lane commands: conj(R[j][i]) B enters as
+  // B conj(R[j][i]), so the lane's own conjugate serves the entries below
+  // the stored triangle
+  wire [31:0] entry_rp [0:1];
+
+  genvar group;
+
+  generate
+    for (group = 0; group < 2; group = group + 1) begin : g_load
+      wire [16:0] loaded_sum = {select_entry[group][15], select_entry[group][15:0]} + {1'b0, load};
+      wire        saturate = select_diag[group] && ($signed(loaded_sum) > $signed(17'd32767));
+      wire [15:0] loaded_i = saturate ? 16'h7fff : (select_diag[group] ? loaded_sum[15:0] : select_entry[group][15:0]);
+
+      assign entry_rp[group] = {select_entry[group][31:16], loaded_i};
+    end
+
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+      localparam integer GROUP = lane / 4;
+      localparam integer FIELD = lane % 4;
+
+      if (GROUP < GROUPS) begin : g_used
+        wire fire = select_valid[GROUP];
+
+        assign lane_valid[lane] = fire;
+        assign lane_op[2*lane +: 2] = (fire && select_tag[GROUP][3]) ? OP_CLR : OP_MAC;
+        assign lane_a[32*lane +: 32] = fire ? select_basis[GROUP][32*FIELD +: 32] : 32'd0;
+        assign lane_b[32*lane +: 32] = fire ? entry_rp[GROUP] : 32'd0;
+        assign lane_conj[lane] = fire && !select_tag[GROUP][2];
+      end else begin : g_idle
+        assign lane_valid[lane] = 1'b0;
+        assign lane_op[2*lane +: 2] = 2'd0;
+        assign lane_a[32*lane +: 32] = 32'd0;
+        assign lane_b[32*lane +: 32] = 32'd0;
+        assign lane_conj[lane] = 1'b0;
+      end
     end
   endgenerate
 
   // ---------------------------------------------------------------------
-  // bin results and write-back
+  // bin results: a group's sums are in its lanes for exactly one cycle
 
-  reg [LANE_LATENCY:1] finish_valid;
-  reg                  finish_chunk [1:LANE_LATENCY];
-  reg [4:0]            finish_bin [1:LANE_LATENCY];
+  reg [LANE_LATENCY:1] finish_valid [0:1];
+  reg [5:0]            finish_tag [0:1][1:LANE_LATENCY];
 
-  always @(posedge clk) begin
-    if (!rst_n || start) begin
-      finish_valid <= {LANE_LATENCY{1'b0}};
-    end else begin
-      finish_valid <= {finish_valid[LANE_LATENCY-1:1], select_valid && select_last};
-    end
-  end
+  generate
+    for (group = 0; group < 2; group = group + 1) begin : g_finish
+      always @(posedge clk) begin
+        if (!rst_n || start) begin
+          finish_valid[group] <= {LANE_LATENCY{1'b0}};
+        end else begin
+          finish_valid[group] <= {finish_valid[group][LANE_LATENCY-1:1], select_valid[group] && select_tag[group][4]};
+        end
+      end
 
-  always @(posedge clk) begin
-    finish_chunk[1] <= select_chunk;
-    finish_bin[1] <= select_bin;
-    for (k = 2; k <= LANE_LATENCY; k = k + 1) begin
-      finish_chunk[k] <= finish_chunk[k-1];
-      finish_bin[k] <= finish_bin[k-1];
-    end
-  end
-
-  wire       capture_now = finish_valid[LANE_LATENCY];
-  wire       capture_chunk = finish_chunk[LANE_LATENCY];
-  wire [4:0] capture_bin = finish_bin[LANE_LATENCY];
-
-  reg [255:0] result_row;
-  reg [1:0]   write_pending;
-  reg [4:0]   write_bin;
-
-  always @(posedge clk) begin
-    if (capture_now) begin
-      for (k = 0; k < LANES; k = k + 1) begin
-        if ((capture_chunk * LANES + k) < 8) begin
-          result_row[32*(capture_chunk * LANES + k) +: 32] <= {round_sum(lane_acc_q[40*k+19 +: 21]), round_sum(lane_acc_i[40*k+19 +: 21])};
+      always @(posedge clk) begin
+        finish_tag[group][1] <= select_tag[group][10:5];
+        for (k = 2; k <= LANE_LATENCY; k = k + 1) begin
+          finish_tag[group][k] <= finish_tag[group][k-1];
         end
       end
     end
-  end
+  endgenerate
+
+  wire       capture_first = finish_valid[0][LANE_LATENCY];
+  wire       capture_second = finish_valid[1][LANE_LATENCY];
+  wire [5:0] capture_tag = capture_first ? finish_tag[0][LANE_LATENCY] : finish_tag[1][LANE_LATENCY];
+  wire [127:0] capture_row [0:1];
+
+  generate
+    for (group = 0; group < 2; group = group + 1) begin : g_round
+      for (lane = 0; lane < 4; lane = lane + 1) begin : g_field
+        if (4 * group + lane < LANES) begin : g_real
+          assign capture_row[group][32*lane +: 32] = {round_sum(lane_acc_q[40*(4*group+lane)+19 +: 21]), round_sum(lane_acc_i[40*(4*group+lane)+19 +: 21])};
+        end else begin : g_pad
+          assign capture_row[group][32*lane +: 32] = 32'd0;
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
-    if (!rst_n || start) begin
-      write_pending <= 2'd0;
-    end else if (capture_now && (capture_chunk == LAST_CHUNK)) begin
-      write_pending <= 2'b11;
+    if (!rst_n) begin
+      gs_w_valid <= 1'b0;
+      gs_w_bin <= 5'd0;
+      gs_w_half <= 1'b0;
+      gs_w_data <= 128'd0;
+    end else if (capture_first || capture_second) begin
+      gs_w_valid <= 1'b1;
+      gs_w_bin <= capture_tag[5:1];
+      gs_w_half <= capture_tag[0];
+      gs_w_data <= capture_first ? capture_row[0] : capture_row[1];
     end else begin
-      write_pending <= {write_pending[0], 1'b0};
+      gs_w_valid <= 1'b0;
+      gs_w_bin <= 5'd0;
+      gs_w_half <= 1'b0;
+      gs_w_data <= 128'd0;
     end
   end
-
-  always @(posedge clk) begin
-    if (capture_now) begin
-      write_bin <= capture_bin;
-    end
-  end
-
-  // rows 2i and 2i + 1 of the user, columns 0..3 then 4..7
-  wire write_half = !write_pending[0];
-
-  assign bas_ce = write_pending[1];
-  assign bas_we = write_pending[1];
-  assign bas_addr = write_pending[1] ? {2'b00, write_bin, write_half} : 8'd0;
-  assign bas_wdata = write_pending[1] ? (write_half ? result_row[255:128] : result_row[127:0]) : 128'd0;
 
   // ---------------------------------------------------------------------
   // completion
 
-  wire drained = running && !issuing && (fetch_valid == {MEM_LATENCY{1'b0}}) && !select_valid && (finish_valid == {LANE_LATENCY{1'b0}}) && (write_pending == 2'd0);
+  wire drained = running && !issuing && (fetch_valid == {MEM_LATENCY{1'b0}}) && !select_valid[0] && !select_valid[1]
+               && (finish_valid[0] == {LANE_LATENCY{1'b0}}) && (finish_valid[1] == {LANE_LATENCY{1'b0}}) && !gs_w_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin

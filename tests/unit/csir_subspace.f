@@ -1,4 +1,3 @@
 tests/unit/csir_subspace_tb.sv
 rtl/csir_subspace.v
 rtl/csir_mac_lane.v
-rtl/csir_basis_regs.v

@@ -1,8 +1,8 @@
-// Subspace engine on real MAC lanes and basis registers, checked bit-exactly against the model's vectors
+// Subspace engine on real MAC lanes and the memories' read latency, checked bit-exactly against the model's vectors
 `timescale 1ns/1ps
 module csir_subspace_tb;
 
-  parameter LANES = 8;
+  parameter LANES = 4;
   localparam MAX_VECTORS = 8;
 
   reg clk = 1'b0;
@@ -28,10 +28,6 @@ module csir_subspace_tb;
   wire [40*LANES-1:0] lane_acc_q;
   wire                rsq_valid;
   wire [39:0]         rsq_x;
-  wire [4:0]          breg_row_addr;
-  wire [2:0]          breg_col_addr;
-  wire [255:0]        breg_row_data;
-  wire [1023:0]       breg_col_data;
   wire                hop_rd_en;
   wire [6:0]          hop_rd_addr;
   wire                est_ce;
@@ -47,6 +43,11 @@ module csir_subspace_tb;
   wire                bas_we;
   wire [7:0]          bas_addr;
   wire [127:0]        bas_wdata;
+  reg  [127:0]        bas_rdata;
+  wire                gs_w_valid;
+  wire [4:0]          gs_w_bin;
+  wire                gs_w_half;
+  wire [127:0]        gs_w_data;
 
   csir_subspace #(.LANES(LANES)) dut (
     .clk            (clk),
@@ -80,10 +81,6 @@ module csir_subspace_tb;
     .rsq_m          (16'd0),
     .rsq_k          (6'd0),
     .rsq_zero       (1'b0),
-    .breg_row_addr  (breg_row_addr),
-    .breg_col_addr  (breg_col_addr),
-    .breg_row_data  (breg_row_data),
-    .breg_col_data  (breg_col_data),
     .hop_rd_en      (hop_rd_en),
     .hop_rd_addr    (hop_rd_addr),
     .hop_rd_data    (96'd0),
@@ -102,7 +99,11 @@ module csir_subspace_tb;
     .bas_we         (bas_we),
     .bas_addr       (bas_addr),
     .bas_wdata      (bas_wdata),
-    .bas_rdata      (128'd0)
+    .bas_rdata      (bas_rdata),
+    .gs_w_valid     (gs_w_valid),
+    .gs_w_bin       (gs_w_bin),
+    .gs_w_half      (gs_w_half),
+    .gs_w_data      (gs_w_data)
   );
 
   genvar lane;
@@ -125,22 +126,6 @@ module csir_subspace_tb;
       );
     end
   endgenerate
-
-  // Bold, loaded by the bench as the sequencer would
-  reg         breg_wr_en = 1'b0;
-  reg [5:0]   breg_wr_addr = 6'd0;
-  reg [127:0] breg_wr_data = 128'd0;
-
-  csir_basis_regs u_basis_regs (
-    .clk      (clk),
-    .wr_en    (breg_wr_en),
-    .wr_addr  (breg_wr_addr),
-    .wr_data  (breg_wr_data),
-    .row_addr (breg_row_addr),
-    .row_data (breg_row_data),
-    .col_addr (breg_col_addr),
-    .col_data (breg_col_data)
-  );
 
   // memories at the router's three-cycle read latency; the basis memory holds the user's 64 rows
   reg [127:0] cov_mem [0:255];
@@ -172,13 +157,32 @@ module csir_subspace_tb;
     cov_rdata <= cov_macro_out;
   end
 
+  reg [127:0] bas_macro_out;
+
   always @(posedge clk) begin
     bas_req_ce <= bas_ce;
     bas_req_we <= bas_we;
     bas_req_addr <= bas_addr[5:0];
     bas_req_wdata <= bas_wdata;
-    if (bas_req_ce && bas_req_we) begin
-      bas_mem[bas_req_addr] <= bas_req_wdata;
+    if (bas_req_ce) begin
+      if (bas_req_we) begin
+        bas_mem[bas_req_addr] <= bas_req_wdata;
+      end
+      bas_macro_out <= bas_mem[bas_req_addr];
+    end else begin
+      bas_macro_out <= {128{1'bx}};
+    end
+    bas_rdata <= bas_macro_out;
+  end
+
+  // W as it enters the Gram-Schmidt column registers, each bin half once
+  reg [127:0] w_got [0:63];
+  int         w_writes [0:63];
+
+  always @(posedge clk) begin
+    if (rst_n && gs_w_valid) begin
+      w_got[{gs_w_bin, gs_w_half}] <= gs_w_data;
+      w_writes[{gs_w_bin, gs_w_half}] <= w_writes[{gs_w_bin, gs_w_half}] + 1;
     end
   end
 
@@ -213,12 +217,12 @@ module csir_subspace_tb;
 
   always @(posedge clk) begin
     if (rst_n && !busy) begin
-      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || (breg_row_addr != 0) || (breg_col_addr != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
+      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0) || gs_w_valid || (gs_w_bin != 0) || gs_w_half || (gs_w_data != 0)) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
     end
-    if (rst_n && busy && (cov_we || (bas_ce && !bas_we) || (bas_ce && (bas_addr[7:6] != 2'd0)) || est_ce || rsq_valid || hop_rd_en)) begin
+    if (rst_n && busy && (cov_we || bas_we || (bas_ce && (bas_addr[7:6] != 2'd0)) || est_ce || rsq_valid || hop_rd_en)) begin
       errors++;
       $display("FAIL: a memory access the engine must not make at %0t", $time);
     end
@@ -261,15 +265,10 @@ module csir_subspace_tb;
         $display("corrupting covariance row 77 of vector %0d", vector);
       end
 
-      // Bold into the registers, one memory row per cycle
       for (int r = 0; r < 64; r++) begin
-        breg_wr_en <= 1'b1;
-        breg_wr_addr <= r[5:0];
-        breg_wr_data <= basis[64*vector + r];
-        @(posedge clk);
+        w_writes[r] = 0;
+        w_got[r] = {128{1'bx}};
       end
-      breg_wr_en <= 1'b0;
-      breg_wr_data <= {128{1'bx}};
 
       user_exp <= p[111:108];
       cfg_delta <= p[127:112];
@@ -296,13 +295,23 @@ module csir_subspace_tb;
       for (int r = 0; r < 64; r++) begin
         for (int e = 0; e < 4; e++) begin
           checks++;
-          if (bas_mem[r][32*e +: 32] !== expect_rows[64*vector + r][32*e +: 32]) begin
+          if (w_got[r][32*e +: 32] !== expect_rows[64*vector + r][32*e +: 32]) begin
             errors++;
             entry_errors++;
             if (entry_errors <= 4) begin
-              $display("FAIL: vector %0d W[%0d][%0d] = %h, expected %h", vector, r >> 1, 4*(r & 1) + e, bas_mem[r][32*e +: 32], expect_rows[64*vector + r][32*e +: 32]);
+              $display("FAIL: vector %0d W[%0d][%0d] = %h, expected %h", vector, r >> 1, 4*(r & 1) + e, w_got[r][32*e +: 32], expect_rows[64*vector + r][32*e +: 32]);
             end
           end
+        end
+        checks++;
+        if (w_writes[r] != 1) begin
+          errors++;
+          $display("FAIL: vector %0d wrote bin %0d half %0d %0d times", vector, r >> 1, r & 1, w_writes[r]);
+        end
+        checks++;
+        if (bas_mem[r] !== basis[64*vector + r]) begin
+          errors++;
+          $display("FAIL: vector %0d basis row %0d changed", vector, r);
         end
       end
       for (int r = 0; r < 256; r++) begin
