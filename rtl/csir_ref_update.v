@@ -1,11 +1,13 @@
 // Reference transform cref = M c' with M = Bnew^H Bold, for the 64 antennas of a user.
-// First each row k of M is summed over the 32 bins, lane l taking column l: Bnew
-// comes one entry per basis-memory row read and Bold a row at a time from the basis
-// registers. Then the antenna pairs are worked one per period: the three reference
+// First M is summed over the 32 bins: a group of four lanes takes row k of M
+// and the columns of one basis row half, with Bold one basis-memory row a cycle
+// and Bnew = Q from the Gram-Schmidt read port (eight lanes take two rows of M
+// at once). Then the antenna pairs are worked one per period: the three reference
 // rows of the next pair are read, the lanes form the 16 outputs of this pair, and the
-// rounded outputs of the previous pair are written back over its c'.
+// rounded outputs of the previous pair are written back over its c'. While the
+// pairs run, Q is copied into the user's basis rows, each read for M already.
 module csir_ref_update #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   // Every engine has the same ports, so some inputs go unused here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -39,17 +41,13 @@ module csir_ref_update #(
   input  wire [42:0]         tree_sum_i,
   input  wire [42:0]         tree_sum_q,
 
-  // rsqrt and basis registers
+  // rsqrt
   output wire                rsq_valid,
   output wire [39:0]         rsq_x,
   input  wire                rsq_out_valid,
   input  wire [15:0]         rsq_m,
   input  wire [5:0]          rsq_k,
   input  wire                rsq_zero,
-  output reg  [4:0]          breg_row_addr,
-  output wire [2:0]          breg_col_addr,
-  input  wire [255:0]        breg_row_data,
-  input  wire [1023:0]       breg_col_data,
 
   // memories
   output wire                hop_rd_en,
@@ -67,14 +65,21 @@ module csir_ref_update #(
   output reg  [127:0]        cov_wdata,
   input  wire [127:0]        cov_rdata,
   output reg                 bas_ce,
-  output wire                bas_we,
+  output reg                 bas_we,
   output reg  [7:0]          bas_addr,
-  output wire [127:0]        bas_wdata,
-  input  wire [127:0]        bas_rdata
+  output reg  [127:0]        bas_wdata,
+  input  wire [127:0]        bas_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Q from the Gram-Schmidt column registers, one cycle after the bin
+  output reg  [4:0]          q_rd_bin,
+  input  wire [255:0]        q_rd_data
 );
 
   localparam integer CHUNKS = (8 + LANES - 1) / LANES;
+  localparam integer GROUPS = (LANES >= 8) ? 2 : 1;
+  localparam integer LAST_ROW_INT = 8 / GROUPS - 1;
+  localparam [2:0] LAST_ROW = LAST_ROW_INT[2:0];
   localparam integer PERIOD = 16 * CHUNKS;
   localparam integer LAST_CHUNK_INT = CHUNKS - 1;
   localparam integer LAST_TICK_INT = PERIOD - 1;
@@ -129,13 +134,13 @@ module csir_ref_update #(
   reg [1:0] state;
 
   // ---------------------------------------------------------------------------
-  // M: one memory read a cycle, bin n of column k for lane chunk h
+  // M: one basis row a cycle, bin n and half h, for rows k (and k + 1) of M
   reg [2:0] product_k;
   reg [1:0] product_chunk;
   reg [4:0] product_bin;
   reg       product_active;
   wire      product_issue = (state == STATE_PRODUCT) && product_active;
-  wire      product_issue_last = product_issue && (product_k == 3'd7) && (product_chunk == LAST_CHUNK) && (product_bin == 5'd31);
+  wire      product_issue_last = product_issue && (product_k == LAST_ROW) && (product_chunk == 2'd1) && (product_bin == 5'd31);
 
   // tags of each read: k, chunk, first and last bin
   reg [PRODUCT_LAST:1] ptag_valid;
@@ -252,7 +257,7 @@ module csir_ref_update #(
           if (product_issue) begin
             product_bin <= product_bin + 5'd1;
             if (product_bin == 5'd31) begin
-              if (product_chunk == LAST_CHUNK) begin
+              if (product_chunk == 2'd1) begin
                 product_chunk <= 2'd0;
                 product_k <= product_k + 3'd1;
               end else begin
@@ -285,38 +290,75 @@ module csir_ref_update #(
   end
 
   // ---------------------------------------------------------------------------
-  // memory requests and the Bold row of each bin, registered
+  // the bin of each product read, for the Q read port
+  reg [4:0] bnew_bin [1:2];
+
+  always @(posedge clk) begin
+    bnew_bin[1] <= product_bin;
+    bnew_bin[2] <= bnew_bin[1];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Q into the basis rows while the pairs run: bin r >> 1 asked at w, its
+  // half r & 1 written from w + 2
+  reg [6:0] copy_row;
+  reg [5:0] copy_stage [1:2];
+  reg [2:1] copy_valid;
+
+  wire copy_issue = (state == STATE_TRANSFORM) && !copy_row[6];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      copy_row <= 7'd64;
+      copy_valid <= 2'd0;
+    end else begin
+      if ((state == STATE_PRODUCT) && ptag_valid[PRODUCT_LAST] && ptag_end[PRODUCT_LAST]) begin
+        copy_row <= 7'd0;
+      end else if (copy_issue) begin
+        copy_row <= copy_row + 7'd1;
+      end
+      copy_valid <= {copy_valid[1], copy_issue};
+    end
+  end
+
+  always @(posedge clk) begin
+    copy_stage[1] <= copy_row[5:0];
+    copy_stage[2] <= copy_stage[1];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      q_rd_bin <= 5'd0;
+    end else if (ptag_valid[2]) begin
+      q_rd_bin <= bnew_bin[2];
+    end else if (copy_issue) begin
+      q_rd_bin <= copy_row[5:1];
+    end else begin
+      q_rd_bin <= 5'd0;
+    end
+  end
+
+  // memory requests, registered
   always @(posedge clk) begin
     if (!rst_n) begin
       bas_ce <= 1'b0;
+      bas_we <= 1'b0;
       bas_addr <= 8'd0;
+      bas_wdata <= 128'd0;
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
       cov_addr <= 8'd0;
       cov_wdata <= 128'd0;
     end else begin
-      bas_ce <= product_issue;
-      bas_addr <= product_issue ? {2'd0, product_bin, product_k[2]} : 8'd0;
+      bas_ce <= product_issue || copy_valid[2];
+      bas_we <= copy_valid[2];
+      bas_addr <= product_issue ? {2'd0, product_bin, product_chunk[0]} : (copy_valid[2] ? {2'd0, copy_stage[2]} : 8'd0);
+      bas_wdata <= copy_valid[2] ? q_rd_data[128*copy_stage[2][0] +: 128] : 128'd0;
       cov_ce <= read_slot || write_slot;
       cov_we <= write_slot;
       cov_addr <= read_slot ? read_row : (write_slot ? write_row : 8'd0);
       cov_wdata <= write_slot ? pair_result[128*write_part +: 128] : 128'd0;
     end
-  end
-
-  reg [4:0] bold_bin [1:2];
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      breg_row_addr <= 5'd0;
-    end else begin
-      breg_row_addr <= ptag_valid[2] ? bold_bin[2] : 5'd0;
-    end
-  end
-
-  always @(posedge clk) begin
-    bold_bin[1] <= product_bin;
-    bold_bin[2] <= bold_bin[1];
   end
 
   // reference words of the next pair, and of the pair being computed
@@ -330,12 +372,11 @@ module csir_ref_update #(
   end
 
   // ---------------------------------------------------------------------------
-  // lanes: in the product, lane j sums column l = chunk * LANES + j of row k;
-  // in the transform, lane j sums output k = chunk * LANES + j of one antenna
+  // lanes: in the product, lane 4g + e sums column l = 4h + e of row
+  // k = GROUPS * step + g; in the transform, lane j sums output
+  // k = chunk * LANES + j of one antenna
   reg [31:0] m_entry [0:63];
 
-  wire [1:0]  bnew_field = ptag_k[MEM_LATENCY][1:0];
-  wire [31:0] bnew = bas_rdata[32*bnew_field +: 32];
   wire [3:0]  coefficient_index = {tick_antenna, tick_op};
   wire [23:0] coefficient = pair_now[24*coefficient_index +: 24];
   wire [31:0] coefficient_wide = {{4{coefficient[23]}}, coefficient[23:12], {4{coefficient[11]}}, coefficient[11:0]};
@@ -346,19 +387,25 @@ module csir_ref_update #(
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
       localparam [3:0] LANE_INDEX = lane;
       localparam [3:0] LANE_COUNT = LANES[3:0];
-      wire [3:0]  column = {2'd0, ptag_chunk[MEM_LATENCY]} * LANE_COUNT + LANE_INDEX;
+      localparam integer GROUP = lane / 4;
+      localparam integer FIELD = lane % 4;
+      localparam [2:0] GROUP_INDEX = GROUP;
+      wire        product_lane = product_lanes && (GROUP < GROUPS);
+      wire [2:0]  row_k = (GROUPS == 2) ? {ptag_k[MEM_LATENCY][1:0], GROUP_INDEX[0]} : ptag_k[MEM_LATENCY];
+      wire [31:0] bold = bas_rdata[32*FIELD +: 32];
+      wire [31:0] bnew = q_rd_data[32*row_k +: 32];
       wire [3:0]  output_k = {2'd0, tick_chunk} * LANE_COUNT + LANE_INDEX;
-      wire [31:0] bold = (column < 4'd8) ? breg_row_data[32*column[2:0] +: 32] : 32'd0;
       wire [31:0] m_value = (output_k < 4'd8) ? m_entry[{output_k[2:0], tick_op}] : 32'd0;
-      wire        first = product_lanes ? ptag_first[MEM_LATENCY] : (tick_op == 3'd0);
+      wire        first = product_lane ? ptag_first[MEM_LATENCY] : (tick_op == 3'd0);
+      wire        active = product_lane || transform_issue;
 
-      assign lane_valid[lane] = product_lanes || transform_issue;
-      assign lane_op[2*lane +: 2] = (product_lanes || transform_issue) ? (first ? OP_LOAD : OP_MAC) : 2'd0;
-      assign lane_a[32*lane +: 32] = product_lanes ? bold : (transform_issue ? m_value : 32'd0);
-      assign lane_b[32*lane +: 32] = product_lanes ? bnew : (transform_issue ? coefficient_wide : 32'd0);
-      assign lane_conj[lane] = product_lanes;
-      assign lane_preload_i[40*lane +: 40] = ((product_lanes || transform_issue) && first) ? HALF_LSB15 : 40'd0;
-      assign lane_preload_q[40*lane +: 40] = ((product_lanes || transform_issue) && first) ? HALF_LSB15 : 40'd0;
+      assign lane_valid[lane] = active;
+      assign lane_op[2*lane +: 2] = active ? (first ? OP_LOAD : OP_MAC) : 2'd0;
+      assign lane_a[32*lane +: 32] = product_lane ? bold : (transform_issue ? m_value : 32'd0);
+      assign lane_b[32*lane +: 32] = product_lane ? bnew : (transform_issue ? coefficient_wide : 32'd0);
+      assign lane_conj[lane] = product_lane;
+      assign lane_preload_i[40*lane +: 40] = (active && first) ? HALF_LSB15 : 40'd0;
+      assign lane_preload_q[40*lane +: 40] = (active && first) ? HALF_LSB15 : 40'd0;
     end
   endgenerate
 
@@ -371,10 +418,8 @@ module csir_ref_update #(
 
   always @(posedge clk) begin
     if (ptag_valid[PRODUCT_LAST] && ptag_last[PRODUCT_LAST]) begin
-      for (index = 0; index < LANES; index = index + 1) begin
-        if (result_chunk * LANES + index < 8) begin
-          m_entry[8*result_k + result_chunk * LANES + index] <= {sat16(lane_acc_q[40*index +: 40]), sat16(lane_acc_i[40*index +: 40])};
-        end
+      for (index = 0; index < 4 * GROUPS; index = index + 1) begin
+        m_entry[8 * (GROUPS * result_k + index / 4) + 4 * result_chunk + index % 4] <= {sat16(lane_acc_q[40*index +: 40]), sat16(lane_acc_i[40*index +: 40])};
       end
     end
     if (ttag_valid[LANE_LATENCY] && ttag_last[LANE_LATENCY]) begin
@@ -389,14 +434,11 @@ module csir_ref_update #(
   // unused shared ports
   assign rsq_valid = 1'b0;
   assign rsq_x = 40'd0;
-  assign breg_col_addr = 3'd0;
   assign hop_rd_en = 1'b0;
   assign hop_rd_addr = 7'd0;
   assign est_ce = 1'b0;
   assign est_we = 1'b0;
   assign est_addr = 8'd0;
   assign est_wdata = 192'd0;
-  assign bas_we = 1'b0;
-  assign bas_wdata = 128'd0;
 
 endmodule

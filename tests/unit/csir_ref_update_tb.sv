@@ -1,14 +1,18 @@
-// Reference transform on real MAC lanes and basis registers, checked bit-exactly against the model's vectors
+// Reference transform on real MAC lanes, the memories' read latency and a model of the Q read port, checked bit-exactly against the model's vectors
 `timescale 1ns/1ps
 module csir_ref_update_tb;
 
-  parameter LANES = 8;
+  parameter LANES = 4;
   localparam MAX_VECTORS = 8;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
 
   always #0.476 clk = ~clk;
+
+  int errors = 0;
+  int checks = 0;
+  bit busy = 1'b0;
 
   // engine ports
   reg          start = 1'b0;
@@ -26,10 +30,6 @@ module csir_ref_update_tb;
   wire [40*LANES-1:0] lane_acc_q;
   wire                rsq_valid;
   wire [39:0]         rsq_x;
-  wire [4:0]          breg_row_addr;
-  wire [2:0]          breg_col_addr;
-  wire [255:0]        breg_row_data;
-  wire [1023:0]       breg_col_data;
   wire                hop_rd_en;
   wire [6:0]          hop_rd_addr;
   wire                est_ce;
@@ -79,10 +79,6 @@ module csir_ref_update_tb;
     .rsq_m          (16'd0),
     .rsq_k          (6'd0),
     .rsq_zero       (1'b0),
-    .breg_row_addr  (breg_row_addr),
-    .breg_col_addr  (breg_col_addr),
-    .breg_row_data  (breg_row_data),
-    .breg_col_data  (breg_col_data),
     .hop_rd_en      (hop_rd_en),
     .hop_rd_addr    (hop_rd_addr),
     .hop_rd_data    (96'd0),
@@ -101,7 +97,9 @@ module csir_ref_update_tb;
     .bas_we         (bas_we),
     .bas_addr       (bas_addr),
     .bas_wdata      (bas_wdata),
-    .bas_rdata      (bas_rdata)
+    .bas_rdata      (bas_rdata),
+    .q_rd_bin       (q_rd_bin),
+    .q_rd_data      (q_rd_data)
   );
 
   genvar lane;
@@ -125,22 +123,15 @@ module csir_ref_update_tb;
     end
   endgenerate
 
-  // Bold, loaded by the bench as the sequencer would
-  reg         breg_wr_en = 1'b0;
-  reg [5:0]   breg_wr_addr = 6'd0;
-  reg [127:0] breg_wr_data = 128'd0;
+  // Q as the Gram-Schmidt engine's read port gives it: the bin is registered
+  wire [4:0]   q_rd_bin;
+  reg  [255:0] q_file [0:31];
+  reg  [4:0]   q_bin_held = 5'd0;
+  wire [255:0] q_rd_data = q_file[q_bin_held];
 
-  csir_basis_regs u_basis_regs (
-    .clk      (clk),
-    .scan_en  (1'b0),
-    .wr_en    (breg_wr_en),
-    .wr_addr  (breg_wr_addr),
-    .wr_data  (breg_wr_data),
-    .row_addr (breg_row_addr),
-    .row_data (breg_row_data),
-    .col_addr (breg_col_addr),
-    .col_data (breg_col_data)
-  );
+  always @(posedge clk) begin
+    q_bin_held <= q_rd_bin;
+  end
 
   // memories at the router's three-cycle read latency; the basis memory holds the user's 64 rows
   reg [127:0] cov_mem [0:255];
@@ -173,6 +164,30 @@ module csir_ref_update_tb;
   end
 
   reg [127:0] bas_macro_out;
+
+  // Every basis row must be read for M before Q is written into it, and never after.
+  bit row_read [0:63];
+  bit row_written [0:63];
+  int row_writes [0:63];
+
+  always @(posedge clk) begin
+    if (rst_n && busy && bas_ce) begin
+      if (bas_we) begin
+        if (!row_read[bas_addr[5:0]]) begin
+          errors++;
+          $display("FAIL: basis row %0d written before it was read", bas_addr[5:0]);
+        end
+        row_written[bas_addr[5:0]] = 1'b1;
+        row_writes[bas_addr[5:0]]++;
+      end else begin
+        if (row_written[bas_addr[5:0]]) begin
+          errors++;
+          $display("FAIL: basis row %0d read after Q was written into it", bas_addr[5:0]);
+        end
+        row_read[bas_addr[5:0]] = 1'b1;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     bas_req_ce <= bas_ce;
@@ -215,18 +230,15 @@ module csir_ref_update_tb;
     end
   end
 
-  int errors = 0;
-  int checks = 0;
-  bit busy = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n && !busy) begin
-      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || (breg_row_addr != 0) || (breg_col_addr != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
+      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || (q_rd_bin != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
     end
-    if (rst_n && busy && (bas_we || (bas_ce && (bas_addr[7:6] != 2'd0)) || (cov_ce && (cov_addr < 8'd160)) || est_ce || rsq_valid || hop_rd_en)) begin
+    if (rst_n && busy && ((bas_ce && (bas_addr[7:6] != 2'd0)) || (cov_ce && (cov_addr < 8'd160)) || est_ce || rsq_valid || hop_rd_en)) begin
       errors++;
       $display("FAIL: a memory access the engine must not make at %0t", $time);
     end
@@ -264,25 +276,16 @@ module csir_ref_update_tb;
         cov_mem[r] = cov_before[256*vector + r];
       end
       for (int r = 0; r < 64; r++) begin
-        bas_mem[r] = bnew_rows[64*vector + r];
+        bas_mem[r] = bold_rows[64*vector + r];
+        q_file[r >> 1][128*(r & 1) +: 128] = bnew_rows[64*vector + r];
+        row_read[r] = 1'b0;
+        row_written[r] = 1'b0;
+        row_writes[r] = 0;
       end
       if (flip == vector) begin
-        bas_mem[9][126] = !bas_mem[9][126];
-        $display("corrupting Bnew row 9 of vector %0d", vector);
+        q_file[4][126] = !q_file[4][126];
+        $display("corrupting Bnew row 8 of vector %0d", vector);
       end
-
-      // Bold into the registers, one memory row per cycle. The writes change on
-      // the falling edge, because the registers' clock gates delay the rising one.
-      for (int r = 0; r < 64; r++) begin
-        @(negedge clk);
-        breg_wr_en <= 1'b1;
-        breg_wr_addr <= r[5:0];
-        breg_wr_data <= bold_rows[64*vector + r];
-      end
-      @(negedge clk);
-      breg_wr_en <= 1'b0;
-      breg_wr_data <= {128{1'bx}};
-      @(posedge clk);
 
       @(posedge clk);
       start <= 1'b1;
@@ -313,9 +316,14 @@ module csir_ref_update_tb;
       end
       for (int r = 0; r < 64; r++) begin
         checks++;
-        if (bas_mem[r] !== bnew_rows[64*vector + r] && (flip != vector)) begin
+        if (bas_mem[r] !== q_file[r >> 1][128*(r & 1) +: 128]) begin
           errors++;
-          $display("FAIL: vector %0d basis row %0d changed", vector, r);
+          $display("FAIL: vector %0d basis row %0d = %h, expected Q %h", vector, r, bas_mem[r], q_file[r >> 1][128*(r & 1) +: 128]);
+        end
+        checks++;
+        if (row_writes[r] != 1) begin
+          errors++;
+          $display("FAIL: vector %0d basis row %0d written %0d times", vector, r, row_writes[r]);
         end
       end
       $display("vector %0d: %0d cycles, %0d wrong covariance rows", vector, done_cycles, row_errors);
