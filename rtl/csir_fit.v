@@ -1,4 +1,5 @@
-// Fits one hop to the user's basis. The Gram matrix is built on all lanes and
+// Fits one hop to the user's basis, whose 16 rows of the hop's bins are read
+// from the basis memory at the start. The Gram matrix is built on all lanes and
 // factored on lane 0 with one reciprocal square root per pivot, and the first
 // group's right-hand sides fill the pivots' latency. The antennas then pass
 // through the lanes in groups of LANES, one antenna per lane, for right-hand
@@ -6,10 +7,11 @@
 // over it. Operations issue in program order behind a small scoreboard, and an
 // operand that returns in the cycle of issue is taken from the rounding.
 module csir_fit #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire                start,
   output reg                 done,
   output reg  [39:0]         rho_i,
@@ -48,12 +50,6 @@ module csir_fit #(
   input  wire [15:0]         rsq_m,
   input  wire [5:0]          rsq_k,
   input  wire                rsq_zero,
-
-  // basis registers
-  output wire [4:0]          breg_row_addr,
-  input  wire [255:0]        breg_row_data,
-  output wire [2:0]          breg_col_addr,
-  input  wire [1023:0]       breg_col_data,
 
   // memories
   output reg                 hop_rd_en,
@@ -116,6 +112,7 @@ module csir_fit #(
   localparam [2:0] P_CHOL = 3'd3;
   localparam [2:0] P_GROUP = 3'd4;
   localparam [2:0] P_FLUSH = 3'd5;
+  localparam [2:0] P_FILL = 3'd6;
 
   // Cholesky steps
   localparam [2:0] C_PIVOT = 3'd0;
@@ -140,14 +137,11 @@ module csir_fit #(
   assign lane_pshift = {(2*LANES){1'b0}};
   assign lane_preload_i = {(40*LANES){1'b0}};
   assign lane_preload_q = {(40*LANES){1'b0}};
-  assign breg_col_addr = 3'd0;
   assign est_ce = 1'b0;
   assign est_we = 1'b0;
   assign est_addr = 8'd0;
   assign est_wdata = 192'd0;
-  assign bas_ce = 1'b0;
   assign bas_we = 1'b0;
-  assign bas_addr = 8'd0;
   assign bas_wdata = 128'd0;
 
   // packed position of L[row][col], row > col
@@ -310,7 +304,12 @@ module csir_fit #(
   reg        ref_valid;
   reg [15:0] eps;
 
+  // The Gram phase starts so that its first operation reaches the lanes
+  // in the cycle after the last basis row has arrived.
+  localparam [4:0] FILL_LAST = 5'd16;
+
   // generator counters
+  reg [4:0] fill_count;
   reg [1:0] gram_pass;
   reg [2:0] gram_row;
   reg [2:0] gram_bin;
@@ -692,6 +691,11 @@ module csir_fit #(
       case (phase)
         P_IDLE: begin
           if (start) begin
+            phase <= P_FILL;
+          end
+        end
+        P_FILL: begin
+          if (fill_count == FILL_LAST) begin
             phase <= P_GRAM;
             gram_pass <= 2'd0;
             gram_row <= 3'd0;
@@ -944,10 +948,64 @@ module csir_fit #(
     d3_dslot <= d2_dslot;
   end
 
-  // basis row for the operation about to issue
-  wire breg_use = op0_valid && ((op0_kind == K_GRAM) || (op0_kind == K_RHS));
+  // B_h from the basis memory. Bin j of the hop is in the user's rows
+  // 16h + 2j (columns 0..3) and 16h + 2j + 1 (columns 4..7). The 16 rows are
+  // read once at the start into two rings of eight bins, which turn by one
+  // bin for every Gram or right-hand-side operation at the lanes. Each such
+  // chain takes bins 0..7 in order, so the ring head always holds the bin of
+  // the operation at the lanes and no read mux is needed.
+  reg [2:0]    fill_tag;
+  reg [2:0]    fill_high;
+  reg [1023:0] ring_low;
+  reg [1023:0] ring_high;
 
-  assign breg_row_addr = breg_use ? {hop, op0_index} : 5'd0;
+  wire fill_issue = (phase == P_FILL) && !fill_count[4];
+
+  assign bas_ce = fill_issue;
+  assign bas_addr = fill_issue ? {2'b00, hop, fill_count[3:0]} : 8'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fill_tag <= 3'd0;
+    end else begin
+      fill_tag <= {fill_tag[1:0], fill_issue};
+    end
+  end
+
+  always @(posedge clk) begin
+    fill_count <= (phase == P_FILL) ? fill_count + 5'd1 : 5'd0;
+    fill_high <= {fill_high[1:0], fill_count[0]};
+  end
+
+  wire ring_turn = op1_valid && ((op1_kind == K_GRAM) || (op1_kind == K_RHS));
+  wire ring_low_en = (fill_tag[2] && !fill_high[2]) || ring_turn;
+  wire ring_high_en = (fill_tag[2] && fill_high[2]) || ring_turn;
+  wire ring_low_clk;
+  wire ring_high_clk;
+
+  csir_clock_gate u_ring_low_gate (
+    .CLK  (clk),
+    .ENA  (ring_low_en),
+    .SE   (scan_en),
+    .GCLK (ring_low_clk)
+  );
+
+  csir_clock_gate u_ring_high_gate (
+    .CLK  (clk),
+    .ENA  (ring_high_en),
+    .SE   (scan_en),
+    .GCLK (ring_high_clk)
+  );
+
+  always @(posedge ring_low_clk) begin
+    ring_low <= {(ring_turn ? ring_low[127:0] : bas_rdata), ring_low[1023:128]};
+  end
+
+  always @(posedge ring_high_clk) begin
+    ring_high <= {(ring_turn ? ring_high[127:0] : bas_rdata), ring_high[1023:128]};
+  end
+
+  wire [255:0] basis_bin = {ring_high[127:0], ring_low[127:0]};
 
   // lane commands
   reg [31:0] entry_b;
@@ -958,7 +1016,7 @@ module csir_fit #(
   reg [31:0] state_index;
 
   always @(*) begin
-    entry_b = breg_row_data[32*op1_col +: 32];
+    entry_b = basis_bin[32*op1_col +: 32];
     slot_a = slot[op1_aslot];
     slot_b = slot[op1_bslot];
     slot_b_neg = {negate16(slot_b[31:16]), negate16(slot_b[15:0])};
@@ -977,9 +1035,9 @@ module csir_fit #(
             lane_valid[l] = 1'b1;
             lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
             if (op1_pass == 2'd0) begin
-              lane_a[32*l +: 32] = breg_row_data[32*l +: 32];
+              lane_a[32*l +: 32] = basis_bin[32*l +: 32];
             end else if (l + LANES < 8) begin
-              lane_a[32*l +: 32] = breg_row_data[32*(l + LANES) +: 32];
+              lane_a[32*l +: 32] = basis_bin[32*(l + LANES) +: 32];
             end
             lane_b[32*l +: 32] = entry_b;
             lane_conj[l] = 1'b1;
