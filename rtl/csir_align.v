@@ -1,12 +1,13 @@
 // Aligns the hop to the user's prediction and writes the record. The phase
 // p comes from rho on lane 0 and the reciprocal square root. The stitch then
 // walks the antennas in pairs: the pair's cq is read from the reference rows,
-// turned into c' = p * cq on the lanes and written back in place, and each
-// record row is made with one lane per bin, as p * y for the hop's bins and
-// as the expansion B c' for the others. The next pair's c' is made while the
-// current pair's rows run, so the lanes never wait for the memory.
+// turned into c' = p * cq on the lanes and written back in place. A record
+// row at the hop's bins is p * y with one lane per bin. Every other bin is
+// the expansion B c', two basis rows of four columns on lanes 0..3 summed by
+// the adder tree, so the basis memory streams one row a cycle. The next
+// pair's c' is made while the current pair's rows run.
 module csir_align #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire                clk,
   input  wire                rst_n,
@@ -49,12 +50,6 @@ module csir_align #(
   input  wire [15:0]         rsq_m,
   input  wire [5:0]          rsq_k,
   input  wire                rsq_zero,
-
-  // basis registers
-  output wire [4:0]          breg_row_addr,
-  input  wire [255:0]        breg_row_data,
-  output wire [2:0]          breg_col_addr,
-  input  wire [1023:0]       breg_col_data,
 
   // memories
   output reg                 hop_rd_en,
@@ -122,10 +117,7 @@ module csir_align #(
   assign lane_pshift = {(2*LANES){1'b0}};
   assign lane_preload_i = {(40*LANES){1'b0}};
   assign lane_preload_q = {(40*LANES){1'b0}};
-  assign breg_row_addr = 5'd0;
-  assign bas_ce = 1'b0;
   assign bas_we = 1'b0;
-  assign bas_addr = 8'd0;
   assign bas_wdata = 128'd0;
 
   // c12 sample to c16
@@ -229,12 +221,12 @@ module csir_align #(
   wire [39:0] shifted_q = $signed(rho_hold_q) >>> rho_shift;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // stitch counters
+  // stitch counters. An expansion row takes 16 steps, bin then half.
   reg [4:0] pair;
   reg       odd;
   reg [1:0] row;
   reg [0:0] pass;
-  reg [2:0] term;
+  reg [3:0] step;
   reg       cprime_section;
   reg [1:0] cprime_step;
   reg [3:0] wait_count;
@@ -242,55 +234,68 @@ module csir_align #(
   // operation in the generator
   reg       gen_valid;
   reg [2:0] gen_kind;
-  reg       gen_first;
+  reg [3:0] gen_index;
   reg       gen_row_done;
   reg       gen_pair_first;
   reg       gen_samples_next;
 
-  // operation waiting to issue, then at the lanes
+  // Operation stages. The index is the expansion step, the c' step or the
+  // hop row's pass. An expansion's basis row is read when the operation is
+  // generated and reaches the lanes with it three stages later.
   reg       op0_valid;
   reg [2:0] op0_kind;
-  reg       op0_first;
+  reg [3:0] op0_index;
   reg       op0_row_done;
   reg       op0_pair_first;
   reg       op0_samples_next;
   reg [5:0] op0_antenna;
   reg [1:0] op0_row;
-  reg [0:0] op0_pass;
-  reg [2:0] op0_term;
-  reg [1:0] op0_step;
+  reg       op2_valid;
+  reg [2:0] op2_kind;
+  reg [3:0] op2_index;
+  reg       op2_row_done;
+  reg       op2_pair_first;
+  reg       op2_samples_next;
+  reg [5:0] op2_antenna;
+  reg [1:0] op2_row;
   reg       op1_valid;
   reg [2:0] op1_kind;
-  reg       op1_first;
+  reg [3:0] op1_index;
   reg       op1_row_done;
   reg [5:0] op1_antenna;
   reg [1:0] op1_row;
-  reg [0:0] op1_pass;
-  reg [2:0] op1_term;
-  reg [1:0] op1_step;
 
-  // operations on their way back from the lanes
+  // operations on their way back from the lanes and the tree
   reg       d1_valid;
   reg [2:0] d1_kind;
+  reg [3:0] d1_index;
   reg       d1_row_done;
   reg [5:0] d1_antenna;
   reg [1:0] d1_row;
-  reg [0:0] d1_pass;
-  reg [1:0] d1_step;
   reg       d2_valid;
   reg [2:0] d2_kind;
+  reg [3:0] d2_index;
   reg       d2_row_done;
   reg [5:0] d2_antenna;
   reg [1:0] d2_row;
-  reg [0:0] d2_pass;
-  reg [1:0] d2_step;
   reg       d3_valid;
   reg [2:0] d3_kind;
+  reg [3:0] d3_index;
   reg       d3_row_done;
   reg [5:0] d3_antenna;
   reg [1:0] d3_row;
-  reg [0:0] d3_pass;
-  reg [1:0] d3_step;
+  reg       d4_valid;
+  reg [2:0] d4_kind;
+  reg [3:0] d4_index;
+  reg       d4_row_done;
+  reg [5:0] d4_antenna;
+  reg [1:0] d4_row;
+  reg       d5_valid;
+  reg [2:0] d5_kind;
+  reg [3:0] d5_index;
+  reg       d5_row_done;
+  reg [5:0] d5_antenna;
+  reg [1:0] d5_row;
 
   // coefficient words of a pair, hop samples of an antenna, the record row
   reg [383:0] coefficients;
@@ -310,16 +315,16 @@ module csir_align #(
   reg [3:0] samples_tag;
   reg [3:0] samples_last;
 
-  wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid;
+  wire pipe_empty = !op0_valid && !op2_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_valid && !d5_valid;
   wire hop_row = (row == hop);
-  wire row_end = hop_row || (term == 3'd7);
   wire pass_end = (pass == PASS_LAST);
+  wire row_end = hop_row ? pass_end : (step == 4'd15);
 
   // operation generator
   always @(*) begin
     gen_valid = 1'b0;
     gen_kind = K_EXPAND;
-    gen_first = 1'b0;
+    gen_index = 4'd0;
     gen_row_done = 1'b0;
     gen_pair_first = 1'b0;
     gen_samples_next = 1'b0;
@@ -335,16 +340,18 @@ module csir_align #(
       A_FIRST_CPRIME: begin
         gen_valid = (wait_count == 4'd0);
         gen_kind = K_CPRIME;
+        gen_index = {2'd0, cprime_step};
       end
       A_STITCH: begin
         gen_valid = 1'b1;
         if (cprime_section) begin
           gen_kind = K_CPRIME;
+          gen_index = {2'd0, cprime_step};
         end else begin
           gen_kind = hop_row ? K_HOP : K_EXPAND;
-          gen_first = (term == 3'd0);
-          gen_row_done = row_end && pass_end;
-          gen_pair_first = !odd && (row == 2'd0) && (pass == 1'b0) && (term == 3'd0);
+          gen_index = hop_row ? {3'd0, pass} : step;
+          gen_row_done = row_end;
+          gen_pair_first = !odd && (row == 2'd0) && (pass == 1'b0) && (step == 4'd0);
           gen_samples_next = hop_row && pass_end;
         end
       end
@@ -355,7 +362,13 @@ module csir_align #(
   end
 
   wire gen_take = gen_valid;
-  wire pair_start = op0_valid && op0_pair_first;
+  wire pair_start = op2_valid && op2_pair_first;
+
+  // basis row of an expansion step: bin 8 row + step[3:1], half step[0]
+  wire expand_read = (phase == A_STITCH) && !cprime_section && !hop_row;
+
+  assign bas_ce = expand_read;
+  assign bas_addr = expand_read ? {2'b00, row, step} : 8'd0;
 
   // phase and counters
   always @(posedge clk) begin
@@ -424,7 +437,7 @@ module csir_align #(
             odd <= 1'b0;
             row <= 2'd0;
             pass <= 1'b0;
-            term <= 3'd0;
+            step <= 4'd0;
             cprime_section <= 1'b0;
             cprime_step <= 2'd0;
           end
@@ -437,23 +450,24 @@ module csir_align #(
               cprime_step <= 2'd0;
             end
           end else begin
-            term <= term + 3'd1;
-            if (row_end) begin
-              term <= 3'd0;
+            if (hop_row) begin
               pass <= pass + 1'b1;
-              if (pass_end) begin
-                pass <= 1'b0;
-                row <= row + 2'd1;
-                if (row == 2'd3) begin
-                  odd <= !odd;
-                  if (odd) begin
-                    pair <= pair + 5'd1;
-                    if (pair == 5'd31) begin
-                      phase <= A_FINISH;
-                    end
-                  end else if (pair != 5'd31) begin
-                    cprime_section <= 1'b1;
+            end else begin
+              step <= step + 4'd1;
+            end
+            if (row_end) begin
+              pass <= 1'b0;
+              step <= 4'd0;
+              row <= row + 2'd1;
+              if (row == 2'd3) begin
+                odd <= !odd;
+                if (odd) begin
+                  pair <= pair + 5'd1;
+                  if (pair == 5'd31) begin
+                    phase <= A_FINISH;
                   end
+                end else if (pair != 5'd31) begin
+                  cprime_section <= 1'b1;
                 end
               end
             end
@@ -491,36 +505,39 @@ module csir_align #(
     end
   end
 
-  // issue stage
+  // issue stages
   always @(posedge clk) begin
     if (!rst_n) begin
       op0_valid <= 1'b0;
+      op2_valid <= 1'b0;
       op1_valid <= 1'b0;
     end else begin
       op0_valid <= gen_take;
-      op1_valid <= op0_valid;
+      op2_valid <= op0_valid;
+      op1_valid <= op2_valid;
     end
   end
 
   always @(posedge clk) begin
     op0_kind <= gen_kind;
-    op0_first <= gen_first;
+    op0_index <= gen_index;
     op0_row_done <= gen_row_done;
     op0_pair_first <= gen_pair_first;
     op0_samples_next <= gen_samples_next;
     op0_antenna <= {pair, odd};
     op0_row <= row;
-    op0_pass <= pass;
-    op0_term <= term;
-    op0_step <= cprime_step;
-    op1_kind <= op0_kind;
-    op1_first <= op0_first;
-    op1_row_done <= op0_row_done;
-    op1_antenna <= op0_antenna;
-    op1_row <= op0_row;
-    op1_pass <= op0_pass;
-    op1_term <= op0_term;
-    op1_step <= op0_step;
+    op2_kind <= op0_kind;
+    op2_index <= op0_index;
+    op2_row_done <= op0_row_done;
+    op2_pair_first <= op0_pair_first;
+    op2_samples_next <= op0_samples_next;
+    op2_antenna <= op0_antenna;
+    op2_row <= op0_row;
+    op1_kind <= op2_kind;
+    op1_index <= op2_index;
+    op1_row_done <= op2_row_done;
+    op1_antenna <= op2_antenna;
+    op1_row <= op2_row;
   end
 
   // return pipeline
@@ -529,42 +546,49 @@ module csir_align #(
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
       d3_valid <= 1'b0;
+      d4_valid <= 1'b0;
+      d5_valid <= 1'b0;
     end else begin
       d1_valid <= op1_valid;
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
+      d4_valid <= d3_valid && ((d3_kind == K_HOP) || (d3_kind == K_EXPAND));
+      d5_valid <= d4_valid;
     end
   end
 
   always @(posedge clk) begin
     d1_kind <= op1_kind;
+    d1_index <= op1_index;
     d1_row_done <= op1_row_done;
     d1_antenna <= op1_antenna;
     d1_row <= op1_row;
-    d1_pass <= op1_pass;
-    d1_step <= op1_step;
     d2_kind <= d1_kind;
+    d2_index <= d1_index;
     d2_row_done <= d1_row_done;
     d2_antenna <= d1_antenna;
     d2_row <= d1_row;
-    d2_pass <= d1_pass;
-    d2_step <= d1_step;
     d3_kind <= d2_kind;
+    d3_index <= d2_index;
     d3_row_done <= d2_row_done;
     d3_antenna <= d2_antenna;
     d3_row <= d2_row;
-    d3_pass <= d2_pass;
-    d3_step <= d2_step;
+    d4_kind <= d3_kind;
+    d4_index <= d3_index;
+    d4_row_done <= d3_row_done;
+    d4_antenna <= d3_antenna;
+    d4_row <= d3_row;
+    d5_kind <= d4_kind;
+    d5_index <= d4_index;
+    d5_row_done <= d4_row_done;
+    d5_antenna <= d4_antenna;
+    d5_row <= d4_row;
   end
 
-  // basis column for the operation about to issue
-  assign breg_col_addr = (op0_valid && (op0_kind == K_EXPAND)) ? op0_term : 3'd0;
-
-  // lane commands
-  reg [31:0] coefficient;
-
+  // Lane commands. An expansion step puts the four columns of its basis row
+  // on lanes 0..3 against c' of the same columns, and clears any further
+  // lane, because the tree sums every lane.
   always @(*) begin
-    coefficient = widen(current[24*{op1_antenna[0], op1_term} +: 24]);
     lane_valid = {LANES{1'b0}};
     lane_op = {(2*LANES){1'b0}};
     lane_a = {(32*LANES){1'b0}};
@@ -574,8 +598,8 @@ module csir_align #(
     bin = 0;
     if (op1_valid) begin
       for (l = 0; l < LANES; l = l + 1) begin
-        slot = {30'd0, op1_step} * LANES + l;
-        bin = {31'd0, op1_pass} * LANES + l;
+        slot = {30'd0, op1_index[1:0]} * LANES + l;
+        bin = {31'd0, op1_index[0]} * LANES + l;
         lane_valid[l] = (l == 0) || ((op1_kind != K_SQUARE) && (op1_kind != K_PHASE));
         lane_op[2*l +: 2] = OP_CLR;
         case (op1_kind)
@@ -606,10 +630,10 @@ module csir_align #(
             end
           end
           default: begin
-            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-            if (bin < 8) begin
-              lane_a[32*l +: 32] = breg_col_data[32*(8*op1_row + bin) +: 32];
-              lane_b[32*l +: 32] = coefficient;
+            if (l < 4) begin
+              lane_op[2*l +: 2] = op1_index[0] ? OP_MAC : OP_CLR;
+              lane_a[32*l +: 32] = bas_rdata[32*l +: 32];
+              lane_b[32*l +: 32] = widen(current[24*(8*op1_antenna[0] + 4*op1_index[0] + l) +: 24]);
             end
           end
         endcase
@@ -617,47 +641,44 @@ module csir_align #(
     end
   end
 
-  // lane results, rounded to c12
-  wire        wide_round = (d3_kind != K_EXPAND);
+  // lane results of c' and the hop bins, rounded to c12
   wire [23:0] rounded [0:LANES-1];
 
   genvar lane;
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_round
-      assign rounded[lane] = {round12(lane_acc_q[40*lane +: 40], wide_round), round12(lane_acc_i[40*lane +: 40], wide_round)};
+      assign rounded[lane] = {round12(lane_acc_q[40*lane +: 40], 1'b1), round12(lane_acc_i[40*lane +: 40], 1'b1)};
     end
   endgenerate
 
-  // A pass is complete when its last term comes back, and a row with its
-  // last pass, which then goes to the estimates memory.
-  reg d1_term_last;
-  reg d2_term_last;
-  reg d3_term_last;
+  // Hop bins wait two cycles, so that they reach the record row in the same
+  // stage as the expansion sums from the tree and never overtake them.
+  reg [24*LANES-1:0] hop_late;
+  reg [24*LANES-1:0] hop_ready;
 
   always @(posedge clk) begin
-    d1_term_last <= (op1_kind == K_HOP) || (op1_term == 3'd7);
-    d2_term_last <= d1_term_last;
-    d3_term_last <= d2_term_last;
+    for (m = 0; m < LANES; m = m + 1) begin
+      hop_late[24*m +: 24] <= rounded[m];
+    end
+    hop_ready <= hop_late;
   end
 
-  wire pass_ready = d3_valid && ((d3_kind == K_HOP) || ((d3_kind == K_EXPAND) && d3_term_last));
-  wire row_ready = pass_ready && d3_row_done;
+  wire [23:0] expanded = {round12(tree_sum_q[39:0], 1'b0), round12(tree_sum_i[39:0], 1'b0)};
+  wire        bin_done = d5_valid && (d5_kind == K_EXPAND) && d5_index[0];
+  wire        hop_done = d5_valid && (d5_kind == K_HOP);
+  wire        row_ready = (bin_done || hop_done) && d5_row_done;
 
-  reg [191:0] row_merged;
-
-  always @(*) begin
-    row_merged = record_row;
-    for (m = 0; m < LANES; m = m + 1) begin
-      if (({31'd0, d3_pass} * LANES + m) < 8) begin
-        row_merged[24*({31'd0, d3_pass} * LANES + m) +: 24] = rounded[m];
+  always @(posedge clk) begin
+    for (m = 0; m < 8; m = m + 1) begin
+      if (bin_done && (d5_index[3:1] == m)) begin
+        record_row[24*m +: 24] <= expanded;
       end
     end
-  end
-
-  always @(posedge clk) begin
-    if (pass_ready) begin
-      record_row <= row_merged;
+    for (m = 0; m < LANES; m = m + 1) begin
+      if (hop_done && (({31'd0, d5_index[0]} * LANES + m) < 8)) begin
+        record_row[24*({31'd0, d5_index[0]} * LANES + m) +: 24] <= hop_ready[24*m +: 24];
+      end
     end
   end
 
@@ -669,7 +690,7 @@ module csir_align #(
     end else begin
       est_ce <= row_ready;
       est_we <= row_ready;
-      est_addr <= row_ready ? {d3_antenna, d3_row} : 8'd0;
+      est_addr <= row_ready ? {d5_antenna, d5_row} : 8'd0;
     end
   end
 
@@ -681,8 +702,8 @@ module csir_align #(
 
   always @(posedge clk) begin
     for (m = 0; m < LANES; m = m + 1) begin
-      if (capture_cprime && (({30'd0, d3_step} * LANES + m) < 16)) begin
-        coefficients[24*({30'd0, d3_step} * LANES + m) +: 24] <= rounded[m];
+      if (capture_cprime && (({30'd0, d3_index[1:0]} * LANES + m) < 16)) begin
+        coefficients[24*({30'd0, d3_index[1:0]} * LANES + m) +: 24] <= rounded[m];
       end
     end
     if (pair_tag[3]) begin
@@ -764,8 +785,8 @@ module csir_align #(
       end else if (pair_start) begin
         pair_busy <= 1'b1;
         pair_count <= 3'd0;
-        pair_index <= op0_antenna[5:1];
-        pair_read_ok <= (op0_antenna[5:1] != 5'd31);
+        pair_index <= op2_antenna[5:1];
+        pair_read_ok <= (op2_antenna[5:1] != 5'd31);
       end else if (pair_busy) begin
         pair_count <= pair_count + 3'd1;
         if (pair_count == 3'd5) begin
@@ -805,7 +826,7 @@ module csir_align #(
 
   // Hop samples of the next antenna, read once its predecessor's hop row
   // has issued. The last antenna's arrival frees the ping-pong half.
-  wire samples_start = load_first || (op0_valid && op0_samples_next && (op0_antenna != 6'd63));
+  wire samples_start = load_first || (op2_valid && op2_samples_next && (op2_antenna != 6'd63));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -820,7 +841,7 @@ module csir_align #(
       if (samples_start) begin
         samples_busy <= 1'b1;
         samples_count <= 1'b0;
-        samples_antenna <= load_first ? 6'd0 : op0_antenna + 6'd1;
+        samples_antenna <= load_first ? 6'd0 : op2_antenna + 6'd1;
       end else if (samples_busy) begin
         samples_count <= 1'b1;
         if (samples_count) begin

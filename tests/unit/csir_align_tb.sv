@@ -1,10 +1,10 @@
-// Align engine on real MAC lanes, basis registers and reciprocal square
-// root, with behavioural memories, checked bit-exactly against the model's
+// Align engine on real MAC lanes, adder tree and reciprocal square root,
+// with behavioural memories, checked bit-exactly against the model's
 // vectors: p, the c' rows and every sample of the record
 `timescale 1ns/1ps
 module csir_align_tb;
 
-  parameter LANES = 8;
+  parameter LANES = 4;
   localparam MAX_VECTORS = 16;
 
   reg clk = 1'b0;
@@ -38,10 +38,6 @@ module csir_align_tb;
   wire [15:0]         rsq_m;
   wire [5:0]          rsq_k;
   wire                rsq_zero;
-  wire [4:0]          breg_row_addr;
-  wire [2:0]          breg_col_addr;
-  wire [255:0]        breg_row_data;
-  wire [1023:0]       breg_col_data;
   wire                hop_rd_en;
   wire [6:0]          hop_rd_addr;
   reg  [95:0]         hop_rd_data;
@@ -58,6 +54,7 @@ module csir_align_tb;
   wire                bas_we;
   wire [7:0]          bas_addr;
   wire [127:0]        bas_wdata;
+  reg  [127:0]        bas_rdata;
 
   csir_align #(.LANES(LANES)) dut (
     .clk            (clk),
@@ -94,10 +91,6 @@ module csir_align_tb;
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
-    .breg_row_addr  (breg_row_addr),
-    .breg_row_data  (breg_row_data),
-    .breg_col_addr  (breg_col_addr),
-    .breg_col_data  (breg_col_data),
     .hop_rd_en      (hop_rd_en),
     .hop_rd_addr    (hop_rd_addr),
     .hop_rd_data    (hop_rd_data),
@@ -116,7 +109,7 @@ module csir_align_tb;
     .bas_we         (bas_we),
     .bas_addr       (bas_addr),
     .bas_wdata      (bas_wdata),
-    .bas_rdata      (128'd0)
+    .bas_rdata      (bas_rdata)
   );
 
   genvar lane;
@@ -146,23 +139,6 @@ module csir_align_tb;
     .acc_q (lane_acc_q),
     .sum_i (tree_sum_i),
     .sum_q (tree_sum_q)
-  );
-
-  // basis registers, loaded before each vector as the sequencer does
-  reg         breg_wr_en = 1'b0;
-  reg [5:0]   breg_wr_addr = 6'd0;
-  reg [127:0] breg_wr_data = 128'd0;
-
-  csir_basis_regs u_breg (
-    .clk      (clk),
-    .scan_en  (1'b0),
-    .wr_en    (breg_wr_en),
-    .wr_addr  (breg_wr_addr),
-    .wr_data  (breg_wr_data),
-    .row_addr (breg_row_addr),
-    .row_data (breg_row_data),
-    .col_addr (breg_col_addr),
-    .col_data (breg_col_data)
   );
 
   // the shared reciprocal square root
@@ -195,6 +171,10 @@ module csir_align_tb;
   reg         est_req_we = 1'b0;
   reg [7:0]   est_req_addr;
   reg [191:0] est_req_wdata;
+  reg [127:0] bas_mem [0:63];
+  reg         bas_req_ce = 1'b0;
+  reg [7:0]   bas_req_addr;
+  reg [127:0] bas_macro_out;
 
   always @(posedge clk) begin
     hop_req_en <= hop_rd_en;
@@ -221,6 +201,18 @@ module csir_align_tb;
       cov_macro_out <= {128{1'bx}};
     end
     cov_rdata <= cov_macro_out;
+  end
+
+  // the user's 64 basis rows, read only
+  always @(posedge clk) begin
+    bas_req_ce <= bas_ce;
+    bas_req_addr <= bas_addr;
+    if (bas_req_ce) begin
+      bas_macro_out <= bas_mem[bas_req_addr[5:0]];
+    end else begin
+      bas_macro_out <= {128{1'bx}};
+    end
+    bas_rdata <= bas_macro_out;
   end
 
   always @(posedge clk) begin
@@ -260,14 +252,14 @@ module csir_align_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       if (!busy && ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0)
-                    || rsq_valid || (rsq_x != 0) || (breg_col_addr != 0) || hop_rd_en || (hop_rd_addr != 0)
+                    || rsq_valid || (rsq_x != 0) || bas_ce || (bas_addr != 0) || hop_rd_en || (hop_rd_addr != 0)
                     || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we
                     || (cov_addr != 0) || (cov_wdata != 0))) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
-      if ((lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || (breg_row_addr != 0)
-          || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
+      if ((lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0)
+          || bas_we || (bas_wdata != 0) || (bas_addr[7:6] != 0)) begin
         errors++;
         $display("FAIL: a port the engine does not own is driven at %0t", $time);
       end
@@ -353,19 +345,11 @@ module csir_align_tb;
         hop_mem[77][30] = !hop_mem[77][30];
         $display("corrupting hop beat 77 of vector %0d", vector);
       end
-      // Bold is written on the falling edge, because the basis registers'
-      // write clocks are gated and would race a write on the rising edge.
       for (int r = 0; r < 64; r++) begin
-        @(negedge clk);
-        breg_wr_en <= 1'b1;
-        breg_wr_addr <= r[5:0];
         for (int e = 0; e < 4; e++) begin
-          breg_wr_data[32*e +: 32] <= basis[256*vector + 8*(r >> 1) + 4*(r & 1) + e];
+          bas_mem[r][32*e +: 32] = basis[256*vector + 8*(r >> 1) + 4*(r & 1) + e];
         end
       end
-      @(negedge clk);
-      breg_wr_en <= 1'b0;
-      @(posedge clk);
 
       hop_index <= p[1:0];
       rho_i <= p[103:64];
