@@ -671,7 +671,7 @@ module csir_align #(
 
   always @(posedge clk) begin
     for (m = 0; m < 8; m = m + 1) begin
-      if (bin_done && (d5_index[3:1] == m)) begin
+      if (bin_done && (d5_index[3:1] == m[2:0])) begin
         record_row[24*m +: 24] <= expanded;
       end
     end

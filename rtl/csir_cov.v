@@ -7,7 +7,7 @@
 // cycle, gathered into covariance rows and written back by a
 // read-modify-write pipeline that takes a new row every four cycles.
 module csir_cov #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   // Every engine has the same ports, so some inputs go unused here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -52,10 +52,6 @@ module csir_cov #(
   input  wire [15:0]         rsq_m,
   input  wire [5:0]          rsq_k,
   input  wire                rsq_zero,
-  output wire [4:0]          breg_row_addr,
-  output wire [2:0]          breg_col_addr,
-  input  wire [255:0]        breg_row_data,
-  input  wire [1023:0]       breg_col_data,
 
   // memories
   output wire                hop_rd_en,
@@ -116,8 +112,6 @@ module csir_cov #(
   assign lane_preload_q = {(40*LANES){1'b0}};
   assign rsq_valid = 1'b0;
   assign rsq_x = 40'd0;
-  assign breg_row_addr = 5'd0;
-  assign breg_col_addr = 3'd0;
   assign hop_rd_en = 1'b0;
   assign hop_rd_addr = 7'd0;
   assign bas_ce = 1'b0;

@@ -1,11 +1,11 @@
-// Joins the phase engines onto the shared lanes, rsqrt unit, basis registers
-// and memories. Every engine drives zero while idle, so each shared input is
-// the OR of all sources. Memory requests are registered on their way to the
-// macro pins and read data once more on the way back, which gives every
-// engine a fixed three-cycle read latency. The egress reader takes the
-// estimates port ahead of the engines and est_grant tells them so.
+// Joins the phase engines onto the shared lanes, rsqrt unit and memories.
+// Every engine drives zero while idle, so each shared input is the OR of all
+// sources. Memory requests are registered on their way to the macro pins and
+// read data once more on the way back, which gives every engine a fixed
+// three-cycle read latency. The egress reader takes the estimates port ahead
+// of the engines and est_grant tells them so.
 module csir_operand_router #(
-  parameter LANES = 8,
+  parameter LANES = 4,
   parameter SOURCES = 7
 ) (
   input  wire                        clk,
@@ -36,12 +36,6 @@ module csir_operand_router #(
   input  wire [SOURCES*40-1:0]       src_rsq_x,
   output reg                         rsq_valid,
   output reg  [39:0]                 rsq_x,
-
-  // basis registers
-  input  wire [SOURCES*5-1:0]        src_breg_row_addr,
-  input  wire [SOURCES*3-1:0]        src_breg_col_addr,
-  output reg  [4:0]                  breg_row_addr,
-  output reg  [2:0]                  breg_col_addr,
 
   // hop ping-pong reads
   input  wire [SOURCES-1:0]          src_hop_rd_en,
@@ -121,8 +115,6 @@ module csir_operand_router #(
     lane_preload_q = {(40*LANES){1'b0}};
     rsq_valid = 1'b0;
     rsq_x = 40'd0;
-    breg_row_addr = 5'd0;
-    breg_col_addr = 3'd0;
     hop_rd_en_any = 1'b0;
     hop_rd_addr_any = 7'd0;
     est_ce_any = 1'b0;
@@ -148,8 +140,6 @@ module csir_operand_router #(
       lane_preload_q = lane_preload_q | src_lane_preload_q[40*LANES*source +: 40*LANES];
       rsq_valid = rsq_valid | src_rsq_valid[source];
       rsq_x = rsq_x | src_rsq_x[40*source +: 40];
-      breg_row_addr = breg_row_addr | src_breg_row_addr[5*source +: 5];
-      breg_col_addr = breg_col_addr | src_breg_col_addr[3*source +: 3];
       hop_rd_en_any = hop_rd_en_any | src_hop_rd_en[source];
       hop_rd_addr_any = hop_rd_addr_any | src_hop_rd_addr[7*source +: 7];
       est_ce_any = est_ce_any | src_est_ce[source];

@@ -1,8 +1,10 @@
 // Runs the slice one hop at a time. The sequencer is a phase table walked in
-// order: load Bold, fit, wait for the previous record to leave, align and
+// order: start basis, fit, wait for the previous record to leave, align and
 // stitch, covariance, subspace iteration, Gram-Schmidt, reference update and
-// the user state write. The load phase has its own row counter, and every
-// other phase starts its engine with a one-cycle pulse and waits for its done.
+// the user state write. A user without valid state first gets the DFT start
+// basis written into its 64 basis rows, so that every engine reads B from
+// the basis memory. Every other phase starts its engine with a one-cycle
+// pulse and waits for its done.
 module csir_sequencer (
   input  wire         clk,
   input  wire         rst_n,
@@ -39,13 +41,11 @@ module csir_sequencer (
   output reg  [39:0]  hop_rho_i,
   output reg  [39:0]  hop_rho_q,
 
-  // Bold load
+  // start basis
   output wire         bas_ce,
+  output wire         bas_we,
   output wire [7:0]   bas_addr,
-  input  wire [127:0] bas_rdata,
-  output reg          breg_wr_en,
-  output reg  [5:0]   breg_wr_addr,
-  output reg  [127:0] breg_wr_data,
+  output wire [127:0] bas_wdata,
 
   // engines
   output reg          fit_start,
@@ -92,11 +92,10 @@ module csir_sequencer (
   localparam [3:0] PHASE_FINISH   = 4'd9;
 
   reg [3:0] phase;
-  reg [6:0] load_count;
+  reg [5:0] load_count;
   reg [7:0] gap_max;
 
-  wire load_issue = (phase == PHASE_LOAD) && !load_count[6];
-  wire load_last = breg_wr_en && (breg_wr_addr == 6'd63);
+  wire load_last = (load_count == 6'd63);
 
   assign queue_pop = (phase == PHASE_IDLE) && queue_valid;
 
@@ -137,7 +136,12 @@ module csir_sequencer (
       case (phase)
         PHASE_IDLE: begin
           if (queue_valid) begin
-            phase <= PHASE_LOAD;
+            if (state_valid && !queue_restart) begin
+              phase <= PHASE_FIT;
+              fit_start <= 1'b1;
+            end else begin
+              phase <= PHASE_LOAD;
+            end
           end
         end
         PHASE_LOAD: begin
@@ -224,38 +228,21 @@ module csir_sequencer (
     end
   end
 
-  // Bold load, memory rows for a tracked user, the DFT otherwise
-  reg [2:0] load_stage_valid;
-  reg [5:0] load_stage_addr [0:2];
-
+  // Start basis, one row a cycle: bin n, columns 4g..4g+3 at row 2n + g
   always @(posedge clk) begin
-    if (!rst_n) begin
-      load_count <= 7'd0;
-      load_stage_valid <= 3'd0;
+    if (phase == PHASE_LOAD) begin
+      load_count <= load_count + 6'd1;
     end else begin
-      if (queue_pop) begin
-        load_count <= 7'd0;
-      end else if (load_issue) begin
-        load_count <= load_count + 7'd1;
-      end
-      load_stage_valid <= {load_stage_valid[1:0], load_issue};
+      load_count <= 6'd0;
     end
   end
 
-  always @(posedge clk) begin
-    load_stage_addr[0] <= load_count[5:0];
-    load_stage_addr[1] <= load_stage_addr[0];
-    load_stage_addr[2] <= load_stage_addr[1];
-  end
-
-  assign bas_ce = load_issue && hop_user_valid;
-  assign bas_addr = bas_ce ? {2'b00, load_count[5:0]} : 8'd0;
-
-  // four twiddles per row: F[n][k] = T[(n * k) mod 32], k = 4g + j
-  wire [4:0]   dft_bin = load_stage_addr[2][5:1];
-  wire         dft_group = load_stage_addr[2][0];
+  wire         load_write = (phase == PHASE_LOAD);
+  wire [4:0]   dft_bin = load_count[5:1];
+  wire         dft_group = load_count[0];
   wire [127:0] dft_row;
 
+  // four twiddles per row: F[n][k] = T[(n * k) mod 32], k = 4g + j
   genvar entry;
 
   generate
@@ -270,18 +257,10 @@ module csir_sequencer (
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      breg_wr_en <= 1'b0;
-    end else begin
-      breg_wr_en <= load_stage_valid[2];
-    end
-  end
-
-  always @(posedge clk) begin
-    breg_wr_addr <= load_stage_addr[2];
-    breg_wr_data <= hop_user_valid ? bas_rdata : dft_row;
-  end
+  assign bas_ce = load_write;
+  assign bas_we = load_write;
+  assign bas_addr = load_write ? {2'b00, load_count} : 8'd0;
+  assign bas_wdata = load_write ? dft_row : 128'd0;
 
   // Gram-Schmidt status
   always @(posedge clk) begin

@@ -4,7 +4,7 @@
 // leaves on est_ under credit. Every data port is registered at the slice
 // edge, and the lanes of idle engines are clock gated.
 module csir_slice #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   // hop input
   input  wire         hop_valid,
@@ -119,8 +119,6 @@ module csir_slice #(
   wire [SOURCES*40*LANES-1:0] src_lane_preload_q;
   wire [SOURCES-1:0]          src_rsq_valid;
   wire [SOURCES*40-1:0]       src_rsq_x;
-  wire [SOURCES*5-1:0]        src_breg_row_addr;
-  wire [SOURCES*3-1:0]        src_breg_col_addr;
   wire [SOURCES-1:0]          src_hop_rd_en;
   wire [SOURCES*7-1:0]        src_hop_rd_addr;
   wire [SOURCES-1:0]          src_est_ce;
@@ -155,10 +153,6 @@ module csir_slice #(
   wire [15:0]                 rsq_m;
   wire [5:0]                  rsq_k;
   wire                        rsq_zero;
-  wire [4:0]                  breg_row_addr;
-  wire [2:0]                  breg_col_addr;
-  wire [255:0]                breg_row_data;
-  wire [1023:0]               breg_col_data;
   wire [95:0]                 hop_rd_data;
   wire                        est_grant;
   wire [191:0]                est_rdata;
@@ -261,12 +255,15 @@ module csir_slice #(
   wire [7:0]   gs_gap_max;
   wire         ref_start;
   wire         ref_done;
+  wire         gs_w_valid;
+  wire [4:0]   gs_w_bin;
+  wire         gs_w_half;
+  wire [127:0] gs_w_data;
+  wire [4:0]   q_rd_bin;
+  wire [255:0] q_rd_data;
   wire [5:0]   engine_active;
   wire         egress_busy;
   wire         egress_start;
-  wire         breg_wr_en;
-  wire [5:0]   breg_wr_addr;
-  wire [127:0] breg_wr_data;
   wire         seq_hop_done;
   wire         seq_degenerate;
   wire [7:0]   seq_gs_gap;
@@ -300,11 +297,9 @@ module csir_slice #(
     .hop_rho_i          (seq_rho_i),
     .hop_rho_q          (seq_rho_q),
     .bas_ce             (src_bas_ce[SEQ]),
+    .bas_we             (src_bas_we[SEQ]),
     .bas_addr           (src_bas_addr[8*SEQ +: 8]),
-    .bas_rdata          (bas_rdata),
-    .breg_wr_en         (breg_wr_en),
-    .breg_wr_addr       (breg_wr_addr),
-    .breg_wr_data       (breg_wr_data),
+    .bas_wdata          (src_bas_wdata[128*SEQ +: 128]),
     .fit_start          (fit_start),
     .fit_done           (fit_done),
     .fit_rho_i          (fit_rho_i),
@@ -334,9 +329,7 @@ module csir_slice #(
     .sts_gs_gap         (seq_gs_gap)
   );
 
-  // the sequencer only reads the basis memory
-  assign src_bas_we[SEQ] = 1'b0;
-  assign src_bas_wdata[128*SEQ +: 128] = 128'd0;
+  // the sequencer only writes the start basis
   assign src_lane_valid[LANES*SEQ +: LANES] = {LANES{1'b0}};
   assign src_lane_op[2*LANES*SEQ +: 2*LANES] = {(2*LANES){1'b0}};
   assign src_lane_a[32*LANES*SEQ +: 32*LANES] = {(32*LANES){1'b0}};
@@ -347,8 +340,6 @@ module csir_slice #(
   assign src_lane_preload_q[40*LANES*SEQ +: 40*LANES] = {(40*LANES){1'b0}};
   assign src_rsq_valid[SEQ] = 1'b0;
   assign src_rsq_x[40*SEQ +: 40] = 40'd0;
-  assign src_breg_row_addr[5*SEQ +: 5] = 5'd0;
-  assign src_breg_col_addr[3*SEQ +: 3] = 3'd0;
   assign src_hop_rd_en[SEQ] = 1'b0;
   assign src_hop_rd_addr[7*SEQ +: 7] = 7'd0;
   assign src_est_ce[SEQ] = 1'b0;
@@ -367,6 +358,7 @@ module csir_slice #(
   ) u_fit (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (fit_start),
     .done           (fit_done),
     .rho_i         (fit_rho_i),
@@ -390,8 +382,6 @@ module csir_slice #(
     .lane_preload_q (src_lane_preload_q[40*LANES*FIT +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[FIT]),
     .rsq_x          (src_rsq_x[40*FIT +: 40]),
-    .breg_row_addr  (src_breg_row_addr[5*FIT +: 5]),
-    .breg_col_addr  (src_breg_col_addr[3*FIT +: 3]),
     .hop_rd_en      (src_hop_rd_en[FIT]),
     .hop_rd_addr    (src_hop_rd_addr[7*FIT +: 7]),
     .est_ce         (src_est_ce[FIT]),
@@ -414,8 +404,6 @@ module csir_slice #(
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
-    .breg_row_data  (breg_row_data),
-    .breg_col_data  (breg_col_data),
     .hop_rd_data    (hop_rd_data),
     .est_rdata      (est_rdata),
     .est_grant      (est_grant),
@@ -452,8 +440,6 @@ module csir_slice #(
     .lane_preload_q (src_lane_preload_q[40*LANES*ALIGN +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[ALIGN]),
     .rsq_x          (src_rsq_x[40*ALIGN +: 40]),
-    .breg_row_addr  (src_breg_row_addr[5*ALIGN +: 5]),
-    .breg_col_addr  (src_breg_col_addr[3*ALIGN +: 3]),
     .hop_rd_en      (src_hop_rd_en[ALIGN]),
     .hop_rd_addr    (src_hop_rd_addr[7*ALIGN +: 7]),
     .est_ce         (src_est_ce[ALIGN]),
@@ -476,8 +462,6 @@ module csir_slice #(
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
-    .breg_row_data  (breg_row_data),
-    .breg_col_data  (breg_col_data),
     .hop_rd_data    (hop_rd_data),
     .est_rdata      (est_rdata),
     .est_grant      (est_grant),
@@ -513,8 +497,6 @@ module csir_slice #(
     .lane_preload_q (src_lane_preload_q[40*LANES*COV +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[COV]),
     .rsq_x          (src_rsq_x[40*COV +: 40]),
-    .breg_row_addr  (src_breg_row_addr[5*COV +: 5]),
-    .breg_col_addr  (src_breg_col_addr[3*COV +: 3]),
     .hop_rd_en      (src_hop_rd_en[COV]),
     .hop_rd_addr    (src_hop_rd_addr[7*COV +: 7]),
     .est_ce         (src_est_ce[COV]),
@@ -537,8 +519,6 @@ module csir_slice #(
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
-    .breg_row_data  (breg_row_data),
-    .breg_col_data  (breg_col_data),
     .hop_rd_data    (hop_rd_data),
     .est_rdata      (est_rdata),
     .est_grant      (est_grant),
@@ -572,8 +552,6 @@ module csir_slice #(
     .lane_preload_q (src_lane_preload_q[40*LANES*SUBSPACE +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[SUBSPACE]),
     .rsq_x          (src_rsq_x[40*SUBSPACE +: 40]),
-    .breg_row_addr  (src_breg_row_addr[5*SUBSPACE +: 5]),
-    .breg_col_addr  (src_breg_col_addr[3*SUBSPACE +: 3]),
     .hop_rd_en      (src_hop_rd_en[SUBSPACE]),
     .hop_rd_addr    (src_hop_rd_addr[7*SUBSPACE +: 7]),
     .est_ce         (src_est_ce[SUBSPACE]),
@@ -596,33 +574,50 @@ module csir_slice #(
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
-    .breg_row_data  (breg_row_data),
-    .breg_col_data  (breg_col_data),
     .hop_rd_data    (hop_rd_data),
     .est_rdata      (est_rdata),
     .est_grant      (est_grant),
     .cov_rdata      (cov_rdata),
-    .bas_rdata      (bas_rdata)
+    .bas_rdata      (bas_rdata),
+    .gs_w_valid     (gs_w_valid),
+    .gs_w_bin       (gs_w_bin),
+    .gs_w_half      (gs_w_half),
+    .gs_w_data      (gs_w_data)
   );
+
+  // The Gram-Schmidt engine works in its own column registers and has no
+  // memory port.
+  assign src_hop_rd_en[GS] = 1'b0;
+  assign src_hop_rd_addr[7*GS +: 7] = 7'd0;
+  assign src_est_ce[GS] = 1'b0;
+  assign src_est_we[GS] = 1'b0;
+  assign src_est_addr[8*GS +: 8] = 8'd0;
+  assign src_est_wdata[192*GS +: 192] = 192'd0;
+  assign src_cov_ce[GS] = 1'b0;
+  assign src_cov_we[GS] = 1'b0;
+  assign src_cov_addr[8*GS +: 8] = 8'd0;
+  assign src_cov_wdata[128*GS +: 128] = 128'd0;
+  assign src_bas_ce[GS] = 1'b0;
+  assign src_bas_we[GS] = 1'b0;
+  assign src_bas_addr[8*GS +: 8] = 8'd0;
+  assign src_bas_wdata[128*GS +: 128] = 128'd0;
 
   csir_gram_schmidt #(
     .LANES (LANES)
   ) u_gram_schmidt (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (gs_start),
     .done           (gs_done),
     .degenerate     (gs_degenerate),
     .gap_max        (gs_gap_max),
-    .hop_user       (seq_user),
-    .hop_index      (seq_index),
-    .user_valid     (seq_user_valid),
-    .user_exp       (seq_exp),
-    .user_max_diag  (seq_max_diag),
-    .cfg_lambda     (seq_lambda),
-    .cfg_eps        (seq_eps),
-    .cfg_delta      (seq_delta),
-    .half           (seq_half),
+    .gs_w_valid     (gs_w_valid),
+    .gs_w_bin       (gs_w_bin),
+    .gs_w_half      (gs_w_half),
+    .gs_w_data      (gs_w_data),
+    .q_rd_bin       (q_rd_bin),
+    .q_rd_data      (q_rd_data),
     .lane_valid     (src_lane_valid[LANES*GS +: LANES]),
     .lane_op        (src_lane_op[2*LANES*GS +: 2*LANES]),
     .lane_a         (src_lane_a[32*LANES*GS +: 32*LANES]),
@@ -631,39 +626,16 @@ module csir_slice #(
     .lane_pshift    (src_lane_pshift[2*LANES*GS +: 2*LANES]),
     .lane_preload_i (src_lane_preload_i[40*LANES*GS +: 40*LANES]),
     .lane_preload_q (src_lane_preload_q[40*LANES*GS +: 40*LANES]),
-    .rsq_valid      (src_rsq_valid[GS]),
-    .rsq_x          (src_rsq_x[40*GS +: 40]),
-    .breg_row_addr  (src_breg_row_addr[5*GS +: 5]),
-    .breg_col_addr  (src_breg_col_addr[3*GS +: 3]),
-    .hop_rd_en      (src_hop_rd_en[GS]),
-    .hop_rd_addr    (src_hop_rd_addr[7*GS +: 7]),
-    .est_ce         (src_est_ce[GS]),
-    .est_we         (src_est_we[GS]),
-    .est_addr       (src_est_addr[8*GS +: 8]),
-    .est_wdata      (src_est_wdata[192*GS +: 192]),
-    .cov_ce         (src_cov_ce[GS]),
-    .cov_we         (src_cov_we[GS]),
-    .cov_addr       (src_cov_addr[8*GS +: 8]),
-    .cov_wdata      (src_cov_wdata[128*GS +: 128]),
-    .bas_ce         (src_bas_ce[GS]),
-    .bas_we         (src_bas_we[GS]),
-    .bas_addr       (src_bas_addr[8*GS +: 8]),
-    .bas_wdata      (src_bas_wdata[128*GS +: 128]),
     .lane_acc_i     (lane_acc_i),
     .lane_acc_q     (lane_acc_q),
     .tree_sum_i     (tree_sum_i),
     .tree_sum_q     (tree_sum_q),
+    .rsq_valid      (src_rsq_valid[GS]),
+    .rsq_x          (src_rsq_x[40*GS +: 40]),
     .rsq_out_valid  (rsq_out_valid && engine_active[GS]),
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
-    .rsq_zero       (rsq_zero),
-    .breg_row_data  (breg_row_data),
-    .breg_col_data  (breg_col_data),
-    .hop_rd_data    (hop_rd_data),
-    .est_rdata      (est_rdata),
-    .est_grant      (est_grant),
-    .cov_rdata      (cov_rdata),
-    .bas_rdata      (bas_rdata)
+    .rsq_zero       (rsq_zero)
   );
 
   csir_ref_update #(
@@ -692,8 +664,6 @@ module csir_slice #(
     .lane_preload_q (src_lane_preload_q[40*LANES*REF +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[REF]),
     .rsq_x          (src_rsq_x[40*REF +: 40]),
-    .breg_row_addr  (src_breg_row_addr[5*REF +: 5]),
-    .breg_col_addr  (src_breg_col_addr[3*REF +: 3]),
     .hop_rd_en      (src_hop_rd_en[REF]),
     .hop_rd_addr    (src_hop_rd_addr[7*REF +: 7]),
     .est_ce         (src_est_ce[REF]),
@@ -716,13 +686,13 @@ module csir_slice #(
     .rsq_m          (rsq_m),
     .rsq_k          (rsq_k),
     .rsq_zero       (rsq_zero),
-    .breg_row_data  (breg_row_data),
-    .breg_col_data  (breg_col_data),
     .hop_rd_data    (hop_rd_data),
     .est_rdata      (est_rdata),
     .est_grant      (est_grant),
     .cov_rdata      (cov_rdata),
-    .bas_rdata      (bas_rdata)
+    .bas_rdata      (bas_rdata),
+    .q_rd_bin       (q_rd_bin),
+    .q_rd_data      (q_rd_data)
   );
 
   // router
@@ -776,10 +746,6 @@ module csir_slice #(
     .src_rsq_x          (src_rsq_x),
     .rsq_valid          (rsq_valid),
     .rsq_x              (rsq_x),
-    .src_breg_row_addr  (src_breg_row_addr),
-    .src_breg_col_addr  (src_breg_col_addr),
-    .breg_row_addr      (breg_row_addr),
-    .breg_col_addr      (breg_col_addr),
     .src_hop_rd_en      (src_hop_rd_en),
     .src_hop_rd_addr    (src_hop_rd_addr),
     .hop_rd_data        (hop_rd_data),
@@ -889,18 +855,6 @@ module csir_slice #(
     .zero      (rsq_zero)
   );
 
-  csir_basis_regs u_basis_regs (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .wr_en    (breg_wr_en),
-    .wr_addr  (breg_wr_addr),
-    .wr_data  (breg_wr_data),
-    .row_addr (breg_row_addr),
-    .row_data (breg_row_data),
-    .col_addr (breg_col_addr),
-    .col_data (breg_col_data)
-  );
-
   // memories
   csir_mem_hop u_mem_hop (
     .clk     (clk),
@@ -961,7 +915,7 @@ module csir_slice #(
   wire [1:0]   beat_index;
 
   csir_egress_reader #(
-    .EST_CREDITS (16)
+    .EST_CREDITS (4)
   ) u_egress_reader (
     .clk           (clk),
     .rst_n         (slice_rst_n),

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module csir_cov_tb;
 
-  parameter LANES = 8;
+  parameter LANES = 4;
   localparam MAX_VECTORS = 16;
 
   reg clk = 1'b0;
@@ -32,8 +32,6 @@ module csir_cov_tb;
   wire [40*LANES-1:0] lane_acc_q;
   wire                rsq_valid;
   wire [39:0]         rsq_x;
-  wire [4:0]          breg_row_addr;
-  wire [2:0]          breg_col_addr;
   wire                hop_rd_en;
   wire [6:0]          hop_rd_addr;
   wire                est_ce;
@@ -86,10 +84,6 @@ module csir_cov_tb;
     .rsq_m          (16'd0),
     .rsq_k          (6'd0),
     .rsq_zero       (1'b0),
-    .breg_row_addr  (breg_row_addr),
-    .breg_col_addr  (breg_col_addr),
-    .breg_row_data  (256'd0),
-    .breg_col_data  (1024'd0),
     .hop_rd_en      (hop_rd_en),
     .hop_rd_addr    (hop_rd_addr),
     .hop_rd_data    (96'd0),
@@ -232,7 +226,7 @@ module csir_cov_tb;
   // every shared output is zero while the engine is idle
   always @(posedge clk) begin
     if (rst_n && !busy) begin
-      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || (breg_row_addr != 0) || (breg_col_addr != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
+      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end

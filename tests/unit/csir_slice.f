@@ -11,7 +11,6 @@ rtl/csir_mac_lane.v
 rtl/csir_adder_tree.v
 rtl/csir_rsqrt.v
 rtl/csir_rsqrt_seed.v
-rtl/csir_basis_regs.v
 rtl/csir_mem_hop.v
 rtl/csir_mem_est.v
 rtl/csir_mem_cov.v

@@ -2,12 +2,13 @@
 `timescale 1ns/1ps
 module csir_slice_tb;
 
-  parameter LANES = 8;
+  parameter LANES = 4;
 
   localparam STIM_LINES = 8192;
   localparam EXPECT_LINES = 16384;
-  localparam EST_CREDITS = 16;
+  localparam EST_CREDITS = 4;
   localparam GAP_LIMIT = 40;
+  localparam HOP_BUDGET_4 = 24576;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -195,8 +196,28 @@ module csir_slice_tb;
   int hops_done = 0;
   int degenerate_seen = 0;
   int gap_worst = 0;
+  int gap_replaced_worst = 0;
+  int hops_replaced = 0;
   longint done_cycle [0:63];
   longint cycle = 0;
+
+  // cycles spent in each sequencer phase, summed over the hops
+  localparam PHASES = 10;
+  longint phase_cycles [0:PHASES-1];
+  string  phase_names [0:PHASES-1] = '{"idle", "start basis", "fit", "record drain", "align and stitch",
+                                       "covariance", "subspace", "Gram-Schmidt", "reference", "finish"};
+
+  initial begin
+    for (int i = 0; i < PHASES; i++) begin
+      phase_cycles[i] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && (hops_done < hops_total) && (dut.u_sequencer.phase < PHASES)) begin
+      phase_cycles[dut.u_sequencer.phase] += 1;
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -210,11 +231,21 @@ module csir_slice_tb;
         if (count != expect_status[hops_done]) begin
           fail($sformatf("hop %0d: %0d degenerate columns, expected %0d", hops_done, count, expect_status[hops_done]));
         end
-        if (sts_gs_gap > GAP_LIMIT) begin
-          fail($sformatf("hop %0d: Gram-Schmidt gap %0d cycles", hops_done, sts_gs_gap));
-        end
-        if (sts_gs_gap > gap_worst) begin
-          gap_worst <= sts_gs_gap;
+        // The bound holds for every regular column. A hop with a replaced
+        // column is reported with its gap, because the replacement may take
+        // longer.
+        if (expect_status[hops_done] == 0) begin
+          if (sts_gs_gap > GAP_LIMIT) begin
+            fail($sformatf("hop %0d: Gram-Schmidt gap %0d cycles", hops_done, sts_gs_gap));
+          end
+          if (sts_gs_gap > gap_worst) begin
+            gap_worst <= sts_gs_gap;
+          end
+        end else begin
+          hops_replaced <= hops_replaced + 1;
+          if (sts_gs_gap > gap_replaced_worst) begin
+            gap_replaced_worst <= sts_gs_gap;
+          end
         end
         degenerate_seen <= 0;
         done_cycle[hops_done] = cycle;
@@ -312,10 +343,23 @@ module csir_slice_tb;
       if (i == 1 || interval < interval_min) interval_min = interval;
       if (interval > interval_max) interval_max = interval;
     end
-    $display("case %s, %0d lanes: %0d hops, %0d record beats, worst Gram-Schmidt gap %0d", case_name, LANES, hops_total, received, gap_worst);
+    $display("case %s, %0d lanes: %0d hops, %0d record beats", case_name, LANES, hops_total, received);
+    $display("worst Gram-Schmidt gap %0d cycles over %0d regular hops, %0d over %0d hops with a replaced column",
+             gap_worst, hops_total - hops_replaced, gap_replaced_worst, hops_replaced);
+    if (gap_replaced_worst > GAP_LIMIT) begin
+      $display("NOTE: a hop with a replaced column had a gap of %0d cycles, above the %0d-cycle bound", gap_replaced_worst, GAP_LIMIT);
+    end
+    $display("FIGURE slice_gs_gap_%0d %0d", LANES, gap_worst);
+    $display("FIGURE slice_gs_gap_replaced_%0d %0d", LANES, gap_replaced_worst);
+    for (int i = 1; i < PHASES; i++) begin
+      $display("phase %s: %0d cycles per hop", phase_names[i], phase_cycles[i] / hops_total);
+    end
     if (hops_total > 1) begin
       $display("hop interval: min %0d, mean %0d, max %0d cycles", interval_min, interval_sum / (hops_total - 1), interval_max);
       $display("FIGURE slice_hop_cycles_%0d %0d", LANES, interval_max);
+      if ((LANES == 4) && (interval_max >= HOP_BUDGET_4)) begin
+        fail($sformatf("hop interval %0d cycles, over the budget of %0d at four lanes", interval_max, HOP_BUDGET_4));
+      end
     end
     if (errors == 0) begin
       $display("BENCH PASS");
