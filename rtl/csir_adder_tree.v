@@ -1,6 +1,6 @@
 // Cross-lane sum of the MAC accumulators, two cycles from acc to sum
 module csir_adder_tree #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire                clk,
   input  wire [40*LANES-1:0] acc_i,

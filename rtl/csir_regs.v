@@ -4,7 +4,7 @@
 // each clk_reg edge, and the restart take from ingest returns and clears one
 // pending bit on the edge where take_req is seen.
 module csir_regs #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire        clk,
   input  wire        rst_early_n,

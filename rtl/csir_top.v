@@ -5,7 +5,7 @@
 // it with the two south slices onto the output port. The register block and
 // its crossings to clk sit at the north end.
 module csir_top #(
-  parameter LANES        = 8,
+  parameter LANES        = 4,
   parameter SPINE_STAGES = 1
 ) (
   input  wire         clk,

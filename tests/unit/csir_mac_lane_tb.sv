@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module csir_mac_lane_tb;
 
-  parameter LANES = 8;
+  parameter LANES = 4;
   localparam COMMANDS = 4000;
 
   reg clk = 1'b0;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module csir_rsqrt_tb;
 
-  parameter LANES = 8;
+  parameter LANES = 4;
   localparam LATENCY = 12;
   localparam MAX_VECTORS = 8192;
 

@@ -6,7 +6,7 @@
 // restart verdict end to end. Protocol faults of the spine are counted in
 // error_count.
 module csir_slice #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire         hop_valid,
   input  wire         hop_first,

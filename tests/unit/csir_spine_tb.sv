@@ -1,7 +1,7 @@
 // Spine testbench: csir_top with four slice test doubles (csir_slice_double.sv)
 `timescale 1ps/1ps
 module csir_spine_tb #(
-  parameter LANES = 8
+  parameter LANES = 4
 );
 
   localparam int HALF_PERIOD = 476;
