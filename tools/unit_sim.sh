@@ -10,5 +10,5 @@ shift 2
 build=${BUILD:-build/unit/$top}
 mkdir -p "$build"
 
-exec poppy sim --top "$top" -GLANES="${LANES:-8}" --seed "${SEED:-1}" --threads 4 \
+exec poppy sim --top "$top" -GLANES="${LANES:-4}" --seed "${SEED:-1}" --threads 4 \
   --cache "$build" -f "$list" "$@"
