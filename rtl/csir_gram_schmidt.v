@@ -39,18 +39,22 @@ module csir_gram_schmidt #(
   output wire [2*LANES-1:0]  lane_pshift,
   output wire [40*LANES-1:0] lane_preload_i,
   output wire [40*LANES-1:0] lane_preload_q,
+  // Updates use the rounded part of a lane's sum, and a dot product never
+  // needs more than 40 bits.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [40*LANES-1:0] lane_acc_i,
   input  wire [40*LANES-1:0] lane_acc_q,
   input  wire [42:0]         tree_sum_i,
   input  wire [42:0]         tree_sum_q,
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // reciprocal square root
+  // reciprocal square root, taken at its fixed latency; a zero norm gives
+  // m = 0 and so a zero column, and k stays below 20
   output reg                 rsq_valid,
   output reg  [39:0]         rsq_x,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire                rsq_out_valid,
   input  wire [15:0]         rsq_m,
-  // A zero norm gives m = 0 and so a zero column, and k stays below 20.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [5:0]          rsq_k,
   input  wire                rsq_zero
   /* verilator lint_on UNUSEDSIGNAL */
@@ -59,6 +63,8 @@ module csir_gram_schmidt #(
   localparam integer BATCHES = (32 + LANES - 1) / LANES;
   localparam integer LAST_BATCH_INT = BATCHES - 1;
   localparam [2:0] LAST_BATCH = LAST_BATCH_INT[2:0];
+  localparam [5:0] BATCH_COUNT = BATCHES[5:0];
+  localparam [5:0] LANE_COUNT = LANES[5:0];
 
   // A column that was just updated is read again no sooner than six decisions
   // after the update of the same batch, so a short column waits a little.
@@ -228,7 +234,7 @@ module csir_gram_schmidt #(
   // The critical dot of a column streams behind the scale of the column before.
   wire [2:0] critical_j = slot_j[0];
   wire [2:0] critical_c = slot_c[0];
-  wire [5:0] batch_end_wide = ({3'd0, slot_batch[0]} + 6'd1) * LANES;
+  wire [5:0] batch_end_wide = ({3'd0, slot_batch[0]} + 6'd1) * LANE_COUNT;
   wire [5:0] batch_end = (batch_end_wide > 6'd32) ? 6'd32 : batch_end_wide;
   wire       batch_written = (q_count > {1'b0, critical_j}) || (scale_active_write && (scale_column_write == critical_j) && (scale_count >= batch_end));
   wire       critical_column_ready = (projected[critical_c] == critical_j) && !busy[critical_c];
@@ -298,14 +304,14 @@ module csir_gram_schmidt #(
   reg [2:0] column_k;
   reg [4:0] attempt;
   reg       norm_check;
-  reg [39:0] norm_value;
+  reg [39:14] norm_value;
   reg       rsq_armed;
   reg [3:0] rsq_timer;
 
   // A norm at or above the floor is taken. A replacement candidate needs 2^28,
   // and the last candidate is taken whatever its norm.
   wire candidate = (mode == MODE_REPLACE) || replaced[column_k];
-  wire norm_accept = candidate ? ((norm_value[39:28] != 12'd0) || (attempt == 5'd31)) : (norm_value[39:14] != 26'd0);
+  wire norm_accept = candidate ? ((norm_value[39:28] != 12'd0) || (attempt == 5'd31)) : (norm_value != 26'd0);
   wire verdict_reject = norm_check && !norm_accept;
   wire rsq_result = rsq_armed && (rsq_timer == 4'd0);
   wire scale_go = rsq_armed && (rsq_timer == 4'd2) && !verdict_reject;
@@ -545,13 +551,14 @@ module csir_gram_schmidt #(
 
   reg [31:0] negative_p [0:3];
 
-  wire [5:0] read_v_index = issue_v * BATCHES + {3'd0, issue_batch};
-  wire [5:0] read_q_index = issue_q * BATCHES + {3'd0, issue_batch};
+  wire [5:0] read_v_index = {3'd0, issue_v} * BATCH_COUNT + {3'd0, issue_batch};
+  wire [5:0] read_q_index = {3'd0, issue_q} * BATCH_COUNT + {3'd0, issue_batch};
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_read
+      localparam [5:0] LANE_INDEX = lane;
       wire [32*8*BATCHES-1:0] reach;
-      wire [7:0] bin_wide = {5'd0, issue_batch} * LANES + lane;
+      wire [5:0] bin_wide = {3'd0, issue_batch} * LANE_COUNT + LANE_INDEX;
       // Only the product modulo 32 indexes the twiddle table.
       /* verilator lint_off UNUSEDSIGNAL */
       wire [9:0] rom_product = {5'd0, bin_wide[4:0]} * {5'd0, issue_source};
@@ -567,7 +574,7 @@ module csir_gram_schmidt #(
         end
       end
 
-      assign lane_in_range[lane] = (bin_wide < 8'd32);
+      assign lane_in_range[lane] = (bin_wide < 6'd32);
       assign read_v[32*lane +: 32] = reach[32*read_v_index +: 32];
       assign read_q[32*lane +: 32] = reach[32*read_q_index +: 32];
 
@@ -639,11 +646,11 @@ module csir_gram_schmidt #(
   // ---------------------------------------------------------------------------
   // result tags: stage t holds the batch decided t cycles before
   reg [7:1] tag_valid;
-  reg [7:1] tag_update;
-  reg [7:1] tag_write;
-  reg [7:1] tag_norm;
-  reg [7:1] tag_first;
-  reg [7:1] tag_last;
+  reg [7:2] tag_update;
+  reg [6:2] tag_write;
+  reg [7:2] tag_norm;
+  reg [7:2] tag_first;
+  reg [7:2] tag_last;
   reg [1:0] tag_slot [2:7];
   reg [2:0] tag_column [2:6];
   reg [2:0] tag_batch [2:6];
@@ -657,11 +664,11 @@ module csir_gram_schmidt #(
   end
 
   always @(posedge clk) begin
-    tag_update <= {tag_update[6:2], issue_update, grant_update};
-    tag_write <= {tag_write[6:2], issue_write, 1'b0};
-    tag_norm <= {tag_norm[6:2], issue_norm, 1'b0};
-    tag_first <= {tag_first[6:2], issue_first, 1'b0};
-    tag_last <= {tag_last[6:2], issue_last, 1'b0};
+    tag_update <= {tag_update[6:2], issue_update};
+    tag_write <= {tag_write[5:2], issue_write};
+    tag_norm <= {tag_norm[6:2], issue_norm};
+    tag_first <= {tag_first[6:2], issue_first};
+    tag_last <= {tag_last[6:2], issue_last};
     tag_slot[2] <= issue_slot;
     tag_column[2] <= issue_v;
     tag_batch[2] <= issue_batch;
@@ -703,9 +710,10 @@ module csir_gram_schmidt #(
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_update
-      wire [7:0] bin_wide = {5'd0, tag_batch[5]} * LANES + lane;
+      localparam [5:0] LANE_INDEX = lane;
+      wire [5:0] bin_wide = {3'd0, tag_batch[5]} * LANE_COUNT + LANE_INDEX;
 
-      assign tag_in_range[lane] = (bin_wide < 8'd32);
+      assign tag_in_range[lane] = (bin_wide < 6'd32);
 
       always @(posedge clk) begin
         if (tag_valid[5] && tag_update[5]) begin
@@ -772,7 +780,7 @@ module csir_gram_schmidt #(
 
   always @(posedge clk) begin
     if (norm_complete) begin
-      norm_value <= norm_next;
+      norm_value <= norm_next[39:14];
     end
   end
 
@@ -786,7 +794,7 @@ module csir_gram_schmidt #(
   reg  [4:0] scale_stage_bin [2:5];
   reg  [5:2] scale_stage_valid;
   reg  [31:0] scale_v;
-  reg  [15:0] scale_m;
+  reg  [14:0] scale_m;
   reg  [4:0]  scale_s;
   reg  signed [31:0] product_i;
   reg  signed [31:0] product_q;
@@ -851,18 +859,18 @@ module csir_gram_schmidt #(
 
   always @(posedge clk) begin
     if (rsq_result) begin
-      scale_m <= rsq_m;
+      scale_m <= rsq_m[14:0];
       scale_s <= rsq_k[4:0];
     end
   end
 
-  wire [15:0] multiplier = rsq_result ? rsq_m : scale_m;
+  wire [14:0] multiplier = rsq_result ? rsq_m[14:0] : scale_m;
   wire [4:0]  shift_now = rsq_result ? rsq_k[4:0] : scale_s;
   wire [31:0] round_half = (shift_now == 5'd0) ? 32'd0 : (32'd1 << (shift_now - 5'd1));
 
   always @(posedge clk) begin
-    product_i <= $signed(scale_v[15:0]) * $signed({1'b0, multiplier[14:0]}) + $signed(round_half);
-    product_q <= $signed(scale_v[31:16]) * $signed({1'b0, multiplier[14:0]}) + $signed(round_half);
+    product_i <= $signed(scale_v[15:0]) * $signed({1'b0, multiplier}) + $signed(round_half);
+    product_q <= $signed(scale_v[31:16]) * $signed({1'b0, multiplier}) + $signed(round_half);
   end
 
   wire signed [31:0] shifted_i = product_i >>> scale_s;
@@ -905,7 +913,9 @@ module csir_gram_schmidt #(
     for (column = 0; column < 8; column = column + 1) begin : g_write_column
       wire scale_here = scale_write && (scale_write_column == column);
       wire update_here = update_write && (update_column == column);
-      wire w_here = gs_w_valid && (gs_w_half == column / 4);
+      localparam integer HALF_INT = column / 4;
+      localparam [0:0] COLUMN_HALF = HALF_INT[0:0];
+      wire w_here = gs_w_valid && (gs_w_half == COLUMN_HALF);
 
       for (lane = 0; lane < LANES; lane = lane + 1) begin : g_bus
         assign write_bus[32*(LANES*column + lane) +: 32] = gs_w_valid ? gs_w_data[32*(column % 4) +: 32]

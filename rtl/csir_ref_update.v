@@ -81,9 +81,7 @@ module csir_ref_update #(
   localparam integer LAST_ROW_INT = 8 / GROUPS - 1;
   localparam [2:0] LAST_ROW = LAST_ROW_INT[2:0];
   localparam integer PERIOD = 16 * CHUNKS;
-  localparam integer LAST_CHUNK_INT = CHUNKS - 1;
   localparam integer LAST_TICK_INT = PERIOD - 1;
-  localparam [1:0] LAST_CHUNK = LAST_CHUNK_INT[1:0];
   localparam [3:0] ANTENNA_GROUP = CHUNKS[3:0];
   localparam [6:0] LAST_TICK = LAST_TICK_INT[6:0];
   localparam integer MEM_LATENCY = 4;
@@ -389,7 +387,7 @@ module csir_ref_update #(
       localparam [3:0] LANE_COUNT = LANES[3:0];
       localparam integer GROUP = lane / 4;
       localparam integer FIELD = lane % 4;
-      localparam [2:0] GROUP_INDEX = GROUP;
+      localparam [2:0] GROUP_INDEX = GROUP[2:0];
       wire        product_lane = product_lanes && (GROUP < GROUPS);
       wire [2:0]  row_k = (GROUPS == 2) ? {ptag_k[MEM_LATENCY][1:0], GROUP_INDEX[0]} : ptag_k[MEM_LATENCY];
       wire [31:0] bold = bas_rdata[32*FIELD +: 32];

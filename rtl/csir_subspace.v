@@ -190,14 +190,14 @@ module csir_subspace #(
   wire [1:0] block_j = bin_j[4:3];
   wire       upper = (block_j >= block_i);
   wire [3:0] storage = upper ? block_of(block_i, block_j) : block_of(block_j, block_i);
-  wire [4:0] second_i = bin_i + 5'd1;
+  wire [2:0] second_row = bin_i[2:0] + 3'd1;
 
   // The first group reads a row at the start of each group of four upper
   // entries and at every entry below; the second group reads its own upper
   // row one cycle later.
   wire first_read = !upper || (bin_j[1:0] == 2'd0);
   wire second_read = (GROUPS == 2) && upper && (bin_j[1:0] == 2'd1);
-  wire [2:0] read_row = upper ? (second_read ? second_i[2:0] : bin_i[2:0]) : bin_j[2:0];
+  wire [2:0] read_row = upper ? (second_read ? second_row : bin_i[2:0]) : bin_j[2:0];
   wire       read_column = upper ? bin_j[2] : bin_i[2];
 
   assign cov_ce = issuing && (first_read || second_read);

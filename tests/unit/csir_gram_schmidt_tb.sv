@@ -187,8 +187,11 @@ module csir_gram_schmidt_tb;
     end
   end
 
+  // W changes on the falling edge: Verilator lets a gated register see a
+  // value that the bench drives on the same rising edge.
   task automatic load_w(input int vector, input int flip);
     for (int r = 0; r < 64; r++) begin
+      @(negedge clk);
       gs_w_valid <= 1'b1;
       gs_w_bin <= r[5:1];
       gs_w_half <= r[0];
@@ -197,12 +200,13 @@ module csir_gram_schmidt_tb;
         gs_w_data[70] <= !w_rows[64*vector + r][70];
         $display("corrupting W row 21 of vector %0d", vector);
       end
-      @(posedge clk);
     end
+    @(negedge clk);
     gs_w_valid <= 1'b0;
     gs_w_bin <= 5'd0;
     gs_w_half <= 1'b0;
     gs_w_data <= 128'd0;
+    @(posedge clk);
   endtask
 
   // Q through the read port, bins in a scrambled order, data one cycle after the bin
