@@ -314,7 +314,7 @@ module csir_gram_schmidt #(
   wire norm_accept = candidate ? ((norm_value[39:28] != 12'd0) || (attempt == 5'd31)) : (norm_value != 26'd0);
   wire verdict_reject = norm_check && !norm_accept;
   wire rsq_result = rsq_armed && (rsq_timer == 4'd0);
-  wire scale_go = rsq_armed && (rsq_timer == 4'd2) && !verdict_reject;
+  wire scale_go = rsq_armed && (rsq_timer == 4'd1);
   wire [4:0] next_attempt = candidate ? attempt + 5'd1 : 5'd0;
   wire [4:0] replace_source = {2'd0, column_k} + next_attempt;
   wire       chain_next = (mode == MODE_REPLACE) && (slot_phase[0] == PHASE_COOL) && (slot_timer[0] == 3'd0)
@@ -549,7 +549,13 @@ module csir_gram_schmidt #(
   wire [32*LANES-1:0] rom_v;
   wire [LANES-1:0]    lane_in_range;
 
-  reg [31:0] negative_p [0:3];
+  reg  [39:0] dot_sum_i [0:3];
+  reg  [39:0] dot_sum_q [0:3];
+
+  // -p of the slot, from its rounded dot product
+  wire [15:0] update_p_i = sat16(dot_sum_i[issue_slot][39:15]);
+  wire [15:0] update_p_q = sat16(dot_sum_q[issue_slot][39:15]);
+  wire [31:0] negative_p = {16'd0 - update_p_q, 16'd0 - update_p_i};
 
   wire [5:0] read_v_index = {3'd0, issue_v} * BATCH_COUNT + {3'd0, issue_batch};
   wire [5:0] read_q_index = {3'd0, issue_q} * BATCH_COUNT + {3'd0, issue_batch};
@@ -610,7 +616,7 @@ module csir_gram_schmidt #(
             lane_b[32*index +: 32] <= 32'd0;
             preload_v[32*index +: 32] <= 32'd0;
           end else if (issue_update) begin
-            lane_a[32*index +: 32] <= issue_zero ? 32'd0 : negative_p[issue_slot];
+            lane_a[32*index +: 32] <= issue_zero ? 32'd0 : negative_p;
             lane_b[32*index +: 32] <= read_q[32*index +: 32];
             preload_v[32*index +: 32] <= issue_rom ? rom_v[32*index +: 32] : read_v[32*index +: 32];
           end else begin
@@ -682,30 +688,23 @@ module csir_gram_schmidt #(
   end
 
   // dot products: the tree sums a batch, our own adder sums the batches
-  reg  [39:0] dot_sum_i [0:3];
-  reg  [39:0] dot_sum_q [0:3];
-
   wire        dot_result = tag_valid[7] && !tag_update[7];
   wire [1:0]  dot_slot = tag_slot[7];
   wire [39:0] dot_base_i = tag_first[7] ? HALF_LSB15 : dot_sum_i[dot_slot];
   wire [39:0] dot_base_q = tag_first[7] ? HALF_LSB15 : dot_sum_q[dot_slot];
   wire [39:0] dot_next_i = dot_base_i + tree_sum_i[39:0];
   wire [39:0] dot_next_q = dot_base_q + tree_sum_q[39:0];
-  wire [15:0] p_i = sat16(dot_next_i[39:15]);
-  wire [15:0] p_q = sat16(dot_next_q[39:15]);
 
   always @(posedge clk) begin
     if (dot_result) begin
       dot_sum_i[dot_slot] <= dot_next_i;
       dot_sum_q[dot_slot] <= dot_next_q;
-      if (tag_last[7]) begin
-        negative_p[dot_slot] <= {16'd0 - p_q, 16'd0 - p_i};
-      end
     end
   end
 
   // updated entries: rounded at stage 5, written and squared at stage 6
   reg  [32*LANES-1:0] update_value;
+  reg  [32*LANES-1:0] square_value;
   wire [LANES-1:0]    tag_in_range;
 
   generate
@@ -717,10 +716,13 @@ module csir_gram_schmidt #(
 
       always @(posedge clk) begin
         if (tag_valid[5] && tag_update[5]) begin
+          // The squarers take a copy, so the write buses do not load it.
           if (tag_in_range[lane]) begin
             update_value[32*lane +: 32] <= {sat16(lane_acc_q[40*lane + 15 +: 25]), sat16(lane_acc_i[40*lane + 15 +: 25])};
+            square_value[32*lane +: 32] <= {sat16(lane_acc_q[40*lane + 15 +: 25]), sat16(lane_acc_i[40*lane + 15 +: 25])};
           end else begin
             update_value[32*lane +: 32] <= 32'd0;
+            square_value[32*lane +: 32] <= 32'd0;
           end
         end
       end
@@ -743,8 +745,8 @@ module csir_gram_schmidt #(
   always @(posedge clk) begin
     if (tag_valid[6] && tag_update[6]) begin
       for (index = 0; index < LANES; index = index + 1) begin
-        square[2*index] <= $signed(update_value[32*index +: 16]) * $signed(update_value[32*index +: 16]);
-        square[2*index+1] <= $signed(update_value[32*index + 16 +: 16]) * $signed(update_value[32*index + 16 +: 16]);
+        square[2*index] <= $signed(square_value[32*index +: 16]) * $signed(square_value[32*index +: 16]);
+        square[2*index+1] <= $signed(square_value[32*index + 16 +: 16]) * $signed(square_value[32*index + 16 +: 16]);
       end
     end
     if (tag_valid[7] && tag_update[7]) begin
@@ -864,17 +866,20 @@ module csir_gram_schmidt #(
     end
   end
 
-  wire [14:0] multiplier = rsq_result ? rsq_m[14:0] : scale_m;
-  wire [4:0]  shift_now = rsq_result ? rsq_k[4:0] : scale_s;
-  wire [31:0] round_half = (shift_now == 5'd0) ? 32'd0 : (32'd1 << (shift_now - 5'd1));
-
   always @(posedge clk) begin
-    product_i <= $signed(scale_v[15:0]) * $signed({1'b0, multiplier}) + $signed(round_half);
-    product_q <= $signed(scale_v[31:16]) * $signed({1'b0, multiplier}) + $signed(round_half);
+    product_i <= $signed(scale_v[15:0]) * $signed({1'b0, scale_m});
+    product_q <= $signed(scale_v[31:16]) * $signed({1'b0, scale_m});
   end
 
-  wire signed [31:0] shifted_i = product_i >>> scale_s;
-  wire signed [31:0] shifted_q = product_q >>> scale_s;
+  // rnd(x, s) = ((x >> (s - 1)) + 1) >> 1, so the rounding needs no adder
+  // in the multiply stage
+  wire [4:0]         shift_less = scale_s - 5'd1;
+  wire signed [31:0] halved_i = product_i >>> shift_less;
+  wire signed [31:0] halved_q = product_q >>> shift_less;
+  wire signed [31:0] rounded_i = (halved_i + 32'sd1) >>> 1;
+  wire signed [31:0] rounded_q = (halved_q + 32'sd1) >>> 1;
+  wire signed [31:0] shifted_i = (scale_s == 5'd0) ? product_i : rounded_i;
+  wire signed [31:0] shifted_q = (scale_s == 5'd0) ? product_q : rounded_q;
 
   always @(posedge clk) begin
     scale_value <= {sat16_wide(shifted_q), sat16_wide(shifted_i)};

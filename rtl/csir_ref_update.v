@@ -289,11 +289,24 @@ module csir_ref_update #(
 
   // ---------------------------------------------------------------------------
   // the bin of each product read, for the Q read port
-  reg [4:0] bnew_bin [1:2];
+  reg [4:0] bnew_bin;
 
   always @(posedge clk) begin
-    bnew_bin[1] <= product_bin;
-    bnew_bin[2] <= bnew_bin[1];
+    bnew_bin <= product_bin;
+  end
+
+  // The entries of Q are taken into registers as they arrive, a cycle before
+  // Bold, so the read port's multiplexers end there.
+  reg  [31:0] bnew_entry [0:1];
+  wire [2:0]  bnew_k [0:1];
+
+  assign bnew_k[0] = (GROUPS == 2) ? {ptag_k[MEM_LATENCY-1][1:0], 1'b0} : ptag_k[MEM_LATENCY-1];
+  assign bnew_k[1] = {ptag_k[MEM_LATENCY-1][1:0], 1'b1};
+
+  always @(posedge clk) begin
+    for (index = 0; index < GROUPS; index = index + 1) begin
+      bnew_entry[index] <= q_rd_data[32*bnew_k[index] +: 32];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -327,8 +340,8 @@ module csir_ref_update #(
   always @(posedge clk) begin
     if (!rst_n) begin
       q_rd_bin <= 5'd0;
-    end else if (ptag_valid[2]) begin
-      q_rd_bin <= bnew_bin[2];
+    end else if (ptag_valid[1]) begin
+      q_rd_bin <= bnew_bin;
     end else if (copy_issue) begin
       q_rd_bin <= copy_row[5:1];
     end else begin
@@ -387,11 +400,9 @@ module csir_ref_update #(
       localparam [3:0] LANE_COUNT = LANES[3:0];
       localparam integer GROUP = lane / 4;
       localparam integer FIELD = lane % 4;
-      localparam [2:0] GROUP_INDEX = GROUP[2:0];
       wire        product_lane = product_lanes && (GROUP < GROUPS);
-      wire [2:0]  row_k = (GROUPS == 2) ? {ptag_k[MEM_LATENCY][1:0], GROUP_INDEX[0]} : ptag_k[MEM_LATENCY];
       wire [31:0] bold = bas_rdata[32*FIELD +: 32];
-      wire [31:0] bnew = q_rd_data[32*row_k +: 32];
+      wire [31:0] bnew = bnew_entry[GROUP % 2];
       wire [3:0]  output_k = {2'd0, tick_chunk} * LANE_COUNT + LANE_INDEX;
       wire [31:0] m_value = (output_k < 4'd8) ? m_entry[{output_k[2:0], tick_op}] : 32'd0;
       wire        first = product_lane ? ptag_first[MEM_LATENCY] : (tick_op == 3'd0);

@@ -17,6 +17,8 @@ module csir_ref_update_tb;
   // engine ports
   reg          start = 1'b0;
   wire         done;
+  wire [4:0]   q_rd_bin;
+  wire [255:0] q_rd_data;
 
   wire [LANES-1:0]    lane_valid;
   wire [2*LANES-1:0]  lane_op;
@@ -124,10 +126,9 @@ module csir_ref_update_tb;
   endgenerate
 
   // Q as the Gram-Schmidt engine's read port gives it: the bin is registered
-  wire [4:0]   q_rd_bin;
   reg  [255:0] q_file [0:31];
   reg  [4:0]   q_bin_held = 5'd0;
-  wire [255:0] q_rd_data = q_file[q_bin_held];
+  assign q_rd_data = q_file[q_bin_held];
 
   always @(posedge clk) begin
     q_bin_held <= q_rd_bin;
