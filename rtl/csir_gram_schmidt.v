@@ -704,25 +704,35 @@ module csir_gram_schmidt #(
 
   // updated entries: rounded at stage 5, written and squared at stage 6
   reg  [32*LANES-1:0] update_value;
-  reg  [32*LANES-1:0] square_value;
+  reg  [30*LANES-1:0] square_value;
   wire [LANES-1:0]    tag_in_range;
+
+  function [14:0] magnitude;
+    input [15:0] value;
+    begin
+      magnitude = value[15] ? (15'd0 - value[14:0]) : value[14:0];
+    end
+  endfunction
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_update
       localparam [5:0] LANE_INDEX = lane;
-      wire [5:0] bin_wide = {3'd0, tag_batch[5]} * LANE_COUNT + LANE_INDEX;
+      wire [5:0]  bin_wide = {3'd0, tag_batch[5]} * LANE_COUNT + LANE_INDEX;
+      wire [15:0] rounded_i = sat16(lane_acc_i[40*lane + 15 +: 25]);
+      wire [15:0] rounded_q = sat16(lane_acc_q[40*lane + 15 +: 25]);
 
       assign tag_in_range[lane] = (bin_wide < 6'd32);
 
+      // The squarers take magnitudes of their own, so the write buses do not
+      // load these registers and the squares are unsigned.
       always @(posedge clk) begin
         if (tag_valid[5] && tag_update[5]) begin
-          // The squarers take a copy, so the write buses do not load it.
           if (tag_in_range[lane]) begin
-            update_value[32*lane +: 32] <= {sat16(lane_acc_q[40*lane + 15 +: 25]), sat16(lane_acc_i[40*lane + 15 +: 25])};
-            square_value[32*lane +: 32] <= {sat16(lane_acc_q[40*lane + 15 +: 25]), sat16(lane_acc_i[40*lane + 15 +: 25])};
+            update_value[32*lane +: 32] <= {rounded_q, rounded_i};
+            square_value[30*lane +: 30] <= {magnitude(rounded_q), magnitude(rounded_i)};
           end else begin
             update_value[32*lane +: 32] <= 32'd0;
-            square_value[32*lane +: 32] <= 32'd0;
+            square_value[30*lane +: 30] <= 30'd0;
           end
         end
       end
@@ -730,13 +740,13 @@ module csir_gram_schmidt #(
   endgenerate
 
   // norm on our own squarers
-  reg  [31:0] square [0:2*LANES-1];
+  reg  [29:0] square [0:2*LANES-1];
   reg  [39:0] square_total;
 
   always @(*) begin
     square_total = 40'd0;
     for (index = 0; index < 2 * LANES; index = index + 1) begin
-      square_total = square_total + {8'd0, square[index]};
+      square_total = square_total + {10'd0, square[index]};
     end
   end
 
@@ -745,8 +755,8 @@ module csir_gram_schmidt #(
   always @(posedge clk) begin
     if (tag_valid[6] && tag_update[6]) begin
       for (index = 0; index < LANES; index = index + 1) begin
-        square[2*index] <= $signed(square_value[32*index +: 16]) * $signed(square_value[32*index +: 16]);
-        square[2*index+1] <= $signed(square_value[32*index + 16 +: 16]) * $signed(square_value[32*index + 16 +: 16]);
+        square[2*index] <= square_value[30*index +: 15] * square_value[30*index +: 15];
+        square[2*index+1] <= square_value[30*index + 15 +: 15] * square_value[30*index + 15 +: 15];
       end
     end
     if (tag_valid[7] && tag_update[7]) begin
@@ -797,7 +807,8 @@ module csir_gram_schmidt #(
   reg  [5:2] scale_stage_valid;
   reg  [31:0] scale_v;
   reg  [14:0] scale_m;
-  reg  [4:0]  scale_s;
+  reg  [4:0]  shift_less;
+  reg         shift_none;
   reg  signed [31:0] product_i;
   reg  signed [31:0] product_q;
   reg  [31:0] scale_value;
@@ -862,7 +873,8 @@ module csir_gram_schmidt #(
   always @(posedge clk) begin
     if (rsq_result) begin
       scale_m <= rsq_m[14:0];
-      scale_s <= rsq_k[4:0];
+      shift_less <= rsq_k[4:0] - 5'd1;
+      shift_none <= (rsq_k[4:0] == 5'd0);
     end
   end
 
@@ -873,13 +885,12 @@ module csir_gram_schmidt #(
 
   // rnd(x, s) = ((x >> (s - 1)) + 1) >> 1, so the rounding needs no adder
   // in the multiply stage
-  wire [4:0]         shift_less = scale_s - 5'd1;
   wire signed [31:0] halved_i = product_i >>> shift_less;
   wire signed [31:0] halved_q = product_q >>> shift_less;
   wire signed [31:0] rounded_i = (halved_i + 32'sd1) >>> 1;
   wire signed [31:0] rounded_q = (halved_q + 32'sd1) >>> 1;
-  wire signed [31:0] shifted_i = (scale_s == 5'd0) ? product_i : rounded_i;
-  wire signed [31:0] shifted_q = (scale_s == 5'd0) ? product_q : rounded_q;
+  wire signed [31:0] shifted_i = shift_none ? product_i : rounded_i;
+  wire signed [31:0] shifted_q = shift_none ? product_q : rounded_q;
 
   always @(posedge clk) begin
     scale_value <= {sat16_wide(shifted_q), sat16_wide(shifted_i)};
