@@ -1,6 +1,6 @@
-// Fits one hop to the user's basis, whose 16 rows of the hop's bins are read
-// from the basis memory at the start. The Gram matrix is built on all lanes and
-// factored on lane 0 with one reciprocal square root per pivot, and the first
+// Fits one hop to the user's basis. The Gram matrix is built on lanes 0..3 from
+// basis rows streamed out of the basis memory and factored on lane 0 with one
+// reciprocal square root per pivot, and the first
 // group's right-hand sides fill the pivots' latency. The antennas then pass
 // through the lanes in groups of LANES, one antenna per lane, for right-hand
 // side, substitution, rho against the old reference and the write-back of cq
@@ -11,7 +11,6 @@ module csir_fit #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
-  input  wire                scan_en,
   input  wire                start,
   output reg                 done,
   output reg  [39:0]         rho_i,
@@ -75,17 +74,12 @@ module csir_fit #(
 );
 
   localparam integer GROUPS = (64 + LANES - 1) / LANES;
-  localparam integer GRAM_PASSES = (8 + LANES - 1) / LANES;
   localparam integer LOAD_CYCLES = 2 * LANES + 3;
   localparam integer READ_CYCLES = 2 * LANES;
   localparam integer GROUP_FINAL = GROUPS - 1;
-  localparam integer GRAM_FINAL = GRAM_PASSES - 1;
-  localparam integer FIRST_ROWS = (LANES >= 8) ? 7 : LANES - 1;
   localparam [5:0] LOAD_LAST = LOAD_CYCLES[5:0];
   localparam [5:0] READ_STEPS = READ_CYCLES[5:0];
   localparam [4:0] GROUP_LAST = GROUP_FINAL[4:0];
-  localparam [1:0] GRAM_PASS_LAST = GRAM_FINAL[1:0];
-  localparam [2:0] FIRST_PASS_LAST = FIRST_ROWS[2:0];
   localparam [6:0] GROUP_STRIDE = LANES[6:0];
 
   // operation kinds
@@ -112,7 +106,6 @@ module csir_fit #(
   localparam [2:0] P_CHOL = 3'd3;
   localparam [2:0] P_GROUP = 3'd4;
   localparam [2:0] P_FLUSH = 3'd5;
-  localparam [2:0] P_FILL = 3'd6;
 
   // Cholesky steps
   localparam [2:0] C_PIVOT = 3'd0;
@@ -304,15 +297,17 @@ module csir_fit #(
   reg        ref_valid;
   reg [15:0] eps;
 
-  // The Gram phase starts so that its first operation reaches the lanes
-  // in the cycle after the last basis row has arrived.
-  localparam [4:0] FILL_LAST = 5'd16;
-
-  // generator counters
-  reg [4:0] fill_count;
-  reg [1:0] gram_pass;
+  // Gram read counters, chain (row k, half g) over the hop's eight bins
+  reg       gram_pass;
   reg [2:0] gram_row;
   reg [2:0] gram_bin;
+  reg       gram_second;
+  reg       gram_op;
+  reg       gram_op_pass;
+  reg [2:0] gram_op_row;
+  reg [2:0] gram_op_bin;
+
+  // generator counters
   reg [2:0] chol_step;
   reg [2:0] chol_col;
   reg [2:0] chol_row;
@@ -458,6 +453,115 @@ module csir_fit #(
   wire capture_slot = d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE));
   wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last;
 
+  // B_h from the basis memory. Bin n of the hop is in the user's rows
+  // 16h + 2n (columns 0..3) and 16h + 2n + 1 (columns 4..7). Each Gram
+  // operation reaches the lanes with the row that it reads. A chain of row k
+  // in 0..3 against columns 4..7 first reads the row of B[n][k] and keeps
+  // that entry.
+  wire gram_cross = gram_pass && !gram_row[2];
+  wire gram_issue = (phase == P_GRAM);
+  wire gram_half = gram_cross ? gram_second : gram_pass;
+
+  reg [2:0]  gram_keep;
+  reg [1:0]  gram_keep_entry [0:2];
+  reg [31:0] gram_entry;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      gram_op <= 1'b0;
+      gram_keep <= 3'd0;
+    end else begin
+      gram_op <= gram_issue && (!gram_cross || gram_second);
+      gram_keep <= {gram_keep[1:0], gram_issue && gram_cross && !gram_second};
+    end
+  end
+
+  always @(posedge clk) begin
+    gram_op_pass <= gram_pass;
+    gram_op_row <= gram_row;
+    gram_op_bin <= gram_bin;
+    gram_keep_entry[0] <= gram_row[1:0];
+    gram_keep_entry[1] <= gram_keep_entry[0];
+    gram_keep_entry[2] <= gram_keep_entry[1];
+    if (gram_keep[2]) begin
+      gram_entry <= bas_rdata[32*gram_keep_entry[2] +: 32];
+    end
+  end
+
+  // Every group's right-hand sides take B[n][col] for col 0..7 and n 0..7
+  // in that order, so a prefetch of four entries reads ahead of them.
+  localparam [4:0] RHS_GROUP_LAST = GROUP_FINAL[4:0];
+
+  reg        rhs_reading;
+  reg [2:0]  rhs_col;
+  reg [2:0]  rhs_bin;
+  reg [4:0]  rhs_group;
+  reg [2:0]  rhs_tag;
+  reg [1:0]  rhs_tag_entry [0:2];
+  reg [31:0] rhs_entries [0:3];
+  reg [1:0]  rhs_write;
+  reg [1:0]  rhs_read;
+  reg [2:0]  rhs_stored;
+
+  wire [2:0] rhs_flight = {2'd0, rhs_tag[0]} + {2'd0, rhs_tag[1]} + {2'd0, rhs_tag[2]};
+  wire       rhs_arrive = rhs_tag[2];
+  wire       rhs_pop = op1_valid && (op1_kind == K_RHS);
+  wire       rhs_issue = rhs_reading && (((rhs_stored + rhs_flight) - {2'd0, rhs_pop}) < 3'd4);
+  wire [2:0] rhs_stored_next = (rhs_stored + {2'd0, rhs_arrive}) - {2'd0, rhs_pop};
+  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && (gram_bin == 3'd7);
+
+  always @(posedge clk) begin
+    if (!rst_n || (start && (phase == P_IDLE))) begin
+      rhs_reading <= 1'b0;
+      rhs_tag <= 3'd0;
+      rhs_write <= 2'd0;
+      rhs_read <= 2'd0;
+      rhs_stored <= 3'd0;
+    end else begin
+      rhs_tag <= {rhs_tag[1:0], rhs_issue};
+      if (rhs_start) begin
+        rhs_reading <= 1'b1;
+      end else if (rhs_issue && (rhs_bin == 3'd7) && (rhs_col == 3'd7) && (rhs_group == RHS_GROUP_LAST)) begin
+        rhs_reading <= 1'b0;
+      end
+      if (rhs_arrive) begin
+        rhs_write <= rhs_write + 2'd1;
+      end
+      if (rhs_pop) begin
+        rhs_read <= rhs_read + 2'd1;
+      end
+      rhs_stored <= rhs_stored_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rhs_start) begin
+      rhs_col <= 3'd0;
+      rhs_bin <= 3'd0;
+      rhs_group <= 5'd0;
+    end else if (rhs_issue) begin
+      rhs_bin <= rhs_bin + 3'd1;
+      if (rhs_bin == 3'd7) begin
+        rhs_col <= rhs_col + 3'd1;
+        if (rhs_col == 3'd7) begin
+          rhs_group <= rhs_group + 5'd1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    rhs_tag_entry[0] <= rhs_col[1:0];
+    rhs_tag_entry[1] <= rhs_tag_entry[0];
+    rhs_tag_entry[2] <= rhs_tag_entry[1];
+    if (rhs_arrive) begin
+      rhs_entries[rhs_write] <= bas_rdata[32*rhs_tag_entry[2] +: 32];
+    end
+  end
+
+  assign bas_ce = gram_issue || rhs_issue;
+  assign bas_addr = gram_issue ? {2'b00, hop, gram_bin, gram_half} : rhs_issue ? {2'b00, hop, rhs_bin, rhs_col[2]} : 8'd0;
+
   // Scoreboard. A value is waited for while its latest producer is at the
   // lanes or one stage back. Two stages back it returns in the cycle the
   // waiting operation would issue, which then takes it from the rounding.
@@ -512,6 +616,9 @@ module csir_fit #(
       K_SCALE: begin
         op0_ready = !slot_busy(op0_aslot) && recip_valid[op0_col];
       end
+      K_RHS: begin
+        op0_ready = (rhs_stored_next != 3'd0);
+      end
       default: begin
         op0_ready = 1'b1;
       end
@@ -522,7 +629,7 @@ module csir_fit #(
   wire op0_load = !op0_valid || op0_take;
   wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_rho && !d5_rho;
 
-  wire [2:0] gram_row_last = (gram_pass == 2'd0) ? FIRST_PASS_LAST : 3'd7;
+  wire [2:0] gram_row_last = gram_pass ? 3'd7 : 3'd3;
   wire [2:0] chain_last = chol_col;
   wire [2:0] chol_term = chol_index - 3'd1;
 
@@ -549,7 +656,7 @@ module csir_fit #(
     gen_row = 3'd0;
     gen_col = 3'd0;
     gen_index = 3'd0;
-    gen_pass = gram_pass;
+    gen_pass = {1'b0, gram_op_pass};
     gen_conj = 1'b0;
     gen_direct = 1'b0;
     gen_aslot = 5'd0;
@@ -557,13 +664,13 @@ module csir_fit #(
     gen_dslot = 5'd0;
     block_end = 1'b0;
     case (phase)
-      P_GRAM: begin
-        gen_valid = 1'b1;
+      P_GRAM, P_GRAM_DRAIN: begin
+        gen_valid = gram_op;
         gen_kind = K_GRAM;
-        gen_col = gram_row;
-        gen_index = gram_bin;
-        gen_first = (gram_bin == 3'd0);
-        gen_last = (gram_bin == 3'd7);
+        gen_col = gram_op_row;
+        gen_index = gram_op_bin;
+        gen_first = (gram_op_bin == 3'd0);
+        gen_last = (gram_op_bin == 3'd7);
       end
       P_CHOL: begin
         case (chol_step)
@@ -691,25 +798,24 @@ module csir_fit #(
       case (phase)
         P_IDLE: begin
           if (start) begin
-            phase <= P_FILL;
-          end
-        end
-        P_FILL: begin
-          if (fill_count == FILL_LAST) begin
             phase <= P_GRAM;
-            gram_pass <= 2'd0;
+            gram_pass <= 1'b0;
             gram_row <= 3'd0;
             gram_bin <= 3'd0;
+            gram_second <= 1'b0;
           end
         end
         P_GRAM: begin
-          if (gen_take) begin
+          if (gram_cross && !gram_second) begin
+            gram_second <= 1'b1;
+          end else begin
+            gram_second <= 1'b0;
             gram_bin <= gram_bin + 3'd1;
             if (gram_bin == 3'd7) begin
               if (gram_row == gram_row_last) begin
                 gram_row <= 3'd0;
-                gram_pass <= gram_pass + 2'd1;
-                if (gram_pass == GRAM_PASS_LAST) begin
+                gram_pass <= 1'b1;
+                if (gram_pass) begin
                   phase <= P_GRAM_DRAIN;
                 end
               end else begin
@@ -719,7 +825,7 @@ module csir_fit #(
           end
         end
         P_GRAM_DRAIN: begin
-          if (pipe_empty) begin
+          if (pipe_empty && !gram_op) begin
             phase <= P_CHOL;
             chol_step <= C_PIVOT;
             chol_col <= 3'd0;
@@ -948,65 +1054,6 @@ module csir_fit #(
     d3_dslot <= d2_dslot;
   end
 
-  // B_h from the basis memory. Bin j of the hop is in the user's rows
-  // 16h + 2j (columns 0..3) and 16h + 2j + 1 (columns 4..7). The 16 rows are
-  // read once at the start into two rings of eight bins, which turn by one
-  // bin for every Gram or right-hand-side operation at the lanes. Each such
-  // chain takes bins 0..7 in order, so the ring head always holds the bin of
-  // the operation at the lanes and no read mux is needed.
-  reg [2:0]    fill_tag;
-  reg [2:0]    fill_high;
-  reg [1023:0] ring_low;
-  reg [1023:0] ring_high;
-
-  wire fill_issue = (phase == P_FILL) && !fill_count[4];
-
-  assign bas_ce = fill_issue;
-  assign bas_addr = fill_issue ? {2'b00, hop, fill_count[3:0]} : 8'd0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      fill_tag <= 3'd0;
-    end else begin
-      fill_tag <= {fill_tag[1:0], fill_issue};
-    end
-  end
-
-  always @(posedge clk) begin
-    fill_count <= (phase == P_FILL) ? fill_count + 5'd1 : 5'd0;
-    fill_high <= {fill_high[1:0], fill_count[0]};
-  end
-
-  wire ring_turn = op1_valid && ((op1_kind == K_GRAM) || (op1_kind == K_RHS));
-  wire ring_low_en = (fill_tag[2] && !fill_high[2]) || ring_turn;
-  wire ring_high_en = (fill_tag[2] && fill_high[2]) || ring_turn;
-  wire ring_low_clk;
-  wire ring_high_clk;
-
-  csir_clock_gate u_ring_low_gate (
-    .CLK  (clk),
-    .ENA  (ring_low_en),
-    .SE   (scan_en),
-    .GCLK (ring_low_clk)
-  );
-
-  csir_clock_gate u_ring_high_gate (
-    .CLK  (clk),
-    .ENA  (ring_high_en),
-    .SE   (scan_en),
-    .GCLK (ring_high_clk)
-  );
-
-  always @(posedge ring_low_clk) begin
-    ring_low <= {(ring_turn ? ring_low[127:0] : bas_rdata), ring_low[1023:128]};
-  end
-
-  always @(posedge ring_high_clk) begin
-    ring_high <= {(ring_turn ? ring_high[127:0] : bas_rdata), ring_high[1023:128]};
-  end
-
-  wire [255:0] basis_bin = {ring_high[127:0], ring_low[127:0]};
-
   // lane commands
   reg [31:0] entry_b;
   reg [31:0] slot_a;
@@ -1016,7 +1063,7 @@ module csir_fit #(
   reg [31:0] state_index;
 
   always @(*) begin
-    entry_b = basis_bin[32*op1_col +: 32];
+    entry_b = rhs_entries[rhs_read];
     slot_a = slot[op1_aslot];
     slot_b = slot[op1_bslot];
     slot_b_neg = {negate16(slot_b[31:16]), negate16(slot_b[15:0])};
@@ -1032,15 +1079,13 @@ module csir_fit #(
         state_index = op1_forward ? result[l] : state[l][32*op1_index +: 32];
         case (op1_kind)
           K_GRAM: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-            if (op1_pass == 2'd0) begin
-              lane_a[32*l +: 32] = basis_bin[32*l +: 32];
-            end else if (l + LANES < 8) begin
-              lane_a[32*l +: 32] = basis_bin[32*(l + LANES) +: 32];
+            if (l < 4) begin
+              lane_valid[l] = 1'b1;
+              lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
+              lane_a[32*l +: 32] = bas_rdata[32*l +: 32];
+              lane_b[32*l +: 32] = (op1_pass[0] && !op1_col[2]) ? gram_entry : bas_rdata[32*op1_col[1:0] +: 32];
+              lane_conj[l] = 1'b1;
             end
-            lane_b[32*l +: 32] = entry_b;
-            lane_conj[l] = 1'b1;
           end
           K_CHAIN: begin
             if (l == 0) begin
@@ -1110,14 +1155,14 @@ module csir_fit #(
     for (position = 0; position < 28; position = position + 1) begin : g_slot
       localparam integer ROW = (position >= 21) ? 7 : (position >= 15) ? 6 : (position >= 10) ? 5 : (position >= 6) ? 4 : (position >= 3) ? 3 : (position >= 1) ? 2 : 1;
       localparam integer COL_VALUE = position - ROW * (ROW - 1) / 2;
-      localparam integer PASS_VALUE = ROW / LANES;
+      localparam integer PASS_VALUE = ROW / 4;
       localparam [2:0] COL = COL_VALUE[2:0];
       localparam [1:0] PASS = PASS_VALUE[1:0];
       localparam [4:0] INDEX = position;
 
       always @(posedge clk) begin
         if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
-          slot[position] <= result[ROW % LANES];
+          slot[position] <= result[ROW % 4];
         end else if (capture_slot && (d3_dslot == INDEX)) begin
           slot[position] <= result[0];
         end
@@ -1125,13 +1170,13 @@ module csir_fit #(
     end
 
     for (position = 0; position < 8; position = position + 1) begin : g_diag
-      localparam integer PASS_VALUE = position / LANES;
+      localparam integer PASS_VALUE = position / 4;
       localparam [2:0] COL = position;
       localparam [1:0] PASS = PASS_VALUE[1:0];
 
       always @(posedge clk) begin
         if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
-          diag[position] <= result[position % LANES][15:0];
+          diag[position] <= result[position % 4][15:0];
         end
       end
     end
