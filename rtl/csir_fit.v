@@ -329,7 +329,6 @@ module csir_fit #(
   reg [2:0] gen_index;
   reg [1:0] gen_pass;
   reg       gen_conj;
-  reg       gen_direct;
   reg [4:0] gen_aslot;
   reg [4:0] gen_bslot;
   reg [4:0] gen_dslot;
@@ -345,7 +344,6 @@ module csir_fit #(
   reg [2:0] op0_index;
   reg [1:0] op0_pass;
   reg       op0_conj;
-  reg       op0_direct;
   reg [4:0] op0_aslot;
   reg [4:0] op0_bslot;
   reg [4:0] op0_dslot;
@@ -362,11 +360,9 @@ module csir_fit #(
   reg [2:0]  op1_index;
   reg [1:0]  op1_pass;
   reg        op1_conj;
-  reg        op1_direct;
   reg [4:0]  op1_aslot;
   reg [4:0]  op1_bslot;
   reg [4:0]  op1_dslot;
-  reg [31:0] op1_preload;
 
   // operations on their way back from the lanes
   reg       d1_valid;
@@ -401,7 +397,6 @@ module csir_fit #(
 
   // per-lane antenna state: z, then u, then c, in place
   reg [255:0] state [0:LANES-1];
-  reg [31:0]  partial [0:LANES-1];
   reg [191:0] sample [0:LANES-1];
 
   // loader
@@ -447,8 +442,9 @@ module csir_fit #(
     end
   endgenerate
 
-  wire capture_state = d3_valid && (((d3_kind == K_RHS) && d3_last) || (d3_kind == K_MULT));
-  wire capture_partial = d3_valid && (d3_kind == K_SUB) && d3_last;
+  // The t of a substitution step replaces z or u in the antenna state, and
+  // the step's multiplication then replaces t.
+  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB)) && d3_last) || (d3_kind == K_MULT));
   wire capture_pivot = d3_valid && (d3_kind == K_CHAIN) && d3_last && (d3_row == d3_col);
   wire capture_slot = d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE));
   wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last;
@@ -565,14 +561,12 @@ module csir_fit #(
   // Scoreboard. A value is waited for while its latest producer is at the
   // lanes or one stage back. Two stages back it returns in the cycle the
   // waiting operation would issue, which then takes it from the rounding.
-  wire       state_op1 = op1_valid && (((op1_kind == K_RHS) && op1_last) || (op1_kind == K_MULT));
-  wire       state_d1 = d1_valid && (((d1_kind == K_RHS) && d1_last) || (d1_kind == K_MULT));
-  wire       state_d2 = d2_valid && (((d2_kind == K_RHS) && d2_last) || (d2_kind == K_MULT));
+  wire       state_op1 = op1_valid && ((((op1_kind == K_RHS) || (op1_kind == K_SUB)) && op1_last) || (op1_kind == K_MULT));
+  wire       state_d1 = d1_valid && ((((d1_kind == K_RHS) || (d1_kind == K_SUB)) && d1_last) || (d1_kind == K_MULT));
+  wire       state_d2 = d2_valid && ((((d2_kind == K_RHS) || (d2_kind == K_SUB)) && d2_last) || (d2_kind == K_MULT));
   wire [7:0] state_wait = (state_op1 ? (8'd1 << op1_col) : 8'd0) | (state_d1 ? (8'd1 << d1_col) : 8'd0);
   wire [7:0] state_soon = (state_d2 ? (8'd1 << d2_col) : 8'd0) & ~state_wait;
   wire [7:0] state_ready = ~state_wait;
-  wire       partial_wait = (op1_valid && (op1_kind == K_SUB) && op1_last) || (d1_valid && (d1_kind == K_SUB) && d1_last);
-  wire       partial_next = d2_valid && (d2_kind == K_SUB) && d2_last && !partial_wait;
 
   // The factor's positions are read from their registers, so a position is
   // waited for while its producer is anywhere before the capture.
@@ -593,16 +587,7 @@ module csir_fit #(
   always @(*) begin
     op0_forward = 1'b0;
     case (op0_kind)
-      K_MULT: begin
-        if (op0_direct) begin
-          op0_forward = state_soon[op0_index];
-          op0_ready = state_ready[op0_index];
-        end else begin
-          op0_forward = partial_next;
-          op0_ready = !partial_wait;
-        end
-      end
-      K_SUB: begin
+      K_MULT, K_SUB: begin
         op0_forward = state_soon[op0_index];
         op0_ready = state_ready[op0_index];
       end
@@ -658,7 +643,6 @@ module csir_fit #(
     gen_index = 3'd0;
     gen_pass = {1'b0, gram_op_pass};
     gen_conj = 1'b0;
-    gen_direct = 1'b0;
     gen_aslot = 5'd0;
     gen_bslot = 5'd0;
     gen_dslot = 5'd0;
@@ -695,7 +679,7 @@ module csir_fit #(
             gen_first = (chol_index == 3'd0);
             gen_scale = gen_first;
             gen_last = (chol_index == chain_last);
-            gen_aslot = slot_of(chol_row, chol_term);
+            gen_aslot = gen_first ? slot_of(chol_row, chol_col) : slot_of(chol_row, chol_term);
             gen_bslot = slot_of(chol_col, chol_term);
             gen_dslot = slot_of(chol_row, chol_col);
           end
@@ -734,7 +718,6 @@ module csir_fit #(
           B_FMULT: begin
             gen_kind = K_MULT;
             gen_index = block_index;
-            gen_direct = (block_index == 3'd0);
             gen_last = 1'b1;
             block_end = 1'b1;
           end
@@ -750,7 +733,6 @@ module csir_fit #(
           B_BMULT: begin
             gen_kind = K_MULT;
             gen_index = block_index;
-            gen_direct = (block_index == 3'd7);
             gen_last = 1'b1;
             block_end = 1'b1;
           end
@@ -974,19 +956,11 @@ module csir_fit #(
       op0_index <= gen_index;
       op0_pass <= gen_pass;
       op0_conj <= gen_conj;
-      op0_direct <= gen_direct;
       op0_aslot <= gen_aslot;
       op0_bslot <= gen_bslot;
       op0_dslot <= gen_dslot;
     end
   end
-
-  // eps joins the pivot, and G[i][j] = conj(G[j][i]) is formed, on the way
-  // to the lane
-  wire [16:0] pivot_sum = {1'b0, diag[op0_col]} + {1'b0, eps};
-  wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
-  wire [31:0] gram_upper = slot[op0_dslot];
-  wire [31:0] gram_lower = {negate16(gram_upper[31:16]), gram_upper[15:0]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -1008,11 +982,9 @@ module csir_fit #(
       op1_index <= op0_index;
       op1_pass <= op0_pass;
       op1_conj <= op0_conj;
-      op1_direct <= op0_direct;
       op1_aslot <= op0_aslot;
       op1_bslot <= op0_bslot;
       op1_dslot <= op0_dslot;
-      op1_preload <= (op0_row == op0_col) ? {16'd0, pivot_value} : gram_lower;
     end
   end
 
@@ -1062,6 +1034,12 @@ module csir_fit #(
   reg [31:0] recip_b;
   reg [31:0] state_index;
 
+  // A chain starts from G << 14. On the pivot eps joins G[j][j], and below
+  // it G[i][j] is conj(G[j][i]), which the lane forms with conj_b.
+  wire [16:0] pivot_sum = {1'b0, diag[op1_col]} + {1'b0, eps};
+  wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
+  wire [31:0] chain_start = (op1_row == op1_col) ? {16'd0, pivot_value} : slot_a;
+
   always @(*) begin
     entry_b = rhs_entries[rhs_read];
     slot_a = slot[op1_aslot];
@@ -1091,9 +1069,9 @@ module csir_fit #(
             if (l == 0) begin
               lane_valid[l] = 1'b1;
               lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-              lane_a[32*l +: 32] = op1_scale ? op1_preload : slot_a;
-              lane_b[32*l +: 32] = op1_scale ? SCALE_14 : slot_b_neg;
-              lane_conj[l] = !op1_scale;
+              lane_a[32*l +: 32] = op1_scale ? SCALE_14 : slot_a;
+              lane_b[32*l +: 32] = op1_scale ? chain_start : slot_b_neg;
+              lane_conj[l] = 1'b1;
             end
           end
           K_SCALE: begin
@@ -1114,7 +1092,7 @@ module csir_fit #(
           K_MULT: begin
             lane_valid[l] = 1'b1;
             lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = (op1_direct || op1_forward) ? state_index : partial[l];
+            lane_a[32*l +: 32] = state_index;
             lane_b[32*l +: 32] = recip_b;
           end
           K_SUB: begin
@@ -1141,9 +1119,6 @@ module csir_fit #(
     for (m = 0; m < LANES; m = m + 1) begin
       if (capture_state) begin
         state[m][32*d3_col +: 32] <= result[m];
-      end
-      if (capture_partial) begin
-        partial[m] <= result[m];
       end
     end
   end

@@ -188,17 +188,12 @@ module csir_operand_router #(
     mem_bas_addr <= {hop_user[1:0], bas_addr_any[5:0]};
   end
 
-  // write data only moves with a write
+  // Write data need no load enable, because the engines drive it to zero
+  // outside their writes.
   always @(posedge clk) begin
-    if (est_we_any && !egress_rd_en) begin
-      mem_est_wdata <= est_wdata_any;
-    end
-    if (cov_we_any) begin
-      mem_cov_wdata <= cov_wdata_any;
-    end
-    if (bas_we_any) begin
-      mem_bas_wdata <= bas_wdata_any;
-    end
+    mem_est_wdata <= est_wdata_any;
+    mem_cov_wdata <= cov_wdata_any;
+    mem_bas_wdata <= bas_wdata_any;
   end
 
   // read data stage
