@@ -1,12 +1,13 @@
-// Fits one hop to the user's basis. The Gram matrix is built on all lanes and
-// factored on lane 0 with one reciprocal square root per pivot, and the first
+// Fits one hop to the user's basis. The Gram matrix is built on lanes 0..3 from
+// basis rows streamed out of the basis memory and factored on lane 0 with one
+// reciprocal square root per pivot, and the first
 // group's right-hand sides fill the pivots' latency. The antennas then pass
 // through the lanes in groups of LANES, one antenna per lane, for right-hand
 // side, substitution, rho against the old reference and the write-back of cq
 // over it. Operations issue in program order behind a small scoreboard, and an
 // operand that returns in the cycle of issue is taken from the rounding.
 module csir_fit #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire                clk,
   input  wire                rst_n,
@@ -49,12 +50,6 @@ module csir_fit #(
   input  wire [5:0]          rsq_k,
   input  wire                rsq_zero,
 
-  // basis registers
-  output wire [4:0]          breg_row_addr,
-  input  wire [255:0]        breg_row_data,
-  output wire [2:0]          breg_col_addr,
-  input  wire [1023:0]       breg_col_data,
-
   // memories
   output reg                 hop_rd_en,
   output reg  [6:0]          hop_rd_addr,
@@ -79,17 +74,12 @@ module csir_fit #(
 );
 
   localparam integer GROUPS = (64 + LANES - 1) / LANES;
-  localparam integer GRAM_PASSES = (8 + LANES - 1) / LANES;
   localparam integer LOAD_CYCLES = 2 * LANES + 3;
   localparam integer READ_CYCLES = 2 * LANES;
   localparam integer GROUP_FINAL = GROUPS - 1;
-  localparam integer GRAM_FINAL = GRAM_PASSES - 1;
-  localparam integer FIRST_ROWS = (LANES >= 8) ? 7 : LANES - 1;
   localparam [5:0] LOAD_LAST = LOAD_CYCLES[5:0];
   localparam [5:0] READ_STEPS = READ_CYCLES[5:0];
   localparam [4:0] GROUP_LAST = GROUP_FINAL[4:0];
-  localparam [1:0] GRAM_PASS_LAST = GRAM_FINAL[1:0];
-  localparam [2:0] FIRST_PASS_LAST = FIRST_ROWS[2:0];
   localparam [6:0] GROUP_STRIDE = LANES[6:0];
 
   // operation kinds
@@ -140,14 +130,11 @@ module csir_fit #(
   assign lane_pshift = {(2*LANES){1'b0}};
   assign lane_preload_i = {(40*LANES){1'b0}};
   assign lane_preload_q = {(40*LANES){1'b0}};
-  assign breg_col_addr = 3'd0;
   assign est_ce = 1'b0;
   assign est_we = 1'b0;
   assign est_addr = 8'd0;
   assign est_wdata = 192'd0;
-  assign bas_ce = 1'b0;
   assign bas_we = 1'b0;
-  assign bas_addr = 8'd0;
   assign bas_wdata = 128'd0;
 
   // packed position of L[row][col], row > col
@@ -310,10 +297,17 @@ module csir_fit #(
   reg        ref_valid;
   reg [15:0] eps;
 
-  // generator counters
-  reg [1:0] gram_pass;
+  // Gram read counters, chain (row k, half g) over the hop's eight bins
+  reg       gram_pass;
   reg [2:0] gram_row;
   reg [2:0] gram_bin;
+  reg       gram_second;
+  reg       gram_op;
+  reg       gram_op_pass;
+  reg [2:0] gram_op_row;
+  reg [2:0] gram_op_bin;
+
+  // generator counters
   reg [2:0] chol_step;
   reg [2:0] chol_col;
   reg [2:0] chol_row;
@@ -335,7 +329,6 @@ module csir_fit #(
   reg [2:0] gen_index;
   reg [1:0] gen_pass;
   reg       gen_conj;
-  reg       gen_direct;
   reg [4:0] gen_aslot;
   reg [4:0] gen_bslot;
   reg [4:0] gen_dslot;
@@ -351,7 +344,6 @@ module csir_fit #(
   reg [2:0] op0_index;
   reg [1:0] op0_pass;
   reg       op0_conj;
-  reg       op0_direct;
   reg [4:0] op0_aslot;
   reg [4:0] op0_bslot;
   reg [4:0] op0_dslot;
@@ -368,11 +360,9 @@ module csir_fit #(
   reg [2:0]  op1_index;
   reg [1:0]  op1_pass;
   reg        op1_conj;
-  reg        op1_direct;
   reg [4:0]  op1_aslot;
   reg [4:0]  op1_bslot;
   reg [4:0]  op1_dslot;
-  reg [31:0] op1_preload;
 
   // operations on their way back from the lanes
   reg       d1_valid;
@@ -407,7 +397,6 @@ module csir_fit #(
 
   // per-lane antenna state: z, then u, then c, in place
   reg [255:0] state [0:LANES-1];
-  reg [31:0]  partial [0:LANES-1];
   reg [191:0] sample [0:LANES-1];
 
   // loader
@@ -453,23 +442,131 @@ module csir_fit #(
     end
   endgenerate
 
-  wire capture_state = d3_valid && (((d3_kind == K_RHS) && d3_last) || (d3_kind == K_MULT));
-  wire capture_partial = d3_valid && (d3_kind == K_SUB) && d3_last;
+  // The t of a substitution step replaces z or u in the antenna state, and
+  // the step's multiplication then replaces t.
+  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB)) && d3_last) || (d3_kind == K_MULT));
   wire capture_pivot = d3_valid && (d3_kind == K_CHAIN) && d3_last && (d3_row == d3_col);
   wire capture_slot = d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE));
   wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last;
 
+  // B_h from the basis memory. Bin n of the hop is in the user's rows
+  // 16h + 2n (columns 0..3) and 16h + 2n + 1 (columns 4..7). Each Gram
+  // operation reaches the lanes with the row that it reads. A chain of row k
+  // in 0..3 against columns 4..7 first reads the row of B[n][k] and keeps
+  // that entry.
+  wire gram_cross = gram_pass && !gram_row[2];
+  wire gram_issue = (phase == P_GRAM);
+  wire gram_half = gram_cross ? gram_second : gram_pass;
+
+  reg [2:0]  gram_keep;
+  reg [1:0]  gram_keep_entry [0:2];
+  reg [31:0] gram_entry;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      gram_op <= 1'b0;
+      gram_keep <= 3'd0;
+    end else begin
+      gram_op <= gram_issue && (!gram_cross || gram_second);
+      gram_keep <= {gram_keep[1:0], gram_issue && gram_cross && !gram_second};
+    end
+  end
+
+  always @(posedge clk) begin
+    gram_op_pass <= gram_pass;
+    gram_op_row <= gram_row;
+    gram_op_bin <= gram_bin;
+    gram_keep_entry[0] <= gram_row[1:0];
+    gram_keep_entry[1] <= gram_keep_entry[0];
+    gram_keep_entry[2] <= gram_keep_entry[1];
+    if (gram_keep[2]) begin
+      gram_entry <= bas_rdata[32*gram_keep_entry[2] +: 32];
+    end
+  end
+
+  // Every group's right-hand sides take B[n][col] for col 0..7 and n 0..7
+  // in that order, so a prefetch of four entries reads ahead of them.
+  localparam [4:0] RHS_GROUP_LAST = GROUP_FINAL[4:0];
+
+  reg        rhs_reading;
+  reg [2:0]  rhs_col;
+  reg [2:0]  rhs_bin;
+  reg [4:0]  rhs_group;
+  reg [2:0]  rhs_tag;
+  reg [1:0]  rhs_tag_entry [0:2];
+  reg [31:0] rhs_entries [0:3];
+  reg [1:0]  rhs_write;
+  reg [1:0]  rhs_read;
+  reg [2:0]  rhs_stored;
+
+  wire [2:0] rhs_flight = {2'd0, rhs_tag[0]} + {2'd0, rhs_tag[1]} + {2'd0, rhs_tag[2]};
+  wire       rhs_arrive = rhs_tag[2];
+  wire       rhs_pop = op1_valid && (op1_kind == K_RHS);
+  wire       rhs_issue = rhs_reading && (((rhs_stored + rhs_flight) - {2'd0, rhs_pop}) < 3'd4);
+  wire [2:0] rhs_stored_next = (rhs_stored + {2'd0, rhs_arrive}) - {2'd0, rhs_pop};
+  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && (gram_bin == 3'd7);
+
+  always @(posedge clk) begin
+    if (!rst_n || (start && (phase == P_IDLE))) begin
+      rhs_reading <= 1'b0;
+      rhs_tag <= 3'd0;
+      rhs_write <= 2'd0;
+      rhs_read <= 2'd0;
+      rhs_stored <= 3'd0;
+    end else begin
+      rhs_tag <= {rhs_tag[1:0], rhs_issue};
+      if (rhs_start) begin
+        rhs_reading <= 1'b1;
+      end else if (rhs_issue && (rhs_bin == 3'd7) && (rhs_col == 3'd7) && (rhs_group == RHS_GROUP_LAST)) begin
+        rhs_reading <= 1'b0;
+      end
+      if (rhs_arrive) begin
+        rhs_write <= rhs_write + 2'd1;
+      end
+      if (rhs_pop) begin
+        rhs_read <= rhs_read + 2'd1;
+      end
+      rhs_stored <= rhs_stored_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rhs_start) begin
+      rhs_col <= 3'd0;
+      rhs_bin <= 3'd0;
+      rhs_group <= 5'd0;
+    end else if (rhs_issue) begin
+      rhs_bin <= rhs_bin + 3'd1;
+      if (rhs_bin == 3'd7) begin
+        rhs_col <= rhs_col + 3'd1;
+        if (rhs_col == 3'd7) begin
+          rhs_group <= rhs_group + 5'd1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    rhs_tag_entry[0] <= rhs_col[1:0];
+    rhs_tag_entry[1] <= rhs_tag_entry[0];
+    rhs_tag_entry[2] <= rhs_tag_entry[1];
+    if (rhs_arrive) begin
+      rhs_entries[rhs_write] <= bas_rdata[32*rhs_tag_entry[2] +: 32];
+    end
+  end
+
+  assign bas_ce = gram_issue || rhs_issue;
+  assign bas_addr = gram_issue ? {2'b00, hop, gram_bin, gram_half} : rhs_issue ? {2'b00, hop, rhs_bin, rhs_col[2]} : 8'd0;
+
   // Scoreboard. A value is waited for while its latest producer is at the
   // lanes or one stage back. Two stages back it returns in the cycle the
   // waiting operation would issue, which then takes it from the rounding.
-  wire       state_op1 = op1_valid && (((op1_kind == K_RHS) && op1_last) || (op1_kind == K_MULT));
-  wire       state_d1 = d1_valid && (((d1_kind == K_RHS) && d1_last) || (d1_kind == K_MULT));
-  wire       state_d2 = d2_valid && (((d2_kind == K_RHS) && d2_last) || (d2_kind == K_MULT));
+  wire       state_op1 = op1_valid && ((((op1_kind == K_RHS) || (op1_kind == K_SUB)) && op1_last) || (op1_kind == K_MULT));
+  wire       state_d1 = d1_valid && ((((d1_kind == K_RHS) || (d1_kind == K_SUB)) && d1_last) || (d1_kind == K_MULT));
+  wire       state_d2 = d2_valid && ((((d2_kind == K_RHS) || (d2_kind == K_SUB)) && d2_last) || (d2_kind == K_MULT));
   wire [7:0] state_wait = (state_op1 ? (8'd1 << op1_col) : 8'd0) | (state_d1 ? (8'd1 << d1_col) : 8'd0);
   wire [7:0] state_soon = (state_d2 ? (8'd1 << d2_col) : 8'd0) & ~state_wait;
   wire [7:0] state_ready = ~state_wait;
-  wire       partial_wait = (op1_valid && (op1_kind == K_SUB) && op1_last) || (d1_valid && (d1_kind == K_SUB) && d1_last);
-  wire       partial_next = d2_valid && (d2_kind == K_SUB) && d2_last && !partial_wait;
 
   // The factor's positions are read from their registers, so a position is
   // waited for while its producer is anywhere before the capture.
@@ -490,16 +587,7 @@ module csir_fit #(
   always @(*) begin
     op0_forward = 1'b0;
     case (op0_kind)
-      K_MULT: begin
-        if (op0_direct) begin
-          op0_forward = state_soon[op0_index];
-          op0_ready = state_ready[op0_index];
-        end else begin
-          op0_forward = partial_next;
-          op0_ready = !partial_wait;
-        end
-      end
-      K_SUB: begin
+      K_MULT, K_SUB: begin
         op0_forward = state_soon[op0_index];
         op0_ready = state_ready[op0_index];
       end
@@ -513,6 +601,9 @@ module csir_fit #(
       K_SCALE: begin
         op0_ready = !slot_busy(op0_aslot) && recip_valid[op0_col];
       end
+      K_RHS: begin
+        op0_ready = (rhs_stored_next != 3'd0);
+      end
       default: begin
         op0_ready = 1'b1;
       end
@@ -523,7 +614,7 @@ module csir_fit #(
   wire op0_load = !op0_valid || op0_take;
   wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_rho && !d5_rho;
 
-  wire [2:0] gram_row_last = (gram_pass == 2'd0) ? FIRST_PASS_LAST : 3'd7;
+  wire [2:0] gram_row_last = gram_pass ? 3'd7 : 3'd3;
   wire [2:0] chain_last = chol_col;
   wire [2:0] chol_term = chol_index - 3'd1;
 
@@ -550,21 +641,20 @@ module csir_fit #(
     gen_row = 3'd0;
     gen_col = 3'd0;
     gen_index = 3'd0;
-    gen_pass = gram_pass;
+    gen_pass = {1'b0, gram_op_pass};
     gen_conj = 1'b0;
-    gen_direct = 1'b0;
     gen_aslot = 5'd0;
     gen_bslot = 5'd0;
     gen_dslot = 5'd0;
     block_end = 1'b0;
     case (phase)
-      P_GRAM: begin
-        gen_valid = 1'b1;
+      P_GRAM, P_GRAM_DRAIN: begin
+        gen_valid = gram_op;
         gen_kind = K_GRAM;
-        gen_col = gram_row;
-        gen_index = gram_bin;
-        gen_first = (gram_bin == 3'd0);
-        gen_last = (gram_bin == 3'd7);
+        gen_col = gram_op_row;
+        gen_index = gram_op_bin;
+        gen_first = (gram_op_bin == 3'd0);
+        gen_last = (gram_op_bin == 3'd7);
       end
       P_CHOL: begin
         case (chol_step)
@@ -589,7 +679,7 @@ module csir_fit #(
             gen_first = (chol_index == 3'd0);
             gen_scale = gen_first;
             gen_last = (chol_index == chain_last);
-            gen_aslot = slot_of(chol_row, chol_term);
+            gen_aslot = gen_first ? slot_of(chol_row, chol_col) : slot_of(chol_row, chol_term);
             gen_bslot = slot_of(chol_col, chol_term);
             gen_dslot = slot_of(chol_row, chol_col);
           end
@@ -628,7 +718,6 @@ module csir_fit #(
           B_FMULT: begin
             gen_kind = K_MULT;
             gen_index = block_index;
-            gen_direct = (block_index == 3'd0);
             gen_last = 1'b1;
             block_end = 1'b1;
           end
@@ -644,7 +733,6 @@ module csir_fit #(
           B_BMULT: begin
             gen_kind = K_MULT;
             gen_index = block_index;
-            gen_direct = (block_index == 3'd7);
             gen_last = 1'b1;
             block_end = 1'b1;
           end
@@ -693,19 +781,23 @@ module csir_fit #(
         P_IDLE: begin
           if (start) begin
             phase <= P_GRAM;
-            gram_pass <= 2'd0;
+            gram_pass <= 1'b0;
             gram_row <= 3'd0;
             gram_bin <= 3'd0;
+            gram_second <= 1'b0;
           end
         end
         P_GRAM: begin
-          if (gen_take) begin
+          if (gram_cross && !gram_second) begin
+            gram_second <= 1'b1;
+          end else begin
+            gram_second <= 1'b0;
             gram_bin <= gram_bin + 3'd1;
             if (gram_bin == 3'd7) begin
               if (gram_row == gram_row_last) begin
                 gram_row <= 3'd0;
-                gram_pass <= gram_pass + 2'd1;
-                if (gram_pass == GRAM_PASS_LAST) begin
+                gram_pass <= 1'b1;
+                if (gram_pass) begin
                   phase <= P_GRAM_DRAIN;
                 end
               end else begin
@@ -715,7 +807,7 @@ module csir_fit #(
           end
         end
         P_GRAM_DRAIN: begin
-          if (pipe_empty) begin
+          if (pipe_empty && !gram_op) begin
             phase <= P_CHOL;
             chol_step <= C_PIVOT;
             chol_col <= 3'd0;
@@ -864,19 +956,11 @@ module csir_fit #(
       op0_index <= gen_index;
       op0_pass <= gen_pass;
       op0_conj <= gen_conj;
-      op0_direct <= gen_direct;
       op0_aslot <= gen_aslot;
       op0_bslot <= gen_bslot;
       op0_dslot <= gen_dslot;
     end
   end
-
-  // eps joins the pivot, and G[i][j] = conj(G[j][i]) is formed, on the way
-  // to the lane
-  wire [16:0] pivot_sum = {1'b0, diag[op0_col]} + {1'b0, eps};
-  wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
-  wire [31:0] gram_upper = slot[op0_dslot];
-  wire [31:0] gram_lower = {negate16(gram_upper[31:16]), gram_upper[15:0]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -898,11 +982,9 @@ module csir_fit #(
       op1_index <= op0_index;
       op1_pass <= op0_pass;
       op1_conj <= op0_conj;
-      op1_direct <= op0_direct;
       op1_aslot <= op0_aslot;
       op1_bslot <= op0_bslot;
       op1_dslot <= op0_dslot;
-      op1_preload <= (op0_row == op0_col) ? {16'd0, pivot_value} : gram_lower;
     end
   end
 
@@ -944,11 +1026,6 @@ module csir_fit #(
     d3_dslot <= d2_dslot;
   end
 
-  // basis row for the operation about to issue
-  wire breg_use = op0_valid && ((op0_kind == K_GRAM) || (op0_kind == K_RHS));
-
-  assign breg_row_addr = breg_use ? {hop, op0_index} : 5'd0;
-
   // lane commands
   reg [31:0] entry_b;
   reg [31:0] slot_a;
@@ -957,8 +1034,14 @@ module csir_fit #(
   reg [31:0] recip_b;
   reg [31:0] state_index;
 
+  // A chain starts from G << 14. On the pivot eps joins G[j][j], and below
+  // it G[i][j] is conj(G[j][i]), which the lane forms with conj_b.
+  wire [16:0] pivot_sum = {1'b0, diag[op1_col]} + {1'b0, eps};
+  wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
+  wire [31:0] chain_start = (op1_row == op1_col) ? {16'd0, pivot_value} : slot_a;
+
   always @(*) begin
-    entry_b = breg_row_data[32*op1_col +: 32];
+    entry_b = rhs_entries[rhs_read];
     slot_a = slot[op1_aslot];
     slot_b = slot[op1_bslot];
     slot_b_neg = {negate16(slot_b[31:16]), negate16(slot_b[15:0])};
@@ -974,23 +1057,21 @@ module csir_fit #(
         state_index = op1_forward ? result[l] : state[l][32*op1_index +: 32];
         case (op1_kind)
           K_GRAM: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-            if (op1_pass == 2'd0) begin
-              lane_a[32*l +: 32] = breg_row_data[32*l +: 32];
-            end else if (l + LANES < 8) begin
-              lane_a[32*l +: 32] = breg_row_data[32*(l + LANES) +: 32];
+            if (l < 4) begin
+              lane_valid[l] = 1'b1;
+              lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
+              lane_a[32*l +: 32] = bas_rdata[32*l +: 32];
+              lane_b[32*l +: 32] = (op1_pass[0] && !op1_col[2]) ? gram_entry : bas_rdata[32*op1_col[1:0] +: 32];
+              lane_conj[l] = 1'b1;
             end
-            lane_b[32*l +: 32] = entry_b;
-            lane_conj[l] = 1'b1;
           end
           K_CHAIN: begin
             if (l == 0) begin
               lane_valid[l] = 1'b1;
               lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-              lane_a[32*l +: 32] = op1_scale ? op1_preload : slot_a;
-              lane_b[32*l +: 32] = op1_scale ? SCALE_14 : slot_b_neg;
-              lane_conj[l] = !op1_scale;
+              lane_a[32*l +: 32] = op1_scale ? SCALE_14 : slot_a;
+              lane_b[32*l +: 32] = op1_scale ? chain_start : slot_b_neg;
+              lane_conj[l] = 1'b1;
             end
           end
           K_SCALE: begin
@@ -1011,7 +1092,7 @@ module csir_fit #(
           K_MULT: begin
             lane_valid[l] = 1'b1;
             lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = (op1_direct || op1_forward) ? state_index : partial[l];
+            lane_a[32*l +: 32] = state_index;
             lane_b[32*l +: 32] = recip_b;
           end
           K_SUB: begin
@@ -1039,9 +1120,6 @@ module csir_fit #(
       if (capture_state) begin
         state[m][32*d3_col +: 32] <= result[m];
       end
-      if (capture_partial) begin
-        partial[m] <= result[m];
-      end
     end
   end
 
@@ -1052,14 +1130,14 @@ module csir_fit #(
     for (position = 0; position < 28; position = position + 1) begin : g_slot
       localparam integer ROW = (position >= 21) ? 7 : (position >= 15) ? 6 : (position >= 10) ? 5 : (position >= 6) ? 4 : (position >= 3) ? 3 : (position >= 1) ? 2 : 1;
       localparam integer COL_VALUE = position - ROW * (ROW - 1) / 2;
-      localparam integer PASS_VALUE = ROW / LANES;
+      localparam integer PASS_VALUE = ROW / 4;
       localparam [2:0] COL = COL_VALUE[2:0];
       localparam [1:0] PASS = PASS_VALUE[1:0];
       localparam [4:0] INDEX = position;
 
       always @(posedge clk) begin
         if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
-          slot[position] <= result[ROW % LANES];
+          slot[position] <= result[ROW % 4];
         end else if (capture_slot && (d3_dslot == INDEX)) begin
           slot[position] <= result[0];
         end
@@ -1067,13 +1145,13 @@ module csir_fit #(
     end
 
     for (position = 0; position < 8; position = position + 1) begin : g_diag
-      localparam integer PASS_VALUE = position / LANES;
+      localparam integer PASS_VALUE = position / 4;
       localparam [2:0] COL = position;
       localparam [1:0] PASS = PASS_VALUE[1:0];
 
       always @(posedge clk) begin
         if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
-          diag[position] <= result[position % LANES][15:0];
+          diag[position] <= result[position % 4][15:0];
         end
       end
     end
