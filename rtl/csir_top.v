@@ -5,6 +5,8 @@
 // it with the two south slices onto the output port. The register block and
 // its crossings to clk sit at the north end.
 module csir_top #(
+  // Lane count reported in CAPS; it must equal csir_slice's own LANES, which
+  // the slices keep because a hardened block takes no parameter override.
   parameter LANES        = 4,
   parameter SPINE_STAGES = 1
 ) (
@@ -355,8 +357,8 @@ module csir_top #(
   wire         stream_credit;
 
   csir_north_merge #(
-    .FIFO_DEPTH     (16),
-    .FIFO_ADDR      (4),
+    .FIFO_DEPTH     (4),
+    .FIFO_ADDR      (2),
     .STREAM_CREDITS (STREAM_CREDITS)
   ) u_north_merge (
     .clk           (clk),
@@ -540,8 +542,8 @@ module csir_top #(
   csir_egress #(
     .NORTH_DEPTH (STREAM_CREDITS),
     .NORTH_ADDR  (STREAM_ADDR),
-    .FIFO_DEPTH  (16),
-    .FIFO_ADDR   (4)
+    .FIFO_DEPTH  (4),
+    .FIFO_ADDR   (2)
   ) u_egress (
     .clk          (clk),
     .rst_early_n  (south_early_n),
@@ -570,9 +572,7 @@ module csir_top #(
   );
 
   // slices
-  csir_slice #(
-    .LANES (LANES)
-  ) u_slice0 (
+  csir_slice u_slice0 (
     .hop_valid      (hop_valid[0]),
     .hop_first      (hop_first[0]),
     .hop_data       (hop_data[95:0]),
@@ -602,9 +602,7 @@ module csir_top #(
     .est_credit     (est_credit[0])
   );
 
-  csir_slice #(
-    .LANES (LANES)
-  ) u_slice1 (
+  csir_slice u_slice1 (
     .hop_valid      (hop_valid[1]),
     .hop_first      (hop_first[1]),
     .hop_data       (hop_data[191:96]),
@@ -634,9 +632,7 @@ module csir_top #(
     .est_credit     (est_credit[1])
   );
 
-  csir_slice #(
-    .LANES (LANES)
-  ) u_slice2 (
+  csir_slice u_slice2 (
     .hop_valid      (hop_valid[2]),
     .hop_first      (hop_first[2]),
     .hop_data       (hop_data[287:192]),
@@ -666,9 +662,7 @@ module csir_top #(
     .est_credit     (est_credit[2])
   );
 
-  csir_slice #(
-    .LANES (LANES)
-  ) u_slice3 (
+  csir_slice u_slice3 (
     .hop_valid      (hop_valid[3]),
     .hop_first      (hop_first[3]),
     .hop_data       (hop_data[383:288]),
