@@ -1,0 +1,112 @@
+{
+ "top": "csir_top",
+ "files": [
+  "rtl/csir_adder_tree.v",
+  "rtl/csir_align.v",
+  "rtl/csir_clock_gate.v",
+  "rtl/csir_clock_mux.v",
+  "rtl/csir_cov.v",
+  "rtl/csir_crossing.v",
+  "rtl/csir_delay.v",
+  "rtl/csir_dft_rom.v",
+  "rtl/csir_egress.v",
+  "rtl/csir_egress_reader.v",
+  "rtl/csir_fifo.v",
+  "rtl/csir_fit.v",
+  "rtl/csir_gram_schmidt.v",
+  "rtl/csir_hop_writer.v",
+  "rtl/csir_ingest.v",
+  "rtl/csir_mac_lane.v",
+  "rtl/csir_mem_basis.v",
+  "rtl/csir_mem_cov.v",
+  "rtl/csir_mem_est.v",
+  "rtl/csir_mem_hop.v",
+  "rtl/csir_north_merge.v",
+  "rtl/csir_operand_router.v",
+  "rtl/csir_pipe.v",
+  "rtl/csir_ref_update.v",
+  "rtl/csir_regs.v",
+  "rtl/csir_reset_sync.v",
+  "rtl/csir_rsqrt.v",
+  "rtl/csir_rsqrt_seed.v",
+  "rtl/csir_sequencer.v",
+  "rtl/csir_slice.v",
+  "rtl/csir_station.v",
+  "rtl/csir_subspace.v",
+  "rtl/csir_sync.v",
+  "rtl/csir_top.v",
+  "rtl/csir_user_state.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.952,
+   "target_ns": 0.952
+  },
+  {
+   "port": "clk_reg",
+   "period_ns": 1.904,
+   "target_ns": 1.904
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_reg_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "csir_tb",
+  "files": [
+   "tb/csir_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=reset_core",
+   "+test=reset_reg",
+   "+test=reset_joint",
+   "+test=reset_phase",
+   "+test=malformed",
+   "+test=backpressure",
+   "+test=registers",
+   "+test=restart",
+   "+test=cases +cases=extremes,phase",
+   "+test=cases +cases=tracking",
+   "+test=cases +cases=degenerate"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/csir_model.py",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram_256x64",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/csir_top/setup.tcl",
+  "sdc": [
+   "constraints/csir_top.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
