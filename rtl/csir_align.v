@@ -5,7 +5,7 @@
 // row at the hop's bins is p * y with one lane per bin. Every other bin is
 // the expansion B c', two basis rows of four columns on lanes 0..3 summed by
 // the adder tree, so the basis memory streams one row a cycle. The next
-// pair's c' is made while the current pair's rows run.
+// antenna's c' is made while the current antenna's rows run.
 module csir_align #(
   parameter LANES = 4
 ) (
@@ -75,7 +75,7 @@ module csir_align #(
 );
 
   localparam integer PASSES = (8 + LANES - 1) / LANES;
-  localparam integer CPRIME_STEPS = (16 + LANES - 1) / LANES;
+  localparam integer CPRIME_STEPS = (8 + LANES - 1) / LANES;
   localparam integer PASS_FINAL = PASSES - 1;
   localparam integer CPRIME_FINAL = CPRIME_STEPS - 1;
   localparam [0:0] PASS_LAST = PASS_FINAL[0:0];
@@ -236,7 +236,7 @@ module csir_align #(
   reg [2:0] gen_kind;
   reg [3:0] gen_index;
   reg       gen_row_done;
-  reg       gen_pair_first;
+  reg       gen_antenna_first;
   reg       gen_samples_next;
 
   // Operation stages. The index is the expansion step, the c' step or the
@@ -246,7 +246,7 @@ module csir_align #(
   reg [2:0] op0_kind;
   reg [3:0] op0_index;
   reg       op0_row_done;
-  reg       op0_pair_first;
+  reg       op0_antenna_first;
   reg       op0_samples_next;
   reg [5:0] op0_antenna;
   reg [1:0] op0_row;
@@ -254,7 +254,7 @@ module csir_align #(
   reg [2:0] op2_kind;
   reg [3:0] op2_index;
   reg       op2_row_done;
-  reg       op2_pair_first;
+  reg       op2_antenna_first;
   reg       op2_samples_next;
   reg [5:0] op2_antenna;
   reg [1:0] op2_row;
@@ -298,17 +298,19 @@ module csir_align #(
   reg [1:0] d5_row;
 
   // coefficient words of a pair, hop samples of an antenna, the record row
-  reg [383:0] coefficients;
-  reg [383:0] current;
+  reg [191:0] next_coef;
+  reg [191:0] current;
   reg [191:0] samples;
   reg [191:0] record_row;
 
   // memory sequencers
-  reg       pair_busy;
-  reg [2:0] pair_count;
-  reg [4:0] pair_index;
-  reg [3:0] pair_tag;
-  reg [1:0] pair_part [0:3];
+  reg       coef_reading;
+  reg       coef_count;
+  reg [5:0] coef_antenna;
+  reg [3:0] coef_tag;
+  reg [3:0] coef_part;
+  reg       coef_writing;
+  reg [1:0] write_count;
   reg       samples_busy;
   reg       samples_count;
   reg [5:0] samples_antenna;
@@ -326,7 +328,7 @@ module csir_align #(
     gen_kind = K_EXPAND;
     gen_index = 4'd0;
     gen_row_done = 1'b0;
-    gen_pair_first = 1'b0;
+    gen_antenna_first = 1'b0;
     gen_samples_next = 1'b0;
     case (phase)
       A_SQUARE: begin
@@ -351,7 +353,7 @@ module csir_align #(
           gen_kind = hop_row ? K_HOP : K_EXPAND;
           gen_index = hop_row ? {3'd0, pass} : step;
           gen_row_done = row_end;
-          gen_pair_first = !odd && (row == 2'd0) && (pass == 1'b0) && (step == 4'd0);
+          gen_antenna_first = (row == 2'd0) && (pass == 1'b0) && (step == 4'd0);
           gen_samples_next = hop_row && pass_end;
         end
       end
@@ -362,7 +364,7 @@ module csir_align #(
   end
 
   wire gen_take = gen_valid;
-  wire pair_start = op2_valid && op2_pair_first;
+  wire antenna_start = op2_valid && op2_antenna_first;
 
   // basis row of an expansion step: bin 8 row + step[3:1], half step[0]
   wire expand_read = (phase == A_STITCH) && !cprime_section && !hop_row;
@@ -459,6 +461,9 @@ module csir_align #(
               pass <= 1'b0;
               step <= 4'd0;
               row <= row + 2'd1;
+              if ((row == 2'd1) && !((pair == 5'd31) && odd)) begin
+                cprime_section <= 1'b1;
+              end
               if (row == 2'd3) begin
                 odd <= !odd;
                 if (odd) begin
@@ -466,15 +471,13 @@ module csir_align #(
                   if (pair == 5'd31) begin
                     phase <= A_FINISH;
                   end
-                end else if (pair != 5'd31) begin
-                  cprime_section <= 1'b1;
                 end
               end
             end
           end
         end
         A_FINISH: begin
-          if (pipe_empty && !pair_busy) begin
+          if (pipe_empty && !coef_reading && !coef_writing) begin
             phase <= A_IDLE;
             done <= 1'b1;
           end
@@ -522,14 +525,14 @@ module csir_align #(
     op0_kind <= gen_kind;
     op0_index <= gen_index;
     op0_row_done <= gen_row_done;
-    op0_pair_first <= gen_pair_first;
+    op0_antenna_first <= gen_antenna_first;
     op0_samples_next <= gen_samples_next;
     op0_antenna <= {pair, odd};
     op0_row <= row;
     op2_kind <= op0_kind;
     op2_index <= op0_index;
     op2_row_done <= op0_row_done;
-    op2_pair_first <= op0_pair_first;
+    op2_antenna_first <= op0_antenna_first;
     op2_samples_next <= op0_samples_next;
     op2_antenna <= op0_antenna;
     op2_row <= op0_row;
@@ -618,8 +621,8 @@ module csir_align #(
             end
           end
           K_CPRIME: begin
-            if (slot < 16) begin
-              lane_a[32*l +: 32] = widen(coefficients[24*slot +: 24]);
+            if (slot < 8) begin
+              lane_a[32*l +: 32] = widen(next_coef[24*slot +: 24]);
               lane_b[32*l +: 32] = p;
             end
           end
@@ -633,7 +636,7 @@ module csir_align #(
             if (l < 4) begin
               lane_op[2*l +: 2] = op1_index[0] ? OP_MAC : OP_CLR;
               lane_a[32*l +: 32] = bas_rdata[32*l +: 32];
-              lane_b[32*l +: 32] = widen(current[24*(8*op1_antenna[0] + 4*op1_index[0] + l) +: 24]);
+              lane_b[32*l +: 32] = widen(current[24*(4*op1_index[0] + l) +: 24]);
             end
           end
         endcase
@@ -697,23 +700,28 @@ module csir_align #(
   // the finished row stays in record_row for the cycle of its write
   assign est_wdata = est_we ? record_row : 192'd0;
 
-  // coefficient word: reference rows as they arrive, then c' in place
+  // next antenna's cq as it arrives, then its c' in place
   wire capture_cprime = d3_valid && (d3_kind == K_CPRIME);
 
   always @(posedge clk) begin
     for (m = 0; m < LANES; m = m + 1) begin
-      if (capture_cprime && (({30'd0, d3_index[1:0]} * LANES + m) < 16)) begin
-        coefficients[24*({30'd0, d3_index[1:0]} * LANES + m) +: 24] <= rounded[m];
+      if (capture_cprime && (({30'd0, d3_index[1:0]} * LANES + m) < 8)) begin
+        next_coef[24*({30'd0, d3_index[1:0]} * LANES + m) +: 24] <= rounded[m];
       end
     end
-    if (pair_tag[3]) begin
-      coefficients[128*pair_part[3] +: 128] <= cov_rdata;
+    if (coef_tag[3]) begin
+      case ({coef_antenna[0], coef_part[3]})
+        2'b00: next_coef[127:0] <= cov_rdata;
+        2'b01: next_coef[191:128] <= cov_rdata[63:0];
+        2'b10: next_coef[63:0] <= cov_rdata[127:64];
+        default: next_coef[191:64] <= cov_rdata;
+      endcase
     end
   end
 
   always @(posedge clk) begin
-    if (pair_start) begin
-      current <= coefficients;
+    if (antenna_start) begin
+      current <= next_coef;
     end
   end
 
@@ -760,47 +768,49 @@ module csir_align #(
     end
   end
 
-  // Pair sequencer: c' of the pair just taken into use goes back to its
-  // reference rows, and cq of the next pair is read.
-  reg pair_read_ok;
-
-  wire load_first = (phase == A_PHASE_WAIT) && phase_stage_valid;
-  wire pair_writes = pair_busy && (pair_count < 3'd3);
-  wire pair_reads = pair_busy && (pair_count >= 3'd3) && pair_read_ok;
-  wire [1:0] pair_part_now = pair_count[1:0] - ((pair_count >= 3'd3) ? 2'd3 : 2'd0);
-  wire [4:0] pair_target = pair_writes ? pair_index : pair_index + 5'd1;
-  wire [7:0] pair_row = 8'd160 + 8'd3 * {3'd0, pair_target} + {6'd0, pair_part_now};
+  // Coefficient sequencer. As an antenna starts, cq of the next antenna is
+  // read from its two reference rows, of which row 161 + 3p holds the end of
+  // the even antenna and the start of the odd one. Once the odd antenna's c'
+  // is made, the pair's three rows are written from the even antenna's c' in
+  // current and the odd one's in next_coef.
+  wire       load_first = (phase == A_PHASE_WAIT) && phase_stage_valid;
+  wire       coef_start = load_first || (antenna_start && (op2_antenna != 6'd63));
+  wire       pair_write = capture_cprime && (d3_index[1:0] == CPRIME_LAST) && coef_antenna[0];
+  wire [7:0] pair_base = 8'd160 + 8'd3 * {3'd0, coef_antenna[5:1]};
+  wire [7:0] read_row = pair_base + {7'd0, coef_antenna[0]} + {7'd0, coef_count};
+  wire [7:0] write_row = pair_base + {6'd0, write_count};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      pair_busy <= 1'b0;
-      pair_tag <= 4'd0;
+      coef_reading <= 1'b0;
+      coef_writing <= 1'b0;
+      coef_tag <= 4'd0;
     end else begin
-      pair_tag <= {pair_tag[2:0], pair_reads};
-      if (load_first) begin
-        pair_busy <= 1'b1;
-        pair_count <= 3'd3;
-        pair_index <= 5'd31;
-        pair_read_ok <= 1'b1;
-      end else if (pair_start) begin
-        pair_busy <= 1'b1;
-        pair_count <= 3'd0;
-        pair_index <= op2_antenna[5:1];
-        pair_read_ok <= (op2_antenna[5:1] != 5'd31);
-      end else if (pair_busy) begin
-        pair_count <= pair_count + 3'd1;
-        if (pair_count == 3'd5) begin
-          pair_busy <= 1'b0;
+      coef_tag <= {coef_tag[2:0], coef_reading};
+      if (coef_start) begin
+        coef_reading <= 1'b1;
+        coef_count <= 1'b0;
+        coef_antenna <= load_first ? 6'd0 : op2_antenna + 6'd1;
+      end else if (coef_reading) begin
+        coef_count <= 1'b1;
+        if (coef_count) begin
+          coef_reading <= 1'b0;
+        end
+      end
+      if (pair_write) begin
+        coef_writing <= 1'b1;
+        write_count <= 2'd0;
+      end else if (coef_writing) begin
+        write_count <= write_count + 2'd1;
+        if (write_count == 2'd2) begin
+          coef_writing <= 1'b0;
         end
       end
     end
   end
 
   always @(posedge clk) begin
-    pair_part[0] <= pair_part_now;
-    pair_part[1] <= pair_part[0];
-    pair_part[2] <= pair_part[1];
-    pair_part[3] <= pair_part[2];
+    coef_part <= {coef_part[2:0], coef_count};
   end
 
   always @(posedge clk) begin
@@ -809,20 +819,29 @@ module csir_align #(
       cov_we <= 1'b0;
       cov_addr <= 8'd0;
     end else begin
-      cov_ce <= pair_writes || pair_reads;
-      cov_we <= pair_writes;
-      cov_addr <= (pair_writes || pair_reads) ? pair_row : 8'd0;
+      cov_ce <= coef_reading || coef_writing;
+      cov_we <= coef_writing;
+      cov_addr <= coef_writing ? write_row : coef_reading ? read_row : 8'd0;
     end
   end
 
-  // c' stays in current for the whole pair
   reg [1:0] write_part;
 
   always @(posedge clk) begin
-    write_part <= pair_part_now;
+    write_part <= write_count;
   end
 
-  assign cov_wdata = cov_we ? current[128*write_part +: 128] : 128'd0;
+  reg [127:0] write_data;
+
+  always @(*) begin
+    case (write_part)
+      2'd0: write_data = current[127:0];
+      2'd1: write_data = {next_coef[63:0], current[191:128]};
+      default: write_data = next_coef[191:64];
+    endcase
+  end
+
+  assign cov_wdata = cov_we ? write_data : 128'd0;
 
   // Hop samples of the next antenna, read once its predecessor's hop row
   // has issued. The last antenna's arrival frees the ping-pong half.
