@@ -248,5 +248,6 @@ Port               Dir   Width Contents
 ================== ===== ===== ===============================================
 
 After a core reset the spine holds two hop-buffer credits per slice and the
-slice holds 16 beats of egress credit, matching a 16-beat FIFO per slice in
-the spine.
+slice holds 4 beats of egress credit, matching a 4-beat FIFO per slice in
+the spine. Four beats are enough because egress carries 1,024 beats per
+12,288 cycles.

@@ -37,7 +37,7 @@ Structure
    * - egress
      - spine, south
      - round-robin merge of the north stream and the two south slices, one
-       record at a time, with a 16-beat FIFO per slice; the framer that
+       record at a time, with a 4-beat FIFO per slice; the framer that
        completes a cut record
    * - register block
      - spine, north, ``clk_reg``

@@ -10,8 +10,8 @@
 module csir_egress #(
   parameter NORTH_DEPTH = 8,
   parameter NORTH_ADDR  = 3,
-  parameter FIFO_DEPTH  = 16,
-  parameter FIFO_ADDR   = 4
+  parameter FIFO_DEPTH  = 4,
+  parameter FIFO_ADDR   = 2
 ) (
   input  wire         clk,
   input  wire         rst_early_n,

@@ -4,8 +4,8 @@
 // whole before the other slice gets a turn, and the stream itself runs on
 // credits for the egress FIFO at the far end.
 module csir_north_merge #(
-  parameter FIFO_DEPTH     = 16,
-  parameter FIFO_ADDR      = 4,
+  parameter FIFO_DEPTH     = 4,
+  parameter FIFO_ADDR      = 2,
   parameter STREAM_CREDITS = 8
 ) (
   input  wire         clk,

@@ -355,8 +355,8 @@ module csir_top #(
   wire         stream_credit;
 
   csir_north_merge #(
-    .FIFO_DEPTH     (16),
-    .FIFO_ADDR      (4),
+    .FIFO_DEPTH     (4),
+    .FIFO_ADDR      (2),
     .STREAM_CREDITS (STREAM_CREDITS)
   ) u_north_merge (
     .clk           (clk),
@@ -540,8 +540,8 @@ module csir_top #(
   csir_egress #(
     .NORTH_DEPTH (STREAM_CREDITS),
     .NORTH_ADDR  (STREAM_ADDR),
-    .FIFO_DEPTH  (16),
-    .FIFO_ADDR   (4)
+    .FIFO_DEPTH  (4),
+    .FIFO_ADDR   (2)
   ) u_egress (
     .clk          (clk),
     .rst_early_n  (south_early_n),

@@ -1,6 +1,6 @@
 // Test double of csir_slice for the spine testbench (behavioural, not RTL).
 // It keeps the slice's port protocol: two ping-pong halves taken at a first
-// beat and released later, records of 256 beats sent under 16 est credits,
+// beat and released later, records of 256 beats sent under 4 est credits,
 // and status pulses. A record beat carries the hop's beats and the values the
 // double sampled, so the testbench can check routing, configuration and the
 // restart verdict end to end. Protocol faults of the spine are counted in
@@ -110,7 +110,7 @@ module csir_slice #(
       queue_half.delete();
       queue_restart.delete();
       state = IDLE;
-      credits = 16;
+      credits = 4;
       release_pending = 0;
       pause = 0;
     end else begin
@@ -170,8 +170,8 @@ module csir_slice #(
       // est credits
       if (est_credit) begin
         credits++;
-        if (credits > 16) begin
-          fault("est credit above 16");
+        if (credits > 4) begin
+          fault("est credit above 4");
         end
       end
 
