@@ -189,7 +189,7 @@ module csir_align #(
   reg [15:0] rho16_q;
   reg        phase_default;
   reg [15:0] root_m;
-  reg [5:0]  root_k;
+  reg [5:0]  root_shift;
   reg [39:0] phase_stage_i;
   reg [39:0] phase_stage_q;
   reg        phase_stage_valid;
@@ -728,7 +728,6 @@ module csir_align #(
   // P, then the reciprocal square root, then p
   wire [39:0] acc0_i = lane_acc_i[39:0];
   wire [39:0] acc0_q = lane_acc_q[39:0];
-  wire [5:0]  stage_shift = root_k - 6'd1;
 
   always @(posedge clk) begin
     if (d3_valid && (d3_kind == K_SQUARE)) begin
@@ -736,11 +735,11 @@ module csir_align #(
     end
     if (rsq_out_valid && (phase == A_RSQ_WAIT)) begin
       root_m <= rsq_m;
-      root_k <= rsq_k;
+      root_shift <= rsq_k - 6'd1;
     end
     if (d3_valid && (d3_kind == K_PHASE)) begin
-      phase_stage_i <= $signed(acc0_i) >>> stage_shift;
-      phase_stage_q <= $signed(acc0_q) >>> stage_shift;
+      phase_stage_i <= $signed(acc0_i) >>> root_shift;
+      phase_stage_q <= $signed(acc0_q) >>> root_shift;
     end
   end
 
