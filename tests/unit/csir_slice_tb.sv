@@ -254,6 +254,29 @@ module csir_slice_tb;
     end
   end
 
+  // No basis row is read before it has been written since the reset: a
+  // user's first hop gets the start basis, later hops the rows that the
+  // reference transform copied.
+  bit basis_written [0:511];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 512; r++) begin
+        basis_written[r] = 1'b0;
+      end
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (dut.mem_bas_ce[bank]) begin
+          if (dut.mem_bas_we) begin
+            basis_written[256*bank + dut.mem_bas_addr] = 1'b1;
+          end else if (!basis_written[256*bank + dut.mem_bas_addr]) begin
+            fail($sformatf("basis row %0d of memory %0d read before it was written", dut.mem_bas_addr, bank));
+          end
+        end
+      end
+    end
+  end
+
   // Reset for the minimum of 8 cycles. The caller drives its first beat
   // in the first cycle after the reset ends.
   task automatic reset_slice();
