@@ -11,6 +11,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 1   csir_slice   synthesis, engines incomplete  --       --        --       --        --      143,379    `first-synthesis.rst`_
 2   csir_top     synthesis (slice as black box) --       --        --       --        --      62,837     `first-synthesis.rst`_
+3   csir_slice   synthesis, revision 2, 4 lanes --       --        --       --        --      114,660    `rev2-synthesis.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
+.. _rev2-synthesis.rst: rev2-synthesis.rst
