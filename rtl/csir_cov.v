@@ -45,7 +45,7 @@ module csir_cov #(
   input  wire [42:0]         tree_sum_i,
   input  wire [42:0]         tree_sum_q,
 
-  // rsqrt and basis registers, unused here
+  // rsqrt, unused here
   output wire                rsq_valid,
   output wire [39:0]         rsq_x,
   input  wire                rsq_out_valid,
