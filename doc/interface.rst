@@ -148,30 +148,84 @@ AXI4-Lite on ``clk_reg``, 12-bit byte address, 32-bit data, no ``prot``.
 Every response is OKAY. Addresses not listed read 0 and ignore writes. Byte
 strobes are honoured, and a clamp applies to the value that results.
 
-=========== ================== ========== ============ =============================================
-Address     Name               Access     Reset        Contents
-=========== ================== ========== ============ =============================================
-0x000       ``ID``             RO         0x43534952   "CSIR"
-0x004       ``CAPS``           RO         see text     [3:0] ``LANES``, [23:16] slices (4), [31:24] users (32)
-0x008       ``CTRL``           RW         0            [0] ``ENABLE``: ingest accepts hops
-0x00C       ``STATUS``         W1C        0            sticky: [0] malformed hop, [1] hop lost to a
-                                                       core reset, [2] record cut, [3] degenerate
-                                                       Gram-Schmidt column
-0x010       ``MALFORMED_COUNT`` RO        0            [15:0], saturating; any write clears
-0x014       ``LOST_COUNT``     RO         0            [15:0], saturating; any write clears
-0x018       ``CUT_COUNT``      RO         0            [15:0], saturating; any write clears
-0x01C       ``DEGENERATE_COUNT`` RO       0            [15:0], saturating; any write clears
-0x020       ``HOP_COUNT``      RO         0            [31:0], hops finished, wrapping; any write clears
-0x024       ``GS_GAP_MAX``     RO         0            [7:0] largest Gram-Schmidt gap in ``clk``
-                                                       cycles; any write clears
-0x030       ``RESTART``        W1S        0            bit *u*: restart pending for user *u*
-0x100+16s   ``LAMBDA_s``       RW         0x7800       [14:0] forgetting weight, 32768 = 1.0,
-                                                       clamped to 0x4000 to 0x7FFF
-0x104+16s   ``EPS_s``          RW         0x0400       [14:0] fit regularization, 16384 = 1.0,
-                                                       at least 0x0100
-0x108+16s   ``DELTA_s``        RW         0x0040       [14:0] subspace regularization,
-                                                       32768 = 1.0, at least 0x0008
-=========== ================== ========== ============ =============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43534952
+     - "CSIR"
+   * - 0x004
+     - ``CAPS``
+     - RO
+     - see contents
+     - [3:0] ``LANES``, [23:16] slices (4), [31:24] users (32)
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``: ingest accepts hops
+   * - 0x00C
+     - ``STATUS``
+     - W1C
+     - 0
+     - sticky: [0] malformed hop, [1] hop lost to a core reset, [2] record cut, [3] degenerate Gram-Schmidt column
+   * - 0x010
+     - ``MALFORMED_COUNT``
+     - RO
+     - 0
+     - [15:0], saturating; any write clears
+   * - 0x014
+     - ``LOST_COUNT``
+     - RO
+     - 0
+     - [15:0], saturating; any write clears
+   * - 0x018
+     - ``CUT_COUNT``
+     - RO
+     - 0
+     - [15:0], saturating; any write clears
+   * - 0x01C
+     - ``DEGENERATE_COUNT``
+     - RO
+     - 0
+     - [15:0], saturating; any write clears
+   * - 0x020
+     - ``HOP_COUNT``
+     - RO
+     - 0
+     - [31:0], hops finished, wrapping; any write clears
+   * - 0x024
+     - ``GS_GAP_MAX``
+     - RO
+     - 0
+     - [7:0] largest Gram-Schmidt gap in ``clk`` cycles; any write clears
+   * - 0x030
+     - ``RESTART``
+     - W1S
+     - 0
+     - bit *u*: restart pending for user *u*
+   * - 0x100 + 16 *s*
+     - ``LAMBDA_s``
+     - RW
+     - 0x7800
+     - [14:0] forgetting weight, 32768 = 1.0, clamped to 0x4000 to 0x7FFF
+   * - 0x104 + 16 *s*
+     - ``EPS_s``
+     - RW
+     - 0x0400
+     - [14:0] fit regularization, 16384 = 1.0, at least 0x0100
+   * - 0x108 + 16 *s*
+     - ``DELTA_s``
+     - RW
+     - 0x0040
+     - [14:0] subspace regularization, 32768 = 1.0, at least 0x0008
 
 *s* is the slice, 0 to 3. A written value outside a clamp range reads back as
 the nearest bound, for example ``EPS_0`` written as 0 reads 0x0100.
