@@ -1,0 +1,1706 @@
+// Self-checking top-level testbench of csir_top
+`timescale 1ns/1ps
+
+module csir_tb;
+
+  localparam int STIM_DEPTH = 1 << 16;
+  localparam int EXPECT_DEPTH = 1 << 17;
+  localparam int USERS = 32;
+  localparam int HOP_BEATS = 128;
+  localparam int RECORD_BEATS = 256;
+  localparam int NEVER = 32'h7fff_ffff;
+
+  // Register map
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] CAPS_ADDR = 12'h004;
+  localparam logic [11:0] CTRL_ADDR = 12'h008;
+  localparam logic [11:0] STATUS_ADDR = 12'h00C;
+  localparam logic [11:0] MALFORMED_ADDR = 12'h010;
+  localparam logic [11:0] LOST_ADDR = 12'h014;
+  localparam logic [11:0] CUT_ADDR = 12'h018;
+  localparam logic [11:0] DEGENERATE_ADDR = 12'h01C;
+  localparam logic [11:0] HOP_COUNT_ADDR = 12'h020;
+  localparam logic [11:0] GS_GAP_ADDR = 12'h024;
+  localparam logic [11:0] RESTART_ADDR = 12'h030;
+  localparam logic [31:0] ID_VALUE = 32'h4353_4952;
+  localparam logic [31:0] LAMBDA_RESET = 32'h7800;
+  localparam logic [31:0] EPS_RESET = 32'h0400;
+  localparam logic [31:0] DELTA_RESET = 32'h0040;
+
+  function automatic logic [11:0] config_addr(int slice, int kind);
+    return 12'h100 + 12'(16 * slice) + 12'(4 * kind);
+  endfunction
+
+  function automatic logic [31:0] config_reset(int kind);
+    return kind == 0 ? LAMBDA_RESET : kind == 1 ? EPS_RESET : DELTA_RESET;
+  endfunction
+
+  // The clamp acts on the 15-bit field.
+  function automatic logic [31:0] clamp(int kind, logic [31:0] value);
+    logic [14:0] field;
+    field = value[14:0];
+    if (kind == 0 && field < 15'h4000) field = 15'h4000;
+    if (kind == 1 && field < 15'h0100) field = 15'h0100;
+    if (kind == 2 && field < 15'h0008) field = 15'h0008;
+    return {17'd0, field};
+  endfunction
+
+  // Ports
+  logic clk = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  logic s_axis_srs_tvalid = 1'b0;
+  wire s_axis_srs_tready;
+  logic [95:0] s_axis_srs_tdata = '0;
+  logic [7:0] s_axis_srs_tuser = '0;
+  logic s_axis_srs_tlast = 1'b0;
+
+  wire m_axis_csi_tvalid;
+  logic m_axis_csi_tready = 1'b0;
+  wire [191:0] m_axis_csi_tdata;
+  wire [7:0] m_axis_csi_tuser;
+  wire m_axis_csi_tlast;
+
+  logic s_axil_awvalid = 1'b0;
+  wire s_axil_awready;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_wvalid = 1'b0;
+  wire s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  wire [1:0] s_axil_bresp;
+  logic s_axil_arvalid = 1'b0;
+  wire s_axil_arready;
+  logic [11:0] s_axil_araddr = '0;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+
+  csir_top dut (
+    .clk(clk),
+    .clk_reg(clk_reg),
+    .rst_n(rst_n),
+    .rst_reg_n(rst_reg_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .s_axis_srs_tvalid(s_axis_srs_tvalid),
+    .s_axis_srs_tready(s_axis_srs_tready),
+    .s_axis_srs_tdata(s_axis_srs_tdata),
+    .s_axis_srs_tuser(s_axis_srs_tuser),
+    .s_axis_srs_tlast(s_axis_srs_tlast),
+    .m_axis_csi_tvalid(m_axis_csi_tvalid),
+    .m_axis_csi_tready(m_axis_csi_tready),
+    .m_axis_csi_tdata(m_axis_csi_tdata),
+    .m_axis_csi_tuser(m_axis_csi_tuser),
+    .m_axis_csi_tlast(m_axis_csi_tlast),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp)
+  );
+
+  // Clocks
+  // clk_reg toggles on every rising edge of clk, in the same step, so both
+  // domains see the same pre-edge values at a shared edge.
+  real period_ns = 0.952;
+
+  initial begin : clocks
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      clk_reg = ~clk_reg;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Verdict
+  int errors = 0;
+
+  task automatic fail(string what);
+    errors++;
+    if (errors <= 40) $display("[%0t] ERROR: %s", $time, what);
+    if (errors == 41) $display("[%0t] ERROR: further errors not shown", $time);
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  longint progress_in = 0;
+  longint progress_out = 0;
+  longint progress_reg = 0;
+  longint watchdog_cycles = 150000;
+  longint cycle_limit = 3000000;
+
+  always @(posedge clk) begin
+    longint last;
+    last = progress_in;
+    if (progress_out > last) last = progress_out;
+    if (progress_reg > last) last = progress_reg;
+    if (cycle - last > watchdog_cycles || cycle > cycle_limit) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles (cycle %0d)", cycle - last, cycle));
+      finish_bench();
+    end
+  end
+
+  // Vector store
+  logic [107:0] stim [STIM_DEPTH];
+  logic [199:0] expect_beats [EXPECT_DEPTH];
+  logic [31:0] cfg [12];
+  logic [31:0] expect_index [USERS];
+  bit stim_first [STIM_DEPTH];
+  string case_name;
+  int stim_count;
+  int record_count;
+  int exp_first [USERS];
+  int exp_count [USERS];
+  int good_first [$];
+  int good_user [$];
+  int good_hop [$];
+  int malformed_hops;
+
+  task automatic load_case(string name);
+    int state;
+    int k;
+    int start;
+    int per_user [USERS];
+    case_name = name;
+    for (int i = 0; i < STIM_DEPTH; i++) stim[i] = '1;
+    for (int i = 0; i < EXPECT_DEPTH; i++) expect_beats[i] = '1;
+    for (int i = 0; i < 12; i++) cfg[i] = 'x;
+    for (int i = 0; i < USERS; i++) expect_index[i] = 'x;
+    $readmemh({"tests/cases/", name, "/stim.hex"}, stim);
+    $readmemh({"tests/cases/", name, "/expect.hex"}, expect_beats);
+    $readmemh({"tests/cases/", name, "/cfg.hex"}, cfg);
+    $readmemh({"tests/cases/", name, "/expect_index.hex"}, expect_index);
+
+    stim_count = -1;
+    for (int i = 0; i < STIM_DEPTH && stim_count < 0; i++) begin
+      if (stim[i] === '1) stim_count = i;
+    end
+    record_count = -1;
+    for (int i = 0; i < EXPECT_DEPTH && record_count < 0; i++) begin
+      if (expect_beats[i] === '1) record_count = i / RECORD_BEATS;
+    end
+    if (stim_count <= 0 || record_count < 0) begin
+      fail($sformatf("case %s: missing vectors or no sentinel (stim %0d, records %0d)", name, stim_count, record_count));
+      finish_bench();
+    end
+    for (int i = 0; i < 12; i++) begin
+      if ($isunknown(cfg[i])) fail($sformatf("case %s: cfg.hex has fewer than 12 lines", name));
+    end
+
+    // Expected records per user
+    for (int u = 0; u < USERS; u++) begin
+      exp_first[u] = int'(expect_index[u][31:16]);
+      exp_count[u] = int'(expect_index[u][15:0]);
+      if ($isunknown(expect_index[u]) || exp_first[u] + exp_count[u] > record_count) begin
+        fail($sformatf("case %s: bad expect_index line for user %0d", name, u));
+        exp_count[u] = 0;
+      end
+    end
+
+    // Hops as ingest frames them
+    good_first.delete();
+    good_user.delete();
+    good_hop.delete();
+    malformed_hops = 0;
+    state = 0;
+    k = 0;
+    start = 0;
+    for (int i = 0; i < stim_count; i++) begin
+      logic last;
+      last = stim[i][104];
+      stim_first[i] = 1'b0;
+      if (state == 0) begin
+        stim_first[i] = 1'b1;
+        start = i;
+        k = 0;
+        state = 1;
+      end
+      if (state == 1) begin
+        if (last) begin
+          if (k == HOP_BEATS - 1) begin
+            good_first.push_back(start);
+            good_user.push_back(int'(stim[start][100:96]));
+            good_hop.push_back(int'(stim[start][102:101]));
+          end else begin
+            malformed_hops++;
+          end
+          state = 0;
+        end else if (k == HOP_BEATS - 1) begin
+          malformed_hops++;
+          state = 2;
+        end
+        k++;
+      end else if (state == 2 && last) begin
+        state = 0;
+      end
+    end
+
+    // The case must agree with the framing rules
+    for (int u = 0; u < USERS; u++) per_user[u] = 0;
+    foreach (good_user[n]) begin
+      int u;
+      int r;
+      u = good_user[n];
+      r = exp_first[u] + per_user[u];
+      if (per_user[u] >= exp_count[u]) begin
+        fail($sformatf("case %s: good hop %0d of user %0d has no expected record", name, n, u));
+      end else if (expect_beats[r * RECORD_BEATS][199:192] !== {1'b0, 2'(good_hop[n]), 5'(u)}) begin
+        fail($sformatf("case %s: record %0d tuser %h does not match hop %0d", name, r, expect_beats[r * RECORD_BEATS][199:192], n));
+      end
+      per_user[u]++;
+    end
+    for (int u = 0; u < USERS; u++) begin
+      if (per_user[u] != exp_count[u]) begin
+        fail($sformatf("case %s: user %0d has %0d good hops and %0d expected records", name, u, per_user[u], exp_count[u]));
+      end
+    end
+    $display("[%0t] case %s: %0d beats, %0d good hops, %0d malformed, %0d records", $time, name, stim_count,
+             good_first.size(), malformed_hops, record_count);
+  endtask
+
+  // Stream source
+  typedef struct packed {
+    int id;
+    int first;
+    int count;
+    logic [1:0] restart;    // 0: as in the case, 2: force 0, 3: force 1
+    logic [1:0] last_mode;  // 0: as in the case, 1: only on the item's last beat, 2: never
+  } item_t;
+
+  item_t send_queue [$];
+  item_t src_item;
+  bit src_busy = 0;
+  int src_pos = 0;
+  int src_accepted = 0;
+  int src_pushed = 0;
+  int src_limit = NEVER;
+  int src_gap_pct = 0;
+  bit src_scramble = 0;
+  int src_flush_request = 0;
+  int src_flush_done = 0;
+  int next_item_id = 0;
+  longint item_done_cycle [int];
+  bit noise_on = 0;
+
+  always @(posedge clk) begin : source
+    if (!noise_on && s_axis_srs_tvalid && s_axis_srs_tready === 1'b1) begin
+      src_accepted++;
+      src_pos++;
+      progress_in = cycle;
+      if (src_pos == src_item.count) begin
+        item_done_cycle[src_item.id] = cycle;
+        src_busy = 0;
+      end
+    end
+    if (noise_on) begin
+      s_axis_srs_tvalid <= 1'($urandom);
+      s_axis_srs_tdata <= {$urandom, $urandom, $urandom};
+      s_axis_srs_tuser <= 8'($urandom);
+      s_axis_srs_tlast <= ($urandom_range(7) == 0);
+    end else if (src_flush_request != src_flush_done) begin
+      send_queue.delete();
+      src_busy = 0;
+      s_axis_srs_tvalid <= 1'b0;
+      src_flush_done = src_flush_request;
+    end else if (!s_axis_srs_tvalid || s_axis_srs_tready === 1'b1) begin
+      if (!src_busy && send_queue.size() != 0) begin
+        src_item = send_queue.pop_front();
+        src_pos = 0;
+        src_busy = 1;
+      end
+      if (src_busy && src_accepted < src_limit && $urandom_range(99) >= src_gap_pct) begin
+        present_beat();
+      end else begin
+        s_axis_srs_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic present_beat();
+    int index;
+    logic [7:0] tuser;
+    logic last;
+    index = src_item.first + src_pos;
+    tuser = stim[index][103:96];
+    last = stim[index][104];
+    if (src_pos == 0) begin
+      if (src_item.restart == 2'd2) tuser[7] = 1'b0;
+      if (src_item.restart == 2'd3) tuser[7] = 1'b1;
+    end else if (src_scramble && !stim_first[index]) begin
+      tuser = 8'($urandom);
+    end
+    if (src_item.last_mode == 2'd1) last = (src_pos == src_item.count - 1);
+    if (src_item.last_mode == 2'd2) last = 1'b0;
+    s_axis_srs_tvalid <= 1'b1;
+    s_axis_srs_tdata <= stim[index][95:0];
+    s_axis_srs_tuser <= tuser;
+    s_axis_srs_tlast <= last;
+  endtask
+
+  // Returns the total beat count at which the item's last beat is taken.
+  function automatic int push_item(int first, int count, logic [1:0] restart = 2'd0, logic [1:0] last_mode = 2'd0);
+    item_t item;
+    item.id = next_item_id;
+    item.first = first;
+    item.count = count;
+    item.restart = restart;
+    item.last_mode = last_mode;
+    next_item_id++;
+    send_queue.push_back(item);
+    src_pushed += count;
+    return src_pushed;
+  endfunction
+
+  function automatic int send_hop(int n, logic [1:0] restart = 2'd0);
+    return push_item(good_first[n], HOP_BEATS, restart);
+  endfunction
+
+  function automatic int send_hops(int from, int count);
+    int end_count;
+    end_count = src_pushed;
+    for (int n = from; n < from + count; n++) end_count = send_hop(n);
+    return end_count;
+  endfunction
+
+  task automatic flush_source();
+    src_flush_request++;
+    wait (src_flush_done == src_flush_request);
+    src_pushed = src_accepted;
+    src_limit = NEVER;
+  endtask
+
+  task automatic wait_source_idle(longint limit = 400000);
+    longint start;
+    start = cycle;
+    while ((src_busy || send_queue.size() != 0) && cycle - start < limit) @(posedge clk);
+    if (src_busy || send_queue.size() != 0) fail($sformatf("source still has beats after %0d cycles", limit));
+  endtask
+
+  // Egress checker
+  bit monitors_on = 0;
+  bit reg_monitors_on = 0;
+  int exp_next [USERS];
+  bit classify [USERS];
+  int class_result [USERS][$];
+  longint record_start [4][$];
+  bit in_record = 0;
+  int rec_user;
+  int rec_beat;
+  int rec_index;
+  logic [7:0] rec_tuser;
+  bit rec_cutting;
+  bit rec_must_cut;
+  bit rec_orphan;
+  bit rec_classify;
+  bit rec_match;
+  bit rec_reported;
+  bit orphan_cut_ok = 0;
+  int records_ok = 0;
+  int records_cut = 0;
+  int records_classified = 0;
+  int beats_out = 0;
+  int mismatch_reports = 0;
+  int epoch = 0;
+  int epoch_seen = 0;
+  bit epoch_joint = 0;
+  int sink_ready_pct = 100;
+  bit sink_hold = 0;
+  int sink_stop_beat = 0;
+  bit sink_stopped = 0;
+  bit out_valid_before = 0;
+  bit out_ready_before = 0;
+  logic [200:0] out_payload_before;
+  bit core_disturbed;
+
+  task automatic clear_checker();
+    in_record = 0;
+    for (int u = 0; u < USERS; u++) begin
+      exp_next[u] = 0;
+      class_result[u].delete();
+    end
+    for (int s = 0; s < 4; s++) record_start[s].delete();
+  endtask
+
+  always @(posedge clk) begin : sink
+    if (epoch_seen != epoch) begin
+      epoch_seen = epoch;
+      for (int u = 0; u < USERS; u++) exp_next[u] = 0;
+      if (epoch_joint) in_record = 0;
+      rec_must_cut = in_record;
+    end
+    if (monitors_on) begin
+      if ($isunknown(m_axis_csi_tvalid) || $isunknown(s_axis_srs_tready)) fail("stream handshake output is unknown");
+      if (out_valid_before && !out_ready_before && !core_disturbed) begin
+        if (m_axis_csi_tvalid !== 1'b1) begin
+          fail("m_axis_csi_tvalid fell without a transfer");
+        end else if ({m_axis_csi_tlast, m_axis_csi_tuser, m_axis_csi_tdata} !== out_payload_before) begin
+          fail("egress beat changed while stalled");
+        end
+      end
+      if (m_axis_csi_tvalid === 1'b1 && m_axis_csi_tready) take_beat();
+    end
+    out_valid_before = monitors_on && m_axis_csi_tvalid === 1'b1;
+    out_ready_before = m_axis_csi_tready;
+    out_payload_before = {m_axis_csi_tlast, m_axis_csi_tuser, m_axis_csi_tdata};
+
+    if (sink_stop_beat == 0) sink_stopped = 0;
+    if (noise_on) begin
+      m_axis_csi_tready <= 1'($urandom);
+    end else if (sink_stop_beat != 0 && in_record && rec_beat == sink_stop_beat) begin
+      m_axis_csi_tready <= 1'b0;
+      sink_stopped = 1;
+    end else if (sink_hold) begin
+      m_axis_csi_tready <= 1'b0;
+    end else begin
+      m_axis_csi_tready <= $urandom_range(99) < sink_ready_pct;
+    end
+  end
+
+  task automatic take_beat();
+    logic [7:0] tuser;
+    logic [199:0] want;
+    tuser = m_axis_csi_tuser;
+    beats_out++;
+    progress_out = cycle;
+    if (!in_record) begin
+      in_record = 1;
+      rec_beat = 0;
+      rec_tuser = tuser;
+      rec_user = int'(tuser[4:0]);
+      rec_cutting = 0;
+      rec_must_cut = 0;
+      rec_orphan = 0;
+      rec_reported = 0;
+      rec_match = 1;
+      rec_index = -1;
+      rec_classify = classify[rec_user];
+      if (tuser[7]) begin
+        if (orphan_cut_ok) begin
+          rec_orphan = 1;
+        end else begin
+          fail($sformatf("record of user %0d starts with the cut status", rec_user));
+        end
+      end else if (rec_classify) begin
+        rec_index = exp_first[rec_user];
+      end else if (exp_next[rec_user] >= exp_count[rec_user]) begin
+        fail($sformatf("unexpected record of user %0d hop %0d (record %0d of that user)", rec_user, tuser[6:5], exp_next[rec_user]));
+      end else begin
+        rec_index = exp_first[rec_user] + exp_next[rec_user];
+      end
+      if (!tuser[7]) record_start[rec_user % 4].push_back(cycle);
+    end
+
+    if (tuser[6:0] !== rec_tuser[6:0]) begin
+      fail($sformatf("tuser changed within a record: %h after %h at beat %0d", tuser, rec_tuser, rec_beat));
+    end
+    if (tuser[7] === 1'b1) begin
+      if (!(rec_must_cut || rec_orphan)) begin
+        if (!rec_reported) fail($sformatf("cut beat %0d in a record of user %0d that no core reset cut", rec_beat, rec_user));
+        rec_reported = 1;
+      end else if (m_axis_csi_tdata !== '0) begin
+        if (!rec_reported) fail($sformatf("cut beat %0d of user %0d carries data", rec_beat, rec_user));
+        rec_reported = 1;
+      end
+      rec_cutting = 1;
+    end else if (rec_cutting || rec_must_cut || rec_orphan) begin
+      if (!rec_reported) fail($sformatf("normal beat %0d of user %0d after the record was cut", rec_beat, rec_user));
+      rec_reported = 1;
+    end else if (rec_index >= 0) begin
+      want = expect_beats[rec_index * RECORD_BEATS + rec_beat];
+      if ({tuser, m_axis_csi_tdata} !== want) begin
+        if (rec_classify && tuser === want[199:192]) begin
+          rec_match = 0;
+        end else if (!rec_reported) begin
+          rec_reported = 1;
+          fail($sformatf("user %0d record %0d (case record %0d) beat %0d differs", rec_user, exp_next[rec_user], rec_index, rec_beat));
+          if (mismatch_reports < 6) begin
+            $display("  got      %h %h", tuser, m_axis_csi_tdata);
+            $display("  expected %h %h", want[199:192], want[191:0]);
+          end
+          mismatch_reports++;
+        end
+      end
+    end
+    if (m_axis_csi_tlast !== (rec_beat == RECORD_BEATS - 1)) begin
+      fail($sformatf("tlast is %b at beat %0d of a record of user %0d", m_axis_csi_tlast, rec_beat, rec_user));
+    end
+
+    rec_beat++;
+    if (rec_beat == RECORD_BEATS) begin
+      in_record = 0;
+      if (rec_cutting || rec_orphan) begin
+        records_cut++;
+        orphan_cut_ok = 0;
+      end else if (rec_classify) begin
+        class_result[rec_user].push_back(rec_match);
+        records_classified++;
+      end else if (rec_index >= 0) begin
+        exp_next[rec_user]++;
+        records_ok++;
+      end
+    end
+  endtask
+
+  task automatic wait_records(int count, longint limit = 400000);
+    longint start;
+    start = cycle;
+    while (records_ok < count && cycle - start < limit) @(posedge clk);
+    if (records_ok < count) fail($sformatf("%0d of %0d records arrived within %0d cycles", records_ok, count, limit));
+  endtask
+
+  task automatic wait_classified(int count, longint limit = 400000);
+    longint start;
+    start = cycle;
+    while (records_classified < count && cycle - start < limit) @(posedge clk);
+    if (records_classified < count) fail($sformatf("%0d of %0d records arrived within %0d cycles", records_classified, count, limit));
+  endtask
+
+  task automatic expect_no_egress(int cycles);
+    int earlier;
+    earlier = beats_out;
+    repeat (cycles) @(posedge clk);
+    if (beats_out != earlier) fail($sformatf("%0d egress beats where none were due", beats_out - earlier));
+  endtask
+
+  // Reset windows
+  // A raw reset is sampled, passed through two flops and registered once, so
+  // the ports must be quiet from the sixth sampled low edge on. Ingest must
+  // stay closed for its four recovery cycles after release as well.
+  int core_low = 0;
+  int core_high = 1000;
+  int core_last_low = 0;
+  int reg_low = 0;
+  int reg_high = 1000;
+  int reg_last_low = 0;
+  int aw_count = 0;
+  int w_count = 0;
+  int b_count = 0;
+  int ar_count = 0;
+  int r_count = 0;
+  bit reg_disturbed;
+  bit b_valid_before = 0;
+  bit b_ready_before = 0;
+  bit r_valid_before = 0;
+  bit r_ready_before = 0;
+  logic [33:0] r_payload_before;
+
+  always @(posedge clk) begin : core_reset_window
+    bit window;
+    if (!rst_n) begin
+      core_low++;
+      core_high = 0;
+    end else begin
+      if (core_high == 0) core_last_low = core_low;
+      core_low = 0;
+      if (core_high < 1000) core_high++;
+    end
+    core_disturbed = !rst_n || core_high < 16;
+    window = (!rst_n && core_low >= 6) || (rst_n && core_last_low >= 6 && core_high <= 6);
+    if (monitors_on && window && s_axis_srs_tready !== 1'b0) fail("s_axis_srs_tready is not low while the core is in reset");
+    window = (!rst_n && core_low >= 6) || (rst_n && core_last_low >= 6 && core_high <= 2);
+    if (monitors_on && window && m_axis_csi_tvalid !== 1'b0) fail("m_axis_csi_tvalid is not low while the core is in reset");
+  end
+
+  always @(posedge clk_reg) begin : register_port_monitor
+    bit window;
+    if (!rst_reg_n) begin
+      reg_low++;
+      reg_high = 0;
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+    end else begin
+      if (reg_high == 0) reg_last_low = reg_low;
+      reg_low = 0;
+      if (reg_high < 1000) reg_high++;
+    end
+    reg_disturbed = !rst_reg_n || reg_high < 8;
+    window = (!rst_reg_n && reg_low >= 6) || (rst_reg_n && reg_last_low >= 6 && reg_high <= 3);
+    if (reg_monitors_on) begin
+      if (window && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+        fail("AXI4-Lite ready or valid is not low while the register block is in reset");
+      end
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid})) begin
+        fail("AXI4-Lite handshake output is unknown");
+      end
+      if (rst_reg_n) begin
+        if (s_axil_awvalid && s_axil_awready) aw_count++;
+        if (s_axil_wvalid && s_axil_wready) w_count++;
+        if (s_axil_arvalid && s_axil_arready) ar_count++;
+        if (s_axil_bvalid && b_count >= (aw_count < w_count ? aw_count : w_count)) fail("bvalid without a write");
+        if (s_axil_rvalid && r_count >= ar_count) fail("rvalid without a read");
+        if (s_axil_bvalid && s_axil_bready) b_count++;
+        if (s_axil_rvalid && s_axil_rready) r_count++;
+        if (!reg_disturbed) begin
+          if (b_valid_before && !b_ready_before && s_axil_bvalid !== 1'b1) fail("bvalid fell without a transfer");
+          if (r_valid_before && !r_ready_before && {s_axil_rvalid, s_axil_rresp, s_axil_rdata} !== {1'b1, r_payload_before}) begin
+            fail("read response changed while stalled");
+          end
+        end
+      end
+    end
+    b_valid_before = s_axil_bvalid === 1'b1;
+    b_ready_before = s_axil_bready;
+    r_valid_before = s_axil_rvalid === 1'b1;
+    r_ready_before = s_axil_rready;
+    r_payload_before = {s_axil_rresp, s_axil_rdata};
+  end
+
+  // AXI4-Lite master
+  // Tasks sample at rising edges and drive at the falling edge of clk that
+  // follows, so no drive meets the edge that samples it. A register reset
+  // that begins during a transfer ends it, as it would for a master reset
+  // with the block; a request presented while the reset is already low is
+  // held until the block takes it.
+  bit axil_random_ready = 0;
+  bit axil_aborted = 0;
+  longint write_accept_cycle;
+  longint read_accept_cycle;
+
+  function automatic bit response_ready();
+    return !axil_random_ready || $urandom_range(2) == 0;
+  endfunction
+
+  // Each channel pair is served by its own process, so a read and a write
+  // can be presented on the same edge.
+  logic [11:0] write_addr;
+  logic [31:0] write_data;
+  logic [3:0] write_strb;
+  int write_aw_lag;
+  int write_w_lag;
+  int write_request = 0;
+  int write_served = 0;
+  logic [11:0] read_addr;
+  logic [31:0] read_data;
+  int read_ar_lag;
+  int read_request = 0;
+  int read_served = 0;
+
+  task automatic axil_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, int aw_lag = 0, int w_lag = 0);
+    write_addr = addr;
+    write_data = data;
+    write_strb = strb;
+    write_aw_lag = aw_lag;
+    write_w_lag = w_lag;
+    write_request++;
+    wait (write_served == write_request);
+  endtask
+
+  task automatic axil_read(logic [11:0] addr, output logic [31:0] data, input int ar_lag = 0);
+    read_addr = addr;
+    read_ar_lag = ar_lag;
+    read_request++;
+    wait (read_served == read_request);
+    data = read_data;
+  endtask
+
+  initial begin : write_engine
+    bit aw_done;
+    bit w_done;
+    bit held_in_reset;
+    bit ready;
+    int waited;
+    forever begin
+      wait (write_request != write_served);
+      aw_done = 0;
+      w_done = 0;
+      waited = 0;
+      axil_aborted = 0;
+      write_accept_cycle = -1;
+      @(posedge clk_reg);
+      @(negedge clk);
+      held_in_reset = !rst_reg_n;
+      s_axil_awaddr = write_addr;
+      s_axil_wdata = write_data;
+      s_axil_wstrb = write_strb;
+      s_axil_awvalid = write_aw_lag == 0;
+      s_axil_wvalid = write_w_lag == 0;
+      while (!(aw_done && w_done)) begin
+        @(posedge clk_reg);
+        waited++;
+        if (s_axil_awvalid && s_axil_awready === 1'b1) aw_done = 1;
+        if (s_axil_wvalid && s_axil_wready === 1'b1) w_done = 1;
+        @(negedge clk);
+        if (!rst_reg_n && (!held_in_reset || aw_done || w_done)) begin
+          axil_aborted = 1;
+          break;
+        end
+        if (rst_reg_n) held_in_reset = 0;
+        s_axil_awvalid = !aw_done && waited >= write_aw_lag;
+        s_axil_wvalid = !w_done && waited >= write_w_lag;
+        if (waited > 4000) begin
+          fail($sformatf("write to %h not accepted", write_addr));
+          axil_aborted = 1;
+          break;
+        end
+      end
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      if (!axil_aborted) begin
+        write_accept_cycle = cycle;
+        progress_reg = cycle;
+        s_axil_bready = response_ready();
+        waited = 0;
+        forever begin
+          @(posedge clk_reg);
+          waited++;
+          ready = s_axil_bvalid === 1'b1 && s_axil_bready;
+          if (ready && s_axil_bresp !== 2'b00) fail($sformatf("write to %h answered %b", write_addr, s_axil_bresp));
+          @(negedge clk);
+          if (ready || !rst_reg_n) break;
+          s_axil_bready = response_ready();
+          if (waited > 4000) begin
+            fail($sformatf("no write response from %h", write_addr));
+            break;
+          end
+        end
+        if (!ready) axil_aborted = 1;
+        s_axil_bready = 1'b0;
+        progress_reg = cycle;
+      end
+      write_served = write_request;
+    end
+  end
+
+  initial begin : read_engine
+    bit held_in_reset;
+    bit ready;
+    bit taken;
+    int waited;
+    forever begin
+      wait (read_request != read_served);
+      waited = 0;
+      taken = 0;
+      read_data = 'x;
+      read_accept_cycle = -1;
+      @(posedge clk_reg);
+      repeat (read_ar_lag) @(posedge clk_reg);
+      @(negedge clk);
+      held_in_reset = !rst_reg_n;
+      s_axil_araddr = read_addr;
+      s_axil_arvalid = 1'b1;
+      forever begin
+        @(posedge clk_reg);
+        waited++;
+        taken = s_axil_arready === 1'b1;
+        if (taken) read_accept_cycle = cycle;
+        @(negedge clk);
+        if (taken || (!rst_reg_n && !held_in_reset)) break;
+        if (rst_reg_n) held_in_reset = 0;
+        if (waited > 4000) begin
+          fail($sformatf("read of %h not accepted", read_addr));
+          break;
+        end
+      end
+      s_axil_arvalid = 1'b0;
+      if (taken) begin
+        s_axil_rready = response_ready();
+        waited = 0;
+        forever begin
+          @(posedge clk_reg);
+          waited++;
+          ready = s_axil_rvalid === 1'b1 && s_axil_rready;
+          if (ready) begin
+            read_data = s_axil_rdata;
+            if (s_axil_rresp !== 2'b00) fail($sformatf("read of %h answered %b", read_addr, s_axil_rresp));
+          end
+          @(negedge clk);
+          if (ready || !rst_reg_n) break;
+          s_axil_rready = response_ready();
+          if (waited > 4000) begin
+            fail($sformatf("no read response from %h", read_addr));
+            break;
+          end
+        end
+        s_axil_rready = 1'b0;
+        progress_reg = cycle;
+      end
+      read_served = read_request;
+    end
+  end
+
+  task automatic check_reg(logic [11:0] addr, logic [31:0] want, string what, logic [31:0] mask = '1);
+    logic [31:0] got;
+    axil_read(addr, got);
+    if ((got & mask) !== (want & mask)) fail($sformatf("%s (%h) reads %h, expected %h", what, addr, got, want & mask));
+  endtask
+
+  task automatic check_status(logic [3:0] want, logic [3:0] mask, string what);
+    check_reg(STATUS_ADDR, {28'd0, want}, {"STATUS ", what}, {28'hFFFFFFF, mask});
+  endtask
+
+  task automatic check_caps(output int lanes);
+    logic [31:0] caps;
+    axil_read(CAPS_ADDR, caps);
+    lanes = int'(caps[3:0]);
+    if (caps[31:24] !== 8'd32 || caps[23:16] !== 8'd4 || caps[15:4] !== 12'd0 || lanes < 4 || lanes > 8) begin
+      fail($sformatf("CAPS reads %h", caps));
+    end
+  endtask
+
+  task automatic check_reset_values(bit events = 1);
+    int lanes;
+    check_reg(ID_ADDR, ID_VALUE, "ID");
+    check_caps(lanes);
+    check_reg(CTRL_ADDR, 0, "CTRL");
+    check_reg(RESTART_ADDR, 0, "RESTART");
+    if (events) begin
+      check_reg(STATUS_ADDR, 0, "STATUS");
+      check_reg(MALFORMED_ADDR, 0, "MALFORMED_COUNT");
+      check_reg(LOST_ADDR, 0, "LOST_COUNT");
+      check_reg(CUT_ADDR, 0, "CUT_COUNT");
+      check_reg(DEGENERATE_ADDR, 0, "DEGENERATE_COUNT");
+      check_reg(HOP_COUNT_ADDR, 0, "HOP_COUNT");
+      check_reg(GS_GAP_ADDR, 0, "GS_GAP_MAX");
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        check_reg(config_addr(s, kind), config_reset(kind), $sformatf("configuration %0d of slice %0d", kind, s));
+      end
+    end
+  endtask
+
+  task automatic write_config();
+    for (int s = 0; s < 4; s++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        axil_write(config_addr(s, kind), cfg[3 * s + kind]);
+        if (cfg[3 * s + kind][31:15] != 0) $display("note: case value %h has bits above the 15-bit field", cfg[3 * s + kind]);
+        check_reg(config_addr(s, kind), clamp(kind, cfg[3 * s + kind]), $sformatf("configuration %0d of slice %0d", kind, s));
+      end
+    end
+  endtask
+
+  task automatic enable_ingest();
+    axil_write(CTRL_ADDR, 1);
+  endtask
+
+  task automatic clear_counters();
+    axil_write(STATUS_ADDR, 32'hF);
+    axil_write(MALFORMED_ADDR, 0);
+    axil_write(LOST_ADDR, 0);
+    axil_write(CUT_ADDR, 0);
+    axil_write(DEGENERATE_ADDR, 0);
+    axil_write(HOP_COUNT_ADDR, 0);
+    axil_write(GS_GAP_ADDR, 0);
+  endtask
+
+  // Hops finish after their records leave, so the count is polled.
+  task automatic wait_hop_count(int want, longint limit = 200000);
+    logic [31:0] got;
+    longint start;
+    start = cycle;
+    forever begin
+      axil_read(HOP_COUNT_ADDR, got);
+      if (got >= want || cycle - start > limit) break;
+      repeat (400) @(posedge clk);
+    end
+    if (got !== want) fail($sformatf("HOP_COUNT reads %0d, expected %0d", got, want));
+  endtask
+
+  task automatic check_gs_gap(output int gap);
+    logic [31:0] value;
+    axil_read(GS_GAP_ADDR, value);
+    gap = int'(value);
+    if (value == 0 || value > 40) fail($sformatf("GS_GAP_MAX reads %0d, expected 1 to 40", value));
+  endtask
+
+  task automatic check_counters(int malformed, int lost, int cut);
+    check_reg(MALFORMED_ADDR, malformed, "MALFORMED_COUNT");
+    check_reg(LOST_ADDR, lost, "LOST_COUNT");
+    check_reg(CUT_ADDR, cut, "CUT_COUNT");
+    check_status({1'b0, cut != 0, lost != 0, malformed != 0}, 4'b0111, "after the run");
+  endtask
+
+  // Resets
+  // A reset is driven at a falling edge of clk. phase 1 makes its first
+  // sampling edge a clk_reg rising edge, phase 0 the clk edge between.
+  task automatic before_phase(bit phase);
+    do @(posedge clk); while (clk_reg !== !phase);
+    @(negedge clk);
+  endtask
+
+  task automatic core_reset(int cycles = 8, bit phase = 1);
+    before_phase(phase);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    epoch_joint = 0;
+    epoch++;
+  endtask
+
+  task automatic reg_reset(int cycles = 16, bit phase = 1);
+    before_phase(phase);
+    rst_reg_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic joint_reset(int core_cycles = 8, int reg_cycles = 16, bit phase = 1);
+    int longest;
+    longest = core_cycles > reg_cycles ? core_cycles : reg_cycles;
+    before_phase(phase);
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    for (int c = 1; c <= longest; c++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (c == core_cycles) rst_n = 1'b1;
+      if (c == reg_cycles) rst_reg_n = 1'b1;
+    end
+    epoch_joint = 1;
+    epoch++;
+    monitors_on = 1;
+    reg_monitors_on = 1;
+  endtask
+
+  // Random input noise with both resets released, to leave a random state
+  task automatic noise(int cycles);
+    monitors_on = 0;
+    reg_monitors_on = 0;
+    noise_on = 1;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (!clk_reg) begin
+        s_axil_awvalid = 1'($urandom);
+        s_axil_awaddr = 12'($urandom) & 12'h13C;
+        s_axil_wvalid = 1'($urandom);
+        s_axil_wdata = $urandom;
+        s_axil_wstrb = 4'($urandom);
+        s_axil_bready = 1'($urandom);
+        s_axil_arvalid = 1'($urandom);
+        s_axil_araddr = 12'($urandom);
+        s_axil_rready = 1'($urandom);
+      end
+    end
+    noise_on = 0;
+    @(negedge clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    flush_source();
+  endtask
+
+  task automatic bring_up(bit phase = 1);
+    flush_source();
+    joint_reset(8, 16, phase);
+    clear_checker();
+    check_reset_values();
+    write_config();
+    enable_ingest();
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int lanes;
+    int gap;
+    longint worst;
+    load_case("workload");
+    foreach (good_user[n]) begin
+      if (good_user[n] != n % USERS) begin
+        fail($sformatf("workload hop %0d is for user %0d, not in user order", n, good_user[n]));
+        break;
+      end
+    end
+    bring_up();
+    check_caps(lanes);
+    void'(push_item(0, stim_count));
+    wait_records(good_first.size(), 5000000);
+    wait_hop_count(good_first.size());
+    check_counters(malformed_hops, 0, 0);
+    check_gs_gap(gap);
+
+    // Steady-state hop period: per slice, the mean spacing of record starts
+    // after the first record, which carries the pipeline fill. The worst
+    // slice is reported.
+    worst = 0;
+    for (int s = 0; s < 4; s++) begin
+      int n;
+      longint spacing;
+      n = record_start[s].size();
+      if (n < 3) begin
+        fail($sformatf("slice %0d gave %0d records, too few to measure", s, n));
+        continue;
+      end
+      spacing = (record_start[s][n - 1] - record_start[s][1]) / (n - 2);
+      $display("slice %0d: %0d records, %0d cycles per hop", s, n, spacing);
+      if (spacing > worst) worst = spacing;
+    end
+    $display("FIGURE hop_cycles %0d", worst);
+    $display("FIGURE mac_lanes %0d", lanes);
+    $display("FIGURE gs_gap_cycles %0d", gap);
+  endtask
+
+  // Core reset alone while a record waits at egress and a hop is half in
+  task automatic run_reset_core();
+    int stops [3] = '{1, 128, 255};
+    int holds [3] = '{1, 64, 127};
+    int base;
+    load_case("workload");
+    bring_up();
+
+    // The register block runs on through a long core reset
+    repeat (20) @(posedge clk);
+    fork
+      core_reset(80, 1);
+      begin
+        repeat (12) @(posedge clk);
+        check_reg(ID_ADDR, ID_VALUE, "ID during a core reset");
+        axil_write(config_addr(3, 1), 32'h0123);
+        check_reg(config_addr(3, 1), 32'h0123, "EPS_3 written during a core reset");
+        axil_write(config_addr(3, 1), cfg[10]);
+        check_reg(CTRL_ADDR, 1, "CTRL during a core reset");
+      end
+    join
+    repeat (20) @(posedge clk);
+    check_reg(LOST_ADDR, 0, "LOST_COUNT after a core reset between hops");
+
+    for (int i = 0; i < 3; i++) begin
+      int held;
+      held = send_hops(0, 5) - HOP_BEATS + holds[i];
+      src_limit = held;
+      sink_stop_beat = stops[i];
+      wait (sink_stopped && src_accepted == held);
+      repeat (4) @(posedge clk);
+      // The rest of the held hop is presented through the reset and arrives
+      // as one malformed hop afterwards.
+      src_limit = NEVER;
+      core_reset(8, i % 2);
+      sink_stop_beat = 0;
+      wait_cut(i + 1);
+    end
+    base = records_ok;
+    void'(send_hops(5, 4));
+    wait_records(base + 4, 100000);
+    wait_source_idle();
+    check_counters(3, 3, 3);
+  endtask
+
+  task automatic wait_cut(int count, longint limit = 4000);
+    longint start;
+    start = cycle;
+    while (records_cut < count && cycle - start < limit) @(posedge clk);
+    if (records_cut < count) fail($sformatf("the cut record was not completed (%0d of %0d)", records_cut, count));
+  endtask
+
+  // Register reset alone: traffic goes on, registers return to reset values
+  task automatic run_reset_reg();
+    int held;
+    load_case("workload");
+    bring_up();
+    axil_write(RESTART_ADDR, 32'h8000_0000);
+    check_reg(RESTART_ADDR, 32'h8000_0000, "RESTART");
+
+    held = send_hops(0, 5) - HOP_BEATS + 64;
+    src_limit = held;
+    wait (src_accepted == held);
+    repeat (20) @(posedge clk);
+    fork
+      reg_reset(16, 0);
+      begin
+        // presented inside the reset, to be taken after it
+        repeat (14) @(posedge clk);
+        fork
+          axil_write(config_addr(0, 0), cfg[0]);
+          check_reg(ID_ADDR, ID_VALUE, "ID read across the end of a register reset");
+        join
+      end
+    join
+    check_reg(config_addr(0, 0), clamp(0, cfg[0]), "LAMBDA_0 written across the end of a register reset");
+    check_reg(CTRL_ADDR, 0, "CTRL after a register reset");
+    check_reg(RESTART_ADDR, 0, "RESTART after a register reset");
+    check_reg(STATUS_ADDR, 0, "STATUS after a register reset");
+    check_reg(HOP_COUNT_ADDR, 0, "HOP_COUNT after a register reset");
+    check_reg(config_addr(3, 1), EPS_RESET, "EPS_3 after a register reset");
+    check_reg(config_addr(1, 2), DELTA_RESET, "DELTA_1 after a register reset");
+
+    // Ingest holds the rest of the hop while ENABLE is 0
+    src_limit = NEVER;
+    repeat (200) @(posedge clk);
+    if (src_accepted != held) fail("ingest took beats with ENABLE at its reset value");
+    write_config();
+    enable_ingest();
+    void'(send_hops(5, 3));
+    wait_records(8, 200000);
+    wait_hop_count(8);
+
+    // A second register reset while a record leaves
+    void'(send_hops(8, 4));
+    wait (records_ok == 8 && in_record && rec_beat >= 100);
+    reg_reset(17, 1);
+    repeat (4) @(posedge clk);
+    write_config();
+    enable_ingest();
+    wait_records(12, 200000);
+    check_counters(0, 0, 0);
+  endtask
+
+  // Both resets from a random state, then each alone from a random state
+  task automatic run_reset_joint();
+    int held;
+    int base;
+    noise(400);
+    joint_reset(8, 16, 1);
+    clear_checker();
+    check_reset_values();
+    load_case("workload");
+    write_config();
+    enable_ingest();
+
+    held = send_hops(0, 5) - HOP_BEATS + 100;
+    src_limit = held;
+    sink_stop_beat = 64;
+    wait (sink_stopped && src_accepted == held);
+    src_limit = NEVER;
+    fork
+      joint_reset(8, 16, 0);
+      begin
+        // stream beats and a register write presented in the reset
+        repeat (10) @(posedge clk);
+        axil_write(config_addr(2, 2), 32'h0100);
+      end
+    join
+    sink_stop_beat = 0;
+    expect_no_egress(300);
+    check_reg(config_addr(2, 2), 32'h0100, "DELTA_2 written across the end of a joint reset");
+    check_reg(CTRL_ADDR, 0, "CTRL after a joint reset");
+    check_reg(CUT_ADDR, 0, "CUT_COUNT after a joint reset");
+    check_reg(LOST_ADDR, 0, "LOST_COUNT after a joint reset");
+    check_reg(HOP_COUNT_ADDR, 0, "HOP_COUNT after a joint reset");
+    // the held hop's rest comes in as one malformed hop
+    base = records_ok;
+    write_config();
+    enable_ingest();
+    void'(send_hops(0, 4));
+    wait_records(base + 4, 100000);
+    wait_source_idle();
+    check_counters(1, 0, 0);
+
+    // Register reset alone, then core reset alone, from random states
+    noise(400);
+    reg_reset(16, 1);
+    reg_monitors_on = 1;
+    check_reset_values(0);
+    core_reset(8, 0);
+    clear_checker();
+    orphan_cut_ok = 1;
+    monitors_on = 1;
+    repeat (400) @(posedge clk);
+    orphan_cut_ok = 0;
+    clear_counters();
+    base = records_ok;
+    write_config();
+    enable_ingest();
+    void'(send_hops(0, 4));
+    wait_records(base + 4, 100000);
+    wait_hop_count(4);
+    check_counters(0, 0, 0);
+  endtask
+
+  // Resets at both clk_reg phases and across clock-crossing transfers
+  task automatic run_reset_phase();
+    logic [31:0] value;
+    int earlier;
+    load_case("workload");
+    bring_up();
+
+    // Joint resets asserted and released at each phase
+    for (int i = 0; i < 8; i++) begin
+      joint_reset(8 + i % 2, 16 + (i / 2) % 2, i / 4);
+      clear_checker();
+      fork
+        axil_write(CTRL_ADDR, 1);
+        check_reg(ID_ADDR, ID_VALUE, "ID right after a joint reset");
+      join
+      check_reg(config_addr(2, 0), LAMBDA_RESET, "LAMBDA_2 after a joint reset");
+      check_reg(HOP_COUNT_ADDR, 0, "HOP_COUNT after a joint reset");
+      expect_ready(1, "after a joint reset and ENABLE");
+    end
+
+    // Resets meeting the ENABLE crossing: the core's copy must end equal to
+    // CTRL, whichever side of the reset the write fell on.
+    for (int d = 0; d < 12; d++) begin
+      axil_write(CTRL_ADDR, 0);
+      expect_ready(0, "with ENABLE cleared");
+      fork
+        if (d % 3 == 2) core_reset(8 + d % 2, d % 2);
+        else reg_reset(16 + d % 2, d % 2);
+        begin
+          repeat (d) @(posedge clk);
+          axil_write(CTRL_ADDR, 1);
+        end
+      join
+      repeat (8) @(posedge clk);
+      axil_read(CTRL_ADDR, value);
+      if (d % 3 == 2 && value !== 1) fail("CTRL lost by a core reset");
+      expect_ready(value[0], $sformatf("to match CTRL = %0d after a reset %0d cycles before its write", value, d));
+    end
+    write_config();
+    enable_ingest();
+
+    // A malformed-hop event meeting each reset
+    for (int d = 0; d < 6; d++) begin
+      int finish;
+      finish = push_item(good_first[0], 10, 2'd0, 2'd1);
+      wait (src_accepted == finish);
+      repeat (d) @(posedge clk);
+      reg_reset(16, d % 2);
+      repeat (4) @(posedge clk);
+      check_reg(MALFORMED_ADDR, 0, "MALFORMED_COUNT after a register reset that met its event");
+      check_reg(STATUS_ADDR, 0, "STATUS after a register reset that met its event");
+      write_config();
+      enable_ingest();
+    end
+    earlier = 0;
+    for (int d = 0; d < 6; d++) begin
+      int finish;
+      finish = push_item(good_first[0], 10, 2'd0, 2'd1);
+      wait (src_accepted == finish);
+      repeat (d) @(posedge clk);
+      core_reset(8, d % 2);
+      repeat (12) @(posedge clk);
+      axil_read(MALFORMED_ADDR, value);
+      if (value != earlier && value != earlier + 1) fail($sformatf("MALFORMED_COUNT went from %0d to %0d", earlier, value));
+      earlier = int'(value);
+    end
+    finish_with_traffic();
+  endtask
+
+  task automatic expect_ready(bit want, string what);
+    bit seen;
+    seen = 0;
+    for (int c = 0; c < 40 && !seen; c++) begin
+      @(posedge clk);
+      seen = s_axis_srs_tready === want;
+    end
+    if (want == 0) begin
+      for (int c = 0; c < 40 && seen; c++) begin
+        @(posedge clk);
+        seen = s_axis_srs_tready === 1'b0;
+      end
+    end
+    if (!seen) fail($sformatf("s_axis_srs_tready is not %b %s", want, what));
+  endtask
+
+  task automatic finish_with_traffic();
+    int base;
+    base = records_ok;
+    void'(send_hops(0, 4));
+    wait_records(base + 4, 100000);
+  endtask
+
+  // The malformed case, with gaps, ignored tuser bits and a slow sink
+  task automatic run_malformed();
+    logic [31:0] value;
+    int counts [24];
+    int sticky [24];
+    load_case("malformed");
+    bring_up();
+    src_gap_pct = 20;
+    src_scramble = 1;
+    sink_ready_pct = 70;
+    void'(push_item(0, stim_count));
+    wait_records(good_first.size(), 2000000);
+    wait_hop_count(good_first.size());
+    if (malformed_hops == 0) fail("the malformed case holds no malformed hop");
+    check_counters(malformed_hops, 0, 0);
+
+    // W1C, write-clear, and a read meeting the clearing write
+    axil_write(STATUS_ADDR, 32'hE);
+    check_status(4'b0001, 4'b0001, "after a W1C of other bits");
+    axil_write(STATUS_ADDR, 32'h1);
+    check_status(4'b0000, 4'b0001, "after a W1C of MALFORMED");
+    fork
+      axil_read(MALFORMED_ADDR, value);
+      axil_write(MALFORMED_ADDR, 32'hFFFF_FFFF);
+    join
+    if (value !== (read_accept_cycle <= write_accept_cycle ? malformed_hops : 0)) begin
+      fail($sformatf("MALFORMED_COUNT read against its clearing write gave %0d", value));
+    end
+    check_reg(MALFORMED_ADDR, 0, "MALFORMED_COUNT after a write");
+    axil_write(HOP_COUNT_ADDR, 32'h5);
+    check_reg(HOP_COUNT_ADDR, 0, "HOP_COUNT after a write");
+
+    // An event meeting a clearing write. The clear wins on a shared edge and
+    // a W1C loses to the event, so a later write never leaves more behind.
+    src_gap_pct = 0;
+    src_scramble = 0;
+    for (int d = 0; d < 24; d++) begin
+      int finish;
+      axil_write(MALFORMED_ADDR, 0);
+      axil_write(STATUS_ADDR, 32'h1);
+      finish = push_item(good_first[0], 10, 2'd0, 2'd1);
+      wait (src_accepted == finish - 6);
+      repeat (d) @(posedge clk);
+      if (d % 2 == 0) axil_write(MALFORMED_ADDR, 0);
+      else axil_write(STATUS_ADDR, 32'h1);
+      repeat (16) @(posedge clk);
+      axil_read(MALFORMED_ADDR, value);
+      counts[d] = int'(value);
+      axil_read(STATUS_ADDR, value);
+      sticky[d] = int'(value[0]);
+      if (counts[d] > 1) fail($sformatf("MALFORMED_COUNT reads %0d after one event", counts[d]));
+      if (d % 2 == 0 && counts[d] != sticky[d] && sticky[d] != 1) fail("STATUS lost an event that the count kept");
+      if (d % 2 == 1 && counts[d] != 1) fail("a W1C of STATUS changed MALFORMED_COUNT");
+      if (d >= 2 && d % 2 == 0 && counts[d] > counts[d - 2]) fail("a later clear kept an event that an earlier clear lost");
+      if (d >= 2 && d % 2 == 1 && sticky[d] > sticky[d - 2]) fail("a later W1C kept an event that an earlier W1C lost");
+    end
+    if (counts[0] != 1 || counts[22] != 0 || sticky[1] != 1 || sticky[23] != 0) fail("the clearing writes did not straddle the event");
+    finish_with_traffic();
+  endtask
+
+  // Long egress backpressure: nothing dropped, records intact
+  task automatic run_backpressure();
+    load_case("workload");
+    bring_up();
+    sink_ready_pct = 30;
+    src_gap_pct = 10;
+    void'(send_hops(0, 12));
+    wait_records(2, 200000);
+    wait (in_record && rec_beat >= 100);
+    sink_hold = 1;
+    repeat (12000) @(posedge clk);
+    sink_hold = 0;
+    sink_ready_pct = 100;
+    wait_records(12, 300000);
+    wait_hop_count(12);
+    check_counters(0, 0, 0);
+  endtask
+
+  // Register block alone
+  task automatic run_registers();
+    logic [11:0] unmapped [9] = '{12'h028, 12'h02C, 12'h034, 12'h03C, 12'h0FC, 12'h10C, 12'h140, 12'h800, 12'hFFC};
+    flush_source();
+    joint_reset(8, 16, 1);
+    clear_checker();
+    check_reset_values();
+    foreach (unmapped[i]) check_reg(unmapped[i], 0, "unmapped address");
+    axil_random_ready = 1;
+
+    // Read-only and unmapped writes
+    axil_write(ID_ADDR, 32'hFFFF_FFFF);
+    axil_write(CAPS_ADDR, 32'h0);
+    foreach (unmapped[i]) axil_write(unmapped[i], 32'hFFFF_FFFF);
+    check_reset_values();
+    foreach (unmapped[i]) check_reg(unmapped[i], 0, "unmapped address after a write");
+
+    // CTRL and its effect on ingest
+    axil_write(CTRL_ADDR, 32'hFFFF_FFFF);
+    check_reg(CTRL_ADDR, 1, "CTRL after writing all ones");
+    expect_ready(1, "with ENABLE set");
+    axil_write(CTRL_ADDR, 0);
+    check_reg(CTRL_ADDR, 0, "CTRL");
+    expect_ready(0, "with ENABLE cleared");
+
+    // Clamps
+    clamp_case(0, 0, 32'h0000);
+    clamp_case(0, 0, 32'h3FFF);
+    clamp_case(0, 0, 32'h4000);
+    clamp_case(0, 0, 32'h7FFF);
+    clamp_case(0, 0, 32'h5A5A);
+    clamp_case(2, 1, 32'h0000);
+    clamp_case(2, 1, 32'h00FF);
+    clamp_case(2, 1, 32'h0100);
+    clamp_case(2, 1, 32'h1234);
+    clamp_case(2, 1, 32'h7FFF);
+    clamp_case(3, 2, 32'h0000);
+    clamp_case(3, 2, 32'h0007);
+    clamp_case(3, 2, 32'h0008);
+    clamp_case(3, 2, 32'h7FFF);
+
+    // Byte strobes, with the clamp on the merged value
+    axil_write(config_addr(1, 0), 32'h0000_00AB, 4'b0001);
+    check_reg(config_addr(1, 0), 32'h78AB, "LAMBDA_1 after a low-byte write");
+    axil_write(config_addr(1, 0), 32'h0000_1200, 4'b0010);
+    check_reg(config_addr(1, 0), 32'h4000, "LAMBDA_1 after a high-byte write below the floor");
+    axil_write(config_addr(1, 1), 32'hFFFF_FFFF, 4'b0000);
+    check_reg(config_addr(1, 1), EPS_RESET, "EPS_1 after a write with no strobe");
+    axil_write(config_addr(1, 2), 32'h0000_0055, 4'b0001);
+    check_reg(config_addr(1, 2), 32'h0055, "DELTA_1 after a low-byte write");
+
+    // RESTART is write-1-to-set
+    axil_write(RESTART_ADDR, 32'h0000_0005);
+    check_reg(RESTART_ADDR, 32'h0000_0005, "RESTART");
+    axil_write(RESTART_ADDR, 32'h8000_0000);
+    check_reg(RESTART_ADDR, 32'h8000_0005, "RESTART");
+    axil_write(RESTART_ADDR, 32'h0);
+    check_reg(RESTART_ADDR, 32'h8000_0005, "RESTART after writing 0");
+    axil_write(RESTART_ADDR, 32'h0100_0000, 4'b0111);
+    check_reg(RESTART_ADDR, 32'h8000_0005, "RESTART after a masked write");
+
+    // Event registers while nothing happened
+    axil_write(STATUS_ADDR, 32'hF);
+    check_reg(STATUS_ADDR, 0, "STATUS");
+    axil_write(MALFORMED_ADDR, 32'hFFFF);
+    check_reg(MALFORMED_ADDR, 0, "MALFORMED_COUNT");
+
+    // AW and W apart
+    axil_write(config_addr(0, 1), 32'h0777, 4'hF, 0, 3);
+    check_reg(config_addr(0, 1), 32'h0777, "EPS_0 written with W late");
+    axil_write(config_addr(0, 1), 32'h0666, 4'hF, 3, 0);
+    check_reg(config_addr(0, 1), 32'h0666, "EPS_0 written with AW late");
+
+    // A read and a write meeting on one address
+    for (int lag = 0; lag < 3; lag++) begin
+      contend(CTRL_ADDR, 32'h1, 0, lag);
+      contend(CTRL_ADDR, 32'h0, 0, lag);
+      contend(config_addr(2, 0), 32'h6000 + 32'(lag), 0, lag);
+      contend(config_addr(2, 0), 32'h0001, 0, lag);
+      contend(RESTART_ADDR, 32'h0000_0100 << lag, 1, lag);
+      contend(config_addr(3, 2), 32'h0002, 2, lag);
+    end
+
+    // The register block keeps running through a core reset
+    fork
+      core_reset(60, 1);
+      begin
+        repeat (10) @(posedge clk);
+        check_reg(ID_ADDR, ID_VALUE, "ID during a core reset");
+        axil_write(config_addr(0, 2), 32'h0033);
+        check_reg(config_addr(0, 2), 32'h0033, "DELTA_0 during a core reset");
+      end
+    join
+    axil_random_ready = 0;
+  endtask
+
+  // kind 0 plain or LAMBDA-clamped, 1 write-1-to-set, 2 DELTA-clamped
+  task automatic contend(logic [11:0] addr, logic [31:0] data, int kind, int lag);
+    logic [31:0] earlier;
+    logic [31:0] after;
+    logic [31:0] got;
+    axil_read(addr, earlier);
+    after = kind == 1 ? earlier | data : kind == 2 ? clamp(2, data) : addr >= 12'h100 ? clamp(0, data) : data;
+    fork
+      axil_write(addr, data, 4'hF, lag == 2 ? 1 : 0, lag == 2 ? 1 : 0);
+      axil_read(addr, got, lag == 1 ? 1 : 0);
+    join
+    if (read_accept_cycle <= write_accept_cycle) begin
+      if (got !== earlier) fail($sformatf("read of %h taken with or before a write returned %h, not %h", addr, got, earlier));
+    end else if (got !== after) begin
+      fail($sformatf("read of %h taken after a write returned %h, not %h", addr, got, after));
+    end
+    check_reg(addr, after, "value after a read met a write");
+  endtask
+
+  task automatic clamp_case(int slice, int kind, logic [31:0] value);
+    axil_write(config_addr(slice, kind), value);
+    check_reg(config_addr(slice, kind), clamp(kind, value), $sformatf("configuration %0d of slice %0d after writing %h", kind, slice, value));
+  endtask
+
+  // Restart by tuser and by the RESTART register
+  // A user's first hop sent again gives its first record only when the hop
+  // restarts the user, so each of these records is sorted by that match.
+  task automatic run_restart();
+    int race_waves;
+    int offsets [12] = '{-8, -4, -2, 0, 1, 2, 3, 4, 6, 10, 20, 40};
+    int users [4];
+    int results [4][$];
+    bit pending [4][$];
+    int malformed_end;
+    int taken_before;
+    int taken_after;
+    int taken_same;
+    int rounds;
+    logic [31:0] value;
+    race_waves = 3;
+    void'($value$plusargs("race_waves=%d", race_waves));
+    rounds = 2 + 2 * race_waves;
+    load_case("workload");
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      users[i] = good_user[i];
+      classify[users[i]] = 1;
+      if (users[i] % 4 != i) fail("the first four hops of the case do not cover the four slices in order");
+    end
+
+    // Fresh users
+    for (int i = 0; i < 4; i++) void'(send_hop(i, 2'd2));
+    wait_source_idle();
+    repeat (40) @(posedge clk);
+
+    // tuser restart, register restart, none, and a pending bit kept over a
+    // malformed hop of its user
+    axil_write(RESTART_ADDR, (32'd1 << users[1]) | (32'd1 << users[3]));
+    void'(send_hop(0, 2'd3));
+    void'(send_hop(1, 2'd2));
+    void'(send_hop(2, 2'd2));
+    malformed_end = push_item(good_first[3], 20, 2'd2, 2'd1);
+    wait (src_accepted == malformed_end);
+    repeat (40) @(posedge clk);
+    check_reg(RESTART_ADDR, 32'd1 << users[3], "RESTART after a restarting hop and a malformed hop",
+              (32'd1 << users[1]) | (32'd1 << users[3]));
+    void'(send_hop(3, 2'd2));
+    wait_source_idle();
+    repeat (40) @(posedge clk);
+    check_reg(RESTART_ADDR, 0, "RESTART after the restarting hops");
+
+    // RESTART writes racing the take at the end of each hop
+    for (int w = 0; w < race_waves; w++) begin
+      int ends [4];
+      for (int i = 0; i < 4; i++) ends[i] = send_hop(i, 2'd2);
+      for (int i = 0; i < 4; i++) begin
+        int d;
+        d = offsets[(4 * w + i) % 12];
+        if (d < 0) begin
+          wait (src_accepted >= ends[i] + d);
+        end else begin
+          wait (src_accepted >= ends[i]);
+          repeat (d) @(posedge clk);
+        end
+        axil_write(RESTART_ADDR, 32'd1 << users[i]);
+      end
+      repeat (60) @(posedge clk);
+      axil_read(RESTART_ADDR, value);
+      for (int i = 0; i < 4; i++) pending[i].push_back(value[users[i]]);
+      for (int i = 0; i < 4; i++) ends[i] = send_hop(i, 2'd2);
+      wait (src_accepted == ends[3]);
+      repeat (60) @(posedge clk);
+      check_reg(RESTART_ADDR, 0, "RESTART after the follow-up hops");
+    end
+
+    wait_classified(4 * rounds, 1000000);
+    for (int i = 0; i < 4; i++) begin
+      for (int n = 0; n < class_result[users[i]].size(); n++) results[i].push_back(class_result[users[i]][n]);
+      if (results[i].size() != rounds) continue;
+      if (results[i][0] != 1) fail($sformatf("the first hop of user %0d does not give its first record", users[i]));
+      if (i != 2 && results[i][1] != 1) fail($sformatf("user %0d: the %s did not restart the user", users[i], i == 0 ? "tuser bit" : "RESTART bit"));
+      if (i == 2 && results[i][1] != 0) fail($sformatf("user %0d restarted with no restart asked", users[i]));
+    end
+
+    taken_before = 0;
+    taken_after = 0;
+    taken_same = 0;
+    for (int w = 0; w < race_waves; w++) begin
+      for (int i = 0; i < 4; i++) begin
+        bit restarted;
+        bit followed;
+        bit left;
+        if (results[i].size() != rounds) continue;
+        restarted = results[i][2 + 2 * w] != 0;
+        followed = results[i][3 + 2 * w] != 0;
+        left = pending[i][w];
+        if (!restarted && !left) fail($sformatf("user %0d: a RESTART write %0d cycles from the hop's end was lost", users[i], offsets[(4 * w + i) % 12]));
+        if (left != followed) fail($sformatf("user %0d: pending bit %0d, but the next hop %s", users[i], left, followed ? "restarted" : "did not restart"));
+        if (restarted && !left) taken_before++;
+        if (!restarted && left) taken_after++;
+        if (restarted && left) taken_same++;
+      end
+    end
+    $display("restart race: %0d taken by the hop, %0d left for the next, %0d on the take's edge", taken_before, taken_after, taken_same);
+    if (race_waves > 0 && (taken_before == 0 || taken_after == 0)) fail("the RESTART writes did not straddle the take");
+    wait_hop_count(4 * rounds);
+  endtask
+
+  // Cases checked record by record against the model
+  task automatic run_cases();
+    string list;
+    string name;
+    int gap;
+    logic [31:0] value;
+    list = "extremes";
+    void'($value$plusargs("cases=%s", list));
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list.substr(i, i) != ",") begin
+        name = {name, list.substr(i, i)};
+        continue;
+      end
+      if (name == "") continue;
+      load_case(name);
+      bring_up();
+      void'(push_item(0, stim_count));
+      wait_records(records_ok + good_first.size(), 2000000);
+      wait_hop_count(good_first.size());
+      check_counters(malformed_hops, 0, 0);
+      check_gs_gap(gap);
+      if (name == "degenerate") begin
+        check_status(4'b1000, 4'b1000, "after the degenerate case");
+        axil_read(DEGENERATE_ADDR, value);
+        if (value == 0) fail("the degenerate case replaced no Gram-Schmidt column");
+      end
+      name = "";
+    end
+  endtask
+
+  // Main
+  string test_name;
+
+  initial begin : main
+    int seed;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (test_name == "reset_joint") begin
+      rst_n = 1'b1;
+      rst_reg_n = 1'b1;
+    end
+    for (int u = 0; u < USERS; u++) classify[u] = 0;
+    repeat (4) @(posedge clk);
+
+    case (test_name)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "reset_joint": run_reset_joint();
+      "reset_phase": run_reset_phase();
+      "malformed": run_malformed();
+      "backpressure": run_backpressure();
+      "registers": run_registers();
+      "restart": run_restart();
+      "cases": run_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge clk);
+    if (in_record) fail($sformatf("a record of user %0d stopped at beat %0d", rec_user, rec_beat));
+    $display("[%0t] %s: %0d records checked, %0d cut records, %0d cycles", $time, test_name,
+             records_ok + records_classified, records_cut, cycle);
+    finish_bench();
+  end
+
+endmodule
