@@ -276,8 +276,144 @@ Reference transform: the reference must follow the basis, or the next hop is
 aligned to coefficients of the old basis. *M*\ [*k*][*l*] = sat16(rnd(sum over
 *n* of conj(*Bnew*\ [*n*][*k*]) *B*\ [*n*][*l*], 15)) and
 *cref*\ [*a*][*k*] = sat12(rnd(sum over *l* of *M*\ [*k*][*l*]
-*c'*\ [*a*][*l*], 15)). The old basis stays in registers for the whole hop for
-this.
+*c'*\ [*a*][*l*], 15)). The old basis stays in the basis memory until this
+step has read it, and the new basis is written there row by row after each
+row of the old one has been read.
+
+Schedule of one hop
+-------------------
+
+The sequencer runs the phases of a hop in order, and each phase engine drives
+the shared lanes, the reciprocal square root and the memory ports while it
+runs. Every engine reads the basis from the basis memory: a row holds four
+columns of one bin, so at four lanes one row a cycle keeps the lanes busy.
+The covariance phase is bound by the estimates memory port and by the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Memory ports
+     - Cycles, 4 lanes
+     - Cycles, 8 lanes
+   * - start basis (users without valid state)
+     - basis write
+     - 64
+     - 64
+   * - fit: Gram matrix, Cholesky, right-hand sides, substitution, rho
+     - basis read, hop read, reference read and write
+     - 3,379
+     - 1,907
+   * - align and stitch
+     - basis read, hop read, reference read and write, estimates write
+     - 3,382
+     - 3,254
+   * - covariance
+     - estimates read (egress first), covariance read and write
+     - 9,254
+     - 5,037
+   * - subspace iteration
+     - covariance read, basis read
+     - 2,059
+     - 1,036
+   * - Gram-Schmidt
+     - none (column registers)
+     - 830
+     - 625
+   * - reference transform
+     - basis read and write, reference read and write
+     - 1,609
+     - 809
+   * - hop interval (mean / max)
+     -
+     - 20,517 / 20,702
+     - 12,676 / 12,837
+   * - budget (12,288 x 8 / ``LANES``)
+     -
+     - 24,576
+     - 12,288
+
+The figures come from the slice testbench on the tracking case (12 hops,
+revision-2 RTL). At eight lanes the stitch stays memory-bound and the hop is
+4% over its budget, so the slice is built with ``LANES`` = 4, which also keeps
+its size near what one level's sign-off can hold on our machine. A hop buffer
+is released when the stitch has read the hop's samples for the last time,
+about 6,800 cycles into the hop at four lanes, so a slice always holds its
+next hop.
+
+Gram-Schmidt loop
+~~~~~~~~~~~~~~~~~
+
+All eight columns of *W* enter the Gram-Schmidt column registers from the
+subspace engine, and the whole pass runs in those registers. When a column is
+normalized, every later column is projected off it in the background, so only
+the dependent tail lies between the last entry of one column and the first
+entry of the next. Its own squarers form the norm of the updated entries, and
+two multipliers of its own do the scale, so the lanes are free for the
+background projections. The stages at four lanes, counted from the write of
+the last entry of *q*\ :sub:`k-1`, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0 to 7
+     - last dot-product batch with *q*\ :sub:`k-1` through the lanes and the tree
+   * - 7 to 19
+     - eight update batches of *v*\ :sub:`k`, the last entry rounded
+   * - 20 to 22
+     - squared, norm complete, reciprocal square root started
+   * - 34
+     - reciprocal square root result
+   * - 35 to 37
+     - product, shift and round, first entry of *q*\ :sub:`k` written
+
+The gap is 37 cycles at four lanes and 33 at eight. A column that will fall
+under the norm floor is usually known early, from a background norm and a
+bound on what the remaining projections can remove, and its first DFT
+candidate is then projected in the background, which keeps that gap at 37 as
+well. A column that falls under the floor only at its last projection, or
+whose first candidate is rejected, costs 67 to 433 cycles. That case misses
+the 40-cycle bound and is listed as open.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (csir_slice, 4 lanes)
+     - Cells
+   * - Gram-Schmidt (8 kbit of column registers)
+     - 27,275
+   * - MAC lanes
+     - 18,769
+   * - covariance engine
+     - 15,907
+   * - fit engine
+     - 13,129
+   * - slice top (edge registers, joining logic)
+     - 12,167
+   * - reference transform
+     - 10,818
+   * - align engine
+     - 5,552
+   * - reciprocal square root
+     - 3,589
+   * - other units
+     - 7,454
+   * - **total**
+     - **114,660**
+
+These are synthesis figures of the revision-2 RTL (synthesis at SS, 952 ps).
+The plan's first estimate of 70,000 cells did not count the registers that the
+bit-exact solve, the Gram-Schmidt gap and the covariance sweep need. The first
+design, with the old basis held in a 256 x 32-bit register file and four
+Gram-Schmidt column registers, came to 133,000 cells at four lanes and
+143,000 at eight before its last two engines, and missed the gap by 258
+cycles where the second group of columns started. Revision 2 keeps the old
+basis in its memory and gives Gram-Schmidt all eight columns.
 
 Clocking
 --------
