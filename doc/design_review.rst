@@ -74,7 +74,8 @@ First review
        cycles against 40.
      - medium
      - Working columns and the current *q* in registers, projections run ahead.
-     - ``+test=workload`` (``FIGURE gs_gap_cycles``) and the gap assertion
+     - ``+test=workload`` (``FIGURE gs_gap_cycles``) and the gap assertion;
+       open for replaced columns (see below)
    * - R9
      - A restart bit sampled as a level restarts a user on every hop or is lost.
      - medium
@@ -182,3 +183,57 @@ cases.
    * - Reset assertion synchronized as well as release
      - Second-review case S4.
      - ``+test=resets``
+   * - Revision 2: no basis register file, all eight Gram-Schmidt columns
+       in registers, ``LANES`` = 4
+     - The first design synthesized to 133,000 cells at four lanes (the
+       basis register file alone 34,000 at eight), above what one level's
+       sign-off holds, and its four column registers left a Gram-Schmidt gap
+       of 298 cycles where the second group of columns starts. Every engine
+       reads the basis from its memory, one row a cycle at four lanes.
+     - slice testbench and every bench run bit-exact against the model;
+       gap 37 cycles on regular columns; slice synthesis 114,660 cells
+
+Open findings
+-------------
+
+These faults were found by running the reference model and the RTL, after
+the reviews. They are listed because the design does not mend them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 10 55
+
+   * - Finding
+     - Severity
+     - State
+   * - A Gram-Schmidt column that falls under the norm floor only at its last
+       projection, or whose first DFT candidate is rejected, takes 67 to 433
+       cycles against the 40-cycle bound. Low-rank channels replace columns
+       in most hops.
+     - high
+     - open; needs stored candidates (about 1 kbit a column). Shown by
+       ``+test=workload`` (``GS_GAP_MAX`` = 255) and the slice testbench.
+   * - The slice is 114,660 cells at four lanes against 70,000 planned, above
+       the about 110,000 cells of one level's sign-off on our machine.
+     - high
+     - open; the MAC lanes still build an unused product shift (about 1,000
+       cells), and the reference transform's 256-bit read of the column
+       registers costs about 4,200.
+   * - The exponent rule moves *E* by one a hop and compares a saturated
+       value, so after a user's all-zero first hop (*E* = 15) *S* saturates
+       for the following hops until *E* has come down.
+     - medium
+     - open; the fix is a rule that may lower *E* by more than one, in the
+       model and the covariance engine together.
+   * - Record quality: with 8 columns fitted from 8 bins, the 24 expanded bins
+       of a static channel still carry a relative error of about 0.6 to 0.9
+       after 8 hops; alignment drifts about -0.35 rad a hop on a flat channel;
+       columns accepted just above the norm floor overlap by up to 0.18.
+     - medium
+     - open; these are properties of the algorithm in the plan, seen in a
+       floating-point version too (model property tests marked as expected
+       failures print the figures).
+   * - At eight lanes the stitch is bound by the basis memory port and the
+       hop takes 12,837 cycles against 12,288.
+     - low
+     - the slice is built at four lanes, where it takes 20,702 of 24,576.
