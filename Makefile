@@ -16,6 +16,7 @@ LANES ?=
 
 # The slice view that the top reads: the placed slice until the slice routes
 SLICE_VIEW_FROM ?= place
+SLICE_VIEWS = build/csir_slice/views/csir_slice.lef build/csir_slice/views/csir_slice_ss.lib build/csir_slice/views/csir_slice_ff.lib
 
 export FLOW_HOME PLATFORM_DIR LIB_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MEMORIES
 export LIBS_SS LIBS_TT LIBS_FF
@@ -100,7 +101,6 @@ $(foreach block,csir_slice csir_top,$(foreach stage,floorplan place cts route ec
 
 # Views of the slice for the top: its abstract and one timing model a corner,
 # each corner in a session of its own
-SLICE_VIEWS = build/csir_slice/views/csir_slice.lef build/csir_slice/views/csir_slice_ss.lib build/csir_slice/views/csir_slice_ff.lib
 build/csir_slice/stamps/abstract: $(csir_slice_abstract_inputs) FORCE
 	$(call stamp,$(csir_slice_abstract_inputs) $(lib_scripts) flow/lib/abstract.tcl tools/tools.mk,csir_slice abstract $(SLICE_VIEW_FROM))
 

@@ -65,6 +65,26 @@ proc save_stage {stage} {
   write_verilog $build_dir/$stage.v
 }
 
+# Worst and total negative slack over every endpoint, ports included, from
+# the timer's list of endpoints. The timer's own worst slack can leave out
+# the port paths after repair in the same session.
+proc endpoint_slacks {delay corner} {
+  with_output_to_variable text {
+    report_checks -path_delay $delay -corner $corner -format end -group_path_count 10000000 -unique_paths_to_endpoint
+  }
+  set worst 1e30
+  set total 0.0
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)$} [string trim $line] -> slack]} {
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+  }
+  list $worst $total
+}
+
 # Timing, area and threshold-voltage mix of a stage, one file each, and one
 # line of figures for the table of runs
 proc report_stage {stage} {
@@ -101,9 +121,12 @@ proc report_stage {stage} {
 
   set summary [open $reports/$stage.summary w]
   puts $summary "stage $stage"
-  puts $summary [format "setup_wns_ps %.1f" [worst_slack -max -corner ss]]
-  puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max -corner ss]]
-  puts $summary [format "hold_wns_ps %.1f" [worst_slack -min -corner ff]]
+  lassign [endpoint_slacks max ss] setup_wns setup_tns
+  lassign [endpoint_slacks min ff] hold_wns hold_tns
+  puts $summary [format "setup_wns_ps %.1f" $setup_wns]
+  puts $summary [format "setup_tns_ps %.1f" $setup_tns]
+  puts $summary [format "hold_wns_ps %.1f" $hold_wns]
+  puts $summary [format "hold_tns_ps %.1f" $hold_tns]
   puts $summary "cells $cells"
   puts $summary [format "cell_area_um2 %.1f" $area]
   puts $summary [format "core_area_um2 %.1f" $core_area]
