@@ -62,7 +62,18 @@
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=resets",
+   "+test=reset_joint +seed=1",
+   "+test=reset_phase",
+   "+test=restart",
+   "+test=malformed",
+   "+test=backpressure",
+   "+test=registers",
+   "+test=phase",
+   "+test=tracking",
+   "+test=extremes",
+   "+test=degenerate"
   ]
  },
  "spec": "doc/interface.rst",
@@ -80,7 +91,7 @@
   ]
  },
  "goal": {
-  "figure": null,
+  "figure": "hop_lane_cycles",
   "claimed": null
  },
  "lineage": {

@@ -74,17 +74,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=reset_core",
-   "+test=reset_reg",
-   "+test=reset_joint",
+   "+test=resets",
+   "+test=reset_joint +seed=1",
    "+test=reset_phase",
+   "+test=restart",
    "+test=malformed",
    "+test=backpressure",
    "+test=registers",
-   "+test=restart",
-   "+test=cases +cases=extremes,phase",
-   "+test=cases +cases=tracking",
-   "+test=cases +cases=degenerate"
+   "+test=phase",
+   "+test=tracking",
+   "+test=extremes",
+   "+test=degenerate"
   ]
  },
  "spec": "doc/interface.rst",
@@ -102,7 +102,7 @@
   ]
  },
  "goal": {
-  "figure": null,
+  "figure": "hop_lane_cycles",
   "claimed": null
  },
  "lineage": {

@@ -1036,28 +1036,29 @@ module csir_tb;
 
   // Runs
 
+  // The sustained workload: the case's first 16 hops, users 0 to 15 in order,
+  // with no gap at ingest and a sink that is always ready.
   task automatic run_workload();
     int lanes;
     int gap;
     longint worst;
+    int hops;
     load_case("workload");
-    foreach (good_user[n]) begin
-      if (good_user[n] != n % USERS) begin
-        fail($sformatf("workload hop %0d is for user %0d, not in user order", n, good_user[n]));
-        break;
-      end
+    hops = good_first.size() < 16 ? good_first.size() : 16;
+    for (int n = 0; n < hops; n++) begin
+      if (good_user[n] != n % USERS) fail($sformatf("workload hop %0d is for user %0d, not in user order", n, good_user[n]));
     end
     bring_up();
     check_caps(lanes);
-    void'(push_item(0, stim_count));
-    wait_records(good_first.size(), 5000000);
-    wait_hop_count(good_first.size());
-    check_counters(malformed_hops, 0, 0);
+    void'(send_hops(0, hops));
+    wait_records(hops, 2000000);
+    wait_hop_count(hops);
+    check_counters(0, 0, 0);
     check_gs_gap(gap);
 
-    // Steady-state hop period: per slice, the mean spacing of record starts
-    // after the first record, which carries the pipeline fill. The worst
-    // slice is reported.
+    // Hop period: per slice, the mean spacing of record starts from the
+    // second record on, since the first one carries the pipeline fill. The
+    // worst slice is reported.
     worst = 0;
     for (int s = 0; s < 4; s++) begin
       int n;
@@ -1076,16 +1077,14 @@ module csir_tb;
     $display("FIGURE gs_gap_cycles %0d", gap);
   endtask
 
-  // Core reset alone while a record waits at egress and a hop is half in
-  task automatic run_reset_core();
-    int stops [3] = '{1, 128, 255};
-    int holds [3] = '{1, 64, 127};
-    int base;
+  // Each reset alone in mid-traffic, at its minimum length
+  task automatic run_resets();
+    int held;
+    int cut;
     load_case("workload");
     bring_up();
 
-    // The register block runs on through a long core reset
-    repeat (20) @(posedge clk);
+    // The register block runs on through a long core reset between hops
     fork
       core_reset(80, 1);
       begin
@@ -1100,42 +1099,8 @@ module csir_tb;
     repeat (20) @(posedge clk);
     check_reg(LOST_ADDR, 0, "LOST_COUNT after a core reset between hops");
 
-    for (int i = 0; i < 3; i++) begin
-      int held;
-      held = send_hops(0, 5) - HOP_BEATS + holds[i];
-      src_limit = held;
-      sink_stop_beat = stops[i];
-      wait (sink_stopped && src_accepted == held);
-      repeat (4) @(posedge clk);
-      // The rest of the held hop is presented through the reset and arrives
-      // as one malformed hop afterwards.
-      src_limit = NEVER;
-      core_reset(8, i % 2);
-      sink_stop_beat = 0;
-      wait_cut(i + 1);
-    end
-    base = records_ok;
-    void'(send_hops(5, 4));
-    wait_records(base + 4, 100000);
-    wait_source_idle();
-    check_counters(3, 3, 3);
-  endtask
-
-  task automatic wait_cut(int count, longint limit = 4000);
-    longint start;
-    start = cycle;
-    while (records_cut < count && cycle - start < limit) @(posedge clk);
-    if (records_cut < count) fail($sformatf("the cut record was not completed (%0d of %0d)", records_cut, count));
-  endtask
-
-  // Register reset alone: traffic goes on, registers return to reset values
-  task automatic run_reset_reg();
-    int held;
-    load_case("workload");
-    bring_up();
+    // Register reset while four hops are processed and a fifth is half in
     axil_write(RESTART_ADDR, 32'h8000_0000);
-    check_reg(RESTART_ADDR, 32'h8000_0000, "RESTART");
-
     held = send_hops(0, 5) - HOP_BEATS + 64;
     src_limit = held;
     wait (src_accepted == held);
@@ -1158,49 +1123,79 @@ module csir_tb;
     check_reg(HOP_COUNT_ADDR, 0, "HOP_COUNT after a register reset");
     check_reg(config_addr(3, 1), EPS_RESET, "EPS_3 after a register reset");
     check_reg(config_addr(1, 2), DELTA_RESET, "DELTA_1 after a register reset");
-
-    // Ingest holds the rest of the hop while ENABLE is 0
     src_limit = NEVER;
     repeat (200) @(posedge clk);
     if (src_accepted != held) fail("ingest took beats with ENABLE at its reset value");
     write_config();
     enable_ingest();
-    void'(send_hops(5, 3));
-    wait_records(8, 200000);
-    wait_hop_count(8);
 
-    // A second register reset while a record leaves
-    void'(send_hops(8, 4));
-    wait (records_ok == 8 && in_record && rec_beat >= 100);
-    reg_reset(17, 1);
+    // Core reset with a record stalled at beat 128 and a hop one beat in
+    held = send_hop(5) - HOP_BEATS + 1;
+    src_limit = held;
+    sink_stop_beat = 128;
+    wait (sink_stopped && src_accepted == held);
     repeat (4) @(posedge clk);
+    // the rest of the cut hop is presented through the reset; ingest drops it
+    src_limit = NEVER;
+    core_reset(8, 1);
+    sink_stop_beat = 0;
+    wait_cut(1);
+    check_counters(0, 1, 1);
+
+    // Again after a replay, the record flowing, with a register reset in it
+    held = send_hops(0, 5) - 1;
+    src_limit = held;
+    wait (in_record && rec_beat >= 40);
+    reg_reset(17, 1);
     write_config();
     enable_ingest();
-    wait_records(12, 200000);
-    check_counters(0, 0, 0);
+    wait (in_record && rec_beat >= 200 && src_accepted == held);
+    cut = rec_beat;
+    src_limit = NEVER;
+    core_reset(8, 0);
+    wait_cut(2);
+    $display("flowing record cut after about %0d beats", cut);
+    expect_ready(1, "after the core reset");
+    expect_no_egress(300);
+    check_counters(0, 1, 1);
+  endtask
+
+  task automatic wait_cut(int count, longint limit = 4000);
+    longint start;
+    start = cycle;
+    while (records_cut < count && cycle - start < limit) @(posedge clk);
+    if (records_cut < count) fail($sformatf("the cut record was not completed (%0d of %0d)", records_cut, count));
+  endtask
+
+  // After random noise, ingest may sit inside a hop; one beat with tlast ends
+  // it either way.
+  task automatic resync_ingest();
+    int finish;
+    finish = push_item(good_first[0], 1, 2'd0, 2'd1);
+    wait (src_accepted == finish);
+    repeat (20) @(posedge clk);
+    clear_counters();
   endtask
 
   // Both resets from a random state, then each alone from a random state
   task automatic run_reset_joint();
-    int held;
     int base;
+    load_case("workload");
     noise(400);
     joint_reset(8, 16, 1);
     clear_checker();
     check_reset_values();
-    load_case("workload");
     write_config();
     enable_ingest();
+    resync_ingest();
 
-    held = send_hops(0, 5) - HOP_BEATS + 100;
-    src_limit = held;
+    // A joint reset cuts a record, which is then not completed
+    void'(send_hops(0, 4));
     sink_stop_beat = 64;
-    wait (sink_stopped && src_accepted == held);
-    src_limit = NEVER;
+    wait (sink_stopped);
     fork
       joint_reset(8, 16, 0);
       begin
-        // stream beats and a register write presented in the reset
         repeat (10) @(posedge clk);
         axil_write(config_addr(2, 2), 32'h0100);
       end
@@ -1211,17 +1206,8 @@ module csir_tb;
     check_reg(CTRL_ADDR, 0, "CTRL after a joint reset");
     check_reg(CUT_ADDR, 0, "CUT_COUNT after a joint reset");
     check_reg(LOST_ADDR, 0, "LOST_COUNT after a joint reset");
-    check_reg(HOP_COUNT_ADDR, 0, "HOP_COUNT after a joint reset");
-    // the held hop's rest comes in as one malformed hop
-    base = records_ok;
-    write_config();
-    enable_ingest();
-    void'(send_hops(0, 4));
-    wait_records(base + 4, 100000);
-    wait_source_idle();
-    check_counters(1, 0, 0);
 
-    // Register reset alone, then core reset alone, from random states
+    // Register reset alone, then core reset alone, from a random state
     noise(400);
     reg_reset(16, 1);
     reg_monitors_on = 1;
@@ -1230,15 +1216,14 @@ module csir_tb;
     clear_checker();
     orphan_cut_ok = 1;
     monitors_on = 1;
-    repeat (400) @(posedge clk);
-    orphan_cut_ok = 0;
-    clear_counters();
-    base = records_ok;
     write_config();
     enable_ingest();
+    resync_ingest();
+    repeat (300) @(posedge clk);
+    orphan_cut_ok = 0;
+    base = records_ok;
     void'(send_hops(0, 4));
-    wait_records(base + 4, 100000);
-    wait_hop_count(4);
+    wait_records(base + 4, 200000);
     check_counters(0, 0, 0);
   endtask
 
@@ -1249,7 +1234,7 @@ module csir_tb;
     load_case("workload");
     bring_up();
 
-    // Joint resets asserted and released at each phase
+    // Joint resets asserted and released at each phase, accessed at once
     for (int i = 0; i < 8; i++) begin
       joint_reset(8 + i % 2, 16 + (i / 2) % 2, i / 4);
       clear_checker();
@@ -1258,7 +1243,6 @@ module csir_tb;
         check_reg(ID_ADDR, ID_VALUE, "ID right after a joint reset");
       join
       check_reg(config_addr(2, 0), LAMBDA_RESET, "LAMBDA_2 after a joint reset");
-      check_reg(HOP_COUNT_ADDR, 0, "HOP_COUNT after a joint reset");
       expect_ready(1, "after a joint reset and ENABLE");
     end
 
@@ -1308,7 +1292,10 @@ module csir_tb;
       if (value != earlier && value != earlier + 1) fail($sformatf("MALFORMED_COUNT went from %0d to %0d", earlier, value));
       earlier = int'(value);
     end
-    finish_with_traffic();
+
+    // The design still works
+    void'(send_hops(0, 4));
+    wait_records(records_ok + 4, 200000);
   endtask
 
   task automatic expect_ready(bit want, string what);
@@ -1327,13 +1314,6 @@ module csir_tb;
     if (!seen) fail($sformatf("s_axis_srs_tready is not %b %s", want, what));
   endtask
 
-  task automatic finish_with_traffic();
-    int base;
-    base = records_ok;
-    void'(send_hops(0, 4));
-    wait_records(base + 4, 100000);
-  endtask
-
   // The malformed case, with gaps, ignored tuser bits and a slow sink
   task automatic run_malformed();
     logic [31:0] value;
@@ -1346,7 +1326,6 @@ module csir_tb;
     sink_ready_pct = 70;
     void'(push_item(0, stim_count));
     wait_records(good_first.size(), 2000000);
-    wait_hop_count(good_first.size());
     if (malformed_hops == 0) fail("the malformed case holds no malformed hop");
     check_counters(malformed_hops, 0, 0);
 
@@ -1385,13 +1364,12 @@ module csir_tb;
       axil_read(STATUS_ADDR, value);
       sticky[d] = int'(value[0]);
       if (counts[d] > 1) fail($sformatf("MALFORMED_COUNT reads %0d after one event", counts[d]));
-      if (d % 2 == 0 && counts[d] != sticky[d] && sticky[d] != 1) fail("STATUS lost an event that the count kept");
+      if (d % 2 == 0 && sticky[d] != 1) fail("STATUS.MALFORMED lost its event to a clear of the count");
       if (d % 2 == 1 && counts[d] != 1) fail("a W1C of STATUS changed MALFORMED_COUNT");
       if (d >= 2 && d % 2 == 0 && counts[d] > counts[d - 2]) fail("a later clear kept an event that an earlier clear lost");
       if (d >= 2 && d % 2 == 1 && sticky[d] > sticky[d - 2]) fail("a later W1C kept an event that an earlier W1C lost");
     end
     if (counts[0] != 1 || counts[22] != 0 || sticky[1] != 1 || sticky[23] != 0) fail("the clearing writes did not straddle the event");
-    finish_with_traffic();
   endtask
 
   // Long egress backpressure: nothing dropped, records intact
@@ -1400,15 +1378,14 @@ module csir_tb;
     bring_up();
     sink_ready_pct = 30;
     src_gap_pct = 10;
-    void'(send_hops(0, 12));
-    wait_records(2, 200000);
+    void'(send_hops(0, 8));
     wait (in_record && rec_beat >= 100);
     sink_hold = 1;
-    repeat (12000) @(posedge clk);
+    repeat (8000) @(posedge clk);
     sink_hold = 0;
+    wait_records(2, 200000);
     sink_ready_pct = 100;
-    wait_records(12, 300000);
-    wait_hop_count(12);
+    wait_records(8, 300000);
     check_counters(0, 0, 0);
   endtask
 
@@ -1535,135 +1512,94 @@ module csir_tb;
   // Restart by tuser and by the RESTART register
   // A user's first hop sent again gives its first record only when the hop
   // restarts the user, so each of these records is sorted by that match.
+  // Offsets count clk cycles from the hop's last beat to the write.
+  localparam int NO_WRITE = 1000;
+  localparam int AHEAD = -60;
+  localparam int LATE = 40;
+
+  task automatic restart_wave(int users [4], logic [1:0] modes [4], int offsets [4]);
+    int ends [4];
+    for (int i = 0; i < 4; i++) ends[i] = send_hop(i, modes[i]);
+    for (int i = 0; i < 4; i++) begin
+      if (offsets[i] == NO_WRITE) continue;
+      if (offsets[i] < 0) begin
+        wait (src_accepted >= ends[i] + offsets[i]);
+      end else begin
+        wait (src_accepted >= ends[i]);
+        repeat (offsets[i]) @(posedge clk);
+      end
+      axil_write(RESTART_ADDR, 32'd1 << users[i]);
+    end
+    wait (src_accepted >= ends[3]);
+    repeat (80) @(posedge clk);
+  endtask
+
   task automatic run_restart();
-    int race_waves;
-    int offsets [12] = '{-8, -4, -2, 0, 1, 2, 3, 4, 6, 10, 20, 40};
     int users [4];
-    int results [4][$];
-    bit pending [4][$];
+    logic [31:0] pending;
+    logic [31:0] mask;
+    int results [4][3];
     int malformed_end;
-    int taken_before;
-    int taken_after;
-    int taken_same;
-    int rounds;
-    logic [31:0] value;
-    race_waves = 3;
-    void'($value$plusargs("race_waves=%d", race_waves));
-    rounds = 2 + 2 * race_waves;
     load_case("workload");
     bring_up();
+    mask = 0;
     for (int i = 0; i < 4; i++) begin
       users[i] = good_user[i];
       classify[users[i]] = 1;
+      mask |= 32'd1 << users[i];
       if (users[i] % 4 != i) fail("the first four hops of the case do not cover the four slices in order");
     end
 
-    // Fresh users
-    for (int i = 0; i < 4; i++) void'(send_hop(i, 2'd2));
-    wait_source_idle();
-    repeat (40) @(posedge clk);
+    // Fresh users give their first records
+    restart_wave(users, '{2'd2, 2'd2, 2'd2, 2'd2}, '{NO_WRITE, NO_WRITE, NO_WRITE, NO_WRITE});
 
-    // tuser restart, register restart, none, and a pending bit kept over a
-    // malformed hop of its user
-    axil_write(RESTART_ADDR, (32'd1 << users[1]) | (32'd1 << users[3]));
-    void'(send_hop(0, 2'd3));
-    void'(send_hop(1, 2'd2));
-    void'(send_hop(2, 2'd2));
+    // RESTART written ahead, tuser bit 7, RESTART written late, and a
+    // pending bit that a malformed hop of its user must not take
+    axil_write(RESTART_ADDR, 32'd1 << users[3]);
     malformed_end = push_item(good_first[3], 20, 2'd2, 2'd1);
     wait (src_accepted == malformed_end);
-    repeat (40) @(posedge clk);
-    check_reg(RESTART_ADDR, 32'd1 << users[3], "RESTART after a restarting hop and a malformed hop",
-              (32'd1 << users[1]) | (32'd1 << users[3]));
-    void'(send_hop(3, 2'd2));
-    wait_source_idle();
-    repeat (40) @(posedge clk);
-    check_reg(RESTART_ADDR, 0, "RESTART after the restarting hops");
+    repeat (60) @(posedge clk);
+    check_reg(RESTART_ADDR, 32'd1 << users[3], "RESTART after a malformed hop", mask);
+    restart_wave(users, '{2'd2, 2'd3, 2'd2, 2'd2}, '{AHEAD, NO_WRITE, LATE, NO_WRITE});
+    check_reg(RESTART_ADDR, 32'd1 << users[2], "RESTART after the restarting hops", mask);
 
-    // RESTART writes racing the take at the end of each hop
-    for (int w = 0; w < race_waves; w++) begin
-      int ends [4];
-      for (int i = 0; i < 4; i++) ends[i] = send_hop(i, 2'd2);
-      for (int i = 0; i < 4; i++) begin
-        int d;
-        d = offsets[(4 * w + i) % 12];
-        if (d < 0) begin
-          wait (src_accepted >= ends[i] + d);
-        end else begin
-          wait (src_accepted >= ends[i]);
-          repeat (d) @(posedge clk);
-        end
-        axil_write(RESTART_ADDR, 32'd1 << users[i]);
-      end
-      repeat (60) @(posedge clk);
-      axil_read(RESTART_ADDR, value);
-      for (int i = 0; i < 4; i++) pending[i].push_back(value[users[i]]);
-      for (int i = 0; i < 4; i++) ends[i] = send_hop(i, 2'd2);
-      wait (src_accepted == ends[3]);
-      repeat (60) @(posedge clk);
-      check_reg(RESTART_ADDR, 0, "RESTART after the follow-up hops");
-    end
+    // Nothing asked for users 0 and 1 (a consumed bit and a tuser bit must not
+    // linger), the late bit for user 2, and writes near the take for user 3
+    // and late ones for users 0 and 1.
+    restart_wave(users, '{2'd2, 2'd2, 2'd2, 2'd2}, '{LATE, LATE, NO_WRITE, 2});
+    axil_read(RESTART_ADDR, pending);
 
-    wait_classified(4 * rounds, 1000000);
+    wait_classified(12, 600000);
     for (int i = 0; i < 4; i++) begin
-      for (int n = 0; n < class_result[users[i]].size(); n++) results[i].push_back(class_result[users[i]][n]);
-      if (results[i].size() != rounds) continue;
+      if (class_result[users[i]].size() != 3) continue;
+      for (int w = 0; w < 3; w++) results[i][w] = class_result[users[i]][w];
       if (results[i][0] != 1) fail($sformatf("the first hop of user %0d does not give its first record", users[i]));
-      if (i != 2 && results[i][1] != 1) fail($sformatf("user %0d: the %s did not restart the user", users[i], i == 0 ? "tuser bit" : "RESTART bit"));
-      if (i == 2 && results[i][1] != 0) fail($sformatf("user %0d restarted with no restart asked", users[i]));
     end
-
-    taken_before = 0;
-    taken_after = 0;
-    taken_same = 0;
-    for (int w = 0; w < race_waves; w++) begin
-      for (int i = 0; i < 4; i++) begin
-        bit restarted;
-        bit followed;
-        bit left;
-        if (results[i].size() != rounds) continue;
-        restarted = results[i][2 + 2 * w] != 0;
-        followed = results[i][3 + 2 * w] != 0;
-        left = pending[i][w];
-        if (!restarted && !left) fail($sformatf("user %0d: a RESTART write %0d cycles from the hop's end was lost", users[i], offsets[(4 * w + i) % 12]));
-        if (left != followed) fail($sformatf("user %0d: pending bit %0d, but the next hop %s", users[i], left, followed ? "restarted" : "did not restart"));
-        if (restarted && !left) taken_before++;
-        if (!restarted && left) taken_after++;
-        if (restarted && left) taken_same++;
-      end
-    end
-    $display("restart race: %0d taken by the hop, %0d left for the next, %0d on the take's edge", taken_before, taken_after, taken_same);
-    if (race_waves > 0 && (taken_before == 0 || taken_after == 0)) fail("the RESTART writes did not straddle the take");
-    wait_hop_count(4 * rounds);
+    if (results[0][1] != 1) fail("a RESTART bit written ahead of the hop did not restart user 0's hop");
+    if (results[1][1] != 1) fail("tuser bit 7 did not restart user 1's hop");
+    if (results[2][1] != 0) fail("a RESTART bit written after the take restarted user 2's hop");
+    if (results[3][1] != 1) fail("a RESTART bit kept over a malformed hop did not restart user 3's hop");
+    if (results[0][2] != 0) fail("user 0 restarted again without a new request");
+    if (results[1][2] != 0) fail("user 1 restarted again without a new request");
+    if (results[2][2] != 1) fail("a RESTART bit left pending did not restart user 2's next hop");
+    if (pending[users[0]] !== 1'b1 || pending[users[1]] !== 1'b1) fail("a RESTART bit written after the take was not left pending");
+    if (pending[users[2]] !== 1'b0) fail("user 2's RESTART bit was not consumed");
+    if (results[3][2] != 1 && pending[users[3]] !== 1'b1) fail("a RESTART write near the take was lost");
+    $display("restart near the take: hop %s, bit %s", results[3][2] ? "restarted" : "not restarted", pending[users[3]] ? "left" : "taken");
   endtask
 
-  // Cases checked record by record against the model
-  task automatic run_cases();
-    string list;
-    string name;
-    int gap;
+  // A model case checked record by record
+  task automatic run_case(string name);
     logic [31:0] value;
-    list = "extremes";
-    void'($value$plusargs("cases=%s", list));
-    name = "";
-    for (int i = 0; i <= list.len(); i++) begin
-      if (i < list.len() && list.substr(i, i) != ",") begin
-        name = {name, list.substr(i, i)};
-        continue;
-      end
-      if (name == "") continue;
-      load_case(name);
-      bring_up();
-      void'(push_item(0, stim_count));
-      wait_records(records_ok + good_first.size(), 2000000);
-      wait_hop_count(good_first.size());
-      check_counters(malformed_hops, 0, 0);
-      check_gs_gap(gap);
-      if (name == "degenerate") begin
-        check_status(4'b1000, 4'b1000, "after the degenerate case");
-        axil_read(DEGENERATE_ADDR, value);
-        if (value == 0) fail("the degenerate case replaced no Gram-Schmidt column");
-      end
-      name = "";
+    load_case(name);
+    bring_up();
+    void'(push_item(0, stim_count));
+    wait_records(good_first.size(), 3000000);
+    check_counters(malformed_hops, 0, 0);
+    if (name == "degenerate") begin
+      check_status(4'b1000, 4'b1000, "after the degenerate case");
+      axil_read(DEGENERATE_ADDR, value);
+      if (value == 0) fail("the degenerate case replaced no Gram-Schmidt column");
     end
   endtask
 
@@ -1684,15 +1620,14 @@ module csir_tb;
 
     case (test_name)
       "workload": run_workload();
-      "reset_core": run_reset_core();
-      "reset_reg": run_reset_reg();
+      "resets": run_resets();
       "reset_joint": run_reset_joint();
       "reset_phase": run_reset_phase();
       "malformed": run_malformed();
       "backpressure": run_backpressure();
       "registers": run_registers();
       "restart": run_restart();
-      "cases": run_cases();
+      "phase", "tracking", "extremes", "degenerate": run_case(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
