@@ -186,6 +186,7 @@ module csir_tb;
   logic [31:0] expect_index [USERS];
   bit stim_first [STIM_DEPTH];
   string case_name;
+  string cases_dir = "tests/cases";
   int stim_count;
   int record_count;
   int exp_first [USERS];
@@ -205,10 +206,10 @@ module csir_tb;
     for (int i = 0; i < EXPECT_DEPTH; i++) expect_beats[i] = '1;
     for (int i = 0; i < 12; i++) cfg[i] = 'x;
     for (int i = 0; i < USERS; i++) expect_index[i] = 'x;
-    $readmemh({"tests/cases/", name, "/stim.hex"}, stim);
-    $readmemh({"tests/cases/", name, "/expect.hex"}, expect_beats);
-    $readmemh({"tests/cases/", name, "/cfg.hex"}, cfg);
-    $readmemh({"tests/cases/", name, "/expect_index.hex"}, expect_index);
+    $readmemh({cases_dir, "/", name, "/stim.hex"}, stim);
+    $readmemh({cases_dir, "/", name, "/expect.hex"}, expect_beats);
+    $readmemh({cases_dir, "/", name, "/cfg.hex"}, cfg);
+    $readmemh({cases_dir, "/", name, "/expect_index.hex"}, expect_index);
 
     stim_count = -1;
     for (int i = 0; i < STIM_DEPTH && stim_count < 0; i++) begin
@@ -1135,9 +1136,12 @@ module csir_tb;
     sink_stop_beat = 128;
     wait (sink_stopped && src_accepted == held);
     repeat (4) @(posedge clk);
-    // the rest of the cut hop is presented through the reset; ingest drops it
-    src_limit = NEVER;
-    core_reset(8, 1);
+    // The rest of the cut hop is presented once the reset has taken hold, and
+    // ingest drops it afterwards.
+    fork
+      core_reset(8, 1);
+      release_source(6);
+    join
     sink_stop_beat = 0;
     wait_cut(1);
     check_counters(0, 1, 1);
@@ -1151,13 +1155,20 @@ module csir_tb;
     enable_ingest();
     wait (in_record && rec_beat >= 200 && src_accepted == held);
     cut = rec_beat;
-    src_limit = NEVER;
-    core_reset(8, 0);
+    fork
+      core_reset(8, 0);
+      release_source(6);
+    join
     wait_cut(2);
     $display("flowing record cut after about %0d beats", cut);
     expect_ready(1, "after the core reset");
     expect_no_egress(300);
     check_counters(0, 1, 1);
+  endtask
+
+  task automatic release_source(int cycles);
+    repeat (cycles) @(posedge clk);
+    src_limit = NEVER;
   endtask
 
   task automatic wait_cut(int count, longint limit = 4000);
@@ -1585,7 +1596,7 @@ module csir_tb;
     if (pending[users[0]] !== 1'b1 || pending[users[1]] !== 1'b1) fail("a RESTART bit written after the take was not left pending");
     if (pending[users[2]] !== 1'b0) fail("user 2's RESTART bit was not consumed");
     if (results[3][2] != 1 && pending[users[3]] !== 1'b1) fail("a RESTART write near the take was lost");
-    $display("restart near the take: hop %s, bit %s", results[3][2] ? "restarted" : "not restarted", pending[users[3]] ? "left" : "taken");
+    $display("restart near the take: hop restarted %0d, bit left %0d", results[3][2], pending[users[3]]);
   endtask
 
   // A model case checked record by record
@@ -1610,6 +1621,7 @@ module csir_tb;
     int seed;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases_dir=%s", cases_dir));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (test_name == "reset_joint") begin
       rst_n = 1'b1;
