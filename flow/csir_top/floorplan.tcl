@@ -29,23 +29,30 @@ set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
 # outline
-# The spine's cells fill the two channels first and the strips take the
-# rest, shared evenly between north and south.
-set cell_area [scan_area_gain $scan_exclude]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+# The north strip holds ingest, the register block and the clock and reset
+# logic beside their pins, and the south strip the egress merge beside its
+# pins. Each strip is sized for its units at the level's utilization; the
+# stations and the north merge stand in the spine column between the slices.
+proc unit_area {patterns} {
+  global dbu
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        break
+      }
+    }
   }
+  return $area
 }
-set width [expr {2 * $slice_width + $channel}]
-set channel_area [expr {$channel * (2 * $slice_height + $channel) + 2 * $slice_width * $channel}]
-set strip_area [expr {max($cell_area / $utilization - $channel_area, 0.0)}]
-set strip [expr {[snap [expr {$strip_area / $width / 2}] 2.16] + 2.16}]
-set height [expr {2 * $strip + 2 * $slice_height + $channel}]
-set width [expr {[snap $width 0.432] + 0.432}]
-set height [expr {[snap $height 0.54] + 0.54}]
-puts [format "floorplan: %.3f x %.3f um, strips of %.2f um, %.0f um2 of spine cells" $width $height $strip $cell_area]
+set width [expr {[snap [expr {2 * $slice_width + $channel}] 0.432] + 0.432}]
+set north_strip [expr {[snap [expr {[unit_area $north_units] / $utilization / $width}] 2.16] + 2.16}]
+set south_strip [expr {[snap [expr {[unit_area $south_units] / $utilization / $width}] 2.16] + 2.16}]
+set height [expr {[snap [expr {$north_strip + $south_strip + 2 * $slice_height + $channel}] 0.54] + 0.54}]
+puts [format "floorplan: %.3f x %.3f um, north strip %.2f um, south strip %.2f um" $width $height $north_strip $south_strip]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -56,8 +63,8 @@ set_routing_layers -signal $signal_layers
 # edge on the spine column; the north pair is u_slice0 and u_slice1.
 set west_x 0.0
 set east_x [snap [expr {$slice_width + $channel}] 0.432]
-set south_y [snap $strip 0.048]
-set north_y [snap [expr {$strip + $slice_height + $channel}] 0.048]
+set south_y [snap $south_strip 0.048]
+set north_y [snap [expr {$south_strip + $slice_height + $channel}] 0.048]
 place_macro -macro_name [lindex $slices 0] -location "$west_x $north_y" -orientation R0 -exact
 place_macro -macro_name [lindex $slices 1] -location "$east_x $north_y" -orientation MY -exact
 place_macro -macro_name [lindex $slices 2] -location "$west_x $south_y" -orientation R0 -exact
@@ -92,6 +99,25 @@ foreach port [$block getBTerms] {
 }
 spread_pins [lsort -dictionary $north] $height
 spread_pins [lsort -dictionary $south] 0
+
+# strips
+# The units of each strip are kept inside it by an inclusive region, which
+# other cells may still use.
+foreach {name units y0 y1} [list north $north_units [expr {$north_y + $slice_height + $slice_halo}] $height \
+                                 south $south_units 0 [expr {$south_y - $slice_halo}]] {
+  set region [odb::dbRegion_create $block ${name}_strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region 0 [expr {round($y0 * $dbu)}] [expr {round($width * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region ${name}_units]
+  foreach inst [$block getInsts] {
+    foreach pattern $units {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
 
 # taps and keep-outs
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -2,12 +2,13 @@
 
 # floorplan
 # The slices stand in two columns with the spine column between them and a
-# channel between the north and south pairs; the spine's own logic fills the
-# strips along the north and south edges.
+# channel between the north and south pairs.
 set utilization 0.60
 set channel 12.0
 set slice_halo 1.0
 set tap_distance 25
+set north_units {u_ingest.* u_regs.* u_crossing.* u_delay_cfg.* u_clk_reg_mux.* u_core_reset.* u_reg_reset.* u_reg_reset_core.*}
+set south_units {u_egress.* u_south_reset.* u_south_reg_reset_core.*}
 
 # scan
 # The reset synchronizers' flops stay out of the chains, so that no chain

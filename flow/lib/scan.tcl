@@ -58,7 +58,7 @@ proc scan_area_gain {exclude} {
 # Every candidate flop becomes its scan twin with SE on the scan_en port. SI
 # stays open until the chains are stitched after the first placement. The
 # twin has two pins more, which odb cannot swap in place, so the flop is
-# made anew under its own name on the same nets.
+# made anew under its own name on the same nets and in the same group.
 proc swap_scan_flops {exclude} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -67,6 +67,7 @@ proc swap_scan_flops {exclude} {
   foreach inst [scan_candidates $exclude] {
     set twin [$db findMaster [scan_twin [[$inst getMaster] getName]]]
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -79,6 +80,9 @@ proc swap_scan_flops {exclude} {
       }
     }
     [$scan findITerm SE] connect $enable
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     incr count
   }
   puts "scan: $count flops swapped"
