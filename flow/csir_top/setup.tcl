@@ -8,7 +8,7 @@ set channel 12.0
 set slice_halo 1.0
 set tap_distance 25
 set north_units {u_ingest.* u_regs.* u_crossing.* u_delay_cfg.* u_clk_reg_mux.* u_core_reset.* u_reg_reset.* u_reg_reset_core.*}
-set south_units {u_egress.* u_south_reset.* u_south_reg_reset_core.*}
+set south_units {u_egress.*}
 
 # scan
 # The reset synchronizers' flops stay out of the chains, so that no chain

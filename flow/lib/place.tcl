@@ -17,6 +17,14 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 0
 detailed_placement
+
+# Buffers that repair puts on long wires can land over a block and be moved
+# far by legal placement, so the wires are repaired once more from the legal
+# places.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 0
+detailed_placement
 check_placement
 
 estimate_parasitics -placement
