@@ -3,7 +3,8 @@ Runs
 
 One line per run of the flow that decided something. Times are in ps at the
 SS corner with 5% derates and 30 ps of setup uncertainty; hold is at FF.
-Cells count standard cells only (memories and hardened slices aside). Each
+Cells count standard cells only (memories and hardened slices aside); hold
+before a clock tree is with ideal clocks. Each
 run has a short record beside this table.
 
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
@@ -11,8 +12,14 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 1   csir_slice   synthesis, engines incomplete  --       --        --       --        --      143,379    `first-synthesis.rst`_
 2   csir_top     synthesis (slice as black box) --       --        --       --        --      62,837     `first-synthesis.rst`_
-3   csir_slice   synthesis, revision 2, 4 lanes --       --        --       --        --      114,660    `rev2-synthesis.rst`_
+3   csir_slice   placement, 8 lanes (d1015d5)   +0.6     0         -9.3     0.099     --      186,573    `slice-placement.rst`_
+4   csir_slice   clock tree, 8 lanes (6bd35d7)  +13.8    0         +4.9     --        --      195,408    `slice-placement.rst`_
+5   csir_slice   clock tree, 4 lanes (d73354a)  +15.7    0         +5.1     0.099     --      131,021    `slice-placement.rst`_
+6   csir_top     placement (d73354a)            +60.4    0         +12.1    0.098     --      24,432     `top-placement.rst`_
+7   csir_top     clock tree, failed             -3957    -1120811  -2560    --        --      31,126     `top-placement.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
+.. _slice-placement.rst: slice-placement.rst
+.. _top-placement.rst: top-placement.rst
 .. _rev2-synthesis.rst: rev2-synthesis.rst

@@ -102,6 +102,5 @@ other units               under 1,700 each
 **total**                 130,378   163,209
 ========================= ========= =========
 
-Not checked: placement of either level on the real slice, since the slice
-cannot be completed; timing figures of these runs are synthesis estimates
-only.
+Not checked here: layout. The timing figures of these runs are synthesis
+estimates only; the slice's placement has a record of its own.
