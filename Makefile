@@ -1,7 +1,7 @@
 # Maipo-CSIR: synthesis and layout of the slice and the top
 #
-# make synth-slice floorplan-slice place-slice cts-slice route-slice abstract-slice
-# make synth-top floorplan-top place-top cts-top route-top
+# make synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice abstract-slice
+# make synth-top floorplan-top place-top cts-top grt-top route-top
 # make images
 
 include tools/tools.mk
@@ -17,6 +17,11 @@ LANES ?=
 # The slice view that the top reads: the placed slice until the slice routes
 SLICE_VIEW_FROM ?= place
 SLICE_VIEWS = build/csir_slice/views/csir_slice.lef build/csir_slice/views/csir_slice_ss.lib build/csir_slice/views/csir_slice_ff.lib
+
+# The views that the top reads. Another folder holds a copy taken at one
+# moment, so that the top can be laid out while the slice is rebuilt.
+SLICE_VIEW_DIR ?= build/csir_slice/views
+TOP_SLICE_VIEWS = $(addprefix $(SLICE_VIEW_DIR)/,$(notdir $(SLICE_VIEWS)))
 
 export FLOW_HOME PLATFORM_DIR LIB_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MEMORIES
 export LIBS_SS LIBS_TT LIBS_FF
@@ -62,20 +67,22 @@ csir_slice_synth_inputs = $(RTL) $(SYNTH_SCRIPT) constraints/csir_slice.func.sdc
 csir_slice_floorplan_inputs = build/csir_slice/synth/csir_slice.v flow/csir_slice/floorplan.tcl constraints/csir_slice.func.sdc
 csir_slice_place_inputs = build/csir_slice/floorplan.odb constraints/csir_slice.func.sdc
 csir_slice_cts_inputs = build/csir_slice/place.odb flow/csir_slice/clock.tcl constraints/csir_slice.func.sdc
-csir_slice_route_inputs = build/csir_slice/cts.odb constraints/csir_slice.func.sdc
+csir_slice_grt_inputs = build/csir_slice/cts.odb constraints/csir_slice.func.sdc
+csir_slice_route_inputs = build/csir_slice/grt.odb constraints/csir_slice.func.sdc
 csir_slice_eco_inputs = build/csir_slice/route.odb flow/csir_slice/eco.tcl constraints/csir_slice.func.sdc
 csir_slice_abstract_inputs = build/csir_slice/$(SLICE_VIEW_FROM).odb $(wildcard constraints/csir_slice.*.sdc)
 
 # csir_top, with the slice as a hardened block
 csir_top_synth_inputs = $(RTL) $(SYNTH_SCRIPT) constraints/csir_top.func.sdc
-csir_top_block_lefs = build/csir_slice/views/csir_slice.lef
-csir_top_block_libs_ss = build/csir_slice/views/csir_slice_ss.lib
-csir_top_block_libs_ff = build/csir_slice/views/csir_slice_ff.lib
+csir_top_block_lefs = $(SLICE_VIEW_DIR)/csir_slice.lef
+csir_top_block_libs_ss = $(SLICE_VIEW_DIR)/csir_slice_ss.lib
+csir_top_block_libs_ff = $(SLICE_VIEW_DIR)/csir_slice_ff.lib
 csir_top_floorplan_inputs = build/csir_top/synth/csir_top.v flow/csir_top/floorplan.tcl constraints/csir_top.func.sdc \
-  $(SLICE_VIEWS)
+  $(TOP_SLICE_VIEWS)
 csir_top_place_inputs = build/csir_top/floorplan.odb constraints/csir_top.func.sdc
 csir_top_cts_inputs = build/csir_top/place.odb flow/csir_top/clock.tcl constraints/csir_top.func.sdc
-csir_top_route_inputs = build/csir_top/cts.odb constraints/csir_top.func.sdc
+csir_top_grt_inputs = build/csir_top/cts.odb constraints/csir_top.func.sdc
+csir_top_route_inputs = build/csir_top/grt.odb constraints/csir_top.func.sdc
 csir_top_eco_inputs = build/csir_top/route.odb flow/csir_top/eco.tcl constraints/csir_top.func.sdc
 
 # synthesis
@@ -97,7 +104,7 @@ $(eval $(call synth_rules,csir_slice))
 $(eval $(call synth_rules,csir_top))
 $(eval $(call equiv_rules,csir_slice,slice,clk))
 $(eval $(call equiv_rules,csir_top,top,clk$(comma) clk_reg,two clocks))
-$(foreach block,csir_slice csir_top,$(foreach stage,floorplan place cts route eco,$(eval $(call stage_rules,$(block),$(stage)))))
+$(foreach block,csir_slice csir_top,$(foreach stage,floorplan place cts grt route eco,$(eval $(call stage_rules,$(block),$(stage)))))
 
 # Views of the slice for the top: its abstract and one timing model a corner,
 # each corner in a session of its own
@@ -116,6 +123,7 @@ synth-slice: build/csir_slice/synth/csir_slice.v
 floorplan-slice: build/csir_slice/floorplan.odb
 place-slice: build/csir_slice/place.odb
 cts-slice: build/csir_slice/cts.odb
+grt-slice: build/csir_slice/grt.odb
 route-slice: build/csir_slice/route.odb
 eco-slice: build/csir_slice/eco.odb
 abstract-slice: $(SLICE_VIEWS)
@@ -123,6 +131,7 @@ synth-top: build/csir_top/synth/csir_top.v
 floorplan-top: build/csir_top/floorplan.odb
 place-top: build/csir_top/place.odb
 cts-top: build/csir_top/cts.odb
+grt-top: build/csir_top/grt.odb
 route-top: build/csir_top/route.odb
 eco-top: build/csir_top/eco.odb
 slice: route-slice

@@ -8,10 +8,15 @@ open_stage floorplan
 read_constraints func
 source $flow_dir/$block_name/setup.tcl
 
+# The placer's routability estimate reads the same layer capacity as global
+# routing, so that dense logic is spread where the routes would overflow.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
 global_placement -density $place_density -skip_io
 stitch_scan_chains scan_in scan_out $scan_first_bit $scan_chains $scan_strips
 
-global_placement -timing_driven -density $place_density -skip_initial_place
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
 estimate_parasitics -placement
 repair_design -case_ports

@@ -1,8 +1,9 @@
-# Routing stage: global routes, repair on them, detailed routes and fill
+# Detailed routing stage: the global routes to wires, fill, then timing on
+# extracted parasitics
 
 source $::env(FLOW_DIR)/lib/common.tcl
 
-open_stage cts
+open_stage grt
 set ::clock_tree_built 1
 read_constraints func
 source $flow_dir/$block_name/setup.tcl
@@ -10,13 +11,6 @@ source $flow_dir/$block_name/setup.tcl
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $build_dir/reports/route.congestion.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
 
 detailed_route -output_drc $build_dir/reports/route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]

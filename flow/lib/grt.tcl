@@ -1,0 +1,26 @@
+# Global routing stage: routes on the layers' adjusted capacity, then setup
+# and hold repair on the global routes' parasitics. The congestion report and
+# the overflow decide whether detailed routing starts.
+
+source $::env(FLOW_DIR)/lib/common.tcl
+
+open_stage cts
+set ::clock_tree_built 1
+read_constraints func
+source $flow_dir/$block_name/setup.tcl
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $build_dir/reports/grt.congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+report_stage grt
+save_stage grt
