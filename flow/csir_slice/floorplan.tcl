@@ -92,8 +92,12 @@ set south_row [concat [lrange $covariance 4 7] [lindex $basis 1]]
 foreach name $north_row slot $slots turn $north_turns {
   place_macro -macro_name $name -location "[snap $slot 0.432] $north_y" -orientation $turn -exact
 }
+# A memory turned upside down has its M4 pins half a track off the grid
+# (84 and 42 um are whole multiples of the 48 nm pitch, the pins' centres are
+# not), so the router finds no access point on them. Those rows start 24 nm up.
+set flipped_y 0.024
 foreach name $south_row slot $slots turn $south_turns {
-  place_macro -macro_name $name -location "[snap $slot 0.432] 0" -orientation $turn -exact
+  place_macro -macro_name $name -location "[snap $slot 0.432] $flipped_y" -orientation $turn -exact
 }
 
 # hop ping-pong and estimates
@@ -113,7 +117,7 @@ foreach name $hop index {0 1 2} {
 }
 set step [expr {$big_height / 2 + 2 * $memory_halo}]
 foreach name $estimates index {0 1 2} {
-  set y [snap [expr {$index * $step}] 0.048]
+  set y [expr {[snap [expr {$index * $step}] 0.048] + $flipped_y}]
   place_macro -macro_name $name -location "$estimates_x $y" -orientation MX -exact
 }
 
