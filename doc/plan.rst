@@ -428,3 +428,83 @@ only on those edges.
 
 In ``test_mode`` a clock multiplexer behind a wrapper gives the register domain
 ``clk``, so scan shift runs on one clock at 200 MHz.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+One slice SDC serves all four instances, so every port group gets the same
+budget. Both ends of every slice port are registered: the spine launches
+from a station register and captures into one, and the slice does the same
+on its side. A path that crosses the edge therefore holds a clock-to-output,
+a wire in the spine column and a wire inside the slice, and nothing else.
+
+We split the period as follows (times in ps at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period
+     - 952
+   * - setup uncertainty
+     - 30
+   * - half the period for the spine side
+     - 476
+   * - arrival difference of ``clk`` between the north and the south slice
+       pair at the spine taps
+     - 48
+   * - spine budget (input and output delay on every slice port)
+     - 524
+   * - left inside the slice, uncertainty taken off
+     - 398
+
+The 48 ps come from the spine's trunk. The north and south pairs sit about
+290 um apart on it, and at about 0.16 ps per um of M5 trunk with one
+buffer stage more for the far pair, their taps differ by up to about 48 ps.
+The spine's station registers are clocked from the same trunk, so the spine
+side also loses this difference. No hold time is credited to the spine
+(minimum delays of 0), so each slice input meets hold inside the slice on
+its own. Shift mode runs at 5 ns, and every port there gets 2,000 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Direction
+     - Budget, first
+     - Budget, revised
+     - Reason
+   * - ``hop_*`` (ingest to slice)
+     - in
+     - 524 / 0
+     - not revised yet
+     - registered at both ends
+   * - ``hop_release``
+     - out
+     - 524 / 0
+     - not revised yet
+     - registered at both ends
+   * - ``cfg_*``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 524 / 0
+     - not revised yet
+     - registered or synchronized in the slice
+   * - ``est_*``, ``sts_*``
+     - out
+     - 524 / 0
+     - not revised yet
+     - registered at both ends
+   * - ``est_credit``
+     - in
+     - 524 / 0
+     - not revised yet
+     - registered at both ends
+   * - ``scan_in*``, ``scan_out*``
+     - in, out
+     - 524 / 0 (func), 2,000 (shift)
+     - not revised yet
+     - shift at 200 MHz
+
+The budgets are revised once from the first flat timing with extracted
+parasitics and then frozen. Until then the column "revised" stays empty.
