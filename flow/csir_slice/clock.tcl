@@ -7,8 +7,9 @@ set_wire_rc -clock -layer M5
 # memories off the tree
 # The tree builder would put the memories on a tree of their own, far from
 # the flops' arrival. Their clock pins are taken off while the tree is built
-# and hung on the nearest leaf afterwards, so that they are clocked with the
-# flops around them.
+# and hung on the input of the nearest leaf buffer afterwards, one buffer
+# (about 20 ps) ahead of the flops around them. The memories' inputs need
+# 50 ps of hold, which the early clock pays from their setup margin.
 set memory_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -62,6 +63,6 @@ foreach iterm $memory_clocks {
       set best $buffer
     }
   }
-  $iterm connect [[$best findITerm Y] getNet]
+  $iterm connect [[$best findITerm A] getNet]
 }
-puts "clock: [llength $memory_clocks] memory clock pins hung on the nearest of [llength $leaves] leaves"
+puts "clock: [llength $memory_clocks] memory clock pins hung ahead of the nearest of [llength $leaves] leaves"

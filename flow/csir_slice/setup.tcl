@@ -18,6 +18,7 @@ set scan_strips 6
 
 # placement
 set place_density 0.70
+set place_padding {u_gram_schmidt.* 2}
 
 # layers
 set signal_layers M2-M6

@@ -13,6 +13,14 @@ source $flow_dir/$block_name/setup.tcl
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Dense register files get room around each cell, which lowers their local
+# density and the length of their gated clock nets.
+if {[info exists place_padding]} {
+  foreach {pattern sites} $place_padding {
+    set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+  }
+}
+
 global_placement -density $place_density -skip_io
 stitch_scan_chains scan_in scan_out $scan_first_bit $scan_chains $scan_strips
 
