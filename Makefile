@@ -118,6 +118,23 @@ $(SLICE_VIEWS) &: build/csir_slice/stamps/abstract
 	  $(PNR) $(PNR_LOG) build/csir_slice/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
 
+# GDS of a level's last stage: the kit's cells and each hardened block's own
+# GDS as instances, the memories as black boxes
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+csir_slice_final = route
+csir_top_final = route
+csir_top_gds_blocks = build/csir_slice/csir_slice.gds
+
+define gds_rules
+build/$(1)/$(1).gds: build/$(1)/$$($(1)_final).odb scripts/gds_merge.py $$($(1)_gds_blocks)
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py --lyt $(LAYER_MAP) --def build/$(1)/$$($(1)_final).def \
+	  $$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $$($(1)_block_lefs),--lef $$(lef)) \
+	  $$(foreach gds,$(CELL_GDS) $$($(1)_gds_blocks),--gds $$(gds)) --blackbox 'fake*' --out $$@ \
+	  > build/$(1)/logs/gds.log 2>&1 || { tail -5 build/$(1)/logs/gds.log; exit 1; }
+endef
+$(eval $(call gds_rules,csir_slice))
+$(eval $(call gds_rules,csir_top))
+
 # targets by level and stage
 synth-slice: build/csir_slice/synth/csir_slice.v
 floorplan-slice: build/csir_slice/floorplan.odb
@@ -125,6 +142,7 @@ place-slice: build/csir_slice/place.odb
 cts-slice: build/csir_slice/cts.odb
 grt-slice: build/csir_slice/grt.odb
 route-slice: build/csir_slice/route.odb
+gds-slice: build/csir_slice/csir_slice.gds
 eco-slice: build/csir_slice/eco.odb
 abstract-slice: $(SLICE_VIEWS)
 synth-top: build/csir_top/synth/csir_top.v
@@ -133,6 +151,7 @@ place-top: build/csir_top/place.odb
 cts-top: build/csir_top/cts.odb
 grt-top: build/csir_top/grt.odb
 route-top: build/csir_top/route.odb
+gds-top: build/csir_top/csir_top.gds
 eco-top: build/csir_top/eco.odb
 slice: route-slice
 top: route-top

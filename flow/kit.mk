@@ -20,3 +20,7 @@ cell_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_22012
 LIBS_SS = $(call cell_libs,SS)
 LIBS_TT = $(call cell_libs,TT)
 LIBS_FF = $(call cell_libs,FF)
+
+# Cell layouts and the layer map for streaming GDS
+CELL_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -19,6 +19,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Extraction drops the router's patches, so the database is written first.
+save_stage eco
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage eco
-save_stage eco

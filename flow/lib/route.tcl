@@ -18,6 +18,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Extraction drops the router's patches, so the database is written first.
+save_stage route
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage route
-save_stage route
