@@ -34,3 +34,17 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# layout
+[files]
+synth = "build/csir_slice/synth/csir_slice.v"
+odb = "build/csir_slice/route.odb"
+gds = "build/csir_slice/csir_slice.gds"
+
+# The scan ports are declared in the RTL with their outputs tied low, and
+# the chains are stitched after placement.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
