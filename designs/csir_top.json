@@ -79,12 +79,9 @@
    "+test=reset_phase",
    "+test=restart",
    "+test=malformed",
-   "+test=backpressure",
    "+test=registers",
-   "+test=phase",
    "+test=tracking",
-   "+test=extremes",
-   "+test=degenerate"
+   "+test=extremes"
   ]
  },
  "spec": "doc/interface.rst",

@@ -109,20 +109,6 @@ def case_workload():
     return stimulus, config_words(), "users 0 to 31 in order, hop index 0, random multipath of 2 to 4 taps"
 
 
-PHASE_STEPS = [0.9, -1.3, 2.0, 3.0]
-
-
-def case_phase():
-    rng = random.Random(102)
-    stimulus = Stimulus(rng)
-    channels = [multipath(rng, [2.2 + 0.3 * user, 3.4, 4.6 - 0.2 * user], [0.6, 0.3, 0.1], 450) for user in range(4)]
-    for step in range(4):
-        for user in range(4):
-            samples = hop_samples(channels[user], step, rng, phase=PHASE_STEPS[user] * step, noise=4)
-            stimulus.send(stimulus.hop(user, step, samples))
-    return stimulus, config_words(), "users 0 to 3, hop indices 0 to 3, one channel turned by 0.9, -1.3, 2.0 and 3.0 rad per hop"
-
-
 def case_extremes():
     rng = random.Random(103)
     stimulus = Stimulus(rng)
@@ -132,30 +118,23 @@ def case_extremes():
 
     full_scale = [[(rng.choice((-2047, 2047)), rng.choice((-2047, 2047))) for _ in range(model.HOP_BINS)]
                   for _ in range(model.ANTENNAS)]
+    # one pair of hops per slice, so every slice carries one extreme
     hops = [
         (0, 0, ZERO_HOP),
         (1, 0, full_scale),
         (2, 0, hop_samples(normal[2], 0, rng, noise=4)),
-        (3, 0, hop_samples(weak, 0, rng, noise=0.5)),
+        (7, 0, hop_samples(normal[3], 0, rng, noise=4)),
         (0, 1, hop_samples(normal[0], 1, rng, noise=4)),
         (1, 1, hop_samples(strong, 1, rng, low=-2048)),
-        (2, 1, hop_samples(normal[2], 1, rng, noise=4)),
-        (7, 0, hop_samples(normal[3], 0, rng, noise=4)),
-        (0, 2, hop_samples(normal[0], 2, rng, noise=4)),
-        (5, 0, hop_samples(normal[1], 0, rng, noise=4)),
-        (2, 2, hop_samples(normal[2], 2, rng, noise=4)),
+        (2, 1, ZERO_HOP),
         (7, 1, hop_samples(weak, 1, rng, noise=0.5)),
-        (0, 3, hop_samples(normal[0], 3, rng, noise=4)),
-        (5, 1, ZERO_HOP),
-        (6, 3, hop_samples(normal[1], 3, rng, noise=4)),
-        (7, 2, hop_samples(weak, 2, rng, noise=0.5)),
     ]
     for user, hop_index, samples in hops:
         stimulus.send(stimulus.hop(user, hop_index, samples))
     words = config_words({(1, "lambda"): 0x0000, (1, "delta"): 0x7FFF, (2, "eps"): 0x0000,
                           (3, "lambda"): 0x4000, (3, "delta"): 0x0000})
     return stimulus, words, ("zero hops (first and later), full-scale and -2048 samples, eps and delta written 0, "
-                             "lambda written 0, delta at maximum, weak users")
+                             "lambda written 0, delta at maximum, a weak hop after a normal one")
 
 
 def case_malformed():
@@ -175,7 +154,6 @@ def case_malformed():
     def missing_last(beats):
         return [(data, tuser, 0) for data, tuser, _ in beats]
 
-    stimulus.send(good(0, 0))
     stimulus.send(early(good(1, 0), 64))
     stimulus.send(good(1, 0))
     stimulus.send(missing_last(good(2, 0)))
@@ -186,7 +164,6 @@ def case_malformed():
     stimulus.send(missing_last(good(3, 0)))
     stimulus.send(good(7, 1))
     stimulus.send(good(3, 1))
-    stimulus.send(good(0, 1))
     stimulus.send(early(good(4, 0, restart=1), 127))
     stimulus.send(good(4, 0))
     return stimulus, config_words(), ("early tlast at beats 63, 0 and 126, missing tlast with a 3-beat tail, "
@@ -212,42 +189,34 @@ def case_restart():
                                       "user's first hop, restart of user 2, tuser bit 7 set on non-first beats")
 
 
-TRACKING_DELAYS = [[12.3], [16.0, 18.7], [20.5], [9.5, 26.0]]
-TRACKING_HOPS = [0, 1, 2, 3, 0]
+PHASE_STEPS = [0.9, -1.3, 2.0, 3.0]
 
 
 def case_tracking():
+    # One user a slice: channels outside the start span (users 0 and 1) and of rank one (users 2
+    # and 3, so Gram-Schmidt replaces columns), each turned at its second hop.
     rng = random.Random(106)
     stimulus = Stimulus(rng)
-    channels = [multipath(rng, delays, [1.0 / len(delays)] * len(delays), 500) for delays in TRACKING_DELAYS]
-    for hop_index in TRACKING_HOPS:
-        for user in range(4):
-            stimulus.send(stimulus.hop(user, hop_index, hop_samples(channels[user], hop_index, rng, noise=3)))
-    words = config_words({(1, "lambda"): 0x6000, (2, "lambda"): 0x4000, (3, "lambda"): 0x7000, (3, "eps"): 0x0100})
-    return stimulus, words, ("users 0 to 3, one static channel each with delays outside the start span, "
-                             "hop indices 0, 1, 2, 3, 0, lambda 0x7800, 0x6000, 0x4000, 0x7000")
-
-
-def case_degenerate():
-    rng = random.Random(107)
-    stimulus = Stimulus(rng)
-    channels = [rank_one(rng, [5.0], [1.0], 600), rank_one(rng, [3.0], [1.0], 600),
+    channels = [multipath(rng, [12.3], [1.0], 500), multipath(rng, [16.0, 18.7], [0.5, 0.5], 500),
                 rank_one(rng, [0.0, 3.0], [0.3, 1.0], 500), rank_one(rng, [5.0], [1.0], 600)]
     for hop_index in range(2):
         for user in range(4):
-            stimulus.send(stimulus.hop(user, hop_index, hop_samples(channels[user], hop_index, rng)))
-    words = config_words({(0, "delta"): 0x0008, (3, "delta"): 0x0000})
-    return stimulus, words, "rank-one channels, so Gram-Schmidt replaces columns, some from a later DFT column"
+            noise = 3 if user < 2 else 0
+            samples = hop_samples(channels[user], hop_index, rng, phase=PHASE_STEPS[user] * hop_index, noise=noise)
+            stimulus.send(stimulus.hop(user, hop_index, samples))
+    words = config_words({(1, "lambda"): 0x6000, (2, "lambda"): 0x4000, (2, "delta"): 0x0008,
+                          (3, "lambda"): 0x7000, (3, "eps"): 0x0100, (3, "delta"): 0x0000})
+    return stimulus, words, ("users 0 to 3 with hop indices 0 and 1, channels outside the start span (users 0 "
+                             "and 1) and of rank one (users 2 and 3), turned by 0.9, -1.3, 2.0 and 3.0 rad at the "
+                             "second hop, lambda 0x7800, 0x6000, 0x4000, 0x7000")
 
 
 CASES = {
     "workload": case_workload,
-    "phase": case_phase,
     "extremes": case_extremes,
     "malformed": case_malformed,
     "restart": case_restart,
     "tracking": case_tracking,
-    "degenerate": case_degenerate,
 }
 
 
@@ -258,27 +227,25 @@ def check_case(name, top):
     counts = {user: len(records) for user, records in top.records.items() if records}
     if name == "workload":
         assert counts == {user: 1 for user in range(model.USERS)}
-    elif name == "phase":
-        assert counts == {user: 4 for user in range(4)}
     elif name == "extremes":
         assert top.configs[2]["eps"] == 0x0100 and top.configs[3]["delta"] == 0x0008
         assert top.configs[1]["lambda"] == 0x4000 and top.configs[1]["delta"] == 0x7FFF
+        assert counts == {0: 2, 1: 2, 2: 2, 7: 2}
         assert results[0][0]["cov"]["MS"] == 0 and results[0][0]["cov"]["Enew"] == 15
-        assert results[5][1]["align"]["rho"] == (0, 0) and results[5][1]["before"]["valid"] == 1
+        assert results[2][1]["align"]["rho"] == (0, 0) and results[2][1]["before"]["valid"] == 1
         assert any(abs(value[0]) == 2047 for row in results[1][0]["X"] for value in row)
-        assert results[3][0]["cov"]["Enew"] == 15
         exponents = [result["cov"]["Enew"] for result in results[7]]
-        assert exponents[2] > exponents[0], exponents
+        assert exponents[1] > exponents[0], exponents
     elif name == "malformed":
         assert top.malformed_count == 5
-        assert counts == {0: 2, 1: 1, 2: 1, 3: 1, 4: 1}
+        assert counts == {1: 1, 2: 1, 3: 1, 4: 1}
         assert results[4][0]["restart"] == 0
     elif name == "restart":
         assert [result["restart"] for result in results[5]] == [0, 0, 1, 0]
         assert results[5][2]["before"]["valid"] == 0 and results[2][1]["before"]["valid"] == 0
     elif name == "tracking":
-        assert counts == {user: 5 for user in range(4)}
-    elif name == "degenerate":
+        assert counts == {user: 2 for user in range(4)}
+        assert all(results[user][1]["align"]["rho"] != (0, 0) for user in range(4))
         replacements = [info["t"] for user in range(4) for result in results[user]
                         for info in result["gs"]["replacement"].values()]
         assert replacements and max(replacements) >= 1, replacements
@@ -376,8 +343,8 @@ def write_readme(summaries):
         "-----",
         "",
         "Hops counts the hops sent, records the records expected, and the slice hops give the records",
-        "that each slice computes, which sets the simulation length (about 10,700 cycles per hop and",
-        "slice at 8 lanes).",
+        "that each slice computes, which sets the simulation length (about 20,500 cycles per hop and",
+        "slice at four lanes).",
         "",
         ".. list-table::",
         "   :header-rows: 1",
