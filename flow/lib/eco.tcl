@@ -1,5 +1,5 @@
-# ECO stage: the block's edits on the routed database, then the touched nets
-# routed again
+# ECO stage: the block's edits on the routed database, then the nets of new
+# and resized cells routed again
 
 source $::env(FLOW_DIR)/lib/common.tcl
 
@@ -7,14 +7,56 @@ open_stage route
 set ::clock_tree_built 1
 read_constraints func
 source $flow_dir/$block_name/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+set block [ord::get_db_block]
 remove_fillers
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
 global_route -start_incremental
 source $flow_dir/$block_name/eco.tcl
+
+# Unchanged cells are locked while the new ones are legalized, so that only
+# new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Their nets lose their wires and are routed again.
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "eco: [llength $changed] new or resized cells, $rerouted nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco.drc.rpt
+
+detailed_route -output_drc $build_dir/reports/eco.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1]
 filler_placement $fill_cells
 global_connect
 check_placement
