@@ -1,0 +1,178 @@
+# Flat timing of the assembled top: the top netlist with the slice netlist in
+# each of the four instances, one corner and one mode a session
+
+set failures 0
+set passes 0
+set report {}
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+proc note {line} {
+  global report
+  lappend report $line
+  puts $line
+}
+
+proc check {name ok detail} {
+  global failures passes
+  if {$ok} {
+    incr passes
+    note "pass $name: $detail"
+  } else {
+    incr failures
+    note "FAIL $name: $detail"
+  }
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "$name is not set"
+  }
+  return $default
+}
+
+proc finish {} {
+  global failures passes report
+  note "flat timing: $passes passed, $failures failed"
+  set channel [open [setting FLAT_OUT] w]
+  puts $channel [join $report \n]
+  close $channel
+  exit [expr {$failures > 0 ? 1 : 0}]
+}
+
+proc require_file {file} {
+  if {![file exists $file]} {
+    error "no file $file"
+  }
+  return $file
+}
+
+# A netlist before the clock tree has none, so its clocks stay ideal
+proc has_clock_tree {netlist} {
+  expr {[file rootname [file tail $netlist]] ni {synth floorplan place csir_slice csir_top}}
+}
+
+# Worst slack, total negative slack and failing endpoints of one check, over
+# all endpoints, inside the slices and in the top's own logic, and the worst
+# endpoints
+proc slack_figures {delay corner mode} {
+  with_output_to_variable text {
+    report_checks -path_delay $delay -format end -group_path_count 100000000 -endpoint_path_count 1 -digits 1
+  }
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  set entries {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^(\S+).* (-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> endpoint slack]} {
+      set part top
+      if {[regexp {^u_slice[0-3]/} $endpoint]} {
+        set part slices
+      }
+      lappend entries [list $slack $part $line]
+    }
+  }
+  if {[llength $entries] == 0} {
+    error "no timed endpoint for $check"
+  }
+  set entries [lsort -real -index 0 $entries]
+  foreach part {all slices top} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    set count 0
+    foreach entry $entries {
+      lassign $entry slack where
+      if {$part ne "all" && $where ne $part} continue
+      incr count
+      if {$worst eq ""} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    if {$count == 0} {
+      error "no $check endpoint in the $part"
+    }
+    note [format "figure flat %s %s %s %s_wns_ps %.1f tns_ps %.1f failing %d of %d endpoints" $corner $mode $part $check $worst $total $failing $count]
+  }
+  foreach entry [lrange $entries 0 7] {
+    note "  [lindex $entry 2]"
+  }
+  return [lindex $entries 0 0]
+}
+
+if {[catch {
+  set corner [setting FLAT_CORNER]
+  set mode [setting FLAT_MODE]
+  set top_netlist [require_file [setting FLAT_TOP_NETLIST]]
+  set slice_netlist [require_file [setting FLAT_SLICE_NETLIST]]
+  set sdc [require_file [setting FLAT_SDC constraints/csir_top.$mode.sdc]]
+  note "flat timing: $corner corner, $mode mode, top $top_netlist, slice $slice_netlist in each of [llength $slices] instances, constraints $sdc"
+
+  # Liberty of one corner alone, so the design links for timing only; taps
+  # have no timing view and stay empty
+  set upper [string toupper $corner]
+  foreach lib [concat $::env(LIBS_$upper) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+
+  read_verilog $slice_netlist
+  read_verilog $top_netlist
+  link_design -hier csir_top
+  foreach slice $slices {
+    if {[llength [get_cells -quiet $slice/*]] == 0} {
+      error "instance $slice holds no cells after linking"
+    }
+  }
+
+  # clocks: propagated once both levels have their tree
+  set ::clock_tree_built [expr {[has_clock_tree $top_netlist] && [has_clock_tree $slice_netlist]}]
+  read_sdc $sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    note "clocks propagated through both trees"
+  } else {
+    note "clocks ideal: a netlist has no clock tree yet"
+  }
+
+  # parasitics: the top's SPEF and the slice's SPEF on each instance
+  set top_spef [setting FLAT_TOP_SPEF none]
+  set slice_spef [setting FLAT_SLICE_SPEF none]
+  if {$top_spef ne "none"} {
+    read_spef [require_file $top_spef]
+    note "top parasitics from $top_spef"
+  } else {
+    note "no top SPEF: top wires carry no parasitics, only pin loads"
+  }
+  if {$slice_spef ne "none"} {
+    require_file $slice_spef
+    foreach slice $slices {
+      read_spef -path $slice $slice_spef
+    }
+    note "slice parasitics from $slice_spef on each instance"
+  } else {
+    note "no slice SPEF: slice wires carry no parasitics, only pin loads"
+  }
+
+  # setup at the slow corner, hold at both
+  if {$corner eq "ss"} {
+    set worst [slack_figures max $corner $mode]
+    check "flat $corner $mode setup" [expr {$worst >= 0}] "worst slack $worst ps"
+  }
+  set worst [slack_figures min $corner $mode]
+  check "flat $corner $mode hold" [expr {$worst >= 0}] "worst slack $worst ps"
+
+  set setup_file [file rootname [setting FLAT_OUT]].check_setup.txt
+  check_setup -verbose > $setup_file
+  set channel [open $setup_file]
+  set lines [llength [lsearch -all -inline -not [split [read $channel] \n] {}]]
+  close $channel
+  note "check_setup: $lines lines in $setup_file"
+} message]} {
+  check "flat timing" 0 "cannot run: $message"
+}
+finish
