@@ -49,11 +49,6 @@ proc require_file {file} {
   return $file
 }
 
-# A netlist before the clock tree has none, so its clocks stay ideal
-proc has_clock_tree {netlist} {
-  expr {[file rootname [file tail $netlist]] ni {synth floorplan place csir_slice csir_top}}
-}
-
 # Worst slack, total negative slack and failing endpoints of one check, over
 # all endpoints, inside the slices and in the top's own logic, and the worst
 # endpoints
@@ -130,13 +125,17 @@ if {[catch {
   }
 
   # clocks: propagated once both levels have their tree
-  set ::clock_tree_built [expr {[has_clock_tree $top_netlist] && [has_clock_tree $slice_netlist]}]
+  set clocks [setting FLAT_CLOCKS]
+  if {$clocks ni {ideal propagated}} {
+    error "FLAT_CLOCKS must be ideal or propagated, not $clocks"
+  }
+  set ::clock_tree_built [expr {$clocks eq "propagated"}]
   read_sdc $sdc
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
     note "clocks propagated through both trees"
   } else {
-    note "clocks ideal: a netlist has no clock tree yet"
+    note "clocks ideal: the netlists are timed as before the clock tree"
   }
 
   # parasitics: the top's SPEF and the slice's SPEF on each instance

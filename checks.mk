@@ -1,0 +1,98 @@
+# Checks of our own beside sign-off: scan shift, four-state reset, layout
+# figures and flat timing. Reports go to build/checks/.
+#
+# CHECK_STAGE names the layout stage that the layout checks read (cts until
+# the levels route). CHECK_TOP_SPEF and CHECK_SLICE_SPEF give flat timing its
+# parasitics; without them it times the netlists with pin loads only.
+
+CHECK_STAGE ?= cts
+CHECK_SLICE_STAGE ?= $(CHECK_STAGE)
+CHECK_TOP_STAGE ?= $(CHECK_STAGE)
+CHECK_TOP_SPEF ?=
+CHECK_SLICE_SPEF ?=
+CHECK_DIR = build/checks
+
+CHECKS = check-scan-slice check-scan-top check-reset-x check-figures check-flat-timing
+
+.PHONY: checks $(CHECKS)
+
+checks: $(CHECKS)
+
+# The levels' layouts are rebuilt in place, so each check first takes its
+# own copy of what it reads.
+check_copy = mkdir -p $(CHECK_DIR)/inputs && cp $(1) $(CHECK_DIR)/inputs/$(2)
+
+# A command whose output is kept as the check's report, with its exit status
+check_report = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+# scan shift through every chain, per level
+check-scan-slice:
+	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).v,csir_slice.scan.v)
+	@$(call check_report,python3 scripts/scan_shift.py --level slice --netlist $(CHECK_DIR)/inputs/csir_slice.scan.v \
+	  --build $(CHECK_DIR)/scan_slice,$(CHECK_DIR)/scan_slice.txt)
+
+check-scan-top:
+	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).v,csir_slice.scan_top.v)
+	$(call check_copy,build/csir_top/$(CHECK_TOP_STAGE).v,csir_top.scan.v)
+	@$(call check_report,python3 scripts/scan_shift.py --level top --netlist $(CHECK_DIR)/inputs/csir_top.scan.v \
+	  --slice-netlist $(CHECK_DIR)/inputs/csir_slice.scan_top.v --build $(CHECK_DIR)/scan_top,$(CHECK_DIR)/scan_top.txt)
+
+# four-state reset simulation of the RTL
+check-reset-x:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_report,scripts/reset_x.sh --build $(CHECK_DIR)/reset_x,$(CHECK_DIR)/reset_x.txt)
+
+# Utilization and SLVT share per level and flat, then clock-tree slew at
+# each corner and mode, one session each; every session runs, and the target
+# fails if any failed.
+figure_sessions = $(foreach corner,ss ff,$(foreach mode,func shift,$(corner).$(mode)))
+
+check-figures:
+	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).odb,csir_slice.odb)
+	$(call check_copy,build/csir_top/$(CHECK_TOP_STAGE).odb,csir_top.odb)
+	@mkdir -p $(CHECK_DIR)/figures
+	@failed=0; \
+	FIGURES_LEVEL=csir_slice FIGURES_DB=$(CHECK_DIR)/inputs/csir_slice.odb FIGURES_OUT=$(CHECK_DIR)/figures/csir_slice.area.txt \
+	  $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_slice.area.log scripts/layout_figures.tcl > /dev/null || failed=1; \
+	FIGURES_LEVEL=csir_top FIGURES_DB=$(CHECK_DIR)/inputs/csir_top.odb FIGURES_OUT=$(CHECK_DIR)/figures/csir_top.area.txt \
+	  FIGURES_SLICE=$(CHECK_DIR)/figures/csir_slice.area.txt \
+	  $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_top.area.log scripts/layout_figures.tcl > /dev/null || failed=1; \
+	for session in $(figure_sessions); do \
+	  corner=$${session%.*}; mode=$${session#*.}; \
+	  FIGURES_LEVEL=csir_slice FIGURES_DB=$(CHECK_DIR)/inputs/csir_slice.odb FIGURES_CORNER=$$corner FIGURES_MODE=$$mode \
+	    FIGURES_OUT=$(CHECK_DIR)/figures/csir_slice.$$session.txt \
+	    $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_slice.$$session.log scripts/layout_figures.tcl > /dev/null || failed=1; \
+	  FIGURES_LEVEL=csir_top FIGURES_DB=$(CHECK_DIR)/inputs/csir_top.odb FIGURES_CORNER=$$corner FIGURES_MODE=$$mode \
+	    BLOCK_LIBS_SS="$(csir_top_block_libs_ss)" BLOCK_LIBS_FF="$(csir_top_block_libs_ff)" \
+	    FIGURES_OUT=$(CHECK_DIR)/figures/csir_top.$$session.txt \
+	    $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_top.$$session.log scripts/layout_figures.tcl > /dev/null || failed=1; \
+	done; \
+	cat $(CHECK_DIR)/figures/csir_slice.area.txt $(CHECK_DIR)/figures/csir_top.area.txt \
+	  $(foreach session,$(figure_sessions),$(CHECK_DIR)/figures/csir_slice.$(session).txt $(CHECK_DIR)/figures/csir_top.$(session).txt) \
+	  > $(CHECK_DIR)/figures.txt || failed=1; \
+	grep -v '^layout figures:' $(CHECK_DIR)/figures.txt; \
+	echo "layout figures: $$(grep -c '^pass' $(CHECK_DIR)/figures.txt) passed, $$(grep -c '^FAIL' $(CHECK_DIR)/figures.txt) failed"; \
+	exit $$failed
+
+# flat timing, setup at SS and hold at SS and FF, in both modes; clocks are
+# ideal until both levels have their tree
+flat_sessions = ss.func ss.shift ff.func ff.shift
+flat_clocks = $(if $(filter synth floorplan place,$(CHECK_TOP_STAGE) $(CHECK_SLICE_STAGE)),ideal,propagated)
+
+check-flat-timing:
+	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).v,csir_slice.$(CHECK_SLICE_STAGE).v)
+	$(call check_copy,build/csir_top/$(CHECK_TOP_STAGE).v,csir_top.$(CHECK_TOP_STAGE).v)
+	@mkdir -p $(CHECK_DIR)/flat
+	@failed=0; \
+	for session in $(flat_sessions); do \
+	  FLAT_CORNER=$${session%.*} FLAT_MODE=$${session#*.} FLAT_CLOCKS=$(flat_clocks) \
+	    FLAT_TOP_NETLIST=$(CHECK_DIR)/inputs/csir_top.$(CHECK_TOP_STAGE).v \
+	    FLAT_SLICE_NETLIST=$(CHECK_DIR)/inputs/csir_slice.$(CHECK_SLICE_STAGE).v \
+	    FLAT_TOP_SPEF="$(CHECK_TOP_SPEF)" FLAT_SLICE_SPEF="$(CHECK_SLICE_SPEF)" \
+	    FLAT_OUT=$(CHECK_DIR)/flat/$$session.txt \
+	    $(PNR) $(PNR_LOG) $(CHECK_DIR)/flat/$$session.log scripts/flat_timing.tcl > /dev/null || failed=1; \
+	done; \
+	cat $(foreach session,$(flat_sessions),$(CHECK_DIR)/flat/$(session).txt) > $(CHECK_DIR)/flat_timing.txt || failed=1; \
+	grep -v '^flat timing: [0-9]' $(CHECK_DIR)/flat_timing.txt; \
+	echo "flat timing: $$(grep -c '^pass' $(CHECK_DIR)/flat_timing.txt) passed, $$(grep -c '^FAIL' $(CHECK_DIR)/flat_timing.txt) failed"; \
+	exit $$failed
