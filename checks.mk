@@ -20,7 +20,7 @@ checks: $(CHECKS)
 
 # The levels' layouts are rebuilt in place, so each check first takes its
 # own copy of what it reads.
-check_copy = mkdir -p $(CHECK_DIR)/inputs && cp $(1) $(CHECK_DIR)/inputs/$(2)
+check_copy = mkdir -p $(CHECK_DIR)/inputs && cp -p $(1) $(CHECK_DIR)/inputs/$(2)
 
 # A command whose output is kept as the check's report, with its exit status
 check_report = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status

@@ -50,8 +50,8 @@ proc require_file {file} {
 }
 
 # Worst slack, total negative slack and failing endpoints of one check, over
-# all endpoints, inside the slices and in the top's own logic, and the worst
-# endpoints
+# all endpoints, inside the slices, at the top's own registers and at its
+# output ports, and the worst endpoints
 proc slack_figures {delay corner mode} {
   with_output_to_variable text {
     report_checks -path_delay $delay -format end -group_path_count 100000000 -endpoint_path_count 1 -digits 1
@@ -64,6 +64,8 @@ proc slack_figures {delay corner mode} {
       set part top
       if {[regexp {^u_slice[0-3]/} $endpoint]} {
         set part slices
+      } elseif {[string first / $endpoint] < 0} {
+        set part ports
       }
       lappend entries [list $slack $part $line]
     }
@@ -72,7 +74,7 @@ proc slack_figures {delay corner mode} {
     error "no timed endpoint for $check"
   }
   set entries [lsort -real -index 0 $entries]
-  foreach part {all slices top} {
+  foreach part {all slices top ports} {
     set worst ""
     set total 0.0
     set failing 0
@@ -90,6 +92,7 @@ proc slack_figures {delay corner mode} {
       }
     }
     if {$count == 0} {
+      if {$part eq "ports"} continue
       error "no $check endpoint in the $part"
     }
     note [format "figure flat %s %s %s %s_wns_ps %.1f tns_ps %.1f failing %d of %d endpoints" $corner $mode $part $check $worst $total $failing $count]

@@ -13,6 +13,11 @@ while [ $# -gt 0 ]; do
   esac
 done
 mkdir -p "$build"
+if [ ! -f "$rtl/csir_top.v" ]; then
+  echo "FAIL reset_x: no $rtl/csir_top.v"
+  echo "reset_x: 0 passed, 1 failed"
+  exit 1
+fi
 
 # kit cells behind the clock gate and clock multiplexer wrappers, memory
 # models, RTL and bench

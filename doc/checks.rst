@@ -1,0 +1,222 @@
+Checks beside sign-off
+======================
+
+The sign-off command judges each level on its own. It does not trace scan
+chains, it times the top against the slice's timing model rather than its
+netlist, and it has no limit for the SLVT share or for clock slew under our
+constraints. Four scripts of our own cover that ground, and ``checks.mk`` runs
+them (``make checks``, or one target at a time). Each writes its report under
+``build/checks/`` and exits non-zero when a check fails. A check that cannot
+run (a missing file or section, an unread line, a crash or a time-out) counts
+as failed, never as passed.
+
+The layout checks read the stage named by ``CHECK_STAGE`` (``cts`` until the
+levels route, then ``route``) from ``build/csir_slice/`` and
+``build/csir_top/``. Those folders are rebuilt while other work goes on, so
+every target first copies what it reads into ``build/checks/inputs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Target
+     - Script
+     - Checks
+     - Fails when
+   * - ``check-scan-slice``, ``check-scan-top``
+     - ``scripts/scan_shift.py`` with ``scripts/scan_shift_tb.sv``
+     - every chain shifts a pattern from ``scan_in`` to ``scan_out`` after its
+       length, with the traced inversion
+     - a chain is broken, forked or misses flops, or one output bit differs
+   * - ``check-reset-x``
+     - ``scripts/reset_x.sh`` with ``scripts/reset_x_tb.sv``
+     - no handshake output of the RTL is unknown after each reset
+     - any watched output is ``x`` or ``z`` on any ``clk`` cycle
+   * - ``check-figures``
+     - ``scripts/layout_figures.tcl``
+     - utilization, SLVT share per level and flat, clock-tree slew
+     - SLVT above 25% of cells, or a clock pin over a clock-path slew limit
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - setup at SS and hold at SS and FF in ``func`` and ``shift``, flat
+     - any negative slack
+
+Scan shift
+----------
+
+The script first traces every chain in the layout netlist. From
+``scan_in[k]`` it follows the net through buffers and inverters to the next
+scan input, counts the flops and the inversions, and ends at ``scan_out[k]``.
+At the top it steps into a slice instance at its ``scan_in`` pin and takes the
+slice's own chain, traced the same way in the slice netlist. A net that leads
+to no scan input or to more than one, a flop claimed twice, and a scan flop on
+no chain all fail here.
+
+The netlist is then simulated in four states with the kit's cell models and
+no timing, with ``scan_en`` and ``test_mode`` high and every other input left
+open. Note that the models exist for RVT only, so the simulation copy of the
+netlist maps every flavour onto them. All chains shift at once for the longest
+chain's length plus 200 cycles, starting with ``0011`` and going on with a
+different pseudo-random stream per chain. Before a chain has filled, its
+output must still be unknown, which shows that nothing shorter than the
+traced chain reaches the port. Afterwards every bit must equal the bit sent
+*length* − 1 cycles earlier, inverted as traced (ASAP7's scan flop has only
+``QN``, so a chain of odd length inverts unless an inverter on the way undoes
+it).
+
+Reset
+-----
+
+``reset_x.sh`` simulates ``csir_top`` from its RTL in four states, three
+times. Each run starts from the unknown power-up state with a joint reset,
+since the phase detector of the register-clock crossing is cleared by the
+joint reset alone. It then enables ingest, sends a hop, and applies one
+reset (joint, ``rst_n`` alone or ``rst_reg_n`` alone, each held for its
+minimum length) in the middle of a hop, of an AXI4-Lite write and of a record
+leaving on ``m_axis_csi_``. From the fourth cycle after the power-up reset
+asserts to the end of the run, ``s_axis_srs_tready``, ``m_axis_csi_tvalid``,
+``m_axis_csi_tlast`` while ``tvalid`` is high, and the five AXI4-Lite valid
+and ready outputs are sampled on every falling edge of ``clk``. A run also
+fails if no record reaches egress, if a beat waits 4,000 cycles for
+``tready``, or if it does not end within 200,000 cycles.
+
+Layout figures
+--------------
+
+``layout_figures.tcl`` runs in the router on a stage's database (or on a DEF
+with the kit's LEFs). Utilization is the standard-cell area (taps and fillers
+left out) over the core area less the macros, which are the memories in the
+slice and the four slices at the top. The SLVT share is the count of
+``*_SL`` cells over all standard cells. The flat share adds four times the
+slice's counts, taken from the slice's own report, to the top's.
+
+The clock tree is walked from each clock's source through every cell whose
+output still carries that clock, down to the clock pins of registers, clock
+gates and macros, and the slew at each of these pins is read at one corner and
+in one mode per session. Wires are estimated from placement unless a SPEF is
+given (``FIGURES_SPEF``). At the top the slices are read through their
+timing model, so a slice's ``clk`` pin carries the capacitance that the model
+gives it. Where the mode's constraints hold a
+``set_max_transition -clock_path`` limit, any pin over it fails the check.
+Our constraints hold none today, so the slew is reported and not judged.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` reads the top netlist and the slice netlist, links them
+with their hierarchy, and reads the top's SPEF and the slice's SPEF on each of
+the four instances (``read_spef -path``) where ``CHECK_TOP_SPEF`` and
+``CHECK_SLICE_SPEF`` name them. Without a SPEF the wires carry no parasitics,
+only pin loads, and the report says so. Clocks are propagated once both
+levels have their tree. Each session loads one corner and one mode. The report
+gives the worst and total negative slack over all endpoints, over those inside
+the slices, over the top's own registers and over its output ports, with the
+eight worst endpoints.
+
+Note that the top's constraints count the port budgets from the mean clock
+arrival at the registers. Read flat, that mean takes in the slices' registers
+too, which are clocked later than the spine's, so the top's ports are judged
+against a later reference here than in the top's own sign-off.
+
+Seen to fail
+------------
+
+Each check was run once on an input that is wrong on purpose. The inputs are
+kept in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Input
+     - How it was run
+     - Result
+   * - ``scan_shift_enable_low/netlist.sed``: one slice flop with ``SE`` tied
+       low
+     - ``sed -f`` on the slice's ``cts.v``, then ``scan_shift.py --level
+       slice``
+     - chain 0 fails in simulation, 106 of 202 bits wrong
+   * - ``scan_shift_input_tied/netlist.sed``: one slice flop with ``SI`` tied
+       low
+     - the same
+     - chain 0 broken after 3,441 flops, 10 flops on no chain
+   * - ``reset_x_recover_count/csir_ingest.sed``: the ingest recovery count
+       kept through the core reset
+     - ``sed -f`` on a copy of ``rtl/``, then ``reset_x.sh --rtl COPY``
+     - ``s_axis_srs_tready`` unknown in all three runs
+   * - ``slvt_heavy/csir_slice.def``: two SLVT cells of four
+     - ``FIGURES_DB`` set to the DEF
+     - SLVT share 50.0%
+   * - ``clock_slew_limit/csir_slice.func.sdc``: a 60 ps clock-path limit
+     - ``FIGURES_SDC`` set to it, slice ``cts.odb`` at SS
+     - 429 of 31,719 clock pins over the limit
+   * - ``flat_timing_uncertainty/csir_top.func.sdc``: 250 ps of setup
+       uncertainty on ``clk``
+     - ``FLAT_SDC`` set to it, both ``place.v`` netlists at SS
+     - setup slack −142.2 ps
+
+A missing database, netlist, SPEF or RTL folder was also tried, and each
+ends in a failure that says the check could not run.
+
+First results
+-------------
+
+The figures below come from ``make checks`` on the clock-tree stage
+(``CHECK_STAGE = cts``, the slice's database of 15:28 and the top's of 16:01
+on 24 December), without SPEF. Clock slews are estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - csir_slice
+     - csir_top
+   * - scan chains
+     - 8: 5 of 3,451 flops, 3 of 3,452
+     - 36: 32 through the slices, 4 of 2,085
+   * - scan shift
+     - 8 passed
+     - 36 passed
+   * - utilization
+     - 66.5%
+     - 17.0%
+   * - SLVT share
+     - 9.3% of 132,556 cells
+     - 4.7% of 28,559, flat 9.0% of 558,783
+   * - worst clock-tree slew at SS (not judged)
+     - 690 ps
+     - 6,375 ps
+   * - reset runs (joint, core, register)
+     - 3 passed
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Flat, no SPEF
+     - worst setup (ps)
+     - worst hold (ps)
+     - failing endpoints
+   * - SS ``func``
+     - −70.4
+     - −209.7
+     - 39 setup, 1,476 hold
+   * - SS ``shift``
+     - 1,797.2
+     - −209.0
+     - 1,372 hold
+   * - FF ``func``
+     -
+     - −127.1
+     - 2,293 hold
+   * - FF ``shift``
+     -
+     - −127.1
+     - 2,284 hold
+
+The worst hold endpoints are the slices' boundary registers on ``cfg_`` and
+the egress outputs, where the slices' clock arrives later than the
+spine's. These figures leave wire parasitics out and will change once the
+levels route and their SPEFs are read.
