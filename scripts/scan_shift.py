@@ -97,7 +97,8 @@ class Parser:
             if base == "b" and set(digits) <= set("01"):
                 return ["1'b" + bit for bit in digits.zfill(width)[-width:]]
             return [f"const:{token}"] * width
-        name = net_name(token)
+        # An escaped net keeps its backslash, so that \x[3] stays apart from bit 3 of x.
+        name = token
         if not token.startswith("\\") and self.position < len(self.tokens) and self.peek() == "[":
             self.take("[")
             high = int(self.take())
@@ -130,7 +131,7 @@ class Parser:
                 if self.peek() == "[":
                     bounds = self.range_of()
                 while True:
-                    name = net_name(self.take())
+                    name = self.take()
                     if bounds:
                         module.widths[name] = bounds
                     if token != "wire":
