@@ -11,6 +11,8 @@ CHECK_TOP_STAGE ?= $(CHECK_STAGE)
 CHECK_TOP_SPEF ?=
 CHECK_SLICE_SPEF ?=
 CHECK_DIR = build/checks
+# seconds for one session of the router before it counts as failed
+CHECK_TIMEOUT ?= 3600
 
 CHECKS = check-scan-slice check-scan-top check-reset-x check-figures check-flat-timing
 
@@ -50,22 +52,23 @@ figure_sessions = $(foreach corner,ss ff,$(foreach mode,func shift,$(corner).$(m
 check-figures:
 	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).odb,csir_slice.odb)
 	$(call check_copy,build/csir_top/$(CHECK_TOP_STAGE).odb,csir_top.odb)
+	@rm -rf $(CHECK_DIR)/figures $(CHECK_DIR)/figures.txt
 	@mkdir -p $(CHECK_DIR)/figures
 	@failed=0; \
 	FIGURES_LEVEL=csir_slice FIGURES_DB=$(CHECK_DIR)/inputs/csir_slice.odb FIGURES_OUT=$(CHECK_DIR)/figures/csir_slice.area.txt \
-	  $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_slice.area.log scripts/layout_figures.tcl > /dev/null || failed=1; \
+	  timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_slice.area.log scripts/layout_figures.tcl > /dev/null || failed=1; \
 	FIGURES_LEVEL=csir_top FIGURES_DB=$(CHECK_DIR)/inputs/csir_top.odb FIGURES_OUT=$(CHECK_DIR)/figures/csir_top.area.txt \
 	  FIGURES_SLICE=$(CHECK_DIR)/figures/csir_slice.area.txt \
-	  $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_top.area.log scripts/layout_figures.tcl > /dev/null || failed=1; \
+	  timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_top.area.log scripts/layout_figures.tcl > /dev/null || failed=1; \
 	for session in $(figure_sessions); do \
 	  corner=$${session%.*}; mode=$${session#*.}; \
 	  FIGURES_LEVEL=csir_slice FIGURES_DB=$(CHECK_DIR)/inputs/csir_slice.odb FIGURES_CORNER=$$corner FIGURES_MODE=$$mode \
 	    FIGURES_OUT=$(CHECK_DIR)/figures/csir_slice.$$session.txt \
-	    $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_slice.$$session.log scripts/layout_figures.tcl > /dev/null || failed=1; \
+	    timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_slice.$$session.log scripts/layout_figures.tcl > /dev/null || failed=1; \
 	  FIGURES_LEVEL=csir_top FIGURES_DB=$(CHECK_DIR)/inputs/csir_top.odb FIGURES_CORNER=$$corner FIGURES_MODE=$$mode \
 	    BLOCK_LIBS_SS="$(csir_top_block_libs_ss)" BLOCK_LIBS_FF="$(csir_top_block_libs_ff)" \
 	    FIGURES_OUT=$(CHECK_DIR)/figures/csir_top.$$session.txt \
-	    $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_top.$$session.log scripts/layout_figures.tcl > /dev/null || failed=1; \
+	    timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_LOG) $(CHECK_DIR)/figures/csir_top.$$session.log scripts/layout_figures.tcl > /dev/null || failed=1; \
 	done; \
 	cat $(CHECK_DIR)/figures/csir_slice.area.txt $(CHECK_DIR)/figures/csir_top.area.txt \
 	  $(foreach session,$(figure_sessions),$(CHECK_DIR)/figures/csir_slice.$(session).txt $(CHECK_DIR)/figures/csir_top.$(session).txt) \
@@ -82,6 +85,7 @@ flat_clocks = $(if $(filter synth floorplan place,$(CHECK_TOP_STAGE) $(CHECK_SLI
 check-flat-timing:
 	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).v,csir_slice.$(CHECK_SLICE_STAGE).v)
 	$(call check_copy,build/csir_top/$(CHECK_TOP_STAGE).v,csir_top.$(CHECK_TOP_STAGE).v)
+	@rm -rf $(CHECK_DIR)/flat $(CHECK_DIR)/flat_timing.txt
 	@mkdir -p $(CHECK_DIR)/flat
 	@failed=0; \
 	for session in $(flat_sessions); do \
@@ -90,7 +94,7 @@ check-flat-timing:
 	    FLAT_SLICE_NETLIST=$(CHECK_DIR)/inputs/csir_slice.$(CHECK_SLICE_STAGE).v \
 	    FLAT_TOP_SPEF="$(CHECK_TOP_SPEF)" FLAT_SLICE_SPEF="$(CHECK_SLICE_SPEF)" \
 	    FLAT_OUT=$(CHECK_DIR)/flat/$$session.txt \
-	    $(PNR) $(PNR_LOG) $(CHECK_DIR)/flat/$$session.log scripts/flat_timing.tcl > /dev/null || failed=1; \
+	    timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_LOG) $(CHECK_DIR)/flat/$$session.log scripts/flat_timing.tcl > /dev/null || failed=1; \
 	done; \
 	cat $(foreach session,$(flat_sessions),$(CHECK_DIR)/flat/$(session).txt) > $(CHECK_DIR)/flat_timing.txt || failed=1; \
 	grep -v '^flat timing: [0-9]' $(CHECK_DIR)/flat_timing.txt; \
