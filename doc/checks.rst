@@ -73,8 +73,8 @@ since the phase detector of the register-clock crossing is cleared by the
 joint reset alone. It then enables ingest, sends a hop, and applies one
 reset (joint, ``rst_n`` alone or ``rst_reg_n`` alone, each held for its
 minimum length) in the middle of a hop, of an AXI4-Lite write and of a record
-leaving on ``m_axis_csi_``. From the fourth cycle after the power-up reset
-asserts to the end of the run, ``s_axis_srs_tready``, ``m_axis_csi_tvalid``,
+leaving on ``m_axis_csi_``. From four ``clk_reg`` cycles after the power-up
+reset asserts to the end of the run, ``s_axis_srs_tready``, ``m_axis_csi_tvalid``,
 ``m_axis_csi_tlast`` while ``tvalid`` is high, and the five AXI4-Lite valid
 and ready outputs are sampled on every falling edge of ``clk``. A run also
 fails if no record reaches egress, if a beat waits 4,000 cycles for
@@ -216,7 +216,41 @@ on 24 December), without SPEF. Clock slews are estimated from placement.
      - −127.1
      - 2,284 hold
 
-The worst hold endpoints are the slices' boundary registers on ``cfg_`` and
-the egress outputs, where the slices' clock arrives later than the
-spine's. These figures leave wire parasitics out and will change once the
-levels route and their SPEFs are read.
+The worst hold endpoints are the slices' boundary registers on ``cfg_``,
+whose clock arrives about 320 ps after that of the station registers that
+feed them, and the egress outputs, for the reason given under flat timing.
+These figures leave wire parasitics out and will change once the levels route
+and their SPEFs are read.
+
+The SPEF path was tried once with parasitics that the router estimated from
+placement (``estimate_parasitics -placement -spef_file``) on the slice's
+database of 15:28 and the top's of 16:13. The figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Flat, estimated SPEF
+     - worst setup (ps)
+     - worst hold (ps)
+     - worst hold inside the slices (ps)
+   * - SS ``func``
+     - −228.5
+     - −245.8
+     - −151.3
+   * - SS ``shift``
+     - 1,198.7
+     - −244.1
+     - −151.3
+   * - FF ``func``
+     -
+     - −162.9
+     - −114.9
+   * - FF ``shift``
+     -
+     - −145.4
+     - −114.9
+
+The worst setup paths run from a slice's ``est_data`` outputs to the south
+station's registers, launched late by the slice's clock and carried over a
+long top-level wire.
