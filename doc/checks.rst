@@ -251,6 +251,7 @@ database of 15:28 and the top's of 16:13. The figures below are estimates.
      - −145.4
      - −114.9
 
-The worst setup paths run from a slice's ``est_data`` outputs to the south
-station's registers, launched late by the slice's clock and carried over a
-long top-level wire.
+The worst setup paths run from ``u_slice2``'s ``est_valid`` register to the
+load enables of the south station's ``est_data`` registers. The slice's
+register is clocked about 380 ps after the station's (983 against 603 ps at
+SS), which takes most of the period from a path that crosses the spine.
