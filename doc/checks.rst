@@ -121,8 +121,9 @@ against a later reference here than in the top's own sign-off.
 Seen to fail
 ------------
 
-Each check was run once on an input that is wrong on purpose. The inputs are
-kept in ``tests/cases/``.
+Each check was run once on an input that is wrong on purpose, on 24 December.
+The inputs are kept in ``tests/cases/``, and the same checks passed on the
+unchanged data.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +134,8 @@ kept in ``tests/cases/``.
      - Result
    * - ``scan_shift_enable_low/netlist.sed``: one slice flop with ``SE`` tied
        low
-     - ``sed -f`` on the slice's ``cts.v``, then ``scan_shift.py --level
-       slice``
+     - ``sed -f`` on the slice's ``cts.v`` of 15:10, then ``scan_shift.py
+       --level slice``
      - chain 0 fails in simulation, 106 of 202 bits wrong
    * - ``scan_shift_input_tied/netlist.sed``: one slice flop with ``SI`` tied
        low
@@ -148,11 +149,12 @@ kept in ``tests/cases/``.
      - ``FIGURES_DB`` set to the DEF
      - SLVT share 50.0%
    * - ``clock_slew_limit/csir_slice.func.sdc``: a 60 ps clock-path limit
-     - ``FIGURES_SDC`` set to it, slice ``cts.odb`` at SS
+     - ``FIGURES_SDC`` set to it, the slice's ``cts.odb`` of 15:10 at SS
      - 429 of 31,719 clock pins over the limit
    * - ``flat_timing_uncertainty/csir_top.func.sdc``: 250 ps of setup
        uncertainty on ``clk``
-     - ``FLAT_SDC`` set to it, both ``place.v`` netlists at SS
+     - ``FLAT_SDC`` set to it, the ``place.v`` netlists of 15:08 (slice) and
+       14:42 (top) at SS
      - setup slack −142.2 ps
 
 A missing database, netlist, SPEF or RTL folder was also tried, and each
