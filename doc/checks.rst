@@ -122,8 +122,8 @@ Seen to fail
 ------------
 
 Each check was run once on an input that is wrong on purpose, on 24 December.
-The inputs are kept in ``tests/cases/``, and the same checks passed on the
-unchanged data.
+The inputs are kept in ``tests/cases/``. On the unchanged data the same
+checks passed, except the clock slew, which our constraints do not limit.
 
 .. list-table::
    :header-rows: 1
