@@ -3,8 +3,8 @@ Checks beside sign-off
 
 The sign-off command judges each level on its own. It does not trace scan
 chains, it times the top against the slice's timing model rather than its
-netlist, and it has no limit for the SLVT share or for clock slew under our
-constraints. Four scripts of our own cover that ground, and ``checks.mk`` runs
+netlist, and it measures neither the SLVT share nor the clock-tree slew
+against a clock-path limit of our own constraints. Four scripts of our own cover that ground, and ``checks.mk`` runs
 them (``make checks``, or one target at a time). Each writes its report under
 ``build/checks/`` and exits non-zero when a check fails. A check that cannot
 run (a missing file or section, an unread line, a crash or a time-out) counts
@@ -70,10 +70,10 @@ Reset
 ``reset_x.sh`` simulates ``csir_top`` from its RTL in four states, three
 times. Each run starts from the unknown power-up state with a joint reset,
 since the phase detector of the register-clock crossing is cleared by the
-joint reset alone. It then enables ingest, sends a hop, and applies one
-reset (joint, ``rst_n`` alone or ``rst_reg_n`` alone, each held for its
-minimum length) in the middle of a hop, of an AXI4-Lite write and of a record
-leaving on ``m_axis_csi_``. From four ``clk_reg`` cycles after the power-up
+joint reset alone. It then enables ingest, sends a hop, and applies the run's
+reset (joint, ``rst_n`` alone or ``rst_reg_n`` alone, held for its minimum
+length) three times: in the middle of a hop, of an AXI4-Lite write and of a
+record leaving on ``m_axis_csi_``. From four ``clk_reg`` cycles after the power-up
 reset asserts to the end of the run, ``s_axis_srs_tready``, ``m_axis_csi_tvalid``,
 ``m_axis_csi_tlast`` while ``tvalid`` is high, and the five AXI4-Lite valid
 and ready outputs are sampled on every falling edge of ``clk``. A run also
