@@ -57,21 +57,29 @@ proc slack_figures {delay corner mode} {
     report_checks -path_delay $delay -format end -group_path_count 100000000 -endpoint_path_count 1 -digits 1
   }
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
-  set entries {}
+  # An endpoint timed in more than one path group counts once, at its worst.
+  set found {}
   foreach line [split $text \n] {
     set line [string trim $line]
     if {[regexp {^(\S+).* (-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> endpoint slack]} {
-      set part top
-      if {[regexp {^u_slice[0-3]/} $endpoint]} {
-        set part slices
-      } elseif {[string first / $endpoint] < 0} {
-        set part ports
+      if {![dict exists $found $endpoint] || $slack < [lindex [dict get $found $endpoint] 0]} {
+        dict set found $endpoint [list $slack $line]
       }
-      lappend entries [list $slack $part $line]
     }
   }
-  if {[llength $entries] == 0} {
+  if {[dict size $found] == 0} {
     error "no timed endpoint for $check"
+  }
+  set entries {}
+  dict for {endpoint entry} $found {
+    lassign $entry slack line
+    set part top
+    if {[regexp {^u_slice[0-3]/} $endpoint]} {
+      set part slices
+    } elseif {[string first / $endpoint] < 0} {
+      set part ports
+    }
+    lappend entries [list $slack $part $line]
   }
   set entries [lsort -real -index 0 $entries]
   foreach part {all slices top ports} {
