@@ -18,7 +18,7 @@ set scan_strips 6
 
 # placement
 set place_density 0.70
-set place_padding {u_gram_schmidt.* 2}
+set place_padding {u_gram_schmidt.* 4}
 
 # layers
 set signal_layers M2-M6
@@ -31,4 +31,5 @@ set hold_margin 5
 # routing
 set clock_layers M4-M6
 set route_adjustment 0.25
+set route_time_limit 5400
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
