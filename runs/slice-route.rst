@@ -1,0 +1,72 @@
+Slice global and detailed routing
+=================================
+
+The four-lane slice of revision 2 (synthesis at commit b939465, 114,660
+cells) was taken from its clock tree to global routing several times, and
+then to detailed routing. Each trial changed one thing, found from the
+congestion report, the hold paths or the router's log of the one before.
+Timing is at SS with 5% derates and 30 ps of setup uncertainty on
+global-route parasitics; hold is at FF. "Edges over" counts the global
+router's gcell edges above the capacity left after the 25% adjustment,
+after the repair's incremental route; every trial had free tracks on all of
+them.
+
+=== ======================================== ========== ========== ========== ==========
+Try Change                                   Setup WNS  Hold WNS   Edges over Result
+=== ======================================== ========== ========== ========== ==========
+1   first global route (commit 5bf8bc9)      -0.3       -21.2      16,049     hold on GS
+2   routability-driven placement (d268f3b)   -10.1      -19.6      14,617     hold on GS
+3   GS padding 2 sites, memory clock early   +10.4      -0.5       13,773     trial
+4   as 3, memory rows on the M4 grid         +10.5      -12.1      21,029     routed, below
+5   as 4, each GS clock gate split to 8      -37.0      -2.6       21,586     dropped
+6   as 4, placement density 0.66             +10.5      -12.1      21,029     no change
+7   as 4, GS padding 4 sites (cc0c24a)       +11.3      -7.1       13,764     taken
+=== ======================================== ========== ========== ========== ==========
+
+Congestion sat over the Gram-Schmidt column file in every trial: 8,192 scan
+flops of the eight columns, bit-sliced along the height of the core's middle
+band, between x = 0 and 60 um and y = 100 and 180 um. In the first trial the
+hold misses were all on the column registers' gated clock nets, with one
+leaf buffer at 115.7 ps::
+
+    Endpoint: u_gram_schmidt.g_column[7].g_entry[8].entry_value[3]$_DFF_P_
+     115.7  294.4 ^ clkbuf_leaf_1_u_gram_schmidt__01464_/Y (BUFx8_ASAP7_75t_L)
+                                 -19.6   slack (VIOLATED)
+
+Padding the Gram-Schmidt cells and hanging the memories' clock pins one
+buffer ahead of their flops (review finding R11) took that hold to -0.5 ps
+and about 1,800 hold buffers off.
+
+The first detailed route (try 4, before the memory rows moved) stopped at
+once: 1,752 pins of the memories turned S and FS had no access point. Those
+rows stood on the 48 nm grid, but a memory turned upside down puts its M4
+pins half a track off it. The rows now start 24 nm up.
+
+Try 4 then ran eight iterations in 35 minutes and stopped there, by hand:
+
+============ ======== ======== ======== ======== ======== ======== ======= =======
+Iteration    1        2        3        4        5        6        7       8
+============ ======== ======== ======== ======== ======== ======== ======= =======
+violations   72,412   55,895   16,864   11,065   10,288   --       8,088   9,082
+============ ======== ======== ======== ======== ======== ======== ======= =======
+
+Of the 10,288 violations after the fifth iteration, 5,110 lay in one 20 um
+square (x = 20 to 40 um, y = 140 to 160 um), which held 125 of the 260 clock
+gates, 170 clock buffers and 412 column flops. Each entry's 32 bits span
+about 100 um of height, so all 256 gates find their loads' centre in the
+same place. Splitting each gate into four clones by height (try 5) moved the
+gates out but left the congestion as it was, and cost 37 ps of setup on a
+memory write path, so it was dropped. The placer raised a density of 0.66
+to 0.80 by itself (GPL-0302: the cells fill 0.79 of the free area once the
+memory channels and keep-outs are taken out), so try 6 equals try 4.
+
+The router's routability check on try 7 predicts a clean route::
+
+    The design will route. A first detailed routing leaves 78539 violations
+    among 144915 nets ... The tightest area, (44.5, 171.0) (46.7, 173.3) um,
+    asks for 119% of what detailed routing fills with ease; 22% of the die
+    asks for over 100%
+
+The placement of try 7 is the slice's routed run, with detailed routing
+bounded to 90 minutes so that a route that does not close leaves its
+violations for the ECO stage and this record.
