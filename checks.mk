@@ -2,12 +2,15 @@
 # figures and flat timing. Reports go to build/checks/.
 #
 # CHECK_STAGE names the layout stage that the layout checks read (cts until
-# the levels route). CHECK_TOP_SPEF and CHECK_SLICE_SPEF give flat timing its
-# parasitics; without them it times the netlists with pin loads only.
+# the levels route), from CHECK_SLICE_DIR and CHECK_TOP_DIR. CHECK_TOP_SPEF
+# and CHECK_SLICE_SPEF give flat timing its parasitics; without them it times
+# the netlists with pin loads only.
 
 CHECK_STAGE ?= cts
 CHECK_SLICE_STAGE ?= $(CHECK_STAGE)
 CHECK_TOP_STAGE ?= $(CHECK_STAGE)
+CHECK_SLICE_DIR ?= build/csir_slice
+CHECK_TOP_DIR ?= build/csir_top
 CHECK_TOP_SPEF ?=
 CHECK_SLICE_SPEF ?=
 CHECK_DIR = build/checks
@@ -29,13 +32,13 @@ check_report = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
 # scan shift through every chain, per level
 check-scan-slice:
-	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).v,csir_slice.scan.v)
+	$(call check_copy,$(CHECK_SLICE_DIR)/$(CHECK_SLICE_STAGE).v,csir_slice.scan.v)
 	@$(call check_report,python3 scripts/scan_shift.py --level slice --netlist $(CHECK_DIR)/inputs/csir_slice.scan.v \
 	  --build $(CHECK_DIR)/scan_slice,$(CHECK_DIR)/scan_slice.txt)
 
 check-scan-top:
-	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).v,csir_slice.scan_top.v)
-	$(call check_copy,build/csir_top/$(CHECK_TOP_STAGE).v,csir_top.scan.v)
+	$(call check_copy,$(CHECK_SLICE_DIR)/$(CHECK_SLICE_STAGE).v,csir_slice.scan_top.v)
+	$(call check_copy,$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).v,csir_top.scan.v)
 	@$(call check_report,python3 scripts/scan_shift.py --level top --netlist $(CHECK_DIR)/inputs/csir_top.scan.v \
 	  --slice-netlist $(CHECK_DIR)/inputs/csir_slice.scan_top.v --build $(CHECK_DIR)/scan_top,$(CHECK_DIR)/scan_top.txt)
 
@@ -50,8 +53,8 @@ check-reset-x:
 figure_sessions = $(foreach corner,ss ff,$(foreach mode,func shift,$(corner).$(mode)))
 
 check-figures:
-	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).odb,csir_slice.odb)
-	$(call check_copy,build/csir_top/$(CHECK_TOP_STAGE).odb,csir_top.odb)
+	$(call check_copy,$(CHECK_SLICE_DIR)/$(CHECK_SLICE_STAGE).odb,csir_slice.odb)
+	$(call check_copy,$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb,csir_top.odb)
 	@rm -rf $(CHECK_DIR)/figures $(CHECK_DIR)/figures.txt
 	@mkdir -p $(CHECK_DIR)/figures
 	@failed=0; \
@@ -83,8 +86,8 @@ flat_sessions = ss.func ss.shift ff.func ff.shift
 flat_clocks = $(if $(filter synth floorplan place,$(CHECK_TOP_STAGE) $(CHECK_SLICE_STAGE)),ideal,propagated)
 
 check-flat-timing:
-	$(call check_copy,build/csir_slice/$(CHECK_SLICE_STAGE).v,csir_slice.$(CHECK_SLICE_STAGE).v)
-	$(call check_copy,build/csir_top/$(CHECK_TOP_STAGE).v,csir_top.$(CHECK_TOP_STAGE).v)
+	$(call check_copy,$(CHECK_SLICE_DIR)/$(CHECK_SLICE_STAGE).v,csir_slice.$(CHECK_SLICE_STAGE).v)
+	$(call check_copy,$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).v,csir_top.$(CHECK_TOP_STAGE).v)
 	@rm -rf $(CHECK_DIR)/flat $(CHECK_DIR)/flat_timing.txt
 	@mkdir -p $(CHECK_DIR)/flat
 	@failed=0; \

@@ -12,7 +12,8 @@ as failed, never as passed.
 
 The layout checks read the stage named by ``CHECK_STAGE`` (``cts`` until the
 levels route, then ``route``) from ``build/csir_slice/`` and
-``build/csir_top/``. Those folders are rebuilt while other work goes on, so
+``build/csir_top/``, or from the folders that ``CHECK_SLICE_DIR`` and
+``CHECK_TOP_DIR`` name. Those folders are rebuilt while other work goes on, so
 every target first copies what it reads into ``build/checks/inputs/``.
 
 .. list-table::
