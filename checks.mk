@@ -1,11 +1,7 @@
-# Checks of our own beside sign-off: scan shift, four-state reset, layout
-# figures and flat timing. Reports go to build/checks/.
-#
-# CHECK_STAGE names the layout stage that the layout checks read (cts until
-# the levels route), from CHECK_SLICE_DIR and CHECK_TOP_DIR. CHECK_TOP_SPEF
-# and CHECK_SLICE_SPEF give flat timing its parasitics; without them it times
-# the netlists with pin loads only.
+# Checks of our own beside sign-off, with their reports in build/checks/
 
+# Layout stage and folders read. Flat timing takes the SPEFs where given and
+# otherwise times the netlists with pin loads only.
 CHECK_STAGE ?= cts
 CHECK_SLICE_STAGE ?= $(CHECK_STAGE)
 CHECK_TOP_STAGE ?= $(CHECK_STAGE)
