@@ -1,35 +1,88 @@
-# Equivalence of a level's synthesized netlist to its RTL
+# Equivalence of a level's netlists to its RTL
 #
 # The checker refuses paths through links and inputs in its own folder, so
 # each job runs in the real build folder with its inputs one folder below.
 # Every clock of the level is listed; with two clocks the pulse rule is off,
 # and the crossings are left to the timing of the two synchronous clocks.
+# Any answer but equivalent (exit 0) fails the rule, no answer included.
 
 EQUIV_WALL ?= 1800
+EQUIV_RSS_GB ?= 16
 
+# Synthesis takes the reset as asserted at power-up, so each check starts
+# from the specification's shortest reset too.
+csir_slice_equiv_reset = rst_n: 0
+csir_slice_equiv_reset_cycles = 8
+csir_top_equiv_reset = rst_n: 0, rst_reg_n: 0
+csir_top_equiv_reset_cycles = 16
+
+# The layout netlist that the second job of a level checks: the last stage
+# that the flow has written. Its scan flops take their functional input with
+# scan_en held at 0.
+EQUIV_LAYOUT_STAGE ?= grt
+csir_slice_layout_netlist ?= build/csir_slice/$(EQUIV_LAYOUT_STAGE).v
+csir_top_layout_netlist ?= build/csir_top/$(EQUIV_LAYOUT_STAGE).v
+
+# Cells of the layout without logic or timing views
+equiv_physical_cells = TAPCELL_ASAP7_75t_L TAPCELL_WITH_FILLER_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx2b_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+equiv_ignored_cells = printf "ignored_cells: ["; printf "'%s', " $(equiv_physical_cells) | sed 's/, $$//'; echo "]";
+
+# The scan outputs carry the chains in the layout and not in the RTL, so
+# they go from the reference, and the copy of the layout netlist keeps them
+# as inner nets.
+equiv_drop_scan_out = sed -i -z -E -e 's/\n *scan_out,\n/\n/' -e 's/,\n *scan_out\);/);/' \
+  -e 's/\n( *)output (\[[0-9]+:0\]) scan_out;/\n\1wire \2 scan_out;/'
+
+# Job file of one check: block, clocks, two clocks (any word), layout (any word)
+define equiv_job
+	  { echo "input_paths:"; \
+	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	    echo "verilog_design1_top: '$(1)'"; \
+	    echo "verilog_design2_top: '$(1)'"; \
+	    printf "liberty_files: ["; printf "'%s', " $(LIBS_SS) $(MACRO_LIBS) | sed 's/, $$$$//'; echo "]"; \
+	    echo "mode: replace"; \
+	    echo "reset: {$($(1)_equiv_reset)}"; \
+	    echo "reset_cycles: $($(1)_equiv_reset_cycles)"; \
+	    echo "golden_x: free"; \
+	    echo "coarse_cells: true"; \
+	    echo "clock: [$(2)]"; \
+	    $(if $(3),echo "control_rule: off";) \
+	    $(if $(4),echo "constants: {scan_en: 0}"; $$(equiv_ignored_cells)) \
+	    echo "hints: ['in/stages']"; \
+	    echo "threads: $(THREADS)"; \
+	    echo "budget_wall_s: $(EQUIV_WALL)"; \
+	    echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+	    echo "report_json: report.json"; \
+	    echo "log_file: equiv.log"; } > job.yaml
+endef
+
+# Reference of one check: block, work folder, extra options
+define equiv_reference
+	cd $(2) && cd "$$$$(pwd -P)" && \
+	$(SYNTH) ref --top $(1) -y $(CURDIR)/rtl $(foreach box,$($(1)_blackboxes),--blackbox $(box)) $(3) \
+	  $(foreach lib,$(LIBS_SS) $(MACRO_LIBS),--lib $(lib)) -o in/ref.v $(CURDIR)/rtl/$(1).v > ref.log 2>&1
+endef
+
+# Rules of one level: block, short name, clocks, two clocks (any word)
 define equiv_rules
 equiv-$(2): build/$(1)/synth/$(1).v
-	@rm -rf build/$(1)/equiv
-	@mkdir -p build/$(1)/equiv/in
-	cd build/$(1)/equiv && cd "$$$$(pwd -P)" && \
-	$(SYNTH) ref --top $(1) -y $(CURDIR)/rtl $(foreach box,$($(1)_blackboxes),--blackbox $(box)) \
-	  $(foreach lib,$(LIBS_SS) $(MACRO_LIBS),--lib $(lib)) -o in/ref.v $(CURDIR)/rtl/$(1).v > ref.log 2>&1 && \
+	@rm -rf build/$(1)/equiv/synth
+	@mkdir -p build/$(1)/equiv/synth/in
+	$(call equiv_reference,$(1),build/$(1)/equiv/synth) && \
 	cp $(CURDIR)/build/$(1)/synth/$(1).v in/net.v && \
 	cp -r $(CURDIR)/build/$(1)/synth/stages in/stages && \
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
-	  printf "liberty_files: ["; printf "'%s', " $(LIBS_SS) $(MACRO_LIBS) | sed 's/, $$$$//'; echo "]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(3)]"; \
-	  $(if $(4),echo "control_rule: off";) \
-	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: $(EQUIV_WALL)"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: equiv.log"; } > job.yaml && \
+	$(call equiv_job,$(1),$(3),$(4)) && \
+	$(EQUIV) job.yaml
+
+equiv-$(2)-layout: $$($(1)_layout_netlist) build/$(1)/synth/$(1).v
+	@rm -rf build/$(1)/equiv/layout
+	@mkdir -p build/$(1)/equiv/layout/in
+	$(call equiv_reference,$(1),build/$(1)/equiv/layout,--remove-port scan_out) && \
+	cp $$(abspath $$($(1)_layout_netlist)) in/net.v && \
+	$$(equiv_drop_scan_out) in/net.v && \
+	cp -r $(CURDIR)/build/$(1)/synth/stages in/stages && \
+	$(call equiv_job,$(1),$(3),$(4),layout) && \
 	$(EQUIV) job.yaml
 endef
