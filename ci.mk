@@ -3,11 +3,33 @@
 UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
   csir_gram_schmidt csir_ref_update csir_slice csir_spine
 
-CI_STEPS = ci-model ci-units ci-lock ci-function-top ci-function-slice
+# Steps in the order that fails fastest: the quick checks first, then each
+# level's layout with its checks as soon as their input exists, and the
+# slice's equivalence, the longest step, last. The slice's detailed routing
+# is left out until it first routes, and the top's stages after the clock
+# tree until they have run once.
+CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
+  ci-place-slice ci-early-slice ci-floorplan-slice \
+  ci-place-top ci-early-top ci-floorplan-top ci-cts-top ci-equiv-top \
+  ci-cts-slice ci-grt-slice ci-equiv-slice
+
+CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
 .PHONY: ci $(CI_STEPS)
 
-ci: $(CI_STEPS)
+# Each step runs on its own and prints its time, and the first failure stops
+# the run.
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$step"; \
+	  if $(CI_MAKE) $$step; then \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	    exit 1; \
+	  fi; \
+	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # reference model
@@ -33,21 +55,30 @@ ci-function-slice:
 	signoff run signoff/csir_slice.toml --only lock,design,bench
 
 # layout at full size, as far as each level goes today
-ci-flow-slice: place-slice
-ci-flow-top: place-top
+ci-place-slice: place-slice
+ci-cts-slice: cts-slice
+ci-grt-slice: grt-slice
+ci-place-top: place-top
+ci-cts-top: cts-top
 
 # constraints and taps of each placed level
-ci-early-slice: ci-flow-slice
+ci-early-slice: ci-place-slice
 	signoff run signoff/csir_slice.toml --early build/csir_slice/place.def
 
-ci-early-top: ci-flow-top
+ci-early-top: ci-place-top
 	signoff run signoff/csir_top.toml --early build/csir_top/place.def
 
-# equivalence of the slice netlist with its RTL
-ci-equiv-slice: ci-flow-slice
-	$(MAKE) equiv-slice
-
-# floorplan, pin and scan targets of the placed levels
-ci-floorplan-check: ci-flow-slice ci-flow-top
+# floorplan, pin and scan targets of each placed level
+ci-floorplan-slice: ci-place-slice
 	CHECK_LEVEL=slice $(PNR) $(PNR_LOG) build/floorplan_check_slice.log scripts/check_floorplan.tcl
+
+ci-floorplan-top: ci-place-top
 	CHECK_LEVEL=top $(PNR) $(PNR_LOG) build/floorplan_check_top.log scripts/check_floorplan.tcl
+
+# equivalence of each level's last netlist with its RTL
+# The slice gets an hour, because half an hour gave no answer.
+ci-equiv-slice: ci-grt-slice
+	$(MAKE) equiv-slice-layout EQUIV_LAYOUT_STAGE=grt EQUIV_WALL=3600
+
+ci-equiv-top: ci-cts-top
+	$(MAKE) equiv-top-layout EQUIV_LAYOUT_STAGE=cts
