@@ -171,3 +171,6 @@ clean-slice:
 	rm -rf build/csir_slice
 clean-top:
 	rm -rf build/csir_top
+
+# checks beside sign-off: scan shift, reset, layout figures, flat timing
+include checks.mk
