@@ -103,10 +103,15 @@ def config_words(overrides=None):
 def case_workload():
     rng = random.Random(101)
     stimulus = Stimulus(rng)
+    channels = []
     for user in range(model.USERS):
         channel, _ = random_multipath(rng, rng.randint(2, 4), 8.0, 420)
+        channels.append(channel)
         stimulus.send(stimulus.hop(user, 0, hop_samples(channel, 0, rng, noise=12)))
-    return stimulus, config_words(), "users 0 to 31 in order, hop index 0, random multipath of 2 to 4 taps"
+    for user in range(model.SLICES):
+        stimulus.send(stimulus.hop(user, 1, hop_samples(channels[user], 1, rng, noise=12)))
+    return stimulus, config_words(), ("users 0 to 31 in order with hop index 0, then users 0 to 3 with hop index 1, "
+                                      "random multipath of 2 to 4 taps")
 
 
 def case_extremes():
@@ -131,10 +136,13 @@ def case_extremes():
     ]
     for user, hop_index, samples in hops:
         stimulus.send(stimulus.hop(user, hop_index, samples))
-    words = config_words({(1, "lambda"): 0x0000, (1, "delta"): 0x7FFF, (2, "eps"): 0x0000,
-                          (3, "lambda"): 0x4000, (3, "delta"): 0x0000})
-    return stimulus, words, ("zero hops (first and later), full-scale and -2048 samples, eps and delta written 0, "
-                             "lambda written 0, delta at maximum, a weak hop after a normal one")
+    # With the tracking case's words, every configuration bit of every slice is seen at 1 and at 0.
+    words = config_words({(0, "lambda"): 0x5555, (0, "eps"): 0x7FFF, (0, "delta"): 0x5555,
+                          (1, "lambda"): 0x0000, (1, "eps"): 0x5555, (1, "delta"): 0x7FFF,
+                          (2, "lambda"): 0x5555, (2, "eps"): 0x0000, (2, "delta"): 0x7FFF,
+                          (3, "lambda"): 0x5555, (3, "eps"): 0x7FFF, (3, "delta"): 0x7FFF})
+    return stimulus, words, ("zero hops (first and later), full-scale and -2048 samples, eps written 0 and at "
+                             "maximum, lambda written 0, delta at maximum, a weak hop after a normal one")
 
 
 def case_malformed():
@@ -143,7 +151,8 @@ def case_malformed():
     channels = [multipath(rng, [1.0, 3.5], [0.7, 0.3], 450) for _ in range(8)]
 
     def good(user, hop_index, restart=0):
-        return stimulus.hop(user, hop_index, hop_samples(channels[user], hop_index, rng, noise=4), restart, noisy_tuser=True)
+        return stimulus.hop(user, hop_index, hop_samples(channels[user % len(channels)], hop_index, rng, noise=4), restart,
+                            noisy_tuser=True)
 
     def early(beats, length):
         cut = beats[:length]
@@ -154,8 +163,11 @@ def case_malformed():
     def missing_last(beats):
         return [(data, tuser, 0) for data, tuser, _ in beats]
 
+    # A burst for slice 1: the third hop waits for a free half, which the first one gives back.
     stimulus.send(early(good(1, 0), 64))
     stimulus.send(good(1, 0))
+    stimulus.send(good(5, 0))
+    stimulus.send(early(good(9, 0), 100))
     stimulus.send(missing_last(good(2, 0)))
     stimulus.send([(rng.getrandbits(96), rng.randrange(256), 0), (rng.getrandbits(96), rng.randrange(256), 0),
                    (rng.getrandbits(96), rng.randrange(256), 1)])
@@ -166,8 +178,9 @@ def case_malformed():
     stimulus.send(good(3, 1))
     stimulus.send(early(good(4, 0, restart=1), 127))
     stimulus.send(good(4, 0))
-    return stimulus, config_words(), ("early tlast at beats 63, 0 and 126, missing tlast with a 3-beat tail, "
-                                      "missing tlast that swallows the next whole hop (user 7)")
+    return stimulus, config_words(), ("early tlast at beats 63, 99, 0 and 126, missing tlast with a 3-beat tail, "
+                                      "missing tlast that swallows the next whole hop (user 7), three hops in a burst "
+                                      "for slice 1")
 
 
 def case_restart():
@@ -204,11 +217,14 @@ def case_tracking():
             noise = 3 if user < 2 else 0
             samples = hop_samples(channels[user], hop_index, rng, phase=PHASE_STEPS[user] * hop_index, noise=noise)
             stimulus.send(stimulus.hop(user, hop_index, samples))
-    words = config_words({(1, "lambda"): 0x6000, (2, "lambda"): 0x4000, (2, "delta"): 0x0008,
-                          (3, "lambda"): 0x7000, (3, "eps"): 0x0100, (3, "delta"): 0x0000})
+    # The rank-one users need a small delta, or W keeps full rank.
+    words = config_words({(0, "lambda"): 0x6AAA, (0, "eps"): 0x0100, (0, "delta"): 0x2AAA,
+                          (1, "lambda"): 0x7FFF, (1, "eps"): 0x2AAA, (1, "delta"): 0x0008,
+                          (2, "lambda"): 0x6AAA, (2, "eps"): 0x7FFF, (2, "delta"): 0x0008,
+                          (3, "lambda"): 0x6EEE, (3, "eps"): 0x0100, (3, "delta"): 0x0000})
     return stimulus, words, ("users 0 to 3 with hop indices 0 and 1, channels outside the start span (users 0 "
                              "and 1) and of rank one (users 2 and 3), turned by 0.9, -1.3, 2.0 and 3.0 rad at the "
-                             "second hop, lambda 0x7800, 0x6000, 0x4000, 0x7000")
+                             "second hop, delta written 0")
 
 
 CASES = {
@@ -226,9 +242,9 @@ def check_case(name, top):
     results = {user: [record["result"] for record in records] for user, records in top.records.items()}
     counts = {user: len(records) for user, records in top.records.items() if records}
     if name == "workload":
-        assert counts == {user: 1 for user in range(model.USERS)}
+        assert counts == {user: 2 if user < model.SLICES else 1 for user in range(model.USERS)}
     elif name == "extremes":
-        assert top.configs[2]["eps"] == 0x0100 and top.configs[3]["delta"] == 0x0008
+        assert top.configs[2]["eps"] == 0x0100 and top.configs[0]["eps"] == 0x7FFF
         assert top.configs[1]["lambda"] == 0x4000 and top.configs[1]["delta"] == 0x7FFF
         assert counts == {0: 2, 1: 2, 2: 2, 7: 2}
         assert results[0][0]["cov"]["MS"] == 0 and results[0][0]["cov"]["Enew"] == 15
@@ -237,8 +253,8 @@ def check_case(name, top):
         exponents = [result["cov"]["Enew"] for result in results[7]]
         assert exponents[1] > exponents[0], exponents
     elif name == "malformed":
-        assert top.malformed_count == 5
-        assert counts == {1: 1, 2: 1, 3: 1, 4: 1}
+        assert top.malformed_count == 6
+        assert counts == {1: 1, 2: 1, 3: 1, 4: 1, 5: 1}
         assert results[4][0]["restart"] == 0
     elif name == "restart":
         assert [result["restart"] for result in results[5]] == [0, 0, 1, 0]

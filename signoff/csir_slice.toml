@@ -48,3 +48,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# Mutants. The Verilog that the mutant flow writes for these slice units
+# holds indexed part-selects at negative offsets (a write into an upper field
+# of a register, such as the second half of the align engine's hop samples),
+# and Verilator reads those wrong, so every hop run fails with no mutant on.
+# They are simulated as written and draw no mutant.
+[[mutants.keep]]
+module = "csir_align"
+reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong (record samples 1 to 7 come out zero)"
+
+[[mutants.keep]]
+module = "csir_fit"
+reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong"
+
+[[mutants.keep]]
+module = "csir_cov"
+reason = "its netlist form has a part-select at a negative offset, which Verilator reads wrong"
+
+[[mutants.keep]]
+module = "csir_ref_update"
+reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong"
+
+[[mutants.keep]]
+module = "csir_user_state"
+reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong"

@@ -688,6 +688,21 @@ module csir_tb;
     r_payload_before = {s_axil_rresp, s_axil_rdata};
   end
 
+  // The register block runs on clk_reg, so its outputs only change on a
+  // clk_reg rising edge. Sampled before each clk edge, they must read the
+  // same at a clk_reg rising edge as at the clk edge before it.
+  logic [40:0] axil_out_before;
+
+  always @(posedge clk) begin : register_clock_check
+    logic [40:0] now;
+    now = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid, s_axil_rresp,
+           s_axil_rdata};
+    if (reg_monitors_on && clk_reg === 1'b1 && now !== axil_out_before) begin
+      fail("an AXI4-Lite output changed between clk_reg edges");
+    end
+    axil_out_before = now;
+  end
+
   // AXI4-Lite master
   // Tasks sample at rising edges and drive at the falling edge of clk that
   // follows, so no drive meets the edge that samples it. A register reset
@@ -1040,8 +1055,10 @@ module csir_tb;
 
   // Runs
 
-  // The sustained workload: the case's first 8 hops, users 0 to 7 in order,
-  // two for each slice, with no gap at ingest and a sink that is always ready.
+  // The sustained workload: users 0 to 3, one for each slice, with their
+  // first hops and then their second (the case's last four hops), so every
+  // slice also tracks a user that it already holds. No gap at ingest and a
+  // sink that is always ready.
   task automatic run_workload();
     int lanes;
     int gap;
@@ -1049,15 +1066,18 @@ module csir_tb;
     longint mean;
     int hops;
     load_case("workload");
-    hops = good_first.size() < 8 ? good_first.size() : 8;
-    for (int n = 0; n < hops; n++) begin
-      if (good_user[n] != n % USERS) fail($sformatf("workload hop %0d is for user %0d, not in user order", n, good_user[n]));
+    hops = good_first.size();
+    for (int n = 0; n < 8; n++) begin
+      int index;
+      index = n < 4 ? n : hops - 8 + n;
+      if (good_user[index] != n % 4 || good_hop[index] != n / 4) fail($sformatf("workload hop %0d is not hop %0d of user %0d", index, n / 4, n % 4));
     end
     bring_up();
     check_caps(lanes);
-    void'(send_hops(0, hops));
-    wait_records(hops, 2000000);
-    wait_hop_count(hops);
+    void'(send_hops(0, 4));
+    void'(send_hops(hops - 4, 4));
+    wait_records(8, 2000000);
+    wait_hop_count(8);
     check_counters(0, 0, 0);
     check_gs_gap(gap);
 
@@ -1171,6 +1191,33 @@ module csir_tb;
     $display("flowing record cut after about %0d beats", cut);
     expect_ready(1, "after the core reset");
     expect_no_egress(300);
+    check_counters(0, 1, 1);
+
+    // A core reset that asserts on the edge which takes a record's last beat.
+    // The raw reset is sampled at the first edge, and the synchronized one
+    // asserts at the third, where the sink takes the held beat. The record
+    // is whole, so nothing is completed after the reset.
+    void'(send_hop(0));
+    sink_stop_beat = RECORD_BEATS - 1;
+    wait (sink_stopped);
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    sink_stop_beat = 0;
+    @(posedge clk);
+    @(negedge clk);
+    if (!(m_axis_csi_tvalid === 1'b1 && m_axis_csi_tready && in_record && rec_beat == RECORD_BEATS - 1)) begin
+      fail("the last beat is not offered for the edge where the core reset asserts");
+    end
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    epoch_joint = 0;
+    epoch++;
+    expect_no_egress(300);
+    if (in_record) fail("the record that ended with the core reset was continued");
     check_counters(0, 1, 1);
   endtask
 
@@ -1601,6 +1648,14 @@ module csir_tb;
     load_case(name);
     bring_up();
     void'(push_item(0, stim_count));
+    if (name == "extremes") begin
+      // The sink stops in the first record until every slice has its next
+      // stitch ready, which must then wait for the record to leave.
+      wait (in_record && rec_beat >= 100);
+      sink_hold = 1;
+      repeat (18000) @(posedge clk);
+      sink_hold = 0;
+    end
     wait_records(good_first.size(), 3000000);
     check_counters(malformed_hops, 0, 0);
     if (name == "tracking") begin
