@@ -164,9 +164,10 @@ ends in a failure that says the check could not run.
 First results
 -------------
 
-The figures below come from ``make checks`` on the clock-tree stage
-(``CHECK_STAGE = cts``, the slice's database of 15:28 and the top's of 16:01
-on 24 December), without SPEF. Clock slews are estimated from placement.
+The figures below come from one ``make checks`` on the clock-tree stage
+(``CHECK_STAGE = cts``) of the slice's layout of 16:32 and the top's of 16:55
+on 24 December, held in a copy, without SPEF. Clock slews are estimated from
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -176,54 +177,69 @@ on 24 December), without SPEF. Clock slews are estimated from placement.
      - csir_slice
      - csir_top
    * - scan chains
-     - 8: 5 of 3,451 flops, 3 of 3,452
-     - 36: 32 through the slices, 4 of 2,085
+     - 8: five of 3,451 flops, three of 3,452
+     - 36: 32 through the slices, four of 2,085
    * - scan shift
      - 8 passed
      - 36 passed
    * - utilization
-     - 66.5%
-     - 17.0%
+     - 66.9%
+     - 17.9%
    * - SLVT share
-     - 9.3% of 132,556 cells
-     - 4.7% of 28,559, flat 9.0% of 558,783
-   * - worst clock-tree slew at SS (not judged)
-     - 690 ps
-     - 6,375 ps
+     - 9.8% of 134,503 cells
+     - 5.8% of 31,871, flat 9.6% of 569,883
+   * - worst clock slew at SS, tree (not judged)
+     - 295 ps
+     - 6,280 ps, at the buffer into ``u_slice1/clk``
+   * - worst clock slew at SS, macro clock pins
+     - 664 ps, memory ``clk``
+     - 9,015 ps, ``u_slice2/clk``
    * - reset runs (joint, core, register)
      - 3 passed
      -
 
+The top's slews follow from the slice's timing model, which the top takes from
+the placed slice before its clock tree: its ``clk`` pin carries 8.9 pF.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Flat, no SPEF
      - worst setup (ps)
      - worst hold (ps)
+     - worst hold inside the slices (ps)
      - failing endpoints
    * - SS ``func``
-     - −70.4
-     - −209.7
-     - 39 setup, 1,476 hold
+     - −92.9
+     - −278.6
+     - −255.8
+     - 71 setup, 2,152 hold
    * - SS ``shift``
-     - 1,797.2
-     - −209.0
-     - 1,372 hold
+     - 1,879.2
+     - −278.6
+     - −255.8
+     - 2,072 hold
    * - FF ``func``
      -
-     - −127.1
-     - 2,293 hold
+     - −158.5
+     - −155.9
+     - 3,353 hold
    * - FF ``shift``
      -
-     - −127.1
-     - 2,284 hold
+     - −156.5
+     - −155.9
+     - 3,344 hold
 
-The worst hold endpoints are the slices' boundary registers on ``cfg_``,
-whose clock arrives about 320 ps after that of the station registers that
-feed them, and the egress outputs, for the reason given under flat timing.
-These figures leave wire parasitics out and will change once the levels route
-and their SPEFs are read.
+Inside the slices setup is met (14.7 ps at SS in ``func``). The worst hold
+endpoints inside the slices are their input boundary registers, whose clock
+arrives about 370 ps after that of the station registers that feed them
+(``u_slice1/in_cfg_lambda[11]``: 846 against 477 ps at SS, slack −218.7 ps).
+The worst endpoints of the top are port paths, the ingest registers behind
+``s_axis_srs_`` for setup and the egress outputs for hold, judged against
+the later flat reference described under flat timing. These figures leave
+wire parasitics out and will change once the levels route and their SPEFs
+are read.
 
 The SPEF path was tried once with parasitics that the router estimated from
 placement (``estimate_parasitics -placement -spef_file``) on the slice's
