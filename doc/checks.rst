@@ -114,10 +114,15 @@ gives the worst and total negative slack over all endpoints, over those inside
 the slices, over the top's own registers and over its output ports, with the
 eight worst endpoints.
 
-Note that the top's constraints count the port budgets from the mean clock
-arrival at the registers. Read flat, that mean takes in the slices' registers
-too, which are clocked later than the spine's, so the top's ports are judged
-against a later reference here than in the top's own sign-off.
+The top's constraints count the port budgets from the mean clock arrival at
+the registers, through a procedure of the sign-off command. In the top's own
+sign-off each slice is a timing model, so that mean covers the top's
+registers alone. Read flat, the same procedure would take in the slices'
+registers too, which are clocked some 370 ps later, and move every port
+budget by that much. The script therefore reads the mode's constraints
+without the line that sources the procedure and supplies its own, which takes
+the register of the top nearest the mean arrival over the top's own
+registers, and names it in the report.
 
 Seen to fail
 ------------
@@ -211,33 +216,34 @@ the placed slice before its clock tree: its ``clk`` pin carries 8.9 pF.
      - worst hold inside the slices (ps)
      - failing endpoints
    * - SS ``func``
-     - −92.9
-     - −278.6
-     - −255.8
-     - 71 setup, 2,152 hold
+     - 14.7
+     - −322.9
+     - −322.9
+     - 1,971 hold
    * - SS ``shift``
      - 1,879.2
-     - −278.6
-     - −255.8
-     - 2,072 hold
+     - −272.9
+     - −272.9
+     - 2,207 hold
    * - FF ``func``
      -
-     - −158.5
-     - −155.9
-     - 3,353 hold
+     - −190.8
+     - −190.8
+     - 3,166 hold
    * - FF ``shift``
      -
-     - −156.5
      - −155.9
-     - 3,344 hold
+     - −155.9
+     - 3,474 hold
 
-Inside the slices setup is met (14.7 ps at SS in ``func``). The worst hold
-endpoints inside the slices are their input boundary registers, whose clock
-arrives about 370 ps after that of the station registers that feed them
-(``u_slice1/in_cfg_lambda[11]``: 846 against 477 ps at SS, slack −218.7 ps).
-The worst endpoints of the top are port paths, the ingest registers behind
-``s_axis_srs_`` for setup and the egress outputs for hold, judged against
-the later flat reference described under flat timing. These figures leave
+Setup is met everywhere, and the top's ports meet both setup and hold. The
+failing hold endpoints inside the slices are the first flops of their scan
+chains, fed from the top's ``scan_in`` ports, and their input boundary
+registers. A slice's registers are clocked about 370 ps after the spine's
+(``u_slice1/in_cfg_lambda[11]`` at 846 ps against 477 ps at its station's
+register, at SS). The top's own worst hold endpoints are scan inputs of the
+register block, whose chain comes from ``clk`` flops while the register block
+runs on ``clk_reg``, which arrives about 220 ps later. These figures leave
 wire parasitics out and will change once the levels route and their SPEFs
 are read.
 

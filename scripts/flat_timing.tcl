@@ -49,6 +49,47 @@ proc require_file {file} {
   return $file
 }
 
+# Port budgets count from the mean clock arrival at the top's own registers,
+# as in the top's sign-off, where each slice is a timing model without
+# registers. Read flat, the sign-off helper would take in the slices'
+# registers too, which are clocked later, so the constraints are read with
+# this procedure in its place.
+proc at_mean_arrival {clock} {
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_slice* $name]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} continue
+    lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register of the top on clock $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 1 [lmap entry $arrivals {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0 0]
+  note [format "ports of %s count from %s, nearest the mean arrival %.1f ps of %d top registers" $clock $nearest $mean [llength $arrivals]]
+  return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
+
+# The mode's constraints without the line that sources the sign-off helper
+proc read_top_constraints {sdc} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  regsub -all -line {^\s*source\s+\S*/sdc\.tcl\s*$} $text "" text
+  set copy [file rootname [setting FLAT_OUT]].sdc
+  set channel [open $copy w]
+  puts $channel $text
+  close $channel
+  read_sdc $copy
+}
+
 # Worst slack, total negative slack and failing endpoints of one check, over
 # all endpoints, inside the slices, at the top's own registers and at its
 # output ports, and the worst endpoints
@@ -141,7 +182,7 @@ if {[catch {
     error "FLAT_CLOCKS must be ideal or propagated, not $clocks"
   }
   set ::clock_tree_built [expr {$clocks eq "propagated"}]
-  read_sdc $sdc
+  read_top_constraints $sdc
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
     note "clocks propagated through both trees"
