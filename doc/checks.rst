@@ -261,22 +261,24 @@ database of 15:28 and the top's of 16:13. The figures below are estimates.
      - worst hold inside the slices (ps)
    * - SS ``func``
      - −228.5
-     - −245.8
+     - −151.3
      - −151.3
    * - SS ``shift``
      - 1,198.7
-     - −244.1
+     - −151.3
      - −151.3
    * - FF ``func``
      -
-     - −162.9
+     - −114.9
      - −114.9
    * - FF ``shift``
      -
-     - −145.4
+     - −114.9
      - −114.9
 
 The worst setup paths run from ``u_slice2``'s ``est_valid`` register to the
 load enables of the south station's ``est_data`` registers. The slice's
 register is clocked about 380 ps after the station's (983 against 603 ps at
-SS), which takes most of the period from a path that crosses the spine.
+SS), which takes most of the period from a path that crosses the spine. With
+wires, 18 of the top's output ports also miss setup, by up to 176.9 ps. The
+worst hold endpoints are the slices' ``hop_data`` boundary registers.
