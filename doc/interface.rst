@@ -59,6 +59,11 @@ counted.
 
 A joint reset clears everything. A record cut by it is not completed.
 
+At power-up both resets must be asserted together. The detector that tells
+the core domain which of its edges is also a ``clk_reg`` edge is cleared by
+the joint reset alone. After a power-up with only one reset it starts from an
+unknown state, and ingest stays closed in simulation until a joint reset.
+
 While ``test_mode`` is 1 both synchronized resets are held inactive.
 
 Ingest stream
