@@ -65,8 +65,11 @@ ci-cts-top: cts-top
 ci-early-slice: ci-place-slice
 	signoff run signoff/csir_slice.toml --early build/csir_slice/place.def
 
+# The top's sign-off configuration names no views of the slice yet, so its
+# placed DEF can't be read there, and the early check takes the synthesized
+# netlist, without the taps.
 ci-early-top: ci-place-top
-	signoff run signoff/csir_top.toml --early build/csir_top/place.def
+	signoff run signoff/csir_top.toml --early build/csir_top/synth/csir_top.v
 
 # floorplan, pin and scan targets of each placed level
 ci-floorplan-slice: ci-place-slice
