@@ -7,10 +7,12 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # level's layout with its checks as soon as their input exists, and the
 # slice's equivalence, the longest step, last. The slice's detailed routing
 # is left out until it first routes, and the top's stages after the clock
-# tree until they have run once.
+# tree until they have run once. The top's early check waits for the top's
+# sign-off configuration to name the slice's views, without which it can
+# read neither the placed DEF nor the netlist.
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice \
-  ci-place-top ci-early-top ci-floorplan-top ci-cts-top ci-equiv-top \
+  ci-place-top ci-floorplan-top ci-cts-top ci-equiv-top \
   ci-cts-slice ci-grt-slice ci-equiv-slice
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
@@ -65,11 +67,8 @@ ci-cts-top: cts-top
 ci-early-slice: ci-place-slice
 	signoff run signoff/csir_slice.toml --early build/csir_slice/place.def
 
-# The top's sign-off configuration names no views of the slice yet, so its
-# placed DEF can't be read there, and the early check takes the synthesized
-# netlist, without the taps.
 ci-early-top: ci-place-top
-	signoff run signoff/csir_top.toml --early build/csir_top/synth/csir_top.v
+	signoff run signoff/csir_top.toml --early build/csir_top/place.def
 
 # floorplan, pin and scan targets of each placed level
 ci-floorplan-slice: ci-place-slice
