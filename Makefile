@@ -156,16 +156,21 @@ eco-top: build/csir_top/eco.odb
 slice: route-slice
 top: route-top
 
-# pictures of the placed layouts, drawn by OpenROAD from the DEF without the
-# power grid, which would hide the cells, then scaled down for the documents
-IMAGES = doc/images/csir_slice_place.png doc/images/csir_top_place.png
+# pictures of the placed and routed layouts, drawn by OpenROAD from the DEF
+# without the power grid, which would hide the cells, then scaled down for
+# the documents
+IMAGES = doc/images/csir_slice_place.png doc/images/csir_top_place.png doc/images/csir_slice_route.png
 images: $(IMAGES)
-doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl flow/lib/picture.awk
-	@mkdir -p $(@D)
-	awk -f flow/lib/picture.awk build/$*/place.def > build/$*/place.image.def
-	BLOCK=$* DEF=build/$*/place.image.def IMAGE=build/$*/place.png BLOCK_LEFS="$($*_block_lefs)" \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/lib/image.tcl > build/$*/logs/image.log 2>&1
-	convert build/$*/place.png -resize 600x -colors 64 $@
+
+define image_rule
+doc/images/$(1)_$(2).png: build/$(1)/$(2).odb flow/lib/image.tcl flow/lib/picture.awk
+	@mkdir -p $$(@D)
+	awk -f flow/lib/picture.awk build/$(1)/$(2).def > build/$(1)/$(2).image.def
+	BLOCK=$(1) DEF=build/$(1)/$(2).image.def IMAGE=build/$(1)/$(2).png BLOCK_LEFS="$$($(1)_block_lefs)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/lib/image.tcl > build/$(1)/logs/image_$(2).log 2>&1
+	convert build/$(1)/$(2).png -resize 600x -colors 64 $$@
+endef
+$(foreach block,csir_slice csir_top,$(foreach stage,place route,$(eval $(call image_rule,$(block),$(stage)))))
 
 clean-slice:
 	rm -rf build/csir_slice
