@@ -49,12 +49,13 @@ proc unit_area {patterns} {
   return $area
 }
 set width [expr {[snap [expr {2 * $slice_width + $channel}] 0.432] + 0.432}]
-set north_strip [expr {[snap [expr {[unit_area $north_units] / $utilization / $width}] 2.16] + 2.16}]
-set south_strip [expr {[snap [expr {[unit_area $south_units] / $utilization / $width}] 2.16] + 2.16}]
-set height [expr {[snap [expr {$north_strip + $south_strip + 2 * $slice_height + $channel}] 0.54] + 0.54}]
+set north_strip [expr {max($north_strip_height, [snap [expr {[unit_area $north_units] / $utilization / $width}] 2.16] + 2.16)}]
+set south_strip [expr {max($south_strip_height, [snap [expr {[unit_area $south_units] / $utilization / $width}] 2.16] + 2.16)}]
+set height [expr {[snap [expr {$north_strip + $south_strip + 2 * $slice_height + $channel + 2 * $core_margin}] 0.54] + 0.54}]
 puts [format "floorplan: %.3f x %.3f um, north strip %.2f um, south strip %.2f um" $width $height $north_strip $south_strip]
 
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $core_margin $width [expr {$height - $core_margin}]" \
+  -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
@@ -63,8 +64,8 @@ set_routing_layers -signal $signal_layers
 # edge on the spine column; the north pair is u_slice0 and u_slice1.
 set west_x 0.0
 set east_x [snap [expr {$slice_width + $channel}] 0.432]
-set south_y [snap $south_strip 0.048]
-set north_y [snap [expr {$south_strip + $slice_height + $channel}] 0.048]
+set south_y [snap [expr {$core_margin + $south_strip}] 0.048]
+set north_y [snap [expr {$core_margin + $south_strip + $slice_height + $channel}] 0.048]
 place_macro -macro_name [lindex $slices 0] -location "$west_x $north_y" -orientation R0 -exact
 place_macro -macro_name [lindex $slices 1] -location "$east_x $north_y" -orientation MY -exact
 place_macro -macro_name [lindex $slices 2] -location "$west_x $south_y" -orientation R0 -exact
@@ -75,15 +76,16 @@ foreach name $slices {
 
 # pins
 # Ingest, the register port, clocks, resets and test along the north edge,
-# egress along the south edge, each spread evenly on M5 and M7 by turns.
+# egress along the south edge, each centred on the spine column.
+set spine_x [expr {($slice_width + $east_x) / 2.0}]
 proc spread_pins {names y} {
-  global width
+  global spine_x pin_pitch
   set layers {M5 M7}
-  set pitch [expr {($width - 4.0) / max([llength $names] - 1, 1)}]
+  set start [expr {$spine_x - ([llength $names] - 1) * $pin_pitch / 2.0}]
   set index 0
   foreach name $names {
     place_pin -pin_name $name -layer [lindex $layers [expr {$index % 2}]] \
-      -location "[expr {2.0 + $index * $pitch}] $y" -force_to_die_boundary
+      -location "[expr {$start + $index * $pin_pitch}] $y" -force_to_die_boundary
     incr index
   }
 }
@@ -93,21 +95,44 @@ foreach port [$block getBTerms] {
   if {[$port getSigType] ne "SIGNAL"} continue
   if {[string match m_axis_csi_* [$port getName]]} {
     lappend south [$port getName]
-  } else {
+  } elseif {[$port getName] ni {clk clk_reg}} {
     lappend north [$port getName]
   }
 }
-spread_pins [lsort -dictionary $north] $height
+set north [lsort -dictionary $north]
+set middle [expr {[llength $north] / 2}]
+set north [concat [lrange $north 0 [expr {$middle - 1}]] clk clk_reg [lrange $north $middle end]]
+spread_pins $north $height
 spread_pins [lsort -dictionary $south] 0
 
-# strips
-# The units of each strip are kept inside it by an inclusive region, which
-# other cells may still use.
-foreach {name units y0 y1} [list north $north_units [expr {$north_y + $slice_height + $slice_halo}] $height \
-                                 south $south_units 0 [expr {$south_y - $slice_halo}]] {
-  set region [odb::dbRegion_create $block ${name}_strip]
+# spine column and strips
+# The stations and the north merge are kept in their halves of the spine
+# column by regions, on either side of a lane along its axis, and the strips' units in
+# their strips, each beyond a band along the slices. The placer keeps every
+# other cell out of a region: the lane and the bands hold the clock trunk and
+# the buffers that repair puts on the regions' nets, and the channel holds
+# the pipeline registers and the glue logic.
+set column_west [expr {$slice_width + $slice_halo}]
+set column_east [expr {$east_x - $slice_halo}]
+set lane_west [expr {$spine_x - $column_lane / 2}]
+set lane_east [expr {$spine_x + $column_lane / 2}]
+set regions [list \
+  north_column $north_column_units [list \
+    $column_west $north_y $lane_west [expr {$north_y + $slice_height}] \
+    $lane_east $north_y $column_east [expr {$north_y + $slice_height}]] \
+  south_column $south_column_units [list \
+    $column_west $south_y $lane_west [expr {$south_y + $slice_height}] \
+    $lane_east $south_y $column_east [expr {$south_y + $slice_height}]] \
+  north_strip $north_units [list 0 [expr {$north_y + $slice_height + $slice_halo + $strip_band}] \
+                                 $width [expr {$height - $core_margin - $pin_band}]] \
+  south_strip $south_units [list 0 [expr {$core_margin + $pin_band}] $width [expr {$south_y - $slice_halo - $strip_band}]]]
+foreach {name units boxes} $regions {
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region 0 [expr {round($y0 * $dbu)}] [expr {round($width * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach {x0 y0 x1 y1} $boxes {
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region ${name}_units]
   foreach inst [$block getInsts] {
     foreach pattern $units {
@@ -135,7 +160,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 4.32

@@ -10,6 +10,88 @@ set tap_distance 25
 set north_units {u_ingest.* u_regs.* u_crossing.* u_delay_cfg.* u_clk_reg_mux.* u_core_reset.* u_reg_reset.* u_reg_reset_core.*}
 set south_units {u_egress.*}
 
+# The spine column holds the stations, beside the slices' pins, and the
+# north merge, beside the north pair's record pins, with a lane for buffers
+# along its axis. The router counts about 1,800 tracks across the column's
+# edge, and every net of a unit placed partly inside it adds to those that
+# must cross.
+set north_column_units {u_station_north.* u_north_merge.*}
+set south_column_units {u_station_south.*}
+set column_lane 3.0
+set strip_band 6.0
+set pin_band 3.0
+
+# long runs
+# These runs cross half the die between the strips and the channel. They
+# are left unbuffered, so that they can take M7 over the slices, where no
+# buffer can stand, instead of the spine column: repair puts its buffers in
+# the column and draws the runs through it. Once the design is placed, the
+# buffers that placement's repair put on them are taken off again and the
+# runs are kept as they are. Each pair names the driving unit and a unit
+# among the loads.
+set long_runs {
+  {u_ingest.* u_pipe_hop.*}
+  {u_delay_cfg.* u_station_south.*}
+  {u_pipe_stream.* u_egress.*}
+}
+
+# The nets of the long runs, and the buffers on them
+proc long_runs {} {
+  global long_runs
+  set nets {}
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pair $long_runs {
+      lassign $pair from to
+      if {![string match $from [$inst getName]]} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set chain {}
+        set run_nets {}
+        set next [list [$output getNet]]
+        set reaches 0
+        while {[llength $next]} {
+          set net [lindex $next 0]
+          set next [lrange $next 1 end]
+          lappend run_nets $net
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && ![string match u_* [$load getName]]} {
+              lappend chain [$load getName]
+              lappend next [[$load findITerm Y] getNet]
+            } elseif {[string match $to [$load getName]]} {
+              set reaches 1
+            }
+          }
+        }
+        if {$reaches} {
+          lappend buffers {*}$chain
+          lappend nets [[lindex $run_nets 0] getName]
+        }
+      }
+    }
+  }
+  list [lsort -unique $nets] [lsort -unique $buffers]
+}
+
+# The strips are sized for their wires rather than their cells. Over the
+# slices only M7 is free, and it runs north-south, so every net turns east or
+# west in a strip or in the channel. Strips of a few rows overflowed there,
+# so they get room for the ingest and egress buses to fan out from the spine
+# column and onto M7 over the slices.
+set north_strip_height 21.6
+set south_strip_height 30.24
+
+# Half a row of core margin at the north and south edges keeps the edge
+# rails and their vias inside the die.
+set core_margin 0.27
+
+# ports
+# The ports stand close together on either side of the spine column, on M5
+# and M7 by turns, with clk and clk_reg at its axis.
+set pin_pitch 0.384
+
 # scan
 # The reset synchronizers' flops stay out of the chains, so that no chain
 # ends on a first stage.
@@ -25,11 +107,53 @@ set place_density 0.65
 set signal_layers M2-M7
 
 # clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set slice_clock_buffer BUFx24_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_balance_rounds 6
+set clock_balance_tolerance 8.0
+
+# The slice's timing model from its placed database has no clock tree
+# inside, so its clk pin carries every register's clock pin (8.9 pF), which
+# no buffer drives. The built slice has one BUFx12 a micron inside the pin,
+# so the net to each slice's clk pin is timed at that load until the views
+# come from the built slice.
+set slice_clock_load 1.5
+proc slice_clock_loads {} {
+  global slice_clock_load
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "csir_slice"} continue
+    set net [[$inst findITerm clk] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      set_load -subtract_pin_load $slice_clock_load [get_nets [$net getName]]
+    }
+  }
+}
 set hold_margin 5
 
 # routing
 set clock_layers M4-M7
 set route_adjustment 0.25
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# timing of the slices' clock pins
+slice_clock_loads
+
+# long runs, once placed
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_ingest.* [$inst getName]]} {
+    set placed [$inst isPlaced]
+    break
+  }
+}
+if {$placed} {
+  lassign [long_runs] run_nets run_buffers
+  if {[llength $run_buffers]} {
+    remove_buffers {*}$run_buffers
+  }
+  lassign [long_runs] run_nets run_buffers
+  set_dont_touch [get_nets $run_nets]
+  puts "setup: [llength $run_nets] long runs kept unbuffered"
+}
