@@ -138,7 +138,7 @@ def case_extremes():
         stimulus.send(stimulus.hop(user, hop_index, samples))
     # With the tracking case's words, every configuration bit of every slice is seen at 1 and at 0.
     words = config_words({(0, "lambda"): 0x5555, (0, "eps"): 0x7FFF, (0, "delta"): 0x5555,
-                          (1, "lambda"): 0x0000, (1, "eps"): 0x5555, (1, "delta"): 0x7FFF,
+                          (1, "lambda"): 0x0000, (1, "delta"): 0x7FFF,
                           (2, "lambda"): 0x5555, (2, "eps"): 0x0000, (2, "delta"): 0x7FFF,
                           (3, "lambda"): 0x5555, (3, "eps"): 0x7FFF, (3, "delta"): 0x7FFF})
     return stimulus, words, ("zero hops (first and later), full-scale and -2048 samples, eps written 0 and at "
@@ -163,11 +163,9 @@ def case_malformed():
     def missing_last(beats):
         return [(data, tuser, 0) for data, tuser, _ in beats]
 
-    # A burst for slice 1: the third hop waits for a free half, which the first one gives back.
+    # the first hop of each slice, among malformed ones
     stimulus.send(early(good(1, 0), 64))
     stimulus.send(good(1, 0))
-    stimulus.send(good(5, 0))
-    stimulus.send(early(good(9, 0), 100))
     stimulus.send(missing_last(good(2, 0)))
     stimulus.send([(rng.getrandbits(96), rng.randrange(256), 0), (rng.getrandbits(96), rng.randrange(256), 0),
                    (rng.getrandbits(96), rng.randrange(256), 1)])
@@ -178,9 +176,15 @@ def case_malformed():
     stimulus.send(good(3, 1))
     stimulus.send(early(good(4, 0, restart=1), 127))
     stimulus.send(good(4, 0))
-    return stimulus, config_words(), ("early tlast at beats 63, 99, 0 and 126, missing tlast with a 3-beat tail, "
+
+    # A second hop for each slice, then a third, cut short, that must wait until the first gives its half back.
+    for user in (5, 6, 11, 8):
+        stimulus.send(good(user, 0))
+    for user in (9, 10, 15, 12):
+        stimulus.send(early(good(user, 0), 100))
+    return stimulus, config_words(), ("early tlast at beats 63, 0, 126 and 99, missing tlast with a 3-beat tail, "
                                       "missing tlast that swallows the next whole hop (user 7), three hops in a burst "
-                                      "for slice 1")
+                                      "for every slice")
 
 
 def case_restart():
@@ -219,7 +223,7 @@ def case_tracking():
             stimulus.send(stimulus.hop(user, hop_index, samples))
     # The rank-one users need a small delta, or W keeps full rank.
     words = config_words({(0, "lambda"): 0x6AAA, (0, "eps"): 0x0100, (0, "delta"): 0x2AAA,
-                          (1, "lambda"): 0x7FFF, (1, "eps"): 0x2AAA, (1, "delta"): 0x0008,
+                          (1, "lambda"): 0x7FFF, (1, "eps"): 0x7BFF, (1, "delta"): 0x0008,
                           (2, "lambda"): 0x6AAA, (2, "eps"): 0x7FFF, (2, "delta"): 0x0008,
                           (3, "lambda"): 0x6EEE, (3, "eps"): 0x0100, (3, "delta"): 0x0000})
     return stimulus, words, ("users 0 to 3 with hop indices 0 and 1, channels outside the start span (users 0 "
@@ -253,8 +257,8 @@ def check_case(name, top):
         exponents = [result["cov"]["Enew"] for result in results[7]]
         assert exponents[1] > exponents[0], exponents
     elif name == "malformed":
-        assert top.malformed_count == 6
-        assert counts == {1: 1, 2: 1, 3: 1, 4: 1, 5: 1}
+        assert top.malformed_count == 9
+        assert counts == {user: 1 for user in (1, 2, 3, 4, 5, 6, 8, 11)}
         assert results[4][0]["restart"] == 0
     elif name == "restart":
         assert [result["restart"] for result in results[5]] == [0, 0, 1, 0]

@@ -1619,7 +1619,9 @@ module csir_tb;
 
     // Nothing asked for users 0 and 1 (a consumed bit and a tuser bit must not
     // linger), the late bit for user 2, and writes near the take for user 3
-    // and late ones for users 0 and 1.
+    // and late ones for users 0 and 1. These hops come once the slices are
+    // idle, so no later hop in a queue hides a restart that lingers there.
+    wait_hop_count(8, 100000);
     restart_wave(users, '{2'd2, 2'd2, 2'd2, 2'd2}, '{LATE, LATE, NO_WRITE, 2});
     axil_read(RESTART_ADDR, pending);
 
