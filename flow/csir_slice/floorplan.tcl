@@ -188,6 +188,17 @@ foreach slot [list $big_width [expr {3 * $big_width + $memory_channel}]] {
   create_blockage -region "$x0 0 $x1 $big_height" -soft
 }
 
+# The register files' pins stand on every third M4 track, so global
+# placement keeps the cells beside them 4 um further off, which leaves the
+# router room to lead all of them out. A hard blockage would cover the
+# row-end taps there.
+set pin_keepout 4.0
+foreach name $hop {
+  set box [[$block findInst $name] getBBox]
+  set x1 [expr {[microns [$box xMin]] - $memory_halo}]
+  create_blockage -region "[expr {$x1 - $pin_keepout}] [microns [$box yMin]] $x1 [microns [$box yMax]]" -soft
+}
+
 # power grid
 # M1 rails (doubled on M2) under the rows, M5 straps north to south and M6
 # straps east to west over everything, with the supply pins on M6. The
@@ -200,7 +211,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+# M5 straps every 4.32 um: at 2.16 um their via stacks down to the M2 rails
+# took so many M3 and M4 tracks that the column file did not route.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
