@@ -107,11 +107,11 @@ spread_pins [lsort -dictionary $south] 0
 
 # spine column and strips
 # The stations and the north merge are kept in their halves of the spine
-# column by regions, on either side of a lane along its axis, and the strips' units in
-# their strips, each beyond a band along the slices. The placer keeps every
-# other cell out of a region: the lane and the bands hold the clock trunk and
-# the buffers that repair puts on the regions' nets, and the channel holds
-# the pipeline registers and the glue logic.
+# column by regions, on either side of a lane along its axis, and the strips'
+# units in their strips, between a band along the slices and one along the
+# ports. The placer keeps every other cell out of a region: the lane and the
+# bands hold the clock trunk and the buffers that repair puts on the regions'
+# nets, and the channel holds the pipeline registers and the glue logic.
 set column_west [expr {$slice_width + $slice_halo}]
 set column_east [expr {$east_x - $slice_halo}]
 set lane_west [expr {$spine_x - $column_lane / 2}]
@@ -151,7 +151,10 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
 # power grid
 # M1 rails (doubled on M2) with M5 and M6 straps where the spine's cells are,
 # and a mesh of M7, M8 and M9 over the whole die. The slices are joined from
-# M7 to their M6 supply pins.
+# M7 to their M6 supply pins. The M5 straps stand as far apart as the M6
+# ones, since the spine column needs its M5 tracks, and the M3 tracks under
+# the straps' via stacks, for the north-south runs, and the spine's cells
+# draw little.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -162,7 +165,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 2.16
+# The M7 straps stay clear of the slices' pin edges: an east slice's M6 pins
+# are reached from M7 only, and a strap at an offset of 2.16 um lay over them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 4.32
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 4.32
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 4.32
 add_pdn_connect -grid core -layers {M1 M2}

@@ -21,6 +21,34 @@ set column_lane 3.0
 set strip_band 6.0
 set pin_band 3.0
 
+# The strips are sized for their wires rather than their cells. Over the
+# slices only M7 is free, and it runs north-south, so every net turns east or
+# west in a strip or in the channel. Strips of a few rows overflowed there,
+# so they get room for the ingest and egress buses to fan out from the spine
+# column and onto M7 over the slices.
+set north_strip_height 21.6
+set south_strip_height 30.24
+
+# Half a row of core margin at the north and south edges keeps the edge
+# rails and their vias inside the die.
+set core_margin 0.27
+
+# ports
+# The ports stand close together on either side of the spine column, on M5
+# and M7 by turns, with clk and clk_reg at its axis.
+set pin_pitch 0.384
+
+# scan
+# The reset synchronizers' flops stay out of the chains, so that no chain
+# ends on a first stage.
+set scan_exclude {*u_sync.*}
+set scan_first_bit 32
+set scan_chains 4
+set scan_strips 4
+
+# placement
+set place_density 0.65
+
 # long runs
 # These runs cross half the die between the strips and the channel. They
 # are left unbuffered, so that they can take M7 over the slices, where no
@@ -74,34 +102,6 @@ proc long_runs {} {
   }
   list [lsort -unique $nets] [lsort -unique $buffers]
 }
-
-# The strips are sized for their wires rather than their cells. Over the
-# slices only M7 is free, and it runs north-south, so every net turns east or
-# west in a strip or in the channel. Strips of a few rows overflowed there,
-# so they get room for the ingest and egress buses to fan out from the spine
-# column and onto M7 over the slices.
-set north_strip_height 21.6
-set south_strip_height 30.24
-
-# Half a row of core margin at the north and south edges keeps the edge
-# rails and their vias inside the die.
-set core_margin 0.27
-
-# ports
-# The ports stand close together on either side of the spine column, on M5
-# and M7 by turns, with clk and clk_reg at its axis.
-set pin_pitch 0.384
-
-# scan
-# The reset synchronizers' flops stay out of the chains, so that no chain
-# ends on a first stage.
-set scan_exclude {*u_sync.*}
-set scan_first_bit 32
-set scan_chains 4
-set scan_strips 4
-
-# placement
-set place_density 0.65
 
 # layers
 set signal_layers M2-M7
