@@ -121,7 +121,7 @@ $(SLICE_VIEWS) &: build/csir_slice/stamps/abstract
 # GDS of a level's last stage: the kit's cells and each hardened block's own
 # GDS as instances, the memories as black boxes
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-csir_slice_final = route
+csir_slice_final = eco
 csir_top_final = route
 csir_top_gds_blocks = build/csir_slice/csir_slice.gds
 

@@ -70,3 +70,53 @@ The router's routability check on try 7 predicts a clean route::
 The placement of try 7 is the slice's routed run, with detailed routing
 bounded to 90 minutes so that a route that does not close leaves its
 violations for the ECO stage and this record.
+
+Straps and the routed slice
+---------------------------
+
+The congestion left in try 7 came from the power grid, not from the cells.
+The M5 straps stood every 2.16 um, and their via stacks down to the M2 rails
+at every crossing took M3 and M4 tracks across the whole column file. Two
+trials from the floorplan on (four-site padding kept) showed it:
+
+======================================= ========== ========== ========== ==========
+Trial                                   Setup WNS  Hold WNS   Edges over Router left
+======================================= ========== ========== ========== ==========
+M5 every 4.32 um, 63% utilization       +13.2      +3.8       4,459      1,191
+M5 every 4.32 um, 60% utilization       +10.1      +7.4       722        1,163
+======================================= ========== ========== ========== ==========
+
+Both routes gave up at about 1,200 violations, nearly all at the pin edges of
+the three hop register files (``pins or wires hemmed in by obstructions or
+supply wires``, ``more nets than tracks``). Their pins stand on every third
+M4 track along 20 um of edge. The slice was built at 63% with the wider
+straps and a soft keep-out of 4 um beside the register files' pins
+(commit 935203b, ``make route-slice`` then ``make eco-slice``):
+
+============== ========== ========== ========== ========== ========= ===========
+Stage          Setup WNS  Setup TNS  Hold WNS   Hold TNS   Cells     Utilization
+============== ========== ========== ========== ========== ========= ===========
+place          +28.8      0          -10.7      -729.7     128,747   64.3%
+cts            -18.1      -108.9     +2.8       0          133,742   66.7%
+grt            -13.9      -23.5      -47.2      -1,388.1   139,349   67.9%
+route          -52.5      -378.3     -64.8      -3,569.3   139,349   67.9%
+eco            +1.5       0          +6.2       0          144,422   69.0%
+============== ========== ========== ========== ========== ========= ===========
+
+Figures at route and eco are on extracted parasitics, the others on
+estimates. Global routing had 4,008 edges over the adjusted capacity. The
+detailed route ended at 1,371 violations (``DRT-9910 ... this layout does
+not close``), 1,098 of them within 0.1 um of the register files' pin edge at
+x = 146.88 um, and the ECO stage's 4,329 hold buffers and resized cells left
+2,183 after it rerouted 1,111 nets. The slice is therefore routed but not
+clean, and the soft keep-out did not help: buffers from repair stand in it.
+
+The worst setup path after routing starts in the Gram-Schmidt issue counter,
+and the hold misses are between column registers on gated clock branches
+whose leaf buffers drive about 100 um of wire (115 ps at FF on one), since
+each entry's 32 bits run the height of the bit-sliced file. The ECO stage
+closed both on extracted parasitics.
+
+Not done: a clean route. The register files' pin edge needs room that no
+placement setting gave; the next run moves the M5 strap pair that stands
+3 um in front of it, or turns the files so that their pins face a channel.

@@ -38,7 +38,7 @@ output_ns = [0.0, 2.0]
 # layout
 [files]
 synth = "build/csir_slice/synth/csir_slice.v"
-odb = "build/csir_slice/route.odb"
+def = "build/csir_slice/eco.def"
 gds = "build/csir_slice/csir_slice.gds"
 
 # The scan ports are declared in the RTL with their outputs tied low, and

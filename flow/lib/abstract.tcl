@@ -24,7 +24,7 @@ puts $model [join [lsearch -all -inline -not [split $text \n] {set_driving_cell 
 close $model
 read_constraints func $plain
 
-if {$source_stage eq "route"} {
+if {$source_stage in {route eco}} {
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
