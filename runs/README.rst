@@ -4,7 +4,9 @@ Runs
 One line per run of the flow that decided something. Times are in ps at the
 SS corner with 5% derates and 30 ps of setup uncertainty; hold is at FF.
 Cells count standard cells only (memories and hardened slices aside); hold
-before a clock tree is with ideal clocks. Each
+before a clock tree is with ideal clocks. Overflow is the placement's
+routability estimate, or, marked e, the global router's gcell edges above the
+adjusted capacity. DRC counts the router's violations left. Each
 run has a short record beside this table.
 
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
@@ -17,9 +19,14 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 5   csir_slice   clock tree, 4 lanes (d73354a)  +15.7    0         +5.1     0.099     --      131,021    `slice-placement.rst`_
 6   csir_top     placement (d73354a)            +60.4    0         +12.1    0.098     --      24,432     `top-placement.rst`_
 7   csir_top     clock tree, failed             -3957    -1120811  -2560    --        --      31,126     `top-placement.rst`_
+8   csir_slice   synthesis, rev. 2 (b939465)    --       --        --       --        --      114,660    `rev2-synthesis.rst`_
+9   csir_slice   global route, try 7 (cc0c24a)  +11.3    0         -7.1     13,764 e  --      138,901    `slice-route.rst`_
+10  csir_slice   route (935203b)                -52.5    -378.3    -64.8    4,008 e   1,371   139,349    `slice-route.rst`_
+11  csir_slice   ECO on the route (935203b)     +1.5     0         +6.2     --        2,183   144,422    `slice-route.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _slice-placement.rst: slice-placement.rst
 .. _top-placement.rst: top-placement.rst
 .. _rev2-synthesis.rst: rev2-synthesis.rst
+.. _slice-route.rst: slice-route.rst
