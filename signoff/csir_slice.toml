@@ -73,3 +73,12 @@ reason = "its netlist form has part-selects at negative offsets, which Verilator
 [[mutants.keep]]
 module = "csir_user_state"
 reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong"
+
+# The register block holds LAMBDA and DELTA in 15 bits, so the top bit of
+# their 16-bit slice ports is always 0, and the slice needs test_mode for
+# nothing: its clock gates take scan_en, and the spine holds the resets
+# inactive in test mode.
+[[allow]]
+what = "unread_input"
+names = ["cfg_lambda[15]", "cfg_delta[15]", "test_mode"]
+reason = "LAMBDA and DELTA are 15-bit values; test_mode acts in the spine"
