@@ -209,26 +209,30 @@ def case_restart():
 PHASE_STEPS = [0.9, -1.3, 2.0, 3.0]
 
 
+# local users 4 to 7 of slices 0 to 3, whose basis lives in the second basis memory
+TRACKING_USERS = [16, 21, 26, 31]
+
+
 def case_tracking():
-    # One user a slice: channels outside the start span (users 0 and 1) and of rank one (users 2
-    # and 3, so Gram-Schmidt replaces columns), each turned at its second hop.
+    # One user a slice: channels outside the start span (the first two) and of rank one (the last
+    # two, so Gram-Schmidt replaces columns), each turned at its second hop.
     rng = random.Random(106)
     stimulus = Stimulus(rng)
     channels = [multipath(rng, [12.3], [1.0], 500), multipath(rng, [16.0, 18.7], [0.5, 0.5], 500),
                 rank_one(rng, [0.0, 3.0], [0.3, 1.0], 500), rank_one(rng, [5.0], [1.0], 600)]
     for hop_index in range(2):
-        for user in range(4):
-            noise = 3 if user < 2 else 0
-            samples = hop_samples(channels[user], hop_index, rng, phase=PHASE_STEPS[user] * hop_index, noise=noise)
+        for slot, user in enumerate(TRACKING_USERS):
+            noise = 3 if slot < 2 else 0
+            samples = hop_samples(channels[slot], hop_index, rng, phase=PHASE_STEPS[slot] * hop_index, noise=noise)
             stimulus.send(stimulus.hop(user, hop_index, samples))
     # The rank-one users need a small delta, or W keeps full rank.
     words = config_words({(0, "lambda"): 0x6AAA, (0, "eps"): 0x0100, (0, "delta"): 0x2AAA,
                           (1, "lambda"): 0x7FFF, (1, "eps"): 0x7BFF, (1, "delta"): 0x0008,
                           (2, "lambda"): 0x6AAA, (2, "eps"): 0x7FFF, (2, "delta"): 0x0008,
                           (3, "lambda"): 0x6EEE, (3, "eps"): 0x0100, (3, "delta"): 0x0000})
-    return stimulus, words, ("users 0 to 3 with hop indices 0 and 1, channels outside the start span (users 0 "
-                             "and 1) and of rank one (users 2 and 3), turned by 0.9, -1.3, 2.0 and 3.0 rad at the "
-                             "second hop, delta written 0")
+    return stimulus, words, ("users 16, 21, 26 and 31 with hop indices 0 and 1, channels outside the start span "
+                             "(users 16 and 21) and of rank one (users 26 and 31), turned by 0.9, -1.3, 2.0 and 3.0 "
+                             "rad at the second hop, delta written 0")
 
 
 CASES = {
@@ -264,9 +268,9 @@ def check_case(name, top):
         assert [result["restart"] for result in results[5]] == [0, 0, 1, 0]
         assert results[5][2]["before"]["valid"] == 0 and results[2][1]["before"]["valid"] == 0
     elif name == "tracking":
-        assert counts == {user: 2 for user in range(4)}
-        assert all(results[user][1]["align"]["rho"] != (0, 0) for user in range(4))
-        replacements = [info["t"] for user in range(4) for result in results[user]
+        assert counts == {user: 2 for user in TRACKING_USERS}
+        assert all(results[user][1]["align"]["rho"] != (0, 0) for user in TRACKING_USERS)
+        replacements = [info["t"] for user in TRACKING_USERS for result in results[user]
                         for info in result["gs"]["replacement"].values()]
         assert replacements and max(replacements) >= 1, replacements
 

@@ -1658,6 +1658,22 @@ module csir_tb;
       repeat (18000) @(posedge clk);
       sink_hold = 0;
     end
+    if (name == "tracking") begin
+      // A slice samples its configuration as a hop starts, so words written
+      // while the first hops run, and written back before the second ones
+      // start, change no record.
+      for (int s = 0; s < 4; s++) begin
+        wait (src_accepted >= HOP_BEATS * (s + 1));
+        repeat (60) @(posedge clk);
+        axil_write(config_addr(s, 1), 32'h1234);
+        axil_write(config_addr(s, 0), 32'h4321);
+      end
+      wait (records_ok >= 4);
+      for (int s = 0; s < 4; s++) begin
+        axil_write(config_addr(s, 1), cfg[3 * s + 1]);
+        axil_write(config_addr(s, 0), cfg[3 * s]);
+      end
+    end
     wait_records(good_first.size(), 3000000);
     check_counters(malformed_hops, 0, 0);
     if (name == "tracking") begin
