@@ -135,7 +135,14 @@ set hold_margin 5
 # routing
 set clock_layers M4-M7
 set route_adjustment 0.25
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill of every threshold voltage, since the gaps between mixed cells need
+# the implant of their neighbours.
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # timing of the slices' clock pins
 slice_clock_loads
