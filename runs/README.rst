@@ -6,7 +6,7 @@ SS corner with 5% derates and 30 ps of setup uncertainty; hold is at FF.
 Cells count standard cells only (memories and hardened slices aside); hold
 before a clock tree is with ideal clocks. Overflow is the placement's
 routability estimate, or, marked e, the global router's gcell edges above the
-adjusted capacity. DRC counts the router's violations left. Each
+adjusted capacity, or, marked t, tracks over capacity in the congestion report. DRC counts the router's violations left. Each
 run has a short record beside this table.
 
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
@@ -23,6 +23,9 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 9   csir_slice   global route, try 7 (cc0c24a)  +11.3    0         -7.1     13,764 e  --      138,901    `slice-route.rst`_
 10  csir_slice   route (935203b)                -52.5    -378.3    -64.8    4,008 e   1,371   139,349    `slice-route.rst`_
 11  csir_slice   ECO on the route (935203b)     +1.5     0         +6.2     --        2,183   144,422    `slice-route.rst`_
+12  csir_top     placement (d792f04)            +98.9    0         +9.7     --        --      23,511     `top-route.rst`_
+13  csir_top     clock tree, trunk (d792f04)    +60.5    0         +8.9     --        --      27,865     `top-route.rst`_
+14  csir_top     global route, failed (d792f04) --       --        --       44,742 t  --      --         `top-route.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -30,3 +33,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _top-placement.rst: top-placement.rst
 .. _rev2-synthesis.rst: rev2-synthesis.rst
 .. _slice-route.rst: slice-route.rst
+.. _top-route.rst: top-route.rst
