@@ -2,7 +2,7 @@
 
 # Clock wires are estimated on M5, where the trunks run, in place of the
 # kit's mean over all layers, which is over twice as resistive.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # memories off the tree
 # The tree builder would put the memories on a tree of their own, far from

@@ -107,6 +107,7 @@ proc long_runs {} {
 set signal_layers M2-M7
 
 # clock tree
+set clock_wire_layer M5
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set slice_clock_buffer BUFx24_ASAP7_75t_L

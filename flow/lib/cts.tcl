@@ -10,8 +10,11 @@ source $flow_dir/$block_name/setup.tcl
 
 source $flow_dir/$block_name/clock.tcl
 
+# Reading the constraints again sources the kit's wire values, so the
+# block's clock wire estimate is set once more for the repairs.
 set ::clock_tree_built 1
 read_constraints func
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
