@@ -237,3 +237,26 @@ the reviews. They are listed because the design does not mend them yet.
        hop takes 12,837 cycles against 12,288.
      - low
      - the slice is built at four lanes, where it takes 20,702 of 24,576.
+   * - The 12 um spine column cannot carry the top's north-south nets. Over a
+       slice only M7 is free for signals, so about 1,300 nets of the
+       stations and the egress merge cross the column's edge against about
+       1,024 tracks, and global routing of the top overflows by about 44,700
+       tracks.
+     - high
+     - open; needs a plan change: a wider column, a narrower record bus to
+       egress, or the south pair's egress FIFOs placed in the column. Shown by
+       the top's global route (run table, run 14).
+   * - The hop register files' pins stand on every third M4 track along 20 um
+       of edge, and the slice's detailed route leaves about 1,100 violations
+       there with room given on every other side.
+     - high
+     - open; the M5 strap pair 3 um in front of the pin edge, or the files'
+       orientation, is the next thing to change. Shown by the slice's route
+       (run table, runs 10 and 11).
+   * - Each Gram-Schmidt entry register has its own clock gate, and its 32
+       bits run the height of the bit-sliced column file, so every gated
+       clock net is about 100 um long and its leaf buffer reads up to 115 ps
+       at FF after global routing.
+     - medium
+     - open; hold is closed by the ECO stage's buffers (4,329 in run 11).
+       Gating per bit slice instead of per entry would shorten the nets.
