@@ -177,5 +177,9 @@ clean-slice:
 clean-top:
 	rm -rf build/csir_top
 
+# The landing checks: every step of ci.mk in order, each with its time
+ci:
+	$(MAKE) --no-print-directory -f Makefile -f ci.mk ci-all
+
 # checks beside sign-off: scan shift, reset, layout figures, flat timing
 include checks.mk
