@@ -47,8 +47,10 @@ period is the spacing of each slice's two record starts. The merge can hold a
 record start back by whole records, but serves one record of every slice in
 each round, so the mean over the four slices is taken.
 
-The first mutant runs left nine survivors at the top and eleven in the
-slice, and these additions answer eight of them:
+The first mutant runs left nine survivors at the top and twelve in the
+slice. The additions below answer nine of them; the sink stop was added for
+coverage, and the register clock check for the clock multiplexer, which
+survives for the reason given further down:
 
 * a burst of three hops for every slice in the malformed run, the third cut
   short, which must wait until the first gives its half back (a half that
