@@ -159,7 +159,7 @@ top: route-top
 # pictures of the placed and routed layouts, drawn by OpenROAD from the DEF
 # without the power grid, which would hide the cells, then scaled down for
 # the documents
-IMAGES = doc/images/csir_slice_place.png doc/images/csir_top_place.png doc/images/csir_slice_route.png
+IMAGES = doc/images/csir_slice_place.png doc/images/csir_top_place.png doc/images/csir_slice_eco.png
 images: $(IMAGES)
 
 define image_rule
@@ -170,7 +170,7 @@ doc/images/$(1)_$(2).png: build/$(1)/$(2).odb flow/lib/image.tcl flow/lib/pictur
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/lib/image.tcl > build/$(1)/logs/image_$(2).log 2>&1
 	convert build/$(1)/$(2).png -resize 600x -colors 64 $$@
 endef
-$(foreach block,csir_slice csir_top,$(foreach stage,place route,$(eval $(call image_rule,$(block),$(stage)))))
+$(foreach block,csir_slice csir_top,$(foreach stage,place eco,$(eval $(call image_rule,$(block),$(stage)))))
 
 clean-slice:
 	rm -rf build/csir_slice
