@@ -25,7 +25,7 @@ First review
        and in flops it would be larger than the slice.
      - high
      - The reference lives in 96 rows of the user's own covariance memory.
-     - ``+test=phase``, ``+test=tracking``; model test of a known phase step
+     - ``+test=tracking`` (a phase step joined into it); model test of a known phase step
    * - R2
      - With slice = *u*\ [4:3], hops in user order all go to slice 0 first and
        ingest stalls for about 9,300 cycles while three slices idle.
@@ -74,7 +74,7 @@ First review
        cycles against 40.
      - medium
      - Working columns and the current *q* in registers, projections run ahead.
-     - ``+test=workload`` (``FIGURE gs_gap_cycles``) and the gap assertion;
+     - ``+test=workload`` (``FIGURE gs_gap_cycles``, judged by the sign-off goal);
        open for replaced columns (see below)
    * - R9
      - A restart bit sampled as a level restarts a user on every hop or is lost.
@@ -120,7 +120,7 @@ Second review
      - high
      - Scale by conj(rho)/\|rho\|.
      - model test that compares the record with the original channel after a
-       known phase step; ``+test=phase``
+       known phase step; ``+test=tracking``
    * - S2
      - An all-zero hop makes the reference zero, so rho is zero at every later
        hop and the user stays silent.
@@ -150,7 +150,7 @@ Second review
      - medium
      - The replacement is projected off the accepted columns and normalized,
        trying further DFT columns until one keeps enough energy.
-     - ``+test=degenerate``; model test of orthonormality
+     - ``+test=tracking`` (a rank-one channel joined into it); model test of orthonormality
    * - S6
      - A restart written while the previous clear is in flight is lost.
      - medium
