@@ -140,7 +140,7 @@ proc chain_length {block bit} {
     if {$next eq ""} {
       foreach pin $loads {
         set output_net [buffer_output [$pin getInst]]
-        if {$output_net ne "" && [leads_on $output_net $bit 8]} {
+        if {$output_net ne "" && [leads_on $output_net $bit 64]} {
           set next $output_net
           break
         }
