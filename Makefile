@@ -23,6 +23,20 @@ SLICE_VIEWS = build/csir_slice/views/csir_slice.lef build/csir_slice/views/csir_
 SLICE_VIEW_DIR ?= build/csir_slice/views
 TOP_SLICE_VIEWS = $(addprefix $(SLICE_VIEW_DIR)/,$(notdir $(SLICE_VIEWS)))
 
+# The register file's view leaves a 76 nm gap between its pins and its M4
+# obstruction, beside its own M4 power rails. The router leads pins into that
+# gap and breaks spacing there on about a thousand pins, so the layout reads a
+# copy whose M4 obstruction covers the pins as the other memories' views do.
+REGFILE_LEF = build/views/fakeregfile_128x64.lef
+MACRO_LEFS := $(filter-out %/fakeregfile_128x64.lef,$(MACRO_LEFS)) $(REGFILE_LEF)
+
+$(REGFILE_LEF): $(LEF_DIR)/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	sed '/^ *OBS/,/^ *END/ s/^\( *\)RECT 0\.1 0 8\.260 33\.600 ;/\1RECT 0 0 8.360 33.600 ;/' $< > $@.new
+	@test "$$(sed -n '/^ *OBS/,/^ *END/p' $@.new | grep -c 'RECT 0 0 8.360 33.600')" = 4 \
+	  || { echo "$@: the M4 obstruction was not found in $<"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 export FLOW_HOME PLATFORM_DIR LIB_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MEMORIES
 export LIBS_SS LIBS_TT LIBS_FF
 export FLOW_DIR = flow
@@ -64,7 +78,7 @@ endef
 
 # csir_slice
 csir_slice_synth_inputs = $(RTL) $(SYNTH_SCRIPT) constraints/csir_slice.func.sdc
-csir_slice_floorplan_inputs = build/csir_slice/synth/csir_slice.v flow/csir_slice/floorplan.tcl constraints/csir_slice.func.sdc
+csir_slice_floorplan_inputs = build/csir_slice/synth/csir_slice.v $(REGFILE_LEF) flow/csir_slice/floorplan.tcl constraints/csir_slice.func.sdc
 csir_slice_place_inputs = build/csir_slice/floorplan.odb constraints/csir_slice.func.sdc
 csir_slice_cts_inputs = build/csir_slice/place.odb flow/csir_slice/clock.tcl constraints/csir_slice.func.sdc
 csir_slice_grt_inputs = build/csir_slice/cts.odb constraints/csir_slice.func.sdc
