@@ -4,9 +4,10 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
   csir_gram_schmidt csir_ref_update csir_slice csir_spine
 
 # Steps in the order that fails fastest: the quick checks first, then each
-# level's layout with its checks as soon as their input exists. The slice's
-# detailed routing is left out until it routes clean, and the top's stages
-# after the clock tree until its global route passes. The top's early check
+# level's layout with its checks as soon as their input exists. The slice
+# runs through detailed routing and the ECO stage, then its landing gate; the
+# top's stages after the clock tree are left out until its global route
+# passes. The top's early check
 # waits for the top's sign-off configuration to name the slice's views. The
 # slice's equivalence (ci-equiv-slice) gives no answer within an hour, so it
 # is left out and listed as open; sign-off's own equivalence check of the
@@ -14,7 +15,7 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice \
   ci-place-top ci-floorplan-top ci-cts-top ci-equiv-top \
-  ci-cts-slice ci-grt-slice
+  ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
@@ -61,8 +62,16 @@ ci-function-slice:
 ci-place-slice: place-slice
 ci-cts-slice: cts-slice
 ci-grt-slice: grt-slice
+ci-route-slice: route-slice
+ci-eco-slice: eco-slice
 ci-place-top: place-top
 ci-cts-top: cts-top
+
+# Landing gate of the slice's last stage: constraints, unconstrained
+# endpoints, macros, supplies, unrouted nets, router violations and slack in
+# both modes, failing on a miss that signoff/pending does not list
+ci-gate-slice: ci-eco-slice
+	$(MAKE) gate-slice GATE_STAGE=eco
 
 # constraints and taps of each placed level
 ci-early-slice: ci-place-slice
