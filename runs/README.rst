@@ -26,6 +26,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 12  csir_top     placement (d792f04)            +98.9    0         +9.7     --        --      23,511     `top-route.rst`_
 13  csir_top     clock tree, trunk (d792f04)    +60.5    0         +8.9     --        --      27,865     `top-route.rst`_
 14  csir_top     global route, failed (d792f04) --       --        --       44,742 t  --      --         `top-route.rst`_
+15  csir_slice   route, file view (3e3cd1b)     +7.0     0         -37.6    3,289 e   0       140,510    `slice-route.rst`_
+16  csir_slice   ECO on the route (3e3cd1b)     +6.8     0         +5.5     --        0       144,349    `slice-route.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

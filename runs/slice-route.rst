@@ -120,3 +120,53 @@ closed both on extracted parasitics.
 Not done: a clean route. The register files' pin edge needs room that no
 placement setting gave; the next run moves the M5 strap pair that stands
 3 um in front of it, or turns the files so that their pins face a channel.
+
+The register file's view
+------------------------
+
+The violations at the register files were not a matter of room. Of the
+1,371 left by run 10, 1,098 stood between x = 146.88 and 146.96 um, that is
+inside the file's outline, within 0.08 um of its pin edge. The report names
+the file's own power rails and the file itself::
+
+    Metal Spacing  net:_20201_ net:VSS                       146.915 189.360 - 146.928 189.408  M4
+    Metal Spacing  net:_20201_ inst:u_mem_hop.g_part[2].u_regfile  146.915 189.408 - 146.980 189.432  M4
+
+The register file's view leaves its M4 obstruction 0.1 um short of the pin
+edge, while its M4 power rails start 0.048 um in and its pins are 0.024 um
+deep. The router saw the strip in between as free and led the pins' access
+wires into it, beside the rails. The views of both memories cover their pins
+with the M4 obstruction from the edge, and no violation stood at their pins.
+The layout now reads a copy of the register file's view, made by the
+Makefile from the kit's, whose M4 obstruction starts at the edge as theirs
+do. The copy forbids more than the kit's view, so a route that is clean
+against it is clean against the kit's. Nothing else changed (commit 3e3cd1b,
+``make gds-slice``):
+
+============== ========== ========== ========== ========== ========= =========== =======
+Stage          Setup WNS  Setup TNS  Hold WNS   Hold TNS   Cells     Utilization DRC
+============== ========== ========== ========== ========== ========= =========== =======
+place          +26.0      0          -10.5      -741.9     128,143   64.5%       --
+cts            +0.5       0          +1.4       0          135,062   67.8%       --
+grt            -0.1       -0.1       -36.8      -1,682.0   140,510   68.8%       --
+route          +7.0       0          -37.6      -2,021.1   140,510   68.8%       0
+eco            +6.8       0          +5.5       0          144,349   69.5%       0
+============== ========== ========== ========== ========== ========= =========== =======
+
+Global routing left 3,289 gcell edges over the adjusted capacity by 3,385
+tracks, all with free tracks. The detailed route closed with no violation,
+and the ECO stage added or resized 3,844 cells for hold and routed them with
+none. The SLVT share is 17.6% after the ECO stage (18.1% at global route,
+where repair swaps for setup). The landing gate of the ECO stage
+(``make gate-slice``) passes in both modes: no query of either mode's
+constraints matches nothing, no endpoint is unconstrained, setup +6.7 ps and
+hold +5.5 ps in func, +2,586.6 ps and +5.5 ps in shift, every memory fixed
+in the core, placement legal, every supply pin connected, every net wired,
+no router violation. The gate was seen to fail each of its checks on a
+database and constraints broken on purpose (a memory moved out of the core,
+a supply pin and a net's wire taken off, a query of a missing port, output
+delays left out, a 500 ps clock, one violation in the router's report).
+
+The router warns of 35 places where metal lies within half a spacing of the
+die's edge, such as the pin of ``est_data[185]``; the slice abuts no other
+block, and the top's router sees these wires in the abstract.
