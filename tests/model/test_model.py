@@ -380,6 +380,26 @@ def test_degenerate_columns_replaced_by_orthonormal_ones():
     assert cross < ORTHOGONALITY_BOUND and norm < 0.01
 
 
+def test_late_degenerate_column_with_rejected_first_candidate():
+    # Column 3 copies column 2, so it keeps its energy until its last
+    # projection, and column 0 is F[:,3], so its first candidate is taken.
+    rng = random.Random(31)
+    W = [[(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(model.RANK)] for _ in range(model.BINS)]
+    for n in range(model.BINS):
+        W[n][0] = (4 * model.DFT[n][3][0], 4 * model.DFT[n][3][1])
+        W[n][3] = W[n][2]
+    result = model.gram_schmidt(W)
+    assert result["degenerate"] == [3]
+    assert result["replacement"][3]["t"] == 1
+    accepted = [[result["Q"][n][j] for n in range(model.BINS)] for j in range(2)]
+    before_last, _ = model.project_out([W[n][3] for n in range(model.BINS)], accepted)
+    # 15197 is the lowest norm that two more projections can still take under the floor
+    assert sum(model.magnitude2(value) for value in before_last) > 15197
+    assert result["N"][3] < model.DEGENERATE_FLOOR
+    cross, norm = gram_errors(result["Q"])
+    assert cross < ORTHOGONALITY_BOUND and norm < 0.01
+
+
 @pytest.mark.xfail(strict=True, reason="columns accepted just above the norm floor carry rounding-sized overlaps")
 def test_workload_bases_orthonormal():
     words, beats = gen_cases.read_case("workload")

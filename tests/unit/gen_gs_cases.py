@@ -119,6 +119,14 @@ def gs_vectors(rng, hops):
     set_column(W, 0, dft_column(3, 4))
     set_column(W, 3, [(0, 0)] * model.BINS)
     vectors.append(("column 3 replaced early, first candidate rejected", W))
+
+    # Column 3 copies column 2, so it keeps its energy until its last projection
+    # and falls under the floor only there, and its first candidate F[:,3] is
+    # column 0. Small entries keep every projection below saturation.
+    W = random_matrix(rng, 3000)
+    set_column(W, 0, dft_column(3, 4))
+    set_column(W, 3, [W[n][2] for n in range(model.BINS)])
+    vectors.append(("column 3 degenerate at its last projection, first candidate rejected", W))
     return vectors
 
 
