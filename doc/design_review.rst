@@ -209,10 +209,24 @@ the reviews. They are listed because the design does not mend them yet.
    * - A Gram-Schmidt column that falls under the norm floor only at its last
        projection, or whose first DFT candidate is rejected, takes 67 to 433
        cycles against the 40-cycle bound. Low-rank channels replace columns
-       in most hops.
+       in most hops: in the workload case the model replaces 191 of 288
+       columns, 59 of them only at their last projection, and 13 take their
+       second candidate.
      - high
-     - open; needs stored candidates (about 1 kbit a column). Shown by
-       ``+test=workload`` (``GS_GAP_MAX`` = 255) and the slice testbench.
+     - open. Candidates projected ahead are not enough on their own. At four
+       lanes the tail has room for the eight update batches of one job
+       (cycles 7 to 14, norm at 21, first entry at 37), so a candidate that
+       is projected off the newest column after the column has failed there
+       gives 45 cycles. The job that goes through the tail must be chosen
+       before those updates start, either by a degeneracy test on the norm
+       before the last projection and the last coefficient, or by candidates
+       projected off the newest column from that column before
+       normalization. Either changes the rule in the plan and needs two
+       stored candidates (2 kbit) kept above a norm bound. Shown by
+       ``+test=workload`` (``GS_GAP_MAX`` = 255), the slice testbench, the
+       Gram-Schmidt unit testbench (its last vector, 189 cycles) and the
+       model test of a late degenerate column with a rejected first
+       candidate.
    * - The slice is 114,660 cells at four lanes against 70,000 planned, above
        the about 110,000 cells of one level's sign-off on our machine.
      - high
