@@ -13,7 +13,12 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $build_dir/reports/grt.congestion.rpt
 
+# Routed wires run longer than the placement's estimates, so slew and load
+# are repaired once more on the global routes, the nets of ports under case
+# analysis included: the scan enable's tree is held constant in every mode
+# and came out at up to 0.72 ns of slew against 0.32 at the clock gates.
 estimate_parasitics -global_routing
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -26,6 +26,10 @@ stitch_scan_chains scan_in scan_out $scan_first_bit $scan_chains $scan_strips
 
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
+# Every port meets a buffer of its own before any logic, so that its load
+# and drive are those of one cell wherever the logic behind it goes.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 0
