@@ -14,9 +14,10 @@ SHELL := /bin/bash
 RTL = $(sort $(wildcard rtl/*.v))
 LANES ?=
 
-# The slice view that the top reads: the placed slice until the slice routes
-SLICE_VIEW_FROM ?= place
-SLICE_VIEWS = build/csir_slice/views/csir_slice.lef build/csir_slice/views/csir_slice_ss.lib build/csir_slice/views/csir_slice_ff.lib
+# The slice view that the top reads: the routed slice after its ECO stage
+SLICE_VIEW_FROM ?= eco
+SLICE_VIEWS = build/csir_slice/views/csir_slice.lef build/csir_slice/views/csir_slice_ss.lib build/csir_slice/views/csir_slice_ff.lib \
+  build/csir_slice/views/csir_slice_ss.insertion build/csir_slice/views/csir_slice_ff.insertion
 
 # The views that the top reads. Another folder holds a copy taken at one
 # moment, so that the top can be laid out while the slice is rebuilt.

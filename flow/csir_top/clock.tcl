@@ -122,6 +122,7 @@ proc tap_net {name} {
   return $tap_net($name)
 }
 
+set register_mux [[lindex [[[$block findBTerm clk_reg] getNet] getITerms] 0] getInst]
 set slice_names {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -147,9 +148,12 @@ foreach iterm $sinks {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     append best :gates
   }
+  if {$inst eq $register_mux} {
+    set test_clock_pin $iterm
+    set test_clock_tap $best
+  }
   $iterm connect [tap_net $best]
 }
-slice_clock_loads
 
 # trees below the taps
 # The tree builder gets the taps, the outputs of the clock gates below them
@@ -172,21 +176,26 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers
 # balance
 # Each group of sinks (a tap's registers, a slice, the register clock's
 # registers) is brought to the latest group's mean arrival by delay buffers
-# in front of the cell that heads it. A slice counts at its clk pin plus the
-# insertion delay that its timing model gives. Where all of the spine's taps
-# are early, the delay goes in front of the spine branch, which they share.
+# in front of the cell that heads it. A slice counts at its clk pin plus its
+# registers' mean clock arrival at SS, which its views give beside the model.
+# Where all of the spine's taps are early, the delay goes in front of the
+# spine branch, which they share.
 # The register clock is brought to clk at the crossing registers.
 proc slice_insertion {} {
-  set insertion 0.0
+  set insertion {}
   foreach lib [env_list BLOCK_LIBS_SS] {
-    set file [open $lib]
-    set text [read $file]
+    set file [open [file rootname $lib].insertion]
+    set value [string trim [read $file]]
     close $file
-    if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $text -> value]} {
-      set insertion [expr {max($insertion, $value)}]
+    if {![string is double -strict $value]} {
+      error "clock: no insertion delay beside $lib"
     }
+    lappend insertion $value
   }
-  return $insertion
+  if {[llength $insertion] != 1} {
+    error "clock: one slice view at SS expected, found [llength $insertion]"
+  }
+  return [lindex $insertion 0]
 }
 
 # Register and block clock pins below a net, through buffers, inverters and
@@ -324,4 +333,12 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   if {![llength $changed]} break
 }
 puts "clock: $added delay buffers"
+
+# In test mode the register domain takes clk through its multiplexer, and
+# its own tree then follows. Under the tap's tree it came about 140 ps after
+# the core registers on its scan chains, so the multiplexer takes clk from the
+# tap's input, ahead of the tap's own tree.
+$test_clock_pin disconnect
+$test_clock_pin connect [[[$block findInst clk_tap_[string map {: _} $test_clock_tap]] findITerm A] getNet]
+puts "clock: test clock of the register domain taken ahead of tap $test_clock_tap"
 global_connect

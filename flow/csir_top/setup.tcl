@@ -115,22 +115,6 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_rounds 6
 set clock_balance_tolerance 8.0
 
-# The slice's timing model from its placed database has no clock tree
-# inside, so its clk pin carries every register's clock pin (8.9 pF), which
-# no buffer drives. The built slice has one BUFx12 a micron inside the pin,
-# so the net to each slice's clk pin is timed at that load until the views
-# come from the built slice.
-set slice_clock_load 1.5
-proc slice_clock_loads {} {
-  global slice_clock_load
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "csir_slice"} continue
-    set net [[$inst findITerm clk] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 2} {
-      set_load -subtract_pin_load $slice_clock_load [get_nets [$net getName]]
-    }
-  }
-}
 set hold_margin 5
 
 # routing
@@ -145,8 +129,6 @@ foreach flavour {L R SL} {
   }
 }
 
-# timing of the slices' clock pins
-slice_clock_loads
 
 # long runs, once placed
 set placed 0

@@ -30,6 +30,28 @@ if {$source_stage in {route eco}} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${block_name}_$corner $views/${block_name}_$corner.lib
+
+# The block's port budgets count from its registers' mean clock arrival, and
+# the model gives only the earliest and latest, 160 ps apart in the slice. The
+# mean goes beside the model for the top's clock tree.
+set total 0.0
+set registers 0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} continue
+  set total [expr {$total + $arrival}]
+  incr registers
+}
+if {$registers == 0} {
+  error "abstract: no register clock pin has an arrival"
+}
+set insertion [open $views/${block_name}_$corner.insertion w]
+puts $insertion [format "%.1f" [expr {$total / $registers}]]
+close $insertion
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$block_name.lef
+  if {$source_stage in {route eco}} {
+    write_spef $views/$block_name.spef
+    write_verilog $views/$block_name.v
+  }
 }
