@@ -5,17 +5,18 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 
 # Steps in the order that fails fastest: the quick checks first, then each
 # level's layout with its checks as soon as their input exists. The slice
-# runs through detailed routing and the ECO stage, then its landing gate; the
-# top's stages after the clock tree are left out until its global route
-# passes. The top's early check
+# runs through detailed routing and the ECO stage, then its landing gate, and
+# its views from the ECO stage go to the top. The top's stages after the clock
+# tree are left out until its global route passes, so its gate judges the
+# clock tree stage. The top's early check
 # waits for the top's sign-off configuration to name the slice's views. The
 # slice's equivalence (ci-equiv-slice) gives no answer within an hour, so it
 # is left out and listed as open; sign-off's own equivalence check of the
 # slice passes.
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice \
-  ci-place-top ci-floorplan-top ci-cts-top ci-equiv-top \
-  ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice
+  ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
+  ci-place-top ci-floorplan-top ci-cts-top ci-gate-top ci-equiv-top
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
@@ -72,6 +73,9 @@ ci-cts-top: cts-top
 # both modes, failing on a miss that signoff/pending does not list
 ci-gate-slice: ci-eco-slice
 	$(MAKE) gate-slice GATE_STAGE=eco
+
+ci-gate-top: ci-cts-top
+	$(MAKE) gate-top GATE_STAGE=cts
 
 # constraints and taps of each placed level
 ci-early-slice: ci-place-slice
