@@ -21,8 +21,52 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# port registers off the tree
+# Sign-off holds the registers on port paths to within 5% of the period of
+# the mean clock arrival, at every corner, and the tree builder spread them
+# over 160 ps with the rest. Those on the free clock get a tree of their own
+# from the clock port, which is then brought to the mean by delay buffers.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set port_registers {}
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  set name [get_full_name $cell]
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [$pin getNet] eq $clock_net} {
+    lappend port_registers $inst
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
+foreach inst $port_registers {
+  [$inst findITerm CLK] disconnect
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -balance_levels
+
+# port tree
+set port_net [odb::dbNet_create $block clk_ports]
+$port_net setSigType CLOCK
+set port_head [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_ports_head]
+[$port_head findITerm A] connect $clock_net
+[$port_head findITerm Y] connect $port_net
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $port_registers {
+  [$inst findITerm CLK] connect $port_net
+  lassign [$inst getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set count [llength $port_registers]
+$port_head setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+$port_head setPlacementStatus PLACED
+puts "clock: $count port registers on a tree of their own"
+clock_tree_synthesis -clk_nets clk_ports -buf_list $clock_buffers -sink_clustering_enable
 
 # Leaves of the ungated tree, found from the clock port through buffers only
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
@@ -36,6 +80,7 @@ while {[llength $nets]} {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {$inst eq $port_head} continue
       if {[regexp {^(CLK)?BUF} $master]} {
         set output [[$inst findITerm Y] getNet]
         lappend next $output
@@ -66,3 +111,38 @@ foreach iterm $memory_clocks {
   $iterm connect [[$best findITerm A] getNet]
 }
 puts "clock: [llength $memory_clocks] memory clock pins hung ahead of the nearest of [llength $leaves] leaves"
+
+# port tree to the mean
+# The port registers' mean arrival is brought to that of all registers, by
+# delay buffers in front of the port tree's head.
+set_wire_rc -clock -layer $clock_wire_layer
+set all_clock_pins {}
+set port_clock_pins {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  lappend all_clock_pins [sta::db_to_sta_pin $pin]
+  if {$inst in $port_registers} {
+    lappend port_clock_pins [sta::db_to_sta_pin $pin]
+  }
+}
+set step 0.0
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set target [mean_arrival $all_clock_pins]
+  set arrival [mean_arrival $port_clock_pins]
+  puts [format "clock: round %d, port registers %.1f ps, all registers %.1f ps" $round $arrival $target]
+  if {[info exists before] && $arrival - $before > 1.0} {
+    set step [expr {($arrival - $before) / $count_added}]
+  }
+  set gap [expr {$target - $arrival}]
+  if {$gap < 3.0} break
+  set count_added [expr {$step > 0 ? max(1, int($gap / $step)) : 1}]
+  set before $arrival
+  for {set index 0} {$index < $count_added} {incr index} {
+    delay_in_front [$port_head findITerm A] clk_ports_delay_$added
+    incr added
+  }
+}
+puts "clock: $added delay buffers in front of the port tree"

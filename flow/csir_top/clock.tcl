@@ -224,30 +224,6 @@ proc registers_below {net} {
   return $found
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  expr {$total / max([llength $pins], 1)}
-}
-
-# One more delay buffer in front of a head pin, beside its cell
-proc delay_in_front {head name} {
-  global block clock_delay_buffer
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  set input [$head getNet]
-  $head disconnect
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $head connect $net
-  lassign [[$head getInst] getLocation] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 set insertion [slice_insertion]
 puts [format "clock: slice insertion delay from the timing model %.1f ps" $insertion]
 set groups {}

@@ -135,3 +135,29 @@ proc report_stage {stage} {
   puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / max($cells, 1)}]]
   close $summary
 }
+
+# Mean arrival of the clock at a list of pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / max([llength $pins], 1)}
+}
+
+# One more delay buffer in front of a clock head pin, beside its cell
+proc delay_in_front {head name} {
+  global clock_delay_buffer
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set input [$head getNet]
+  $head disconnect
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $head connect $net
+  lassign [[$head getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
