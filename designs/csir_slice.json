@@ -46,7 +46,8 @@
    "rtl/csir_egress.v",
    "rtl/csir_fifo.v",
    "rtl/csir_ingest.v",
-   "rtl/csir_north_merge.v",
+   "rtl/csir_link_receiver.v",
+   "rtl/csir_pair_merge.v",
    "rtl/csir_pipe.v",
    "rtl/csir_regs.v",
    "rtl/csir_reset_sync.v",

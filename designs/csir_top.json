@@ -16,13 +16,14 @@
   "rtl/csir_gram_schmidt.v",
   "rtl/csir_hop_writer.v",
   "rtl/csir_ingest.v",
+  "rtl/csir_link_receiver.v",
   "rtl/csir_mac_lane.v",
   "rtl/csir_mem_basis.v",
   "rtl/csir_mem_cov.v",
   "rtl/csir_mem_est.v",
   "rtl/csir_mem_hop.v",
-  "rtl/csir_north_merge.v",
   "rtl/csir_operand_router.v",
+  "rtl/csir_pair_merge.v",
   "rtl/csir_pipe.v",
   "rtl/csir_ref_update.v",
   "rtl/csir_regs.v",

@@ -1,17 +1,18 @@
-// Merges the north stream and the two south slices onto the output stream,
-// one whole record at a time in round-robin order, with a FIFO per source
-// whose pops return credits. The port is driven from two output slots chosen
-// by a select register, so m_axis_csi_tready only flips the select and clears
-// a valid bit; the slots refill from their own registered state a cycle later.
-// The framer counts the beats that leave the port and is cleared only when
-// both resets are asserted. When a core reset alone cuts a record after b
-// beats, it sends the other 256 - b beats after the reset, with zero data and
-// tuser[7] set, and counts one cut.
+// Merges the records of the north and the south slice pairs onto the output
+// stream, one whole record at a time, taking the two pairs in turn. Each pair
+// arrives on a narrow link, a piece of a beat a cycle, and its receiver gathers
+// whole beats into a small FIFO whose pops return the link's credits. The
+// port is driven from two output slots chosen by a select register, so
+// m_axis_csi_tready only flips the select and clears a valid bit; the slots
+// refill from their own registered state a cycle later. The framer counts
+// the beats that leave the port and is cleared only when both resets are
+// asserted. When a core reset alone cuts a record after b beats, it sends
+// the other 256 - b beats after the reset, with zero data and tuser[7] set,
+// and counts one cut.
 module csir_egress #(
-  parameter NORTH_DEPTH = 8,
-  parameter NORTH_ADDR  = 3,
-  parameter FIFO_DEPTH  = 4,
-  parameter FIFO_ADDR   = 2
+  parameter LINK_DEPTH = 4,
+  parameter LINK_ADDR  = 2,
+  parameter PIECE      = 48
 ) (
   input  wire         clk,
   input  wire         rst_early_n,
@@ -19,22 +20,19 @@ module csir_egress #(
   input  wire         joint_rst_n,
   input  wire         scan_en,
 
-  // stream from the north merge
+  // link from the north pair's merge
   input  wire         north_valid,
-  input  wire [191:0] north_data,
-  input  wire         north_last,
-  input  wire [2:0]   north_user,
-  input  wire [1:0]   north_index,
-  input  wire         north_slice,
-  output reg          north_credit,
+  input  wire         north_end,
+  input  wire [PIECE-1:0] north_data,
+  input  wire [6:0]   north_tag,
+  output wire         north_credit,
 
-  // records of slices 2 (a) and 3 (b) from the south station
-  input  wire [1:0]   est_valid,
-  input  wire [383:0] est_data,
-  input  wire [1:0]   est_last,
-  input  wire [5:0]   est_user,
-  input  wire [3:0]   est_index,
-  output reg  [1:0]   est_credit,
+  // link from the south pair's merge
+  input  wire         south_valid,
+  input  wire         south_end,
+  input  wire [PIECE-1:0] south_data,
+  input  wire [6:0]   south_tag,
+  output wire         south_credit,
 
   // output stream
   output wire         m_tvalid,
@@ -46,128 +44,62 @@ module csir_egress #(
   output reg          ev_cut
 );
 
-  localparam ENTRY = 198;
+  // beat FIFOs: 0 north pair, 1 south pair
+  wire [1:0]   head_valid;
+  wire [198:0] head_north;
+  wire [198:0] head_south;
+  wire [1:0]   pop;
 
-  // source FIFOs: 0 north stream, 1 slice 2, 2 slice 3
-  wire [2:0]       head_valid;
-  wire [ENTRY:0]   head_north;
-  wire [ENTRY-1:0] head_a;
-  wire [ENTRY-1:0] head_b;
-  wire [2:0]       pop;
-
-  csir_fifo #(
-    .WIDTH (ENTRY + 1),
-    .DEPTH (NORTH_DEPTH),
-    .ADDR  (NORTH_ADDR)
-  ) u_fifo_north (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (north_valid),
-    .push_data  ({north_slice, north_last, north_index, north_user, north_data}),
-    .pop        (pop[0]),
-    .head_valid (head_valid[0]),
-    .head_data  (head_north)
+  csir_link_receiver #(
+    .DEPTH (LINK_DEPTH),
+    .ADDR  (LINK_ADDR),
+    .PIECE (PIECE)
+  ) u_receive_north (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .link_valid  (north_valid),
+    .link_end    (north_end),
+    .link_data   (north_data),
+    .link_tag    (north_tag),
+    .link_credit (north_credit),
+    .pop         (pop[0]),
+    .head_valid  (head_valid[0]),
+    .head_data   (head_north)
   );
 
-  csir_fifo #(
-    .WIDTH (ENTRY),
-    .DEPTH (FIFO_DEPTH),
-    .ADDR  (FIFO_ADDR)
-  ) u_fifo_a (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (est_valid[0]),
-    .push_data  ({est_last[0], est_index[1:0], est_user[2:0], est_data[191:0]}),
-    .pop        (pop[1]),
-    .head_valid (head_valid[1]),
-    .head_data  (head_a)
+  csir_link_receiver #(
+    .DEPTH (LINK_DEPTH),
+    .ADDR  (LINK_ADDR),
+    .PIECE (PIECE)
+  ) u_receive_south (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .link_valid  (south_valid),
+    .link_end    (south_end),
+    .link_data   (south_data),
+    .link_tag    (south_tag),
+    .link_credit (south_credit),
+    .pop         (pop[1]),
+    .head_valid  (head_valid[1]),
+    .head_data   (head_south)
   );
 
-  csir_fifo #(
-    .WIDTH (ENTRY),
-    .DEPTH (FIFO_DEPTH),
-    .ADDR  (FIFO_ADDR)
-  ) u_fifo_b (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (est_valid[1]),
-    .push_data  ({est_last[1], est_index[3:2], est_user[5:3], est_data[383:192]}),
-    .pop        (pop[2]),
-    .head_valid (head_valid[2]),
-    .head_data  (head_b)
-  );
+  // round robin between the pairs, starting after the one served last
+  reg active;
+  reg active_source;
+  reg last_source;
 
-  // round-robin pick, starting after the source served last
-  reg       active;
-  reg [1:0] active_source;
-  reg [1:0] last_source;
-  reg [1:0] rr_pick;
-
-  always @(*) begin
-    case (last_source)
-      2'd0: begin
-        if (head_valid[1]) begin
-          rr_pick = 2'd1;
-        end else if (head_valid[2]) begin
-          rr_pick = 2'd2;
-        end else begin
-          rr_pick = 2'd0;
-        end
-      end
-      2'd1: begin
-        if (head_valid[2]) begin
-          rr_pick = 2'd2;
-        end else if (head_valid[0]) begin
-          rr_pick = 2'd0;
-        end else begin
-          rr_pick = 2'd1;
-        end
-      end
-      default: begin
-        if (head_valid[0]) begin
-          rr_pick = 2'd0;
-        end else if (head_valid[1]) begin
-          rr_pick = 2'd1;
-        end else begin
-          rr_pick = 2'd2;
-        end
-      end
-    endcase
-  end
-
-  wire [1:0] source = active ? active_source : rr_pick;
-
-  reg         source_valid;
-  reg [191:0] source_data;
-  reg         source_last;
-  reg [6:0]   source_tag;
+  wire rr_pick = head_valid[1] && (!head_valid[0] || !last_source);
+  wire source = active ? active_source : rr_pick;
+  wire source_valid = source ? head_valid[1] : head_valid[0];
+  wire [198:0] source_entry = source ? head_south : head_north;
+  wire [191:0] source_data = source_entry[191:0];
+  wire source_last = source_entry[198];
 
   // tag = {hop index, local user, slice}
-  always @(*) begin
-    case (source)
-      2'd0: begin
-        source_valid = head_valid[0];
-        source_data = head_north[191:0];
-        source_last = head_north[197];
-        source_tag = {head_north[196:192], 1'b0, head_north[198]};
-      end
-      2'd1: begin
-        source_valid = head_valid[1];
-        source_data = head_a[191:0];
-        source_last = head_a[197];
-        source_tag = {head_a[196:192], 2'd2};
-      end
-      default: begin
-        source_valid = head_valid[2];
-        source_data = head_b[191:0];
-        source_last = head_b[197];
-        source_tag = {head_b[196:192], 2'd3};
-      end
-    endcase
-  end
+  wire [6:0] source_tag = {source_entry[197:193], source, source_entry[192]};
 
   // framer state, cleared only by the joint reset
   reg [7:0] beat;
@@ -214,9 +146,8 @@ module csir_egress #(
   wire [7:0]   next_user = cut ? {1'b1, cut_tag} : {1'b0, source_tag};
   wire         next_last = cut ? (fill_beat == 9'd255) : source_last;
 
-  assign pop[0] = take && (source == 2'd0);
-  assign pop[1] = take && (source == 2'd1);
-  assign pop[2] = take && (source == 2'd2);
+  assign pop[0] = take && !source;
+  assign pop[1] = take && source;
 
   always @(posedge clk) begin
     if (!rst_early_n) begin
@@ -266,25 +197,14 @@ module csir_egress #(
   always @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      active_source <= 2'd0;
-      last_source <= 2'd2;
+      active_source <= 1'b0;
+      last_source <= 1'b1;
     end else if (take) begin
       active <= !source_last;
       active_source <= source;
       if (source_last) begin
         last_source <= source;
       end
-    end
-  end
-
-  // credits back to the sources
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      north_credit <= 1'b0;
-      est_credit <= 2'b00;
-    end else begin
-      north_credit <= pop[0];
-      est_credit <= pop[2:1];
     end
   end
 

@@ -1,5 +1,6 @@
-// Boundary registers beside the pins of two slices: the hop, configuration,
-// status and estimate buses, and the core reset of both slices. Slice BASE
+// Boundary registers beside the pins of two slices: the hop, configuration
+// and status buses, and the core reset of both slices. The estimate buses
+// are registered by the pair's merge, whose FIFOs stand beside those pins. Slice BASE
 // sits west (port a, index 0) and slice BASE + 1 east (port b, index 1).
 module csir_station #(
   parameter BASE = 0
@@ -30,14 +31,6 @@ module csir_station #(
   output wire [1:0]   sts_degenerate_out,
   output wire [15:0]  sts_gs_gap_out,
 
-  // records toward egress
-  output wire [1:0]   est_valid_out,
-  output wire [383:0] est_data_out,
-  output wire [1:0]   est_last_out,
-  output wire [5:0]   est_user_out,
-  output wire [3:0]   est_index_out,
-  input  wire [1:0]   est_credit_in,
-
   // slice pins
   output wire [1:0]   hop_valid,
   output wire [1:0]   hop_first,
@@ -53,13 +46,7 @@ module csir_station #(
   output wire [31:0]  cfg_delta,
   input  wire [1:0]   sts_hop_done,
   input  wire [1:0]   sts_degenerate,
-  input  wire [15:0]  sts_gs_gap,
-  input  wire [1:0]   est_valid,
-  input  wire [383:0] est_data,
-  input  wire [1:0]   est_last,
-  input  wire [5:0]   est_user,
-  input  wire [3:0]   est_index,
-  output wire [1:0]   est_credit
+  input  wire [15:0]  sts_gs_gap
 );
 
   // core reset of the station and both slices
@@ -158,40 +145,6 @@ module csir_station #(
       assign sts_hop_done_out[i] = done_q;
       assign sts_degenerate_out[i] = degenerate_q;
       assign sts_gs_gap_out[8*i +: 8] = gap_q;
-
-      // estimates
-      reg         est_valid_q;
-      reg [191:0] est_data_q;
-      reg         est_last_q;
-      reg [2:0]   est_user_q;
-      reg [1:0]   est_index_q;
-      reg         est_credit_q;
-
-      always @(posedge clk) begin
-        if (!rst_local_n) begin
-          est_valid_q <= 1'b0;
-          est_credit_q <= 1'b0;
-        end else begin
-          est_valid_q <= est_valid[i];
-          est_credit_q <= est_credit_in[i];
-        end
-      end
-
-      always @(posedge clk) begin
-        if (est_valid[i]) begin
-          est_data_q <= est_data[192*i +: 192];
-          est_last_q <= est_last[i];
-          est_user_q <= est_user[3*i +: 3];
-          est_index_q <= est_index[2*i +: 2];
-        end
-      end
-
-      assign est_valid_out[i] = est_valid_q;
-      assign est_data_out[192*i +: 192] = est_data_q;
-      assign est_last_out[i] = est_last_q;
-      assign est_user_out[3*i +: 3] = est_user_q;
-      assign est_index_out[2*i +: 2] = est_index_q;
-      assign est_credit[i] = est_credit_q;
     end
   endgenerate
 

@@ -1,9 +1,9 @@
 // Top level of the CSI reconstructor: the spine logic and four slices. Hops
 // enter at the north end and reach their slice through the north station or,
-// one pipeline further down, the south station. The north station merges its
-// two slices' records into one stream that runs south to egress, which merges
-// it with the two south slices onto the output port. The register block and
-// its crossings to clk sit at the north end.
+// one pipeline further down, the south station. Beside each station a merge
+// joins its pair's records and sends them south to egress on a narrow link,
+// one sample a cycle, and egress merges the two links onto the output port.
+// The register block and its crossings to clk sit at the north end.
 module csir_top #(
   // Lane count reported in CAPS; it must equal csir_slice's own LANES, which
   // the slices keep because a hardened block takes no parameter override.
@@ -50,10 +50,13 @@ module csir_top #(
   output wire [1:0]   s_axil_rresp
 );
 
-  // The stream run south needs STREAM_CREDITS >= 2 * SPINE_STAGES + 4 beats
-  // of egress FIFO to keep full rate.
-  localparam STREAM_CREDITS = 8;
-  localparam STREAM_ADDR = 3;
+  // A record link carries a beat in four pieces of two samples, one a cycle.
+  // Its credits keep it busy while a beat's credit is back within
+  // 4 * LINK_CREDITS cycles of the beat's start, which takes
+  // 2 * SPINE_STAGES + 7 on the north link.
+  localparam LINK_PIECE = 48;
+  localparam LINK_CREDITS = 4;
+  localparam LINK_ADDR = 2;
 
   // register clock
   wire clk_reg_tree;
@@ -289,12 +292,6 @@ module csir_top #(
   wire [1:0]   north_done;
   wire [1:0]   north_degenerate;
   wire [15:0]  north_gap;
-  wire [1:0]   north_est_valid;
-  wire [383:0] north_est_data;
-  wire [1:0]   north_est_last;
-  wire [5:0]   north_est_user;
-  wire [3:0]   north_est_index;
-  wire [1:0]   north_est_credit;
 
   csir_station #(
     .BASE (0)
@@ -318,12 +315,6 @@ module csir_top #(
     .sts_hop_done_out   (north_done),
     .sts_degenerate_out (north_degenerate),
     .sts_gs_gap_out     (north_gap),
-    .est_valid_out      (north_est_valid),
-    .est_data_out       (north_est_data),
-    .est_last_out       (north_est_last),
-    .est_user_out       (north_est_user),
-    .est_index_out      (north_est_index),
-    .est_credit_in      (north_est_credit),
     .hop_valid          (hop_valid[1:0]),
     .hop_first          (hop_first[1:0]),
     .hop_data           (hop_data[191:0]),
@@ -338,45 +329,36 @@ module csir_top #(
     .cfg_delta          (cfg_delta[31:0]),
     .sts_hop_done       (sts_hop_done[1:0]),
     .sts_degenerate     (sts_degenerate[1:0]),
-    .sts_gs_gap         (sts_gs_gap[15:0]),
-    .est_valid          (est_valid[1:0]),
-    .est_data           (est_data[383:0]),
-    .est_last           (est_last[1:0]),
-    .est_user           (est_user[5:0]),
-    .est_index          (est_index[3:0]),
-    .est_credit         (est_credit[1:0])
+    .sts_gs_gap         (sts_gs_gap[15:0])
   );
 
   // north merge
-  wire         stream_valid;
-  wire [191:0] stream_data;
-  wire         stream_last;
-  wire [2:0]   stream_user;
-  wire [1:0]   stream_index;
-  wire         stream_slice;
-  wire         stream_credit;
+  wire        north_link_valid;
+  wire        north_link_end;
+  wire [47:0] north_link_data;
+  wire [6:0]  north_link_tag;
+  wire        north_link_credit;
 
-  csir_north_merge #(
-    .FIFO_DEPTH     (4),
-    .FIFO_ADDR      (2),
-    .STREAM_CREDITS (STREAM_CREDITS)
-  ) u_north_merge (
-    .clk           (clk),
-    .rst_n         (north_slice_rst_n),
-    .scan_en       (scan_en),
-    .est_valid     (north_est_valid),
-    .est_data      (north_est_data),
-    .est_last      (north_est_last),
-    .est_user      (north_est_user),
-    .est_index     (north_est_index),
-    .est_credit    (north_est_credit),
-    .stream_valid  (stream_valid),
-    .stream_data   (stream_data),
-    .stream_last   (stream_last),
-    .stream_user   (stream_user),
-    .stream_index  (stream_index),
-    .stream_slice  (stream_slice),
-    .stream_credit (stream_credit)
+  csir_pair_merge #(
+    .FIFO_DEPTH   (4),
+    .FIFO_ADDR    (2),
+    .LINK_CREDITS (LINK_CREDITS),
+    .PIECE        (LINK_PIECE)
+  ) u_merge_north (
+    .clk         (clk),
+    .rst_n       (north_slice_rst_n),
+    .scan_en     (scan_en),
+    .est_valid   (est_valid[1:0]),
+    .est_data    (est_data[383:0]),
+    .est_last    (est_last[1:0]),
+    .est_user    (est_user[5:0]),
+    .est_index   (est_index[3:0]),
+    .est_credit  (est_credit[1:0]),
+    .link_valid  (north_link_valid),
+    .link_end    (north_link_end),
+    .link_data   (north_link_data),
+    .link_tag    (north_link_tag),
+    .link_credit (north_link_credit)
   );
 
   // north to south runs
@@ -412,34 +394,26 @@ module csir_top #(
     .q   (south_cfg)
   );
 
-  wire         south_stream_valid;
-  wire [191:0] south_stream_data;
-  wire         south_stream_last;
-  wire [2:0]   south_stream_user;
-  wire [1:0]   south_stream_index;
-  wire         south_stream_slice;
+  wire        south_link_valid;
+  wire        south_link_end;
+  wire [47:0] south_link_data;
+  wire [6:0]  south_link_tag;
 
   csir_pipe #(
     .CTRL   (1),
-    .WIDTH  (200),
+    .WIDTH  (57),
     .STAGES (SPINE_STAGES)
-  ) u_pipe_stream (
+  ) u_pipe_link (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     ({stream_slice, stream_index, stream_user, stream_last, stream_data, stream_valid}),
-    .q     ({south_stream_slice, south_stream_index, south_stream_user, south_stream_last, south_stream_data, south_stream_valid})
+    .d     ({north_link_tag, north_link_data, north_link_end, north_link_valid}),
+    .q     ({south_link_tag, south_link_data, south_link_end, south_link_valid})
   );
 
   // south station
   wire [1:0]   south_done;
   wire [1:0]   south_degenerate;
   wire [15:0]  south_gap;
-  wire [1:0]   south_est_valid;
-  wire [383:0] south_est_data;
-  wire [1:0]   south_est_last;
-  wire [5:0]   south_est_user;
-  wire [3:0]   south_est_index;
-  wire [1:0]   south_est_credit;
   wire [1:0]   south_release_local;
 
   csir_station #(
@@ -464,12 +438,6 @@ module csir_top #(
     .sts_hop_done_out   (south_done),
     .sts_degenerate_out (south_degenerate),
     .sts_gs_gap_out     (south_gap),
-    .est_valid_out      (south_est_valid),
-    .est_data_out       (south_est_data),
-    .est_last_out       (south_est_last),
-    .est_user_out       (south_est_user),
-    .est_index_out      (south_est_index),
-    .est_credit_in      (south_est_credit),
     .hop_valid          (hop_valid[3:2]),
     .hop_first          (hop_first[3:2]),
     .hop_data           (hop_data[383:192]),
@@ -484,13 +452,7 @@ module csir_top #(
     .cfg_delta          (cfg_delta[63:32]),
     .sts_hop_done       (sts_hop_done[3:2]),
     .sts_degenerate     (sts_degenerate[3:2]),
-    .sts_gs_gap         (sts_gs_gap[31:16]),
-    .est_valid          (est_valid[3:2]),
-    .est_data           (est_data[767:384]),
-    .est_last           (est_last[3:2]),
-    .est_user           (est_user[11:6]),
-    .est_index          (est_index[7:4]),
-    .est_credit         (est_credit[3:2])
+    .sts_gs_gap         (sts_gs_gap[31:16])
   );
 
   // south to north runs
@@ -519,7 +481,7 @@ module csir_top #(
     .clk   (clk),
     .rst_n (core_rst_n),
     .d     (north_credit_south),
-    .q     (stream_credit)
+    .q     (north_link_credit)
   );
 
   // The cut strobe comes from a core reset, so its run resets only jointly.
@@ -538,31 +500,56 @@ module csir_top #(
   assign ev_degenerate = {south_degenerate_north, north_degenerate};
   assign ev_gs_gap = {south_gap_north, north_gap};
 
+  // south merge
+  wire        pair_link_valid;
+  wire        pair_link_end;
+  wire [47:0] pair_link_data;
+  wire [6:0]  pair_link_tag;
+  wire        pair_link_credit;
+
+  csir_pair_merge #(
+    .FIFO_DEPTH   (4),
+    .FIFO_ADDR    (2),
+    .LINK_CREDITS (LINK_CREDITS),
+    .PIECE        (LINK_PIECE)
+  ) u_merge_south (
+    .clk         (clk),
+    .rst_n       (south_slice_rst_n),
+    .scan_en     (scan_en),
+    .est_valid   (est_valid[3:2]),
+    .est_data    (est_data[767:384]),
+    .est_last    (est_last[3:2]),
+    .est_user    (est_user[11:6]),
+    .est_index   (est_index[7:4]),
+    .est_credit  (est_credit[3:2]),
+    .link_valid  (pair_link_valid),
+    .link_end    (pair_link_end),
+    .link_data   (pair_link_data),
+    .link_tag    (pair_link_tag),
+    .link_credit (pair_link_credit)
+  );
+
   // egress
   csir_egress #(
-    .NORTH_DEPTH (STREAM_CREDITS),
-    .NORTH_ADDR  (STREAM_ADDR),
-    .FIFO_DEPTH  (4),
-    .FIFO_ADDR   (2)
+    .LINK_DEPTH (LINK_CREDITS),
+    .LINK_ADDR  (LINK_ADDR),
+    .PIECE      (LINK_PIECE)
   ) u_egress (
     .clk          (clk),
     .rst_early_n  (south_early_n),
     .rst_n        (south_rst_n),
     .joint_rst_n  (south_joint_rst_n),
     .scan_en      (scan_en),
-    .north_valid  (south_stream_valid),
-    .north_data   (south_stream_data),
-    .north_last   (south_stream_last),
-    .north_user   (south_stream_user),
-    .north_index  (south_stream_index),
-    .north_slice  (south_stream_slice),
+    .north_valid  (south_link_valid),
+    .north_end    (south_link_end),
+    .north_data   (south_link_data),
+    .north_tag    (south_link_tag),
     .north_credit (north_credit_south),
-    .est_valid    (south_est_valid),
-    .est_data     (south_est_data),
-    .est_last     (south_est_last),
-    .est_user     (south_est_user),
-    .est_index    (south_est_index),
-    .est_credit   (south_est_credit),
+    .south_valid  (pair_link_valid),
+    .south_end    (pair_link_end),
+    .south_data   (pair_link_data),
+    .south_tag    (pair_link_tag),
+    .south_credit (pair_link_credit),
     .m_tvalid     (m_axis_csi_tvalid),
     .m_tready     (m_axis_csi_tready),
     .m_tdata      (m_axis_csi_tdata),

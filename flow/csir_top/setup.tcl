@@ -10,13 +10,13 @@ set tap_distance 25
 set north_units {u_ingest.* u_regs.* u_crossing.* u_delay_cfg.* u_clk_reg_mux.* u_core_reset.* u_reg_reset.* u_reg_reset_core.*}
 set south_units {u_egress.*}
 
-# The spine column holds the stations, beside the slices' pins, and the
-# north merge, beside the north pair's record pins, with a lane for buffers
-# along its axis. The router counts about 1,800 tracks across the column's
-# edge, and every net of a unit placed partly inside it adds to those that
-# must cross.
-set north_column_units {u_station_north.* u_north_merge.*}
-set south_column_units {u_station_south.*}
+# The spine column holds the stations, beside the slices' pins, and each
+# pair's merge, beside its record pins, with a lane for buffers along its
+# axis. The router counts about 1,000 tracks across the edge of each half of
+# the column, and every net of a unit placed partly inside it adds to those
+# that must cross, so the records leave each half on a 57-wire link.
+set north_column_units {u_station_north.* u_merge_north.*}
+set south_column_units {u_station_south.* u_merge_south.*}
 set column_lane 3.0
 set strip_band 6.0
 set pin_band 3.0
@@ -60,7 +60,7 @@ set place_density 0.65
 set long_runs {
   {u_ingest.* u_pipe_hop.*}
   {u_delay_cfg.* u_station_south.*}
-  {u_pipe_stream.* u_egress.*}
+  {u_pipe_link.* u_egress.*}
 }
 
 # The nets of the long runs, and the buffers on them

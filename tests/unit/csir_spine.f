@@ -4,7 +4,8 @@ tests/unit/csir_slice_double.sv
 rtl/csir_top.v
 rtl/csir_ingest.v
 rtl/csir_station.v
-rtl/csir_north_merge.v
+rtl/csir_pair_merge.v
+rtl/csir_link_receiver.v
 rtl/csir_egress.v
 rtl/csir_regs.v
 rtl/csir_crossing.v

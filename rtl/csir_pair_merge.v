@@ -1,12 +1,15 @@
-// Merges the records of the two north slices into the one stream that runs
-// south to egress. Each slice has its own FIFO of EST_CREDITS beats, and every
-// pop returns one est credit to its slice. A record, once started, is sent
-// whole before the other slice gets a turn, and the stream itself runs on
-// credits for the egress FIFO at the far end.
-module csir_north_merge #(
-  parameter FIFO_DEPTH     = 4,
-  parameter FIFO_ADDR      = 2,
-  parameter STREAM_CREDITS = 8
+// Merges the records of the two slices of a pair and sends them to egress
+// over a narrow link. Each slice has its own FIFO of FIFO_DEPTH beats, and
+// every pop returns one est credit to its slice. A record, once started, is
+// sent whole before the other slice gets a turn. A popped beat leaves as
+// pieces of PIECE bits in consecutive cycles, sample 0 first, with the
+// beat's tag held beside them and link_end on the last piece. The link runs
+// on credits for the beat buffer at the far end.
+module csir_pair_merge #(
+  parameter FIFO_DEPTH   = 4,
+  parameter FIFO_ADDR    = 2,
+  parameter LINK_CREDITS = 3,
+  parameter PIECE        = 48
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -20,17 +23,16 @@ module csir_north_merge #(
   input  wire [3:0]   est_index,
   output reg  [1:0]   est_credit,
 
-  // stream south
-  output reg          stream_valid,
-  output reg  [191:0] stream_data,
-  output reg          stream_last,
-  output reg  [2:0]   stream_user,
-  output reg  [1:0]   stream_index,
-  output reg          stream_slice,
-  input  wire         stream_credit
+  // link to egress, tag = {last, hop index, local user, slice of the pair}
+  output reg          link_valid,
+  output reg          link_end,
+  output reg  [PIECE-1:0] link_data,
+  output reg  [6:0]   link_tag,
+  input  wire         link_credit
 );
 
   localparam ENTRY = 198;
+  localparam NEXT_TO_LAST = 192 / PIECE - 2;
 
   // slice FIFOs
   wire [1:0]       head_valid;
@@ -72,14 +74,19 @@ module csir_north_merge #(
   reg       active;
   reg       active_source;
   reg       last_source;
-  reg [4:0] credits;
+  reg [2:0] credits;
+  reg [2:0] piece;
 
   wire rr_pick = head_valid[1] && (!head_valid[0] || !last_source);
   wire source = active ? active_source : rr_pick;
   wire source_valid = source ? head_valid[1] : head_valid[0];
   wire [ENTRY-1:0] source_entry = source ? head_b : head_a;
   wire source_last = source_entry[197];
-  wire send = source_valid && (credits != 5'd0);
+
+  // A beat may start in the cycle that sends the last piece of the one
+  // before, so the link carries a piece in every cycle of a record.
+  wire link_open = !link_valid || link_end;
+  wire send = source_valid && (credits != 3'd0) && link_open;
 
   assign pop[0] = send && !source;
   assign pop[1] = send && source;
@@ -98,35 +105,50 @@ module csir_north_merge #(
     end
   end
 
-  // stream credits
+  // link credits
   always @(posedge clk) begin
     if (!rst_n) begin
-      credits <= STREAM_CREDITS;
-    end else if (send && !stream_credit) begin
-      credits <= credits - 5'd1;
-    end else if (stream_credit && !send) begin
-      credits <= credits + 5'd1;
+      credits <= LINK_CREDITS;
+    end else if (send && !link_credit) begin
+      credits <= credits - 3'd1;
+    end else if (link_credit && !send) begin
+      credits <= credits + 3'd1;
     end
   end
 
-  // stream and credit registers
+  // serializer
+  reg [191-PIECE:0] rest;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      stream_valid <= 1'b0;
+      link_valid <= 1'b0;
+      link_end <= 1'b0;
+      piece <= 3'd0;
       est_credit <= 2'b00;
     end else begin
-      stream_valid <= send;
       est_credit <= pop;
+      if (send) begin
+        link_valid <= 1'b1;
+        link_end <= 1'b0;
+        piece <= 3'd0;
+      end else if (link_end) begin
+        link_valid <= 1'b0;
+        link_end <= 1'b0;
+      end else if (link_valid) begin
+        link_end <= (piece == NEXT_TO_LAST[2:0]);
+        piece <= piece + 3'd1;
+      end
     end
   end
 
   always @(posedge clk) begin
     if (send) begin
-      stream_data <= source_entry[191:0];
-      stream_user <= source_entry[194:192];
-      stream_index <= source_entry[196:195];
-      stream_last <= source_last;
-      stream_slice <= source;
+      link_data <= source_entry[PIECE-1:0];
+      rest <= source_entry[191:PIECE];
+      link_tag <= {source_last, source_entry[196:192], source};
+    end else if (link_valid) begin
+      link_data <= rest[PIECE-1:0];
+      rest <= rest >> PIECE;
     end
   end
 
