@@ -34,6 +34,14 @@ module csir_pair_merge #(
   localparam ENTRY = 198;
   localparam NEXT_TO_LAST = 192 / PIECE - 2;
 
+  // The merge stands south of its station, beside the est_ pins, so it
+  // takes a registered copy of the station's reset rather than the long net.
+  reg merge_rst_n;
+
+  always @(posedge clk) begin
+    merge_rst_n <= rst_n;
+  end
+
   // slice FIFOs
   wire [1:0]       head_valid;
   wire [ENTRY-1:0] head_a;
@@ -46,7 +54,7 @@ module csir_pair_merge #(
     .ADDR  (FIFO_ADDR)
   ) u_fifo_a (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (merge_rst_n),
     .scan_en    (scan_en),
     .push       (est_valid[0]),
     .push_data  ({est_last[0], est_index[1:0], est_user[2:0], est_data[191:0]}),
@@ -61,7 +69,7 @@ module csir_pair_merge #(
     .ADDR  (FIFO_ADDR)
   ) u_fifo_b (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (merge_rst_n),
     .scan_en    (scan_en),
     .push       (est_valid[1]),
     .push_data  ({est_last[1], est_index[3:2], est_user[5:3], est_data[383:192]}),
@@ -92,7 +100,7 @@ module csir_pair_merge #(
   assign pop[1] = send && source;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!merge_rst_n) begin
       active <= 1'b0;
       active_source <= 1'b0;
       last_source <= 1'b1;
@@ -107,7 +115,7 @@ module csir_pair_merge #(
 
   // link credits
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!merge_rst_n) begin
       credits <= LINK_CREDITS;
     end else if (send && !link_credit) begin
       credits <= credits - 3'd1;
@@ -120,7 +128,7 @@ module csir_pair_merge #(
   reg [191-PIECE:0] rest;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!merge_rst_n) begin
       link_valid <= 1'b0;
       link_end <= 1'b0;
       piece <= 3'd0;

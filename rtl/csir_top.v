@@ -1,9 +1,10 @@
 // Top level of the CSI reconstructor: the spine logic and four slices. Hops
 // enter at the north end and reach their slice through the north station or,
-// one pipeline further down, the south station. Beside each station a merge
-// joins its pair's records and sends them south to egress on a narrow link,
-// one sample a cycle, and egress merges the two links onto the output port.
-// The register block and its crossings to clk sit at the north end.
+// two pipeline registers further down, the south station. Beside each
+// station a merge joins its pair's records and sends them south to egress on
+// a narrow link, a quarter of a beat a cycle, and egress merges the two links
+// onto the output port. The register block and its crossings to clk sit at
+// the north end.
 module csir_top #(
   // Lane count reported in CAPS; it must equal csir_slice's own LANES, which
   // the slices keep because a hardened block takes no parameter override.
@@ -372,25 +373,51 @@ module csir_top #(
   wire        south_bus_restart;
   wire [1:0]  south_bus_slice;
 
+  // The south pair's hop, configuration and status runs have a register in
+  // the north strip and one in the channel, each off the column's axis, so
+  // that the run between them is a straight line over a north slice.
+  wire [107:0] hop_run;
+
   csir_pipe #(
     .CTRL   (2),
     .WIDTH  (108),
-    .STAGES (SPINE_STAGES)
-  ) u_pipe_hop (
+    .STAGES (1)
+  ) u_pipe_hop_north (
     .clk   (clk),
     .rst_n (core_rst_n),
     .d     ({bus_slice, bus_restart, bus_good, bus_index, bus_user, bus_data, bus_first, bus_end, bus_valid}),
+    .q     (hop_run)
+  );
+
+  csir_pipe #(
+    .CTRL   (2),
+    .WIDTH  (108),
+    .STAGES (1)
+  ) u_pipe_hop_channel (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (hop_run),
     .q     ({south_bus_slice, south_bus_restart, south_bus_good, south_bus_index, south_bus_user, south_bus_data, south_bus_first, south_bus_end, south_bus_valid})
   );
 
+  wire [95:0] cfg_run;
   wire [95:0] south_cfg;
 
   csir_delay #(
     .WIDTH  (96),
-    .STAGES (SPINE_STAGES)
-  ) u_delay_cfg (
+    .STAGES (1)
+  ) u_delay_cfg_north (
     .clk (clk),
     .d   ({core_delta[63:32], core_eps[63:32], core_lambda[63:32]}),
+    .q   (cfg_run)
+  );
+
+  csir_delay #(
+    .WIDTH  (96),
+    .STAGES (1)
+  ) u_delay_cfg_channel (
+    .clk (clk),
+    .d   (cfg_run),
     .q   (south_cfg)
   );
 
@@ -460,14 +487,27 @@ module csir_top #(
   wire [1:0]  south_degenerate_north;
   wire [15:0] south_gap_north;
 
+  wire [21:0] status_run;
+
   csir_pipe #(
     .CTRL   (6),
     .WIDTH  (22),
-    .STAGES (SPINE_STAGES)
-  ) u_pipe_status (
+    .STAGES (1)
+  ) u_pipe_status_channel (
     .clk   (clk),
     .rst_n (core_rst_n),
     .d     ({south_gap, south_degenerate, south_done, south_release_local}),
+    .q     (status_run)
+  );
+
+  csir_pipe #(
+    .CTRL   (6),
+    .WIDTH  (22),
+    .STAGES (1)
+  ) u_pipe_status_north (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (status_run),
     .q     ({south_gap_north, south_degenerate_north, south_done_north, release_south})
   );
 

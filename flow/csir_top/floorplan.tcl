@@ -106,25 +106,65 @@ spread_pins $north $height
 spread_pins [lsort -dictionary $south] 0
 
 # spine column and strips
-# The stations and the north merge are kept in their halves of the spine
-# column by regions, on either side of a lane along its axis, and the strips'
-# units in their strips, between a band along the slices and one along the
-# ports. The placer keeps every other cell out of a region: the lane and the
-# bands hold the clock trunk and the buffers that repair puts on the regions'
-# nets, and the channel holds the pipeline registers and the glue logic.
+# The stations and the merges are kept in their parts of the spine column by
+# regions, on either side of a lane along its axis, and the strips' units in
+# their strips, between a band along the slices and one along the ports. The
+# placer keeps every other cell out of a region: the lane and the bands hold
+# the clock trunk and the buffers that repair puts on the regions' nets, and
+# the channel holds the pipeline registers and the glue logic.
 set column_west [expr {$slice_width + $slice_halo}]
 set column_east [expr {$east_x - $slice_halo}]
 set lane_west [expr {$spine_x - $column_lane / 2}]
 set lane_east [expr {$spine_x + $column_lane / 2}]
+
+# Each pair's merge stands at the south end of the pair, beside the slices'
+# est_ pins, in a part of the column tall enough for those pins and for its
+# cells at the record density. Left free in the whole column, it spread over
+# the pair's length and its 192-bit beats ran north beside the stations.
+set est_top 0.0
+foreach mterm [$slice_master getMTerms] {
+  if {[string match est_* [$mterm getName]]} {
+    set est_top [expr {max($est_top, [microns [[$mterm getBBox] yMax]])}]
+  }
+}
+set record_width [expr {2 * ($lane_west - $column_west)}]
+set record_area [expr {max([unit_area $north_record_units], [unit_area $south_record_units])}]
+set record_height [snap [expr {max($est_top, $record_area / $record_density / $record_width)}] 0.27]
+puts [format "floorplan: est_ pins up to %.2f um, merges %.0f um2, record part %.2f um tall" \
+  $est_top $record_area $record_height]
+
+# The south pair's runs: a register box in the north strip and one in the
+# channel at the same place, west and east of the column
+set run_west_x1 [expr {$column_west - $run_offset}]
+set run_west_x0 [expr {$run_west_x1 - $run_box}]
+set run_east_x0 [expr {$column_east + $run_offset}]
+set run_east_x1 [expr {$run_east_x0 + $run_box}]
+set channel_y0 [expr {$south_y + $slice_height + $slice_halo}]
+set channel_y1 [expr {$north_y - $slice_halo}]
+set strip_y0 [expr {$north_y + $slice_height + $slice_halo + $strip_band}]
+set strip_y1 [expr {$height - $core_margin - $pin_band}]
+
 set regions [list \
+  north_records $north_record_units [list \
+    $column_west $north_y $lane_west [expr {$north_y + $record_height}] \
+    $lane_east $north_y $column_east [expr {$north_y + $record_height}]] \
   north_column $north_column_units [list \
-    $column_west $north_y $lane_west [expr {$north_y + $slice_height}] \
-    $lane_east $north_y $column_east [expr {$north_y + $slice_height}]] \
+    $column_west [expr {$north_y + $record_height}] $lane_west [expr {$north_y + $slice_height}] \
+    $lane_east [expr {$north_y + $record_height}] $column_east [expr {$north_y + $slice_height}]] \
+  south_records $south_record_units [list \
+    $column_west $south_y $lane_west [expr {$south_y + $record_height}] \
+    $lane_east $south_y $column_east [expr {$south_y + $record_height}]] \
   south_column $south_column_units [list \
-    $column_west $south_y $lane_west [expr {$south_y + $slice_height}] \
-    $lane_east $south_y $column_east [expr {$south_y + $slice_height}]] \
-  north_strip $north_units [list 0 [expr {$north_y + $slice_height + $slice_halo + $strip_band}] \
-                                 $width [expr {$height - $core_margin - $pin_band}]] \
+    $column_west [expr {$south_y + $record_height}] $lane_west [expr {$south_y + $slice_height}] \
+    $lane_east [expr {$south_y + $record_height}] $column_east [expr {$south_y + $slice_height}]] \
+  channel_west $channel_west_units [list $run_west_x0 $channel_y0 $run_west_x1 $channel_y1] \
+  channel_east $channel_east_units [list $run_east_x0 $channel_y0 $run_east_x1 $channel_y1] \
+  run_west $run_west_units [list $run_west_x0 $strip_y0 $run_west_x1 $strip_y1] \
+  run_east $run_east_units [list $run_east_x0 $strip_y0 $run_east_x1 $strip_y1] \
+  north_strip $north_units [list \
+    0 $strip_y0 $run_west_x0 $strip_y1 \
+    $run_west_x1 $strip_y0 $run_east_x0 $strip_y1 \
+    $run_east_x1 $strip_y0 $width $strip_y1] \
   south_strip $south_units [list 0 [expr {$core_margin + $pin_band}] $width [expr {$south_y - $slice_halo - $strip_band}]]]
 foreach {name units boxes} $regions {
   set region [odb::dbRegion_create $block $name]

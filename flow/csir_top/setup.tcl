@@ -7,16 +7,33 @@ set utilization 0.60
 set channel 12.0
 set slice_halo 1.0
 set tap_distance 25
-set north_units {u_ingest.* u_regs.* u_crossing.* u_delay_cfg.* u_clk_reg_mux.* u_core_reset.* u_reg_reset.* u_reg_reset_core.*}
+set north_units {u_ingest.* u_regs.* u_crossing.* u_clk_reg_mux.* u_core_reset.* u_reg_reset.* u_reg_reset_core.*}
 set south_units {u_egress.*}
 
-# The spine column holds the stations, beside the slices' pins, and each
-# pair's merge, beside its record pins, with a lane for buffers along its
-# axis. The router counts about 1,000 tracks across the edge of each half of
-# the column, and every net of a unit placed partly inside it adds to those
-# that must cross, so the records leave each half on a 57-wire link.
-set north_column_units {u_station_north.* u_merge_north.*}
-set south_column_units {u_station_south.* u_merge_south.*}
+# The spine column holds the stations, beside the slices' hop_, cfg_ and
+# sts_ pins, and each pair's merge, beside its est_ pins, with a lane for
+# buffers along its axis. The router counts about 1,000 tracks across the
+# edge of each half of the column, and every net of a unit placed partly
+# inside it adds to those that must cross, so the records leave each half on
+# a 57-wire link.
+set north_column_units {u_station_north.*}
+set south_column_units {u_station_south.*}
+set north_record_units {u_merge_north.*}
+set south_record_units {u_merge_south.*}
+set record_density 0.6
+
+# The south pair's hop, configuration and status runs each have a register
+# in the north strip and one in the channel, at the same place off the
+# column, the hop run west and the others east, so that each run between
+# them is a straight line on M7 over a north slice. Registers at the
+# column's axis drew about 230 nets down the column beside the north pair,
+# where the north merge needs its tracks.
+set run_west_units {u_pipe_hop_north.*}
+set run_east_units {u_delay_cfg_north.* u_pipe_status_north.*}
+set channel_west_units {u_pipe_hop_channel.*}
+set channel_east_units {u_delay_cfg_channel.* u_pipe_status_channel.*}
+set run_offset 40.0
+set run_box 24.0
 set column_lane 3.0
 set strip_band 6.0
 set pin_band 3.0
@@ -58,8 +75,9 @@ set place_density 0.65
 # runs are kept as they are. Each pair names the driving unit and a unit
 # among the loads.
 set long_runs {
-  {u_ingest.* u_pipe_hop.*}
-  {u_delay_cfg.* u_station_south.*}
+  {u_pipe_hop_north.* u_pipe_hop_channel.*}
+  {u_delay_cfg_north.* u_delay_cfg_channel.*}
+  {u_pipe_status_channel.* u_pipe_status_north.*}
   {u_pipe_link.* u_egress.*}
 }
 

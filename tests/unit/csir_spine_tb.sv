@@ -756,7 +756,7 @@ module csir_spine_tb #(
       $display("FIGURE hop_latency_slice%0d %0d clk edges from the edge that accepts a first beat to the edge where slice %0d samples it", s, latency[s], s);
     end
     check(latency[0] == 3 && latency[1] == 3, "north slices sample a first beat three edges after it was accepted");
-    check(latency[2] == 4 && latency[3] == 4, "south slices sample a first beat four edges after it was accepted");
+    check(latency[2] == 5 && latency[3] == 5, "south slices sample a first beat five edges after it was accepted");
     end_test("latency to the slice pins");
   endtask
 
