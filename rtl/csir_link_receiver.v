@@ -23,12 +23,12 @@ module csir_link_receiver #(
   output wire [198:0] head_data
 );
 
-  // every piece but the last, piece 0 lowest once they are all in
+  // every piece but the last, top bits first
   reg [191-PIECE:0] pieces;
 
   always @(posedge clk) begin
     if (link_valid) begin
-      pieces <= {link_data, pieces[191-PIECE:PIECE]};
+      pieces <= {pieces[191-2*PIECE:0], link_data};
     end
   end
 
@@ -41,7 +41,7 @@ module csir_link_receiver #(
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (link_valid && link_end),
-    .push_data  ({link_tag, link_data, pieces}),
+    .push_data  ({link_tag, pieces, link_data}),
     .pop        (pop),
     .head_valid (head_valid),
     .head_data  (head_data)

@@ -2,7 +2,7 @@
 // over a narrow link. Each slice has its own FIFO of FIFO_DEPTH beats, and
 // every pop returns one est credit to its slice. A record, once started, is
 // sent whole before the other slice gets a turn. A popped beat leaves as
-// pieces of PIECE bits in consecutive cycles, sample 0 first, with the
+// pieces of PIECE bits in consecutive cycles, its top bits first, with the
 // beat's tag held beside them and link_end on the last piece. The link runs
 // on credits for the beat buffer at the far end.
 module csir_pair_merge #(
@@ -125,6 +125,9 @@ module csir_pair_merge #(
   end
 
   // serializer
+  // The top samples leave first: their pins are the southernmost est_ pins,
+  // so the beat shifts south and the link leaves from the south end of the
+  // merge, toward the channel and egress.
   reg [191-PIECE:0] rest;
 
   always @(posedge clk) begin
@@ -151,12 +154,12 @@ module csir_pair_merge #(
 
   always @(posedge clk) begin
     if (send) begin
-      link_data <= source_entry[PIECE-1:0];
-      rest <= source_entry[191:PIECE];
+      link_data <= source_entry[191:192-PIECE];
+      rest <= source_entry[191-PIECE:0];
       link_tag <= {source_last, source_entry[196:192], source};
     end else if (link_valid) begin
-      link_data <= rest[PIECE-1:0];
-      rest <= rest >> PIECE;
+      link_data <= rest[191-PIECE:192-2*PIECE];
+      rest <= rest << PIECE;
     end
   end
 

@@ -64,8 +64,12 @@ set_routing_layers -signal $signal_layers
 # edge on the spine column; the north pair is u_slice0 and u_slice1.
 set west_x 0.0
 set east_x [snap [expr {$slice_width + $channel}] 0.432]
-set south_y [snap [expr {$core_margin + $south_strip}] 0.048]
-set north_y [snap [expr {$core_margin + $south_strip + $slice_height + $channel}] 0.048]
+# The slices' pins are on M4 and M6 tracks of the slice, so each slice
+# stands on the grid that both track sets share (0.192 um) to put its pins
+# on the top's tracks. The south pair stood a quarter of an M6 pitch off,
+# and the router left about 450 shorts at its pins.
+set south_y [snap [expr {$core_margin + $south_strip}] 0.192]
+set north_y [expr {$south_y + [snap [expr {$slice_height + $channel}] 0.192]}]
 place_macro -macro_name [lindex $slices 0] -location "$west_x $north_y" -orientation R0 -exact
 place_macro -macro_name [lindex $slices 1] -location "$east_x $north_y" -orientation MY -exact
 place_macro -macro_name [lindex $slices 2] -location "$west_x $south_y" -orientation R0 -exact
