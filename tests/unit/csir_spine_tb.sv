@@ -5,6 +5,8 @@ module csir_spine_tb #(
 );
 
   localparam int HALF_PERIOD = 476;
+  localparam int NORTH_RECORD_LATENCY = 8;
+  localparam int SOUTH_RECORD_LATENCY = 7;
 
   // register map
   localparam logic [11:0] ID = 12'h000;
@@ -429,6 +431,41 @@ module csir_spine_tb #(
     end
   end
 
+  // latency of a record from the slice pins to the port, and the spacing of
+  // its beats at the port
+  int est_start_edge [4] = '{-1, -1, -1, -1};
+  bit est_open [4] = '{0, 0, 0, 0};
+  int record_latency [4] = '{-1, -1, -1, -1};
+  int last_out_edge = -1;
+  int out_in_record = 0;
+  int spacing_min = 1000;
+  int spacing_max = 0;
+  wire [3:0] est_valid_pins = {dut.u_slice3.est_valid, dut.u_slice2.est_valid, dut.u_slice1.est_valid, dut.u_slice0.est_valid};
+  wire [3:0] est_last_pins = {dut.u_slice3.est_last, dut.u_slice2.est_last, dut.u_slice1.est_last, dut.u_slice0.est_last};
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (est_valid_pins[s] && !est_open[s]) begin
+        est_start_edge[s] = edges;
+      end
+      if (est_valid_pins[s]) begin
+        est_open[s] = !est_last_pins[s];
+      end
+    end
+    if (m_tvalid && m_tready && rst_n) begin
+      if (out_in_record == 0) begin
+        if (est_start_edge[m_tuser[1:0]] >= 0) begin
+          record_latency[m_tuser[1:0]] = edges - est_start_edge[m_tuser[1:0]];
+        end
+      end else begin
+        spacing_min = (edges - last_out_edge < spacing_min) ? edges - last_out_edge : spacing_min;
+        spacing_max = (edges - last_out_edge > spacing_max) ? edges - last_out_edge : spacing_max;
+      end
+      last_out_edge = edges;
+      out_in_record = m_tlast ? 0 : out_in_record + 1;
+    end
+  end
+
   // AXI4-Lite master, driven 1 ps after clk_reg edges
   time write_edge = 0;
   time read_edge = 0;
@@ -746,18 +783,26 @@ module csir_spine_tb #(
   // ------------------------------------------------------------------
   // one hop per slice into an idle spine
   task automatic test_latency();
-    begin_test("latency to the slice pins");
+    begin_test("latency to the slice pins and the port");
     idle_percent = 0;
     ready_percent = 100;
+    spacing_min = 1000;
+    spacing_max = 0;
     for (int s = 0; s < 4; s++) begin
       latency[s] = -1;
+      record_latency[s] = -1;
       send_hop(s + 16, 0, 1'b0, $urandom);
       wait_drained(20000, "latency");
       $display("FIGURE hop_latency_slice%0d %0d clk edges from the edge that accepts a first beat to the edge where slice %0d samples it", s, latency[s], s);
+      $display("FIGURE record_latency_slice%0d %0d clk edges from the first est_valid of slice %0d to the port's first beat", s, record_latency[s], s);
     end
+    $display("FIGURE record_beat_spacing %0d to %0d clk edges between the beats of a record", spacing_min, spacing_max);
     check(latency[0] == 3 && latency[1] == 3, "north slices sample a first beat three edges after it was accepted");
     check(latency[2] == 5 && latency[3] == 5, "south slices sample a first beat five edges after it was accepted");
-    end_test("latency to the slice pins");
+    check(record_latency[0] == NORTH_RECORD_LATENCY && record_latency[1] == NORTH_RECORD_LATENCY, "north records reach the port at their latency");
+    check(record_latency[2] == SOUTH_RECORD_LATENCY && record_latency[3] == SOUTH_RECORD_LATENCY, "south records reach the port at their latency");
+    check(spacing_min == 4 && spacing_max == 4, "a record's beats leave every fourth edge with the sink ready");
+    end_test("latency to the slice pins and the port");
   endtask
 
   // ------------------------------------------------------------------
