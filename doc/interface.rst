@@ -146,6 +146,19 @@ free (a round-robin merge, one whole record at a time). Records of one user
 leave in the order of its hops. A record that is not taken stalls its slice,
 and nothing is dropped.
 
+Each slice pair (slices 0 and 1, slices 2 and 3) sends its records to
+egress over a link that carries a quarter of a beat per ``clk`` cycle. The
+beats of a record therefore leave at most one every four cycles, and
+``tvalid`` is low between them. With the sink always ready a record takes
+1,024 cycles, and its first beat leaves 8 cycles (slices 0 and 1) or 7
+cycles (slices 2 and 3) after the slice offers it, when egress is idle.
+Egress takes the two pairs in turn and each pair takes its two slices in
+turn, one whole record at a time, so a record waits for at most three
+others. The four records of one hop interval need 4,096 cycles of the port,
+a fifth of the hop interval at four lanes and a third at eight, so the links
+do not limit throughput. A sink that holds ``tready`` low stalls the record
+in flight, then the pair's link, then the slice, as before.
+
 Register block
 --------------
 
@@ -272,7 +285,8 @@ Slice ports
 -----------
 
 Every data port of ``csir_slice`` is registered inside the slice and at the
-spine station beside it. The pins lie on the spine edge in this order from
+spine beside it: in the station, or for the ``est_`` ports in the FIFO of
+the pair's merge. The pins lie on the spine edge in this order from
 north to south: ``hop_``, ``cfg_``, ``clk``, ``rst_n``, test, ``sts_``,
 ``scan_``, ``est_``.
 
@@ -310,5 +324,6 @@ Port               Dir   Width Contents
 
 After a core reset the spine holds two hop-buffer credits per slice and the
 slice holds 4 beats of egress credit, matching a 4-beat FIFO per slice in
-the spine. Four beats are enough because egress carries 1,024 beats per
-12,288 cycles.
+its pair's merge. While the merge sends the slice's record it takes a beat
+from the FIFO every four cycles and returns a credit for each, so the slice
+reads its estimates memory at that rate.

@@ -31,14 +31,18 @@ Structure
        slice *u*\ [1:0], keeps two hop-buffer credits per slice, takes
        restart bits
    * - north and south stations
-     - spine, beside the slices
-     - boundary registers of the slices' ``hop_``, ``cfg_``, ``est_`` and
-       ``sts_`` buses; the north station merges its two slices' records
+     - spine column, beside the slices' ``hop_``, ``cfg_`` and ``sts_`` pins
+     - boundary registers of the slices' ``hop_``, ``cfg_`` and ``sts_``
+       buses
+   * - north and south merges
+     - spine column, beside the slices' ``est_`` pins
+     - a 4-beat FIFO per slice, a round-robin merge of the pair's records,
+       one record at a time, and the record link to egress, a quarter of a
+       beat per cycle
    * - egress
      - spine, south
-     - round-robin merge of the north stream and the two south slices, one
-       record at a time, with a 4-beat FIFO per slice; the framer that
-       completes a cut record
+     - round-robin merge of the two record links, one record at a time, with
+       a 4-beat FIFO per link; the framer that completes a cut record
    * - register block
      - spine, north, ``clk_reg``
      - AXI4-Lite registers, counters, restart bits, configuration copies
@@ -414,6 +418,102 @@ Gram-Schmidt column registers, came to 133,000 cells at four lanes and
 143,000 at eight before its last two engines, and missed the gap by 258
 cycles where the second group of columns started. Revision 2 keeps the old
 basis in its memory and gives Gram-Schmidt all eight columns.
+
+Spine column
+------------
+
+The west and east slices stand 12 um apart, and the spine column between
+them carries every north-south run of the spine. Over a slice only M7 is
+free for the top's signals, so a run that starts or ends in the column
+needs the column's own vertical tracks on M3, M5 and M7. At the router's
+routing derate of 0.25 that is about 500 tracks across the column, and the
+router counts about 1,000 tracks across the edge of each half of it (north
+and south ends together). The stations and merges also bring the slices'
+pins into the column, about 390 per slice.
+
+The records were the largest load on those tracks. A record beat is 192
+bits, and it ran south at full width from the south station's ``est_``
+registers to egress and in the 200-bit stream from the north merge to
+egress, while the north merge's FIFOs spread over the whole north half of
+the column. A record is sent at a low duty cycle, though: one 256-beat
+record per hop per slice, against a hop interval of about 20,700 cycles at
+four lanes. The table counts the nets across the edge of each half of the
+column in the placed top, by the unit that drives them, traced back through
+repair buffers (a run that repair splits counts once for each piece that
+crosses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - South half, full-width records
+     - South half, record links
+     - North half, full-width records
+     - North half, record links
+   * - stations
+     - 515
+     - 28
+     - 142
+     - 43
+   * - merges, record stream or links, egress
+     - 488
+     - 225
+     - 295
+     - 97
+   * - hop bus to the south pair
+     - 108
+     - 109
+     - 219
+     - 322
+   * - configuration and status
+     - 104
+     - 96
+     - 135
+     - 139
+   * - slice pins
+     - 16
+     - 18
+     - 48
+     - 50
+   * - ports, clock tree, resets
+     - 46
+     - 51
+     - 89
+     - 108
+   * - **total**
+     - **1,277**
+     - **527**
+     - **928**
+     - **759**
+
+The north half's count hardly falls, because the hop bus now branches in
+the north strip, where repair splits it. What cleared the north half is
+where its nets run, which the last paragraph of this section describes.
+
+Each pair now has a merge beside its slices' ``est_`` pins. The FIFO
+entries register the pins directly, and the merge sends one beat at a time
+as four pieces of 48 bits in four cycles, the top samples first, because
+their pins are the southernmost and the link then leaves the merge at its
+south end. The link is 57 wires: 48 of data, a valid, the last piece of a
+beat, and a 7-bit tag (last beat of the record, hop index, local user and
+slice of the pair). Egress gathers the pieces of each link into a 4-beat
+FIFO whose pops return credits to the merge. Four pieces keep a record
+beat within four cycles of the one before, so a sink that stops on one beat
+finds the next one offered four cycles after its previous transfer. A
+link keeps its rate while a beat's credit is back within 4 x 4 = 16 cycles
+of the beat's start, and the loop takes 2 x ``SPINE_STAGES`` + 7 = 9 cycles
+on the north link.
+
+The merge's 1,600 FIFO flops and its shift register need about 800 um2
+with scan and repair, which does not fit beside the 121 um of ``est_`` pins
+at our placement density. The floorplan gives each merge the south 171 um of
+its pair's column at a density of 0.6, and the station the rest, beside the
+``hop_``, ``cfg_`` and ``sts_`` pins. The south pair's hop, configuration
+and status runs pass the north merge. Each has one register in the north
+strip and one in the channel, both 40 um to the side of the column, so the
+run between them is a straight line on M7 over a north slice. This adds a
+cycle to each of these runs: a south slice samples a hop's first beat five
+edges after ingest accepts it, against three for a north slice.
 
 Clocking
 --------
