@@ -193,6 +193,17 @@ cases.
      - slice testbench and every bench run bit-exact against the model;
        gap 37 cycles on regular columns; slice synthesis 114,660 cells
 
+   * - Record links: each slice pair's merge stands beside its ``est_`` pins
+       and sends records to egress in four 48-bit pieces a beat; the south
+       pair's hop, configuration and status runs get a second register
+     - The spine column finding below. A record is sent at a low duty
+       cycle, so a quarter of a beat per cycle is enough, and four pieces
+       keep a record's next beat within four cycles, which a sink that stops
+       on one beat (cases R10 and S4) relies on.
+     - every bench run bit-exact, ``FIGURE hop_cycles`` 20,731 as before;
+       spine bench (record latency, beat spacing); the top's global route
+       and route
+
 Open findings
 -------------
 
@@ -243,9 +254,13 @@ the reviews. They are listed because the design does not mend them yet.
        1,024 tracks, and global routing of the top overflows by about 44,700
        tracks.
      - high
-     - open; needs a plan change: a wider column, a narrower record bus to
-       egress, or the south pair's egress FIFOs placed in the column. Shown by
-       the top's global route (run table, run 14).
+     - fixed without widening the column: records leave each slice pair on
+       a 57-wire link from a merge beside the pair's ``est_`` pins (plan,
+       section "Spine column"), the merges and stations keep to their own
+       parts of the column, and the south pair's hop, configuration and
+       status runs cross the north half over a slice. 527 nets cross the
+       south half's edge instead of 1,277, global routing passes and the
+       top routes with no violations (run table, runs 21, 28 and 29).
    * - The hop register files' pins stand on every third M4 track along 20 um
        of edge, and the slice's detailed route leaves about 1,100 violations
        there with room given on every other side.

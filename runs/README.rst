@@ -26,6 +26,16 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 12  csir_top     placement (d792f04)            +98.9    0         +9.7     --        --      23,511     `top-route.rst`_
 13  csir_top     clock tree, trunk (d792f04)    +60.5    0         +8.9     --        --      27,865     `top-route.rst`_
 14  csir_top     global route, failed (d792f04) --       --        --       44,742 t  --      --         `top-route.rst`_
+20  csir_top     clock tree, rerun (ad4ce72)    +45.8    0         +9.7     --        --      28,349     `top-column.rst`_
+21  csir_top     global route, failed (ad4ce72) --       --        --       49,803 t  --      --         `top-column.rst`_
+22  csir_top     global route, failed (682c856) --       --        --       29,551 t  --      --         `top-column.rst`_
+23  csir_top     global route (4e88483)         -2.0     -3.4      +3.4     747 t     --      27,561     `top-column.rst`_
+24  csir_top     route (4e88483)                -237.7   -46,849.3 +2.3     --        475     27,561     `top-column.rst`_
+25  csir_top     synthesis (ccc0221)            --       --        --       --        --      17,835     `top-column.rst`_
+26  csir_top     placement (ccc0221)            +114.5   0         +13.7    --        --      21,616     `top-column.rst`_
+27  csir_top     clock tree (ccc0221)           +82.4    0         +4.6     --        --      24,951     `top-column.rst`_
+28  csir_top     global route (ccc0221)         +15.1    0         +6.2     59 t      --      30,673     `top-column.rst`_
+29  csir_top     route (ccc0221)                +0.9     0         +6.8     --        0       30,673     `top-column.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -34,3 +44,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _rev2-synthesis.rst: rev2-synthesis.rst
 .. _slice-route.rst: slice-route.rst
 .. _top-route.rst: top-route.rst
+.. _top-column.rst: top-column.rst
