@@ -5,15 +5,15 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 
 # Steps in the order that fails fastest: the quick checks first, then each
 # level's layout with its checks as soon as their input exists. The slice's
-# detailed routing is left out until it routes clean, and the top's stages
-# after the clock tree until its global route passes. The top's early check
-# waits for the top's sign-off configuration to name the slice's views. The
-# slice's equivalence (ci-equiv-slice) gives no answer within an hour, so it
-# is left out and listed as open; sign-off's own equivalence check of the
-# slice passes.
+# detailed routing is left out until it routes clean, and the top's until
+# its setup after the route has more margin than the 0.9 ps of run 29. The
+# top's early check waits for the top's sign-off configuration to name the
+# slice's views. The slice's equivalence (ci-equiv-slice) gives no answer
+# within an hour, so it is left out and listed as open; sign-off's own
+# equivalence check of the slice passes.
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice \
-  ci-place-top ci-floorplan-top ci-cts-top ci-equiv-top \
+  ci-place-top ci-floorplan-top ci-cts-top ci-equiv-top ci-grt-top \
   ci-cts-slice ci-grt-slice
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
@@ -63,6 +63,7 @@ ci-cts-slice: cts-slice
 ci-grt-slice: grt-slice
 ci-place-top: place-top
 ci-cts-top: cts-top
+ci-grt-top: grt-top
 
 # constraints and taps of each placed level
 ci-early-slice: ci-place-slice
