@@ -8,14 +8,14 @@
 module csir_pair_merge #(
   parameter FIFO_DEPTH   = 4,
   parameter FIFO_ADDR    = 2,
-  parameter LINK_CREDITS = 3,
+  parameter LINK_CREDITS = 4,
   parameter PIECE        = 48
 ) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
 
-  // records from the station, slice a (west) and b (east)
+  // records from the slices' est_ pins, slice a (west) and b (east)
   input  wire [1:0]   est_valid,
   input  wire [383:0] est_data,
   input  wire [1:0]   est_last,
