@@ -128,11 +128,13 @@ What failed and what was not checked
 
 Setup after the route holds by 0.9 ps, on the register clock's crossing
 (``u_crossing.reg_toggle`` to ``u_crossing.load_config``). The route of
-commit 4e88483 missed by 237.7 ps on the same crossings (TNS -46,849 ps),
-because the clk trunk routed about 240 ps faster than its estimate while
-clk_reg's short tree did not move; the two routes since met it by 39.6 and
-0.9 ps, so the balance of clk_reg against clk across the routed trunk is not
-settled. Global route still adds 2,660 hold buffers, most of them on scan
+commit 4e88483 missed by 237.7 ps on the same crossings (TNS -46,849 ps).
+Its global route, still crowded beside the north pair, gave the clk trunk's
+wire into the channel 177 ps (585 ps of slew), against 42 ps in run 28 and
+26 ps once routed, so clk reached the crossing registers about 240 ps
+earlier after the route while clk_reg's short tree did not move. The two
+routes since met the crossings by 39.6 and 0.9 ps, so the balance of clk_reg
+against clk across the routed trunk has little margin. Global route still adds 2,660 hold buffers, most of them on scan
 paths. Not run: the top's equivalence check, the early sign-off check, the
 shift mode, flat timing with the slices' parasitics, IR drop and sign-off.
 The slice views come from the placed slice, so the figures at the slice pins
