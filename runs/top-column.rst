@@ -15,12 +15,10 @@ Cause
 -----
 
 The baseline (commit ad4ce72) was placed, clock-tree built and globally
-routed again with these views. The router stopped as before::
-
-    [WARNING GRT-1285] 1280 nets must cross the edge of the area from (162.4, 30.8)
-    to (175.0, 323.8) um, but at these settings the router counts 1024 tracks
-    across it, so the route can't finish.
-    [ERROR GRT-0116] Global routing finished with congestion.
+routed again with these views. The global route stopped with congestion as
+before, and the router named the cause: 1,280 nets must cross the edge of
+the column beside the south pair (x 162.4 to 175.0 um, y 30.8 to 323.8 um),
+where it counts 1,024 tracks.
 
 We counted the nets across the edge of each half of the column in the placed
 top, by the unit that drives them, following repair buffers back to their
@@ -69,10 +67,17 @@ in the column, since each hop bus net also feeds the north station. Each
 merge takes a registered copy of its station's reset, after the long reset
 net to the moved merge missed setup by 42 ps at global route. Global routing
 then passed, and the first detailed route left 475 violations, all on M6 and
-V6 at the south pair's pin edges::
+V6 at the south pair's pin edges:
 
-    Violations left: 407 Short on M6, 30 Metal Spacing on M6, 17 Cut Spacing on V6,
-    17 Lef58EolKeepOut on M6, 4 Lef58SpacingEndOfLine on M6.
+=================================== ======
+Violation                           Count
+=================================== ======
+short, M6                           407
+metal spacing, M6                   30
+cut spacing, V6                     17
+end-of-line keep-out, M6            17
+end-of-line spacing, M6             4
+=================================== ======
 
 The south slices stood at y = 30.48 um, a quarter of an M6 pitch off the
 top's tracks, where the north pair stood on them. The slices now stand on
@@ -84,11 +89,10 @@ leaves the merge at its south end instead of running 120 um north first.
 Results
 -------
 
-The final runs are of commit ccc0221. Global routing ends with::
-
-    [INFO GRT-9010] 59 gcell edges exceed the adjusted capacity by 59 tracks; all have free tracks.
-
-and the detailed route with ``Number of violations = 0``. Nets across the
+The final runs are of commit ccc0221. Global routing ends with 59 gcell
+edges over the adjusted capacity by 59 tracks in all, every one of them with
+free tracks left, and the detailed route with no violations (an empty
+violation report). Nets across the
 edge of each half of the column went from 1,277 to 527 (south) and from 928
 to 759 (north); the plan's section "Spine column" gives them by source.
 
@@ -102,7 +106,7 @@ hold WNS, placement (ps, ideal)  +10.2               +13.7
 cells, clock tree                28,349              24,951
 setup WNS / TNS, clock tree (ps) +45.8 / 0           +82.4 / 0
 hold WNS, clock tree (ps)        +9.7                +4.6
-global route                     failed (GRT-0116)   passed
+global route                     failed, congestion  passed             
 tracks over adjusted capacity    49,803 (at least)   59
 gcell edges over free tracks     --                  0 (2 before repair)
 cells, global route              --                  30,673
