@@ -106,7 +106,7 @@ hold WNS, placement (ps, ideal)  +10.2               +13.7
 cells, clock tree                28,349              24,951
 setup WNS / TNS, clock tree (ps) +45.8 / 0           +82.4 / 0
 hold WNS, clock tree (ps)        +9.7                +4.6
-global route                     failed, congestion  passed             
+global route                     failed, congestion  passed
 tracks over adjusted capacity    49,803 (at least)   59
 gcell edges over free tracks     --                  0 (2 before repair)
 cells, global route              --                  30,673
@@ -139,7 +139,13 @@ wire into the channel 177 ps (585 ps of slew), against 42 ps in run 28 and
 earlier after the route while clk_reg's short tree did not move. The two
 routes since met the crossings by 39.6 and 0.9 ps, so the balance of clk_reg
 against clk across the routed trunk has little margin. Global route still adds 2,660 hold buffers, most of them on scan
-paths. Not run: the top's equivalence check, the early sign-off check, the
-shift mode, flat timing with the slices' parasitics, IR drop and sign-off.
+paths.
+
+The landing checks (``make ci``, 15 steps, now with the top's global route)
+pass, the clock-tree and routed netlists of the top are equivalent to the
+RTL, the four-state reset simulation and the top's scan shift through all
+36 chains pass. Not run: the early sign-off check of the top, timing in the
+shift mode, flat timing with the slices' parasitics, IR drop, the GDS and
+sign-off.
 The slice views come from the placed slice, so the figures at the slice pins
 rest on its placed timing models.
