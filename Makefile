@@ -137,14 +137,18 @@ $(SLICE_VIEWS) &: build/csir_slice/stamps/abstract
 # GDS as instances, the memories as black boxes
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 csir_slice_final = eco
-csir_top_final = route
+csir_top_final = eco
 csir_top_gds_blocks = build/csir_slice/csir_slice.gds
+# The memories have no layout, so they stand in the slice's GDS as its black
+# boxes, and the top finds none of its own.
+csir_slice_gds_blackbox = --blackbox 'fake*'
+csir_top_gds_blackbox =
 
 define gds_rules
 build/$(1)/$(1).gds: build/$(1)/$$($(1)_final).odb scripts/gds_merge.py $$($(1)_gds_blocks)
 	$(PYTHON_KLAYOUT) scripts/gds_merge.py --lyt $(LAYER_MAP) --def build/$(1)/$$($(1)_final).def \
 	  $$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $$($(1)_block_lefs),--lef $$(lef)) \
-	  $$(foreach gds,$(CELL_GDS) $$($(1)_gds_blocks),--gds $$(gds)) --blackbox 'fake*' --out $$@ \
+	  $$(foreach gds,$(CELL_GDS) $$($(1)_gds_blocks),--gds $$(gds)) $$($(1)_gds_blackbox) --out $$@ \
 	  > build/$(1)/logs/gds.log 2>&1 || { tail -5 build/$(1)/logs/gds.log; exit 1; }
 endef
 $(eval $(call gds_rules,csir_slice))

@@ -4,6 +4,7 @@ as instances."""
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -64,9 +65,10 @@ def main():
     technology.load(args.lyt)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # The reader takes relative paths from the DEF's folder.
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
-    config.macro_layout_files = args.gds
+    config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     options.lefdef_config = config
 
     layout = db.Layout()
@@ -81,6 +83,14 @@ def main():
     instances = sum(1 for _ in top.each_inst())
     if instances < len(masters):
         sys.exit(f"gds_merge: {instances} instances for {len(masters)} masters")
+
+    # A master that is not a black box must come out with its layout, not
+    # as an empty stand-in.
+    empty = sorted(m for m in masters
+                   if not any(fnmatch.fnmatch(m, p) for p in args.blackbox)
+                   and (layout.cell(m) is None or layout.cell(m).bbox().empty()))
+    if empty:
+        sys.exit("gds_merge: empty layout for " + ", ".join(empty[:20]))
 
     layout.write(args.out)
     print(f"gds_merge: {top.name} with {instances} instances of {len(masters)} masters to {args.out}")
