@@ -99,6 +99,7 @@ module csir_ref_update #(
 
   genvar lane;
   integer index;
+  integer m_address;
 
   // The rounding half is in the sum already, so the low 15 bits drop.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -427,8 +428,14 @@ module csir_ref_update #(
 
   always @(posedge clk) begin
     if (ptag_valid[PRODUCT_LAST] && ptag_last[PRODUCT_LAST]) begin
+      // A chunk above 1 never comes, but at k = 7 it would address past the
+      // file, which front ends read differently (dropped or wrapped), so the
+      // write is held to the file.
       for (index = 0; index < 4 * GROUPS; index = index + 1) begin
-        m_entry[8 * (GROUPS * result_k + index / 4) + 4 * result_chunk + index % 4] <= {sat16(lane_acc_q[40*index +: 40]), sat16(lane_acc_i[40*index +: 40])};
+        m_address = 8 * (GROUPS * result_k + index / 4) + 4 * result_chunk + index % 4;
+        if (m_address < 64) begin
+          m_entry[m_address] <= {sat16(lane_acc_q[40*index +: 40]), sat16(lane_acc_i[40*index +: 40])};
+        end
       end
     end
     if (ttag_valid[LANE_LATENCY] && ttag_last[LANE_LATENCY]) begin
