@@ -63,9 +63,14 @@ check_setup -verbose -unconstrained_endpoints > $build_dir/reports/$stage.gate.$
 # path reaches it.
 set handle [open $build_dir/reports/$stage.gate.$mode.unconstrained.txt]
 set unconstrained {}
+set unparsed {}
 foreach line [split [read $handle] \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Warning:*" $name]} continue
+  if {[string trim $line] eq "" || [regexp {^\[(INFO|WARNING) } $line]
+      || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+  if {![regexp {^  (\S+)$} $line -> name]} {
+    lappend unparsed $line
+    continue
+  }
   set port [get_ports -quiet $name]
   if {[llength $port] && [get_property $port direction] eq "input"} continue
   with_output_to_variable text {
@@ -76,8 +81,8 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
-result ${block_name}_${mode}_unconstrained [expr {[llength $unconstrained] == 0}] \
-  "[llength $unconstrained] endpoints that no path reaches [lrange $unconstrained 0 4]"
+result ${block_name}_${mode}_unconstrained [expr {[llength $unconstrained] == 0 && [llength $unparsed] == 0}] \
+  "[llength $unconstrained] endpoints that no path reaches [lrange $unconstrained 0 4], [llength $unparsed] lines not read [lrange $unparsed 0 1]"
 
 lassign [endpoint_slacks max ss] setup_worst setup_total
 lassign [endpoint_slacks min ff] hold_worst hold_total
