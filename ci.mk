@@ -7,15 +7,15 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # level's layout with its checks as soon as their input exists. The slice
 # runs through detailed routing and the ECO stage, then its landing gate, and
 # its views from the ECO stage go to the top, which runs through detailed
-# routing and its own landing gate. The top's early check waits for the top's
-# sign-off configuration to name the slice's views. The slice's equivalence
+# routing, its ECO stage and its own landing gate. The top's early check
+# waits for the top's sign-off configuration to name the slice's views. The slice's equivalence
 # (ci-equiv-slice) gives no answer within an hour, so it is left out and
 # listed as open; sign-off's own equivalence check of the slice passes.
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice \
   ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
-  ci-place-top ci-floorplan-top ci-cts-top ci-grt-top ci-route-top ci-gate-top \
-  ci-equiv-top
+  ci-place-top ci-floorplan-top ci-cts-top ci-grt-top ci-route-top ci-eco-top \
+  ci-gate-top ci-equiv-top
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
@@ -68,6 +68,7 @@ ci-place-top: place-top
 ci-cts-top: cts-top
 ci-grt-top: grt-top
 ci-route-top: route-top
+ci-eco-top: eco-top
 
 # Landing gate of the slice's last stage: constraints, unconstrained
 # endpoints, macros, supplies, unrouted nets, router violations and slack in
@@ -75,8 +76,8 @@ ci-route-top: route-top
 ci-gate-slice: ci-eco-slice
 	$(MAKE) gate-slice GATE_STAGE=eco
 
-ci-gate-top: ci-route-top
-	$(MAKE) gate-top GATE_STAGE=route
+ci-gate-top: ci-eco-top
+	$(MAKE) gate-top GATE_STAGE=eco
 
 # constraints and taps of each placed level
 ci-early-slice: ci-place-slice
@@ -97,5 +98,5 @@ ci-floorplan-top: ci-place-top
 ci-equiv-slice: ci-grt-slice
 	$(MAKE) equiv-slice-layout EQUIV_LAYOUT_STAGE=grt EQUIV_WALL=3600
 
-ci-equiv-top: ci-route-top
-	$(MAKE) equiv-top-layout EQUIV_LAYOUT_STAGE=route
+ci-equiv-top: ci-eco-top
+	$(MAKE) equiv-top-layout EQUIV_LAYOUT_STAGE=eco

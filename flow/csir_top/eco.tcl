@@ -3,3 +3,21 @@
 # timing repair on extracted wires
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold misses that repair leaves, such as a scan input fed from a long run
+# that repair may not touch, get a chain of delay buffers in front of the
+# pin, one for each 8 ps missed (a BUFx2 gives about 10 ps at FF).
+with_output_to_variable text {
+  report_checks -path_delay min -corner ff -format end -group_path_count 100 -unique_paths_to_endpoint
+}
+foreach line [split $text \n] {
+  if {![regexp {^(\S+) .* (-[0-9.]+) \(VIOLATED\)$} [string trim $line] -> pin slack]} continue
+  set count [expr {int(ceil(-$slack / 8.0))}]
+  set net [get_nets -of_objects [get_pins $pin]]
+  unset_dont_touch $net
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name hold_eco -net_name hold_eco
+  }
+  set_dont_touch $net
+  puts "eco: $count delay buffers in front of $pin ($slack ps)"
+}
