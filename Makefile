@@ -16,8 +16,8 @@ LANES ?=
 
 # The slice view that the top reads: the routed slice after its ECO stage
 SLICE_VIEW_FROM ?= eco
-SLICE_VIEWS = build/csir_slice/views/csir_slice.lef build/csir_slice/views/csir_slice_ss.lib build/csir_slice/views/csir_slice_ff.lib \
-  build/csir_slice/views/csir_slice_ss.insertion build/csir_slice/views/csir_slice_ff.insertion
+SLICE_VIEWS = build/csir_slice/views/csir_slice.lef $(foreach corner,ss tt ff,build/csir_slice/views/csir_slice_$(corner).lib \
+  build/csir_slice/views/csir_slice_$(corner).insertion)
 
 # The views that the top reads. Another folder holds a copy taken at one
 # moment, so that the top can be laid out while the slice is rebuilt.
@@ -128,7 +128,7 @@ build/csir_slice/stamps/abstract: $(csir_slice_abstract_inputs) FORCE
 
 $(SLICE_VIEWS) &: build/csir_slice/stamps/abstract
 	@mkdir -p build/csir_slice/logs
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  BLOCK=csir_slice BUILD_DIR=build/csir_slice VIEW_FROM=$(SLICE_VIEW_FROM) VIEW_CORNER=$$corner \
 	  $(PNR) $(PNR_LOG) build/csir_slice/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done

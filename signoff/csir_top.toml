@@ -57,3 +57,25 @@ reason = "its netlist form has part-selects at negative offsets, which Verilator
 [[mutants.keep]]
 module = "csir_user_state"
 reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong"
+
+# The slice, hardened, by its abstract, its layout and one timing model a
+# corner, each written from its ECO stage in a session of its own
+[[macro]]
+name = "csir_slice"
+lef = "build/csir_slice/views/csir_slice.lef"
+gds = "build/csir_slice/csir_slice.gds"
+lib = { slow = "build/csir_slice/views/csir_slice_ss.lib", typical = "build/csir_slice/views/csir_slice_tt.lib", fast = "build/csir_slice/views/csir_slice_ff.lib" }
+
+# layout
+[files]
+synth = "build/csir_top/synth/csir_top.v"
+def = "build/csir_top/eco.def"
+gds = "build/csir_top/csir_top.gds"
+
+# The scan ports are declared in the RTL with their outputs tied low, and
+# the chains are stitched after placement.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
