@@ -15,7 +15,7 @@ CHECK_TIMEOUT ?= 3600
 
 CHECKS = check-scan-slice check-scan-top check-reset-x check-figures check-flat-timing
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks $(CHECKS) spef-slice spef-top
 
 checks: $(CHECKS)
 
@@ -80,6 +80,12 @@ check-figures:
 # ideal until both levels have their tree
 flat_sessions = ss.func ss.shift ff.func ff.shift
 flat_clocks = $(if $(filter synth floorplan place,$(CHECK_TOP_STAGE) $(CHECK_SLICE_STAGE)),ideal,propagated)
+
+# extracted parasitics of each level's routed stage, for flat timing
+spef-slice spef-top: spef-%:
+	BLOCK=csir_$* BUILD_DIR=build/csir_$* SPEF_STAGE=$(CHECK_STAGE) BLOCK_LEFS="$(csir_$*_block_lefs)" \
+	  BLOCK_LIBS_SS="$(csir_$*_block_libs_ss)" BLOCK_LIBS_FF="$(csir_$*_block_libs_ff)" \
+	  $(PNR) $(PNR_LOG) build/csir_$*/logs/spef_$(CHECK_STAGE).log flow/lib/spef.tcl > /dev/null
 
 check-flat-timing:
 	$(call check_copy,$(CHECK_SLICE_DIR)/$(CHECK_SLICE_STAGE).v,csir_slice.$(CHECK_SLICE_STAGE).v)
