@@ -55,7 +55,7 @@ proc trunk_buffer {name cell y input {x ""}} {
     set x $spine_x
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_y]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

@@ -145,12 +145,14 @@ proc mean_arrival {pins} {
   expr {$total / max([llength $pins], 1)}
 }
 
-# One more delay buffer in front of a clock head pin, beside its cell
+# One more delay buffer in front of a clock head pin, beside its cell. The
+# new net takes a name of its own, since a netlist cannot give a cell and a
+# net one name.
 proc delay_in_front {head name} {
   global clock_delay_buffer
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_y]
   $net setSigType CLOCK
   set input [$head getNet]
   $head disconnect
