@@ -90,7 +90,8 @@
  "macros": [
   "fakeram_256x128",
   "fakeram_256x64",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "csir_slice"
  ],
  "platform": "asap7",
  "flow": {
