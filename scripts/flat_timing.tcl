@@ -217,6 +217,28 @@ if {[catch {
   set worst [slack_figures min $corner $mode]
   check "flat $corner $mode hold" [expr {$worst >= 0}] "worst slack $worst ps"
 
+  # Worst slack across the slice edge by port group, for the slice's port
+  # budgets: paths through the group's pins on every slice instance
+  foreach {group pattern} {hop {hop_data* hop_end hop_first hop_good hop_index* hop_restart hop_user* hop_valid} \
+      hop_release {hop_release} cfg {cfg_* rst_n} est {est_data* est_index* est_last est_mode* est_user* est_valid} \
+      sts {sts_*} est_credit {est_credit} scan {scan_in* scan_out*}} {
+    set pins {}
+    foreach slice $slices {
+      foreach name $pattern {
+        lappend pins {*}[get_pins -quiet $slice/$name]
+      }
+    }
+    if {![llength $pins]} continue
+    foreach delay [expr {$corner eq "ss" ? {max min} : {min}}] {
+      with_output_to_variable text {
+        report_checks -path_delay $delay -through $pins -format end -digits 1
+      }
+      if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+        note "figure flat $corner $mode edge $group [expr {$delay eq "max" ? "setup" : "hold"}]_ps $slack over [llength $pins] pins"
+      }
+    }
+  }
+
   set setup_file [file rootname [setting FLAT_OUT]].check_setup.txt
   check_setup -verbose > $setup_file
   set channel [open $setup_file]
