@@ -578,33 +578,37 @@ its own. Shift mode runs at 5 ns, and every port there gets 2,000 ps.
    * - ``hop_*`` (ingest to slice)
      - in
      - 524 / 0
-     - not revised yet
-     - registered at both ends
+     - 524 / 0
+     - registered at both ends; flat timing leaves 214.5 ps of setup and 59.0 ps of hold at FF across the edge
    * - ``hop_release``
      - out
      - 524 / 0
-     - not revised yet
-     - registered at both ends
+     - 524 / 0
+     - registered at both ends; 502.3 ps of setup and 51.8 ps of hold
    * - ``cfg_*``, ``rst_n``, ``scan_en``, ``test_mode``
      - in
      - 524 / 0
-     - not revised yet
-     - registered or synchronized in the slice
+     - 524 / 0
+     - registered or synchronized in the slice; 114.5 ps of setup and 72.5 ps of hold
    * - ``est_*``, ``sts_*``
      - out
      - 524 / 0
-     - not revised yet
-     - registered at both ends
+     - 524 / 0
+     - registered at both ends; 239.5 ps of setup and 39.7 ps of hold
    * - ``est_credit``
      - in
      - 524 / 0
-     - not revised yet
-     - registered at both ends
+     - 524 / 0
+     - registered at both ends; 266.3 ps of setup and 100.4 ps of hold
    * - ``scan_in*``, ``scan_out*``
      - in, out
      - 524 / 0 (func), 2,000 (shift)
-     - not revised yet
-     - shift at 200 MHz
+     - 524 / 0 (func), 2,000 (shift)
+     - shift at 200 MHz; 79.8 ps of setup in func, 2,143.0 ps in shift, and 121.6 ps of hold
 
-The budgets are revised once from the first flat timing with extracted
-parasitics and then frozen. Until then the column "revised" stays empty.
+The budgets were revised once, from the first flat timing with extracted
+parasitics (both levels after their ECO stage, commit ca4b69c, ``make
+check-flat-timing``, in the run record of the top on the built slice). Every
+group keeps a margin across the slice edge at every corner and in both
+modes, so no budget had to move, and they are now frozen as they stand. The slack figures are the worst over
+the four slices, setup at SS and hold at FF, in functional mode.
