@@ -38,6 +38,10 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 27  csir_top     clock tree (ccc0221)           +82.4    0         +4.6     --        --      24,951     `top-column.rst`_
 28  csir_top     global route (ccc0221)         +15.1    0         +6.2     59 t      --      30,673     `top-column.rst`_
 29  csir_top     route (ccc0221)                +0.9     0         +6.8     --        0       30,673     `top-column.rst`_
+30  csir_slice   route, port tree (ca4b69c)     -65.9    -848.5    -41.8    4,055 e   0       142,531    `slice-signoff.rst`_
+31  csir_slice   ECO on the route (ca4b69c)     +7.4     0         +4.4     --        0       147,017    `slice-signoff.rst`_
+32  csir_top     route, slice views (ca4b69c)   +20.1    0         -14.1    92 e      0       29,047     `assembly.rst`_
+33  csir_top     ECO on the route (ca4b69c)     +19.6    0         +6.7     --        0       30,016     `assembly.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -47,3 +51,5 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _slice-route.rst: slice-route.rst
 .. _top-route.rst: top-route.rst
 .. _top-column.rst: top-column.rst
+.. _slice-signoff.rst: slice-signoff.rst
+.. _assembly.rst: assembly.rst

@@ -1,0 +1,104 @@
+The top on the built slice
+==========================
+
+Until now the top was laid out against views of the placed slice, with a
+1.5 fF stand-in for the load of each slice clock pin. It is now built against
+the views that the slice's ECO stage gives (``SLICE_VIEW_FROM = eco``), one
+session a corner, from the functional constraints without driving cells:
+the abstract, Liberty at SS, TT and FF, the netlist and the SPEF. The runs
+below are ``make gds-slice abstract-slice gds-top`` at commit ca4b69c.
+
+Clock tree
+----------
+
+The slice's timing model gives the earliest and latest register clock
+arrival (256 and 417 ps at SS), but the slice's port budgets count from the
+mean. The views therefore carry the mean register arrival of each corner
+beside the model (314.1 ps at SS from the ECO stage of commit 3e3cd1b), and
+the top's tree brings each slice pin's arrival plus that mean to the top's
+target. The first try read the insertion delay from the model with a pattern
+that expected a scalar; the routed slice's model has a table, so the delay
+came out as 0, the slices were clocked about 410 ps late and the top missed
+setup by 140 ps on the scan outputs of the south slices.
+
+With the built views the landing gate showed shift-mode hold at -65.8 ps on
+the register block: in test mode the register domain takes ``clk`` through
+its multiplexer, whose ``clk`` input hung on a leaf of the north tap, so its
+registers came about 140 ps after the core registers that feed them along
+the chains. A second hold repair in shift mode, read over the functional
+constraints, made functional setup 512 ps worse and was dropped. The
+multiplexer now takes ``clk`` from the input of its tap, ahead of the tap's
+own tree, and shift hold at the tree stage is within a few ps.
+
+Route and ECO
+-------------
+
+The top's last hold miss after the route (-26.6 ps at FF) was a scan input
+fed from one of the long runs that the flow keeps free of buffers, which
+repair may not touch. The top's ECO stage now puts a chain of delay buffers
+in front of such a pin, one for each 8 ps missed.
+
+============== ========== ========== ========== ========== ========= =========== =======
+Stage          Setup WNS  Setup TNS  Hold WNS   Hold TNS   Cells     Utilization DRC
+============== ========== ========== ========== ========== ========= =========== =======
+place          +105.7     0          +12.0      0          21,718    14.7%       --
+cts            +55.1      0          -4.0       -4.0       24,611    15.6%       --
+grt            +14.8      0          -27.1      -27.1      29,047    16.7%       --
+route          +20.1      0          -14.1      -14.1      29,047    16.7%       0
+eco            +19.6      0          +6.7       0          30,016    16.9%       0
+============== ========== ========== ========== ========== ========= =========== =======
+
+Global routing left 92 gcell edges over the adjusted capacity by one track
+each, all with free tracks. The landing gate of the ECO stage passes in both
+modes. The slice pins' figures rest on the slice's timing model, which holds
+no path inside the slice; flat timing below reads both netlists.
+
+GDS
+---
+
+The first stream of the top held the slice as an empty cell: the stream
+reader takes relative LEF and GDS paths from the DEF's folder, so it found
+neither the slice's abstract nor its layout and drew a stand-in with only a
+warning. The merge script now passes absolute paths and fails on any master
+that comes out empty and is not a black box; the top's GDS holds the four
+slices with their layout (303 MB).
+
+Flat timing
+-----------
+
+``make spef-slice spef-top check-flat-timing CHECK_STAGE=eco
+CHECK_TOP_SPEF=build/csir_top/eco.spef CHECK_SLICE_SPEF=build/csir_slice/eco.spef``
+reads the top's ECO netlist with the slice's ECO netlist in each of the four
+instances, the top's SPEF and the slice's SPEF on each instance, both trees
+propagated, one corner and mode a session. Port budgets at the top count
+from the mean arrival of the top's own registers (250.6 ps at SS). Every
+session passes:
+
+============ ============== ============= =====================
+Session      Setup WNS (ps) Hold WNS (ps) Endpoints
+============ ============== ============= =====================
+SS, func     +7.2           +20.0         245,746
+SS, shift    +1,272.1       +15.5         245,742
+FF, func     --             +4.4          245,741
+FF, shift    --             +4.4          245,737
+============ ============== ============= =====================
+
+The worst setup and hold endpoints lie inside the slices (Gram-Schmidt
+column registers) and match the slice's own timing; the top's worst is
++11.1 ps of setup and +6.6 ps of hold at FF. Across the slice edge, by port
+group (worst of the four slices, functional mode):
+
+================ ============== ==================
+Port group       Setup, SS (ps) Hold, FF (ps)
+================ ============== ==================
+hop inputs       +214.5         +59.0
+hop_release      +502.3         +51.8
+cfg, rst_n       +114.5         +72.5
+est outputs      +299.3         +39.7
+sts outputs      +239.5         +47.2
+est_credit       +266.3         +100.4
+scan             +79.8          +121.6
+================ ============== ==================
+
+These figures revised the slice's port budgets once (the plan, "Slice port
+budgets"): none had to move, and they are frozen.

@@ -1,0 +1,51 @@
+Whole sign-off of the slice
+===========================
+
+The first whole run of ``signoff run signoff/csir_slice.toml`` that came to
+its verdict was on the clean route of commit 3e3cd1b (run 16 of the run
+table), with four jobs on this machine. It took 66 minutes and ended::
+
+    SIGNOFF FAIL csir_slice (not signed off): 23 passed; failed: rtl, clocks,
+    electrical, record; open: mutants
+
+Its summary, with each failure's lines, is in ``signoff/csir_slice-3e3cd1b.txt``
+beside this record. Lock, placement, size, grid, structure, design,
+crossings, equivalence, LVS, bench, macros, power, coverage, parasitics,
+slack (36 items, setup +8.8 ps), corners, IR drop, routing, exceptions,
+constrained, SDC, gate-level simulation and DRC passed. The four failures and
+what followed:
+
+electrical
+    228 pins over the 0.32 ns slew limit at SS, up to 0.72 ns, nearly all
+    scan enable pins of the Gram-Schmidt clock gates, and six ports (such as
+    ``hop_valid`` and ``rst_n``) that met logic with no buffer. The scan
+    enable is held constant in both modes, and its tree had been repaired
+    only on placement estimates. Every port now gets a buffer after
+    placement, and slew and load are repaired once more on the global
+    routes, ports under case analysis included (commit cb6dc6a). A repair in
+    the ECO stage was tried and dropped: its buffers were legalized far from
+    their nets and cost 127 ps of setup.
+
+clocks
+    The registers on port paths must lie within 5% of the period of the mean
+    register arrival, at every corner. 60 of 368 did not: the hop input
+    registers were clocked at 417 ps against a mean of 301 ps at SS. The 368
+    registers on the free clock now have a tree of their own from the clock
+    port, brought to the mean by delay buffers (commit 46eee33). Our own
+    timing of the routed slice puts them at 351 to 358 ps against a mean of
+    357 ps.
+
+rtl
+    The comparison of the RTL as two front ends read it found 256 registers
+    of the reference transform whose next state differed: a write at chunk 2
+    or 3 of column 7 would address past the 64-entry file, which one front
+    end drops and the other wraps. That chunk never comes, but the write is
+    now held to the file (commit f12a2cc); the netlist is unchanged.
+
+record
+    ``runs/signoff.csv`` had no row for the slice. The runs that follow are
+    made with ``--record``.
+
+mutants (open, listed)
+    23 of 30 caught against the bar of 85%, as listed in ``signoff/pending``
+    with its survivors.
