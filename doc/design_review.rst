@@ -276,12 +276,23 @@ the reviews. They are listed because the design does not mend them yet.
        south half's edge instead of 1,277, global routing passes and the
        top routes with no violations (run table, runs 21, 28 and 29).
    * - The hop register files' pins stand on every third M4 track along 20 um
-       of edge, and the slice's detailed route leaves about 1,100 violations
+       of edge, and the slice's detailed route left about 1,100 violations
        there with room given on every other side.
      - high
-     - open; the M5 strap pair 3 um in front of the pin edge, or the files'
-       orientation, is the next thing to change. Shown by the slice's route
-       (run table, runs 10 and 11).
+     - mended. The cause was the file's view, whose M4 obstruction stops
+       0.1 um short of its pin edge beside its own M4 power rails, so the
+       router led pins into that gap. The layout reads a copy whose
+       obstruction covers the pins, as the memories' views do, and the slice
+       routes with no violation (run table, runs 15 and 16).
+   * - The slice's memory clock pins hang on the input of the nearest leaf
+       buffer (R11), and the wire to a memory's pin edge loads that net: the
+       routed slice has leaf buffer inputs at up to 499 ps of slew against the
+       0.32 ns limit, and a few data nets from hold buffers over it too.
+     - medium
+     - open; a buffer of its own beside the leaf for each memory pin took
+       those away in one run but left the scan enable's tree over the limit
+       in that route, so it is not in the flow yet. Shown by sign-off's
+       electrical check (slice sign-off record).
    * - Each Gram-Schmidt entry register has its own clock gate, and its 32
        bits run the height of the bit-sliced column file, so every gated
        clock net is about 100 um long and its leaf buffer reads up to 115 ps
