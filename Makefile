@@ -46,7 +46,7 @@ export SIGNOFF_SDC_DIR = /opt/signoff
 
 comma := ,
 
-.PHONY: all slice top images versions equiv-slice equiv-top clean-slice clean-top FORCE
+.PHONY: handoff all slice top images versions equiv-slice equiv-top clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -153,6 +153,19 @@ build/$(1)/$(1).gds: build/$(1)/$$($(1)_final).odb scripts/gds_merge.py $$($(1)_
 endef
 $(eval $(call gds_rules,csir_slice))
 $(eval $(call gds_rules,csir_top))
+
+# Hand-off views of the top for chip integration: abstract, one timing model
+# a corner, netlist and SPEF of its last stage, beside its GDS
+TOP_VIEWS = build/csir_top/views/csir_top.lef $(foreach corner,ss tt ff,build/csir_top/views/csir_top_$(corner).lib)
+$(TOP_VIEWS) &: build/csir_top/$(csir_top_final).odb flow/lib/abstract.tcl
+	@mkdir -p build/csir_top/logs
+	for corner in ss tt ff; do \
+	  BLOCK=csir_top BUILD_DIR=build/csir_top VIEW_FROM=$(csir_top_final) VIEW_CORNER=$$corner \
+	  BLOCK_LEFS="$(csir_top_block_lefs)" BLOCK_LIBS_SS="$(csir_top_block_libs_ss)" \
+	  BLOCK_LIBS_TT="$(SLICE_VIEW_DIR)/csir_slice_tt.lib" BLOCK_LIBS_FF="$(csir_top_block_libs_ff)" \
+	  $(PNR) $(PNR_LOG) build/csir_top/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	done
+handoff: gds-top $(TOP_VIEWS)
 
 # targets by level and stage
 synth-slice: build/csir_slice/synth/csir_slice.v

@@ -1,0 +1,107 @@
+Integration notes
+=================
+
+The CSI reconstructor is handed to chip integration as one hardened block,
+``csir_top``, with its four ``csir_slice`` instances inside. This note gives
+what the SoC needs to place it, clock it, feed it and read its views. The
+ports and registers are specified in the interface specification, and the
+design in the plan.
+
+Outline and layers
+------------------
+
+============================ ===============================================
+Item                         Value
+============================ ===============================================
+die                          338.688 x 653.400 um, origin at its lower left
+core                         the die less 0.27 um at the north and south edges
+signal layers                M1 to M7, with pins on M4 and M6
+supply layers                M8 and M9 only, with the supply pins on M9
+pins                         ingest, AXI4-Lite, clocks, resets and test on the
+                             north edge, egress on the south edge, each group
+                             centred on the spine column
+============================ ===============================================
+
+The SoC may route over the block on M8 and M9 only where its own supply mesh
+lines up with the block's straps (below). No signal may cross the block.
+
+Clocks
+------
+
+``clk`` runs at 952 ps. ``clk_reg`` is ``clk`` divided by two in the SoC's
+clock generator and rises with a rising edge of ``clk``. The two are timed
+as synchronous, so their edges at the block's pins must stay close: measured
+on the routed block (commit ca4b69c), ``clk_reg`` may reach its pin up to
+83 ps before or 66 ps after the ``clk`` edge that it rises with, at both
+corners. The SoC should hold it within 50 ps either way.
+
+The port budgets count from the mean clock arrival at the block's own
+registers, which the hand-off views give beside each timing model:
+
+====== ===========================
+Corner Mean register clock arrival
+====== ===========================
+SS     743.9 ps
+TT     558.5 ps
+FF     450.4 ps
+====== ===========================
+
+The SoC's clock tree should meet the block's ``clk`` pin early by that much
+against the registers on the other side of the ingest and egress streams.
+
+Resets and test
+---------------
+
+Both resets are asserted and released asynchronously at the pins and are
+synchronized inside, for assertion and release, on their own clocks. Their
+minimum lengths and what each does alone are in the interface
+specification. At power-up both must be asserted together.
+
+``scan_en``, ``test_mode``, ``scan_in[35:0]`` and ``scan_out[35:0]`` serve
+36 chains (eight in each slice, four in the spine), shifted at 200 MHz with
+2 ns on each side of every test port. In test mode the register domain runs
+on ``clk``, so ``clk_reg`` may stop.
+
+Power
+-----
+
+VDD and VSS come in at a regular bump array on the block's M9 straps. The
+straps run north to south, 1.6 um wide, 17.28 um apart for each rail, VSS at
+x = 4.32 um and VDD at x = 6.92 um plus multiples of 17.28 um. The bumps are
+16 um pads:
+
+==== ============================ ============================
+Rail x of the bump columns (um)   y of the bump rows (um)
+==== ============================ ============================
+VDD  24.20 + 51.84 k, k = 0 to 6  25 + 50 j, j = 0 to 12
+VSS  38.88 + 51.84 k, k = 0 to 5  50 + 50 j, j = 0 to 11
+==== ============================ ============================
+
+Each bump feeds its strap over the pad's length. The block's sign-off judges
+the static drop of the top grid at these points, against 2.0% of the supply
+(the slices' own grids take 1.0% more). ``scripts/bump_sources.py`` writes
+the feed points from the block's DEF.
+
+Hand-off views
+--------------
+
+``make handoff`` builds, from the routed block after its ECO stage:
+
+============================================== ==================================
+File                                           Contents
+============================================== ==================================
+``build/csir_top/csir_top.gds``                layout, the slices' layout inside;
+                                               the memories are black boxes that
+                                               the SoC's memory views fill
+``build/csir_top/views/csir_top.lef``          abstract
+``build/csir_top/views/csir_top_ss.lib``,      timing model at each corner, each
+``_tt.lib``, ``_ff.lib``                       written in a session of its own
+``build/csir_top/views/csir_top.v``            netlist (the slices as cells)
+``build/csir_top/views/csir_top.spef``         extracted parasitics of the top
+``build/csir_slice/views/``                    the slice's abstract, models,
+                                               netlist and SPEF
+``constraints/csir_top.func.sdc``,             constraints of each mode
+``constraints/csir_top.shift.sdc``
+============================================== ==================================
+
+The block is not signed off yet; the README lists what stands open.

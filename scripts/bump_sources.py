@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Feed points of the top's supplies at the bump array of the integration
+notes, as the [power] sources of the top's sign-off configuration.
+
+Each bump is a 16 um pad over one M9 strap of its rail and feeds that strap
+at three points, 6 um apart. VDD bumps stand on every third VDD strap from
+the second, in rows 50 um apart from y = 25 um; VSS bumps on every third VSS
+strap from the third, in rows from y = 50 um.
+"""
+
+import re
+import sys
+
+
+def straps(def_path):
+    found = {"VDD": set(), "VSS": set()}
+    net = None
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("SPECIALNETS"):
+                inside = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                net = match.group(1)
+            match = re.search(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) \d+ \) \( (?:\1|\*) \d+ \)", line)
+            if match and net in found:
+                found[net].add(int(match.group(1)) / 1000.0)
+    for name, xs in found.items():
+        if len(xs) < 6:
+            sys.exit(f"bump_sources: {len(xs)} M9 straps of {name} in {def_path}")
+    return {name: sorted(xs) for name, xs in found.items()}
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: bump_sources.py DEF DIE_HEIGHT_UM")
+    lines = straps(sys.argv[1])
+    height = float(sys.argv[2])
+    print("[power]")
+    for name, first, y0 in (("VDD", 1, 25.0), ("VSS", 2, 50.0)):
+        points = []
+        for x in lines[name][first::3]:
+            y = y0
+            while y + 8.0 <= height:
+                points.extend(f'["M9", {x:.2f}, {y + step:.1f}]' for step in (-6.0, 0.0, 6.0))
+                y += 50.0
+        print(f"sources.{name} = [" + ", ".join(points) + "]")
+
+
+if __name__ == "__main__":
+    main()
