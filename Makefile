@@ -203,7 +203,7 @@ gate-slice gate-top: gate-%:
 # pictures of the placed and routed layouts, drawn by OpenROAD from the DEF
 # without the power grid, which would hide the cells, then scaled down for
 # the documents
-IMAGES = doc/images/csir_slice_place.png doc/images/csir_top_place.png doc/images/csir_slice_eco.png
+IMAGES = doc/images/csir_slice_place.png doc/images/csir_top_place.png doc/images/csir_slice_eco.png doc/images/csir_top_eco.png
 images: $(IMAGES)
 
 define image_rule
