@@ -124,6 +124,29 @@ without the line that sources the procedure and supplies its own, which takes
 the register of the top nearest the mean arrival over the top's own
 registers, and names it in the report.
 
+Landing gate
+------------
+
+``make gate-slice`` and ``make gate-top`` (``flow/lib/gate.tcl``) hold a
+level's last stage, ``GATE_STAGE`` (``eco`` by default), to what the landing
+run must refuse. One session a mode reads the mode's constraints and fails
+on a query in them that matches nothing (``-quiet`` aside), on an endpoint
+that no path reaches, and on negative setup at SS or hold at FF, on extracted
+parasitics once the level is routed. The functional session also fails on a
+memory or block that is not fixed inside the core, illegal placement, a
+supply pin on no supply net, a signal net without wires, and any violation
+in the router's report. A miss whose key (such as ``csir_top_shift_hold``)
+stands in ``signoff/pending`` is reported as pending and does not fail. Input
+ports that nothing reads and the first stages of the reset synchronizers,
+which a max delay bounds, are listed by the timer as unconstrained but are
+reached by a path, so they pass.
+
+The gate was run once on the slice's ECO stage broken on purpose: a memory
+moved out of the core, one cell's supply pin and one net's wires taken off,
+a query of a missing port, output delays left out, a 500 ps clock and one
+line in the router's report. Every check but hold failed, and the setup miss
+was reported as pending once its key was listed.
+
 Seen to fail
 ------------
 
