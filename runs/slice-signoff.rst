@@ -49,3 +49,22 @@ record
 mutants (open, listed)
     23 of 30 caught against the bar of 85%, as listed in ``signoff/pending``
     with its survivors.
+
+Tried and dropped
+-----------------
+
+Two changes aimed at the slew left after the port buffers and the repair on
+global routes (24 pins over, by up to 48 ps, on a first build; eight on the
+build of commit ca4b69c, clock leaf inputs among them at up to 499 ps, which
+the memories' clock pins load):
+
+* each memory clock pin driven by a buffer of its own beside its leaf: the
+  leaf inputs came under the limit, but in that route the scan enable's
+  tree came out at up to 470 ps at 49 clock-gate pins, and the ECO stage
+  ended at -3.5 ps of setup;
+* the same with a fanout bound of 24 for the repairs: the ECO stage ended at
+  -98.1 ps, on a repair buffer (BUFx2) that the legal placement had left
+  driving 46.7 fF of wire.
+
+Both left the slice worse than the build of commit ca4b69c, which stands.
+The slew of the memory clock pins stays open in the review's findings.
