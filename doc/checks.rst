@@ -305,3 +305,42 @@ register is clocked about 380 ps after the station's (983 against 603 ps at
 SS), which takes most of the period from a path that crosses the spine. With
 wires, 18 of the top's output ports also miss setup, by up to 176.9 ps. The
 worst hold endpoints are the slices' ``hop_data`` boundary registers.
+
+Results on the routed levels
+----------------------------
+
+One run of each check on both levels after their ECO stage (commit ca4b69c,
+``CHECK_STAGE = eco``), flat timing with the SPEF of each level
+(``make spef-slice spef-top`` first):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - csir_slice
+     - csir_top
+   * - scan shift
+     - 8 chains of 3,451 or 3,452 flops, 8 passed
+     - 36 chains (32 through the slices, four of 2,032 flops), 36 passed
+   * - reset, four states
+     - 3 runs, no control output unknown (RTL)
+     -
+   * - utilization
+     - 69.2%
+     - 16.9%
+   * - SLVT share
+     - 11.6% of 147,235 cells
+     - 5.9% of 30,029, flat 11.3% of 618,969
+   * - worst clock slew at FF, tree (not judged)
+     - 426 ps, at a leaf buffer input that memory clock pins load
+     - 74 ps
+   * - flat setup at SS, ``func`` / ``shift``
+     - +7.2 ps / +1,272.1 ps (worst inside the slices)
+     -
+   * - flat hold at SS and FF, both modes
+     - at least +4.4 ps
+     -
+
+The clock slews are estimated from placement. The flat figures by session
+and by slice port group are in the run record of the top on the built slice.
