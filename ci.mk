@@ -12,10 +12,10 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # (ci-equiv-slice) gives no answer within an hour, so it is left out and
 # listed as open; sign-off's own equivalence check of the slice passes.
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
-  ci-place-slice ci-early-slice ci-floorplan-slice \
+  ci-place-slice ci-early-slice ci-floorplan-slice ci-mutants-slice \
   ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
-  ci-place-top ci-floorplan-top ci-cts-top ci-grt-top ci-route-top ci-eco-top \
-  ci-gate-top ci-equiv-top
+  ci-place-top ci-mutants-top ci-floorplan-top ci-cts-top ci-grt-top \
+  ci-route-top ci-eco-top ci-gate-top ci-equiv-top
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
@@ -57,6 +57,14 @@ ci-function-top:
 
 ci-function-slice:
 	signoff run signoff/csir_slice.toml --only lock,design,bench
+
+# mutants of each level's synthesized netlist against the sign-off bench; a
+# score that signoff/pending lists ends the check open, which passes here
+ci-mutants-slice: ci-place-slice
+	signoff run signoff/csir_slice.toml --only mutants
+
+ci-mutants-top: ci-place-top
+	signoff run signoff/csir_top.toml --only mutants
 
 # layout at full size, as far as each level goes today
 ci-place-slice: place-slice
