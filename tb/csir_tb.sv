@@ -1647,6 +1647,7 @@ module csir_tb;
   // A model case checked record by record
   task automatic run_case(string name);
     logic [31:0] value;
+    int gap;
     load_case(name);
     bring_up();
     void'(push_item(0, stim_count));
@@ -1657,6 +1658,14 @@ module csir_tb;
       sink_hold = 1;
       repeat (18000) @(posedge clk);
       sink_hold = 0;
+
+      // Every slice has finished its first hop here and its second one waits
+      // for the held record, so GS_GAP_MAX holds the first hops' gaps alone.
+      // They replace no column, so each gap must be within 40 cycles.
+      wait_hop_count(4);
+      check_reg(DEGENERATE_ADDR, 0, "DEGENERATE_COUNT after the first extreme hops");
+      check_gs_gap(gap);
+      if (gap > 40) fail($sformatf("GS_GAP_MAX reads %0d after hops that replaced no column, expected at most 40", gap));
     end
     if (name == "tracking") begin
       // A slice samples its configuration as a hop starts, so words written
