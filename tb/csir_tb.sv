@@ -1659,9 +1659,9 @@ module csir_tb;
       repeat (18000) @(posedge clk);
       sink_hold = 0;
 
-      // Every slice has finished its first hop here and its second one waits
-      // for the held record, so GS_GAP_MAX holds the first hops' gaps alone.
-      // They replace no column, so each gap must be within 40 cycles.
+      // Every slice has finished its first hop here, and its second one has
+      // waited for the held record, so GS_GAP_MAX holds the first hops' gaps
+      // alone. They replace no column, so each gap must be within 40 cycles.
       wait_hop_count(4);
       check_reg(DEGENERATE_ADDR, 0, "DEGENERATE_COUNT after the first extreme hops");
       check_gs_gap(gap);
