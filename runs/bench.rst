@@ -183,3 +183,144 @@ Two rows stand in ``signoff/pending``: the Gram-Schmidt gap as
 ``csir_top:goals:bench_gs_gap_cycles`` (255 against 40) and the slice's
 mutants as ``csir_slice:mutants:all`` (23 of 30 against 26). Gate-level
 simulation was not run here.
+
+The slice's survivors again
+---------------------------
+
+We went through the slice's seven survivors and its two control survivors
+once more, asking of each whether any input at the top's ports lets the
+bench see it. One could be seen: the Gram-Schmidt gap counter. With
+``last_scale_write`` stuck at 1 in the logic of ``gap_counting``, the count
+runs from reset, so the first column of a slice's first hop after a reset
+reports the cycles since the reset, saturated at 255. The bench only asked
+``GS_GAP_MAX`` to hold a gap at all, and the workload's first hops replace a
+column and give 113 to 255 anyway. The extremes run's first hops replace no
+column, and the plan gives such a hop a gap of 37 cycles at four lanes. That
+run now waits, after its sink stop, until ``HOP_COUNT`` reads 4. Every
+slice's second hop has waited for the held record, so its Gram-Schmidt
+phase is still far off, and the run then requires
+``DEGENERATE_COUNT`` = 0 and a ``GS_GAP_MAX`` of 1 to 40. It reads 37. The
+mutant, made by hand in a scratch copy of ``csir_gram_schmidt``, fails the
+run:
+
+.. code-block:: text
+
+   [24564000] ERROR: GS_GAP_MAX reads 255 after hops that replaced no column, expected at most 40
+   BENCH FAIL: 1 errors
+
+The check costs a few register reads. The other eight stay, each for the
+reason in the table. Where a reason rests on a bound or on what the runs
+show (11, 12 and 27), we measured in a scratch copy with probes added to
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no input shows it
+   * - 1
+     - ``csir_gram_schmidt.v:599``, reset value of ``preload_on[0]`` set
+     - Lane 0's preload then carries the rounding half during reset and one
+       cycle after it. The lane registers a preload beside each command, and
+       reset clears the command's valid stages, so the value stays in stages
+       whose valid bit is low. The lane clock stops after reset, and the
+       first command brings its own preload into the stage in the same edge
+       as its valid bit.
+   * - 4
+     - ``csir_mac_lane.v:97``, lane 1's ``mul_shift[0]`` stuck at 0
+     - Every engine drives the product shift at 0, so the register holds 0
+       from the second edge of reset on.
+   * - 11
+     - ``csir_hop_writer.v:161``, bit 1 of ``pending_sum - 1`` stuck at 0
+     - It acts only when ``pending_sum`` is 3. ``pending`` becomes 1 only
+       after a cycle in which a discard and a release meet, and stays 1 only
+       while exactly one of them arrives in every following cycle. Ingest
+       ends a dropped hop at most every second cycle, and releases come once
+       a hop, thousands of cycles apart, so the sum never reaches 3. At the
+       slice's own ports a discard in every cycle would need a hop started in
+       every cycle, which two ping-pong credits do not allow. The probe saw a
+       sum of 2 or more only before the first reset of the run that starts
+       from a random state.
+   * - 12
+     - ``csir_clock_gate.v:9``, clock inverted at the gate of column 3,
+       bin 2 of the Gram-Schmidt column file
+     - The entry then loads at the falling edge the value it would load at
+       the next rising one, which shows only through a read of that entry
+       registered at the edge of its write. Across the nine runs the probe
+       found no such read of bins 1 to 31. The only ones are of bin 0,
+       through the bin port while the engine is idle and the subspace engine
+       writes *W*, and the reference transform takes nothing from the port
+       then. This rests on the runs and is not proved for every input.
+   * - 15
+     - ``csir_mem_est.v:15``, chip enable of estimates part 0 stuck at 1
+     - It adds a read in every cycle with no access, so the part's read data
+       shows the addressed row where the model otherwise leaves it
+       undefined. The egress reader and the covariance engine take the
+       registered read data exactly three cycles after their own request,
+       and ``est_data`` loads only with a valid beat.
+   * - 19
+     - ``csir_gram_schmidt.v:114``, bit 14 stuck at 1 at the input of the
+       update's compare with 32,767
+     - Equivalent. Setting bit 14 of a 25-bit value cannot carry it across
+       32,767, because the result is decided by bits 15 to 24 alone. All
+       2\ :sup:`25` inputs were compared.
+   * - 27
+     - ``csir_subspace.v:126``, positive saturation 16'h7fff becomes
+       16'h7bff
+     - *W* is the accumulator over 2\ :sup:`20`. With 16-bit parts of
+       *R* + *delta* *I* (the loaded diagonal saturates as well) and a basis
+       column of unit norm (the DFT start columns hold 5,793,
+       which is 2\ :sup:`15` over the square root of 32), Cauchy-Schwarz
+       bounds each part of *W* by the square root of 32 times 46,341 times
+       32,768 over 2\ :sup:`20`, about 8,200, a quarter of 32,767. The probe
+       saw at most 1,565, in the extremes run.
+   * - 104 (control)
+     - ``csir_slice.v:952``, ``beat_valid`` inverted as the load enable of
+       ``est_user`` and ``est_index``
+     - The two outputs then change only while ``est_valid`` is low. At each
+       valid beat they hold the record's own user and index, which the
+       egress reader takes at the record's start, at least three cycles
+       before its first beat, and the pair merge queues them only with a
+       valid beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before (commit 7372a9d)
+     - after (commit 3317c83)
+   * - mutants caught, slice (all, control)
+     - 23 of 30, 18 of 20
+     - 23 of 30, 19 of 20
+   * - Verilator time of the bench check, top / slice
+     - 32.1 s / 35.5 s
+     - 32.4 s / 64 s
+   * - the nine runs alone, top / slice
+     - not recorded
+     - 8.3 s / 7.9 s
+
+The figures come from these runs on commit 5ccf3ac, repeated with the same
+results on 3317c83, whose bench differs in a comment, as ``mut_2`` and
+``top_bench_2``:
+
+.. code-block:: text
+
+   signoff run signoff/csir_slice.toml --only bench,mutants -j 2 --out build/so/mut_1
+   signoff run signoff/csir_top.toml --only lock,design,bench -j 2 --out build/so/top_bench_1
+
+The slice's check ends in ``SIGNOFF PARTIAL`` with the mutants open:
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 64 s
+   OPEN  mutants      6 of 7 items passed, 550 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+
+The slice still misses the bar of 26 of 30 by three, and
+``csir_slice:mutants:all`` stays in ``signoff/pending`` with the reasons
+above. The bench check's time includes its build, and the slice's build
+ran with two jobs on a machine shared with another sign-off run, so the
+runs' own time is given too. Coverage, gate-level simulation and the top's
+mutants were not run again.
