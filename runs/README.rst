@@ -42,6 +42,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 31  csir_slice   ECO on the route (ca4b69c)     +7.4     0         +4.4     --        0       147,017    `slice-signoff.rst`_
 32  csir_top     route, slice views (ca4b69c)   +20.1    0         -14.1    92 e      0       29,047     `assembly.rst`_
 33  csir_top     ECO on the route (ca4b69c)     +19.6    0         +6.7     --        0       30,016     `assembly.rst`_
+34  csir_slice   whole sign-off (ca4b69c)       +24.7    0         +4.5     --        0       --         `slice-signoff.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

@@ -50,6 +50,35 @@ mutants (open, listed)
     23 of 30 caught against the bar of 85%, as listed in ``signoff/pending``
     with its survivors.
 
+The second whole run
+--------------------
+
+``signoff run signoff/csir_slice.toml -j 4 --record`` on the slice of commit
+ca4b69c (runs 30 and 31) took 62 minutes and ended::
+
+    SIGNOFF FAIL csir_slice (not signed off): 24 passed; failed: clocks,
+    electrical; open: mutants
+
+Its summary is in ``signoff/csir_slice-ca4b69c.txt`` beside this record, and
+its figures in ``runs/signoff.csv``. The rtl check, the port skew and the
+port buffers now pass, and so do slack (setup +24.7 ps, hold +4.5 ps, 36
+items), LVS, DRC, IR drop (0.58% against 1.0%), power (121.3 mW at TT, 74.8
+of it the memories' stated power), routing, gate-level simulation and
+coverage. What fails:
+
+======================= ================================================== =========================
+Item                    Figure                                             Cause
+======================= ================================================== =========================
+clocks, slew at TT      65.1 ps against 60 at 7 of 27,611 clock pins,      Gram-Schmidt gated nets
+                        both modes                                         of about 100 um
+electrical, slew        27 pins over 0.32 ns at SS (worst 0.497 ns), 5 at  memory clock pins on leaf
+                        TT, 1 at FF, both modes                            inputs; hold buffers
+mutants (open)          23 of 30 caught against 26                         listed with reasons
+======================= ================================================== =========================
+
+Each stands in ``signoff/pending`` with its figure. The port registers lie
+within 12.1 ps of the mean arrival (``port_skew_ns``), against 47.6.
+
 Tried and dropped
 -----------------
 
