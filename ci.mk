@@ -7,15 +7,14 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # level's layout with its checks as soon as their input exists. The slice
 # runs through detailed routing and the ECO stage, then its landing gate, and
 # its views from the ECO stage go to the top, which runs through detailed
-# routing, its ECO stage and its own landing gate. The top's early check
-# waits for the top's sign-off configuration to name the slice's views. The slice's equivalence
+# routing, its ECO stage and its own landing gate. The slice's equivalence
 # (ci-equiv-slice) gives no answer within an hour, so it is left out and
 # listed as open; sign-off's own equivalence check of the slice passes.
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice ci-mutants-slice \
   ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
-  ci-place-top ci-mutants-top ci-floorplan-top ci-cts-top ci-grt-top \
-  ci-route-top ci-eco-top ci-gate-top ci-equiv-top
+  ci-place-top ci-early-top ci-mutants-top ci-floorplan-top ci-cts-top \
+  ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 

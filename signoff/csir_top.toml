@@ -20,13 +20,12 @@ sdc = ["constraints/csir_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/csir_top.shift.sdc"]
 
-# In functional mode the test ports carry nothing and are timed against the
-# whole period.
+# In functional mode the test ports carry nothing and get 100 ps outside.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "test_mode"
