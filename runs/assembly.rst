@@ -102,3 +102,29 @@ scan             +79.8          +121.6
 
 These figures revised the slice's port budgets once (the plan, "Slice port
 budgets"): none had to move, and they are frozen.
+
+Scan port budgets
+-----------------
+
+The top's early sign-off check, run once its configuration named the slice's
+views, failed its constraint check: the scan ports had 0 ps outside in
+functional mode, and a timed port needs a budget above zero. They now have
+100 ps (commit 3af35ff). The top was laid out again with it:
+
+============== ========== ========== ========== ========== ========= =======
+Stage          Setup WNS  Setup TNS  Hold WNS   Hold TNS   Cells     DRC
+============== ========== ========== ========== ========== ========= =======
+place          -104.0     -375.0     +13.9      0          21,681    --
+cts            +38.9      0          -13.4      -13.4      24,508    --
+grt            -8.1       -8.1       -37.9      -37.9      29,360    --
+route          +16.2      0          -25.1      -25.1      29,360    0
+eco            +15.4      0          +7.3       0          30,143    0
+============== ========== ========== ========== ========== ========= =======
+
+The placement figure is before the tree, with ideal clocks, where the scan
+outputs of the south slices reach the north edge through the whole die.
+Global routing left 140 gcell edges over by 143 tracks, all with free
+tracks. The early check and the landing gate pass. Flat timing on this top
+reads the same: setup +7.2 ps (the top's own +15.3 ps), hold +4.4 ps at FF,
+every slice port group at least +82.4 ps of setup and +39.8 ps of hold.
+
