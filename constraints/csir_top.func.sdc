@@ -54,11 +54,11 @@ set_output_delay {*}$register -min 0 [get_ports {s_axil_awready s_axil_wready s_
 
 # test (clk)
 # The scan ports carry nothing in this mode, but the scan flops still check
-# their scan inputs, so the ports get 100 ps outside and the rest of the
+# their scan inputs, so the ports get 10 ps outside and the rest of the
 # period inside. The slices' chains end across the die from these pins.
-set_input_delay {*}$core -max 100 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max 10 [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -max 10 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # resets

@@ -20,12 +20,12 @@ sdc = ["constraints/csir_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/csir_top.shift.sdc"]
 
-# In functional mode the test ports carry nothing and get 100 ps outside.
+# In functional mode the test ports carry nothing and get 10 ps outside.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "test_mode"
