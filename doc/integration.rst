@@ -31,8 +31,8 @@ Clocks
 ``clk`` runs at 952 ps. ``clk_reg`` is ``clk`` divided by two in the SoC's
 clock generator and rises with a rising edge of ``clk``. The two are timed
 as synchronous, so their edges at the block's pins must stay close: measured
-on the routed block (commit 3af35ff), ``clk_reg`` may reach its pin up to
-80 ps before or 52 ps after the ``clk`` edge that it rises with, at both
+on the routed block (commit fadba09), ``clk_reg`` may reach its pin up to
+56 ps before or 67 ps after the ``clk`` edge that it rises with, at both
 corners. The SoC should hold it within 40 ps either way.
 
 The port budgets count from the mean clock arrival at the block's own
@@ -41,9 +41,9 @@ registers, which the hand-off views give beside each timing model:
 ====== ===========================
 Corner Mean register clock arrival
 ====== ===========================
-SS     707.5 ps
-TT     532.0 ps
-FF     429.6 ps
+SS     705.1 ps
+TT     530.1 ps
+FF     428.0 ps
 ====== ===========================
 
 The SoC's clock tree should meet the block's ``clk`` pin early by that much

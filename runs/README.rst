@@ -43,8 +43,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 32  csir_top     route, slice views (ca4b69c)   +20.1    0         -14.1    92 e      0       29,047     `assembly.rst`_
 33  csir_top     ECO on the route (ca4b69c)     +19.6    0         +6.7     --        0       30,016     `assembly.rst`_
 34  csir_slice   whole sign-off (ca4b69c)       +24.7    0         +4.5     --        0       --         `slice-signoff.rst`_
-35  csir_top     route, scan budgets (3af35ff)  +16.2    0         -25.1    140 e     0       29,360     `assembly.rst`_
-36  csir_top     ECO on the route (3af35ff)     +15.4    0         +7.3     --        0       30,143     `assembly.rst`_
+35  csir_top     route, scan budgets (fadba09)  +12.7    0         +6.3     --        0       31,441     `assembly.rst`_
+36  csir_top     ECO on the route (fadba09)     +12.2    0         +6.7     --        0       31,930     `assembly.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

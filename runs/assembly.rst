@@ -108,23 +108,34 @@ Scan port budgets
 
 The top's early sign-off check, run once its configuration named the slice's
 views, failed its constraint check: the scan ports had 0 ps outside in
-functional mode, and a timed port needs a budget above zero. They now have
-100 ps (commit 3af35ff). The top was laid out again with it:
+functional mode, and a timed port needs a budget above zero. They got 100 ps
+first (commit 3af35ff), then 10 ps (commit fadba09), which is enough. The top
+was laid out again with each; the last:
 
 ============== ========== ========== ========== ========== ========= =======
 Stage          Setup WNS  Setup TNS  Hold WNS   Hold TNS   Cells     DRC
 ============== ========== ========== ========== ========== ========= =======
-place          -104.0     -375.0     +13.9      0          21,681    --
-cts            +38.9      0          -13.4      -13.4      24,508    --
-grt            -8.1       -8.1       -37.9      -37.9      29,360    --
-route          +16.2      0          -25.1      -25.1      29,360    0
-eco            +15.4      0          +7.3       0          30,143    0
+place          -138.2     -678.8     +12.4      0          21,682    --
+cts            +35.0      0          +9.3       0          24,587    --
+grt            +13.4      0          +2.7       0          31,441    --
+route          +12.7      0          +6.3       0          31,441    0
+eco            +12.2      0          +6.7       0          31,930    0
 ============== ========== ========== ========== ========== ========= =======
 
-The placement figure is before the tree, with ideal clocks, where the scan
-outputs of the south slices reach the north edge through the whole die.
-Global routing left 140 gcell edges over by 143 tracks, all with free
-tracks. The early check and the landing gate pass. Flat timing on this top
-reads the same: setup +7.2 ps (the top's own +15.3 ps), hold +4.4 ps at FF,
-every slice port group at least +82.4 ps of setup and +39.8 ps of hold.
+The placement figure is before the tree, with ideal clocks and mean wire
+values, on the configuration runs from the north strip to the channel
+(``u_delay_cfg_north`` to ``u_delay_cfg_channel``), which the flow keeps
+free of buffers so that they take M7 over a north slice; after the tree
+they hold. The 5% bound on placed timing that the trial netlist met is
+therefore missed at placement on these runs alone. The early check and the
+landing gate pass.
 
+Flat timing on this top no longer passes everywhere: setup -3.4 ps at SS in
+func on two ingest registers fed from the ``s_axis_srs_`` inputs, and hold
+-2.2 ps at SS in shift at ``u_regs.write_ready``; FF hold is +4.4 ps in
+func and +4.0 ps in shift, and every slice port group keeps at least
++23.3 ps of setup and +42.9 ps of hold. The flat script counts the port
+budgets from the top register nearest the mean arrival of the top's own
+registers, 419.6 ps at SS, while the top's views give a mean of 705.1 ps;
+the top's own timing against the slice's model passes. The difference is
+not explained yet, and the misses stand in ``signoff/pending``.
