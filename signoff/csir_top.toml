@@ -1,6 +1,11 @@
 include = "signoff/csir_top.limits.toml"
 design = "designs/csir_top.json"
 
+# clk_reg is clk divided by two in the SoC's clock generator, rising with a
+# rising edge of clk, so the two have a fixed phase and their paths are timed
+# as synchronous (integration notes, "Clocks").
+related_clocks = [["clk", "clk_reg"]]
+
 [[macro]]
 name = "fakeram_256x128"
 
@@ -97,3 +102,18 @@ reason = "every response is OKAY, as the interface specification states"
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "the registers are whole 32-bit words at word addresses, so the byte offset selects nothing"
+
+
+# Each reset enters a synchronizer of its own on its clock. In test mode both
+# synchronized resets are held inactive.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asynchronous at the pin, synchronized on clk for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["func"]
+reason = "register reset, asynchronous at the pin, synchronized on clk_reg and on clk for assertion and release"
