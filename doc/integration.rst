@@ -73,8 +73,8 @@ x = 4.32 um and VDD at x = 6.92 um plus multiples of 17.28 um. The bumps are
 ==== ============================ ============================
 Rail x of the bump columns (um)   y of the bump rows (um)
 ==== ============================ ============================
-VDD  24.20 + 51.84 k, k = 0 to 6  25 + 50 j, j = 0 to 12
-VSS  38.88 + 51.84 k, k = 0 to 5  50 + 50 j, j = 0 to 11
+VDD  24.20 + 34.56 k, k = 0 to 9  25 + 50 j, j = 0 to 12
+VSS  4.32 + 34.56 k, k = 0 to 9   50 + 50 j, j = 0 to 11
 ==== ============================ ============================
 
 Each bump feeds its strap over the pad's length. The block's sign-off judges

@@ -3,9 +3,9 @@
 notes, as the [power] sources of the top's sign-off configuration.
 
 Each bump is a 16 um pad over one M9 strap of its rail and feeds that strap
-at three points, 6 um apart. VDD bumps stand on every third VDD strap from
-the second, in rows 50 um apart from y = 25 um; VSS bumps on every third VSS
-strap from the third, in rows from y = 50 um.
+at three points, 6 um apart. VDD bumps stand on every second VDD strap from
+the second, in rows 50 um apart from y = 25 um; VSS bumps on every second VSS
+strap from the first, in rows from y = 50 um.
 """
 
 import re
@@ -43,9 +43,9 @@ def main():
     lines = straps(sys.argv[1])
     height = float(sys.argv[2])
     print("[power]")
-    for name, first, y0 in (("VDD", 1, 25.0), ("VSS", 2, 50.0)):
+    for name, first, y0 in (("VDD", 1, 25.0), ("VSS", 0, 50.0)):
         points = []
-        for x in lines[name][first::3]:
+        for x in lines[name][first::2]:
             y = y0
             while y + 8.0 <= height:
                 points.extend(f'["M9", {x:.2f}, {y + step:.1f}]' for step in (-6.0, 0.0, 6.0))

@@ -6,18 +6,32 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold misses that repair leaves, such as a scan input fed from a long run
 # that repair may not touch, get a chain of delay buffers in front of the
-# pin, one for each 8 ps missed (a BUFx2 gives about 10 ps at FF).
-with_output_to_variable text {
-  report_checks -path_delay min -corner ff -format end -group_path_count 100 -unique_paths_to_endpoint
-}
-foreach line [split $text \n] {
-  if {![regexp {^(\S+) .* (-[0-9.]+) \(VIOLATED\)$} [string trim $line] -> pin slack]} continue
-  set count [expr {int(ceil(-$slack / 8.0))}]
-  set net [get_nets -of_objects [get_pins $pin]]
-  unset_dont_touch $net
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name hold_eco -net_name hold_eco
+# pin, one for each 8 ps short of the hold margin (a BUFx2 gives about 10 ps
+# at FF).
+proc delay_hold_misses {corner} {
+  with_output_to_variable text {
+    report_checks -path_delay min -corner $corner -format end -group_path_count 100 -unique_paths_to_endpoint
   }
-  set_dont_touch $net
-  puts "eco: $count delay buffers in front of $pin ($slack ps)"
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+) .* (-?[0-9.]+) \((VIOLATED|MET)\)$} [string trim $line] -> pin slack]} continue
+    if {$slack >= $::hold_margin} continue
+    set count [expr {int(ceil(($::hold_margin - $slack) / 8.0))}]
+    set net [get_nets -of_objects [get_pins $pin]]
+    unset_dont_touch $net
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name hold_eco -net_name hold_eco
+    }
+    set_dont_touch $net
+    puts "eco: $count delay buffers in front of $pin ($slack ps at $corner)"
+  }
 }
+delay_hold_misses ff
+
+# Shift mode clocks the register domain through its test multiplexer, so its
+# inputs from the AXI4-Lite ports came 2.2 ps short of hold there at SS in
+# sign-off, which the functional repair does not see. Its constraints are read over the
+# functional ones for this step alone.
+read_constraints shift
+delay_hold_misses ss
+delay_hold_misses ff
+read_constraints func
