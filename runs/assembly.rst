@@ -134,7 +134,12 @@ Flat timing on this top no longer passes everywhere: setup -3.4 ps at SS in
 func on two ingest registers fed from the ``s_axis_srs_`` inputs, and hold
 -2.2 ps at SS in shift at ``u_regs.write_ready``; FF hold is +4.4 ps in
 func and +4.0 ps in shift, and every slice port group keeps at least
-+23.3 ps of setup and +42.9 ps of hold. The flat script counts the port
++23.3 ps of setup and +42.9 ps of hold. The top's sign-off found the same
+shift-mode hold miss (s_axil_awvalid to ``write_ready``, -2.2 ps at SS), so
+the top's ECO stage now also reads the shift constraints and puts delay
+buffers where hold at SS or FF is under the 5 ps margin; one buffer went in
+front of ``write_ready`` (commit 84e35a4), and flat shift hold at SS is now
++2.0 ps. The setup miss stays. The flat script counts the port
 budgets from the top register nearest the mean arrival of the top's own
 registers, 419.6 ps at SS, while the top's views give a mean of 705.1 ps;
 the top's own timing against the slice's model passes. The difference is
