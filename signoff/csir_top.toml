@@ -84,6 +84,33 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
 
+# Every AXI4-Lite response is OKAY, and the registers are whole 32-bit words,
+# so the response ports are constant and the two lowest address bits select
+# nothing.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every response is OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are whole 32-bit words at word addresses, so the byte offset selects nothing"
+
+# Each reset enters a synchronizer of its own on its clock. In test mode both
+# synchronized resets are held inactive.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asynchronous at the pin, synchronized on clk for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["func"]
+reason = "register reset, asynchronous at the pin, synchronized on clk_reg and on clk for assertion and release"
+
 # Supplies fed at the bump array of the integration notes. The two lines
 # below are written by scripts/bump_sources.py build/csir_top/eco.def 653.4.
 [power]
