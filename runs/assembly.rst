@@ -144,3 +144,30 @@ budgets from the top register nearest the mean arrival of the top's own
 registers, 419.6 ps at SS, while the top's views give a mean of 705.1 ps;
 the top's own timing against the slice's model passes. The difference is
 not explained yet, and the misses stand in ``signoff/pending``.
+
+Whole sign-off of the top
+-------------------------
+
+``signoff run signoff/csir_top.toml -j 4 --record`` ran on the top of commit
+dcd8cb7 (its layout is that of commit 84e35a4) with the slice's views and
+GDS of commit ca4b69c. Three earlier starts were stopped as soon as a check
+showed a fault of the configuration or the layout, each mended before the
+next: the two synchronous clocks and the reset synchronizers were not
+declared (crossings), the constant AXI4-Lite responses and unread byte
+offset were not allowed (structure), a shift-mode hold miss of 2.2 ps at SS
+(slack), and 2.36% of drop on VSS with bumps on every third strap (IR). In
+the last run every check but electrical passed that reported: lock,
+placement, size, structure, design, equivalence, grid, rtl, parasitics,
+bench, slack (36 items), corners, crossings, constrained, clocks,
+exceptions, SDC, macros, coverage, routing, power, LVS, gate-level
+simulation, IR drop (1.72% at the bump array) and mutants (7 of 7). Its
+summary is in ``signoff/csir_top-dcd8cb7.txt`` beside this record.
+
+electrical fails on slew: 164 pins over 0.32 ns at SS (66 at FF), worst
+0.623 ns at the channel ends of the configuration runs that leave the north
+strip unbuffered to cross a north slice on M7, the rest on the scan
+enable's tree; and one port, ``s_axil_araddr[5]``, meets logic with no
+buffer. A repair of the long runs in the ECO stage put its buffers far from
+the wires and cost 136 ps of setup, so it was dropped. Both stand in
+``signoff/pending``. DRC had not reported after 55 minutes when this record was written, so the run has no verdict here and wrote no figures to ``runs/signoff.csv``.
+
