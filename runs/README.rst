@@ -45,7 +45,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 34  csir_slice   whole sign-off (ca4b69c)       +24.7    0         +4.5     --        0       --         `slice-signoff.rst`_
 35  csir_top     route, scan budgets (fadba09)  +12.7    0         +6.3     --        0       31,441     `assembly.rst`_
 36  csir_top     ECO on the route (fadba09)     +12.2    0         +6.7     --        0       31,930     `assembly.rst`_
-37  csir_top     whole sign-off (dcd8cb7)       --       --        --       --        0       --         `assembly.rst`_
+37  csir_top     whole sign-off (dcd8cb7)       +29.4    0         +2.8     --        0       --         `assembly.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

@@ -169,5 +169,13 @@ strip unbuffered to cross a north slice on M7, the rest on the scan
 enable's tree; and one port, ``s_axil_araddr[5]``, meets logic with no
 buffer. A repair of the long runs in the ECO stage put its buffers far from
 the wires and cost 136 ps of setup, so it was dropped. Both stand in
-``signoff/pending``. DRC had not reported after 55 minutes when this record was written, so the run has no verdict here and wrote no figures to ``runs/signoff.csv``.
+``signoff/pending``. DRC passed after 58 minutes, and the run ended::
+
+    SIGNOFF FAIL csir_top (not signed off): 26 passed; failed: electrical,
+    levels; open: goals
+
+levels fails because the slice's own run says FAIL, and goals stays open on
+the Gram-Schmidt gap (255 against 40). Setup slack is +29.4 ps and hold
++2.8 ps against the slice's model; power is 492.7 mW at TT with the four
+slices. The figures are in ``runs/signoff.csv``.
 
