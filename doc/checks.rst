@@ -122,7 +122,9 @@ registers too, which are clocked some 370 ps later, and move every port
 budget by that much. The script therefore reads the mode's constraints
 without the line that sources the procedure and supplies its own, which takes
 the register of the top nearest the mean arrival over the top's own
-registers, and names it in the report.
+registers, and names it in the report. The SPEFs are read before the
+constraints, because the wires move the arrivals by about 300 ps at SS and
+a register chosen on arrivals without them lies off the mean.
 
 Landing gate
 ------------

@@ -36,7 +36,9 @@ on the routed block (commit fadba09), ``clk_reg`` may reach its pin up to
 corners. The SoC should hold it within 40 ps either way.
 
 The port budgets count from the mean clock arrival at the block's own
-registers, which the hand-off views give beside each timing model:
+registers, midway between their early and late arrival. The hand-off views
+give the late arrival beside each timing model, about 40 ps above that mean
+at SS (flat timing at SS puts the mean at 667.4 ps):
 
 ====== ===========================
 Corner Mean register clock arrival

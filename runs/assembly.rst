@@ -139,11 +139,32 @@ shift-mode hold miss (s_axil_awvalid to ``write_ready``, -2.2 ps at SS), so
 the top's ECO stage now also reads the shift constraints and puts delay
 buffers where hold at SS or FF is under the 5 ps margin; one buffer went in
 front of ``write_ready`` (commit 84e35a4), and flat shift hold at SS is now
-+2.0 ps. The setup miss stays. The flat script counts the port
-budgets from the top register nearest the mean arrival of the top's own
-registers, 419.6 ps at SS, while the top's views give a mean of 705.1 ps;
-the top's own timing against the slice's model passes. The difference is
-not explained yet, and the misses stand in ``signoff/pending``.
++2.0 ps. The setup miss stayed at first, while the flat script took its
+port reference from the top register nearest the mean arrival of the top's
+own registers, 419.6 ps at SS, and the top's views gave a mean of 705.1 ps.
+
+The cause was the order of the flat script: it read the constraints, and so
+chose the reference register, before the SPEFs, on arrivals without wire
+delay. With the parasitics read first, the mean arrival of the top's 8,138
+registers is 667.4 ps at SS (midway between early and late, as the sign-off
+procedure takes it; the views give the late arrival, 705.1 ps, and our own
+timing of the top's ECO stage gives 662.8 ps midway). The reference register
+chosen without wires sat 33 ps later than the mean once the wires were read,
+which took that much from the input ports' budgets. Rerun on the same
+layouts (slice ca4b69c, top 84e35a4), ``make check-flat-timing
+CHECK_STAGE=eco`` with both SPEFs passes all six checks:
+
+======= ====== ============== ============== ==============
+Session Mean   Setup          Hold           Was
+======= ====== ============== ============== ==============
+SS func 667.4  +7.2 (slices)  +20.0          -3.4 / +20.0
+SS shft 671.5  +1,079.2       +6.7           -- / +2.0
+FF func 405.1  --             +4.4           -- / +4.4
+FF shft 409.2  --             +4.4           -- / +4.0
+======= ====== ============== ============== ==============
+
+Mean arrivals in ps; slacks in ps over every endpoint. The flat_timing row
+leaves ``signoff/pending``.
 
 Whole sign-off of the top
 -------------------------

@@ -176,21 +176,9 @@ if {[catch {
     }
   }
 
-  # clocks: propagated once both levels have their tree
-  set clocks [setting FLAT_CLOCKS]
-  if {$clocks ni {ideal propagated}} {
-    error "FLAT_CLOCKS must be ideal or propagated, not $clocks"
-  }
-  set ::clock_tree_built [expr {$clocks eq "propagated"}]
-  read_top_constraints $sdc
-  if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-    note "clocks propagated through both trees"
-  } else {
-    note "clocks ideal: the netlists are timed as before the clock tree"
-  }
-
-  # parasitics: the top's SPEF and the slice's SPEF on each instance
+  # Parasitics go in ahead of the constraints, since the port reference is
+  # the register nearest the mean clock arrival, which the wires move by
+  # about 300 ps at SS.
   set top_spef [setting FLAT_TOP_SPEF none]
   set slice_spef [setting FLAT_SLICE_SPEF none]
   if {$top_spef ne "none"} {
@@ -207,6 +195,20 @@ if {[catch {
     note "slice parasitics from $slice_spef on each instance"
   } else {
     note "no slice SPEF: slice wires carry no parasitics, only pin loads"
+  }
+
+  # clocks: propagated once both levels have their tree
+  set clocks [setting FLAT_CLOCKS]
+  if {$clocks ni {ideal propagated}} {
+    error "FLAT_CLOCKS must be ideal or propagated, not $clocks"
+  }
+  set ::clock_tree_built [expr {$clocks eq "propagated"}]
+  read_top_constraints $sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    note "clocks propagated through both trees"
+  } else {
+    note "clocks ideal: the netlists are timed as before the clock tree"
   }
 
   # setup at the slow corner, hold at both
