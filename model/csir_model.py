@@ -21,6 +21,10 @@ DELTA_RESET = 0x0040
 ACCUMULATOR_LIMIT = 1 << 39
 DEGENERATE_FLOOR = 1 << 14
 REPLACEMENT_FLOOR = 1 << 28
+RELATIVE_FLOOR_SHIFT = 8
+PRIMARY_FLOOR = 3 << 27
+BACKUP_FLOOR = 3 << 28
+TAKE_FLOOR = 1 << 26
 PIVOT_FLOOR = 1 << 21
 
 
@@ -368,22 +372,30 @@ def subspace(R, B, E, delta):
 
 # modified Gram-Schmidt
 
+def inner_product(q, v):
+    real = 0
+    imag = 0
+    for q_n, v_n in zip(q, v):
+        product = cmul_conj(q_n, v_n)
+        real += product[0]
+        imag += product[1]
+    return cround(real, imag, 15, 16)
+
+
+def project(v, q, pj):
+    updated = []
+    for q_n, v_n in zip(q, v):
+        product = cmul(pj, q_n)
+        updated.append(cround((v_n[0] << 15) - product[0], (v_n[1] << 15) - product[1], 15, 16))
+    return updated
+
+
 def project_out(v, columns):
     projections = []
     for q in columns:
-        real = 0
-        imag = 0
-        for q_n, v_n in zip(q, v):
-            product = cmul_conj(q_n, v_n)
-            real += product[0]
-            imag += product[1]
-        pj = cround(real, imag, 15, 16)
+        pj = inner_product(q, v)
         projections.append(pj)
-        updated = []
-        for q_n, v_n in zip(q, v):
-            product = cmul(pj, q_n)
-            updated.append(cround((v_n[0] << 15) - product[0], (v_n[1] << 15) - product[1], 15, 16))
-        v = updated
+        v = project(v, q, pj)
     return v, projections
 
 
@@ -418,6 +430,120 @@ def gram_schmidt(W):
         columns.append(q)
     Q = [[columns[k][n] for k in range(RANK)] for n in range(BINS)]
     return {"Q": Q, "degenerate": degenerate, "replacement": replacement, "N": norms, "projections": projections}
+
+
+# Gram-Schmidt with the replacement decided before the last projection's
+# updates, so that the tail of every column holds one update pass
+
+def energy(v):
+    return accumulate(sum(magnitude2(value) for value in v))
+
+
+def regular_column(norm_start, norm_before, pj):
+    # Decided before the last projection's updates, from its coefficient. The
+    # relative part covers the error of the estimate and keeps a column that
+    # lost nearly all of its energy to the accepted ones from being taken.
+    return norm_before - magnitude2(pj) >= DEGENERATE_FLOOR + (norm_start >> RELATIVE_FLOOR_SHIFT)
+
+
+class Candidates:
+    # The primary candidate follows the starting columns (F[:,k] first for
+    # column k) and the backup comes down from F[:,31]. Each is kept projected
+    # off every accepted column but the newest and is dropped under its floor.
+
+    def __init__(self):
+        self.primary = None
+        self.backup = None
+        self.next_primary = 0
+        self.next_backup = BINS - 1
+
+    def fresh(self, source):
+        return {"source": source, "v": [DFT[n][source] for n in range(BINS)], "level": 0}
+
+    def climb(self, candidate, columns, level, floor):
+        while candidate["level"] < level:
+            q = columns[candidate["level"]]
+            candidate["v"] = project(candidate["v"], q, inner_product(q, candidate["v"]))
+            candidate["level"] += 1
+            if energy(candidate["v"]) < floor:
+                return False
+        return True
+
+    def bring_up(self, columns, k):
+        level = max(k - 1, 0)
+        if self.primary is not None and self.primary["source"] < k:
+            self.primary = None
+        self.next_primary = max(self.next_primary, k)
+        while self.primary is None or not self.climb(self.primary, columns, level, PRIMARY_FLOOR):
+            if self.next_primary == self.next_backup:
+                raise RuntimeError("candidate pools met")
+            self.primary = self.fresh(self.next_primary)
+            self.next_primary += 1
+        while self.backup is None or not self.climb(self.backup, columns, level, BACKUP_FLOOR):
+            if self.next_primary > self.next_backup:
+                raise RuntimeError("candidate pools met")
+            self.backup = self.fresh(self.next_backup)
+            self.next_backup -= 1
+
+    def take(self, columns, k):
+        # the primary, unless the newest column leaves it less than TAKE_FLOOR
+        choice = 0
+        if k:
+            v = self.primary["v"]
+            if energy(v) - magnitude2(inner_product(columns[k - 1], v)) < TAKE_FLOOR:
+                choice = 1
+        if choice:
+            candidate, self.backup = self.backup, None
+        else:
+            candidate, self.primary = self.primary, None
+        return choice, candidate
+
+
+def gram_schmidt_bounded(W):
+    columns = []
+    degenerate = []
+    replacement = {}
+    norms = []
+    estimates = []
+    projections = []
+    candidates = Candidates()
+    for k in range(RANK):
+        v = [W[n][k] for n in range(BINS)]
+        norm_start = energy(v)
+        v, column_projections = project_out(v, columns[:max(k - 1, 0)])
+        norm_before = energy(v)
+        candidates.bring_up(columns, k)
+        pj = inner_product(columns[k - 1], v) if k else (0, 0)
+        column_projections.append(pj)
+        projections.append(column_projections)
+        estimates.append(norm_before - magnitude2(pj))
+        if regular_column(norm_start, norm_before, pj):
+            if k:
+                v = project(v, columns[k - 1], pj)
+        else:
+            degenerate.append(k)
+            slot, candidate = candidates.take(columns, k)
+            v = candidate["v"]
+            if k:
+                v = project(v, columns[k - 1], inner_product(columns[k - 1], v))
+            replacement[k] = {"candidate": ("primary", "backup")[slot], "source": candidate["source"], "level": candidate["level"]}
+        norm = energy(v)
+        norms.append(norm)
+        columns.append(normalize(v, norm))
+    Q = [[columns[k][n] for k in range(RANK)] for n in range(BINS)]
+    return {"Q": Q, "degenerate": degenerate, "replacement": replacement, "N": norms, "estimate": estimates,
+            "projections": projections, "drawn": (candidates.next_primary, candidates.next_backup)}
+
+
+def tail_cycles(replaced, lanes=4):
+    # From the write of the last entry of q(k-1) to the write of the first
+    # entry of q(k). The last dot batches of the column, the primary and the
+    # backup leave in cycles 0 to 2, and the choice is known in cycle 10, when
+    # a replacement's updates start over the column's own from cycle 7.
+    first_update = 10 if replaced else 7
+    last_update = first_update + BINS // lanes - 1
+    rsqrt_start = last_update + 8
+    return rsqrt_start + 12 + 3
 
 
 # reference transform

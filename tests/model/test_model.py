@@ -400,6 +400,117 @@ def test_late_degenerate_column_with_rejected_first_candidate():
     assert cross < ORTHOGONALITY_BOUND and norm < 0.01
 
 
+# Gram-Schmidt with the replacement chosen before the last updates
+
+def low_rank_w(rng):
+    # A few random directions mixed into eight columns, some columns copies
+    # of earlier ones or scaled DFT columns, and every column shorter than
+    # 2^15 so that no coefficient saturates.
+    rank = rng.randint(0, 6)
+    directions = [[complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(model.BINS)] for _ in range(rank)]
+    mix = [[complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(model.RANK)] for _ in range(rank)]
+    noise = rng.choice([0.0, 0.0, 0.5, 2.0])
+    columns_w = []
+    for k in range(model.RANK):
+        column = [sum(mix[r][k] * directions[r][n] for r in range(rank)) for n in range(model.BINS)]
+        if rng.random() < 0.25 and k:
+            column = list(columns_w[rng.randrange(k)])
+        if rng.random() < 0.15:
+            source = rng.randrange(model.BINS)
+            column = [as_complex(model.DFT[n][source]) for n in range(model.BINS)]
+        length = math.sqrt(sum(abs(value) ** 2 for value in column))
+        scale = rng.uniform(0.2, 0.95) * 32767 / length if length else 0.0
+        if rng.random() < 0.3:
+            scale *= 10 ** rng.uniform(-4, 0)
+        columns_w.append([value * scale + complex(rng.gauss(0, noise), rng.gauss(0, noise)) for value in column])
+    return [[(round(columns_w[k][n].real), round(columns_w[k][n].imag)) for k in range(model.RANK)]
+            for n in range(model.BINS)]
+
+
+def check_bounded_tails(result):
+    # every replacement was ready before its tail, so each tail holds one
+    # update pass and fits the schedule
+    for k in range(1, model.RANK):
+        assert model.tail_cycles(k in result["degenerate"]) <= GAP_LIMIT
+    for k, info in result["replacement"].items():
+        assert info["level"] == max(k - 1, 0)
+        assert result["N"][k] >= model.TAKE_FLOOR // 2, (k, info, result["N"][k])
+
+
+GAP_LIMIT = 40
+BOUNDED_WORST_OVERLAP = 0.3
+BOUNDED_TYPICAL_OVERLAP = 0.04
+
+
+def test_bounded_late_degenerate_column_with_rejected_primary():
+    # Column 3 copies column 2, which points along F[:,3], so column 3 falls
+    # under the floor only at its last projection, and there q2 takes nearly
+    # all of its primary candidate F[:,3]. Column 2 is F[:,3] / 2, so that
+    # no coefficient saturates.
+    rng = random.Random(31)
+    W = [[(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(model.RANK)] for _ in range(model.BINS)]
+    for n in range(model.BINS):
+        W[n][2] = (model.DFT[n][3][0] // 2, model.DFT[n][3][1] // 2)
+        W[n][3] = W[n][2]
+    result = model.gram_schmidt_bounded(W)
+    assert result["degenerate"] == [3]
+    assert result["replacement"][3]["candidate"] == "backup"
+    accepted = [[result["Q"][n][j] for n in range(model.BINS)] for j in range(2)]
+    before_last, _ = model.project_out([W[n][3] for n in range(model.BINS)], accepted)
+    assert model.energy(before_last) > 1 << 20
+    start = model.energy([W[n][3] for n in range(model.BINS)])
+    assert result["estimate"][3] < model.DEGENERATE_FLOOR + (start >> model.RELATIVE_FLOOR_SHIFT)
+    check_bounded_tails(result)
+    assert max(model.tail_cycles(k in result["degenerate"]) for k in range(1, model.RANK)) == 40
+    cross, norm = gram_errors(result["Q"])
+    assert cross < ORTHOGONALITY_BOUND and norm < 0.01
+
+
+def test_bounded_rule_on_random_low_rank_columns():
+    # A column may be accepted with a length of 128 LSB, and its q then
+    # carries about 1% of rounding along earlier columns, which a large later
+    # projection onto it can pass on. Hence 0.3 for every basis, and 0.04 for
+    # 99% of them and for every basis whose columns all kept 2^18 or more.
+    rng = random.Random(32)
+    paths = {"regular": 0, "primary": 0, "backup": 0}
+    overlaps = []
+    for _ in range(1000):
+        result = model.gram_schmidt_bounded(low_rank_w(rng))
+        check_bounded_tails(result)
+        cross, norm = gram_errors(result["Q"])
+        overlaps.append(cross)
+        assert cross < BOUNDED_WORST_OVERLAP and norm < 0.01, (cross, norm, result["degenerate"])
+        if min(result["N"]) >= 1 << 18:
+            assert cross < BOUNDED_TYPICAL_OVERLAP
+        paths["regular"] += model.RANK - len(result["degenerate"])
+        for info in result["replacement"].values():
+            paths[info["candidate"]] += 1
+    overlaps.sort()
+    print(f"overlap worst {overlaps[-1]:.4f}, 99th percentile {overlaps[-10]:.4f}, columns by path {paths}")
+    assert overlaps[-10] < BOUNDED_TYPICAL_OVERLAP
+    assert paths["primary"] > 100 and paths["backup"] > 0
+
+
+@pytest.mark.parametrize("test", [
+    test_subspace_leaves_start_span,
+    test_phase_step_removed_against_channel,
+    pytest.param(test_same_channel_after_basis_change, marks=pytest.mark.xfail(
+        strict=True, reason="the delay-3.0 channel aligns to 0.44 rad at its fourth hop against 0.35")),
+    test_degenerate_columns_replaced_by_orthonormal_ones])
+def test_tracking_with_bounded_rule(test, monkeypatch):
+    monkeypatch.setattr(model, "gram_schmidt", model.gram_schmidt_bounded)
+    if test is test_degenerate_columns_replaced_by_orthonormal_ones:
+        rng = random.Random(30)
+        channel = gen_cases.rank_one(rng, [5.0], [1.0], 600)
+        result = model.SliceModel().process_hop(0, 0, 0, gen_cases.hop_samples(channel, 0, rng), dict(CONFIG, delta=8))
+        assert len(result["gs"]["degenerate"]) >= 5
+        check_bounded_tails(result["gs"])
+        cross, norm = gram_errors(result["gs"]["Q"])
+        assert cross < ORTHOGONALITY_BOUND and norm < 0.01
+    else:
+        test()
+
+
 @pytest.mark.xfail(strict=True, reason="columns accepted just above the norm floor carry rounding-sized overlaps")
 def test_workload_bases_orthonormal():
     words, beats = gen_cases.read_case("workload")
