@@ -224,20 +224,23 @@ the reviews. They are listed because the design does not mend them yet.
        columns, 59 of them only at their last projection, and 13 take their
        second candidate.
      - high
-     - open. Candidates projected ahead are not enough on their own. At four
-       lanes the tail has room for the eight update batches of one job
-       (cycles 7 to 14, norm at 21, first entry at 37), so a candidate that
-       is projected off the newest column after the column has failed there
-       gives 45 cycles. The job that goes through the tail must be chosen
-       before those updates start, either by a degeneracy test on the norm
-       before the last projection and the last coefficient, or by candidates
-       projected off the newest column from that column before
-       normalization. Either changes the rule in the plan and needs two
-       stored candidates (2 kbit) kept above a norm bound. Shown by
-       ``+test=workload`` (``GS_GAP_MAX`` = 255), the slice testbench, the
-       Gram-Schmidt unit testbench (its last vector, 189 cycles) and the
-       model test of a late degenerate column with a rejected first
-       candidate.
+     - open in the RTL. Candidates projected ahead are not enough on their
+       own. At four lanes the tail has room for the eight update batches of
+       one job (cycles 7 to 14, norm at 21, first entry at 37), so a
+       candidate that is projected off the newest column after the column
+       has failed there gives 45 cycles. The plan's rule "Replacement chosen
+       before the last updates" decides degeneracy from the last coefficient
+       and keeps a primary and a backup candidate projected ahead, one of
+       which always keeps more than 1/16 of its energy, so every tail holds
+       one update pass: 37 cycles for a regular column and 40 for a replaced
+       one, by its stage table. The reference model carries the rule beside
+       the present one, with tests of the late degenerate column whose
+       primary is rejected, of 1,000 random low-rank bases, and of the
+       tracking cases. The RTL, its unit vectors and ``GS_GAP_MAX`` still
+       follow the present rule. Shown by ``+test=workload``
+       (``GS_GAP_MAX`` = 255), the slice testbench, the Gram-Schmidt unit
+       testbench (its last vector, 189 cycles) and the model test of a late
+       degenerate column with a rejected first candidate.
    * - The slice is 114,660 cells at four lanes against 70,000 planned, above
        the about 110,000 cells of one level's sign-off on our machine.
      - high

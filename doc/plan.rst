@@ -379,7 +379,111 @@ bound on what the remaining projections can remove, and its first DFT
 candidate is then projected in the background, which keeps that gap at 37 as
 well. A column that falls under the floor only at its last projection, or
 whose first candidate is rejected, costs 67 to 433 cycles. That case misses
-the 40-cycle bound and is listed as open.
+the 40-cycle bound and is listed as open. The rule below removes it. It is
+specified and held in the reference model next to the present one, and the
+RTL has not taken it yet.
+
+Replacement chosen before the last updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tail has room for the eight update batches of exactly one job, so the
+job has to be known before those updates start. We therefore decide
+degeneracy from the last coefficient instead of the final norm, and we keep
+two replacement candidates projected ahead, so that whichever job is chosen
+needs only its last projection in the tail.
+
+Column *k* with *v* projected off *q*\ :sub:`0` to *q*\ :sub:`k-2`:
+
+* *N0* is the norm of column *k* of *W* as it arrives, *N'* the norm of *v*,
+  and *p* = sat16(rnd(sum over *n* of conj(*q_k-1*\ [*n*]) *v*\ [*n*], 15)),
+  with *p* = 0 for column 0.
+* The column is regular if *N'* - \|\ *p*\ \|^2 >= 2^14 + asr(*N0*, 8). It
+  then takes its last update and is normalized as before.
+* Otherwise it is replaced. Two candidates are held, each projected off
+  *q*\ :sub:`0` to *q*\ :sub:`k-2` with the usual rounding: the primary, drawn
+  upwards from DFT column *k* (a primary drawn from a column below *k* is
+  discarded when column *k* comes up), and the backup, drawn downwards from
+  DFT column 31. After each projection a primary under 3 x 2^27 and a backup
+  under 3 x 2^28 is dropped and the next column of its pool drawn and
+  projected up. With *NP* the primary's norm and *pP* its coefficient on
+  *q*\ :sub:`k-1`, the primary is taken if *NP* - \|\ *pP*\ \|^2 >= 2^26,
+  and the backup otherwise. The one taken is projected off *q*\ :sub:`k-1`,
+  normalized with its own norm, written as *q*\ :sub:`k`, and counted; its
+  pool draws the next column.
+
+The floors give the guarantee. The primary and the backup are distinct DFT
+columns, so for any unit *q*\ :sub:`k-1` orthogonal to the earlier columns
+the two coefficients satisfy \|\ *pP*\ \|^2 + \|\ *pB*\ \|^2 <= 2^30. A
+primary that is passed over lost more than 3/8 - 1/16 of 2^30 to
+*q*\ :sub:`k-1`, so the backup loses less than 11/16 and keeps more than
+3/4 - 11/16 = 1/16 of 2^30. Every replacement is therefore taken with a norm
+of at least about 2^26 (a length of 8,192), far above the floor. The
+estimate *N'* - \|\ *p*\ \|^2 differs from the norm after the update by the
+rounding of *p* (up to 1.42 sqrt(*N'*)), by the error of \|\ *q*\ \|^2
+(within 2^-12 of 2^30 after normalization) and by the rounding of the 32
+entries (up to 8 sqrt(*N*) + 16), which asr(*N0*, 8) covers since *N'* <=
+*N0*. A regular column is thus accepted with a norm above about 15,000, as
+before, and never with less than 1/256 of its starting energy, which also
+bounds the error that large earlier projections carry into it. The pools
+cannot meet in practice. In 1,000 random low-rank bases the primary never
+went above DFT column 8 and the backup never below 29.
+
+The stages at four lanes, counted from the write of the last entry of
+*q*\ :sub:`k-1`, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Regular column
+     - Replaced column
+   * - last dot batches of *v*, the primary and the backup
+     - 0, 1, 2
+     - 0, 1, 2
+   * - \|\ *p*\ \|^2, then the regular test and \|\ *pP*\ \|^2
+     - 8, then 9
+     - 8, then 9
+   * - choice known
+     - 10
+     - 10
+   * - update batches
+     - 7 to 14, of *v*
+     - 10 to 17, of the chosen candidate into column *k*
+   * - last entry rounded
+     - 19
+     - 22
+   * - norm to the reciprocal square root
+     - 22
+     - 25
+   * - reciprocal square root result
+     - 34
+     - 37
+   * - first entry of *q*\ :sub:`k` written
+     - 37
+     - 40
+
+The updates of *v* start at cycle 7 on the guess that the column is regular.
+When it is not, the candidate's batches start over at batch 0 and their
+writes land after those of *v*.
+
+A regular column keeps its gap of 37 cycles and a replaced one, whether
+found degenerate early or only at its last projection, and whether it takes
+the primary or the backup, takes 40. At eight lanes the gaps are 33 and 36.
+The candidates' dots with *q*\ :sub:`k-1` stream behind its scale like the
+column's own, and the scale holds the last entry until all three are one
+batch from their end. Each accepted column then costs two candidate
+projections in the background, each *W* column a norm pass for *N0*, and
+each draw a copy pass, so the pass grows from about 830 to about 1,300
+cycles at four lanes (an estimate), which the hop's slack of about 3,900
+cycles holds. The two candidate columns add 2 kbit of registers. With the
+decision logic and the pool state we estimate about 5,000 cells, which has
+not been synthesized.
+
+In the reference model this rule keeps every basis of 1,000 random low-rank
+cases orthonormal within 0.3 (99% within 0.04), where the present rule
+reaches 0.81 (99% within 0.37), and on the workload case it replaces 198 of
+288 columns, 56 of them only at the last projection and one with its
+backup, with the worst overlap at 0.044 against 0.181.
 
 Sizes
 -----
