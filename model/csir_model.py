@@ -20,7 +20,6 @@ DELTA_RESET = 0x0040
 
 ACCUMULATOR_LIMIT = 1 << 39
 DEGENERATE_FLOOR = 1 << 14
-REPLACEMENT_FLOOR = 1 << 28
 RELATIVE_FLOOR_SHIFT = 8
 PRIMARY_FLOOR = 3 << 27
 BACKUP_FLOOR = 3 << 28
@@ -404,37 +403,6 @@ def normalize(v, norm):
     return [(sat16(rnd(value[0] * m, s)), sat16(rnd(value[1] * m, s))) for value in v]
 
 
-def gram_schmidt(W):
-    columns = []
-    degenerate = []
-    replacement = {}
-    norms = []
-    projections = []
-    for k in range(RANK):
-        v, column_projections = project_out([W[n][k] for n in range(BINS)], columns)
-        norm = accumulate(sum(magnitude2(value) for value in v))
-        norms.append(norm)
-        projections.append(column_projections)
-        if norm >= DEGENERATE_FLOOR:
-            q = normalize(v, norm)
-        else:
-            degenerate.append(k)
-            for t in range(BINS):
-                source = (k + t) % BINS
-                v, _ = project_out([DFT[n][source] for n in range(BINS)], columns)
-                norm = accumulate(sum(magnitude2(value) for value in v))
-                if norm >= REPLACEMENT_FLOOR or t == BINS - 1:
-                    q = normalize(v, norm)
-                    replacement[k] = {"t": t, "source": source, "N": norm}
-                    break
-        columns.append(q)
-    Q = [[columns[k][n] for k in range(RANK)] for n in range(BINS)]
-    return {"Q": Q, "degenerate": degenerate, "replacement": replacement, "N": norms, "projections": projections}
-
-
-# Gram-Schmidt with the replacement decided before the last projection's
-# updates, so that the tail of every column holds one update pass
-
 def energy(v):
     return accumulate(sum(magnitude2(value) for value in v))
 
@@ -499,7 +467,7 @@ class Candidates:
         return choice, candidate
 
 
-def gram_schmidt_bounded(W):
+def gram_schmidt(W):
     columns = []
     degenerate = []
     replacement = {}

@@ -270,7 +270,7 @@ def check_case(name, top):
     elif name == "tracking":
         assert counts == {user: 2 for user in TRACKING_USERS}
         assert all(results[user][1]["align"]["rho"] != (0, 0) for user in TRACKING_USERS)
-        replacements = [info["t"] for user in TRACKING_USERS for result in results[user]
+        replacements = [info["level"] for user in TRACKING_USERS for result in results[user]
                         for info in result["gs"]["replacement"].values()]
         assert replacements and max(replacements) >= 1, replacements
 

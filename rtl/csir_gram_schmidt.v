@@ -1,16 +1,14 @@
 // Modified Gram-Schmidt of the subspace product W in a register file of all
-// eight columns, which the subspace engine fills and the reference transform
-// reads. As soon as q_j is written, the later columns are projected off it in
-// the background, so only the dependent tail of a column (its last dot and
-// update, the norm on our own squarers, the reciprocal square root and the
-// scale) lies between two columns. The lanes take one self-contained batch a
-// cycle from four job slots (critical column, next column, two background
-// pairs), and the dot products are summed outside the lanes so that batches
-// of different jobs can interleave. The scale writes one entry a cycle and
-// holds its last entry until the work that the next gap depends on is done.
-// A column whose norm is low enough in the background is certain to be
-// degenerate, so its first candidate F[:,c] takes its place right away and is
-// projected in the background too.
+// eight columns and two replacement candidates, which the subspace engine
+// fills and the reference transform reads. As soon as q_j is written, the
+// later columns and the candidates are projected off it in the background, so
+// only the dependent tail of a column (its last dot and update, the norm on
+// our own squarers, the reciprocal square root and the scale) lies between
+// two columns. The lanes take one batch a cycle from six job slots (critical
+// column, next column, two background pairs, primary and backup candidate).
+// A column is judged degenerate from its last coefficient before its last
+// updates, and the candidate chosen then takes the column's place in the
+// tail, so that every tail holds one update pass.
 module csir_gram_schmidt #(
   parameter LANES = 4
 ) (
@@ -63,7 +61,7 @@ module csir_gram_schmidt #(
   localparam integer BATCHES = (32 + LANES - 1) / LANES;
   localparam integer LAST_BATCH_INT = BATCHES - 1;
   localparam [2:0] LAST_BATCH = LAST_BATCH_INT[2:0];
-  localparam [5:0] BATCH_COUNT = BATCHES[5:0];
+  localparam [6:0] BATCH_COUNT = BATCHES[6:0];
   localparam [5:0] LANE_COUNT = LANES[5:0];
 
   // A column that was just updated is read again no sooner than six decisions
@@ -72,7 +70,7 @@ module csir_gram_schmidt #(
   localparam integer COOL_LOAD_INT = COOL_INT - 1;
   localparam [2:0] COOL_LOAD = COOL_LOAD_INT[2:0];
 
-  // A background pair keeps its column until its norm is summed.
+  // A background job keeps its column until its norm is summed.
   localparam [2:0] BACKGROUND_COOL_LOAD = 3'd7;
 
   localparam [1:0] OP_LOAD = 2'd2;
@@ -83,12 +81,21 @@ module csir_gram_schmidt #(
   localparam [2:0] PHASE_WAIT = 3'd2;
   localparam [2:0] PHASE_UPDATE = 3'd3;
   localparam [2:0] PHASE_COOL = 3'd4;
+  localparam [2:0] PHASE_HOLD = 3'd5;
 
   // job slots
-  localparam [1:0] SLOT_CRITICAL = 2'd0;
-  localparam [1:0] SLOT_NEXT = 2'd1;
+  localparam [2:0] SLOT_CRITICAL = 3'd0;
+  localparam [2:0] SLOT_NEXT = 3'd1;
+  localparam [2:0] SLOT_PRIMARY = 3'd4;
+  localparam [2:0] SLOT_BACKUP = 3'd5;
+  localparam [3:0] COLUMN_PRIMARY = 4'd8;
+  localparam [3:0] COLUMN_BACKUP = 4'd9;
 
   localparam [39:0] HALF_LSB15 = 40'h0000004000;
+  localparam [40:0] DEGENERATE_FLOOR = 41'd16384;
+  localparam [40:0] TAKE_FLOOR = 41'd67108864;
+  localparam [39:0] PRIMARY_FLOOR = 40'd402653184;
+  localparam [39:0] BACKUP_FLOOR = 40'd805306368;
 
   genvar lane;
   genvar column;
@@ -121,6 +128,13 @@ module csir_gram_schmidt #(
     end
   endfunction
 
+  function [14:0] magnitude;
+    input [15:0] value;
+    begin
+      magnitude = value[15] ? (15'd0 - value[14:0]) : value[14:0];
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // run control
   reg       running;
@@ -129,13 +143,14 @@ module csir_gram_schmidt #(
   wire start_run = start && !running;
 
   // ---------------------------------------------------------------------------
-  // column file, entry (c, n) at file_entry[32c + n], each with its own clock gate
-  wire [31:0] file_entry [0:255];
-  wire [255:0] entry_write;
-  wire [32*8*LANES-1:0] write_bus;
+  // column file, entry (c, n) at file_entry[32c + n], each with its own clock
+  // gate; columns 8 and 9 hold the primary and the backup candidate
+  wire [31:0] file_entry [0:319];
+  wire [319:0] entry_write;
+  wire [32*10*LANES-1:0] write_bus;
 
   generate
-    for (column = 0; column < 8; column = column + 1) begin : g_column
+    for (column = 0; column < 10; column = column + 1) begin : g_column
       for (bin = 0; bin < 32; bin = bin + 1) begin : g_entry
         wire       entry_clk;
         reg [31:0] entry_value;
@@ -157,56 +172,50 @@ module csir_gram_schmidt #(
   endgenerate
 
   // ---------------------------------------------------------------------------
-  // job slots: critical column (0), next column (1), background pairs (2, 3)
-  reg [2:0] slot_phase [0:3];
-  reg [2:0] slot_batch [0:3];
-  reg [2:0] slot_timer [0:3];
-  reg [2:0] slot_j [0:3];
-  reg [2:0] slot_c [0:3];
+  // job slots
+  reg [2:0] slot_phase [0:5];
+  reg [2:0] slot_batch [0:5];
+  reg [2:0] slot_timer [0:5];
+  reg [2:0] slot_j [0:5];
+  reg [3:0] slot_c [0:5];
+
+  // options of the non-critical slots: a norm or copy pass has p = 0, and a
+  // tail job of a candidate waits in PHASE_HOLD for the choice
+  reg [5:0] slot_zero;
+  reg [5:0] slot_write;
+  reg [5:0] slot_rom;
+  reg [5:0] slot_tail;
+  reg [4:0] slot_source [0:5];
 
   // critical job options
   reg       critical_paced;
   reg       critical_rom;
-  reg [4:0] critical_source;
   reg       critical_write;
   reg       critical_norm;
   reg       critical_zero;
+  reg       critical_tail;
+  reg [2:0] critical_select;
+  reg [2:0] critical_dest;
 
-  // background pair options
-  reg [3:0] slot_rom;
-  reg [3:0] slot_small;
-  reg [39:0] norm_sum [0:3];
-
-  // Each later projection adds at most 4.71 to the length of a column shorter
-  // than 128: 0.71 |q| 2^-15 from the rounding of p and 4 from the 32 rounded
-  // entries, with |q|^2 below 2^31 for every normalized column. A column with
-  // r projections still to come whose norm is below (128 - 4.72 r)^2 therefore
-  // ends below 2^14, and the bound is taken from that.
-  function [13:0] certain_floor;
-    input [2:0] remaining;
-    begin
-      case (remaining)
-        3'd1: certain_floor = 14'd15197;
-        3'd2: certain_floor = 14'd14056;
-        3'd3: certain_floor = 14'd12959;
-        3'd4: certain_floor = 14'd11907;
-        3'd5: certain_floor = 14'd10899;
-        default: certain_floor = 14'd9936;
-      endcase
-    end
-  endfunction
-
-  always @(*) begin
-    slot_small[0] = 1'b0;
-    for (index = 1; index < 4; index = index + 1) begin
-      slot_small[index] = (norm_sum[index][39:14] == 26'd0) && (norm_sum[index][13:0] < certain_floor(slot_c[index] - slot_j[index] - 3'd1));
-    end
-  end
+  reg [39:0] norm_sum [0:5];
 
   // projections done per column by the next and background slots, and the
-  // columns that carry their first candidate instead of W
+  // columns whose starting norm N0 is known
   reg [2:0] projected [0:7];
-  reg [7:0] replaced;
+  reg [7:0] measured;
+  reg [27:0] start_term [1:7];
+
+  // regular test limit N' - 2^14 - asr(N0, 8), by column parity
+  reg signed [40:0] regular_limit [0:1];
+
+  // candidates
+  reg [1:0] candidate_valid;
+  reg [1:0] candidate_fresh;
+  reg [2:0] candidate_level [0:1];
+  reg [4:0] candidate_source [0:1];
+  reg [5:0] next_primary;
+  reg [4:0] next_backup;
+  reg signed [40:0] take_limit;
 
   reg [7:0] busy;
 
@@ -214,7 +223,7 @@ module csir_gram_schmidt #(
     busy = 8'd0;
     for (index = 1; index < 4; index = index + 1) begin
       if (slot_phase[index] != PHASE_FREE) begin
-        busy[slot_c[index]] = 1'b1;
+        busy[slot_c[index][2:0]] = 1'b1;
       end
     end
   end
@@ -231,59 +240,118 @@ module csir_gram_schmidt #(
   wire [2:0] scale_write_column;
   wire [5:0] scale_count = scale_written + {5'd0, scale_write};
 
-  // The critical dot of a column streams behind the scale of the column before.
+  // A paced dot reads a batch of the column being scaled once it is written.
+  function batch_ready;
+    input [2:0] q_column;
+    input [2:0] batch;
+    reg [5:0] batch_end_wide;
+    reg [5:0] batch_end;
+    begin
+      batch_end_wide = ({3'd0, batch} + 6'd1) * LANE_COUNT;
+      batch_end = (batch_end_wide > 6'd32) ? 6'd32 : batch_end_wide;
+      batch_ready = (q_count > {1'b0, q_column}) || (scale_active_write && (scale_column_write == q_column) && (scale_count >= batch_end));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // critical column control
+  reg [2:0] column_k;
+  reg       decided;
+  reg       column_zero_replaced;
+  reg       norm_check;
+  reg [39:0] norm_value;
+  reg       rsq_armed;
+  reg [3:0] rsq_timer;
+
   wire [2:0] critical_j = slot_j[0];
-  wire [2:0] critical_c = slot_c[0];
-  wire [5:0] batch_end_wide = ({3'd0, slot_batch[0]} + 6'd1) * LANE_COUNT;
-  wire [5:0] batch_end = (batch_end_wide > 6'd32) ? 6'd32 : batch_end_wide;
-  wire       batch_written = (q_count > {1'b0, critical_j}) || (scale_active_write && (scale_column_write == critical_j) && (scale_count >= batch_end));
-  wire       critical_column_ready = (projected[critical_c] == critical_j) && !busy[critical_c];
+  wire [2:0] critical_c = slot_c[0][2:0];
+  wire       critical_column_ready = (projected[critical_c] == critical_j) && !busy[critical_c] && measured[critical_c];
 
-  wire [3:0] update_request;
-  wire [3:0] dot_request;
+  // column 0 is judged on its own norm, every later column before its updates
+  wire [40:0] norm_floor = DEGENERATE_FLOOR + {9'd0, norm_value[39:8]};
+  wire norm_accept = (column_k != 3'd0) || column_zero_replaced || ({1'b0, norm_value} >= norm_floor);
+  wire verdict_reject = norm_check && !norm_accept;
+  wire rsq_result = rsq_armed && (rsq_timer == 4'd0);
+  wire scale_go = rsq_armed && (rsq_timer == 4'd1);
 
-  assign update_request[0] = (slot_phase[0] == PHASE_UPDATE);
-  assign dot_request[0] = (slot_phase[0] == PHASE_DOT) && (!critical_paced || (batch_written && critical_column_ready));
+  // the choice: |p|^2 of the column and of the primary, then the tests
+  reg        decide_1;
+  reg        decide_2;
+  reg        decide_3;
+  reg [30:0] column_square;
+  reg [30:0] primary_square;
+  reg        column_regular;
 
+  wire decide_strobe = decide_3;
+  wire take_primary = $signed({10'd0, primary_square}) <= take_limit;
+  wire redirect = decide_strobe && !column_regular;
+  wire [2:0] chosen_slot = take_primary ? SLOT_PRIMARY : SLOT_BACKUP;
+  wire [3:0] chosen_column = take_primary ? COLUMN_PRIMARY : COLUMN_BACKUP;
+
+  wire [5:0] dot_request_all;
+  wire [5:0] update_request_all;
+
+  genvar slot;
   generate
-    for (lane = 1; lane < 4; lane = lane + 1) begin : g_request
-      assign update_request[lane] = (slot_phase[lane] == PHASE_UPDATE);
-      assign dot_request[lane] = (slot_phase[lane] == PHASE_DOT);
+    for (slot = 0; slot < 6; slot = slot + 1) begin : g_request
+      assign update_request_all[slot] = (slot_phase[slot] == PHASE_UPDATE);
+      if (slot == 0) begin : g_critical
+        assign dot_request_all[slot] = (slot_phase[0] == PHASE_DOT)
+                                     && (!critical_paced || (batch_ready(critical_j, slot_batch[0]) && critical_column_ready));
+      end else if (slot >= 4) begin : g_candidate
+        assign dot_request_all[slot] = (slot_phase[slot] == PHASE_DOT) && (!slot_tail[slot] || batch_ready(slot_j[slot], slot_batch[slot]));
+      end else begin : g_plain
+        assign dot_request_all[slot] = (slot_phase[slot] == PHASE_DOT);
+      end
     end
   endgenerate
 
   // background order: the lower column first
   wire background_swap = (slot_c[3] < slot_c[2]);
-  wire [1:0] background_first = background_swap ? 2'd3 : 2'd2;
-  wire [1:0] background_second = background_swap ? 2'd2 : 2'd3;
+  wire [2:0] background_first = background_swap ? 3'd3 : 3'd2;
+  wire [2:0] background_second = background_swap ? 3'd2 : 3'd3;
 
   reg       grant;
   reg       grant_update;
-  reg [1:0] grant_slot;
+  reg [2:0] grant_slot;
 
   always @(*) begin
     grant = running;
     grant_update = 1'b0;
-    grant_slot = 2'd0;
-    if (update_request[0]) begin
+    grant_slot = 3'd0;
+    if (update_request_all[0]) begin
       grant_update = 1'b1;
       grant_slot = SLOT_CRITICAL;
-    end else if (dot_request[0]) begin
+    end else if (dot_request_all[0]) begin
       grant_slot = SLOT_CRITICAL;
-    end else if (update_request[1]) begin
+    end else if (dot_request_all[4] && slot_tail[4]) begin
+      grant_slot = SLOT_PRIMARY;
+    end else if (dot_request_all[5] && slot_tail[5]) begin
+      grant_slot = SLOT_BACKUP;
+    end else if (update_request_all[4]) begin
+      grant_update = 1'b1;
+      grant_slot = SLOT_PRIMARY;
+    end else if (update_request_all[5]) begin
+      grant_update = 1'b1;
+      grant_slot = SLOT_BACKUP;
+    end else if (update_request_all[1]) begin
       grant_update = 1'b1;
       grant_slot = SLOT_NEXT;
-    end else if (dot_request[1]) begin
+    end else if (dot_request_all[1]) begin
       grant_slot = SLOT_NEXT;
-    end else if (update_request[background_first]) begin
+    end else if (dot_request_all[4]) begin
+      grant_slot = SLOT_PRIMARY;
+    end else if (dot_request_all[5]) begin
+      grant_slot = SLOT_BACKUP;
+    end else if (update_request_all[background_first]) begin
       grant_update = 1'b1;
       grant_slot = background_first;
-    end else if (update_request[background_second]) begin
+    end else if (update_request_all[background_second]) begin
       grant_update = 1'b1;
       grant_slot = background_second;
-    end else if (dot_request[background_first]) begin
+    end else if (dot_request_all[background_first]) begin
       grant_slot = background_first;
-    end else if (dot_request[background_second]) begin
+    end else if (dot_request_all[background_second]) begin
       grant_slot = background_second;
     end else begin
       grant = 1'b0;
@@ -291,61 +359,48 @@ module csir_gram_schmidt #(
   end
 
   wire       grant_critical = grant && (grant_slot == SLOT_CRITICAL);
-  wire [2:0] grant_batch = slot_batch[grant_slot];
+  wire       grant_redirect = grant_critical && redirect;
+  wire [2:0] grant_batch = grant_redirect ? 3'd0 : slot_batch[grant_slot];
   wire       grant_last = (grant_batch == LAST_BATCH);
-
-  // ---------------------------------------------------------------------------
-  // critical column control
-  localparam [1:0] MODE_IDLE = 2'd0;
-  localparam [1:0] MODE_COLUMN = 2'd1;
-  localparam [1:0] MODE_REPLACE = 2'd2;
-
-  reg [1:0] mode;
-  reg [2:0] column_k;
-  reg [4:0] attempt;
-  reg       norm_check;
-  reg [39:14] norm_value;
-  reg       rsq_armed;
-  reg [3:0] rsq_timer;
-
-  // A norm at or above the floor is taken. A replacement candidate needs 2^28,
-  // and the last candidate is taken whatever its norm.
-  wire candidate = (mode == MODE_REPLACE) || replaced[column_k];
-  wire norm_accept = candidate ? ((norm_value[39:28] != 12'd0) || (attempt == 5'd31)) : (norm_value != 26'd0);
-  wire verdict_reject = norm_check && !norm_accept;
-  wire rsq_result = rsq_armed && (rsq_timer == 4'd0);
-  wire scale_go = rsq_armed && (rsq_timer == 4'd1);
-  wire [4:0] next_attempt = candidate ? attempt + 5'd1 : 5'd0;
-  wire [4:0] replace_source = {2'd0, column_k} + next_attempt;
-  wire       chain_next = (mode == MODE_REPLACE) && (slot_phase[0] == PHASE_COOL) && (slot_timer[0] == 3'd0)
-                        && ((slot_j[0] + 3'd1) < column_k);
 
   // the next slot takes pair (j, j + 2) when q_j is complete
   wire last_scale_write = scale_write && (scale_write_bin == 5'd31);
   wire [2:0] finished_q = scale_write_column;
   wire next_assign = last_scale_write && (finished_q <= 3'd5);
 
-  // background allocation, the lowest eligible column
+  // background allocation: starting norms first, then the lowest eligible pair
   reg [7:0] eligible;
+  reg [7:0] unmeasured;
   reg [2:0] pick;
   reg       pick_valid;
+  reg       pick_norm;
 
   always @(*) begin
-    // Pair (c - 2, c) belongs to the next slot, unless a candidate has to
-    // catch up after that slot has passed the column.
     eligible = 8'd0;
-    for (index = 2; index < 8; index = index + 1) begin
-      if ((({1'b0, projected[index]} + 4'd3 <= index[3:0]) || (({1'b0, projected[index]} + 4'd2 == index[3:0]) && (q_count + 4'd1 >= index[3:0])))
-          && ({1'b0, projected[index]} < q_count) && !busy[index]) begin
+    unmeasured = 8'd0;
+    for (index = 1; index < 8; index = index + 1) begin
+      if (!measured[index] && !busy[index]) begin
+        unmeasured[index] = 1'b1;
+      end
+      if ((index >= 2) && ({1'b0, projected[index]} + 4'd3 <= index[3:0]) && ({1'b0, projected[index]} < q_count)
+          && measured[index] && !busy[index]) begin
         eligible[index] = 1'b1;
       end
     end
     pick = 3'd0;
     pick_valid = 1'b0;
-    for (index = 7; index >= 2; index = index - 1) begin
+    pick_norm = 1'b0;
+    for (index = 7; index >= 1; index = index - 1) begin
       if (eligible[index]) begin
         pick = index[2:0];
         pick_valid = 1'b1;
+      end
+    end
+    for (index = 7; index >= 1; index = index - 1) begin
+      if (unmeasured[index]) begin
+        pick = index[2:0];
+        pick_valid = 1'b1;
+        pick_norm = 1'b1;
       end
     end
   end
@@ -353,27 +408,81 @@ module csir_gram_schmidt #(
   wire allocate_first = running && pick_valid && (slot_phase[2] == PHASE_FREE);
   wire allocate_second = running && pick_valid && !allocate_first && (slot_phase[3] == PHASE_FREE);
 
+  // candidate jobs: a draw with its copy pass, a projection off a complete
+  // column, or the tail dot with the newest column
+  wire [2:0] newest = column_k - 3'd1;
+  wire       candidates_open = running && !((column_k == 3'd7) && decided);
+  reg  [1:0] candidate_draw;
+  reg  [1:0] candidate_project;
+  reg  [1:0] candidate_tail;
+  reg  [1:0] candidate_drop;
+  reg  [1:0] candidate_discard;
+  wire [5:0] primary_floor_k = {3'd0, column_k} + {5'd0, decided};
+  wire [5:0] primary_draw = (next_primary > primary_floor_k) ? next_primary : primary_floor_k;
+
+  always @(*) begin
+    for (index = 0; index < 2; index = index + 1) begin
+      candidate_draw[index] = 1'b0;
+      candidate_project[index] = 1'b0;
+      candidate_tail[index] = 1'b0;
+      candidate_discard[index] = 1'b0;
+      if (slot_phase[4 + index] == PHASE_FREE) begin
+        if ((index == 0) && candidate_valid[0] && decided && (candidate_source[0] <= {2'd0, column_k})) begin
+          candidate_discard[0] = 1'b1;
+        end else if (!candidate_valid[index]) begin
+          candidate_draw[index] = candidates_open;
+        end else if (!candidate_fresh[index] && candidates_open) begin
+          if ((column_k != 3'd0) && (candidate_level[index] == newest) && !decided) begin
+            candidate_tail[index] = 1'b1;
+          end else if ({1'b0, candidate_level[index]} < q_count) begin
+            candidate_project[index] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // the candidate slots' own results as their last update cools down
+  always @(*) begin
+    for (index = 0; index < 2; index = index + 1) begin
+      candidate_drop[index] = !slot_zero[4 + index]
+                            && (norm_sum[4 + index] < ((index == 0) ? PRIMARY_FLOOR : BACKUP_FLOOR));
+    end
+  end
+
   // slot phases
   always @(posedge clk) begin
     if (!rst_n) begin
-      for (index = 0; index < 4; index = index + 1) begin
+      for (index = 0; index < 6; index = index + 1) begin
         slot_phase[index] <= PHASE_FREE;
         slot_batch[index] <= 3'd0;
         slot_timer[index] <= 3'd0;
         slot_j[index] <= 3'd0;
-        slot_c[index] <= 3'd0;
+        slot_c[index] <= 4'd0;
+        slot_source[index] <= 5'd0;
       end
       for (index = 0; index < 8; index = index + 1) begin
         projected[index] <= 3'd0;
       end
-      replaced <= 8'd0;
-      slot_rom <= 4'd0;
+      slot_zero <= 6'd0;
+      slot_write <= 6'd0;
+      slot_rom <= 6'd0;
+      slot_tail <= 6'd0;
+      measured <= 8'd0;
+      candidate_valid <= 2'd0;
+      candidate_fresh <= 2'd0;
+      candidate_level[0] <= 3'd0;
+      candidate_level[1] <= 3'd0;
+      candidate_source[0] <= 5'd0;
+      candidate_source[1] <= 5'd0;
+      next_primary <= 6'd0;
+      next_backup <= 5'd31;
     end else begin
-      for (index = 0; index < 4; index = index + 1) begin
+      for (index = 0; index < 6; index = index + 1) begin
         case (slot_phase[index])
           PHASE_WAIT: begin
             if (slot_timer[index] == 3'd0) begin
-              slot_phase[index] <= PHASE_UPDATE;
+              slot_phase[index] <= slot_tail[index] ? PHASE_HOLD : PHASE_UPDATE;
             end else begin
               slot_timer[index] <= slot_timer[index] - 3'd1;
             end
@@ -381,11 +490,20 @@ module csir_gram_schmidt #(
           PHASE_COOL: begin
             if (slot_timer[index] == 3'd0) begin
               slot_phase[index] <= PHASE_FREE;
-              if ((index != 0) && slot_small[index] && !replaced[slot_c[index]]) begin
-                projected[slot_c[index]] <= 3'd0;
-                replaced[slot_c[index]] <= 1'b1;
-              end else if (index != 0) begin
-                projected[slot_c[index]] <= projected[slot_c[index]] + 3'd1;
+              if ((index >= 1) && (index < 4) && slot_zero[index]) begin
+                measured[slot_c[index][2:0]] <= 1'b1;
+              end else if ((index >= 1) && (index < 4)) begin
+                projected[slot_c[index][2:0]] <= projected[slot_c[index][2:0]] + 3'd1;
+              end
+              if (index >= 4) begin
+                if (slot_zero[index]) begin
+                  candidate_fresh[index - 4] <= 1'b0;
+                end else begin
+                  candidate_level[index - 4] <= candidate_level[index - 4] + 3'd1;
+                  if (candidate_drop[index - 4]) begin
+                    candidate_valid[index - 4] <= 1'b0;
+                  end
+                end
               end
             end else begin
               slot_timer[index] <= slot_timer[index] - 3'd1;
@@ -404,102 +522,191 @@ module csir_gram_schmidt #(
         end
       end
 
-      // critical jobs: the head norm, the streamed pair, and replacement chains
+      // the choice frees the chosen candidate and releases the others' updates
+      if (decide_strobe) begin
+        for (index = 0; index < 2; index = index + 1) begin
+          if (slot_phase[4 + index] == PHASE_HOLD) begin
+            if ((redirect && (take_primary == (index == 0))) || (column_k == 3'd7)
+                || ((index == 0) && (candidate_source[0] <= {2'd0, column_k}))) begin
+              slot_phase[4 + index] <= PHASE_FREE;
+              candidate_valid[index] <= 1'b0;
+            end else begin
+              slot_phase[4 + index] <= PHASE_UPDATE;
+              slot_batch[4 + index] <= 3'd0;
+            end
+          end
+        end
+      end
+
+      // candidate draws and jobs
+      for (index = 0; index < 2; index = index + 1) begin
+        if (candidate_discard[index]) begin
+          candidate_valid[index] <= 1'b0;
+        end
+        if (candidate_draw[index]) begin
+          candidate_valid[index] <= 1'b1;
+          candidate_fresh[index] <= 1'b1;
+          candidate_level[index] <= 3'd0;
+          slot_phase[4 + index] <= PHASE_UPDATE;
+          slot_batch[4 + index] <= 3'd0;
+          slot_c[4 + index] <= (index == 0) ? COLUMN_PRIMARY : COLUMN_BACKUP;
+          slot_zero[4 + index] <= 1'b1;
+          slot_write[4 + index] <= 1'b1;
+          slot_rom[4 + index] <= 1'b1;
+          slot_tail[4 + index] <= 1'b0;
+          if (index == 0) begin
+            candidate_source[0] <= primary_draw[4:0];
+            slot_source[4] <= primary_draw[4:0];
+          end else begin
+            candidate_source[1] <= next_backup;
+            slot_source[5] <= next_backup;
+          end
+        end
+        if (candidate_project[index] || candidate_tail[index]) begin
+          slot_phase[4 + index] <= PHASE_DOT;
+          slot_batch[4 + index] <= 3'd0;
+          slot_j[4 + index] <= candidate_level[index];
+          slot_c[4 + index] <= (index == 0) ? COLUMN_PRIMARY : COLUMN_BACKUP;
+          slot_zero[4 + index] <= 1'b0;
+          slot_write[4 + index] <= 1'b1;
+          slot_rom[4 + index] <= 1'b0;
+          slot_tail[4 + index] <= candidate_tail[index];
+        end
+      end
+      if (candidate_draw[0]) begin
+        next_primary <= primary_draw + 6'd1;
+      end
+      if (candidate_draw[1]) begin
+        next_backup <= next_backup - 5'd1;
+      end
+
+      // critical jobs: the head norm, the streamed pair, the replacement
       if (start_run) begin
         slot_phase[0] <= PHASE_UPDATE;
         slot_batch[0] <= 3'd0;
-        slot_c[0] <= 3'd0;
+        slot_c[0] <= 4'd0;
         slot_j[0] <= 3'd0;
-        for (index = 1; index < 4; index = index + 1) begin
+        for (index = 1; index < 6; index = index + 1) begin
           slot_phase[index] <= PHASE_FREE;
         end
         for (index = 0; index < 8; index = index + 1) begin
           projected[index] <= 3'd0;
         end
-        replaced <= 8'd0;
+        measured <= 8'd1;
+        candidate_valid <= 2'd0;
+        next_primary <= 6'd0;
+        next_backup <= 5'd31;
       end
       if (verdict_reject) begin
-        slot_phase[0] <= (column_k == 3'd0) ? PHASE_UPDATE : PHASE_DOT;
+        slot_phase[0] <= PHASE_UPDATE;
         slot_batch[0] <= 3'd0;
         slot_j[0] <= 3'd0;
-        slot_c[0] <= column_k;
+        slot_c[0] <= 4'd0;
       end
-      if (chain_next) begin
-        slot_phase[0] <= PHASE_DOT;
-        slot_batch[0] <= 3'd0;
-        slot_j[0] <= slot_j[0] + 3'd1;
+      if (grant_redirect) begin
+        slot_c[0] <= chosen_column;
       end
       if (rsq_result && (column_k != 3'd7)) begin
         slot_phase[0] <= PHASE_DOT;
         slot_batch[0] <= 3'd0;
         slot_j[0] <= column_k;
-        slot_c[0] <= column_k + 3'd1;
+        slot_c[0] <= {1'b0, column_k + 3'd1};
       end
 
       if (next_assign) begin
         slot_phase[1] <= PHASE_DOT;
         slot_batch[1] <= 3'd0;
         slot_j[1] <= finished_q;
-        slot_c[1] <= finished_q + 3'd2;
-        slot_rom[1] <= replaced[finished_q + 3'd2] && (projected[finished_q + 3'd2] == 3'd0);
+        slot_c[1] <= {1'b0, finished_q + 3'd2};
+        slot_zero[1] <= 1'b0;
+        slot_write[1] <= 1'b1;
       end
 
       if (allocate_first || allocate_second) begin
-        slot_phase[allocate_first ? 2 : 3] <= PHASE_DOT;
+        slot_phase[allocate_first ? 2 : 3] <= pick_norm ? PHASE_UPDATE : PHASE_DOT;
         slot_batch[allocate_first ? 2 : 3] <= 3'd0;
         slot_j[allocate_first ? 2 : 3] <= projected[pick];
-        slot_c[allocate_first ? 2 : 3] <= pick;
-        slot_rom[allocate_first ? 2 : 3] <= replaced[pick] && (projected[pick] == 3'd0);
+        slot_c[allocate_first ? 2 : 3] <= {1'b0, pick};
+        slot_zero[allocate_first ? 2 : 3] <= pick_norm;
+        slot_write[allocate_first ? 2 : 3] <= !pick_norm;
       end
+    end
+  end
+
+  // starting norms and the regular test limit, as background jobs cool down
+  always @(posedge clk) begin
+    for (index = 1; index < 4; index = index + 1) begin
+      if ((slot_phase[index] == PHASE_COOL) && (slot_timer[index] == 3'd0)) begin
+        if (slot_zero[index]) begin
+          start_term[slot_c[index][2:0]] <= norm_sum[index][35:8];
+          if (slot_c[index] == 4'd1) begin
+            regular_limit[1] <= $signed({1'b0, norm_sum[index]}) - $signed(DEGENERATE_FLOOR) - $signed({13'd0, norm_sum[index][35:8]});
+          end
+        end else if ({1'b0, slot_j[index]} + 4'd2 == slot_c[index]) begin
+          regular_limit[slot_c[index][0]] <= $signed({1'b0, norm_sum[index]}) - $signed(DEGENERATE_FLOOR)
+                                           - $signed({13'd0, start_term[slot_c[index][2:0]]});
+        end
+      end
+    end
+    if ((slot_phase[4] == PHASE_COOL) && (slot_timer[4] == 3'd0)) begin
+      take_limit <= $signed({1'b0, norm_sum[4]}) - $signed(TAKE_FLOOR);
     end
   end
 
   // critical job options and the column sequence
   always @(posedge clk) begin
     if (!rst_n) begin
-      mode <= MODE_IDLE;
       column_k <= 3'd0;
-      attempt <= 5'd0;
+      decided <= 1'b0;
+      column_zero_replaced <= 1'b0;
       critical_paced <= 1'b0;
       critical_rom <= 1'b0;
-      critical_source <= 5'd0;
       critical_write <= 1'b0;
       critical_norm <= 1'b0;
       critical_zero <= 1'b0;
+      critical_tail <= 1'b0;
+      critical_select <= 3'd0;
+      critical_dest <= 3'd0;
     end else begin
       if (start_run) begin
-        mode <= MODE_COLUMN;
         column_k <= 3'd0;
-        attempt <= 5'd0;
+        decided <= 1'b0;
+        column_zero_replaced <= 1'b0;
         critical_paced <= 1'b0;
         critical_rom <= 1'b0;
         critical_write <= 1'b0;
         critical_norm <= 1'b1;
         critical_zero <= 1'b1;
+        critical_tail <= 1'b0;
+        critical_select <= 3'd0;
+        critical_dest <= 3'd0;
+      end
+      if (norm_check && (column_k == 3'd0)) begin
+        decided <= 1'b1;
       end
       if (verdict_reject) begin
-        mode <= MODE_REPLACE;
-        attempt <= next_attempt;
-        critical_paced <= 1'b0;
+        column_zero_replaced <= 1'b1;
         critical_rom <= 1'b1;
-        critical_source <= replace_source;
         critical_write <= 1'b1;
-        critical_norm <= (column_k <= 3'd1);
-        critical_zero <= (column_k == 3'd0);
       end
-      if (chain_next) begin
-        critical_rom <= 1'b0;
-        critical_norm <= ((slot_j[0] + 3'd2) == column_k);
+      if (decide_strobe) begin
+        decided <= 1'b1;
+        critical_tail <= 1'b0;
+      end
+      if (grant_redirect) begin
+        critical_select <= chosen_slot;
       end
       if (rsq_result) begin
-        mode <= (column_k == 3'd7) ? MODE_IDLE : MODE_COLUMN;
         column_k <= column_k + 3'd1;
-        attempt <= 5'd0;
+        decided <= 1'b0;
         critical_paced <= 1'b1;
         critical_rom <= 1'b0;
         critical_write <= 1'b1;
         critical_norm <= 1'b1;
         critical_zero <= 1'b0;
+        critical_tail <= (column_k != 3'd7);
+        critical_select <= 3'd0;
+        critical_dest <= column_k + 3'd1;
       end
     end
   end
@@ -508,8 +715,10 @@ module csir_gram_schmidt #(
   // issue stage: the granted batch, its operands are read in the next cycle
   reg       issue_valid;
   reg       issue_update;
-  reg [1:0] issue_slot;
-  reg [2:0] issue_v;
+  reg [2:0] issue_slot;
+  reg [2:0] issue_select;
+  reg [3:0] issue_v;
+  reg [3:0] issue_dest;
   reg [2:0] issue_q;
   reg [2:0] issue_batch;
   reg       issue_rom;
@@ -531,13 +740,15 @@ module csir_gram_schmidt #(
   always @(posedge clk) begin
     issue_update <= grant_update;
     issue_slot <= grant_slot;
-    issue_v <= slot_c[grant_slot];
+    issue_select <= grant_redirect ? chosen_slot : (grant_critical ? critical_select : grant_slot);
+    issue_v <= grant_redirect ? chosen_column : slot_c[grant_slot];
+    issue_dest <= grant_critical ? {1'b0, critical_dest} : slot_c[grant_slot];
     issue_q <= slot_j[grant_slot];
     issue_batch <= grant_batch;
-    issue_rom <= grant_critical ? critical_rom : slot_rom[grant_slot];
-    issue_source <= grant_critical ? critical_source : {2'd0, slot_c[grant_slot]};
-    issue_zero <= grant_critical && critical_zero;
-    issue_write <= !grant_critical || critical_write;
+    issue_rom <= grant_critical ? (critical_rom && !grant_redirect) : slot_rom[grant_slot];
+    issue_source <= slot_source[grant_slot];
+    issue_zero <= grant_critical ? (critical_zero && !grant_redirect) : slot_zero[grant_slot];
+    issue_write <= grant_critical ? critical_write : slot_write[grant_slot];
     issue_norm <= grant_critical && critical_norm && grant_update;
     issue_first <= (grant_batch == 3'd0);
     issue_last <= grant_last;
@@ -549,28 +760,28 @@ module csir_gram_schmidt #(
   wire [32*LANES-1:0] rom_v;
   wire [LANES-1:0]    lane_in_range;
 
-  reg  [39:0] dot_sum_i [0:3];
-  reg  [39:0] dot_sum_q [0:3];
+  reg  [39:0] dot_sum_i [0:5];
+  reg  [39:0] dot_sum_q [0:5];
 
-  // -p of the slot, from its rounded dot product
-  wire [15:0] update_p_i = sat16(dot_sum_i[issue_slot][39:15]);
-  wire [15:0] update_p_q = sat16(dot_sum_q[issue_slot][39:15]);
+  // -p of the job, from its own rounded dot product or a candidate's
+  wire [15:0] update_p_i = sat16(dot_sum_i[issue_select][39:15]);
+  wire [15:0] update_p_q = sat16(dot_sum_q[issue_select][39:15]);
   wire [31:0] negative_p = {16'd0 - update_p_q, 16'd0 - update_p_i};
 
-  wire [5:0] read_v_index = {3'd0, issue_v} * BATCH_COUNT + {3'd0, issue_batch};
-  wire [5:0] read_q_index = {3'd0, issue_q} * BATCH_COUNT + {3'd0, issue_batch};
+  wire [6:0] read_v_index = {3'd0, issue_v} * BATCH_COUNT + {4'd0, issue_batch};
+  wire [6:0] read_q_index = {4'd0, issue_q} * BATCH_COUNT + {4'd0, issue_batch};
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_read
       localparam [5:0] LANE_INDEX = lane;
-      wire [32*8*BATCHES-1:0] reach;
+      wire [32*10*BATCHES-1:0] reach;
       wire [5:0] bin_wide = {3'd0, issue_batch} * LANE_COUNT + LANE_INDEX;
       // Only the product modulo 32 indexes the twiddle table.
       /* verilator lint_off UNUSEDSIGNAL */
       wire [9:0] rom_product = {5'd0, bin_wide[4:0]} * {5'd0, issue_source};
       /* verilator lint_on UNUSEDSIGNAL */
 
-      for (column = 0; column < 8; column = column + 1) begin : g_column
+      for (column = 0; column < 10; column = column + 1) begin : g_column
         for (bin = 0; bin < BATCHES; bin = bin + 1) begin : g_batch
           if (LANES * bin + lane < 32) begin : g_real
             assign reach[32*(BATCHES*column + bin) +: 32] = file_entry[32*column + LANES*bin + lane];
@@ -657,8 +868,8 @@ module csir_gram_schmidt #(
   reg [7:2] tag_norm;
   reg [7:2] tag_first;
   reg [7:2] tag_last;
-  reg [1:0] tag_slot [2:7];
-  reg [2:0] tag_column [2:6];
+  reg [2:0] tag_slot [2:7];
+  reg [3:0] tag_column [2:6];
   reg [2:0] tag_batch [2:6];
 
   always @(posedge clk) begin
@@ -676,7 +887,7 @@ module csir_gram_schmidt #(
     tag_first <= {tag_first[6:2], issue_first};
     tag_last <= {tag_last[6:2], issue_last};
     tag_slot[2] <= issue_slot;
-    tag_column[2] <= issue_v;
+    tag_column[2] <= issue_dest;
     tag_batch[2] <= issue_batch;
     for (index = 3; index <= 7; index = index + 1) begin
       tag_slot[index] <= tag_slot[index-1];
@@ -689,7 +900,7 @@ module csir_gram_schmidt #(
 
   // dot products: the tree sums a batch, our own adder sums the batches
   wire        dot_result = tag_valid[7] && !tag_update[7];
-  wire [1:0]  dot_slot = tag_slot[7];
+  wire [2:0]  dot_slot = tag_slot[7];
   wire [39:0] dot_base_i = tag_first[7] ? HALF_LSB15 : dot_sum_i[dot_slot];
   wire [39:0] dot_base_q = tag_first[7] ? HALF_LSB15 : dot_sum_q[dot_slot];
   wire [39:0] dot_next_i = dot_base_i + tree_sum_i[39:0];
@@ -706,13 +917,6 @@ module csir_gram_schmidt #(
   reg  [32*LANES-1:0] update_value;
   reg  [30*LANES-1:0] square_value;
   wire [LANES-1:0]    tag_in_range;
-
-  function [14:0] magnitude;
-    input [15:0] value;
-    begin
-      magnitude = value[15] ? (15'd0 - value[14:0]) : value[14:0];
-    end
-  endfunction
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_update
@@ -792,7 +996,45 @@ module csir_gram_schmidt #(
 
   always @(posedge clk) begin
     if (norm_complete) begin
-      norm_value <= norm_next[39:14];
+      norm_value <= norm_next;
+    end
+  end
+
+  // The column's last dot lands at stage 7, so its |p|^2 is formed in the
+  // next cycle and tested in the one after. The primary's dot lands a cycle
+  // later, and its test is read combinationally when the choice is taken.
+  wire [15:0] column_p_i = sat16(dot_sum_i[0][39:15]);
+  wire [15:0] column_p_q = sat16(dot_sum_q[0][39:15]);
+  wire [15:0] primary_p_i = sat16(dot_sum_i[4][39:15]);
+  wire [15:0] primary_p_q = sat16(dot_sum_q[4][39:15]);
+  wire [14:0] column_mag_i = magnitude(column_p_i);
+  wire [14:0] column_mag_q = magnitude(column_p_q);
+  wire [14:0] primary_mag_i = magnitude(primary_p_i);
+  wire [14:0] primary_mag_q = magnitude(primary_p_q);
+  wire [29:0] column_square_i = {15'd0, column_mag_i} * {15'd0, column_mag_i};
+  wire [29:0] column_square_q = {15'd0, column_mag_q} * {15'd0, column_mag_q};
+  wire [29:0] primary_square_i = {15'd0, primary_mag_i} * {15'd0, primary_mag_i};
+  wire [29:0] primary_square_q = {15'd0, primary_mag_q} * {15'd0, primary_mag_q};
+
+  always @(posedge clk) begin
+    if (!rst_n || start_run) begin
+      decide_1 <= 1'b0;
+      decide_2 <= 1'b0;
+      decide_3 <= 1'b0;
+    end else begin
+      decide_1 <= dot_result && (dot_slot == SLOT_CRITICAL) && tag_last[7] && critical_tail;
+      decide_2 <= decide_1;
+      decide_3 <= decide_2;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (decide_1) begin
+      column_square <= {1'b0, column_square_i} + {1'b0, column_square_q};
+    end
+    if (decide_2) begin
+      column_regular <= $signed({10'd0, column_square}) <= regular_limit[column_k[0]];
+      primary_square <= {1'b0, primary_square_i} + {1'b0, primary_square_q};
     end
   end
 
@@ -814,9 +1056,13 @@ module csir_gram_schmidt #(
   reg  [31:0] scale_value;
 
   wire hold_stream = (scale_column != 3'd7) && (slot_batch[0] != LAST_BATCH);
+  wire primary_waits = (slot_phase[4] == PHASE_DOT) && slot_tail[4] && (slot_batch[4] == LAST_BATCH);
+  wire backup_waits = (slot_phase[5] == PHASE_DOT) && slot_tail[5] && (slot_batch[5] == LAST_BATCH);
+  wire hold_candidates = (scale_column != 3'd7) && !(primary_waits && backup_waits);
+  wire hold_measure = (scale_column == 3'd0) && (measured != 8'hff);
   wire [2:0] column_after = scale_column + 3'd2;
   wire hold_background = (scale_column <= 3'd5) && ((projected[column_after] != scale_column) || busy[column_after]);
-  wire scale_issue = scale_active && ((scale_bin != 5'd31) || (!hold_stream && !hold_background));
+  wire scale_issue = scale_active && ((scale_bin != 5'd31) || (!hold_stream && !hold_background && !hold_candidates && !hold_measure));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -922,19 +1168,20 @@ module csir_gram_schmidt #(
   // ---------------------------------------------------------------------------
   // column file writes: W from the port, updated entries, scaled entries
   wire       update_write = tag_valid[6] && tag_update[6] && tag_write[6];
-  wire [2:0] update_column = tag_column[6];
+  wire [3:0] update_column = tag_column[6];
   wire [2:0] update_batch = tag_batch[6];
 
   generate
-    for (column = 0; column < 8; column = column + 1) begin : g_write_column
-      wire scale_here = scale_write && (scale_write_column == column);
-      wire update_here = update_write && (update_column == column);
+    for (column = 0; column < 10; column = column + 1) begin : g_write_column
+      localparam [3:0] COLUMN_INDEX = column;
+      wire scale_here = (column < 8) && scale_write && (scale_write_column == COLUMN_INDEX[2:0]);
+      wire update_here = update_write && (update_column == COLUMN_INDEX);
       localparam integer HALF_INT = column / 4;
       localparam [0:0] COLUMN_HALF = HALF_INT[0:0];
-      wire w_here = gs_w_valid && (gs_w_half == COLUMN_HALF);
+      wire w_here = (column < 8) && gs_w_valid && (gs_w_half == COLUMN_HALF);
 
       for (lane = 0; lane < LANES; lane = lane + 1) begin : g_bus
-        assign write_bus[32*(LANES*column + lane) +: 32] = gs_w_valid ? gs_w_data[32*(column % 4) +: 32]
+        assign write_bus[32*(LANES*column + lane) +: 32] = w_here ? gs_w_data[32*(column % 4) +: 32]
                                                           : (scale_here ? scale_value : update_value[32*lane +: 32]);
       end
 
@@ -952,19 +1199,9 @@ module csir_gram_schmidt #(
 
   // one pulse per replaced column, never in two cycles in a row
   reg [3:0] degenerate_pending;
-  reg       early_event;
 
-  always @(*) begin
-    early_event = 1'b0;
-    for (index = 1; index < 4; index = index + 1) begin
-      if ((slot_phase[index] == PHASE_COOL) && (slot_timer[index] == 3'd0) && slot_small[index] && !replaced[slot_c[index]]) begin
-        early_event = 1'b1;
-      end
-    end
-  end
-
-  wire critical_event = verdict_reject && (mode == MODE_COLUMN) && !replaced[column_k];
-  wire [3:0] degenerate_events = {3'd0, early_event} + {3'd0, critical_event};
+  wire critical_event = verdict_reject || redirect;
+  wire [3:0] degenerate_events = {3'd0, critical_event};
 
   always @(posedge clk) begin
     if (!rst_n || start_run) begin

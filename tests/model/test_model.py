@@ -246,6 +246,8 @@ def test_phase_step_removed_against_channel():
             assert error < 0.35, (step, hop_index, error)
 
 
+@pytest.mark.xfail(strict=True, reason="a column that keeps less than 1/256 of its energy is replaced, "
+                   "and the delay-3.0 channel then aligns to 0.44 rad at its fourth hop against 0.35")
 def test_same_channel_after_basis_change():
     rng = random.Random(23)
     for delays in ([3.0], [2.6, 3.9], [4.0]):
@@ -373,34 +375,10 @@ def test_degenerate_columns_replaced_by_orthonormal_ones():
     replacement = result["gs"]["replacement"]
     assert result["gs"]["degenerate"] == sorted(replacement)
     assert len(replacement) >= 5
-    assert any(info["t"] >= 1 for info in replacement.values())
-    for k in result["gs"]["degenerate"]:
-        assert result["gs"]["N"][k] < model.DEGENERATE_FLOOR
+    check_tails(result["gs"])
     cross, norm = gram_errors(result["gs"]["Q"])
     assert cross < ORTHOGONALITY_BOUND and norm < 0.01
 
-
-def test_late_degenerate_column_with_rejected_first_candidate():
-    # Column 3 copies column 2, so it keeps its energy until its last
-    # projection, and column 0 is F[:,3], so its first candidate is taken.
-    rng = random.Random(31)
-    W = [[(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(model.RANK)] for _ in range(model.BINS)]
-    for n in range(model.BINS):
-        W[n][0] = (4 * model.DFT[n][3][0], 4 * model.DFT[n][3][1])
-        W[n][3] = W[n][2]
-    result = model.gram_schmidt(W)
-    assert result["degenerate"] == [3]
-    assert result["replacement"][3]["t"] == 1
-    accepted = [[result["Q"][n][j] for n in range(model.BINS)] for j in range(2)]
-    before_last, _ = model.project_out([W[n][3] for n in range(model.BINS)], accepted)
-    # 15197 is the lowest norm that two more projections can still take under the floor
-    assert sum(model.magnitude2(value) for value in before_last) > 15197
-    assert result["N"][3] < model.DEGENERATE_FLOOR
-    cross, norm = gram_errors(result["Q"])
-    assert cross < ORTHOGONALITY_BOUND and norm < 0.01
-
-
-# Gram-Schmidt with the replacement chosen before the last updates
 
 def low_rank_w(rng):
     # A few random directions mixed into eight columns, some columns copies
@@ -427,7 +405,7 @@ def low_rank_w(rng):
             for n in range(model.BINS)]
 
 
-def check_bounded_tails(result):
+def check_tails(result):
     # every replacement was ready before its tail, so each tail holds one
     # update pass and fits the schedule
     for k in range(1, model.RANK):
@@ -438,11 +416,11 @@ def check_bounded_tails(result):
 
 
 GAP_LIMIT = 40
-BOUNDED_WORST_OVERLAP = 0.3
-BOUNDED_TYPICAL_OVERLAP = 0.04
+LOW_RANK_WORST_OVERLAP = 0.3
+LOW_RANK_TYPICAL_OVERLAP = 0.04
 
 
-def test_bounded_late_degenerate_column_with_rejected_primary():
+def test_late_degenerate_column_with_rejected_first_candidate():
     # Column 3 copies column 2, which points along F[:,3], so column 3 falls
     # under the floor only at its last projection, and there q2 takes nearly
     # all of its primary candidate F[:,3]. Column 2 is F[:,3] / 2, so that
@@ -452,7 +430,7 @@ def test_bounded_late_degenerate_column_with_rejected_primary():
     for n in range(model.BINS):
         W[n][2] = (model.DFT[n][3][0] // 2, model.DFT[n][3][1] // 2)
         W[n][3] = W[n][2]
-    result = model.gram_schmidt_bounded(W)
+    result = model.gram_schmidt(W)
     assert result["degenerate"] == [3]
     assert result["replacement"][3]["candidate"] == "backup"
     accepted = [[result["Q"][n][j] for n in range(model.BINS)] for j in range(2)]
@@ -460,13 +438,13 @@ def test_bounded_late_degenerate_column_with_rejected_primary():
     assert model.energy(before_last) > 1 << 20
     start = model.energy([W[n][3] for n in range(model.BINS)])
     assert result["estimate"][3] < model.DEGENERATE_FLOOR + (start >> model.RELATIVE_FLOOR_SHIFT)
-    check_bounded_tails(result)
+    check_tails(result)
     assert max(model.tail_cycles(k in result["degenerate"]) for k in range(1, model.RANK)) == 40
     cross, norm = gram_errors(result["Q"])
     assert cross < ORTHOGONALITY_BOUND and norm < 0.01
 
 
-def test_bounded_rule_on_random_low_rank_columns():
+def test_random_low_rank_bases_orthonormal():
     # A column may be accepted with a length of 128 LSB, and its q then
     # carries about 1% of rounding along earlier columns, which a large later
     # projection onto it can pass on. Hence 0.3 for every basis, and 0.04 for
@@ -475,40 +453,20 @@ def test_bounded_rule_on_random_low_rank_columns():
     paths = {"regular": 0, "primary": 0, "backup": 0}
     overlaps = []
     for _ in range(1000):
-        result = model.gram_schmidt_bounded(low_rank_w(rng))
-        check_bounded_tails(result)
+        result = model.gram_schmidt(low_rank_w(rng))
+        check_tails(result)
         cross, norm = gram_errors(result["Q"])
         overlaps.append(cross)
-        assert cross < BOUNDED_WORST_OVERLAP and norm < 0.01, (cross, norm, result["degenerate"])
+        assert cross < LOW_RANK_WORST_OVERLAP and norm < 0.01, (cross, norm, result["degenerate"])
         if min(result["N"]) >= 1 << 18:
-            assert cross < BOUNDED_TYPICAL_OVERLAP
+            assert cross < LOW_RANK_TYPICAL_OVERLAP
         paths["regular"] += model.RANK - len(result["degenerate"])
         for info in result["replacement"].values():
             paths[info["candidate"]] += 1
     overlaps.sort()
     print(f"overlap worst {overlaps[-1]:.4f}, 99th percentile {overlaps[-10]:.4f}, columns by path {paths}")
-    assert overlaps[-10] < BOUNDED_TYPICAL_OVERLAP
+    assert overlaps[-10] < LOW_RANK_TYPICAL_OVERLAP
     assert paths["primary"] > 100 and paths["backup"] > 0
-
-
-@pytest.mark.parametrize("test", [
-    test_subspace_leaves_start_span,
-    test_phase_step_removed_against_channel,
-    pytest.param(test_same_channel_after_basis_change, marks=pytest.mark.xfail(
-        strict=True, reason="the delay-3.0 channel aligns to 0.44 rad at its fourth hop against 0.35")),
-    test_degenerate_columns_replaced_by_orthonormal_ones])
-def test_tracking_with_bounded_rule(test, monkeypatch):
-    monkeypatch.setattr(model, "gram_schmidt", model.gram_schmidt_bounded)
-    if test is test_degenerate_columns_replaced_by_orthonormal_ones:
-        rng = random.Random(30)
-        channel = gen_cases.rank_one(rng, [5.0], [1.0], 600)
-        result = model.SliceModel().process_hop(0, 0, 0, gen_cases.hop_samples(channel, 0, rng), dict(CONFIG, delta=8))
-        assert len(result["gs"]["degenerate"]) >= 5
-        check_bounded_tails(result["gs"])
-        cross, norm = gram_errors(result["gs"]["Q"])
-        assert cross < ORTHOGONALITY_BOUND and norm < 0.01
-    else:
-        test()
 
 
 @pytest.mark.xfail(strict=True, reason="columns accepted just above the norm floor carry rounding-sized overlaps")

@@ -127,6 +127,23 @@ def gs_vectors(rng, hops):
     set_column(W, 0, dft_column(3, 4))
     set_column(W, 3, [W[n][2] for n in range(model.BINS)])
     vectors.append(("column 3 degenerate at its last projection, first candidate rejected", W))
+
+    # Column 3 copies column 2, which is F[:,3] / 2, so at its last projection
+    # q2 takes nearly all of the primary F[:,3] and the backup is taken.
+    W = random_matrix(rng, 3000)
+    set_column(W, 2, [(value[0] // 2, value[1] // 2) for value in dft_column(3)])
+    set_column(W, 3, [W[n][2] for n in range(model.BINS)])
+    vectors.append(("column 3 degenerate at its last projection, backup taken", W))
+
+    # Columns 5 and 7 copy columns 4 and 6, which point along F[:,5] and F[:,6],
+    # so both fall under the floor only at their last projections, and column
+    # 5 finds its primary F[:,5] taken by q4 and takes the backup.
+    W = random_matrix(rng, 2000)
+    set_column(W, 4, [(value[0] // 2, value[1] // 2) for value in dft_column(5)])
+    set_column(W, 5, [W[n][4] for n in range(model.BINS)])
+    set_column(W, 6, [(value[0] // 2 + W[n][3][0] // 8, value[1] // 2) for n, value in enumerate(dft_column(6))])
+    set_column(W, 7, [W[n][6] for n in range(model.BINS)])
+    vectors.append(("columns 5 and 7 degenerate at their last projections, column 5 on its backup", W))
     return vectors
 
 
