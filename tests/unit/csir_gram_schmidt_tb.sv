@@ -311,7 +311,7 @@ module csir_gram_schmidt_tb;
         end
         $display("vector %0d column %0d: gap %0d cycles%s", vector, k, gap, replaced[k] ? ", replaced column" : "");
         checks++;
-        if (!replaced[k] && (gap > GAP_LIMIT)) begin
+        if (gap > GAP_LIMIT) begin
           errors++;
           $display("FAIL: vector %0d column %0d gap %0d over %0d", vector, k, gap, GAP_LIMIT);
         end

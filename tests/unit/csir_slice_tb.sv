@@ -231,13 +231,12 @@ module csir_slice_tb;
         if (count != expect_status[hops_done]) begin
           fail($sformatf("hop %0d: %0d degenerate columns, expected %0d", hops_done, count, expect_status[hops_done]));
         end
-        // The bound holds for every regular column. A hop with a replaced
-        // column is reported with its gap, because the replacement may take
-        // longer.
+        // The bound holds for every column, replaced ones included; the
+        // figures keep the two kinds of hop apart.
+        if (sts_gs_gap > GAP_LIMIT) begin
+          fail($sformatf("hop %0d: Gram-Schmidt gap %0d cycles", hops_done, sts_gs_gap));
+        end
         if (expect_status[hops_done] == 0) begin
-          if (sts_gs_gap > GAP_LIMIT) begin
-            fail($sformatf("hop %0d: Gram-Schmidt gap %0d cycles", hops_done, sts_gs_gap));
-          end
           if (sts_gs_gap > gap_worst) begin
             gap_worst <= sts_gs_gap;
           end
@@ -369,9 +368,6 @@ module csir_slice_tb;
     $display("case %s, %0d lanes: %0d hops, %0d record beats", case_name, LANES, hops_total, received);
     $display("worst Gram-Schmidt gap %0d cycles over %0d regular hops, %0d over %0d hops with a replaced column",
              gap_worst, hops_total - hops_replaced, gap_replaced_worst, hops_replaced);
-    if (gap_replaced_worst > GAP_LIMIT) begin
-      $display("NOTE: a hop with a replaced column had a gap of %0d cycles, above the %0d-cycle bound", gap_replaced_worst, GAP_LIMIT);
-    end
     $display("FIGURE slice_gs_gap_%0d %0d", LANES, gap_worst);
     $display("FIGURE slice_gs_gap_replaced_%0d %0d", LANES, gap_replaced_worst);
     for (int i = 1; i < PHASES; i++) begin
