@@ -215,7 +215,6 @@ module csir_gram_schmidt #(
   reg [4:0] candidate_source [0:1];
   reg [5:0] next_primary;
   reg [4:0] next_backup;
-  reg signed [40:0] take_limit;
 
   reg [7:0] busy;
 
@@ -278,12 +277,14 @@ module csir_gram_schmidt #(
   reg        decide_1;
   reg        decide_2;
   reg        decide_3;
-  reg [30:0] column_square;
-  reg [30:0] primary_square;
+  reg [29:0] column_square_i;
+  reg [29:0] column_square_q;
+  reg [29:0] primary_square_i;
+  reg [29:0] primary_square_q;
   reg        column_regular;
 
   wire decide_strobe = decide_3;
-  wire take_primary = $signed({10'd0, primary_square}) <= take_limit;
+  wire take_primary = ({11'd0, primary_square_i} + {11'd0, primary_square_q} + TAKE_FLOOR) <= {1'b0, norm_sum[4]};
   wire redirect = decide_strobe && !column_regular;
   wire [2:0] chosen_slot = take_primary ? SLOT_PRIMARY : SLOT_BACKUP;
   wire [3:0] chosen_column = take_primary ? COLUMN_PRIMARY : COLUMN_BACKUP;
@@ -633,23 +634,36 @@ module csir_gram_schmidt #(
     end
   end
 
-  // starting norms and the regular test limit, as background jobs cool down
-  always @(posedge clk) begin
-    for (index = 1; index < 4; index = index + 1) begin
-      if ((slot_phase[index] == PHASE_COOL) && (slot_timer[index] == 3'd0)) begin
-        if (slot_zero[index]) begin
-          start_term[slot_c[index][2:0]] <= norm_sum[index][35:8];
-          if (slot_c[index] == 4'd1) begin
-            regular_limit[1] <= $signed({1'b0, norm_sum[index]}) - $signed(DEGENERATE_FLOOR) - $signed({13'd0, norm_sum[index][35:8]});
-          end
-        end else if ({1'b0, slot_j[index]} + 4'd2 == slot_c[index]) begin
-          regular_limit[slot_c[index][0]] <= $signed({1'b0, norm_sum[index]}) - $signed(DEGENERATE_FLOOR)
-                                           - $signed({13'd0, start_term[slot_c[index][2:0]]});
-        end
+  // starting norms and the regular test limit, as background jobs cool down;
+  // two of them never finish in one cycle, since each takes its last grant in
+  // a cycle of its own
+  reg       cooled;
+  reg [2:0] cooled_slot;
+
+  always @(*) begin
+    cooled = 1'b0;
+    cooled_slot = 3'd1;
+    for (index = 3; index >= 1; index = index - 1) begin
+      if ((slot_phase[index] == PHASE_COOL) && (slot_timer[index] == 3'd0)
+          && (slot_zero[index] || ({1'b0, slot_j[index]} + 4'd2 == slot_c[index]))) begin
+        cooled = 1'b1;
+        cooled_slot = index[2:0];
       end
     end
-    if ((slot_phase[4] == PHASE_COOL) && (slot_timer[4] == 3'd0)) begin
-      take_limit <= $signed({1'b0, norm_sum[4]}) - $signed(TAKE_FLOOR);
+  end
+
+  wire [2:0]  cooled_column = slot_c[cooled_slot][2:0];
+  wire [39:0] cooled_norm = norm_sum[cooled_slot];
+  wire [27:0] cooled_term = slot_zero[cooled_slot] ? cooled_norm[35:8] : start_term[cooled_column];
+
+  always @(posedge clk) begin
+    for (index = 1; index < 4; index = index + 1) begin
+      if ((slot_phase[index] == PHASE_COOL) && (slot_timer[index] == 3'd0) && slot_zero[index]) begin
+        start_term[slot_c[index][2:0]] <= norm_sum[index][35:8];
+      end
+    end
+    if (cooled && (!slot_zero[cooled_slot] || (cooled_column == 3'd1))) begin
+      regular_limit[cooled_column[0]] <= $signed({1'b0, cooled_norm}) - $signed(DEGENERATE_FLOOR) - $signed({13'd0, cooled_term});
     end
   end
 
@@ -1000,21 +1014,19 @@ module csir_gram_schmidt #(
     end
   end
 
-  // The column's last dot lands at stage 7, so its |p|^2 is formed in the
-  // next cycle and tested in the one after. The primary's dot lands a cycle
-  // later, and its test is read combinationally when the choice is taken.
-  wire [15:0] column_p_i = sat16(dot_sum_i[0][39:15]);
-  wire [15:0] column_p_q = sat16(dot_sum_q[0][39:15]);
-  wire [15:0] primary_p_i = sat16(dot_sum_i[4][39:15]);
-  wire [15:0] primary_p_q = sat16(dot_sum_q[4][39:15]);
-  wire [14:0] column_mag_i = magnitude(column_p_i);
-  wire [14:0] column_mag_q = magnitude(column_p_q);
-  wire [14:0] primary_mag_i = magnitude(primary_p_i);
-  wire [14:0] primary_mag_q = magnitude(primary_p_q);
-  wire [29:0] column_square_i = {15'd0, column_mag_i} * {15'd0, column_mag_i};
-  wire [29:0] column_square_q = {15'd0, column_mag_q} * {15'd0, column_mag_q};
-  wire [29:0] primary_square_i = {15'd0, primary_mag_i} * {15'd0, primary_mag_i};
-  wire [29:0] primary_square_q = {15'd0, primary_mag_q} * {15'd0, primary_mag_q};
+  // The column's last dot lands at stage 7 and the primary's a cycle later,
+  // so one pair of squarers takes the column's p in the next cycle and the
+  // primary's in the one after. The two squares are summed only where they
+  // are tested: the column's in the cycle after, into a register, and the
+  // primary's combinationally when the choice is taken.
+  wire [2:0]         square_slot = decide_2 ? SLOT_PRIMARY : SLOT_CRITICAL;
+  wire signed [15:0] square_p_i = sat16(dot_sum_i[square_slot][39:15]);
+  wire signed [15:0] square_p_q = sat16(dot_sum_q[square_slot][39:15]);
+  // p stays within +/-32767, so a square fits 30 bits.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire signed [31:0] square_i = square_p_i * square_p_i;
+  wire signed [31:0] square_q = square_p_q * square_p_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk) begin
     if (!rst_n || start_run) begin
@@ -1030,11 +1042,13 @@ module csir_gram_schmidt #(
 
   always @(posedge clk) begin
     if (decide_1) begin
-      column_square <= {1'b0, column_square_i} + {1'b0, column_square_q};
+      column_square_i <= square_i[29:0];
+      column_square_q <= square_q[29:0];
     end
     if (decide_2) begin
-      column_regular <= $signed({10'd0, column_square}) <= regular_limit[column_k[0]];
-      primary_square <= {1'b0, primary_square_i} + {1'b0, primary_square_q};
+      column_regular <= $signed({11'd0, column_square_i} + {11'd0, column_square_q}) <= regular_limit[column_k[0]];
+      primary_square_i <= square_i[29:0];
+      primary_square_q <= square_q[29:0];
     end
   end
 
