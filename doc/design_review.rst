@@ -74,8 +74,8 @@ First review
        cycles against 40.
      - medium
      - Working columns and the current *q* in registers, projections run ahead.
-     - ``+test=workload`` (``FIGURE gs_gap_cycles``, judged by the sign-off goal);
-       open for replaced columns (see below)
+     - ``+test=workload`` (``FIGURE gs_gap_cycles``, judged by the sign-off goal;
+       40 with replaced columns, see the changes below)
    * - R9
      - A restart bit sampled as a level restarts a user on every hop or is lost.
      - medium
@@ -192,6 +192,20 @@ cases.
        reads the basis from its memory, one row a cycle at four lanes.
      - slice testbench and every bench run bit-exact against the model;
        gap 37 cycles on regular columns; slice synthesis 114,660 cells
+   * - Gram-Schmidt judges a column from its last coefficient and keeps a
+       primary and a backup candidate projected ahead in two more columns
+     - A column that fell under the norm floor only at its last projection,
+       or whose first DFT candidate was rejected, took 67 to 433 cycles:
+       the tail has room for the update batches of one job, which must be
+       chosen before they start. The floors make one of the two candidates
+       keep more than 1/16 of its energy, so every tail holds one update
+       pass (plan, "Replacement chosen before the last updates").
+     - Gram-Schmidt unit testbench (12 vectors, every gap held to 40: 37
+       regular, 40 replaced, the backup taken in four of them); slice
+       testbench (every hop held to 40); ``+test=workload``
+       (``FIGURE gs_gap_cycles`` 40); model tests of the late degenerate
+       column and of 1,000 random low-rank bases; slice synthesis 122,648
+       cells
 
    * - Record links: each slice pair's merge stands beside its ``est_`` pins
        and sends records to egress in four 48-bit pieces a beat; the south
@@ -217,36 +231,14 @@ the reviews. They are listed because the design does not mend them yet.
    * - Finding
      - Severity
      - State
-   * - A Gram-Schmidt column that falls under the norm floor only at its last
-       projection, or whose first DFT candidate is rejected, takes 67 to 433
-       cycles against the 40-cycle bound. Low-rank channels replace columns
-       in most hops: in the workload case the model replaces 191 of 288
-       columns, 59 of them only at their last projection, and 13 take their
-       second candidate.
-     - high
-     - open in the RTL. Candidates projected ahead are not enough on their
-       own. At four lanes the tail has room for the eight update batches of
-       one job (cycles 7 to 14, norm at 21, first entry at 37), so a
-       candidate that is projected off the newest column after the column
-       has failed there gives 45 cycles. The plan's rule "Replacement chosen
-       before the last updates" decides degeneracy from the last coefficient
-       and keeps a primary and a backup candidate projected ahead, one of
-       which always keeps more than 1/16 of its energy, so every tail holds
-       one update pass: 37 cycles for a regular column and 40 for a replaced
-       one, by its stage table. The reference model carries the rule beside
-       the present one, with tests of the late degenerate column whose
-       primary is rejected, of 1,000 random low-rank bases, and of the
-       tracking cases. The RTL, its unit vectors and ``GS_GAP_MAX`` still
-       follow the present rule. Shown by ``+test=workload``
-       (``GS_GAP_MAX`` = 255), the slice testbench, the Gram-Schmidt unit
-       testbench (its last vector, 189 cycles) and the model test of a late
-       degenerate column with a rejected first candidate.
-   * - The slice is 114,660 cells at four lanes against 70,000 planned, above
+   * - The slice is 122,648 cells at four lanes against 70,000 planned, above
        the about 110,000 cells of one level's sign-off on our machine.
      - high
      - open; the MAC lanes still build an unused product shift (about 1,000
-       cells), and the reference transform's 256-bit read of the column
-       registers costs about 4,200.
+       cells), the reference transform's 256-bit read of the column
+       registers costs about 4,200, and the Gram-Schmidt candidates added
+       9,616 to the unit. The layout and the whole sign-off of the slice are
+       of the 114,660-cell netlist before the candidates.
    * - The exponent rule moves *E* by one a hop and compares a saturated
        value, so after a user's all-zero first hop (*E* = 15) *S* saturates
        for the following hops until *E* has come down.
@@ -256,7 +248,10 @@ the reviews. They are listed because the design does not mend them yet.
    * - Record quality: with 8 columns fitted from 8 bins, the 24 expanded bins
        of a static channel still carry a relative error of about 0.6 to 0.9
        after 8 hops; alignment drifts about -0.35 rad a hop on a flat channel;
-       columns accepted just above the norm floor overlap by up to 0.18.
+       columns accepted just above the norm floor overlap by up to 0.044 on
+       the workload; a single path at a delay of 3.0 bins aligns to 0.44 rad
+       at its fourth hop, since a column that keeps less than 1/256 of its
+       energy is replaced.
      - medium
      - open; these are properties of the algorithm in the plan, seen in a
        floating-point version too (model property tests marked as expected

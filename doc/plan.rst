@@ -261,20 +261,30 @@ Subspace iteration: *Rp* is *R* with ``min(DELTA << E, 32767)`` added to each
 diagonal real part (saturating), and *W*\ [*i*][*k*] =
 sat16(rnd(sum over *j* of *Rp*\ [*i*][*j*] *B*\ [*j*][*k*], 20)).
 
-Gram-Schmidt, modified, columns 0 to 7 in order:
+Gram-Schmidt, modified, columns 0 to 7 in order, with *N0* the norm of
+column *k* of *W* as it arrives:
 
 * For each earlier column *j*: *pj* = sat16(rnd(sum over *n* of
   conj(*q_j*\ [*n*]) *v*\ [*n*], 15)) and *v*\ [*n*] = sat16(rnd((*v*\ [*n*]
   << 15) - *pj* *q_j*\ [*n*], 15)).
-* *N* = sum over *n* of \|\ *v*\ [*n*]\ \|^2. If *N* >= 2^14,
+* The column is judged before its last projection. With *N'* the norm of *v*
+  projected off *q*\ :sub:`0` to *q*\ :sub:`k-2` and *p* its coefficient on
+  *q*\ :sub:`k-1` (*N'* = *N0* and *p* = 0 for column 0), it is regular if
+  *N'* - \|\ *p*\ \|^2 >= 2^14 + asr(*N0*, 8). A regular column takes its
+  last projection, *N* = sum over *n* of \|\ *v*\ [*n*]\ \|^2,
   (*m*, *s*) = rsqrt(*N*) and *q*\ [*n*] = sat16(rnd(*v*\ [*n*] *m*, *s*)).
-* Otherwise the column is degenerate. The candidates are DFT columns
-  *c* = (*k* + *t*) mod 32, *t* = 0 to 31; each is projected off the accepted
-  columns in the same way, and the first with *N* >= 2^28 (or the last) is
-  normalized and taken. The event is counted. Because 32 orthonormal
-  candidates lose at most 7 dimensions to the accepted columns, some candidate
-  keeps at least 25/32 of its energy, so the search always ends with an
-  orthogonal column.
+* Otherwise it is replaced, and the event is counted. Two candidates are
+  kept, each a DFT column projected off *q*\ :sub:`0` to *q*\ :sub:`k-2` in
+  the same way. The primary is drawn from the lowest DFT column that is at
+  least *k* and above every earlier primary, and one drawn below *k* is
+  discarded when column *k* comes up. The backup is drawn downwards from DFT
+  column 31. A pass starts with the primary F[:,0] and the backup F[:,31].
+  After each projection a primary under 3 x 2^27 or a backup under 3 x 2^28
+  is dropped, and its pool draws again. With *NP* the primary's norm and *pP*
+  its coefficient on *q*\ :sub:`k-1`, the primary is taken if
+  *NP* - \|\ *pP*\ \|^2 >= 2^26, and the backup otherwise. The one taken is
+  projected off *q*\ :sub:`k-1` and normalized with its own norm as above,
+  and its pool draws again.
 
 Reference transform: the reference must follow the basis, or the next hop is
 aligned to coefficients of the old basis. *M*\ [*k*][*l*] = sat16(rnd(sum over
@@ -322,24 +332,24 @@ The covariance phase is bound by the estimates memory port and by the lanes.
      - 1,036
    * - Gram-Schmidt
      - none (column registers)
-     - 830
-     - 625
+     - 1,380
+     - 878
    * - reference transform
      - basis read and write, reference read and write
      - 1,609
      - 809
    * - hop interval (mean / max)
      -
-     - 20,517 / 20,702
-     - 12,676 / 12,837
+     - 21,088 / 21,183
+     - 12,945 / 13,012
    * - budget (12,288 x 8 / ``LANES``)
      -
      - 24,576
      - 12,288
 
 The figures come from the slice testbench on the tracking case (12 hops,
-revision-2 RTL). At eight lanes the stitch stays memory-bound and the hop is
-4% over its budget, so the slice is built with ``LANES`` = 4, which also keeps
+revision-2 RTL with the Gram-Schmidt choice of the section below). At eight
+lanes the stitch stays memory-bound and the hop is 6% over its budget, so the slice is built with ``LANES`` = 4, which also keeps
 its size near what one level's sign-off can hold on our machine. A hop buffer
 is released when the stitch has read the hop's samples for the last time,
 about 6,800 cycles into the hop at four lanes, so a slice always holds its
@@ -373,43 +383,20 @@ the last entry of *q*\ :sub:`k-1`, are:
    * - 35 to 37
      - product, shift and round, first entry of *q*\ :sub:`k` written
 
-The gap is 37 cycles at four lanes and 33 at eight. A column that will fall
-under the norm floor is usually known early, from a background norm and a
-bound on what the remaining projections can remove, and its first DFT
-candidate is then projected in the background, which keeps that gap at 37 as
-well. A column that falls under the floor only at its last projection, or
-whose first candidate is rejected, costs 67 to 433 cycles. That case misses
-the 40-cycle bound and is listed as open. The rule below removes it. It is
-specified and held in the reference model next to the present one, and the
-RTL has not taken it yet.
+The gap is 37 cycles at four lanes and 33 at eight for a regular column,
+and 40 and 36 for a replaced one, as the next section shows.
 
 Replacement chosen before the last updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tail has room for the eight update batches of exactly one job, so the
-job has to be known before those updates start. We therefore decide
-degeneracy from the last coefficient instead of the final norm, and we keep
-two replacement candidates projected ahead, so that whichever job is chosen
-needs only its last projection in the tail.
-
-Column *k* with *v* projected off *q*\ :sub:`0` to *q*\ :sub:`k-2`:
-
-* *N0* is the norm of column *k* of *W* as it arrives, *N'* the norm of *v*,
-  and *p* = sat16(rnd(sum over *n* of conj(*q_k-1*\ [*n*]) *v*\ [*n*], 15)),
-  with *p* = 0 for column 0.
-* The column is regular if *N'* - \|\ *p*\ \|^2 >= 2^14 + asr(*N0*, 8). It
-  then takes its last update and is normalized as before.
-* Otherwise it is replaced. Two candidates are held, each projected off
-  *q*\ :sub:`0` to *q*\ :sub:`k-2` with the usual rounding: the primary, drawn
-  upwards from DFT column *k* (a primary drawn from a column below *k* is
-  discarded when column *k* comes up), and the backup, drawn downwards from
-  DFT column 31. After each projection a primary under 3 x 2^27 and a backup
-  under 3 x 2^28 is dropped and the next column of its pool drawn and
-  projected up. With *NP* the primary's norm and *pP* its coefficient on
-  *q*\ :sub:`k-1`, the primary is taken if *NP* - \|\ *pP*\ \|^2 >= 2^26,
-  and the backup otherwise. The one taken is projected off *q*\ :sub:`k-1`,
-  normalized with its own norm, written as *q*\ :sub:`k`, and counted; its
-  pool draws the next column.
+job has to be known before those updates start. We therefore judge a column
+from its last coefficient instead of its final norm, and we keep two
+replacement candidates projected ahead, so that whichever job is chosen
+needs only its last projection in the tail. The candidates live in two more
+columns of the column registers, and two job slots of their own project them
+off each new column. A background norm pass gives each column's *N0* before
+its first projection.
 
 The floors give the guarantee. The primary and the backup are distinct DFT
 columns, so for any unit *q*\ :sub:`k-1` orthogonal to the earlier columns
@@ -466,24 +453,29 @@ The updates of *v* start at cycle 7 on the guess that the column is regular.
 When it is not, the candidate's batches start over at batch 0 and their
 writes land after those of *v*.
 
-A regular column keeps its gap of 37 cycles and a replaced one, whether
-found degenerate early or only at its last projection, and whether it takes
-the primary or the backup, takes 40. At eight lanes the gaps are 33 and 36.
-The candidates' dots with *q*\ :sub:`k-1` stream behind its scale like the
-column's own, and the scale holds the last entry until all three are one
-batch from their end. Each accepted column then costs two candidate
-projections in the background, each *W* column a norm pass for *N0*, and
-each draw a copy pass, so the pass grows from about 830 to about 1,300
-cycles at four lanes (an estimate), which the hop's slack of about 3,900
-cycles holds. The two candidate columns add 2 kbit of registers. With the
-decision logic and the pool state we estimate about 5,000 cells, which has
-not been synthesized.
+A regular column keeps its gap of 37 cycles and a replaced one, whether it
+was degenerate from the start or only at its last projection, and whether it
+takes the primary or the backup, takes 40. At eight lanes the gaps are 33
+and 36. The candidates' dots with *q*\ :sub:`k-1` stream behind its scale
+like the column's own, and the scale holds the last entry until all three
+are one batch from their end. The column's \|\ *p*\ \|^2 is formed in cycle
+8 and the primary's in cycle 9, so one pair of squarers serves both.
+
+Each accepted column costs two candidate projections in the background, each
+*W* column a norm pass and each draw a copy pass, so the pass takes 1,256 to
+1,392 cycles at four lanes on the unit vectors, against 673 to 975 before,
+and the hop stays within its budget (table above). The unit grew by 9,616
+cells (next section).
 
 In the reference model this rule keeps every basis of 1,000 random low-rank
-cases orthonormal within 0.3 (99% within 0.04), where the present rule
-reaches 0.81 (99% within 0.37), and on the workload case it replaces 198 of
-288 columns, 56 of them only at the last projection and one with its
-backup, with the worst overlap at 0.044 against 0.181.
+cases orthonormal within 0.3 (99% within 0.04), where the previous search
+reached 0.81 (99% within 0.37). On the workload case it replaces 197 of 288
+columns. Applied to the *W* of each hop of that case as the previous rule
+saw it, it gives a worst overlap of 0.044 against 0.181. The relative part of the floor replaces a column that keeps
+less than 1/256 of its energy, which the previous rule accepted. On one
+tracking case (a single path at a delay of 3.0 bins) that moves the fourth
+hop's alignment from within 0.35 rad to 0.44 rad, which stands as an
+expected failure of the model's tests.
 
 Sizes
 -----
@@ -493,28 +485,45 @@ Sizes
 
    * - Unit (csir_slice, 4 lanes)
      - Cells
-   * - Gram-Schmidt (8 kbit of column registers)
+     - Before the Gram-Schmidt choice
+   * - Gram-Schmidt (10 kbit of column registers)
+     - 36,891
      - 27,275
    * - MAC lanes
+     - 18,321
      - 18,769
    * - covariance engine
+     - 15,671
      - 15,907
    * - fit engine
+     - 13,461
      - 13,129
    * - slice top (edge registers, joining logic)
+     - 11,155
      - 12,167
    * - reference transform
+     - 10,766
      - 10,818
    * - align engine
+     - 5,506
      - 5,552
    * - reciprocal square root
+     - 3,545
      - 3,589
    * - other units
+     - 7,332
      - 7,454
    * - **total**
+     - **122,648**
      - **114,660**
 
-These are synthesis figures of the revision-2 RTL (synthesis at SS, 952 ps).
+These are synthesis figures of the revision-2 RTL (synthesis at SS, 952 ps),
+with and without the Gram-Schmidt choice ahead. Only the Gram-Schmidt unit
+changed, so the other units' figures show how much a synthesis run moves
+them (up to about 1,000 cells). The unit has 2,838 more flip-flops, of
+which 2,048 hold the two candidate columns, whose reads also widen the
+lanes' operand multiplexers by a quarter. The two job slots, the starting
+norms, the tests and the pool control take the rest of its 9,616 more cells.
 The plan's first estimate of 70,000 cells did not count the registers that the
 bit-exact solve, the Gram-Schmidt gap and the covariance sweep need. The first
 design, with the old basis held in a 256 x 32-bit register file and four
