@@ -80,22 +80,24 @@ def gs_vectors(rng, hops):
     vectors.append(("full-scale random W, saturated projections", random_matrix(rng)))
     vectors.append(("small random W near the floor", random_matrix(rng, 12)))
 
-    # Column 1 is zero, and its first candidate F[:,1] is column 0, so the second is taken.
+    # Column 1 is zero, and its primary F[:,1] is column 0, so the backup is
+    # taken. Columns 2 and 3 are longer than 2^15, so the copy in column 3
+    # keeps a saturated coefficient's error and stays regular.
     W = random_matrix(rng, 20000)
     set_column(W, 0, dft_column(1, 4))
     set_column(W, 1, [(0, 0)] * model.BINS)
     set_column(W, 3, [W[n][2] for n in range(model.BINS)])
     set_column(W, 5, [(0, 0)] * model.BINS)
-    vectors.append(("degenerate columns 1, 3 and 5", W))
+    vectors.append(("zero columns 1 and 5, column 3 a copy of column 2", W))
 
-    # The first group spans F[:,4..7], so column 4 passes over four candidates, and
-    # column 6, a copy of column 5, over F[:,6..8].
+    # The first group spans F[:,4..7], so column 4 finds its primaries F[:,4]
+    # to F[:,7] taken and falls back on the backup; column 6 copies column 5.
     W = random_matrix(rng, 20000)
     for k in range(4):
         set_column(W, k, dft_column(4 + k, 5))
     set_column(W, 4, [(0, 0)] * model.BINS)
     set_column(W, 6, [W[n][5] for n in range(model.BINS)])
-    vectors.append(("degenerate columns 4 and 6 after several candidates", W))
+    vectors.append(("zero column 4 after a group spanning its primaries", W))
 
     vectors.append(("zero W, every column replaced", [[(0, 0)] * model.RANK for _ in range(model.BINS)]))
 
