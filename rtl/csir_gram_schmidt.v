@@ -1,14 +1,10 @@
-// Modified Gram-Schmidt of the subspace product W in a register file of all
-// eight columns and two replacement candidates, which the subspace engine
-// fills and the reference transform reads. As soon as q_j is written, the
+// Modified Gram-Schmidt of the subspace product W, in registers that hold all
+// eight columns and two replacement candidates. As soon as q_j is written, the
 // later columns and the candidates are projected off it in the background, so
-// only the dependent tail of a column (its last dot and update, the norm on
-// our own squarers, the reciprocal square root and the scale) lies between
-// two columns. The lanes take one batch a cycle from six job slots (critical
-// column, next column, two background pairs, primary and backup candidate).
-// A column is judged degenerate from its last coefficient before its last
-// updates, and the candidate chosen then takes the column's place in the
-// tail, so that every tail holds one update pass.
+// only the dependent tail of a column lies between two columns. The lanes take
+// one batch a cycle from six job slots. A column is judged degenerate from its
+// last coefficient before its updates, and the candidate chosen then takes its
+// place in the same tail.
 module csir_gram_schmidt #(
   parameter LANES = 4
 ) (
@@ -1055,8 +1051,9 @@ module csir_gram_schmidt #(
   // ---------------------------------------------------------------------------
   // scale: one entry a cycle, read from the bin port, multiplied by m, shifted
   // by k. The last entry waits until the next gap's work can run in it: the
-  // streamed dot of the next column is one batch from its end, and the column
-  // after it has no background pair left.
+  // streamed dots of the next column and of both candidates are one batch from
+  // their end, the column after it has no background pair left, and, behind
+  // q0, every starting norm is known.
   reg  [4:0] read_bin;
   reg  [2:0] scale_stage_column [2:5];
   reg  [4:0] scale_stage_bin [2:5];
