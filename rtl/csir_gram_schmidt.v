@@ -778,13 +778,17 @@ module csir_gram_schmidt #(
   wire [15:0] update_p_q = sat16(dot_sum_q[issue_select][39:15]);
   wire [31:0] negative_p = {16'd0 - update_p_q, 16'd0 - update_p_i};
 
-  wire [6:0] read_v_index = {3'd0, issue_v} * BATCH_COUNT + {4'd0, issue_batch};
-  wire [6:0] read_q_index = {4'd0, issue_q} * BATCH_COUNT + {4'd0, issue_batch};
+  // The candidates have a read multiplexer of their own beside the one of
+  // the eight columns, which keeps that one a power of two wide.
+  wire [5:0] read_v_index = {3'd0, issue_v[2:0]} * BATCH_COUNT[5:0] + {3'd0, issue_batch};
+  wire [5:0] read_q_index = {3'd0, issue_q} * BATCH_COUNT[5:0] + {3'd0, issue_batch};
+  wire [4:0] read_candidate_index = {4'd0, issue_v[0]} * BATCH_COUNT[4:0] + {2'd0, issue_batch};
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_read
       localparam [5:0] LANE_INDEX = lane;
-      wire [32*10*BATCHES-1:0] reach;
+      wire [32*8*BATCHES-1:0] reach;
+      wire [32*2*BATCHES-1:0] reach_candidate;
       wire [5:0] bin_wide = {3'd0, issue_batch} * LANE_COUNT + LANE_INDEX;
       // Only the product modulo 32 indexes the twiddle table.
       /* verilator lint_off UNUSEDSIGNAL */
@@ -793,16 +797,20 @@ module csir_gram_schmidt #(
 
       for (column = 0; column < 10; column = column + 1) begin : g_column
         for (bin = 0; bin < BATCHES; bin = bin + 1) begin : g_batch
-          if (LANES * bin + lane < 32) begin : g_real
+          if ((LANES * bin + lane < 32) && (column < 8)) begin : g_real
             assign reach[32*(BATCHES*column + bin) +: 32] = file_entry[32*column + LANES*bin + lane];
-          end else begin : g_pad
+          end else if (column < 8) begin : g_pad
             assign reach[32*(BATCHES*column + bin) +: 32] = 32'd0;
+          end else if (LANES * bin + lane < 32) begin : g_candidate
+            assign reach_candidate[32*(BATCHES*(column - 8) + bin) +: 32] = file_entry[32*column + LANES*bin + lane];
+          end else begin : g_candidate_pad
+            assign reach_candidate[32*(BATCHES*(column - 8) + bin) +: 32] = 32'd0;
           end
         end
       end
 
       assign lane_in_range[lane] = (bin_wide < 6'd32);
-      assign read_v[32*lane +: 32] = reach[32*read_v_index +: 32];
+      assign read_v[32*lane +: 32] = issue_v[3] ? reach_candidate[32*read_candidate_index +: 32] : reach[32*read_v_index +: 32];
       assign read_q[32*lane +: 32] = reach[32*read_q_index +: 32];
 
       csir_dft_rom u_twiddle (
