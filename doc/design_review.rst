@@ -204,7 +204,7 @@ cases.
        regular, 40 replaced, the backup taken in four of them); slice
        testbench (every hop held to 40); ``+test=workload``
        (``FIGURE gs_gap_cycles`` 40); model tests of the late degenerate
-       column and of 1,000 random low-rank bases; slice synthesis 122,648
+       column and of 1,000 random low-rank bases; slice synthesis 119,962
        cells
 
    * - Record links: each slice pair's merge stands beside its ``est_`` pins
@@ -231,13 +231,13 @@ the reviews. They are listed because the design does not mend them yet.
    * - Finding
      - Severity
      - State
-   * - The slice is 122,648 cells at four lanes against 70,000 planned, above
+   * - The slice is 119,962 cells at four lanes against 70,000 planned, above
        the about 110,000 cells of one level's sign-off on our machine.
      - high
      - open; the MAC lanes still build an unused product shift (about 1,000
        cells), the reference transform's 256-bit read of the column
        registers costs about 4,200, and the Gram-Schmidt candidates added
-       9,616 to the unit. The layout and the whole sign-off of the slice are
+       7,120 to the unit. The layout and the whole sign-off of the slice are
        of the 114,660-cell netlist before the candidates.
    * - The exponent rule moves *E* by one a hop and compares a saturated
        value, so after a user's all-zero first hop (*E* = 15) *S* saturates

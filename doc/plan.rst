@@ -464,7 +464,7 @@ are one batch from their end. The column's \|\ *p*\ \|^2 is formed in cycle
 Each accepted column costs two candidate projections in the background, each
 *W* column a norm pass and each draw a copy pass, so the pass takes 1,256 to
 1,392 cycles at four lanes on the unit vectors, against 673 to 975 before,
-and the hop stays within its budget (table above). The unit grew by 9,616
+and the hop stays within its budget (table above). The unit grew by 7,120
 cells (next section).
 
 In the reference model this rule keeps every basis of 1,000 random low-rank
@@ -487,43 +487,44 @@ Sizes
      - Cells
      - Before the Gram-Schmidt choice
    * - Gram-Schmidt (10 kbit of column registers)
-     - 36,891
+     - 34,395
      - 27,275
    * - MAC lanes
-     - 18,321
+     - 18,438
      - 18,769
    * - covariance engine
-     - 15,671
+     - 15,651
      - 15,907
    * - fit engine
-     - 13,461
+     - 13,387
      - 13,129
    * - slice top (edge registers, joining logic)
-     - 11,155
+     - 10,942
      - 12,167
    * - reference transform
-     - 10,766
+     - 10,749
      - 10,818
    * - align engine
-     - 5,506
+     - 5,504
      - 5,552
    * - reciprocal square root
-     - 3,545
+     - 3,543
      - 3,589
    * - other units
-     - 7,332
+     - 7,353
      - 7,454
    * - **total**
-     - **122,648**
+     - **119,962**
      - **114,660**
 
 These are synthesis figures of the revision-2 RTL (synthesis at SS, 952 ps),
 with and without the Gram-Schmidt choice ahead. Only the Gram-Schmidt unit
 changed, so the other units' figures show how much a synthesis run moves
-them (up to about 1,000 cells). The unit has 2,838 more flip-flops, of
-which 2,048 hold the two candidate columns, whose reads also widen the
-lanes' operand multiplexers by a quarter. The two job slots, the starting
-norms, the tests and the pool control take the rest of its 9,616 more cells.
+them (up to about 1,200 cells). The unit has 2,838 more flip-flops, of
+which 2,048 hold the two candidate columns, and the candidates have a read
+multiplexer of their own for the lanes' operands. The two job slots, the
+starting norms, the tests and the pool control take the rest of its 7,120
+more cells.
 The plan's first estimate of 70,000 cells did not count the registers that the
 bit-exact solve, the Gram-Schmidt gap and the covariance sweep need. The first
 design, with the old basis held in a 256 x 32-bit register file and four

@@ -46,7 +46,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 35  csir_top     route, scan budgets (fadba09)  +12.7    0         +6.3     --        0       31,441     `assembly.rst`_
 36  csir_top     ECO on the route (fadba09)     +12.2    0         +6.7     --        0       31,930     `assembly.rst`_
 37  csir_top     whole sign-off (dcd8cb7)       +29.4    0         +2.8     --        0       --         `assembly.rst`_
-38  csir_slice   synthesis, GS choice (bb95153) --       --        --       --        --      122,648    `gs-choice-synthesis.rst`_
+38  csir_slice   synthesis, GS choice (f05f4bc) --       --        --       --        --      119,962    `gs-choice-synthesis.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

@@ -13,32 +13,43 @@ energy (plan, "Replacement chosen before the last updates"). The model and
 every vector follow the new rule.
 
 The slice was synthesized at four lanes with the project's synthesis script
-at the SS corner, on commit bb95153, and on the same tree with the previous
+at the SS corner, on commit f05f4bc, and on the same tree with the previous
 Gram-Schmidt engine.
 
 ========================= ============ ==========
 Unit (csir_slice)         previous     choice
 ========================= ============ ==========
-Gram-Schmidt              27,275       36,891
-MAC lanes                 18,769       18,321
-covariance engine         15,907       15,671
-fit engine                13,129       13,461
-slice top (edge, glue)    12,167       11,155
-reference transform       10,818       10,766
-other units               16,595       16,383
-**total**                 114,660      122,648
+Gram-Schmidt              27,275       34,395
+MAC lanes                 18,769       18,438
+covariance engine         15,907       15,651
+fit engine                13,129       13,387
+slice top (edge, glue)    12,167       10,942
+reference transform       10,818       10,749
+other units               16,595       16,400
+**total**                 114,660      119,962
 ========================= ============ ==========
 
 The engine holds 2,838 more flip-flops, 2,048 of them in the candidate
-columns. The other units moved by up to 1,000 cells between the two runs with
-no change of their own. The slice grew by 7,988 cells, above the 6,000 that
-the change was allowed. A first version with a pair of squarers for each of
-the two coefficients came to 38,922 cells in the engine, and its squares'
-path ended at -151 ps in the synthesis estimate. With one pair shared and the
-squares summed in the test cycle, no Gram-Schmidt path is among the 20 worst
-(the 20th is at -144.7 ps). The worst path is in the MAC lanes at -216.4 ps,
-against -163.5 ps, also in the lanes, in the previous run. The lanes did not
-change, so these estimates move by some tens of ps between runs.
+columns. The other units moved by up to 1,200 cells between the two runs with
+no change of their own. The slice grew by 5,302 cells, within the 6,000 that
+the change was allowed. Two earlier versions came out larger:
+
+========================================================== ==============
+Gram-Schmidt engine                                        cells
+========================================================== ==============
+a pair of squarers for each of the two coefficients        38,922
+one pair shared, squares summed in the test cycle          36,891
+candidates read through a multiplexer of their own         34,395
+========================================================== ==============
+
+In the first, the squares' path ended at -151 ps in the synthesis estimate.
+In the second, the lanes' operand read over ten columns took a 7-bit index,
+and synthesis built the eight columns' read (64 wide) and the candidates'
+into one, with about 2,100 more OA332 cells than before. With the
+candidates' read on its own no Gram-Schmidt path is among the 20 worst of
+the estimate. The worst path is in the covariance engine at -186.4 ps,
+against -163.5 ps in the lanes in the previous run. Neither changed, so
+these estimates move by some tens of ps between runs.
 
 ================================ ============ ============
 Bench figure (four lanes)        previous     choice
@@ -52,7 +63,9 @@ Gram-Schmidt pass, slice bench   830          1,380
 
 Both benches of the sign-off configurations pass with ``--only
 lock,design,bench`` at both levels, with bench_gs_gap_cycles=40. The unit
-testbench gives 33 and 36 cycles at eight lanes.
+testbench gives 33 and 36 cycles at eight lanes. It also ran once on 96
+random low-rank W of the model tests' generator (six sets of 16, not kept
+as vectors), bit-exact and with every gap within 40.
 
 Not done: the slice has not been laid out again, so its placement, timing
 and whole sign-off stand on the previous netlist.
