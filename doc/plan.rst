@@ -261,20 +261,30 @@ Subspace iteration: *Rp* is *R* with ``min(DELTA << E, 32767)`` added to each
 diagonal real part (saturating), and *W*\ [*i*][*k*] =
 sat16(rnd(sum over *j* of *Rp*\ [*i*][*j*] *B*\ [*j*][*k*], 20)).
 
-Gram-Schmidt, modified, columns 0 to 7 in order:
+Gram-Schmidt, modified, columns 0 to 7 in order, with *N0* the norm of
+column *k* of *W* as it arrives:
 
 * For each earlier column *j*: *pj* = sat16(rnd(sum over *n* of
   conj(*q_j*\ [*n*]) *v*\ [*n*], 15)) and *v*\ [*n*] = sat16(rnd((*v*\ [*n*]
   << 15) - *pj* *q_j*\ [*n*], 15)).
-* *N* = sum over *n* of \|\ *v*\ [*n*]\ \|^2. If *N* >= 2^14,
+* The column is judged before its last projection. With *N'* the norm of *v*
+  projected off *q*\ :sub:`0` to *q*\ :sub:`k-2` and *p* its coefficient on
+  *q*\ :sub:`k-1` (*N'* = *N0* and *p* = 0 for column 0), it is regular if
+  *N'* - \|\ *p*\ \|^2 >= 2^14 + asr(*N0*, 8). A regular column takes its
+  last projection, *N* = sum over *n* of \|\ *v*\ [*n*]\ \|^2,
   (*m*, *s*) = rsqrt(*N*) and *q*\ [*n*] = sat16(rnd(*v*\ [*n*] *m*, *s*)).
-* Otherwise the column is degenerate. The candidates are DFT columns
-  *c* = (*k* + *t*) mod 32, *t* = 0 to 31; each is projected off the accepted
-  columns in the same way, and the first with *N* >= 2^28 (or the last) is
-  normalized and taken. The event is counted. Because 32 orthonormal
-  candidates lose at most 7 dimensions to the accepted columns, some candidate
-  keeps at least 25/32 of its energy, so the search always ends with an
-  orthogonal column.
+* Otherwise it is replaced, and the event is counted. Two candidates are
+  kept, each a DFT column projected off *q*\ :sub:`0` to *q*\ :sub:`k-2` in
+  the same way. The primary is drawn from the lowest DFT column that is at
+  least *k* and above every earlier primary, and one drawn below *k* is
+  discarded when column *k* comes up. The backup is drawn downwards from DFT
+  column 31. A pass starts with the primary F[:,0] and the backup F[:,31].
+  After each projection a primary under 3 x 2^27 or a backup under 3 x 2^28
+  is dropped, and its pool draws again. With *NP* the primary's norm and *pP*
+  its coefficient on *q*\ :sub:`k-1`, the primary is taken if
+  *NP* - \|\ *pP*\ \|^2 >= 2^26, and the backup otherwise. The one taken is
+  projected off *q*\ :sub:`k-1` and normalized with its own norm as above,
+  and its pool draws again.
 
 Reference transform: the reference must follow the basis, or the next hop is
 aligned to coefficients of the old basis. *M*\ [*k*][*l*] = sat16(rnd(sum over
@@ -322,24 +332,24 @@ The covariance phase is bound by the estimates memory port and by the lanes.
      - 1,036
    * - Gram-Schmidt
      - none (column registers)
-     - 830
-     - 625
+     - 1,380
+     - 878
    * - reference transform
      - basis read and write, reference read and write
      - 1,609
      - 809
    * - hop interval (mean / max)
      -
-     - 20,517 / 20,702
-     - 12,676 / 12,837
+     - 21,088 / 21,183
+     - 12,945 / 13,012
    * - budget (12,288 x 8 / ``LANES``)
      -
      - 24,576
      - 12,288
 
 The figures come from the slice testbench on the tracking case (12 hops,
-revision-2 RTL). At eight lanes the stitch stays memory-bound and the hop is
-4% over its budget, so the slice is built with ``LANES`` = 4, which also keeps
+revision-2 RTL with the Gram-Schmidt choice of the section below). At eight
+lanes the stitch stays memory-bound and the hop is 6% over its budget, so the slice is built with ``LANES`` = 4, which also keeps
 its size near what one level's sign-off can hold on our machine. A hop buffer
 is released when the stitch has read the hop's samples for the last time,
 about 6,800 cycles into the hop at four lanes, so a slice always holds its
@@ -373,13 +383,99 @@ the last entry of *q*\ :sub:`k-1`, are:
    * - 35 to 37
      - product, shift and round, first entry of *q*\ :sub:`k` written
 
-The gap is 37 cycles at four lanes and 33 at eight. A column that will fall
-under the norm floor is usually known early, from a background norm and a
-bound on what the remaining projections can remove, and its first DFT
-candidate is then projected in the background, which keeps that gap at 37 as
-well. A column that falls under the floor only at its last projection, or
-whose first candidate is rejected, costs 67 to 433 cycles. That case misses
-the 40-cycle bound and is listed as open.
+The gap is 37 cycles at four lanes and 33 at eight for a regular column,
+and 40 and 36 for a replaced one, as the next section shows.
+
+Replacement chosen before the last updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tail has room for the eight update batches of exactly one job, so the
+job has to be known before those updates start. We therefore judge a column
+from its last coefficient instead of its final norm, and we keep two
+replacement candidates projected ahead, so that whichever job is chosen
+needs only its last projection in the tail. The candidates live in two more
+columns of the column registers, and two job slots of their own project them
+off each new column. A background norm pass gives each column's *N0* before
+its first projection.
+
+The floors give the guarantee. The primary and the backup are distinct DFT
+columns, so for any unit *q*\ :sub:`k-1` orthogonal to the earlier columns
+the two coefficients satisfy \|\ *pP*\ \|^2 + \|\ *pB*\ \|^2 <= 2^30. A
+primary that is passed over lost more than 3/8 - 1/16 of 2^30 to
+*q*\ :sub:`k-1`, so the backup loses less than 11/16 and keeps more than
+3/4 - 11/16 = 1/16 of 2^30. Every replacement is therefore taken with a norm
+of at least about 2^26 (a length of 8,192), far above the floor. The
+estimate *N'* - \|\ *p*\ \|^2 differs from the norm after the update by the
+rounding of *p* (up to 1.42 sqrt(*N'*)), by the error of \|\ *q*\ \|^2
+(within 2^-12 of 2^30 after normalization) and by the rounding of the 32
+entries (up to 8 sqrt(*N*) + 16), which asr(*N0*, 8) covers since *N'* <=
+*N0*. A regular column is thus accepted with a norm above about 15,000, as
+before, and never with less than 1/256 of its starting energy, which also
+bounds the error that large earlier projections carry into it. The pools
+cannot meet in practice. In 1,000 random low-rank bases the primary never
+went above DFT column 8 and the backup never below 29.
+
+The stages at four lanes, counted from the write of the last entry of
+*q*\ :sub:`k-1`, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Regular column
+     - Replaced column
+   * - last dot batches of *v*, the primary and the backup
+     - 0, 1, 2
+     - 0, 1, 2
+   * - \|\ *p*\ \|^2, then the regular test and \|\ *pP*\ \|^2
+     - 8, then 9
+     - 8, then 9
+   * - choice known
+     - 10
+     - 10
+   * - update batches
+     - 7 to 14, of *v*
+     - 10 to 17, of the chosen candidate into column *k*
+   * - last entry rounded
+     - 19
+     - 22
+   * - norm to the reciprocal square root
+     - 22
+     - 25
+   * - reciprocal square root result
+     - 34
+     - 37
+   * - first entry of *q*\ :sub:`k` written
+     - 37
+     - 40
+
+The updates of *v* start at cycle 7 on the guess that the column is regular.
+When it is not, the candidate's batches start over at batch 0 and their
+writes land after those of *v*.
+
+A regular column keeps its gap of 37 cycles and a replaced one, whether it
+was degenerate from the start or only at its last projection, and whether it
+takes the primary or the backup, takes 40. At eight lanes the gaps are 33
+and 36. The candidates' dots with *q*\ :sub:`k-1` stream behind its scale
+like the column's own, and the scale holds the last entry until all three
+are one batch from their end. The column's \|\ *p*\ \|^2 is formed in cycle
+8 and the primary's in cycle 9, so one pair of squarers serves both.
+
+Each accepted column costs two candidate projections in the background, each
+*W* column a norm pass and each draw a copy pass, so the pass takes 1,256 to
+1,392 cycles at four lanes on the unit vectors, against 673 to 975 before,
+and the hop stays within its budget (table above). The unit grew by 7,120
+cells (next section).
+
+In the reference model this rule keeps every basis of 1,000 random low-rank
+cases orthonormal within 0.3 (99% within 0.04), where the previous search
+reached 0.81 (99% within 0.37). On the workload case it replaces 197 of 288
+columns. Applied to the *W* of each hop of that case as the previous rule
+saw it, it gives a worst overlap of 0.044 against 0.181. The relative part of the floor replaces a column that keeps
+less than 1/256 of its energy, which the previous rule accepted. On one
+tracking case (a single path at a delay of 3.0 bins) that moves the fourth
+hop's alignment from within 0.35 rad to 0.44 rad, which stands as an
+expected failure of the model's tests.
 
 Sizes
 -----
@@ -389,28 +485,46 @@ Sizes
 
    * - Unit (csir_slice, 4 lanes)
      - Cells
-   * - Gram-Schmidt (8 kbit of column registers)
+     - Before the Gram-Schmidt choice
+   * - Gram-Schmidt (10 kbit of column registers)
+     - 34,395
      - 27,275
    * - MAC lanes
+     - 18,438
      - 18,769
    * - covariance engine
+     - 15,651
      - 15,907
    * - fit engine
+     - 13,387
      - 13,129
    * - slice top (edge registers, joining logic)
+     - 10,942
      - 12,167
    * - reference transform
+     - 10,749
      - 10,818
    * - align engine
+     - 5,504
      - 5,552
    * - reciprocal square root
+     - 3,543
      - 3,589
    * - other units
+     - 7,353
      - 7,454
    * - **total**
+     - **119,962**
      - **114,660**
 
-These are synthesis figures of the revision-2 RTL (synthesis at SS, 952 ps).
+These are synthesis figures of the revision-2 RTL (synthesis at SS, 952 ps),
+with and without the Gram-Schmidt choice ahead. Only the Gram-Schmidt unit
+changed, so the other units' figures show how much a synthesis run moves
+them (up to about 1,200 cells). The unit has 2,838 more flip-flops, of
+which 2,048 hold the two candidate columns, and the candidates have a read
+multiplexer of their own for the lanes' operands. The two job slots, the
+starting norms, the tests and the pool control take the rest of its 7,120
+more cells.
 The plan's first estimate of 70,000 cells did not count the registers that the
 bit-exact solve, the Gram-Schmidt gap and the covariance sweep need. The first
 design, with the old basis held in a 256 x 32-bit register file and four

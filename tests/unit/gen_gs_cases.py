@@ -80,22 +80,24 @@ def gs_vectors(rng, hops):
     vectors.append(("full-scale random W, saturated projections", random_matrix(rng)))
     vectors.append(("small random W near the floor", random_matrix(rng, 12)))
 
-    # Column 1 is zero, and its first candidate F[:,1] is column 0, so the second is taken.
+    # Column 1 is zero, and its primary F[:,1] is column 0, so the backup is
+    # taken. Columns 2 and 3 are longer than 2^15, so the copy in column 3
+    # keeps a saturated coefficient's error and stays regular.
     W = random_matrix(rng, 20000)
     set_column(W, 0, dft_column(1, 4))
     set_column(W, 1, [(0, 0)] * model.BINS)
     set_column(W, 3, [W[n][2] for n in range(model.BINS)])
     set_column(W, 5, [(0, 0)] * model.BINS)
-    vectors.append(("degenerate columns 1, 3 and 5", W))
+    vectors.append(("zero columns 1 and 5, column 3 a copy of column 2", W))
 
-    # The first group spans F[:,4..7], so column 4 passes over four candidates, and
-    # column 6, a copy of column 5, over F[:,6..8].
+    # The first group spans F[:,4..7], so column 4 finds its primaries F[:,4]
+    # to F[:,7] taken and falls back on the backup; column 6 copies column 5.
     W = random_matrix(rng, 20000)
     for k in range(4):
         set_column(W, k, dft_column(4 + k, 5))
     set_column(W, 4, [(0, 0)] * model.BINS)
     set_column(W, 6, [W[n][5] for n in range(model.BINS)])
-    vectors.append(("degenerate columns 4 and 6 after several candidates", W))
+    vectors.append(("zero column 4 after a group spanning its primaries", W))
 
     vectors.append(("zero W, every column replaced", [[(0, 0)] * model.RANK for _ in range(model.BINS)]))
 
@@ -127,6 +129,23 @@ def gs_vectors(rng, hops):
     set_column(W, 0, dft_column(3, 4))
     set_column(W, 3, [W[n][2] for n in range(model.BINS)])
     vectors.append(("column 3 degenerate at its last projection, first candidate rejected", W))
+
+    # Column 3 copies column 2, which is F[:,3] / 2, so at its last projection
+    # q2 takes nearly all of the primary F[:,3] and the backup is taken.
+    W = random_matrix(rng, 3000)
+    set_column(W, 2, [(value[0] // 2, value[1] // 2) for value in dft_column(3)])
+    set_column(W, 3, [W[n][2] for n in range(model.BINS)])
+    vectors.append(("column 3 degenerate at its last projection, backup taken", W))
+
+    # Columns 5 and 7 copy columns 4 and 6, which point along F[:,5] and F[:,6],
+    # so both fall under the floor only at their last projections, and column
+    # 5 finds its primary F[:,5] taken by q4 and takes the backup.
+    W = random_matrix(rng, 2000)
+    set_column(W, 4, [(value[0] // 2, value[1] // 2) for value in dft_column(5)])
+    set_column(W, 5, [W[n][4] for n in range(model.BINS)])
+    set_column(W, 6, [(value[0] // 2 + W[n][3][0] // 8, value[1] // 2) for n, value in enumerate(dft_column(6))])
+    set_column(W, 7, [W[n][6] for n in range(model.BINS)])
+    vectors.append(("columns 5 and 7 degenerate at their last projections, column 5 on its backup", W))
     return vectors
 
 
