@@ -246,16 +246,33 @@ Covariance, for the stored entries only:
 * *PS*\ [*n*] = sum over *a* of \|\ *x*\ [*a*][*n*]\ \|^2 and *MS* = max over
   *n* of *PS*\ [*n*].
 * The exponent: on a user's first hop, *E* is the largest value in 0 to 15
-  with sat16(rnd(*MS*, 13 - *E*)) <= 16383. Afterwards, with
-  *Sd*\ (*E*) = sat16(rnd(*MS*, 13 - *E*)), mu = 32768 - lambda and
-  bound(*E*) = rnd(((lambda *MR*) << (1 + *E* - *E_old*)) + ((mu *Sd*\ (*E*))
-  << 1), 16), *E* rises by one if *E_old* < 15 and bound(*E_old* + 1) <= 16383,
-  stays if bound(*E_old*) <= 32766, and falls by one otherwise (not below 0).
-  *MR* is the largest real diagonal entry of the stored covariance.
+  with rnd(*MS*, 13 - *E*) <= 16383. Afterwards we test a candidate *E*
+  against the peak of the new *S* and against the peak that the update
+  would give, both taken before any saturation. With *Su*\ (*E*) =
+  rnd(*MS*, 13 - *E*), mu = 32768 - lambda and
+  bound(*E*) = rnd(decay(*MR*, *E* - *E_old*) + ((mu *Su*\ (*E*)) << 1),
+  16), *E* fits under a limit if *Su*\ (*E*) <= 32767 and
+  bound(*E*) <= limit. *E* rises by one if *E_old* < 15 and *E_old* + 1 fits
+  under 16383, and stays if *E_old* fits under 32766. Otherwise it falls to
+  the largest value below *E_old* that fits under 32766, or to 0 if none
+  does. *MR* is the largest real diagonal entry of the stored covariance.
+* decay(*v*, *d*) = ((lambda >> max(0, -1 - *d*)) *v*) << max(0, 1 + *d*).
+  For a fall of two or more, lambda itself is shifted down, so the update
+  never shifts its product to the right.
 * *S* = sat16(rnd(sum over *a* of *x*\ [*a*][*i*] conj(*x*\ [*a*][*j*]),
   13 - *E*)). A first hop writes *R* = *S*. Otherwise
-  *R* = sat16(rnd(((lambda *R_old*) << (1 + *dE*)) + ((mu *S*) << 1), 16)),
-  with *dE* the exponent's change.
+  *R* = sat16(rnd(decay(*R_old*, *dE*) + ((mu *S*) << 1), 16)), with *dE*
+  the exponent's change.
+
+After an all-zero first hop (*E* = 15, *R* = 0) a hop at normal level takes
+*E* down by eleven in one step, to 4 for a channel of amplitude 450, so its
+*S* is exact from the start. With a single step a hop, tested against a
+saturated *S*, the exponent of that user stayed at 15 and *S* stayed
+saturated over the next 119 hops at lambda = 0x7800. The covariance engine
+tests one candidate below *E_old* every five cycles on its own multiplier,
+so a fall from 15 to 0 takes 75 cycles. The bin powers come first and the entries
+of *S* wait for the exponent, but the passes over the record go on, and the
+phase took 8,997 cycles at four lanes with and without such a fall.
 
 Subspace iteration: *Rp* is *R* with ``min(DELTA << E, 32767)`` added to each
 diagonal real part (saturating), and *W*\ [*i*][*k*] =
