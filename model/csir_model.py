@@ -296,9 +296,23 @@ def covariance(X, valid, E_old, MR_old, R_old, lam):
     MS = accumulate(max(PS))
     mu = 32768 - lam
 
+    # When E falls by two or more, lambda is shifted down rather than the
+    # product, so the update shifts only left, by 0 to 2.
+    def weight(change):
+        return lam >> max(0, -1 - change)
+
+    def decayed(value, change):
+        return (weight(change) * value) << max(0, 1 + change)
+
     # block exponent
     def scaled_peak(exponent):
-        return sat16(rnd(MS, 13 - exponent))
+        return rnd(MS, 13 - exponent)
+
+    def bound(exponent):
+        return rnd(decayed(MR_old, exponent - E_old) + ((mu * scaled_peak(exponent)) << 1), 16)
+
+    def fits(exponent, limit):
+        return scaled_peak(exponent) <= 32767 and bound(exponent) <= limit
 
     if not valid:
         E_new = 0
@@ -306,18 +320,16 @@ def covariance(X, valid, E_old, MR_old, R_old, lam):
             if scaled_peak(exponent) <= 16383:
                 E_new = exponent
                 break
+    elif E_old < 15 and fits(E_old + 1, 16383):
+        E_new = E_old + 1
+    elif fits(E_old, 32766):
+        E_new = E_old
     else:
-        def bound(exponent):
-            return rnd(((lam * MR_old) << (1 + exponent - E_old)) + ((mu * scaled_peak(exponent)) << 1), 16)
-
-        if E_old < 15 and bound(E_old + 1) <= 16383:
-            E_new = E_old + 1
-        elif bound(E_old) <= 32766:
-            E_new = E_old
-        elif E_old > 0:
-            E_new = E_old - 1
-        else:
-            E_new = E_old
+        E_new = 0
+        for exponent in range(E_old - 1, 0, -1):
+            if fits(exponent, 32766):
+                E_new = exponent
+                break
     dE = E_new - E_old if valid else 0
 
     # update of the stored entries
@@ -333,8 +345,8 @@ def covariance(X, valid, E_old, MR_old, R_old, lam):
             R[(i, j)] = sample
         else:
             old = R_old[(i, j)]
-            R[(i, j)] = cround(((lam * old[0]) << (1 + dE)) + ((mu * sample[0]) << 1),
-                               ((lam * old[1]) << (1 + dE)) + ((mu * sample[1]) << 1), 16, 16)
+            R[(i, j)] = cround(decayed(old[0], dE) + ((mu * sample[0]) << 1),
+                               decayed(old[1], dE) + ((mu * sample[1]) << 1), 16, 16)
     MR = max(R[(i, i)][0] for i in range(BINS))
     return {"PS": PS, "MS": MS, "Enew": E_new, "dE": dE, "S": S, "R": R, "MR": MR}
 

@@ -528,6 +528,7 @@ module csir_cov #(
   reg        exp_ready;
   reg [3:0]  exp_new;
   reg [1:0]  exp_shift;
+  reg [14:0] weight;
   reg [4:0]  step;
   wire       advance;
 
@@ -589,23 +590,37 @@ module csir_cov #(
   reg [3:0]         exp_try;
   reg [31:0]        scale_sum;
   reg [15:0]        scaled_up;
+  reg               over_up;
+  reg               over_same;
+  reg               over_down;
   reg signed [33:0] product;
+  reg [14:0]        weight_try;
+  reg signed [33:0] decay;
   reg signed [35:0] bound_up;
   reg signed [35:0] bound_same;
+  reg signed [35:0] bound_down;
 
   wire [31:0] scale_constant = (exp_try <= 4'd12) ? (32'd1 << (4'd12 - exp_try)) : 32'd0;
   wire [33:0] scale_wide = {2'b00, scale_sum};
   wire [33:0] scale_shifted = (exp_try <= 4'd12) ? (scale_wide >> (4'd13 - exp_try)) : (scale_wide << (exp_try - 4'd13));
-  wire [15:0] scale_result = (scale_shifted > 34'd32767) ? 16'd32767 : scale_shifted[15:0];
+  wire        scale_over = (scale_shifted > 34'd32767);
+  wire [15:0] scale_result = scale_over ? 16'd32767 : scale_shifted[15:0];
 
   reg signed [16:0] factor_a;
   reg signed [16:0] factor_b;
 
-  // bound(E) = rnd(lambda MR 2^(1 + E - Eold) + 2 mu Sd(E), 16), summed in
-  // place and compared on bits 35:16
+  // bound(E) = rnd(weight MR 2^(1 + E - Eold) + 2 mu Sd(E), 16), summed in
+  // place and compared on bits 35:16. Below Eold - 1 the shift stays 0 and
+  // the weight is lambda shifted down instead. A saturated Sd(E) fails its
+  // test through its over flag, so the bound may use the saturated value.
   wire signed [35:0] product_wide = {{2{product[33]}}, product};
+  wire signed [35:0] decay_wide = {{2{decay[33]}}, decay};
   wire signed [19:0] bound_up_rounded = bound_up[35:16];
   wire signed [19:0] bound_same_rounded = bound_same[35:16];
+  wire signed [19:0] bound_down_rounded = bound_down[35:16];
+  wire               exp_up_fits = (exp_old < 4'd15) && !over_up && (bound_up_rounded <= 20'sd16383);
+  wire               exp_same_fits = !over_same && (bound_same_rounded <= 20'sd32766);
+  wire               exp_down_fits = !over_down && (bound_down_rounded <= 20'sd32766);
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
@@ -651,6 +666,7 @@ module csir_cov #(
             end
           end else begin
             scaled_up <= scale_result;
+            over_up <= scale_over;
             exp_try <= exp_old;
             exp_step <= 4'd3;
           end
@@ -665,6 +681,7 @@ module csir_cov #(
         end
         4'd4: begin
           factor_b <= {1'b0, scale_result};
+          over_same <= scale_over;
           exp_step <= 4'd5;
         end
         4'd5: begin
@@ -676,21 +693,57 @@ module csir_cov #(
           exp_step <= 4'd7;
         end
         4'd7: begin
-          if ((exp_old < 4'd15) && (bound_up_rounded <= 20'sd16383)) begin
+          weight <= lambda;
+          if (exp_up_fits) begin
             exp_new <= exp_old + 4'd1;
             exp_shift <= 2'd2;
-          end else if (bound_same_rounded <= 20'sd32766) begin
+            exp_ready <= 1'b1;
+            exp_step <= 4'd0;
+          end else if (exp_same_fits || (exp_old == 4'd0)) begin
             exp_new <= exp_old;
             exp_shift <= 2'd1;
-          end else if (exp_old > 4'd0) begin
-            exp_new <= exp_old - 4'd1;
-            exp_shift <= 2'd0;
+            exp_ready <= 1'b1;
+            exp_step <= 4'd0;
           end else begin
-            exp_new <= exp_old;
-            exp_shift <= 2'd1;
+            exp_try <= exp_old - 4'd1;
+            weight_try <= lambda;
+            exp_step <= 4'd8;
           end
-          exp_ready <= 1'b1;
-          exp_step <= 4'd0;
+        end
+
+        // search downwards, one exponent every five cycles
+        4'd8: begin
+          scale_sum <= {2'b00, max_power} + scale_constant;
+          factor_a <= {2'b00, weight_try};
+          factor_b <= {max_diag_old[15], max_diag_old};
+          exp_step <= 4'd9;
+        end
+        4'd9: begin
+          factor_a <= {1'b0, mu};
+          factor_b <= {1'b0, scale_result};
+          over_down <= scale_over;
+          exp_step <= 4'd10;
+        end
+        4'd10: begin
+          decay <= product;
+          exp_step <= 4'd11;
+        end
+        4'd11: begin
+          bound_down <= decay_wide + (product_wide <<< 1) + 36'sd32768;
+          exp_step <= 4'd12;
+        end
+        4'd12: begin
+          if (exp_down_fits || (exp_try == 4'd0)) begin
+            exp_new <= exp_try;
+            exp_shift <= 2'd0;
+            weight <= weight_try;
+            exp_ready <= 1'b1;
+            exp_step <= 4'd0;
+          end else begin
+            exp_try <= exp_try - 4'd1;
+            weight_try <= weight_try >> 1;
+            exp_step <= 4'd8;
+          end
         end
         default: begin
           exp_step <= 4'd0;
@@ -898,8 +951,8 @@ module csir_cov #(
     multiply_diag <= work_diag[0];
     multiply_old <= entry_old;
     multiply_new <= entry_new;
-    multiply_ri <= $signed({2'b00, lambda}) * $signed(entry_old[15:0]);
-    multiply_rq <= $signed({2'b00, lambda}) * $signed(entry_old[31:16]);
+    multiply_ri <= $signed({2'b00, weight}) * $signed(entry_old[15:0]);
+    multiply_rq <= $signed({2'b00, weight}) * $signed(entry_old[31:16]);
     multiply_si <= $signed({1'b0, mu}) * $signed(entry_new[15:0]);
     multiply_sq <= $signed({1'b0, mu}) * $signed(entry_new[31:16]);
   end

@@ -302,7 +302,18 @@ def test_zero_hop_then_normal_hops():
         assert cross < ORTHOGONALITY_BOUND and norm < 0.01
 
 
-@pytest.mark.xfail(strict=True, reason="after a zero hop the exponent falls only when the stored diagonal saturates")
+def test_strong_hop_after_zero_hop_unsaturated():
+    rng = random.Random(30)
+    channel = gen_cases.multipath(rng, [2.5, 4.0], [0.7, 0.3], 450)
+    slice_model = model.SliceModel()
+    slice_model.process_hop(0, 0, 0, gen_cases.ZERO_HOP, CONFIG)
+    result = slice_model.process_hop(0, 1, 0, gen_cases.hop_samples(channel, 1, rng, noise=3), CONFIG)
+    S = result["cov"]["S"]
+    peak = max(abs(part) for sample in S.values() for part in sample)
+    assert result["cov"]["dE"] <= -2
+    assert 16384 <= peak < 32767, peak
+
+
 def test_exponent_recovers_after_zero_hop():
     rng = random.Random(27)
     channel = gen_cases.multipath(rng, [2.5, 4.0], [0.7, 0.3], 450)

@@ -67,14 +67,15 @@ def write(folder, name, lines, digits):
 
 # scenarios
 
-def tracked_hops():
-    words, beats = gen_cases.read_case("tracking")
-    top = model.TopModel(words, keep_intermediates=True)
-    top.feed(beats)
+def tracked_hops(names=("tracking",)):
     hops = []
-    for user in range(model.USERS):
-        for record in top.records[user]:
-            hops.append(record["result"])
+    for name in names:
+        words, beats = gen_cases.read_case(name)
+        top = model.TopModel(words, keep_intermediates=True)
+        top.feed(beats)
+        for user in range(model.USERS):
+            for record in top.records[user]:
+                hops.append(record["result"])
     return hops
 
 
@@ -89,7 +90,9 @@ def cov_vector(name, X, valid, E_old, MR_old, R_old, lam, rng):
 
 def cov_vectors():
     rng = random.Random(20261224)
-    hops = tracked_hops()
+    # The tracking run has no hop on which the exponent rises, so the extremes
+    # run follows it.
+    hops = tracked_hops(("tracking", "extremes"))
     vectors = []
 
     first = next(hop for hop in hops if not hop["before"]["valid"])
@@ -100,12 +103,12 @@ def cov_vectors():
         vectors.append(cov_vector(f"tracked hop, exponent step {wanted:+d}", hop["X"], 1, before["E"], before["MR"],
                                   before["R"], hop["cfg"]["lambda"], rng))
 
-    # A full-scale record onto a saturated R forces the exponent down.
+    # A full-scale record onto a saturated R forces the exponent down to 0.
     loud = random_record(rng)
     R_old = random_covariance(rng)
     for n in range(model.BINS):
         R_old[(n, n)] = (32767 if n == 5 else R_old[(n, n)][0], 0)
-    vectors.append(cov_vector("full-scale record onto a saturated R, exponent step -1", loud, 1, 6, 32767, R_old,
+    vectors.append(cov_vector("full-scale record onto a saturated R, exponent falls to 0", loud, 1, 6, 32767, R_old,
                               0x4000, rng))
 
     vectors.append(cov_vector("zero record, first hop", [[(0, 0)] * model.BINS for _ in range(model.ANTENNAS)], 0, 0, 0,
@@ -119,6 +122,15 @@ def cov_vectors():
                               0x7fff, rng))
     vectors.append(cov_vector("random record at exponent 15, random R", random_record(rng, 200), 1, 15, 20000,
                               random_covariance(rng), 0x5555, rng))
+
+    # After an all-zero first hop the exponent must fall by several steps at once.
+    zero_R = {entry: (0, 0) for entry in model.STORED_ENTRIES}
+    vectors.append(cov_vector("strong record after a zero first hop, exponent 15 falls by several", first["X"], 1, 15, 0,
+                              zero_R, 0x7800, rng))
+    vectors.append(cov_vector("loud record onto a large R at exponent 13, exponent falls by several",
+                              random_record(rng, 900), 1, 13, 30000, random_covariance(rng, 30000), 0x7fff, rng))
+    vectors.append(cov_vector("full-scale record after a zero first hop, exponent falls to 0", full, 1, 15, 0, zero_R,
+                              0x4000, rng))
     return vectors
 
 
