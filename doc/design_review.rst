@@ -239,12 +239,6 @@ the reviews. They are listed because the design does not mend them yet.
        registers costs about 4,200, and the Gram-Schmidt candidates added
        7,120 to the unit. The layout and the whole sign-off of the slice are
        of the 114,660-cell netlist before the candidates.
-   * - The exponent rule moves *E* by one a hop and compares a saturated
-       value, so after a user's all-zero first hop (*E* = 15) *S* saturates
-       for the following hops until *E* has come down.
-     - medium
-     - open; the fix is a rule that may lower *E* by more than one, in the
-       model and the covariance engine together.
    * - Record quality: with 8 columns fitted from 8 bins, the 24 expanded bins
        of a static channel still carry a relative error of about 0.6 to 0.9
        after 8 hops; alignment drifts about -0.35 rad a hop on a flat channel;
@@ -282,6 +276,17 @@ the reviews. They are listed because the design does not mend them yet.
        router led pins into that gap. The layout reads a copy whose
        obstruction covers the pins, as the memories' views do, and the slice
        routes with no violation (run table, runs 15 and 16).
+   * - The exponent rule moves *E* by one a hop and compares a saturated
+       value, so after a user's all-zero first hop (*E* = 15) *S* saturates
+       for the following hops until *E* has come down.
+     - medium
+     - mended. The tests use *S* before saturation, and *E* may fall to the
+       largest value that fits (plan, section "One hop"). The model test of
+       a strong hop after a zero first hop sees *E* fall from 15 to 4 with
+       *S* unsaturated, where the old rule kept *E* at 15 and *S* saturated.
+       The covariance unit testbench has three vectors that fall by several
+       steps, one of them to 0, bit-exact against the model. The engine
+       grew from 15,651 to 16,149 cells in slice synthesis.
    * - The slice's memory clock pins hang on the input of the nearest leaf
        buffer (R11), and the wire to a memory's pin edge loads that net: the
        routed slice has leaf buffer inputs at up to 499 ps of slew against the

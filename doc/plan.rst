@@ -267,12 +267,12 @@ Covariance, for the stored entries only:
 After an all-zero first hop (*E* = 15, *R* = 0) a hop at normal level takes
 *E* down by eleven in one step, to 4 for a channel of amplitude 450, so its
 *S* is exact from the start. With a single step a hop, tested against a
-saturated *S*, the exponent of that user stayed at 15 and *S* stayed
-saturated over the next 119 hops at lambda = 0x7800. The covariance engine
-tests one candidate below *E_old* every five cycles on its own multiplier,
-so a fall from 15 to 0 takes 75 cycles. The bin powers come first and the entries
-of *S* wait for the exponent, but the passes over the record go on, and the
-phase took 8,997 cycles at four lanes with and without such a fall.
+saturated *S*, the exponent of that user stayed at 15 and *S* stayed saturated
+over the next 119 hops at lambda = 0x7800. The covariance engine tests one
+candidate below *E_old* every five cycles on its own multiplier, so a fall
+from 15 to 0 takes 75 cycles. The bin powers come first and the entries of *S*
+wait for the exponent, but the passes over the record go on, and the phase
+took 8,997 cycles at four lanes with and without such a fall.
 
 Subspace iteration: *Rp* is *R* with ``min(DELTA << E, 32767)`` added to each
 diagonal real part (saturating), and *W*\ [*i*][*k*] =
