@@ -71,8 +71,9 @@ set place_density 0.65
 # are left unbuffered, so that they can take M7 over the slices, where no
 # buffer can stand, instead of the spine column: repair puts its buffers in
 # the column and draws the runs through it. Once the design is placed, the
-# buffers that placement's repair put on them are taken off again and the
-# runs are kept as they are. Each pair names the driving unit and a unit
+# buffers that placement's repair put on them are taken off again, each run
+# gets a buffer of its own on either side of the slice that it crosses, and
+# the runs are kept as they are. Each pair names the driving unit and a unit
 # among the loads.
 set long_runs {
   {u_pipe_hop_north.* u_pipe_hop_channel.*}
@@ -81,7 +82,8 @@ set long_runs {
   {u_pipe_link.* u_egress.*}
 }
 
-# The nets of the long runs, and the buffers on them
+# The nets of the long runs, from the driver to the loads through their own
+# run buffers, and the repair buffers on them
 proc long_runs {} {
   global long_runs
   set nets {}
@@ -103,7 +105,9 @@ proc long_runs {} {
           foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set load [$iterm getInst]
-            if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && ![string match u_* [$load getName]]} {
+            if {[string match run_* [$load getName]]} {
+              lappend next [[$load findITerm Y] getNet]
+            } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && ![string match u_* [$load getName]]} {
               lappend chain [$load getName]
               lappend next [[$load findITerm Y] getNet]
             } elseif {[string match $to [$load getName]]} {
@@ -113,7 +117,9 @@ proc long_runs {} {
         }
         if {$reaches} {
           lappend buffers {*}$chain
-          lappend nets [[lindex $run_nets 0] getName]
+          foreach net $run_nets {
+            lappend nets [$net getName]
+          }
         }
       }
     }
@@ -148,6 +154,208 @@ foreach flavour {L R SL} {
 }
 
 
+# run buffers
+# About 300 um of each run lies on M7 over a slice. Left to the router, the
+# runs lay packed side by side and turned onto lower layers in the strip and
+# the channel to reach their registers, so the wire alone set their slew at
+# the far end: up to 5.5 kohm and 61 fF, most of it coupling, gave up to
+# 0.62 ns in sign-off, and a faster driver took off 3%. Each run gets a
+# buffer on either side of the slice, in the first row clear of its halo, at
+# one x for both, so that the wire between them is a straight M7 line on a
+# slot of its own. The slots stand a buffer's width apart and clear of the
+# M7 straps.
+set run_buffer_cell BUFx4f_ASAP7_75t_L
+set run_far 100.0
+# M7 near a slice's spine edge carries the wires to its pins, and runs
+# slotted there were routed through the spine column instead.
+set run_edge 30.0
+# A slot beside an M7 strap pair left its line there, or drove it to another
+# column, and either cost it up to a third more load.
+set run_strap_clearance 0.5
+
+# A run that stays in the spine column, where cells can stand, gets one
+# buffer half way, which the legal placement puts in the column.
+proc run_middle_buffer {net master far y} {
+  set block [ord::get_db_block]
+  lassign [[$net getFirstOutput] getAvgXY] found x
+  set index [llength [$block getInsts]]
+  set inst [odb::dbInst_create $block $master run_middle_$index]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x && $x < [$box xMax]} {
+      $inst setOrient [$row getOrient]
+      set y [$box yMin]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set tail [odb::dbNet_create $block run_tail_$index]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $tail
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $tail
+  }
+  $inst setDoNotTouch 1
+}
+
+proc place_run_buffers {} {
+  global run_buffer_cell run_far run_edge run_strap_clearance slice_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $run_buffer_cell]
+  set cell_width [$master getWidth]
+
+  # slices, rows and M7 straps
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+        lappend straps [$box xMin] [$box xMax]
+      }
+    }
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend fixed [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+  }
+  set halo [expr {round($slice_halo * $dbu)}]
+  set clearance [expr {round($run_strap_clearance * $dbu)}]
+  set grid [[$block getCoreArea] xMin]
+  set taken {}
+
+  foreach name [lindex [long_runs] 0] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match run_* [[$driver getInst] getName]]} continue
+    set done 0
+    foreach iterm [$net getITerms] {
+      if {[string match run_* [[$iterm getInst] getName]]} {
+        set done 1
+      }
+    }
+    if {$done} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($y - $driver_y) > $run_far * $dbu} {
+        lappend far $iterm
+        set far_x $x
+        set far_y $y
+      }
+    }
+    if {![llength $far]} {
+      error "setup: run $name has no far loads"
+    }
+
+    # the slice between the two ends, and the rows beside its edges
+    set crossed ""
+    foreach box $slices {
+      if {[$box xMin] <= max($driver_x, $far_x) && min($driver_x, $far_x) <= [$box xMax]
+          && [$box yMin] > min($driver_y, $far_y) && [$box yMax] < max($driver_y, $far_y)} {
+        set crossed $box
+      }
+    }
+    if {$crossed eq ""} {
+      run_middle_buffer $net $master $far [expr {($driver_y + $far_y) / 2}]
+      continue
+    }
+    set low [expr {[$crossed xMin] + round($run_edge * $dbu)}]
+    set high [expr {[$crossed xMax] - round($run_edge * $dbu) - $cell_width}]
+    set x [expr {min(max($driver_x, $low), $high)}]
+    set start [expr {$grid + round(double($x - $grid) / $cell_width) * $cell_width}]
+    set below [expr {[$crossed yMin] - $halo}]
+    set above [expr {[$crossed yMax] + $halo}]
+    set row_below ""
+    set row_above ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] > $start || [$box xMax] < $start} continue
+      if {[$box yMax] <= $below && ($row_below eq "" || [$box yMax] > [[$row_below getBBox] yMax])} {
+        set row_below $row
+      }
+      if {[$box yMin] >= $above && ($row_above eq "" || [$box yMin] < [[$row_above getBBox] yMin])} {
+        set row_above $row
+      }
+    }
+    if {$row_below eq "" || $row_above eq ""} {
+      error "setup: no rows beside the slice for run $name"
+    }
+    if {$driver_y > $far_y} {
+      set rows [list $row_above $row_below]
+    } else {
+      set rows [list $row_below $row_above]
+    }
+
+    # the free slot nearest to the driver, on one grid for every run
+    for {set step 0} {$step < 1000} {incr step} {
+      set x [expr {$start + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $cell_width}]
+      set free [expr {[lsearch -exact $taken $x] < 0 && $low <= $x && $x <= $high}]
+      foreach {x0 x1} $straps {
+        if {$x < $x1 + $clearance && $x + $cell_width > $x0 - $clearance} {
+          set free 0
+        }
+      }
+      foreach row $rows {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + $cell_width > [$box xMax]} {
+          set free 0
+        }
+        foreach other $fixed {
+          lassign $other x0 x1 y0
+          if {$y0 == [$box yMin] && $x < $x1 && $x + $cell_width > $x0} {
+            set free 0
+          }
+        }
+      }
+      if {$free} break
+    }
+    if {!$free} {
+      error "setup: no free slot for run $name"
+    }
+    lappend taken $x
+
+    # driver, drive buffer, the M7 line, receive buffer, far loads
+    set index [llength $taken]
+    set line [odb::dbNet_create $block run_line_$index]
+    set tail [odb::dbNet_create $block run_tail_$index]
+    set ends {}
+    foreach role {drive receive} row $rows {
+      set inst [odb::dbInst_create $block $master run_${role}_$index]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lappend ends $inst
+    }
+    lassign $ends drive receive
+    [$drive findITerm A] connect $net
+    [$drive findITerm Y] connect $line
+    [$receive findITerm A] connect $line
+    [$receive findITerm Y] connect $tail
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $tail
+    }
+    $drive setDoNotTouch 1
+    $receive setDoNotTouch 1
+  }
+  if {[llength $taken]} {
+    puts "setup: [llength $taken] long runs given a buffer on either side of their slice"
+  }
+}
+
 # long runs, once placed
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -161,7 +369,39 @@ if {$placed} {
   if {[llength $run_buffers]} {
     remove_buffers {*}$run_buffers
   }
+  place_run_buffers
   lassign [long_runs] run_nets run_buffers
   set_dont_touch [get_nets $run_nets]
-  puts "setup: [llength $run_nets] long runs kept unbuffered"
+  puts "setup: [llength $run_nets] nets of long runs kept as they are"
+
+  # The M7 line of each run keeps a free track on either side, so that no
+  # neighbour's coupling adds to its load.
+  if {[[ord::get_db_block] findNonDefaultRule long_run] eq "NULL"} {
+    create_ndr -name long_run -spacing {M7 0.096}
+  }
+  foreach name $run_nets {
+    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+    if {$driver ne "NULL" && [string match run_drive_* [[$driver getInst] getName]]} {
+      assign_ndr -ndr long_run -net $name
+    }
+  }
+}
+
+# port buffers, once placed
+# Timing-driven placement can buffer a port net ahead of buffer_ports, which
+# then leaves that port as it is, and timing repair takes such a buffer out
+# later as one of its own: s_axil_araddr[5] lost its buffer so in the clock
+# tree stage. The net between each port and its one buffer is kept as it is.
+if {$placed} {
+  set kept 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "setup: $kept port buffers kept"
 }
