@@ -510,10 +510,12 @@ at our placement density. The floorplan gives each merge the south 171 um of
 its pair's column at a density of 0.6, and the station the rest, beside the
 ``hop_``, ``cfg_`` and ``sts_`` pins. The south pair's hop, configuration
 and status runs pass the north merge. Each has one register in the north
-strip and one in the channel, both 40 um to the side of the column, so the
-run between them is a straight line on M7 over a north slice. This adds a
-cycle to each of these runs: a south slice samples a hop's first beat five
-edges after ingest accepts it, against three for a north slice.
+strip and one in the channel, both 40 um to the side of the column, and a
+buffer of its own on either side of the north slice, the two one above the
+other, so the run between them is a straight line on M7 over the slice with
+a free track on either side. The registers add a cycle to each of these
+runs: a south slice samples a hop's first beat five edges after ingest
+accepts it, against three for a north slice.
 
 Clocking
 --------

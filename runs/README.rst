@@ -46,6 +46,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 35  csir_top     route, scan budgets (fadba09)  +12.7    0         +6.3     --        0       31,441     `assembly.rst`_
 36  csir_top     ECO on the route (fadba09)     +12.2    0         +6.7     --        0       31,930     `assembly.rst`_
 37  csir_top     whole sign-off (dcd8cb7)       +29.4    0         +2.8     --        0       --         `assembly.rst`_
+38  csir_top     route, run buffers (4090b98)   +74.8    0         +2.4     --        0       28,474     `top-slew.rst`_
+39  csir_top     ECO on the route (4090b98)     +73.4    0         +5.0     --        0       29,606     `top-slew.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -57,3 +59,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _top-column.rst: top-column.rst
 .. _slice-signoff.rst: slice-signoff.rst
 .. _assembly.rst: assembly.rst
+.. _top-slew.rst: top-slew.rst
