@@ -72,7 +72,7 @@ clock tree stage on, the net between each port and its single buffer is now
 kept as it is (486 ports), and ``port_buffers`` passes.
 
 ========================== ============= ============
-Figure                     run 36 / 37   runs 38 / 39
+Figure                     run 36 / 37   runs 39 / 40
 ========================== ============= ============
 pins over 0.32 ns SS/TT/FF 164 / 88 / 66 0 / 0 / 0
 worst slew SS (ns)         0.623         0.259
