@@ -143,7 +143,10 @@ set hold_margin 5
 
 # routing
 set clock_layers M4-M7
-set route_adjustment 0.25
+# With the larger slice of the Gram-Schmidt candidates, 840 nets cross the
+# spine column beside the north slices over 1,002 tracks at an adjustment of
+# 0.25, and the detailed stage's global route overflowed there.
+set route_adjustment 0.20
 # Fill of every threshold voltage, since the gaps between mixed cells need
 # the implant of their neighbours.
 set fill_cells {}
