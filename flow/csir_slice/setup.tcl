@@ -28,6 +28,9 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_sink_buffer BUFx4_ASAP7_75t_L
+set clock_memory_buffer BUFx8_ASAP7_75t_L
+set clock_sink_slew 60
 set hold_margin 5
 
 # routing
