@@ -92,13 +92,15 @@ csir_top_synth_inputs = $(RTL) $(SYNTH_SCRIPT) constraints/csir_top.func.sdc
 csir_top_block_lefs = $(SLICE_VIEW_DIR)/csir_slice.lef
 csir_top_block_libs_ss = $(SLICE_VIEW_DIR)/csir_slice_ss.lib
 csir_top_block_libs_ff = $(SLICE_VIEW_DIR)/csir_slice_ff.lib
+# Every stage times the slices by their views, and the tree balances to their
+# insertion delay, so each stage is redone when the views change.
 csir_top_floorplan_inputs = build/csir_top/synth/csir_top.v flow/csir_top/floorplan.tcl constraints/csir_top.func.sdc \
   $(TOP_SLICE_VIEWS)
-csir_top_place_inputs = build/csir_top/floorplan.odb constraints/csir_top.func.sdc
-csir_top_cts_inputs = build/csir_top/place.odb flow/csir_top/clock.tcl constraints/csir_top.func.sdc
-csir_top_grt_inputs = build/csir_top/cts.odb constraints/csir_top.func.sdc
-csir_top_route_inputs = build/csir_top/grt.odb constraints/csir_top.func.sdc
-csir_top_eco_inputs = build/csir_top/route.odb flow/csir_top/eco.tcl constraints/csir_top.func.sdc
+csir_top_place_inputs = build/csir_top/floorplan.odb constraints/csir_top.func.sdc $(TOP_SLICE_VIEWS)
+csir_top_cts_inputs = build/csir_top/place.odb flow/csir_top/clock.tcl constraints/csir_top.func.sdc $(TOP_SLICE_VIEWS)
+csir_top_grt_inputs = build/csir_top/cts.odb constraints/csir_top.func.sdc $(TOP_SLICE_VIEWS)
+csir_top_route_inputs = build/csir_top/grt.odb constraints/csir_top.func.sdc $(TOP_SLICE_VIEWS)
+csir_top_eco_inputs = build/csir_top/route.odb flow/csir_top/eco.tcl constraints/csir_top.func.sdc $(TOP_SLICE_VIEWS)
 
 # synthesis
 define synth_rules
