@@ -31,8 +31,8 @@ other units               16,595       16,400
 
 The engine holds 2,838 more flip-flops, 2,048 of them in the candidate
 columns. The other units moved by up to 1,200 cells between the two runs with
-no change of their own. The slice grew by 5,302 cells, within the 6,000 that
-the change was allowed. Two earlier versions came out larger:
+no change of their own. The slice grew by 5,302 cells (4.6%). Two earlier
+versions came out larger:
 
 ========================================================== ==============
 Gram-Schmidt engine                                        cells
