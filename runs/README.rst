@@ -49,6 +49,11 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 38  csir_slice   synthesis, GS choice (f05f4bc) --       --        --       --        --      119,962    `gs-choice-synthesis.rst`_
 39  csir_top     route, run buffers (4090b98)   +74.8    0         +2.4     --        0       28,474     `top-slew.rst`_
 40  csir_top     ECO on the route (4090b98)     +73.4    0         +5.0     --        0       29,606     `top-slew.rst`_
+41  csir_slice   synthesis, freeze (7acd7fa)    --       --        --       --        --      121,162    `freeze.rst`_
+42  csir_slice   route (b722601)                -11.1    -16.2     -42.1    --        0       150,960    `freeze.rst`_
+43  csir_slice   ECO on the route (b722601)     +8.7     0         +4.0     --        0       155,123    `freeze.rst`_
+44  csir_top     route (2a2239a)                +83.0    0         -28.9    --        0       28,050     `freeze.rst`_
+45  csir_top     ECO on the route (2a2239a)     +68.6    0         +4.7     --        0       29,987     `freeze.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -62,3 +67,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _assembly.rst: assembly.rst
 .. _gs-choice-synthesis.rst: gs-choice-synthesis.rst
 .. _top-slew.rst: top-slew.rst
+.. _freeze.rst: freeze.rst
