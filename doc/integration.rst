@@ -13,7 +13,7 @@ Outline and layers
 ============================ ===============================================
 Item                         Value
 ============================ ===============================================
-die                          338.688 x 653.400 um, origin at its lower left
+die                          346.464 x 667.440 um, origin at its lower left
 core                         the die less 0.27 um at the north and south edges
 signal layers                M1 to M7, with pins on M4 and M6
 supply layers                M8 and M9 only, with the supply pins on M9
@@ -38,14 +38,14 @@ corners. The SoC should hold it within 40 ps either way.
 The port budgets count from the mean clock arrival at the block's own
 registers, midway between their early and late arrival. The hand-off views
 give the late arrival beside each timing model, about 40 ps above that mean
-at SS (flat timing at SS puts the mean at 667.4 ps):
+at SS (flat timing at SS puts the mean at 701.1 ps):
 
 ====== ===========================
 Corner Mean register clock arrival
 ====== ===========================
-SS     705.1 ps
-TT     530.1 ps
-FF     428.0 ps
+SS     740.7 ps
+TT     557.9 ps
+FF     450.6 ps
 ====== ===========================
 
 The SoC's clock tree should meet the block's ``clk`` pin early by that much
@@ -76,7 +76,7 @@ x = 4.32 um and VDD at x = 6.92 um plus multiples of 17.28 um. The bumps are
 Rail x of the bump columns (um)   y of the bump rows (um)
 ==== ============================ ============================
 VDD  24.20 + 34.56 k, k = 0 to 9  25 + 50 j, j = 0 to 12
-VSS  4.32 + 34.56 k, k = 0 to 9   50 + 50 j, j = 0 to 11
+VSS  4.32 + 34.56 k, k = 0 to 9   50 + 50 j, j = 0 to 12
 ==== ============================ ============================
 
 Each bump feeds its strap over the pad's length. The block's sign-off judges
