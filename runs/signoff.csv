@@ -1,19 +1,19 @@
 name,figure,value
-csir_slice,bench_gs_gap_cycles,255
-csir_slice,bench_hop_cycles,20731
+csir_slice,bench_gs_gap_cycles,40
+csir_slice,bench_hop_cycles,21153
 csir_slice,bench_mac_lanes,4
-csir_slice,cell_area_um2,21510.6
-csir_slice,core_area_um2,48058
-csir_slice,die_area_um2,48058
+csir_slice,cell_area_um2,23240.9
+csir_slice,core_area_um2,50375.9
+csir_slice,die_area_um2,50375.9
 csir_slice,excepted_endpoints,0
 csir_slice,exceptions,4
-csir_slice,hold_slack_ns,0.004455
+csir_slice,hold_slack_ns,0.003277
 csir_slice,period_ns,0.952
-csir_slice,power_mw,121.344
-csir_slice,setup_slack_ns,0.024671
-csir_slice,synth_cells,114644
-csir_slice,timed_endpoints,115032
-csir_slice,wire_length_um,1.38133e+06
+csir_slice,power_mw,124.201
+csir_slice,setup_slack_ns,0.020454
+csir_slice,synth_cells,121146
+csir_slice,timed_endpoints,126838
+csir_slice,wire_length_um,1.44752e+06
 csir_top,bench_gs_gap_cycles,255
 csir_top,bench_hop_cycles,20731
 csir_top,bench_mac_lanes,4
