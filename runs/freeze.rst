@@ -93,3 +93,38 @@ timer adds a delay for inputs that switch together (6.7 ps on one AO21 arc
 of the path in ``u_slice3``, none in ``u_slice0``), which depends on the
 alignment of arrivals from the slice's ports and so differs between the
 instances. Both misses stand in ``signoff/pending`` under ``flat_timing``.
+
+Whole sign-off of the slice
+---------------------------
+
+``signoff run signoff/csir_slice.toml -j 4 --record`` on the slice of run 43
+(run 46) took 66 minutes and ended::
+
+    SIGNOFF FAIL csir_slice (not signed off): 25 passed; failed: electrical; open: mutants
+
+Its output is in ``signoff/csir_slice-b722601.txt`` beside this record.
+Setup slack is +20.5 ps and hold +3.3 ps over both modes and all corners,
+and power 124.2 mW. Clocks now passes, so the far sinks' buffers cleared the
+clock-pin slew. Electrical still fails on a few signal pins::
+
+    fail slew/func/SS: 8 pins over; worst rebuffer11100/A 0.3739 ns (at most 0.32), rebuffer2332/Y 0.3738 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst rebuffer1970/A 0.325 ns (at most 0.32)
+
+These are repair buffers on nets that the sizing in place left between 85%
+of the limit in the ECO session's parasitics and the limit itself in
+sign-off's. The same figures hold in shift mode, and FF passes. A first
+start of this run, beside the flat timing sessions and another sign-off run,
+was stopped by the machine's memory limit after four minutes. Mutants stay
+at 23 of 30 against 26, with one new survivor from the candidates' logic,
+listed in ``signoff/pending``.
+
+========================== ================= =================
+Figure                     run 34 (ca4b69c)  run 46 (b722601)
+========================== ================= =================
+checks passing             24                25
+clock-pin slew at TT       65.1 ps, 7 pins   passes
+pins over 0.32 ns, SS      27 (0.497 ns)     8 (0.374 ns)
+pins over 0.32 ns, TT/FF   5 / 1             1 / 0
+setup / hold slack         +24.7 / +4.5 ps   +20.5 / +3.3 ps
+power                      121.3 mW          124.2 mW
+========================== ================= =================
