@@ -98,7 +98,7 @@ Whole sign-off of the slice
 ---------------------------
 
 ``signoff run signoff/csir_slice.toml -j 4 --record`` on the slice of run 43
-(run 46) took 66 minutes and ended::
+(run 46) took 65 minutes and ended::
 
     SIGNOFF FAIL csir_slice (not signed off): 25 passed; failed: electrical; open: mutants
 
@@ -112,9 +112,10 @@ clock-pin slew. Electrical still fails on a few signal pins::
 
 These are repair buffers on nets that the sizing in place left between 85%
 of the limit in the ECO session's parasitics and the limit itself in
-sign-off's. The same figures hold in shift mode, and FF passes. A first
-start of this run, beside the flat timing sessions and another sign-off run,
-was stopped by the machine's memory limit after four minutes. Mutants stay
+sign-off's. The same figures hold in shift mode, and FF passes. Two earlier
+starts were stopped: the machine's memory limit ended the first, which ran
+beside the flat timing sessions and another sign-off run, and the second was
+stopped by hand at six jobs when free memory fell under 1 GB. Mutants stay
 at 23 of 30 against 26, with one new survivor from the candidates' logic,
 listed in ``signoff/pending``.
 
