@@ -292,14 +292,19 @@ the reviews. They are listed because the design does not mend them yet.
        routed slice has leaf buffer inputs at up to 499 ps of slew against the
        0.32 ns limit, and a few data nets from hold buffers over it too.
      - medium
-     - open; a buffer of its own beside the leaf for each memory pin took
-       those away in one run but left the scan enable's tree over the limit
-       in that route, so it is not in the flow yet. Shown by sign-off's
-       electrical check (slice sign-off record).
+     - mended at the ECO stage. Each memory clock pin gets a buffer of its
+       own at the pin, fed from the net that it hung on, ahead of timing
+       repair, and the scan enable's tree is repaired on the global routes
+       with its case analysis lifted. No leaf input is over the limit in the
+       slice's sign-off at RTL freeze (run 46), where 8 repair buffers' pins
+       still are (``signoff/pending``).
    * - Each Gram-Schmidt entry register has its own clock gate, and its 32
        bits run the height of the bit-sliced column file, so every gated
        clock net is about 100 um long and its leaf buffer reads up to 115 ps
        at FF after global routing.
      - medium
-     - open; hold is closed by the ECO stage's buffers (4,329 in run 11).
-       Gating per bit slice instead of per entry would shorten the nets.
+     - open for the nets' length; hold is closed by the ECO stage's
+       buffers. The clock-pin slew at TT (65.1 ps against 60 in run 34) is
+       mended: a register far down its leaf gets a buffer of its own in the
+       ECO stage, and clocks passes in run 46. Gating per bit slice instead
+       of per entry would shorten the nets.
