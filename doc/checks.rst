@@ -311,9 +311,9 @@ worst hold endpoints are the slices' ``hop_data`` boundary registers.
 Results on the routed levels
 ----------------------------
 
-One run of each check on both levels after their ECO stage (commit ca4b69c,
-``CHECK_STAGE = eco``), flat timing with the SPEF of each level
-(``make spef-slice spef-top`` first):
+One run of each check on both levels after their ECO stage at RTL freeze
+(runs 43 and 45, ``CHECK_STAGE = eco``), flat timing with the SPEF of each
+level (``make spef-slice spef-top`` first):
 
 .. list-table::
    :header-rows: 1
@@ -323,26 +323,26 @@ One run of each check on both levels after their ECO stage (commit ca4b69c,
      - csir_slice
      - csir_top
    * - scan shift
-     - 8 chains of 3,451 or 3,452 flops, 8 passed
+     - 8 chains of 3,816 or 3,817 flops, 8 passed
      - 36 chains (32 through the slices, four of 2,032 flops), 36 passed
    * - reset, four states
      - 3 runs, no control output unknown (RTL)
      -
    * - utilization
-     - 69.2%
-     - 16.9%
+     - 69.6%
+     - 16.5%
    * - SLVT share
-     - 11.6% of 147,235 cells
-     - 5.9% of 30,029, flat 11.3% of 618,969
+     - 11.8% of 155,340 cells
+     - 4.2% of 30,000, flat 11.4% of 651,360
    * - worst clock slew at FF, tree (not judged)
-     - 426 ps, at a leaf buffer input that memory clock pins load
-     - 74 ps
+     - 215 ps, at the input of a memory's own clock buffer
+     - 76 ps
    * - flat setup at SS, ``func`` / ``shift``
-     - +7.2 ps / +1,272.1 ps (worst inside the slices)
+     - -52.7 ps / +1,421.5 ps (worst inside ``u_slice3``)
      -
-   * - flat hold at SS and FF, both modes
-     - at least +4.4 ps
+   * - flat hold, ``func`` at SS / FF, ``shift`` at SS / FF
+     - +0.2 / -2.1 / +6.4 / +4.0 ps (worst at top ingest registers)
      -
 
-The clock slews are estimated from placement. The flat figures by session
-and by slice port group are in the run record of the top on the built slice.
+The clock slews are estimated from placement. The flat misses are explained
+in the freeze record in ``runs/`` and listed in ``signoff/pending``.
