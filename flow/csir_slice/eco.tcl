@@ -1,5 +1,19 @@
 # ECO edits on the routed database
 
+# A clock pin moved onto a buffer of its own, fed from the pin's net
+proc own_clock_buffer {iterm master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_y]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # clock pins far down a leaf
 # The column file is bit-sliced, so a leaf below a Gram-Schmidt clock gate
 # can reach a register some way from the rest of its sinks, and that wire
@@ -12,19 +26,9 @@ foreach pin [all_registers -clock_pins] {
   if {[string match fake* [get_property $register ref_name]]} continue
   if {[get_property $pin slew_max] <= $clock_sink_slew} continue
   set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-  set leaf [$iterm getNet]
-  set name clkbuf_far_$far_sinks
-  incr far_sinks
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $clock_sink_buffer] $name]
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_y]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $leaf
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm Y] connect $net
   lassign [[$iterm getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  own_clock_buffer $iterm $clock_sink_buffer clkbuf_far_$far_sinks $x $y
+  incr far_sinks
 }
 puts "eco: $far_sinks clock pins over $clock_sink_slew ps of slew get a buffer of their own"
 
@@ -38,20 +42,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![string match fake* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![regexp {^r?clk$} [[$iterm getMTerm] getName]]} continue
-    set source [$iterm getNet]
-    if {$source eq "NULL"} continue
-    set name clkbuf_memory_$memory_buffers
-    incr memory_buffers
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $clock_memory_buffer] $name]
-    set net [odb::dbNet_create [ord::get_db_block] ${name}_y]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm Y] connect $net
+    if {[$iterm getNet] eq "NULL"} continue
     set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
+    own_clock_buffer $iterm $clock_memory_buffer clkbuf_memory_$memory_buffers [$box xMin] [$box yMin]
+    incr memory_buffers
   }
 }
 puts "eco: $memory_buffers memory clock pins get a buffer of their own"
