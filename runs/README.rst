@@ -55,6 +55,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 44  csir_top     route (2a2239a)                +83.0    0         -28.9    --        0       28,050     `freeze.rst`_
 45  csir_top     ECO on the route (2a2239a)     +68.6    0         +4.7     --        0       29,987     `freeze.rst`_
 46  csir_slice   whole sign-off (b722601)       +20.5    0         +3.3     --        0       --         `freeze.rst`_
+47  csir_top     whole sign-off (2a2239a)       +84.5    0         -0.6     --        0       --         `freeze.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

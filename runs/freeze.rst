@@ -129,3 +129,29 @@ pins over 0.32 ns, TT/FF   5 / 1             1 / 0
 setup / hold slack         +24.7 / +4.5 ps   +20.5 / +3.3 ps
 power                      121.3 mW          124.2 mW
 ========================== ================= =================
+
+Whole sign-off of the top
+-------------------------
+
+``signoff run signoff/csir_top.toml -j 4 --record`` on the top of run 45,
+with the slice's views and GDS of run 43 (run 47), took 64 minutes and
+ended::
+
+    SIGNOFF FAIL csir_top (not signed off): 26 passed; failed: ir, slack; open: levels
+
+Its output is in ``signoff/csir_top-2a2239a.txt``. Electrical now passes
+(164 pins over the limit in run 37), as do clocks, LVS, DRC, routing, the
+mutants (7 of 7) and the goals, whose Gram-Schmidt gap reads 40. Setup slack
+is +84.5 ps and power 504 mW. Two checks fail by small margins::
+
+    fail hold/func/SS: -0.000638 ns (at least 0), s_axis_srs_tdata[37] to u_ingest.slot0[37]$_DFFE_PP_/D; 2 of 16921 endpoints miss
+    fail drop/VSS: 2.091 % (at most 2), 14.6 mV at u_slice1 (234.361, 494.465)
+
+Sign-off counts the input budget of these ports from a register of the
+north merge, whose clock arrives about 120 ps before that of the ingest
+registers at SS. The ECO stage's own timing reads more than 12 ps of hold
+on the same paths, so its repair does not reach them; a trial pass of the
+delay buffers at SS with 12 ps in hand added none and was not kept. The
+VSS drop was 1.72% on the smaller die of run 37 with the same bump array.
+Both stand in ``signoff/pending``, and levels stays open while the slice's
+own run fails.
