@@ -31,3 +31,24 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# outline at RTL freeze: 63% utilization of the core less the memories
+[[goal]]
+figure = "die_area_um2"
+max = 50376
+
+# throughput: one port-hop per 12,288 x 8 / LANES cycles per slice
+[[goal]]
+figure = "hop_lane_cycles"
+value = "bench_hop_cycles * bench_mac_lanes"
+max = 98304
+
+[[goal]]
+figure = "bench_mac_lanes"
+min = 4
+max = 8
+
+# Gram-Schmidt: last normalized entry of one column to the first of the next
+[[goal]]
+figure = "bench_gs_gap_cycles"
+max = 40

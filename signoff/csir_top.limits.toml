@@ -72,3 +72,9 @@ max = 8
 [[goal]]
 figure = "bench_gs_gap_cycles"
 max = 40
+
+# outline at RTL freeze: four slice outlines, the spine column, the channel
+# between the rows and the north and south strips
+[[goal]]
+figure = "die_area_um2"
+max = 231245
