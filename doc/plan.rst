@@ -497,58 +497,74 @@ expected failure of the model's tests.
 Sizes
 -----
 
+The slice is planned at about 121,000 synthesized cells at four lanes, the
+figure of the frozen RTL (run 41 of the run table, synthesis at SS and 952
+ps). The first estimate was 70,000 cells. It did not count the registers
+that the bit-exact solve, the Gram-Schmidt gap and the covariance sweep
+need, and these explain most of the difference.
+
 .. list-table::
    :header-rows: 1
 
-   * - Unit (csir_slice, 4 lanes)
-     - Cells
-     - Before the Gram-Schmidt choice
-   * - Gram-Schmidt (10 kbit of column registers)
-     - 34,395
-     - 27,275
+   * - Unit (csir_slice)
+     - First design, 8 lanes
+     - RTL freeze, 4 lanes
+   * - Gram-Schmidt engine
+     - 30,271
+     - 34,480
    * - MAC lanes
-     - 18,438
-     - 18,769
+     - 35,377
+     - 18,717
    * - covariance engine
-     - 15,651
-     - 15,907
+     - 16,663
+     - 16,149
    * - fit engine
-     - 13,387
-     - 13,129
+     - 19,059
+     - 13,236
    * - slice top (edge registers, joining logic)
-     - 10,942
-     - 12,167
+     - 12,200
+     - 11,349
    * - reference transform
-     - 10,749
-     - 10,818
+     - 9,945
+     - 10,704
    * - align engine
-     - 5,504
-     - 5,552
+     - 8,139
+     - 5,601
    * - reciprocal square root
-     - 3,543
-     - 3,589
+     - 3,679
+     - 3,522
+   * - operand router
+     - 3,122
+     - 2,936
+   * - subspace engine
+     - 3,060
+     - 1,709
+   * - basis registers
+     - 17,896
+     - --
    * - other units
-     - 7,353
-     - 7,454
+     - 3,798
+     - 2,759
    * - **total**
-     - **119,962**
-     - **114,660**
+     - **163,209**
+     - **121,162**
 
-These are synthesis figures of the revision-2 RTL (synthesis at SS, 952 ps),
-with and without the Gram-Schmidt choice ahead. Only the Gram-Schmidt unit
-changed, so the other units' figures show how much a synthesis run moves
-them (up to about 1,200 cells). The unit has 2,838 more flip-flops, of
-which 2,048 hold the two candidate columns, and the candidates have a read
-multiplexer of their own for the lanes' operands. The two job slots, the
-starting norms, the tests and the pool control take the rest of its 7,120
-more cells.
-The plan's first estimate of 70,000 cells did not count the registers that the
-bit-exact solve, the Gram-Schmidt gap and the covariance sweep need. The first
-design, with the old basis held in a 256 x 32-bit register file and four
-Gram-Schmidt column registers, came to 133,000 cells at four lanes and
-143,000 at eight before its last two engines, and missed the gap by 258
-cycles where the second group of columns started. Revision 2 keeps the old
-basis in its memory and gives Gram-Schmidt all eight columns.
+The first design is the synthesis of commit 6bd35d7, whose old basis stood in
+registers of its own. The MAC lanes halve with the lane count, and the
+Gram-Schmidt engine grew with its eight column registers and two candidate
+columns (10 kbit).
+
+With 30,530 registers, scan and the layout's repair buffers, the slice
+reaches 155,123 cells after its ECO stage (run 43). At eight lanes the
+first design came to 163,209 cells, so the slice takes four lanes, the least
+that the specification allows, and its schedule holds the throughput there.
+The first design kept the old basis in a 256 x 32-bit register file with four
+Gram-Schmidt column registers, came to 133,000 cells at four lanes, and
+missed the Gram-Schmidt gap by 258 cycles where the second group of columns
+started. Revision 2 keeps the old basis in its memory and gives Gram-Schmidt
+all eight columns, and the choice of a replacement ahead of the last updates
+added 7,120 cells to the unit (2,048 of its 2,838 new flip-flops hold the
+two candidate columns).
 
 Spine column
 ------------
