@@ -229,3 +229,32 @@ ci:
 
 # checks beside sign-off: scan shift, reset, layout figures, flat timing
 include checks.mk
+
+# Whole sign-off from the committed files: both levels to GDS with their ECO
+# stages, the slice's whole sign-off run, then the top's (one at a time, as
+# the machine's memory allows), then our own checks on the ECO stages with
+# extracted parasitics. Every step runs; the target fails unless both runs
+# end SIGNOFF PASS and every check passes.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS = build/logs
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory gds-slice abstract-slice gds-top THREADS=$(SIGNOFF_THREADS)
+	@failed=0; \
+	for level in csir_slice csir_top; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$level.log 2>&1; \
+	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff_$$level.log | tail -1); \
+	  grep -E '^(FAIL|OPEN|ERROR) ' $(SIGNOFF_LOGS)/signoff_$$level.log; \
+	  echo "signoff: $$level: $${verdict:-no verdict}"; \
+	  test "$$verdict" = "SIGNOFF PASS" || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory spef-slice spef-top CHECK_STAGE=eco THREADS=$(SIGNOFF_THREADS) || failed=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=eco THREADS=$(SIGNOFF_THREADS) \
+	  CHECK_SLICE_SPEF=build/csir_slice/eco.spef CHECK_TOP_SPEF=build/csir_top/eco.spef || failed=1; \
+	if [ $$failed = 0 ]; then echo "signoff: both levels SIGNOFF PASS, every check passed"; \
+	else echo "signoff: FAILED (logs in $(SIGNOFF_LOGS))"; fi; \
+	exit $$failed
