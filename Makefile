@@ -167,7 +167,25 @@ $(TOP_VIEWS) &: build/csir_top/$(csir_top_final).odb flow/lib/abstract.tcl
 	  BLOCK_LIBS_TT="$(SLICE_VIEW_DIR)/csir_slice_tt.lib" BLOCK_LIBS_FF="$(csir_top_block_libs_ff)" \
 	  $(PNR) $(PNR_LOG) build/csir_top/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
-handoff: gds-top $(TOP_VIEWS)
+
+# Everything chip integration takes, gathered in build/handoff with a list of
+# checksums: each level's GDS, abstract, timing model a corner, netlist and
+# SPEF of its last stage, and its SDC a mode. The top's GDS holds the slices'
+# layouts.
+HANDOFF = build/handoff
+HANDOFF_FILES = build/csir_slice/csir_slice.gds $(SLICE_VIEWS) build/csir_slice/views/csir_slice.v \
+  build/csir_slice/views/csir_slice.spef constraints/csir_slice.func.sdc constraints/csir_slice.shift.sdc \
+  build/csir_top/csir_top.gds $(TOP_VIEWS) build/csir_top/views/csir_top.v build/csir_top/views/csir_top.spef \
+  constraints/csir_top.func.sdc constraints/csir_top.shift.sdc
+
+handoff: gds-slice gds-top $(SLICE_VIEWS) $(TOP_VIEWS)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/csir_slice $(HANDOFF)/csir_top
+	@for file in $(HANDOFF_FILES); do \
+	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	  case $$(basename $$file) in csir_slice*) level=csir_slice;; *) level=csir_top;; esac; \
+	  cp $$file $(HANDOFF)/$$level/; \
+	done
+	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
 
 # targets by level and stage
 synth-slice: build/csir_slice/synth/csir_slice.v
