@@ -169,6 +169,33 @@ $(TOP_VIEWS) &: build/csir_top/$(csir_top_final).odb flow/lib/abstract.tcl
 	done
 handoff: gds-top $(TOP_VIEWS)
 
+# Generated tables of the integration notes: pins and supplies from both
+# abstracts, and the top's clock arrivals at each corner timed by OpenSTA on
+# the hand-off netlist and SPEF with the slice's models. The views are taken
+# as they stand, so run it after make handoff.
+INTEGRATION_VIEWS ?= build
+INTEGRATION_DIR ?= build/integration
+INTEGRATION_SOURCE ?= $(INTEGRATION_VIEWS)
+.PHONY: integration-tables
+integration-tables:
+	@mkdir -p $(INTEGRATION_DIR)
+	for corner in ss tt ff; do \
+	  ARRIVAL_CORNER=$$corner ARRIVAL_OUT=$(INTEGRATION_DIR)/arrival_$$corner.txt \
+	  ARRIVAL_NETLIST=$(INTEGRATION_VIEWS)/csir_top/views/csir_top.v ARRIVAL_SPEF=$(INTEGRATION_VIEWS)/csir_top/views/csir_top.spef \
+	  ARRIVAL_SLICE_LIB=$(INTEGRATION_VIEWS)/csir_slice/views/csir_slice_$$corner.lib ARRIVAL_SDC=constraints/csir_top.func.sdc \
+	  sta -no_init -exit scripts/clock_arrival.tcl > $(INTEGRATION_DIR)/arrival_$$corner.log 2>&1 \
+	    || { tail -5 $(INTEGRATION_DIR)/arrival_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/integration_tables.py --source "$(INTEGRATION_SOURCE)" \
+	  --slice-lef $(INTEGRATION_VIEWS)/csir_slice/views/csir_slice.lef --top-lef $(INTEGRATION_VIEWS)/csir_top/views/csir_top.lef \
+	  --arrivals $(foreach corner,ss tt ff,$(INTEGRATION_DIR)/arrival_$(corner).txt) \
+	  --slice-libs $(foreach corner,ss tt ff,$(INTEGRATION_VIEWS)/csir_slice/views/csir_slice_$(corner).lib) \
+	  --slice-insertions $(foreach corner,ss tt ff,$(INTEGRATION_VIEWS)/csir_slice/views/csir_slice_$(corner).insertion) \
+	  --top-libs $(foreach corner,ss tt ff,$(INTEGRATION_VIEWS)/csir_top/views/csir_top_$(corner).lib) \
+	  --top-insertions $(foreach corner,ss tt ff,$(INTEGRATION_VIEWS)/csir_top/views/csir_top_$(corner).insertion) \
+	  > doc/integration_tables.inc.new
+	mv doc/integration_tables.inc.new doc/integration_tables.inc
+
 # targets by level and stage
 synth-slice: build/csir_slice/synth/csir_slice.v
 floorplan-slice: build/csir_slice/floorplan.odb
