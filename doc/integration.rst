@@ -289,8 +289,8 @@ Test
 Mode         ``scan_en``     ``test_mode``  ``clk``
 ============ =============== ============== =====================================
 ``func``     0               0              952 ps, with ``clk_reg`` at 1904 ps
-``shift``    1               1              5 ns (200 MHz); the register domain
-                                            runs on ``clk``
+``shift``    1               1              5 ns (200 MHz), with the register
+                                            domain on ``clk``
 ============ =============== ============== =====================================
 
 Every flip-flop but those of the reset synchronizers is a scan flop on a
@@ -470,12 +470,13 @@ brought to the final run.
 Level          Grid
 ============== ===================================================================
 ``csir_slice`` M1 rails doubled on M2 at the row pitch (0.54 um), M5 straps
-               0.12 um wide and M6 straps 0.288 um wide, each rail every 4.32 um,
-               supply pins on the M6 straps; the memories' M4 rails joined from M5
-``csir_top``   M1 and M2 rails, with M5 and M6 straps as in the slice where the
-               spine's cells stand; M7 straps 0.544 um wide every 8.64 um, M8 and
-               M9 straps 1.6 um wide every 17.28 um for each rail, over the whole
-               die; the slices joined from M7 to their M6 pins
+               0.12 um wide and M6 straps 0.288 um wide with each rail every
+               4.32 um, and the supply pins on the M6 straps. The memories' M4
+               rails are joined from M5.
+``csir_top``   M1 and M2 rails with M5 and M6 straps as in the slice where the
+               spine's cells stand. Over the whole die, M7 straps 0.544 um wide
+               every 8.64 um and M8 and M9 straps 1.6 um wide every 17.28 um for
+               each rail. The slices are joined from M7 to their M6 pins.
 ============== ===================================================================
 
 VDD and VSS come in at a regular bump array on the block's M9 straps. The
@@ -502,10 +503,10 @@ Both figures assume the memories' stated power (1.4 mW for each 256x128,
 ============== ======= ==================================================== ==========
 Level          Limit   Static drop                                          Run
 ============== ======= ==================================================== ==========
-``csir_slice`` 1.0%    passes on both rails, fed at its M6 pins (the run's  46
-                       summary gives no figure; 0.58% in run 34)
-``csir_top``   2.0%    VDD passes; VSS 2.091% (14.6 mV at (234.4, 494.5)    47
-                       um, over ``u_slice1``), failing
+``csir_slice`` 1.0%    passes on both rails fed at its M6 pins, with no     46
+                       figure in the run's summary (0.58% in run 34)
+``csir_top``   2.0%    VDD passes, and VSS fails at 2.091% (14.6 mV at      47
+                       (234.4, 494.5) um, over ``u_slice1``)
 ============== ======= ==================================================== ==========
 
 Power
@@ -536,9 +537,10 @@ Hand-off views
 ============================================== ==================================
 File                                           Contents
 ============================================== ==================================
-``build/csir_top/csir_top.gds``                layout, the slices' layout inside;
-                                               the memories are black boxes that
-                                               the SoC's memory views fill
+``build/csir_top/csir_top.gds``                layout with the slices' layout
+                                               inside, and the memories as black
+                                               boxes that the SoC's memory views
+                                               fill
 ``build/csir_top/views/csir_top.lef``          abstract
 ``build/csir_top/views/csir_top_ss.lib``,      timing model at each corner, each
 ``_tt.lib``, ``_ff.lib``                       written in a session of its own

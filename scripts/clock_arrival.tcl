@@ -16,11 +16,11 @@ proc require_file {file} {
 
 set corner [setting ARRIVAL_CORNER]
 set upper [string toupper $corner]
-set output [open [setting ARRIVAL_OUT] w]
+set figures {}
 
 proc figure {args} {
-  global output
-  puts $output [join $args " "]
+  global figures
+  lappend figures [join $args " "]
 }
 
 # views
@@ -87,4 +87,7 @@ foreach {from to} {clk clk_reg clk_reg clk} {
   }
 }
 
+# written only once every figure is in
+set output [open [setting ARRIVAL_OUT] w]
+puts $output [join $figures \n]
 close $output
