@@ -159,10 +159,10 @@ with a tap beside each pair, one in each strip and one in the channel, below
 which the tree builder works. The top's tree is balanced to the slices'
 registers rather than to their pins: a slice counts at its pin's arrival
 plus the mean register arrival that its view gives beside its timing
-model. ``clk_reg`` has its own tree in the north strip,
-balanced to ``clk`` at the crossing registers. The clock tree stage of run 45
-brought every group to a target of 695.9 ps at SS, on wires estimated from
-placement, with 119 delay buffers.
+model. ``clk_reg`` has its own tree in the north strip, balanced to
+``clk`` at the crossing registers. The top's clock tree stage at commit
+2a2239a brought every group to a target of 695.9 ps at SS, on wires
+estimated from placement, with 119 delay buffers.
 
 Arrival at the slices
 ~~~~~~~~~~~~~~~~~~~~~
@@ -202,10 +202,12 @@ for ``clk_reg``.
    :start-after: .. begin top clock arrival
    :end-before: .. end top clock arrival
 
-The SoC should clock the registers on the far side of the ingest and egress
-streams so that they see the ``clk`` edge about this mean after the block's
-``clk`` pin does (706.2 ps at SS), and the AXI4-Lite master likewise for
-``clk_reg`` (648.2 ps at SS). The port budgets below assume it.
+The port budgets below assume that the SoC clocks the registers on the far
+side of the ingest and egress streams together with the block's own
+registers, that is, this mean after the edge reaches the block's ``clk``
+pin (706.2 ps at SS), and the AXI4-Lite master likewise for ``clk_reg``
+(648.2 ps at SS). Any difference adds to one side's budget and takes as much
+from the other's.
 
 The register clock's window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,9 +225,9 @@ therefore bounds the offset at the pins:
 Over the three corners, ``clk_reg`` must rise at its pin between 50.9 ps
 before and 84.5 ps after the ``clk`` edge that it rises with. These limits
 already carry the 30 ps setup and 8 ps hold uncertainty. Both binding paths
-end at scan inputs (``u_ingest.slot1[103]`` at FF for the early limit,
-``u_regs.s_axil_rdata[24]`` at FF for the late one), which carry nothing in
-functional mode but are timed by the sign-off. The window was measured on
+end at scan inputs, of ``u_ingest.slot1[103]`` at FF for the early limit
+and of ``u_regs.s_axil_rdata[24]`` at FF for the late one. They carry
+nothing in functional mode but are timed by the sign-off. The window was measured on
 one layout and will move with the next. On the older layout of commit
 fadba09 it was 56 ps early to 67 ps late.
 
@@ -293,10 +295,11 @@ Mode         ``scan_en``     ``test_mode``  ``clk``
                                             domain on ``clk``
 ============ =============== ============== =====================================
 
-Every flip-flop but those of the reset synchronizers is a scan flop on a
-chain, and every clock gate has its test enable on ``scan_en``. ``test_mode`` may change only while ``clk`` is
-stopped. No constraint set covers capture (``scan_en`` low with
-``test_mode`` high), so its speed has not been timed.
+Every flip-flop but the two stages of each reset synchronizer is a scan flop
+on a chain, and every clock gate has its test enable on ``scan_en``.
+``test_mode`` may change only while ``clk`` is stopped. No constraint set
+covers capture (``scan_en`` low with ``test_mode`` high), so its speed has
+not been timed.
 
 The block has 36 chains. Chain *k* runs from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 31 go through the slices, chain 8 *s* + *c*
@@ -328,17 +331,17 @@ top's constraints. A maximum input delay is the part of the period taken
 outside the block before the pin. A maximum output delay is the part left
 for the SoC after the pin.
 
-=============================== ========= ======== ================ ================ ================ ================
-Ports                           Clock     Mode     Input max        Input min        Output max       Output min
-=============================== ========= ======== ================ ================ ================ ================
-``s_axis_srs_``                 ``clk``   func     430 ps (45.2%)   50 ps (5.3%)     430 ps (45.2%)   0
-``m_axis_csi_``                 ``clk``   func     480 ps (50.4%)   50 ps (5.3%)     480 ps (50.4%)   0
-``s_axil_``                     clk_reg   func     950 ps (49.9%)   50 ps (2.6%)     950 ps (49.9%)   0
-``scan_en``, ``test_mode``,     ``clk``   func     10 ps (1.1%)     0                10 ps (1.1%)     0
+=============================== =========== ======== ================ ================ ================ ================
+Ports                           Clock       Mode     Input max        Input min        Output max       Output min
+=============================== =========== ======== ================ ================ ================ ================
+``s_axis_srs_``                 ``clk``     func     430 ps (45.2%)   50 ps (5.3%)     430 ps (45.2%)   0
+``m_axis_csi_``                 ``clk``     func     480 ps (50.4%)   50 ps (5.3%)     480 ps (50.4%)   0
+``s_axil_``                     ``clk_reg`` func     950 ps (49.9%)   50 ps (2.6%)     950 ps (49.9%)   0
+``scan_en``, ``test_mode``,     ``clk``     func     10 ps (1.1%)     0                10 ps (1.1%)     0
 ``scan_in``, ``scan_out``
-every port but clocks and       ``clk``   shift    2,000 ps (40.0%) 50 ps (1.0%)     2,000 ps (40.0%) 0
+every port but clocks and       ``clk``     shift    2,000 ps (40.0%) 50 ps (1.0%)     2,000 ps (40.0%) 0
 resets
-=============================== ========= ======== ================ ================ ================ ================
+=============================== =========== ======== ================ ================ ================ ================
 
 In functional mode the test ports carry nothing, and their 10 ps leaves the
 rest of the period for the slices' chains, which end across the die from
@@ -448,16 +451,16 @@ and instance from the final flat run (setup at SS and hold at FF, in ps).
      - in, out
      - 2,000 (40.0%) / 0
      - 2,000 (40.0%) / 0
-     - 2,143.0 / -- (scan ports)
+     - 2,143.0 setup on the scan ports
      - to come
      - to come
      - to come
      - to come
 
 The flat timing of the layouts at RTL freeze (runs 43 and 45) misses setup by
-52.7 ps at SS inside ``u_slice3``, on Gram-Schmidt registers that no port
-reaches, and hold by 2.1 ps at FF on top ingest registers. Neither path
-crosses a slice port (section "Open items").
+52.7 ps at SS on Gram-Schmidt registers inside ``u_slice3``, and hold by
+2.1 ps at FF on top ingest registers. Neither endpoint is a boundary
+register of a slice port (section "Open items").
 
 Power grid and bumps
 --------------------
@@ -584,9 +587,20 @@ slice equivalence in the landing run        no answer within an hour, 168,639 po
                                             (sign-off's own equivalence check passes in run 46)
 =========================================== ==================================================== ===========
 
+Two of these touch the SoC's side. The hold miss at SS comes from the
+reference of the input budget: the sign-off counts it from a register of
+the north merge, clocked about 120 ps before the ingest registers, while
+the ECO stage's own timing gives these paths more than 12 ps. An SoC
+whose ``s_axis_srs_`` inputs change no earlier than 50.6 ps after the
+reference edge, against the 50 ps minimum of the constraints, meets it. The flat setup miss lies inside one slice, where the router's timer
+adds a delay for inputs that switch together (6.7 ps on one AO21 arc in
+``u_slice3``, none in ``u_slice0``), and does not depend on the SoC.
+
 The slice's timing, its model and the clock arrivals inside it rest on the
 memories' typical-only timing view, with 10% derates on the memories, so
-every slack and arrival that passes through a memory is an estimate. So are
+every slack and arrival that passes through a memory is an estimate. That
+covers the slice's sign-off slack (+20.5 ps setup and +3.3 ps hold, run
+46). So are
 power and static drop at both levels, which take the memories' stated power.
 Three parts of this note wait for the final runs: the top's grid, bumps and
 drop (section "Power grid and bumps"), the flat slack of each slice port
