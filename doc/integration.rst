@@ -47,8 +47,9 @@ Instance     Position    Orientation Lower left (um)    Pins face
 The spine column between the two columns runs from x = 167.184 to
 178.848 um (11.664 um), and the channel between the north and south pairs
 from y = 331.656 to 343.488 um (11.832 um). The north strip above the
-north pair holds ingest, the register block, the clock entry and the reset
-synchronizers, and the south strip below the south pair holds egress.
+north pair holds ingest, the register block with its clock crossing and
+the entry of both clocks, and the south strip below the south pair holds
+egress.
 
 Layers
 ~~~~~~
