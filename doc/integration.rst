@@ -89,11 +89,10 @@ across its whole height: 96 configuration and 6 status runs over
 ``u_slice1`` and 2 hop-bus runs over ``u_slice0``. No other signal uses M7
 over a slice, and none crosses the south pair. Each line goes from one
 BUFx4f run buffer to another, placed in the first free row beyond the
-slice's halo on either side, and keeps a
-free track on each side (a spacing rule of 0.096 um). The worst slew at the
-far end of a line was 0.259 ns at SS when the buffers came in (runs 39 and
-40, run record "Slew and port buffers at the top"), and the top's
-electrical check passes in run 47.
+slice's halo on either side, and keeps a free track on each side (a spacing
+rule of 0.096 um). The worst slew at the far end of a line was 0.259 ns at
+SS when the buffers came in (runs 39 and 40, run record "Slew and port
+buffers at the top"), and the top's electrical check passes in run 47.
 
 The top's M7 supply straps (0.544 um wide, 8.64 um apart) also cross every
 slice, and join the slices' M6 supply pins from above.
