@@ -188,7 +188,7 @@ handoff: gds-slice gds-top $(SLICE_VIEWS) $(TOP_VIEWS)
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
 
 # Generated tables of the integration notes: pins and supplies from both
-# abstracts, and the top's clock arrivals at each corner timed by OpenSTA on
+# abstracts, and the top's clock arrivals at each corner timed on
 # the hand-off netlist and SPEF with the slice's models. The views are taken
 # as they stand, so run it after make handoff.
 INTEGRATION_VIEWS ?= build
@@ -201,7 +201,7 @@ integration-tables:
 	  ARRIVAL_CORNER=$$corner ARRIVAL_OUT=$(INTEGRATION_DIR)/arrival_$$corner.txt \
 	  ARRIVAL_NETLIST=$(INTEGRATION_VIEWS)/csir_top/views/csir_top.v ARRIVAL_SPEF=$(INTEGRATION_VIEWS)/csir_top/views/csir_top.spef \
 	  ARRIVAL_SLICE_LIB=$(INTEGRATION_VIEWS)/csir_slice/views/csir_slice_$$corner.lib ARRIVAL_SDC=constraints/csir_top.func.sdc \
-	  sta -no_init -exit scripts/clock_arrival.tcl > $(INTEGRATION_DIR)/arrival_$$corner.log 2>&1 \
+	  $(PNR) scripts/clock_arrival.tcl > $(INTEGRATION_DIR)/arrival_$$corner.log 2>&1 \
 	    || { tail -5 $(INTEGRATION_DIR)/arrival_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/integration_tables.py --source "$(INTEGRATION_SOURCE)" \
