@@ -8,6 +8,8 @@ SYNTH_EFFORT ?= medium
 
 PNR       = laypnr -exit -no_splash -no_init -threads $(THREADS)
 PNR_LOG   = -log
+# settings that flat timing sources after linking
+PNR_FLAT_TIMER = tools/flat_timer.tcl
 
 SIM   = poppy sim
 EQUIV = eqcheck --config
