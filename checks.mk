@@ -94,7 +94,7 @@ check-flat-timing:
 	@mkdir -p $(CHECK_DIR)/flat
 	@failed=0; \
 	for session in $(flat_sessions); do \
-	  FLAT_CORNER=$${session%.*} FLAT_MODE=$${session#*.} FLAT_CLOCKS=$(flat_clocks) \
+	  FLAT_CORNER=$${session%.*} FLAT_MODE=$${session#*.} FLAT_CLOCKS=$(flat_clocks) FLAT_TIMER=$(PNR_FLAT_TIMER) \
 	    FLAT_TOP_NETLIST=$(CHECK_DIR)/inputs/csir_top.$(CHECK_TOP_STAGE).v \
 	    FLAT_SLICE_NETLIST=$(CHECK_DIR)/inputs/csir_slice.$(CHECK_SLICE_STAGE).v \
 	    FLAT_TOP_SPEF="$(CHECK_TOP_SPEF)" FLAT_SLICE_SPEF="$(CHECK_SLICE_SPEF)" \

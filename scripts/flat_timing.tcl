@@ -58,7 +58,10 @@ proc at_mean_arrival {clock} {
   if {!$::clock_tree_built} {
     return [list -clock $clock]
   }
-  set_propagated_clock [get_clocks $clock]
+  # Every clock is propagated first, as the sign-off helper does. With clk_reg
+  # still ideal, the router's timer put the mean arrival of the clk registers
+  # 2.5 ps early at SS, and the sign-off timer did not.
+  set_propagated_clock [all_clocks]
   set arrivals {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
@@ -170,6 +173,12 @@ if {[catch {
   read_verilog $slice_netlist
   read_verilog $top_netlist
   link_design -hier csir_top
+
+  # The timer is set to compute cell delays as the sign-off timer does.
+  set timer [require_file [setting FLAT_TIMER]]
+  source $timer
+  note "timer settings from $timer"
+
   foreach slice $slices {
     if {[llength [get_cells -quiet $slice/*]] == 0} {
       error "instance $slice holds no cells after linking"
