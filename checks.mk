@@ -76,9 +76,9 @@ check-figures:
 	echo "layout figures: $$(grep -c '^pass' $(CHECK_DIR)/figures.txt) passed, $$(grep -c '^FAIL' $(CHECK_DIR)/figures.txt) failed"; \
 	exit $$failed
 
-# flat timing, setup at SS and hold at SS and FF, in both modes; clocks are
-# ideal until both levels have their tree
-flat_sessions = ss.func ss.shift ff.func ff.shift
+# flat timing, setup and hold at each corner in both modes; clocks are ideal
+# until both levels have their tree
+flat_sessions = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(corner).$(mode)))
 flat_clocks = $(if $(filter synth floorplan place,$(CHECK_TOP_STAGE) $(CHECK_SLICE_STAGE)),ideal,propagated)
 
 # extracted parasitics of each level's routed stage, for flat timing

@@ -94,9 +94,11 @@ proc read_top_constraints {sdc} {
 }
 
 # Worst slack, total negative slack and failing endpoints of one check, over
-# all endpoints, inside the slices, at the top's own registers and at its
-# output ports, and the worst endpoints
+# all endpoints, inside the slices and in each slice instance, at the top's
+# own registers and at its output ports, and the worst endpoints. Each slice
+# instance's worst path is written out in full beside the report.
 proc slack_figures {delay corner mode} {
+  global slices
   with_output_to_variable text {
     report_checks -path_delay $delay -format end -group_path_count 100000000 -endpoint_path_count 1 -digits 1
   }
@@ -117,26 +119,28 @@ proc slack_figures {delay corner mode} {
   set entries {}
   dict for {endpoint entry} $found {
     lassign $entry slack line
-    set part top
-    if {[regexp {^u_slice[0-3]/} $endpoint]} {
-      set part slices
+    set parts {all top}
+    if {[regexp {^(u_slice[0-3])/} $endpoint -> instance]} {
+      set parts [list all slices $instance]
     } elseif {[string first / $endpoint] < 0} {
-      set part ports
+      set parts {all ports}
     }
-    lappend entries [list $slack $part $line]
+    lappend entries [list $slack $parts $line $endpoint]
   }
   set entries [lsort -real -index 0 $entries]
-  foreach part {all slices top ports} {
+  set paths [open [file rootname [setting FLAT_OUT]].$check.paths.txt w]
+  foreach part [concat all slices $slices top ports] {
     set worst ""
     set total 0.0
     set failing 0
     set count 0
     foreach entry $entries {
-      lassign $entry slack where
-      if {$part ne "all" && $where ne $part} continue
+      lassign $entry slack parts line endpoint
+      if {$part ni $parts} continue
       incr count
       if {$worst eq ""} {
         set worst $slack
+        set worst_endpoint $endpoint
       }
       if {$slack < 0} {
         set total [expr {$total + $slack}]
@@ -148,7 +152,15 @@ proc slack_figures {delay corner mode} {
       error "no $check endpoint in the $part"
     }
     note [format "figure flat %s %s %s %s_wns_ps %.1f tns_ps %.1f failing %d of %d endpoints" $corner $mode $part $check $worst $total $failing $count]
+    if {$part in $slices} {
+      set pin [get_pins [string map {\[ \\\[ \] \\\]} $worst_endpoint]]
+      with_output_to_variable report {
+        report_checks -path_delay $delay -to $pin -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 2
+      }
+      puts $paths "$part, worst $check endpoint\n$report"
+    }
   }
+  close $paths
   foreach entry [lrange $entries 0 7] {
     note "  [lindex $entry 2]"
   }
@@ -220,32 +232,34 @@ if {[catch {
     note "clocks ideal: the netlists are timed as before the clock tree"
   }
 
-  # setup at the slow corner, hold at both
-  if {$corner eq "ss"} {
-    set worst [slack_figures max $corner $mode]
-    check "flat $corner $mode setup" [expr {$worst >= 0}] "worst slack $worst ps"
-  }
+  # setup and hold at every corner
+  set worst [slack_figures max $corner $mode]
+  check "flat $corner $mode setup" [expr {$worst >= 0}] "worst slack $worst ps"
   set worst [slack_figures min $corner $mode]
   check "flat $corner $mode hold" [expr {$worst >= 0}] "worst slack $worst ps"
 
-  # Worst slack across the slice edge by port group, for the slice's port
-  # budgets: paths through the group's pins on every slice instance
+  # Worst slack across the slice edge by port group and instance, for the
+  # slice's port budgets: paths through the group's pins
   foreach {group pattern} {hop {hop_data* hop_end hop_first hop_good hop_index* hop_restart hop_user* hop_valid} \
       hop_release {hop_release} cfg {cfg_* rst_n} est {est_data* est_index* est_last est_mode* est_user* est_valid} \
       sts {sts_*} est_credit {est_credit} scan {scan_in* scan_out*}} {
-    set pins {}
     foreach slice $slices {
+      set pins {}
       foreach name $pattern {
         lappend pins {*}[get_pins -quiet $slice/$name]
       }
-    }
-    if {![llength $pins]} continue
-    foreach delay [expr {$corner eq "ss" ? {max min} : {min}}] {
-      with_output_to_variable text {
-        report_checks -path_delay $delay -through $pins -format end -digits 1
+      if {![llength $pins]} {
+        error "no pin of group $group on $slice"
       }
-      if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
-        note "figure flat $corner $mode edge $group [expr {$delay eq "max" ? "setup" : "hold"}]_ps $slack over [llength $pins] pins"
+      foreach delay {max min} {
+        with_output_to_variable text {
+          report_checks -path_delay $delay -through $pins -format end -digits 1
+        }
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+          error "no $check path through group $group of $slice"
+        }
+        note "figure flat $corner $mode edge $group $slice ${check}_ps $slack over [llength $pins] pins"
       }
     }
   }
