@@ -39,7 +39,7 @@ every target first copies what it reads into ``build/checks/inputs/``.
      - SLVT above 25% of cells, or a clock pin over a clock-path slew limit
    * - ``check-flat-timing``
      - ``scripts/flat_timing.tcl``
-     - setup at SS and hold at SS and FF in ``func`` and ``shift``, flat
+     - setup and hold at SS, TT and FF in ``func`` and ``shift``, flat
      - any negative slack
 
 Scan shift
@@ -109,10 +109,23 @@ with their hierarchy, and reads the top's SPEF and the slice's SPEF on each of
 the four instances (``read_spef -path``) where ``CHECK_TOP_SPEF`` and
 ``CHECK_SLICE_SPEF`` name them. Without a SPEF the wires carry no parasitics,
 only pin loads, and the report says so. Clocks are propagated once both
-levels have their tree. Each session loads one corner and one mode. The report
-gives the worst and total negative slack over all endpoints, over those inside
-the slices, over the top's own registers and over its output ports, with the
-eight worst endpoints.
+levels have their tree. Each session loads one corner and one mode, and
+times setup and hold. The report gives the worst and total negative slack
+over all endpoints, over those inside the slices and inside each slice
+instance, over the top's own registers and over its output ports, with the
+eight worst endpoints. It also gives the worst setup and hold slack of the
+paths through each port group of each instance (``hop``, ``hop_release``,
+``cfg``, ``est``, ``sts``, ``est_credit``, ``scan``), and the worst path of
+each instance is written out in full, clock paths included, beside the
+report (``SESSION.setup.paths.txt``, ``SESSION.hold.paths.txt``).
+
+The router's timer adds a delay on an arc where other inputs of the gate
+carry the same signal and switch with it, and the sign-off timer adds none.
+That addition alone made ``u_slice3`` miss setup by 52.7 ps at RTL freeze
+while the other three instances met, so the script sources a timer setting
+from the tools folder (``PNR_FLAT_TIMER``) that turns it off. With it, the
+flat slack agrees with OpenSTA's on the same inputs. The run record "Flat
+timing at RTL freeze" gives the paths and the comparison.
 
 The top's constraints count the port budgets from the mean clock arrival at
 the registers, through a procedure of the sign-off command. In the top's own
@@ -122,9 +135,12 @@ registers too, which are clocked some 370 ps later, and move every port
 budget by that much. The script therefore reads the mode's constraints
 without the line that sources the procedure and supplies its own, which takes
 the register of the top nearest the mean arrival over the top's own
-registers, and names it in the report. The SPEFs are read before the
-constraints, because the wires move the arrivals by about 300 ps at SS and
-a register chosen on arrivals without them lies off the mean.
+registers, and names it in the report. Like the sign-off helper, it
+propagates every clock before it takes the mean, since with ``clk_reg``
+still ideal the router's timer read the ``clk`` registers 2.5 ps early. The
+SPEFs are read before the constraints, because the wires move the arrivals
+by about 300 ps at SS and a register chosen on arrivals without them lies
+off the mean.
 
 Landing gate
 ------------
@@ -187,6 +203,13 @@ checks passed, except the clock slew, which our constraints do not limit.
      - ``FLAT_SDC`` set to it, the ``place.v`` netlists of 15:08 (slice) and
        14:42 (top) at SS
      - setup slack −142.2 ps
+   * - ``flat_timing_period/csir_top.func.sed``: ``clk`` at 940 ps and
+       ``clk_reg`` at 1,880 ps, 12 ps under the period
+     - ``sed -f`` on ``constraints/csir_top.func.sdc``, ``FLAT_SDC`` set to
+       the copy, the ECO stage's netlists and SPEFs at RTL freeze at SS, on
+       25 December
+     - setup slack −1.1 ps, eight Gram-Schmidt lane registers, two in each
+       slice instance
 
 A missing database, netlist, SPEF or RTL folder was also tried, and each
 ends in a failure that says the check could not run.
@@ -338,11 +361,16 @@ level (``make spef-slice spef-top`` first):
      - 215 ps, at the input of a memory's own clock buffer
      - 76 ps
    * - flat setup at SS, ``func`` / ``shift``
-     - -52.7 ps / +1,421.5 ps (worst inside ``u_slice3``)
+     - +10.9 ps / +1,421.5 ps (worst inside the slices in ``func``)
      -
-   * - flat hold, ``func`` at SS / FF, ``shift`` at SS / FF
-     - +0.2 / -2.1 / +6.4 / +4.0 ps (worst at top ingest registers)
+   * - flat hold, ``func`` at SS / TT / FF
+     - +3.3 / +2.0 / +0.2 ps (worst at top ingest registers)
+     -
+   * - flat hold, ``shift`` at SS / TT / FF
+     - +7.2 / +6.1 / +4.0 ps
      -
 
-The clock slews are estimated from placement. The flat misses are explained
-in the freeze record in ``runs/`` and listed in ``signoff/pending``.
+The clock slews are estimated from placement. The flat figures are those of
+the check as it stands since the run record "Flat timing at RTL freeze",
+which also gives the figures that the check read before (setup −52.7 ps in
+``u_slice3``, hold −2.1 ps at FF) and why they changed.
