@@ -76,9 +76,9 @@ check-figures:
 	echo "layout figures: $$(grep -c '^pass' $(CHECK_DIR)/figures.txt) passed, $$(grep -c '^FAIL' $(CHECK_DIR)/figures.txt) failed"; \
 	exit $$failed
 
-# flat timing, setup at SS and hold at SS and FF, in both modes; clocks are
-# ideal until both levels have their tree
-flat_sessions = ss.func ss.shift ff.func ff.shift
+# flat timing, setup and hold at each corner in both modes; clocks are ideal
+# until both levels have their tree
+flat_sessions = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(corner).$(mode)))
 flat_clocks = $(if $(filter synth floorplan place,$(CHECK_TOP_STAGE) $(CHECK_SLICE_STAGE)),ideal,propagated)
 
 # extracted parasitics of each level's routed stage, for flat timing
@@ -94,7 +94,7 @@ check-flat-timing:
 	@mkdir -p $(CHECK_DIR)/flat
 	@failed=0; \
 	for session in $(flat_sessions); do \
-	  FLAT_CORNER=$${session%.*} FLAT_MODE=$${session#*.} FLAT_CLOCKS=$(flat_clocks) \
+	  FLAT_CORNER=$${session%.*} FLAT_MODE=$${session#*.} FLAT_CLOCKS=$(flat_clocks) FLAT_TIMER=$(PNR_FLAT_TIMER) \
 	    FLAT_TOP_NETLIST=$(CHECK_DIR)/inputs/csir_top.$(CHECK_TOP_STAGE).v \
 	    FLAT_SLICE_NETLIST=$(CHECK_DIR)/inputs/csir_slice.$(CHECK_SLICE_STAGE).v \
 	    FLAT_TOP_SPEF="$(CHECK_TOP_SPEF)" FLAT_SLICE_SPEF="$(CHECK_SLICE_SPEF)" \
