@@ -13,7 +13,8 @@ CHECK_DIR = build/checks
 # seconds for one session of the router before it counts as failed
 CHECK_TIMEOUT ?= 3600
 
-CHECKS = check-scan-slice check-scan-top check-reset-x check-figures check-flat-timing
+CHECKS = check-scan-slice check-scan-top check-reset-x check-negative-select check-figures \
+  check-flat-timing
 
 .PHONY: checks $(CHECKS) spef-slice spef-top
 
@@ -42,6 +43,13 @@ check-scan-top:
 check-reset-x:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_report,scripts/reset_x.sh --build $(CHECK_DIR)/reset_x,$(CHECK_DIR)/reset_x.txt)
+
+# Verilator's misreading of the mutant flow's negative part-selects, which
+# keeps five slice units out of the mutant draw; this fails once a Verilator
+# reads them right
+check-negative-select:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_report,scripts/negative_select.sh --build $(CHECK_DIR)/negative_select,$(CHECK_DIR)/negative_select.txt)
 
 # Utilization and SLVT share per level and flat, then clock-tree slew at
 # each corner and mode, one session each; every session runs, and the target
