@@ -71,7 +71,8 @@
    "+test=malformed",
    "+test=registers",
    "+test=tracking",
-   "+test=extremes"
+   "+test=extremes",
+   "+test=continuation"
   ]
  },
  "spec": "doc/interface.rst",

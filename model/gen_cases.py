@@ -235,12 +235,50 @@ def case_tracking():
                              "rad at the second hop, delta written 0")
 
 
+# local users 2 to 5 of slices 0 to 3, each with four hops and no restart
+CONTINUATION_USERS = [8, 13, 18, 23]
+
+
+def scaled(channel, factor):
+    return [[value * factor for value in response] for response in channel]
+
+
+def tone(rng, delay, amplitude):
+    # one path at a whole-bin delay inside the start span, the same at every antenna but for its phase
+    response = [cmath.exp(-2j * math.pi * n * delay / model.BINS) for n in range(model.BINS)]
+    return [[cmath.rect(amplitude, rng.uniform(0, 2 * math.pi)) * value for value in response]
+            for _ in range(model.ANTENNAS)]
+
+
+def case_continuation():
+    # A record shows the covariance of the hops before the previous one only from a user's third
+    # hop on, so each user sends four. The hop amplitudes move the block exponent up and down, and
+    # at user 23's steady amplitude the old covariance holds it.
+    rng = random.Random(107)
+    stimulus = Stimulus(rng)
+    channels = [multipath(rng, [1.5, 3.5, 6.0], [0.5, 0.3, 0.2], 450), tone(rng, 2.0, 2047),
+                multipath(rng, [2.0, 4.5], [0.6, 0.4], 450), rank_one(rng, [1.0, 4.0], [1.0, 0.5], 500)]
+    factors = [[1.0, 3.0, 0.4, 1.0], [1.0, 1.0, 1.0, 1.0], [0.3, 1.0, 4.0, 0.5], [1.0, 1.0, 1.0, 1.0]]
+    for hop_index in range(4):
+        for slot, user in enumerate(CONTINUATION_USERS):
+            channel = scaled(channels[slot], factors[slot][hop_index])
+            noise = 0 if slot == 1 else 3
+            stimulus.send(stimulus.hop(user, hop_index, hop_samples(channel, hop_index, rng, noise=noise)))
+    words = config_words({(1, "lambda"): 0x4000, (1, "eps"): 0x0000, (1, "delta"): 0x0008,
+                          (2, "lambda"): 0x7FFF, (3, "lambda"): 0x6000, (3, "delta"): 0x0100})
+    return stimulus, words, ("users 8, 13, 18 and 23 with hop indices 0 to 3 and no restart, hop amplitudes from "
+                             "0.3 to 4 times that move the block exponent up by 1 and down by 2 to 4, a steady one "
+                             "(user 23) whose exponent the old covariance holds, a full-scale path at delay 2 with "
+                             "eps written 0, lambda at 0x7800, 0x4000, 0x7FFF and 0x6000")
+
+
 CASES = {
     "workload": case_workload,
     "extremes": case_extremes,
     "malformed": case_malformed,
     "restart": case_restart,
     "tracking": case_tracking,
+    "continuation": case_continuation,
 }
 
 
@@ -273,6 +311,20 @@ def check_case(name, top):
         replacements = [info["level"] for user in TRACKING_USERS for result in results[user]
                         for info in result["gs"]["replacement"].values()]
         assert replacements and max(replacements) >= 1, replacements
+    elif name == "continuation":
+        assert counts == {user: 4 for user in CONTINUATION_USERS}
+        assert all(result["before"]["valid"] == (hop > 0) for user in CONTINUATION_USERS
+                   for hop, result in enumerate(results[user]))
+        changes = {result["cov"]["dE"] for user in CONTINUATION_USERS for result in results[user][1:]}
+        assert {-2, 0, 1} <= changes and min(changes) <= -3, changes
+        # A later hop of every user but the tone's starts from a block exponent above 0, which the
+        # neighbouring local users, who send nothing, do not hold.
+        for user in (8, 18, 23):
+            assert any(result["before"]["E"] > 0 for result in results[user][1:3]), user
+        # a hop whose exponent the old covariance's largest diagonal entry decides
+        assert any(model.covariance(result["X"], 1, result["before"]["E"], 0, result["before"]["R"],
+                                    result["cfg"]["lambda"])["Enew"] != result["cov"]["Enew"]
+                   for user in CONTINUATION_USERS for result in results[user][1:3])
 
 
 # files
@@ -334,7 +386,8 @@ def write_readme(summaries):
         "reference model ``model/csir_model.py``, together with this file, and must not be edited by",
         "hand. Run ``python3 model/gen_cases.py`` to write them again. The generator uses fixed seeds,",
         "so a second run gives identical files. The folders named ``slice_*`` hold the slice bench's",
-        "own cases, written by ``tests/unit/gen_slice_cases.py``.",
+        "own cases, written by ``tests/unit/gen_slice_cases.py``, and ``negative_select`` is described",
+        "at the end.",
         "",
         "Each case starts from one joint reset. The testbench writes the twelve configuration words,",
         "sets CTRL.ENABLE, sends the stimulus and checks the records of each user in order. Records of",
@@ -389,6 +442,18 @@ def write_readme(summaries):
             f"     - {' '.join(str(count) for count in per_slice)}",
             f"     - {description}",
         ]
+    lines += [
+        "",
+        "Negative part-select",
+        "--------------------",
+        "",
+        "``negative_select`` is not a model case. It holds a small module that loads one half of a",
+        "192-bit register through an indexed part-select (``samples[96*half +: 96] <= data``), as the",
+        "align engine loads its hop samples, with its own bench. ``scripts/negative_select.sh`` writes",
+        "the module out through Yosys as the mutant flow of sign-off does and runs the bench three",
+        "times. ``half_load_constant.v`` loads the halves by constant ranges, so Yosys writes no",
+        "negative offset, and the script fails on it.",
+    ]
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -1716,7 +1716,7 @@ module csir_tb;
       "malformed": run_malformed();
       "registers": run_registers();
       "restart": run_restart();
-      "tracking", "extremes": run_case(test_name);
+      "tracking", "extremes", "continuation": run_case(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
