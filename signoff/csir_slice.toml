@@ -49,30 +49,108 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
 
-# Mutants. The Verilog that the mutant flow writes for these slice units
-# holds indexed part-selects at negative offsets (a write into an upper field
-# of a register, such as the second half of the align engine's hop samples),
-# and Verilator reads those wrong, so every hop run fails with no mutant on.
-# They are simulated as written and draw no mutant.
+# Mutants. The mutant flow writes these units out through Yosys, which turns
+# a write into an upper field of a register (samples[96*half +: 96] <= data)
+# into an indexed part-select at a negative offset (data[$signed(-96*half) +:
+# 192]). Verilator reads that offset as unsigned and cut to the source's index
+# width, so the field lands in the wrong place and every hop run fails with no
+# mutant on. They are simulated as written and draw no mutant; the planted
+# faults below stand in for them.
 [[mutants.keep]]
 module = "csir_align"
-reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong (record samples 1 to 7 come out zero)"
+reason = "the mutant flow writes its field loads (samples[96*samples_half[3] +: 96] and eight more) as part-selects at negative offsets, which Verilator reads as unsigned offsets (record samples 1 to 7 come out zero); make check-negative-select shows it on a small module"
 
 [[mutants.keep]]
 module = "csir_fit"
-reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong"
+reason = "the mutant flow writes its field writes as part-selects at negative offsets, which Verilator reads as unsigned offsets; make check-negative-select shows it on a small module"
 
 [[mutants.keep]]
 module = "csir_cov"
-reason = "its netlist form has a part-select at a negative offset, which Verilator reads wrong"
+reason = "the mutant flow writes its row gather as part-selects at negative offsets, which Verilator reads as unsigned offsets; make check-negative-select shows it on a small module"
 
 [[mutants.keep]]
 module = "csir_ref_update"
-reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong"
+reason = "the mutant flow writes its coefficient and result field writes as part-selects at negative offsets, which Verilator reads as unsigned offsets; make check-negative-select shows it on a small module"
 
 [[mutants.keep]]
 module = "csir_user_state"
-reason = "its netlist form has part-selects at negative offsets, which Verilator reads wrong"
+reason = "the mutant flow writes exponent[4*wr_user +: 4] and max_diag[16*wr_user +: 16] as part-selects at negative offsets, which Verilator reads as unsigned offsets; make check-negative-select shows it on a small module"
+
+# Deliberate test bugs in the units that draw no mutant, each caught by the bench
+[[fault]]
+name = "align_round_bit"
+patch = "tests/faults/align_round_bit.patch"
+fails = "bench"
+
+[[fault]]
+name = "align_phase_conjugate"
+patch = "tests/faults/align_phase_conjugate.patch"
+fails = "bench"
+
+[[fault]]
+name = "align_hop_bin_index"
+patch = "tests/faults/align_hop_bin_index.patch"
+fails = "bench"
+
+[[fault]]
+name = "fit_round_bit"
+patch = "tests/faults/fit_round_bit.patch"
+fails = "bench"
+
+[[fault]]
+name = "fit_gram_conjugate"
+patch = "tests/faults/fit_gram_conjugate.patch"
+fails = "bench"
+
+[[fault]]
+name = "fit_gram_index"
+patch = "tests/faults/fit_gram_index.patch"
+fails = "bench"
+
+[[fault]]
+name = "cov_conjugate"
+patch = "tests/faults/cov_conjugate.patch"
+fails = "bench"
+
+[[fault]]
+name = "cov_round_bit"
+patch = "tests/faults/cov_round_bit.patch"
+fails = "bench"
+
+[[fault]]
+name = "cov_pair_index"
+patch = "tests/faults/cov_pair_index.patch"
+fails = "bench"
+
+[[fault]]
+name = "ref_update_conjugate"
+patch = "tests/faults/ref_update_conjugate.patch"
+fails = "bench"
+
+[[fault]]
+name = "ref_update_round_half"
+patch = "tests/faults/ref_update_round_half.patch"
+fails = "bench"
+
+[[fault]]
+name = "ref_update_field_index"
+patch = "tests/faults/ref_update_field_index.patch"
+fails = "bench"
+
+[[fault]]
+name = "user_state_lost_enable"
+patch = "tests/faults/user_state_lost_enable.patch"
+fails = "bench"
+
+[[fault]]
+name = "user_state_exponent_index"
+patch = "tests/faults/user_state_exponent_index.patch"
+fails = "bench"
+
+[[fault]]
+name = "user_state_max_diag_index"
+patch = "tests/faults/user_state_max_diag_index.patch"
+fails = "bench"
 
 # The register block holds LAMBDA and DELTA in 15 bits, so the top bit of
 # their 16-bit slice ports is always 0, and the slice needs test_mode for
