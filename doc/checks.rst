@@ -4,7 +4,8 @@ Checks beside sign-off
 The sign-off command judges each level on its own. It does not trace scan
 chains, it times the top against the slice's timing model rather than its
 netlist, and it measures neither the SLVT share nor the clock-tree slew
-against a clock-path limit of our own constraints. Four scripts of our own cover that ground, and ``checks.mk`` runs
+against a clock-path limit of our own constraints. Four scripts of our own cover that ground. A fifth
+watches a fault in the tools of the command's mutant flow, and ``checks.mk`` runs
 them (``make checks``, or one target at a time). Each writes its report under
 ``build/checks/`` and exits non-zero when a check fails. A check that cannot
 run (a missing file or section, an unread line, a crash or a time-out) counts
@@ -33,6 +34,11 @@ every target first copies what it reads into ``build/checks/inputs/``.
      - ``scripts/reset_x.sh`` with ``scripts/reset_x_tb.sv``
      - no handshake output of the RTL is unknown after each reset
      - any watched output is ``x`` or ``z`` on any ``clk`` cycle
+   * - ``check-negative-select``
+     - ``scripts/negative_select.sh``
+     - Verilator still misreads a negative indexed part-select in the
+       Verilog that the mutant flow writes
+     - Verilator reads it right, or the bench fails on the RTL
    * - ``check-figures``
      - ``scripts/layout_figures.tcl``
      - utilization, SLVT share per level and flat, clock-tree slew
@@ -126,6 +132,115 @@ registers, and names it in the report. The SPEFs are read before the
 constraints, because the wires move the arrivals by about 300 ps at SS and
 a register chosen on arrivals without them lies off the mean.
 
+Mutants of the slice
+--------------------
+
+Sign-off draws its mutants from the RTL as Yosys reads it. After ``proc``,
+``flatten`` and ``wreduce`` the design is written out as Verilog, and each
+bench run simulates that Verilog in Verilator with one mutant switched on.
+Where our RTL writes a field of a register at a variable index, as the align
+engine loads its hop samples,
+
+.. code-block:: verilog
+
+   samples[96*samples_half[3] +: 96] <= hop_rd_data;
+
+Yosys turns the write into a mask and a shifted copy of the data, and writes
+the copy as an indexed part-select at a negative offset (here ``_03_`` is
+``-96*half``, 34 bits wide):
+
+.. code-block:: verilog
+
+   assign _04_ = _21_[$signed(_03_) +: 192];
+
+That is legal Verilog, and Icarus reads it as IEEE 1800 says: the source
+lands 96 bits up and the bits below its index 0 are unknown, which the mask
+then drops. Verilator 5.046 reads the offset as unsigned and cut to the
+source's index width (7 bits for a 96- or 128-bit source), so -96 reads as
++32 and -128 as 0. Bits past the end of the source take whatever lies
+behind it in memory, so the upper field loads junk. Only the align engine,
+the fit, the covariance engine, the reference update and the per-user state
+have such writes (9, 8, 1, 5 and 2 of them), and with no mutant on every
+hop run fails in their written form. The RTL itself never reaches
+Verilator in that form and simulates correctly there.
+
+``check-negative-select`` shows the fault on the small module in
+``tests/cases/negative_select/``. It writes the module through the same
+Yosys passes and runs one bench on the RTL in Verilator, on the written
+Verilog in Icarus and on the written Verilog in Verilator. It passes while
+the first two pass and the third fails. A Verilator that reads the offset
+right makes it fail, and the five units can then leave
+``[[mutants.keep]]``.
+
+Until then the five units are simulated as written and draw no mutant. In
+their place the slice's configuration plants 15 deliberate test bugs from
+``tests/faults/``, three in each unit, and the ``faults`` check requires
+each to make the bench fail. The runs that fail with each bug, from the
+Verilator bench on a patched copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Fault
+     - Bug
+     - Failing runs
+   * - ``align_round_bit``
+     - The align engine's wide rounding takes its half bit one place too high
+     - all but ``registers``
+   * - ``align_phase_conjugate``
+     - The align engine forms the phase from rho instead of its conjugate
+     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+   * - ``align_hop_bin_index``
+     - The align engine writes neighbouring hop bins into each other's record places
+     - all but ``registers``
+   * - ``fit_round_bit``
+     - The fit's rounding at shift 12 takes its half bit one place too high
+     - all but ``registers``
+   * - ``fit_gram_conjugate``
+     - The fit builds the Gram matrix without the conjugate of the basis entry
+     - all but ``registers``
+   * - ``fit_gram_index``
+     - The fit keeps the wrong basis entry for the Gram matrix
+     - all but ``registers``
+   * - ``cov_conjugate``
+     - The covariance products x_i x_j are taken without the conjugate
+     - ``workload``, ``restart``, ``tracking``, ``extremes``, ``continuation``
+   * - ``cov_round_bit``
+     - The covariance sample adds its rounding half one place too low
+     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+   * - ``cov_pair_index``
+     - The covariance diagonal blocks take the first bin of a pair twice
+     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+   * - ``ref_update_conjugate``
+     - The reference update forms B_new^H B_old without the conjugate
+     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+   * - ``ref_update_round_half``
+     - The reference update loses the rounding half of its real parts
+     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+   * - ``ref_update_field_index``
+     - The reference update reads the old basis entry of the neighbouring column
+     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+   * - ``user_state_lost_enable``
+     - A hop's final write no longer sets the user's valid bit, so every hop is a first hop
+     - ``workload``, ``restart``, ``tracking``, ``extremes``, ``continuation``
+   * - ``user_state_exponent_index``
+     - The block exponent is read from the neighbouring user
+     - ``continuation``
+   * - ``user_state_max_diag_index``
+     - The largest diagonal entry of R is read from the neighbouring user
+     - ``continuation``
+
+Two of the bugs first tried changed no record. A restart's clear of the
+per-user valid bit cannot show, because the sequencer takes the restart from
+the hop queue itself and the hop's last write sets the bit again, so it was
+replaced by the neighbouring user's largest diagonal entry. The neighbouring
+user's block exponent is read only by a hop that continues a user, and its
+effect reaches a record only at the user's third hop. No case had such a
+hop, so the ``continuation`` case now sends four hops to each of four users.
+Both index bugs fail it and no other run. The sign-off's own check catches
+all 15 (the record "Slice mutants and the planted faults").
+
 Landing gate
 ------------
 
@@ -182,6 +297,10 @@ checks passed, except the clock slew, which our constraints do not limit.
    * - ``clock_slew_limit/csir_slice.func.sdc``: a 60 ps clock-path limit
      - ``FIGURES_SDC`` set to it, the slice's ``cts.odb`` of 15:10 at SS
      - 429 of 31,719 clock pins over the limit
+   * - ``negative_select/half_load_constant.v``: the halves loaded by
+       constant ranges, so Yosys writes no negative offset
+     - ``negative_select.sh --rtl`` set to it, on 25 December
+     - the written Verilog passes in Verilator, and the check fails
    * - ``flat_timing_uncertainty/csir_top.func.sdc``: 250 ps of setup
        uncertainty on ``clk``
      - ``FLAT_SDC`` set to it, the ``place.v`` netlists of 15:08 (slice) and
