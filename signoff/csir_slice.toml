@@ -66,7 +66,7 @@ reason = "the mutant flow writes its field writes as part-selects at negative of
 
 [[mutants.keep]]
 module = "csir_cov"
-reason = "the mutant flow writes its row gather as part-selects at negative offsets, which Verilator reads as unsigned offsets; make check-negative-select shows it on a small module"
+reason = "the mutant flow writes its row gather as a part-select at a negative offset, which Verilator reads as an unsigned offset; make check-negative-select shows it on a small module"
 
 [[mutants.keep]]
 module = "csir_ref_update"
