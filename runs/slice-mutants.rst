@@ -1,0 +1,185 @@
+Slice mutants and the planted faults
+====================================
+
+The slice's mutant check stood at 23 of 30 against the bar of 26 (control 19
+of 20), with five units kept out of the draw because the mutant flow's
+Verilog of them failed every hop run with no mutant on. Those five are the
+align engine, the fit, the covariance engine, the reference update and the
+per-user state, which hold most of the datapath that the bit-exact bench
+checks best.
+
+The misread
+-----------
+
+The mutant flow reads the RTL into Yosys, runs ``proc``, ``flatten`` and
+``wreduce``, writes JSON, plants the mutants and writes Verilog with
+``write_verilog -noattr``. A write into a register field at a variable
+index, such as
+
+.. code-block:: verilog
+
+   samples[96*samples_half[3] +: 96] <= hop_rd_data;
+
+comes out as a mask and a shifted copy of the data, and the copy is an
+indexed part-select at a negative offset:
+
+.. code-block:: verilog
+
+   assign _01_ = - { _00_[7:5], 5'h00 };        // -96 * half, 34 bits
+   assign _02_ = $signed(_01_) < 0 ? 96'hff..ff << - _01_ : 96'hff..ff >> _01_;
+   assign _03_ = - { _00_[7:5], 5'h00 };
+   wire [95:0] _21_ = data;
+   assign _04_ = _21_[$signed(_03_) +: 192];
+
+The mask is read right. The part-select is not: Verilator 5.046 takes the
+offset as unsigned and cut to the source's index width, and reads bits past
+the end of the source from whatever lies behind it. A probe of
+``s[$signed(offset) +: 384]`` on a 128-bit ``s`` gave, against Icarus:
+
+======== ================================ ================================
+offset   Icarus                           Verilator
+======== ================================ ================================
+0        ``s`` in bits 0 to 127           ``s`` in bits 0 to 127
+-64      ``s`` in bits 64 to 191          ``s`` shifted down by 64, junk
+-128     ``s`` in bits 128 to 255         ``s`` in bits 0 to 127
+======== ================================ ================================
+
+Only the five kept units have such writes, counted in each unit's written
+Verilog: 9 in the align engine, 8 in the fit, 1 in the covariance engine, 5
+in the reference update and 2 in the per-user state. The subspace and
+Gram-Schmidt engines have signed part-selects too, but at offsets that are
+never negative. The RTL as written never reaches Verilator in this form, so
+the bench on the RTL is not affected.
+
+``make check-negative-select`` reproduces it on a module of ten lines that
+loads one half of a 192-bit register, with a bench that loads both halves::
+
+    written.v:29:  assign _04_ = _21_[$signed(_03_) +: 192];
+    RTL in Verilator: PASS
+    written Verilog in Icarus: PASS
+    written Verilog in Verilator: FAIL
+    samples 14f409800000000000000000111122221111222211112222
+    samples 14f409800000000000000000555566665555666655556666
+    pass negative_select: Verilator misreads the written part-select
+
+The upper half holds zeros and 32 bits of junk (a different value in every
+build) where it should hold ``3333_4444``. On ``half_load_constant.v``,
+which loads the halves by constant ranges, the written Verilog passes in
+Verilator too and the check fails, as it should::
+
+    written Verilog in Verilator: PASS
+    FAIL negative_select: Verilator read the written Verilog right (PASS)
+
+The fault lies in the command's own flow (its Yosys passes and its
+Verilator run), not in our RTL or bench, so the pending row starts with
+``tool:``. The five units stay under ``[[mutants.keep]]``.
+
+The planted faults
+------------------
+
+Fifteen deliberate test bugs stand in for the missing mutants, three in
+each unit, as ``[[fault]]`` entries that the bench must fail. Each was first
+run on a patched copy with ``scripts/run_bench.sh --verilator``. Two of the
+first set survived. A restart's clear of the valid bit cannot show, since
+the sequencer takes the restart from the hop queue and the hop's last write
+sets the bit again, so it was replaced by a wrong index on the largest
+diagonal entry. The other, the neighbouring user's block exponent, passed
+every run, and so did that largest diagonal entry once it was planted. Both
+are read only by a hop that continues a user, and their effect reaches a
+record only at the user's third hop. No case sent a user more than two hops
+in a row, so nothing in the bench saw the covariance update of a continuing
+hop at all.
+
+The ``continuation`` case closes that gap. Each of users 8, 13, 18 and 23
+sends hop indices 0 to 3 with no restart. The amplitudes move the block
+exponent up by one and down by two to four, one user holds a steady
+amplitude at which the old covariance decides its exponent, and one carries
+a full-scale path at delay 2 with ``EPS`` written 0. The generator asserts
+these properties, and the run takes 4.6 s in Verilator. Both index bugs fail
+it and nothing else.
+
+The sign-off's ``faults`` check plants each patch in a copy of the project
+and runs the bench there. All 15 were caught, the user-state index bugs by
+the continuation run alone, at the third record of a user::
+
+    PASS  faults       15 of 15 items passed, 376 s
+    align_round_bit: caught by bench:run/test=workload: BENCH FAIL: 8 errors,
+      after: [7037000] ERROR: user 0 record 0 (case record 0) beat 0 differs
+    user_state_exponent_index: caught by bench:run/test=continuation: BENCH FAIL:
+      6 errors, after: [47051000] ERROR: user 8 record 2 (case record 2) beat 0 differs
+    user_state_max_diag_index: caught by bench:run/test=continuation: BENCH FAIL:
+      2 errors, after: [49958000] ERROR: user 23 record 2 (case record 14) beat 0 differs
+
+The two survivors at the bound of *W*
+-------------------------------------
+
+Two survivors were taken to need *W* at its bound: positive saturation in
+the subspace engine (``csir_subspace.v:126``, 16'h7fff becomes 16'h7bff) and
+bit 32 of a Gram-Schmidt starting norm stuck at 0
+(``csir_gram_schmidt.v:652``). Neither can be reached at that bound. Every
+part of *R* + *delta* *I* is at most 32,767, so every entry has a magnitude
+of at most 46,341, and every basis column has unit norm, which is 2\
+:sup:`15` (the DFT start columns hold 5,793). *W* is the product over 2\
+:sup:`20`, so by Cauchy-Schwarz each entry of *W* has a magnitude of at most
+the square root of 32 times 46,341 times 32,768 over 2\ :sup:`20`, which is
+8,192. No part of *W* comes near 32,767, and a column's norm, the sum of 32
+squared magnitudes, is at most 2\ :sup:`31`. Since *R* is a covariance, its
+off-diagonal entries are bounded by the diagonal (up to rounding), and the bound is
+nearer 5,800 and 2\ :sup:`30`. Over all cases the model gives at most 2,094
+for a part of *W* and 2\ :sup:`25.9` for a column's norm, both in the
+continuation case's full-scale path (1,565 and 2\ :sup:`24.9` before it, in
+the extremes case). A directed run at the bound would therefore not catch
+either, and both keep a written reason. The other six survivors keep the
+reasons given in "Testbench at both levels", section "The slice's survivors
+again", where they carry the numbers of an earlier draw.
+
+Figures
+-------
+
+=================================== ======================== ========================
+Figure                              before (commit c380c96)  after (commit 3722bad)
+=================================== ======================== ========================
+mutants caught (all)                23 of 30                 23 of 30
+mutants caught (control)            19 of 20                 19 of 20
+survivors                           1, 4, 12, 15, 19, 27,    the same
+                                    30, 108 (control)
+planted faults caught               none planted             15 of 15
+bench runs                          9                        10
+=================================== ======================== ========================
+
+The figures come from these runs, with the slice's synthesized netlist in
+``build/csir_slice``:
+
+.. code-block:: text
+
+   signoff run signoff/csir_slice.toml --only mutants --out build/so_1 -j 4     # 435 s
+   signoff run signoff/csir_slice.toml --only mutants --out build/so_2 -j 4     # 385 s
+   signoff run signoff/csir_slice.toml --only faults --out build/so_3 -j 4      # 376 s
+   signoff run signoff/csir_slice.toml --only bench --out build/so_4 -j 4       # 41 s
+   signoff run signoff/csir_top.toml --only lock,design,bench --out build/so_5 -j 4
+   signoff run signoff/csir_slice.toml --only lock,design --out build/so_6 -j 4
+   signoff run signoff/csir_slice.toml --only coverage --out build/so_7 -j 4    # 48 s
+   signoff run signoff/csir_top.toml --only mutants --out build/so_8 -j 4       # 808 s
+
+The first ran before any change here, the others on the changes of this
+record. The bench passes at both levels with its ten runs (13 of 13 items
+at the slice, 14 of 14 at the top), and the ten runs take 9.8 s together.
+The bench figures are unchanged (``bench_hop_cycles`` 21,153, four lanes,
+``bench_gs_gap_cycles`` 40), since they come from the workload run.
+Coverage of the slice's RTL passes at 98.6% of lines and 97.4% of branches.
+The top's mutant check, which keeps the same five units, still passes with
+27 of 30 and 18 of 20, the same as before.
+
+The draw is the same in both mutant runs, since it comes from the RTL's own
+text. The new run catches no further mutant because the survivors lie
+outside the five kept units and none of them depends on a continuing hop.
+The score stays under the bar for the reason above, and
+``csir_slice:mutants:all`` stays in ``signoff/pending`` as a ``tool:`` row.
+
+Not run
+-------
+
+Gate-level simulation, which repeats every bench run on the netlists, was
+not run with the tenth run at either level, nor was the top's coverage. The
+five units' mutants cannot be run until a Verilator reads the negative
+offset right.
