@@ -75,6 +75,7 @@ build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
 	BLOCK=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth/$(1).v \
 	BLOCK_LEFS="$$($(1)_block_lefs)" BLOCK_LIBS_SS="$$($(1)_block_libs_ss)" BLOCK_LIBS_FF="$$($(1)_block_libs_ff)" \
 	$$(PNR) $$(PNR_LOG) build/$(1)/logs/$(2).log flow/lib/$(2).tcl
+	$$($(1)_$(2)_after)
 endef
 
 # csir_slice
@@ -100,7 +101,30 @@ csir_top_place_inputs = build/csir_top/floorplan.odb constraints/csir_top.func.s
 csir_top_cts_inputs = build/csir_top/place.odb flow/csir_top/clock.tcl constraints/csir_top.func.sdc $(TOP_SLICE_VIEWS)
 csir_top_grt_inputs = build/csir_top/cts.odb constraints/csir_top.func.sdc $(TOP_SLICE_VIEWS)
 csir_top_route_inputs = build/csir_top/grt.odb constraints/csir_top.func.sdc $(TOP_SLICE_VIEWS)
-csir_top_eco_inputs = build/csir_top/route.odb flow/csir_top/eco.tcl constraints/csir_top.func.sdc $(TOP_SLICE_VIEWS)
+csir_top_eco_inputs = build/csir_top/route.odb flow/csir_top/eco.tcl flow/csir_top/ports.tcl flow/csir_top/extract.tcl \
+  flow/csir_top/report.tcl \
+  constraints/csir_top.func.sdc constraints/csir_top.shift.sdc $(TOP_SLICE_VIEWS)
+# After the ECO stage, the ingest port tree and hold at the ports in one
+# session a corner and mode, then the stage's figures again, each on
+# parasitics that OpenROAD extracts afresh from the stage's DEF
+port_sessions = tree.ss.func hold.ss.func hold.ss.shift hold.tt.func hold.tt.shift hold.ff.func hold.ff.shift
+port_extract = BLOCK_LEFS="$(csir_top_block_lefs)" EXTRACT_DEF=build/csir_top/eco.def EXTRACT_SPEF=build/csir_top/eco.ports.spef \
+  openroad -no_splash -no_init -exit -threads $(THREADS) flow/csir_top/extract.tcl > build/csir_top/logs/eco_extract.log 2>&1
+define csir_top_eco_after
+for session in $(port_sessions); do \
+	  step=$${session%%.*}; rest=$${session#*.}; \
+	  $(port_extract) || exit 1; \
+	  BLOCK=csir_top BUILD_DIR=build/csir_top PORT_STEP=$$step PORT_CORNER=$${rest%.*} PORT_MODE=$${rest#*.} \
+	    PORT_SPEF=build/csir_top/eco.ports.spef BLOCK_LEFS="$(csir_top_block_lefs)" BLOCK_LIBS_SS="$(csir_top_block_libs_ss)" \
+	    BLOCK_LIBS_TT="$(SLICE_VIEW_DIR)/csir_slice_tt.lib" BLOCK_LIBS_FF="$(csir_top_block_libs_ff)" \
+	    $(PNR) $(PNR_LOG) build/csir_top/logs/eco_ports_$$session.log flow/csir_top/ports.tcl || exit 1; \
+	  cat build/csir_top/reports/eco.ports.$$session.txt; \
+	done
+	$(port_extract)
+	BLOCK=csir_top BUILD_DIR=build/csir_top PORT_SPEF=build/csir_top/eco.ports.spef BLOCK_LEFS="$(csir_top_block_lefs)" \
+	  BLOCK_LIBS_SS="$(csir_top_block_libs_ss)" BLOCK_LIBS_FF="$(csir_top_block_libs_ff)" \
+	  $(PNR) $(PNR_LOG) build/csir_top/logs/eco_report.log flow/csir_top/report.tcl
+endef
 
 # synthesis
 define synth_rules

@@ -122,11 +122,35 @@ proc tap_net {name} {
   return $tap_net($name)
 }
 
+# ingest port registers
+# The registers behind the s_axis_srs_ inputs and ahead of s_axis_srs_tready
+# get a tap of their own in the north strip, so that they can be brought to
+# the mean clock arrival of the spine's registers, from which the port
+# budgets count. Under the north tap they came about 30 ps after that mean
+# at SS once routed, and the input hold missed there in sign-off.
+set tap_y(ports) $north_strip_y
+set tap_feed(ports) $north_end
+set ingest_inputs [get_ports {s_axis_srs_tvalid s_axis_srs_tdata* s_axis_srs_tuser* s_axis_srs_tlast}]
+foreach cell [concat [get_fanout -from $ingest_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports s_axis_srs_tready] -startpoints_only -only_cells]] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} continue
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [$pin getNet] eq $clock_net} {
+    set port_register($inst) 1
+  }
+}
+puts "clock: [array size port_register] ingest port registers on a tap of their own"
+
 set register_mux [[lindex [[[$block findBTerm clk_reg] getNet] getITerms] 0] getInst]
 set slice_names {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   $iterm disconnect
+  if {[info exists port_register($inst)]} {
+    $iterm connect [tap_net ports]
+    continue
+  }
   if {[[$inst getMaster] getName] eq "csir_slice"} {
     set box [$iterm getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -139,6 +163,7 @@ foreach iterm $sinks {
   set y [microns [lindex [$inst getLocation] 1]]
   set best ""
   foreach name [array names tap_y] {
+    if {$name eq "ports"} continue
     set distance [expr {abs($y - $tap_y($name))}]
     if {$best eq "" || $distance < $best_distance} {
       set best $name
@@ -180,7 +205,8 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers
 # registers' mean clock arrival at SS, which its views give beside the model.
 # Where all of the spine's taps are early, the delay goes in front of the
 # spine branch, which they share.
-# The register clock is brought to clk at the crossing registers.
+# The register clock is brought to clk at the crossing registers, and the
+# ingest port registers to the mean over all of the spine's registers.
 proc slice_insertion {} {
   set insertion {}
   foreach lib [env_list BLOCK_LIBS_SS] {
@@ -196,32 +222,6 @@ proc slice_insertion {} {
     error "clock: one slice view at SS expected, found [llength $insertion]"
   }
   return [lindex $insertion 0]
-}
-
-# Register and block clock pins below a net, through buffers, inverters and
-# clock gates
-proc registers_below {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        set cell [[$inst getMaster] getName]
-        if {[string match ICG* $cell]} {
-          lappend next [[$inst findITerm GCLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
-          lappend next [[$inst findITerm Y] getNet]
-        } elseif {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend found [sta::db_to_sta_pin $iterm]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
 }
 
 set insertion [slice_insertion]
@@ -243,6 +243,10 @@ set head(clk_reg) $register_mux_pin
 set pins(clk_reg) [registers_below $register_net]
 set extra(clk_reg) 0.0
 set head(spine) [[$block findInst clk_spine] findITerm A]
+set spine_pins {}
+foreach name $taps {
+  lappend spine_pins {*}$pins($name)
+}
 
 set crossing {}
 foreach name $taps {
@@ -260,7 +264,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set spine_arrival 0.0
   foreach name [concat $groups clk_reg] {
     set arrival($name) [expr {[mean_arrival $pins($name)] + $extra($name)}]
-    if {$name ne "clk_reg"} {
+    if {$name ni {clk_reg ports}} {
       set target [expr {max($target, $arrival($name))}]
     }
     if {$name in $taps} {
@@ -271,7 +275,9 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   }
   set arrival(spine) $spine_arrival
   set goal(clk_reg) [mean_arrival $crossing]
-  puts [format "clock: round %d, target %.1f ps, crossing registers %.1f ps" $round $target $goal(clk_reg)]
+  set goal(ports) [mean_arrival $spine_pins]
+  puts [format "clock: round %d, target %.1f ps, crossing registers %.1f ps, spine registers %.1f ps" $round $target \
+    $goal(clk_reg) $goal(ports)]
 
   # Delay learnt from the last round's buffers
   foreach name [array names pending] {
@@ -297,7 +303,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     }
   }
   foreach name $changed {
-    set gap [expr {($name eq "clk_reg" ? $goal(clk_reg) : $target) - $arrival($name)}]
+    set gap [expr {$goal($name) - $arrival($name)}]
     set count [expr {[info exists step($name)] ? max(1, int($gap / $step($name))) : 1}]
     for {set index 0} {$index < $count} {incr index} {
       delay_in_front $head($name) clk_delay_[string map {: _} $name]_$added

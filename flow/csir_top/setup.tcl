@@ -140,6 +140,36 @@ set clock_balance_rounds 6
 set clock_balance_tolerance 8.0
 
 set hold_margin 5
+# Hold at the ports is repaired to 12 ps after the ECO stage. Flat timing
+# can read a path 4 to 6 ps worse than one level alone, and the rest covers
+# the wires that each session's own repair moves.
+set port_hold_margin 12
+
+# Register and block clock pins below a net, through buffers, inverters and
+# clock gates; with blocks 0, register pins alone
+proc registers_below {net {blocks 1}} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match ICG* $cell]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {([[$inst getMaster] isBlock] && $blocks) || [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend found [sta::db_to_sta_pin $iterm]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
 
 # routing
 set clock_layers M4-M7
@@ -360,10 +390,13 @@ proc place_run_buffers {} {
 }
 
 # long runs, once placed
+# The sessions after the ECO stage take the settings alone: the ECO's hold
+# buffers on a run's scan branch would count here as repair buffers on the
+# run and be taken out.
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match u_ingest.* [$inst getName]]} {
-    set placed [$inst isPlaced]
+    set placed [expr {[$inst isPlaced] && ![info exists settings_only]}]
     break
   }
 }
