@@ -4,10 +4,9 @@
 # The port budgets count from the register nearest the mean clock arrival,
 # which depends on the wires and on the corner. Sign-off takes it with one
 # corner loaded and the constraints read after the parasitics, so each
-# session here does the same, on the parasitics that OpenROAD extracted from
-# the stage's DEF, and names the register it took. Our own extraction put
-# the long clock nets of the spine up to 20 ps faster than sign-off's.
-# Only new cells move, and only the nets that they touch are routed again.
+# session does the same, on the parasitics that OpenROAD extracted from the
+# stage's DEF, and names the register it took. Our own extraction put the
+# spine's long clock nets up to 20 ps faster than sign-off's.
 
 source $::env(FLOW_DIR)/lib/common.tcl
 
