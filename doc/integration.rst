@@ -67,22 +67,61 @@ on ``clk``, so ``clk_reg`` may stop.
 Power
 -----
 
-VDD and VSS come in at a regular bump array on the block's M9 straps. The
-straps run north to south, 1.6 um wide, 17.28 um apart for each rail, VSS at
-x = 4.32 um and VDD at x = 6.92 um plus multiples of 17.28 um. The bumps are
-16 um pads:
+VDD and VSS come in at a regular bump array on the block's M9 straps. M9
+straps run north to south and M8 straps east to west, both 1.6 um wide with
+one pair every 8.64 um: VSS at 4.32 um and VDD at 6.92 um from the die's
+west (or south) edge, plus multiples of 8.64 um. M7 straps of 0.544 um at the
+same pitch take the current down to the slices' M6 supply pins and to the
+spine's cells. The bumps are 16 um pads, each over an M9 strap of its rail:
 
 ==== ============================ ============================
 Rail x of the bump columns (um)   y of the bump rows (um)
 ==== ============================ ============================
-VDD  24.20 + 34.56 k, k = 0 to 9  25 + 50 j, j = 0 to 12
-VSS  4.32 + 34.56 k, k = 0 to 9   50 + 50 j, j = 0 to 12
+VDD  15.56 + 34.56 k, k = 0 to 9  25 + 50 j, j = 0 to 12
+VSS  21.60 + 34.56 k, k = 0 to 9  50 + 50 j, j = 0 to 12
 ==== ============================ ============================
 
 Each bump feeds its strap over the pad's length. The block's sign-off judges
 the static drop of the top grid at these points, against 2.0% of the supply
 (the slices' own grids take 1.0% more). ``scripts/bump_sources.py`` writes
-the feed points from the block's DEF.
+the feed points from the block's DEF, with each rail's columns placed to
+leave even margins at the west and east edges, so that every slice lies
+under five columns of each rail.
+
+The sizes follow from the block's current. The top draws 504 mW (run 47),
+about 0.8 A at the slow corner's 0.63 V, over 0.231 mm2, or 3.5 A/mm2, and
+nearly all of it flows into the slices. The rows of the two rails alternate
+25 um apart, which leaves 9 um between pads, and the columns stand four
+strap pitches (34.56 um) apart, so a bump always lands on a strap of its
+rail. Each rail has 130 bumps, and each bump serves 34.56 x 50 um and
+carries about 6 mA.
+
+Sign-off takes M8 and M9 at 0.401 ohm a square. Straps of width w every p
+for each rail spread the current like a sheet of 0.401 p / w ohm a square,
+which is 4.3 ohm at the first pitch of 17.28 um and 2.2 ohm at 8.64 um. A
+sheet fed at points drops in proportion to its sheet resistance and to the
+current of one bump, which is 6 mA x 4.3 ohm / 2 pi, or 4 mV, at the first
+pitch, and a few times that between the bumps. The limit is 14 mV at the
+0.7 V of the typical corner, where sign-off judges the drop. With the first
+grid the slices read up to 12.5 mV on VDD, and the two grids' results put
+about 8 mV of that in the M8 and M9 mesh and 4.5 mV below it, in M7, the
+vias and the slices' pins, which the pitch does not change. At 8.64 um the
+mesh's share halves:
+
+=============================== ============== ==============
+Grid and bump columns (run)     VDD drop       VSS drop
+=============================== ============== ==============
+17.28 um, VSS columns from the  12.5 mV, 1.79% 14.6 mV, 2.09%
+west edge (so_1, run 47's
+layout)
+17.28 um, even margins          12.5 mV, 1.79% 13.1 mV, 1.87%
+(so_ira, run 47's layout)
+8.64 um, even margins           8.6 mV, 1.23%  8.9 mV, 1.27%
+(so_4, layout of commit
+dcef450)
+=============================== ============== ==============
+
+The runs are those of the run record "Static drop of the top's grid".
 
 Hand-off views
 --------------

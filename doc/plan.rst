@@ -662,6 +662,12 @@ only on those edges.
 In ``test_mode`` a clock multiplexer behind a wrapper gives the register domain
 ``clk``, so scan shift runs on one clock at 200 MHz.
 
+The top's port budgets count from the mean clock arrival of its own
+registers. The registers behind the ``s_axis_srs_`` inputs therefore hang on
+a tap of their own in the north strip, which is brought to that mean, since
+the north strip's other registers sit at the far end of the trunk and came
+about 25 ps after it.
+
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
