@@ -127,6 +127,11 @@ electrical                    pass             pass
 ECO stage cells               29,987           29,993
 ============================= ================ ================
 
+The stage's own figures (``reports/eco.summary``) are now timed on the
+last session's OpenROAD parasitics: setup +48.1 ps at SS and hold +4.2 ps
+at FF, against run 45's +68.6 and +4.7 ps on ours. The route stage reads
++53.9 ps of setup and -28.3 ps of hold (run 44: +83.0 and -28.9 ps).
+
 The worst setup path is now ``u_crossing.load_config`` to
 ``u_crossing.g_config[1].delta_q[9]`` (+64.8 ps), in the north strip, where
 the north tap lost the ingest registers and was balanced again. The landing
@@ -139,7 +144,10 @@ registers read +5.3 ps. Its setup at SS still misses by 52.7 ps inside
 ``u_slice3``, as listed. The ECO stage's DEF has sha256
 ababc00e8dcaf9ca26069da8900dc50e9f8328e72303968b8d3662deb772b2b7.
 
-Not run: the rest of the whole sign-off (DRC, LVS, power beyond the drop,
-mutants), and the slice, which was not rebuilt. The two rows of
+The ECO stage's netlist is proved equal to the RTL (``make
+equiv-top-layout EQUIV_LAYOUT_STAGE=eco``), and sign-off's LVS and macros
+checks pass on the new GDS (``so_5``). Not run: the rest of the whole
+sign-off (power beyond the drop, mutants, bench), and the slice, which was
+not rebuilt. The two rows of
 ``signoff/pending`` for the port hold and the VSS drop now fail as rows
 under which nothing fails, and are left to be removed.

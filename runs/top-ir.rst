@@ -45,13 +45,14 @@ under five columns of each rail. That alone, on run 47's layout
 (``so_ira``), brought VSS to 1.87% and left VDD at 1.79%, too close to the
 limit. The integration notes derive the rest: the M8 and M9 mesh of 1.6 um
 straps every 17.28 um per rail spreads the current like a sheet of 4.3 ohm
-a square, and the two runs below put about 8 mV of the 12.5 mV in it. The
-straps of both layers now come in pairs every 8.64 um, which halves that
-sheet resistance. M8 and M9 carry no signals, so the denser straps cost
-only vias and GDS, and the router, the grid check and the router's checker
-all pass. The new grid with the old bump columns (``so_irb``, on the
-layout of commit dcef450) showed the offset again, VSS 1.40% against VDD
-1.22%, with the east slices worst on VSS.
+a square, and the VDD drop of the first and the last row of the table
+below puts about 8 mV of the 12.5 mV in it. The straps of both layers now
+come in pairs every 8.64 um, which halves that sheet resistance. M8 and M9
+carry no signals, so the denser straps cost only vias, and sign-off's grid,
+routing and placement checks pass on the new layout (``so_4``). The new
+grid with the old bump columns (``so_irb``, on the layout of commit
+dcef450) showed the offset again, VSS 1.40% against VDD 1.22%, with the
+east slices worst on VSS.
 
 ===================================== ============ ============ ===========
 Grid and bump columns (run, layout)   VDD          VSS          worst VSS
