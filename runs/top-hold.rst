@@ -145,7 +145,7 @@ registers read +5.3 ps. Its setup at SS still misses by 52.7 ps inside
 ababc00e8dcaf9ca26069da8900dc50e9f8328e72303968b8d3662deb772b2b7.
 
 The ECO stage's netlist is proved equal to the RTL (``make
-equiv-top-layout EQUIV_LAYOUT_STAGE=eco``), and sign-off's LVS and macros
+equiv-top-layout EQUIV_LAYOUT_STAGE=eco``), and sign-off's DRC, LVS and macros
 checks pass on the new GDS (``so_5``). Not run: the rest of the whole
 sign-off (power beyond the drop, mutants, bench), and the slice, which was
 not rebuilt. The two rows of

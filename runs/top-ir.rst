@@ -67,6 +67,12 @@ Grid and bump columns (run, layout)   VDD          VSS          worst VSS
 (so_4, dcef450)                       1.23%        1.27%
 ===================================== ============ ============ ===========
 
+Sign-off's DRC and LVS pass on the new GDS (``so_5``, 469 of the die's 2,345
+windows). The markers in rules that stock blocks also break, which are not
+judged, rose from 387,361 in run 47 to 480,426, 189,491 of them in
+V7.M8.AUX.2 at the M7 to M8 vias, of which the denser M8 straps have twice
+as many.
+
 The final grid leaves 5.1 mV of the 14 mV share to spare on the worse rail.
 The bumps, 130 a rail, carry about 6 mA each. Current density in the straps
 and vias is not judged by sign-off, and the kit gives no limit for it, so it
