@@ -465,10 +465,6 @@ register of a slice port (section "Open items").
 Power grid and bumps
 --------------------
 
-The top's grid and bump array below are those of runs 45 and 47. They are
-being revised for the VSS drop, and the figures of this section will be
-brought to the final run.
-
 ============== ===================================================================
 Level          Grid
 ============== ===================================================================
@@ -478,25 +474,62 @@ Level          Grid
                rails are joined from M5.
 ``csir_top``   M1 and M2 rails with M5 and M6 straps as in the slice where the
                spine's cells stand. Over the whole die, M7 straps 0.544 um wide
-               every 8.64 um and M8 and M9 straps 1.6 um wide every 17.28 um for
-               each rail. The slices are joined from M7 to their M6 pins.
+               and M8 and M9 straps 1.6 um wide, one pair of each every
+               8.64 um. The slices are joined from M7 to their M6 pins.
 ============== ===================================================================
 
-VDD and VSS come in at a regular bump array on the block's M9 straps. The
-straps run north to south, 1.6 um wide and 17.28 um apart for each rail,
-VSS at x = 4.32 um and VDD at x = 6.92 um plus multiples of 17.28 um. The
-bumps are 16 um pads on every second strap of each rail:
+VDD and VSS come in at a regular bump array on the block's M9 straps. M9
+straps run north to south and M8 straps east to west, VSS at 4.32 um and
+VDD at 6.92 um from the die's west (or south) edge, plus multiples of
+8.64 um. The bumps are 16 um pads, each over an M9 strap of its rail:
 
 ==== ============================ ============================
 Rail x of the bump columns (um)   y of the bump rows (um)
 ==== ============================ ============================
-VDD  24.20 + 34.56 k, k = 0 to 9  25 + 50 j, j = 0 to 12
-VSS  4.32 + 34.56 k, k = 0 to 9   50 + 50 j, j = 0 to 12
+VDD  15.56 + 34.56 k, k = 0 to 9  25 + 50 j, j = 0 to 12
+VSS  21.60 + 34.56 k, k = 0 to 9  50 + 50 j, j = 0 to 12
 ==== ============================ ============================
 
 Each bump feeds its strap over the pad's length, at three points 6 um
 apart, 390 points for each rail. ``scripts/bump_sources.py`` writes them
-from the block's DEF into the top's sign-off configuration.
+from the block's DEF into the top's sign-off configuration, with each
+rail's columns placed to leave even margins at the west and east edges, so
+that every slice lies under five columns of each rail.
+
+The sizes follow from the block's current. The top draws 504 mW (run 47),
+about 0.8 A at the slow corner's 0.63 V, over 0.231 mm2, or 3.5 A/mm2, and
+nearly all of it flows into the slices. The rows of the two rails alternate
+25 um apart, which leaves 9 um between pads, and the columns stand four
+strap pitches (34.56 um) apart, so a bump always lands on a strap of its
+rail. Each rail has 130 bumps, and each bump serves 34.56 x 50 um and
+carries about 6 mA.
+
+Sign-off takes M8 and M9 at 0.401 ohm a square. Straps of width w every p
+for each rail spread the current like a sheet of 0.401 p / w ohm a square,
+which is 4.3 ohm at a pitch of 17.28 um and 2.2 ohm at 8.64 um. A sheet fed
+at points drops in proportion to its sheet resistance and to the current of
+one bump, about 6 mA x 4.3 ohm / 2 pi, or 4 mV, at 17.28 um, and a few times
+that between the bumps. The limit is 14 mV at the 0.7 V of the typical
+corner, where sign-off judges the drop. With straps every 17.28 um the
+slices read up to 12.5 mV on VDD, and the two grids' results put about 8 mV
+of that in the M8 and M9 mesh and 4.5 mV below it, in M7, the vias and the
+slices' pins, which the pitch does not change. At 8.64 um the mesh's share
+halves. VSS had read worse than VDD because its bump columns started at the
+west edge, so that the east slices lay under four VSS columns against five
+of VDD:
+
+=============================== ============== ==============
+Grid and bump columns           VDD drop       VSS drop
+=============================== ============== ==============
+17.28 um, VSS columns from the  12.5 mV, 1.79% 14.6 mV, 2.09%
+west edge (run 47)
+17.28 um, even margins          12.5 mV, 1.79% 13.1 mV, 1.87%
+(layout of run 47)
+8.64 um, even margins           8.6 mV, 1.23%  8.9 mV, 1.27%
+(layout of commit dcef450)
+=============================== ============== ==============
+
+The tries are those of the run record "Static drop of the top's grid".
 
 The 3% static drop of the specification is shared between the levels,
 since their drops add: 1.0% inside the slice and 2.0% in the top's grid.
@@ -508,8 +541,8 @@ Level          Limit   Static drop                                          Run
 ============== ======= ==================================================== ==========
 ``csir_slice`` 1.0%    passes on both rails fed at its M6 pins, with no     46
                        figure in the run's summary (0.58% in run 34)
-``csir_top``   2.0%    VDD passes, and VSS fails at 2.091% (14.6 mV at      47
-                       (234.4, 494.5) um, over ``u_slice1``)
+``csir_top``   2.0%    VDD 1.23%, VSS 1.27% (8.9 mV) on the grid above     layout of
+                                                                            dcef450
 ============== ======= ==================================================== ==========
 
 Power
