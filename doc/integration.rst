@@ -541,7 +541,7 @@ Level          Limit   Static drop                                          Run
 ============== ======= ==================================================== ==========
 ``csir_slice`` 1.0%    passes on both rails fed at its M6 pins, with no     46
                        figure in the run's summary (0.58% in run 34)
-``csir_top``   2.0%    VDD 1.23%, VSS 1.27% (8.9 mV) on the grid above     dcef450
+``csir_top``   2.0%    VDD 1.23%, VSS 1.27% (8.9 mV) on the grid above      dcef450
 ============== ======= ==================================================== ==========
 
 Power
