@@ -56,8 +56,8 @@ repair_timing -hold -hold_margin $hold_margin
 
 # slew repair settings
 # The session reads slews on estimates for the nets that it has changed, so
-# it aims lower there than on routed wires, where its extraction reads 1 to
-# 8% above sign-off's.
+# it aims lower there than on routed wires. There its extraction read from
+# 2% below to 8% above sign-off's on the pins compared.
 set slew_limit 320
 set slew_estimate_target 0.85
 set slew_routed_target 0.90
