@@ -90,9 +90,12 @@ ps at FF) and func hold at SS (+0.2 ps), and fails two sessions:
 
 The two slice paths are the same cells on the same parasitics. The router's
 timer adds a delay for inputs that switch together (6.7 ps on one AO21 arc
-of the path in ``u_slice3``, none in ``u_slice0``), which depends on the
-alignment of arrivals from the slice's ports and so differs between the
-instances. Both misses stand in ``signoff/pending`` under ``flat_timing``.
+of the path in ``u_slice3``, none in ``u_slice0``). Both misses stood in
+``signoff/pending`` under ``flat_timing``. The later record "Flat timing at
+RTL freeze" compares the two paths arc by arc: the added delay falls on
+eight arcs of ``u_slice3`` and makes up the whole 82.6 ps, and the hold
+miss came from a port reference taken with ``clk_reg`` still ideal. Both
+are mended there, and the twelve sessions pass on these layouts.
 
 Whole sign-off of the slice
 ---------------------------
