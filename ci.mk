@@ -47,15 +47,16 @@ ci-units:
 	    || { tail -20 build/unit.$$unit.log; echo "unit $$unit: FAIL"; exit 1; }; \
 	done
 
-# sign-off: lock, design and the top-level bench at both levels
+# sign-off: lock, design, the top-level bench and its coverage of the RTL at
+# both levels
 ci-lock:
 	signoff lock
 
 ci-function-top:
-	signoff run signoff/csir_top.toml --only lock,design,bench
+	signoff run signoff/csir_top.toml --only lock,design,bench,coverage
 
 ci-function-slice:
-	signoff run signoff/csir_slice.toml --only lock,design,bench
+	signoff run signoff/csir_slice.toml --only lock,design,bench,coverage
 
 # mutants of each level's synthesized netlist against the sign-off bench; a
 # score that signoff/pending lists ends the check open, which passes here
