@@ -24,8 +24,9 @@ csir_slice_layout_netlist ?= build/csir_slice/$(EQUIV_LAYOUT_STAGE).v
 csir_top_layout_netlist ?= build/csir_top/$(EQUIV_LAYOUT_STAGE).v
 
 # Cells of the layout without logic or timing views
-equiv_physical_cells = TAPCELL_ASAP7_75t_L TAPCELL_WITH_FILLER_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx2b_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# in every threshold flavour, since the ECO stage fills with all three
+equiv_physical_cells = $(foreach flavour,L R SL,$(foreach cell,TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 \
+  DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 equiv_ignored_cells = printf "ignored_cells: ["; printf "'%s', " $(equiv_physical_cells) | sed 's/, $$//'; echo "]";
 
 # The scan outputs carry the chains in the layout and not in the RTL, so
@@ -34,7 +35,8 @@ equiv_ignored_cells = printf "ignored_cells: ["; printf "'%s', " $(equiv_physica
 equiv_drop_scan_out = sed -i -z -E -e 's/\n *scan_out,\n/\n/' -e 's/,\n *scan_out\);/);/' \
   -e 's/\n( *)output (\[[0-9]+:0\]) scan_out;/\n\1wire \2 scan_out;/'
 
-# Job file of one check: block, clocks, two clocks (any word), layout (any word)
+# Job file of one check: block, clocks, two clocks (any word), layout (any
+# word), one unit of a cut netlist (any word)
 define equiv_job
 	  { echo "input_paths:"; \
 	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -45,14 +47,14 @@ define equiv_job
 	    echo "mode: replace"; \
 	    echo "reset: {$($(1)_equiv_reset)}"; \
 	    echo "reset_cycles: $($(1)_equiv_reset_cycles)"; \
-	    echo "golden_x: free"; \
+	    echo "golden_x: $(if $(5),dont_care,free)"; \
 	    echo "coarse_cells: true"; \
 	    echo "clock: [$(2)]"; \
 	    $(if $(3),echo "control_rule: off";) \
 	    $(if $(4),echo "constants: {scan_en: 0}"; $$(equiv_ignored_cells)) \
-	    echo "hints: ['in/stages']"; \
-	    echo "threads: $(THREADS)"; \
-	    echo "budget_wall_s: $(EQUIV_WALL)"; \
+	    $(if $(5),,echo "hints: ['in/stages']";) \
+	    echo "threads: $(if $(5),$(EQUIV_UNIT_THREADS),$(THREADS))"; \
+	    echo "budget_wall_s: $(if $(5),$(EQUIV_UNIT_WALL),$(EQUIV_WALL))"; \
 	    echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
 	    echo "report_json: report.json"; \
 	    echo "log_file: equiv.log"; } > job.yaml
@@ -85,4 +87,40 @@ equiv-$(2)-layout: $$($(1)_layout_netlist) build/$(1)/synth/$(1).v
 	cp -r $(CURDIR)/build/$(1)/synth/stages in/stages && \
 	$(call equiv_job,$(1),$(3),$(4),layout) && \
 	$(EQUIV) job.yaml
+endef
+
+# Unit by unit
+# Synthesis optimises across unit borders and writes one flat module, so no
+# unit of the layout netlist keeps the ports of its RTL. Every register keeps
+# its name and its polarity, though, so the level is split at its registers:
+# the job of a unit keeps that unit's registers in both designs, makes every
+# other register an input, and compares the unit's registers, the level's
+# outputs and the memories' pins. The stages of synthesis cannot guide such a
+# job, whose ports they lack.
+# A register that becomes an input can take any value, so the reads past the
+# end of an array that the reference writes as x (listed by its findings) are
+# reached there, and an x of the reference lets any value pass (dont_care).
+# A unit without an answer within EQUIV_UNIT_FIRST_WALL is split into groups
+# of registers of one name, and such a group into single registers, which get
+# EQUIV_UNIT_WALL.
+EQUIV_UNIT_FIRST_WALL ?= 60
+EQUIV_UNIT_WALL ?= 300
+EQUIV_UNIT_THREADS ?= 1
+EQUIV_UNIT_PARALLEL ?= 4
+# all units unless named, such as EQUIV_UNITS='u_fit g_lane[0]', in a work
+# folder below build/BLOCK/equiv/
+EQUIV_UNITS ?=
+EQUIV_UNITS_DIR ?= units
+
+define equiv_unit_rules
+equiv-$(2)-units: $$($(1)_layout_netlist)
+	@rm -rf build/$(1)/equiv/$(EQUIV_UNITS_DIR)
+	@mkdir -p build/$(1)/equiv/$(EQUIV_UNITS_DIR)/in
+	$(call equiv_reference,$(1),build/$(1)/equiv/$(EQUIV_UNITS_DIR),--remove-port scan_out) && \
+	mv in/ref.v ref.v && mv in/ref.v.boxes ref.v.boxes && \
+	cp $$(abspath $$($(1)_layout_netlist)) net.v && \
+	$$(equiv_drop_scan_out) net.v && \
+	$(call equiv_job,$(1),$(3),$(4),layout,unit) && \
+	python3 $(CURDIR)/tools/equiv_units.py --work . --parallel $(EQUIV_UNIT_PARALLEL) \
+	  --first-wall $(EQUIV_UNIT_FIRST_WALL) --wall $(EQUIV_UNIT_WALL) $(if $(EQUIV_UNITS),--units $(foreach unit,$(EQUIV_UNITS),'$(unit)'))
 endef
