@@ -7,14 +7,15 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # level's layout with its checks as soon as their input exists. The slice
 # runs through detailed routing and the ECO stage, then its landing gate, and
 # its views from the ECO stage go to the top, which runs through detailed
-# routing, its ECO stage and its own landing gate. The slice's equivalence
-# (ci-equiv-slice) gives no answer within an hour, so it is left out and
-# listed as open; sign-off's own equivalence check of the slice passes.
+# routing, its ECO stage and its own landing gate. Each level's last netlist
+# is then proved equal to its RTL, the slice's unit by unit. The slice's
+# proof runs last, since it takes about half an hour and does not pass yet
+# (see the pending list), so that the top's steps still run before it.
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice ci-mutants-slice \
   ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
   ci-place-top ci-early-top ci-mutants-top ci-floorplan-top ci-cts-top \
-  ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top
+  ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top ci-equiv-slice
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
@@ -102,9 +103,10 @@ ci-floorplan-top: ci-place-top
 	CHECK_LEVEL=top $(PNR) $(PNR_LOG) build/floorplan_check_top.log scripts/check_floorplan.tcl
 
 # equivalence of each level's last netlist with its RTL
-# The slice gets an hour, because half an hour gave no answer.
-ci-equiv-slice: ci-grt-slice
-	$(MAKE) equiv-slice-layout EQUIV_LAYOUT_STAGE=grt EQUIV_WALL=3600
+# The whole slice gave no answer within an hour, so it is proved one unit of
+# registers at a time.
+ci-equiv-slice: ci-eco-slice
+	$(MAKE) equiv-slice-units EQUIV_LAYOUT_STAGE=eco
 
 ci-equiv-top: ci-eco-top
 	$(MAKE) equiv-top-layout EQUIV_LAYOUT_STAGE=eco
