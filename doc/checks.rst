@@ -149,6 +149,188 @@ a query of a missing port, output delays left out, a 500 ps clock and one
 line in the router's report. Every check but hold failed, and the setup miss
 was reported as pending once its key was listed.
 
+Slice equivalence unit by unit
+------------------------------
+
+The landing run proves the slice's last netlist, the one that the ECO stage
+writes (``build/csir_slice/eco.v``), equal to the RTL with the equivalence
+checker (``make equiv-slice-units``, step ``ci-equiv-slice``). Proved whole,
+with the stages of synthesis as hints, the slice gave no answer within an
+hour, so the proof is split by unit.
+
+Synthesis keeps no unit border that a unit's RTL would recognise. It
+optimises across the borders and writes one flat module, about 10,000 of
+whose gates belong to no unit, and the layout keeps it flat. What it does
+keep is every register: each flip-flop of the netlist carries the name of its
+RTL register bit (``u_fit.recip[3][5]``, say) and holds the same value, given
+inverted at ``QN``. Synthesis drops 321 register bits that nothing reads,
+and every other bit has its flip-flop, 30,530 in all. The check therefore
+splits the
+slice at its registers instead of at module ports. A unit is the first level
+of a register's name (``u_fit``, ``g_lane[0]`` and so on), and ``top`` holds
+the slice's own registers, which gives 19 units.
+
+For each unit, the reference written from the RTL and a copy of the netlist
+are cut in the same way. The unit's registers stay, every other register
+becomes an input of the same name on both sides, and every bit of the unit's
+registers becomes an output. The checker then proves, from the
+specification's shortest reset and with ``scan_en`` held at 0, that the
+slice's outputs, the pins of the 16 memories and the unit's register bits
+agree for any values of the other registers. The ``top`` job plays the part
+of the slice's top with the units as black boxes, cut at registers rather
+than ports. Taken together the jobs cover the whole slice. If every register
+agrees in one cycle, each job shows that its own registers agree in the
+next, so the netlist behaves as the RTL from the reset on.
+
+A unit without an answer within 60 s is split into groups of registers of
+one name (the entries of an array together), a group without an answer into
+single registers, and a single register without an answer gets 300 s once.
+Anything short of a proof of every register fails the target: a difference,
+a register still without an answer, a cut that fails or a flip-flop that
+names no register of the RTL.
+
+The cut costs two things, and we accept both.
+
+* The stages of synthesis cannot guide these jobs, since their ports differ.
+* A register that becomes an input can hold any value, including an index
+  past the end of an array. The reference gives such a read as x (nine
+  reads in the fit, align, covariance, Gram-Schmidt and reference engines,
+  listed by the reference's findings with a few other open values), so the
+  jobs let an x of the reference match any value. The proof therefore does not
+  show that those reads never happen. The whole-slice check would, but it
+  does not finish.
+
+The taps, fillers and decaps have no pins and are dropped from the copy. The
+scan outputs are taken out as in the other layout jobs, and the chains are
+checked by the scan shift simulation.
+
+Results of the run of 25 December on the ECO stage of run 43, four jobs at a
+time on one thread each, 1,718 s in all (run 48 of the run table):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 14 40
+
+   * - Unit
+     - Register bits
+     - Jobs
+     - Seconds
+     - Result
+   * - ``top``
+     - 374
+     - 1
+     - 7
+     - equivalent
+   * - ``u_fit``
+     - 3,909
+     - 1
+     - 7
+     - equivalent
+   * - ``u_align``
+     - 1,531
+     - 1
+     - 8
+     - equivalent
+   * - ``u_cov``
+     - 3,661
+     - 1
+     - 7
+     - equivalent
+   * - ``u_subspace``
+     - 581
+     - 1
+     - 7
+     - equivalent
+   * - ``u_ref_update``
+     - 3,656
+     - 1
+     - 7
+     - equivalent
+   * - ``u_rsqrt``
+     - 486
+     - 1
+     - 9
+     - equivalent
+   * - ``u_router``
+     - 1,043
+     - 1
+     - 7
+     - equivalent
+   * - ``u_adder_tree``
+     - 254
+     - 1
+     - 9
+     - equivalent
+   * - ``u_sequencer``
+     - 191
+     - 1
+     - 6
+     - equivalent
+   * - ``u_user_state``
+     - 168
+     - 1
+     - 7
+     - equivalent
+   * - ``u_hop_writer``
+     - 33
+     - 1
+     - 6
+     - equivalent
+   * - ``u_egress_reader``
+     - 25
+     - 1
+     - 6
+     - equivalent
+   * - ``u_mem_hop``
+     - 1
+     - 1
+     - 6
+     - equivalent
+   * - ``u_gram_schmidt``
+     - 12,925
+     - 112
+     - 1,772
+     - 516 of 519 registers equivalent; ``lane_a``, ``norm_value`` and
+       ``rsq_x`` (208 bits) without an answer
+   * - ``g_lane[0]``
+     - 450
+     - 28
+     - 1,280
+     - 20 of 23 equivalent; ``in_sum_a``, ``in_sum_i``, ``in_sum_q``
+       without an answer
+   * - ``g_lane[1]``
+     - 450
+     - 26
+     - 859
+     - 21 of 23 equivalent; ``in_sum_i``, ``in_sum_q`` without an answer
+   * - ``g_lane[2]``
+     - 450
+     - 26
+     - 858
+     - 21 of 23 equivalent; ``in_sum_i``, ``in_sum_q`` without an answer
+   * - ``g_lane[3]``
+     - 450
+     - 27
+     - 1,169
+     - 20 of 23 equivalent; ``in_b_i``, ``in_sum_i``, ``in_sum_q``
+       without an answer
+
+Fourteen units are proved whole in 6 to 9 s each. Of the slice's 1,364
+register words, 13 (377 bits) have no answer, so the target fails and the
+miss stands in ``signoff/pending``. Twelve of them take a value that can come
+from a read past the end of an array once an index register holds a value
+that the design never reaches: the lanes' operands and pre-adder sums (the
+fit engine's slot reads reach every lane through the operand router) and the
+Gram-Schmidt norm behind ``norm_value`` and ``rsq_x``. The thirteenth is the
+Gram-Schmidt engine's own lane operand, ``lane_a``, read through an indexed
+part-select. The same register can pass in one lane and not in another
+(``in_sum_a`` passes in lanes 1 to 3 in 6 s). The run record in ``runs/``
+gives what was tried.
+
+The check fails on a changed gate. With one AND gate of the sequencer turned
+into an OR in a copy of the netlist, the sequencer's job ends not equivalent
+in 12 s and names that gate first among the suspects (see below).
+
 Seen to fail
 ------------
 
@@ -187,6 +369,13 @@ checks passed, except the clock slew, which our constraints do not limit.
      - ``FLAT_SDC`` set to it, the ``place.v`` netlists of 15:08 (slice) and
        14:42 (top) at SS
      - setup slack −142.2 ps
+   * - ``equiv_gate_changed/netlist.sed``: one AND gate of the sequencer
+       turned into an OR (``u_sequencer._0489_``)
+     - ``sed -f`` on the slice's ``eco.v`` of run 43, then ``make
+       equiv-slice-units`` with ``csir_slice_layout_netlist`` set to the copy
+       and ``EQUIV_UNITS=u_sequencer``, on 25 December
+     - not equivalent (exit 1) in 12 s, the changed gate first among the
+       suspects; the target fails
 
 A missing database, netlist, SPEF or RTL folder was also tried, and each
 ends in a failure that says the check could not run.

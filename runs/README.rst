@@ -56,6 +56,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 45  csir_top     ECO on the route (2a2239a)     +68.6    0         +4.7     --        0       29,987     `freeze.rst`_
 46  csir_slice   whole sign-off (b722601)       +20.5    0         +3.3     --        0       --         `freeze.rst`_
 47  csir_top     whole sign-off (2a2239a)       +84.5    0         -0.6     --        0       --         `freeze.rst`_
+48  csir_slice   equivalence by unit (b722601)  --       --        --       --        --      --         `slice-equiv.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -70,3 +71,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _gs-choice-synthesis.rst: gs-choice-synthesis.rst
 .. _top-slew.rst: top-slew.rst
 .. _freeze.rst: freeze.rst
+.. _slice-equiv.rst: slice-equiv.rst

@@ -1,0 +1,118 @@
+Slice equivalence unit by unit
+==============================
+
+The equivalence check of the slice's layout netlist against its RTL had
+given no answer within an hour (168,639 points open, global-route netlist,
+with the stages of synthesis as hints), so the landing run left it out. We
+now split it by unit on the netlist of the ECO stage, as the checks
+document describes ("Checks beside sign-off", section "Slice equivalence
+unit by unit"). All runs below are on the ECO
+stage of run 43 (commit b722601) and the RTL of the freeze, on 25 December.
+
+What the flow keeps
+-------------------
+
+Synthesis writes one flat module. The cells are named by their unit
+(``u_fit._123_``), but logic crosses the borders, and about 10,000 gates
+that belong to no unit sit between them, so no unit of the netlist has the
+ports of its RTL. Every register keeps its name and value, though. The
+register record of synthesis lists each RTL register bit with the flip-flop
+that holds it, same name, value given inverted at ``QN``.
+30,530 bits are kept this way and 321 are gone, all of them unread. The
+checks therefore cut both designs at the registers.
+
+Runs
+----
+
+========================================== ========== ======================
+Run                                        Time       Outcome
+========================================== ========== ======================
+ECO netlist against synthesized netlist,   10 s       equivalent, 64,295
+whole slice, 2 threads                                points
+RTL against synthesized netlist, whole     stopped    no answer
+slice, stage hints, 2 threads              at 12 min
+units, registers as inputs, x of the       6 s to     vacuous, see below
+reference not allowed, no register outputs 56 s
+units with register outputs, x not         stopped    no answer on
+allowed                                    at 12 min  ``g_lane[0]``
+units with register outputs, x may be any  1,718 s    14 of 19 units, 13 of
+value, split on no answer (run 48)                    1,364 registers open
+one gate changed in the sequencer          12 s       not equivalent
+========================================== ========== ======================
+
+The layout stages change the netlist very little as far as the checker is
+concerned: the ECO netlist against the synthesized one was equivalent in
+10 s. The hard part is the RTL against the gates, which the whole-slice job
+did not finish.
+
+The first cut of the units compared only the outputs and the memories' pins.
+That was too weak. A register that fed only other units was compared
+nowhere, since those units' registers had become inputs, and the lanes
+passed in 38 s without their registers being looked at. Each kept register
+bit is now an output of both designs too, so that every job proves its own
+registers equal, which is what lets the jobs add up to the whole slice.
+
+With the registers compared, a lane gave no answer in 12 minutes. A
+lane's multipliers alone passed in 6 s and its accumulators in 5 s. The
+operand registers were the slow part, and a single one (``in_a_i``) passed
+in 13 s once the reference's x was allowed to match any value, against no
+answer in 60 s when it was not. A register that becomes an input can hold an
+index past the end of an array, such as the fit engine's slot index, and the
+reference gives that read as x. We therefore run the unit jobs with an x
+of the reference allowed to match any value, and the proof does not show that
+those reads never happen.
+
+Run 48
+------
+
+Four jobs at a time, one thread each, 60 s for a unit, then groups of
+registers of one name and single registers, 300 s for a single register.
+The target ended in failure after 1,718 s, with 14 of 19 units equivalent
+and 13 single registers without an answer. The summary's lines are in the
+tools' notes.
+
+========================== ============ ============== ===================
+Units                      Register     Job seconds    Result
+                           bits
+========================== ============ ============== ===================
+14 units, ``top`` among    15,913       6 to 9         equivalent whole
+them
+``u_gram_schmidt``         12,925       1,772 in 112   516 of 519
+                                        jobs           registers
+``g_lane[0]`` to ``[3]``   4 x 450      858 to 1,280,  82 of 92 registers
+                                        26 to 28 jobs
+========================== ============ ============== ===================
+
+The 13 registers without an answer are ``in_sum_i`` and ``in_sum_q`` of all
+four lanes, ``in_sum_a`` of lane 0, ``in_b_i`` of lane 3, and the
+Gram-Schmidt engine's ``lane_a``, ``norm_value`` and ``rsq_x``, 377 bits in
+all. Twelve of them take a value that can come from a read past the end of
+an array: the lanes' operands through the operand router, which ORs every
+engine's operands, among them the fit engine's ``slot[op1_aslot]`` and
+``slot[op1_bslot]`` (28 entries, 5-bit index), and the Gram-Schmidt norm,
+``norm_sum[tag_slot[7]]`` (6 entries, 3-bit index) plus the squares. The
+checker's quick search, which looks at registers moved over like gates,
+calls ``in_sum_a`` and ``rsq_x`` different and adds that the difference may
+rest on an x of the reference. Where the RTL leaves such a value open, synthesis may pick a different value
+for each reader, and a sum of two such reads need not match any single value
+of the read, so these registers may not be provable at all once their index
+registers are cut. Letting registers without a reset power up as chosen
+after the reset did not help ``in_sum_a`` in 185 s.
+
+The check fails on a changed gate, as it must. With one AND gate of the
+sequencer turned into an OR (``tests/cases/equiv_gate_changed``), the
+sequencer's job ended not equivalent in 12 s and named the changed gate,
+``u_sequencer._0489_``, first among the suspects.
+
+What stays open
+---------------
+
+``make equiv-slice-units`` fails on the 13 registers, so ``ci-equiv-slice``
+fails. It is the last step of the landing run, and the miss stands in
+``signoff/pending``. Ways to close it, none tried yet: prove the reads in
+range (an assertion on each index register, proved on the RTL), or feed the
+cut index registers through the same clamp on both sides, which states the
+assumption instead of letting an x match any value, or run these registers in a job of the
+whole slice with the stages as hints and a longer budget. Not checked here:
+the top's unit split (the top's netlists are proved whole) and the scan
+paths, which the scan shift simulation covers.
