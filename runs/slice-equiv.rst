@@ -37,6 +37,8 @@ units with register outputs, x not         stopped    no answer on
 allowed                                    at 12 min  ``g_lane[0]``
 units with register outputs, x may be any  1,718 s    14 of 19 units, 13 of
 value, split on no answer (run 48)                    1,364 registers open
+two open registers alone, 2 threads, 900 s 377 s and  no proof
+budget                                     399 s
 one gate changed in the sequencer          12 s       not equivalent
 ========================================== ========== ======================
 
@@ -97,7 +99,10 @@ rest on an x of the reference. Where the RTL leaves such a value open, synthesis
 for each reader, and a sum of two such reads need not match any single value
 of the read, so these registers may not be provable at all once their index
 registers are cut. Letting registers without a reset power up as chosen
-after the reset did not help ``in_sum_a`` in 185 s.
+after the reset did not help ``in_sum_a`` in 185 s. A longer budget does not
+help either: with two threads and 900 s, ``rsq_x`` and lane 1's ``in_sum_i``
+ended without a proof after 399 s and 377 s, the checker having found no
+relation between the registers that holds.
 
 The check fails on a changed gate, as it must. With one AND gate of the
 sequencer turned into an OR (``tests/cases/equiv_gate_changed``), the
