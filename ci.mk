@@ -7,14 +7,15 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # level's layout with its checks as soon as their input exists. The slice
 # runs through detailed routing and the ECO stage, then its landing gate, and
 # its views from the ECO stage go to the top, which runs through detailed
-# routing, its ECO stage and its own landing gate. The slice's equivalence
-# (ci-equiv-slice) gives no answer within an hour, so it is left out and
-# listed as open; sign-off's own equivalence check of the slice passes.
+# routing, its ECO stage and its own landing gate. The top's last netlist is
+# then proved equal to its RTL, and the hand-off views are built last. The
+# slice's proof unit by unit (ci-equiv-slice) leaves 13 registers without an
+# answer, so it stays out of the list until it passes (see the pending list).
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice ci-mutants-slice \
   ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
   ci-place-top ci-early-top ci-mutants-top ci-floorplan-top ci-cts-top \
-  ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top
+  ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top ci-handoff
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
@@ -47,15 +48,16 @@ ci-units:
 	    || { tail -20 build/unit.$$unit.log; echo "unit $$unit: FAIL"; exit 1; }; \
 	done
 
-# sign-off: lock, design and the top-level bench at both levels
+# sign-off: lock, design, the top-level bench and its coverage of the RTL at
+# both levels
 ci-lock:
 	signoff lock
 
 ci-function-top:
-	signoff run signoff/csir_top.toml --only lock,design,bench
+	signoff run signoff/csir_top.toml --only lock,design,bench,coverage
 
 ci-function-slice:
-	signoff run signoff/csir_slice.toml --only lock,design,bench
+	signoff run signoff/csir_slice.toml --only lock,design,bench,coverage
 
 # mutants of each level's synthesized netlist against the sign-off bench; a
 # score that signoff/pending lists ends the check open, which passes here
@@ -101,9 +103,14 @@ ci-floorplan-top: ci-place-top
 	CHECK_LEVEL=top $(PNR) $(PNR_LOG) build/floorplan_check_top.log scripts/check_floorplan.tcl
 
 # equivalence of each level's last netlist with its RTL
-# The slice gets an hour, because half an hour gave no answer.
-ci-equiv-slice: ci-grt-slice
-	$(MAKE) equiv-slice-layout EQUIV_LAYOUT_STAGE=grt EQUIV_WALL=3600
+# The whole slice gave no answer within an hour, so it is proved one unit of
+# registers at a time.
+ci-equiv-slice: ci-eco-slice
+	$(MAKE) equiv-slice-units EQUIV_LAYOUT_STAGE=eco
 
 ci-equiv-top: ci-eco-top
 	$(MAKE) equiv-top-layout EQUIV_LAYOUT_STAGE=eco
+
+# every view that chip integration takes, from this checkout
+ci-handoff: ci-eco-top
+	$(MAKE) handoff
