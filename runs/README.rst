@@ -57,6 +57,9 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 46  csir_slice   whole sign-off (b722601)       +20.5    0         +3.3     --        0       --         `freeze.rst`_
 47  csir_top     whole sign-off (2a2239a)       +84.5    0         -0.6     --        0       --         `freeze.rst`_
 48  csir_slice   equivalence by unit (b722601)  --       --        --       --        --      --         `slice-equiv.rst`_
+49  csir_slice   ECO, slew rounds (843f758)     +6.4     0         +4.1     --        0       155,160    `slice-slew.rst`_
+50  csir_top     route, port tap (843f758)      +57.9    0         -19.3    --        0       27,980     `top-hold.rst`_
+51  csir_top     ECO, port sessions (843f758)   +65.6    0         +4.7     --        0       29,537     `top-hold.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -72,3 +75,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _top-slew.rst: top-slew.rst
 .. _freeze.rst: freeze.rst
 .. _slice-equiv.rst: slice-equiv.rst
+.. _slice-slew.rst: slice-slew.rst
+.. _top-hold.rst: top-hold.rst
+.. _top-ir.rst: top-ir.rst
+.. _flat-timing.rst: flat-timing.rst
+.. _slice-mutants.rst: slice-mutants.rst
