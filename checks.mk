@@ -14,7 +14,7 @@ CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 3600
 
 CHECKS = check-scan-slice check-scan-top check-reset-x check-negative-select check-figures \
-  check-flat-timing
+  check-flat-timing check-equiv-bounds
 
 .PHONY: checks $(CHECKS) spef-slice spef-top
 
@@ -50,6 +50,17 @@ check-reset-x:
 check-negative-select:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_report,scripts/negative_select.sh --build $(CHECK_DIR)/negative_select,$(CHECK_DIR)/negative_select.txt)
+
+# bounds on the cut registers of the unit-by-unit equivalence, proved on the
+# RTL; every proof runs, and the target fails if any failed
+BOUND_PROOFS = csir_fit_bound csir_gram_schmidt_bound
+
+check-equiv-bounds:
+	@mkdir -p $(CHECK_DIR)/bounds
+	@failed=0; for proof in $(BOUND_PROOFS); do \
+	  sby -f -d $(CHECK_DIR)/bounds/$$proof formal/$$proof.sby > $(CHECK_DIR)/bounds/$$proof.log 2>&1 || failed=1; \
+	  tail -n 1 $(CHECK_DIR)/bounds/$$proof.log | sed "s|^|$$proof: |"; \
+	done; exit $$failed
 
 # Utilization and SLVT share per level and flat, then clock-tree slew at
 # each corner and mode, one session each; every session runs, and the target
