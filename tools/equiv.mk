@@ -111,9 +111,14 @@ EQUIV_UNIT_PARALLEL ?= 4
 # folder below build/BLOCK/equiv/
 EQUIV_UNITS ?=
 EQUIV_UNITS_DIR ?= units
+# A cut index register can point past the end of its array, where the
+# reference reads x. The bounds in this table hold such registers in range in
+# every job that cuts them, on both sides, and check-equiv-bounds proves on
+# the RTL that each bound passes every value that the register reaches.
+EQUIV_BOUNDS = formal/equiv_bounds.tsv
 
 define equiv_unit_rules
-equiv-$(2)-units: $$($(1)_layout_netlist)
+equiv-$(2)-units: $$($(1)_layout_netlist) check-equiv-bounds
 	@rm -rf build/$(1)/equiv/$(EQUIV_UNITS_DIR)
 	@mkdir -p build/$(1)/equiv/$(EQUIV_UNITS_DIR)/in
 	$(call equiv_reference,$(1),build/$(1)/equiv/$(EQUIV_UNITS_DIR),--remove-port scan_out) && \
@@ -122,5 +127,6 @@ equiv-$(2)-units: $$($(1)_layout_netlist)
 	$$(equiv_drop_scan_out) net.v && \
 	$(call equiv_job,$(1),$(3),$(4),layout,unit) && \
 	python3 $(CURDIR)/tools/equiv_units.py --work . --parallel $(EQUIV_UNIT_PARALLEL) \
-	  --first-wall $(EQUIV_UNIT_FIRST_WALL) --wall $(EQUIV_UNIT_WALL) $(if $(EQUIV_UNITS),--units $(foreach unit,$(EQUIV_UNITS),'$(unit)'))
+	  --first-wall $(EQUIV_UNIT_FIRST_WALL) --wall $(EQUIV_UNIT_WALL) --bounds $(CURDIR)/$(EQUIV_BOUNDS) \
+	  $(if $(EQUIV_UNITS),--units $(foreach unit,$(EQUIV_UNITS),'$(unit)'))
 endef

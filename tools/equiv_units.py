@@ -24,6 +24,7 @@ def main():
     parser.add_argument('--wall', type=int, default=300, help='budget of a single register that is left open')
     parser.add_argument('--inverter', default='INVx1_ASAP7_75t_R')
     parser.add_argument('--units', nargs='*', help='only these units (all by default)')
+    parser.add_argument('--bounds', help='table of bound modules and their registers')
     options = parser.parse_args()
 
     work = os.path.realpath(options.work)
@@ -41,6 +42,8 @@ def main():
     if not re.search(r'^budget_wall_s: ', job, re.M):
         sys.exit('equiv_units: the job sets no budget_wall_s')
 
+    bounds = equiv_cut.read_bounds(options.bounds) if options.bounds else []
+
     units = defaultdict(list)
     for number, register in enumerate(registers):
         if not options.units or register['unit'] in options.units:
@@ -53,6 +56,7 @@ def main():
     for unit in sorted(units):
         tasks.put((unit, '', units[unit], options.first_wall))
     results = []
+    bound_jobs = defaultdict(int)
     lock = threading.Lock()
     pending = [len(units)]
     start = time.time()
@@ -63,13 +67,15 @@ def main():
     def run(unit, label, kept, budget):
         folder = os.path.join(work, 'units', re.sub(r'\W', '_', unit), label or 'whole')
         os.makedirs(os.path.join(folder, 'in'))
-        reference_cut, netlist_cut, observed, _ = equiv_cut.cut(reference, registers, netlist, flops, set(kept),
-                                                                 options.inverter)
+        reference_cut, netlist_cut, observed, _, placed = equiv_cut.cut(reference, registers, netlist, flops, set(kept),
+                                                                         options.inverter, bounds)
         with open(os.path.join(folder, 'in', 'ref.v'), 'w') as file:
             file.write(reference_cut)
         with open(os.path.join(folder, 'in', 'net.v'), 'w') as file:
             file.write(netlist_cut)
         shutil.copy(os.path.join(work, 'ref.v.boxes'), os.path.join(folder, 'in', 'ref.v.boxes'))
+        with open(os.path.join(folder, 'bounds.txt'), 'w') as file:
+            file.write(''.join(module + '\n' for module in placed))
         with open(os.path.join(folder, 'job.yaml'), 'w') as file:
             file.write(re.sub(r'^budget_wall_s: .*$', f'budget_wall_s: {budget}', job, flags=re.M))
         began = time.time()
@@ -86,6 +92,9 @@ def main():
         bits = sum(registers[number]['high'] - registers[number]['low'] + 1 for number in kept)
         if status == 0 or status == 2:
             shutil.rmtree(os.path.join(folder, 'in'))
+        with lock:
+            for module in placed:
+                bound_jobs[module] += 1
         return status, verdict, seconds, bits, observed
 
     # A unit is split first into groups of registers of one name (the
@@ -146,6 +155,8 @@ def main():
         own = [result for result in results if result[0] == unit]
         bits = sum(registers[number]['high'] - registers[number]['low'] + 1 for number in units[unit])
         lines.append(f'{unit:<20} {bits:>6} {len(own):>6} {sum(result[7] for result in own):>9.0f}')
+    for bound in bounds:
+        lines.append(f'bound {bound["module"]} placed in {bound_jobs[bound["module"]]} of {len(results)} jobs')
     lines.append(f'wall time {time.time() - start:.0f} s with {options.parallel} jobs at a time')
     lines.append(f'{len(units) - len(set(name.split()[0] for name in failed))} of {len(units)} units equivalent')
     summary = '\n'.join(lines) + '\n'
