@@ -11,7 +11,7 @@ module csir_fit_bound (
   output wire [4:0] op1_bslot_bound
 );
 
-  // chain start on the diagonal, the one operation that reads no slot at op1_aslot
+  // A chain start on the diagonal comes with slot 28 and reads neither slot.
   wire kind_1_low;
   wire chain_kind;
   wire same_0;
@@ -25,14 +25,14 @@ module csir_fit_bound (
   XNOR2xp5_ASAP7_75t_R u_same_2 (.A(op1_row[2]), .B(op1_col[2]), .Y(same_2));
   NAND5xp2_ASAP7_75t_R u_a_read (.A(chain_kind), .B(op1_scale), .C(same_0), .D(same_1), .E(same_2), .Y(a_read));
 
-  // 28 to 31 lose bit 2 while the slot is read
+  // a slot: 28 to 31 lose bit 2 unless op1 is empty or starts a diagonal chain
   wire a_keep;
   NAND4xp25_ASAP7_75t_R u_a_keep (.A(op1_valid), .B(a_read), .C(op1_aslot[4]), .D(op1_aslot[3]), .Y(a_keep));
   AND2x2_ASAP7_75t_R u_a_bit_2 (.A(op1_aslot[2]), .B(a_keep), .Y(op1_aslot_bound[2]));
   assign op1_aslot_bound[4:3] = op1_aslot[4:3];
   assign op1_aslot_bound[1:0] = op1_aslot[1:0];
 
-  // op1_bslot is read by every operation without scale
+  // b slot: likewise unless op1 is empty or scaled
   wire b_read;
   wire b_keep;
   INVx1_ASAP7_75t_R u_b_read (.A(op1_scale), .Y(b_read));
