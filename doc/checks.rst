@@ -320,23 +320,116 @@ Anything short of a proof of every register fails the target: a difference,
 a register still without an answer, a cut that fails or a flip-flop that
 names no register of the RTL.
 
-The cut costs two things, and we accept both.
+The cut costs two things.
 
 * The stages of synthesis cannot guide these jobs, since their ports differ.
 * A register that becomes an input can hold any value, including an index
   past the end of an array. The reference gives such a read as x (nine
   reads in the fit, align, covariance, Gram-Schmidt and reference engines,
   listed by the reference's findings with a few other open values), so the
-  jobs let an x of the reference match any value. The proof therefore does not
-  show that those reads never happen. The whole-slice check would, but it
-  does not finish.
+  jobs let an x of the reference match any value. Where such a read reaches a
+  compared register through arithmetic, the checker found no answer, so the
+  index registers behind those reads are bounded (next section). The other
+  reads still rest on the x matching any value, and the proof does not show
+  that they never happen.
 
 The taps, fillers and decaps have no pins and are dropped from the copy. The
 scan outputs are taken out as in the other layout jobs, and the chains are
 checked by the scan shift simulation.
 
-Results of the run of 25 December on the ECO stage of run 43, four jobs at a
-time on one thread each, 1,718 s in all (run 48 of the run table):
+Bounds on cut index registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With only the freedom of the x, twelve registers went without an answer
+within 300 s: the pre-adder sums of every lane, ``in_sum_a`` of lane 0,
+``in_b_i`` of lane 3 and the Gram-Schmidt engine's ``lane_a``,
+``norm_value`` and ``rsq_x``. Each of them takes a value read from an array at
+a cut index register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 30
+
+   * - Index register
+     - Array read
+     - Entries
+     - Reaches
+   * - ``u_fit.op1_aslot``, ``u_fit.op1_bslot``
+     - ``slot``
+     - 28
+     - the lanes' operands, through the operand router
+   * - ``u_gram_schmidt.issue_select``
+     - ``dot_sum_i``, ``dot_sum_q``
+     - 6
+     - ``lane_a`` (-p of an update)
+   * - ``u_gram_schmidt.tag_slot[7]``
+     - ``norm_sum``
+     - 6
+     - ``norm_value``, ``rsq_x``
+
+A cut index can be 28 to 31 (or 6 and 7) where the value is used, which the
+design never does. The checker then has to find a value of the reference's
+x that matches what synthesis built for that read, through the pre-adders or
+the norm's adder, and it gave up.
+
+The jobs therefore feed these registers through bounds. A bound is a small
+gate-level module (``formal/csir_fit_bound.v`` and
+``formal/csir_gram_schmidt_bound.v``) that passes each index unchanged unless
+it is past the end where it is read. There it clears one bit, so 28 to 31
+become 24 to 27 and 6 and 7 become 4 and 5. ``formal/equiv_bounds.tsv`` ties
+the ports to registers. In every job that cuts all the registers of a bound,
+the cut places the same module text in both designs, between the cut inputs
+and the readers of the bounded registers. A job that keeps one of them gets no
+bound, and needs none for the registers that it keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Register
+     - Held
+     - Where
+   * - ``u_fit.op1_aslot``
+     - below 28
+     - ``op1_valid``, except a chain start on the diagonal (``K_CHAIN``
+       with ``op1_scale`` and ``op1_row`` equal to ``op1_col``)
+   * - ``u_fit.op1_bslot``
+     - below 28
+     - ``op1_valid`` without ``op1_scale``
+   * - ``u_gram_schmidt.issue_select``
+     - below 6
+     - always
+   * - ``u_gram_schmidt.tag_slot[7]``
+     - below 6
+     - always
+
+The exceptions follow the reads. For example, the start of the last diagonal
+chain is generated with ``slot_of(7, 7)``, which is 28, for both slots, and
+neither slot value is used there.
+
+A bound is allowed only because it never changes a value that the design
+reaches, and ``make check-equiv-bounds`` proves that on the RTL. It binds a
+checker into ``csir_fit`` and ``csir_gram_schmidt`` that feeds the module's own
+registers through the same bound and asserts that every output equals its
+register. All inputs of the module are free, power-up is free, the first
+cycle resets, and the assertions hold from the seventh clock on. SymbiYosys
+proves both by PDR, the fit in about 2 s and the Gram-Schmidt engine in about
+10 s, with the cells' functions read from the kit's Liberty. The Gram-Schmidt
+column file sits behind clock gates, and its entries are free values in the
+proof, which covers whatever they hold. The engines see the reset one cycle
+after the slice (``slice_rst_n``), so the seventh clock of the proof is the
+eighth of a job, the last of its reset, and every state that a job compares
+is covered. Within the reset an index that powered up past the end can still
+be changed by a bound, and those cycles are not covered by the proof.
+``equiv-slice-units`` runs the proofs first and stops if either fails.
+
+Results
+~~~~~~~
+
+Results of the run of 25 December on the ECO netlist of run 49 (layout of
+commit 843f758) with the bounds, four jobs at a time on one thread each:
+every register of the slice is proved, and the target passes. The jobs took
+229 s, and the whole target 244 s with the bound proofs and the reference.
 
 .. list-table::
    :header-rows: 1
@@ -350,12 +443,12 @@ time on one thread each, 1,718 s in all (run 48 of the run table):
    * - ``top``
      - 374
      - 1
-     - 7
+     - 6
      - equivalent
    * - ``u_fit``
      - 3,909
      - 1
-     - 7
+     - 6
      - equivalent
    * - ``u_align``
      - 1,531
@@ -370,97 +463,94 @@ time on one thread each, 1,718 s in all (run 48 of the run table):
    * - ``u_subspace``
      - 581
      - 1
-     - 7
+     - 6
      - equivalent
    * - ``u_ref_update``
      - 3,656
      - 1
-     - 7
+     - 6
      - equivalent
    * - ``u_rsqrt``
      - 486
      - 1
-     - 9
+     - 7
      - equivalent
    * - ``u_router``
      - 1,043
      - 1
-     - 7
+     - 6
      - equivalent
    * - ``u_adder_tree``
      - 254
      - 1
-     - 9
+     - 5
      - equivalent
    * - ``u_sequencer``
      - 191
      - 1
-     - 6
+     - 5
      - equivalent
    * - ``u_user_state``
      - 168
      - 1
-     - 7
+     - 4
      - equivalent
    * - ``u_hop_writer``
      - 33
      - 1
-     - 6
+     - 5
      - equivalent
    * - ``u_egress_reader``
      - 25
      - 1
-     - 6
+     - 5
      - equivalent
    * - ``u_mem_hop``
      - 1
      - 1
+     - 5
+     - equivalent
+   * - ``g_lane[0]``
+     - 450
+     - 1
+     - 8
+     - equivalent
+   * - ``g_lane[1]``
+     - 450
+     - 1
+     - 7
+     - equivalent
+   * - ``g_lane[2]``
+     - 450
+     - 1
      - 6
+     - equivalent
+   * - ``g_lane[3]``
+     - 450
+     - 1
+     - 7
      - equivalent
    * - ``u_gram_schmidt``
      - 12,925
-     - 112
-     - 1,772
-     - 516 of 519 registers equivalent; ``lane_a``, ``norm_value`` and
-       ``rsq_x`` (208 bits) without an answer
-   * - ``g_lane[0]``
-     - 450
-     - 28
-     - 1,280
-     - 20 of 23 equivalent; ``in_sum_a``, ``in_sum_i``, ``in_sum_q``
-       without an answer
-   * - ``g_lane[1]``
-     - 450
-     - 26
-     - 859
-     - 21 of 23 equivalent; ``in_sum_i``, ``in_sum_q`` without an answer
-   * - ``g_lane[2]``
-     - 450
-     - 26
-     - 858
-     - 21 of 23 equivalent; ``in_sum_i``, ``in_sum_q`` without an answer
-   * - ``g_lane[3]``
-     - 450
-     - 27
-     - 1,169
-     - 20 of 23 equivalent; ``in_b_i``, ``in_sum_i``, ``in_sum_q``
-       without an answer
+     - 109
+     - 651
+     - equivalent, in 108 groups of registers after the whole unit gave no
+       answer within 60 s
 
-Fourteen units are proved whole in 6 to 9 s each. Of the slice's 1,364
-register words, 13 (377 bits) have no answer, so the target fails and the
-miss stands in ``signoff/pending``. Twelve of them take a value that can come
-from a read past the end of an array once an index register holds a value
-that the design never reaches: the lanes' operands and pre-adder sums (the
-fit engine's slot reads reach every lane through the operand router) and the
-Gram-Schmidt norm behind ``norm_value`` and ``rsq_x``. The thirteenth is the
-Gram-Schmidt engine's own lane operand, ``lane_a``, read through an indexed
-part-select. The same register can pass in one lane and not in another
-(``in_sum_a`` passes in lanes 1 to 3 in 6 s). The run record in ``runs/``
-gives what was tried.
+Eighteen units are proved whole in 4 to 8 s each, the lanes among them, which
+had needed 26 to 28 jobs and left 10 registers open before the bounds. The
+fit bound is placed in 126 of the 127 jobs (all but the fit's own) and the
+Gram-Schmidt bound in 124 (all but the engine's whole job and the groups that
+keep ``issue_select`` or ``tag_slot``). The Gram-Schmidt engine still gives no
+answer whole within 60 s and is proved in groups of registers of one name,
+4 to 13 s each. The run before the bounds (run 48, ECO netlist of run 43)
+ended with 13 registers open after 1,718 s, and the run record in ``runs/``
+compares the two.
 
 The check fails on a changed gate. With one AND gate of the sequencer turned
 into an OR in a copy of the netlist, the sequencer's job ends not equivalent
-in 12 s and names that gate first among the suspects (see below).
+and names that gate first among the suspects, and the target fails (see
+below).
 
 Seen to fail
 ------------
@@ -518,6 +608,26 @@ checks passed, except the clock slew, which our constraints do not limit.
        and ``EQUIV_UNITS=u_sequencer``, on 25 December
      - not equivalent (exit 1) in 12 s, the changed gate first among the
        suspects; the target fails
+   * - the same
+     - ``sed -f`` on the slice's ``eco.v`` of run 49, then the whole ``make
+       equiv-slice-units`` with the bounds and ``csir_slice_layout_netlist``
+       set to the copy, two jobs at a time, on 25 December
+     - the sequencer's job not equivalent (exit 1) in 12 s, the changed gate
+       first among the suspects; 18 of 19 units equivalent, and the target
+       fails after 382 s
+   * - ``equiv_bound_without_valid/csir_fit_bound.sed``: the fit engine's
+       a slot bound taken also while op1 holds no operation
+     - ``sed -f`` on ``formal/csir_fit_bound.v`` in a copy of ``formal/``
+       and ``rtl/``, then ``sby`` on ``csir_fit_bound.sby`` there, on 25
+       December
+     - the assertion ``aslot_kept`` fails at step 7 after 19 s (op1_aslot
+       has no reset and powers up at 28 or more)
+   * - ``equiv_bound_early/csir_gram_schmidt_bound_check.sed``: the
+       Gram-Schmidt bound claimed from the sixth clock
+     - the same, on ``formal/csir_gram_schmidt_bound_check.sv`` and
+       ``csir_gram_schmidt_bound.sby``
+     - PDR answers FAIL within 1 s (``tag_slot[7]`` is not yet loaded), and
+       SymbiYosys ends in ERROR (exit 16) when it converts the trace
 
 A missing database, netlist, SPEF or RTL folder was also tried, and each
 ends in a failure that says the check could not run.

@@ -6,8 +6,9 @@ given no answer within an hour (168,639 points open, global-route netlist,
 with the stages of synthesis as hints), so the landing run left it out. We
 now split it by unit on the netlist of the ECO stage, as the checks
 document describes ("Checks beside sign-off", section "Slice equivalence
-unit by unit"). All runs below are on the ECO
-stage of run 43 (commit b722601) and the RTL of the freeze, on 25 December.
+unit by unit"). The runs up to run 48 are on the ECO stage of run 43 (commit
+b722601), those with bounds on the ECO stage of run 49 (commit 843f758), all
+with the RTL of the freeze, on 25 December.
 
 What the flow keeps
 -------------------
@@ -109,15 +110,106 @@ sequencer turned into an OR (``tests/cases/equiv_gate_changed``), the
 sequencer's job ended not equivalent in 12 s and named the changed gate,
 ``u_sequencer._0489_``, first among the suspects.
 
+Bounds on the index registers
+-----------------------------
+
+The diagnosis above was right for twelve of the registers and wrong for
+``lane_a``. Its x does not come from the part-select of the column file,
+whose index covers all 64 entries, but from ``dot_sum_i[issue_select]`` and
+``dot_sum_q[issue_select]`` (6 entries, 3-bit index), which give -p of an
+update. In every case an index register that the job cuts can point past the
+end of its array where the value is used.
+
+We therefore bound those index registers on both sides, as the checks
+document describes, and prove on the RTL that each bound passes every value
+that its register reaches. A bound passes the index unchanged unless it
+is past the end where it is read, and then clears one bit. Its conditions
+follow the reads, because ``op1_aslot`` and ``op1_bslot`` have no reset and
+reach 28 for a chain start on the diagonal, where no slot is read. In the
+jobs, the same gate-level text sits in both designs.
+
+========================================== ========== ======================
+Try                                        Time       Outcome
+========================================== ========== ======================
+``in_sum_i`` of lane 1 alone, no bound,    275 s      no answer, no relation
+one thread, 300 s budget                              between registers found
+the same with the fit bound                8 s        equivalent
+``in_sum_a``, ``in_sum_i``, ``in_sum_q``   8 s        equivalent
+of lane 0 with bounds
+Gram-Schmidt ``lane_a`` with bounds        6 s        equivalent
+Gram-Schmidt ``norm_value`` and ``rsq_x``  6 s        equivalent
+with bounds
+proof of the fit bound on the RTL          2 s        proved (PDR)
+(``check-equiv-bounds``)
+proof of the Gram-Schmidt bound            10 s       proved (PDR)
+fit bound taken while op1 holds no         19 s       fails at step 7, as it
+operation                                             must
+Gram-Schmidt bound claimed a clock early   1 s        fails, as it must
+whole target with bounds (four jobs at a   244 s      19 of 19 units
+time)                                                 equivalent, exit 0
+whole target, sequencer gate changed, two  382 s      18 of 19 units, the
+jobs at a time                                        sequencer not
+                                                      equivalent, exit 1
+========================================== ========== ======================
+
+The first bound tried took the fit's slot indexes below 28 without any
+condition. That only showed that the bound is what the checker needs, since
+it is false after power-up and for the chain start on the diagonal, and no
+proof could support it. A first fit bound without the scale condition on the
+b slot was given to the prover as a bad input. PDR had not found the chain
+start on the diagonal (``slot_of(7, 7)``) after 374 s at frame 116, since the
+Cholesky phase lies several hundred cycles deep, and we stopped it. The bad
+input kept in ``tests/cases`` drops ``op1_valid`` from the a slot's bound
+instead, which the register's missing reset breaks at once. The Gram-Schmidt
+proof runs on PDR too: k-induction on SMT refused the model with a logic loop
+through ``slot_c``. On its bad input PDR answers FAIL and SymbiYosys then stops
+with an error while it converts the trace, which the free column file makes
+hard to map. The target fails either way. Writing the bound as an expression
+in the reference failed too, since the checker reads only plain assignments
+and cells there, so the bound is written in the kit's cells on both sides.
+
+The whole target on the ECO netlist of run 49 then passed. Its summary ends:
+
+.. code-block:: text
+
+    u_gram_schmidt        12925    109       651
+    ...
+    bound csir_fit_bound placed in 126 of 127 jobs
+    bound csir_gram_schmidt_bound placed in 124 of 127 jobs
+    wall time 229 s with 4 jobs at a time
+    19 of 19 units equivalent
+
+===================================== =============== ========================
+Figure                                Run 48          With bounds
+===================================== =============== ========================
+units equivalent                      14 of 19        19 of 19
+registers without an answer           13 (377 bits)   0
+jobs                                  233             127
+target time, four jobs                1,718 s         244 s
+lanes, jobs each                      26 to 28        1
+===================================== =============== ========================
+
+The lanes now pass whole in 6 to 8 s each. The Gram-Schmidt engine still
+gives no answer whole within 60 s and passes in 108 groups of one register
+name, 4 to 13 s each.
+
+The changed sequencer gate still fails the target. On the ECO netlist of run
+49 with ``tests/cases/equiv_gate_changed/netlist.sed``, the sequencer's job
+ends not equivalent in 12 s and names ``u_sequencer._0489_`` first among the
+suspects, and the other 18 units pass as before:
+
+.. code-block:: text
+
+    diagnosis: suspect: u_sequencer._0489_ (OR2x2_ASAP7_75t_R) net u_sequencer._0094_, should be the golden's _365_; a change here can mend all
+
 What stays open
 ---------------
 
-``make equiv-slice-units`` fails on the 13 registers, so ``ci-equiv-slice``
-fails. It is the last step of the landing run, and the miss stands in
-``signoff/pending``. Ways to close it, none tried yet: prove the reads in
-range (an assertion on each index register, proved on the RTL), or feed the
-cut index registers through the same clamp on both sides, which states the
-assumption instead of letting an x match any value, or run these registers in a job of the
-whole slice with the stages as hints and a longer budget. Not checked here:
-the top's unit split (the top's netlists are proved whole) and the scan
-paths, which the scan shift simulation covers.
+Nothing of the 13 registers. Three things are not covered. The bounds are
+proved from the end of the jobs' reset on, and within the reset an index that
+powered up past the end may still be changed by a bound. The other reads
+past an end (align, covariance, reference update and the Gram-Schmidt
+``start_term``) still pass because an x of the reference may match any value,
+and no proof shows that they never happen. The top's unit split and the scan
+paths are not checked here, as before (the top's netlists are proved whole,
+and the scan shift simulation covers the chains).
