@@ -430,6 +430,7 @@ Results of the run of 25 December on the ECO netlist of run 49 (layout of
 commit 843f758) with the bounds, four jobs at a time on one thread each:
 every register of the slice is proved, and the target passes. The jobs took
 229 s, and the whole target 244 s with the bound proofs and the reference.
+With two jobs at a time the target takes 370 s.
 
 .. list-table::
    :header-rows: 1

@@ -189,6 +189,9 @@ target time, four jobs                1,718 s         244 s
 lanes, jobs each                      26 to 28        1
 ===================================== =============== ========================
 
+Repeated on the documents' commit 69ca1fb with two jobs at a time, the
+target passed again, 19 of 19 units in 370 s (355 s of jobs).
+
 The lanes now pass whole in 6 to 8 s each. The Gram-Schmidt engine still
 gives no answer whole within 60 s and passes in 108 groups of one register
 name, 4 to 13 s each.
