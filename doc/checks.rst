@@ -340,7 +340,7 @@ checked by the scan shift simulation.
 Bounds on cut index registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With only the freedom of the x, twelve registers went without an answer
+With only the freedom of the x, thirteen registers went without an answer
 within 300 s: the pre-adder sums of every lane, ``in_sum_a`` of lane 0,
 ``in_b_i`` of lane 3 and the Gram-Schmidt engine's ``lane_a``,
 ``norm_value`` and ``rsq_x``. Each of them takes a value read from an array at
