@@ -7,15 +7,14 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # level's layout with its checks as soon as their input exists. The slice
 # runs through detailed routing and the ECO stage, then its landing gate, and
 # its views from the ECO stage go to the top, which runs through detailed
-# routing, its ECO stage and its own landing gate. The top's last netlist is
-# then proved equal to its RTL, and the hand-off views are built last. The
-# slice's proof unit by unit (ci-equiv-slice) leaves 13 registers without an
-# answer, so it stays out of the list until it passes (see the pending list).
+# routing, its ECO stage and its own landing gate. Each level's last netlist
+# is then proved equal to its RTL, the slice's unit by unit, and the hand-off
+# views are built last.
 CI_STEPS = ci-model ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice ci-mutants-slice \
   ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
   ci-place-top ci-early-top ci-mutants-top ci-floorplan-top ci-cts-top \
-  ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top ci-handoff
+  ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top ci-equiv-slice ci-handoff
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 

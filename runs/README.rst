@@ -60,6 +60,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 49  csir_slice   ECO, slew rounds (843f758)     +6.4     0         +4.1     --        0       155,160    `slice-slew.rst`_
 50  csir_top     route, port tap (843f758)      +57.9    0         -19.3    --        0       27,980     `top-hold.rst`_
 51  csir_top     ECO, port sessions (843f758)   +65.6    0         +4.7     --        0       29,537     `top-hold.rst`_
+52  csir_slice   equivalence by unit (843f758)  --       --        --       --        --      --         `slice-equiv.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
