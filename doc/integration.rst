@@ -13,11 +13,11 @@ at half that rate.
 This note gives what the SoC needs to place the block, feed and clock it,
 test it and time its ports. What is seen at the ports and registers is
 specified in the interface specification (Maipo-CSIR interface), and the
-design in the plan (Maipo-CSIR plan). The figures come from the layouts at
-RTL freeze (commit 7acd7fa): the slice of commit b722601 (runs 43 and 46)
-and the top of commit 2a2239a (runs 45 and 47), numbered as in the run
-table. The block is **not signed off**, and the last section lists what
-stands open.
+design in the plan (Maipo-CSIR plan). The RTL is frozen at commit
+7acd7fa. The figures come from the layouts of commit 843f758: the slice of
+runs 49 and 53 and the top of runs 51 and 54, numbered as in the run table,
+except where a section names an earlier run. The block is **not signed
+off**, and the last section lists what stands open.
 
 Floorplan
 ---------
@@ -92,7 +92,7 @@ BUFx4f run buffer to another, placed in the first free row beyond the
 slice's halo on either side, and keeps a free track on each side (a spacing
 rule of 0.096 um). The worst slew at the far end of a line was 0.259 ns at
 SS when the buffers came in (runs 39 and 40, run record "Slew and port
-buffers at the top"), and the top's electrical check passes in run 47.
+buffers at the top"), and the top's electrical check passes in run 54.
 
 The top's M7 supply straps (0.544 um wide, 8.64 um apart) also cross every
 slice, and join the slices' M6 supply pins from above.
@@ -114,7 +114,7 @@ clocks, both resets and the test pins are on the north edge, with ``clk``
 and ``clk_reg`` next to each other at the column's axis. Egress is on the
 south edge.
 
-The tables below are generated from the abstracts of runs 43 and 45 by
+The tables below are generated from the abstracts of runs 49 and 51 by
 ``scripts/integration_tables.py`` (``make integration-tables``), and
 should not be edited by hand. A pin group split by another, such as
 ``s_axis_srs_tdata`` around the clocks, has a row for each part.
@@ -161,8 +161,8 @@ registers rather than to their pins: a slice counts at its pin's arrival
 plus the mean register arrival that its view gives beside its timing
 model. ``clk_reg`` has its own tree in the north strip, balanced to
 ``clk`` at the crossing registers. The top's clock tree stage at commit
-2a2239a brought every group to a target of 695.9 ps at SS, on wires
-estimated from placement, with 119 delay buffers.
+843f758 brought every group to a target of 699.2 ps at SS, on wires
+estimated from placement, with 131 delay buffers.
 
 Arrival at the slices
 ~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +171,7 @@ The tables in this section are timed by OpenSTA on the top's hand-off
 netlist and SPEF, with each slice as its timing model, in functional mode
 with propagated clocks and the 5% derates of the constraints, one corner a
 session (``scripts/clock_arrival.tcl``, run by ``make integration-tables``
-on the views of runs 43 and 45). Times count from the edge at the block's
+on the views of runs 49 and 51). Times count from the edge at the block's
 ``clk`` pin. For each slice the table gives the early and late arrival at
 its ``clk`` pin, the slew there, the earliest and latest register arrival
 inside the slice that its model gives at that slew, the slice's mean
@@ -182,8 +182,8 @@ registers are clocked.
    :start-after: .. begin slice clock arrival
    :end-before: .. end slice clock arrival
 
-At SS the four pins lie within 8.6 ps of each other (late arrival 401.1 to
-409.7 ps), the north pair about 6 ps after the south pair. That is well
+At SS the four pins lie within 16.3 ps of each other (late arrival 402.3 to
+418.6 ps), the north pair about 16 ps after the south pair. That is well
 inside the 48 ps that the slice's budgets leave for the difference between
 the pairs (section "Frozen slice SDC"). The arrivals inside a slice rest on
 its timing model, which takes the memories' typical view at every corner,
@@ -205,8 +205,8 @@ for ``clk_reg``.
 The port budgets below assume that the SoC clocks the registers on the far
 side of the ingest and egress streams together with the block's own
 registers, that is, this mean after the edge reaches the block's ``clk``
-pin (706.2 ps at SS), and the AXI4-Lite master likewise for ``clk_reg``
-(648.2 ps at SS). Any difference adds to one side's budget and takes as much
+pin (686.6 ps at SS), and the AXI4-Lite master likewise for ``clk_reg``
+(654.0 ps at SS). Any difference adds to one side's budget and takes as much
 from the other's.
 
 The register clock's window
@@ -222,14 +222,12 @@ therefore bounds the offset at the pins:
    :start-after: .. begin clk_reg window
    :end-before: .. end clk_reg window
 
-Over the three corners, ``clk_reg`` must rise at its pin between 50.9 ps
-before and 84.5 ps after the ``clk`` edge that it rises with. These limits
-already carry the 30 ps setup and 8 ps hold uncertainty. Both binding paths
-end at scan inputs, of ``u_ingest.slot1[103]`` at FF for the early limit
-and of ``u_regs.s_axil_rdata[24]`` at FF for the late one. They carry
-nothing in functional mode but are timed by the sign-off. The window was measured on
-one layout and will move with the next. On the older layout of commit
-fadba09 it was 56 ps early to 67 ps late.
+Over the three corners, ``clk_reg`` must rise at its pin between 42.8 ps
+before and 72.0 ps after the ``clk`` edge that it rises with. These limits
+already carry the 30 ps setup and 8 ps hold uncertainty, and both bind at
+FF. The window was measured on one layout and moves with each: on the
+layout of commit 2a2239a it was 50.9 ps early to 84.5 ps late, and on that
+of commit fadba09 56 ps early to 67 ps late.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -244,7 +242,7 @@ the one that the model states, from the paths inside the level.
    :start-after: .. begin clock models
    :end-before: .. end clock models
 
-The slice's model states 942.6 ps at SS, only 9.4 ps inside the period, and
+The slice's model states 945.6 ps at SS, only 6.4 ps inside the period, and
 its paths through the memories rest on their typical view, so that figure
 is an estimate.
 
@@ -317,7 +315,7 @@ Chains                          Where                      Flops   Inverting
 
 That is 130,248 scan flops, and a load of the longest chain takes 3,817
 shift cycles (19.1 us at 200 MHz). The figures come from ``make
-check-scan-top`` on the layouts of runs 43 and 45, which traced every chain
+check-scan-top`` on the layouts of runs 49 and 51, which traced every chain
 in the netlists and shifted a pattern through all 36 in simulation (Checks
 beside sign-off, "Results on the routed levels").
 
@@ -347,9 +345,12 @@ In functional mode the test ports carry nothing, and their 10 ps leaves the
 rest of the period for the slices' chains, which end across the die from
 these pins. ``rst_n`` and ``rst_reg_n`` have no budget (section "Resets").
 
-The top's whole sign-off (run 47) meets setup everywhere (worst +84.5 ps),
-and misses hold by 0.6 ps at SS on two ingest registers behind
-``s_axis_srs_tdata[37]`` (section "Open items").
+The top's whole sign-off (run 54) meets setup and hold in both modes at
+every corner (worst +65.7 ps setup at SS and +4.7 ps hold at FF). The
+ingest registers behind ``s_axis_srs_`` have a clock tap of their own near
+the spine registers' mean arrival, and their port paths keep at least 12 ps
+of hold at every corner in the ECO stage's own timing (run 51, run record
+"Hold at the top's ingest ports").
 
 Frozen slice SDC
 ----------------
@@ -361,7 +362,7 @@ are placed four times. It holds in MY because the mirror keeps each pin's y
 and changes nothing inside the slice. It holds for the north and the south
 pair because every budget counts from the slice's own mean register arrival,
 and the spine's share of each path carries an allowance of 48 ps for the
-difference in clock arrival between the pairs. The routed top shows 8.6 ps
+difference in clock arrival between the pairs. The routed top shows 16.3 ps
 of that difference at SS (section "Clocks").
 
 Both ends of every slice port are registered, in the slice and in the
@@ -378,8 +379,10 @@ ca4b69c) left every group a margin across the slice's edge at every corner
 and in both modes, so no budget moved. The present budget therefore stands
 in both columns below, and the file has not changed since commit 428c05c.
 The first flat timing's worst slack over the four slices is given for each
-group. The last four columns will hold the worst flat slack of each group
-and instance from the final flat run (setup at SS and hold at FF, in ps).
+group. The last four columns give the worst slack of each group and
+instance in the flat timing of the layouts of commit 843f758 (``make
+signoff``, the run after runs 53 and 54), setup at SS and hold at FF in ps,
+in functional mode except in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -398,69 +401,67 @@ and instance from the final flat run (setup at SS and hold at FF, in ps).
      - 524 (55.0%) / 0
      - 524 (55.0%) / 0
      - 214.5 / 59.0
-     - to come
-     - to come
-     - to come
-     - to come
+     - 335.0 / 74.5
+     - 277.8 / 66.7
+     - 346.8 / 56.3
+     - 320.9 / 56.4
    * - ``hop_release``
      - out
      - 524 (55.0%) / 0
      - 524 (55.0%) / 0
      - 502.3 / 51.8
-     - to come
-     - to come
-     - to come
-     - to come
+     - 577.0 / 61.1
+     - 595.3 / 55.0
+     - 591.6 / 50.7
+     - 590.0 / 53.1
    * - ``cfg_*``, ``rst_n``, ``scan_en``, ``test_mode``
      - in
      - 524 (55.0%) / 0
      - 524 (55.0%) / 0
      - 114.5 / 72.5
-     - to come
-     - to come
-     - to come
-     - to come
+     - 136.6 / 100.4
+     - 170.1 / 76.8
+     - 210.3 / 82.0
+     - 234.1 / 83.4
    * - ``sts_*``, ``est_valid``, ``est_data``, ``est_last``, ``est_user``, ``est_index``
      - out
      - 524 (55.0%) / 0
      - 524 (55.0%) / 0
      - 239.5 / 39.7
-     - to come
-     - to come
-     - to come
-     - to come
+     - 213.0 / 43.2
+     - 290.2 / 52.3
+     - 235.2 / 40.8
+     - 305.6 / 39.2
    * - ``est_credit``
      - in
      - 524 (55.0%) / 0
      - 524 (55.0%) / 0
      - 266.3 / 100.4
-     - to come
-     - to come
-     - to come
-     - to come
+     - 509.6 / 77.7
+     - 366.3 / 121.3
+     - 414.9 / 125.3
+     - 405.4 / 124.0
    * - ``scan_in*``, ``scan_out*``
      - in, out
      - 524 (55.0%) / 0
      - 524 (55.0%) / 0
      - 79.8 / 121.6
-     - to come
-     - to come
-     - to come
-     - to come
+     - 110.2 / 81.0
+     - 114.1 / 105.1
+     - 99.1 / 239.8
+     - 122.7 / 216.4
    * - every port but ``clk``, shift mode
      - in, out
      - 2,000 (40.0%) / 0
      - 2,000 (40.0%) / 0
      - 2,143.0 setup on the scan ports
-     - to come
-     - to come
-     - to come
-     - to come
+     - 2,170.9 / 43.2
+     - 2,174.8 / 52.3
+     - 2,153.7 / 40.8
+     - 2,177.3 / 39.2
 
-The flat timing of the layouts at RTL freeze (runs 43 and 45) misses setup by
-52.7 ps at SS on Gram-Schmidt registers inside ``u_slice3``, and hold by
-2.1 ps at FF on top ingest registers. Neither endpoint is a boundary
-register of a slice port (section "Open items").
+Flat timing of those layouts passes in all twelve sessions: setup +10.7 ps
+at SS in functional mode, hold +4.1 ps at FF (``doc/checks.rst``).
 
 Power grid and bumps
 --------------------
@@ -496,7 +497,7 @@ from the block's DEF into the top's sign-off configuration, with each
 rail's columns placed to leave even margins at the west and east edges, so
 that every slice lies under five columns of each rail.
 
-The sizes follow from the block's current. The top draws 504 mW (run 47),
+The sizes follow from the block's current. The top draws 504 mW (runs 47 and 54),
 about 0.8 A at the slow corner's 0.63 V, over 0.231 mm2, or 3.5 A/mm2, and
 nearly all of it flows into the slices. The rows of the two rails alternate
 25 um apart, which leaves 9 um between pads, and the columns stand four
@@ -526,7 +527,7 @@ west edge (run 47)
 17.28 um, even margins          12.5 mV, 1.79% 13.1 mV, 1.87%
 (layout of run 47)
 8.64 um, even margins           8.6 mV, 1.23%  8.9 mV, 1.27%
-(layout of commit dcef450)
+(run 54)
 =============================== ============== ==============
 
 The tries are those of the run record "Static drop of the top's grid".
@@ -539,9 +540,8 @@ Both figures assume the memories' stated power (1.4 mW for each 256x128,
 ============== ======= ==================================================== ==========
 Level          Limit   Static drop                                          Run
 ============== ======= ==================================================== ==========
-``csir_slice`` 1.0%    passes on both rails fed at its M6 pins, with no     46
-                       figure in the run's summary (0.58% in run 34)
-``csir_top``   2.0%    VDD 1.23%, VSS 1.27% (8.9 mV) on the grid above      dcef450
+``csir_slice`` 1.0%    0.42% (2.9 mV), both rails fed at its M6 pins          53
+``csir_top``   2.0%    1.27% (8.9 mV) on the grid above, VDD 1.23%          54
 ============== ======= ==================================================== ==========
 
 Power
@@ -555,8 +555,8 @@ also measures the throughput. The slice's run takes the activity of
 ============== ============ ===============================================
 Level          Power        Run
 ============== ============ ===============================================
-``csir_slice`` 124.2 mW     46, activity of ``u_slice0``
-``csir_top``   504.0 mW     47, four slices at 124.2 mW (496.8 mW) and the
+``csir_slice`` 124.2 mW     53, activity of ``u_slice0``
+``csir_top``   504.1 mW     54, four slices at 124.2 mW (496.8 mW) and the
                             spine
 ============== ============ ===============================================
 
@@ -596,45 +596,27 @@ again from those views.
 Open items
 ----------
 
-The block is not signed off. Every item below stands in ``signoff/pending``
-with its figure, except the equivalence check of the slice, which the README
-lists.
+The block is not signed off. Both levels' whole sign-offs end SIGNOFF OPEN
+(runs 53 and 54), every check but one passing at each level, and both open
+items stand in ``signoff/pending`` with their figures:
 
 =========================================== ==================================================== ===========
 Item                                        Figure                                               Run
 =========================================== ==================================================== ===========
-slice signal slew                           8 pins over 0.32 ns at SS (worst 0.374 ns) and 1 at  46
-                                            TT (0.325 ns), repair buffers on nets that hold
-                                            repair lengthened, both modes
-slice mutants                               23 of 30 caught against 26                           46
-top hold at SS                              -0.6 ps at 2 of 16,921 endpoints, ingest registers   47
-                                            behind ``s_axis_srs_tdata[37]``
-top VSS drop                                2.091% against 2.0% (section "Power grid and bumps") 47
-top levels                                  open while the slice's own sign-off fails            47
-flat timing, setup                          -52.7 ps at SS on 16 Gram-Schmidt square registers   43 and 45
-                                            of ``u_slice3`` (+29.9 ps on the same paths in
-                                            ``u_slice0``)
-flat timing, hold                           -2.1 ps at FF on 11 top ingest registers             43 and 45
-slice equivalence in the landing run        no answer within an hour, 168,639 points undecided   none
-                                            (sign-off's own equivalence check passes in run 46)
+slice mutants                               23 of 30 caught against 26. The sign-off command's   53
+                                            mutant flow misreads a part-select at a negative
+                                            offset, so five units draw no mutant, and 15
+                                            planted faults in them stand in, all caught
+top levels                                  open while the slice's own sign-off is open on its   54
+                                            mutants
 =========================================== ==================================================== ===========
 
-Two of these touch the SoC's side. The hold miss at SS comes from the
-reference of the input budget: the sign-off counts it from a register of
-the north merge, clocked about 120 ps before the ingest registers, while
-the ECO stage's own timing gives these paths more than 12 ps. An SoC
-whose ``s_axis_srs_`` inputs change no earlier than 50.6 ps after the
-reference edge, against the 50 ps minimum of the constraints, meets it. The flat setup miss lies inside one slice, where the router's timer
-adds a delay for inputs that switch together (6.7 ps on one AO21 arc in
-``u_slice3``, none in ``u_slice0``), and does not depend on the SoC.
+Neither touches the SoC's side. Flat timing of both levels passes in all
+twelve sessions (setup +10.7 ps at SS, hold +4.1 ps at FF).
 
 The slice's timing, its model and the clock arrivals inside it rest on the
 memories' typical-only timing view, with 10% derates on the memories, so
 every slack and arrival that passes through a memory is an estimate. That
-covers the slice's sign-off slack (+20.5 ps setup and +3.3 ps hold, run
-46). So are
-power and static drop at both levels, which take the memories' stated power.
-Three parts of this note wait for the final runs: the top's grid, bumps and
-drop (section "Power grid and bumps"), the flat slack of each slice port
-group and instance (section "Frozen slice SDC"), and the clock tables, which
-``make integration-tables`` writes again from the final views.
+covers the slice's sign-off slack (+22.2 ps setup and +3.3 ps hold, run 53).
+Power and static drop at both levels take the memories' stated power, so
+they are estimates too.
