@@ -61,6 +61,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 50  csir_top     route, port tap (843f758)      +57.9    0         -19.3    --        0       27,980     `top-hold.rst`_
 51  csir_top     ECO, port sessions (843f758)   +65.6    0         +4.7     --        0       29,537     `top-hold.rst`_
 52  csir_slice   equivalence by unit (843f758)  --       --        --       --        --      --         `slice-equiv.rst`_
+53  csir_slice   whole sign-off (843f758)       +22.2    0         +3.3     --        0       --         `closure.rst`_
+54  csir_top     whole sign-off (843f758)       +65.7    0         +4.7     --        0       --         `closure.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -81,3 +83,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _top-ir.rst: top-ir.rst
 .. _flat-timing.rst: flat-timing.rst
 .. _slice-mutants.rst: slice-mutants.rst
+.. _closure.rst: closure.rst
