@@ -753,9 +753,9 @@ worst hold endpoints are the slices' ``hop_data`` boundary registers.
 Results on the routed levels
 ----------------------------
 
-One run of each check on both levels after their ECO stage at RTL freeze
-(runs 43 and 45, ``CHECK_STAGE = eco``), flat timing with the SPEF of each
-level (``make spef-slice spef-top`` first):
+One run of each check on both levels after their ECO stage, on the layouts
+of commit 843f758 (runs 49 and 51), as ``make signoff`` runs them after the
+whole sign-offs (runs 53 and 54), with the SPEF of each level:
 
 .. list-table::
    :header-rows: 1
@@ -774,22 +774,26 @@ level (``make spef-slice spef-top`` first):
      - 69.6%
      - 16.5%
    * - SLVT share
-     - 11.8% of 155,340 cells
-     - 4.2% of 30,000, flat 11.4% of 651,360
+     - 11.8% of 155,377 cells
+     - 6.9% of 29,550, flat 11.5% of 651,058
    * - worst clock slew at FF, tree (not judged)
      - 215 ps, at the input of a memory's own clock buffer
      - 76 ps
    * - flat setup at SS, ``func`` / ``shift``
-     - +10.9 ps / +1,421.5 ps (worst inside the slices in ``func``)
+     - +10.7 ps / +1,356.8 ps (worst inside the slices in ``func``)
      -
    * - flat hold, ``func`` at SS / TT / FF
-     - +3.3 / +2.0 / +0.2 ps (worst at top ingest registers)
+     - +20.5 / +13.1 / +4.1 ps
      -
    * - flat hold, ``shift`` at SS / TT / FF
-     - +7.2 / +6.1 / +4.0 ps
+     - +20.5 / +13.1 / +4.1 ps
+     -
+   * - index bounds of the unit-by-unit equivalence
+     - both proved
      -
 
-The clock slews are estimated from placement. The flat figures are those of
-the check as it stands since the run record "Flat timing at RTL freeze",
-which also gives the figures that the check read before (setup −52.7 ps in
-``u_slice3``, hold −2.1 ps at FF) and why they changed.
+The clock slews are estimated from placement. The run record "Flat timing
+at RTL freeze" gives the figures that the flat check read on the layouts of
+runs 43 and 45 before and after its timer setting and port reference were
+mended (setup −52.7 ps in ``u_slice3`` and hold −2.1 ps at FF, then +10.9
+and +0.2 ps), and why they changed.
