@@ -183,3 +183,34 @@ Gate-level simulation, which repeats every bench run on the netlists, was
 not run with the tenth run at either level, nor was the top's coverage. The
 five units' mutants cannot be run until a Verilator reads the negative
 offset right.
+
+Tried again on signoff 1.6d
+---------------------------
+
+The ``tool:`` row was tried again with the same signoff (1.6d) and Verilator
+(5.046), on the frozen RTL of commit ce4f90b:
+
+.. code-block:: text
+
+   make check-negative-select                                          # 2 s
+   signoff run build/retry/csir_slice_nokeep.toml --only mutants \
+     --out build/retry/out -j 4                                         # 75 s
+
+``make check-negative-select`` still passes, which means that the fault is
+still there: the written part-select ``_21_[$signed(_03_) +: 192]`` gives the
+right samples in Icarus and the wrong ones in Verilator. The second run used
+a scratch copy of the slice's configuration with the five
+``[[mutants.keep]]`` entries and the planted faults taken out. It failed
+before any mutant was drawn:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 75 s
+           error run: with no mutant on, run test=workload of csir_tb does not
+           pass on the RTL as Yosys reads it: BENCH FAIL: 8 errors, after:
+           [7037000] ERROR: user 0 record 0 (case record 0) beat 0 differs
+
+The Verilog that the flow wrote (``mutants/mutated.v``) holds 309 ``$signed``
+offsets. Among them are the field loads of the hop buffer, such as
+``_25078_[$signed(_02864_) +: 192]``. The keep entries and the row in
+``signoff/pending`` therefore stand as before.
