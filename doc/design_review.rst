@@ -93,7 +93,9 @@ First review
      - medium
      - Memory clock pins are clocked about 20 ps early, paid from their input
        paths' setup margin.
-     - slice FF hold and the hold buffer count (not run yet)
+     - slice hold at FF: +3.3 ps in the whole sign-off (run 53), after
+       5,897 hold buffers at the clock tree stage and 4,136 in the ECO
+       stage (logs of run 49)
 
 Lesser points taken into the plan: egress reads of the estimates memory win
 over the covariance phase, the coefficients between fit and expansion stay in
@@ -296,8 +298,10 @@ the reviews. They are listed because the design does not mend them yet.
        own at the pin, fed from the net that it hung on, ahead of timing
        repair, and the scan enable's tree is repaired on the global routes
        with its case analysis lifted. No leaf input is over the limit in the
-       slice's sign-off at RTL freeze (run 46), where 8 repair buffers' pins
-       still are (``signoff/pending``).
+       slice's sign-off at RTL freeze (run 46). The 8 repair buffers' pins
+       that were still over it there are mended by the ECO stage's slew
+       rounds on routed wires: no pin is over the limit in run 53, worst
+       0.269 ns at SS (``runs/slice-slew.rst``).
    * - Each Gram-Schmidt entry register has its own clock gate, and its 32
        bits run the height of the bit-sliced column file, so every gated
        clock net is about 100 um long and its leaf buffer reads up to 115 ps
