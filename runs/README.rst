@@ -63,6 +63,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 52  csir_slice   equivalence by unit (843f758)  --       --        --       --        --      --         `slice-equiv.rst`_
 53  csir_slice   whole sign-off (843f758)       +22.2    0         +3.3     --        0       --         `closure.rst`_
 54  csir_top     whole sign-off (843f758)       +65.7    0         +4.7     --        0       --         `closure.rst`_
+55  csir_slice   release 1.0 sign-off (ce4f90b) +22.2    0         +3.3     --        0       --         `release-1.0.rst`_
+56  csir_top     release 1.0 sign-off (ce4f90b) +65.7    0         +4.7     --        0       --         `release-1.0.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -84,3 +86,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _flat-timing.rst: flat-timing.rst
 .. _slice-mutants.rst: slice-mutants.rst
 .. _closure.rst: closure.rst
+.. _release-1.0.rst: release-1.0.rst
