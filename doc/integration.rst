@@ -14,10 +14,13 @@ This note gives what the SoC needs to place the block, feed and clock it,
 test it and time its ports. What is seen at the ports and registers is
 specified in the interface specification (Maipo-CSIR interface), and the
 design in the plan (Maipo-CSIR plan). The RTL is frozen at commit
-7acd7fa. The figures come from the layouts of commit 843f758: the slice of
-runs 49 and 53 and the top of runs 51 and 54, numbered as in the run table,
-except where a section names an earlier run. The block is **not signed
-off**, and the last section lists what stands open.
+7acd7fa. This note is that of release 1.0 (run record "Release 1.0"). The
+release run built commit ce4f90b from an empty build folder, and its
+layouts are the same files as those of commit 843f758. The figures come
+from those layouts: the slice of runs 49 and 53 and the top of runs 51 and
+54, numbered as in the run table, except where a section names an earlier
+run. The release runs 55 and 56 gave the same figures. The block is **not
+signed off**, and the last section lists what stands open.
 
 Floorplan
 ---------
@@ -597,8 +600,10 @@ Open items
 ----------
 
 The block is not signed off. Both levels' whole sign-offs end SIGNOFF OPEN
-(runs 53 and 54), every check but one passing at each level, and both open
-items stand in ``signoff/pending`` with their figures:
+(runs 53 and 54), every check but one passing at each level. Release 1.0's
+runs with ``--release`` (runs 55 and 56) end SIGNOFF FAIL on the same two
+items, since a release allows no open item, with 29 checks passing at each
+level. Both open items stand in ``signoff/pending`` with their figures:
 
 =========================================== ==================================================== ===========
 Item                                        Figure                                               Run
