@@ -755,7 +755,9 @@ Results on the routed levels
 
 One run of each check on both levels after their ECO stage, on the layouts
 of commit 843f758 (runs 49 and 51), as ``make signoff`` runs them after the
-whole sign-offs (runs 53 and 54), with the SPEF of each level:
+whole sign-offs (runs 53 and 54), with the SPEF of each level. Release 1.0's
+``make signoff`` (runs 55 and 56, on the same layouts built again from an
+empty build folder) gave the same figures:
 
 .. list-table::
    :header-rows: 1
