@@ -83,7 +83,8 @@
    "+test=registers",
    "+test=tracking",
    "+test=extremes",
-   "+test=continuation"
+   "+test=continuation",
+   "+test=merge_order"
   ]
  },
  "spec": "doc/interface.rst",

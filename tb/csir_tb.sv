@@ -1106,6 +1106,37 @@ module csir_tb;
     $display("FIGURE gs_gap_cycles %0d", gap);
   endtask
 
+  // Records are never interleaved (Maipo-CSIR interface, section "Egress
+  // stream"): the merge of a slice pair sends each record whole before the
+  // other slice gets a turn. Slice 2 sends two records in a row. The sink
+  // stops inside the second of them until slice 3's first record has long
+  // been ready, and then takes a beat in a fifth of the cycles, so that the
+  // link stops on its credits again and again while slice 3 waits. The
+  // egress checker fails a record whose tuser changes within it.
+  task automatic run_merge_order();
+    int hops;
+    load_case("workload");
+    hops = good_first.size();
+    bring_up();
+    void'(send_hops(2, 1));
+    void'(send_hops(hops - 2, 1));
+    wait (record_start[2].size() == 2 && in_record && rec_beat >= 8);
+    sink_hold = 1;
+    void'(send_hops(3, 1));
+    repeat (12000) @(posedge clk);
+    if (record_start[3].size() != 0) fail("merge_order: slice 3's record started inside slice 2's");
+    sink_ready_pct = 20;
+    sink_hold = 0;
+    wait_records(3, 2000000);
+    if (record_start[3].size() != 1) fail($sformatf("merge_order: slice 3 gave %0d records, not 1", record_start[3].size()));
+    sink_ready_pct = 100;
+    void'(send_hops(0, 2));
+    void'(send_hops(hops - 4, 2));
+    void'(send_hops(hops - 1, 1));
+    wait_records(8, 2000000);
+    wait_hop_count(8);
+  endtask
+
   // Each reset alone in mid-traffic, at its minimum length
   task automatic run_resets();
     int held;
@@ -1716,6 +1747,7 @@ module csir_tb;
       "malformed": run_malformed();
       "registers": run_registers();
       "restart": run_restart();
+      "merge_order": run_merge_order();
       "tracking", "extremes", "continuation": run_case(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
