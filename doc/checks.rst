@@ -192,7 +192,8 @@ Until then the five units are simulated as written and draw no mutant. In
 their place the slice's configuration plants 15 deliberate test bugs from
 ``tests/faults/``, three in each unit, and the ``faults`` check requires
 each to make the bench fail. The runs that fail with each bug, from the
-Verilator bench on a patched copy:
+Verilator bench on a patched copy, before the bench's eleventh run
+(``merge_order``) was added, which this table does not cover:
 
 .. list-table::
    :header-rows: 1

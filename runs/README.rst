@@ -65,6 +65,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 54  csir_top     whole sign-off (843f758)       +65.7    0         +4.7     --        0       --         `closure.rst`_
 55  csir_slice   release 1.0 sign-off (ce4f90b) +22.2    0         +3.3     --        0       --         `release-1.0.rst`_
 56  csir_top     release 1.0 sign-off (ce4f90b) +65.7    0         +4.7     --        0       --         `release-1.0.rst`_
+57  csir_slice   bench and mutants (20cd733)    --       --        --       --        --      --         `top-survivors.rst`_
+58  csir_top     bench and mutants (20cd733)    --       --        --       --        --      --         `top-survivors.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -87,3 +89,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _slice-mutants.rst: slice-mutants.rst
 .. _closure.rst: closure.rst
 .. _release-1.0.rst: release-1.0.rst
+.. _top-survivors.rst: top-survivors.rst

@@ -1,0 +1,109 @@
+Top survivors after release 1.0
+===============================
+
+The top's mutant check passed in release 1.0 (run 56) with 27 of 30 and 18
+of 20. Five mutants survived:
+
+.. code-block:: text
+
+   survivor 17 (all): rtl/csir_pair_merge.v:102: u_merge_south.active inverted
+   survivor 23 (all): rtl/csir_link_receiver.v:31: u_egress.u_receive_north.pieces[120] stuck at 0 in
+                      'pieces <= {pieces[191-2*PIECE:0], link_data};' (Yosys's $mux, pin A, bit 120 of 144)
+   survivor 28 (all): rtl/csir_clock_mux.v:20: u_clk_reg_mux.test_mode inverted at pin B2 of u_clk_reg_mux.u_select
+   survivor 101 (control): rtl/csir_gram_schmidt.v:1212: u_slice3 ... g_write_column[4].w_here stuck at 1
+   survivor 110 (control): rtl/csir_sequencer.v:109: u_slice3.u_hop_writer.queue_pop stuck at 1
+
+Survivors 28, 101 and 110 keep the reasons in the record "Testbench at
+both levels", section "Survivors". Survivors 17 and 23 came into the draw
+with the pair merges and record links (record "Top spine column: record
+links") and had no
+written answer. This record answers them.
+
+Survivor 17: a better test
+--------------------------
+
+With the mutant on, the merge reads its ``active`` register inverted. While
+the merge sends nothing, the register then toggles every cycle. The merge
+chooses its source by ``active``. During a record it takes the record's own
+slice, and otherwise it takes the round-robin pick. The mutant therefore
+takes the round-robin pick inside a record whenever a send follows an even
+number of idle cycles. That pick is the other slice only if both slices
+hold a beat and the slice that is sending also sent the record before.
+
+No run arranged this. In the workload the sink is always ready, so sends
+inside a record come every fourth cycle and keep their parity. The runs
+with a slow sink never have one slice send two records in a row while the
+other waits. Scratch builds of the mutant bench had the sink ready 40% of
+the time in the workload (four seeds) and in the extremes, continuation and
+tracking runs, and every one of them passed.
+
+The new run ``+test=merge_order`` (commit 20cd733) arranges it:
+
+1. Slice 2 gets its two hops back to back.
+2. Once its second record has sent eight beats, the sink stops.
+3. Slice 3 gets its first hop, and 12,000 cycles pass, long enough for
+   that record to be ready. The run fails if slice 3's record has started
+   by then.
+4. The sink then takes a beat in a fifth of the cycles, so the link stops
+   on its credits again and again while slice 3 waits.
+5. The remaining five hops follow with the sink always ready, and all 8
+   records are checked bit for bit.
+
+The interface specification ("Egress stream") says that records are never
+interleaved. The egress checker fails a record whose ``tuser`` changes
+within it. With mutant 17 on, the scratch build fails at once:
+
+.. code-block:: text
+
+   [38535000] ERROR: tuser changed within a record: 03 after 22 at beat 14
+   [38535000] ERROR: user 2 record 1 (case record 5) beat 14 differs
+
+On the RTL the run passes in 2.9 s in Verilator. It also passes in the
+simulator (``scripts/run_bench.sh merge_order``). The bench now has eleven
+runs at both levels, which took 11.5 s together in run 58.
+
+Survivor 23: a value nothing takes
+----------------------------------
+
+The mutant clears bit 120 of the link receiver's ``pieces`` in the cycles
+where the register holds its value, that is, where ``link_valid`` is low.
+The merge sends the four pieces of a beat in four consecutive cycles:
+``link_valid`` stays high from a beat's first piece to its ``link_end``. A
+merge reset clears ``link_valid`` and the piece count together. The beat
+goes into the FIFO on ``link_end``, with the three pieces that shifted in
+during the three cycles before. A value that ``pieces`` held in an idle
+cycle is therefore always shifted out before the next push, and no output
+sees it. The mutant's proof cuts out the instances, so it cannot see the
+merge's rule, and the mutant stays a survivor with this reason.
+
+Runs
+----
+
+Both levels were run on commit 20cd733, with the layouts of commit 843f758
+in ``build/`` (the same files that release 1.0 judged):
+
+.. code-block:: text
+
+   signoff run signoff/csir_slice.toml --only bench,coverage,gatesim,mutants,faults -j 4 --out build/so_mo_slice   # run 57
+   signoff run signoff/csir_top.toml --only bench,coverage,gatesim,mutants -j 4 --out build/so_mo_top                # run 58
+
+================================ ====================== ======================
+Figure                           slice (run 55 / 57)    top (run 56 / 58)
+================================ ====================== ======================
+bench items                      13 / 14                14 / 15
+coverage, lines                  98.6% / 98.6%          98.8% / 98.8%
+coverage, branches               97.4% / 97.4%          97.6% / 97.6%
+gate-level simulation items      20 / 22                20 / 22
+mutants, all                     23 of 30 / 23 of 30    27 of 30 / 28 of 30
+mutants, control                 19 of 20 / 19 of 20    18 of 20 / 18 of 20
+planted faults                   15 of 15 / 15 of 15    none listed
+================================ ====================== ======================
+
+Both runs passed on the synthesized and on the final netlist, from three
+random starts and from all ones. The slice's draw and its survivors did not
+change, so ``csir_slice:mutants:all`` stays in ``signoff/pending``. The
+bench figures (21,153 cycles a hop, four lanes, gap 40) come from the
+workload run and did not change.
+
+Not run: the whole sign-off of either level on commit 20cd733. The run
+changes the bench alone, which no layout, constraint or netlist reads.
