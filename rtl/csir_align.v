@@ -112,6 +112,7 @@ module csir_align #(
   integer m;
   integer slot;
   integer bin;
+  integer field;
 
   // unused shared outputs
   assign lane_pshift = {(2*LANES){1'b0}};
@@ -679,8 +680,10 @@ module csir_align #(
       end
     end
     for (m = 0; m < LANES; m = m + 1) begin
-      if (hop_done && (({31'd0, d5_index[0]} * LANES + m) < 8)) begin
-        record_row[24*({31'd0, d5_index[0]} * LANES + m) +: 24] <= hop_ready[24*m +: 24];
+      for (field = 0; field < 8; field = field + 1) begin
+        if (hop_done && (({31'd0, d5_index[0]} * LANES + m) == field)) begin
+          record_row[24*field +: 24] <= hop_ready[24*m +: 24];
+        end
       end
     end
   end
@@ -705,8 +708,10 @@ module csir_align #(
 
   always @(posedge clk) begin
     for (m = 0; m < LANES; m = m + 1) begin
-      if (capture_cprime && (({30'd0, d3_index[1:0]} * LANES + m) < 8)) begin
-        next_coef[24*({30'd0, d3_index[1:0]} * LANES + m) +: 24] <= rounded[m];
+      for (field = 0; field < 8; field = field + 1) begin
+        if (capture_cprime && (({30'd0, d3_index[1:0]} * LANES + m) == field)) begin
+          next_coef[24*field +: 24] <= rounded[m];
+        end
       end
     end
     if (coef_tag[3]) begin
@@ -874,7 +879,11 @@ module csir_align #(
   always @(posedge clk) begin
     samples_half <= {samples_half[2:0], samples_count};
     if (samples_tag[3]) begin
-      samples[96*samples_half[3] +: 96] <= hop_rd_data;
+      if (samples_half[3]) begin
+        samples[191:96] <= hop_rd_data;
+      end else begin
+        samples[95:0] <= hop_rd_data;
+      end
     end
   end
 

@@ -105,6 +105,7 @@ module csir_cov #(
   localparam [1:0] OP_CLR = 2'd1;
 
   integer k;
+  integer field;
 
   // unused shared ports
   assign lane_pshift = {(2*LANES){1'b0}};
@@ -997,8 +998,10 @@ module csir_cov #(
   reg [15:0]  max_diag;
 
   always @(posedge clk) begin
-    if (sum_valid) begin
-      out_row[32*sum_slot +: 32] <= merged;
+    for (field = 0; field < 4; field = field + 1) begin
+      if (sum_valid && (sum_slot == field[1:0])) begin
+        out_row[32*field +: 32] <= merged;
+      end
     end
   end
 

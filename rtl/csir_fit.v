@@ -125,6 +125,7 @@ module csir_fit #(
   integer l;
   integer m;
   integer n;
+  integer field;
 
   // unused shared outputs
   assign lane_pshift = {(2*LANES){1'b0}};
@@ -1117,8 +1118,10 @@ module csir_fit #(
   // lane results into the antenna state
   always @(posedge clk) begin
     for (m = 0; m < LANES; m = m + 1) begin
-      if (capture_state) begin
-        state[m][32*d3_col +: 32] <= result[m];
+      for (field = 0; field < 8; field = field + 1) begin
+        if (capture_state && (d3_col == field[2:0])) begin
+          state[m][32*field +: 32] <= result[m];
+        end
       end
     end
   end
@@ -1388,7 +1391,11 @@ module csir_fit #(
           sample[n] <= sample[n + 1];
         end
       end else if (op1_valid && (op1_kind == K_RHO)) begin
-        sample[n][24*op1_index +: 24] <= {round12(coefficient[n][31:16]), round12(coefficient[n][15:0])};
+        for (field = 0; field < 8; field = field + 1) begin
+          if (op1_index == field[2:0]) begin
+            sample[n][24*field +: 24] <= {round12(coefficient[n][31:16]), round12(coefficient[n][15:0])};
+          end
+        end
       end
     end
   end

@@ -100,6 +100,7 @@ module csir_ref_update #(
   genvar lane;
   integer index;
   integer m_address;
+  integer field;
 
   // The rounding half is in the sum already, so the low 15 bits drop.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -375,8 +376,10 @@ module csir_ref_update #(
 
   // reference words of the next pair, and of the pair being computed
   always @(posedge clk) begin
-    if (read_tag[MEM_LATENCY]) begin
-      pair_next[128*read_part[MEM_LATENCY] +: 128] <= cov_rdata;
+    for (field = 0; field < 3; field = field + 1) begin
+      if (read_tag[MEM_LATENCY] && (read_part[MEM_LATENCY] == field[1:0])) begin
+        pair_next[128*field +: 128] <= cov_rdata;
+      end
     end
     if (period_end) begin
       pair_now <= pair_next;
@@ -440,8 +443,10 @@ module csir_ref_update #(
     end
     if (ttag_valid[LANE_LATENCY] && ttag_last[LANE_LATENCY]) begin
       for (index = 0; index < LANES; index = index + 1) begin
-        if (output_chunk * LANES + index < 8) begin
-          pair_result[24*(8*ttag_antenna[LANE_LATENCY] + output_chunk * LANES + index) +: 24] <= {sat12(lane_acc_q[40*index +: 40]), sat12(lane_acc_i[40*index +: 40])};
+        for (field = 0; field < 16; field = field + 1) begin
+          if ((output_chunk * LANES + index < 8) && (8*ttag_antenna[LANE_LATENCY] + output_chunk * LANES + index == field)) begin
+            pair_result[24*field +: 24] <= {sat12(lane_acc_q[40*index +: 40]), sat12(lane_acc_i[40*index +: 40])};
+          end
         end
       end
     end

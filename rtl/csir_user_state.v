@@ -18,6 +18,8 @@ module csir_user_state (
   reg [31:0]  exponent;
   reg [127:0] max_diag;
 
+  integer field;
+
   // a hop's final write sets valid, a restart or reset clears it
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -36,9 +38,13 @@ module csir_user_state (
     if (!rst_n) begin
       exponent <= 32'd0;
       max_diag <= 128'd0;
-    end else if (wr_en) begin
-      exponent[4*wr_user +: 4] <= wr_exp;
-      max_diag[16*wr_user +: 16] <= wr_max_diag;
+    end else begin
+      for (field = 0; field < 8; field = field + 1) begin
+        if (wr_en && (wr_user == field[2:0])) begin
+          exponent[4*field +: 4] <= wr_exp;
+          max_diag[16*field +: 16] <= wr_max_diag;
+        end
+      end
     end
   end
 
