@@ -146,6 +146,7 @@ $(eval $(call synth_rules,csir_top))
 $(eval $(call equiv_rules,csir_slice,slice,clk))
 $(eval $(call equiv_rules,csir_top,top,clk$(comma) clk_reg,two clocks))
 $(eval $(call equiv_unit_rules,csir_slice,slice,clk))
+$(foreach unit,$(EQUIV_RTL_UNITS),$(eval $(call equiv_rtl_rules,$(unit))))
 $(foreach block,csir_slice csir_top,$(foreach stage,floorplan place cts grt route eco,$(eval $(call stage_rules,$(block),$(stage)))))
 
 # Views of the slice for the top: its abstract and one timing model a corner,

@@ -130,3 +130,68 @@ equiv-$(2)-units: $$($(1)_layout_netlist) check-equiv-bounds
 	  --first-wall $(EQUIV_UNIT_FIRST_WALL) --wall $(EQUIV_UNIT_WALL) --bounds $(CURDIR)/$(EQUIV_BOUNDS) \
 	  $(if $(EQUIV_UNITS),--units $(foreach unit,$(EQUIV_UNITS),'$(unit)'))
 endef
+
+# RTL against earlier RTL
+# The candidate of a check must be a netlist, so each changed unit is
+# synthesized on its own from its RTL now, with every register kept by name,
+# and that netlist is proved equal to the unit's RTL at the base and to its
+# RTL now, one group of registers at a time as for the slice; the two answers
+# together make the two RTLs equal. The base is the RTL now with the patch
+# taken back. As for the slice, an x of the reference lets any value pass,
+# and the rows of the bounds table for the unit's instance in the slice hold
+# its cut index registers in range on both sides.
+EQUIV_RTL_UNITS = csir_align csir_fit csir_cov csir_ref_update csir_user_state
+EQUIV_RTL_PATCH = tests/cases/equiv_rtl/since_7acd7fa.patch
+EQUIV_RTL_DIR = build/equiv_rtl
+
+$(EQUIV_RTL_DIR)/base/rtl: $(EQUIV_RTL_PATCH) FORCE
+	@rm -rf $(EQUIV_RTL_DIR)/base
+	@mkdir -p $(EQUIV_RTL_DIR)/base
+	@cp -r rtl $(EQUIV_RTL_DIR)/base/rtl
+	cd $(EQUIV_RTL_DIR)/base && patch -s -R -p1 < $(CURDIR)/$(EQUIV_RTL_PATCH)
+
+# Unit, side (base or rtl), RTL folder
+define equiv_rtl_side
+	@mkdir -p $(EQUIV_RTL_DIR)/$(1)/$(2)
+	@cd $(EQUIV_RTL_DIR)/$(1)/$(2) && cd "$$$$(pwd -P)" && \
+	$(SYNTH) ref --top $(1) -o ref.v $(3)/$(1).v > ref.log 2>&1 && \
+	cp ../synth/net.v net.v && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  printf "liberty_files: ["; printf "'%s', " $$(LIBS_SS) | sed 's/, $$$$//'; echo "]"; \
+	  echo "mode: replace"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "threads: $(EQUIV_UNIT_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_UNIT_WALL)"; \
+	  echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > job.yaml && \
+	awk '!/^#/ && $$$$3 ~ /^u_$(1:csir_%=%)\./ {sub(/^u_$(1:csir_%=%)\./, "", $$$$3); print $$$$1, $$$$2, $$$$3}' \
+	  $(CURDIR)/$(EQUIV_BOUNDS) > bounds.tsv && \
+	for module in $$$$(awk '{print $$$$1}' bounds.tsv | sort -u); do cp $(CURDIR)/formal/$$$$module.v .; done && \
+	python3 $(CURDIR)/tools/equiv_units.py --work . --parallel $(EQUIV_UNIT_PARALLEL) \
+	  --first-wall $(EQUIV_UNIT_FIRST_WALL) --wall $(EQUIV_UNIT_WALL) $$$$(test -s bounds.tsv && echo --bounds bounds.tsv) \
+	  > units.txt 2>&1; status=$$$$?; \
+	tail -n 1 units.txt | sed 's/^/$(1) netlist against the $(2) RTL: /'; exit $$$$status
+endef
+
+define equiv_rtl_rules
+equiv-rtl-$(1): $(EQUIV_RTL_DIR)/base/rtl
+	@rm -rf $(EQUIV_RTL_DIR)/$(1)
+	@mkdir -p $(EQUIV_RTL_DIR)/$(1)/synth
+	@cd $(EQUIV_RTL_DIR)/$(1)/synth && \
+	SYNTH_TOP=$(1) SYNTH_OUT=. SYNTH_THREADS=$(THREADS) LIBS_SS="$$(LIBS_SS)" SYNTH_SOURCES=$(CURDIR)/rtl/$(1).v \
+	  $(SYNTH) $(CURDIR)/tools/synth_unit.tcl > synth.log 2>&1
+	$(call equiv_rtl_side,$(1),base,$(CURDIR)/$(EQUIV_RTL_DIR)/base/rtl)
+	$(call equiv_rtl_side,$(1),rtl,$(CURDIR)/rtl)
+endef
+
+.PHONY: equiv-rtl $(foreach unit,$(EQUIV_RTL_UNITS),equiv-rtl-$(unit))
+equiv-rtl: $(foreach unit,$(EQUIV_RTL_UNITS),equiv-rtl-$(unit))
