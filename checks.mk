@@ -13,7 +13,7 @@ CHECK_DIR = build/checks
 # seconds for one session of the router before it counts as failed
 CHECK_TIMEOUT ?= 3600
 
-CHECKS = check-scan-slice check-scan-top check-reset-x check-negative-select check-figures \
+CHECKS = check-scan-slice check-scan-top check-reset-x check-negative-select check-selects check-figures \
   check-flat-timing check-equiv-bounds
 
 .PHONY: checks $(CHECKS) spef-slice spef-top
@@ -50,6 +50,13 @@ check-reset-x:
 check-negative-select:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_report,scripts/negative_select.sh --build $(CHECK_DIR)/negative_select,$(CHECK_DIR)/negative_select.txt)
+
+# coding rule on part-selects: none at a variable index on the left-hand
+# side in rtl/, and none at a negative offset in the mutant flow's Verilog of
+# either level
+check-selects:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_report,python3 scripts/check_selects.py --build $(CHECK_DIR)/selects,$(CHECK_DIR)/selects.txt)
 
 # bounds on the cut registers of the unit-by-unit equivalence, proved on the
 # RTL; every proof runs, and the target fails if any failed

@@ -767,3 +767,29 @@ check-flat-timing``, in the run record of the top on the built slice). Every
 group keeps a margin across the slice edge at every corner and in both
 modes, so no budget had to move, and they are now frozen as they stand. The slack figures are the worst over
 the four slices, setup at SS and hold at FF, in functional mode.
+
+Coding rules
+------------
+
+A field of a register is never written at a variable index. Write it in a
+loop over the field number with a compare on the index, or in a case, so
+that every write has a constant range:
+
+.. code-block:: verilog
+
+   for (field = 0; field < 8; field = field + 1) begin
+     if (wr_en && (wr_user == field[2:0])) begin
+       exponent[4*field +: 4] <= wr_exp;
+     end
+   end
+
+A part-select at a variable index stays allowed on the right-hand side,
+where it is a plain multiplexer. The reason is the mutant flow of sign-off,
+which writes the RTL out through Yosys before Verilator runs it. Yosys turns
+a variable-index write into a part-select at a negative offset, and
+Verilator 5.046 reads such an offset as unsigned, so the written design
+loads junk and fails every bench run with no mutant on. The same rule
+therefore bars any read that the written Verilog turns into a negative
+offset. ``make check-selects`` enforces both halves on ``rtl/`` and on the
+written Verilog of each level, and ``make check-negative-select`` keeps
+showing the misread on a ten-line module.
