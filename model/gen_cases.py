@@ -386,8 +386,8 @@ def write_readme(summaries):
         "reference model ``model/csir_model.py``, together with this file, and must not be edited by",
         "hand. Run ``python3 model/gen_cases.py`` to write them again. The generator uses fixed seeds,",
         "so a second run gives identical files. The folders named ``slice_*`` hold the slice bench's",
-        "own cases, written by ``tests/unit/gen_slice_cases.py``, and ``negative_select`` is described",
-        "at the end.",
+        "own cases, written by ``tests/unit/gen_slice_cases.py``, and ``negative_select``, ``selects``",
+        "and ``equiv_rtl`` are described at the end.",
         "",
         "Each case starts from one joint reset. The testbench writes the twelve configuration words,",
         "sets CTRL.ENABLE, sends the stimulus and checks the records of each user in order. Records of",
@@ -453,6 +453,15 @@ def write_readme(summaries):
         "the module out through Yosys as the mutant flow of sign-off does and runs the bench three",
         "times. ``half_load_constant.v`` loads the halves by constant ranges, so Yosys writes no",
         "negative offset, and the script fails on it.",
+        "",
+        "``selects`` holds ``field_write.v``, which writes one byte of a word at a variable index.",
+        "``scripts/check_selects.py --rtl tests/cases/selects --design",
+        "field_write=tests/cases/selects/field_write.v`` fails on it twice, once for the source line and",
+        "once for the negative offset in its written Verilog.",
+        "",
+        "``equiv_rtl/since_7acd7fa.patch`` is the change of the five units' field writes to constant",
+        "ranges, written by ``git diff 7acd7fa -- rtl``. ``make equiv-rtl`` takes it back from a copy",
+        "of ``rtl/`` to rebuild the RTL of commit 7acd7fa, and proves each changed unit equal to it.",
     ]
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
