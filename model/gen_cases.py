@@ -213,6 +213,21 @@ PHASE_STEPS = [0.9, -1.3, 2.0, 3.0]
 TRACKING_USERS = [16, 21, 26, 31]
 
 
+# A slice 0 user whose rho reaches 2^30, the top of the align engine's shift range. Each pattern
+# gives the signs of one hop's samples, bit 2n for the I of bin n and bit 2n + 1 for its Q, 1 for
+# 2047 and 0 for -2048, the same at every antenna. They were found by a hill climb on the model
+# from the signs of the start basis's singular vector for bins 0 to 7 whose squared singular
+# value lies nearest EPS_0, where the fit's gain peaks.
+WIDE_RHO_USER = 20
+WIDE_RHO_PATTERNS = [0xDF54, 0x8E18, 0x8F5E]
+
+
+def sign_pattern(bits):
+    row = [(2047 if bits >> (2 * n) & 1 else -2048, 2047 if bits >> (2 * n + 1) & 1 else -2048)
+           for n in range(model.HOP_BINS)]
+    return [list(row) for _ in range(model.ANTENNAS)]
+
+
 def case_tracking():
     # One user a slice: channels outside the start span (the first two) and of rank one (the last
     # two, so Gram-Schmidt replaces columns), each turned at its second hop.
@@ -225,6 +240,10 @@ def case_tracking():
             noise = 3 if slot < 2 else 0
             samples = hop_samples(channels[slot], hop_index, rng, phase=PHASE_STEPS[slot] * hop_index, noise=noise)
             stimulus.send(stimulus.hop(user, hop_index, samples))
+
+    # hop index 0 three times
+    for bits in WIDE_RHO_PATTERNS:
+        stimulus.send(stimulus.hop(WIDE_RHO_USER, 0, sign_pattern(bits)))
     # The rank-one users need a small delta, or W keeps full rank.
     words = config_words({(0, "lambda"): 0x6AAA, (0, "eps"): 0x0100, (0, "delta"): 0x2AAA,
                           (1, "lambda"): 0x7FFF, (1, "eps"): 0x7BFF, (1, "delta"): 0x0008,
@@ -232,7 +251,8 @@ def case_tracking():
                           (3, "lambda"): 0x6EEE, (3, "eps"): 0x0100, (3, "delta"): 0x0000})
     return stimulus, words, ("users 16, 21, 26 and 31 with hop indices 0 and 1, channels outside the start span "
                              "(users 16 and 21) and of rank one (users 26 and 31), turned by 0.9, -1.3, 2.0 and 3.0 "
-                             "rad at the second hop, delta written 0")
+                             "rad at the second hop, delta written 0, user 20 with three full-scale hops at index 0 "
+                             "whose rho reaches 2^30 at the second and third")
 
 
 # local users 2 to 5 of slices 0 to 3, each with four hops and no restart
@@ -306,7 +326,11 @@ def check_case(name, top):
         assert [result["restart"] for result in results[5]] == [0, 0, 1, 0]
         assert results[5][2]["before"]["valid"] == 0 and results[2][1]["before"]["valid"] == 0
     elif name == "tracking":
-        assert counts == {user: 2 for user in TRACKING_USERS}
+        assert counts == {**{user: 2 for user in TRACKING_USERS}, WIDE_RHO_USER: 3}
+        # The slice level's mutants are planted in slice 0 alone.
+        assert WIDE_RHO_USER % model.SLICES == 0
+        tops = [model.msb(max(abs(part) for part in result["align"]["rho"])) for result in results[WIDE_RHO_USER]]
+        assert tops[0] == -1 and min(tops[1:]) >= 30, tops
         assert all(results[user][1]["align"]["rho"] != (0, 0) for user in TRACKING_USERS)
         replacements = [info["level"] for user in TRACKING_USERS for result in results[user]
                         for info in result["gs"]["replacement"].values()]
