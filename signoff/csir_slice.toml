@@ -66,6 +66,11 @@ patch = "tests/faults/align_hop_bin_index.patch"
 fails = "bench"
 
 [[fault]]
+name = "align_shift_top_bit"
+patch = "tests/faults/align_shift_top_bit.patch"
+fails = "bench"
+
+[[fault]]
 name = "fit_round_bit"
 patch = "tests/faults/fit_round_bit.patch"
 fails = "bench"
