@@ -214,3 +214,68 @@ The Verilog that the flow wrote (``mutants/mutated.v``) holds 309 ``$signed``
 offsets. Among them are the field loads of the hop buffer, such as
 ``_25078_[$signed(_02864_) +: 192]``. The keep entries and the row in
 ``signoff/pending`` therefore stand as before.
+
+Survivor 26, the top bit of the rho shift
+-----------------------------------------
+
+Survivor 26 holds bit 4 of ``top_index`` at 0 in the align engine
+(``csir_align.v:214``, the value after ``top_index = l - 14``). The shift
+*s_r* is the msb of max(\|rho.I\|, \|rho.Q\|) less 14, so bit 4 is set only
+when that msb is 30 or more. The mutant then shifts rho 16 places too few,
+and rho16, *p* and every aligned coefficient of the record come out wrong.
+The model gave msb 24 at most over all cases (user 13 of the continuation
+case), and 22 in slice 0, where the slice level plants its mutants. No run
+came near, so the survivor stood.
+
+We bound rho first. *cref* is held at 12 bits (2,047 at most per part) and
+*c* at 16 bits (32,767), so a term's real part is at most 2 x 2,047 x 32,767
+and the 512 terms (64 antennas, 8 columns) stay below 2\ :sup:`36`. The
+msb is 35 at most, so ``top_index`` fits its 5 bits and the 40-bit sum
+never overflows. The fit bounds rho more tightly. With the basis columns
+at unit norm, the fit's gain along a singular value sigma of the hop's
+eight basis rows is sigma / (sigma\ :sup:`2` + eps), which is at most 1 /
+(2 sqrt(eps)). At the ``EPS`` floor (0x0100, eps = 1/64) that is 4, and a
+hop row has a norm of at most 2,048 x sqrt(16) = 8,192, so the norm of
+*c* at one antenna is at most 32,768. *cref* is the last hop's *c* over 16,
+turned by *p* and carried to the new basis, which adds no gain, so its norm
+is at most 2,048. By Cauchy-Schwarz \|rho\| is at most 64 x 2,048 x
+32,768 = 2\ :sup:`32`, and msb 31 is the most that legal inputs can reach,
+up to rounding. msb 30 needs a quarter of that bound, and only a hop whose
+samples lie along the weak directions of the fit gets there. At the reset
+``EPS`` (0x0400) the gain is 2 and the bound 2\ :sup:`31`.
+
+The tracking case now carries such a hop. Its slice 0 holds ``EPS`` at the
+floor, and user 20 (local user 5 of slice 0) sends three full-scale hops at
+hop index 0, the same at every antenna, whose signs were found by a hill
+climb on the model. The climb starts from the signs of the start basis's
+singular vector for bins 0 to 7 whose squared singular value (0.0185) lies
+nearest eps. The first hop sets the reference, and the second and third
+reach 2\ :sup:`30.29` and 2\ :sup:`30.28` (msb 30, *s_r* 16). The
+generator asserts msb 30 or more at both, and that the user lies in slice
+0. No sign pattern that the climb tried went past 2\ :sup:`30.94`, and that
+only with ``DELTA`` at its maximum, so msb 31 is not in the case. The other
+users' records are unchanged.
+
+With the change of survivor 26 made by hand
+(``tests/faults/align_shift_top_bit.patch``, now a planted fault), a
+patched copy fails the tracking run at user 20's second and third records
+and passes the other ten runs. The same copy with the old tracking case
+passes all eleven::
+
+    tracking: BENCH FAIL: 2 errors
+    [67095000] ERROR: user 20 record 1 (case record 3) beat 0 differs
+    [87094000] ERROR: user 20 record 2 (case record 4) beat 0 differs
+
+The RTL passes all eleven runs in Verilator and in the simulator
+(``scripts/run_bench.sh``), the tracking run with 11 records checked.
+
+================================== ======================== ========================
+Figure                             before (commit b8d6395)  after
+================================== ======================== ========================
+largest msb of rho, all cases      24                       30
+largest msb of rho, slice 0        22                       30
+tracking run, records              8                        11
+tracking run, Verilator            1.4 s                    3.9 s
+eleven runs, Verilator             19.7 s                   20.8 s
+survivor 26 with the old case      passes the bench         fails the tracking run
+================================== ======================== ========================
