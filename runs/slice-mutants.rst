@@ -278,4 +278,17 @@ tracking run, records              8                        11
 tracking run, Verilator            1.4 s                    3.9 s
 eleven runs, Verilator             19.7 s                   20.8 s
 survivor 26 with the old case      passes the bench         fails the tracking run
+mutants caught (all)               27 of 30                 28 of 30
+mutants caught (control)           20 of 20                 20 of 20
 ================================== ======================== ========================
+
+The sign-off's mutant check on these changes, with the slice's synthesized
+netlist in ``build/csir_slice``, catches survivor 26 in the tracking run and
+leaves survivors 17 and 23::
+
+   signoff run signoff/csir_slice.toml --only mutants -j 4 --out build/mut/out   # 502 s
+   PASS  mutants      2 of 2 items passed, 502 s
+   26,all,caught,test=tracking,"rtl/csir_align.v:214: bit 4 of the value after ..."
+
+The ``faults`` check, now with 16 planted faults, and gate-level simulation
+were not run on the longer tracking run.
