@@ -35,3 +35,23 @@ read_constraints shift
 delay_hold_misses ss
 delay_hold_misses ff
 read_constraints func
+
+# port buffers
+# Timing repair can take out a buffer that timing-driven placement put on a
+# port net ahead of buffer_ports, as one of its own: s_axil_araddr[5] met its
+# loads with no buffer in the placement stage once the slice views changed.
+# Every input port that meets more than one pin, or one that is no buffer,
+# gets a buffer of its own here, and the net between them is kept. In the
+# layout of the changed RTL that took s_axil_araddr[5] and the two test
+# ports, whose nets met several buffers of their trees.
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -of_objects $port]
+  if {$net eq "" || [get_name $port] in {clk clk_reg}} continue
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} continue
+  unset_dont_touch $net
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_SL -load_pins $loads -buffer_name port_eco -net_name port_eco
+  set_dont_touch $net
+  puts "eco: [get_full_name $port] gets a buffer before its [llength $loads] loads"
+}
