@@ -214,3 +214,80 @@ The Verilog that the flow wrote (``mutants/mutated.v``) holds 309 ``$signed``
 offsets. Among them are the field loads of the hop buffer, such as
 ``_25078_[$signed(_02864_) +: 192]``. The keep entries and the row in
 ``signoff/pending`` therefore stand as before.
+
+Field writes at constant ranges
+-------------------------------
+
+The misread needs a negative offset in the written Verilog, and Yosys writes
+one only for a write into a register field at a variable index. So the five
+units now write each such field in a loop over the field number with a
+compare on the index, with the same enables and register stage (commit
+4b572ce). Nothing else in the RTL changed. Negative-offset part-selects in
+each unit's written Verilog, with the unit read alone through the mutant
+flow's passes (``read_slang``, ``proc``, ``flatten``, ``wreduce``, then
+``write_verilog``), and in the slice's:
+
+=========================== ====== =====
+Unit                        Before After
+=========================== ====== =====
+align engine                9      0
+fit                         8      0
+covariance engine           1      0
+reference update            5      0
+per-user state              2      0
+slice (``make check-selects``) 25  0
+=========================== ====== =====
+
+Reads at a variable index stay. Yosys writes them at offsets such as
+``$signed({1'h0, rd_user, 2'h0})``, which are never negative, and 67 of them
+remain in the slice's written Verilog.
+
+``make equiv-rtl`` proves each of the five units equal to its RTL at commit
+7acd7fa. Every unit is synthesized alone with its registers kept by name,
+and that netlist is proved against a reference of each RTL, cut by
+registers with the fit's nine bounds as for the slice. All ten jobs end in
+exit 0 (about 4 minutes on 4 jobs at a time). The fit needed 123 register
+groups (about 120 s), and the other four units passed whole in 1 to 3 s.
+
+``make check-selects`` fails on the old RTL and on its own case:
+
+.. code-block:: text
+
+   $ python3 scripts/check_selects.py --rtl tests/cases/selects \
+       --design field_write=tests/cases/selects/field_write.v
+   field_write: written Verilog holds 1 signed part-selects, 1 at a negative offset
+   tests/cases/selects/field_write.v:12: part-select at a variable index (index) on the left-hand side: word[8*index +: 8] <= data;
+   field_write: written Verilog holds a part-select at a negative offset (_02_)
+   FAIL selects: 2 found
+
+On a copy of ``rtl/`` at commit 7acd7fa it lists the ten source lines and 25
+negative offsets of 92 signed part-selects in the slice's written Verilog.
+
+The mutants on the new RTL
+--------------------------
+
+With the five ``[[mutants.keep]]`` entries gone, every bench run passes with
+no mutant on, and the five units draw mutants like the rest (run 59,
+``signoff run signoff/csir_slice.toml --only mutants -j 4``, 598 s):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 598 s
+   all: 90 % (at least 85), 27 of 30 caught (6 others proved equivalent, 1 set aside)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+The ``tool:`` row left ``signoff/pending``, and the planted faults stay as a
+second measure of the bench on these units. ``make check-negative-select``
+still shows the misread on its ten-line module, which is the reason for the
+coding rule in the plan's section "Coding rules". Three mutants survive:
+
+=== ======================================================= =========================
+No. Change                                                  Answer
+=== ======================================================= =========================
+17  bit 1 of ``pending_sum - 2'd1`` stuck at 0 in the hop   see below
+    writer
+23  bit 14 set at input A of the Gram-Schmidt update's      see below
+    compare with 32,767
+26  bit 4 of ``top_index`` stuck at 0 in the align engine's see below
+    shift of rho
+=== ======================================================= =========================
