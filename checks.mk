@@ -14,7 +14,7 @@ CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 3600
 
 CHECKS = check-scan-slice check-scan-top check-reset-x check-negative-select check-selects check-figures \
-  check-flat-timing check-equiv-bounds
+  check-flat-timing check-equiv-bounds check-survivor-proofs
 
 .PHONY: checks $(CHECKS) spef-slice spef-top
 
@@ -68,6 +68,19 @@ check-equiv-bounds:
 	  sby -f -d $(CHECK_DIR)/bounds/$$proof formal/$$proof.sby > $(CHECK_DIR)/bounds/$$proof.log 2>&1 || failed=1; \
 	  tail -n 1 $(CHECK_DIR)/bounds/$$proof.log | sed "s|^|$$proof: |"; \
 	done; exit $$failed
+
+# Proofs behind the written reasons of mutant survivors, with the cases in
+# tests/cases/ that must make each proof fail
+SURVIVOR_PROOFS = csir_gram_schmidt_compare csir_hop_writer_pending csir_align_release
+SURVIVOR_CASES = survivor_compare_constant:csir_gram_schmidt_compare \
+  survivor_pending_end_twice:csir_hop_writer_pending \
+  survivor_pending_release_twice:csir_hop_writer_pending \
+  survivor_release_no_reset:csir_align_release
+
+check-survivor-proofs:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_report,scripts/survivor_proofs.sh --build $(CHECK_DIR)/survivors $(SURVIVOR_PROOFS) \
+	  --cases $(SURVIVOR_CASES),$(CHECK_DIR)/survivor_proofs.txt)
 
 # Utilization and SLVT share per level and flat, then clock-tree slew at
 # each corner and mode, one session each; every session runs, and the target
