@@ -75,6 +75,7 @@ SURVIVOR_PROOFS = csir_gram_schmidt_compare csir_hop_writer_pending csir_align_r
 SURVIVOR_CASES = survivor_compare_constant:csir_gram_schmidt_compare \
   survivor_pending_end_twice:csir_hop_writer_pending \
   survivor_pending_release_twice:csir_hop_writer_pending \
+  survivor_pending_no_reset:csir_hop_writer_pending \
   survivor_release_no_reset:csir_align_release
 
 check-survivor-proofs:

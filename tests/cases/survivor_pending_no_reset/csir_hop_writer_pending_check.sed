@@ -1,0 +1,2 @@
+# no reset at power-up, so pending starts at any value
+/first_reset: assume/d
