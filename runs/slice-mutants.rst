@@ -214,3 +214,111 @@ The Verilog that the flow wrote (``mutants/mutated.v``) holds 309 ``$signed``
 offsets. Among them are the field loads of the hop buffer, such as
 ``_25078_[$signed(_02864_) +: 192]``. The keep entries and the row in
 ``signoff/pending`` therefore stand as before.
+
+Proofs for survivors 17 and 23
+------------------------------
+
+Since the five datapath units draw mutants again, the slice catches 27 of
+30 and two of the three survivors can neither be reached nor change an
+output. A written reason stands for them only with a proof, and ``make
+check-survivor-proofs`` now runs both. It also runs five cases from
+``tests/cases/`` that each make a proof fail, and the target fails unless
+every proof passes and every case ends in FAIL. The whole target takes 17 s.
+
+Survivor 23, the upper saturation compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ties bit 14 of the 25-bit operand of ``$signed(value) >
+25'sd32767`` (``csir_gram_schmidt.v:117``, inside ``sat16``) to 1 where
+``g_update[2].rounded_i`` rounds lane 2's I sum. Since 32,767 has bits 0 to
+14 set, the compare holds exactly when the operand is non-negative and one of
+bits 15 to 23 is set, so bit 14 cannot change it.
+
+``formal/csir_gram_schmidt_compare.sby`` proves this on the unit's own RTL
+rather than on a copy of the expression. Yosys reads ``csir_gram_schmidt``,
+finds the compare as the one ``$gt`` in the input cone of
+``g_update[2].rounded_i`` with a 25-bit operand, and exposes its result. Every
+register is then cut into an input and an output, so the proof covers every
+state. ``mutate`` plants the survivor in one copy under a shared control
+input, as the mutant flow plants it, and a miter asserts that the compare's
+result, every output and every register's next value agree. PDR proves the
+miter in 6 s:
+
+.. code-block:: text
+
+   summary: engine_0 (abc pdr) returned PASS
+   DONE (PASS, rc=0)
+
+The case ``survivor_compare_constant`` moves the constant to 32,766. The
+miter then fails with the mutant on and the operand at 0x3fff, where the
+compare's result goes from 0 to 1 and lane 2's next ``update_value`` from
+0x3fff to 0x7fff. A compare of another width fails before the proof, since
+the script requires exactly one such ``$gt`` of 25 bits. That case ends in
+ERROR rather than FAIL and is not among the cases.
+
+Survivor 17, the hop writer's pending releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ties bit 1 of ``pending_sum - 2'd1`` to 0 in ``pending <=
+pending_sum - 2'd1;`` (``csir_hop_writer.v:161``). It can only lose a release
+when ``pending_sum`` is 3, or when the two-bit sum wraps from 4 to 0. We claim
+that after reset the true sum of ``pending``, ``discard`` and ``release_en``
+is at most 2, so ``pending`` stays at most 1.
+
+``formal/csir_hop_writer_pending.sby`` binds a check to the unchanged
+``csir_hop_writer`` and asserts both forms of the claim in every cycle out
+of reset: the three-bit sum is at most 2, and bit 1 of ``pending_sum - 1``
+is clear wherever the assignment takes effect. The rest of the inputs, and
+any later reset, are free. It needs three assumptions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Assumption
+     - Source
+     - Without it
+   * - the first cycle is in reset
+     - both resets are asserted together at power-up (interface, "Clocks and
+       resets")
+     - ``survivor_pending_no_reset`` fails at step 1
+   * - ``hop_end`` is never high in two cycles in a row
+     - ``hop_end`` strobes after the last beat of a hop and never with
+       ``hop_valid`` (interface, "Slice ports"), and the next hop starts
+       with a beat; the slice's edge registers only delay or clear it
+     - ``survivor_pending_end_twice`` fails at step 3
+   * - ``release_en`` is never high in two cycles in a row
+     - the sequencer passes the align engine's ``samples_done`` through,
+       proved below
+     - ``survivor_pending_release_twice`` fails at step 3
+
+Without the ``hop_end`` assumption PDR finds the expected sequence: a discard
+and a release in one cycle leave ``pending`` at 1, a second discard keeps it
+there, and a discard with a release in the third cycle gives a sum of 3.
+
+``formal/csir_align_release.sby`` proves the third assumption on
+``csir_align``, with all inputs free and only the power-up reset assumed.
+Each ``samples_done`` pulse comes four cycles after a cycle in which
+``samples_busy`` and ``samples_count`` are both set, and the engine either
+clears ``samples_busy`` or restarts with ``samples_count`` clear in the next
+cycle. Without the reset (``survivor_release_no_reset``) the delay line
+starts with any contents and the proof fails at step 1. Both proofs pass in
+under a second:
+
+.. code-block:: text
+
+   csir_hop_writer_pending: DONE (PASS, rc=0)
+   csir_align_release: DONE (PASS, rc=0)
+   survivor_pending_end_twice: csir_hop_writer.\u_pending_check.next_below_two ... step 3
+   survivor_pending_release_twice: csir_hop_writer.\u_pending_check.next_below_two ... step 3
+   survivor_pending_no_reset: csir_hop_writer.\u_pending_check.next_below_two ... step 1
+   survivor_release_no_reset: csir_align.\u_release_check.done_apart ... step 1
+
+Not proved
+~~~~~~~~~~
+
+The ``hop_end`` assumption rests on the interface rule and on the slice's
+edge registers, read from the RTL, and is not proved on the slice or the
+spine. The slice as a whole is too large for these engines. The compare is
+proved on the unit, not on the slice netlist that the mutant flow mutated,
+and the mutant was not run again after the proofs.
