@@ -5,7 +5,8 @@ The sign-off command judges each level on its own. It does not trace scan
 chains, it times the top against the slice's timing model rather than its
 netlist, and it measures neither the SLVT share nor the clock-tree slew
 against a clock-path limit of our own constraints. Four scripts of our own cover that ground. A fifth
-watches a fault in the tools of the command's mutant flow, and ``checks.mk`` runs
+watches a fault in the tools of the command's mutant flow, a sixth holds the RTL to the coding rule
+that keeps clear of it, and proofs stand behind the written reasons of two mutant survivors. ``checks.mk`` runs
 them (``make checks``, or one target at a time). Each writes its report under
 ``build/checks/`` and exits non-zero when a check fails. A check that cannot
 run (a missing file or section, an unread line, a crash or a time-out) counts
@@ -39,6 +40,17 @@ every target first copies what it reads into ``build/checks/inputs/``.
      - Verilator still misreads a negative indexed part-select in the
        Verilog that the mutant flow writes
      - Verilator reads it right, or the bench fails on the RTL
+   * - ``check-selects``
+     - ``scripts/check_selects.py``
+     - no part-select at a variable index on the left-hand side in ``rtl/``,
+       and none at a negative offset in the Verilog that the mutant flow
+       writes of each level
+     - either is found, or Yosys stops
+   * - ``check-survivor-proofs``
+     - ``scripts/survivor_proofs.sh`` with ``formal/``
+     - the proofs behind survivors 17 and 23 of the slice's mutant check
+       pass, and five cases in ``tests/cases/survivor_*`` make them fail
+     - a proof does not end in PASS, or a case does not end in FAIL
    * - ``check-figures``
      - ``scripts/layout_figures.tcl``
      - utilization, SLVT share per level and flat, clock-tree slew
@@ -185,13 +197,15 @@ Verilator in that form and simulates correctly there.
 Yosys passes and runs one bench on the RTL in Verilator, on the written
 Verilog in Icarus and on the written Verilog in Verilator. It passes while
 the first two pass and the third fails. A Verilator that reads the offset
-right makes it fail, and the five units can then leave
-``[[mutants.keep]]``.
+right makes it fail.
 
-Until then the five units are simulated as written and draw no mutant. In
-their place the slice's configuration plants 15 deliberate test bugs from
-``tests/faults/``, three in each unit, and the ``faults`` check requires
-each to make the bench fail. The runs that fail with each bug, from the
+The five units now write each such field in a loop over the field number
+with a compare on the index, so Yosys writes no negative offset, and they
+draw mutants like the rest of the slice. The plan's section "Coding rules"
+keeps it that way, and ``check-selects`` enforces the rule. The slice's
+configuration still plants 15 deliberate test bugs from ``tests/faults/``,
+three in each of the five units, and the ``faults`` check requires each to
+make the bench fail. The runs that fail with each bug, from the
 Verilator bench on a patched copy, before the bench's eleventh run
 (``merge_order``) was added, which this table does not cover:
 
@@ -630,6 +644,31 @@ checks passed, except the clock slew, which our constraints do not limit.
        ``csir_gram_schmidt_bound.sby``
      - PDR answers FAIL within 1 s (``tag_slot[7]`` is not yet loaded), and
        SymbiYosys ends in ERROR (exit 16) when it converts the trace
+
+The two checks added with the coding rule were run the same way on 26
+December:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Input
+     - How it was run
+     - Result
+   * - ``selects/field_write.v``: one byte of a word written at a variable
+       index
+     - ``check_selects.py --rtl tests/cases/selects --design
+       field_write=tests/cases/selects/field_write.v``
+     - the source line and one negative offset found, the check fails
+   * - ``rtl/`` of commit 7acd7fa, rebuilt by ``make equiv-rtl``
+     - ``check_selects.py --rtl`` set to that copy and the slice's files in
+       it
+     - ten source lines and 25 of 92 signed part-selects at a negative
+       offset, the check fails
+   * - ``survivor_*``: five sed cases on copies of ``formal/`` and ``rtl/``
+     - run by ``check-survivor-proofs`` itself
+     - each proof ends in FAIL as it should (the record "Slice mutants and
+       the planted faults")
 
 A missing database, netlist, SPEF or RTL folder was also tried, and each
 ends in a failure that says the check could not run.
