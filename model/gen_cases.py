@@ -486,6 +486,19 @@ def write_readme(summaries):
         "``equiv_rtl/since_7acd7fa.patch`` is the change of the five units' field writes to constant",
         "ranges, written by ``git diff 7acd7fa -- rtl``. ``make equiv-rtl`` takes it back from a copy",
         "of ``rtl/`` to rebuild the RTL of commit 7acd7fa, and proves each changed unit equal to it.",
+        "",
+        "Survivor proofs",
+        "---------------",
+        "",
+        "``survivor_compare_constant``, ``survivor_pending_end_twice``,",
+        "``survivor_pending_release_twice``, ``survivor_pending_no_reset`` and",
+        "``survivor_release_no_reset`` each hold",
+        "one sed script named after the file in ``rtl/`` or ``formal/`` that it",
+        "changes. ``scripts/survivor_proofs.sh`` applies it to a copy and runs the",
+        "proof named in ``checks.mk``, which must end in FAIL. The first sets the",
+        "Gram-Schmidt upper saturation at 32,766, the next three each drop one assumption",
+        "of the hop writer's proof, and the last drops the power-up reset of the align",
+        "engine's proof.",
     ]
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
