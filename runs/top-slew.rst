@@ -97,3 +97,40 @@ hold +19.9 ps at SS and +5.5 ps at FF in functional mode, shift hold
 run here: the rest of the whole sign-off, flat timing and the slice, whose
 views and GDS are those of commit ca4b69c. The change to the global route
 stage also reaches the slice's flow, which was not rebuilt with it.
+
+The port buffer after the field-write change
+--------------------------------------------
+
+The RTL change of the field writes (commit 4b572ce) changed the slice, and
+with it the slice's views, so the top was built again from its floorplan on.
+Its quick sign-off (``--only slack,electrical,clocks``) failed on the same
+port as before::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axil_araddr[5]
+
+This time the buffer was lost in the placement stage itself: the port met six
+loads in ``place.def`` already, because the repair that follows
+``buffer_ports`` in ``flow/lib/place.tcl`` took it out before the setup
+script could keep it. Keeping the port nets right after ``buffer_ports``
+mended the port but moved the placement enough that the router took the line
+of run 14 off its slot, to an M7 track 40 um away with M6 jogs at both ends:
+
+=========================================== ============== ================
+Layout of the changed RTL                   port buffers   worst slew, SS
+=========================================== ============== ================
+scripts as they stood                       1 port fails   passes
+port nets kept from ``buffer_ports`` on     pass           0.351 ns, run 14
+buffer added in the ECO stage (kept)        pass           passes
+=========================================== ============== ================
+
+A stronger driver for run 14 (BUFx16f) brought its far end from 0.337 to
+0.280 ns in the router's timer, but the wider cell does not fit the run
+buffers' slots, which stand a buffer's width apart, and the legal placement
+left five overlaps. The fix that was kept leaves placement as it was and
+adds the buffer in the top's ECO stage (``flow/csir_top/eco.tcl``): every
+input port that meets more than one pin, or one that is no buffer, gets an
+HB1xp67 of its own before its loads, and the net between them is kept. In
+this layout that took ``s_axil_araddr[5]`` (eight loads) and the two test
+ports, whose nets met several buffers of their trees. The quick sign-off then
+passed slack, electrical and clocks at the top (setup +58.8 ps, hold +6.6
+ps).
