@@ -312,3 +312,16 @@ the reviews. They are listed because the design does not mend them yet.
        mended: a register far down its leaf gets a buffer of its own in the
        ECO stage, and clocks passes in run 46. Gating per bit slice instead
        of per entry would shorten the nets.
+   * - The sign-off command's mutant flow writes a field write at a variable
+       index (``samples[96*samples_half[3] +: 96] <= hop_rd_data``) as a
+       part-select at a negative offset, which its Verilator reads as
+       unsigned. The five units with such writes drew no mutant, and the
+       slice caught 23 of 30 against 26 (runs 53 and 55).
+     - high
+     - closed. The five units write their fields at constant ranges, proved
+       equal to their RTL before the change (``make equiv-rtl``), and the
+       plan's section "Coding rules" with ``make check-selects`` keeps it
+       so. Every unit draws mutants again: 27 of 30 (run 59), then 28 of 30
+       with the tracking case's wide-rho hops, and the two survivors left
+       carry proofs (``make check-survivor-proofs``). The slice's whole
+       sign-off passes (run 60, ``runs/slice-mutants.rst``).
