@@ -67,6 +67,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 56  csir_top     release 1.0 sign-off (ce4f90b) +65.7    0         +4.7     --        0       --         `release-1.0.rst`_
 57  csir_slice   bench and mutants (20cd733)    --       --        --       --        --      --         `top-survivors.rst`_
 58  csir_top     bench and mutants (20cd733)    --       --        --       --        --      --         `top-survivors.rst`_
+59  csir_slice   mutants, new RTL (b8d6395)     --       --        --       --        --      --         `slice-mutants.rst`_
+60  csir_slice   whole sign-off (b8d6395)       +18.0    0         +2.1     --        0       --         `release-1.1.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -90,3 +92,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _closure.rst: closure.rst
 .. _release-1.0.rst: release-1.0.rst
 .. _top-survivors.rst: top-survivors.rst
+.. _release-1.1.rst: release-1.1.rst
