@@ -69,6 +69,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 58  csir_top     bench and mutants (20cd733)    --       --        --       --        --      --         `top-survivors.rst`_
 59  csir_slice   mutants, new RTL (b8d6395)     --       --        --       --        --      --         `slice-mutants.rst`_
 60  csir_slice   whole sign-off (b8d6395)       +18.0    0         +2.1     --        0       --         `release-1.1.rst`_
+61  csir_top     whole sign-off (6a9082b)       +58.8    0         +6.6     --        0       --         `release-1.1.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
