@@ -37,33 +37,6 @@ name = "test_mode"
 modes = ["func"]
 input_ns = [0.0, 0.0]
 
-# Mutants. The mutant flow writes these units out through Yosys, which turns
-# a write into an upper field of a register (samples[96*half +: 96] <= data)
-# into an indexed part-select at a negative offset (data[$signed(-96*half) +:
-# 192]). Verilator reads that offset as unsigned and cut to the source's index
-# width, so the field lands in the wrong place and every hop run fails with no
-# mutant on. They are simulated as written and draw no mutant; the planted
-# faults of the slice's own configuration stand in for them.
-[[mutants.keep]]
-module = "csir_align"
-reason = "the mutant flow writes its field loads (samples[96*samples_half[3] +: 96] and eight more) as part-selects at negative offsets, which Verilator reads as unsigned offsets (record samples 1 to 7 come out zero); make check-negative-select shows it on a small module"
-
-[[mutants.keep]]
-module = "csir_fit"
-reason = "the mutant flow writes its field writes as part-selects at negative offsets, which Verilator reads as unsigned offsets; make check-negative-select shows it on a small module"
-
-[[mutants.keep]]
-module = "csir_cov"
-reason = "the mutant flow writes its row gather as a part-select at a negative offset, which Verilator reads as an unsigned offset; make check-negative-select shows it on a small module"
-
-[[mutants.keep]]
-module = "csir_ref_update"
-reason = "the mutant flow writes its coefficient and result field writes as part-selects at negative offsets, which Verilator reads as unsigned offsets; make check-negative-select shows it on a small module"
-
-[[mutants.keep]]
-module = "csir_user_state"
-reason = "the mutant flow writes exponent[4*wr_user +: 4] and max_diag[16*wr_user +: 16] as part-selects at negative offsets, which Verilator reads as unsigned offsets; make check-negative-select shows it on a small module"
-
 # The slice, hardened, by its abstract, its layout and one timing model a
 # corner, each written from its ECO stage in a session of its own
 [[macro]]
