@@ -107,3 +107,44 @@ workload run and did not change.
 
 Not run: the whole sign-off of either level on commit 20cd733. The run
 changes the bench alone, which no layout, constraint or netlist reads.
+
+The top's draw after the field-write change
+-------------------------------------------
+
+The top's configuration kept the five slice units out of its draw for the
+same misread as the slice's. With their field writes at constant ranges the
+entries went (commit 2a195fd), and a mutants-only run of the top on the
+changed RTL and the tracking case's wide-rho hops (``signoff run
+signoff/csir_top.toml --only mutants -j 4``, 544 s) passed:
+
+.. code-block:: text
+
+   all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The whole run that wrote the record (run 61) still had the entries and
+caught 28 of 30 there. Three mutants survive the new draw:
+
+=== ============================================= ======================================
+No. Change                                        Answer
+=== ============================================= ======================================
+28  bit 120 of the north link receiver's pieces   written reason, as survivor 23 above:
+    stuck at 0                                    the four pieces of a beat come in
+                                                  consecutive cycles, so a held value is
+                                                  never pushed
+103 one field's compare with ``sum_slot`` stuck   open. By argument no input reaches it
+    at 1 in the covariance engine's row           if that field is the last slot that a
+    (``csir_cov.v:1002``, slice 0)                row merges before its write-back, which
+                                                  then overwrites the earlier values; not
+                                                  proved, and no run shows it
+104 ``phase == P_IDLE`` stuck at 1 in the fit's   open. The hop context then loads on a
+    hop context (``csir_fit.v:933``, slice 0)     ``start`` while the fit is busy, which
+                                                  the sequencer should never give; not
+                                                  proved, and no run drives it
+=== ============================================= ======================================
+
+Survivor 103 comes from the loop that the field-write change put in place
+of the variable-index write, which gives each field a compare of its own.
+Both open survivors need a proof like those of the slice's survivors 17 and
+23, or a run that reaches them. They are listed as open in the README and
+in the record "Release 1.1".
