@@ -321,7 +321,7 @@ signoff:
 	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff_$$level.log | tail -1); \
 	  grep -E '^(FAIL|OPEN|ERROR) ' $(SIGNOFF_LOGS)/signoff_$$level.log; \
 	  echo "signoff: $$level: $${verdict:-no verdict}"; \
-	  test "$$verdict" = "SIGNOFF PASS" || failed=1; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
 	done; \
 	$(MAKE) --no-print-directory spef-slice spef-top CHECK_STAGE=eco THREADS=$(SIGNOFF_THREADS) || failed=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=eco THREADS=$(SIGNOFF_THREADS) \
