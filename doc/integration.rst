@@ -13,14 +13,15 @@ at half that rate.
 This note gives what the SoC needs to place the block, feed and clock it,
 test it and time its ports. What is seen at the ports and registers is
 specified in the interface specification (Maipo-CSIR interface), and the
-design in the plan (Maipo-CSIR plan). The RTL is frozen at commit
-7acd7fa. This note is that of release 1.0 (run record "Release 1.0"). The
-release run built commit ce4f90b from an empty build folder, and its
-layouts are the same files as those of commit 843f758. The figures come
-from those layouts: the slice of runs 49 and 53 and the top of runs 51 and
-54, numbered as in the run table, except where a section names an earlier
-run. The release runs 55 and 56 gave the same figures. The block is **not
-signed off**, and the last section lists what stands open.
+design in the plan (Maipo-CSIR plan). The RTL is that of
+commit 7acd7fa with the field writes of five slice units rewritten at
+constant ranges (commit 4b572ce), proved equal to it. This note is that of
+release 1.1 (run record "Release 1.1"). The release run built the release
+from an empty build folder, and its layouts are the same files as those of
+the whole runs that wrote the record. The figures come from those layouts:
+the slice of run 60 and the top of run 61, numbered as in the run table,
+except where a section names an earlier run. The release runs 62 and 63 end
+**SIGNOFF PASS** at both levels.
 
 Floorplan
 ---------
@@ -95,7 +96,7 @@ BUFx4f run buffer to another, placed in the first free row beyond the
 slice's halo on either side, and keeps a free track on each side (a spacing
 rule of 0.096 um). The worst slew at the far end of a line was 0.259 ns at
 SS when the buffers came in (runs 39 and 40, run record "Slew and port
-buffers at the top"), and the top's electrical check passes in run 54.
+buffers at the top"), and the top's electrical check passes in run 61 (worst 0.312 ns at SS).
 
 The top's M7 supply straps (0.544 um wide, 8.64 um apart) also cross every
 slice, and join the slices' M6 supply pins from above.
@@ -117,7 +118,7 @@ clocks, both resets and the test pins are on the north edge, with ``clk``
 and ``clk_reg`` next to each other at the column's axis. Egress is on the
 south edge.
 
-The tables below are generated from the abstracts of runs 49 and 51 by
+The tables below are generated from the abstracts of runs 60 and 61 by
 ``scripts/integration_tables.py`` (``make integration-tables``), and
 should not be edited by hand. A pin group split by another, such as
 ``s_axis_srs_tdata`` around the clocks, has a row for each part.
@@ -163,9 +164,10 @@ which the tree builder works. The top's tree is balanced to the slices'
 registers rather than to their pins: a slice counts at its pin's arrival
 plus the mean register arrival that its view gives beside its timing
 model. ``clk_reg`` has its own tree in the north strip, balanced to
-``clk`` at the crossing registers. The top's clock tree stage at commit
-843f758 brought every group to a target of 699.2 ps at SS, on wires
-estimated from placement, with 131 delay buffers.
+``clk`` at the crossing registers. The top's clock tree stage of run 61's
+layout brought every group to a target of 707.7 ps at SS, on wires
+estimated from placement, with 142 delay buffers (699.2 ps and 131 at
+commit 843f758).
 
 Arrival at the slices
 ~~~~~~~~~~~~~~~~~~~~~
@@ -174,7 +176,7 @@ The tables in this section are timed by OpenSTA on the top's hand-off
 netlist and SPEF, with each slice as its timing model, in functional mode
 with propagated clocks and the 5% derates of the constraints, one corner a
 session (``scripts/clock_arrival.tcl``, run by ``make integration-tables``
-on the views of runs 49 and 51). Times count from the edge at the block's
+on the views of runs 60 and 61). Times count from the edge at the block's
 ``clk`` pin. For each slice the table gives the early and late arrival at
 its ``clk`` pin, the slew there, the earliest and latest register arrival
 inside the slice that its model gives at that slew, the slice's mean
@@ -185,8 +187,8 @@ registers are clocked.
    :start-after: .. begin slice clock arrival
    :end-before: .. end slice clock arrival
 
-At SS the four pins lie within 16.3 ps of each other (late arrival 402.3 to
-418.6 ps), the north pair about 16 ps after the south pair. That is well
+At SS the four pins lie within 16.0 ps of each other (late arrival 443.2 to
+459.2 ps), the north pair about 16 ps after the south pair. That is well
 inside the 48 ps that the slice's budgets leave for the difference between
 the pairs (section "Frozen slice SDC"). The arrivals inside a slice rest on
 its timing model, which takes the memories' typical view at every corner,
@@ -208,8 +210,8 @@ for ``clk_reg``.
 The port budgets below assume that the SoC clocks the registers on the far
 side of the ingest and egress streams together with the block's own
 registers, that is, this mean after the edge reaches the block's ``clk``
-pin (686.6 ps at SS), and the AXI4-Lite master likewise for ``clk_reg``
-(654.0 ps at SS). Any difference adds to one side's budget and takes as much
+pin (716.0 ps at SS), and the AXI4-Lite master likewise for ``clk_reg``
+(688.0 ps at SS). Any difference adds to one side's budget and takes as much
 from the other's.
 
 The register clock's window
@@ -318,7 +320,7 @@ Chains                          Where                      Flops   Inverting
 
 That is 130,248 scan flops, and a load of the longest chain takes 3,817
 shift cycles (19.1 us at 200 MHz). The figures come from ``make
-check-scan-top`` on the layouts of runs 49 and 51, which traced every chain
+check-scan-top`` on the layouts of release 1.1 (runs 62 and 63), which traced every chain
 in the netlists and shifted a pattern through all 36 in simulation (Checks
 beside sign-off, "Results on the routed levels").
 
@@ -348,11 +350,11 @@ In functional mode the test ports carry nothing, and their 10 ps leaves the
 rest of the period for the slices' chains, which end across the die from
 these pins. ``rst_n`` and ``rst_reg_n`` have no budget (section "Resets").
 
-The top's whole sign-off (run 54) meets setup and hold in both modes at
-every corner (worst +65.7 ps setup at SS and +4.7 ps hold at FF). The
+The top's whole sign-off (run 61) meets setup and hold in both modes at
+every corner (worst +58.8 ps setup at SS and +6.6 ps hold at FF). The
 ingest registers behind ``s_axis_srs_`` have a clock tap of their own near
 the spine registers' mean arrival, and their port paths keep at least 12 ps
-of hold at every corner in the ECO stage's own timing (run 51, run record
+of hold at every corner in the ECO stage's own timing (run 61's layout, run record
 "Hold at the top's ingest ports").
 
 Frozen slice SDC
@@ -500,7 +502,7 @@ from the block's DEF into the top's sign-off configuration, with each
 rail's columns placed to leave even margins at the west and east edges, so
 that every slice lies under five columns of each rail.
 
-The sizes follow from the block's current. The top draws 504 mW (runs 47 and 54),
+The sizes follow from the block's current. The top draws 502 mW (run 61; 504 mW in runs 47 and 54),
 about 0.8 A at the slow corner's 0.63 V, over 0.231 mm2, or 3.5 A/mm2, and
 nearly all of it flows into the slices. The rows of the two rails alternate
 25 um apart, which leaves 9 um between pads, and the columns stand four
@@ -531,6 +533,8 @@ west edge (run 47)
 (layout of run 47)
 8.64 um, even margins           8.6 mV, 1.23%  8.9 mV, 1.27%
 (run 54)
+8.64 um, even margins, layout   8.55 mV, 1.22% 8.84 mV, 1.26%
+of the changed RTL (run 61)
 =============================== ============== ==============
 
 The tries are those of the run record "Static drop of the top's grid".
@@ -599,29 +603,15 @@ again from those views.
 Open items
 ----------
 
-The block is not signed off. Both levels' whole sign-offs end SIGNOFF OPEN
-(runs 53 and 54), every check but one passing at each level. Release 1.0's
-runs with ``--release`` (runs 55 and 56) end SIGNOFF FAIL on the same two
-items, since a release allows no open item, with 29 checks passing at each
-level. Both open items stand in ``signoff/pending`` with their figures:
-
-=========================================== ==================================================== ===========
-Item                                        Figure                                               Run
-=========================================== ==================================================== ===========
-slice mutants                               23 of 30 caught against 26. The sign-off command's   53
-                                            mutant flow misreads a part-select at a negative
-                                            offset, so five units draw no mutant, and 15
-                                            planted faults in them stand in, all caught
-top levels                                  open while the slice's own sign-off is open on its   54
-                                            mutants
-=========================================== ==================================================== ===========
-
-Neither touches the SoC's side. Flat timing of both levels passes in all
-twelve sessions (setup +10.7 ps at SS, hold +4.1 ps at FF).
+Nothing is open. Both levels end SIGNOFF PASS in their whole runs (runs 60
+and 61) and in release 1.1's runs with ``--release`` (runs 62 and 63), and
+``signoff/pending`` is empty. Flat timing of both levels passes in all
+twelve sessions (setup +5.8 ps at SS, hold +3.7 ps at FF, in release
+1.1's ``make signoff``).
 
 The slice's timing, its model and the clock arrivals inside it rest on the
 memories' typical-only timing view, with 10% derates on the memories, so
 every slack and arrival that passes through a memory is an estimate. That
-covers the slice's sign-off slack (+22.2 ps setup and +3.3 ps hold, run 53).
+covers the slice's sign-off slack (+18.0 ps setup and +2.1 ps hold, run 60).
 Power and static drop at both levels take the memories' stated power, so
 they are estimates too.

@@ -70,6 +70,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 59  csir_slice   mutants, new RTL (b8d6395)     --       --        --       --        --      --         `slice-mutants.rst`_
 60  csir_slice   whole sign-off (b8d6395)       +18.0    0         +2.1     --        0       --         `release-1.1.rst`_
 61  csir_top     whole sign-off (6a9082b)       +58.8    0         +6.6     --        0       --         `release-1.1.rst`_
+62  csir_slice   release 1.1 sign-off (2a195fd) +18.0    0         +2.1     --        0       --         `release-1.1.rst`_
+63  csir_top     release 1.1 sign-off (2a195fd) +58.8    0         +6.6     --        0       --         `release-1.1.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
