@@ -834,6 +834,13 @@ empty build folder) gave the same figures:
      - both proved
      -
 
+Release 1.1's ``make signoff`` (runs 62 and 63, layouts of the changed RTL)
+ran every check again, the coding rule and the survivor proofs among them,
+and all passed: the same scan chains (8 and 36), the three reset runs,
+utilization 68.3% and 16.8%, SLVT 10.8% of 147,994 cells, 6.4% of 31,217
+and 10.6% flat, and flat timing in all twelve sessions (setup +5.8 ps at SS,
+hold +3.7 ps at FF). The run record "Release 1.1" lists them.
+
 The clock slews are estimated from placement. The run record "Flat timing
 at RTL freeze" gives the figures that the flat check read on the layouts of
 runs 43 and 45 before and after its timer setting and port reference were
