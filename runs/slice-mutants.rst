@@ -227,16 +227,16 @@ each unit's written Verilog, with the unit read alone through the mutant
 flow's passes (``read_slang``, ``proc``, ``flatten``, ``wreduce``, then
 ``write_verilog``), and in the slice's:
 
-=========================== ====== =====
-Unit                        Before After
-=========================== ====== =====
-align engine                9      0
-fit                         8      0
-covariance engine           1      0
-reference update            5      0
-per-user state              2      0
-slice (``make check-selects``) 25  0
-=========================== ====== =====
+================================ ====== =====
+Unit                             Before After
+================================ ====== =====
+align engine                     9      0
+fit                              8      0
+covariance engine                1      0
+reference update                 5      0
+per-user state                   2      0
+slice (``make check-selects``)   25     0
+================================ ====== =====
 
 Reads at a variable index stay. Yosys writes them at offsets such as
 ``$signed({1'h0, rd_user, 2'h0})``, which are never negative, and 67 of them
