@@ -135,16 +135,68 @@ No. Change                                        Answer
 103 one field's compare with ``sum_slot`` stuck   open. By argument no input reaches it
     at 1 in the covariance engine's row           if that field is the last slot that a
     (``csir_cov.v:1002``, slice 0)                row merges before its write-back, which
-                                                  then overwrites the earlier values; not
-                                                  proved, and no run shows it
-104 ``phase == P_IDLE`` stuck at 1 in the fit's   open. The hop context then loads on a
-    hop context (``csir_fit.v:933``, slice 0)     ``start`` while the fit is busy, which
-                                                  the sequencer should never give; not
-                                                  proved, and no run drives it
+                                                  then overwrites the earlier values; the
+                                                  miter proof did not finish (section
+                                                  "Proof for survivor 104")
+104 ``phase == P_IDLE`` stuck at 1 in the fit's   proved unreachable: the sequencer gives
+    hop context (``csir_fit.v:933``, slice 0)     ``fit_start`` only while the fit is idle
+                                                  (section "Proof for survivor 104")
 === ============================================= ======================================
 
 Survivor 103 comes from the loop that the field-write change put in place
 of the variable-index write, which gives each field a compare of its own.
-Both open survivors need a proof like those of the slice's survivors 17 and
-23, or a run that reaches them. They are listed as open in the README and
-in the record "Release 1.1".
+Survivor 104 now has a proof like those of the slice's survivors 17 and 23.
+Survivor 103 still needs one, or a run that reaches it. Both are listed as
+open in the README and in the record "Release 1.1".
+
+Proof for survivor 104
+----------------------
+
+With the mutant on, the fit loads its hop context (``hop``, ``ref_valid``
+and ``eps``) on every ``start``, not only on a ``start`` in ``P_IDLE``. We
+claim that out of reset the sequencer never gives ``fit_start`` while the
+fit is busy, so the load never differs. The sequencer raises ``fit_start``
+for one cycle as it enters its fit phase and leaves that phase only on
+``fit_done``, which the fit raises in its first idle cycle. The fit leaves
+``P_IDLE`` only on ``start``.
+
+``formal/csir_fit_start.sby`` proves this on the RTL of both units together.
+The check connects ``csir_sequencer`` and ``csir_fit`` as the slice does,
+with one reset for both, leaves every other input free, and asserts in every
+cycle after the first that ``start`` implies ``phase == P_IDLE`` inside the
+fit. PDR proves it in under a second.
+
+=============================== ================================ =====================================
+Assumption                      Source                           Without it
+=============================== ================================ =====================================
+the first cycle is in reset     both units take ``slice_rst_n``, ``survivor_start_no_reset`` fails at
+                                and both resets are asserted at  step 1
+                                power-up (interface, "Clocks and
+                                resets")
+=============================== ================================ =====================================
+
+The case ``survivor_start_no_wait`` changes the sequencer instead, so that
+it leaves its fit phase without waiting for ``fit_done``. PDR then finds a
+second ``fit_start`` at step 15, while the fit is still in its Gram phase.
+``make check-survivor-proofs`` ran all four proofs and seven cases in 17 s:
+
+.. code-block:: text
+
+   csir_fit_start: DONE (PASS, rc=0)
+   survivor_start_no_reset: fails as it should: csir_fit_start_check.\u_fit.u_idle_check.start_idle ... step 1
+   survivor_start_no_wait: fails as it should: csir_fit_start_check.\u_fit.u_idle_check.start_idle ... step 15
+   survivor proofs: pass
+
+The power-up cycle is not covered. A ``start`` there can load the context
+in the mutant alone, but the first ``start`` after reset loads it again in
+both, and the fit reads it only while it runs. This was read from the RTL,
+not proved.
+
+Survivor 103 stays open. The mutant writes field 3 of ``out_row`` at every
+slot, and the row's own slot 3 comes in the cycle before its write-back
+(slot *k* is summed in T+6+*k* and the row is written in T+10, with rows at
+least four cycles apart). A miter of ``csir_cov`` against a copy mutated by
+Yosys's ``mutate`` at field 3's compare, each copy with its own state and
+the row compared whenever ``cov_we`` is high, ran PDR for 246 s to frame 39
+without a result and was stopped. The miter is not in ``make
+check-survivor-proofs``.
