@@ -49,7 +49,8 @@ every target first copies what it reads into ``build/checks/inputs/``.
    * - ``check-survivor-proofs``
      - ``scripts/survivor_proofs.sh`` with ``formal/``
      - the proofs behind survivors 17 and 23 of the slice's mutant check
-       pass, and five cases in ``tests/cases/survivor_*`` make them fail
+       and survivor 104 of the top's pass, and seven cases in
+       ``tests/cases/survivor_*`` make them fail
      - a proof does not end in PASS, or a case does not end in FAIL
    * - ``check-figures``
      - ``scripts/layout_figures.tcl``
