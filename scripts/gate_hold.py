@@ -34,7 +34,6 @@ ys.run_pass("script " + read_script, design)
 ys.run_pass("hierarchy -top " + top, design)
 ys.run_pass("proc", design)
 ys.run_pass("flatten", design)
-ys.run_pass("opt_clean", design)
 ys.run_pass("dffunmap", design)
 
 module = design.module(ys.IdString("\\" + top))
