@@ -5,6 +5,7 @@
 // half and returns that half in the next cycle.
 module csir_mem_hop (
   input  wire        clk,
+  input  wire        scan_en,
   input  wire        wr_en,
   input  wire        wr_half,
   input  wire [6:0]  wr_addr,
@@ -33,13 +34,23 @@ module csir_mem_hop (
 
   generate
     for (part = 0; part < 3; part = part + 1) begin : g_part
+      wire file_clk;
+
+      // one gate for both ports, open in cycles that read or write the part
+      csir_clock_gate u_gate (
+        .CLK  (clk),
+        .ENA  (part_wen[part] || part_ren[part]),
+        .SE   (scan_en),
+        .GCLK (file_clk)
+      );
+
       fakeregfile_128x64 u_regfile (
-        .wclk      (clk),
+        .wclk      (file_clk),
         .wen_in    (part_wen[part]),
         .waddr_in  (wr_addr),
         .wdata_in  (row_wdata[64*part +: 64]),
         .wmask_in  (row_mask[64*part +: 64]),
-        .rclk      (clk),
+        .rclk      (file_clk),
         .ren_in    (part_ren[part]),
         .raddr_in  (rd_addr),
         .rdata_out (row_rdata[64*part +: 64])

@@ -857,6 +857,7 @@ module csir_slice #(
   // memories
   csir_mem_hop u_mem_hop (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (hop_wr_en),
     .wr_half (hop_wr_half),
     .wr_addr (hop_wr_addr),
@@ -868,12 +869,13 @@ module csir_slice #(
   );
 
   csir_mem_est u_mem_est (
-    .clk   (clk),
-    .ce    (mem_est_ce),
-    .we    (mem_est_we),
-    .addr  (mem_est_addr),
-    .wdata (mem_est_wdata),
-    .rdata (mem_est_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_est_ce),
+    .we      (mem_est_we),
+    .addr    (mem_est_addr),
+    .wdata   (mem_est_wdata),
+    .rdata   (mem_est_rdata)
   );
 
   genvar user;
@@ -881,12 +883,13 @@ module csir_slice #(
   generate
     for (user = 0; user < 8; user = user + 1) begin : g_cov
       csir_mem_cov u_mem_cov (
-        .clk   (clk),
-        .ce    (mem_cov_ce[user]),
-        .we    (mem_cov_we),
-        .addr  (mem_cov_addr),
-        .wdata (mem_cov_wdata),
-        .rdata (mem_cov_rdata[128*user +: 128])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (mem_cov_ce[user]),
+        .we      (mem_cov_we),
+        .addr    (mem_cov_addr),
+        .wdata   (mem_cov_wdata),
+        .rdata   (mem_cov_rdata[128*user +: 128])
       );
     end
   endgenerate
@@ -896,12 +899,13 @@ module csir_slice #(
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_basis
       csir_mem_basis u_mem_basis (
-        .clk   (clk),
-        .ce    (mem_bas_ce[bank]),
-        .we    (mem_bas_we),
-        .addr  (mem_bas_addr),
-        .wdata (mem_bas_wdata),
-        .rdata (mem_bas_rdata[128*bank +: 128])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (mem_bas_ce[bank]),
+        .we      (mem_bas_we),
+        .addr    (mem_bas_addr),
+        .wdata   (mem_bas_wdata),
+        .rdata   (mem_bas_rdata[128*bank +: 128])
       );
     end
   endgenerate
