@@ -6,17 +6,29 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # memories off the tree
 # The tree builder would put the memories on a tree of their own, far from
-# the flops' arrival. Their clock pins are taken off while the tree is built
-# and hung on the input of the nearest leaf buffer afterwards, one buffer
-# (about 20 ps) ahead of the flops around them. The memories' inputs need
-# 50 ps of hold, which the early clock pays from their setup margin.
+# the flops' arrival. Each memory is clocked by a gate of its own, whose
+# clock pin is taken off while the tree is built and hung afterwards two
+# levels ahead of the flops near the memory. With the gate's delay the
+# memory's clock then comes about one buffer (20 ps) ahead of those flops.
+# The memories' inputs need 50 ps of hold, which the early clock pays from
+# their setup margin.
 set memory_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      lappend memory_clocks $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set gate_pin ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver getIoType] eq "OUTPUT" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate_pin [[$driver getInst] findITerm CLK]
+      }
+    }
+    if {$gate_pin eq ""} {
+      error "clock: memory pin [$inst getName]/[[$iterm getMTerm] getName] has no clock gate"
+    }
+    if {$gate_pin ni $memory_clocks} {
+      lappend memory_clocks $gate_pin
+      $gate_pin disconnect
     }
   }
 }
@@ -108,9 +120,19 @@ foreach iterm $memory_clocks {
       set best $buffer
     }
   }
-  $iterm connect [[$best findITerm A] getNet]
+  set net [[$best findITerm A] getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver getIoType] ne "OUTPUT"} continue
+    set parent [$driver getInst]
+    if {![regexp {^(CLK)?BUF} [[$parent getMaster] getName]]} continue
+    set input [[$parent findITerm A] getNet]
+    if {$input ne $clock_net} {
+      set net $input
+    }
+  }
+  $iterm connect $net
 }
-puts "clock: [llength $memory_clocks] memory clock pins hung ahead of the nearest of [llength $leaves] leaves"
+puts "clock: [llength $memory_clocks] memory clock gates hung two levels ahead of the nearest of [llength $leaves] leaves"
 
 # port tree to the mean
 # The port registers' mean arrival is brought to that of all registers, by

@@ -26,6 +26,39 @@ stitch_scan_chains scan_in scan_out $scan_first_bit $scan_chains $scan_strips
 
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
+# memory clock gates
+# A gate that clocks a memory stands beside the memory's clock pin, so that
+# its gated net stays a few microns long, and legal placement finds it a site
+# there.
+set moved {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] ne "OUTPUT"} continue
+      set gate [$driver getInst]
+      if {![string match ICG* [[$gate getMaster] getName]] || $gate in $moved} continue
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set macro [$inst getBBox]
+      set width [[$gate getMaster] getWidth]
+      set gap [ord::microns_to_dbu 1.0]
+      if {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])} {
+        set x [expr {[$macro xMin] - $gap - $width}]
+      } else {
+        set x [expr {[$macro xMax] + $gap}]
+      }
+      $gate setLocation $x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+      lappend moved $gate
+    }
+  }
+}
+puts "place: [llength $moved] memory clock gates beside their memories"
+
 # Every port meets a buffer of its own before any logic, so that its load
 # and drive are those of one cell wherever the logic behind it goes.
 buffer_ports -inputs -outputs
