@@ -33,16 +33,23 @@ foreach pin [all_registers -clock_pins] {
 puts "eco: $far_sinks clock pins over $clock_sink_slew ps of slew get a buffer of their own"
 
 # memory clock pins
-# The memories hang on the inputs of leaf buffers, one buffer ahead of the
-# registers around them, and their clock wires slowed those inputs to
-# 0.38 ns at SS. Each memory clock pin gets a buffer of its own, fed from the
-# same net and placed at the pin, so the leaf inputs carry short wires only.
+# A memory hung on the input of a leaf buffer slowed that input to 0.38 ns
+# at SS with its clock wire. Such a pin gets a buffer of its own, fed from
+# the same net and placed at the pin, so the leaf inputs carry short wires
+# only. A pin driven by its own clock gate beside it needs none.
 set memory_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match fake* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
-    if {![regexp {^r?clk$} [[$iterm getMTerm] getName]]} continue
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
     if {[$iterm getNet] eq "NULL"} continue
+    set gated 0
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver getIoType] eq "OUTPUT" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {$gated} continue
     set box [$iterm getBBox]
     own_clock_buffer $iterm $clock_memory_buffer clkbuf_memory_$memory_buffers [$box xMin] [$box yMin]
     incr memory_buffers

@@ -30,6 +30,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_sink_buffer BUFx4_ASAP7_75t_L
 set clock_memory_buffer BUFx8_ASAP7_75t_L
+set memory_clock_gate ICGx4_ASAP7_75t_L
 set clock_sink_slew 60
 set hold_margin 5
 

@@ -29,7 +29,8 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 # memory clock gates
 # A gate that clocks a memory stands beside the memory's clock pin, so that
 # its gated net stays a few microns long, and legal placement finds it a site
-# there.
+# there. It drives the memory's clock pin with the block's own gate cell
+# where one is set: the smallest gate gave 161 ps of slew into a 25 fF pin.
 set moved {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -41,6 +42,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       if {[$driver getIoType] ne "OUTPUT"} continue
       set gate [$driver getInst]
       if {![string match ICG* [[$gate getMaster] getName]] || $gate in $moved} continue
+      if {[info exists memory_clock_gate]} {
+        $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate]
+      }
       set box [$iterm getBBox]
       set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
       set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
