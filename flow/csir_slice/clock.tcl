@@ -6,12 +6,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # memories off the tree
 # The tree builder would put the memories on a tree of their own, far from
-# the flops' arrival. Each memory is clocked by a gate of its own, whose
-# clock pin is taken off while the tree is built and hung afterwards two
-# levels ahead of the flops near the memory. With the gate's delay the
-# memory's clock then comes about one buffer (20 ps) ahead of those flops.
-# The memories' inputs need 50 ps of hold, which the early clock pays from
-# their setup margin.
+# the flops' arrival. Each memory is clocked by a gate of its own beside its
+# clock pin. The gates' clock pins are taken off while the tree is built and
+# fed afterwards by a buffer of their own, which stands beside a tree buffer
+# two levels above the nearest leaf and takes that buffer's input. Hung on
+# the tree net directly, the wires to the gates slowed the nets above whole
+# subtrees, and the skew doubled. With the buffer's and the gate's delay the
+# memory's clock comes about one buffer (20 ps) ahead of the flops near it,
+# and the memories' inputs need 50 ps of hold, which the early clock pays
+# from their setup margin.
 set memory_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -108,6 +111,7 @@ while {[llength $nets]} {
   set nets $next
 }
 
+set memory_buffers 0
 foreach iterm $memory_clocks {
   set box [$iterm getBBox]
   set best ""
@@ -120,19 +124,27 @@ foreach iterm $memory_clocks {
       set best $buffer
     }
   }
-  set net [[$best findITerm A] getNet]
-  foreach driver [$net getITerms] {
-    if {[$driver getIoType] ne "OUTPUT"} continue
+  set anchor $best
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[[$anchor findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
     set parent [$driver getInst]
-    if {![regexp {^(CLK)?BUF} [[$parent getMaster] getName]]} continue
-    set input [[$parent findITerm A] getNet]
-    if {$input ne $clock_net} {
-      set net $input
-    }
+    if {![regexp {^(CLK)?BUF} [[$parent getMaster] getName]]} break
+    set anchor $parent
   }
+  set name clkbuf_memory_gate_$memory_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_memory_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_y]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$anchor findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
   $iterm connect $net
+  lassign [$anchor getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr memory_buffers
 }
-puts "clock: [llength $memory_clocks] memory clock gates hung two levels ahead of the nearest of [llength $leaves] leaves"
+puts "clock: $memory_buffers memory clock gates fed two levels above the nearest of [llength $leaves] leaves"
 
 # port tree to the mean
 # The port registers' mean arrival is brought to that of all registers, by
@@ -168,3 +180,15 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 puts "clock: $added delay buffers in front of the port tree"
+
+# memory clock arrivals against the registers' mean
+estimate_parasitics -placement
+set target [mean_arrival $all_clock_pins]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk}} continue
+    set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    puts [format "clock: %s at %.1f ps, %.1f ps from the registers' mean" [$inst getName] $arrival [expr {$arrival - $target}]]
+  }
+}

@@ -191,9 +191,11 @@ foreach slot [list $big_width [expr {3 * $big_width + $memory_channel}]] {
 # The register files' pins stand on every third M4 track, so global
 # placement keeps the cells beside them 4 um further off, which leaves the
 # router room to lead all of them out. A hard blockage would cover the
-# row-end taps there.
+# row-end taps there. The estimate memories' pin edge gets the same: with
+# the Gram-Schmidt column file placed against it, the tracks along that edge
+# overflowed by 10 of 26 in global routing.
 set pin_keepout 4.0
-foreach name $hop {
+foreach name [concat $hop $estimates] {
   set box [[$block findInst $name] getBBox]
   set x1 [expr {[microns [$box xMin]] - $memory_halo}]
   create_blockage -region "[expr {$x1 - $pin_keepout}] [microns [$box yMin]] $x1 [microns [$box yMax]]" -soft
