@@ -69,6 +69,11 @@ def key(sig):
     return " ".join(find(bit) for bit in bit_names(sig))
 
 
+# arrays would escape the assertions: the read script must map them to flops
+for cell in module.cells_.values():
+    if cell.type.str().startswith("$mem"):
+        fail("array " + cell.name.str() + " left as a memory; map it with memory_map in the read script")
+
 gate_id = ys.IdString("\\" + gate_type)
 gates = [cell for cell in module.cells_.values() if cell.type == gate_id]
 if not gates:
