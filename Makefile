@@ -267,7 +267,7 @@ GATE_STAGE ?= eco
 .PHONY: gate-slice gate-top
 gate-slice gate-top: gate-%:
 	@failed=0; for mode in func shift; do \
-	  BLOCK=csir_$* BUILD_DIR=build/csir_$* GATE_STAGE=$(GATE_STAGE) GATE_MODE=$$mode GATE_PENDING=signoff/pending \
+	  BLOCK=csir_$* BUILD_DIR=build/csir_$* GATE_STAGE=$(GATE_STAGE) GATE_MODE=$$mode GATE_PENDING=tb/pending \
 	  BLOCK_LEFS="$(csir_$*_block_lefs)" BLOCK_LIBS_SS="$(csir_$*_block_libs_ss)" BLOCK_LIBS_FF="$(csir_$*_block_libs_ff)" \
 	    $(PNR) $(PNR_LOG) build/csir_$*/logs/gate_$(GATE_STAGE)_$$mode.log flow/lib/gate.tcl > /dev/null || failed=1; \
 	  cat build/csir_$*/reports/$(GATE_STAGE).gate.$$mode.txt 2>/dev/null || { echo "gate: no report in $$mode mode"; failed=1; }; \

@@ -68,7 +68,7 @@ ci-function-slice:
 	signoff run signoff/csir_slice.toml --only lock,design,bench,coverage
 
 # mutants of each level's synthesized netlist against the sign-off bench; a
-# score that signoff/pending lists ends the check open, which passes here
+# score that tb/pending lists ends the check open, which passes here
 ci-mutants-slice: ci-place-slice
 	signoff run signoff/csir_slice.toml --only mutants
 
@@ -89,7 +89,7 @@ ci-eco-top: eco-top
 
 # Landing gate of the slice's last stage: constraints, unconstrained
 # endpoints, macros, supplies, unrouted nets, router violations and slack in
-# both modes, failing on a miss that signoff/pending does not list
+# both modes, failing on a miss that tb/pending does not list
 ci-gate-slice: ci-eco-slice
 	$(MAKE) gate-slice GATE_STAGE=eco
 

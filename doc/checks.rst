@@ -285,7 +285,7 @@ parasitics once the level is routed. The functional session also fails on a
 memory or block that is not fixed inside the core, illegal placement, a
 supply pin on no supply net, a signal net without wires, and any violation
 in the router's report. A miss whose key (such as ``csir_top_shift_hold``)
-stands in ``signoff/pending`` is reported as pending and does not fail. Input
+stands in ``tb/pending`` is reported as pending and does not fail. Input
 ports that nothing reads and the first stages of the reset synchronizers,
 which a max delay bounds, are listed by the timer as unconstrained but are
 reached by a path, so they pass.

@@ -1,7 +1,7 @@
 # Landing gate on a stage's database in one mode: constraints that match
 # nothing, unconstrained endpoints and negative slack, and in the functional
 # session also illegal macros, unconnected supplies, unrouted nets and router
-# violations. A miss fails the gate unless signoff/pending lists its key.
+# violations. A miss fails the gate unless tb/pending lists its key.
 
 source $::env(FLOW_DIR)/lib/common.tcl
 
