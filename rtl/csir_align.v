@@ -11,6 +11,7 @@ module csir_align #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire                start,
   output reg                 done,
   output reg                 samples_done,
@@ -323,6 +324,39 @@ module csir_align #(
   wire pass_end = (pass == PASS_LAST);
   wire row_end = hop_row ? pass_end : (step == 4'd15);
 
+  // Clock gates. The engine clock runs from start to the cycle after done.
+  // After a reset the operation stages, which have no reset, still shift for
+  // eight cycles, so flush_count keeps the gate open until they hold the
+  // idle operation. The front clock serves the hop context and the phase p,
+  // which load only up to the end of the phase calculation.
+  reg  [3:0] flush_count;
+  wire       engine_clk;
+  wire       front_clk;
+  wire       engine_enable = start || (phase != A_IDLE) || done || (flush_count != 4'd0) || !rst_n;
+  wire       front_enable = ((phase != A_IDLE) && (phase <= A_PHASE_WAIT)) || start || !rst_n;
+
+  csir_clock_gate u_engine_gate (
+    .CLK  (clk),
+    .ENA  (engine_enable),
+    .SE   (scan_en),
+    .GCLK (engine_clk)
+  );
+
+  csir_clock_gate u_front_gate (
+    .CLK  (clk),
+    .ENA  (front_enable),
+    .SE   (scan_en),
+    .GCLK (front_clk)
+  );
+
+  always @(posedge engine_clk) begin
+    if (!rst_n) begin
+      flush_count <= 4'd8;
+    end else if (flush_count != 4'd0) begin
+      flush_count <= flush_count - 4'd1;
+    end
+  end
+
   // operation generator
   always @(*) begin
     gen_valid = 1'b0;
@@ -374,7 +408,7 @@ module csir_align #(
   assign bas_addr = expand_read ? {2'b00, row, step} : 8'd0;
 
   // phase and counters
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       phase <= A_IDLE;
       done <= 1'b0;
@@ -491,7 +525,7 @@ module csir_align #(
   end
 
   // hop context and the phase p
-  always @(posedge clk) begin
+  always @(posedge front_clk) begin
     if (start && (phase == A_IDLE)) begin
       hop <= hop_index;
       rho_hold_i <= rho_i;
@@ -510,7 +544,7 @@ module csir_align #(
   end
 
   // issue stages
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       op0_valid <= 1'b0;
       op2_valid <= 1'b0;
@@ -522,7 +556,7 @@ module csir_align #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     op0_kind <= gen_kind;
     op0_index <= gen_index;
     op0_row_done <= gen_row_done;
@@ -545,7 +579,7 @@ module csir_align #(
   end
 
   // return pipeline
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
@@ -561,7 +595,7 @@ module csir_align #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     d1_kind <= op1_kind;
     d1_index <= op1_index;
     d1_row_done <= op1_row_done;
@@ -673,7 +707,7 @@ module csir_align #(
   wire        hop_done = d5_valid && (d5_kind == K_HOP);
   wire        row_ready = (bin_done || hop_done) && d5_row_done;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     for (m = 0; m < 8; m = m + 1) begin
       if (bin_done && (d5_index[3:1] == m[2:0])) begin
         record_row[24*m +: 24] <= expanded;
@@ -688,7 +722,7 @@ module csir_align #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       est_ce <= 1'b0;
       est_we <= 1'b0;
@@ -706,7 +740,7 @@ module csir_align #(
   // next antenna's cq as it arrives, then its c' in place
   wire capture_cprime = d3_valid && (d3_kind == K_CPRIME);
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     for (m = 0; m < LANES; m = m + 1) begin
       for (field = 0; field < 8; field = field + 1) begin
         if (capture_cprime && (({30'd0, d3_index[1:0]} * LANES + m) == field)) begin
@@ -724,7 +758,7 @@ module csir_align #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (antenna_start) begin
       current <= next_coef;
     end
@@ -734,7 +768,7 @@ module csir_align #(
   wire [39:0] acc0_i = lane_acc_i[39:0];
   wire [39:0] acc0_q = lane_acc_q[39:0];
 
-  always @(posedge clk) begin
+  always @(posedge front_clk) begin
     if (d3_valid && (d3_kind == K_SQUARE)) begin
       phase_default <= (rho_shift == 5'd0) && (acc0_i[31:16] == 16'd0);
     end
@@ -748,7 +782,7 @@ module csir_align #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       phase_stage_valid <= 1'b0;
     end else begin
@@ -756,13 +790,13 @@ module csir_align #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge front_clk) begin
     if (phase_stage_valid) begin
       p <= phase_default ? {16'd0, 16'h7FFF} : {finish16(phase_stage_q), finish16(phase_stage_i)};
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       rsq_valid <= 1'b0;
       rsq_x <= 40'd0;
@@ -784,7 +818,7 @@ module csir_align #(
   wire [7:0] read_row = pair_base + {7'd0, coef_antenna[0]} + {7'd0, coef_count};
   wire [7:0] write_row = pair_base + {6'd0, write_count};
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       coef_reading <= 1'b0;
       coef_writing <= 1'b0;
@@ -813,11 +847,11 @@ module csir_align #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     coef_part <= {coef_part[2:0], coef_count};
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
@@ -831,7 +865,7 @@ module csir_align #(
 
   reg [1:0] write_part;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     write_part <= write_count;
   end
 
@@ -851,7 +885,7 @@ module csir_align #(
   // has issued. The last antenna's arrival frees the ping-pong half.
   wire samples_start = load_first || (op2_valid && op2_samples_next && (op2_antenna != 6'd63));
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       samples_busy <= 1'b0;
       samples_tag <= 4'd0;
@@ -876,7 +910,7 @@ module csir_align #(
 
   reg [3:0] samples_half;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     samples_half <= {samples_half[2:0], samples_count};
     if (samples_tag[3]) begin
       if (samples_half[3]) begin
@@ -887,7 +921,7 @@ module csir_align #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       hop_rd_en <= 1'b0;
       hop_rd_addr <= 7'd0;

@@ -415,6 +415,7 @@ module csir_slice #(
   ) u_align (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (align_start),
     .done           (align_done),
     .samples_done   (align_samples_done),
