@@ -10,6 +10,7 @@ module csir_operand_router #(
 ) (
   input  wire                        clk,
   input  wire                        rst_n,
+  input  wire                        scan_en,
   input  wire [2:0]                  hop_user,
   input  wire                        hop_half,
 
@@ -157,22 +158,75 @@ module csir_operand_router #(
     end
   end
 
+  // Request clocks, one for the estimates, one for the covariance and hop
+  // reads and one for the basis. Their request and write data registers move
+  // only in the cycle of a request and in the cycle after it, when they
+  // return to zero, because every engine drives zero address and data
+  // outside its requests. A reset clears the enables but not the addresses
+  // and data that were loaded with them, so the cycle after a reset is
+  // clocked too.
+  reg  reset_last;
+  wire est_clk;
+  wire cov_clk;
+  wire bas_clk;
+  wire reset_enable = reset_last || !rst_n;
+  wire est_enable = est_ce_any || est_we_any || egress_rd_en || mem_est_ce || mem_est_we || reset_enable;
+  wire cov_enable = cov_ce_any || cov_we_any || hop_rd_en_any || (mem_cov_ce != 8'd0) || mem_cov_we || mem_hop_rd_en || reset_enable;
+  wire bas_enable = bas_ce_any || bas_we_any || (mem_bas_ce != 2'd0) || mem_bas_we || reset_enable;
+
+  csir_clock_gate u_est_gate (
+    .CLK  (clk),
+    .ENA  (est_enable),
+    .SE   (scan_en),
+    .GCLK (est_clk)
+  );
+
+  csir_clock_gate u_cov_gate (
+    .CLK  (clk),
+    .ENA  (cov_enable),
+    .SE   (scan_en),
+    .GCLK (cov_clk)
+  );
+
+  csir_clock_gate u_bas_gate (
+    .CLK  (clk),
+    .ENA  (bas_enable),
+    .SE   (scan_en),
+    .GCLK (bas_clk)
+  );
+
+  always @(posedge est_clk) begin
+    reset_last <= !rst_n;
+  end
+
   // request stage, enables reset so that no macro sees an unknown enable
-  always @(posedge clk) begin
+  always @(posedge est_clk) begin
     if (!rst_n) begin
-      mem_hop_rd_en <= 1'b0;
       mem_est_ce <= 1'b0;
       mem_est_we <= 1'b0;
+    end else begin
+      mem_est_ce <= egress_rd_en || est_ce_any;
+      mem_est_we <= !egress_rd_en && est_we_any;
+    end
+  end
+
+  always @(posedge cov_clk) begin
+    if (!rst_n) begin
+      mem_hop_rd_en <= 1'b0;
       mem_cov_ce <= 8'd0;
       mem_cov_we <= 1'b0;
+    end else begin
+      mem_hop_rd_en <= hop_rd_en_any;
+      mem_cov_ce <= {7'd0, cov_ce_any} << hop_user;
+      mem_cov_we <= cov_we_any;
+    end
+  end
+
+  always @(posedge bas_clk) begin
+    if (!rst_n) begin
       mem_bas_ce <= 2'd0;
       mem_bas_we <= 1'b0;
     end else begin
-      mem_hop_rd_en <= hop_rd_en_any;
-      mem_est_ce <= egress_rd_en || est_ce_any;
-      mem_est_we <= !egress_rd_en && est_we_any;
-      mem_cov_ce <= {7'd0, cov_ce_any} << hop_user;
-      mem_cov_we <= cov_we_any;
       mem_bas_ce <= {1'b0, bas_ce_any} << hop_user[2];
       mem_bas_we <= bas_we_any;
     end
@@ -180,19 +234,32 @@ module csir_operand_router #(
 
   assign est_grant = !egress_rd_en;
 
+  always @(posedge est_clk) begin
+    mem_est_addr <= egress_rd_en ? egress_rd_addr : est_addr_any;
+  end
+
+  always @(posedge cov_clk) begin
+    mem_hop_rd_addr <= hop_rd_addr_any;
+    mem_cov_addr <= cov_addr_any;
+  end
+
+  // these follow the hop's user and half between requests too
   always @(posedge clk) begin
     mem_hop_rd_half <= hop_half;
-    mem_hop_rd_addr <= hop_rd_addr_any;
-    mem_est_addr <= egress_rd_en ? egress_rd_addr : est_addr_any;
-    mem_cov_addr <= cov_addr_any;
     mem_bas_addr <= {hop_user[1:0], bas_addr_any[5:0]};
   end
 
   // Write data need no load enable, because the engines drive it to zero
   // outside their writes.
-  always @(posedge clk) begin
+  always @(posedge est_clk) begin
     mem_est_wdata <= est_wdata_any;
+  end
+
+  always @(posedge cov_clk) begin
     mem_cov_wdata <= cov_wdata_any;
+  end
+
+  always @(posedge bas_clk) begin
     mem_bas_wdata <= bas_wdata_any;
   end
 

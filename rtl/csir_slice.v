@@ -724,6 +724,7 @@ module csir_slice #(
   ) u_router (
     .clk                (clk),
     .rst_n              (slice_rst_n),
+    .scan_en            (scan_en),
     .hop_user           (seq_user),
     .hop_half           (seq_half),
     .src_lane_valid     (src_lane_valid),
