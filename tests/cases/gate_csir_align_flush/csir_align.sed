@@ -1,0 +1,1 @@
+s/ || (flush_count != 4'd0) || !rst_n;/ || !rst_n;/

@@ -1,0 +1,1 @@
+s/wire       engine_enable = start || (phase/wire       engine_enable = (phase/

@@ -1,0 +1,1 @@
+/if (!src_cov_we\[source\]) begin/,/end/d
