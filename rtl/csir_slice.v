@@ -415,6 +415,7 @@ module csir_slice #(
   ) u_align (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (align_start),
     .done           (align_done),
     .samples_done   (align_samples_done),
@@ -723,6 +724,7 @@ module csir_slice #(
   ) u_router (
     .clk                (clk),
     .rst_n              (slice_rst_n),
+    .scan_en            (scan_en),
     .hop_user           (seq_user),
     .hop_half           (seq_half),
     .src_lane_valid     (src_lane_valid),
