@@ -13,6 +13,7 @@ module csir_ref_update #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire                start,
   output reg                 done,
 
@@ -134,6 +135,35 @@ module csir_ref_update #(
   reg [1:0] state;
 
   // ---------------------------------------------------------------------------
+  // clock gate
+  //
+  // The gate opens with start and closes SETTLE cycles after the engine is
+  // back in idle, or after reset. The tag pipelines sample the counters in
+  // every cycle and need that long to take the final values, which they then
+  // hold. Reset opens it too, so that the synchronous reset still clears the
+  // registers behind it.
+  localparam [2:0] SETTLE = PRODUCT_LAST;
+
+  reg  [2:0] settle_count;
+  wire       engine_busy = !rst_n || start || (state != STATE_IDLE);
+  wire       engine_clk;
+
+  always @(posedge clk) begin
+    if (engine_busy) begin
+      settle_count <= SETTLE;
+    end else if (settle_count != 3'd0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  csir_clock_gate u_gate (
+    .CLK  (clk),
+    .ENA  (engine_busy || (settle_count != 3'd0)),
+    .SE   (scan_en),
+    .GCLK (engine_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // M: one basis row a cycle, bin n and half h, for rows k (and k + 1) of M
   reg [2:0] product_k;
   reg [1:0] product_chunk;
@@ -150,7 +180,7 @@ module csir_ref_update #(
   reg [2:0]            ptag_k [1:PRODUCT_LAST];
   reg [1:0]            ptag_chunk [1:PRODUCT_LAST];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     ptag_k[1] <= product_k;
     ptag_chunk[1] <= product_chunk;
     for (index = 2; index <= PRODUCT_LAST; index = index + 1) begin
@@ -192,7 +222,7 @@ module csir_ref_update #(
   reg [LANE_LATENCY:1] ttag_antenna;
   reg [1:0]            ttag_chunk [1:LANE_LATENCY];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     ttag_chunk[1] <= tick_chunk;
     for (index = 2; index <= LANE_LATENCY; index = index + 1) begin
       ttag_chunk[index] <= ttag_chunk[index-1];
@@ -203,7 +233,7 @@ module csir_ref_update #(
   reg [MEM_LATENCY:1] read_tag;
   reg [1:0]           read_part [1:MEM_LATENCY];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     read_part[1] <= tick[1:0];
     for (index = 2; index <= MEM_LATENCY; index = index + 1) begin
       read_part[index] <= read_part[index-1];
@@ -212,7 +242,7 @@ module csir_ref_update #(
 
   // ---------------------------------------------------------------------------
   // control
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       done <= 1'b0;
@@ -293,7 +323,7 @@ module csir_ref_update #(
   // the bin of each product read, for the Q read port
   reg [4:0] bnew_bin;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     bnew_bin <= product_bin;
   end
 
@@ -305,6 +335,8 @@ module csir_ref_update #(
   assign bnew_k[0] = (GROUPS == 2) ? {ptag_k[MEM_LATENCY-1][1:0], 1'b0} : ptag_k[MEM_LATENCY-1];
   assign bnew_k[1] = {ptag_k[MEM_LATENCY-1][1:0], 1'b1};
 
+  // Q moves while the Gram-Schmidt engine runs, so these registers take the
+  // free clock.
   always @(posedge clk) begin
     for (index = 0; index < GROUPS; index = index + 1) begin
       bnew_entry[index] <= q_rd_data[32*bnew_k[index] +: 32];
@@ -320,7 +352,7 @@ module csir_ref_update #(
 
   wire copy_issue = (state == STATE_TRANSFORM) && !copy_row[6];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       copy_row <= 7'd64;
       copy_valid <= 2'd0;
@@ -334,12 +366,12 @@ module csir_ref_update #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     copy_stage[1] <= copy_row[5:0];
     copy_stage[2] <= copy_stage[1];
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       q_rd_bin <= 5'd0;
     end else if (ptag_valid[1]) begin
@@ -352,7 +384,7 @@ module csir_ref_update #(
   end
 
   // memory requests, registered
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       bas_ce <= 1'b0;
       bas_we <= 1'b0;
@@ -375,7 +407,7 @@ module csir_ref_update #(
   end
 
   // reference words of the next pair, and of the pair being computed
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     for (field = 0; field < 3; field = field + 1) begin
       if (read_tag[MEM_LATENCY] && (read_part[MEM_LATENCY] == field[1:0])) begin
         pair_next[128*field +: 128] <= cov_rdata;
@@ -429,7 +461,7 @@ module csir_ref_update #(
   wire [1:0] result_chunk = ptag_chunk[PRODUCT_LAST];
   wire [1:0] output_chunk = ttag_chunk[LANE_LATENCY];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (ptag_valid[PRODUCT_LAST] && ptag_last[PRODUCT_LAST]) begin
       // A chunk above 1 never comes, but at k = 7 it would address past the
       // file, which front ends read differently (dropped or wrapped), so the

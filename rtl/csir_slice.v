@@ -642,6 +642,7 @@ module csir_slice #(
   ) u_ref_update (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (ref_start),
     .done           (ref_done),
     .hop_user       (seq_user),

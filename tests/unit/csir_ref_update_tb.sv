@@ -52,6 +52,7 @@ module csir_ref_update_tb;
   csir_ref_update #(.LANES(LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .done           (done),
     .hop_user       (3'd6),
