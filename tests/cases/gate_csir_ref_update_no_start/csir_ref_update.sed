@@ -1,0 +1,2 @@
+# start no longer opens the gate
+s/wire       engine_busy = !rst_n || start || (state != STATE_IDLE);/wire       engine_busy = !rst_n || (state != STATE_IDLE);/
