@@ -13,6 +13,7 @@ module csir_cov #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire                start,
   output reg                 done,
 
@@ -234,6 +235,36 @@ module csir_cov #(
   reg [1:0]  sweep_source;
   reg [1:0]  sweep_rows;
 
+  // ---------------------------------------------------------------------
+  // clock gate
+  //
+  // The gate opens with start and closes SETTLE cycles after the engine has
+  // drained, or after reset. The tag and row pipelines sample their sources
+  // in every cycle and need that long to take the final values, which they
+  // then hold. Reset opens it too, so that the synchronous reset still
+  // clears the registers behind it.
+  localparam [3:0] SETTLE = RMW_SPAN;
+
+  reg  [3:0] settle_count;
+  wire       pipeline_busy;
+  wire       engine_busy = !rst_n || start || running || pipeline_busy;
+  wire       engine_clk;
+
+  always @(posedge clk) begin
+    if (engine_busy) begin
+      settle_count <= SETTLE;
+    end else if (settle_count != 4'd0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  csir_clock_gate u_gate (
+    .CLK  (clk),
+    .ENA  (engine_busy || (settle_count != 4'd0)),
+    .SE   (scan_en),
+    .GCLK (engine_clk)
+  );
+
   wire       chunk_last = (chunk == LAST_CHUNK);
 
   always @(*) begin
@@ -314,7 +345,7 @@ module csir_cov #(
   assign est_addr = issue_request ? {antenna, pass_rows} : 8'd0;
   assign est_wdata = 192'd0;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
     end else if (start) begin
@@ -389,7 +420,7 @@ module csir_cov #(
   end
 
   // hop context
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (start) begin
       first_hop <= !user_valid;
       lambda <= cfg_lambda[14:0];
@@ -410,7 +441,7 @@ module csir_cov #(
   reg [MEM_LATENCY:1] fetch_valid;
   reg [19:0]          fetch_tag [1:MEM_LATENCY];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       fetch_valid <= {MEM_LATENCY{1'b0}};
     end else begin
@@ -418,7 +449,7 @@ module csir_cov #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     fetch_tag[1] <= issue_tag;
     for (k = 2; k <= MEM_LATENCY; k = k + 1) begin
       fetch_tag[k] <= fetch_tag[k-1];
@@ -448,7 +479,7 @@ module csir_cov #(
   wire [5:0]  early_antenna = early_tag[19:14];
   wire [23:0] capture_sample = est_rdata[24*data_column +: 24];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     buffer_sample <= buffer[early_antenna];
     if (data_valid && data_capture) begin
       buffer[data_antenna] <= capture_sample;
@@ -484,7 +515,7 @@ module csir_cov #(
   reg [LANE_LATENCY:1] finish_valid;
   reg [12:0]           finish_tag [1:LANE_LATENCY];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       finish_valid <= {LANE_LATENCY{1'b0}};
     end else begin
@@ -492,7 +523,7 @@ module csir_cov #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     finish_tag[1] <= data_tag[12:0];
     for (k = 2; k <= LANE_LATENCY; k = k + 1) begin
       finish_tag[k] <= finish_tag[k-1];
@@ -510,7 +541,7 @@ module csir_cov #(
   reg [30*LANES-1:0] hold_q;
   reg [12:0] hold_tag;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (capture_now) begin
       for (k = 0; k < LANES; k = k + 1) begin
         hold_i[30*k +: 30] <= lane_acc_i[40*k +: 30];
@@ -555,7 +586,7 @@ module csir_cov #(
   wire power_step = step_fire && step_used && (hold_kind == KIND_POWER);
   wire power_done = step_fire && step_last && (hold_kind == KIND_POWER) && (hold_rows == 2'd0) && (hold_index == {3'd0, LAST_CHUNK});
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       hold_busy <= 1'b0;
       step <= 5'd0;
@@ -575,7 +606,7 @@ module csir_cov #(
   // peak bin power
   reg [29:0] max_power;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       max_power <= 30'd0;
     end else if (power_step && (step_value_i[29:0] > max_power)) begin
@@ -623,7 +654,7 @@ module csir_cov #(
   wire               exp_same_fits = !over_same && (bound_same_rounded <= 20'sd32766);
   wire               exp_down_fits = !over_down && (bound_down_rounded <= 20'sd32766);
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       exp_start <= 1'b0;
     end else begin
@@ -631,11 +662,14 @@ module csir_cov #(
     end
   end
 
+  // The products and their sums follow their factors within two cycles and
+  // take the free clock, because the hold proof cannot decide a register
+  // behind a multiplier.
   always @(posedge clk) begin
     product <= factor_a * factor_b;
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       exp_step <= 4'd0;
       exp_ready <= 1'b0;
@@ -779,7 +813,7 @@ module csir_cov #(
   wire signed [35:0] shifted_i = (exp_new <= 4'd12) ? (round2_i_wide >>> (4'd13 - exp_new)) : (round2_i_wide <<< (exp_new - 4'd13));
   wire signed [35:0] shifted_q = (exp_new <= 4'd12) ? (round2_q_wide >>> (4'd13 - exp_new)) : (round2_q_wide <<< (exp_new - 4'd13));
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       round1_valid <= 1'b0;
       round2_valid <= 1'b0;
@@ -791,7 +825,7 @@ module csir_cov #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (advance) begin
       round1_row <= target_row;
       round1_slot <= target_j[1:0];
@@ -840,7 +874,7 @@ module csir_cov #(
 
   assign advance = !(row_change && !rmw_ready);
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       open_valid <= 1'b0;
     end else if (gather_valid && advance) begin
@@ -850,7 +884,7 @@ module csir_cov #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (gather_valid && advance) begin
       if (!open_valid || row_change) begin
         open_row <= gather_row;
@@ -876,7 +910,7 @@ module csir_cov #(
   reg [127:0] work_new;
   reg [127:0] work_old;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       history_valid <= {RMW_SPAN{1'b0}};
     end else begin
@@ -884,14 +918,14 @@ module csir_cov #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     history_row[1] <= open_row;
     for (k = 2; k <= RMW_SPAN; k = k + 1) begin
       history_row[k] <= history_row[k-1];
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (emit) begin
       start_mask <= open_mask;
       start_value <= {open_value[3], open_value[2], open_value[1], open_value[0]};
@@ -913,7 +947,7 @@ module csir_cov #(
   wire [31:0] entry_old = work_old[31:0];
   wire [31:0] entry_new = work_new[31:0];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (history_valid[MEM_LATENCY]) begin
       work_old <= cov_rdata;
       work_new <= start_value;
@@ -938,7 +972,7 @@ module csir_cov #(
   reg signed [32:0] multiply_si;
   reg signed [32:0] multiply_sq;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       multiply_valid <= 1'b0;
     end else begin
@@ -946,12 +980,15 @@ module csir_cov #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     multiply_slot <= entry_slot;
     multiply_mask <= work_mask[0];
     multiply_diag <= work_diag[0];
     multiply_old <= entry_old;
     multiply_new <= entry_new;
+  end
+
+  always @(posedge clk) begin
     multiply_ri <= $signed({2'b00, weight}) * $signed(entry_old[15:0]);
     multiply_rq <= $signed({2'b00, weight}) * $signed(entry_old[31:16]);
     multiply_si <= $signed({1'b0, mu}) * $signed(entry_new[15:0]);
@@ -972,7 +1009,7 @@ module csir_cov #(
   wire signed [35:0] scaled_new_i = {{3{multiply_si[32]}}, multiply_si} <<< 1;
   wire signed [35:0] scaled_new_q = {{3{multiply_sq[32]}}, multiply_sq} <<< 1;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       sum_valid <= 1'b0;
     end else begin
@@ -980,12 +1017,15 @@ module csir_cov #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     sum_slot <= multiply_slot;
     sum_mask <= multiply_mask;
     sum_diag <= multiply_diag;
     sum_old <= multiply_old;
     sum_new <= multiply_new;
+  end
+
+  always @(posedge clk) begin
     sum_i <= scaled_old_i + scaled_new_i + 36'sd32768;
     sum_q <= scaled_old_q + scaled_new_q + 36'sd32768;
   end
@@ -997,7 +1037,7 @@ module csir_cov #(
   reg [127:0] out_row;
   reg [15:0]  max_diag;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     for (field = 0; field < 4; field = field + 1) begin
       if (sum_valid && (sum_slot == field[1:0])) begin
         out_row[32*field +: 32] <= merged;
@@ -1005,7 +1045,7 @@ module csir_cov #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (start) begin
       max_diag <= 16'h8000;
     end else if (sum_valid && sum_mask && sum_diag && ($signed(updated[15:0]) > $signed(max_diag))) begin
@@ -1025,7 +1065,13 @@ module csir_cov #(
 
   wire drained = running && upstream_empty && !open_valid && (history_valid == {RMW_SPAN{1'b0}}) && exp_ready;
 
-  always @(posedge clk) begin
+  // Any stage that can still move keeps the clock gate open. They are all
+  // empty within two cycles of drained, but the hold proof's induction starts
+  // from any state, and without them it would have to follow the exponent
+  // search and the readout for over a hundred cycles.
+  assign pipeline_busy = !upstream_empty || (history_valid != {RMW_SPAN{1'b0}}) || multiply_valid || sum_valid || exp_start || (exp_step != 4'd0);
+
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       done <= 1'b0;
@@ -1039,7 +1085,7 @@ module csir_cov #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (drained) begin
       new_exp <= exp_new;
       new_max_diag <= max_diag;

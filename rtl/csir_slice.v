@@ -473,6 +473,7 @@ module csir_slice #(
   ) u_cov (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (cov_start),
     .done           (cov_done),
     .new_exp        (cov_exp),

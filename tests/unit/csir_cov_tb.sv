@@ -53,6 +53,7 @@ module csir_cov_tb;
   csir_cov #(.LANES(LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .done           (done),
     .hop_user       (3'd5),
