@@ -1,0 +1,142 @@
+// Hold proof environment of the covariance engine's clock gate
+module csir_cov_gate_env #(
+  parameter LANES = 4
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                scan_en,
+  input  wire                start,
+  input  wire [2:0]          hop_user,
+  input  wire [1:0]          hop_index,
+  input  wire                user_valid,
+  input  wire [3:0]          user_exp,
+  input  wire [15:0]         user_max_diag,
+  input  wire [15:0]         cfg_lambda,
+  input  wire [15:0]         cfg_eps,
+  input  wire [15:0]         cfg_delta,
+  input  wire                half,
+  input  wire [40*LANES-1:0] lane_acc_i,
+  input  wire [40*LANES-1:0] lane_acc_q,
+  input  wire [42:0]         tree_sum_i,
+  input  wire [42:0]         tree_sum_q,
+  input  wire                rsq_out_valid,
+  input  wire [15:0]         rsq_m,
+  input  wire [5:0]          rsq_k,
+  input  wire                rsq_zero,
+  input  wire [95:0]         hop_rd_data,
+  input  wire [191:0]        est_rdata,
+  input  wire                est_grant,
+  input  wire [127:0]        cov_rdata,
+  input  wire [127:0]        bas_rdata,
+
+  // every output leaves the environment, so that only registers that reach
+  // none are dropped before the proof
+  output wire                done,
+  output wire [3:0]          new_exp,
+  output wire [15:0]         new_max_diag,
+  output wire [LANES-1:0]    lane_valid,
+  output wire [2*LANES-1:0]  lane_op,
+  output wire [32*LANES-1:0] lane_a,
+  output wire [32*LANES-1:0] lane_b,
+  output wire [LANES-1:0]    lane_conj,
+  output wire [2*LANES-1:0]  lane_pshift,
+  output wire [40*LANES-1:0] lane_preload_i,
+  output wire [40*LANES-1:0] lane_preload_q,
+  output wire                rsq_valid,
+  output wire [39:0]         rsq_x,
+  output wire                hop_rd_en,
+  output wire [6:0]          hop_rd_addr,
+  output wire                est_ce,
+  output wire                est_we,
+  output wire [7:0]          est_addr,
+  output wire [191:0]        est_wdata,
+  output wire                cov_ce,
+  output wire                cov_we,
+  output wire [7:0]          cov_addr,
+  output wire [127:0]        cov_wdata,
+  output wire                bas_ce,
+  output wire                bas_we,
+  output wire [7:0]          bas_addr,
+  output wire [127:0]        bas_wdata
+);
+
+  // The slice starts in reset, and the proof takes it as one cycle long,
+  // shorter than any reset the slice sees.
+  reg first_cycle = 1'b1;
+
+  always @(posedge clk) begin
+    first_cycle <= 1'b0;
+  end
+
+  always @(*) begin
+    if (first_cycle) begin
+      assume (!rst_n);
+    end
+  end
+
+  // scan shift is outside the functional mode
+  always @(*) begin
+    assume (!scan_en);
+  end
+
+  // Every other input is free, so start may come in any cycle and the
+  // inputs move while the engine is idle.
+  csir_cov #(
+    .LANES (LANES)
+  ) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .start          (start),
+    .done           (done),
+    .new_exp        (new_exp),
+    .new_max_diag   (new_max_diag),
+    .hop_user       (hop_user),
+    .hop_index      (hop_index),
+    .user_valid     (user_valid),
+    .user_exp       (user_exp),
+    .user_max_diag  (user_max_diag),
+    .cfg_lambda     (cfg_lambda),
+    .cfg_eps        (cfg_eps),
+    .cfg_delta      (cfg_delta),
+    .half           (half),
+    .lane_valid     (lane_valid),
+    .lane_op        (lane_op),
+    .lane_a         (lane_a),
+    .lane_b         (lane_b),
+    .lane_conj      (lane_conj),
+    .lane_pshift    (lane_pshift),
+    .lane_preload_i (lane_preload_i),
+    .lane_preload_q (lane_preload_q),
+    .lane_acc_i     (lane_acc_i),
+    .lane_acc_q     (lane_acc_q),
+    .tree_sum_i     (tree_sum_i),
+    .tree_sum_q     (tree_sum_q),
+    .rsq_valid      (rsq_valid),
+    .rsq_x          (rsq_x),
+    .rsq_out_valid  (rsq_out_valid),
+    .rsq_m          (rsq_m),
+    .rsq_k          (rsq_k),
+    .rsq_zero       (rsq_zero),
+    .hop_rd_en      (hop_rd_en),
+    .hop_rd_addr    (hop_rd_addr),
+    .hop_rd_data    (hop_rd_data),
+    .est_ce         (est_ce),
+    .est_we         (est_we),
+    .est_addr       (est_addr),
+    .est_wdata      (est_wdata),
+    .est_rdata      (est_rdata),
+    .est_grant      (est_grant),
+    .cov_ce         (cov_ce),
+    .cov_we         (cov_we),
+    .cov_addr       (cov_addr),
+    .cov_wdata      (cov_wdata),
+    .cov_rdata      (cov_rdata),
+    .bas_ce         (bas_ce),
+    .bas_we         (bas_we),
+    .bas_addr       (bas_addr),
+    .bas_wdata      (bas_wdata),
+    .bas_rdata      (bas_rdata)
+  );
+
+endmodule

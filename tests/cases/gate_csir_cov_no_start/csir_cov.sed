@@ -1,0 +1,2 @@
+# start no longer opens the gate
+s/wire       engine_busy = !rst_n || start || running || pipeline_busy;/wire       engine_busy = !rst_n || running || pipeline_busy;/
