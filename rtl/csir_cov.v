@@ -481,6 +481,19 @@ module csir_cov #(
 
   always @(posedge engine_clk) begin
     buffer_sample <= buffer[early_antenna];
+  end
+
+  // The buffer takes about one pass in six, so it has a gate of its own.
+  wire buffer_clk;
+
+  csir_clock_gate u_buffer_gate (
+    .CLK  (clk),
+    .ENA  (data_valid && data_capture),
+    .SE   (scan_en),
+    .GCLK (buffer_clk)
+  );
+
+  always @(posedge buffer_clk) begin
     if (data_valid && data_capture) begin
       buffer[data_antenna] <= capture_sample;
     end
@@ -540,8 +553,17 @@ module csir_cov #(
   reg [30*LANES-1:0] hold_i;
   reg [30*LANES-1:0] hold_q;
   reg [12:0] hold_tag;
+  wire       hold_clk;
 
-  always @(posedge engine_clk) begin
+  // loaded once a pass
+  csir_clock_gate u_hold_gate (
+    .CLK  (clk),
+    .ENA  (capture_now),
+    .SE   (scan_en),
+    .GCLK (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
     if (capture_now) begin
       for (k = 0; k < LANES; k = k + 1) begin
         hold_i[30*k +: 30] <= lane_acc_i[40*k +: 30];
@@ -669,7 +691,17 @@ module csir_cov #(
     product <= factor_a * factor_b;
   end
 
-  always @(posedge engine_clk) begin
+  // The search runs for a few dozen cycles a hop and has a gate of its own.
+  wire exp_clk;
+
+  csir_clock_gate u_exp_gate (
+    .CLK  (clk),
+    .ENA  (!rst_n || start || exp_start || (exp_step != 4'd0)),
+    .SE   (scan_en),
+    .GCLK (exp_clk)
+  );
+
+  always @(posedge exp_clk) begin
     if (!rst_n || start) begin
       exp_step <= 4'd0;
       exp_ready <= 1'b0;
