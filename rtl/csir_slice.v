@@ -474,6 +474,7 @@ module csir_slice #(
   ) u_cov (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (cov_start),
     .done           (cov_done),
     .new_exp        (cov_exp),
@@ -643,6 +644,7 @@ module csir_slice #(
   ) u_ref_update (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (ref_start),
     .done           (ref_done),
     .hop_user       (seq_user),
