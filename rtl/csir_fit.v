@@ -11,6 +11,7 @@ module csir_fit #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire                start,
   output reg                 done,
   output reg  [39:0]         rho_i,
@@ -419,11 +420,29 @@ module csir_fit #(
   reg [7:0]  recip_valid;
   reg [2:0]  pivot_col;
 
+  // Clock gates. The engine's registers take edges from start until the
+  // cycle after done, and reset opens the gate so that it still clears them.
+  // Once the fit is back in P_IDLE its pipelines are empty and nothing but
+  // start moves a register. The factor and the antenna buffers get edges
+  // only on the cycles that write them.
+  wire engine_clk;
+  wire factor_clk;
+  wire antenna_clk;
+  wire engine_pending;
+  wire engine_enable = start || (phase != P_IDLE) || done || engine_pending || !rst_n;
+
+  csir_clock_gate u_engine_gate (
+    .CLK  (clk),
+    .ENA  (engine_enable),
+    .SE   (scan_en),
+    .GCLK (engine_clk)
+  );
+
   // Rounded lane results. The shift is decoded a stage early because the
   // rounding feeds the forwarded operand, a path of half a cycle to the lanes.
   reg [1:0] round_shift;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     case (d2_kind)
       K_GRAM: round_shift <= 2'd3;
       K_RHS: round_shift <= 2'd2;
@@ -463,7 +482,7 @@ module csir_fit #(
   reg [1:0]  gram_keep_entry [0:2];
   reg [31:0] gram_entry;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       gram_op <= 1'b0;
       gram_keep <= 3'd0;
@@ -473,7 +492,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     gram_op_pass <= gram_pass;
     gram_op_row <= gram_row;
     gram_op_bin <= gram_bin;
@@ -507,7 +526,7 @@ module csir_fit #(
   wire [2:0] rhs_stored_next = (rhs_stored + {2'd0, rhs_arrive}) - {2'd0, rhs_pop};
   wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && (gram_bin == 3'd7);
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || (start && (phase == P_IDLE))) begin
       rhs_reading <= 1'b0;
       rhs_tag <= 3'd0;
@@ -531,7 +550,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (rhs_start) begin
       rhs_col <= 3'd0;
       rhs_bin <= 3'd0;
@@ -547,7 +566,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     rhs_tag_entry[0] <= rhs_col[1:0];
     rhs_tag_entry[1] <= rhs_tag_entry[0];
     rhs_tag_entry[2] <= rhs_tag_entry[1];
@@ -771,7 +790,7 @@ module csir_fit #(
   wire cref_start = gen_take && (phase == P_GROUP) && (block == BLOCK_CREF) && (block_op == 3'd0);
 
   // phase and counters
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       phase <= P_IDLE;
       done <= 1'b0;
@@ -917,7 +936,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       last_generated <= 1'b0;
     end else if (last_rho_taken || start) begin
@@ -929,7 +948,7 @@ module csir_fit #(
 
 
   // hop context
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (start && (phase == P_IDLE)) begin
       hop <= hop_index;
       ref_valid <= user_valid;
@@ -938,7 +957,7 @@ module csir_fit #(
   end
 
   // issue stage
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       op0_valid <= 1'b0;
     end else if (op0_load) begin
@@ -946,7 +965,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (gen_take) begin
       op0_kind <= gen_kind;
       op0_first <= gen_first;
@@ -963,7 +982,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       op1_valid <= 1'b0;
     end else begin
@@ -971,7 +990,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (op0_take) begin
       op1_kind <= op0_kind;
       op1_first <= op0_first;
@@ -990,7 +1009,7 @@ module csir_fit #(
   end
 
   // return pipeline
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
@@ -1006,7 +1025,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     d1_kind <= op1_kind;
     d1_last <= op1_last;
     d1_row <= op1_row;
@@ -1116,7 +1135,7 @@ module csir_fit #(
   end
 
   // lane results into the antenna state
-  always @(posedge clk) begin
+  always @(posedge antenna_clk) begin
     for (m = 0; m < LANES; m = m + 1) begin
       for (field = 0; field < 8; field = field + 1) begin
         if (capture_state && (d3_col == field[2:0])) begin
@@ -1138,7 +1157,7 @@ module csir_fit #(
       localparam [1:0] PASS = PASS_VALUE[1:0];
       localparam [4:0] INDEX = position;
 
-      always @(posedge clk) begin
+      always @(posedge factor_clk) begin
         if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
           slot[position] <= result[ROW % 4];
         end else if (capture_slot && (d3_dslot == INDEX)) begin
@@ -1152,7 +1171,7 @@ module csir_fit #(
       localparam [2:0] COL = position;
       localparam [1:0] PASS = PASS_VALUE[1:0];
 
-      always @(posedge clk) begin
+      always @(posedge factor_clk) begin
         if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
           diag[position] <= result[position % 4][15:0];
         end
@@ -1164,7 +1183,7 @@ module csir_fit #(
   wire [39:0] pivot_acc = lane_acc_i[39:0];
   wire        pivot_low = pivot_acc[39] || (pivot_acc[38:21] == 18'd0);
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       rsq_valid <= 1'b0;
       rsq_x <= 40'd0;
@@ -1182,7 +1201,7 @@ module csir_fit #(
   wire [27:0] recip_scaled = {rsq_m, 12'd0} >> rsq_k;
   wire [26:0] recip_half = recip_field[27:1] + {26'd0, recip_field[0]};
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       rsq_wait <= 1'b0;
       recip_stage <= 1'b0;
@@ -1202,7 +1221,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (rsq_wait && rsq_out_valid) begin
       recip_field <= recip_scaled;
     end
@@ -1225,7 +1244,7 @@ module csir_fit #(
   reg [19:0] rho_late_q;
   reg        rho_late;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (start && (phase == P_IDLE)) begin
       rho_low_i <= 21'd0;
       rho_low_q <= 21'd0;
@@ -1246,6 +1265,8 @@ module csir_fit #(
     end
   end
 
+  // This register stays on the free clock, because the tree sum moves while
+  // other engines use the tree and it loads every cycle.
   always @(posedge clk) begin
     rho_late_i <= tree_sum_i[39:20];
     rho_late_q <= tree_sum_q[39:20];
@@ -1272,6 +1293,33 @@ module csir_fit #(
   wire       write_ok = move_window && !load_cref && load_out_en && !out_antenna[6];
   wire [7:0] out_pair_row = 8'd160 + 8'd3 * {3'd0, out_antenna[5:1]};
 
+  // Pending work is always over by the time the fit returns to P_IDLE. The
+  // terms stay in the engine's enable so that the hold proof closes by
+  // induction over a few cycles.
+  assign engine_pending = op0_valid || op1_valid || d1_valid || d2_valid || d3_valid || d4_rho || d5_rho
+    || gram_op || (gram_keep != 3'd0) || rhs_reading || (rhs_tag != 3'd0)
+    || rsq_valid || rsq_wait || recip_stage
+    || rho_late || rho_low_i[20] || rho_low_q[20]
+    || load_busy || (load_tag != 4'd0) || hop_rd_en || cov_ce;
+
+  // factor and antenna buffer gates
+  wire factor_enable = capture_gram || capture_slot;
+  wire antenna_enable = capture_state || move_window || (op1_valid && (op1_kind == K_RHO));
+
+  csir_clock_gate u_factor_gate (
+    .CLK  (clk),
+    .ENA  (factor_enable),
+    .SE   (scan_en),
+    .GCLK (factor_clk)
+  );
+
+  csir_clock_gate u_antenna_gate (
+    .CLK  (clk),
+    .ENA  (antenna_enable),
+    .SE   (scan_en),
+    .GCLK (antenna_clk)
+  );
+
   wire [127:0] arrived = load_cref ? cov_rdata : {32'd0, hop_rd_data};
   wire [127:0] arrived_masked = load_tag[3] ? arrived : 128'd0;
 
@@ -1289,7 +1337,7 @@ module csir_fit #(
 
   wire load_start_hop = (start && (phase == P_IDLE)) || last_rho_taken;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       load_busy <= 1'b0;
       load_tag <= 4'd0;
@@ -1322,14 +1370,14 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge antenna_clk) begin
     if (move_window && !load_count[0]) begin
       load_first <= arrived_masked;
     end
   end
 
   // memory requests
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       hop_rd_en <= 1'b0;
       hop_rd_addr <= 7'd0;
@@ -1366,7 +1414,7 @@ module csir_fit #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge antenna_clk) begin
     if (write_ok && !load_count[0] && !out_antenna[0]) begin
       carry <= sample[0][191:128];
     end
@@ -1382,7 +1430,7 @@ module csir_fit #(
     end
   endgenerate
 
-  always @(posedge clk) begin
+  always @(posedge antenna_clk) begin
     for (n = 0; n < LANES; n = n + 1) begin
       if (move_now) begin
         if (n == LANES - 1) begin

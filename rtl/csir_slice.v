@@ -358,6 +358,7 @@ module csir_slice #(
   ) u_fit (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (fit_start),
     .done           (fit_done),
     .rho_i         (fit_rho_i),
