@@ -59,6 +59,7 @@ module csir_align_tb;
   csir_align #(.LANES(LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .done           (done),
     .samples_done   (samples_done),

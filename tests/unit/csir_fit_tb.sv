@@ -60,6 +60,7 @@ module csir_fit_tb;
   csir_fit #(.LANES(LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .done           (done),
     .rho_i          (rho_i),
