@@ -14,7 +14,7 @@ CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 3600
 
 CHECKS = check-scan-slice check-scan-top check-reset-x check-negative-select check-selects check-figures \
-  check-flat-timing check-equiv-bounds check-survivor-proofs
+  check-flat-timing check-equiv-bounds check-survivor-proofs check-gate-proofs
 
 .PHONY: checks $(CHECKS) spef-slice spef-top
 
@@ -84,6 +84,42 @@ check-survivor-proofs:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_report,scripts/survivor_proofs.sh --build $(CHECK_DIR)/survivors $(SURVIVOR_PROOFS) \
 	  --cases $(SURVIVOR_CASES),$(CHECK_DIR)/survivor_proofs.txt)
+
+# Hold proofs of the clock gates, each unit's with the cases that must fail it
+GATE_UNITS = csir_fit csir_align csir_cov csir_ref_update csir_operand_router
+GATE_CASES = \
+  gate_csir_align_busy:csir_align \
+  gate_csir_align_flush:csir_align \
+  gate_csir_align_front_phase:csir_align \
+  gate_csir_align_front_start:csir_align \
+  gate_csir_align_start:csir_align \
+  gate_csir_cov_buffer_last:csir_cov \
+  gate_csir_cov_exp_no_reset:csir_cov \
+  gate_csir_cov_hold_power:csir_cov \
+  gate_csir_cov_no_reset:csir_cov \
+  gate_csir_cov_no_settle:csir_cov \
+  gate_csir_cov_no_start:csir_cov \
+  gate_csir_cov_short_settle:csir_cov \
+  gate_csir_fit_no_gram:csir_fit \
+  gate_csir_fit_no_move:csir_fit \
+  gate_csir_fit_no_reset:csir_fit \
+  gate_csir_fit_no_start:csir_fit \
+  gate_csir_fit_short_reset:csir_fit \
+  gate_csir_operand_router_bas_last:csir_operand_router \
+  gate_csir_operand_router_cov_hop:csir_operand_router \
+  gate_csir_operand_router_est_last:csir_operand_router \
+  gate_csir_operand_router_reset:csir_operand_router \
+  gate_csir_operand_router_write:csir_operand_router \
+  gate_csir_ref_update_no_reset:csir_ref_update \
+  gate_csir_ref_update_no_settle:csir_ref_update \
+  gate_csir_ref_update_no_start:csir_ref_update \
+  gate_csir_ref_update_short_settle:csir_ref_update
+GATE_JOBS ?= 4
+
+check-gate-proofs:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_report,scripts/gate_proofs.sh --build $(CHECK_DIR)/gates --jobs $(GATE_JOBS) $(GATE_UNITS) \
+	  --cases $(GATE_CASES),$(CHECK_DIR)/gate_proofs.txt)
 
 # Utilization and SLVT share per level and flat, then clock-tree slew at
 # each corner and mode, one session each; every session runs, and the target

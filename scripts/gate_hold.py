@@ -34,6 +34,8 @@ ys.run_pass("script " + read_script, design)
 ys.run_pass("hierarchy -top " + top, design)
 ys.run_pass("proc", design)
 ys.run_pass("flatten", design)
+ys.run_pass("memory_collect", design)
+ys.run_pass("memory_map", design)
 ys.run_pass("dffunmap", design)
 
 module = design.module(ys.IdString("\\" + top))
@@ -69,10 +71,10 @@ def key(sig):
     return " ".join(find(bit) for bit in bit_names(sig))
 
 
-# arrays would escape the assertions: the read script must map them to flops
+# arrays are mapped to flops above; any left would escape the assertions
 for cell in module.cells_.values():
     if cell.type.str().startswith("$mem"):
-        fail("array " + cell.name.str() + " left as a memory; map it with memory_map in the read script")
+        fail("array " + cell.name.str() + " left as a memory")
 
 gate_id = ys.IdString("\\" + gate_type)
 gates = [cell for cell in module.cells_.values() if cell.type == gate_id]

@@ -1,5 +1,5 @@
-#!/bin/sh
-# Hold proofs of clock gates: gate_proofs.sh --build DIR UNIT... --cases CASE:UNIT...
+#!/bin/bash
+# Hold proofs of clock gates: gate_proofs.sh --build DIR [--jobs N] UNIT... --cases CASE:UNIT...
 #
 # For each UNIT, formal/UNIT_gate.ys reads the RTL with the gate as a black
 # box, scripts/gate_hold.py adds the hold assertions for the registers behind
@@ -12,12 +12,14 @@
 cd "$(dirname "$0")/.."
 
 build=build/checks/gates
+jobs=1
 units=
 cases=
 list=units
 while [ $# -gt 0 ]; do
   case $1 in
     --build) build=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
     --cases) list=cases; shift ;;
     *) if [ $list = units ]; then units="$units $1"; else cases="$cases $1"; fi; shift ;;
   esac
@@ -36,51 +38,80 @@ prove() {
   ) > "$3" 2>&1
 }
 
-for unit in $units; do
+# each proof and case writes its line and status to files of its own
+check_unit() {
+  unit=$1
   copy=$build/$unit
   mkdir -p "$copy"
   cp -r rtl formal scripts "$copy/"
   prove "$copy" "$unit" "$build/$unit.log"
   status=$?
-  echo "$unit: $(grep 'gate_hold:' "$build/$unit.log" | tail -n 1 | sed 's/gate_hold: //'); $(tail -n 1 "$build/$unit.log")"
-  [ $status -eq 0 ] || failed=1
-done
+  echo "$unit: $(grep 'gate_hold:' "$build/$unit.log" | tail -n 1 | sed 's/gate_hold: //'); $(tail -n 1 "$build/$unit.log")" > "$build/$unit.line"
+  [ $status -eq 0 ]
+}
 
-for entry in $cases; do
-  case_name=${entry%%:*}
-  unit=${entry#*:}
+check_case() {
+  case_name=${1%%:*}
+  unit=${1#*:}
   copy=$build/cases/$case_name
   mkdir -p "$copy"
   cp -r rtl formal scripts "$copy/"
   sed_scripts=$(ls tests/cases/"$case_name"/*.sed 2>/dev/null)
   if [ -z "$sed_scripts" ]; then
-    echo "$case_name: FAIL, no sed script"
-    failed=1
-    continue
+    echo "$case_name: FAIL, no sed script" > "$build/$case_name.line"
+    return 1
   fi
   for script in $sed_scripts; do
     name=$(basename "$script" .sed)
     file=$(ls "$copy"/rtl/"$name".* "$copy"/formal/"$name".* 2>/dev/null)
     original=${file#"$copy"/}
     if [ ! -f "$file" ]; then
-      echo "$case_name: FAIL, no single file for $script"
-      failed=1
-      continue 2
+      echo "$case_name: FAIL, no single file for $script" > "$build/$case_name.line"
+      return 1
     fi
     if ! sed -f "$script" "$original" > "$file" || cmp -s "$original" "$file"; then
-      echo "$case_name: FAIL, $script changes nothing"
-      failed=1
-      continue 2
+      echo "$case_name: FAIL, $script changes nothing" > "$build/$case_name.line"
+      return 1
     fi
   done
   prove "$copy" "$unit" "$build/$case_name.log"
   status=$?
   if [ $status -eq 2 ]; then
-    echo "$case_name: fails as it should: $(grep -m 1 'failed assertion' "$build/$case_name.log" | sed 's/.*failed assertion //')"
+    echo "$case_name: fails as it should: $(grep -m 1 'failed assertion' "$build/$case_name.log" | sed 's/.*failed assertion //')" > "$build/$case_name.line"
+    return 0
+  fi
+  echo "$case_name: FAIL, expected the proof to fail: $(tail -n 1 "$build/$case_name.log")" > "$build/$case_name.line"
+  return 1
+}
+
+# at most $jobs at a time
+running=0
+for entry in $units $cases; do
+  if [ $running -ge "$jobs" ]; then
+    wait -n || true
+    running=$((running - 1))
+  fi
+  case $entry in
+    *:*) check_case "$entry" & ;;
+    *) check_unit "$entry" & ;;
+  esac
+  running=$((running + 1))
+done
+wait
+
+for entry in $units $cases; do
+  line=$build/${entry%%:*}.line
+  if [ -f "$line" ]; then
+    cat "$line"
   else
-    echo "$case_name: FAIL, expected the proof to fail: $(tail -n 1 "$build/$case_name.log")"
+    echo "${entry%%:*}: FAIL, no result"
     failed=1
   fi
+  case $(cat "$line" 2>/dev/null) in
+    *": fails as it should"*) ;;
+    *"DONE (PASS, rc=0)") ;;
+    *) failed=1 ;;
+  esac
 done
 
 if [ $failed -eq 0 ]; then
