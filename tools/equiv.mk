@@ -131,30 +131,31 @@ equiv-$(2)-units: $$($(1)_layout_netlist) check-equiv-bounds
 	  $(if $(EQUIV_UNITS),--units $(foreach unit,$(EQUIV_UNITS),'$(unit)'))
 endef
 
-# RTL against earlier RTL
-# The candidate of a check must be a netlist, so each changed unit is
-# synthesized on its own from its RTL now, with every register kept by name,
-# and that netlist is proved equal to the unit's RTL at the base and to its
-# RTL now, one group of registers at a time as for the slice; the two answers
-# together make the two RTLs equal. The base is the RTL now with the patch
-# taken back. As for the slice, an x of the reference lets any value pass,
-# and the rows of the bounds table for the unit's instance in the slice hold
-# its cut index registers in range on both sides.
-EQUIV_RTL_UNITS = csir_align csir_fit csir_cov csir_ref_update csir_user_state
-EQUIV_RTL_PATCH = tests/cases/equiv_rtl/since_7acd7fa.patch
+# RTL against the release RTL
+# Each unit that changed since release 1.1 is read from the release RTL and
+# from the RTL now, with its clock gates held open, and Yosys proves the two
+# equal register by register (scripts/rtl_equal.sh). The hold proofs of the
+# gates (make check-gate-proofs) show that holding them open changes no
+# register. The candidate of a check of the equivalence checker must be a
+# netlist, so each changed unit with logic of its own is also synthesized on
+# its own from its RTL now, with every register kept by name, and proved
+# equal to that RTL, gates included, one group of registers at a time as for
+# the slice. An x of the reference lets any value pass there, and the rows
+# of the bounds table for the unit's instance in the slice hold its cut index
+# registers in range. The base is the RTL now with the patch taken back.
+EQUIV_RTL_UNITS = csir_fit csir_align csir_cov csir_ref_update csir_operand_router
+EQUIV_RTL_EQUAL = $(EQUIV_RTL_UNITS) csir_mem_hop csir_mem_est csir_mem_cov csir_mem_basis
+EQUIV_RTL_PATCH = tests/cases/equiv_rtl/since_9f39ff6.patch
 EQUIV_RTL_DIR = build/equiv_rtl
 
-$(EQUIV_RTL_DIR)/base/rtl: $(EQUIV_RTL_PATCH) FORCE
-	@rm -rf $(EQUIV_RTL_DIR)/base
-	@mkdir -p $(EQUIV_RTL_DIR)/base
-	@cp -r rtl $(EQUIV_RTL_DIR)/base/rtl
-	cd $(EQUIV_RTL_DIR)/base && patch -s -R -p1 < $(CURDIR)/$(EQUIV_RTL_PATCH)
+equiv-rtl-base:
+	@scripts/rtl_equal.sh --build $(EQUIV_RTL_DIR)/equal --patch $(EQUIV_RTL_PATCH) $(EQUIV_RTL_EQUAL)
 
-# Unit, side (base or rtl), RTL folder
+# Unit, side, RTL folder
 define equiv_rtl_side
 	@mkdir -p $(EQUIV_RTL_DIR)/$(1)/$(2)
 	@cd $(EQUIV_RTL_DIR)/$(1)/$(2) && cd "$$$$(pwd -P)" && \
-	$(SYNTH) ref --top $(1) -o ref.v $(3)/$(1).v > ref.log 2>&1 && \
+	$(SYNTH) ref --top $(1) $$(foreach lib,$$(LIBS_SS),--lib $$(lib)) -o ref.v $(3)/$(1).v $(3)/csir_clock_gate.v > ref.log 2>&1 && \
 	cp ../synth/net.v net.v && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -183,15 +184,14 @@ define equiv_rtl_side
 endef
 
 define equiv_rtl_rules
-equiv-rtl-$(1): $(EQUIV_RTL_DIR)/base/rtl
+equiv-rtl-$(1):
 	@rm -rf $(EQUIV_RTL_DIR)/$(1)
 	@mkdir -p $(EQUIV_RTL_DIR)/$(1)/synth
 	@cd $(EQUIV_RTL_DIR)/$(1)/synth && \
-	SYNTH_TOP=$(1) SYNTH_OUT=. SYNTH_THREADS=$(THREADS) LIBS_SS="$$(LIBS_SS)" SYNTH_SOURCES=$(CURDIR)/rtl/$(1).v \
+	SYNTH_TOP=$(1) SYNTH_OUT=. SYNTH_THREADS=$(THREADS) LIBS_SS="$$(LIBS_SS)" SYNTH_SOURCES="$(CURDIR)/rtl/$(1).v $(CURDIR)/rtl/csir_clock_gate.v" \
 	  $(SYNTH) $(CURDIR)/tools/synth_unit.tcl > synth.log 2>&1
-	$(call equiv_rtl_side,$(1),base,$(CURDIR)/$(EQUIV_RTL_DIR)/base/rtl)
 	$(call equiv_rtl_side,$(1),rtl,$(CURDIR)/rtl)
 endef
 
-.PHONY: equiv-rtl $(foreach unit,$(EQUIV_RTL_UNITS),equiv-rtl-$(unit))
-equiv-rtl: $(foreach unit,$(EQUIV_RTL_UNITS),equiv-rtl-$(unit))
+.PHONY: equiv-rtl equiv-rtl-base $(foreach unit,$(EQUIV_RTL_UNITS),equiv-rtl-$(unit))
+equiv-rtl: equiv-rtl-base $(foreach unit,$(EQUIV_RTL_UNITS),equiv-rtl-$(unit))
