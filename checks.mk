@@ -71,14 +71,18 @@ check-equiv-bounds:
 
 # Proofs behind the written reasons of mutant survivors, with the cases in
 # tests/cases/ that must make each proof fail
-SURVIVOR_PROOFS = csir_gram_schmidt_compare csir_hop_writer_pending csir_align_release csir_fit_start
+SURVIVOR_PROOFS = csir_gram_schmidt_compare csir_hop_writer_pending csir_align_release csir_fit_start \
+  csir_cov_row
 SURVIVOR_CASES = survivor_compare_constant:csir_gram_schmidt_compare \
   survivor_pending_end_twice:csir_hop_writer_pending \
   survivor_pending_release_twice:csir_hop_writer_pending \
   survivor_pending_no_reset:csir_hop_writer_pending \
   survivor_release_no_reset:csir_align_release \
   survivor_start_no_reset:csir_fit_start \
-  survivor_start_no_wait:csir_fit_start
+  survivor_start_no_wait:csir_fit_start \
+  survivor_row_no_reset:csir_cov_row \
+  survivor_row_late_write:csir_cov_row \
+  survivor_row_field_2:csir_cov_row
 
 check-survivor-proofs:
 	@mkdir -p $(CHECK_DIR)
