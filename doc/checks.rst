@@ -6,7 +6,7 @@ chains, it times the top against the slice's timing model rather than its
 netlist, and it measures neither the SLVT share nor the clock-tree slew
 against a clock-path limit of our own constraints. Four scripts of our own cover that ground. A fifth
 watches a fault in the tools of the command's mutant flow, a sixth holds the RTL to the coding rule
-that keeps clear of it, and proofs stand behind the written reasons of two mutant survivors. ``checks.mk`` runs
+that keeps clear of it, and proofs stand behind the written reasons of mutant survivors at both levels. ``checks.mk`` runs
 them (``make checks``, or one target at a time). Each writes its report under
 ``build/checks/`` and exits non-zero when a check fails. A check that cannot
 run (a missing file or section, an unread line, a crash or a time-out) counts
@@ -49,7 +49,7 @@ every target first copies what it reads into ``build/checks/inputs/``.
    * - ``check-survivor-proofs``
      - ``scripts/survivor_proofs.sh`` with ``formal/``
      - the proofs behind survivors 17 and 23 of the slice's mutant check
-       and survivor 104 of the top's pass, and seven cases in
+       and survivors 103 and 104 of the top's pass, and ten cases in
        ``tests/cases/survivor_*`` make them fail
      - a proof does not end in PASS, or a case does not end in FAIL
    * - ``check-figures``
@@ -666,10 +666,10 @@ December:
        it
      - ten source lines and 25 of 92 signed part-selects at a negative
        offset, the check fails
-   * - ``survivor_*``: five sed cases on copies of ``formal/`` and ``rtl/``
+   * - ``survivor_*``: ten sed cases on copies of ``formal/`` and ``rtl/``
      - run by ``check-survivor-proofs`` itself
-     - each proof ends in FAIL as it should (the record "Slice mutants and
-       the planted faults")
+     - each proof ends in FAIL as it should (the records "Slice mutants and
+       the planted faults" and "Top survivors after release 1.0")
 
 A missing database, netlist, SPEF or RTL folder was also tried, and each
 ends in a failure that says the check could not run.

@@ -492,16 +492,19 @@ def write_readme(summaries):
         "",
         "``survivor_compare_constant``, ``survivor_pending_end_twice``,",
         "``survivor_pending_release_twice``, ``survivor_pending_no_reset``,",
-        "``survivor_release_no_reset``, ``survivor_start_no_reset`` and",
-        "``survivor_start_no_wait`` each hold",
+        "``survivor_release_no_reset``, ``survivor_start_no_reset``,",
+        "``survivor_start_no_wait``, ``survivor_row_no_reset``,",
+        "``survivor_row_late_write`` and ``survivor_row_field_2`` each hold",
         "one sed script named after the file in ``rtl/`` or ``formal/`` that it",
         "changes. ``scripts/survivor_proofs.sh`` applies it to a copy and runs the",
         "proof named in ``checks.mk``, which must end in FAIL. The first sets the",
         "Gram-Schmidt upper saturation at 32,766, the next three each drop one assumption",
         "of the hop writer's proof, and the fifth drops the power-up reset of the align",
-        "engine's proof. The last two belong to the fit start proof: one drops its",
+        "engine's proof. The next two belong to the fit start proof: one drops its",
         "power-up reset, and the other lets the sequencer leave its fit phase without",
-        "waiting for ``fit_done``.",
+        "waiting for ``fit_done``. The last three belong to the covariance row proof:",
+        "one drops its power-up reset, one writes the row back a cycle later, and one",
+        "claims the same for field 2 of the row.",
     ]
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

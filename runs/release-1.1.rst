@@ -106,8 +106,8 @@ Its figures are those of run 61: setup +58.8 ps at SS, hold +6.6 ps at FF,
 worst slew 0.312 ns at SS (``run_receive_47/A``), static drop 1.22% (VDD)
 and 1.26% (VSS), 502.3 mW. The survivors are those of the record "Mutant
 survivors of the top", section "The top's draw after the field-write
-change": one with a written reason, one control survivor proved unreachable
-after the release run, and one that stays open.
+change": one with a written reason, and two control survivors that were
+proved after the release run, one unreachable and one invisible.
 
 The own checks that ``make signoff`` runs after the two levels all passed
 on the ECO stages with extracted parasitics:
@@ -162,7 +162,7 @@ Not run
 -------
 
 - ``make signoff`` in full with the mended verdict compare (above).
-- A proof or a run for the top's open control survivor (103, a covariance
-  field compare); survivor 104 was proved after the release run.
+- A proof or a run for the top's control survivors 103 (a covariance field
+  compare) and 104. Both were proved after the release run.
 - The sections of the integration notes on port groups in flat timing
   still give the figures of the layouts of commit 843f758, as they say.

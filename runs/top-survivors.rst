@@ -132,12 +132,10 @@ No. Change                                        Answer
     stuck at 0                                    the four pieces of a beat come in
                                                   consecutive cycles, so a held value is
                                                   never pushed
-103 one field's compare with ``sum_slot`` stuck   open. By argument no input reaches it
-    at 1 in the covariance engine's row           if that field is the last slot that a
-    (``csir_cov.v:1002``, slice 0)                row merges before its write-back, which
-                                                  then overwrites the earlier values; the
-                                                  miter proof did not finish (section
-                                                  "Proof for survivor 104")
+103 field 3's compare with ``sum_slot`` stuck     proved invisible: at every write-back
+    at 1 in the covariance engine's row           field 3 holds the same value with the
+    (``csir_cov.v:1002``, slice 0)                mutant on or off (section "Proof for
+                                                  survivor 103")
 104 ``phase == P_IDLE`` stuck at 1 in the fit's   proved unreachable: the sequencer gives
     hop context (``csir_fit.v:933``, slice 0)     ``fit_start`` only while the fit is idle
                                                   (section "Proof for survivor 104")
@@ -145,9 +143,8 @@ No. Change                                        Answer
 
 Survivor 103 comes from the loop that the field-write change put in place
 of the variable-index write, which gives each field a compare of its own.
-Survivor 104 now has a proof like those of the slice's survivors 17 and 23.
-Survivor 103 still needs one, or a run that reaches it. Both are listed as
-open in the README and in the record "Release 1.1".
+Both survivors now have proofs like those of the slice's survivors 17 and
+23.
 
 Proof for survivor 104
 ----------------------
@@ -192,11 +189,82 @@ in the mutant alone, but the first ``start`` after reset loads it again in
 both, and the fit reads it only while it runs. This was read from the RTL,
 not proved.
 
-Survivor 103 stays open. The mutant writes field 3 of ``out_row`` at every
-slot, and the row's own slot 3 comes in the cycle before its write-back
-(slot *k* is summed in T+6+*k* and the row is written in T+10, with rows at
-least four cycles apart). A miter of ``csir_cov`` against a copy mutated by
-Yosys's ``mutate`` at field 3's compare, each copy with its own state and
-the row compared whenever ``cov_we`` is high, ran PDR for 246 s to frame 39
-without a result and was stopped. The miter is not in ``make
-check-survivor-proofs``.
+
+Proof for survivor 103
+----------------------
+
+In the mutated netlist of the top's release run (run 63), the compare
+``sum_slot == 2'h3`` is ORed with the mutant's select before it meets
+``sum_valid``. With the mutant on, field 3 of ``out_row`` therefore takes
+``merged`` on every sum of the write-back pipeline, not only on slot 3's.
+The row register has one reader, ``cov_wdata``, which shows it only while
+``cov_we`` is high.
+
+The write-back pipeline explains why this stays hidden. A row started in
+cycle T has slot *k* summed in T+6+*k* and is written back in T+10, so slot
+3 is summed in the cycle right before the write-back. The unit writes
+field 3 there with the same ``merged`` as the mutant, and whatever the
+mutant wrote into the field earlier is gone. The slot comes from the
+highest set bit of ``history_valid[7:4]``, so this holds for any spacing of
+rows. A scratch run of the proof below with ``rmw_ready`` tied high, which
+lets rows start in consecutive cycles, passed as well.
+
+``formal/csir_cov_row.sby`` proves it on the original unit alone. A register
+in the check copies field 3 as the mutant writes it (``merged`` on every
+``sum_valid``), and the check asserts in every cycle after the first that
+``cov_wdata[127:96]`` equals that register while ``cov_we`` is high and
+zero otherwise. Every input of the unit is free, and so are the gather
+stage's registers (``gather_valid``, ``gather_row``, ``gather_slot`` and
+``gather_sample``), which the check cuts. The proof therefore covers any
+order of entries and rows, and it does not depend on the lanes, the
+exponent search or the sequencer. Values that the RTL leaves undefined
+(reads past an array's end) are free in every cycle. Before the proof, the
+script checks the netlist of the unit with Yosys: the fan-out of
+``out_row`` reaches no output but ``cov_wdata`` and no register but
+``out_row`` itself, so the mutant's extra writes can show nowhere else.
+PDR proves the assertion at frame 3, in 2 s for the whole run. Without the
+cut, it took the same 2 s (a scratch run).
+
+========================================== =================================== ======================================
+Premise                                    Source                              Without it
+========================================== =================================== ======================================
+the first cycle is in reset                ``slice_rst_n`` is asserted at      ``survivor_row_no_reset`` fails at
+                                           power-up (interface, "Clocks and    step 1
+                                           resets")
+the mutant changes only field 3's enable   the mutated netlist of run 63       not proved: read from the netlist
+``out_row`` reaches only ``cov_wdata``     the script's structural check       the script stops with an error, as it
+                                                                               did on a scratch copy in which
+                                                                               ``max_diag`` reads a bit of ``out_row``
+clock gates are open                       no gate in ``csir_cov`` yet         a gated unit needs its hold proof
+                                                                               (``scripts/gate_proofs.sh``) beside
+                                                                               this one
+========================================== =================================== ======================================
+
+Two more cases break the reason itself. ``survivor_row_late_write`` moves
+the write-back one cycle later (``RMW_SPAN`` of ``MEM_LATENCY + 8``). The
+next row's slot 0 can then be summed between slot 3 and the write-back,
+and PDR finds that trace at step 13. ``survivor_row_field_2`` asserts the
+same for field 2, as if the mutant were on field 2's compare. Slot 3's sum
+then follows field 2's own, and PDR finds the difference at step 12, so
+the reason holds for the last field alone. On commit 592e5f4, ``make
+check-survivor-proofs`` ran all five proofs and ten cases in 32 s:
+
+.. code-block:: text
+
+   csir_cov_row: DONE (PASS, rc=0)
+   survivor_row_no_reset: fails as it should: ...u_field_check.same_write ... step 1
+   survivor_row_late_write: fails as it should: ...u_field_check.same_write ... step 13
+   survivor_row_field_2: fails as it should: ...u_field_check.same_write ... step 12
+   survivor proofs: pass
+
+The harness connects only ``clk`` and ``rst_n`` of the unit and leaves
+every other input open. A new input such as ``scan_en`` is free until one
+line in ``formal/csir_cov_row_check.sv`` ties it. A scratch copy of
+``csir_cov`` with two clock gates and a ``scan_en`` port passed the proof
+unchanged, and again with that line added.
+
+The mutant flow was not run again, and it still counts 103 as a survivor,
+because its own proof on the whole top does not finish. The miter of the
+unit against a mutated copy, each copy with its own state, ran PDR for
+246 s to frame 39 without a result and was stopped. The one-copy proof
+takes its place, and the miter is not kept.
