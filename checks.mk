@@ -14,7 +14,7 @@ CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 3600
 
 CHECKS = check-scan-slice check-scan-top check-reset-x check-negative-select check-selects check-figures \
-  check-flat-timing check-equiv-bounds check-survivor-proofs
+  check-flat-timing check-equiv-bounds check-survivor-proofs check-lane-shift
 
 .PHONY: checks $(CHECKS) spef-slice spef-top
 
@@ -84,6 +84,14 @@ check-survivor-proofs:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_report,scripts/survivor_proofs.sh --build $(CHECK_DIR)/survivors $(SURVIVOR_PROOFS) \
 	  --cases $(SURVIVOR_CASES),$(CHECK_DIR)/survivor_proofs.txt)
+
+# the MAC lane without its product shift against the release 1.1 lane, with
+# the case in tests/cases/ that must make the proof fail
+LANE_SHIFT_CASES = lane_shift_carry
+
+check-lane-shift:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_report,scripts/lane_shift_equiv.sh --build $(CHECK_DIR)/lane_shift $(LANE_SHIFT_CASES),$(CHECK_DIR)/lane_shift.txt)
 
 # Utilization and SLVT share per level and flat, then clock-tree slew at
 # each corner and mode, one session each; every session runs, and the target

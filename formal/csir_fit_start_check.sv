@@ -141,7 +141,6 @@ module csir_fit_start_check (
     .lane_a         (),
     .lane_b         (),
     .lane_conj      (),
-    .lane_pshift    (),
     .lane_preload_i (),
     .lane_preload_q (),
     .lane_acc_i     (lane_acc_i),

@@ -35,7 +35,6 @@ module csir_align #(
   output reg  [32*LANES-1:0] lane_a,
   output reg  [32*LANES-1:0] lane_b,
   output reg  [LANES-1:0]    lane_conj,
-  output wire [2*LANES-1:0]  lane_pshift,
   output wire [40*LANES-1:0] lane_preload_i,
   output wire [40*LANES-1:0] lane_preload_q,
   input  wire [40*LANES-1:0] lane_acc_i,
@@ -115,7 +114,6 @@ module csir_align #(
   integer field;
 
   // unused shared outputs
-  assign lane_pshift = {(2*LANES){1'b0}};
   assign lane_preload_i = {(40*LANES){1'b0}};
   assign lane_preload_q = {(40*LANES){1'b0}};
   assign bas_we = 1'b0;

@@ -30,7 +30,6 @@ module csir_gram_schmidt #(
   output reg  [32*LANES-1:0] lane_a,
   output reg  [32*LANES-1:0] lane_b,
   output reg  [LANES-1:0]    lane_conj,
-  output wire [2*LANES-1:0]  lane_pshift,
   output wire [40*LANES-1:0] lane_preload_i,
   output wire [40*LANES-1:0] lane_preload_q,
   // Updates use the rounded part of a lane's sum, and a dot product never
@@ -875,8 +874,6 @@ module csir_gram_schmidt #(
       assign lane_preload_q[40*lane +: 40] = preload_on[lane] ? ({{9{preload_q16[15]}}, preload_q16, 15'd0} | HALF_LSB15) : 40'd0;
     end
   endgenerate
-
-  assign lane_pshift = {2*LANES{1'b0}};
 
   // ---------------------------------------------------------------------------
   // result tags: stage t holds the batch decided t cycles before

@@ -14,7 +14,6 @@ module csir_mac_lane (
   input  wire [31:0] a,
   input  wire [31:0] b,
   input  wire        conj_b,
-  input  wire [1:0]  pshift,
   input  wire [39:0] preload_i,
   input  wire [39:0] preload_q,
   output wire [39:0] acc_i,
@@ -44,7 +43,6 @@ module csir_mac_lane (
   reg signed [16:0] in_sum_q;
   reg signed [16:0] in_sum_i;
   reg               in_conj;
-  reg [1:0]         in_shift;
   reg [39:0]        in_preload_i;
   reg [39:0]        in_preload_q;
 
@@ -65,7 +63,6 @@ module csir_mac_lane (
     in_sum_q <= cmd_sum_q;
     in_sum_i <= cmd_sum_i;
     in_conj <= conj_b;
-    in_shift <= pshift;
   end
 
   // The preload moves with its command, so it needs no load enable. Outside
@@ -79,7 +76,6 @@ module csir_mac_lane (
   reg               mul_valid;
   reg [1:0]         mul_op;
   reg               mul_conj;
-  reg [1:0]         mul_shift;
   reg signed [32:0] mul_k1;
   reg signed [32:0] mul_k2;
   reg signed [32:0] mul_k3;
@@ -97,7 +93,6 @@ module csir_mac_lane (
   always @(posedge clk) begin
     mul_op <= in_op;
     mul_conj <= in_conj;
-    mul_shift <= in_shift;
     mul_k1 <= in_b_i * in_sum_a;
     mul_k2 <= in_a_i * in_sum_q;
     mul_k3 <= in_a_q * in_sum_i;
@@ -108,16 +103,15 @@ module csir_mac_lane (
     mul_preload_q <= in_preload_q;
   end
 
-  // shifted products, sign-extended to the accumulator width
-  wire [39:0] k1_shift = {{7{mul_k1[32]}}, mul_k1} << mul_shift;
-  wire [39:0] k2_shift = {{7{mul_k2[32]}}, mul_k2} << mul_shift;
-  wire [39:0] k3_shift = {{7{mul_k3[32]}}, mul_k3} << mul_shift;
+  // products, sign-extended to the accumulator width
+  wire [39:0] k1_wide = {{7{mul_k1[32]}}, mul_k1};
+  wire [39:0] k2_wide = {{7{mul_k2[32]}}, mul_k2};
+  wire [39:0] k3_wide = {{7{mul_k3[32]}}, mul_k3};
 
   // I = k1 - k3, Q = k1 + k2, or k1 - k2 with conj_b. A subtracted term
-  // enters inverted with a carry-in of one, because ~(x << s) + 1 equals
-  // -(x << s).
-  wire [39:0] i_term = ~k3_shift;
-  wire [39:0] q_term = mul_conj ? ~k2_shift : k2_shift;
+  // enters inverted with a carry-in of one, because ~x + 1 equals -x.
+  wire [39:0] i_term = ~k3_wide;
+  wire [39:0] q_term = mul_conj ? ~k2_wide : k2_wide;
   wire        i_carry = 1'b1;
   wire        q_carry = mul_conj;
 
@@ -129,10 +123,10 @@ module csir_mac_lane (
   wire [39:0] base_q = (mul_op == OP_MAC) ? acc_q_reg : (mul_op == OP_LOAD) ? mul_preload_q : 40'd0;
 
   // carry-save step
-  wire [39:0] save_i = base_i ^ k1_shift ^ i_term;
-  wire [38:0] carry_i = (base_i[38:0] & k1_shift[38:0]) | (base_i[38:0] & i_term[38:0]) | (k1_shift[38:0] & i_term[38:0]);
-  wire [39:0] save_q = base_q ^ k1_shift ^ q_term;
-  wire [38:0] carry_q = (base_q[38:0] & k1_shift[38:0]) | (base_q[38:0] & q_term[38:0]) | (k1_shift[38:0] & q_term[38:0]);
+  wire [39:0] save_i = base_i ^ k1_wide ^ i_term;
+  wire [38:0] carry_i = (base_i[38:0] & k1_wide[38:0]) | (base_i[38:0] & i_term[38:0]) | (k1_wide[38:0] & i_term[38:0]);
+  wire [39:0] save_q = base_q ^ k1_wide ^ q_term;
+  wire [38:0] carry_q = (base_q[38:0] & k1_wide[38:0]) | (base_q[38:0] & q_term[38:0]) | (k1_wide[38:0] & q_term[38:0]);
 
   wire [39:0] next_i = save_i + {carry_i, i_carry};
   wire [39:0] next_q = save_q + {carry_q, q_carry};

@@ -19,7 +19,6 @@ module csir_operand_router #(
   input  wire [SOURCES*32*LANES-1:0] src_lane_a,
   input  wire [SOURCES*32*LANES-1:0] src_lane_b,
   input  wire [SOURCES*LANES-1:0]    src_lane_conj,
-  input  wire [SOURCES*2*LANES-1:0]  src_lane_pshift,
   input  wire [SOURCES*40*LANES-1:0] src_lane_preload_i,
   input  wire [SOURCES*40*LANES-1:0] src_lane_preload_q,
   output reg  [LANES-1:0]            lane_valid,
@@ -27,7 +26,6 @@ module csir_operand_router #(
   output reg  [32*LANES-1:0]         lane_a,
   output reg  [32*LANES-1:0]         lane_b,
   output reg  [LANES-1:0]            lane_conj,
-  output reg  [2*LANES-1:0]          lane_pshift,
   output reg  [40*LANES-1:0]         lane_preload_i,
   output reg  [40*LANES-1:0]         lane_preload_q,
 
@@ -110,7 +108,6 @@ module csir_operand_router #(
     lane_a = {(32*LANES){1'b0}};
     lane_b = {(32*LANES){1'b0}};
     lane_conj = {LANES{1'b0}};
-    lane_pshift = {(2*LANES){1'b0}};
     lane_preload_i = {(40*LANES){1'b0}};
     lane_preload_q = {(40*LANES){1'b0}};
     rsq_valid = 1'b0;
@@ -135,7 +132,6 @@ module csir_operand_router #(
       lane_a = lane_a | src_lane_a[32*LANES*source +: 32*LANES];
       lane_b = lane_b | src_lane_b[32*LANES*source +: 32*LANES];
       lane_conj = lane_conj | src_lane_conj[LANES*source +: LANES];
-      lane_pshift = lane_pshift | src_lane_pshift[2*LANES*source +: 2*LANES];
       lane_preload_i = lane_preload_i | src_lane_preload_i[40*LANES*source +: 40*LANES];
       lane_preload_q = lane_preload_q | src_lane_preload_q[40*LANES*source +: 40*LANES];
       rsq_valid = rsq_valid | src_rsq_valid[source];

@@ -33,7 +33,6 @@ module csir_ref_update #(
   output wire [32*LANES-1:0] lane_a,
   output wire [32*LANES-1:0] lane_b,
   output wire [LANES-1:0]    lane_conj,
-  output wire [2*LANES-1:0]  lane_pshift,
   output wire [40*LANES-1:0] lane_preload_i,
   output wire [40*LANES-1:0] lane_preload_q,
   input  wire [40*LANES-1:0] lane_acc_i,
@@ -421,8 +420,6 @@ module csir_ref_update #(
       assign lane_preload_q[40*lane +: 40] = (active && first) ? HALF_LSB15 : 40'd0;
     end
   endgenerate
-
-  assign lane_pshift = {2*LANES{1'b0}};
 
   // rounded sums
   wire [2:0] result_k = ptag_k[PRODUCT_LAST];

@@ -114,7 +114,6 @@ module csir_slice #(
   wire [SOURCES*32*LANES-1:0] src_lane_a;
   wire [SOURCES*32*LANES-1:0] src_lane_b;
   wire [SOURCES*LANES-1:0]    src_lane_conj;
-  wire [SOURCES*2*LANES-1:0]  src_lane_pshift;
   wire [SOURCES*40*LANES-1:0] src_lane_preload_i;
   wire [SOURCES*40*LANES-1:0] src_lane_preload_q;
   wire [SOURCES-1:0]          src_rsq_valid;
@@ -140,7 +139,6 @@ module csir_slice #(
   wire [32*LANES-1:0]         lane_a;
   wire [32*LANES-1:0]         lane_b;
   wire [LANES-1:0]            lane_conj;
-  wire [2*LANES-1:0]          lane_pshift;
   wire [40*LANES-1:0]         lane_preload_i;
   wire [40*LANES-1:0]         lane_preload_q;
   wire [40*LANES-1:0]         lane_acc_i;
@@ -335,7 +333,6 @@ module csir_slice #(
   assign src_lane_a[32*LANES*SEQ +: 32*LANES] = {(32*LANES){1'b0}};
   assign src_lane_b[32*LANES*SEQ +: 32*LANES] = {(32*LANES){1'b0}};
   assign src_lane_conj[LANES*SEQ +: LANES] = {LANES{1'b0}};
-  assign src_lane_pshift[2*LANES*SEQ +: 2*LANES] = {(2*LANES){1'b0}};
   assign src_lane_preload_i[40*LANES*SEQ +: 40*LANES] = {(40*LANES){1'b0}};
   assign src_lane_preload_q[40*LANES*SEQ +: 40*LANES] = {(40*LANES){1'b0}};
   assign src_rsq_valid[SEQ] = 1'b0;
@@ -376,7 +373,6 @@ module csir_slice #(
     .lane_a         (src_lane_a[32*LANES*FIT +: 32*LANES]),
     .lane_b         (src_lane_b[32*LANES*FIT +: 32*LANES]),
     .lane_conj      (src_lane_conj[LANES*FIT +: LANES]),
-    .lane_pshift    (src_lane_pshift[2*LANES*FIT +: 2*LANES]),
     .lane_preload_i (src_lane_preload_i[40*LANES*FIT +: 40*LANES]),
     .lane_preload_q (src_lane_preload_q[40*LANES*FIT +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[FIT]),
@@ -434,7 +430,6 @@ module csir_slice #(
     .lane_a         (src_lane_a[32*LANES*ALIGN +: 32*LANES]),
     .lane_b         (src_lane_b[32*LANES*ALIGN +: 32*LANES]),
     .lane_conj      (src_lane_conj[LANES*ALIGN +: LANES]),
-    .lane_pshift    (src_lane_pshift[2*LANES*ALIGN +: 2*LANES]),
     .lane_preload_i (src_lane_preload_i[40*LANES*ALIGN +: 40*LANES]),
     .lane_preload_q (src_lane_preload_q[40*LANES*ALIGN +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[ALIGN]),
@@ -491,7 +486,6 @@ module csir_slice #(
     .lane_a         (src_lane_a[32*LANES*COV +: 32*LANES]),
     .lane_b         (src_lane_b[32*LANES*COV +: 32*LANES]),
     .lane_conj      (src_lane_conj[LANES*COV +: LANES]),
-    .lane_pshift    (src_lane_pshift[2*LANES*COV +: 2*LANES]),
     .lane_preload_i (src_lane_preload_i[40*LANES*COV +: 40*LANES]),
     .lane_preload_q (src_lane_preload_q[40*LANES*COV +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[COV]),
@@ -546,7 +540,6 @@ module csir_slice #(
     .lane_a         (src_lane_a[32*LANES*SUBSPACE +: 32*LANES]),
     .lane_b         (src_lane_b[32*LANES*SUBSPACE +: 32*LANES]),
     .lane_conj      (src_lane_conj[LANES*SUBSPACE +: LANES]),
-    .lane_pshift    (src_lane_pshift[2*LANES*SUBSPACE +: 2*LANES]),
     .lane_preload_i (src_lane_preload_i[40*LANES*SUBSPACE +: 40*LANES]),
     .lane_preload_q (src_lane_preload_q[40*LANES*SUBSPACE +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[SUBSPACE]),
@@ -622,7 +615,6 @@ module csir_slice #(
     .lane_a         (src_lane_a[32*LANES*GS +: 32*LANES]),
     .lane_b         (src_lane_b[32*LANES*GS +: 32*LANES]),
     .lane_conj      (src_lane_conj[LANES*GS +: LANES]),
-    .lane_pshift    (src_lane_pshift[2*LANES*GS +: 2*LANES]),
     .lane_preload_i (src_lane_preload_i[40*LANES*GS +: 40*LANES]),
     .lane_preload_q (src_lane_preload_q[40*LANES*GS +: 40*LANES]),
     .lane_acc_i     (lane_acc_i),
@@ -658,7 +650,6 @@ module csir_slice #(
     .lane_a         (src_lane_a[32*LANES*REF +: 32*LANES]),
     .lane_b         (src_lane_b[32*LANES*REF +: 32*LANES]),
     .lane_conj      (src_lane_conj[LANES*REF +: LANES]),
-    .lane_pshift    (src_lane_pshift[2*LANES*REF +: 2*LANES]),
     .lane_preload_i (src_lane_preload_i[40*LANES*REF +: 40*LANES]),
     .lane_preload_q (src_lane_preload_q[40*LANES*REF +: 40*LANES]),
     .rsq_valid      (src_rsq_valid[REF]),
@@ -730,7 +721,6 @@ module csir_slice #(
     .src_lane_a         (src_lane_a),
     .src_lane_b         (src_lane_b),
     .src_lane_conj      (src_lane_conj),
-    .src_lane_pshift    (src_lane_pshift),
     .src_lane_preload_i (src_lane_preload_i),
     .src_lane_preload_q (src_lane_preload_q),
     .lane_valid         (lane_valid),
@@ -738,7 +728,6 @@ module csir_slice #(
     .lane_a             (lane_a),
     .lane_b             (lane_b),
     .lane_conj          (lane_conj),
-    .lane_pshift        (lane_pshift),
     .lane_preload_i     (lane_preload_i),
     .lane_preload_q     (lane_preload_q),
     .src_rsq_valid      (src_rsq_valid),
@@ -824,7 +813,6 @@ module csir_slice #(
         .a         (lane_a[32*lane +: 32]),
         .b         (lane_b[32*lane +: 32]),
         .conj_b    (lane_conj[lane]),
-        .pshift    (lane_pshift[2*lane +: 2]),
         .preload_i (lane_preload_i[40*lane +: 40]),
         .preload_q (lane_preload_q[40*lane +: 40]),
         .acc_i     (lane_acc_i[40*lane +: 40]),

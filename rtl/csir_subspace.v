@@ -33,7 +33,6 @@ module csir_subspace #(
   output wire [32*LANES-1:0] lane_a,
   output wire [32*LANES-1:0] lane_b,
   output wire [LANES-1:0]    lane_conj,
-  output wire [2*LANES-1:0]  lane_pshift,
   output wire [40*LANES-1:0] lane_preload_i,
   output wire [40*LANES-1:0] lane_preload_q,
   input  wire [40*LANES-1:0] lane_acc_i,
@@ -90,7 +89,6 @@ module csir_subspace #(
   genvar lane;
 
   // unused shared ports
-  assign lane_pshift = {(2*LANES){1'b0}};
   assign lane_preload_i = {(40*LANES){1'b0}};
   assign lane_preload_q = {(40*LANES){1'b0}};
   assign rsq_valid = 1'b0;

@@ -25,7 +25,6 @@ module csir_cov_tb;
   wire [32*LANES-1:0] lane_a;
   wire [32*LANES-1:0] lane_b;
   wire [LANES-1:0]    lane_conj;
-  wire [2*LANES-1:0]  lane_pshift;
   wire [40*LANES-1:0] lane_preload_i;
   wire [40*LANES-1:0] lane_preload_q;
   wire [40*LANES-1:0] lane_acc_i;
@@ -71,7 +70,6 @@ module csir_cov_tb;
     .lane_a         (lane_a),
     .lane_b         (lane_b),
     .lane_conj      (lane_conj),
-    .lane_pshift    (lane_pshift),
     .lane_preload_i (lane_preload_i),
     .lane_preload_q (lane_preload_q),
     .lane_acc_i     (lane_acc_i),
@@ -117,7 +115,6 @@ module csir_cov_tb;
         .a         (lane_a[32*lane +: 32]),
         .b         (lane_b[32*lane +: 32]),
         .conj_b    (lane_conj[lane]),
-        .pshift    (lane_pshift[2*lane +: 2]),
         .preload_i (lane_preload_i[40*lane +: 40]),
         .preload_q (lane_preload_q[40*lane +: 40]),
         .acc_i     (lane_acc_i[40*lane +: 40]),
@@ -226,7 +223,7 @@ module csir_cov_tb;
   // every shared output is zero while the engine is idle
   always @(posedge clk) begin
     if (rst_n && !busy) begin
-      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
+      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end

@@ -26,7 +26,6 @@ module csir_fit_tb;
   wire [32*LANES-1:0] lane_a;
   wire [32*LANES-1:0] lane_b;
   wire [LANES-1:0]    lane_conj;
-  wire [2*LANES-1:0]  lane_pshift;
   wire [40*LANES-1:0] lane_preload_i;
   wire [40*LANES-1:0] lane_preload_q;
   wire [40*LANES-1:0] lane_acc_i;
@@ -78,7 +77,6 @@ module csir_fit_tb;
     .lane_a         (lane_a),
     .lane_b         (lane_b),
     .lane_conj      (lane_conj),
-    .lane_pshift    (lane_pshift),
     .lane_preload_i (lane_preload_i),
     .lane_preload_q (lane_preload_q),
     .lane_acc_i     (lane_acc_i),
@@ -124,7 +122,6 @@ module csir_fit_tb;
         .a         (lane_a[32*lane +: 32]),
         .b         (lane_b[32*lane +: 32]),
         .conj_b    (lane_conj[lane]),
-        .pshift    (lane_pshift[2*lane +: 2]),
         .preload_i (lane_preload_i[40*lane +: 40]),
         .preload_q (lane_preload_q[40*lane +: 40]),
         .acc_i     (lane_acc_i[40*lane +: 40]),
@@ -245,7 +242,7 @@ module csir_fit_tb;
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
-      if ((lane_pshift != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0)
+      if (est_ce || est_we || (est_addr != 0) || (est_wdata != 0)
           || bas_we || (bas_wdata != 0) || (bas_addr[7:6] != 0)) begin
         errors++;
         $display("FAIL: a port the engine does not own is driven at %0t", $time);

@@ -28,7 +28,6 @@ module csir_gram_schmidt_tb;
   wire [32*LANES-1:0] lane_a;
   wire [32*LANES-1:0] lane_b;
   wire [LANES-1:0]    lane_conj;
-  wire [2*LANES-1:0]  lane_pshift;
   wire [40*LANES-1:0] lane_preload_i;
   wire [40*LANES-1:0] lane_preload_q;
   wire [40*LANES-1:0] lane_acc_i;
@@ -61,7 +60,6 @@ module csir_gram_schmidt_tb;
     .lane_a         (lane_a),
     .lane_b         (lane_b),
     .lane_conj      (lane_conj),
-    .lane_pshift    (lane_pshift),
     .lane_preload_i (lane_preload_i),
     .lane_preload_q (lane_preload_q),
     .lane_acc_i     (lane_acc_i),
@@ -88,7 +86,6 @@ module csir_gram_schmidt_tb;
         .a         (lane_a[32*lane +: 32]),
         .b         (lane_b[32*lane +: 32]),
         .conj_b    (lane_conj[lane]),
-        .pshift    (lane_pshift[2*lane +: 2]),
         .preload_i (lane_preload_i[40*lane +: 40]),
         .preload_q (lane_preload_q[40*lane +: 40]),
         .acc_i     (lane_acc_i[40*lane +: 40]),
@@ -179,7 +176,7 @@ module csir_gram_schmidt_tb;
 
   always @(posedge clk) begin
     if (rst_n && !busy) begin
-      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_pshift != 0)
+      if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0)
           || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0)) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);

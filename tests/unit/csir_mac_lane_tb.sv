@@ -15,7 +15,6 @@ module csir_mac_lane_tb;
   reg  [32*LANES-1:0] a;
   reg  [32*LANES-1:0] b;
   reg  [LANES-1:0]    conj_b;
-  reg  [2*LANES-1:0]  pshift;
   reg  [40*LANES-1:0] preload_i;
   reg  [40*LANES-1:0] preload_q;
   wire [40*LANES-1:0] acc_i;
@@ -35,7 +34,6 @@ module csir_mac_lane_tb;
         .a         (a[32*lane +: 32]),
         .b         (b[32*lane +: 32]),
         .conj_b    (conj_b[lane]),
-        .pshift    (pshift[2*lane +: 2]),
         .preload_i (preload_i[40*lane +: 40]),
         .preload_q (preload_q[40*lane +: 40]),
         .acc_i     (acc_i[40*lane +: 40]),
@@ -106,7 +104,6 @@ module csir_mac_lane_tb;
     a = '0;
     b = '0;
     conj_b = '0;
-    pshift = '0;
     preload_i = '0;
     preload_q = '0;
     repeat (4) @(posedge clk);
@@ -133,7 +130,6 @@ module csir_mac_lane_tb;
         logic [15:0] bi;
         logic [15:0] bq;
         logic        cj;
-        logic [1:0]  sh;
         longint      pi;
         longint      pq;
         longint      pre_i;
@@ -145,7 +141,6 @@ module csir_mac_lane_tb;
         bi = pick16($urandom_range(0, 9));
         bq = pick16($urandom_range(0, 9));
         cj = 1'($urandom);
-        sh = 2'($urandom);
         pre_i = wrap40({$urandom, $urandom});
         pre_q = wrap40({$urandom, $urandom});
         valid[n] <= cmd_valid;
@@ -153,7 +148,6 @@ module csir_mac_lane_tb;
         a[32*n +: 32] <= {aq, ai};
         b[32*n +: 32] <= {bq, bi};
         conj_b[n] <= cj;
-        pshift[2*n +: 2] <= sh;
         preload_i[40*n +: 40] <= pre_i[39:0];
         preload_q[40*n +: 40] <= pre_q[39:0];
         if (cj) begin
@@ -163,8 +157,6 @@ module csir_mac_lane_tb;
           pi = sx16(ai) * sx16(bi) - sx16(aq) * sx16(bq);
           pq = sx16(aq) * sx16(bi) + sx16(ai) * sx16(bq);
         end
-        pi = pi * (1 << sh);
-        pq = pq * (1 << sh);
         if (cmd_valid) begin
           case (cmd_op)
             2'd0: begin
