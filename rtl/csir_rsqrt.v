@@ -5,6 +5,7 @@
 module csir_rsqrt (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        in_valid,
   input  wire [39:0] x,
   output wire        out_valid,
@@ -33,7 +34,30 @@ module csir_rsqrt (
   reg [4:0]  half [1:12];
   reg        is_zero [1:12];
 
+  // Clock gate, open while a request is in the pipeline. The stages have no
+  // reset, so the clock also runs for twelve cycles after every reset until
+  // they hold the results of the zero input that the engines drive while idle.
+  reg [3:0] settle;
+
   always @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 4'd12;
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
+  wire pipe_clk;
+  wire pipe_enable = in_valid || (valid != 12'd0) || (settle != 4'd0) || !rst_n;
+
+  csir_clock_gate u_gate (
+    .CLK  (clk),
+    .ENA  (pipe_enable),
+    .SE   (scan_en),
+    .GCLK (pipe_clk)
+  );
+
+  always @(posedge pipe_clk) begin
     if (!rst_n) begin
       valid <= 12'd0;
     end else begin
@@ -43,7 +67,7 @@ module csir_rsqrt (
 
   integer stage;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     half[1] <= half_msb(x);
     is_zero[1] <= (x == 40'd0);
     for (stage = 2; stage <= 12; stage = stage + 1) begin
@@ -55,7 +79,7 @@ module csir_rsqrt (
   // 1: input register
   reg [39:0] x1;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     x1 <= x;
   end
 
@@ -66,7 +90,7 @@ module csir_rsqrt (
 
   reg [15:0] xq [2:10];
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     xq[2] <= scaled[15:0];
     for (stage = 3; stage <= 10; stage = stage + 1) begin
       xq[stage] <= xq[stage-1];
@@ -86,7 +110,7 @@ module csir_rsqrt (
   reg [14:0] y0 [3:6];
   reg [14:0] y0_square;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     y0[3] <= seed;
     y0_square <= seed_square;
     for (stage = 4; stage <= 6; stage = stage + 1) begin
@@ -101,13 +125,13 @@ module csir_rsqrt (
   /* verilator lint_on UNUSEDSIGNAL */
   reg  [16:0] t0;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     t0 <= t0_full[30:14];
   end
 
   reg [16:0] h0;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     h0 <= THREE_HALVES - t0;
   end
 
@@ -117,13 +141,13 @@ module csir_rsqrt (
   /* verilator lint_on UNUSEDSIGNAL */
   reg  [15:0] p0;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     p0 <= p0_full[31:16];
   end
 
   reg [14:0] y1 [7:10];
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     y1[7] <= p0[15] ? 15'h7fff : p0[14:0];
     for (stage = 8; stage <= 10; stage = stage + 1) begin
       y1[stage] <= y1[stage-1];
@@ -137,7 +161,7 @@ module csir_rsqrt (
   /* verilator lint_on UNUSEDSIGNAL */
   reg  [14:0] y1_square;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     y1_square <= y1_full[29:15];
   end
 
@@ -147,13 +171,13 @@ module csir_rsqrt (
   /* verilator lint_on UNUSEDSIGNAL */
   reg  [16:0] t1;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     t1 <= t1_full[30:14];
   end
 
   reg [16:0] h1;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     h1 <= THREE_HALVES - t1;
   end
 
@@ -163,14 +187,14 @@ module csir_rsqrt (
   /* verilator lint_on UNUSEDSIGNAL */
   reg  [15:0] p1;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     p1 <= p1_full[31:16];
   end
 
   // 12: limit, and the defined result for zero
   reg [14:0] y2;
 
-  always @(posedge clk) begin
+  always @(posedge pipe_clk) begin
     if (is_zero[11]) begin
       y2 <= 15'd0;
     end else if (p1[15]) begin

@@ -834,6 +834,7 @@ module csir_slice #(
   csir_rsqrt u_rsqrt (
     .clk       (clk),
     .rst_n     (slice_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (rsq_valid),
     .x         (rsq_x),
     .out_valid (rsq_out_valid),

@@ -142,6 +142,7 @@ module csir_align_tb;
   csir_rsqrt u_rsqrt (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (rsq_valid),
     .x         (rsq_x),
     .out_valid (rsq_out_valid),

@@ -49,6 +49,7 @@ module csir_rsqrt_tb;
   csir_rsqrt dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .x         (x),
     .out_valid (out_valid),

@@ -1,0 +1,2 @@
+# the clock runs only while a request enters, not while it passes the stages
+s/ || (valid != 12'd0)//
