@@ -524,6 +524,7 @@ module csir_slice #(
   ) u_subspace (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (scan_en),
     .start          (subspace_start),
     .done           (subspace_done),
     .hop_user       (seq_user),

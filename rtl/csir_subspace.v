@@ -13,6 +13,7 @@ module csir_subspace #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire                start,
   output reg                 done,
 
@@ -150,9 +151,32 @@ module csir_subspace #(
   reg [4:0]  bin_j;
   reg [15:0] load;
 
-  wire [29:0] load_wide = {15'd0, cfg_delta[14:0]} << user_exp;
+  // Clock gate, open from start until done has cleared. The tag pipelines
+  // have no reset, so the clock also runs for eight cycles after every reset
+  // until they hold the tags of the reset step counters.
+  reg [3:0] settle;
 
   always @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 4'd8;
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
+  wire engine_clk;
+  wire engine_enable = start || running || done || (settle != 4'd0) || !rst_n;
+
+  csir_clock_gate u_gate (
+    .CLK  (clk),
+    .ENA  (engine_enable),
+    .SE   (scan_en),
+    .GCLK (engine_clk)
+  );
+
+  wire [29:0] load_wide = {15'd0, cfg_delta[14:0]} << user_exp;
+
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       bin_i <= 5'd0;
@@ -177,7 +201,7 @@ module csir_subspace #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (start) begin
       load <= (load_wide > 30'd32767) ? 16'd32767 : load_wide[15:0];
     end
@@ -212,7 +236,7 @@ module csir_subspace #(
   reg [MEM_LATENCY:1] fetch_valid;
   reg [15:0]          fetch_tag [1:MEM_LATENCY];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       fetch_valid <= {MEM_LATENCY{1'b0}};
     end else begin
@@ -220,7 +244,7 @@ module csir_subspace #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     fetch_tag[1] <= issue_tag;
     for (k = 2; k <= MEM_LATENCY; k = k + 1) begin
       fetch_tag[k] <= fetch_tag[k-1];
@@ -237,7 +261,7 @@ module csir_subspace #(
 
   wire [127:0] row_now = data_tag[0] ? cov_rdata : row_hold;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (data_valid && data_tag[0]) begin
       row_hold <= cov_rdata;
     end
@@ -254,7 +278,7 @@ module csir_subspace #(
   reg [15:0] select_tag [0:1];
   reg        select_diag [0:1];
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       select_valid[0] <= 1'b0;
     end else begin
@@ -262,11 +286,16 @@ module csir_subspace #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     select_entry[0] <= row_now[32*first_field +: 32];
-    select_basis[0] <= bas_rdata;
     select_tag[0] <= data_tag;
     select_diag[0] <= (data_i == data_j);
+  end
+
+  // The basis read data move with the reads of other engines, so the basis
+  // operands stay on the free-running clock.
+  always @(posedge clk) begin
+    select_basis[0] <= bas_rdata;
   end
 
   // ---------------------------------------------------------------------
@@ -284,14 +313,14 @@ module csir_subspace #(
       wire [127:0] second_now = late_upper ? (own_row ? cov_rdata : second_hold) : row_late;
       wire [1:0]  second_field = late_upper ? late_j[1:0] : late_i[1:0];
 
-      always @(posedge clk) begin
+      always @(posedge engine_clk) begin
         row_late <= row_now;
         if (own_row) begin
           second_hold <= cov_rdata;
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge engine_clk) begin
         if (!rst_n || start) begin
           select_valid[1] <= 1'b0;
         end else begin
@@ -299,14 +328,17 @@ module csir_subspace #(
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge engine_clk) begin
         select_entry[1] <= second_now[32*second_field +: 32];
-        select_basis[1] <= select_basis[0];
         select_tag[1] <= {select_tag[0][15:11], late_i, select_tag[0][5:0]};
         select_diag[1] <= (late_i == late_j);
       end
-    end else begin : g_single
+
       always @(posedge clk) begin
+        select_basis[1] <= select_basis[0];
+      end
+    end else begin : g_single
+      always @(posedge engine_clk) begin
         select_valid[1] <= 1'b0;
         select_entry[1] <= 32'd0;
         select_basis[1] <= 128'd0;
@@ -362,7 +394,7 @@ module csir_subspace #(
 
   generate
     for (group = 0; group < 2; group = group + 1) begin : g_finish
-      always @(posedge clk) begin
+      always @(posedge engine_clk) begin
         if (!rst_n || start) begin
           finish_valid[group] <= {LANE_LATENCY{1'b0}};
         end else begin
@@ -370,7 +402,7 @@ module csir_subspace #(
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge engine_clk) begin
         finish_tag[group][1] <= select_tag[group][10:5];
         for (k = 2; k <= LANE_LATENCY; k = k + 1) begin
           finish_tag[group][k] <= finish_tag[group][k-1];
@@ -396,7 +428,7 @@ module csir_subspace #(
     end
   endgenerate
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       gs_w_valid <= 1'b0;
       gs_w_bin <= 5'd0;
@@ -421,7 +453,7 @@ module csir_subspace #(
   wire drained = running && !issuing && (fetch_valid == {MEM_LATENCY{1'b0}}) && !select_valid[0] && !select_valid[1]
                && (finish_valid[0] == {LANE_LATENCY{1'b0}}) && (finish_valid[1] == {LANE_LATENCY{1'b0}}) && !gs_w_valid;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       done <= 1'b0;

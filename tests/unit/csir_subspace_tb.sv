@@ -51,6 +51,7 @@ module csir_subspace_tb;
   csir_subspace #(.LANES(LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .done           (done),
     .hop_user       (3'd6),

@@ -1,0 +1,112 @@
+// Environment of the subspace engine's clock gate proof
+module csir_subspace_gate_env #(
+  parameter LANES = 4
+) (
+  input wire                clk,
+  input wire                rst_n,
+  input wire                scan_en,
+  input wire                start,
+  input wire [2:0]          hop_user,
+  input wire [1:0]          hop_index,
+  input wire                user_valid,
+  input wire [3:0]          user_exp,
+  input wire [15:0]         user_max_diag,
+  input wire [15:0]         cfg_lambda,
+  input wire [15:0]         cfg_eps,
+  input wire [15:0]         cfg_delta,
+  input wire                half,
+  input wire [40*LANES-1:0] lane_acc_i,
+  input wire [40*LANES-1:0] lane_acc_q,
+  input wire [42:0]         tree_sum_i,
+  input wire [42:0]         tree_sum_q,
+  input wire                rsq_out_valid,
+  input wire [15:0]         rsq_m,
+  input wire [5:0]          rsq_k,
+  input wire                rsq_zero,
+  input wire [95:0]         hop_rd_data,
+  input wire [191:0]        est_rdata,
+  input wire                est_grant,
+  input wire [127:0]        cov_rdata,
+  input wire [127:0]        bas_rdata
+);
+
+  // reset at power-up
+  reg init = 1'b1;
+
+  always @(posedge clk) begin
+    init <= 1'b0;
+  end
+
+  always @(*) begin
+    if (init) begin
+      assume (!rst_n);
+    end
+  end
+
+  // functional mode
+  always @(*) begin
+    assume (!scan_en);
+  end
+
+  // Every other input is free: start may come at any time, and the memory
+  // read data and lane sums may move on any cycle.
+  csir_subspace #(
+    .LANES (LANES)
+  ) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .start          (start),
+    .done           (),
+    .hop_user       (hop_user),
+    .hop_index      (hop_index),
+    .user_valid     (user_valid),
+    .user_exp       (user_exp),
+    .user_max_diag  (user_max_diag),
+    .cfg_lambda     (cfg_lambda),
+    .cfg_eps        (cfg_eps),
+    .cfg_delta      (cfg_delta),
+    .half           (half),
+    .lane_valid     (),
+    .lane_op        (),
+    .lane_a         (),
+    .lane_b         (),
+    .lane_conj      (),
+    .lane_preload_i (),
+    .lane_preload_q (),
+    .lane_acc_i     (lane_acc_i),
+    .lane_acc_q     (lane_acc_q),
+    .tree_sum_i     (tree_sum_i),
+    .tree_sum_q     (tree_sum_q),
+    .rsq_valid      (),
+    .rsq_x          (),
+    .rsq_out_valid  (rsq_out_valid),
+    .rsq_m          (rsq_m),
+    .rsq_k          (rsq_k),
+    .rsq_zero       (rsq_zero),
+    .hop_rd_en      (),
+    .hop_rd_addr    (),
+    .hop_rd_data    (hop_rd_data),
+    .est_ce         (),
+    .est_we         (),
+    .est_addr       (),
+    .est_wdata      (),
+    .est_rdata      (est_rdata),
+    .est_grant      (est_grant),
+    .cov_ce         (),
+    .cov_we         (),
+    .cov_addr       (),
+    .cov_wdata      (),
+    .cov_rdata      (cov_rdata),
+    .bas_ce         (),
+    .bas_we         (),
+    .bas_addr       (),
+    .bas_wdata      (),
+    .bas_rdata      (bas_rdata),
+    .gs_w_valid     (),
+    .gs_w_bin       (),
+    .gs_w_half      (),
+    .gs_w_data      ()
+  );
+
+endmodule
