@@ -6,7 +6,8 @@ chains, it times the top against the slice's timing model rather than its
 netlist, and it measures neither the SLVT share nor the clock-tree slew
 against a clock-path limit of our own constraints. Four scripts of our own cover that ground. A fifth
 watches a fault in the tools of the command's mutant flow, a sixth holds the RTL to the coding rule
-that keeps clear of it, and proofs stand behind the written reasons of two mutant survivors. ``checks.mk`` runs
+that keeps clear of it, proofs stand behind the written reasons of two mutant survivors, and a
+seventh shows the MAC lane unchanged by the removal of its product shift. ``checks.mk`` runs
 them (``make checks``, or one target at a time). Each writes its report under
 ``build/checks/`` and exits non-zero when a check fails. A check that cannot
 run (a missing file or section, an unread line, a crash or a time-out) counts
@@ -52,6 +53,11 @@ every target first copies what it reads into ``build/checks/inputs/``.
        and survivor 104 of the top's pass, and seven cases in
        ``tests/cases/survivor_*`` make them fail
      - a proof does not end in PASS, or a case does not end in FAIL
+   * - ``check-lane-shift``
+     - ``scripts/lane_shift_equiv.sh`` with ``formal/``
+     - the MAC lane equals the release 1.1 lane with its product shift at
+       zero, and ``tests/cases/lane_shift_carry`` makes the proof fail
+     - a pair of equal-named signals stays unproven, or the case proves
    * - ``check-figures``
      - ``scripts/layout_figures.tcl``
      - utilization, SLVT share per level and flat, clock-tree slew
@@ -569,6 +575,26 @@ into an OR in a copy of the netlist, the sequencer's job ends not equivalent
 and names that gate first among the suspects, and the target fails (see
 below).
 
+MAC lane without the product shift
+----------------------------------
+
+Release 1.1 had a two-bit product shift in every MAC lane, and every engine
+drove it at zero. The lane now has no shift, and ``check-lane-shift`` shows
+that nothing else changed. ``formal/csir_mac_lane_release.v`` keeps the
+release lane under a name of its own. ``formal/csir_mac_lane_shift.ys`` ties
+its shift to zero and pairs the registers and wires of equal name in the two
+lanes (1,041 bits, the outputs among them). ``equiv_induct`` over three
+steps then proves that once the pairs have agreed for two cycles they agree
+on every later cycle, for any input. The release lane's two shift registers
+have no partner, and the three steps reach back through them to the zero.
+Note that the proof starts from equal paired registers, as the equivalence
+checker does, because the accumulators have no reset.
+
+With one step only the proof leaves 210 pairs open, since the shift
+registers are then free. The case ``lane_shift_carry`` drops the carry-in
+of the lane's subtracted I term and leaves 41 pairs open (the I accumulator
+and its adder). The proof takes about 1 s.
+
 Seen to fail
 ------------
 
@@ -666,6 +692,10 @@ December:
        it
      - ten source lines and 25 of 92 signed part-selects at a negative
        offset, the check fails
+   * - ``lane_shift_carry/csir_mac_lane.sed``: the lane's I term without
+       its carry-in
+     - run by ``check-lane-shift`` itself
+     - 41 pairs left unproven, as it should
    * - ``survivor_*``: five sed cases on copies of ``formal/`` and ``rtl/``
      - run by ``check-survivor-proofs`` itself
      - each proof ends in FAIL as it should (the record "Slice mutants and
