@@ -14,7 +14,7 @@ CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 3600
 
 CHECKS = check-scan-slice check-scan-top check-reset-x check-negative-select check-selects check-figures \
-  check-flat-timing check-equiv-bounds check-survivor-proofs check-gate-proofs
+  check-flat-timing check-equiv-bounds check-survivor-proofs check-lane-shift check-gate-proofs
 
 .PHONY: checks $(CHECKS) spef-slice spef-top
 
@@ -90,7 +90,7 @@ check-survivor-proofs:
 	  --cases $(SURVIVOR_CASES),$(CHECK_DIR)/survivor_proofs.txt)
 
 # Hold proofs of the clock gates, each unit's with the cases that must fail it
-GATE_UNITS = csir_fit csir_align csir_cov csir_ref_update csir_operand_router
+GATE_UNITS = csir_fit csir_align csir_cov csir_ref_update csir_operand_router csir_subspace csir_rsqrt
 GATE_CASES = \
   gate_csir_align_busy:csir_align \
   gate_csir_align_flush:csir_align \
@@ -117,13 +117,25 @@ GATE_CASES = \
   gate_csir_ref_update_no_reset:csir_ref_update \
   gate_csir_ref_update_no_settle:csir_ref_update \
   gate_csir_ref_update_no_start:csir_ref_update \
-  gate_csir_ref_update_short_settle:csir_ref_update
+  gate_csir_ref_update_short_settle:csir_ref_update \
+  gate_rsqrt_no_pipeline:csir_rsqrt \
+  gate_rsqrt_no_settle:csir_rsqrt \
+  gate_subspace_no_settle:csir_subspace \
+  gate_subspace_no_start:csir_subspace
 GATE_JOBS ?= 4
 
 check-gate-proofs:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_report,scripts/gate_proofs.sh --build $(CHECK_DIR)/gates --jobs $(GATE_JOBS) $(GATE_UNITS) \
 	  --cases $(GATE_CASES),$(CHECK_DIR)/gate_proofs.txt)
+
+# the MAC lane without its product shift against the release 1.1 lane, with
+# the case in tests/cases/ that must make the proof fail
+LANE_SHIFT_CASES = lane_shift_carry
+
+check-lane-shift:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_report,scripts/lane_shift_equiv.sh --build $(CHECK_DIR)/lane_shift $(LANE_SHIFT_CASES),$(CHECK_DIR)/lane_shift.txt)
 
 # Utilization and SLVT share per level and flat, then clock-tree slew at
 # each corner and mode, one session each; every session runs, and the target
