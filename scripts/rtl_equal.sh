@@ -5,7 +5,9 @@
 # from both, with its clock gates held open and scan_en taken off, every
 # array mapped to flops, and proved equal register by register by Yosys's
 # equivalence passes. With the hold proofs of the gates this shows that
-# each unit's clocked behaviour is the base's. A unit that needs more files
+# each unit's clocked behaviour is the base's. An input that a unit lost is
+# held at zero in the base, and an output that it lost is proved zero there
+# before it goes. A unit that needs more files
 # names them after a colon, separated by colons. Any unproved signal, error
 # or time-out fails the unit.
 
@@ -34,6 +36,13 @@ if ! (cd "$build/base" && patch -s -R -p1 < "$patch_path"); then
   exit 1
 fi
 
+# ports of one direction in the first file that the second lacks
+removed_ports() {
+  grep -o -E "^ *$1 +(wire|reg)? *(\[[^]]*\])? *[a-z_0-9]+" "$2" | awk '{print $NF}' | sort -u > "$build/ports_base"
+  grep -o -E '^ *(input|output) +(wire|reg)? *(\[[^]]*\])? *[a-z_0-9]+' "$3" | awk '{print $NF}' | sort -u > "$build/ports_now"
+  comm -23 "$build/ports_base" "$build/ports_now"
+}
+
 failed=0
 for entry in $units; do
   unit=${entry%%:*}
@@ -41,7 +50,7 @@ for entry in $units; do
   if [ "$entry" != "$unit" ]; then
     extra=$(echo "${entry#*:}" | tr ':' ' ')
   fi
-  base_files="$build/base/rtl/$unit.v"
+  base_files="$build/base/rtl/$unit.v formal/csir_clock_gate_open.v"
   now_files="rtl/$unit.v formal/csir_clock_gate_open.v"
   for file in $extra; do
     base_files="$base_files $build/base/rtl/$file.v"
@@ -55,6 +64,23 @@ proc
 flatten
 memory_map
 opt_clean -purge
+EOF
+  # inputs that the unit lost are taken as zero, which every driver of
+  # them in the base gave, and outputs that it lost must have been zero
+  for port in $(removed_ports input "$build/base/rtl/$unit.v" "rtl/$unit.v"); do
+    echo "delete -port $unit/$port" >> "$script"
+    echo "cd $unit" >> "$script"
+    echo "connect -set $port 0" >> "$script"
+    echo "cd .." >> "$script"
+  done
+  for port in $(removed_ports output "$build/base/rtl/$unit.v" "rtl/$unit.v"); do
+    echo "sat -seq 1 -prove $port 0 -verify $unit" >> "$script"
+    echo "delete -port $unit/$port" >> "$script"
+  done
+  if grep -q "input *wire *scan_en" "$build/base/rtl/$unit.v"; then
+    echo "delete -port $unit/scan_en" >> "$script"
+  fi
+  cat >> "$script" <<EOF
 rename $unit gold
 design -stash gold
 read_verilog -sv $now_files
