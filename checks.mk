@@ -118,6 +118,33 @@ check-figures:
 	echo "layout figures: $$(grep -c '^pass' $(CHECK_DIR)/figures.txt) passed, $$(grep -c '^FAIL' $(CHECK_DIR)/figures.txt) failed"; \
 	exit $$failed
 
+# Power of a slice layout before routing. The stage's netlist runs the
+# workload in every slice of the top-level testbench, and OpenROAD takes
+# u_slice0's activity with wires estimated from placement, or read from
+# POWER_SPEF where given. Not one of CHECKS: it judges a change and passes
+# no bar.
+POWER_STAGE ?= cts
+POWER_SPEF ?=
+POWER_SCOPE = csir_tb/dut/u_slice0
+power_dir = $(CHECK_DIR)/power_slice_$(POWER_STAGE)
+power_input = $(CHECK_DIR)/inputs/csir_slice.power_$(POWER_STAGE)
+
+.PHONY: power-estimate-slice
+power-estimate-slice: $(REGFILE_LEF)
+	$(call check_copy,$(CHECK_SLICE_DIR)/$(POWER_STAGE).v,csir_slice.power_$(POWER_STAGE).v)
+	$(call check_copy,$(CHECK_SLICE_DIR)/$(POWER_STAGE).def,csir_slice.power_$(POWER_STAGE).def)
+	@rm -rf $(power_dir) && mkdir -p $(power_dir)
+	scripts/power_activity.sh $(power_input).v $(power_dir)
+	python3 scripts/saif_pins.py --netlist $(power_input).v --saif $(power_dir)/activity.saif --scope $(POWER_SCOPE) \
+	  --out $(power_dir)/pins.saif
+	@POWER_DEF=$(power_input).def POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(power_dir)/pins.saif POWER_SCOPE=$(POWER_SCOPE) \
+	  POWER_SDC=constraints/csir_slice.func.sdc POWER_SETUP=flow/csir_slice/setup.tcl \
+	  POWER_LIMITS=signoff/csir_slice.limits.toml POWER_INSTANCES=$(power_dir)/instances.tsv \
+	  POWER_OUT=$(CHECK_DIR)/power_slice_$(POWER_STAGE).txt \
+	  timeout $(CHECK_TIMEOUT) openroad -no_splash -no_init -exit -threads $(THREADS) scripts/power_estimate.tcl \
+	  > $(power_dir)/power.log 2>&1 || { tail -5 $(power_dir)/power.log; exit 1; }
+	@cat $(CHECK_DIR)/power_slice_$(POWER_STAGE).txt
+
 # flat timing, setup and hold at each corner in both modes; clocks are ideal
 # until both levels have their tree
 flat_sessions = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(corner).$(mode)))

@@ -161,6 +161,38 @@ SPEFs are read before the constraints, because the wires move the arrivals
 by about 300 ps at SS and a register chosen on arrivals without them lies
 off the mean.
 
+Power
+-----
+
+Two scripts read power without judging it against a bar. The record
+"Power recovery" holds their figures.
+
+``scripts/power_record.py`` reads one sign-off run's folder (``--signoff``,
+with ``power/instances.tsv``, ``activity/activity.tcl``, the memories'
+Liberty and ``report.json``) and the layout netlist it judged, and prints
+tables by group, by unit, by memory and by clock gate. Every clock pin is
+followed back through buffers and inverters to a clock gate or to the clock
+port, and the buffers on those paths form the clock tree group. The stated
+memory estimates come from ``--limits``, and a hardened block counts with
+its own run's ``report.json`` (``--block``). The script fails on a missing
+file or column, an instance that is in only one of the two files or whose
+cell fits no group, a pin without activity, or groups that do not add up to
+``report.json`` within 0.01 mW. With ``--def`` it adds the routed length of
+the gated clock nets.
+
+``make power-estimate-slice`` (``POWER_STAGE``, ``cts`` by default, from
+``CHECK_SLICE_DIR``) judges a change before routing. The stage's netlist
+runs the workload in all four slices of the top-level testbench
+(``scripts/power_activity.sh``), ``scripts/saif_pins.py`` writes the nets'
+activity of ``u_slice0`` onto the cell pins, and
+``scripts/power_estimate.tcl`` reads the stage's DEF in OpenROAD, estimates
+the wires from placement (or reads ``POWER_SPEF``), takes the activity with
+``read_saif`` and reports power by group at TT with the stated memory
+estimates added, in ``build/checks/power_slice_STAGE.txt``. It fails when
+the bench does not pass or fewer than 95% of the pins take their activity
+from the simulation or the clock. A placed DEF has no clock tree, so its
+figure leaves the tree out.
+
 Mutants of the slice
 --------------------
 
@@ -670,6 +702,12 @@ December:
      - run by ``check-survivor-proofs`` itself
      - each proof ends in FAIL as it should (the record "Slice mutants and
        the planted faults")
+
+``power_record.py`` was run on 26 December on the inputs in
+``tests/cases/power_record/`` (its ``README.rst`` gives the commands). On
+``good`` it prints its tables and exits 0, and on ``missing_column``, whose
+``instances.tsv`` lacks ``switching_w``, it exits 1 with "no column
+switching_w".
 
 A missing database, netlist, SPEF or RTL folder was also tried, and each
 ends in a failure that says the check could not run.

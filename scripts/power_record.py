@@ -157,12 +157,20 @@ def read_netlist(path):
                 inputs.add(f"{name}[{bit}]")
     instances = {}
     statement = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\((.*?)\)\s*;", re.S | re.M)
-    connection = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+    connection = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)")
     for match in statement.finditer(module.group(3)):
         cell = match.group(1)
         if cell in ("wire", "input", "output", "inout", "assign", "supply0", "supply1"):
             continue
-        pins = {pin: unescape(net.strip()) for pin, net in connection.findall(match.group(3)) if net}
+        pins = {}
+        for pin, net in connection.findall(match.group(3)):
+            if net.startswith("{"):
+                # a bus pin joined bit by bit, most significant first
+                bits = [bit.strip() for bit in net[1:-1].split(",")]
+                for index, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = unescape(bit)
+            elif net:
+                pins[pin] = unescape(net.strip())
         instances[unescape(match.group(2).strip())] = {"cell": cell, "pins": pins}
     if not instances:
         raise RecordError(f"{path}: no instances")
