@@ -72,6 +72,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 61  csir_top     whole sign-off (6a9082b)       +58.8    0         +6.6     --        0       --         `release-1.1.rst`_
 62  csir_slice   release 1.1 sign-off (2a195fd) +18.0    0         +2.1     --        0       --         `release-1.1.rst`_
 63  csir_top     release 1.1 sign-off (2a195fd) +58.8    0         +6.6     --        0       --         `release-1.1.rst`_
+64  csir_slice   power estimate, cts (2a195fd)  --       --        --       --        --      --         `power.rst`_
+65  csir_slice   power estimate, ECO (2a195fd)  --       --        --       --        --      --         `power.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -96,3 +98,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _release-1.0.rst: release-1.0.rst
 .. _top-survivors.rst: top-survivors.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _power.rst: power.rst
