@@ -215,13 +215,17 @@ handoff: gds-slice gds-top $(SLICE_VIEWS) $(TOP_VIEWS)
 
 # Generated tables of the integration notes: pins and supplies from both
 # abstracts, and the top's clock arrivals at each corner timed on
-# the hand-off netlist and SPEF with the slice's models. The views are taken
-# as they stand, so run it after make handoff.
+# the hand-off netlist and SPEF with the slice's models. The slack of the
+# slice's port groups comes from the flat timing of make signoff. The views
+# are taken as they stand, so run it after make handoff.
 INTEGRATION_VIEWS ?= build
 INTEGRATION_DIR ?= build/integration
 INTEGRATION_SOURCE ?= $(INTEGRATION_VIEWS)
+INTEGRATION_FLAT_TIMING ?= build/checks/flat_timing.txt
+INTEGRATION_FLAT_SOURCE ?= $(INTEGRATION_SOURCE)
 .PHONY: integration-tables
 integration-tables:
+	@test -s $(INTEGRATION_FLAT_TIMING) || { echo "integration-tables: no flat timing in $(INTEGRATION_FLAT_TIMING)"; exit 1; }
 	@mkdir -p $(INTEGRATION_DIR)
 	for corner in ss tt ff; do \
 	  ARRIVAL_CORNER=$$corner ARRIVAL_OUT=$(INTEGRATION_DIR)/arrival_$$corner.txt \
@@ -237,8 +241,9 @@ integration-tables:
 	  --slice-insertions $(foreach corner,ss tt ff,$(INTEGRATION_VIEWS)/csir_slice/views/csir_slice_$(corner).insertion) \
 	  --top-libs $(foreach corner,ss tt ff,$(INTEGRATION_VIEWS)/csir_top/views/csir_top_$(corner).lib) \
 	  --top-insertions $(foreach corner,ss tt ff,$(INTEGRATION_VIEWS)/csir_top/views/csir_top_$(corner).insertion) \
-	  > doc/integration_tables.inc.new
-	mv doc/integration_tables.inc.new doc/integration_tables.inc
+	  --flat-timing $(INTEGRATION_FLAT_TIMING) --flat-source "$(INTEGRATION_FLAT_SOURCE)" \
+	  > $(INTEGRATION_DIR)/integration_tables.inc
+	cp $(INTEGRATION_DIR)/integration_tables.inc doc/integration_tables.inc
 
 # targets by level and stage
 synth-slice: build/csir_slice/synth/csir_slice.v
