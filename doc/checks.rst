@@ -671,6 +671,12 @@ December:
      - each proof ends in FAIL as it should (the records "Slice mutants and
        the planted faults" and "Top survivors after release 1.0")
 
+The port group table of the integration notes (``scripts/port_group_table.py``,
+run by ``make integration-tables``) was tried on 26 December on copies of
+release 1.1's flat timing, one without a figure and one with a slack written
+as ``INF`` (``port_group_table/missing.sed`` and ``unparsed.sed``). It stops
+with exit status 1 on each and names the missing figure or the line.
+
 A missing database, netlist, SPEF or RTL folder was also tried, and each
 ends in a failure that says the check could not run.
 

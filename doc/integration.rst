@@ -384,89 +384,16 @@ ca4b69c) left every group a margin across the slice's edge at every corner
 and in both modes, so no budget moved. The present budget therefore stands
 in both columns below, and the file has not changed since commit 428c05c.
 The first flat timing's worst slack over the four slices is given for each
-group. The last four columns give the worst slack of each group and
-instance in the flat timing of the layouts of commit 843f758 (``make
-signoff``, the run after runs 53 and 54), setup at SS and hold at FF in ps,
-in functional mode except in the last row.
+group. ``make integration-tables`` writes the table with the lines around
+it from the flat timing of a release's own layouts, and names those layouts.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.inc
+   :start-after: .. begin slice port groups
+   :end-before: .. end slice port groups
 
-   * - Port group
-     - Dir
-     - Budget before revision, max / min (ps)
-     - Budget after revision, max / min (ps)
-     - First flat timing, ca4b69c, setup / hold (ps)
-     - ``u_slice0``
-     - ``u_slice1``
-     - ``u_slice2``
-     - ``u_slice3``
-   * - ``hop_valid``, ``hop_first``, ``hop_data``, ``hop_user``, ``hop_index``, ``hop_end``, ``hop_good``, ``hop_restart``
-     - in
-     - 524 (55.0%) / 0
-     - 524 (55.0%) / 0
-     - 214.5 / 59.0
-     - 335.0 / 74.5
-     - 277.8 / 66.7
-     - 346.8 / 56.3
-     - 320.9 / 56.4
-   * - ``hop_release``
-     - out
-     - 524 (55.0%) / 0
-     - 524 (55.0%) / 0
-     - 502.3 / 51.8
-     - 577.0 / 61.1
-     - 595.3 / 55.0
-     - 591.6 / 50.7
-     - 590.0 / 53.1
-   * - ``cfg_*``, ``rst_n``, ``scan_en``, ``test_mode``
-     - in
-     - 524 (55.0%) / 0
-     - 524 (55.0%) / 0
-     - 114.5 / 72.5
-     - 136.6 / 100.4
-     - 170.1 / 76.8
-     - 210.3 / 82.0
-     - 234.1 / 83.4
-   * - ``sts_*``, ``est_valid``, ``est_data``, ``est_last``, ``est_user``, ``est_index``
-     - out
-     - 524 (55.0%) / 0
-     - 524 (55.0%) / 0
-     - 239.5 / 39.7
-     - 213.0 / 43.2
-     - 290.2 / 52.3
-     - 235.2 / 40.8
-     - 305.6 / 39.2
-   * - ``est_credit``
-     - in
-     - 524 (55.0%) / 0
-     - 524 (55.0%) / 0
-     - 266.3 / 100.4
-     - 509.6 / 77.7
-     - 366.3 / 121.3
-     - 414.9 / 125.3
-     - 405.4 / 124.0
-   * - ``scan_in*``, ``scan_out*``
-     - in, out
-     - 524 (55.0%) / 0
-     - 524 (55.0%) / 0
-     - 79.8 / 121.6
-     - 110.2 / 81.0
-     - 114.1 / 105.1
-     - 99.1 / 239.8
-     - 122.7 / 216.4
-   * - every port but ``clk``, shift mode
-     - in, out
-     - 2,000 (40.0%) / 0
-     - 2,000 (40.0%) / 0
-     - 2,143.0 setup on the scan ports
-     - 2,170.9 / 43.2
-     - 2,174.8 / 52.3
-     - 2,153.7 / 40.8
-     - 2,177.3 / 39.2
-
-Flat timing of those layouts passes in all twelve sessions: setup +10.7 ps
-at SS in functional mode, hold +4.1 ps at FF (``doc/checks.rst``).
+``scan_en`` and ``test_mode`` have the budget of ``cfg_*`` and ``rst_n``.
+Each mode's constraints set both constant, so the flat timing gives them no
+group and they have no row.
 
 Power grid and bumps
 --------------------
@@ -598,7 +525,10 @@ File                                           Contents
 ============================================== ==================================
 
 ``make integration-tables`` then writes the generated tables of this note
-again from those views.
+again from those views, and the slack of the slice's port groups from the
+flat timing that ``make signoff`` left in ``build/checks/flat_timing.txt``.
+``INTEGRATION_SOURCE`` and ``INTEGRATION_FLAT_SOURCE`` give the text that
+names the views and the layouts of that flat timing.
 
 Open items
 ----------
