@@ -143,8 +143,8 @@ endef
 # the slice. An x of the reference lets any value pass there, and the rows
 # of the bounds table for the unit's instance in the slice hold its cut index
 # registers in range. The base is the RTL now with the patch taken back.
-EQUIV_RTL_UNITS = csir_fit csir_align csir_cov csir_ref_update csir_operand_router
-EQUIV_RTL_EQUAL = $(EQUIV_RTL_UNITS) csir_mem_hop csir_mem_est csir_mem_cov csir_mem_basis
+EQUIV_RTL_UNITS = csir_fit csir_align csir_cov csir_ref_update csir_operand_router csir_subspace csir_rsqrt
+EQUIV_RTL_EQUAL = $(EQUIV_RTL_UNITS) csir_mac_lane csir_gram_schmidt:csir_dft_rom csir_mem_hop csir_mem_est csir_mem_cov csir_mem_basis
 EQUIV_RTL_PATCH = tests/cases/equiv_rtl/since_9f39ff6.patch
 EQUIV_RTL_DIR = build/equiv_rtl
 
