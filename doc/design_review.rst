@@ -228,6 +228,52 @@ cases.
      - the slice's whole sign-off on the frozen netlist ran within the
        machine's memory at four threads in 65 minutes (run 46)
 
+Power review
+------------
+
+Release 1.1 drew 123.7 mW a slice and 502.3 mW at the top on the workload
+(runs 60 and 61), with no clock gated beyond the lanes, the Gram-Schmidt
+entries and the spine's FIFOs. The power record of that release
+(``runs/power.rst``) gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Every memory clock runs on every edge, and the memory model charges
+       its clock pin 1.345 pJ an edge whatever its enable is: 53.7 of the
+       memories' 53.8 mW of Liberty power in a slice, though 9 of the 16
+       memories are idle through the workload.
+     - high
+     - Each memory is clocked through a gate of its own, open in the cycles
+       that read or write it (plan, "Power budget").
+     - every bench run; run 66 (75.3 mW with these gates alone)
+   * - The fit, align, covariance, reference update, subspace, reciprocal
+       square root and router registers (about 15,000 flops) take every
+       edge, at about 1.26 uW a flop, while their engines are idle for most
+       of a hop.
+     - medium
+     - Gates by register group, opened from the engines' start, busy and
+       done and around reset.
+     - ``make check-gate-proofs`` (seven proofs, 30 cases); every bench run
+   * - The MAC lanes' product shift is driven by no engine (all six drive
+       zero), yet each lane keeps its two stage registers and a 40-bit
+       shifter.
+     - low
+     - The shift is removed from the lanes, the engines, the router and the
+       slice.
+     - ``make check-lane-shift`` and ``make equiv-rtl`` (the lane and each
+       engine equal to release 1.1)
+   * - Each Gram-Schmidt entry gate drives a clock net of about 150 um.
+     - low
+     - kept: the 320 gates and their buffers cost 0.45 mW and save about
+       12.9 mW, since an entry is written in under 0.1% of the cycles.
+     - ``runs/power.rst``
+
 Open findings
 -------------
 

@@ -768,6 +768,73 @@ group keeps a margin across the slice edge at every corner and in both
 modes, so no budget had to move, and they are now frozen as they stand. The slack figures are the worst over
 the four slices, setup at SS and hold at FF, in functional mode.
 
+Power budget
+------------
+
+The slice may draw 85 mW and the whole block 350 mW on the sustained
+workload: the testbench's workload case at 952 ps, at the typical corner,
+as the sign-off's power check computes it from the routed layout with
+extracted parasitics. Each memory adds its stated internal power (1.4 mW a
+256x128, 0.9 mW a 256x64 and 0.7 mW a 128x64, 18.8 mW a slice) to what its
+Liberty view gives. The top's figure counts each slice at the slice's own
+figure, so the budget leaves the spine about 10 mW.
+
+The engines run in turn within a hop, so most registers and every memory
+hold their values for most of a hop. Clock gates behind the gate wrapper
+(an ICG with ``scan_en`` on its test enable) stop their clocks then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Open while
+   * - each memory
+     - one a macro, beside its clock pin
+     - the memory is read or written (``ce``, or a register file's read or
+       write enable)
+   * - MAC lanes
+     - one a lane
+     - a command is in the lane's pipeline
+   * - Gram-Schmidt entries
+     - one an entry register
+     - the entry is written
+   * - fit engine
+     - engine, factor, antenna buffers
+     - from start until done has cleared, and on the factor's and the
+       buffers' writes
+   * - align engine
+     - engine, phase front end
+     - from start until done has cleared and eight cycles after a reset,
+       and until the phase result
+   * - covariance engine
+     - engine, column buffer, hold registers, exponent search
+     - from start until the pipelines drain and ten cycles after, and on
+       each group's writes
+   * - reference update
+     - engine
+     - from start until seven cycles after the engine is idle
+   * - subspace engine, reciprocal square root
+     - one each
+     - from start until done has cleared, or while a request is in the
+       pipeline, and some cycles after a reset
+   * - operand router
+     - estimates, covariance and hop reads, basis
+     - the cycle of a request and the cycle after it
+
+Every enable also opens for the synchronous reset, so that reset still
+clears the registers behind it, and a few cycles after it where a pipeline
+without reset must settle. Registers that sample a shared bus every cycle,
+such as the tree-sum stages and the lanes' result stages, stay on the free
+clock. A hold proof for each gated unit shows that no register behind a
+gate would change while its gate is shut (``make check-gate-proofs``), so
+the gated unit behaves as the ungated one.
+
+Note that the memory model charges its clock pin on every edge, whatever its
+enable. Part of the saving from gating a memory clock is therefore what a
+real memory's enable gives inside the macro, and the figures state it as
+the model's.
+
 Coding rules
 ------------
 

@@ -138,3 +138,8 @@ fails = "bench"
 what = "unread_input"
 names = ["cfg_lambda[15]", "cfg_delta[15]", "test_mode"]
 reason = "LAMBDA and DELTA are 15-bit values; test_mode acts in the spine"
+
+# power budget on the sustained workload (the plan, section "Power budget")
+[[goal]]
+figure = "power_mw"
+max = 85
