@@ -10,7 +10,7 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # routing, its ECO stage and its own landing gate. Each level's last netlist
 # is then proved equal to its RTL, the slice's unit by unit, and the hand-off
 # views are built last.
-CI_STEPS = ci-model ci-lint ci-equiv-rtl ci-lock ci-units ci-function-slice ci-function-top \
+CI_STEPS = ci-model ci-lint ci-equiv-rtl ci-gate-proofs ci-lane-shift ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice ci-mutants-slice \
   ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
   ci-place-top ci-early-top ci-mutants-top ci-floorplan-top ci-cts-top \
@@ -43,10 +43,17 @@ ci-model:
 ci-lint:
 	$(MAKE) check-selects
 
-# the units whose field writes were rewritten, proved equal to their RTL
-# before the change
+# the units changed since release 1.1, proved equal to their release RTL
 ci-equiv-rtl:
 	$(MAKE) equiv-rtl
+
+# the clock gates' hold proofs with their failing cases
+ci-gate-proofs:
+	$(MAKE) check-gate-proofs GATE_JOBS=$(THREADS)
+
+# the MAC lane without its product shift against the release 1.1 lane
+ci-lane-shift:
+	$(MAKE) check-lane-shift
 
 # unit testbenches at the planned lane count
 ci-units:
