@@ -72,7 +72,6 @@ module csir_fit_gate_env (
     .lane_a         (),
     .lane_b         (),
     .lane_conj      (),
-    .lane_pshift    (),
     .lane_preload_i (),
     .lane_preload_q (),
     .lane_acc_i     (lane_acc_i),
