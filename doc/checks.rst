@@ -6,8 +6,9 @@ chains, it times the top against the slice's timing model rather than its
 netlist, and it measures neither the SLVT share nor the clock-tree slew
 against a clock-path limit of our own constraints. Four scripts of our own cover that ground. A fifth
 watches a fault in the tools of the command's mutant flow, a sixth holds the RTL to the coding rule
-that keeps clear of it, proofs stand behind the written reasons of mutant survivors at both levels, and a
-seventh shows the MAC lane unchanged by the removal of its product shift. ``checks.mk`` runs
+that keeps clear of it, proofs stand behind the written reasons of mutant survivors at both levels, a
+seventh shows the MAC lane unchanged by the removal of its product shift, and hold proofs show
+that no clock gate drops an edge on which a register would change. ``checks.mk`` runs
 them (``make checks``, or one target at a time). Each writes its report under
 ``build/checks/`` and exits non-zero when a check fails. A check that cannot
 run (a missing file or section, an unread line, a crash or a time-out) counts
@@ -58,6 +59,15 @@ every target first copies what it reads into ``build/checks/inputs/``.
      - the MAC lane equals the release 1.1 lane with its product shift at
        zero, and ``tests/cases/lane_shift_carry`` makes the proof fail
      - a pair of equal-named signals stays unproven, or the case proves
+   * - ``check-gate-proofs``
+     - ``scripts/gate_proofs.sh`` with ``scripts/gate_hold.py`` and
+       ``formal/``
+     - every register behind a clock gate of the fit, align, covariance,
+       reference update, subspace, reciprocal square root and router keeps
+       its value while its gate is shut, and 30 cases in
+       ``tests/cases/gate_*`` make the proofs fail
+     - a proof does not end in PASS, an array escapes the assertions, or a
+       case does not end in FAIL
    * - ``check-figures``
      - ``scripts/layout_figures.tcl``
      - utilization, SLVT share per level and flat, clock-tree slew
@@ -198,6 +208,47 @@ estimates added, in ``build/checks/power_slice_STAGE.txt``. It fails when
 the bench does not pass or fewer than 95% of the pins take their activity
 from the simulation or the clock. A placed DEF has no clock tree, so its
 figure leaves the tree out.
+
+Clock gates
+-----------
+
+``scripts/gate_hold.py`` reads a unit with its gates as black boxes, under an
+environment module that holds the reset in the first cycle and ``scan_en``
+low, and maps arrays to flops. For every register behind a gate it adds the
+assertion that the register's next value equals its present one unless every
+gate in front of it is open or in test. It then replaces the gates by wires
+and writes the design for the unit's ``formal/UNIT_gate.sby``, which proves
+the assertions from reset by k-induction or PDR. A pass shows that the gates
+never drop an edge on which a register would change, so the gated unit
+behaves as the ungated one. ``scripts/gate_proofs.sh`` runs the proofs and
+the cases in ``tests/cases/gate_*``, each of which drops a term of an
+enable, shortens a settling count or breaks an assumption, and must make
+its proof fail. The script refuses a design in which an array is left as a
+memory, whose clock ports it would not see.
+
+Two proofs rest on facts about the units' inputs that no proof covers. The
+router's assumes that each engine drives zero address and write data outside
+its requests, which its merge by OR already needs, and the reciprocal square
+root's that its input is zero without a request. Both were read from the
+code of every source. A term of an enable whose loss only shows after a
+whole hop (the fit's, the align engine's and the subspace engine's
+``done``) has no case, since a bounded search does not reach it.
+
+RTL against release 1.1
+-----------------------
+
+``make equiv-rtl`` rebuilds the RTL of release 1.1 by taking the patch
+``tests/cases/equiv_rtl/since_9f39ff6.patch`` back from a copy of
+``rtl/``. ``scripts/rtl_equal.sh`` reads each unit that changed below the
+slice from both, with every clock gate held open (the hold proofs justify
+that), ``scan_en`` taken off and arrays mapped to flops, and Yosys's
+equivalence passes prove the two equal register by register. An input that a
+unit lost (the lanes' product shift) is held at zero in the release RTL, and
+an output that it lost is first proved zero there. The equivalence checker
+then proves each gated unit's own netlist, synthesized with every register
+kept, equal to its RTL with the gates. The slice itself, whose change is
+wiring, is covered by the sign-off's equivalence of its layout netlist and
+by the bench.
 
 Mutants of the slice
 --------------------
@@ -719,7 +770,16 @@ December:
      - ``check_selects.py --rtl tests/cases/selects --design
        field_write=tests/cases/selects/field_write.v``
      - the source line and one negative offset found, the check fails
-   * - ``rtl/`` of commit 7acd7fa, rebuilt by ``make equiv-rtl``
+   * - ``rtl_equal_changed/since_9f39ff6.patch``: the patch since release
+       1.1 with the release router's write enable of the estimates memory
+       inverted
+     - ``scripts/rtl_equal.sh --patch`` that file, for the router
+     - the router's equivalence leaves signals unproven and the script
+       fails
+   * - ``gate_*``: 30 sed cases on copies of ``rtl/`` and ``formal/``
+     - run by ``check-gate-proofs`` itself
+     - each proof ends in FAIL as it should
+   * - ``rtl/`` of commit 7acd7fa, rebuilt by the earlier ``make equiv-rtl``
      - ``check_selects.py --rtl`` set to that copy and the slice's files in
        it
      - ten source lines and 25 of 92 signed part-selects at a negative
