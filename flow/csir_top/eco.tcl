@@ -6,25 +6,27 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold misses that repair leaves, such as a scan input fed from a long run
 # that repair may not touch, get a chain of delay buffers in front of the
-# pin, one for each 8 ps short of the hold margin (a BUFx2 gives about 10 ps
-# at FF).
+# pin, one for each 8 ps short of the ECO's hold margin (a BUFx2 gives about
+# 10 ps at FF).
 proc delay_hold_misses {corner} {
   with_output_to_variable text {
-    report_checks -path_delay min -corner $corner -format end -group_path_count 100 -unique_paths_to_endpoint
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1000 -unique_paths_to_endpoint
   }
   foreach line [split $text \n] {
     if {![regexp {^(\S+) .* (-?[0-9.]+) \((VIOLATED|MET)\)$} [string trim $line] -> pin slack]} continue
-    if {$slack >= $::hold_margin} continue
-    set count [expr {int(ceil(($::hold_margin - $slack) / 8.0))}]
+    if {$slack >= $::eco_hold_margin} continue
+    set count [expr {int(ceil(($::eco_hold_margin - $slack) / 8.0))}]
     set net [get_nets -of_objects [get_pins $pin]]
     unset_dont_touch $net
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name hold_eco -net_name hold_eco
     }
     set_dont_touch $net
+    incr ::hold_inserted $count
     puts "eco: $count delay buffers in front of $pin ($slack ps at $corner)"
   }
 }
+set hold_inserted 0
 delay_hold_misses ff
 
 # Shift mode clocks the register domain through its test multiplexer, so its
@@ -54,4 +56,23 @@ foreach port [get_ports -filter "direction == input"] {
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_SL -load_pins $loads -buffer_name port_eco -net_name port_eco
   set_dont_touch $net
   puts "eco: [get_full_name $port] gets a buffer before its [llength $loads] loads"
+}
+
+# hold rounds on routed wires
+# The repairs above read the route stage's wires, and routing their changes
+# moves the wires around them. Each round repairs the misses below the
+# margin on the extracted wires of the last round and routes its changes,
+# and the last round only reports.
+set routed_rounds 2
+proc routed_round {round repair} {
+  set ::hold_inserted 0
+  if {$repair} {
+    delay_hold_misses ff
+    read_constraints shift
+    delay_hold_misses ss
+    delay_hold_misses ff
+    read_constraints func
+  }
+  puts "eco: routed round $round, $::hold_inserted delay buffers"
+  return $::hold_inserted
 }

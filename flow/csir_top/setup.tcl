@@ -140,6 +140,11 @@ set clock_balance_rounds 6
 set clock_balance_tolerance 8.0
 
 set hold_margin 5
+# The ECO stage's session read the scan paths between the ingest strip's two
+# clock taps 10 ps better than a new session on the same database, and than
+# flat timing, where one missed hold by 0.4 ps at FF. Its hold repairs aim
+# at 20 ps.
+set eco_hold_margin 20
 # Hold at the ports is repaired to 12 ps after the ECO stage. Flat timing
 # can read a path 4 to 6 ps worse than one level alone, and the rest covers
 # the wires that each session's own repair moves.
