@@ -341,9 +341,13 @@ module csir_subspace #(
       always @(posedge engine_clk) begin
         select_valid[1] <= 1'b0;
         select_entry[1] <= 32'd0;
-        select_basis[1] <= 128'd0;
         select_tag[1] <= 16'd0;
         select_diag[1] <= 1'b0;
+      end
+
+      // on the clock of the array's other word, as in the second group
+      always @(posedge clk) begin
+        select_basis[1] <= 128'd0;
       end
     end
   endgenerate
