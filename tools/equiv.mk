@@ -146,6 +146,8 @@ endef
 EQUIV_RTL_UNITS = csir_fit csir_align csir_cov csir_ref_update csir_operand_router csir_subspace csir_rsqrt
 EQUIV_RTL_EQUAL = $(EQUIV_RTL_UNITS) csir_mac_lane csir_gram_schmidt:csir_dft_rom csir_mem_hop csir_mem_est csir_mem_cov csir_mem_basis
 EQUIV_RTL_PATCH = tests/cases/equiv_rtl/since_9f39ff6.patch
+# modules below a unit, besides its clock gates
+csir_rsqrt_equiv_modules = csir_rsqrt_seed
 EQUIV_RTL_DIR = build/equiv_rtl
 
 equiv-rtl-base:
@@ -155,7 +157,8 @@ equiv-rtl-base:
 define equiv_rtl_side
 	@mkdir -p $(EQUIV_RTL_DIR)/$(1)/$(2)
 	@cd $(EQUIV_RTL_DIR)/$(1)/$(2) && cd "$$$$(pwd -P)" && \
-	$(SYNTH) ref --top $(1) $$(foreach lib,$$(LIBS_SS),--lib $$(lib)) -o ref.v $(3)/$(1).v $(3)/csir_clock_gate.v > ref.log 2>&1 && \
+	$(SYNTH) ref --top $(1) $$(foreach lib,$$(LIBS_SS),--lib $$(lib)) -o ref.v $(3)/$(1).v $(3)/csir_clock_gate.v \
+	  $(foreach module,$($(1)_equiv_modules),$(3)/$(module).v) > ref.log 2>&1 && \
 	cp ../synth/net.v net.v && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -188,7 +191,7 @@ equiv-rtl-$(1):
 	@rm -rf $(EQUIV_RTL_DIR)/$(1)
 	@mkdir -p $(EQUIV_RTL_DIR)/$(1)/synth
 	@cd $(EQUIV_RTL_DIR)/$(1)/synth && \
-	SYNTH_TOP=$(1) SYNTH_OUT=. SYNTH_THREADS=$(THREADS) LIBS_SS="$$(LIBS_SS)" SYNTH_SOURCES="$(CURDIR)/rtl/$(1).v $(CURDIR)/rtl/csir_clock_gate.v" \
+	SYNTH_TOP=$(1) SYNTH_OUT=. SYNTH_THREADS=$(THREADS) LIBS_SS="$$(LIBS_SS)" SYNTH_SOURCES="$(CURDIR)/rtl/$(1).v $(CURDIR)/rtl/csir_clock_gate.v $(foreach module,$($(1)_equiv_modules),$(CURDIR)/rtl/$(module).v)" \
 	  $(SYNTH) $(CURDIR)/tools/synth_unit.tcl > synth.log 2>&1
 	$(call equiv_rtl_side,$(1),rtl,$(CURDIR)/rtl)
 endef
