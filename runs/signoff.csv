@@ -2,19 +2,19 @@ name,figure,value
 csir_slice,bench_gs_gap_cycles,40
 csir_slice,bench_hop_cycles,21153
 csir_slice,bench_mac_lanes,4
-csir_slice,cell_area_um2,22792.8
+csir_slice,cell_area_um2,23162.7
 csir_slice,core_area_um2,50375.9
 csir_slice,die_area_um2,50375.9
 csir_slice,excepted_endpoints,0
 csir_slice,exceptions,4
-csir_slice,hold_slack_ns,0.002108
+csir_slice,hold_slack_ns,0.004459
 csir_slice,hop_lane_cycles,84612
 csir_slice,period_ns,0.952
-csir_slice,power_mw,123.735
-csir_slice,setup_slack_ns,0.017954
-csir_slice,synth_cells,121112
-csir_slice,timed_endpoints,126838
-csir_slice,wire_length_um,1.40526e+06
+csir_slice,power_mw,56.3547
+csir_slice,setup_slack_ns,0.0203
+csir_slice,synth_cells,120670
+csir_slice,timed_endpoints,126932
+csir_slice,wire_length_um,1.45209e+06
 csir_top,bench_gs_gap_cycles,40
 csir_top,bench_hop_cycles,21153
 csir_top,bench_mac_lanes,4
