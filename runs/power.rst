@@ -289,3 +289,196 @@ flops behind it, whose data may switch more or less, and no ungated tree was
 built to settle the lane gates' balance. Wire lengths are the routed
 segments of the DEF, vias left out. The script also prints the top's
 registers by unit, which are not kept here.
+
+Release 1.2
+-----------
+
+Release 1.2 gates the clock of every memory and of the engines' register
+groups (the plan, "Power budget") and takes the product shift out of the
+lanes. The function is the same, as the locked testbench, the hold proofs
+of the gates and the equality with release 1.1 show (document "Checks beside
+sign-off", sections "Clock gates" and "RTL against release 1.1"). Three runs
+mark the way (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Macros
+     - Registers
+     - Clock
+     - Logic
+     - Leakage
+     - Total
+   * - release 1.1 (run 62)
+     - 74.71
+     - 26.88
+     - 12.79
+     - 9.36
+     - 2.28
+     - 123.73
+   * - memory gates alone, de97b22 (run 66)
+     - 26.07
+     - 26.66
+     - 12.42
+     - 10.14
+     - 2.30
+     - 75.29
+   * - all gates, no product shift (run 67)
+     - 26.11
+     - 12.23
+     - 7.73
+     - 10.29
+     - 2.32
+     - 56.35
+
+The columns are sign-off's own groups (``macro_``, ``sequential_``,
+``clock_`` and ``combinational_power_mw``; leakage is inside them and is
+shown again on its own). Run 66 is a ``--only power,ir`` run, run 67 a whole
+run of the layout that release 1.2 keeps: the change after it, in the
+subspace engine, left the synthesized netlist as it was.
+
+By group, with ``scripts/power_record.py`` on run 67 (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells (1.2)
+     - release 1.1
+     - release 1.2
+     - change
+   * - memories, Liberty
+     - 16
+     - 53.84
+     - 5.24
+     - -48.60
+   * - memories, stated estimates
+     - 16
+     - 18.80
+     - 18.80
+     - 0
+   * - registers
+     - 30,534
+     - 26.84
+     - 12.18
+     - -14.66
+   * - clock tree buffers and inverters
+     - 2,844
+     - 12.26
+     - 7.23
+     - -5.03
+   * - clock gates
+     - 355
+     - 0.50
+     - 0.48
+     - -0.02
+   * - logic
+     - 120,025
+     - 9.21
+     - 10.11
+     - +0.90
+   * - leakage, all cells
+     - 153,774
+     - 2.28
+     - 2.32
+     - +0.04
+   * - total
+     - 
+     - 123.73
+     - 56.35
+     - -67.38
+
+Each memory's clock power now follows its access share on the workload
+(ce for a fakeram, read or write for a register file): 0.89 mW for the
+first basis memory (31.5% of the cycles), 1.23 mW for each estimate memory
+(43.4%), 0.29 mW for the first user's covariance memory (10.1%), 0.05 to
+0.10 mW for the hop register files and nothing for the eight memories that
+the workload's two hops a slice never touch. Note that the memory model
+charges 1.345 pJ at its clock pin on every edge whatever ``ce_in`` is, so
+the 48.6 mW are the model's saving: in a real memory the enable already
+stops most of that power inside the macro.
+
+The registers' 14.7 mW come from the engine gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Flops
+     - Open (share of cycles)
+     - Saving less cost (mW)
+   * - fit: engine, factor, antenna buffers
+     - 3
+     - 3,869
+     - 0.155, 0.003, 0.044
+     - 4.75
+   * - align: engine, phase front end
+     - 2
+     - 1,328
+     - 0.155, 0.002
+     - 1.44
+   * - covariance: engine, column buffer, hold, exponent search
+     - 4
+     - 3,404
+     - 0.425, 0.070, 0.006, 0.001
+     - 3.24
+   * - reference update
+     - 1
+     - 3,619
+     - 0.075
+     - 4.33
+   * - subspace
+     - 1
+     - 434
+     - 0.095
+     - 0.50
+   * - reciprocal square root
+     - 1
+     - 486
+     - 0.011
+     - 0.64
+   * - router: estimates, covariance and hop, basis
+     - 3
+     - 487
+     - 0.446, 0.158, 0.325
+     - 0.33
+   * - Gram-Schmidt entries
+     - 320
+     - 10,240
+     - 0.0004 on average
+     - 13.33
+   * - lanes
+     - 4
+     - 1,784
+     - 0.940
+     - -1.00
+
+The saving is what the flops behind a gate would take ungated at the run's
+mean of 1.34 uW a flop, times the share of cycles that the gate is shut,
+less the gate, the buffers behind it and its gated nets. 84% of the slice's
+flops now stand behind a gate, against 39% in release 1.1. The 4,883 flops
+left on the free clock are the lanes' neighbours in the adder tree, the
+stages that sample the tree sum or a memory's read data every cycle, the
+slice's edge registers and the sequencer.
+
+Logic grew by 0.9 mW. The gates' enables and the settling counts add a
+little, and the layout of run 67 carries more hold buffers than run 62's.
+
+The lane gates are open in 94% of the cycles and lose 1.0 mW with the
+buffers behind them counted, as in release 1.1. They were left as they are,
+since an ungated tree would need leaf buffers for those flops too. The
+Gram-Schmidt entry gates are still sized up to ICGx8 and partly SLVT by
+the layout (0.36 mW of their own); smaller gates were not tried.
+
+At the top the four slices take their own runs' figures, so the top's
+power follows from the slice's: run 70 gives it.
+
+Clock tree and sizing
+~~~~~~~~~~~~~~~~~~~~~
+
+With the gates in, the clock tree takes 7.2 mW in 2,844 buffers and
+inverters, and leakage 2.3 mW. The budget is met with 28.6 mW to spare, so
+no run was spent on the tree's buffers or layers, or on moving cells with
+slack to a higher threshold or a smaller size.
