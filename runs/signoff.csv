@@ -18,17 +18,17 @@ csir_slice,wire_length_um,1.45209e+06
 csir_top,bench_gs_gap_cycles,40
 csir_top,bench_hop_cycles,21153
 csir_top,bench_mac_lanes,4
-csir_top,cell_area_um2,4951.95
+csir_top,cell_area_um2,5082.21
 csir_top,core_area_um2,231057
 csir_top,die_area_um2,231244
 csir_top,excepted_endpoints,20
 csir_top,exceptions,12
-csir_top,hold_slack_ns,0.006648
+csir_top,hold_slack_ns,0.009853
 csir_top,hop_lane_cycles,84612
 csir_top,max_delays_ns,4.856
 csir_top,period_ns,0.952
-csir_top,power_mw,502.292
-csir_top,setup_slack_ns,0.058814
+csir_top,power_mw,232.821
+csir_top,setup_slack_ns,0.067456
 csir_top,synth_cells,17831
 csir_top,timed_endpoints,34400
-csir_top,wire_length_um,457843
+csir_top,wire_length_um,465430
