@@ -976,6 +976,17 @@ utilization 68.3% and 16.8%, SLVT 10.8% of 147,994 cells, 6.4% of 31,217
 and 10.6% flat, and flat timing in all twelve sessions (setup +5.8 ps at SS,
 hold +3.7 ps at FF). The run record "Release 1.1" lists them.
 
+Release 1.2's own checks (the release clone's ECO stages, after runs 73 and
+75) all passed as well: the same scan chains, the three reset runs,
+utilization 69.4% and 17.2%, SLVT 12.7% of 153,758 cells, 6.0% of 32,581
+and 12.4% of 647,613 flat, flat timing in all twelve sessions (setup
++7.9 ps at SS, hold +5.3 ps at FF), the survivor proofs, the lane's proof
+and the gates' hold proofs. The slice's worst clock slew estimated from
+placement is now 160 ps at SS at the output of a hop register file's gate,
+which drives that memory's two clock pins; it is reported and not judged,
+and sign-off's electrical check, with extracted wires, passes. The run
+record "Release 1.2" lists them.
+
 The clock slews are estimated from placement. The run record "Flat timing
 at RTL freeze" gives the figures that the flat check read on the layouts of
 runs 43 and 45 before and after its timer setting and port reference were
