@@ -15,13 +15,14 @@ test it and time its ports. What is seen at the ports and registers is
 specified in the interface specification (Maipo-CSIR interface), and the
 design in the plan (Maipo-CSIR plan). The RTL is that of
 commit 7acd7fa with the field writes of five slice units rewritten at
-constant ranges (commit 4b572ce), proved equal to it. This note is that of
-release 1.1 (run record "Release 1.1"). The release run built the release
+constant ranges (commit 4b572ce) and, in release 1.2, clock gates on every
+memory and on the engines' register groups and no product shift in the
+MAC lanes, each proved equal to the earlier RTL. This note is that of
+release 1.2 (run record "Release 1.2"). The release run built the release
 from an empty build folder, and its layouts are the same files as those of
-the whole runs that wrote the record. The figures come from those layouts:
-the slice of run 60 and the top of run 61, numbered as in the run table,
-except where a section names an earlier run. The release runs 62 and 63 end
-**SIGNOFF PASS** at both levels.
+the record runs. The figures come from those layouts, numbered as in the
+run table, except where a section names an earlier run. The release runs
+73 and 75 end **SIGNOFF PASS** at both levels.
 
 Floorplan
 ---------
@@ -96,7 +97,7 @@ BUFx4f run buffer to another, placed in the first free row beyond the
 slice's halo on either side, and keeps a free track on each side (a spacing
 rule of 0.096 um). The worst slew at the far end of a line was 0.259 ns at
 SS when the buffers came in (runs 39 and 40, run record "Slew and port
-buffers at the top"), and the top's electrical check passes in run 61 (worst 0.312 ns at SS).
+buffers at the top"), and the top's electrical check passes in release run 75.
 
 The top's M7 supply straps (0.544 um wide, 8.64 um apart) also cross every
 slice, and join the slices' M6 supply pins from above.
@@ -164,10 +165,10 @@ which the tree builder works. The top's tree is balanced to the slices'
 registers rather than to their pins: a slice counts at its pin's arrival
 plus the mean register arrival that its view gives beside its timing
 model. ``clk_reg`` has its own tree in the north strip, balanced to
-``clk`` at the crossing registers. The top's clock tree stage of run 61's
-layout brought every group to a target of 707.7 ps at SS, on wires
-estimated from placement, with 142 delay buffers (699.2 ps and 131 at
-commit 843f758).
+``clk`` at the crossing registers. The top's clock tree stage of release
+1.2's layout brought every group to a target of 706.0 ps at SS, on wires
+estimated from placement, with 134 delay buffers (707.7 ps and 142 in
+release 1.1).
 
 Arrival at the slices
 ~~~~~~~~~~~~~~~~~~~~~
@@ -187,8 +188,8 @@ registers are clocked.
    :start-after: .. begin slice clock arrival
    :end-before: .. end slice clock arrival
 
-At SS the four pins lie within 16.0 ps of each other (late arrival 443.2 to
-459.2 ps), the north pair about 16 ps after the south pair. That is well
+At SS the four pins lie within 19.5 ps of each other (late arrival 445.1 to
+464.6 ps), the north pair about 19 ps after the south pair. That is well
 inside the 48 ps that the slice's budgets leave for the difference between
 the pairs (section "Frozen slice SDC"). The arrivals inside a slice rest on
 its timing model, which takes the memories' typical view at every corner,
@@ -210,8 +211,8 @@ for ``clk_reg``.
 The port budgets below assume that the SoC clocks the registers on the far
 side of the ingest and egress streams together with the block's own
 registers, that is, this mean after the edge reaches the block's ``clk``
-pin (716.0 ps at SS), and the AXI4-Lite master likewise for ``clk_reg``
-(688.0 ps at SS). Any difference adds to one side's budget and takes as much
+pin (743.9 ps at SS), and the AXI4-Lite master likewise for ``clk_reg``
+(674.4 ps at SS). Any difference adds to one side's budget and takes as much
 from the other's.
 
 The register clock's window
@@ -227,12 +228,13 @@ therefore bounds the offset at the pins:
    :start-after: .. begin clk_reg window
    :end-before: .. end clk_reg window
 
-Over the three corners, ``clk_reg`` must rise at its pin between 42.8 ps
-before and 72.0 ps after the ``clk`` edge that it rises with. These limits
+Over the three corners, ``clk_reg`` must rise at its pin between 44.9 ps
+before and 103.2 ps after the ``clk`` edge that it rises with. These limits
 already carry the 30 ps setup and 8 ps hold uncertainty, and both bind at
 FF. The window was measured on one layout and moves with each: on the
-layout of commit 2a2239a it was 50.9 ps early to 84.5 ps late, and on that
-of commit fadba09 56 ps early to 67 ps late.
+layouts of release 1.1 it was 42.8 ps early to 72.0 ps late, on the layout
+of commit 2a2239a 50.9 ps early to 84.5 ps late, and on that of commit
+fadba09 56 ps early to 67 ps late.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -247,7 +249,7 @@ the one that the model states, from the paths inside the level.
    :start-after: .. begin clock models
    :end-before: .. end clock models
 
-The slice's model states 945.6 ps at SS, only 6.4 ps inside the period, and
+The slice's model states 944.1 ps at SS, only 7.9 ps inside the period, and
 its paths through the memories rest on their typical view, so that figure
 is an estimate.
 
@@ -320,7 +322,7 @@ Chains                          Where                      Flops   Inverting
 
 That is 130,248 scan flops, and a load of the longest chain takes 3,817
 shift cycles (19.1 us at 200 MHz). The figures come from ``make
-check-scan-top`` on the layouts of release 1.1 (runs 62 and 63), which traced every chain
+check-scan-top`` on the layouts of release 1.2, which traced every chain
 in the netlists and shifted a pattern through all 36 in simulation (Checks
 beside sign-off, "Results on the routed levels").
 
@@ -350,8 +352,9 @@ In functional mode the test ports carry nothing, and their 10 ps leaves the
 rest of the period for the slices' chains, which end across the die from
 these pins. ``rst_n`` and ``rst_reg_n`` have no budget (section "Resets").
 
-The top's whole sign-off (run 61) meets setup and hold in both modes at
-every corner (worst +58.8 ps setup at SS and +6.6 ps hold at FF). The
+The top's release sign-off (run 75) meets setup and hold in both
+modes at every corner (worst +67.5 ps setup at SS and +9.9 ps
+hold at FF). The
 ingest registers behind ``s_axis_srs_`` have a clock tap of their own near
 the spine registers' mean arrival, and their port paths keep at least 12 ps
 of hold at every corner in the ECO stage's own timing (run 61's layout, run record
@@ -367,7 +370,7 @@ are placed four times. It holds in MY because the mirror keeps each pin's y
 and changes nothing inside the slice. It holds for the north and the south
 pair because every budget counts from the slice's own mean register arrival,
 and the spine's share of each path carries an allowance of 48 ps for the
-difference in clock arrival between the pairs. The routed top shows 16.3 ps
+difference in clock arrival between the pairs. The routed top shows 19.5 ps
 of that difference at SS (section "Clocks").
 
 Both ends of every slice port are registered, in the slice and in the
@@ -429,7 +432,8 @@ from the block's DEF into the top's sign-off configuration, with each
 rail's columns placed to leave even margins at the west and east edges, so
 that every slice lies under five columns of each rail.
 
-The sizes follow from the block's current. The top draws 502 mW (run 61; 504 mW in runs 47 and 54),
+The sizes follow from the block's current. The grid was sized when the top
+drew 502 mW (run 61; 504 mW in runs 47 and 54),
 about 0.8 A at the slow corner's 0.63 V, over 0.231 mm2, or 3.5 A/mm2, and
 nearly all of it flows into the slices. The rows of the two rails alternate
 25 um apart, which leaves 9 um between pads, and the columns stand four
@@ -465,6 +469,8 @@ of the changed RTL (run 61)
 =============================== ============== ==============
 
 The tries are those of the run record "Static drop of the top's grid".
+Release 1.2 draws 232.8 mW, and the top's drop falls to 0.56% (VDD) and 0.58% (VSS)
+(release run 75).
 
 The 3% static drop of the specification is shared between the levels,
 since their drops add: 1.0% inside the slice and 2.0% in the top's grid.
@@ -474,8 +480,8 @@ Both figures assume the memories' stated power (1.4 mW for each 256x128,
 ============== ======= ==================================================== ==========
 Level          Limit   Static drop                                          Run
 ============== ======= ==================================================== ==========
-``csir_slice`` 1.0%    0.42% (2.9 mV), both rails fed at its M6 pins          53
-``csir_top``   2.0%    1.27% (8.9 mV) on the grid above, VDD 1.23%          54
+``csir_slice`` 1.0%    0.38% (2.68 mV) VDD, 0.35% VSS, fed at its M6 pins   73
+``csir_top``   2.0%    0.58% (4.03 mV) VSS, 0.56% VDD, on the grid above    75
 ============== ======= ==================================================== ==========
 
 Power
@@ -489,14 +495,17 @@ also measures the throughput. The slice's run takes the activity of
 ============== ============ ===============================================
 Level          Power        Run
 ============== ============ ===============================================
-``csir_slice`` 124.2 mW     53, activity of ``u_slice0``
-``csir_top``   504.1 mW     54, four slices at 124.2 mW (496.8 mW) and the
-                            spine
+``csir_slice`` 56.35 mW     73, activity of ``u_slice0`` (budget 85 mW)
+``csir_top``   232.8 mW     75, four slices at their own figure and the
+                            spine (budget 350 mW)
 ============== ============ ===============================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The memories count with their stated power alone, so both
-figures are estimates.
+figures are estimates. The memory model charges its clock pin on every
+edge, so most of the memories' share in release 1.1 (123.7 mW a slice) went
+with their clock gates; that saving is the model's (run record "Power
+recovery").
 
 Hand-off views
 --------------
@@ -533,15 +542,16 @@ names the views and the layouts of that flat timing.
 Open items
 ----------
 
-Nothing is open. Both levels end SIGNOFF PASS in their whole runs (runs 60
-and 61) and in release 1.1's runs with ``--release`` (runs 62 and 63), and
-``signoff/pending`` is empty. Flat timing of both levels passes in all
-twelve sessions (setup +5.8 ps at SS, hold +3.7 ps at FF, in release
-1.1's ``make signoff``).
+Nothing is open. Both levels end SIGNOFF PASS in release 1.2's runs with
+``--release`` (runs 73 and 75), with the power budget
+among the goals, and no item stands in ``tb/pending``. Flat timing of both
+levels passes in all twelve sessions (setup +7.9 ps at SS, hold
++5.3 ps at FF, in the release run's own checks).
 
 The slice's timing, its model and the clock arrivals inside it rest on the
 memories' typical-only timing view, with 10% derates on the memories, so
 every slack and arrival that passes through a memory is an estimate. That
-covers the slice's sign-off slack (+18.0 ps setup and +2.1 ps hold, run 60).
+covers the slice's sign-off slack (+20.3 ps setup and +4.5 ps
+hold, release run 73).
 Power and static drop at both levels take the memories' stated power, so
 they are estimates too.

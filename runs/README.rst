@@ -74,6 +74,16 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 63  csir_top     release 1.1 sign-off (2a195fd) +58.8    0         +6.6     --        0       --         `release-1.1.rst`_
 64  csir_slice   power estimate, cts (2a195fd)  --       --        --       --        --      --         `power.rst`_
 65  csir_slice   power estimate, ECO (2a195fd)  --       --        --       --        --      --         `power.rst`_
+66  csir_slice   power, memory gates (de97b22)  --       --        --       --        --      --         `power.rst`_
+67  csir_slice   whole sign-off (0d64bc7)       +20.3    0         +4.5     --        0       153,758    `release-1.2.rst`_
+68  csir_slice   mutants (9d0fb2c)              --       --        --       --        --      --         `release-1.2.rst`_
+69  csir_slice   whole sign-off, disk full      --       --        --       --        --      --         `release-1.2.rst`_
+70  csir_top     whole sign-off, disk full      --       --        --       --        --      --         `release-1.2.rst`_
+71  csir_slice   record, figures (9d0fb2c)      +20.3    0         +4.5     --        0       153,758    `release-1.2.rst`_
+72  csir_top     record, slices by Liberty      +67.5    0         +9.9     --        0       32,581     `release-1.2.rst`_
+73  csir_slice   release 1.2 sign-off (9d0fb2c) +20.3    0         +4.5     --        0       153,758    `release-1.2.rst`_
+74  csir_top     record, figures (9d0fb2c)      +67.5    0         +9.9     --        0       32,581     `release-1.2.rst`_
+75  csir_top     release 1.2 sign-off (9d0fb2c) +67.5    0         +9.9     --        0       32,581     `release-1.2.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -98,4 +108,5 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _release-1.0.rst: release-1.0.rst
 .. _top-survivors.rst: top-survivors.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _release-1.2.rst: release-1.2.rst
 .. _power.rst: power.rst

@@ -473,7 +473,9 @@ Gram-Schmidt entry gates are still sized up to ICGx8 and partly SLVT by
 the layout (0.36 mW of their own); smaller gates were not tried.
 
 At the top the four slices take their own runs' figures, so the top's
-power follows from the slice's: run 70 gives it.
+power follows from the slice's: 232.8 mW in release run 75, of which
+225.4 mW are the four slices and 7.4 mW the spine (release 1.1: 502.3 mW,
+7.4 mW of it the spine).
 
 Clock tree and sizing
 ~~~~~~~~~~~~~~~~~~~~~
