@@ -213,9 +213,7 @@ cases.
        and sends records to egress in four 48-bit pieces a beat; the south
        pair's hop, configuration and status runs get a second register
      - The spine column finding below. A record is sent at a low duty
-       cycle, so a quarter of a beat per cycle is enough, and four pieces
-       keep a record's next beat within four cycles, which a sink that stops
-       on one beat (cases R10 and S4) relies on.
+       cycle, so a quarter of a beat per cycle is enough.
      - every bench run bit-exact, ``FIGURE hop_cycles`` 20,731 as before;
        spine bench (record latency, beat spacing); the top's global route
        and route

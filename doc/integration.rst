@@ -280,6 +280,11 @@ together, in mid-traffic, at each phase of the register clock and with an
 access in the first cycle after it ends (runs ``resets``, ``reset_joint``
 and ``reset_phase``).
 
+A core reset alone withdraws a beat that ``m_axis_csi_`` has on offer, which
+AXI4-Stream allows only in the reset of the interface. The sink must accept
+this if it stays out of reset, and the interface specification ("Clocks and
+resets") says what the port sends afterwards.
+
 At power-up both resets must be asserted together, since the detector that
 tells the core domain which of its edges is also a ``clk_reg`` edge is
 cleared by the joint reset alone. Both clocks must run while they are

@@ -40,15 +40,25 @@ the egress FIFOs and the merge. Every user restarts at its next hop, and hops
 queued inside the slices are lost. ``s_axis_srs_tready`` is low from the edge
 on which the synchronized reset asserts until four ``clk`` cycles after it
 releases. A hop whose beats were being received at ingest is dropped and
-counted once in ``LOST_COUNT``. After the reset ingest discards the rest of
-that hop up to and including its beat with ``tlast``, so the rest is not
-counted again as malformed. The register block keeps its values.
+counted once in ``LOST_COUNT``. ``LOST_COUNT`` counts only that hop, and
+hops already received are lost uncounted. After the reset ingest discards the
+rest of that hop up to and including its beat with ``tlast``, so the rest is
+not counted again as malformed. A core reset during the discard run after a
+missing ``tlast`` does not end the run. That hop was counted as malformed when
+its beat 127 came without ``tlast``, and it is not counted in ``LOST_COUNT``.
+The register block keeps its values.
 
 A record that was leaving on ``m_axis_csi_`` when a core reset alone asserted is
 completed after the reset: the egress framer, which only a joint reset clears,
 sends the missing beats with zero data, the cut record's ``user`` and ``hop``
 and ``status`` = 1, so the record always has 256 beats. ``CUT_COUNT`` counts it.
-During the core reset ``m_axis_csi_tvalid`` is low.
+A further core reset during the completion neither cuts it again nor counts it
+again. A record none of whose beats was taken is lost with the queued hops,
+and is neither sent nor counted in ``CUT_COUNT``. During the core reset
+``m_axis_csi_tvalid`` is low, so a core reset alone withdraws a beat on offer
+although it was not taken. In a cut record that beat comes again after the
+reset with zero data and ``status`` = 1. A sink that stays out of reset must
+accept this.
 
 A register reset alone (``rst_reg_n``) returns every register to its reset
 value, clears the restart bits and the counters, and holds the AXI4-Lite ready
@@ -57,7 +67,9 @@ configuration, which keep their last values until the register domain is out
 of reset. Events that happen while the register domain is in reset are not
 counted.
 
-A joint reset clears everything. A record cut by it is not completed.
+A joint reset clears everything. A record cut by it is not completed. After
+a joint reset ingest takes the next beat as the first beat of a hop, so the
+rest of a hop cut by it counts as one malformed hop.
 
 At power-up both resets must be asserted together. The detector that tells
 the core domain which of its edges is also a ``clk_reg`` edge is cleared by
@@ -90,10 +102,10 @@ sent in user order rotate over the four slices.
 
 Each slice holds two hops: one being processed and one waiting. Ingest keeps a
 count of free hop buffers per slice and has a two-beat input buffer. A first
-beat waits in that buffer until its slice has a free hop buffer, so ``tready``
-falls at most two beats after the first beat of a hop whose slice is full, and
-rises again when the slice frees a buffer. ``tready`` is also low while
-``CTRL.ENABLE`` is 0.
+beat waits in that buffer until its slice has a free hop buffer, so at most
+two beats of a hop whose slice is full, its first and one more, are accepted
+before the slice frees a buffer. ``tready`` is low from the second of them
+until then. ``tready`` is also low while ``CTRL.ENABLE`` is 0.
 
 Throughput holds when hops arrive in user order (or any order that gives each
 slice one hop in four), at most one hop per 12,288 x 8 / ``LANES`` cycles per
@@ -142,16 +154,22 @@ A record is 256 beats. Beat *r* carries antenna *r* >> 2 and bins
 8 (*r* & 3) + *s*, *s* = 0 to 7, with sample *s* in ``tdata[24s+23:24s]`` as
 {Q[11:0], I[11:0]}. ``status`` is 0 except in a record cut by a core reset.
 Records are never interleaved. The order of records from different slices is
-free (a round-robin merge, one whole record at a time). Records of one user
-leave in the order of its hops. A record that is not taken stalls its slice,
-and nothing is dropped.
+free (a round-robin merge, one whole record at a time). A slice processes its
+hops in the order they arrive, so its records leave in that order. A record
+that is not taken stalls its slice, and nothing is dropped.
 
 Each slice pair (slices 0 and 1, slices 2 and 3) sends its records to
-egress over a link that carries a quarter of a beat per ``clk`` cycle. The
-beats of a record therefore leave at most one every four cycles, and
-``tvalid`` is low between them. With the sink always ready a record takes
-1,024 cycles, and its first beat leaves 8 cycles (slices 0 and 1) or 7
-cycles (slices 2 and 3) after the slice offers it, when egress is idle.
+egress over a link that carries a quarter of a beat per ``clk`` cycle. A
+record's beats come one every four cycles, except that beats queued in egress
+(up to six: the link's 4-beat FIFO and two output registers) leave on
+consecutive cycles, as do the zero beats that complete a cut record. Beats
+queue while the sink stalls, and while a record waits behind a record of the
+other pair. With the sink always ready a record takes 1,024 cycles (its last
+beat leaves 1,020 cycles after its first), and its first beat leaves 8 cycles
+(slices 0 and 1) or 7 cycles (slices 2 and 3) after the slice offers it, when
+egress is idle. A record that waited behind one of the other pair can send
+its first four beats on consecutive cycles and take 7 cycles less (slices 0
+and 1) or 9 less (slices 2 and 3).
 Egress takes the two pairs in turn and each pair takes its two slices in
 turn, one whole record at a time, so a record waits for at most three
 others. The four records of one hop interval need 4,096 cycles of the port,
@@ -163,8 +181,11 @@ Register block
 --------------
 
 AXI4-Lite on ``clk_reg``, 12-bit byte address, 32-bit data, no ``prot``.
-Every response is OKAY. Addresses not listed read 0 and ignore writes. Byte
-strobes are honoured, and a clamp applies to the value that results.
+The two low address bits are ignored. Every response is OKAY. Addresses not
+listed read 0 and ignore writes. Byte strobes are honoured, except that any
+write to a counter or to ``GS_GAP_MAX`` clears it, whatever its strobes. The
+clamp acts on the 15-bit field after the strobes, so ``LAMBDA_s`` written as
+0x8000 reads 0x4000.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +269,10 @@ strobes are honoured, and a clamp applies to the value that results.
 *s* is the slice, 0 to 3. A written value outside a clamp range reads back as
 the nearest bound, for example ``EPS_0`` written as 0 reads 0x0100.
 
+``HOP_COUNT`` counts a hop when its processing ends, which can be before its
+record has left, and ``DEGENERATE_COUNT`` each column when it is replaced. A
+core reset takes back neither.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -263,9 +288,11 @@ four slices finish records together              round-robin, one record at a ti
 ================================================ ==========================================
 
 Configuration reaches the core domain on the ``clk`` edge that is also a
-``clk_reg`` edge. A slice samples ``LAMBDA``, ``EPS`` and ``DELTA`` at the
-start of each hop, so a write takes effect from the next hop that starts
-processing after it.
+``clk_reg`` edge. A slice samples ``LAMBDA``, ``EPS`` and ``DELTA`` once for
+each hop, as the hop starts processing (section "Slice ports" gives the
+cycle). A hop takes every write made on or before the ``clk_reg`` edge on
+which ingest takes its ``RESTART`` bit. A later write can reach it only while
+it waits behind another hop of its slice.
 
 Test ports
 ----------
@@ -321,6 +348,11 @@ Port               Dir   Width Contents
 ``est_index``      out   2     hop index
 ``est_credit``     in    1     pulse: one beat of room returned
 ================== ===== ===== ===============================================
+
+A hop takes the ``cfg_`` values of one cycle, the later of the cycle after
+its ``hop_end`` and the cycle two before the one in which ``sts_hop_done`` of
+the hop ahead of it is high. A hop that finds the slice idle therefore takes
+those of the cycle after its ``hop_end``.
 
 After a core reset the spine holds two hop-buffer credits per slice and the
 slice holds 4 beats of egress credit, matching a 4-beat FIFO per slice in

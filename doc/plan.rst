@@ -200,7 +200,7 @@ Fit:
 
 * *G*\ [*k*][*j*] = sat16(rnd(sum over *n* in *H* of conj(*B*\ [*n*][*k*])
   *B*\ [*n*][*j*], 16)) for *k* <= *j*, the lower half by conjugation, and the
-  diagonal's real part plus ``EPS``.
+  diagonal's real part plus ``EPS``, saturated to 16 bits.
 * Cholesky, for *j* = 0 to 7:
   *d* = max((*G*\ [*j*][*j*] << 14) - sum over *k* < *j* of
   \|\ *L*\ [*j*][*k*]\ \|^2, 2^21); (*m*, *s*) = rsqrt(*d*);
@@ -246,9 +246,9 @@ Covariance, for the stored entries only:
 * *PS*\ [*n*] = sum over *a* of \|\ *x*\ [*a*][*n*]\ \|^2 and *MS* = max over
   *n* of *PS*\ [*n*].
 * The exponent: on a user's first hop, *E* is the largest value in 0 to 15
-  with rnd(*MS*, 13 - *E*) <= 16383. Afterwards we test a candidate *E*
-  against the peak of the new *S* and against the peak that the update
-  would give, both taken before any saturation. With *Su*\ (*E*) =
+  with rnd(*MS*, 13 - *E*) <= 16383, or 0 if none does. Afterwards we test
+  a candidate *E* against the peak of the new *S* and against the peak that
+  the update would give, both taken before any saturation. With *Su*\ (*E*) =
   rnd(*MS*, 13 - *E*), mu = 32768 - lambda and
   bound(*E*) = rnd(decay(*MR*, *E* - *E_old*) + ((mu *Su*\ (*E*)) << 1),
   16), *E* fits under a limit if *Su*\ (*E*) <= 32767 and
@@ -644,9 +644,12 @@ their pins are the southernmost and the link then leaves the merge at its
 south end. The link is 57 wires: 48 of data, a valid, the last piece of a
 beat, and a 7-bit tag (last beat of the record, hop index, local user and
 slice of the pair). Egress gathers the pieces of each link into a 4-beat
-FIFO whose pops return credits to the merge. Four pieces keep a record
-beat within four cycles of the one before, so a sink that stops on one beat
-finds the next one offered four cycles after its previous transfer. A
+FIFO whose pops return credits to the merge. Four pieces keep a link's
+beats four cycles apart, but egress offers the beats queued in its FIFO and
+two output registers on consecutive cycles. The beat after such a run is
+sent on the credit of the run's first pop, so it is offered 2 x
+``SPINE_STAGES`` + 4 = 6 cycles after the run's last transfer on the north
+link, and 4 cycles after it on the south link. A
 link keeps its rate while a beat's credit is back within 4 x 4 = 16 cycles
 of the beat's start, and the loop takes 2 x ``SPINE_STAGES`` + 7 = 9 cycles
 on the north link.
