@@ -53,19 +53,12 @@ set row_width [expr {5 * $big_width + 2 * $memory_channel}]
 set pin_margin 8.0
 set least_width [expr {$row_width + $memory_channel + $big_width + $pin_margin}]
 
-if {[llength $outline] == 2} {
-  lassign $outline width height
-} else {
-  set core_area [expr {$memory_area + $cell_area / $utilization}]
-  set width [expr {sqrt($core_area / $aspect)}]
-  if {$width < $least_width} {
-    puts "floorplan: [format %.1f $width] um from the cell area is too narrow for the memory rows, so the outline takes [format %.1f $least_width] um"
-    set width $least_width
-  }
-  set width [expr {[snap $width 0.432] + 0.432}]
-  set height [expr {[snap [expr {$width * $aspect}] 0.54] + 0.54}]
+lassign $outline width height
+if {$width < $least_width} {
+  error "floorplan: the outline's [format %.3f $width] um is narrower than the memory rows' [format %.1f $least_width] um"
 }
-puts [format "floorplan: %.3f x %.3f um, %.0f um2 of cells, %.0f um2 of memories" $width $height $cell_area $memory_area]
+puts [format "floorplan: %.3f x %.3f um, %.0f um2 of cells, %.0f um2 of memories, %.1f%% utilization" $width $height $cell_area $memory_area \
+  [expr {100.0 * $cell_area / ($width * $height - $memory_area)}]]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

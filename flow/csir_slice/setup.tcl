@@ -1,11 +1,12 @@
 # csir_slice settings by stage
 
 # floorplan
-# The outline follows from the scan netlist until the RTL is frozen, when
-# its width and height are written here in place of the empty list.
+# The outline is the frozen one, sized at RTL freeze for 63% utilization of
+# the core less the memories at an aspect of 1.8. The floorplan check holds
+# the placed slice to both.
 set utilization 0.63
 set aspect 1.8
-set outline {}
+set outline {167.184 301.320}
 set memory_halo 1.0
 set memory_channel 10.0
 set tap_distance 25
