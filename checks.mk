@@ -14,7 +14,7 @@ CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 3600
 
 CHECKS = check-scan-slice check-scan-top check-reset-x check-negative-select check-selects check-figures \
-  check-flat-timing check-equiv-bounds check-survivor-proofs check-lane-shift check-gate-proofs
+  check-flat-timing check-equiv-bounds check-survivor-proofs check-lane-shift check-gate-proofs check-static
 
 .PHONY: checks $(CHECKS) spef-slice spef-top
 
@@ -136,6 +136,16 @@ LANE_SHIFT_CASES = lane_shift_carry
 check-lane-shift:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_report,scripts/lane_shift_equiv.sh --build $(CHECK_DIR)/lane_shift $(LANE_SHIFT_CASES),$(CHECK_DIR)/lane_shift.txt)
+
+# Static channels do not stitch yet: the model tests of the static cases,
+# then one testbench run a case, which must match its records and fail on the
+# stitch bounds alone. STATIC_CASES_DIR points the runs at another folder.
+STATIC_CASES = static_flat static_multipath
+STATIC_CASES_DIR ?= tests/cases
+
+check-static:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_report,scripts/static_check.sh --build $(CHECK_DIR)/static --cases $(STATIC_CASES_DIR) $(STATIC_CASES),$(CHECK_DIR)/static.txt)
 
 # Utilization and SLVT share per level and flat, then clock-tree slew at
 # each corner and mode, one session each; every session runs, and the target

@@ -10,7 +10,7 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # routing, its ECO stage and its own landing gate. Each level's last netlist
 # is then proved equal to its RTL, the slice's unit by unit, and the hand-off
 # views are built last.
-CI_STEPS = ci-model ci-lint ci-equiv-rtl ci-gate-proofs ci-lane-shift ci-lock ci-units ci-function-slice ci-function-top \
+CI_STEPS = ci-model ci-lint ci-equiv-rtl ci-gate-proofs ci-lane-shift ci-static ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice ci-mutants-slice \
   ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
   ci-place-top ci-early-top ci-mutants-top ci-floorplan-top ci-cts-top \
@@ -54,6 +54,11 @@ ci-gate-proofs:
 # the MAC lane without its product shift against the release 1.1 lane
 ci-lane-shift:
 	$(MAKE) check-lane-shift
+
+# static channels, whose stitching miss the model tests and the testbench
+# must still show
+ci-static:
+	$(MAKE) check-static
 
 # unit testbenches at the planned lane count
 ci-units:

@@ -7,8 +7,9 @@ netlist, and it measures neither the SLVT share nor the clock-tree slew
 against a clock-path limit of our own constraints. Four scripts of our own cover that ground. A fifth
 watches a fault in the tools of the command's mutant flow, a sixth holds the RTL to the coding rule
 that keeps clear of it, proofs stand behind the written reasons of mutant survivors at both levels, a
-seventh shows the MAC lane unchanged by the removal of its product shift, and hold proofs show
-that no clock gate drops an edge on which a register would change. ``checks.mk`` runs
+seventh shows the MAC lane unchanged by the removal of its product shift, hold proofs show
+that no clock gate drops an edge on which a register would change, and an eighth keeps the
+static channels' stitching miss in view. ``checks.mk`` runs
 them (``make checks``, or one target at a time). Each writes its report under
 ``build/checks/`` and exits non-zero when a check fails. A check that cannot
 run (a missing file or section, an unread line, a crash or a time-out) counts
@@ -68,6 +69,14 @@ every target first copies what it reads into ``build/checks/inputs/``.
        ``tests/cases/gate_*`` make the proofs fail
      - a proof does not end in PASS, an array escapes the assertions, or a
        case does not end in FAIL
+   * - ``check-static``
+     - ``scripts/static_check.sh``
+     - the model tests of ``static_flat`` and ``static_multipath``, then one
+       run of the top-level testbench a case: its records match
+       ``expect.hex`` and miss the plan's stitch bound (the plan, "Static
+       channels"), and ``static_bound_met`` meets the bound
+     - a run meets the bound (the miss is closed), a record differs from
+       ``expect.hex``, or a run fails for any other reason
    * - ``check-figures``
      - ``scripts/layout_figures.tcl``
      - utilization, SLVT share per level and flat, clock-tree slew

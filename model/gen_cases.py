@@ -79,6 +79,7 @@ class Stimulus:
         self.rng = rng
         self.beats = []
         self.hops_sent = 0
+        self.channel = None
 
     def hop(self, user, hop_index, samples, restart=0, noisy_tuser=False):
         beats = model.hop_beats(user, hop_index, restart, samples)
@@ -292,6 +293,65 @@ def case_continuation():
                              "eps written 0, lambda at 0x7800, 0x4000, 0x7FFF and 0x6000")
 
 
+# static channels, one user each as local user 2 of slices 0 and 1
+STATIC_USERS = {"static_flat": 8, "static_multipath": 9}
+STATIC_HOPS = 12
+
+
+def static_case(name, rng, channel):
+    # The channel is quantized first, so that channel.hex holds exactly the samples sent.
+    user = STATIC_USERS[name]
+    stimulus = Stimulus(rng)
+    stimulus.channel = [[complex(*quantize(value)) for value in response] for response in channel]
+    for step in range(STATIC_HOPS):
+        hop_index = step % (model.BINS // model.HOP_BINS)
+        stimulus.send(stimulus.hop(user, hop_index, hop_samples(stimulus.channel, hop_index, rng)))
+    words = config_words({(user % model.SLICES, "lambda"): 0x7800, (user % model.SLICES, "eps"): 0x0100,
+                          (user % model.SLICES, "delta"): 0x0040})
+    return stimulus, words
+
+
+def flat_channel(rng):
+    gains = [complex(rng.gauss(0, 400), rng.gauss(0, 400)) for _ in range(model.ANTENNAS)]
+    return [[gain] * model.BINS for gain in gains]
+
+
+def case_static_flat():
+    rng = random.Random(108)
+    stimulus, words = static_case("static_flat", rng, flat_channel(rng))
+    return stimulus, words, ("user 8 with hop indices 0 to 3 three times and no restart, the same value at every "
+                             "bin of an antenna (I and Q of 400 LSB rms), eps written 0x0100")
+
+
+def case_static_multipath():
+    rng = random.Random(109)
+    channel = multipath(rng, [0.0, 2.3, 5.1], [0.5, 0.3, 0.2], 566)
+    stimulus, words = static_case("static_multipath", rng, channel)
+    return stimulus, words, ("user 9 with hop indices 0 to 3 three times and no restart, three paths at delays 0, "
+                             "2.3 and 5.1 bins with powers 0.5, 0.3 and 0.2 (I and Q of about 400 LSB rms), the "
+                             "same in every hop, eps written 0x0100")
+
+
+# Every hop restarts at hop index 0, so every record is the same first record, and its own
+# samples stand as the channel. The stitch bounds are then met, which check-static must fail on.
+STATIC_BOUND_MET_USER = 8
+
+
+def case_static_bound_met():
+    rng = random.Random(110)
+    samples = hop_samples(flat_channel(rng), 0, rng)
+    words = config_words({(STATIC_BOUND_MET_USER % model.SLICES, "eps"): 0x0100})
+    first = model.TopModel(words)
+    first.feed(model.hop_beats(STATIC_BOUND_MET_USER, 0, 1, samples))
+    stimulus = Stimulus(rng)
+    stimulus.channel = [[complex(*value) for value in row] for row in first.records[STATIC_BOUND_MET_USER][0]["X"]]
+    for _ in range(STATIC_HOPS):
+        stimulus.send(stimulus.hop(STATIC_BOUND_MET_USER, 0, samples, restart=1))
+    return stimulus, words, ("user 8 with twelve hops at hop index 0, each with restart, on a flat channel, and "
+                             "the first record's own samples in channel.hex, so that every record meets the stitch "
+                             "bounds (``make check-static STATIC_CASES=static_bound_met`` must fail)")
+
+
 CASES = {
     "workload": case_workload,
     "extremes": case_extremes,
@@ -299,6 +359,9 @@ CASES = {
     "restart": case_restart,
     "tracking": case_tracking,
     "continuation": case_continuation,
+    "static_flat": case_static_flat,
+    "static_multipath": case_static_multipath,
+    "static_bound_met": case_static_bound_met,
 }
 
 
@@ -349,6 +412,17 @@ def check_case(name, top):
         assert any(model.covariance(result["X"], 1, result["before"]["E"], 0, result["before"]["R"],
                                     result["cfg"]["lambda"])["Enew"] != result["cov"]["Enew"]
                    for user in CONTINUATION_USERS for result in results[user][1:3])
+    elif name in STATIC_USERS:
+        user = STATIC_USERS[name]
+        assert counts == {user: STATIC_HOPS}
+        assert user >> 2 == 2 and top.configs[user % model.SLICES]["eps"] == 0x0100
+        assert [result["hop_index"] for result in results[user]] == [step % 4 for step in range(STATIC_HOPS)]
+        assert all(result["restart"] == 0 and result["before"]["valid"] == (step > 0)
+                   for step, result in enumerate(results[user]))
+    elif name == "static_bound_met":
+        records = top.records[STATIC_BOUND_MET_USER]
+        assert counts == {STATIC_BOUND_MET_USER: STATIC_HOPS}
+        assert all(record["restart"] == 1 and record["X"] == records[0]["X"] for record in records)
 
 
 # files
@@ -380,6 +454,19 @@ def write_case(name, stimulus, words, top):
 
     with open(os.path.join(folder, "expect_index.hex"), "w") as handle:
         handle.writelines(index_lines)
+
+    if stimulus.channel is not None:
+        with open(os.path.join(folder, "channel.hex"), "w") as handle:
+            for response in stimulus.channel:
+                for value in response:
+                    handle.write(f"{model.pack_sample((int(value.real), int(value.imag))):06x}\n")
+
+
+def read_channel(name):
+    with open(os.path.join(CASES_DIR, name, "channel.hex")) as handle:
+        samples = [model.unpack_sample(int(line, 16)) for line in handle if line.strip()]
+    assert len(samples) == model.ANTENNAS * model.BINS, len(samples)
+    return [[complex(*samples[model.BINS * a + n]) for n in range(model.BINS)] for a in range(model.ANTENNAS)]
 
 
 def read_case(name):
@@ -439,6 +526,11 @@ def write_readme(summaries):
         "     - 32 lines of 8 hex digits, ``{first_record[15:0], count[15:0]}`` per global user. The first",
         "       record is counted in records from the start of ``expect.hex``. A user without records has",
         "       the count 0 and the index where its records would start.",
+        "   * - ``channel.hex``",
+        "     - The static cases only: the channel that every hop samples, 2048 lines of 6 hex digits,",
+        "       ``{Q[11:0], I[11:0]}`` of antenna *a* and bin *n* on line 32 *a* + *n* (counted from 0).",
+        "       The model tests and the testbench compare each record of the case's user with it.",
+        "       ``static_bound_met`` holds its records' own samples instead.",
         "",
         "Cases",
         "-----",
@@ -490,6 +582,14 @@ def write_readme(summaries):
         "with the release's write enable of the estimates memory inverted in the router, on which",
         "the router's proof must fail.",
         "",
+        "Lane equivalence",
+        "----------------",
+        "",
+        "``lane_shift_carry`` holds one sed script for ``rtl/csir_mac_lane.v`` that drops the carry-in",
+        "of the subtracted I term. ``scripts/lane_shift_equiv.sh`` applies it to a copy and proves",
+        "the lane against the release 1.1 lane (``formal/csir_mac_lane_release.v``) there, which must",
+        "leave unproven pairs.",
+        "",
         "Survivor proofs",
         "---------------",
         "",
@@ -508,6 +608,13 @@ def write_readme(summaries):
         "waiting for ``fit_done``. The last three belong to the covariance row proof:",
         "one drops its power-up reset, one writes the row back a cycle later, and one",
         "claims the same for field 2 of the row.",
+        "",
+        "Power record",
+        "------------",
+        "",
+        "``power_record`` holds a toy sign-off folder for ``scripts/power_record.py``,",
+        "once complete and once without a column of ``instances.tsv``, on which the",
+        "script must fail. Its own ``README.rst`` gives the commands.",
     ]
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -1723,6 +1723,151 @@ module csir_tb;
     end
   endtask
 
+  // Static channels
+  // Every record of the case's one user is kept as it leaves egress, and
+  // each is then compared with the channel that all hops sample: the turn of
+  // its measured bins, and the error of its other 24 bins after their best
+  // common phase. Both bounds apply from the fifth record on.
+  localparam real STITCH_TURN_LIMIT = 0.05;    // rad
+  localparam real STITCH_ERROR_LIMIT = -20.0;  // dB
+  localparam int STITCH_FIRST_JUDGED = 4;
+  localparam int CHANNEL_SAMPLES = 64 * 32;
+
+  logic [23:0] channel [CHANNEL_SAMPLES];
+  logic [199:0] kept_beats [$];
+  bit keep_egress = 0;
+
+  always @(posedge clk) begin : egress_keeper
+    if (keep_egress && monitors_on && m_axis_csi_tvalid === 1'b1 && m_axis_csi_tready) begin
+      kept_beats.push_back({m_axis_csi_tuser, m_axis_csi_tdata});
+    end
+  end
+
+  function automatic real sample_i(logic [23:0] word);
+    return $itor($signed(word[11:0]));
+  endfunction
+
+  function automatic real sample_q(logic [23:0] word);
+    return $itor($signed(word[23:12]));
+  endfunction
+
+  task automatic load_channel(string name);
+    int fd;
+    string path;
+    path = {cases_dir, "/", name, "/channel.hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: no channel.hex", name));
+      finish_bench();
+    end
+    $fclose(fd);
+    for (int i = 0; i < CHANNEL_SAMPLES; i++) channel[i] = 'x;
+    $readmemh(path, channel);
+    for (int i = 0; i < CHANNEL_SAMPLES; i++) begin
+      if ($isunknown(channel[i])) begin
+        fail($sformatf("case %s: channel.hex has fewer than %0d samples", name, CHANNEL_SAMPLES));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // One loop over all 2048 samples of a record, so that Verilator does not
+  // unroll it.
+  task automatic stitch_figures(int first_beat, int hop_index, output real turn, output real error_db);
+    real x_i [CHANNEL_SAMPLES];
+    real x_q [CHANNEL_SAMPLES];
+    real turn_i;
+    real turn_q;
+    real phase_i;
+    real phase_q;
+    real rotation_i;
+    real rotation_q;
+    real error;
+    real energy;
+
+    // turn at the measured bins, best phase at the others
+    turn_i = 0.0;
+    turn_q = 0.0;
+    phase_i = 0.0;
+    phase_q = 0.0;
+    for (int i = 0; i < CHANNEL_SAMPLES; i++) begin
+      logic [23:0] word;
+      real y_i;
+      real y_q;
+      word = kept_beats[first_beat + i / 8][24 * (i % 8) +: 24];
+      x_i[i] = sample_i(word);
+      x_q[i] = sample_q(word);
+      y_i = sample_i(channel[i]);
+      y_q = sample_q(channel[i]);
+      if ((i % 32) / 8 == hop_index) begin
+        turn_i += y_i * x_i[i] + y_q * x_q[i];
+        turn_q += y_i * x_q[i] - y_q * x_i[i];
+      end else begin
+        phase_i += x_i[i] * y_i + x_q[i] * y_q;
+        phase_q += x_i[i] * y_q - x_q[i] * y_i;
+      end
+    end
+    turn = $atan2(turn_q, turn_i);
+    rotation_i = $cos($atan2(phase_q, phase_i));
+    rotation_q = $sin($atan2(phase_q, phase_i));
+
+    // error of the expanded bins
+    error = 0.0;
+    energy = 0.0;
+    for (int i = 0; i < CHANNEL_SAMPLES; i++) begin
+      real y_i;
+      real y_q;
+      real d_i;
+      real d_q;
+      if ((i % 32) / 8 == hop_index) continue;
+      y_i = sample_i(channel[i]);
+      y_q = sample_q(channel[i]);
+      d_i = x_i[i] * rotation_i - x_q[i] * rotation_q - y_i;
+      d_q = x_i[i] * rotation_q + x_q[i] * rotation_i - y_q;
+      error += d_i * d_i + d_q * d_q;
+      energy += y_i * y_i + y_q * y_q;
+    end
+    if (energy == 0.0) fail("the channel has no energy outside the measured bins");
+    error_db = 10.0 * $log10(error / energy);
+  endtask
+
+  // A case of one user on a static channel: its records against expect.hex
+  // as in every case, then their figures against the channel
+  task automatic run_static(string name);
+    int records;
+    load_channel(name);
+    keep_egress = 1;
+    run_case(name);
+    keep_egress = 0;
+    records = kept_beats.size() / RECORD_BEATS;
+    if (kept_beats.size() != RECORD_BEATS * good_first.size()) begin
+      fail($sformatf("static %s: %0d egress beats kept for %0d hops", name, kept_beats.size(), good_first.size()));
+    end
+    for (int k = 0; k < records; k++) begin
+      int user;
+      int hop_index;
+      real turn;
+      real error_db;
+      user = int'(kept_beats[k * RECORD_BEATS][196:192]);
+      hop_index = int'(kept_beats[k * RECORD_BEATS][198:197]);
+      if (user != good_user[0]) begin
+        fail($sformatf("static %s: record %0d is of user %0d, not %0d", name, k, user, good_user[0]));
+        continue;
+      end
+      stitch_figures(k * RECORD_BEATS, hop_index, turn, error_db);
+      $display("stitch %s record %0d hop %0d: turn %.3f rad, error %.2f dB", name, k, hop_index, turn, error_db);
+      if (k < STITCH_FIRST_JUDGED) continue;
+      if (turn > STITCH_TURN_LIMIT || turn < -STITCH_TURN_LIMIT) begin
+        fail($sformatf("stitch bound: record %0d of user %0d turns by %.3f rad, beyond %.2f rad", k, user, turn,
+                       STITCH_TURN_LIMIT));
+      end
+      if (error_db > STITCH_ERROR_LIMIT) begin
+        fail($sformatf("stitch bound: record %0d of user %0d has an error of %.2f dB, above %.1f dB", k, user, error_db,
+                       STITCH_ERROR_LIMIT));
+      end
+    end
+  endtask
+
   // Main
   string test_name;
 
@@ -1749,6 +1894,7 @@ module csir_tb;
       "restart": run_restart();
       "merge_order": run_merge_order();
       "tracking", "extremes", "continuation": run_case(test_name);
+      "static_flat", "static_multipath", "static_bound_met": run_static(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,6 +1,7 @@
 # Property tests of the reference model against the channels it is fed.
 
 import cmath
+import functools
 import math
 import os
 import pathlib
@@ -280,6 +281,73 @@ def test_record_close_to_channel_at_all_bins():
     for step in range(8):
         result = slice_model.process_hop(0, step % 4, 0, gen_cases.hop_samples(channel, step % 4, rng, noise=3), CONFIG)
     assert record_error_up_to_phase(result["X"], channel, range(model.BINS)) < 0.3
+
+
+# static channels
+
+# A static case stitches when every record from the fifth on meets both bounds.
+STATIC_TURN_LIMIT = 0.05  # rad
+STATIC_ERROR_LIMIT = -20.0  # dB
+STATIC_FIRST_JUDGED = 4
+
+
+class StitchMiss(Exception):
+    pass
+
+
+@functools.lru_cache(maxsize=None)
+def static_records(name):
+    words, beats = gen_cases.read_case(name)
+    top = model.TopModel(words)
+    top.feed(beats)
+    return top.records[gen_cases.STATIC_USERS[name]]
+
+
+def stitch_figures(record, channel, hop_index):
+    # turn of the measured bins against the channel, and error of the other
+    # 24 bins after their best common phase
+    measured = range(model.HOP_BINS * hop_index, model.HOP_BINS * (hop_index + 1))
+    expanded = [n for n in range(model.BINS) if n not in measured]
+    x = [[as_complex(value) for value in row] for row in record]
+    turn = cmath.phase(sum(channel[a][n].conjugate() * x[a][n] for a in range(model.ANTENNAS) for n in measured))
+    rotation = cmath.exp(1j * cmath.phase(sum(x[a][n].conjugate() * channel[a][n]
+                                              for a in range(model.ANTENNAS) for n in expanded)))
+    error = sum(abs(x[a][n] * rotation - channel[a][n]) ** 2 for a in range(model.ANTENNAS) for n in expanded)
+    energy = sum(abs(channel[a][n]) ** 2 for a in range(model.ANTENNAS) for n in expanded)
+    assert energy > 0
+    return turn, 10 * math.log10(error / energy) if error else -math.inf
+
+
+@pytest.mark.parametrize("name", list(gen_cases.STATIC_USERS))
+def test_static_records_are_the_case_records(name):
+    records = static_records(name)
+    user = gen_cases.STATIC_USERS[name]
+    assert [record["hop_index"] for record in records] == [k % 4 for k in range(gen_cases.STATIC_HOPS)]
+    assert len(gen_cases.read_channel(name)) == model.ANTENNAS
+    folder = gen_cases.CASES_DIR + "/" + name
+    with open(folder + "/expect_index.hex") as handle:
+        first = int(handle.read().split()[user], 16) >> 16
+    with open(folder + "/expect.hex") as handle:
+        lines = handle.read().split()
+    case_lines = lines[first * model.RECORD_BEATS:(first + len(records)) * model.RECORD_BEATS]
+    assert case_lines == [f"{(tuser << 192) | data:050x}" for record in records for tuser, data in record["beats"]]
+
+
+@pytest.mark.xfail(strict=True, raises=StitchMiss,
+                   reason="static channels do not stitch: the fit's regularization moves each hop's coefficients "
+                   "by an amount and phase that depend on which 8 bins were measured, so p drifts by up to 0.43 rad "
+                   "a hop and the expanded bins keep an error of -0.3 to -5.3 dB against the channel")
+@pytest.mark.parametrize("name", list(gen_cases.STATIC_USERS))
+def test_static_channel_stitches(name):
+    channel = gen_cases.read_channel(name)
+    misses = []
+    for k, record in enumerate(static_records(name)):
+        turn, error = stitch_figures(record["X"], channel, record["hop_index"])
+        print(f"{name} record {k} hop {record['hop_index']}: turn {turn:+.3f} rad, error {error:+.2f} dB")
+        if k >= STATIC_FIRST_JUDGED and (abs(turn) > STATIC_TURN_LIMIT or error > STATIC_ERROR_LIMIT):
+            misses.append(k)
+    if misses:
+        raise StitchMiss(f"records {misses} miss {STATIC_TURN_LIMIT} rad or {STATIC_ERROR_LIMIT} dB")
 
 
 # numerical extremes
