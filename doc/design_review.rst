@@ -285,17 +285,23 @@ the reviews. They are listed because the design does not mend them yet.
    * - Finding
      - Severity
      - State
-   * - Record quality: with 8 columns fitted from 8 bins, the 24 expanded bins
-       of a static channel still carry a relative error of about 0.6 to 0.9
-       after 8 hops; alignment drifts about -0.35 rad a hop on a flat channel;
-       columns accepted just above the norm floor overlap by up to 0.044 on
-       the workload; a single path at a delay of 3.0 bins aligns to 0.44 rad
-       at its fourth hop, since a column that keeps less than 1/256 of its
-       energy is replaced.
+   * - Record quality: with 8 columns fitted from 8 bins, a static channel
+       does not stitch. The alignment turns a flat channel by -0.20 to
+       -0.37 rad a hop and a three-path one by -0.12 to -0.43 rad. From the
+       fifth record on, the error of their expanded bins is -4.4 to -3.4 dB
+       and -2.2 to -0.3 dB of the channel's energy (the plan, "Static
+       channels"). Columns accepted
+       just above the norm floor overlap by up to 0.044 on the workload, and
+       a single path at a delay of 3.0 bins aligns to 0.44 rad at its fourth
+       hop, since a column that keeps less than 1/256 of its energy is
+       replaced.
      - medium
-     - open; these are properties of the algorithm in the plan, seen in a
-       floating-point version too (model property tests marked as expected
-       failures print the figures).
+     - open; properties of the algorithm in the plan, seen in a
+       floating-point version too. Three changed fits, tried in the model,
+       miss the plan's bound on the three-path case (run record "Static
+       channels"). The model's property tests and the testbench runs
+       ``static_flat`` and ``static_multipath`` fail on the bound and stand
+       as expected failures (``make check-static``).
    * - At eight lanes the stitch is bound by the basis memory port and the
        hop takes 12,837 cycles against 12,288.
      - low

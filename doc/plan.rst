@@ -311,6 +311,50 @@ aligned to coefficients of the old basis. *M*\ [*k*][*l*] = sat16(rnd(sum over
 step has read it, and the new basis is written there row by row after each
 row of the old one has been read.
 
+Static channels
+~~~~~~~~~~~~~~~
+
+On a static channel the hops should stitch. We set the bound at the fifth
+record of a user: from there on, the angle of each hop's *p* must stay within
+0.05 rad of 0, and the 24 expanded bins of each record must come within
+-20 dB of the channel (the energy of their difference after the best common
+phase, over the channel's energy). The design does not meet it.
+
+The start basis's eight columns, seen on eight neighbouring bins, have a Gram
+matrix with a diagonal near 1/4 and a condition near 1e11. ``EPS`` therefore
+decides the coefficients in the directions that a hop barely sees, and pulls
+them toward zero by an amount and a phase that depend on the hop index. The
+alignment turns each hop onto the previous hop's coefficients, which were
+pulled another way, so the record turns a little further with every hop. The
+expanded bins also lie in the span of the basis, so the covariance never sees
+the part of the channel outside that span, except on the measured bins.
+
+The two static cases (twelve hops of one user, hop indices 0 to 3 in turn,
+``LAMBDA`` 0x7800, ``EPS`` 0x0100, ``DELTA`` 0x0040) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Turn per hop
+     - Angle of *p*, record 12
+     - Expanded bins, records 5 to 12
+   * - ``static_flat``, one value an antenna
+     - -0.20 to -0.37 rad
+     - -3.00 rad
+     - -4.4 to -3.4 dB
+   * - ``static_multipath``, paths at 0, 2.3 and 5.1 bins
+     - -0.12 to -0.43 rad, once +0.17 rad
+     - -2.10 rad
+     - -2.2 to -0.3 dB
+
+Three changed fits were tried in the reference model, and none meets the
+bound on the multipath case (run record "Static channels"). The closest on
+the flat case pulls the fit toward the aligned reference instead of toward
+zero and loads column *k* with ``EPS`` << 2\ *k*. It reaches 0.061 rad and
+-19.7 dB there, but only 0.30 rad and -6.7 dB on the multipath case, whose
+energy outside the tracked basis stays near -18 dB.
+
 Schedule of one hop
 -------------------
 

@@ -84,6 +84,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 73  csir_slice   release 1.2 sign-off (9d0fb2c) +20.3    0         +4.5     --        0       153,758    `release-1.2.rst`_
 74  csir_top     record, figures (9d0fb2c)      +67.5    0         +9.9     --        0       32,581     `release-1.2.rst`_
 75  csir_top     release 1.2 sign-off (9d0fb2c) +67.5    0         +9.9     --        0       32,581     `release-1.2.rst`_
+76  csir_slice   model, static channels         --       --        --       --        --      --         `static-channel.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -110,3 +111,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _release-1.1.rst: release-1.1.rst
 .. _release-1.2.rst: release-1.2.rst
 .. _power.rst: power.rst
+.. _static-channel.rst: static-channel.rst
