@@ -85,6 +85,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 74  csir_top     record, figures (9d0fb2c)      +67.5    0         +9.9     --        0       32,581     `release-1.2.rst`_
 75  csir_top     release 1.2 sign-off (9d0fb2c) +67.5    0         +9.9     --        0       32,581     `release-1.2.rst`_
 76  csir_slice   model, static channels         --       --        --       --        --      --         `static-channel.rst`_
+77  csir_slice   whole sign-off (6458b4d)       +20.3    0         +4.5     --        0       153,758    `outline-signoff.rst`_
+78  csir_top     whole sign-off, stopped        --       --        --       --        --      32,581     `outline-signoff.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -112,3 +114,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _release-1.2.rst: release-1.2.rst
 .. _power.rst: power.rst
 .. _static-channel.rst: static-channel.rst
+.. _outline-signoff.rst: outline-signoff.rst
