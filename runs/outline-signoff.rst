@@ -36,14 +36,14 @@ run, against 64 minutes for release 1.2's. The figures equal release 1.2's
 (setup +20.3 ps, hold +4.5 ps, 56.4 mW, 28 of 30 mutants with control 20
 of 20), so the record check passes against ``runs/signoff.csv``.
 
-The top's run could not wait for the slice's inside the session, so it was
-started beside it as run 78 with its own output folder. It passed its first
+The top's run was started beside the slice's, as run 78 with its own
+output folder, to save time. It passed its first
 25 checks (among them slack, electrical, IR drop, LVS, routing, bench,
 coverage and gate-level simulation). Its power check, though, counted the
 slices by their Liberty alone, since the slice's run had not yet written
 its report ("the power of csir_slice is only what Liberty and
-power.macro_mw state"). Run 78 was stopped unfinished at the end of the
-session, before its DRC, mutant, levels and record checks. It is to be run
+power.macro_mw state"). Run 78 was stopped unfinished, before its DRC,
+mutant, levels and record checks. It is to be run
 again after the slice's run, as ``make signoff`` does.
 
 ``make checks`` on the same ECO stages with extracted parasitics passed
