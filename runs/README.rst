@@ -87,6 +87,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 76  csir_slice   model, static channels         --       --        --       --        --      --         `static-channel.rst`_
 77  csir_slice   whole sign-off (6458b4d)       +20.3    0         +4.5     --        0       153,758    `outline-signoff.rst`_
 78  csir_top     whole sign-off, stopped        --       --        --       --        --      32,581     `outline-signoff.rst`_
+79  csir_top     power and record (6458b4d)     --       --        --       --        --      --         `outline-signoff.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

@@ -42,8 +42,11 @@ output folder, to save time. It passed its first
 coverage and gate-level simulation). Its power check, though, counted the
 slices by their Liberty alone, since the slice's run had not yet written
 its report ("the power of csir_slice is only what Liberty and
-power.macro_mw state"). Run 78 was stopped unfinished, before its DRC,
-mutant, levels and record checks. It is to be run
+power.macro_mw state"). Run 79 then ran the top's power and record checks
+alone (``--only power,record``) once the slice's report was written: the
+top draws 232.82 mW with each slice at its own run's power, as in release
+1.2, and the record check passes. Run 78 was stopped unfinished, before its
+DRC, mutant and levels checks. It is to be run
 again after the slice's run, as ``make signoff`` does.
 
 ``make checks`` on the same ECO stages with extracted parasitics passed
