@@ -255,7 +255,9 @@ equivalence passes prove the two equal register by register. An input that a
 unit lost (the lanes' product shift) is held at zero in the release RTL, and
 an output that it lost is first proved zero there. The equivalence checker
 then proves each gated unit's own netlist, synthesized with every register
-kept, equal to its RTL with the gates. The slice itself, whose change is
+kept, equal to its RTL with the gates. The units run side by side, as many
+at a time as ``THREADS``, and each proof that has no answer within an hour
+fails. The slice itself, whose change is
 wiring, is covered by the sign-off's equivalence of its layout netlist and
 by the bench.
 
@@ -785,6 +787,11 @@ December:
      - ``scripts/rtl_equal.sh --patch`` that file, for the router
      - the router's equivalence leaves signals unproven and the script
        fails
+   * - ``equiv_rtl/since_9f39ff6.patch`` with a wall of 5 s
+     - ``scripts/rtl_equal.sh --jobs 2 --wall 5`` for the Gram-Schmidt
+       engine and the hop memory
+     - the engine's proof has no answer within 5 s and the script fails;
+       the hop memory's proof passes
    * - ``gate_*``: 30 sed cases on copies of ``rtl/`` and ``formal/``
      - run by ``check-gate-proofs`` itself
      - each proof ends in FAIL as it should

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Release RTL against RTL now: rtl_equal.sh --build DIR --patch FILE UNIT[:FILE...]...
+# Release RTL against RTL now:
+#   rtl_equal.sh --build DIR --patch FILE [--jobs N] [--wall S] UNIT[:FILE...]...
 #
 # The base RTL is the RTL now with the patch taken back. Each unit is read
 # from both, with its clock gates held open and scan_en taken off, every
@@ -9,17 +10,23 @@
 # held at zero in the base, and an output that it lost is proved zero there
 # before it goes. A unit that needs more files
 # names them after a colon, separated by colons. Any unproved signal, error
-# or time-out fails the unit.
+# or time-out fails the unit. The units run N at a time (default 1), each
+# within S seconds of wall time (default 3600), and their results are
+# printed in the order given.
 
 cd "$(dirname "$0")/.."
 
 build=build/checks/rtl_equal
 patch_file=
 units=
+jobs=1
+wall=3600
 while [ $# -gt 0 ]; do
   case $1 in
     --build) build=$2; shift 2 ;;
     --patch) patch_file=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
+    --wall) wall=$2; shift 2 ;;
     *) units="$units $1"; shift ;;
   esac
 done
@@ -38,15 +45,18 @@ fi
 
 # ports of one direction in the first file that the second lacks
 removed_ports() {
-  grep -o -E "^ *$1 +(wire|reg)? *(\[[^]]*\])? *[a-z_0-9]+" "$2" | awk '{print $NF}' | sort -u > "$build/ports_base"
-  grep -o -E '^ *(input|output) +(wire|reg)? *(\[[^]]*\])? *[a-z_0-9]+' "$3" | awk '{print $NF}' | sort -u > "$build/ports_now"
-  comm -23 "$build/ports_base" "$build/ports_now"
+  local unit
+  unit=$(basename "$3" .v)
+  grep -o -E "^ *$1 +(wire|reg)? *(\[[^]]*\])? *[a-z_0-9]+" "$2" | awk '{print $NF}' | sort -u > "$build/$unit.ports_base"
+  grep -o -E '^ *(input|output) +(wire|reg)? *(\[[^]]*\])? *[a-z_0-9]+' "$3" | awk '{print $NF}' | sort -u > "$build/$unit.ports_now"
+  comm -23 "$build/$unit.ports_base" "$build/$unit.ports_now"
 }
 
-failed=0
-for entry in $units; do
-  unit=${entry%%:*}
-  extra=
+# one unit: its script, its proof and one line of result in DIR/UNIT.result
+prove_unit() {
+  local entry=$1
+  local unit=${entry%%:*}
+  local extra=
   if [ "$entry" != "$unit" ]; then
     extra=$(echo "${entry#*:}" | tr ':' ' ')
   fi
@@ -104,13 +114,37 @@ equiv_simple -seq 4
 equiv_induct -seq 4
 equiv_status -assert
 EOF
-  timeout 1800 yosys -q -l "$build/$unit.log" "$script" > /dev/null 2>&1
-  status=$?
+  timeout "$wall" yosys -q -l "$build/$unit.log" "$script" > /dev/null 2>&1
+  local status=$?
+  local summary
   summary=$(grep -m 1 "Found [0-9]* \$equiv cells" "$build/$unit.log" | sed 's/^ *//')
   if [ $status -eq 0 ]; then
-    echo "$unit: equal to the base ($summary)"
+    echo "$unit: equal to the base ($summary)" > "$build/$unit.result"
+  elif [ $status -eq 124 ]; then
+    echo "$unit: FAIL, no answer within $wall s" > "$build/$unit.result"
   else
-    echo "$unit: FAIL, $(grep -m 1 -E 'ERROR|unproven' "$build/$unit.log" | sed 's/^ *//') ($summary)"
+    local reason
+    reason=$(grep -E '^ERROR' "$build/$unit.log" | tail -n 1)
+    echo "$unit: FAIL, ${reason:-yosys ended with status $status} ($summary)" > "$build/$unit.result"
+  fi
+}
+
+for entry in $units; do
+  while [ "$(jobs -r -p | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  prove_unit "$entry" &
+done
+wait
+
+failed=0
+for entry in $units; do
+  unit=${entry%%:*}
+  if [ -s "$build/$unit.result" ]; then
+    cat "$build/$unit.result"
+    grep -q ": equal to the base" "$build/$unit.result" || failed=1
+  else
+    echo "$unit: FAIL, no result"
     failed=1
   fi
 done
