@@ -149,9 +149,14 @@ EQUIV_RTL_PATCH = tests/cases/equiv_rtl/since_9f39ff6.patch
 # modules below a unit, besides its clock gates
 csir_rsqrt_equiv_modules = csir_rsqrt_seed
 EQUIV_RTL_DIR = build/equiv_rtl
+# The units are proved side by side, each within a wall of its own: the
+# Gram-Schmidt engine's squares take most of the time.
+EQUIV_RTL_JOBS ?= $(THREADS)
+EQUIV_RTL_WALL ?= 3600
 
 equiv-rtl-base:
-	@scripts/rtl_equal.sh --build $(EQUIV_RTL_DIR)/equal --patch $(EQUIV_RTL_PATCH) $(EQUIV_RTL_EQUAL)
+	@scripts/rtl_equal.sh --build $(EQUIV_RTL_DIR)/equal --patch $(EQUIV_RTL_PATCH) \
+	  --jobs $(EQUIV_RTL_JOBS) --wall $(EQUIV_RTL_WALL) $(EQUIV_RTL_EQUAL)
 
 # Unit, side, RTL folder
 define equiv_rtl_side
