@@ -88,6 +88,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 77  csir_slice   whole sign-off (6458b4d)       +20.3    0         +4.5     --        0       153,758    `outline-signoff.rst`_
 78  csir_top     whole sign-off, stopped        --       --        --       --        --      32,581     `outline-signoff.rst`_
 79  csir_top     power and record (6458b4d)     --       --        --       --        --      --         `outline-signoff.rst`_
+80  csir_slice   whole sign-off (9697bc1)       +20.3    0         +4.5     --        0       153,758    `outline-signoff.rst`_
+81  csir_top     sign-off, stopped (9697bc1)    --       --        --       --        --      32,581     `outline-signoff.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

@@ -1,5 +1,5 @@
-Frozen outline and whole sign-off (runs 77 and 78)
-===================================================
+Frozen outline and whole sign-off (runs 77 to 81)
+==================================================
 
 The slice's floorplan sized its die from the scan netlist's cell area at 63%
 utilization and an aspect of 1.8, snapped to the row and track pitch. The
@@ -57,3 +57,57 @@ SLVT (12.7%, 6.0% and 12.4% flat of 647,613 cells), and flat timing in all
 twelve sessions (+7.9 ps setup at SS, +5.3 ps hold at FF). CI (``.ci/run``
 on a clean clone of 6458b4d, empty HOME, four threads) passed 31 of 31
 steps, in 2.6 hours beside the sign-off runs.
+
+Landing check and sign-off again (runs 80 and 81)
+-------------------------------------------------
+
+The landing CI of commit 82bf56e stopped in ``ci-equiv-rtl`` after 2013 s:
+the Gram-Schmidt engine's proof against release 1.1 was cut at the
+script's 30-minute wall ("Found 16152 unproven $equiv cells", the first line
+of its proof, since the cut came before any answer). On this host, with
+other proofs beside it, the same proof took 27 minutes and passed. Commit
+6867c8a gives each unit a wall of its own (``--wall``, one hour from
+``make equiv-rtl``) and proves ``THREADS`` units at a time (``--jobs``), so
+the engine's proof starts with the others instead of after them. ``make
+equiv-rtl-base THREADS=4`` on a clean clone of 9697bc1 passed all 13 units
+in 26 minutes beside the slice's sign-off run. A wall of 5 s makes the
+script fail on the engine ("csir_gram_schmidt: FAIL, no answer within
+5 s"), and the router case with its write enable inverted still fails it.
+
+``make signoff SIGNOFF_THREADS=4`` then ran on commit 9697bc1 with the
+layouts of the rebuild (their stamps matched, so nothing was built again).
+
+Run 80, the slice's whole run, ends SIGNOFF PASS, 30 checks passed
+(excerpt in ``runs/signoff/csir_slice-9697bc1.txt``). Its figures equal run
+77's and release 1.2's: setup +20.3 ps, hold +4.5 ps, 56.355 mW, 28 of 30
+mutants with control 20 of 20, faults 16 of 16, and the record check
+passes. It took 3.6 hours: its mutant check ended 11,783 s into the run,
+against 3,504 s in release 1.2's run. The equivalence proofs above ran beside its
+first half hour, and the CI run below beside its last 1.7 hours.
+
+Once the slice's run had ended, the top's run (run 81) was started on its
+own with ``signoff run signoff/csir_top.toml -j 6``, the command that ``make
+signoff`` gives, at six jobs in place of four so that it could end sooner. It passed all 26 checks that it reached (excerpt of its log so far
+in ``runs/signoff/csir_top-9697bc1-unfinished.txt``): lock, placement,
+size, structure, design, equivalence, crossings, grid, RTL, parasitics,
+electrical, slack, corners, macros, clocks, exceptions, bench,
+constraints, power, SDC, coverage, routing, gate-level simulation, IR
+drop, LVS and mutants. Its power check counted each slice at the 56.35 mW
+of its own run. The mutants are release 1.2's: 28 of 30 caught, control
+18 of 20, with the same four survivors (15, 28, 104 and 105). The DRC
+check cuts the top into 469 windows, and 278 of them had been checked
+after 1.5 hours, when this record had to land; the run was stopped there
+unfinished, and its levels, goals and record checks had not run. The top is
+therefore not signed off as one whole run since release 1.2.
+
+``make checks`` with extracted parasitics (``CHECK_STAGE=eco``, four
+threads) ran beside the slice's run on the same layouts and passed every
+target: scan shift through 8 and 36 chains, the three reset runs, the
+coding rule, the SLVT shares (12.7%, 6.0% and 12.4% flat of 647,613
+cells), flat timing in all twelve sessions (+7.9 ps setup at SS, +5.3 ps
+hold at FF), the equivalence bounds, the survivor proofs, the clock gates'
+hold proofs and the static-channel check (3 of 3).
+
+CI (``.ci/run`` on a clean clone of 9697bc1, empty HOME, four threads)
+passed 31 of 31 steps in 2.5 hours beside the sign-off runs;
+``ci-equiv-rtl`` took 2,362 s of it.
