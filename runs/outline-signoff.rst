@@ -1,4 +1,4 @@
-Frozen outline and whole sign-off (runs 77 to 81)
+Frozen outline and whole sign-off (runs 77 to 82)
 ==================================================
 
 The slice's floorplan sized its die from the scan netlist's cell area at 63%
@@ -111,3 +111,30 @@ hold proofs and the static-channel check (3 of 3).
 CI (``.ci/run`` on a clean clone of 9697bc1, empty HOME, four threads)
 passed 31 of 31 steps in 2.5 hours beside the sign-off runs;
 ``ci-equiv-rtl`` took 2,362 s of it.
+
+The top's whole run (run 82)
+----------------------------
+
+On commit 95b0310, which changes only records after 9697bc1, ``make
+gds-slice abstract-slice gds-top THREADS=8`` found every stamp equal and
+built nothing, and ``signoff lock`` passed. With run 80's slice run still
+saying SIGNOFF PASS in the build folder, the top's whole run was started
+with nothing beside it: ``signoff run signoff/csir_top.toml -j 12``.
+
+Run 82 ends SIGNOFF PASS for csir_top, 30 checks passed (not applicable:
+frozen, antenna, rebuilt, faults), in 66 minutes (excerpt in
+``runs/signoff/csir_top-95b0310.txt``). Its figures equal release 1.2's:
+
+- setup +67.5 ps (func, SS), hold +9.9 ps (func and shift, FF), 34,400
+  endpoints timed
+- power 232.82 mW, each slice counted at the 56.35 mW of its own run
+- mutants 28 of 30, control 18 of 20, with the same four survivors (15,
+  28, 104 and 105)
+- DRC: no violation in the 469 windows that the deck checked (of the die's
+  2,345); the 477,336 markers in the 16 rules that stock blocks break too
+  are not judged. At twelve jobs the DRC check ended 3,956 s into the run.
+- LVS, IR drop, routing, gate-level simulation, levels, goals (6 of 6) and
+  record (19 of 19) pass.
+
+With run 80 this makes both levels signed off as whole runs on the frozen
+outline.
