@@ -55,8 +55,7 @@ ci-gate-proofs:
 ci-lane-shift:
 	$(MAKE) check-lane-shift
 
-# static channels, whose stitching miss the model tests and the testbench
-# must still show
+# static channels, which must stitch in the model and in the testbench
 ci-static:
 	$(MAKE) check-static
 
