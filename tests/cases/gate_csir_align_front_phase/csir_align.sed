@@ -1,1 +1,0 @@
-s/(phase <= A_PHASE_WAIT))/(phase <= A_PHASE))/
