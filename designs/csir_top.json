@@ -84,7 +84,8 @@
    "+test=tracking",
    "+test=extremes",
    "+test=continuation",
-   "+test=merge_order"
+   "+test=merge_order",
+   "+test=static_flat"
   ]
  },
  "spec": "doc/interface.rst",
