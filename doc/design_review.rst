@@ -400,15 +400,15 @@ the reviews. They are listed because the design does not mend them yet.
      - low
      - open; a property of the replacement rule in the plan. The model test
        of low-rank bases stands as an expected failure.
-   * - At eight lanes no hop may take more than 15,586 cycles, 27% over the
-       budget of 12,288: the longest fit (3,770), a Gram-Schmidt pass that
+   * - At eight lanes no hop may take more than 15,593 cycles, 27% over the
+       budget of 12,288: the longest fit (3,777), a Gram-Schmidt pass that
        drops 23 backup candidates in its last column (4,198) and the other
        phases at their longest (the plan, "Schedule of one hop"). The slice
        testbench's tracking case takes 10,623 cycles a hop on average and
        12,235 at most.
      - low
      - the slice is built at four lanes, where no hop may take more than
-       23,820 of 24,576 cycles.
+       23,827 of 24,576 cycles.
    * - The 12 um spine column cannot carry the top's north-south nets. Over a
        slice only M7 is free for signals, so about 1,300 nets of the
        stations and the egress merge cross the column's edge against about

@@ -424,8 +424,8 @@ The covariance phase is bound by the estimates memory port and by the lanes.
    * - fit: Gram matrices, Cholesky, prediction and rho, phase, residual,
        substitution
      - basis read, hop read, reference read and write
-     - 6,490 (3,361)
-     - 3,770 (1,897)
+     - 6,497 (3,361)
+     - 3,777 (1,897)
    * - align and stitch
      - basis read, hop read, reference read, estimates write
      - 3,349
@@ -448,8 +448,8 @@ The covariance phase is bound by the estimates memory port and by the lanes.
      - 809
    * - hop interval
      -
-     - 23,820
-     - 15,586
+     - 23,827
+     - 15,593
    * - budget (12,288 x 8 / ``LANES``)
      -
      - 24,576
@@ -463,11 +463,13 @@ in its buffer and the spine takes each record before the next stitch starts,
 which it does unless the output stream is held back. Three phases depend on
 the data. The fit runs its first pass over the antennas only on a hop index
 that the user has measured before, and its second Gram matrix grows with the
-earlier bins: 5,040 cycles at four lanes on a new index with the other three
-measured, 6,490 on a measured one. The covariance phase computes only the
-blocks that the hop updates, four at most, and gives one cycle to each of the
-record's 256 egress reads. Its exponent search (at most 82 cycles) runs beside
-the passes without delaying them. The Gram-Schmidt pass depends on its
+earlier bins: 5,039 cycles at four lanes on a new index with the other three
+measured, 6,497 on a measured one. Its phase shifts rho down to 16 bits
+four places or one place a cycle, at most seven shifts for 34 bits, and the
+unit testbench's longest fit (6,495 cycles) takes five. The covariance phase
+computes only the blocks that the hop updates, four at most, and gives one
+cycle to each of the record's 256 egress reads. Its exponent search (at most
+82 cycles) runs beside the passes without delaying them. The Gram-Schmidt pass depends on its
 candidates. The fit, covariance and subspace figures come from their unit
 testbenches, the align and stitch figure from the slice testbench.
 

@@ -129,7 +129,6 @@ module csir_fit #(
   localparam [2:0] F_SETTLE = 3'd0;
   localparam [2:0] F_NORM = 3'd1;
   localparam [2:0] F_SHIFT = 3'd2;
-  localparam [2:0] F_SCALE = 3'd3;
   localparam [2:0] F_SQUARE = 3'd4;
   localparam [2:0] F_ROOT = 3'd5;
   localparam [2:0] F_PRODUCT = 3'd6;
@@ -155,6 +154,7 @@ module csir_fit #(
   integer m;
   integer n;
   integer field;
+  integer position_read;
 
   // unused shared outputs
   assign est_ce = 1'b0;
@@ -477,7 +477,6 @@ module csir_fit #(
   localparam [5:0] BLOCK_RHO_LAST = 6'd15;
   localparam [5:0] BLOCK_FIT_LAST = 6'd61;
   localparam [5:0] BLOCK_FIT_FIRST = 6'd16;
-  localparam [5:0] BLOCK_PAIR_FIRST = 6'd2;
   localparam [5:0] BLOCK_FIRST_MULT = 6'd18;
 
   // hop context
@@ -513,6 +512,7 @@ module csir_fit #(
   reg [2:0] chol_row;
   reg [2:0] chol_index;
   reg [2:0] fill_next;
+  reg       fill_pair;
   reg [4:0] group;
   reg       group_wait;
   reg [5:0] block;
@@ -558,7 +558,6 @@ module csir_fit #(
   reg        op1_last;
   reg [2:0]  op1_row;
   reg [2:0]  op1_col;
-  reg [2:0]  op1_index;
   reg [1:0]  op1_pass;
   reg        op1_conj;
   reg [4:0]  op1_aslot;
@@ -596,17 +595,20 @@ module csir_fit #(
   reg [15:0] diag [0:7];
   reg [15:0] recip [0:7];
 
-  // Per-lane antenna state: the prediction, then z, u and d, in place. The
-  // sample buffer holds y and then the residual, the coefficient buffer the
-  // reference and then cq.
+  // Per-lane antenna buffers. The state holds the reference and then z, u
+  // and d in place, the sample buffer y, the residual, the reference again
+  // and then cq. Each prediction waits in its own register for the operation
+  // of its bin.
   reg [255:0] state [0:LANES-1];
   reg [223:0] sample [0:LANES-1];
-  reg [191:0] coef [0:LANES-1];
+  reg [31:0]  predicted [0:LANES-1];
   reg [31:0]  turned [0:LANES-1];
 
   // loader
   reg         load_busy;
   reg         load_wide;
+  reg         load_again;
+  reg         again_ready;
   reg         load_out_en;
   reg [5:0]   load_count;
   reg [6:0]   load_in_base;
@@ -677,9 +679,10 @@ module csir_fit #(
 
   // The t of a substitution step replaces z or u in the antenna state, and
   // the step's multiplication then replaces t. A prediction chain leaves its
-  // bin's prediction there.
-  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB) || (d3_kind == K_PRED)) && d3_last)
-    || (d3_kind == K_MULT));
+  // bin's prediction in the lane's prediction register, which the bin's pair
+  // operation reads before the next prediction returns.
+  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB)) && d3_last) || (d3_kind == K_MULT));
+  wire capture_predicted = d3_valid && (d3_kind == K_PRED) && d3_last;
   wire capture_pivot = d3_valid && (d3_kind == K_CHAIN) && d3_last && (d3_row == d3_col);
   wire capture_slot = d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE));
   wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last && !d3_pass[1];
@@ -751,7 +754,6 @@ module csir_fit #(
   reg [1:0]  rhs_tag_entry [0:2];
   reg [31:0] rhs_entries [0:3];
   reg [1:0]  rhs_write;
-  reg [1:0]  rhs_read;
   reg [2:0]  rhs_stored;
 
   wire [2:0] rhs_flight = {2'd0, rhs_tag[0]} + {2'd0, rhs_tag[1]} + {2'd0, rhs_tag[2]};
@@ -769,7 +771,6 @@ module csir_fit #(
       rhs_reading <= 1'b0;
       rhs_tag <= 3'd0;
       rhs_write <= 2'd0;
-      rhs_read <= 2'd0;
       rhs_stored <= 3'd0;
     end else begin
       rhs_tag <= {rhs_tag[1:0], rhs_issue};
@@ -780,9 +781,6 @@ module csir_fit #(
       end
       if (rhs_arrive) begin
         rhs_write <= rhs_write + 2'd1;
-      end
-      if (rhs_pop) begin
-        rhs_read <= rhs_read + 2'd1;
       end
       rhs_stored <= rhs_stored_next;
     end
@@ -876,6 +874,9 @@ module csir_fit #(
       K_RHS, K_PRED: begin
         op0_ready = (rhs_stored_next != 3'd0);
       end
+      K_TURN: begin
+        op0_ready = again_ready || !ref_valid;
+      end
       default: begin
         op0_ready = 1'b1;
       end
@@ -895,8 +896,10 @@ module csir_fit #(
   wire [2:0] block_index = block_word[2:0];
 
   // The first group of a hop's first pass has its first chains made during
-  // the factorization, so its program steps over them: the predictions for a
-  // user with a reference, the right-hand sides for one without.
+  // the factorization, so its program steps over them: for a user with a
+  // reference the predictions and each one's pair operation but the last,
+  // which the program starts from, and the right-hand sides for one without.
+  wire fill_pair_due = ref_valid && (fill_next != 3'd0);
   /* verilator lint_off UNUSEDSIGNAL */
   wire [5:0] block_after_word = block_of(block + 6'd1);
   /* verilator lint_on UNUSEDSIGNAL */
@@ -961,11 +964,18 @@ module csir_fit #(
           end
           C_FILL: begin
             gen_valid = 1'b1;
-            gen_kind = ref_valid ? K_PRED : K_RHS;
-            gen_col = fill_next;
-            gen_index = chol_index;
-            gen_first = (chol_index == 3'd0);
-            gen_last = (chol_index == 3'd7);
+            if (fill_pair) begin
+              gen_kind = fit_pass ? K_RES : K_RHO;
+              gen_col = fill_next - 3'd1;
+              gen_index = fill_next - 3'd1;
+              gen_last = 1'b1;
+            end else begin
+              gen_kind = ref_valid ? K_PRED : K_RHS;
+              gen_col = fill_next;
+              gen_index = chol_index;
+              gen_first = (chol_index == 3'd0);
+              gen_last = (chol_index == 3'd7);
+            end
           end
           C_SCALE: begin
             gen_valid = 1'b1;
@@ -1061,6 +1071,42 @@ module csir_fit #(
   wire gen_take = op0_load && gen_allowed;
   wire group_end = op0_take && (((op0_kind == K_RHO) && (op0_index == 3'd7)) || ((op0_kind == K_TURN) && (op0_index == 3'd0)));
 
+  // rho as it is shifted down to 16 bits
+  reg [33:0] rho_work_i;
+  reg [33:0] rho_work_q;
+  reg        rho_shifted;
+  wire [15:0] rho16_i = rho_work_i[15:0];
+  wire [15:0] rho16_q = rho_work_q[15:0];
+
+  // s_r = max(0, msb(max(|rho.I|, |rho.Q|)) - 14) is found by shifting rho
+  // down while a part of rho reaches 2^(15 + s) in magnitude, four places at
+  // a time while one reaches 2^(18 + s), since asr of asr adds the shifts.
+  // A negative part that shifts to exactly -2^15 or -2^18 reaches it only if
+  // no set bit has been shifted out, so each part keeps a sticky bit.
+  reg rho_sticky_i;
+  reg rho_sticky_q;
+
+  function reaches;
+    input [33:0] value;
+    input        sticky;
+    input        far;
+    reg          high;
+    reg          low;
+    begin
+      if (far) begin
+        high = value[32:18] != 15'd0;
+        low = (value[32:18] != 15'h7FFF) || ((value[17:0] == 18'd0) && !sticky);
+      end else begin
+        high = value[32:15] != 18'd0;
+        low = (value[32:15] != 18'h3FFFF) || ((value[14:0] == 15'd0) && !sticky);
+      end
+      reaches = value[33] ? low : high;
+    end
+  endfunction
+
+  wire rho_far = reaches(rho_work_i, rho_sticky_i, 1'b1) || reaches(rho_work_q, rho_sticky_q, 1'b1);
+  wire rho_wide = reaches(rho_work_i, rho_sticky_i, 1'b0) || reaches(rho_work_q, rho_sticky_q, 1'b0);
+
   // status that the phase counters read
   reg        rho_settled;
   reg        root_wait;
@@ -1087,6 +1133,7 @@ module csir_fit #(
             gram_rest <= 1'b0;
             fit_pass <= !(user_valid && user_seen[hop_index]);
             fill_group <= 1'b1;
+            fill_pair <= 1'b0;
           end
         end
         P_GRAM: begin
@@ -1156,8 +1203,11 @@ module csir_fit #(
             end
             C_FILL: begin
               if (gen_take) begin
-                chol_index <= chol_index + 3'd1;
-                if (chol_index == 3'd7) begin
+                if (!fill_pair) begin
+                  chol_index <= chol_index + 3'd1;
+                end
+                fill_pair <= !fill_pair && (chol_index == 3'd7) && fill_pair_due;
+                if (fill_pair || ((chol_index == 3'd7) && !fill_pair_due)) begin
                   fill_next <= fill_next + 3'd1;
                   if (chol_col != 3'd7) begin
                     chol_step <= C_SCALE;
@@ -1183,7 +1233,7 @@ module csir_fit #(
                 phase <= P_GROUP;
                 group <= 5'd0;
                 group_wait <= 1'b1;
-                block <= ref_valid ? BLOCK_PAIR_FIRST : BLOCK_FIRST_MULT;
+                block <= ref_valid ? BLOCK_RHO_LAST : BLOCK_FIRST_MULT;
                 block_op <= 3'd0;
               end
             end
@@ -1225,6 +1275,11 @@ module csir_fit #(
             F_SETTLE: begin
               if (pipe_empty && rho_settled) begin
                 phase_step <= F_NORM;
+              end
+            end
+            F_SHIFT: begin
+              if (!rho_far && !rho_wide) begin
+                phase_step <= F_SQUARE;
               end
             end
             F_SQUARE: begin
@@ -1329,7 +1384,6 @@ module csir_fit #(
       op1_last <= op0_last;
       op1_row <= op0_row;
       op1_col <= op0_col;
-      op1_index <= op0_index;
       op1_pass <= op0_pass;
       op1_conj <= op0_conj;
       op1_aslot <= op0_aslot;
@@ -1381,15 +1435,8 @@ module csir_fit #(
   reg [31:0] slot_a;
   reg [31:0] slot_b;
   reg [31:0] slot_b_neg;
-  reg [31:0] recip_b;
-  reg [31:0] state_index;
-  reg [31:0] state_read;
 
   // phase from rho
-  reg [33:0] magnitude;
-  reg [4:0]  rho_shift;
-  reg [15:0] rho16_i;
-  reg [15:0] rho16_q;
   reg [15:0] root_m;
   reg [15:0] p_neg_i;
 
@@ -1400,14 +1447,222 @@ module csir_fit #(
   wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
   wire [31:0] chain_start = (op1_row == op1_col) ? {16'd0, pivot_value} : slot_a;
 
+  // Operands from the antenna buffers and the reciprocals are read a cycle
+  // ahead with the indexes of the operation waiting to issue, so that no
+  // index decodes into the lanes but the factor's, as before the mended
+  // arithmetic. A state field captured in that cycle is taken from the
+  // rounding.
+  reg  [31:0] pick_a [0:LANES-1];
+  reg  [15:0] pick_recip;
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_pick
+      reg  [31:0] state_entry;
+      reg  [27:0] sample_now;
+      wire [31:0] state_now = (capture_state && (d3_col == op0_index)) ? result[lane] : state_entry;
+      integer     entry;
+
+      always @(*) begin
+        state_entry = 32'd0;
+        sample_now = 28'd0;
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+          if (op0_index == entry[2:0]) begin
+            state_entry = state[lane][32*entry +: 32];
+            sample_now = sample[lane][28*entry +: 28];
+          end
+        end
+      end
+
+      always @(posedge engine_clk) begin
+        if (op0_valid) begin
+          // A user without a reference turns zero.
+          case (op0_kind)
+            K_RHS, K_RHO, K_RES: pick_a[lane] <= widen14(sample_now);
+            K_TURN: pick_a[lane] <= ref_valid ? widen14(sample_now) : 32'd0;
+            default: pick_a[lane] <= state_now;
+          endcase
+        end
+      end
+    end
+  endgenerate
+
+  reg [15:0] recip_read;
+
   always @(*) begin
-    entry_b = rhs_entries[rhs_read];
+    recip_read = 16'd0;
+    for (position_read = 0; position_read < 8; position_read = position_read + 1) begin
+      if (op0_col == position_read[2:0]) begin
+        recip_read = recip[position_read];
+      end
+    end
+  end
+
+  always @(posedge engine_clk) begin
+    if (op0_valid) begin
+      pick_recip <= recip_read;
+    end
+  end
+
+  // Lane controls, decoded from the operation waiting to issue and
+  // registered with it, so that only registered selects reach the lanes.
+  // Each select takes one operand source.
+  localparam integer A_BASIS = 0;
+  localparam integer A_PICK = 1;
+  localparam integer A_FORWARD = 2;
+  localparam integer A_PHASE_NEG = 3;
+  localparam integer A_SLOT = 4;
+  localparam integer A_SCALE = 5;
+  localparam integer A_RHO = 6;
+  localparam integer A_ROOT = 7;
+  localparam integer B_GRAM = 0;
+  localparam integer B_BASIS = 1;
+  localparam integer B_START = 2;
+  localparam integer B_SLOT = 3;
+  localparam integer B_SCALE = 4;
+  localparam integer B_RECIP = 5;
+  localparam integer B_RHO = 6;
+  localparam integer B_ENTRY = 7;
+  localparam integer B_PREDICTED = 8;
+  localparam integer B_PHASE = 9;
+
+  reg [7:0] next_a;
+  reg [9:0] next_b;
+  reg [1:0] next_command;
+  reg       next_conj;
+  reg       next_all;
+  reg       next_four;
+  reg [7:0] op1_a;
+  reg [9:0] op1_b;
+  reg [3:0] op1_basis_column;
+  reg [1:0] op1_command;
+  reg       op1_conj_b;
+  reg       op1_all;
+  reg       op1_four;
+  reg       op1_preload;
+
+  always @(*) begin
+    next_a = 8'd0;
+    next_b = 10'd0;
+    next_command = OP_CLR;
+    next_conj = 1'b0;
+    next_all = 1'b1;
+    next_four = 1'b0;
+    case (op0_kind)
+      K_GRAM: begin
+        next_all = 1'b0;
+        next_four = 1'b1;
+        next_command = op0_first ? OP_CLR : OP_MAC;
+        next_a[A_BASIS] = 1'b1;
+        next_b[B_GRAM] = op0_pass[0] && !op0_col[2];
+        next_b[B_BASIS] = !(op0_pass[0] && !op0_col[2]);
+        next_conj = 1'b1;
+      end
+      K_CHAIN: begin
+        next_all = 1'b0;
+        next_command = op0_first ? OP_CLR : OP_MAC;
+        next_a[A_SCALE] = op0_scale;
+        next_a[A_SLOT] = !op0_scale;
+        next_b[B_START] = op0_scale;
+        next_b[B_SLOT] = !op0_scale;
+        next_conj = 1'b1;
+      end
+      K_SCALE: begin
+        next_all = 1'b0;
+        next_a[A_SLOT] = 1'b1;
+        next_b[B_RECIP] = 1'b1;
+      end
+      K_SQUARE: begin
+        next_all = 1'b0;
+        next_a[A_RHO] = 1'b1;
+        next_b[B_RHO] = 1'b1;
+        next_conj = 1'b1;
+      end
+      K_PHASE: begin
+        next_all = 1'b0;
+        next_a[A_ROOT] = 1'b1;
+        next_b[B_RHO] = 1'b1;
+        next_conj = 1'b1;
+      end
+      K_RHS: begin
+        next_command = op0_first ? OP_CLR : OP_MAC;
+        next_a[A_PICK] = 1'b1;
+        next_b[B_ENTRY] = 1'b1;
+        next_conj = 1'b1;
+      end
+      K_PRED: begin
+        next_command = op0_first ? OP_CLR : OP_MAC;
+        next_a[A_PICK] = 1'b1;
+        next_b[B_ENTRY] = 1'b1;
+      end
+      K_RHO: begin
+        next_a[A_PICK] = 1'b1;
+        next_b[B_PREDICTED] = 1'b1;
+        next_conj = 1'b1;
+      end
+      K_RES: begin
+        next_command = OP_LOAD;
+        next_a[A_PHASE_NEG] = 1'b1;
+        next_b[B_PREDICTED] = 1'b1;
+      end
+      K_TURN: begin
+        next_a[A_PICK] = 1'b1;
+        next_b[B_PHASE] = 1'b1;
+        next_conj = 1'b1;
+      end
+      K_MULT: begin
+        next_a[A_FORWARD] = op0_forward;
+        next_a[A_PICK] = !op0_forward;
+        next_b[B_RECIP] = 1'b1;
+      end
+      default: begin
+        next_command = op0_first ? OP_CLR : OP_MAC;
+        next_a[A_FORWARD] = op0_forward;
+        next_a[A_PICK] = !op0_forward;
+        next_b[B_SCALE] = op0_scale;
+        next_b[B_SLOT] = !op0_scale;
+        next_conj = op0_conj && !op0_scale;
+      end
+    endcase
+  end
+
+  always @(posedge engine_clk) begin
+    if (op0_take) begin
+      op1_a <= next_a;
+      op1_b <= next_b;
+      op1_basis_column <= 4'd1 << op0_col[1:0];
+      op1_command <= next_command;
+      op1_conj_b <= next_conj;
+      op1_all <= next_all;
+      op1_four <= next_four;
+      op1_preload <= (op0_kind == K_RES);
+    end
+  end
+
+  // The basis prefetch's read pointer, one-hot
+  reg [3:0] rhs_read_hot;
+
+  always @(posedge engine_clk) begin
+    if (!rst_n || (start && (phase == P_IDLE))) begin
+      rhs_read_hot <= 4'd1;
+    end else if (rhs_pop) begin
+      rhs_read_hot <= {rhs_read_hot[2:0], rhs_read_hot[3]};
+    end
+  end
+
+  reg [31:0] basis_b;
+  reg [31:0] lane_a_word;
+  reg [31:0] lane_b_word;
+
+  always @(*) begin
+    entry_b = 32'd0;
+    basis_b = 32'd0;
+    for (l = 0; l < 4; l = l + 1) begin
+      entry_b = entry_b | (rhs_read_hot[l] ? rhs_entries[l] : 32'd0);
+      basis_b = basis_b | (op1_basis_column[l] ? bas_rdata[32*l +: 32] : 32'd0);
+    end
     slot_a = slot[op1_aslot];
     slot_b = slot[op1_bslot];
     slot_b_neg = {negate16(slot_b[31:16]), negate16(slot_b[15:0])};
-    recip_b = {16'd0, recip[op1_col]};
-    state_index = 32'd0;
-    state_read = 32'd0;
     lane_valid = {LANES{1'b0}};
     lane_op = {(2*LANES){1'b0}};
     lane_a = {(32*LANES){1'b0}};
@@ -1415,116 +1670,36 @@ module csir_fit #(
     lane_conj = {LANES{1'b0}};
     lane_preload_i = {(40*LANES){1'b0}};
     lane_preload_q = {(40*LANES){1'b0}};
-    if (op1_valid) begin
-      for (l = 0; l < LANES; l = l + 1) begin
-        state_read = state[l][32*op1_index +: 32];
-        state_index = op1_forward ? forward[l] : state_read;
-        case (op1_kind)
-          K_GRAM: begin
-            if (l < 4) begin
-              lane_valid[l] = 1'b1;
-              lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-              lane_a[32*l +: 32] = bas_rdata[32*l +: 32];
-              lane_b[32*l +: 32] = (op1_pass[0] && !op1_col[2]) ? gram_entry : bas_rdata[32*op1_col[1:0] +: 32];
-              lane_conj[l] = 1'b1;
-            end
-          end
-          K_CHAIN: begin
-            if (l == 0) begin
-              lane_valid[l] = 1'b1;
-              lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-              lane_a[32*l +: 32] = op1_scale ? SCALE_14 : slot_a;
-              lane_b[32*l +: 32] = op1_scale ? chain_start : slot_b_neg;
-              lane_conj[l] = 1'b1;
-            end
-          end
-          K_SCALE: begin
-            if (l == 0) begin
-              lane_valid[l] = 1'b1;
-              lane_op[2*l +: 2] = OP_CLR;
-              lane_a[32*l +: 32] = slot[op1_aslot];
-              lane_b[32*l +: 32] = recip_b;
-            end
-          end
-          K_SQUARE: begin
-            if (l == 0) begin
-              lane_valid[l] = 1'b1;
-              lane_op[2*l +: 2] = OP_CLR;
-              lane_a[32*l +: 32] = {rho16_q, rho16_i};
-              lane_b[32*l +: 32] = {rho16_q, rho16_i};
-              lane_conj[l] = 1'b1;
-            end
-          end
-          K_PHASE: begin
-            if (l == 0) begin
-              lane_valid[l] = 1'b1;
-              lane_op[2*l +: 2] = OP_CLR;
-              lane_a[32*l +: 32] = {16'd0, root_m};
-              lane_b[32*l +: 32] = {rho16_q, rho16_i};
-              lane_conj[l] = 1'b1;
-            end
-          end
-          K_RHS: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-            lane_a[32*l +: 32] = widen14(sample[l][28*op1_index +: 28]);
-            lane_b[32*l +: 32] = entry_b;
-            lane_conj[l] = 1'b1;
-          end
-          K_PRED: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-            lane_a[32*l +: 32] = widen(coef[l][24*op1_index +: 24]);
-            lane_b[32*l +: 32] = entry_b;
-          end
-          K_RHO: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = widen14(sample[l][28*op1_index +: 28]);
-            lane_b[32*l +: 32] = state_read;
-            lane_conj[l] = 1'b1;
-          end
-          K_RES: begin
-            // (y << 15) + 2^14 - 1 - conj(p) prediction, so that the floor
-            // of its 2^-15 is y - rnd(conj(p) prediction, 15)
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = OP_LOAD;
-            lane_a[32*l +: 32] = state_read;
-            lane_b[32*l +: 32] = {p_q, p_neg_i};
-            lane_preload_i[40*l +: 40] = {{11{sample[l][28*op1_index + 13]}}, sample[l][28*op1_index +: 14], 15'h3FFF};
-            lane_preload_q[40*l +: 40] = {{11{sample[l][28*op1_index + 27]}}, sample[l][28*op1_index + 14 +: 14], 15'h3FFF};
-          end
-          K_TURN: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = widen(coef[l][24*op1_index +: 24]);
-            lane_b[32*l +: 32] = {p_q, p_i};
-            lane_conj[l] = 1'b1;
-          end
-          K_MULT: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = state_index;
-            lane_b[32*l +: 32] = recip_b;
-          end
-          default: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-            lane_a[32*l +: 32] = state_index;
-            lane_b[32*l +: 32] = op1_scale ? SCALE_14 : slot_b_neg;
-            lane_conj[l] = op1_conj && !op1_scale;
-          end
-        endcase
-      end
-    end
-  end
-
-  // lane results into the antenna state
-  always @(posedge antenna_clk) begin
-    for (m = 0; m < LANES; m = m + 1) begin
-      for (field = 0; field < 8; field = field + 1) begin
-        if (capture_state && (d3_col == field[2:0])) begin
-          state[m][32*field +: 32] <= result[m];
+    for (l = 0; l < LANES; l = l + 1) begin
+      lane_valid[l] = op1_valid && (op1_all || (op1_four && (l < 4)) || (l == 0));
+      lane_a_word = ((op1_a[A_BASIS] && (l < 4)) ? bas_rdata[32*(l % 4) +: 32] : 32'd0)
+        | (op1_a[A_PICK] ? pick_a[l] : 32'd0)
+        | (op1_a[A_FORWARD] ? forward[l] : 32'd0)
+        | (op1_a[A_PHASE_NEG] ? {p_q, p_neg_i} : 32'd0)
+        | ((op1_a[A_SLOT] && (l == 0)) ? slot_a : 32'd0)
+        | ((op1_a[A_SCALE] && (l == 0)) ? SCALE_14 : 32'd0)
+        | ((op1_a[A_RHO] && (l == 0)) ? {rho16_q, rho16_i} : 32'd0)
+        | ((op1_a[A_ROOT] && (l == 0)) ? {16'd0, root_m} : 32'd0);
+      lane_b_word = (op1_b[B_GRAM] ? gram_entry : 32'd0)
+        | (op1_b[B_BASIS] ? basis_b : 32'd0)
+        | (op1_b[B_START] ? chain_start : 32'd0)
+        | (op1_b[B_SLOT] ? slot_b_neg : 32'd0)
+        | (op1_b[B_SCALE] ? SCALE_14 : 32'd0)
+        | (op1_b[B_RECIP] ? {16'd0, pick_recip} : 32'd0)
+        | (op1_b[B_RHO] ? {rho16_q, rho16_i} : 32'd0)
+        | (op1_b[B_ENTRY] ? entry_b : 32'd0)
+        | (op1_b[B_PREDICTED] ? predicted[l] : 32'd0)
+        | (op1_b[B_PHASE] ? {p_q, p_i} : 32'd0);
+      if (lane_valid[l]) begin
+        lane_op[2*l +: 2] = op1_command;
+        lane_a[32*l +: 32] = lane_a_word;
+        lane_b[32*l +: 32] = lane_b_word;
+        lane_conj[l] = op1_conj_b;
+        // (y << 15) + 2^14 - 1 - conj(p) prediction, so that the floor of
+        // its 2^-15 is y - rnd(conj(p) prediction, 15)
+        if (op1_preload) begin
+          lane_preload_i[40*l +: 40] = {{11{pick_a[l][13]}}, pick_a[l][13:0], 15'h3FFF};
+          lane_preload_q[40*l +: 40] = {{11{pick_a[l][29]}}, pick_a[l][29:16], 15'h3FFF};
         end
       end
     end
@@ -1532,11 +1707,15 @@ module csir_fit #(
 
   // Halves of the earlier bins' Gram entries, added to the hop's entries in
   // the next cycle, because the sum and its saturation do not fit behind
-  // the rounding.
+  // the rounding. A lane's chain over the earlier bins follows its chain
+  // over the hop's bins, so each lane keeps its last hop entry and one adder
+  // pair a lane serves every position.
   reg        half_valid;
   reg [2:0]  half_col;
   reg        half_pass;
   reg [31:0] half_entry [0:3];
+  reg [31:0] gram_last [0:3];
+  wire [31:0] half_sum [0:3];
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
@@ -1559,11 +1738,28 @@ module csir_fit #(
         if (capture_half) begin
           half_entry[lane] <= {halve(lane_acc_q[40*lane +: 40], 1'b0), halve(lane_acc_i[40*lane +: 40], 1'b1)};
         end
+        if (capture_gram) begin
+          gram_last[lane] <= result[lane];
+        end
       end
+
+      assign half_sum[lane] = {add16(gram_last[lane][31:16], half_entry[lane][31:16]), add16(gram_last[lane][15:0], half_entry[lane][15:0])};
     end
   endgenerate
 
-  // Gram entries and the factor
+  // Gram entries and the factor. A hop entry and a sum with a half never
+  // come in one cycle, so they share one write port.
+  wire        gram_write = capture_gram || half_valid;
+  wire [2:0]  gram_write_col = half_valid ? half_col : d3_col;
+  wire        gram_write_pass = half_valid ? half_pass : d3_pass[0];
+  wire [31:0] gram_value [0:3];
+
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_gram_value
+      assign gram_value[lane] = half_valid ? half_sum[lane] : result[lane];
+    end
+  endgenerate
+
   genvar position;
 
   generate
@@ -1576,10 +1772,8 @@ module csir_fit #(
       localparam [4:0] INDEX = position;
 
       always @(posedge factor_clk) begin
-        if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
-          slot[position] <= result[ROW % 4];
-        end else if (half_valid && (half_col == COL) && (half_pass == PASS[0])) begin
-          slot[position] <= {add16(slot[position][31:16], half_entry[ROW % 4][31:16]), add16(slot[position][15:0], half_entry[ROW % 4][15:0])};
+        if (gram_write && (gram_write_col == COL) && (gram_write_pass == PASS[0])) begin
+          slot[position] <= gram_value[ROW % 4];
         end else if (capture_slot && (d3_dslot == INDEX)) begin
           slot[position] <= result[0];
         end
@@ -1592,10 +1786,8 @@ module csir_fit #(
       localparam [1:0] PASS = PASS_VALUE[1:0];
 
       always @(posedge factor_clk) begin
-        if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
-          diag[position] <= result[position % 4][15:0];
-        end else if (half_valid && (half_col == COL) && (half_pass == PASS[0])) begin
-          diag[position] <= add16(diag[position], half_entry[position % 4][15:0]);
+        if (gram_write && (gram_write_col == COL) && (gram_write_pass == PASS[0])) begin
+          diag[position] <= gram_value[position % 4][15:0];
         end
       end
     end
@@ -1705,29 +1897,6 @@ module csir_fit #(
     rho_settled = !rho_late && !rho_low_i[20] && !rho_low_q[20];
   end
 
-  // s_r = msb(max(|rho.I|, |rho.Q|)) - 14, at least 0, where the msb of the
-  // larger magnitude is the msb of the two ORed
-  wire [33:0] abs_i = rho_i[33] ? (34'd0 - rho_i) : rho_i;
-  wire [33:0] abs_q = rho_q[33] ? (34'd0 - rho_q) : rho_q;
-
-  reg [4:0] top_bit;
-  /* verilator lint_off UNUSEDSIGNAL */
-  integer   top_index;
-  integer   bit_index;
-  wire [33:0] shifted_i = $signed(rho_i) >>> rho_shift;
-  wire [33:0] shifted_q = $signed(rho_q) >>> rho_shift;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always @(*) begin
-    top_index = 0;
-    for (bit_index = 15; bit_index < 34; bit_index = bit_index + 1) begin
-      if (magnitude[bit_index]) begin
-        top_index = bit_index - 14;
-      end
-    end
-    top_bit = top_index[4:0];
-  end
-
   // P, then the reciprocal square root, then p. The phase registers load
   // only in their step, and p holds from there until the next start.
   reg        phase_default;
@@ -1740,18 +1909,28 @@ module csir_fit #(
   always @(posedge engine_clk) begin
     if (phase == P_PHASE) begin
       if (phase_step == F_NORM) begin
-        magnitude <= abs_i | abs_q;
+        rho_work_i <= rho_i;
+        rho_work_q <= rho_q;
+        rho_shifted <= 1'b0;
+        rho_sticky_i <= 1'b0;
+        rho_sticky_q <= 1'b0;
       end
-      if (phase_step == F_SHIFT) begin
-        rho_shift <= top_bit;
-      end
-      if (phase_step == F_SCALE) begin
-        rho16_i <= shifted_i[15:0];
-        rho16_q <= shifted_q[15:0];
+      if ((phase_step == F_SHIFT) && rho_far) begin
+        rho_work_i <= {{4{rho_work_i[33]}}, rho_work_i[33:4]};
+        rho_work_q <= {{4{rho_work_q[33]}}, rho_work_q[33:4]};
+        rho_shifted <= 1'b1;
+        rho_sticky_i <= rho_sticky_i || (rho_work_i[3:0] != 4'd0);
+        rho_sticky_q <= rho_sticky_q || (rho_work_q[3:0] != 4'd0);
+      end else if ((phase_step == F_SHIFT) && rho_wide) begin
+        rho_work_i <= {rho_work_i[33], rho_work_i[33:1]};
+        rho_work_q <= {rho_work_q[33], rho_work_q[33:1]};
+        rho_shifted <= 1'b1;
+        rho_sticky_i <= rho_sticky_i || rho_work_i[0];
+        rho_sticky_q <= rho_sticky_q || rho_work_q[0];
       end
     end
     if (capture_square) begin
-      phase_default <= (rho_shift == 5'd0) && (acc0_i[31:16] == 16'd0);
+      phase_default <= !rho_shifted && (acc0_i[31:16] == 16'd0);
     end
     if (rsq_out_valid && root_wait) begin
       root_m <= rsq_m;
@@ -1802,8 +1981,11 @@ module csir_fit #(
   // Turned reference and the coefficient. The turn's rounding is taken into
   // a register and the sum with d, its saturation and the rounding to cq
   // follow in the next cycle, so cq lands five cycles after the turn is at
-  // the lanes.
-  reg [2:0] turn_col;
+  // the lanes. Each turn follows the back step that finished its d, and
+  // the next back step's multiplication returns after the turn, so d is
+  // taken from the last multiplication's result.
+  reg [2:0]  turn_col;
+  reg [31:0] finished [0:LANES-1];
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
@@ -1829,17 +2011,25 @@ module csir_fit #(
         end
       end
 
-      assign coefficient[lane] = {add16(turned[lane][31:16], state[lane][32*turn_col + 16 +: 16]),
-        add16(turned[lane][15:0], state[lane][32*turn_col +: 16])};
+      always @(posedge engine_clk) begin
+        if (d3_valid && (d3_kind == K_MULT)) begin
+          finished[lane] <= result[lane];
+        end
+      end
+
+      assign coefficient[lane] = {add16(turned[lane][31:16], finished[lane][31:16]),
+        add16(turned[lane][15:0], finished[lane][15:0])};
     end
   endgenerate
 
   // Loader. A step moves every lane's buffers down by one antenna: lane 0's
-  // coefficients leave for the reference rows, and a new antenna, read as two
-  // hop beats and two reference rows, enters at the top lane. A step takes
-  // two cycles, or four when the reference rows are both read and written.
+  // cq leaves for the reference rows, and a new antenna, read as two hop
+  // beats and two reference rows, enters at the top lane. A step takes two
+  // cycles, or four when the reference rows are both read and written.
   // Writes start at count 5, the first cycle after the last turn's cq has
-  // landed, and a step's reads come four cycles before its move.
+  // landed, and a step's reads come four cycles before its move. Once the
+  // last right-hand side has read the residuals, the group's references are
+  // read again into the sample buffers for the turns, and the state stays.
   wire [5:0] read_rel = load_count - (load_wide ? 6'd3 : 6'd1);
   wire [3:0] read_step = load_wide ? read_rel[5:2] : read_rel[4:1];
   wire       read_time = load_busy && (load_count >= (load_wide ? 6'd3 : 6'd1)) && (!load_wide || !read_rel[1])
@@ -1907,16 +2097,20 @@ module csir_fit #(
 
   wire load_start_hop = (start && (phase == P_IDLE)) || group_end;
   wire load_next_pass = !fit_pass && (group == GROUP_LAST);
+  wire again_start = op0_take && (op0_kind == K_RHS) && (op0_col == 3'd7) && (op0_index == 3'd7) && fit_pass && ref_valid;
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
       load_busy <= 1'b0;
       load_tag <= 4'd0;
+      again_ready <= 1'b0;
     end else begin
       load_tag <= {load_tag[2:0], read_ok};
       if (load_start_hop) begin
         load_busy <= 1'b1;
         load_count <= 6'd0;
+        load_again <= 1'b0;
+        again_ready <= 1'b0;
         if (start && (phase == P_IDLE)) begin
           load_wide <= 1'b0;
           load_out_en <= 1'b0;
@@ -1927,10 +2121,18 @@ module csir_fit #(
           load_in_base <= load_next_pass ? 7'd0 : ({2'd0, group} + 7'd1) * GROUP_STRIDE;
         end
         load_out_base <= {2'd0, group} * GROUP_STRIDE;
+      end else if (again_start) begin
+        load_busy <= 1'b1;
+        load_count <= 6'd0;
+        load_again <= 1'b1;
+        load_wide <= 1'b0;
+        load_out_en <= 1'b0;
+        load_in_base <= {2'd0, group} * GROUP_STRIDE;
       end else if (load_busy) begin
         load_count <= load_count + 6'd1;
         if (load_count == load_last) begin
           load_busy <= 1'b0;
+          again_ready <= load_again;
         end
       end
     end
@@ -1943,6 +2145,15 @@ module csir_fit #(
     end
   end
 
+  // lane 0's cq as the reference rows take it
+  wire [191:0] leaving;
+
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_leaving
+      assign leaving[24*lane +: 24] = {sample[0][28*lane + 14 +: 12], sample[0][28*lane +: 12]};
+    end
+  endgenerate
+
   // memory requests
   always @(posedge engine_clk) begin
     if (!rst_n) begin
@@ -1953,8 +2164,8 @@ module csir_fit #(
       cov_addr <= 8'd0;
       cov_wdata <= 128'd0;
     end else begin
-      hop_rd_en <= read_ok;
-      hop_rd_addr <= read_ok ? {read_antenna[5:0], read_sub} : 7'd0;
+      hop_rd_en <= read_ok && !load_again;
+      hop_rd_addr <= (read_ok && !load_again) ? {read_antenna[5:0], read_sub} : 7'd0;
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
       cov_addr <= 8'd0;
@@ -1967,47 +2178,84 @@ module csir_fit #(
         cov_we <= 1'b1;
         if (!out_antenna[0]) begin
           cov_addr <= out_pair_row;
-          cov_wdata <= coef[0][127:0];
+          cov_wdata <= leaving[127:0];
         end else begin
           cov_addr <= out_pair_row + 8'd2;
-          cov_wdata <= coef[0][191:64];
+          cov_wdata <= leaving[191:64];
         end
       end else if (write_ok && out_antenna[0]) begin
         cov_ce <= 1'b1;
         cov_we <= 1'b1;
         cov_addr <= out_pair_row + 8'd1;
-        cov_wdata <= {coef[0][63:0], carry};
+        cov_wdata <= {leaving[63:0], carry};
       end
     end
   end
 
   always @(posedge antenna_clk) begin
     if (write_ok && !write_sub && !out_antenna[0]) begin
-      carry <= coef[0][191:128];
+      carry <= leaving[191:128];
     end
   end
 
-  // Buffers: loader moves, the residual written over the sample that its
-  // operation read, and cq over the reference entry of its turn.
+  // Lane results into the antenna state, and the loader's moves, which bring
+  // a new antenna's reference in at the top lane
+  always @(posedge antenna_clk) begin
+    for (m = 0; m < LANES; m = m + 1) begin
+      if (move_now && !load_again) begin
+        if (m == LANES - 1) begin
+          for (field = 0; field < 8; field = field + 1) begin
+            state[m][32*field +: 32] <= widen(entering[24*field +: 24]);
+          end
+        end else begin
+          state[m] <= state[m + 1];
+        end
+      end else begin
+        for (field = 0; field < 8; field = field + 1) begin
+          if (capture_state && (d3_col == field[2:0])) begin
+            state[m][32*field +: 32] <= result[m];
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge engine_clk) begin
+    for (m = 0; m < LANES; m = m + 1) begin
+      if (capture_predicted) begin
+        predicted[m] <= result[m];
+      end
+    end
+  end
+
+  // Sample buffers: loader moves, the residual written over the sample that
+  // its operation read, and cq over the reference entry of its turn, both
+  // through one write port.
+  wire        sample_write = capture_residual || turn_write;
+  wire [2:0]  sample_field = turn_write ? turn_col : d3_col;
+  wire [27:0] sample_entry [0:LANES-1];
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_sample_entry
+      assign sample_entry[lane] = turn_write ? sample14({round12(coefficient[lane][31:16]), round12(coefficient[lane][15:0])})
+        : {lane_acc_q[40*lane + 15 +: 14], lane_acc_i[40*lane + 15 +: 14]};
+    end
+  endgenerate
+
   always @(posedge antenna_clk) begin
     for (n = 0; n < LANES; n = n + 1) begin
       if (move_now) begin
         if (n == LANES - 1) begin
           for (field = 0; field < 8; field = field + 1) begin
-            sample[n][28*field +: 28] <= sample14(entering_hop[24*field +: 24]);
+            sample[n][28*field +: 28] <= sample14(load_again ? entering[24*field +: 24] : entering_hop[24*field +: 24]);
           end
-          coef[n] <= entering;
         end else begin
           sample[n] <= sample[n + 1];
-          coef[n] <= coef[n + 1];
         end
       end else begin
         for (field = 0; field < 8; field = field + 1) begin
-          if (capture_residual && (d3_col == field[2:0])) begin
-            sample[n][28*field +: 28] <= {lane_acc_q[40*n + 15 +: 14], lane_acc_i[40*n + 15 +: 14]};
-          end
-          if (turn_write && (turn_col == field[2:0])) begin
-            coef[n][24*field +: 24] <= {round12(coefficient[n][31:16]), round12(coefficient[n][15:0])};
+          if (sample_write && (sample_field == field[2:0])) begin
+            sample[n][28*field +: 28] <= sample_entry[n];
           end
         end
       end
