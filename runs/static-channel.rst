@@ -114,6 +114,19 @@ ones. At 12.3 bins the tracked basis also loses the path after about 30
 hops, which the arithmetic before the change did not. These stand as open
 findings, and two of them as expected failures of the model's tests.
 
+Run 84: the same arithmetic with a leaner fit
+---------------------------------------------
+
+Commit 644acb8 keeps each antenna's reference in the fit's state buffer,
+reads it again for the turns, adds the earlier bins' halves with one adder
+pair a lane, and sends the lanes only registered operands and selects. The
+fit takes 21,677 cells against 28,296 and the slice 127,271 against 135,591,
+with the same records and 5 more cycles on the worst fit. Laid out in the
+frozen outline from an empty build folder, the slice routes: global routing
+at -7.7 ps, detailed routing to 0 violations at -35.0 ps, and after the ECO
+stage setup +7.1 ps and hold +4.6 ps at 72.3% utilization, with no router
+violation. The top, the equivalence proofs and sign-off were not run on it.
+
 What stands
 -----------
 
