@@ -73,8 +73,7 @@
    "+test=tracking",
    "+test=extremes",
    "+test=continuation",
-   "+test=merge_order",
-   "+test=static_flat"
+   "+test=merge_order"
   ]
  },
  "spec": "doc/interface.rst",

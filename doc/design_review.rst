@@ -272,114 +272,6 @@ entries and the spine's FIFOs. The power record of that release
        12.9 mW, since an entry is written in under 0.1% of the cycles.
      - ``runs/power.rst``
 
-Static-channel review
----------------------
-
-A static channel did not stitch: the alignment turned a flat channel by
--0.20 to -0.37 rad a hop and a three-path one by -0.12 to -0.43 rad, and the
-expanded bins stayed -4.4 to -0.3 dB from the channel (run 76). The fit now
-corrects the turned reference with the hop's residual, a hop on new bins keeps
-its phase, the covariance takes expanded bins only against measured ones, and
-the basis is held until every bin has been measured (plan, "One hop"). The
-changed plan was reviewed again by working cases through the reference model.
-Unless a row names other settings, the cases use ``LAMBDA`` 0x7800, ``EPS``
-0x0100, ``DELTA`` 0x0040 and hop indices 0 to 3 in turn.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 8 32 30
-
-   * - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - The two static cases, a flat channel and three paths at 0, 2.3 and
-       5.1 bins.
-     - high
-     - fixed: from the fifth record the angle of *p* stays within 0.022 and
-       0.018 rad, and the expanded bins within -36.5 and -28.5 dB.
-     - model tests of the static cases; ``+test=static_flat`` and
-       ``+test=static_multipath`` (``make check-static``)
-   * - A static single path outside the start span: delays of 8 bins and
-       more turn by 2.6 to 3.1 rad with the expanded bins +1 to +2.4 dB from
-       the channel, after 64 hops too, and a delay of 5.5 bins reaches
-       0.115 rad. The first round's expansion from the start basis is off
-       by 1.6 to 3.0 rad, and the phase steps that it leaves between hop
-       indices are never measured again, since no hop sees two indices. At
-       12.3 bins the tracked basis then loses the path, from 0.99 of its
-       energy to 0.05 after about 30 hops (the arithmetic before the change
-       kept 0.999 but did not stitch either).
-     - high
-     - open
-     - model test of a path at 12.3 bins (expected failure)
-   * - A first round that arrives turned (0, 0.9, -1.3 and 2.0 rad) keeps
-       its steps for good: the records stay 0 dB or worse from the channel
-       over 64 hops. Random phases on every hop give -6 dB (flat) and -2 dB
-       (three paths).
-     - high
-     - open; a hop on new bins keeps its phase because an alignment to the
-       extrapolation would leave the same kind of step on a static channel.
-     - model test of a turned first round (expected failure)
-   * - A static channel that jumps to another one after 12 hops: three paths
-       to three others turn by 2.0 to 3.06 rad over records 45 to 60 in five
-       draws, and a flat channel to another reaches 0.14 rad and -22.6 dB.
-     - high
-     - open; a step in relative phase or gain between hop indices is not
-       pulled back, as in the two rows above.
-     - not covered by a test
-   * - The same channel at another level: half or twice the level after the
-       first hop gives 0.15 rad and -14 dB or 0.14 rad and -18 dB over
-       records 18 to 49, and 0.07 times the level up to 3.1 rad.
-     - high
-     - open, the same cause
-     - not covered by a test
-   * - Slow fading between two channels over 400 hops gives 0.20 rad and
-       -10 dB, over 100 hops 0.54 rad and -7 dB.
-     - medium
-     - open, the same cause
-     - not covered by a test
-   * - A user that never sends all four hop indices never leaves the start
-       basis: indices 0 to 2 on paths at 0, 2.3 and 9.1 bins give 0.60 rad
-       and -6.0 dB over 48 hops.
-     - medium
-     - open; the basis is held until the covariance has every block.
-     - model test of the held basis
-   * - A kept strong block holds the exponent: after one strong hop, weak
-       hops at the other indices are written with 1 to 11 LSB, and *E* rises
-       only at a hop of the strong block's own index.
-     - medium
-     - open
-     - model test of a weak user
-   * - The covariance can lose positive semi-definiteness when its blocks
-       come from different hops: -2.5% of the largest eigenvalue on a static
-       channel, -87% in one search case, where an off-diagonal kept entry
-       also stood above *MR*, which bounds only the diagonal.
-     - medium
-     - open; a kept entry that overflows at a rise of *E* saturates.
-     - not covered by a test
-   * - An all-zero hop in mid-stream takes the records to -7 to -9 dB for
-       three hops, and the worst turn over the next 32 records is 0.060 rad
-       against 0.024 rad without it.
-     - low
-     - open
-     - not covered by a test
-   * - The residual was first given 13 bits, but a turned prediction's part
-       reaches 2,895, so *e* reaches 4,852.
-     - medium
-     - fixed: the plan gives 14 bits.
-     - fit unit bench (``tests/cases/engine_fit``)
-   * - Once earlier bins are loaded, ``EPS`` above about 0x5800 saturates the
-       loaded diagonal, and 0x6000 and 0x7FFF give the same records.
-     - low
-     - none; the load that takes effect is then 32767 - (*G* + *G'* / 2),
-       21,783 to 23,780 a column, and the plan says so.
-     - not covered by a test
-   * - At the reset ``EPS`` (0x0400) the flat static case turns by 0.051 rad
-       from the fifth record and the three-path one by 0.047 rad.
-     - low
-     - none; the bound is met at 0x0100, the static cases' setting.
-     - not covered by a test
-
 Open findings
 -------------
 
@@ -393,22 +285,27 @@ the reviews. They are listed because the design does not mend them yet.
    * - Finding
      - Severity
      - State
-   * - Gram-Schmidt accepts a column just above its norm floor with an
-       overlap of a few percent on the earlier ones: 9 of 1,000 random
-       low-rank *W* give an overlap of 0.03 or more, at worst 0.249 (a column
-       at 1.03 times its floor).
+   * - Record quality: with 8 columns fitted from 8 bins, a static channel
+       does not stitch. The alignment turns a flat channel by -0.20 to
+       -0.37 rad a hop and a three-path one by -0.12 to -0.43 rad. From the
+       fifth record on, the error of their expanded bins is -4.4 to -3.4 dB
+       and -2.2 to -0.3 dB of the channel's energy (the plan, "Static
+       channels"). Columns accepted
+       just above the norm floor overlap by up to 0.044 on the workload, and
+       a single path at a delay of 3.0 bins aligns to 0.44 rad at its fourth
+       hop, since a column that keeps less than 1/256 of its energy is
+       replaced.
+     - medium
+     - open; properties of the algorithm in the plan, seen in a
+       floating-point version too. Three changed fits, tried in the model,
+       miss the plan's bound on the three-path case (run record "Static
+       channels"). The model's property tests and the testbench runs
+       ``static_flat`` and ``static_multipath`` fail on the bound and stand
+       as expected failures (``make check-static``).
+   * - At eight lanes the stitch is bound by the basis memory port and the
+       hop takes 12,837 cycles against 12,288.
      - low
-     - open; a property of the replacement rule in the plan. The model test
-       of low-rank bases stands as an expected failure.
-   * - At eight lanes no hop may take more than 15,586 cycles, 27% over the
-       budget of 12,288: the longest fit (3,770), a Gram-Schmidt pass that
-       drops 23 backup candidates in its last column (4,198) and the other
-       phases at their longest (the plan, "Schedule of one hop"). The slice
-       testbench's tracking case takes 10,623 cycles a hop on average and
-       12,235 at most.
-     - low
-     - the slice is built at four lanes, where no hop may take more than
-       23,820 of 24,576 cycles.
+     - the slice is built at four lanes, where it takes 20,702 of 24,576.
    * - The 12 um spine column cannot carry the top's north-south nets. Over a
        slice only M7 is free for signals, so about 1,300 nets of the
        stations and the egress merge cross the column's edge against about

@@ -112,9 +112,7 @@ coefficient *k* of antenna 2 *p* + *e* at bits 24 (8 *e* + *k*) + 23 to
 
 No memory row is read before it is written. A user whose valid bit is clear
 takes its basis from the DFT table and has no reference, and its first hop
-writes the covariance whole. Beside the valid bit, the exponent *E* and *MR*,
-the state of a user holds its mask of measured hop indices: bit *h* is set
-once the user has sent a hop of index *h* since its valid bit was last clear.
+writes the covariance whole.
 
 Arithmetic
 ----------
@@ -148,11 +146,8 @@ Formats
    * - Quantity
      - Width
      - Scale (integer for 1.0)
-   * - hop sample *y*, record sample *x*, prediction *pr*
+   * - hop sample *y*, record sample *x*
      - 12-bit I and Q
-     - 2048
-   * - residual *e*
-     - 14-bit I and Q (a turned prediction's part reaches 2,895)
      - 2048
    * - basis *B*, orthonormal column *q*, phase *p*, transform *M*
      - 16-bit I and Q
@@ -163,8 +158,7 @@ Formats
    * - reciprocal pivot *r*
      - 16-bit
      - 4096
-   * - right-hand side *z*, solution *u*, correction *d*, turned reference
-       *t*, coefficient *c*
+   * - right-hand side *z*, solution *u*, coefficient *c*
      - 16-bit I and Q
      - 2048
    * - stored coefficient *cq*, aligned *c'*, reference *cref*
@@ -202,70 +196,41 @@ from zero (5792.618751 is 2^15 / sqrt(32)). For a hop of user *l* with index
 *h*, *H* is the set of bins 8 *h* to 8 *h* + 7, and *B* the basis at the start
 of the hop.
 
-A hop has its own bins *H* and the user's earlier bins *H'*, the bins of
-the hop indices in the user's mask other than *h* (none for a user whose
-valid bit is clear).
-
 Fit:
 
 * *G*\ [*k*][*j*] = sat16(rnd(sum over *n* in *H* of conj(*B*\ [*n*][*k*])
-  *B*\ [*n*][*j*], 16)) for *k* <= *j*, the lower half by conjugation, and
-  *G'* the same sum over *H'* (0 if *H'* is empty).
-* The loaded matrix is *A* = sat16(*G* + rnd(*G'*, 1)), taken per part, with
-  ``EPS`` added to the diagonal's real part (saturated to 16 bits). The
-  earlier bins enter with half the weight of the hop's own. Once they do,
-  ``EPS`` above about 0x5800 saturates the diagonal, and the load that takes
-  effect is 32767 - (*G* + *G'* / 2).
-* Cholesky of *A*, for *j* = 0 to 7:
-  *d* = max((*A*\ [*j*][*j*] << 14) - sum over *k* < *j* of
+  *B*\ [*n*][*j*], 16)) for *k* <= *j*, the lower half by conjugation, and the
+  diagonal's real part plus ``EPS``, saturated to 16 bits.
+* Cholesky, for *j* = 0 to 7:
+  *d* = max((*G*\ [*j*][*j*] << 14) - sum over *k* < *j* of
   \|\ *L*\ [*j*][*k*]\ \|^2, 2^21); (*m*, *s*) = rsqrt(*d*);
   *r*\ [*j*] = sat16(rnd(*m*, *s* - 11)); and for *i* > *j*,
-  *t* = sat16(rnd((*A*\ [*i*][*j*] << 14) - sum over *k* < *j* of
+  *t* = sat16(rnd((*G*\ [*i*][*j*] << 14) - sum over *k* < *j* of
   *L*\ [*i*][*k*] conj(*L*\ [*j*][*k*]), 14)) and
   *L*\ [*i*][*j*] = sat16(rnd(*t* *r*\ [*j*], 12)).
   The floor on *d* is half the smallest ``EPS``, so a pivot is never zero or
   negative.
-* The prediction at the hop's bins, for a user with a reference:
-  *pr*\ [*a*][*n*] = sat12(rnd(sum over *k* of *B*\ [*n*][*k*]
-  *cref*\ [*a*][*k*], 11)) for *n* in *H*.
-* rho = sum over antennas and *n* in *H* of conj(*pr*\ [*a*][*n*])
-  *y*\ [*a*][*n*] if *h* is in the user's mask, and 0 otherwise. It fits in
-  34 bits.
-* *s_r* = max(0, msb(max(\|rho.I\|, \|rho.Q\|)) - 14), with msb(0) = -1, and
-  rho16 = asr(rho, *s_r*), *P* = \|rho16\|^2. If *s_r* = 0 and *P* < 2^16,
-  *p* = (32767, 0). Otherwise (*m*, *s*) = rsqrt(*P*) and
-  *p* = sat16(rnd(conj(rho16) *m*, *s*)).
-* For each antenna *a*, with a reference:
-  *t*\ [*k*] = sat16(rnd(conj(*p*) *cref*\ [*a*][*k*], 11)) and
-  *e*\ [*n*] = *y*\ [*a*][*n*] - rnd(conj(*p*) *pr*\ [*a*][*n*], 15). Without
-  one, *t* = 0 and *e* = *y*\ [*a*].
-* *z*\ [*k*] = sat16(rnd(sum over *n* in *H* of conj(*B*\ [*n*][*k*])
-  *e*\ [*n*], 15)); forward substitution
+* For each antenna *a*: *z*\ [*k*] = sat16(rnd(sum over *n* in *H* of
+  conj(*B*\ [*n*][*k*]) *y*\ [*a*][*n*], 15)); forward substitution
   *u*\ [*j*] = sat16(rnd(sat16(rnd((*z*\ [*j*] << 14) - sum over *k* < *j* of
   *L*\ [*j*][*k*] *u*\ [*k*], 14)) *r*\ [*j*], 12)); back substitution
-  *d*\ [*j*] alike from *u* with conj(*L*\ [*k*][*j*]) for *k* > *j*, *j* from
-  7 down to 0; *c*\ [*j*] = sat16(*t*\ [*j*] + *d*\ [*j*]) and
-  *cq*\ [*a*][*j*] = sat12(rnd(*c*\ [*j*], 4)).
+  *c*\ [*j*] alike from *u* with conj(*L*\ [*k*][*j*]) for *k* > *j*, *j* from 7
+  down to 0; and *cq*\ [*a*][*j*] = sat12(rnd(*c*\ [*j*], 4)).
 
-So the fit solves (*G* + *G'* / 2 + ``EPS``) *d* = *z* for the correction of
-the reference that the hop's residual asks for, and *c* is the reference plus
-that correction, in the hop's own phase. The bins measured before hold the
-directions that the hop's eight bins barely see, where the Gram matrix alone
-has a condition near 1e11. ``EPS`` now only keeps the correction small in the
-directions that no measured bin sees, which on a user's first hop are most of
-them. A user without a reference fits as (*G* + ``EPS``) *c* = *z*.
+Align:
 
-The conjugate turns the prediction onto the hop: a hop that sees the channel
-turned by 90 degrees has rho = j \|pr\|^2 and *p* = -j. A hop on bins that the
-user has not measured keeps its own phase (*p* = (32767, 0)), because the
-prediction there is an extrapolation from other bins. Its phase error would
-stay between the hop's bins and the others for good, since no later hop
-measures two hop indices at once. The floor makes a hop with no usable
-prediction (for example the one after an all-zero hop) keep its own phase
-too.
+* rho = sum over antennas and columns of conj(*cref*\ [*a*][*k*])
+  *c*\ [*a*][*k*], with the 16-bit *c*, and 0 for a user without a reference.
+* *s_r* = max(0, msb(max(\|rho.I\|, \|rho.Q\|)) - 14), with msb(0) = -1, and
+  rho16 = asr(rho, *s_r*), *P* = \|rho16\|^2.
+* If *s_r* = 0 and *P* < 2^16, *p* = (32767, 0). Otherwise
+  (*m*, *s*) = rsqrt(*P*) and *p* = sat16(rnd(conj(rho16) *m*, *s*)).
+* *c'*\ [*a*][*k*] = sat12(rnd(*p* *cq*\ [*a*][*k*], 15)).
 
-Align: *c'*\ [*a*][*k*] = sat12(rnd(*p* *cq*\ [*a*][*k*], 15)), for the
-expansion only. The reference rows keep *cq*.
+The conjugate turns the hop back onto the prediction: a hop that sees the
+channel turned by 90 degrees has rho = j \|c\|^2 and *p* = -j. The floor makes
+a hop with no usable reference (for example the one after an all-zero hop)
+keep its own phase rather than collapse to zero.
 
 Stitch, the record:
 
@@ -276,26 +241,17 @@ Stitch, the record:
 Because the measured bins enter the record, the covariance sees energy outside
 the span of *B*, and the basis can leave its starting span.
 
-Covariance: a hop updates the blocks (*I*, *J*) of the stored triangle with
-*I* = *h* and *J* in the mask with *h* added, or *J* = *h* and *I* in it, four
-blocks at most. They are new if *h* was not in the mask, so that every block
-is first written when the later of its two hop indices is first measured. The
-other blocks keep their entries. The record's expanded bins therefore enter
-the covariance only against measured bins, never against each other, and the
-basis learns the part of the channel outside its span from every block of
-the covariance rather than from the eight measured bins alone.
+Covariance, for the stored entries only:
 
-* *PS*\ [*n*] = sum over *a* of \|\ *x*\ [*a*][*n*]\ \|^2 and *MS* = max of
-  *PS*\ [*n*] over the bins of the mask with *h* added.
+* *PS*\ [*n*] = sum over *a* of \|\ *x*\ [*a*][*n*]\ \|^2 and *MS* = max over
+  *n* of *PS*\ [*n*].
 * The exponent: on a user's first hop, *E* is the largest value in 0 to 15
   with rnd(*MS*, 13 - *E*) <= 16383, or 0 if none does. Afterwards we test
-  a candidate *E* against the peak of the new *S*, against the peak that
-  the update would give and against the kept entries, all taken before any
-  saturation. With *Su*\ (*E*) = rnd(*MS*, 13 - *E*), mu = 32768 - lambda
-  and the kept peak *Kp*\ (*E*) = rnd(*MR*, *E_old* - *E*), bound(*E*) is
-  max(*Kp*\ (*E*), *Su*\ (*E*)) for new blocks and
-  max(*Kp*\ (*E*), rnd(decay(*MR*, *E* - *E_old*) + ((mu *Su*\ (*E*)) << 1),
-  16)) otherwise. *E* fits under a limit if *Su*\ (*E*) <= 32767 and
+  a candidate *E* against the peak of the new *S* and against the peak that
+  the update would give, both taken before any saturation. With *Su*\ (*E*) =
+  rnd(*MS*, 13 - *E*), mu = 32768 - lambda and
+  bound(*E*) = rnd(decay(*MR*, *E* - *E_old*) + ((mu *Su*\ (*E*)) << 1),
+  16), *E* fits under a limit if *Su*\ (*E*) <= 32767 and
   bound(*E*) <= limit. *E* rises by one if *E_old* < 15 and *E_old* + 1 fits
   under 16383, and stays if *E_old* fits under 32766. Otherwise it falls to
   the largest value below *E_old* that fits under 32766, or to 0 if none
@@ -303,12 +259,10 @@ the covariance rather than from the eight measured bins alone.
 * decay(*v*, *d*) = ((lambda >> max(0, -1 - *d*)) *v*) << max(0, 1 + *d*).
   For a fall of two or more, lambda itself is shifted down, so the update
   never shifts its product to the right.
-* In the updated blocks, *S* = sat16(rnd(sum over *a* of
-  *x*\ [*a*][*i*] conj(*x*\ [*a*][*j*]), 13 - *E*)). A new block takes
-  *R* = *S*, and an old one *R* = sat16(rnd(decay(*R_old*, *dE*) +
-  ((mu *S*) << 1), 16)), with *dE* the exponent's change.
-* In the other blocks *R* = sat16(rnd(*R_old*, -*dE*)), and a first hop
-  writes them with 0.
+* *S* = sat16(rnd(sum over *a* of *x*\ [*a*][*i*] conj(*x*\ [*a*][*j*]),
+  13 - *E*)). A first hop writes *R* = *S*. Otherwise
+  *R* = sat16(rnd(decay(*R_old*, *dE*) + ((mu *S*) << 1), 16)), with *dE*
+  the exponent's change.
 
 After an all-zero first hop (*E* = 15, *R* = 0) a hop at normal level takes
 *E* down by eleven in one step, to 4 for a channel of amplitude 450, so its
@@ -316,16 +270,13 @@ After an all-zero first hop (*E* = 15, *R* = 0) a hop at normal level takes
 saturated *S*, the exponent of that user stayed at 15 and *S* stayed saturated
 over the next 119 hops at lambda = 0x7800. The covariance engine tests one
 candidate below *E_old* every five cycles on its own multiplier, so a fall
-from 15 to 0 takes 75 cycles.
+from 15 to 0 takes 75 cycles. The bin powers come first and the entries of *S*
+wait for the exponent, but the passes over the record go on, and the phase
+took 8,997 cycles at four lanes with and without such a fall.
 
 Subspace iteration: *Rp* is *R* with ``min(DELTA << E, 32767)`` added to each
 diagonal real part (saturating), and *W*\ [*i*][*k*] =
-sat16(rnd(sum over *j* of *Rp*\ [*i*][*j*] *B*\ [*j*][*k*], 20)). Until the
-mask with *h* added holds all four hop indices, the covariance still lacks the
-blocks between unmeasured bins, and the basis is held: *Rp* is 32767 on the
-diagonal and 0 elsewhere, so *W* is *B* / 32 and Gram-Schmidt returns *B* to
-within rounding. Every hop runs every phase, and the fit and the covariance
-take longer as the mask fills (section "Schedule of one hop").
+sat16(rnd(sum over *j* of *Rp*\ [*i*][*j*] *B*\ [*j*][*k*], 20)).
 
 Gram-Schmidt, modified, columns 0 to 7 in order, with *N0* the norm of
 column *k* of *W* as it arrives:
@@ -356,9 +307,7 @@ Reference transform: the reference must follow the basis, or the next hop is
 aligned to coefficients of the old basis. *M*\ [*k*][*l*] = sat16(rnd(sum over
 *n* of conj(*Bnew*\ [*n*][*k*]) *B*\ [*n*][*l*], 15)) and
 *cref*\ [*a*][*k*] = sat12(rnd(sum over *l* of *M*\ [*k*][*l*]
-*cq*\ [*a*][*l*], 15)). The reference is kept in the phase of the hop that
-made it, so a static channel's reference does not wander with the phase
-errors of earlier alignments. The old basis stays in the basis memory until this
+*c'*\ [*a*][*l*], 15)). The old basis stays in the basis memory until this
 step has read it, and the new basis is written there row by row after each
 row of the old one has been read.
 
@@ -369,37 +318,42 @@ On a static channel the hops should stitch. We set the bound at the fifth
 record of a user: from there on, the angle of each hop's *p* must stay within
 0.05 rad of 0, and the 24 expanded bins of each record must come within
 -20 dB of the channel (the energy of their difference after the best common
-phase, over the channel's energy).
+phase, over the channel's energy). The design does not meet it.
 
-Three parts of the arithmetic above serve it. The fit corrects the turned
-reference with the hop's residual and gives the bins measured before half the
-weight of the hop's own, so it does not pull the coefficients toward zero in
-the directions that eight bins barely see. The reference stays in the phase of
-the hop that made it, and a hop on bins never measured is not turned, so no
-alignment error is carried from hop to hop. The covariance takes the expanded
-bins only against measured ones and the basis is held until every bin has
-been measured, so the basis learns the channel's part outside the start span.
+The start basis's eight columns, seen on eight neighbouring bins, have a Gram
+matrix with a diagonal near 1/4 and a condition near 1e11. ``EPS`` therefore
+decides the coefficients in the directions that a hop barely sees, and pulls
+them toward zero by an amount and a phase that depend on the hop index. The
+alignment turns each hop onto the previous hop's coefficients, which were
+pulled another way, so the record turns a little further with every hop. The
+expanded bins also lie in the span of the basis, so the covariance never sees
+the part of the channel outside that span, except on the measured bins.
 
 The two static cases (twelve hops of one user, hop indices 0 to 3 in turn,
-``LAMBDA`` 0x7800, ``EPS`` 0x0100, ``DELTA`` 0x0040) give, from the fifth
-record on:
+``LAMBDA`` 0x7800, ``EPS`` 0x0100, ``DELTA`` 0x0040) give:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Largest angle of *p*
-     - Expanded bins
+     - Turn per hop
+     - Angle of *p*, record 12
+     - Expanded bins, records 5 to 12
    * - ``static_flat``, one value an antenna
-     - 0.022 rad
-     - -42.0 to -36.5 dB
+     - -0.20 to -0.37 rad
+     - -3.00 rad
+     - -4.4 to -3.4 dB
    * - ``static_multipath``, paths at 0, 2.3 and 5.1 bins
-     - 0.018 rad
-     - -31.9 to -28.5 dB
+     - -0.12 to -0.43 rad, once +0.17 rad
+     - -2.10 rad
+     - -2.2 to -0.3 dB
 
-Four other draws of each channel give 0.022 to 0.025 rad and -36.1 dB at worst
-on the flat channel, and 0.019 to 0.030 rad and -25.3 dB at worst on three
-paths (run record "Static channels").
+Three changed fits were tried in the reference model, and none meets the
+bound on the multipath case (run record "Static channels"). The closest on
+the flat case pulls the fit toward the aligned reference instead of toward
+zero and loads column *k* with ``EPS`` << 2\ *k*. It reaches 0.061 rad and
+-19.7 dB there, but only 0.30 rad and -6.7 dB on the multipath case, whose
+energy outside the tracked basis stays near -18 dB.
 
 Schedule of one hop
 -------------------
@@ -421,83 +375,46 @@ The covariance phase is bound by the estimates memory port and by the lanes.
      - basis write
      - 64
      - 64
-   * - fit: Gram matrices, Cholesky, prediction and rho, phase, residual,
-       substitution
+   * - fit: Gram matrix, Cholesky, right-hand sides, substitution, rho
      - basis read, hop read, reference read and write
-     - 6,490 (3,361)
-     - 3,770 (1,897)
+     - 3,379
+     - 1,907
    * - align and stitch
-     - basis read, hop read, reference read, estimates write
-     - 3,349
-     - 3,221
+     - basis read, hop read, reference read and write, estimates write
+     - 3,382
+     - 3,254
    * - covariance
      - estimates read (egress first), covariance read and write
-     - 4,453 (1,024)
-     - 2,550 (1,008)
+     - 9,254
+     - 5,037
    * - subspace iteration
      - covariance read, basis read
-     - 2,058
-     - 1,035
+     - 2,059
+     - 1,036
    * - Gram-Schmidt
      - none (column registers)
-     - 5,858
-     - 4,198
+     - 1,380
+     - 878
    * - reference transform
      - basis read and write, reference read and write
      - 1,609
      - 809
-   * - hop interval
+   * - hop interval (mean / max)
      -
-     - 23,820
-     - 15,586
+     - 21,088 / 21,183
+     - 12,945 / 13,012
    * - budget (12,288 x 8 / ``LANES``)
      -
      - 24,576
      - 12,288
 
-Each figure is the longest that the phase can take, and the hop interval is
-their sum for a user with valid state, with three cycles of the sequencer's
-own steps. A user's first hop takes the start basis and the figures in
-brackets instead, and stays shorter. The sum holds while the next hop waits
-in its buffer and the spine takes each record before the next stitch starts,
-which it does unless the output stream is held back. Three phases depend on
-the data. The fit runs its first pass over the antennas only on a hop index
-that the user has measured before, and its second Gram matrix grows with the
-earlier bins: 5,040 cycles at four lanes on a new index with the other three
-measured, 6,490 on a measured one. The covariance phase computes only the
-blocks that the hop updates, four at most, and gives one cycle to each of the
-record's 256 egress reads. Its exponent search (at most 82 cycles) runs beside
-the passes without delaying them. The Gram-Schmidt pass depends on its
-candidates. The fit, covariance and subspace figures come from their unit
-testbenches, the align and stitch figure from the slice testbench.
-
-Every column draws a new primary, and a candidate that falls under its floor
-is drawn again from its pool. A new candidate must be projected off every
-complete column but the newest before the newest column's last entry is
-written, so in the last column it costs a copy pass of 13 cycles and six
-projections of 23 (17 and 31 at four lanes). A replaced column adds only 3
-cycles to its gap. A backup falls once it has lost a quarter of its energy,
-and the 32 DFT columns together lose only six columns' energy to six
-orthonormal columns, so at most 23 backups fall in one pass. That is also as
-far as the backup pool reaches before it meets the primary's. The longest
-pass drops all 23 in the last column. We ran it on the Gram-Schmidt unit
-testbench with a *W* whose first six columns are orthogonal sums of F[:,9] to
-F[:,31] with weights of equal size. Each backup then loses 1/23 of its energy
-at each projection, so it passes five and falls at the sixth. The pass took
-4,198 cycles at eight lanes with column 7 zero, and 5,858 at four with
-columns 6 and 7 zero (the case ``unit_gram_schmidt_drops``). A pass of the
-slice testbench's tracking case drops at most one candidate.
-
-On the slice testbench's tracking case (18 hops, six rounds of one user a
-slice) the hops take 16,394 cycles on average at four lanes and 19,370 at
-most, and 10,623 and 12,235 at eight. The sustained workload of the top-level
-testbench, whose users send at most two hops, takes 15,153 cycles a hop at
-four lanes. At eight lanes the longest hop that the schedule allows is 27% over
-its budget, so the slice is built with ``LANES`` = 4, which also keeps its size
-near what one level's sign-off can hold on our machine. There the longest hop
-keeps 3% of its budget. A hop buffer is released when the stitch has read the
-hop's samples for the last time, before the covariance phase starts, so a
-slice always holds its next hop.
+The figures come from the slice testbench on the tracking case (12 hops,
+revision-2 RTL with the Gram-Schmidt choice of the section below). At eight
+lanes the stitch stays memory-bound and the hop is 6% over its budget, so the slice is built with ``LANES`` = 4, which also keeps
+its size near what one level's sign-off can hold on our machine. A hop buffer
+is released when the stitch has read the hop's samples for the last time,
+about 6,800 cycles into the hop at four lanes, so a slice always holds its
+next hop.
 
 Gram-Schmidt loop
 ~~~~~~~~~~~~~~~~~
@@ -607,19 +524,19 @@ are one batch from their end. The column's \|\ *p*\ \|^2 is formed in cycle
 
 Each accepted column costs two candidate projections in the background, each
 *W* column a norm pass and each draw a copy pass, so the pass takes 1,256 to
-1,499 cycles at four lanes on the unit vectors and 5,858 at most (table
-above). The unit grew by 7,120 cells (next section).
+1,392 cycles at four lanes on the unit vectors, against 673 to 975 before,
+and the hop stays within its budget (table above). The unit grew by 7,120
+cells (next section).
 
 In the reference model this rule keeps every basis of 1,000 random low-rank
 cases orthonormal within 0.3 (99% within 0.04), where the previous search
-reached 0.81 (99% within 0.37). The relative part of the floor replaces a
-column that keeps less than 1/256 of its energy, which the previous rule
-accepted. A column accepted just above its floor can still overlap the
-earlier ones by a few percent: 9 of the 1,000 cases reach 0.03, at worst
-0.249, and this stands as an expected failure of the model's tests. The
-workload case's users send at most two hops, so their bases are held and no
-column is replaced there. The continuation and static cases replace 14, 63
-and 35 columns.
+reached 0.81 (99% within 0.37). On the workload case it replaces 197 of 288
+columns. Applied to the *W* of each hop of that case as the previous rule
+saw it, it gives a worst overlap of 0.044 against 0.181. The relative part of the floor replaces a column that keeps
+less than 1/256 of its energy, which the previous rule accepted. On one
+tracking case (a single path at a delay of 3.0 bins) that moves the fourth
+hop's alignment from within 0.35 rad to 0.44 rad, which stands as an
+expected failure of the model's tests.
 
 Sizes
 -----
@@ -710,8 +627,8 @@ bits, and it ran south at full width from the south station's ``est_``
 registers to egress and in the 200-bit stream from the north merge to
 egress, while the north merge's FIFOs spread over the whole north half of
 the column. A record is sent at a low duty cycle, though: one 256-beat
-record per hop per slice, against a hop interval of about 15,000 cycles at
-four lanes on the workload. The table counts the nets across the edge of each half of the
+record per hop per slice, against a hop interval of about 20,700 cycles at
+four lanes. The table counts the nets across the edge of each half of the
 column in the placed top, by the unit that drives them, traced back through
 repair buffers (a run that repair splits counts once for each piece that
 crosses).
@@ -934,9 +851,9 @@ hold their values for most of a hop. Clock gates behind the gate wrapper
      - from start until done has cleared, and on the factor's and the
        buffers' writes
    * - align engine
-     - engine, front (hop index and *p*)
-     - from start until done has cleared and eight cycles after a reset, and
-       at start for the front
+     - engine, phase front end
+     - from start until done has cleared and eight cycles after a reset,
+       and until the phase result
    * - covariance engine
      - engine, column buffer, hold registers, exponent search
      - from start until the pipelines drain and ten cycles after, and on

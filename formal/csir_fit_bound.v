@@ -1,6 +1,6 @@
 // Fit engine's slot indexes at the lanes, held below 28 where a slot is read
 module csir_fit_bound (
-  input  wire [3:0] op1_kind,
+  input  wire [2:0] op1_kind,
   input  wire       op1_valid,
   input  wire       op1_scale,
   input  wire [2:0] op1_row,
@@ -19,7 +19,7 @@ module csir_fit_bound (
   wire same_2;
   wire a_read;
   INVx1_ASAP7_75t_R u_kind_1_low (.A(op1_kind[1]), .Y(kind_1_low));
-  NOR4xp25_ASAP7_75t_R u_chain_kind (.A(op1_kind[3]), .B(op1_kind[2]), .C(kind_1_low), .D(op1_kind[0]), .Y(chain_kind));
+  NOR3xp33_ASAP7_75t_R u_chain_kind (.A(op1_kind[2]), .B(kind_1_low), .C(op1_kind[0]), .Y(chain_kind));
   XNOR2xp5_ASAP7_75t_R u_same_0 (.A(op1_row[0]), .B(op1_col[0]), .Y(same_0));
   XNOR2xp5_ASAP7_75t_R u_same_1 (.A(op1_row[1]), .B(op1_col[1]), .Y(same_1));
   XNOR2xp5_ASAP7_75t_R u_same_2 (.A(op1_row[2]), .B(op1_col[2]), .Y(same_2));

@@ -2,7 +2,7 @@
 module csir_fit_bound_check (
   input wire       clk,
   input wire       rst_n,
-  input wire [3:0] op1_kind,
+  input wire [2:0] op1_kind,
   input wire       op1_valid,
   input wire       op1_scale,
   input wire [2:0] op1_row,

@@ -13,7 +13,6 @@ module csir_fit_start_check (
   input wire [15:0]  cfg_eps,
   input wire [15:0]  cfg_delta,
   input wire         state_valid,
-  input wire [3:0]   state_seen,
   input wire [3:0]   state_exp,
   input wire [15:0]  state_max_diag,
   input wire         align_done,
@@ -46,13 +45,12 @@ module csir_fit_start_check (
 
   wire        fit_start;
   wire        fit_done;
-  wire [15:0] fit_p_i;
-  wire [15:0] fit_p_q;
+  wire [39:0] fit_rho_i;
+  wire [39:0] fit_rho_q;
   wire [2:0]  hop_user;
   wire [1:0]  hop_index;
   wire        hop_half;
   wire        hop_user_valid;
-  wire [3:0]  hop_seen;
   wire [3:0]  hop_exp;
   wire [15:0] hop_max_diag;
   wire [15:0] hop_lambda;
@@ -72,32 +70,29 @@ module csir_fit_start_check (
     .cfg_eps            (cfg_eps),
     .cfg_delta          (cfg_delta),
     .state_valid        (state_valid),
-    .state_seen         (state_seen),
     .state_exp          (state_exp),
     .state_max_diag     (state_max_diag),
     .state_clear_en     (),
     .state_wr_en        (),
-    .state_wr_seen      (),
     .hop_user           (hop_user),
     .hop_index          (hop_index),
     .hop_half           (hop_half),
     .hop_user_valid     (hop_user_valid),
-    .hop_seen           (hop_seen),
     .hop_exp            (hop_exp),
     .hop_max_diag       (hop_max_diag),
     .hop_lambda         (hop_lambda),
     .hop_eps            (hop_eps),
     .hop_delta          (hop_delta),
-    .hop_p_i            (),
-    .hop_p_q            (),
+    .hop_rho_i          (),
+    .hop_rho_q          (),
     .bas_ce             (),
     .bas_we             (),
     .bas_addr           (),
     .bas_wdata          (),
     .fit_start          (fit_start),
     .fit_done           (fit_done),
-    .fit_p_i            (fit_p_i),
-    .fit_p_q            (fit_p_q),
+    .fit_rho_i          (fit_rho_i),
+    .fit_rho_q          (fit_rho_q),
     .align_start        (),
     .align_done         (align_done),
     .align_samples_done (align_samples_done),
@@ -130,12 +125,11 @@ module csir_fit_start_check (
     .rst_n          (rst_n),
     .start          (fit_start),
     .done           (fit_done),
-    .p_i            (fit_p_i),
-    .p_q            (fit_p_q),
+    .rho_i          (fit_rho_i),
+    .rho_q          (fit_rho_q),
     .hop_user       (hop_user),
     .hop_index      (hop_index),
     .user_valid     (hop_user_valid),
-    .user_seen      (hop_seen),
     .user_exp       (hop_exp),
     .user_max_diag  (hop_max_diag),
     .cfg_lambda     (hop_lambda),

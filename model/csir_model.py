@@ -138,23 +138,103 @@ START_BASIS = [row[:RANK] for row in DFT]
 
 # fit
 
-def gram(B, bins):
+def fit(B, Y, h, eps):
+    rows = B[HOP_BINS * h:HOP_BINS * h + HOP_BINS]
+
+    # Gram matrix
     G = [[None] * RANK for _ in range(RANK)]
     for k in range(RANK):
         for l in range(k, RANK):
             real = 0
             imag = 0
-            for n in bins:
-                product = cmul_conj(B[n][k], B[n][l])
+            for row in rows:
+                product = cmul_conj(row[k], row[l])
                 real += product[0]
                 imag += product[1]
             G[k][l] = cround(real, imag, 16, 16)
+        G[k][k] = (sat16(G[k][k][0] + eps), 0)
         for l in range(k + 1, RANK):
             G[l][k] = conj(G[k][l])
-    return G
+
+    # Cholesky with reciprocal pivots
+    L = [[(0, 0)] * RANK for _ in range(RANK)]
+    r = [0] * RANK
+    d = [0] * RANK
+    for j in range(RANK):
+        pivot = (G[j][j][0] << 14) - sum(magnitude2(L[j][k]) for k in range(j))
+        pivot = max(accumulate(pivot), PIVOT_FLOOR)
+        d[j] = pivot
+        m, s, _ = rsqrt(pivot)
+        r[j] = sat16(rnd(m, s - 11))
+        for i in range(j + 1, RANK):
+            real = G[i][j][0] << 14
+            imag = G[i][j][1] << 14
+            for k in range(j):
+                product = cmul(L[i][k], conj(L[j][k]))
+                real -= product[0]
+                imag -= product[1]
+            t = cround(real, imag, 14, 16)
+            L[i][j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
+
+    # right-hand sides and substitution per antenna
+    z = []
+    u = []
+    c = []
+    cq = []
+    for samples in Y:
+        z_a = []
+        for k in range(RANK):
+            real = 0
+            imag = 0
+            for n in range(HOP_BINS):
+                product = cmul_conj(rows[n][k], samples[n])
+                real += product[0]
+                imag += product[1]
+            z_a.append(cround(real, imag, 15, 16))
+
+        u_a = [None] * RANK
+        for j in range(RANK):
+            real = z_a[j][0] << 14
+            imag = z_a[j][1] << 14
+            for k in range(j):
+                product = cmul(L[j][k], u_a[k])
+                real -= product[0]
+                imag -= product[1]
+            t = cround(real, imag, 14, 16)
+            u_a[j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
+
+        c_a = [None] * RANK
+        for j in range(RANK - 1, -1, -1):
+            real = u_a[j][0] << 14
+            imag = u_a[j][1] << 14
+            for k in range(j + 1, RANK):
+                product = cmul_conj(L[k][j], c_a[k])
+                real -= product[0]
+                imag -= product[1]
+            t = cround(real, imag, 14, 16)
+            c_a[j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
+
+        z.append(z_a)
+        u.append(u_a)
+        c.append(c_a)
+        cq.append([cround(value[0], value[1], 4, 12) for value in c_a])
+
+    return {"G": G, "d": d, "L": L, "r": r, "z": z, "u": u, "c": c, "cq": cq}
 
 
-def phase(rho):
+# align
+
+def align(cref, c, cq):
+    real = 0
+    imag = 0
+    if cref is not None:
+        for reference, coefficients in zip(cref, c):
+            for k in range(RANK):
+                product = cmul_conj(reference[k], coefficients[k])
+                real += product[0]
+                imag += product[1]
+    rho = (accumulate(real), accumulate(imag))
+
     s_r = max(0, msb(max(abs(rho[0]), abs(rho[1]))) - 14)
     rho16 = (asr(rho[0], s_r), asr(rho[1], s_r))
     P = magnitude2(rho16)
@@ -163,140 +243,7 @@ def phase(rho):
     else:
         m, s, _ = rsqrt(P)
         p = (sat16(rnd(rho16[0] * m, s)), sat16(rnd(-rho16[1] * m, s)))
-    return s_r, rho16, P, p
 
-
-def substitute(L, r, z):
-    u = [None] * RANK
-    for j in range(RANK):
-        real = z[j][0] << 14
-        imag = z[j][1] << 14
-        for k in range(j):
-            product = cmul(L[j][k], u[k])
-            real -= product[0]
-            imag -= product[1]
-        t = cround(real, imag, 14, 16)
-        u[j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
-    d = [None] * RANK
-    for j in range(RANK - 1, -1, -1):
-        real = u[j][0] << 14
-        imag = u[j][1] << 14
-        for k in range(j + 1, RANK):
-            product = cmul_conj(L[k][j], d[k])
-            real -= product[0]
-            imag -= product[1]
-        t = cround(real, imag, 14, 16)
-        d[j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
-    return u, d
-
-
-def fit(B, Y, h, eps, cref=None, seen=()):
-    # cref is the user's reference and seen the hop indices measured since its
-    # state was cleared; a user's first hop has neither.
-    hop_bins = range(HOP_BINS * h, HOP_BINS * h + HOP_BINS)
-    rows = [B[n] for n in hop_bins]
-    G = gram(B, hop_bins)
-    earlier = [n for n in range(BINS) if n // HOP_BINS in seen and n // HOP_BINS != h]
-    GS = gram(B, earlier)
-
-    # loaded matrix: the hop's bins, half the weight on bins measured before
-    A = [[None] * RANK for _ in range(RANK)]
-    for k in range(RANK):
-        for l in range(RANK):
-            real = G[k][l][0] + rnd(GS[k][l][0], 1)
-            imag = G[k][l][1] + rnd(GS[k][l][1], 1)
-            A[k][l] = (sat16(real), sat16(imag))
-        A[k][k] = (sat16(A[k][k][0] + eps), 0)
-
-    # Cholesky with reciprocal pivots
-    L = [[(0, 0)] * RANK for _ in range(RANK)]
-    r = [0] * RANK
-    d = [0] * RANK
-    for j in range(RANK):
-        pivot = (A[j][j][0] << 14) - sum(magnitude2(L[j][k]) for k in range(j))
-        pivot = max(accumulate(pivot), PIVOT_FLOOR)
-        d[j] = pivot
-        m, s, _ = rsqrt(pivot)
-        r[j] = sat16(rnd(m, s - 11))
-        for i in range(j + 1, RANK):
-            real = A[i][j][0] << 14
-            imag = A[i][j][1] << 14
-            for k in range(j):
-                product = cmul(L[i][k], conj(L[j][k]))
-                real -= product[0]
-                imag -= product[1]
-            t = cround(real, imag, 14, 16)
-            L[i][j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
-
-    # prediction at the hop's bins and its phase against the hop
-    prediction = None
-    rho = (0, 0)
-    if cref is not None:
-        prediction = []
-        for coefficients in cref:
-            values = []
-            for row in rows:
-                real = 0
-                imag = 0
-                for k in range(RANK):
-                    product = cmul(row[k], coefficients[k])
-                    real += product[0]
-                    imag += product[1]
-                values.append(cround(real, imag, 11, 12))
-            prediction.append(values)
-        if h in seen:
-            real = 0
-            imag = 0
-            for values, samples in zip(prediction, Y):
-                for predicted, sample in zip(values, samples):
-                    product = cmul_conj(predicted, sample)
-                    real += product[0]
-                    imag += product[1]
-            rho = (accumulate(real), accumulate(imag))
-    s_r, rho16, P, p = phase(rho)
-
-    # per antenna: the prediction turned onto the hop, the correction from
-    # its residual, and the coefficients in the hop's own phase
-    z = []
-    u = []
-    c = []
-    cq = []
-    for a, samples in enumerate(Y):
-        if prediction is None:
-            turned = [(0, 0)] * RANK
-            residual = samples
-        else:
-            turned = []
-            for k in range(RANK):
-                product = cmul_conj(p, cref[a][k])
-                turned.append((sat16(rnd(product[0], 11)), sat16(rnd(product[1], 11))))
-            residual = []
-            for predicted, sample in zip(prediction[a], samples):
-                product = cmul_conj(p, predicted)
-                residual.append((sample[0] - rnd(product[0], 15), sample[1] - rnd(product[1], 15)))
-        z_a = []
-        for k in range(RANK):
-            real = 0
-            imag = 0
-            for n in range(HOP_BINS):
-                product = cmul_conj(rows[n][k], residual[n])
-                real += product[0]
-                imag += product[1]
-            z_a.append(cround(real, imag, 15, 16))
-        u_a, d_a = substitute(L, r, z_a)
-        c_a = [(sat16(t[0] + e[0]), sat16(t[1] + e[1])) for t, e in zip(turned, d_a)]
-        z.append(z_a)
-        u.append(u_a)
-        c.append(c_a)
-        cq.append([cround(value[0], value[1], 4, 12) for value in c_a])
-
-    return {"G": G, "GS": GS, "A": A, "d": d, "L": L, "r": r, "prediction": prediction, "rho": rho, "s_r": s_r,
-            "rho16": rho16, "P": P, "p": p, "z": z, "u": u, "c": c, "cq": cq}
-
-
-# align
-
-def align(p, cq):
     cprime = []
     for row in cq:
         aligned = []
@@ -304,7 +251,7 @@ def align(p, cq):
             product = cmul(p, value)
             aligned.append(cround(product[0], product[1], 15, 12))
         cprime.append(aligned)
-    return {"p": p, "cprime": cprime}
+    return {"rho": rho, "s_r": s_r, "rho16": rho16, "P": P, "p": p, "cprime": cprime}
 
 
 # stitch
@@ -341,22 +288,12 @@ def is_stored(i, j):
     return (i >> 3) <= (j >> 3)
 
 
-def updated_blocks(h, seen):
-    # the blocks that a bin of the hop touches, with a partner measured too
-    measured = set(seen) | {h}
-    return [(bi, bj) for bi, bj in BLOCKS if (bi == h and bj in measured) or (bj == h and bi in measured)]
-
-
-def covariance(X, valid, E_old, MR_old, R_old, lam, h, seen=()):
-    seen = set(seen) if valid else set()
-    measured = seen | {h}
-    blocks = updated_blocks(h, seen)
-    new = h not in seen
+def covariance(X, valid, E_old, MR_old, R_old, lam):
     column_real = [[X[a][n][0] for a in range(ANTENNAS)] for n in range(BINS)]
     column_imag = [[X[a][n][1] for a in range(ANTENNAS)] for n in range(BINS)]
 
     PS = [sum(map(mul, column_real[n], column_real[n])) + sum(map(mul, column_imag[n], column_imag[n])) for n in range(BINS)]
-    MS = accumulate(max(PS[n] for n in range(BINS) if n // HOP_BINS in measured))
+    MS = accumulate(max(PS))
     mu = 32768 - lam
 
     # When E falls by two or more, lambda is shifted down rather than the
@@ -372,10 +309,7 @@ def covariance(X, valid, E_old, MR_old, R_old, lam, h, seen=()):
         return rnd(MS, 13 - exponent)
 
     def bound(exponent):
-        held = rnd(MR_old, E_old - exponent)
-        if new:
-            return max(held, scaled_peak(exponent))
-        return max(held, rnd(decayed(MR_old, exponent - E_old) + ((mu * scaled_peak(exponent)) << 1), 16))
+        return rnd(decayed(MR_old, exponent - E_old) + ((mu * scaled_peak(exponent)) << 1), 16)
 
     def fits(exponent, limit):
         return scaled_peak(exponent) <= 32767 and bound(exponent) <= limit
@@ -398,41 +332,32 @@ def covariance(X, valid, E_old, MR_old, R_old, lam, h, seen=()):
                 break
     dE = E_new - E_old if valid else 0
 
-    # update of the stored entries; the others keep their value at the new exponent
+    # update of the stored entries
     R = {}
     S = {}
     shift = 13 - E_new
     for i, j in STORED_ENTRIES:
-        if (i >> 3, j >> 3) not in blocks:
-            if valid:
-                old = R_old[(i, j)]
-                R[(i, j)] = (sat16(rnd(old[0], -dE)), sat16(rnd(old[1], -dE)))
-            else:
-                R[(i, j)] = (0, 0)
-            continue
         real = sum(map(mul, column_real[i], column_real[j])) + sum(map(mul, column_imag[i], column_imag[j]))
         imag = sum(map(mul, column_imag[i], column_real[j])) - sum(map(mul, column_real[i], column_imag[j]))
         sample = cround(real, imag, shift, 16)
         S[(i, j)] = sample
-        if new:
+        if not valid:
             R[(i, j)] = sample
         else:
             old = R_old[(i, j)]
             R[(i, j)] = cround(decayed(old[0], dE) + ((mu * sample[0]) << 1),
                                decayed(old[1], dE) + ((mu * sample[1]) << 1), 16, 16)
     MR = max(R[(i, i)][0] for i in range(BINS))
-    return {"PS": PS, "MS": MS, "Enew": E_new, "dE": dE, "blocks": blocks, "new": new, "S": S, "R": R, "MR": MR}
+    return {"PS": PS, "MS": MS, "Enew": E_new, "dE": dE, "S": S, "R": R, "MR": MR}
 
 
 # subspace iteration
 
-def subspace(R, B, E, delta, held=False):
-    # A held basis is iterated on the full-scale load alone, so W is B
-    # scaled and the pass keeps the basis.
-    load = 32767 if held else min(delta << E, 32767)
+def subspace(R, B, E, delta):
+    load = min(delta << E, 32767)
     Rp = [[None] * BINS for _ in range(BINS)]
     for i, j in STORED_ENTRIES:
-        value = (0, 0) if held else R[(i, j)]
+        value = R[(i, j)]
         if i == j:
             value = (sat16(value[0] + load), value[1])
         Rp[i][j] = value
@@ -603,7 +528,7 @@ def tail_cycles(replaced, lanes=4):
 
 # reference transform
 
-def ref_update(Bnew, Bold, cq):
+def ref_update(Bnew, Bold, cprime):
     M = [[None] * RANK for _ in range(RANK)]
     for k in range(RANK):
         for l in range(RANK):
@@ -615,7 +540,7 @@ def ref_update(Bnew, Bold, cq):
                 imag += product[1]
             M[k][l] = cround(real, imag, 15, 16)
     cref = []
-    for coefficients in cq:
+    for coefficients in cprime:
         row = []
         for k in range(RANK):
             real = 0
@@ -662,42 +587,31 @@ class SliceModel:
 
     @staticmethod
     def empty_user():
-        return {"valid": 0, "seen": (), "E": 0, "MR": 0, "R": None, "cref": None, "B": START_BASIS}
+        return {"valid": 0, "E": 0, "MR": 0, "R": None, "cref": None, "B": START_BASIS}
 
     def process_hop(self, local_user, hop_index, restart, Y, cfg):
         state = self.users[local_user]
         if restart:
             state["valid"] = 0
         valid = state["valid"]
-        seen = tuple(state["seen"]) if valid else ()
         B_old = state["B"] if valid else START_BASIS
         cref_old = state["cref"] if valid else None
 
-        fit_result = fit(B_old, Y, hop_index, cfg["eps"], cref_old, seen)
-        align_result = align(fit_result["p"], fit_result["cq"])
-        align_result.update(rho=fit_result["rho"], s_r=fit_result["s_r"], rho16=fit_result["rho16"],
-                            P=fit_result["P"])
+        fit_result = fit(B_old, Y, hop_index, cfg["eps"])
+        align_result = align(cref_old, fit_result["c"], fit_result["cq"])
         X = stitch(B_old, align_result["p"], Y, align_result["cprime"], hop_index)
-        cov_result = covariance(X, valid, state["E"], state["MR"], state["R"], cfg["lambda"], hop_index, seen)
-        measured = tuple(sorted(set(seen) | {hop_index}))
-
-        # The basis is held until every bin has been measured, since the
-        # covariance has no entry for a pair of bins before both were.
-        tracked = len(measured) == BINS // HOP_BINS
-        W = subspace(cov_result["R"], B_old, cov_result["Enew"], cfg["delta"], held=not tracked)
+        cov_result = covariance(X, valid, state["E"], state["MR"], state["R"], cfg["lambda"])
+        W = subspace(cov_result["R"], B_old, cov_result["Enew"], cfg["delta"])
         gs_result = gram_schmidt(W)
-        ref_result = ref_update(gs_result["Q"], B_old, fit_result["cq"])
-        B_new = gs_result["Q"]
-        cref_new = ref_result["cref"]
+        ref_result = ref_update(gs_result["Q"], B_old, align_result["cprime"])
 
-        before = {"valid": valid, "seen": seen, "E": state["E"], "MR": state["MR"],
-                  "R": state["R"] if valid else None, "cref": cref_old, "B": B_old}
-        state.update(valid=1, seen=measured, E=cov_result["Enew"], MR=cov_result["MR"], R=cov_result["R"],
-                     cref=cref_new, B=B_new)
+        before = {"valid": valid, "E": state["E"], "MR": state["MR"], "R": state["R"] if valid else None,
+                  "cref": cref_old, "B": B_old}
+        state.update(valid=1, E=cov_result["Enew"], MR=cov_result["MR"], R=cov_result["R"],
+                     cref=ref_result["cref"], B=gs_result["Q"])
         return {"local_user": local_user, "hop_index": hop_index, "restart": restart, "cfg": dict(cfg),
                 "Y": Y, "before": before, "fit": fit_result, "align": align_result, "X": X,
-                "cov": cov_result, "tracked": tracked, "W": W, "gs": gs_result, "ref": ref_result,
-                "cref": cref_new}
+                "cov": cov_result, "W": W, "gs": gs_result, "ref": ref_result}
 
 
 # stream formats

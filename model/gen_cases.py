@@ -214,8 +214,7 @@ PHASE_STEPS = [0.9, -1.3, 2.0, 3.0]
 TRACKING_USERS = [16, 21, 26, 31]
 
 
-# A slice 0 user whose rho reaches 2^29 at its later hops, where the fit's phase takes its widest
-# shift. Each pattern
+# A slice 0 user whose rho reaches 2^30, the top of the align engine's shift range. Each pattern
 # gives the signs of one hop's samples, bit 2n for the I of bin n and bit 2n + 1 for its Q, 1 for
 # 2047 and 0 for -2048, the same at every antenna. They were found by a hill climb on the model
 # from the signs of the start basis's singular vector for bins 0 to 7 whose squared singular
@@ -254,7 +253,7 @@ def case_tracking():
     return stimulus, words, ("users 16, 21, 26 and 31 with hop indices 0 and 1, channels outside the start span "
                              "(users 16 and 21) and of rank one (users 26 and 31), turned by 0.9, -1.3, 2.0 and 3.0 "
                              "rad at the second hop, delta written 0, user 20 with three full-scale hops at index 0 "
-                             "whose rho reaches 2^27 and 2^29 at the second and third")
+                             "whose rho reaches 2^30 at the second and third")
 
 
 # local users 2 to 5 of slices 0 to 3, each with four hops and no restart
@@ -289,7 +288,7 @@ def case_continuation():
     words = config_words({(1, "lambda"): 0x4000, (1, "eps"): 0x0000, (1, "delta"): 0x0008,
                           (2, "lambda"): 0x7FFF, (3, "lambda"): 0x6000, (3, "delta"): 0x0100})
     return stimulus, words, ("users 8, 13, 18 and 23 with hop indices 0 to 3 and no restart, hop amplitudes from "
-                             "0.3 to 4 times that move the block exponent down by 2 to 4, a steady one "
+                             "0.3 to 4 times that move the block exponent up by 1 and down by 2 to 4, a steady one "
                              "(user 23) whose exponent the old covariance holds, a full-scale path at delay 2 with "
                              "eps written 0, lambda at 0x7800, 0x4000, 0x7FFF and 0x6000")
 
@@ -334,7 +333,7 @@ def case_static_multipath():
 
 
 # Every hop restarts at hop index 0, so every record is the same first record, and its own
-# samples stand as the channel. The stitch bounds are then met whatever the tracking does.
+# samples stand as the channel. The stitch bounds are then met, which check-static must fail on.
 STATIC_BOUND_MET_USER = 8
 
 
@@ -350,24 +349,7 @@ def case_static_bound_met():
         stimulus.send(stimulus.hop(STATIC_BOUND_MET_USER, 0, samples, restart=1))
     return stimulus, words, ("user 8 with twelve hops at hop index 0, each with restart, on a flat channel, and "
                              "the first record's own samples in channel.hex, so that every record meets the stitch "
-                             "bounds")
-
-
-# The flat case's hops against a channel turned by 0.1 rad at hop index 2's bins, so that its
-# records miss the turn bound there, which check-static must fail on.
-STATIC_BOUND_MISSED_TURN = 0.1
-
-
-def case_static_bound_missed():
-    stimulus, words, _ = case_static_flat()
-    turn = cmath.exp(1j * STATIC_BOUND_MISSED_TURN)
-    second = 2 * model.HOP_BINS
-    turned = [[value * turn if second <= n < second + model.HOP_BINS else value for n, value in enumerate(response)]
-              for response in stimulus.channel]
-    stimulus.channel = [[complex(round(value.real), round(value.imag)) for value in response] for response in turned]
-    return stimulus, words, ("the hops of ``static_flat`` with a channel.hex turned by 0.1 rad at hop index 2's "
-                             "bins, so that its records miss the stitch bounds (``make check-static "
-                             "STATIC_CASES=static_bound_missed`` must fail)")
+                             "bounds (``make check-static STATIC_CASES=static_bound_met`` must fail)")
 
 
 CASES = {
@@ -380,7 +362,6 @@ CASES = {
     "static_flat": case_static_flat,
     "static_multipath": case_static_multipath,
     "static_bound_met": case_static_bound_met,
-    "static_bound_missed": case_static_bound_missed,
 }
 
 
@@ -398,10 +379,8 @@ def check_case(name, top):
         assert results[0][0]["cov"]["MS"] == 0 and results[0][0]["cov"]["Enew"] == 15
         assert results[2][1]["align"]["rho"] == (0, 0) and results[2][1]["before"]["valid"] == 1
         assert any(abs(value[0]) == 2047 for row in results[1][0]["X"] for value in row)
-        # The weak hop of user 7 measures new bins, and the held block of its
-        # first hop keeps the exponent where that block fits.
         exponents = [result["cov"]["Enew"] for result in results[7]]
-        assert exponents[1] == exponents[0] and results[7][1]["cov"]["new"], exponents
+        assert exponents[1] > exponents[0], exponents
     elif name == "malformed":
         assert top.malformed_count == 9
         assert counts == {user: 1 for user in (1, 2, 3, 4, 5, 6, 8, 11)}
@@ -414,19 +393,25 @@ def check_case(name, top):
         # The slice level's mutants are planted in slice 0 alone.
         assert WIDE_RHO_USER % model.SLICES == 0
         tops = [model.msb(max(abs(part) for part in result["align"]["rho"])) for result in results[WIDE_RHO_USER]]
-        assert tops[0] == -1 and min(tops[1:]) >= 27, tops
-        # a second hop on new bins keeps its phase
-        assert all(results[user][1]["align"]["rho"] == (0, 0) for user in TRACKING_USERS)
+        assert tops[0] == -1 and min(tops[1:]) >= 30, tops
+        assert all(results[user][1]["align"]["rho"] != (0, 0) for user in TRACKING_USERS)
+        replacements = [info["level"] for user in TRACKING_USERS for result in results[user]
+                        for info in result["gs"]["replacement"].values()]
+        assert replacements and max(replacements) >= 1, replacements
     elif name == "continuation":
         assert counts == {user: 4 for user in CONTINUATION_USERS}
         assert all(result["before"]["valid"] == (hop > 0) for user in CONTINUATION_USERS
                    for hop, result in enumerate(results[user]))
         changes = {result["cov"]["dE"] for user in CONTINUATION_USERS for result in results[user][1:]}
-        assert {-2, 0} <= changes and min(changes) <= -3, changes
+        assert {-2, 0, 1} <= changes and min(changes) <= -3, changes
         # A later hop of every user but the tone's starts from a block exponent above 0, which the
         # neighbouring local users, who send nothing, do not hold.
         for user in (8, 18, 23):
             assert any(result["before"]["E"] > 0 for result in results[user][1:3]), user
+        # a hop whose exponent the old covariance's largest diagonal entry decides
+        assert any(model.covariance(result["X"], 1, result["before"]["E"], 0, result["before"]["R"],
+                                    result["cfg"]["lambda"])["Enew"] != result["cov"]["Enew"]
+                   for user in CONTINUATION_USERS for result in results[user][1:3])
     elif name in STATIC_USERS:
         user = STATIC_USERS[name]
         assert counts == {user: STATIC_HOPS}
@@ -434,8 +419,6 @@ def check_case(name, top):
         assert [result["hop_index"] for result in results[user]] == [step % 4 for step in range(STATIC_HOPS)]
         assert all(result["restart"] == 0 and result["before"]["valid"] == (step > 0)
                    for step, result in enumerate(results[user]))
-    elif name == "static_bound_missed":
-        assert counts == {STATIC_USERS["static_flat"]: STATIC_HOPS}
     elif name == "static_bound_met":
         records = top.records[STATIC_BOUND_MET_USER]
         assert counts == {STATIC_BOUND_MET_USER: STATIC_HOPS}
@@ -547,8 +530,7 @@ def write_readme(summaries):
         "     - The static cases only: the channel that every hop samples, 2048 lines of 6 hex digits,",
         "       ``{Q[11:0], I[11:0]}`` of antenna *a* and bin *n* on line 32 *a* + *n* (counted from 0).",
         "       The model tests and the testbench compare each record of the case's user with it.",
-        "       ``static_bound_met`` holds its records' own samples instead, and ``static_bound_missed``",
-        "       the flat case's channel turned by 0.1 rad at hop index 2's bins.",
+        "       ``static_bound_met`` holds its records' own samples instead.",
         "",
         "Cases",
         "-----",

@@ -1,12 +1,11 @@
-// Aligns the hop to the user's prediction and writes the record, with the
-// phase p that the fit found. The stitch walks the antennas in order: each
-// antenna's cq is read from the reference rows and turned into c' = p * cq on
-// the lanes, which only the expansion uses, so the rows keep cq for the
-// reference transform. A record row at the hop's bins is p * y with one lane
-// per bin. Every other bin is the expansion B c', two basis rows of four
-// columns on lanes 0..3 summed by the adder tree, so the basis memory streams
-// one row a cycle. The next antenna's c' is made while the current antenna's
-// rows run.
+// Aligns the hop to the user's prediction and writes the record. The phase
+// p comes from rho on lane 0 and the reciprocal square root. The stitch then
+// walks the antennas in pairs: the pair's cq is read from the reference rows,
+// turned into c' = p * cq on the lanes and written back in place. A record
+// row at the hop's bins is p * y with one lane per bin. Every other bin is
+// the expansion B c', two basis rows of four columns on lanes 0..3 summed by
+// the adder tree, so the basis memory streams one row a cycle. The next
+// antenna's c' is made while the current antenna's rows run.
 module csir_align #(
   parameter LANES = 4
 ) (
@@ -16,8 +15,8 @@ module csir_align #(
   input  wire                start,
   output reg                 done,
   output reg                 samples_done,
-  input  wire [15:0]         p_i,
-  input  wire [15:0]         p_q,
+  input  wire [39:0]         rho_i,
+  input  wire [39:0]         rho_q,
 
   /* verilator lint_off UNUSEDSIGNAL */
   // hop context
@@ -36,7 +35,7 @@ module csir_align #(
   output reg  [2*LANES-1:0]  lane_op,
   output reg  [32*LANES-1:0] lane_a,
   output reg  [32*LANES-1:0] lane_b,
-  output wire [LANES-1:0]    lane_conj,
+  output reg  [LANES-1:0]    lane_conj,
   output wire [40*LANES-1:0] lane_preload_i,
   output wire [40*LANES-1:0] lane_preload_q,
   input  wire [40*LANES-1:0] lane_acc_i,
@@ -45,8 +44,8 @@ module csir_align #(
   input  wire [42:0]         tree_sum_q,
 
   // reciprocal square root
-  output wire                rsq_valid,
-  output wire [39:0]         rsq_x,
+  output reg                 rsq_valid,
+  output reg  [39:0]         rsq_x,
   input  wire                rsq_out_valid,
   input  wire [15:0]         rsq_m,
   input  wire [5:0]          rsq_k,
@@ -63,7 +62,7 @@ module csir_align #(
   input  wire [191:0]        est_rdata,
   input  wire                est_grant,
   output reg                 cov_ce,
-  output wire                cov_we,
+  output reg                 cov_we,
   output reg  [7:0]          cov_addr,
   output wire [127:0]        cov_wdata,
   input  wire [127:0]        cov_rdata,
@@ -83,21 +82,31 @@ module csir_align #(
   localparam [1:0] CPRIME_LAST = CPRIME_FINAL[1:0];
 
   // operation kinds
-  localparam [1:0] K_CPRIME = 2'd1;
-  localparam [1:0] K_EXPAND = 2'd2;
-  localparam [1:0] K_HOP = 2'd3;
+  localparam [2:0] K_SQUARE = 3'd1;
+  localparam [2:0] K_PHASE = 3'd2;
+  localparam [2:0] K_CPRIME = 3'd3;
+  localparam [2:0] K_EXPAND = 3'd4;
+  localparam [2:0] K_HOP = 3'd5;
 
   // lane commands
   localparam [1:0] OP_MAC = 2'd0;
   localparam [1:0] OP_CLR = 2'd1;
 
   // phases
-  localparam [2:0] A_IDLE = 3'd0;
-  localparam [2:0] A_LOAD = 3'd1;
-  localparam [2:0] A_FIRST_CPRIME = 3'd2;
-  localparam [2:0] A_SETTLE = 3'd3;
-  localparam [2:0] A_STITCH = 3'd4;
-  localparam [2:0] A_FINISH = 3'd5;
+  localparam [3:0] A_IDLE = 4'd0;
+  localparam [3:0] A_NORM = 4'd1;
+  localparam [3:0] A_SHIFT = 4'd2;
+  localparam [3:0] A_SCALE = 4'd3;
+  localparam [3:0] A_SQUARE = 4'd4;
+  localparam [3:0] A_SQUARE_WAIT = 4'd5;
+  localparam [3:0] A_RSQ_WAIT = 4'd6;
+  localparam [3:0] A_PHASE = 4'd7;
+  localparam [3:0] A_PHASE_WAIT = 4'd8;
+  localparam [3:0] A_LOAD = 4'd9;
+  localparam [3:0] A_FIRST_CPRIME = 4'd10;
+  localparam [3:0] A_SETTLE = 4'd11;
+  localparam [3:0] A_STITCH = 4'd12;
+  localparam [3:0] A_FINISH = 4'd13;
 
   integer l;
   integer m;
@@ -106,13 +115,8 @@ module csir_align #(
   integer field;
 
   // unused shared outputs
-  assign lane_conj = {LANES{1'b0}};
   assign lane_preload_i = {(40*LANES){1'b0}};
   assign lane_preload_q = {(40*LANES){1'b0}};
-  assign rsq_valid = 1'b0;
-  assign rsq_x = 40'd0;
-  assign cov_we = 1'b0;
-  assign cov_wdata = 128'd0;
   assign bas_we = 1'b0;
   assign bas_wdata = 128'd0;
 
@@ -152,10 +156,70 @@ module csir_align #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  // sat16 of a value already shifted down by one less than the rounding shift
+  function [15:0] finish16;
+    input [39:0] value;
+    reg [40:0] sum;
+    reg [39:0] halved;
+    begin
+      sum = {value[39], value} + 41'd1;
+      halved = sum[40:1];
+      if (!halved[39] && (halved[38:15] != 24'd0)) begin
+        finish16 = 16'h7FFF;
+      end else if (halved[39] && ((halved[38:15] != 24'hFFFFFF) || (halved[14:0] == 15'd0))) begin
+        finish16 = 16'h8001;
+      end else begin
+        finish16 = halved[15:0];
+      end
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // hop context
-  reg [2:0]  phase;
+  reg [3:0]  phase;
   reg [1:0]  hop;
+  reg [39:0] rho_hold_i;
+  reg [39:0] rho_hold_q;
+
+  // phase from rho
+  reg [39:0] magnitude;
+  reg [4:0]  rho_shift;
+  reg [15:0] rho16_i;
+  reg [15:0] rho16_q;
+  reg        phase_default;
+  reg [15:0] root_m;
+  reg [5:0]  root_shift;
+  reg [39:0] phase_stage_i;
+  reg [39:0] phase_stage_q;
+  reg        phase_stage_valid;
   reg [31:0] p;
+
+  wire [39:0] abs_i = rho_hold_i[39] ? (40'd0 - rho_hold_i) : rho_hold_i;
+  wire [39:0] abs_q = rho_hold_q[39] ? (40'd0 - rho_hold_q) : rho_hold_q;
+
+  // s_r = msb(max(|rho.I|, |rho.Q|)) - 14, at least 0, where the msb of the
+  // larger magnitude is the msb of the two ORed
+  reg [4:0] top_bit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  integer   top_index;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(*) begin
+    top_bit = 5'd0;
+    top_index = 0;
+    for (l = 15; l < 40; l = l + 1) begin
+      if (magnitude[l]) begin
+        top_index = l - 14;
+      end
+    end
+    top_bit = top_index[4:0];
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [39:0] shifted_i = $signed(rho_hold_i) >>> rho_shift;
+  wire [39:0] shifted_q = $signed(rho_hold_q) >>> rho_shift;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // stitch counters. An expansion row takes 16 steps, bin then half.
   reg [4:0] pair;
@@ -169,7 +233,7 @@ module csir_align #(
 
   // operation in the generator
   reg       gen_valid;
-  reg [1:0] gen_kind;
+  reg [2:0] gen_kind;
   reg [3:0] gen_index;
   reg       gen_row_done;
   reg       gen_antenna_first;
@@ -179,7 +243,7 @@ module csir_align #(
   // hop row's pass. An expansion's basis row is read when the operation is
   // generated and reaches the lanes with it three stages later.
   reg       op0_valid;
-  reg [1:0] op0_kind;
+  reg [2:0] op0_kind;
   reg [3:0] op0_index;
   reg       op0_row_done;
   reg       op0_antenna_first;
@@ -187,7 +251,7 @@ module csir_align #(
   reg [5:0] op0_antenna;
   reg [1:0] op0_row;
   reg       op2_valid;
-  reg [1:0] op2_kind;
+  reg [2:0] op2_kind;
   reg [3:0] op2_index;
   reg       op2_row_done;
   reg       op2_antenna_first;
@@ -195,7 +259,7 @@ module csir_align #(
   reg [5:0] op2_antenna;
   reg [1:0] op2_row;
   reg       op1_valid;
-  reg [1:0] op1_kind;
+  reg [2:0] op1_kind;
   reg [3:0] op1_index;
   reg       op1_row_done;
   reg [5:0] op1_antenna;
@@ -203,38 +267,37 @@ module csir_align #(
 
   // operations on their way back from the lanes and the tree
   reg       d1_valid;
-  reg [1:0] d1_kind;
+  reg [2:0] d1_kind;
   reg [3:0] d1_index;
   reg       d1_row_done;
   reg [5:0] d1_antenna;
   reg [1:0] d1_row;
   reg       d2_valid;
-  reg [1:0] d2_kind;
+  reg [2:0] d2_kind;
   reg [3:0] d2_index;
   reg       d2_row_done;
   reg [5:0] d2_antenna;
   reg [1:0] d2_row;
   reg       d3_valid;
-  reg [1:0] d3_kind;
+  reg [2:0] d3_kind;
   reg [3:0] d3_index;
   reg       d3_row_done;
   reg [5:0] d3_antenna;
   reg [1:0] d3_row;
   reg       d4_valid;
-  reg [1:0] d4_kind;
+  reg [2:0] d4_kind;
   reg [3:0] d4_index;
   reg       d4_row_done;
   reg [5:0] d4_antenna;
   reg [1:0] d4_row;
   reg       d5_valid;
-  reg [1:0] d5_kind;
+  reg [2:0] d5_kind;
   reg [3:0] d5_index;
   reg       d5_row_done;
   reg [5:0] d5_antenna;
   reg [1:0] d5_row;
 
-  // coefficients of the next and the current antenna, hop samples of an
-  // antenna, the record row
+  // coefficient words of a pair, hop samples of an antenna, the record row
   reg [191:0] next_coef;
   reg [191:0] current;
   reg [191:0] samples;
@@ -246,6 +309,8 @@ module csir_align #(
   reg [5:0] coef_antenna;
   reg [3:0] coef_tag;
   reg [3:0] coef_part;
+  reg       coef_writing;
+  reg [1:0] write_count;
   reg       samples_busy;
   reg       samples_count;
   reg [5:0] samples_antenna;
@@ -260,13 +325,13 @@ module csir_align #(
   // Clock gates. The engine clock runs from start to the cycle after done.
   // After a reset the operation stages, which have no reset, still shift for
   // eight cycles, so flush_count keeps the gate open until they hold the
-  // idle operation. The front clock serves the hop context and p, which load
-  // only at start.
+  // idle operation. The front clock serves the hop context and the phase p,
+  // which load only up to the end of the phase calculation.
   reg  [3:0] flush_count;
   wire       engine_clk;
   wire       front_clk;
   wire       engine_enable = start || (phase != A_IDLE) || done || (flush_count != 4'd0) || !rst_n;
-  wire       front_enable = start;
+  wire       front_enable = ((phase != A_IDLE) && (phase <= A_PHASE_WAIT)) || start || !rst_n;
 
   csir_clock_gate u_engine_gate (
     .CLK  (clk),
@@ -299,6 +364,14 @@ module csir_align #(
     gen_antenna_first = 1'b0;
     gen_samples_next = 1'b0;
     case (phase)
+      A_SQUARE: begin
+        gen_valid = 1'b1;
+        gen_kind = K_SQUARE;
+      end
+      A_PHASE: begin
+        gen_valid = 1'b1;
+        gen_kind = K_PHASE;
+      end
       A_FIRST_CPRIME: begin
         gen_valid = (wait_count == 4'd0);
         gen_kind = K_CPRIME;
@@ -342,6 +415,36 @@ module csir_align #(
       case (phase)
         A_IDLE: begin
           if (start) begin
+            phase <= A_NORM;
+          end
+        end
+        A_NORM: begin
+          phase <= A_SHIFT;
+        end
+        A_SHIFT: begin
+          phase <= A_SCALE;
+        end
+        A_SCALE: begin
+          phase <= A_SQUARE;
+        end
+        A_SQUARE: begin
+          phase <= A_SQUARE_WAIT;
+        end
+        A_SQUARE_WAIT: begin
+          if (d3_valid && (d3_kind == K_SQUARE)) begin
+            phase <= A_RSQ_WAIT;
+          end
+        end
+        A_RSQ_WAIT: begin
+          if (rsq_out_valid) begin
+            phase <= A_PHASE;
+          end
+        end
+        A_PHASE: begin
+          phase <= A_PHASE_WAIT;
+        end
+        A_PHASE_WAIT: begin
+          if (phase_stage_valid) begin
             phase <= A_LOAD;
             wait_count <= 4'd8;
           end
@@ -407,7 +510,7 @@ module csir_align #(
           end
         end
         A_FINISH: begin
-          if (pipe_empty && !coef_reading) begin
+          if (pipe_empty && !coef_reading && !coef_writing) begin
             phase <= A_IDLE;
             done <= 1'b1;
           end
@@ -419,11 +522,22 @@ module csir_align #(
     end
   end
 
-  // hop context
+  // hop context and the phase p
   always @(posedge front_clk) begin
     if (start && (phase == A_IDLE)) begin
       hop <= hop_index;
-      p <= {p_q, p_i};
+      rho_hold_i <= rho_i;
+      rho_hold_q <= rho_q;
+    end
+    if (phase == A_NORM) begin
+      magnitude <= abs_i | abs_q;
+    end
+    if (phase == A_SHIFT) begin
+      rho_shift <= top_bit;
+    end
+    if (phase == A_SCALE) begin
+      rho16_i <= shifted_i[15:0];
+      rho16_q <= shifted_q[15:0];
     end
   end
 
@@ -515,15 +629,30 @@ module csir_align #(
     lane_op = {(2*LANES){1'b0}};
     lane_a = {(32*LANES){1'b0}};
     lane_b = {(32*LANES){1'b0}};
+    lane_conj = {LANES{1'b0}};
     slot = 0;
     bin = 0;
     if (op1_valid) begin
       for (l = 0; l < LANES; l = l + 1) begin
         slot = {30'd0, op1_index[1:0]} * LANES + l;
         bin = {31'd0, op1_index[0]} * LANES + l;
-        lane_valid[l] = 1'b1;
+        lane_valid[l] = (l == 0) || ((op1_kind != K_SQUARE) && (op1_kind != K_PHASE));
         lane_op[2*l +: 2] = OP_CLR;
         case (op1_kind)
+          K_SQUARE: begin
+            if (l == 0) begin
+              lane_a[32*l +: 32] = {rho16_q, rho16_i};
+              lane_b[32*l +: 32] = {rho16_q, rho16_i};
+              lane_conj[l] = 1'b1;
+            end
+          end
+          K_PHASE: begin
+            if (l == 0) begin
+              lane_a[32*l +: 32] = {16'd0, root_m};
+              lane_b[32*l +: 32] = {rho16_q, rho16_i};
+              lane_conj[l] = 1'b1;
+            end
+          end
           K_CPRIME: begin
             if (slot < 8) begin
               lane_a[32*l +: 32] = widen(next_coef[24*slot +: 24]);
@@ -633,17 +762,64 @@ module csir_align #(
     end
   end
 
+  // P, then the reciprocal square root, then p
+  wire [39:0] acc0_i = lane_acc_i[39:0];
+  wire [39:0] acc0_q = lane_acc_q[39:0];
+
+  always @(posedge front_clk) begin
+    if (d3_valid && (d3_kind == K_SQUARE)) begin
+      phase_default <= (rho_shift == 5'd0) && (acc0_i[31:16] == 16'd0);
+    end
+    if (rsq_out_valid && (phase == A_RSQ_WAIT)) begin
+      root_m <= rsq_m;
+      root_shift <= rsq_k - 6'd1;
+    end
+    if (d3_valid && (d3_kind == K_PHASE)) begin
+      phase_stage_i <= $signed(acc0_i) >>> root_shift;
+      phase_stage_q <= $signed(acc0_q) >>> root_shift;
+    end
+  end
+
+  always @(posedge engine_clk) begin
+    if (!rst_n) begin
+      phase_stage_valid <= 1'b0;
+    end else begin
+      phase_stage_valid <= d3_valid && (d3_kind == K_PHASE);
+    end
+  end
+
+  always @(posedge front_clk) begin
+    if (phase_stage_valid) begin
+      p <= phase_default ? {16'd0, 16'h7FFF} : {finish16(phase_stage_q), finish16(phase_stage_i)};
+    end
+  end
+
+  always @(posedge engine_clk) begin
+    if (!rst_n) begin
+      rsq_valid <= 1'b0;
+      rsq_x <= 40'd0;
+    end else begin
+      rsq_valid <= d3_valid && (d3_kind == K_SQUARE);
+      rsq_x <= (d3_valid && (d3_kind == K_SQUARE)) ? {8'd0, acc0_i[31:0]} : 40'd0;
+    end
+  end
+
   // Coefficient sequencer. As an antenna starts, cq of the next antenna is
   // read from its two reference rows, of which row 161 + 3p holds the end of
-  // the even antenna of pair p and the start of the odd one.
-  wire       load_first = start && (phase == A_IDLE);
+  // the even antenna and the start of the odd one. Once the odd antenna's c'
+  // is made, the pair's three rows are written from the even antenna's c' in
+  // current and the odd one's in next_coef.
+  wire       load_first = (phase == A_PHASE_WAIT) && phase_stage_valid;
   wire       coef_start = load_first || (antenna_start && (op2_antenna != 6'd63));
+  wire       pair_write = capture_cprime && (d3_index[1:0] == CPRIME_LAST) && coef_antenna[0];
   wire [7:0] pair_base = 8'd160 + 8'd3 * {3'd0, coef_antenna[5:1]};
   wire [7:0] read_row = pair_base + {7'd0, coef_antenna[0]} + {7'd0, coef_count};
+  wire [7:0] write_row = pair_base + {6'd0, write_count};
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
       coef_reading <= 1'b0;
+      coef_writing <= 1'b0;
       coef_tag <= 4'd0;
     end else begin
       coef_tag <= {coef_tag[2:0], coef_reading};
@@ -657,6 +833,15 @@ module csir_align #(
           coef_reading <= 1'b0;
         end
       end
+      if (pair_write) begin
+        coef_writing <= 1'b1;
+        write_count <= 2'd0;
+      end else if (coef_writing) begin
+        write_count <= write_count + 2'd1;
+        if (write_count == 2'd2) begin
+          coef_writing <= 1'b0;
+        end
+      end
     end
   end
 
@@ -667,12 +852,32 @@ module csir_align #(
   always @(posedge engine_clk) begin
     if (!rst_n) begin
       cov_ce <= 1'b0;
+      cov_we <= 1'b0;
       cov_addr <= 8'd0;
     end else begin
-      cov_ce <= coef_reading;
-      cov_addr <= coef_reading ? read_row : 8'd0;
+      cov_ce <= coef_reading || coef_writing;
+      cov_we <= coef_writing;
+      cov_addr <= coef_writing ? write_row : coef_reading ? read_row : 8'd0;
     end
   end
+
+  reg [1:0] write_part;
+
+  always @(posedge engine_clk) begin
+    write_part <= write_count;
+  end
+
+  reg [127:0] write_data;
+
+  always @(*) begin
+    case (write_part)
+      2'd0: write_data = current[127:0];
+      2'd1: write_data = {next_coef[63:0], current[191:128]};
+      default: write_data = next_coef[191:64];
+    endcase
+  end
+
+  assign cov_wdata = cov_we ? write_data : 128'd0;
 
   // Hop samples of the next antenna, read once its predecessor's hop row
   // has issued. The last antenna's arrival frees the ping-pong half.

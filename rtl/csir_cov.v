@@ -1,13 +1,11 @@
 // Covariance phase of a hop: bin powers, the block exponent and the update of
-// R. Only the blocks that pair the hop's bins with measured bins take new
-// sums: the hop's diagonal block takes its upper triangle from one record row
-// per antenna and writes the lower half as the conjugate, and a column of the
-// hop's block held in a buffer meets the rows of every other measured block.
-// Each finished pass is rounded one entry per cycle, gathered into covariance
-// rows and written back by a read-modify-write pipeline that takes a new row
-// every four cycles. In the slots that the sums leave free, the same pipeline
-// rewrites every row of the other blocks at the new exponent, or with zeros
-// on a user's first hop.
+// every stored entry of R. We run 64-antenna passes over the record, one
+// estimates row per antenna, and each lane sums one entry of S. One record
+// column held in a buffer meets the rows of a later bin block, and a diagonal
+// block takes its upper triangle from one row per antenna and writes the
+// lower half as the conjugate. Each finished pass is rounded one entry per
+// cycle, gathered into covariance rows and written back by a
+// read-modify-write pipeline that takes a new row every four cycles.
 module csir_cov #(
   parameter LANES = 4
 ) (
@@ -23,7 +21,6 @@ module csir_cov #(
   input  wire [2:0]          hop_user,
   input  wire [1:0]          hop_index,
   input  wire                user_valid,
-  input  wire [3:0]          user_seen,
   input  wire [3:0]          user_exp,
   input  wire [15:0]         user_max_diag,
   input  wire [15:0]         cfg_lambda,
@@ -203,77 +200,38 @@ module csir_cov #(
     end
   endfunction
 
-  // lowest block of a mask, and the mask without it
-  function [1:0] lowest;
-    input [3:0] mask;
-    begin
-      if (mask[0]) begin
-        lowest = 2'd0;
-      end else if (mask[1]) begin
-        lowest = 2'd1;
-      end else if (mask[2]) begin
-        lowest = 2'd2;
-      end else if (mask[3]) begin
-        lowest = 2'd3;
-      end else begin
-        lowest = 2'd0;
-      end
-    end
-  endfunction
-
-  function [3:0] without_lowest;
-    input [3:0] mask;
-    begin
-      without_lowest = mask & (mask - 4'd1);
-    end
-  endfunction
-
-  // whether the hop updates block (low, high): one side is the hop's block
-  // and the other was measured
-  function touched;
-    input [1:0] low;
-    input [1:0] high;
-    input [1:0] hop;
-    input [3:0] measured;
-    begin
-      touched = ((low == hop) && measured[high]) || ((high == hop) && measured[low]);
-    end
-  endfunction
-
   // ---------------------------------------------------------------------
   // pass sequence
   //
-  // The powers of the measured blocks come first, the hop's own block last,
-  // and its first pass captures column 0 of that block into the column
-  // buffer. Then for each column c, one sweep per other measured block pairs
-  // column c of the hop's block with the rows of that block, and a lead pass
-  // over the hop's block captures column c + 1 (a diagonal pass of the hop's
-  // block while any are left, else a pass without lane work). The remaining
-  // diagonal passes close the sequence. A hop with no other measured block
-  // runs its diagonal passes right after the powers.
+  // Powers of blocks 3..0 come first, and the last captures column 0 of
+  // block 0 into the column buffer. Then for each column c: a lead pass over
+  // block 0 captures column c (a diagonal pass of block 0 while any are
+  // left, else a pass without lane work), and six sweeps pair column c of
+  // block 0 with blocks 2, 3 and 1, column c of block 1 with blocks 3 and 2,
+  // and column c of block 2 with block 3. The last sweep of a column reads
+  // the rows of the block whose column comes next and writes that column
+  // over the buffer, each entry in the cycle after its last use. The
+  // remaining diagonal passes close the sequence.
 
   reg        running;
   reg        issuing;
   reg [1:0]  stage;
   reg [1:0]  power_block;
-  reg [3:0]  power_left;
   reg        chunk;
   reg [2:0]  column;
-  reg [1:0]  sweep_block;
-  reg [3:0]  sweep_left;
+  reg [2:0]  sweep;
+  reg [1:0]  diag_block;
   reg [3:0]  diag_pass;
   reg [5:0]  antenna;
   reg        first_hop;
-  reg        new_blocks;
-  reg [1:0]  hop_block;
-  reg [3:0]  others;
-  reg [9:0]  held_blocks;
   reg [14:0] lambda;
   reg [15:0] mu;
   reg [3:0]  exp_old;
   reg [15:0] max_diag_old;
   reg        hold_busy;
-  reg        held_left;
+
+  reg [1:0]  sweep_source;
+  reg [1:0]  sweep_rows;
 
   // ---------------------------------------------------------------------
   // clock gate
@@ -307,6 +265,35 @@ module csir_cov #(
 
   wire       chunk_last = (chunk == LAST_CHUNK);
 
+  always @(*) begin
+    case (sweep)
+      3'd0: begin
+        sweep_source = 2'd0;
+        sweep_rows = 2'd2;
+      end
+      3'd1: begin
+        sweep_source = 2'd0;
+        sweep_rows = 2'd3;
+      end
+      3'd2: begin
+        sweep_source = 2'd0;
+        sweep_rows = 2'd1;
+      end
+      3'd3: begin
+        sweep_source = 2'd1;
+        sweep_rows = 2'd3;
+      end
+      3'd4: begin
+        sweep_source = 2'd1;
+        sweep_rows = 2'd2;
+      end
+      default: begin
+        sweep_source = 2'd2;
+        sweep_rows = 2'd3;
+      end
+    endcase
+  end
+
   reg [1:0] pass_kind;
   reg [1:0] pass_rows;
   reg [1:0] pass_source;
@@ -321,24 +308,25 @@ module csir_cov #(
     pass_capture = 1'b0;
     case (stage)
       STAGE_POWER: begin
-        pass_capture = (power_block == hop_block) && !chunk && (others != 4'd0);
+        pass_capture = (power_block == 2'd0) && !chunk;
       end
       STAGE_SWEEP: begin
         pass_kind = KIND_SWEEP;
-        pass_rows = sweep_block;
-        pass_source = hop_block;
+        pass_rows = sweep_rows;
+        pass_source = sweep_source;
+        pass_capture = chunk_last && ((sweep == 3'd2) || (sweep == 3'd4));
       end
       STAGE_LEAD: begin
         pass_kind = ({1'b0, column} <= DIAG_COUNT) ? KIND_DIAG : KIND_SKIP;
-        pass_rows = hop_block;
-        pass_source = hop_block;
+        pass_rows = 2'd0;
+        pass_source = 2'd0;
         pass_index = {1'b0, column} - 4'd1;
         pass_capture = 1'b1;
       end
       default: begin
         pass_kind = KIND_DIAG;
-        pass_rows = hop_block;
-        pass_source = hop_block;
+        pass_rows = diag_block;
+        pass_source = diag_block;
         pass_index = diag_pass;
       end
     endcase
@@ -355,30 +343,17 @@ module csir_cov #(
   assign est_addr = issue_request ? {antenna, pass_rows} : 8'd0;
   assign est_wdata = 192'd0;
 
-  // measured blocks other than the hop's own, and the blocks that the hop
-  // leaves to the held-row pass
-  wire [3:0] start_hop = 4'b0001 << hop_index;
-  wire [3:0] start_seen = user_valid ? user_seen : 4'd0;
-  wire [3:0] start_measured = start_seen | start_hop;
-  wire [3:0] start_others = start_seen & ~start_hop;
-  wire [9:0] start_updated = {touched(2'd3, 2'd3, hop_index, start_measured), touched(2'd2, 2'd3, hop_index, start_measured),
-                               touched(2'd2, 2'd2, hop_index, start_measured), touched(2'd1, 2'd3, hop_index, start_measured),
-                               touched(2'd1, 2'd2, hop_index, start_measured), touched(2'd1, 2'd1, hop_index, start_measured),
-                               touched(2'd0, 2'd3, hop_index, start_measured), touched(2'd0, 2'd2, hop_index, start_measured),
-                               touched(2'd0, 2'd1, hop_index, start_measured), touched(2'd0, 2'd0, hop_index, start_measured)};
-
   always @(posedge engine_clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
     end else if (start) begin
       issuing <= 1'b1;
       stage <= STAGE_POWER;
-      power_block <= (start_others != 4'd0) ? lowest(start_others) : hop_index;
-      power_left <= without_lowest(start_others);
+      power_block <= 2'd3;
       chunk <= 1'b0;
       column <= 3'd0;
-      sweep_block <= lowest(start_others);
-      sweep_left <= without_lowest(start_others);
+      sweep <= 3'd0;
+      diag_block <= 2'd0;
       diag_pass <= 4'd0;
       antenna <= 6'd0;
     end else if (issue_fire) begin
@@ -388,13 +363,10 @@ module csir_cov #(
           STAGE_POWER: begin
             if (chunk_last) begin
               chunk <= 1'b0;
-              if (power_block != hop_block) begin
-                power_block <= (power_left != 4'd0) ? lowest(power_left) : hop_block;
-                power_left <= without_lowest(power_left);
-              end else if (others != 4'd0) begin
+              if (power_block == 2'd0) begin
                 stage <= STAGE_SWEEP;
               end else begin
-                stage <= STAGE_DIAG;
+                power_block <= power_block - 2'd1;
               end
             end else begin
               chunk <= 1'b1;
@@ -403,23 +375,23 @@ module csir_cov #(
           STAGE_SWEEP: begin
             if (chunk_last) begin
               chunk <= 1'b0;
-              if (sweep_left != 4'd0) begin
-                sweep_block <= lowest(sweep_left);
-                sweep_left <= without_lowest(sweep_left);
-              end else begin
-                sweep_block <= lowest(others);
-                sweep_left <= without_lowest(others);
+              if (sweep == 3'd5) begin
+                sweep <= 3'd0;
                 if (column == 3'd7) begin
+                  stage <= STAGE_DIAG;
                   if (DIAG_PASSES > 7) begin
-                    stage <= STAGE_DIAG;
+                    diag_block <= 2'd0;
                     diag_pass <= 4'd7;
                   end else begin
-                    issuing <= 1'b0;
+                    diag_block <= 2'd1;
+                    diag_pass <= 4'd0;
                   end
                 end else begin
                   column <= column + 3'd1;
                   stage <= STAGE_LEAD;
                 end
+              end else begin
+                sweep <= sweep + 3'd1;
               end
             end else begin
               chunk <= 1'b1;
@@ -430,7 +402,12 @@ module csir_cov #(
           end
           default: begin
             if (diag_pass == LAST_DIAG) begin
-              issuing <= 1'b0;
+              diag_pass <= 4'd0;
+              if (diag_block == 2'd3) begin
+                issuing <= 1'b0;
+              end else begin
+                diag_block <= diag_block + 2'd1;
+              end
             end else begin
               diag_pass <= diag_pass + 4'd1;
             end
@@ -444,10 +421,6 @@ module csir_cov #(
   always @(posedge engine_clk) begin
     if (start) begin
       first_hop <= !user_valid;
-      new_blocks <= !start_seen[hop_index];
-      hop_block <= hop_index;
-      others <= start_others;
-      held_blocks <= ~start_updated;
       lambda <= cfg_lambda[14:0];
       mu <= 16'd32768 - {1'b0, cfg_lambda[14:0]};
       exp_old <= user_exp;
@@ -623,22 +596,15 @@ module csir_cov #(
   wire [2:0] pair_j = step_pair[2:0];
 
   wire       step_used = (hold_kind == KIND_DIAG) ? ((step_job < 7'd36) && (!step_mirror || (pair_i != pair_j))) : (step_job < 7'd8);
-
-  // A sweep over a lower block gives conj(R[j][i]) for the stored entry
-  // R[j][i], with i in the hop's block.
-  wire       sweep_upper = (hold_source < hold_rows);
-  wire       step_sweep = (hold_kind == KIND_SWEEP);
-  wire [3:0] sweep_storage = sweep_upper ? block_of(hold_source, hold_rows) : block_of(hold_rows, hold_source);
-  wire [3:0] step_block = step_sweep ? sweep_storage : block_of(hold_rows, hold_rows);
-  wire [2:0] target_i = step_sweep ? (sweep_upper ? hold_column : step_job[2:0]) : (step_mirror ? pair_j : pair_i);
-  wire [2:0] target_j = step_sweep ? (sweep_upper ? step_job[2:0] : hold_column) : (step_mirror ? pair_i : pair_j);
-  wire       step_conjugate = step_sweep ? !sweep_upper : step_mirror;
+  wire [3:0] step_block = (hold_kind == KIND_SWEEP) ? block_of(hold_source, hold_rows) : block_of(hold_rows, hold_rows);
+  wire [2:0] target_i = (hold_kind == KIND_SWEEP) ? hold_column : (step_mirror ? pair_j : pair_i);
+  wire [2:0] target_j = (hold_kind == KIND_SWEEP) ? step_job[2:0] : (step_mirror ? pair_i : pair_j);
   wire [7:0] target_row = {step_block, target_i, target_j[2]};
   wire [29:0] step_value_i = hold_i[30*step_lane +: 30];
   wire [29:0] step_value_q = hold_q[30*step_lane +: 30];
 
   wire power_step = step_fire && step_used && (hold_kind == KIND_POWER);
-  wire power_done = step_fire && step_last && (hold_kind == KIND_POWER) && (hold_rows == hop_block) && (hold_index == {3'd0, LAST_CHUNK});
+  wire power_done = step_fire && step_last && (hold_kind == KIND_POWER) && (hold_rows == 2'd0) && (hold_index == {3'd0, LAST_CHUNK});
 
   always @(posedge engine_clk) begin
     if (!rst_n || start) begin
@@ -676,8 +642,6 @@ module csir_cov #(
   reg [3:0]         exp_try;
   reg [31:0]        scale_sum;
   reg [15:0]        scaled_up;
-  reg [15:0]        scaled_same;
-  reg [15:0]        scaled_down;
   reg               over_up;
   reg               over_same;
   reg               over_down;
@@ -706,19 +670,9 @@ module csir_cov #(
   wire signed [19:0] bound_up_rounded = bound_up[35:16];
   wire signed [19:0] bound_same_rounded = bound_same[35:16];
   wire signed [19:0] bound_down_rounded = bound_down[35:16];
-
-  // New blocks take S itself, so their bound is Sd(E). The entries that the
-  // hop leaves keep their value at the new exponent, bounded by
-  // rnd(MR, Eold - E): that fails a rise with MR above 8191 and a stay with
-  // MR at 32767, but never a fall, which halves MR at least.
-  wire               held_up_fits = ($signed(max_diag_old) <= 16'sd8191);
-  wire               held_same_fits = ($signed(max_diag_old) <= 16'sd32766);
-  wire               update_up_fits = new_blocks ? (scaled_up <= 16'd16383) : (bound_up_rounded <= 20'sd16383);
-  wire               update_same_fits = new_blocks ? (scaled_same <= 16'd32766) : (bound_same_rounded <= 20'sd32766);
-  wire               update_down_fits = new_blocks ? (scaled_down <= 16'd32766) : (bound_down_rounded <= 20'sd32766);
-  wire               exp_up_fits = (exp_old < 4'd15) && !over_up && held_up_fits && update_up_fits;
-  wire               exp_same_fits = !over_same && held_same_fits && update_same_fits;
-  wire               exp_down_fits = !over_down && update_down_fits;
+  wire               exp_up_fits = (exp_old < 4'd15) && !over_up && (bound_up_rounded <= 20'sd16383);
+  wire               exp_same_fits = !over_same && (bound_same_rounded <= 20'sd32766);
+  wire               exp_down_fits = !over_down && (bound_down_rounded <= 20'sd32766);
 
   always @(posedge engine_clk) begin
     if (!rst_n || start) begin
@@ -792,7 +746,6 @@ module csir_cov #(
         end
         4'd4: begin
           factor_b <= {1'b0, scale_result};
-          scaled_same <= scale_result;
           over_same <= scale_over;
           exp_step <= 4'd5;
         end
@@ -833,7 +786,6 @@ module csir_cov #(
         4'd9: begin
           factor_a <= {1'b0, mu};
           factor_b <= {1'b0, scale_result};
-          scaled_down <= scale_result;
           over_down <= scale_over;
           exp_step <= 4'd10;
         end
@@ -908,7 +860,7 @@ module csir_cov #(
       round1_row <= target_row;
       round1_slot <= target_j[1:0];
       round1_i <= value_i_wide;
-      round1_q <= step_conjugate ? -value_q_wide : value_q_wide;
+      round1_q <= step_mirror ? -value_q_wide : value_q_wide;
       round2_row <= round1_row;
       round2_slot <= round1_slot;
       round2_i <= round1_i + round_constant;
@@ -943,14 +895,12 @@ module csir_cov #(
 
   // A row starts at most every four cycles, never in a write-back cycle and
   // never while an earlier update of the same row is still in flight.
-  wire port_free = (history_valid[3:1] == 3'd0) && !history_valid[RMW_SPAN];
-  wire rmw_ready = port_free && !hazard;
+  wire rmw_ready = (history_valid[3:1] == 3'd0) && !history_valid[RMW_SPAN] && !hazard;
 
   wire upstream_empty = !issuing && (fetch_valid == {MEM_LATENCY{1'b0}}) && (finish_valid == {LANE_LATENCY{1'b0}}) && !hold_busy && !round1_valid && !round2_valid && !gather_valid;
   wire row_change = gather_valid && open_valid && (gather_row != open_row);
   wire flush_request = running && open_valid && upstream_empty;
-  wire row_request = row_change || flush_request;
-  wire emit = row_request && rmw_ready;
+  wire emit = (row_change || flush_request) && rmw_ready;
 
   assign advance = !(row_change && !rmw_ready);
 
@@ -977,49 +927,6 @@ module csir_cov #(
   end
 
   // ---------------------------------------------------------------------
-  // held rows
-  //
-  // Every row of a block that the hop does not update is rewritten at the
-  // new exponent, sat16(rnd(R, -dE)), in the slots that the sums leave free.
-  // It goes through the update pipeline with the factor 2^(16 + dE) in place
-  // of lambda and no new part. On a first hop these rows hold nothing yet,
-  // so they are written with zeros and not read.
-
-  reg  [7:0]  held_row;
-  wire [15:0] held_mask = {6'd0, held_blocks};
-  wire        held_due = held_mask[held_row[7:4]];
-  wire        held_go = held_left && (first_hop || exp_ready);
-  wire        held_emit = held_go && held_due && port_free && !row_request;
-  wire        held_read = held_emit && !first_hop;
-  wire        held_last_block = (held_row[7:4] == 4'd9);
-
-  always @(posedge engine_clk) begin
-    if (!rst_n) begin
-      held_left <= 1'b0;
-    end else if (start) begin
-      held_left <= 1'b1;
-      held_row <= 8'd0;
-    end else if (held_go && !held_due) begin
-      held_row <= {held_row[7:4] + 4'd1, 4'd0};
-      if (held_last_block) begin
-        held_left <= 1'b0;
-      end
-    end else if (held_emit) begin
-      held_row <= held_row + 8'd1;
-      if (held_last_block && (held_row[3:0] == 4'd15)) begin
-        held_left <= 1'b0;
-      end
-    end
-  end
-
-  // 2^(16 + dE) as the factor 2^(14 + dE) and a shift of 2, or as 1 and a
-  // shift of 1 for the fall from 15 to 0
-  wire [4:0]  held_position = {1'b0, exp_new} + 5'd14 - {1'b0, exp_old};
-  wire        held_fall_most = held_position[4];
-  wire [15:0] held_factor = held_fall_most ? 16'd1 : (16'd1 << held_position[3:0]);
-  wire [1:0]  held_shift = held_fall_most ? 2'd1 : 2'd2;
-
-  // ---------------------------------------------------------------------
   // read-modify-write of covariance rows
   //
   // A row started in cycle T is read in T, its old entries arrive in T+3,
@@ -1028,25 +935,21 @@ module csir_cov #(
 
   reg [3:0]   start_mask;
   reg [127:0] start_value;
-  reg         start_held;
   reg [3:0]   work_mask;
   reg [3:0]   work_diag;
   reg [127:0] work_new;
   reg [127:0] work_old;
-  reg         work_held;
-  reg [15:0]  work_factor;
-  reg [1:0]   work_shift;
 
   always @(posedge engine_clk) begin
     if (!rst_n || start) begin
       history_valid <= {RMW_SPAN{1'b0}};
     end else begin
-      history_valid <= {history_valid[RMW_SPAN-1:1], emit || held_emit};
+      history_valid <= {history_valid[RMW_SPAN-1:1], emit};
     end
   end
 
   always @(posedge engine_clk) begin
-    history_row[1] <= held_emit ? held_row : open_row;
+    history_row[1] <= open_row;
     for (k = 2; k <= RMW_SPAN; k = k + 1) begin
       history_row[k] <= history_row[k-1];
     end
@@ -1056,11 +959,6 @@ module csir_cov #(
     if (emit) begin
       start_mask <= open_mask;
       start_value <= {open_value[3], open_value[2], open_value[1], open_value[0]};
-      start_held <= 1'b0;
-    end else if (held_emit) begin
-      start_mask <= 4'b1111;
-      start_value <= 128'd0;
-      start_held <= 1'b1;
     end
   end
 
@@ -1081,21 +979,10 @@ module csir_cov #(
 
   always @(posedge engine_clk) begin
     if (history_valid[MEM_LATENCY]) begin
-      work_old <= (start_held && first_hop) ? 128'd0 : cov_rdata;
+      work_old <= cov_rdata;
       work_new <= start_value;
       work_mask <= start_mask;
       work_diag <= arrive_diag;
-      work_held <= start_held;
-      if (!start_held) begin
-        work_factor <= {1'b0, weight};
-        work_shift <= exp_shift;
-      end else if (first_hop) begin
-        work_factor <= 16'd0;
-        work_shift <= 2'd0;
-      end else begin
-        work_factor <= held_factor;
-        work_shift <= held_shift;
-      end
     end else if (entry_active) begin
       work_old <= {32'd0, work_old[127:32]};
       work_new <= {32'd0, work_new[127:32]};
@@ -1108,8 +995,6 @@ module csir_cov #(
   reg [1:0]         multiply_slot;
   reg               multiply_mask;
   reg               multiply_diag;
-  reg               multiply_held;
-  reg [1:0]         multiply_shift;
   reg [31:0]        multiply_old;
   reg [31:0]        multiply_new;
   reg signed [32:0] multiply_ri;
@@ -1129,15 +1014,13 @@ module csir_cov #(
     multiply_slot <= entry_slot;
     multiply_mask <= work_mask[0];
     multiply_diag <= work_diag[0];
-    multiply_held <= work_held;
-    multiply_shift <= work_shift;
     multiply_old <= entry_old;
     multiply_new <= entry_new;
   end
 
   always @(posedge clk) begin
-    multiply_ri <= $signed({1'b0, work_factor}) * $signed(entry_old[15:0]);
-    multiply_rq <= $signed({1'b0, work_factor}) * $signed(entry_old[31:16]);
+    multiply_ri <= $signed({2'b00, weight}) * $signed(entry_old[15:0]);
+    multiply_rq <= $signed({2'b00, weight}) * $signed(entry_old[31:16]);
     multiply_si <= $signed({1'b0, mu}) * $signed(entry_new[15:0]);
     multiply_sq <= $signed({1'b0, mu}) * $signed(entry_new[31:16]);
   end
@@ -1146,14 +1029,13 @@ module csir_cov #(
   reg [1:0]         sum_slot;
   reg               sum_mask;
   reg               sum_diag;
-  reg               sum_held;
   reg [31:0]        sum_old;
   reg [31:0]        sum_new;
   reg signed [35:0] sum_i;
   reg signed [35:0] sum_q;
 
-  wire signed [35:0] scaled_old_i = {{3{multiply_ri[32]}}, multiply_ri} <<< multiply_shift;
-  wire signed [35:0] scaled_old_q = {{3{multiply_rq[32]}}, multiply_rq} <<< multiply_shift;
+  wire signed [35:0] scaled_old_i = {{3{multiply_ri[32]}}, multiply_ri} <<< exp_shift;
+  wire signed [35:0] scaled_old_q = {{3{multiply_rq[32]}}, multiply_rq} <<< exp_shift;
   wire signed [35:0] scaled_new_i = {{3{multiply_si[32]}}, multiply_si} <<< 1;
   wire signed [35:0] scaled_new_q = {{3{multiply_sq[32]}}, multiply_sq} <<< 1;
 
@@ -1169,7 +1051,6 @@ module csir_cov #(
     sum_slot <= multiply_slot;
     sum_mask <= multiply_mask;
     sum_diag <= multiply_diag;
-    sum_held <= multiply_held;
     sum_old <= multiply_old;
     sum_new <= multiply_new;
   end
@@ -1179,8 +1060,8 @@ module csir_cov #(
     sum_q <= scaled_old_q + scaled_new_q + 36'sd32768;
   end
 
-  // new blocks: R = S
-  wire [31:0] updated = (new_blocks && !sum_held) ? sum_new : {saturate16(sum_q >>> 16), saturate16(sum_i >>> 16)};
+  // first hop: R = S
+  wire [31:0] updated = first_hop ? sum_new : {saturate16(sum_q >>> 16), saturate16(sum_i >>> 16)};
   wire [31:0] merged = sum_mask ? updated : sum_old;
 
   reg [127:0] out_row;
@@ -1204,21 +1085,21 @@ module csir_cov #(
 
   wire write_back = history_valid[RMW_SPAN];
 
-  assign cov_ce = emit || held_read || write_back;
+  assign cov_ce = emit || write_back;
   assign cov_we = write_back;
-  assign cov_addr = emit ? open_row : (held_read ? held_row : (write_back ? history_row[RMW_SPAN] : 8'd0));
+  assign cov_addr = emit ? open_row : (write_back ? history_row[RMW_SPAN] : 8'd0);
   assign cov_wdata = write_back ? out_row : 128'd0;
 
   // ---------------------------------------------------------------------
   // completion
 
-  wire drained = running && upstream_empty && !open_valid && (history_valid == {RMW_SPAN{1'b0}}) && exp_ready && !held_left;
+  wire drained = running && upstream_empty && !open_valid && (history_valid == {RMW_SPAN{1'b0}}) && exp_ready;
 
   // Any stage that can still move keeps the clock gate open. They are all
   // empty within two cycles of drained, but the hold proof's induction starts
   // from any state, and without them it would have to follow the exponent
   // search and the readout for over a hundred cycles.
-  assign pipeline_busy = !upstream_empty || (history_valid != {RMW_SPAN{1'b0}}) || multiply_valid || sum_valid || exp_start || (exp_step != 4'd0) || held_left;
+  assign pipeline_busy = !upstream_empty || (history_valid != {RMW_SPAN{1'b0}}) || multiply_valid || sum_valid || exp_start || (exp_step != 4'd0);
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin

@@ -1,13 +1,11 @@
-// Fits one hop to the user's basis. The loaded matrix A, the hop's Gram
-// matrix plus half that of the user's earlier bins, is built on lanes 0..3
-// from basis rows and factored on lane 0 with one reciprocal square root per
-// pivot, while the first group's chains fill the pivots' latency. The
-// antennas then pass through the lanes in groups of LANES, one antenna per
-// lane: on a hop index seen before, a first pass predicts the hop's bins from
-// the reference and sums rho, from which p follows, and every hop's last pass
-// predicts again, fits the residual, adds the turned reference and writes cq
-// over it. Operations issue in program order behind a small scoreboard, and
-// an operand that returns in the cycle of issue is taken from the rounding.
+// Fits one hop to the user's basis. The Gram matrix is built on lanes 0..3 from
+// basis rows streamed out of the basis memory and factored on lane 0 with one
+// reciprocal square root per pivot, and the first
+// group's right-hand sides fill the pivots' latency. The antennas then pass
+// through the lanes in groups of LANES, one antenna per lane, for right-hand
+// side, substitution, rho against the old reference and the write-back of cq
+// over it. Operations issue in program order behind a small scoreboard, and an
+// operand that returns in the cycle of issue is taken from the rounding.
 module csir_fit #(
   parameter LANES = 4
 ) (
@@ -16,15 +14,14 @@ module csir_fit #(
   input  wire                scan_en,
   input  wire                start,
   output reg                 done,
-  output reg  [15:0]         p_i,
-  output reg  [15:0]         p_q,
+  output reg  [39:0]         rho_i,
+  output reg  [39:0]         rho_q,
 
   /* verilator lint_off UNUSEDSIGNAL */
   // hop context
   input  wire [2:0]          hop_user,
   input  wire [1:0]          hop_index,
   input  wire                user_valid,
-  input  wire [3:0]          user_seen,
   input  wire [3:0]          user_exp,
   input  wire [15:0]         user_max_diag,
   input  wire [15:0]         cfg_lambda,
@@ -38,8 +35,8 @@ module csir_fit #(
   output reg  [32*LANES-1:0] lane_a,
   output reg  [32*LANES-1:0] lane_b,
   output reg  [LANES-1:0]    lane_conj,
-  output reg  [40*LANES-1:0] lane_preload_i,
-  output reg  [40*LANES-1:0] lane_preload_q,
+  output wire [40*LANES-1:0] lane_preload_i,
+  output wire [40*LANES-1:0] lane_preload_q,
   input  wire [40*LANES-1:0] lane_acc_i,
   input  wire [40*LANES-1:0] lane_acc_q,
   input  wire [42:0]         tree_sum_i,
@@ -77,36 +74,29 @@ module csir_fit #(
 );
 
   localparam integer GROUPS = (64 + LANES - 1) / LANES;
+  localparam integer LOAD_CYCLES = 2 * LANES + 3;
+  localparam integer READ_CYCLES = 2 * LANES;
   localparam integer GROUP_FINAL = GROUPS - 1;
-  localparam integer NARROW_LAST = 2 * LANES + 4;
-  localparam integer WIDE_LAST = 4 * LANES + 4;
-  localparam [5:0] LOAD_NARROW_LAST = NARROW_LAST[5:0];
-  localparam [5:0] LOAD_WIDE_LAST = WIDE_LAST[5:0];
+  localparam [5:0] LOAD_LAST = LOAD_CYCLES[5:0];
+  localparam [5:0] READ_STEPS = READ_CYCLES[5:0];
   localparam [4:0] GROUP_LAST = GROUP_FINAL[4:0];
   localparam [6:0] GROUP_STRIDE = LANES[6:0];
-  localparam [3:0] STEP_COUNT = LANES[3:0];
 
   // operation kinds
-  localparam [3:0] K_GRAM = 4'd1;
-  localparam [3:0] K_CHAIN = 4'd2;
-  localparam [3:0] K_SCALE = 4'd3;
-  localparam [3:0] K_RHS = 4'd4;
-  localparam [3:0] K_MULT = 4'd5;
-  localparam [3:0] K_SUB = 4'd6;
-  localparam [3:0] K_RHO = 4'd7;
-  localparam [3:0] K_PRED = 4'd8;
-  localparam [3:0] K_RES = 4'd9;
-  localparam [3:0] K_TURN = 4'd10;
-  localparam [3:0] K_SQUARE = 4'd11;
-  localparam [3:0] K_PHASE = 4'd12;
+  localparam [2:0] K_GRAM = 3'd1;
+  localparam [2:0] K_CHAIN = 3'd2;
+  localparam [2:0] K_SCALE = 3'd3;
+  localparam [2:0] K_RHS = 3'd4;
+  localparam [2:0] K_MULT = 3'd5;
+  localparam [2:0] K_SUB = 3'd6;
+  localparam [2:0] K_RHO = 3'd7;
 
   // lane commands
   localparam [1:0] OP_MAC = 2'd0;
   localparam [1:0] OP_CLR = 2'd1;
-  localparam [1:0] OP_LOAD = 2'd2;
 
   // A chain that starts from a scaled value, such as z << 14, starts with a
-  // product by 2^14, so the lanes need no preload for it.
+  // product by 2^14, so the lanes need no preload from this engine.
   localparam [31:0] SCALE_14 = 32'h0000_4000;
 
   // phases
@@ -116,40 +106,21 @@ module csir_fit #(
   localparam [2:0] P_CHOL = 3'd3;
   localparam [2:0] P_GROUP = 3'd4;
   localparam [2:0] P_FLUSH = 3'd5;
-  localparam [2:0] P_PHASE = 3'd6;
 
   // Cholesky steps
   localparam [2:0] C_PIVOT = 3'd0;
   localparam [2:0] C_COLUMN = 3'd1;
   localparam [2:0] C_SCALE = 3'd2;
   localparam [2:0] C_FINISH = 3'd3;
-  localparam [2:0] C_FILL = 3'd4;
+  localparam [2:0] C_RHS = 3'd4;
 
-  // steps from rho to p
-  localparam [2:0] F_SETTLE = 3'd0;
-  localparam [2:0] F_NORM = 3'd1;
-  localparam [2:0] F_SHIFT = 3'd2;
-  localparam [2:0] F_SCALE = 3'd3;
-  localparam [2:0] F_SQUARE = 3'd4;
-  localparam [2:0] F_ROOT = 3'd5;
-  localparam [2:0] F_PRODUCT = 3'd6;
-  localparam [2:0] F_FINISH = 3'd7;
-
-  // program blocks; a pair is rho in the first pass and the residual in the second
+  // substitution blocks
   localparam [2:0] B_RHS = 3'd0;
   localparam [2:0] B_FMULT = 3'd1;
   localparam [2:0] B_FSUB = 3'd2;
   localparam [2:0] B_BMULT = 3'd3;
   localparam [2:0] B_BSUB = 3'd4;
-  localparam [2:0] B_TURN = 3'd5;
-  localparam [2:0] B_PRED = 3'd6;
-  localparam [2:0] B_PAIR = 3'd7;
-
-  // limits of half a Gram entry, rnd(GS, 1) for I and floor(GS / 2) for Q
-  localparam signed [22:0] HALF_HIGH_I = 23'sd16384;
-  localparam signed [22:0] HALF_LOW_I = -23'sd16383;
-  localparam signed [22:0] HALF_HIGH_Q = 23'sd16383;
-  localparam signed [22:0] HALF_LOW_Q = -23'sd16384;
+  localparam [2:0] B_RHO = 3'd5;
 
   integer l;
   integer m;
@@ -157,6 +128,8 @@ module csir_fit #(
   integer field;
 
   // unused shared outputs
+  assign lane_preload_i = {(40*LANES){1'b0}};
+  assign lane_preload_q = {(40*LANES){1'b0}};
   assign est_ce = 1'b0;
   assign est_we = 1'b0;
   assign est_addr = 8'd0;
@@ -224,35 +197,6 @@ module csir_fit #(
     end
   endfunction
 
-  // rnd(value, 11) saturated to 16 bits, or to 12 bits when narrow, in the
-  // same way as round16
-  function [15:0] round11;
-    input [39:0] value;
-    input        narrow;
-    reg [28:0] field;
-    reg        half_bit;
-    reg        high;
-    reg        low;
-    begin
-      field = value[39:11];
-      half_bit = value[10];
-      if (narrow) begin
-        high = !field[28] && ((field[27:11] != 17'd0) || ((field[10:0] == 11'h7FF) && half_bit));
-        low = field[28] && ((field[27:11] != 17'h1FFFF) || (field[10:0] == 11'd0));
-      end else begin
-        high = !field[28] && ((field[27:15] != 13'd0) || ((field[14:0] == 15'h7FFF) && half_bit));
-        low = field[28] && ((field[27:15] != 13'h1FFF) || (field[14:0] == 15'd0));
-      end
-      if (high) begin
-        round11 = narrow ? 16'h07FF : 16'h7FFF;
-      end else if (low) begin
-        round11 = narrow ? 16'hF801 : 16'h8001;
-      end else begin
-        round11 = field[15:0] + {15'd0, half_bit};
-      end
-    end
-  endfunction
-
   // sat12(rnd(value, 4))
   function [11:0] round12;
     input [15:0] value;
@@ -269,73 +213,7 @@ module csir_fit #(
     end
   endfunction
 
-  // Half of a Gram sum of the earlier bins, from the unrounded sum: I is
-  // rnd(sat16(rnd(sum, 16)), 1) = floor((sum + 3 * 2^15) / 2^17) and Q is
-  // floor(sat16(rnd(sum, 16)) / 2) = floor((sum + 2^15) / 2^17), each limited
-  // to what the saturated GS gives.
-  function [15:0] halve;
-    input [39:0] value;
-    input        upper;
-    reg signed [22:0] field;
-    reg               carry;
-    reg               high;
-    reg               low;
-    begin
-      field = value[39:17];
-      if (upper) begin
-        carry = value[16] || value[15];
-        high = (field > HALF_HIGH_I) || ((field == HALF_HIGH_I) && carry);
-        low = (field < HALF_LOW_I - 23'sd1) || ((field == HALF_LOW_I - 23'sd1) && !carry);
-      end else begin
-        carry = value[16] && value[15];
-        high = (field > HALF_HIGH_Q) || ((field == HALF_HIGH_Q) && carry);
-        low = (field < HALF_LOW_Q - 23'sd1) || ((field == HALF_LOW_Q - 23'sd1) && !carry);
-      end
-      if (high) begin
-        halve = upper ? HALF_HIGH_I[15:0] : HALF_HIGH_Q[15:0];
-      end else if (low) begin
-        halve = upper ? HALF_LOW_I[15:0] : HALF_LOW_Q[15:0];
-      end else begin
-        halve = field[15:0] + {15'd0, carry};
-      end
-    end
-  endfunction
-
-  // sat16 of a value already shifted down by one less than the rounding shift
-  function [15:0] finish16;
-    input [39:0] value;
-    reg [40:0] sum;
-    reg [39:0] halved;
-    begin
-      sum = {value[39], value} + 41'd1;
-      halved = sum[40:1];
-      if (!halved[39] && (halved[38:15] != 24'd0)) begin
-        finish16 = 16'h7FFF;
-      end else if (halved[39] && ((halved[38:15] != 24'hFFFFFF) || (halved[14:0] == 15'd0))) begin
-        finish16 = 16'h8001;
-      end else begin
-        finish16 = halved[15:0];
-      end
-    end
-  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
-
-  // sat16(a + b)
-  function [15:0] add16;
-    input [15:0] a;
-    input [15:0] b;
-    reg [16:0] sum;
-    begin
-      sum = {a[15], a} + {b[15], b};
-      if (!sum[16] && sum[15]) begin
-        add16 = 16'h7FFF;
-      end else if (sum[16] && (!sum[15] || (sum[14:0] == 15'd0))) begin
-        add16 = 16'h8001;
-      end else begin
-        add16 = sum[15:0];
-      end
-    end
-  endfunction
 
   function [15:0] negate16;
     input [15:0] value;
@@ -352,158 +230,80 @@ module csir_fit #(
     end
   endfunction
 
-  // c14 sample or residual to c16
-  function [31:0] widen14;
-    input [27:0] sample;
-    begin
-      widen14 = {{2{sample[27]}}, sample[27:14], {2{sample[13]}}, sample[13:0]};
-    end
-  endfunction
-
-  // c12 sample to c14
-  function [27:0] sample14;
-    input [23:0] sample;
-    begin
-      sample14 = {{2{sample[23]}}, sample[23:12], {2{sample[11]}}, sample[11:0]};
-    end
-  endfunction
-
-  // lowest hop index of a mask above index after, or from 0 when first
-  function [2:0] next_block;
-    input [3:0] mask;
-    input [1:0] after;
-    input       first;
-    reg   [3:0] above;
-    begin
-      case (after)
-        2'd0: above = {mask[3:1], 1'b0};
-        2'd1: above = {mask[3:2], 2'b00};
-        2'd2: above = {mask[3], 3'b000};
-        default: above = 4'd0;
-      endcase
-      if (first) begin
-        above = mask;
-      end
-      if (above[0]) begin
-        next_block = 3'b100;
-      end else if (above[1]) begin
-        next_block = 3'b101;
-      end else if (above[2]) begin
-        next_block = 3'b110;
-      end else if (above[3]) begin
-        next_block = 3'b111;
-      end else begin
-        next_block = 3'b000;
-      end
-    end
-  endfunction
-
-  // Group program, block kind and index. The first sixteen blocks predict the
-  // hop's bins, each prediction followed by the pair operation of the bin
-  // before it. The right-hand-side chains fill the latency of the forward
-  // steps, and each back step is followed by the turn of the coefficient it
-  // has just finished. The first pass runs blocks 0 to 15, the second pass 0
-  // to 61, and a user without a reference 16 to 61.
+  // Group program, block kind and index. The right-hand-side chains fill
+  // the latency of the forward steps, and each back step is followed by the
+  // rho operation of the coefficient it has just finished.
   function [5:0] block_of;
     input [5:0] index;
     begin
       case (index)
-        6'd0: block_of = {B_PRED, 3'd0};
-        6'd1: block_of = {B_PRED, 3'd1};
-        6'd2: block_of = {B_PAIR, 3'd0};
-        6'd3: block_of = {B_PRED, 3'd2};
-        6'd4: block_of = {B_PAIR, 3'd1};
-        6'd5: block_of = {B_PRED, 3'd3};
-        6'd6: block_of = {B_PAIR, 3'd2};
-        6'd7: block_of = {B_PRED, 3'd4};
-        6'd8: block_of = {B_PAIR, 3'd3};
-        6'd9: block_of = {B_PRED, 3'd5};
-        6'd10: block_of = {B_PAIR, 3'd4};
-        6'd11: block_of = {B_PRED, 3'd6};
-        6'd12: block_of = {B_PAIR, 3'd5};
-        6'd13: block_of = {B_PRED, 3'd7};
-        6'd14: block_of = {B_PAIR, 3'd6};
-        6'd15: block_of = {B_PAIR, 3'd7};
-        6'd16: block_of = {B_RHS, 3'd0};
-        6'd17: block_of = {B_RHS, 3'd1};
-        6'd18: block_of = {B_FMULT, 3'd0};
-        6'd19: block_of = {B_RHS, 3'd2};
-        6'd20: block_of = {B_FSUB, 3'd1};
-        6'd21: block_of = {B_RHS, 3'd3};
-        6'd22: block_of = {B_FMULT, 3'd1};
-        6'd23: block_of = {B_RHS, 3'd4};
-        6'd24: block_of = {B_FSUB, 3'd2};
-        6'd25: block_of = {B_RHS, 3'd5};
-        6'd26: block_of = {B_FMULT, 3'd2};
-        6'd27: block_of = {B_RHS, 3'd6};
-        6'd28: block_of = {B_FSUB, 3'd3};
-        6'd29: block_of = {B_RHS, 3'd7};
-        6'd30: block_of = {B_FMULT, 3'd3};
-        6'd31: block_of = {B_FSUB, 3'd4};
-        6'd32: block_of = {B_FMULT, 3'd4};
-        6'd33: block_of = {B_FSUB, 3'd5};
-        6'd34: block_of = {B_FMULT, 3'd5};
-        6'd35: block_of = {B_FSUB, 3'd6};
-        6'd36: block_of = {B_FMULT, 3'd6};
-        6'd37: block_of = {B_FSUB, 3'd7};
-        6'd38: block_of = {B_FMULT, 3'd7};
-        6'd39: block_of = {B_BMULT, 3'd7};
-        6'd40: block_of = {B_BSUB, 3'd6};
-        6'd41: block_of = {B_TURN, 3'd7};
-        6'd42: block_of = {B_BMULT, 3'd6};
-        6'd43: block_of = {B_BSUB, 3'd5};
-        6'd44: block_of = {B_TURN, 3'd6};
-        6'd45: block_of = {B_BMULT, 3'd5};
-        6'd46: block_of = {B_BSUB, 3'd4};
-        6'd47: block_of = {B_TURN, 3'd5};
-        6'd48: block_of = {B_BMULT, 3'd4};
-        6'd49: block_of = {B_BSUB, 3'd3};
-        6'd50: block_of = {B_TURN, 3'd4};
-        6'd51: block_of = {B_BMULT, 3'd3};
-        6'd52: block_of = {B_BSUB, 3'd2};
-        6'd53: block_of = {B_TURN, 3'd3};
-        6'd54: block_of = {B_BMULT, 3'd2};
-        6'd55: block_of = {B_BSUB, 3'd1};
-        6'd56: block_of = {B_TURN, 3'd2};
-        6'd57: block_of = {B_BMULT, 3'd1};
-        6'd58: block_of = {B_BSUB, 3'd0};
-        6'd59: block_of = {B_TURN, 3'd1};
-        6'd60: block_of = {B_BMULT, 3'd0};
-        default: block_of = {B_TURN, 3'd0};
+        6'd0: block_of = {B_RHS, 3'd0};
+        6'd1: block_of = {B_RHS, 3'd1};
+        6'd2: block_of = {B_FMULT, 3'd0};
+        6'd3: block_of = {B_RHS, 3'd2};
+        6'd4: block_of = {B_FSUB, 3'd1};
+        6'd5: block_of = {B_RHS, 3'd3};
+        6'd6: block_of = {B_FMULT, 3'd1};
+        6'd7: block_of = {B_RHS, 3'd4};
+        6'd8: block_of = {B_FSUB, 3'd2};
+        6'd9: block_of = {B_RHS, 3'd5};
+        6'd10: block_of = {B_FMULT, 3'd2};
+        6'd11: block_of = {B_RHS, 3'd6};
+        6'd12: block_of = {B_FSUB, 3'd3};
+        6'd13: block_of = {B_RHS, 3'd7};
+        6'd14: block_of = {B_FMULT, 3'd3};
+        6'd15: block_of = {B_FSUB, 3'd4};
+        6'd16: block_of = {B_FMULT, 3'd4};
+        6'd17: block_of = {B_FSUB, 3'd5};
+        6'd18: block_of = {B_FMULT, 3'd5};
+        6'd19: block_of = {B_FSUB, 3'd6};
+        6'd20: block_of = {B_FMULT, 3'd6};
+        6'd21: block_of = {B_FSUB, 3'd7};
+        6'd22: block_of = {B_FMULT, 3'd7};
+        6'd23: block_of = {B_BMULT, 3'd7};
+        6'd24: block_of = {B_BSUB, 3'd6};
+        6'd25: block_of = {B_RHO, 3'd7};
+        6'd26: block_of = {B_BMULT, 3'd6};
+        6'd27: block_of = {B_BSUB, 3'd5};
+        6'd28: block_of = {B_RHO, 3'd6};
+        6'd29: block_of = {B_BMULT, 3'd5};
+        6'd30: block_of = {B_BSUB, 3'd4};
+        6'd31: block_of = {B_RHO, 3'd5};
+        6'd32: block_of = {B_BMULT, 3'd4};
+        6'd33: block_of = {B_BSUB, 3'd3};
+        6'd34: block_of = {B_RHO, 3'd4};
+        6'd35: block_of = {B_BMULT, 3'd3};
+        6'd36: block_of = {B_BSUB, 3'd2};
+        6'd37: block_of = {B_RHO, 3'd3};
+        6'd38: block_of = {B_BMULT, 3'd2};
+        6'd39: block_of = {B_BSUB, 3'd1};
+        6'd40: block_of = {B_RHO, 3'd2};
+        6'd41: block_of = {B_BMULT, 3'd1};
+        6'd42: block_of = {B_BSUB, 3'd0};
+        6'd43: block_of = {B_RHO, 3'd1};
+        6'd44: block_of = {B_BMULT, 3'd0};
+        default: block_of = {B_RHO, 3'd0};
       endcase
     end
   endfunction
 
-  localparam [5:0] BLOCK_RHO_LAST = 6'd15;
-  localparam [5:0] BLOCK_FIT_LAST = 6'd61;
-  localparam [5:0] BLOCK_FIT_FIRST = 6'd16;
-  localparam [5:0] BLOCK_PAIR_FIRST = 6'd2;
-  localparam [5:0] BLOCK_FIRST_MULT = 6'd18;
+  localparam [5:0] BLOCK_LAST = 6'd45;
+  localparam [5:0] BLOCK_CREF = 6'd14;
+  localparam [5:0] BLOCK_FIRST_MULT = 6'd2;
 
   // hop context
   reg [2:0]  phase;
   reg [1:0]  hop;
   reg        ref_valid;
-  reg [3:0]  earlier;
   reg [15:0] eps;
 
-  // current pass, 0 for rho and 1 for the fit
-  reg        fit_pass;
-  reg        fill_group;
-
-  // Gram read counters, chain (row k, half g) over the hop's eight bins and
-  // then over the earlier blocks' bins
+  // Gram read counters, chain (row k, half g) over the hop's eight bins
   reg       gram_pass;
   reg [2:0] gram_row;
   reg [2:0] gram_bin;
   reg       gram_second;
-  reg [1:0] gram_block;
-  reg       gram_rest;
   reg       gram_op;
   reg       gram_op_pass;
-  reg       gram_op_rest;
-  reg       gram_op_first;
-  reg       gram_op_last;
   reg [2:0] gram_op_row;
   reg [2:0] gram_op_bin;
 
@@ -512,16 +312,15 @@ module csir_fit #(
   reg [2:0] chol_col;
   reg [2:0] chol_row;
   reg [2:0] chol_index;
-  reg [2:0] fill_next;
+  reg [2:0] rhs_next;
   reg [4:0] group;
   reg       group_wait;
   reg [5:0] block;
   reg [2:0] block_op;
-  reg [2:0] phase_step;
 
   // operation in the generator
   reg       gen_valid;
-  reg [3:0] gen_kind;
+  reg [2:0] gen_kind;
   reg       gen_first;
   reg       gen_scale;
   reg       gen_last;
@@ -536,7 +335,7 @@ module csir_fit #(
 
   // operation waiting to issue
   reg       op0_valid;
-  reg [3:0] op0_kind;
+  reg [2:0] op0_kind;
   reg       op0_first;
   reg       op0_scale;
   reg       op0_last;
@@ -551,7 +350,7 @@ module csir_fit #(
 
   // operation at the lanes
   reg        op1_valid;
-  reg [3:0]  op1_kind;
+  reg [2:0]  op1_kind;
   reg        op1_first;
   reg        op1_scale;
   reg        op1_forward;
@@ -567,21 +366,21 @@ module csir_fit #(
 
   // operations on their way back from the lanes
   reg       d1_valid;
-  reg [3:0] d1_kind;
+  reg [2:0] d1_kind;
   reg       d1_last;
   reg [2:0] d1_row;
   reg [2:0] d1_col;
   reg [1:0] d1_pass;
   reg [4:0] d1_dslot;
   reg       d2_valid;
-  reg [3:0] d2_kind;
+  reg [2:0] d2_kind;
   reg       d2_last;
   reg [2:0] d2_row;
   reg [2:0] d2_col;
   reg [1:0] d2_pass;
   reg [4:0] d2_dslot;
   reg       d3_valid;
-  reg [3:0] d3_kind;
+  reg [2:0] d3_kind;
   reg       d3_last;
   reg [2:0] d3_row;
   reg [2:0] d3_col;
@@ -590,31 +389,27 @@ module csir_fit #(
   reg       d4_rho;
   reg       d5_rho;
 
-  // Cholesky factor. Position (i, j) below the diagonal holds conj(A[i][j])
-  // until the column's t and then L[i][j] replace it.
+  // Cholesky factor. Position (i, j) below the diagonal holds G[j][i] until
+  // the column's t and then L[i][j] replace it.
   reg [31:0] slot [0:27];
   reg [15:0] diag [0:7];
   reg [15:0] recip [0:7];
 
-  // Per-lane antenna state: the prediction, then z, u and d, in place. The
-  // sample buffer holds y and then the residual, the coefficient buffer the
-  // reference and then cq.
+  // per-lane antenna state: z, then u, then c, in place
   reg [255:0] state [0:LANES-1];
-  reg [223:0] sample [0:LANES-1];
-  reg [191:0] coef [0:LANES-1];
-  reg [31:0]  turned [0:LANES-1];
+  reg [191:0] sample [0:LANES-1];
 
   // loader
   reg         load_busy;
-  reg         load_wide;
-  reg         load_out_en;
+  reg         load_cref;
   reg [5:0]   load_count;
   reg [6:0]   load_in_base;
   reg [6:0]   load_out_base;
+  reg         load_out_en;
   reg [3:0]   load_tag;
-  reg [95:0]  first_hop;
-  reg [127:0] first_cov;
+  reg [127:0] load_first;
   reg [63:0]  carry;
+  reg         cref_ready;
 
   // reciprocal pivot
   reg        rsq_wait;
@@ -644,8 +439,6 @@ module csir_fit #(
   // Rounded lane results. The shift is decoded a stage early because the
   // rounding feeds the forwarded operand, a path of half a cycle to the lanes.
   reg [1:0] round_shift;
-  reg       round_eleven;
-  reg       round_narrow;
 
   always @(posedge engine_clk) begin
     case (d2_kind)
@@ -655,53 +448,33 @@ module csir_fit #(
       K_SUB: round_shift <= 2'd1;
       default: round_shift <= 2'd0;
     endcase
-    round_eleven <= (d2_kind == K_PRED) || (d2_kind == K_TURN);
-    round_narrow <= (d2_kind == K_PRED);
   end
 
-  // Only results at shifts 12 to 16 are forwarded, so the rounding at 11
-  // stays off the forwarded path.
-  wire [31:0] forward [0:LANES-1];
   wire [31:0] result [0:LANES-1];
 
   genvar lane;
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_result
-      assign forward[lane] = {round16(lane_acc_q[40*lane +: 40], round_shift), round16(lane_acc_i[40*lane +: 40], round_shift)};
-      assign result[lane] = round_eleven
-        ? {round11(lane_acc_q[40*lane +: 40], round_narrow), round11(lane_acc_i[40*lane +: 40], round_narrow)}
-        : forward[lane];
+      assign result[lane] = {round16(lane_acc_q[40*lane +: 40], round_shift), round16(lane_acc_i[40*lane +: 40], round_shift)};
     end
   endgenerate
 
   // The t of a substitution step replaces z or u in the antenna state, and
-  // the step's multiplication then replaces t. A prediction chain leaves its
-  // bin's prediction there.
-  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB) || (d3_kind == K_PRED)) && d3_last)
-    || (d3_kind == K_MULT));
+  // the step's multiplication then replaces t.
+  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB)) && d3_last) || (d3_kind == K_MULT));
   wire capture_pivot = d3_valid && (d3_kind == K_CHAIN) && d3_last && (d3_row == d3_col);
   wire capture_slot = d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE));
-  wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last && !d3_pass[1];
-  wire capture_half = d3_valid && (d3_kind == K_GRAM) && d3_last && d3_pass[1];
-  wire capture_residual = d3_valid && (d3_kind == K_RES);
-  wire capture_turn = d3_valid && (d3_kind == K_TURN);
-  wire capture_square = d3_valid && (d3_kind == K_SQUARE);
-  wire capture_phase = d3_valid && (d3_kind == K_PHASE);
+  wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last;
 
-  // B from the basis memory. Bin n of block b is in the user's rows
-  // 16b + 2n (columns 0..3) and 16b + 2n + 1 (columns 4..7). Each Gram
+  // B_h from the basis memory. Bin n of the hop is in the user's rows
+  // 16h + 2n (columns 0..3) and 16h + 2n + 1 (columns 4..7). Each Gram
   // operation reaches the lanes with the row that it reads. A chain of row k
   // in 0..3 against columns 4..7 first reads the row of B[n][k] and keeps
-  // that entry. A chain runs over the hop's block for G and then, cleared
-  // again, over the earlier blocks for GS.
-  wire       gram_cross = gram_pass && !gram_row[2];
-  wire       gram_issue = (phase == P_GRAM);
-  wire       gram_half = gram_cross ? gram_second : gram_pass;
-  wire [2:0] gram_next = next_block(earlier, gram_block, !gram_rest);
-  wire [2:0] gram_head = next_block(earlier, 2'd0, 1'b1);
-  wire       gram_step = !gram_cross || gram_second;
-  wire       gram_chain_end = (gram_bin == 3'd7) && !gram_next[2];
+  // that entry.
+  wire gram_cross = gram_pass && !gram_row[2];
+  wire gram_issue = (phase == P_GRAM);
+  wire gram_half = gram_cross ? gram_second : gram_pass;
 
   reg [2:0]  gram_keep;
   reg [1:0]  gram_keep_entry [0:2];
@@ -712,23 +485,15 @@ module csir_fit #(
       gram_op <= 1'b0;
       gram_keep <= 3'd0;
     end else begin
-      gram_op <= gram_issue && gram_step;
+      gram_op <= gram_issue && (!gram_cross || gram_second);
       gram_keep <= {gram_keep[1:0], gram_issue && gram_cross && !gram_second};
     end
   end
 
   always @(posedge engine_clk) begin
-    if (gram_issue && gram_step) begin
-      gram_op_pass <= gram_pass;
-      gram_op_rest <= gram_rest;
-      gram_op_first <= (gram_bin == 3'd0) && (!gram_rest || (gram_block == gram_head[1:0]));
-      gram_op_last <= (gram_bin == 3'd7) && (!gram_rest || !gram_next[2]);
-      gram_op_row <= gram_row;
-      gram_op_bin <= gram_bin;
-    end
-  end
-
-  always @(posedge engine_clk) begin
+    gram_op_pass <= gram_pass;
+    gram_op_row <= gram_row;
+    gram_op_bin <= gram_bin;
     gram_keep_entry[0] <= gram_row[1:0];
     gram_keep_entry[1] <= gram_keep_entry[0];
     gram_keep_entry[2] <= gram_keep_entry[1];
@@ -737,15 +502,13 @@ module csir_fit #(
     end
   end
 
-  // Basis entries for the chains of the groups, read ahead in program order:
-  // per group B[n][k] for n 0..7 and k 0..7 inside it for the prediction,
-  // then, in the second pass, B[n][k] for k 0..7 and n inside it for the
-  // right-hand sides. A prefetch of four entries reads ahead of them.
+  // Every group's right-hand sides take B[n][col] for col 0..7 and n 0..7
+  // in that order, so a prefetch of four entries reads ahead of them.
+  localparam [4:0] RHS_GROUP_LAST = GROUP_FINAL[4:0];
+
   reg        rhs_reading;
-  reg        rhs_predict;
-  reg        rhs_fit;
-  reg [2:0]  rhs_outer;
-  reg [2:0]  rhs_inner;
+  reg [2:0]  rhs_col;
+  reg [2:0]  rhs_bin;
   reg [4:0]  rhs_group;
   reg [2:0]  rhs_tag;
   reg [1:0]  rhs_tag_entry [0:2];
@@ -756,13 +519,10 @@ module csir_fit #(
 
   wire [2:0] rhs_flight = {2'd0, rhs_tag[0]} + {2'd0, rhs_tag[1]} + {2'd0, rhs_tag[2]};
   wire       rhs_arrive = rhs_tag[2];
-  wire       rhs_pop = op1_valid && ((op1_kind == K_RHS) || (op1_kind == K_PRED));
+  wire       rhs_pop = op1_valid && (op1_kind == K_RHS);
   wire       rhs_issue = rhs_reading && (((rhs_stored + rhs_flight) - {2'd0, rhs_pop}) < 3'd4);
   wire [2:0] rhs_stored_next = (rhs_stored + {2'd0, rhs_arrive}) - {2'd0, rhs_pop};
-  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && gram_chain_end;
-  wire [2:0] rhs_bin = rhs_predict ? rhs_outer : rhs_inner;
-  wire [2:0] rhs_col = rhs_predict ? rhs_inner : rhs_outer;
-  wire       rhs_section_end = (rhs_inner == 3'd7) && (rhs_outer == 3'd7);
+  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && (gram_bin == 3'd7);
 
   always @(posedge engine_clk) begin
     if (!rst_n || (start && (phase == P_IDLE))) begin
@@ -775,7 +535,7 @@ module csir_fit #(
       rhs_tag <= {rhs_tag[1:0], rhs_issue};
       if (rhs_start) begin
         rhs_reading <= 1'b1;
-      end else if (rhs_issue && rhs_section_end && rhs_fit && !rhs_predict && (rhs_group == GROUP_LAST)) begin
+      end else if (rhs_issue && (rhs_bin == 3'd7) && (rhs_col == 3'd7) && (rhs_group == RHS_GROUP_LAST)) begin
         rhs_reading <= 1'b0;
       end
       if (rhs_arrive) begin
@@ -790,27 +550,15 @@ module csir_fit #(
 
   always @(posedge engine_clk) begin
     if (rhs_start) begin
-      rhs_outer <= 3'd0;
-      rhs_inner <= 3'd0;
+      rhs_col <= 3'd0;
+      rhs_bin <= 3'd0;
       rhs_group <= 5'd0;
-      rhs_fit <= fit_pass;
-      rhs_predict <= ref_valid;
     end else if (rhs_issue) begin
-      rhs_inner <= rhs_inner + 3'd1;
-      if (rhs_inner == 3'd7) begin
-        rhs_outer <= rhs_outer + 3'd1;
-        if (rhs_outer == 3'd7) begin
-          if (rhs_predict && rhs_fit) begin
-            rhs_predict <= 1'b0;
-          end else begin
-            rhs_predict <= ref_valid;
-            if (rhs_group == GROUP_LAST) begin
-              rhs_group <= 5'd0;
-              rhs_fit <= 1'b1;
-            end else begin
-              rhs_group <= rhs_group + 5'd1;
-            end
-          end
+      rhs_bin <= rhs_bin + 3'd1;
+      if (rhs_bin == 3'd7) begin
+        rhs_col <= rhs_col + 3'd1;
+        if (rhs_col == 3'd7) begin
+          rhs_group <= rhs_group + 5'd1;
         end
       end
     end
@@ -826,17 +574,14 @@ module csir_fit #(
   end
 
   assign bas_ce = gram_issue || rhs_issue;
-  assign bas_addr = gram_issue ? {2'b00, gram_block, gram_bin, gram_half} : rhs_issue ? {2'b00, hop, rhs_bin, rhs_col[2]} : 8'd0;
+  assign bas_addr = gram_issue ? {2'b00, hop, gram_bin, gram_half} : rhs_issue ? {2'b00, hop, rhs_bin, rhs_col[2]} : 8'd0;
 
   // Scoreboard. A value is waited for while its latest producer is at the
   // lanes or one stage back. Two stages back it returns in the cycle the
   // waiting operation would issue, which then takes it from the rounding.
-  wire       state_op1 = op1_valid && ((((op1_kind == K_RHS) || (op1_kind == K_SUB) || (op1_kind == K_PRED)) && op1_last)
-    || (op1_kind == K_MULT));
-  wire       state_d1 = d1_valid && ((((d1_kind == K_RHS) || (d1_kind == K_SUB) || (d1_kind == K_PRED)) && d1_last)
-    || (d1_kind == K_MULT));
-  wire       state_d2 = d2_valid && ((((d2_kind == K_RHS) || (d2_kind == K_SUB) || (d2_kind == K_PRED)) && d2_last)
-    || (d2_kind == K_MULT));
+  wire       state_op1 = op1_valid && ((((op1_kind == K_RHS) || (op1_kind == K_SUB)) && op1_last) || (op1_kind == K_MULT));
+  wire       state_d1 = d1_valid && ((((d1_kind == K_RHS) || (d1_kind == K_SUB)) && d1_last) || (d1_kind == K_MULT));
+  wire       state_d2 = d2_valid && ((((d2_kind == K_RHS) || (d2_kind == K_SUB)) && d2_last) || (d2_kind == K_MULT));
   wire [7:0] state_wait = (state_op1 ? (8'd1 << op1_col) : 8'd0) | (state_d1 ? (8'd1 << d1_col) : 8'd0);
   wire [7:0] state_soon = (state_d2 ? (8'd1 << d2_col) : 8'd0) & ~state_wait;
   wire [7:0] state_ready = ~state_wait;
@@ -864,8 +609,9 @@ module csir_fit #(
         op0_forward = state_soon[op0_index];
         op0_ready = state_ready[op0_index];
       end
-      K_RHO, K_RES: begin
-        op0_ready = state_ready[op0_index] && !state_soon[op0_index];
+      K_RHO: begin
+        op0_forward = state_soon[op0_index];
+        op0_ready = state_ready[op0_index] && cref_ready;
       end
       K_CHAIN: begin
         op0_ready = op0_scale || !(slot_busy(op0_aslot) || slot_busy(op0_bslot));
@@ -873,7 +619,7 @@ module csir_fit #(
       K_SCALE: begin
         op0_ready = !slot_busy(op0_aslot) && recip_valid[op0_col];
       end
-      K_RHS, K_PRED: begin
+      K_RHS: begin
         op0_ready = (rhs_stored_next != 3'd0);
       end
       default: begin
@@ -894,17 +640,13 @@ module csir_fit #(
   wire [2:0] block_kind = block_word[5:3];
   wire [2:0] block_index = block_word[2:0];
 
-  // The first group of a hop's first pass has its first chains made during
-  // the factorization, so its program steps over them: the predictions for a
-  // user with a reference, the right-hand sides for one without.
+  // Group 0's right-hand sides are made during the factorization, so its
+  // program steps over them.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [5:0] block_after_word = block_of(block + 6'd1);
   /* verilator lint_on UNUSEDSIGNAL */
-  wire [2:0] fill_kind = ref_valid ? B_PRED : B_RHS;
-  wire       block_after_skip = fill_group && (block_after_word[5:3] == fill_kind);
+  wire       block_after_skip = (group == 5'd0) && (block_after_word[5:3] == B_RHS);
   wire [5:0] block_next = block_after_skip ? block + 6'd2 : block + 6'd1;
-  wire [5:0] block_last = fit_pass ? BLOCK_FIT_LAST : BLOCK_RHO_LAST;
-  wire [5:0] block_first = ref_valid ? 6'd0 : BLOCK_FIT_FIRST;
   reg        block_end;
 
   // operation generator
@@ -917,7 +659,7 @@ module csir_fit #(
     gen_row = 3'd0;
     gen_col = 3'd0;
     gen_index = 3'd0;
-    gen_pass = {gram_op_rest, gram_op_pass};
+    gen_pass = {1'b0, gram_op_pass};
     gen_conj = 1'b0;
     gen_aslot = 5'd0;
     gen_bslot = 5'd0;
@@ -929,8 +671,8 @@ module csir_fit #(
         gen_kind = K_GRAM;
         gen_col = gram_op_row;
         gen_index = gram_op_bin;
-        gen_first = gram_op_first;
-        gen_last = gram_op_last;
+        gen_first = (gram_op_bin == 3'd0);
+        gen_last = (gram_op_bin == 3'd7);
       end
       P_CHOL: begin
         case (chol_step)
@@ -959,10 +701,10 @@ module csir_fit #(
             gen_bslot = slot_of(chol_col, chol_term);
             gen_dslot = slot_of(chol_row, chol_col);
           end
-          C_FILL: begin
+          C_RHS: begin
             gen_valid = 1'b1;
-            gen_kind = ref_valid ? K_PRED : K_RHS;
-            gen_col = fill_next;
+            gen_kind = K_RHS;
+            gen_col = rhs_next;
             gen_index = chol_index;
             gen_first = (chol_index == 3'd0);
             gen_last = (chol_index == 3'd7);
@@ -980,23 +722,12 @@ module csir_fit #(
           end
         endcase
       end
-      P_PHASE: begin
-        gen_valid = (phase_step == F_SQUARE) || (phase_step == F_PRODUCT);
-        gen_kind = (phase_step == F_SQUARE) ? K_SQUARE : K_PHASE;
-      end
       P_GROUP: begin
         gen_valid = !group_wait;
         gen_col = block_index;
         case (block_kind)
           B_RHS: begin
             gen_kind = K_RHS;
-            gen_index = block_op;
-            gen_first = (block_op == 3'd0);
-            gen_last = (block_op == 3'd7);
-            block_end = gen_last;
-          end
-          B_PRED: begin
-            gen_kind = K_PRED;
             gen_index = block_op;
             gen_first = (block_op == 3'd0);
             gen_last = (block_op == 3'd7);
@@ -1033,14 +764,8 @@ module csir_fit #(
             gen_bslot = slot_of(gen_index, block_index);
             block_end = gen_last;
           end
-          B_PAIR: begin
-            gen_kind = fit_pass ? K_RES : K_RHO;
-            gen_index = block_index;
-            gen_last = 1'b1;
-            block_end = 1'b1;
-          end
           default: begin
-            gen_kind = K_TURN;
+            gen_kind = K_RHO;
             gen_index = block_index;
             gen_last = 1'b1;
             block_end = 1'b1;
@@ -1059,13 +784,8 @@ module csir_fit #(
 
   wire gen_allowed = gen_valid && !((phase == P_GROUP) && last_generated);
   wire gen_take = op0_load && gen_allowed;
-  wire group_end = op0_take && (((op0_kind == K_RHO) && (op0_index == 3'd7)) || ((op0_kind == K_TURN) && (op0_index == 3'd0)));
-
-  // status that the phase counters read
-  reg        rho_settled;
-  reg        root_wait;
-  reg        p_ready;
-  reg        turn_write;
+  wire last_rho_taken = op0_take && (op0_kind == K_RHO) && (op0_index == 3'd0);
+  wire cref_start = gen_take && (phase == P_GROUP) && (block == BLOCK_CREF) && (block_op == 3'd0);
 
   // phase and counters
   always @(posedge engine_clk) begin
@@ -1083,34 +803,23 @@ module csir_fit #(
             gram_row <= 3'd0;
             gram_bin <= 3'd0;
             gram_second <= 1'b0;
-            gram_block <= hop_index;
-            gram_rest <= 1'b0;
-            fit_pass <= !(user_valid && user_seen[hop_index]);
-            fill_group <= 1'b1;
           end
         end
         P_GRAM: begin
-          if (!gram_step) begin
+          if (gram_cross && !gram_second) begin
             gram_second <= 1'b1;
           end else begin
             gram_second <= 1'b0;
             gram_bin <= gram_bin + 3'd1;
             if (gram_bin == 3'd7) begin
-              if (gram_next[2]) begin
-                gram_block <= gram_next[1:0];
-                gram_rest <= 1'b1;
-              end else begin
-                gram_block <= hop;
-                gram_rest <= 1'b0;
-                if (gram_row == gram_row_last) begin
-                  gram_row <= 3'd0;
-                  gram_pass <= 1'b1;
-                  if (gram_pass) begin
-                    phase <= P_GRAM_DRAIN;
-                  end
-                end else begin
-                  gram_row <= gram_row + 3'd1;
+              if (gram_row == gram_row_last) begin
+                gram_row <= 3'd0;
+                gram_pass <= 1'b1;
+                if (gram_pass) begin
+                  phase <= P_GRAM_DRAIN;
                 end
+              end else begin
+                gram_row <= gram_row + 3'd1;
               end
             end
           end
@@ -1130,9 +839,9 @@ module csir_fit #(
                 if (gen_last) begin
                   chol_index <= 3'd0;
                   chol_row <= chol_col + 3'd1;
-                  chol_step <= (chol_col == 3'd7) ? C_FILL : C_COLUMN;
+                  chol_step <= (chol_col == 3'd7) ? C_RHS : C_COLUMN;
                   if (chol_col == 3'd0) begin
-                    fill_next <= 3'd0;
+                    rhs_next <= 3'd0;
                   end
                 end else begin
                   chol_index <= chol_index + 3'd1;
@@ -1144,7 +853,7 @@ module csir_fit #(
                 if (gen_last) begin
                   chol_index <= 3'd0;
                   if (chol_row == 3'd7) begin
-                    chol_step <= (chol_col == 3'd3) ? C_SCALE : C_FILL;
+                    chol_step <= (chol_col == 3'd3) ? C_SCALE : C_RHS;
                     chol_row <= chol_col + 3'd1;
                   end else begin
                     chol_row <= chol_row + 3'd1;
@@ -1154,14 +863,14 @@ module csir_fit #(
                 end
               end
             end
-            C_FILL: begin
+            C_RHS: begin
               if (gen_take) begin
                 chol_index <= chol_index + 3'd1;
                 if (chol_index == 3'd7) begin
-                  fill_next <= fill_next + 3'd1;
+                  rhs_next <= rhs_next + 3'd1;
                   if (chol_col != 3'd7) begin
                     chol_step <= C_SCALE;
-                  end else if (fill_next == 3'd7) begin
+                  end else if (rhs_next == 3'd7) begin
                     chol_step <= C_FINISH;
                   end
                 end
@@ -1183,7 +892,7 @@ module csir_fit #(
                 phase <= P_GROUP;
                 group <= 5'd0;
                 group_wait <= 1'b1;
-                block <= ref_valid ? BLOCK_PAIR_FIRST : BLOCK_FIRST_MULT;
+                block <= BLOCK_FIRST_MULT;
                 block_op <= 3'd0;
               end
             end
@@ -1194,24 +903,16 @@ module csir_fit #(
             if (!load_busy) begin
               group_wait <= 1'b0;
             end
-          end else if (group_end) begin
-            block <= block_first;
+          end else if (last_rho_taken) begin
+            block <= 6'd0;
             block_op <= 3'd0;
-            fill_group <= 1'b0;
+            group <= group + 5'd1;
             if (group == GROUP_LAST) begin
-              group <= 5'd0;
-              if (fit_pass) begin
-                phase <= P_FLUSH;
-              end else begin
-                phase <= P_PHASE;
-                phase_step <= F_SETTLE;
-                fit_pass <= 1'b1;
-              end
+              phase <= P_FLUSH;
             end else begin
-              group <= group + 5'd1;
               group_wait <= 1'b1;
             end
-          end else if (gen_take && (block != block_last)) begin
+          end else if (gen_take && (block != BLOCK_LAST)) begin
             if (block_end) begin
               block <= block_next;
               block_op <= 3'd0;
@@ -1220,41 +921,8 @@ module csir_fit #(
             end
           end
         end
-        P_PHASE: begin
-          case (phase_step)
-            F_SETTLE: begin
-              if (pipe_empty && rho_settled) begin
-                phase_step <= F_NORM;
-              end
-            end
-            F_SQUARE: begin
-              if (gen_take) begin
-                phase_step <= F_ROOT;
-              end
-            end
-            F_ROOT: begin
-              if (rsq_out_valid && root_wait) begin
-                phase_step <= F_PRODUCT;
-              end
-            end
-            F_PRODUCT: begin
-              if (gen_take) begin
-                phase_step <= F_FINISH;
-              end
-            end
-            F_FINISH: begin
-              if (p_ready) begin
-                phase <= P_GROUP;
-                group_wait <= 1'b1;
-              end
-            end
-            default: begin
-              phase_step <= phase_step + 3'd1;
-            end
-          endcase
-        end
         P_FLUSH: begin
-          if (!load_busy && pipe_empty && !turn_write) begin
+          if (!load_busy && pipe_empty) begin
             phase <= P_IDLE;
             done <= 1'b1;
           end
@@ -1269,19 +937,19 @@ module csir_fit #(
   always @(posedge engine_clk) begin
     if (!rst_n) begin
       last_generated <= 1'b0;
-    end else if (group_end || start) begin
+    end else if (last_rho_taken || start) begin
       last_generated <= 1'b0;
-    end else if (gen_take && (phase == P_GROUP) && (block == block_last)) begin
+    end else if (gen_take && (phase == P_GROUP) && (block == BLOCK_LAST)) begin
       last_generated <= 1'b1;
     end
   end
+
 
   // hop context
   always @(posedge engine_clk) begin
     if (start && (phase == P_IDLE)) begin
       hop <= hop_index;
       ref_valid <= user_valid;
-      earlier <= user_valid ? (user_seen & ~(4'd1 << hop_index)) : 4'd0;
       eps <= cfg_eps;
     end
   end
@@ -1383,19 +1051,9 @@ module csir_fit #(
   reg [31:0] slot_b_neg;
   reg [31:0] recip_b;
   reg [31:0] state_index;
-  reg [31:0] state_read;
 
-  // phase from rho
-  reg [33:0] magnitude;
-  reg [4:0]  rho_shift;
-  reg [15:0] rho16_i;
-  reg [15:0] rho16_q;
-  reg [15:0] root_m;
-  reg [15:0] p_neg_i;
-
-  // A chain starts from A << 14. On the pivot eps joins A[j][j], and below
-  // it A[i][j] is the conjugate of the stored position, which the lane forms
-  // with conj_b.
+  // A chain starts from G << 14. On the pivot eps joins G[j][j], and below
+  // it G[i][j] is conj(G[j][i]), which the lane forms with conj_b.
   wire [16:0] pivot_sum = {1'b0, diag[op1_col]} + {1'b0, eps};
   wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
   wire [31:0] chain_start = (op1_row == op1_col) ? {16'd0, pivot_value} : slot_a;
@@ -1407,18 +1065,14 @@ module csir_fit #(
     slot_b_neg = {negate16(slot_b[31:16]), negate16(slot_b[15:0])};
     recip_b = {16'd0, recip[op1_col]};
     state_index = 32'd0;
-    state_read = 32'd0;
     lane_valid = {LANES{1'b0}};
     lane_op = {(2*LANES){1'b0}};
     lane_a = {(32*LANES){1'b0}};
     lane_b = {(32*LANES){1'b0}};
     lane_conj = {LANES{1'b0}};
-    lane_preload_i = {(40*LANES){1'b0}};
-    lane_preload_q = {(40*LANES){1'b0}};
     if (op1_valid) begin
       for (l = 0; l < LANES; l = l + 1) begin
-        state_read = state[l][32*op1_index +: 32];
-        state_index = op1_forward ? forward[l] : state_read;
+        state_index = op1_forward ? result[l] : state[l][32*op1_index +: 32];
         case (op1_kind)
           K_GRAM: begin
             if (l < 4) begin
@@ -1446,59 +1100,11 @@ module csir_fit #(
               lane_b[32*l +: 32] = recip_b;
             end
           end
-          K_SQUARE: begin
-            if (l == 0) begin
-              lane_valid[l] = 1'b1;
-              lane_op[2*l +: 2] = OP_CLR;
-              lane_a[32*l +: 32] = {rho16_q, rho16_i};
-              lane_b[32*l +: 32] = {rho16_q, rho16_i};
-              lane_conj[l] = 1'b1;
-            end
-          end
-          K_PHASE: begin
-            if (l == 0) begin
-              lane_valid[l] = 1'b1;
-              lane_op[2*l +: 2] = OP_CLR;
-              lane_a[32*l +: 32] = {16'd0, root_m};
-              lane_b[32*l +: 32] = {rho16_q, rho16_i};
-              lane_conj[l] = 1'b1;
-            end
-          end
           K_RHS: begin
             lane_valid[l] = 1'b1;
             lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-            lane_a[32*l +: 32] = widen14(sample[l][28*op1_index +: 28]);
+            lane_a[32*l +: 32] = widen(sample[l][24*op1_index +: 24]);
             lane_b[32*l +: 32] = entry_b;
-            lane_conj[l] = 1'b1;
-          end
-          K_PRED: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
-            lane_a[32*l +: 32] = widen(coef[l][24*op1_index +: 24]);
-            lane_b[32*l +: 32] = entry_b;
-          end
-          K_RHO: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = widen14(sample[l][28*op1_index +: 28]);
-            lane_b[32*l +: 32] = state_read;
-            lane_conj[l] = 1'b1;
-          end
-          K_RES: begin
-            // (y << 15) + 2^14 - 1 - conj(p) prediction, so that the floor
-            // of its 2^-15 is y - rnd(conj(p) prediction, 15)
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = OP_LOAD;
-            lane_a[32*l +: 32] = state_read;
-            lane_b[32*l +: 32] = {p_q, p_neg_i};
-            lane_preload_i[40*l +: 40] = {{11{sample[l][28*op1_index + 13]}}, sample[l][28*op1_index +: 14], 15'h3FFF};
-            lane_preload_q[40*l +: 40] = {{11{sample[l][28*op1_index + 27]}}, sample[l][28*op1_index + 14 +: 14], 15'h3FFF};
-          end
-          K_TURN: begin
-            lane_valid[l] = 1'b1;
-            lane_op[2*l +: 2] = OP_CLR;
-            lane_a[32*l +: 32] = widen(coef[l][24*op1_index +: 24]);
-            lane_b[32*l +: 32] = {p_q, p_i};
             lane_conj[l] = 1'b1;
           end
           K_MULT: begin
@@ -1507,12 +1113,19 @@ module csir_fit #(
             lane_a[32*l +: 32] = state_index;
             lane_b[32*l +: 32] = recip_b;
           end
-          default: begin
+          K_SUB: begin
             lane_valid[l] = 1'b1;
             lane_op[2*l +: 2] = op1_first ? OP_CLR : OP_MAC;
             lane_a[32*l +: 32] = state_index;
             lane_b[32*l +: 32] = op1_scale ? SCALE_14 : slot_b_neg;
             lane_conj[l] = op1_conj && !op1_scale;
+          end
+          default: begin
+            lane_valid[l] = 1'b1;
+            lane_op[2*l +: 2] = OP_CLR;
+            lane_a[32*l +: 32] = state_index;
+            lane_b[32*l +: 32] = widen(sample[l][24*op1_index +: 24]);
+            lane_conj[l] = 1'b1;
           end
         endcase
       end
@@ -1530,39 +1143,6 @@ module csir_fit #(
     end
   end
 
-  // Halves of the earlier bins' Gram entries, added to the hop's entries in
-  // the next cycle, because the sum and its saturation do not fit behind
-  // the rounding.
-  reg        half_valid;
-  reg [2:0]  half_col;
-  reg        half_pass;
-  reg [31:0] half_entry [0:3];
-
-  always @(posedge engine_clk) begin
-    if (!rst_n) begin
-      half_valid <= 1'b0;
-    end else begin
-      half_valid <= capture_half;
-    end
-  end
-
-  always @(posedge factor_clk) begin
-    if (capture_half) begin
-      half_col <= d3_col;
-      half_pass <= d3_pass[0];
-    end
-  end
-
-  generate
-    for (lane = 0; lane < 4; lane = lane + 1) begin : g_half
-      always @(posedge factor_clk) begin
-        if (capture_half) begin
-          half_entry[lane] <= {halve(lane_acc_q[40*lane +: 40], 1'b0), halve(lane_acc_i[40*lane +: 40], 1'b1)};
-        end
-      end
-    end
-  endgenerate
-
   // Gram entries and the factor
   genvar position;
 
@@ -1578,8 +1158,6 @@ module csir_fit #(
       always @(posedge factor_clk) begin
         if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
           slot[position] <= result[ROW % 4];
-        end else if (half_valid && (half_col == COL) && (half_pass == PASS[0])) begin
-          slot[position] <= {add16(slot[position][31:16], half_entry[ROW % 4][31:16]), add16(slot[position][15:0], half_entry[ROW % 4][15:0])};
         end else if (capture_slot && (d3_dslot == INDEX)) begin
           slot[position] <= result[0];
         end
@@ -1594,29 +1172,23 @@ module csir_fit #(
       always @(posedge factor_clk) begin
         if (capture_gram && (d3_col == COL) && (d3_pass == PASS)) begin
           diag[position] <= result[position % 4][15:0];
-        end else if (half_valid && (half_col == COL) && (half_pass == PASS[0])) begin
-          diag[position] <= add16(diag[position], half_entry[position % 4][15:0]);
         end
       end
     end
   endgenerate
 
-  // Pivot to the reciprocal square root, floored at 2^21, and P = |rho16|^2
-  // of the phase.
-  wire [39:0] acc0_i = lane_acc_i[39:0];
-  wire [39:0] acc0_q = lane_acc_q[39:0];
-  wire        pivot_low = acc0_i[39] || (acc0_i[38:21] == 18'd0);
+  // pivot to the reciprocal square root, floored at 2^21
+  wire [39:0] pivot_acc = lane_acc_i[39:0];
+  wire        pivot_low = pivot_acc[39] || (pivot_acc[38:21] == 18'd0);
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
       rsq_valid <= 1'b0;
       rsq_x <= 40'd0;
     end else begin
-      rsq_valid <= capture_pivot || capture_square;
+      rsq_valid <= capture_pivot;
       if (capture_pivot) begin
-        rsq_x <= pivot_low ? 40'd2097152 : acc0_i;
-      end else if (capture_square) begin
-        rsq_x <= {8'd0, acc0_i[31:0]};
+        rsq_x <= pivot_low ? 40'd2097152 : pivot_acc;
       end else begin
         rsq_x <= 40'd0;
       end
@@ -1659,23 +1231,23 @@ module csir_fit #(
     end
   end
 
-  // Rho of the first pass. The sum is kept in two halves and the low half's
-  // carry joins the high half one cycle later, because a 34-bit carry chain
-  // does not fit the cycle after the tree.
+  // Correlation with the old reference. The sum is kept in two halves and
+  // the low half's carry joins the high half one cycle later, because a
+  // 40-bit carry chain does not fit the cycle after the tree.
   reg [20:0] rho_low_i;
   reg [20:0] rho_low_q;
-  reg [13:0] rho_high_i;
-  reg [13:0] rho_high_q;
-  reg [13:0] rho_late_i;
-  reg [13:0] rho_late_q;
+  reg [19:0] rho_high_i;
+  reg [19:0] rho_high_q;
+  reg [19:0] rho_late_i;
+  reg [19:0] rho_late_q;
   reg        rho_late;
 
   always @(posedge engine_clk) begin
     if (start && (phase == P_IDLE)) begin
       rho_low_i <= 21'd0;
       rho_low_q <= 21'd0;
-      rho_high_i <= 14'd0;
-      rho_high_q <= 14'd0;
+      rho_high_i <= 20'd0;
+      rho_high_q <= 20'd0;
       rho_late <= 1'b0;
     end else begin
       rho_late <= d5_rho;
@@ -1686,194 +1258,51 @@ module csir_fit #(
         rho_low_i[20] <= 1'b0;
         rho_low_q[20] <= 1'b0;
       end
-      rho_high_i <= rho_high_i + (rho_late ? rho_late_i : 14'd0) + {13'd0, rho_low_i[20]};
-      rho_high_q <= rho_high_q + (rho_late ? rho_late_q : 14'd0) + {13'd0, rho_low_q[20]};
+      rho_high_i <= rho_high_i + (rho_late ? rho_late_i : 20'd0) + {19'd0, rho_low_i[20]};
+      rho_high_q <= rho_high_q + (rho_late ? rho_late_q : 20'd0) + {19'd0, rho_low_q[20]};
     end
   end
 
   // This register stays on the free clock, because the tree sum moves while
   // other engines use the tree and it loads every cycle.
   always @(posedge clk) begin
-    rho_late_i <= tree_sum_i[33:20];
-    rho_late_q <= tree_sum_q[33:20];
+    rho_late_i <= tree_sum_i[39:20];
+    rho_late_q <= tree_sum_q[39:20];
   end
-
-  wire [33:0] rho_i = {rho_high_i, rho_low_i[19:0]};
-  wire [33:0] rho_q = {rho_high_q, rho_low_q[19:0]};
 
   always @(*) begin
-    rho_settled = !rho_late && !rho_low_i[20] && !rho_low_q[20];
+    rho_i = {rho_high_i, rho_low_i[19:0]};
+    rho_q = {rho_high_q, rho_low_q[19:0]};
   end
 
-  // s_r = msb(max(|rho.I|, |rho.Q|)) - 14, at least 0, where the msb of the
-  // larger magnitude is the msb of the two ORed
-  wire [33:0] abs_i = rho_i[33] ? (34'd0 - rho_i) : rho_i;
-  wire [33:0] abs_q = rho_q[33] ? (34'd0 - rho_q) : rho_q;
+  // Loader. A step moves every lane's sample buffer down by one antenna: the
+  // buffer of lane 0 leaves for the reference rows and a new antenna, read
+  // as two hop beats or as two reference rows, enters at the top lane.
+  wire [5:0] read_step = {1'b0, load_count[5:1]};
+  wire [6:0] read_antenna = load_in_base + {1'b0, read_step};
+  wire       read_ok = load_busy && (load_count < READ_STEPS) && !read_antenna[6] && (!load_cref || ref_valid);
+  wire [7:0] read_pair_row = 8'd160 + 8'd3 * {3'd0, read_antenna[5:1]} + {7'd0, read_antenna[0]} + {7'd0, load_count[0]};
 
-  reg [4:0] top_bit;
-  /* verilator lint_off UNUSEDSIGNAL */
-  integer   top_index;
-  integer   bit_index;
-  wire [33:0] shifted_i = $signed(rho_i) >>> rho_shift;
-  wire [33:0] shifted_q = $signed(rho_q) >>> rho_shift;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always @(*) begin
-    top_index = 0;
-    for (bit_index = 15; bit_index < 34; bit_index = bit_index + 1) begin
-      if (magnitude[bit_index]) begin
-        top_index = bit_index - 14;
-      end
-    end
-    top_bit = top_index[4:0];
-  end
-
-  // P, then the reciprocal square root, then p. The phase registers load
-  // only in their step, and p holds from there until the next start.
-  reg        phase_default;
-  reg [5:0]  root_shift;
-  reg [39:0] phase_stage_i;
-  reg [39:0] phase_stage_q;
-  reg        phase_stage_valid;
-  reg        p_written;
-
-  always @(posedge engine_clk) begin
-    if (phase == P_PHASE) begin
-      if (phase_step == F_NORM) begin
-        magnitude <= abs_i | abs_q;
-      end
-      if (phase_step == F_SHIFT) begin
-        rho_shift <= top_bit;
-      end
-      if (phase_step == F_SCALE) begin
-        rho16_i <= shifted_i[15:0];
-        rho16_q <= shifted_q[15:0];
-      end
-    end
-    if (capture_square) begin
-      phase_default <= (rho_shift == 5'd0) && (acc0_i[31:16] == 16'd0);
-    end
-    if (rsq_out_valid && root_wait) begin
-      root_m <= rsq_m;
-      root_shift <= rsq_k - 6'd1;
-    end
-    if (capture_phase) begin
-      phase_stage_i <= $signed(acc0_i) >>> root_shift;
-      phase_stage_q <= $signed(acc0_q) >>> root_shift;
-    end
-  end
-
-  always @(posedge engine_clk) begin
-    if (!rst_n) begin
-      root_wait <= 1'b0;
-      phase_stage_valid <= 1'b0;
-      p_written <= 1'b0;
-      p_ready <= 1'b0;
-    end else begin
-      if (capture_square) begin
-        root_wait <= 1'b1;
-      end else if (rsq_out_valid) begin
-        root_wait <= 1'b0;
-      end
-      phase_stage_valid <= capture_phase;
-      p_written <= phase_stage_valid;
-      p_ready <= p_written;
-    end
-  end
-
-  always @(posedge engine_clk) begin
-    if (start && (phase == P_IDLE)) begin
-      p_i <= 16'h7FFF;
-      p_q <= 16'd0;
-    end else if (phase_stage_valid) begin
-      p_i <= phase_default ? 16'h7FFF : finish16(phase_stage_i);
-      p_q <= phase_default ? 16'd0 : finish16(phase_stage_q);
-    end
-  end
-
-  always @(posedge engine_clk) begin
-    if (start && (phase == P_IDLE)) begin
-      p_neg_i <= 16'h8001;
-    end else if (p_written) begin
-      p_neg_i <= 16'd0 - p_i;
-    end
-  end
-
-  // Turned reference and the coefficient. The turn's rounding is taken into
-  // a register and the sum with d, its saturation and the rounding to cq
-  // follow in the next cycle, so cq lands five cycles after the turn is at
-  // the lanes.
-  reg [2:0] turn_col;
-
-  always @(posedge engine_clk) begin
-    if (!rst_n) begin
-      turn_write <= 1'b0;
-    end else begin
-      turn_write <= capture_turn;
-    end
-  end
-
-  always @(posedge engine_clk) begin
-    if (capture_turn) begin
-      turn_col <= d3_col;
-    end
-  end
-
-  wire [31:0] coefficient [0:LANES-1];
-
-  generate
-    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_coefficient
-      always @(posedge antenna_clk) begin
-        if (capture_turn) begin
-          turned[lane] <= result[lane];
-        end
-      end
-
-      assign coefficient[lane] = {add16(turned[lane][31:16], state[lane][32*turn_col + 16 +: 16]),
-        add16(turned[lane][15:0], state[lane][32*turn_col +: 16])};
-    end
-  endgenerate
-
-  // Loader. A step moves every lane's buffers down by one antenna: lane 0's
-  // coefficients leave for the reference rows, and a new antenna, read as two
-  // hop beats and two reference rows, enters at the top lane. A step takes
-  // two cycles, or four when the reference rows are both read and written.
-  // Writes start at count 5, the first cycle after the last turn's cq has
-  // landed, and a step's reads come four cycles before its move.
-  wire [5:0] read_rel = load_count - (load_wide ? 6'd3 : 6'd1);
-  wire [3:0] read_step = load_wide ? read_rel[5:2] : read_rel[4:1];
-  wire       read_time = load_busy && (load_count >= (load_wide ? 6'd3 : 6'd1)) && (!load_wide || !read_rel[1])
-    && (read_step < STEP_COUNT);
-  wire [6:0] read_antenna = load_in_base + {3'd0, read_step};
-  wire       read_sub = read_rel[0];
-  wire       read_ok = read_time && !read_antenna[6];
-  wire [7:0] read_pair_row = 8'd160 + 8'd3 * {3'd0, read_antenna[5:1]} + {7'd0, read_antenna[0]} + {7'd0, read_sub};
-
-  wire [5:0] step_rel = load_count - 6'd5;
-  wire [3:0] step = load_wide ? step_rel[5:2] : step_rel[4:1];
-  wire       step_time = load_busy && (load_count >= 6'd5) && (step < STEP_COUNT);
-  wire       write_time = step_time && (!load_wide || !step_rel[1]);
-  wire       write_sub = step_rel[0];
-  wire       first_arrival = step_time && (load_wide ? (step_rel[1:0] == 2'd2) : !step_rel[0]);
-  wire       move_now = step_time && (load_wide ? (step_rel[1:0] == 2'd3) : step_rel[0]);
-  wire       in_odd = load_in_base[0] ^ step[0];
-  wire [6:0] out_antenna = load_out_base + {3'd0, step};
-  wire       write_ok = write_time && load_out_en && !out_antenna[6];
+  wire [5:0] move_step = (load_count - 6'd4) >> 1;
+  wire       move_window = load_busy && (load_count >= 6'd4);
+  wire       move_now = move_window && load_count[0];
+  wire       in_odd = load_in_base[0] ^ move_step[0];
+  wire [6:0] out_antenna = load_out_base + {1'b0, move_step};
+  wire       write_ok = move_window && !load_cref && load_out_en && !out_antenna[6];
   wire [7:0] out_pair_row = 8'd160 + 8'd3 * {3'd0, out_antenna[5:1]};
-  wire [5:0] load_last = load_wide ? LOAD_WIDE_LAST : LOAD_NARROW_LAST;
 
   // Pending work is always over by the time the fit returns to P_IDLE. The
   // terms stay in the engine's enable so that the hold proof closes by
   // induction over a few cycles.
   assign engine_pending = op0_valid || op1_valid || d1_valid || d2_valid || d3_valid || d4_rho || d5_rho
     || gram_op || (gram_keep != 3'd0) || rhs_reading || (rhs_tag != 3'd0)
-    || rsq_valid || rsq_wait || recip_stage || root_wait || phase_stage_valid || p_written || p_ready
-    || rho_late || rho_low_i[20] || rho_low_q[20] || half_valid || turn_write
+    || rsq_valid || rsq_wait || recip_stage
+    || rho_late || rho_low_i[20] || rho_low_q[20]
     || load_busy || (load_tag != 4'd0) || hop_rd_en || cov_ce;
 
   // factor and antenna buffer gates
-  wire factor_enable = capture_gram || capture_half || half_valid || capture_slot;
-  wire antenna_enable = capture_state || step_time || capture_residual || capture_turn || turn_write;
+  wire factor_enable = capture_gram || capture_slot;
+  wire antenna_enable = capture_state || move_window || (op1_valid && (op1_kind == K_RHO));
 
   csir_clock_gate u_factor_gate (
     .CLK  (clk),
@@ -1889,57 +1318,59 @@ module csir_fit #(
     .GCLK (antenna_clk)
   );
 
-  // data of the reads behind the current step, zero where none was made
-  wire [95:0]  arrived_hop = load_tag[3] ? hop_rd_data : 96'd0;
-  wire [127:0] arrived_cov = (load_tag[3] && ref_valid) ? cov_rdata : 128'd0;
+  wire [127:0] arrived = load_cref ? cov_rdata : {32'd0, hop_rd_data};
+  wire [127:0] arrived_masked = load_tag[3] ? arrived : 128'd0;
 
   reg [191:0] entering;
 
   always @(*) begin
-    if (!in_odd) begin
-      entering = {arrived_cov[63:0], first_cov};
+    if (!load_cref) begin
+      entering = {arrived_masked[95:0], load_first[95:0]};
+    end else if (!in_odd) begin
+      entering = {arrived_masked[63:0], load_first};
     end else begin
-      entering = {arrived_cov, first_cov[127:64]};
+      entering = {arrived_masked, load_first[127:64]};
     end
   end
 
-  wire [191:0] entering_hop = {arrived_hop, first_hop};
-
-  wire load_start_hop = (start && (phase == P_IDLE)) || group_end;
-  wire load_next_pass = !fit_pass && (group == GROUP_LAST);
+  wire load_start_hop = (start && (phase == P_IDLE)) || last_rho_taken;
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
       load_busy <= 1'b0;
       load_tag <= 4'd0;
+      cref_ready <= 1'b0;
     end else begin
       load_tag <= {load_tag[2:0], read_ok};
       if (load_start_hop) begin
         load_busy <= 1'b1;
+        load_cref <= 1'b0;
         load_count <= 6'd0;
-        if (start && (phase == P_IDLE)) begin
-          load_wide <= 1'b0;
-          load_out_en <= 1'b0;
-          load_in_base <= 7'd0;
-        end else begin
-          load_wide <= fit_pass && ref_valid && (group != GROUP_LAST);
-          load_out_en <= fit_pass;
-          load_in_base <= load_next_pass ? 7'd0 : ({2'd0, group} + 7'd1) * GROUP_STRIDE;
-        end
+        load_out_en <= !(start && (phase == P_IDLE));
+        load_in_base <= (start && (phase == P_IDLE)) ? 7'd0 : ({2'd0, group} + 7'd1) * GROUP_STRIDE;
         load_out_base <= {2'd0, group} * GROUP_STRIDE;
+      end else if (cref_start) begin
+        load_busy <= 1'b1;
+        load_cref <= 1'b1;
+        load_count <= 6'd0;
+        load_out_en <= 1'b0;
+        load_in_base <= {2'd0, group} * GROUP_STRIDE;
+        cref_ready <= 1'b0;
       end else if (load_busy) begin
         load_count <= load_count + 6'd1;
-        if (load_count == load_last) begin
+        if (load_count == LOAD_LAST) begin
           load_busy <= 1'b0;
+          if (load_cref) begin
+            cref_ready <= 1'b1;
+          end
         end
       end
     end
   end
 
   always @(posedge antenna_clk) begin
-    if (first_arrival) begin
-      first_hop <= arrived_hop;
-      first_cov <= arrived_cov;
+    if (move_window && !load_count[0]) begin
+      load_first <= arrived_masked;
     end
   end
 
@@ -1953,61 +1384,62 @@ module csir_fit #(
       cov_addr <= 8'd0;
       cov_wdata <= 128'd0;
     end else begin
-      hop_rd_en <= read_ok;
-      hop_rd_addr <= read_ok ? {read_antenna[5:0], read_sub} : 7'd0;
+      hop_rd_en <= read_ok && !load_cref;
+      hop_rd_addr <= (read_ok && !load_cref) ? {read_antenna[5:0], load_count[0]} : 7'd0;
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
       cov_addr <= 8'd0;
       cov_wdata <= 128'd0;
-      if (read_ok && ref_valid) begin
+      if (read_ok && load_cref) begin
         cov_ce <= 1'b1;
         cov_addr <= read_pair_row;
-      end else if (write_ok && !write_sub) begin
+      end else if (write_ok && !load_count[0]) begin
         cov_ce <= 1'b1;
         cov_we <= 1'b1;
         if (!out_antenna[0]) begin
           cov_addr <= out_pair_row;
-          cov_wdata <= coef[0][127:0];
+          cov_wdata <= sample[0][127:0];
         end else begin
           cov_addr <= out_pair_row + 8'd2;
-          cov_wdata <= coef[0][191:64];
+          cov_wdata <= sample[0][191:64];
         end
       end else if (write_ok && out_antenna[0]) begin
         cov_ce <= 1'b1;
         cov_we <= 1'b1;
         cov_addr <= out_pair_row + 8'd1;
-        cov_wdata <= {coef[0][63:0], carry};
+        cov_wdata <= {sample[0][63:0], carry};
       end
     end
   end
 
   always @(posedge antenna_clk) begin
-    if (write_ok && !write_sub && !out_antenna[0]) begin
-      carry <= coef[0][191:128];
+    if (write_ok && !load_count[0] && !out_antenna[0]) begin
+      carry <= sample[0][191:128];
     end
   end
 
-  // Buffers: loader moves, the residual written over the sample that its
-  // operation read, and cq over the reference entry of its turn.
+  // Sample buffers: loader moves, and cq written over the reference entry
+  // that the same rho operation reads.
+  wire [31:0] coefficient [0:LANES-1];
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_coefficient
+      assign coefficient[lane] = op1_forward ? result[lane] : state[lane][32*op1_index +: 32];
+    end
+  endgenerate
+
   always @(posedge antenna_clk) begin
     for (n = 0; n < LANES; n = n + 1) begin
       if (move_now) begin
         if (n == LANES - 1) begin
-          for (field = 0; field < 8; field = field + 1) begin
-            sample[n][28*field +: 28] <= sample14(entering_hop[24*field +: 24]);
-          end
-          coef[n] <= entering;
+          sample[n] <= entering;
         end else begin
           sample[n] <= sample[n + 1];
-          coef[n] <= coef[n + 1];
         end
-      end else begin
+      end else if (op1_valid && (op1_kind == K_RHO)) begin
         for (field = 0; field < 8; field = field + 1) begin
-          if (capture_residual && (d3_col == field[2:0])) begin
-            sample[n][28*field +: 28] <= {lane_acc_q[40*n + 15 +: 14], lane_acc_i[40*n + 15 +: 14]};
-          end
-          if (turn_write && (turn_col == field[2:0])) begin
-            coef[n][24*field +: 24] <= {round12(coefficient[n][31:16]), round12(coefficient[n][15:0])};
+          if (op1_index == field[2:0]) begin
+            sample[n][24*field +: 24] <= {round12(coefficient[n][31:16]), round12(coefficient[n][15:0])};
           end
         end
       end

@@ -1,10 +1,10 @@
-// Reference transform cref = M cq with M = Bnew^H Bold, for the 64 antennas of a user.
+// Reference transform cref = M c' with M = Bnew^H Bold, for the 64 antennas of a user.
 // First M is summed over the 32 bins: a group of four lanes takes row k of M
 // and the columns of one basis row half, with Bold one basis-memory row a cycle
 // and Bnew = Q from the Gram-Schmidt read port (eight lanes take two rows of M
 // at once). Then the antenna pairs are worked one per period: the three reference
 // rows of the next pair are read, the lanes form the 16 outputs of this pair, and the
-// rounded outputs of the previous pair are written back over its cq. While the
+// rounded outputs of the previous pair are written back over its c'. While the
 // pairs run, Q is copied into the user's basis rows, each read for M already.
 module csir_ref_update #(
   parameter LANES = 4

@@ -23,26 +23,23 @@ module csir_sequencer (
 
   // user state, read at the queue head
   input  wire         state_valid,
-  input  wire [3:0]   state_seen,
   input  wire [3:0]   state_exp,
   input  wire [15:0]  state_max_diag,
   output wire         state_clear_en,
   output reg          state_wr_en,
-  output wire [3:0]   state_wr_seen,
 
   // the hop in progress
   output reg  [2:0]   hop_user,
   output reg  [1:0]   hop_index,
   output reg          hop_half,
   output reg          hop_user_valid,
-  output reg  [3:0]   hop_seen,
   output reg  [3:0]   hop_exp,
   output reg  [15:0]  hop_max_diag,
   output reg  [15:0]  hop_lambda,
   output reg  [15:0]  hop_eps,
   output reg  [15:0]  hop_delta,
-  output reg  [15:0]  hop_p_i,
-  output reg  [15:0]  hop_p_q,
+  output reg  [39:0]  hop_rho_i,
+  output reg  [39:0]  hop_rho_q,
 
   // start basis
   output wire         bas_ce,
@@ -53,8 +50,8 @@ module csir_sequencer (
   // engines
   output reg          fit_start,
   input  wire         fit_done,
-  input  wire [15:0]  fit_p_i,
-  input  wire [15:0]  fit_p_q,
+  input  wire [39:0]  fit_rho_i,
+  input  wire [39:0]  fit_rho_q,
   output reg          align_start,
   input  wire         align_done,
   input  wire         align_samples_done,
@@ -112,9 +109,6 @@ module csir_sequencer (
   assign state_clear_en = queue_pop && queue_restart;
   assign release_en = align_samples_done;
   assign release_half = hop_half;
-
-  // the hop indices measured once this hop is done
-  assign state_wr_seen = hop_seen | (4'd1 << hop_index);
 
   // phase table
   always @(posedge clk) begin
@@ -216,7 +210,6 @@ module csir_sequencer (
       hop_index <= queue_index;
       hop_half <= queue_half;
       hop_user_valid <= state_valid && !queue_restart;
-      hop_seen <= (state_valid && !queue_restart) ? state_seen : 4'd0;
       hop_exp <= state_exp;
       hop_max_diag <= state_max_diag;
       hop_lambda <= cfg_lambda;
@@ -228,11 +221,10 @@ module csir_sequencer (
     end
   end
 
-  // the fit's phase, for the stitch
   always @(posedge clk) begin
     if (fit_done) begin
-      hop_p_i <= fit_p_i;
-      hop_p_q <= fit_p_q;
+      hop_rho_i <= fit_rho_i;
+      hop_rho_q <= fit_rho_q;
     end
   end
 

@@ -162,14 +162,13 @@ module csir_slice #(
   wire [1:0]   seq_index;
   wire         seq_half;
   wire         seq_user_valid;
-  wire [3:0]   seq_seen;
   wire [3:0]   seq_exp;
   wire [15:0]  seq_max_diag;
   wire [15:0]  seq_lambda;
   wire [15:0]  seq_eps;
   wire [15:0]  seq_delta;
-  wire [15:0]  seq_p_i;
-  wire [15:0]  seq_p_q;
+  wire [39:0]  seq_rho_i;
+  wire [39:0]  seq_rho_q;
 
   // hop writer and queue
   wire         writer_release;
@@ -214,26 +213,22 @@ module csir_slice #(
 
   // per-user state
   wire         state_valid;
-  wire [3:0]   state_seen;
   wire [3:0]   state_exp;
   wire [15:0]  state_max_diag;
   wire         state_clear_en;
   wire         state_wr_en;
-  wire [3:0]   state_wr_seen;
 
   csir_user_state u_user_state (
     .clk         (clk),
     .rst_n       (slice_rst_n),
     .rd_user     (queue_user),
     .rd_valid    (state_valid),
-    .rd_seen     (state_seen),
     .rd_exp      (state_exp),
     .rd_max_diag (state_max_diag),
     .clear_en    (state_clear_en),
     .clear_user  (queue_user),
     .wr_en       (state_wr_en),
     .wr_user     (seq_user),
-    .wr_seen     (state_wr_seen),
     .wr_exp      (seq_exp),
     .wr_max_diag (seq_max_diag)
   );
@@ -241,8 +236,8 @@ module csir_slice #(
   // sequencer
   wire         fit_start;
   wire         fit_done;
-  wire [15:0]  fit_p_i;
-  wire [15:0]  fit_p_q;
+  wire [39:0]  fit_rho_i;
+  wire [39:0]  fit_rho_q;
   wire         align_start;
   wire         align_done;
   wire         align_samples_done;
@@ -284,32 +279,29 @@ module csir_slice #(
     .cfg_eps            (in_cfg_eps),
     .cfg_delta          (in_cfg_delta),
     .state_valid        (state_valid),
-    .state_seen         (state_seen),
     .state_exp          (state_exp),
     .state_max_diag     (state_max_diag),
     .state_clear_en     (state_clear_en),
     .state_wr_en        (state_wr_en),
-    .state_wr_seen      (state_wr_seen),
     .hop_user           (seq_user),
     .hop_index          (seq_index),
     .hop_half           (seq_half),
     .hop_user_valid     (seq_user_valid),
-    .hop_seen           (seq_seen),
     .hop_exp            (seq_exp),
     .hop_max_diag       (seq_max_diag),
     .hop_lambda         (seq_lambda),
     .hop_eps            (seq_eps),
     .hop_delta          (seq_delta),
-    .hop_p_i            (seq_p_i),
-    .hop_p_q            (seq_p_q),
+    .hop_rho_i          (seq_rho_i),
+    .hop_rho_q          (seq_rho_q),
     .bas_ce             (src_bas_ce[SEQ]),
     .bas_we             (src_bas_we[SEQ]),
     .bas_addr           (src_bas_addr[8*SEQ +: 8]),
     .bas_wdata          (src_bas_wdata[128*SEQ +: 128]),
     .fit_start          (fit_start),
     .fit_done           (fit_done),
-    .fit_p_i            (fit_p_i),
-    .fit_p_q            (fit_p_q),
+    .fit_rho_i          (fit_rho_i),
+    .fit_rho_q          (fit_rho_q),
     .align_start        (align_start),
     .align_done         (align_done),
     .align_samples_done (align_samples_done),
@@ -366,12 +358,11 @@ module csir_slice #(
     .scan_en        (scan_en),
     .start          (fit_start),
     .done           (fit_done),
-    .p_i            (fit_p_i),
-    .p_q            (fit_p_q),
+    .rho_i         (fit_rho_i),
+    .rho_q         (fit_rho_q),
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
-    .user_seen      (seq_seen),
     .user_exp       (seq_exp),
     .user_max_diag  (seq_max_diag),
     .cfg_lambda     (seq_lambda),
@@ -425,8 +416,8 @@ module csir_slice #(
     .start          (align_start),
     .done           (align_done),
     .samples_done   (align_samples_done),
-    .p_i            (seq_p_i),
-    .p_q            (seq_p_q),
+    .rho_i          (seq_rho_i),
+    .rho_q          (seq_rho_q),
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
@@ -487,7 +478,6 @@ module csir_slice #(
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
-    .user_seen      (seq_seen),
     .user_exp       (seq_exp),
     .user_max_diag  (seq_max_diag),
     .cfg_lambda     (seq_lambda),
@@ -543,7 +533,6 @@ module csir_slice #(
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
-    .user_seen      (seq_seen),
     .user_exp       (seq_exp),
     .user_max_diag  (seq_max_diag),
     .cfg_lambda     (seq_lambda),

@@ -4,20 +4,17 @@ module csir_user_state (
   input  wire        rst_n,
   input  wire [2:0]  rd_user,
   output wire        rd_valid,
-  output wire [3:0]  rd_seen,
   output wire [3:0]  rd_exp,
   output wire [15:0] rd_max_diag,
   input  wire        clear_en,
   input  wire [2:0]  clear_user,
   input  wire        wr_en,
   input  wire [2:0]  wr_user,
-  input  wire [3:0]  wr_seen,
   input  wire [3:0]  wr_exp,
   input  wire [15:0] wr_max_diag
 );
 
   reg [7:0]   valid;
-  reg [31:0]  seen;
   reg [31:0]  exponent;
   reg [127:0] max_diag;
 
@@ -36,23 +33,6 @@ module csir_user_state (
       end
     end
   end
-
-  // hop indices measured since the user's state was cleared, cleared with valid
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      seen <= 32'd0;
-    end else begin
-      for (field = 0; field < 8; field = field + 1) begin
-        if (wr_en && (wr_user == field[2:0])) begin
-          seen[4*field +: 4] <= wr_seen;
-        end else if (clear_en && (clear_user == field[2:0])) begin
-          seen[4*field +: 4] <= 4'd0;
-        end
-      end
-    end
-  end
-
-  assign rd_seen = seen[4*rd_user +: 4];
 
   always @(posedge clk) begin
     if (!rst_n) begin

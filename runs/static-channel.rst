@@ -1,126 +1,105 @@
-Static channels (runs 76 and 83)
-================================
+Static channels (run 76)
+========================
 
 A static channel should stitch: every hop agrees with its prediction, so the
 phase *p* of the alignment stays near (32767, 0) and the 24 expanded bins of
 each record follow the channel. The plan ("Static channels") sets the bound
 at a turn within 0.05 rad and an error of at most -20 dB for every record from
-the fifth on. Run 76 showed that the design missed it. Run 83 is the mended
-arithmetic (plan, "One hop"), which meets it in the model and in the
-testbench.
+the fifth on. The design misses it, and the miss stays open.
 
 Cases and figures
 -----------------
 
-``static_flat`` holds every bin of antenna *a* at one value g[*a*], I and Q
-normal with 400 LSB standard deviation, and ``static_multipath`` three paths
-at delays 0, 2.3 and 5.1 bins with powers 0.5, 0.3 and 0.2. Each sends twelve
-hops of one user, hop indices 0 to 3 three times, with ``LAMBDA`` 0x7800,
-``EPS`` 0x0100 and ``DELTA`` 0x0040. ``turn`` is the angle of the record's
-measured bins against the channel (the angle of *p*), and ``error`` the
-energy of the 24 expanded bins' difference from the channel, after their best
-common phase, over the channel's energy. Worst figures of records 5 to 12:
+Two cases were added, ``static_flat`` (every bin of antenna *a* equal to one
+value g[*a*], I and Q normal with 400 LSB standard deviation) and
+``static_multipath`` (three paths at delays 0, 2.3 and 5.1 bins, powers 0.5,
+0.3 and 0.2). Each sends twelve hops of one user, hop indices 0 to 3 three
+times, with ``LAMBDA`` 0x7800, ``EPS`` 0x0100 and ``DELTA`` 0x0040.
+``turn`` is the angle of the record's measured bins against the channel (the
+angle of *p*), and ``error`` the energy of the 24 expanded bins' difference
+from the channel, after their best common phase, over the channel's energy.
+``python3 runs/static_channel_attempts.py`` prints every record's figures.
+Worst figures of records 5 to 12:
 
-======================== ============= ============= ============= =============
-Arithmetic               flat, turn    flat, error   paths, turn   paths, error
-======================== ============= ============= ============= =============
-before (run 76)          3.00 rad      -3.4 dB       2.10 rad      -0.3 dB
-attempt A                0.117 rad     -11.9 dB      0.857 rad     -1.2 dB
-attempt B                0.464 rad     -11.5 dB      0.448 rad     -5.5 dB
-attempt C                0.061 rad     -19.7 dB      0.299 rad     -6.7 dB
-mended (run 83)          0.022 rad     -36.5 dB      0.018 rad     -28.5 dB
-======================== ============= ============= ============= =============
+============================== ============= ============= ============= =============
+Fit                            flat, turn    flat, error   paths, turn   paths, error
+============================== ============= ============= ============= =============
+as designed                    3.00 rad      -3.4 dB       2.10 rad      -0.3 dB
+A, loads from the subspace     0.117 rad     -11.9 dB      0.857 rad     -1.2 dB
+B, toward the reference        0.464 rad     -11.5 dB      0.448 rad     -5.5 dB
+C, B with graded loads         0.061 rad     -19.7 dB      0.299 rad     -6.7 dB
+============================== ============= ============= ============= =============
 
-Four more draws of each channel, in the model, give 0.022 to 0.025 rad and
--36.1 dB at worst on the flat channel and 0.019 to 0.030 rad and -25.3 dB on
-three paths.
+As designed, the flat case turns by -0.20 to -0.37 rad a hop and reaches
+-3.00 rad at the twelfth record. The multipath case turns by -0.12 to
+-0.43 rad a hop (once +0.17 rad) and reaches -2.10 rad. The testbench
+runs ``static_flat`` and ``static_multipath`` give the same records bit for
+bit, and the same figures.
 
 Cause
 -----
 
-The start basis's eight columns, seen on eight neighbouring bins, have a Gram
-matrix with a diagonal near 1/4 and a condition near 1e11, so the loading
-``EPS`` (at least 1/64) decided the coefficients in the directions that the
-hop barely sees. It pulled them toward zero, by an amount and a phase that
-depend on the hop index, and the alignment turned each hop onto the previous
-hop's coefficients, so the record turned a little further every hop. With a
-fixed basis that spans the channel's paths, the loaded fit still turned the
-flat case by 0.20 rad a hop at -5.3 dB (``python3
-runs/static_channel_float.py``, floating point). The tracking added a second
-limit: the record's 24 expanded bins lie in the span of the basis, and the
-covariance took them against each other, so on three paths -17.9 dB of the
-channel's energy stayed outside the tracked basis.
+The start basis's eight columns, seen on eight neighbouring bins, have a
+Gram matrix with a diagonal near 1/4 and a condition near 1e11, so the
+loading ``EPS`` (at least 1/64) decides the coefficients in the directions
+that the hop barely sees. It pulls them toward zero, and by an amount and a
+phase that depend on the hop index. The alignment turns each hop onto the
+previous hop's coefficients, which were pulled another way, so the record
+turns a little further every hop. ``python3 runs/static_channel_float.py``
+repeats this without rounding. With a fixed basis that spans the channel's
+paths exactly, the loaded fit still turns the flat case by 0.20 rad a hop at
+-5.3 dB, so the loading alone drives the drift.
+
+A second limit sits in the tracking. The record's 24 expanded bins lie in
+the span of the basis, so the covariance sees the channel's part outside
+that span only on the eight measured bins of each hop, and the basis does not
+learn it. On the multipath case the channel's energy outside the tracked
+basis is -17.9 dB of the whole after 12 hops and -18.2 dB after 48, and
+the expanded bins come no closer than about that.
 
 Attempts
 --------
 
-Three fits were tried in the model's integer arithmetic (the prototypes ran
-against the reference model of commit 22c78a1 as
-``runs/static_channel_attempts.py``). A loaded column *k* with ``EPS`` <<
-*s_k* from the tracked energies, B pulled the fit toward the aligned
-reference, (*G* + ``EPS``) *c'* = *p* *z* + ``EPS`` *cref*, and C was B with
-graded loads. B converged on a fixed basis but kept the frame that the second
-hop took from the first hop's poor expansion, and none of them touched the
-second limit, so all three missed the three-path case.
+Each attempt was written into the reference model's arithmetic (16-bit
+Gram matrix, the pivot floor, the 12-bit coefficients) in
+``runs/static_channel_attempts.py``, and none went into the RTL.
 
-Fix
----
+* A loads column *k* of the Gram matrix with ``EPS`` << *s_k*, where *s_k*
+  is the previous pass's norm ratio of column 0 to column *k* in powers of
+  two, and 15 for a replaced column. This is the prior of a linear MMSE fit,
+  with the tracked subspace's energies as the coefficients' variances. The
+  flat case no longer drifts, but the turn alternates by 0.12 rad with the
+  hop index, and the multipath case drifts as before, since its weaker paths
+  are loaded away.
+* B pulls the fit toward the aligned reference instead of toward zero:
+  (*G* + ``EPS``) *c'* = *p* *z* + ``EPS`` *cref*, with *p* from the
+  measured bins against the prediction (rho = sum of conj(*cref*) *z*). With
+  a fixed basis this converges to the channel (-42 dB on the flat case and
+  -33.5 dB on the multipath case at the twelfth record, in floating point),
+  so it mends the first cause. On the tracked basis it stops at the second
+  limit, and the frame that the second hop takes from the first hop's poor
+  expansion stays, so *p* settles near -0.37 rad on the flat case.
+* C is B with column *k* loaded by ``EPS`` << 2\ *k*, a prior that favours
+  the basis's first columns. It comes closest on the flat case (0.061 rad
+  and -19.7 dB) and gains least on the multipath case.
 
-Floating-point runs then showed three more causes, each of which alone keeps
-a static channel from meeting the bound:
-
-* A fit toward the reference converges only if the loading of the reference
-  follows what earlier hops measured. The fit now solves for a correction of
-  the turned reference from the hop's residual, with the Gram matrix of the
-  earlier bins at half weight (*G* + *G'* / 2 + ``EPS``), which makes the
-  loaded matrix well conditioned once two hop indices are known.
-* The alignment's phase errors add up when the reference carries the record's
-  phase. The reference now keeps the phase of the hop that made it, and *p*
-  compares the hop with the prediction at its own bins.
-* On a hop index that the user has not measured, the prediction is an
-  extrapolation, off by 0.3 to 0.45 rad on these cases, and an alignment to it
-  leaves a step between hop indices that no later hop can measure, since no
-  hop sees two indices. Such a hop now keeps its phase.
-
-For the second limit, the covariance takes the expanded bins only against
-measured bins, so every block rests on measured data, and the basis is held
-until every bin has been measured. In the float version this brought the
-three-path case's channel outside the basis from -18.8 dB to -40 dB at the
-first tracked hop. Without the hold, the partly written covariance made the
-flat case turn by 0.64 rad.
-
-The integer arithmetic in the model gives the figures in the table. The
-testbench runs ``+test=static_flat`` and ``+test=static_multipath`` give the
-same records bit for bit (every record matches ``expect.hex``) and the same
-figures. The five locked cases' ``expect.hex`` were written again from the
-mended model, with their stimuli, configurations and record order unchanged.
-
-What the fix costs
-------------------
-
-The fit now makes a first pass over the antennas for rho on a measured index
-and predicts twice: 6,490 cycles at four lanes against 3,379. The covariance
-computes only the blocks that the hop updates: 4,453 cycles at most against
-9,254. The longest hop that the schedule allows is 23,820 cycles of 24,576 at
-four lanes (plan, "Schedule of one hop").
-
-The review of the changed plan (design review, "Static-channel review") found
-channels that still do not stitch, all from one property: a step in relative
-phase or gain between hop indices is never measured, so nothing pulls it
-back. A path outside the start span (a delay of 8 bins or more) leaves such
-steps after the first round, a first round that arrives turned keeps them,
-and a jump to another channel, a change of level or slow fading makes new
-ones. At 12.3 bins the tracked basis also loses the path after about 30
-hops, which the arithmetic before the change did not. These stand as open
-findings, and two of them as expected failures of the model's tests.
+B would need the fit to make two passes over the antennas, one for rho and
+one for the solve, and the alignment's product would move into the fit.
+None of the three meets the bound on the multipath case, so the RTL was not
+changed, and the expected records of the locked cases stay as they were.
 
 What stands
 -----------
 
-* ``tests/model/test_model.py``: ``test_static_channel_stitches`` passes for
-  both cases, and ``test_static_records_are_the_case_records`` holds the
-  model's records to the cases' ``expect.hex``.
-* ``make check-static`` (in CI) passes only if the model tests pass and both
-  testbench runs match every record and meet the bound. The case
-  ``static_bound_missed``, whose channel.hex is the flat channel turned by
-  0.1 rad at hop index 2's bins, makes it fail.
+* ``tests/model/test_model.py``: ``test_static_channel_stitches`` fails on
+  the bound for both cases and is marked as a strict expected failure of
+  that miss alone. A design that meets the bound makes it fail the test run.
+  ``test_static_records_are_the_case_records`` holds the model's records to
+  the cases' ``expect.hex``.
+* The top testbench runs ``static_flat`` and ``static_multipath`` compare
+  each record with the model's and with the channel, and fail on the bound
+  with 16 errors each. ``make check-static`` (82 to 84 s, in CI) passes only
+  while both fail on the bound alone. The case ``static_bound_met``, whose
+  channel is its own records, passes the bound and makes the target fail.
+* The miss is listed in the README. The pending list is the specification's
+  and is locked, so the miss has no row there.

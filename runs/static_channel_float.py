@@ -11,7 +11,9 @@ import sys
 
 import numpy as np
 
-REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from static_channel_attempts import read_channel  # noqa: E402
 
 BINS = 32
 RANK = 8
@@ -22,16 +24,6 @@ PATHS = {"static_flat": [0.0], "static_multipath": [0.0, 2.3, 5.1]}
 
 bins = np.arange(BINS)
 DFT = np.exp(-2j * np.pi * np.outer(bins, bins) / BINS) / np.sqrt(BINS)
-
-
-def read_channel(case):
-    # 2048 lines of {Q[11:0], I[11:0]}, antenna a and bin n on line 32 a + n
-    with open(os.path.join(REPO, "tests", "cases", case, "channel.hex")) as handle:
-        words = [int(line, 16) for line in handle if line.strip()]
-    if len(words) != 64 * BINS:
-        raise ValueError(f"{case}: channel.hex has {len(words)} samples")
-    signed = [[(w & 0xFFF) - ((w & 0x800) << 1), ((w >> 12) & 0xFFF) - ((w & 0x800000) >> 11)] for w in words]
-    return [signed[BINS * a:BINS * a + BINS] for a in range(64)]
 
 
 def gram_schmidt(W):

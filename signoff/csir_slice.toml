@@ -56,8 +56,18 @@ patch = "tests/faults/align_round_bit.patch"
 fails = "bench"
 
 [[fault]]
+name = "align_phase_conjugate"
+patch = "tests/faults/align_phase_conjugate.patch"
+fails = "bench"
+
+[[fault]]
 name = "align_hop_bin_index"
 patch = "tests/faults/align_hop_bin_index.patch"
+fails = "bench"
+
+[[fault]]
+name = "align_shift_top_bit"
+patch = "tests/faults/align_shift_top_bit.patch"
 fails = "bench"
 
 [[fault]]
@@ -73,16 +83,6 @@ fails = "bench"
 [[fault]]
 name = "fit_gram_index"
 patch = "tests/faults/fit_gram_index.patch"
-fails = "bench"
-
-[[fault]]
-name = "fit_phase_conjugate"
-patch = "tests/faults/fit_phase_conjugate.patch"
-fails = "bench"
-
-[[fault]]
-name = "fit_shift_top_bit"
-patch = "tests/faults/fit_shift_top_bit.patch"
 fails = "bench"
 
 [[fault]]

@@ -1716,20 +1716,10 @@ module csir_tb;
     end
     wait_records(good_first.size(), 3000000);
     check_counters(malformed_hops, 0, 0);
-    // A user's basis is held until it has sent all four hop indices, so the
-    // tracking case's two-hop users replace no column, and the continuation
-    // case's fourth hops are the first to.
     if (name == "tracking") begin
-      check_status(4'b0000, 4'b1000, "after hops of held bases");
-      check_reg(DEGENERATE_ADDR, 0, "DEGENERATE_COUNT after hops of held bases");
-    end
-    if (name == "continuation") begin
-      // A hop's Gram-Schmidt pass runs after its record has left, so the
-      // count is read once every hop is done.
-      wait_hop_count(good_first.size());
-      check_status(4'b1000, 4'b1000, "after the first tracked hops");
+      check_status(4'b1000, 4'b1000, "after the rank-one hops");
       axil_read(DEGENERATE_ADDR, value);
-      if (value == 0) fail("the first tracked hops replaced no Gram-Schmidt column");
+      if (value == 0) fail("the rank-one hops replaced no Gram-Schmidt column");
     end
   endtask
 
@@ -1904,7 +1894,7 @@ module csir_tb;
       "restart": run_restart();
       "merge_order": run_merge_order();
       "tracking", "extremes", "continuation": run_case(test_name);
-      "static_flat", "static_multipath", "static_bound_met", "static_bound_missed": run_static(test_name);
+      "static_flat", "static_multipath", "static_bound_met": run_static(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -144,11 +144,7 @@ endef
 # of the bounds table for the unit's instance in the slice hold its cut index
 # registers in range. The base is the RTL now with the patch taken back.
 EQUIV_RTL_UNITS = csir_fit csir_align csir_cov csir_ref_update csir_operand_router csir_subspace csir_rsqrt
-# The fit, align, covariance and subspace engines compute the mended hop
-# arithmetic since release 1.2, so they are left out of the base proof and
-# their unit benches hold them to the reference model instead.
-EQUIV_RTL_EQUAL = csir_ref_update csir_operand_router csir_rsqrt csir_mac_lane csir_gram_schmidt:csir_dft_rom \
-  csir_mem_hop csir_mem_est csir_mem_cov csir_mem_basis
+EQUIV_RTL_EQUAL = $(EQUIV_RTL_UNITS) csir_mac_lane csir_gram_schmidt:csir_dft_rom csir_mem_hop csir_mem_est csir_mem_cov csir_mem_basis
 EQUIV_RTL_PATCH = tests/cases/equiv_rtl/since_9f39ff6.patch
 # modules below a unit, besides its clock gates
 csir_rsqrt_equiv_modules = csir_rsqrt_seed

@@ -1,6 +1,6 @@
-// Align engine on real MAC lanes and adder tree, with behavioural memories,
-// checked bit-exactly against the model's vectors: every sample of the
-// record, and the reference rows left as the fit wrote them
+// Align engine on real MAC lanes, adder tree and reciprocal square root,
+// with behavioural memories, checked bit-exactly against the model's
+// vectors: p, the c' rows and every sample of the record
 `timescale 1ns/1ps
 module csir_align_tb;
 
@@ -16,8 +16,8 @@ module csir_align_tb;
   reg          start = 1'b0;
   wire         done;
   wire         samples_done;
-  reg  [15:0]  p_i = 16'd0;
-  reg  [15:0]  p_q = 16'd0;
+  reg  [39:0]  rho_i = 40'd0;
+  reg  [39:0]  rho_q = 40'd0;
   reg  [1:0]   hop_index = 2'd0;
 
   wire [LANES-1:0]    lane_valid;
@@ -33,6 +33,10 @@ module csir_align_tb;
   wire [42:0]         tree_sum_q;
   wire                rsq_valid;
   wire [39:0]         rsq_x;
+  wire                rsq_out_valid;
+  wire [15:0]         rsq_m;
+  wire [5:0]          rsq_k;
+  wire                rsq_zero;
   wire                hop_rd_en;
   wire [6:0]          hop_rd_addr;
   reg  [95:0]         hop_rd_data;
@@ -58,8 +62,8 @@ module csir_align_tb;
     .start          (start),
     .done           (done),
     .samples_done   (samples_done),
-    .p_i            (p_i),
-    .p_q            (p_q),
+    .rho_i          (rho_i),
+    .rho_q          (rho_q),
     .hop_user       (3'd2),
     .hop_index      (hop_index),
     .user_valid     (1'b1),
@@ -82,10 +86,10 @@ module csir_align_tb;
     .tree_sum_q     (tree_sum_q),
     .rsq_valid      (rsq_valid),
     .rsq_x          (rsq_x),
-    .rsq_out_valid  (1'b0),
-    .rsq_m          (16'd0),
-    .rsq_k          (6'd0),
-    .rsq_zero       (1'b0),
+    .rsq_out_valid  (rsq_out_valid),
+    .rsq_m          (rsq_m),
+    .rsq_k          (rsq_k),
+    .rsq_zero       (rsq_zero),
     .hop_rd_en      (hop_rd_en),
     .hop_rd_addr    (hop_rd_addr),
     .hop_rd_data    (hop_rd_data),
@@ -133,6 +137,19 @@ module csir_align_tb;
     .acc_q (lane_acc_q),
     .sum_i (tree_sum_i),
     .sum_q (tree_sum_q)
+  );
+
+  // the shared reciprocal square root
+  csir_rsqrt u_rsqrt (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (1'b0),
+    .in_valid  (rsq_valid),
+    .x         (rsq_x),
+    .out_valid (rsq_out_valid),
+    .m         (rsq_m),
+    .k         (rsq_k),
+    .zero      (rsq_zero)
   );
 
   // Memories as the router presents them: request registered, macro, read
@@ -208,10 +225,11 @@ module csir_align_tb;
   end
 
   // vectors
-  reg [63:0]  params [0:MAX_VECTORS];
+  reg [159:0] params [0:MAX_VECTORS];
   reg [31:0]  basis [0:256*MAX_VECTORS-1];
   reg [95:0]  hop [0:128*MAX_VECTORS-1];
-  reg [127:0] cov_rows [0:256*MAX_VECTORS-1];
+  reg [127:0] cov_fit [0:256*MAX_VECTORS-1];
+  reg [127:0] cov_align [0:256*MAX_VECTORS-1];
   reg [191:0] record [0:256*MAX_VECTORS-1];
 
   int errors = 0;
@@ -233,13 +251,13 @@ module csir_align_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       if (!busy && ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0)
-                    || bas_ce || (bas_addr != 0) || hop_rd_en || (hop_rd_addr != 0)
+                    || rsq_valid || (rsq_x != 0) || bas_ce || (bas_addr != 0) || hop_rd_en || (hop_rd_addr != 0)
                     || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we
                     || (cov_addr != 0) || (cov_wdata != 0))) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
-      if ((lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || cov_we || (cov_wdata != 0)
+      if ((lane_preload_i != 0) || (lane_preload_q != 0)
           || bas_we || (bas_wdata != 0) || (bas_addr[7:6] != 0)) begin
         errors++;
         $display("FAIL: a port the engine does not own is driven at %0t", $time);
@@ -247,15 +265,16 @@ module csir_align_tb;
     end
   end
 
-  // The reference rows are only read, and the hop samples are released once
-  // after their last read.
+  // p when the stitch starts, the hop samples released once after their last read
+  localparam [3:0] A_LOAD = 4'd9;
+
   int run_cycles = 0;
   int done_cycles = 0;
-  int first_write_cycle = 0;
+  int phase_cycles = 0;
   int release_count = 0;
   int release_cycle = 0;
   int last_read_cycle = 0;
-  int cov_writes = 0;
+  reg [3:0] last_phase = 4'd0;
 
   always @(posedge clk) begin
     run_cycles <= start ? 0 : run_cycles + 1;
@@ -263,11 +282,10 @@ module csir_align_tb;
       done_cycles = run_cycles;
     end
     if (busy) begin
-      if (est_ce && est_we && (first_write_cycle == 0)) begin
-        first_write_cycle = run_cycles;
-      end
-      if (cov_ce && cov_we) begin
-        cov_writes++;
+      last_phase <= dut.phase;
+      if ((dut.phase == A_LOAD) && (last_phase != A_LOAD)) begin
+        phase_cycles = run_cycles;
+        check("p", dut.p, params[vector + 1][63:32]);
       end
       if (hop_rd_en) begin
         last_read_cycle = run_cycles;
@@ -292,12 +310,13 @@ module csir_align_tb;
     int cycles;
 
     if (!$value$plusargs("cases=%s", folder)) begin
-      folder = "tests/cases/engine_align";
+      folder = "tests/cases/engine_fit";
     end
     $readmemh({folder, "/params.hex"}, params);
     $readmemh({folder, "/basis.hex"}, basis);
     $readmemh({folder, "/hop.hex"}, hop);
-    $readmemh({folder, "/cov.hex"}, cov_rows);
+    $readmemh({folder, "/cov_fit.hex"}, cov_fit);
+    $readmemh({folder, "/cov_align.hex"}, cov_align);
     $readmemh({folder, "/record.hex"}, record);
     count = params[0][31:0];
     if ((count < 1) || (count > MAX_VECTORS)) begin
@@ -310,10 +329,10 @@ module csir_align_tb;
 
     total = 0;
     for (vector = 0; vector < count; vector++) begin
-      automatic bit [63:0] p = params[vector + 1];
+      automatic bit [159:0] p = params[vector + 1];
 
       for (int r = 0; r < 256; r++) begin
-        cov_mem[r] = cov_rows[256*vector + r];
+        cov_mem[r] = cov_fit[256*vector + r];
         est_mem[r] = {192{1'bx}};
         est_writes[r] = 0;
       end
@@ -332,19 +351,17 @@ module csir_align_tb;
       end
 
       hop_index <= p[1:0];
-      p_i <= p[47:32];
-      p_q <= p[63:48];
+      rho_i <= p[103:64];
+      rho_q <= p[143:104];
       release_count = 0;
-      first_write_cycle = 0;
-      cov_writes = 0;
       @(posedge clk);
       start <= 1'b1;
       busy <= 1'b1;
       cycles = 0;
       @(posedge clk);
       start <= 1'b0;
-      p_i <= 16'bx;
-      p_q <= 16'bx;
+      rho_i <= 40'bx;
+      rho_q <= 40'bx;
       hop_index <= 2'bx;
       while (!done) begin
         @(posedge clk);
@@ -364,19 +381,14 @@ module csir_align_tb;
         errors++;
         $display("FAIL: vector %0d released the hop samples %0d times", vector, release_count);
       end
-      checks++;
-      if (cov_writes != 0) begin
-        errors++;
-        $display("FAIL: vector %0d wrote the covariance memory %0d times", vector, cov_writes);
-      end
       row_errors = 0;
       for (int r = 0; r < 256; r++) begin
         checks++;
-        if (cov_mem[r] !== cov_rows[256*vector + r]) begin
+        if (cov_mem[r] !== cov_align[256*vector + r]) begin
           errors++;
           row_errors++;
           if (row_errors <= 4) begin
-            $display("FAIL: vector %0d covariance row %0d = %h, expected %h", vector, r, cov_mem[r], cov_rows[256*vector + r]);
+            $display("FAIL: vector %0d covariance row %0d = %h, expected %h", vector, r, cov_mem[r], cov_align[256*vector + r]);
           end
         end
       end
@@ -390,8 +402,8 @@ module csir_align_tb;
           check($sformatf("x[%0d][%0d]", r >> 2, 8 * (r & 3) + s), est_mem[r][24*s +: 24], record[256*vector + r][24*s +: 24]);
         end
       end
-      $display("vector %0d: %0d cycles, first record row at cycle %0d, samples released at cycle %0d after the last read at %0d",
-               vector, cycles, first_write_cycle, release_cycle, last_read_cycle);
+      $display("vector %0d: %0d cycles (phase %0d, stitch %0d), samples released at cycle %0d after the last read at %0d",
+               vector, cycles, phase_cycles, cycles - phase_cycles, release_cycle, last_read_cycle);
     end
 
     if (errors == 0) begin

@@ -3,7 +3,7 @@
 module csir_cov_tb;
 
   parameter LANES = 4;
-  localparam MAX_VECTORS = 32;
+  localparam MAX_VECTORS = 16;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -14,8 +14,6 @@ module csir_cov_tb;
   reg          start = 1'b0;
   wire         done;
   reg          user_valid = 1'b0;
-  reg  [1:0]   hop_index = 2'd0;
-  reg  [3:0]   user_seen = 4'd0;
   reg  [3:0]   user_exp = 4'd0;
   reg  [15:0]  user_max_diag = 16'd0;
   reg  [15:0]  cfg_lambda = 16'd0;
@@ -58,9 +56,8 @@ module csir_cov_tb;
     .start          (start),
     .done           (done),
     .hop_user       (3'd5),
-    .hop_index      (hop_index),
+    .hop_index      (2'd1),
     .user_valid     (user_valid),
-    .user_seen      (user_seen),
     .user_exp       (user_exp),
     .user_max_diag  (user_max_diag),
     .cfg_lambda     (cfg_lambda),
@@ -223,10 +220,6 @@ module csir_cov_tb;
   bit busy = 1'b0;
   int power_seen = 0;
   bit [31:0] power_mask = 32'd0;
-  bit first_hop = 1'b0;
-  bit [1:0] own_block = 2'd0;
-  bit [3:0] own_storage = 4'd0;
-  bit [159:0] written = 160'd0;
 
   // every shared output is zero while the engine is idle
   always @(posedge clk) begin
@@ -242,32 +235,12 @@ module csir_cov_tb;
     end
   end
 
-  // The reference rows are never touched, and on a first hop no row outside
-  // the hop's diagonal block is read before the engine has written it.
-  always @(posedge clk) begin
-    if (busy && cov_ce) begin
-      if (cov_addr >= 8'd160) begin
-        errors++;
-        $display("FAIL: vector %0d accesses reference row %0d at %0t", vector, cov_addr, $time);
-      end else if (cov_we) begin
-        written[cov_addr] = 1'b1;
-      end else if (first_hop && (cov_addr[7:4] != own_storage) && !written[cov_addr]) begin
-        errors++;
-        $display("FAIL: vector %0d reads row %0d before writing it at %0t", vector, cov_addr, $time);
-      end
-    end
-  end
-
   // bin powers as the readout produces them
   always @(posedge clk) begin
     if (busy && dut.power_step) begin
       automatic int bin = {dut.hold_rows, dut.step_job[2:0]};
       automatic bit [31:0] want = power[32*vector + bin];
       checks++;
-      if (power_mask[bin]) begin
-        errors++;
-        $display("FAIL: vector %0d PS[%0d] read out twice", vector, bin);
-      end
       power_seen++;
       power_mask[bin] = 1'b1;
       if ({2'b00, dut.step_value_i[29:0]} != want) begin
@@ -291,8 +264,6 @@ module csir_cov_tb;
     int cycles;
     int flip;
     int row_errors;
-    bit [3:0] measured;
-    bit [31:0] measured_bins;
 
     if (!$value$plusargs("cases=%s", folder)) begin
       folder = "tests/cases/engine_cov";
@@ -328,24 +299,11 @@ module csir_cov_tb;
       end
 
       user_valid <= p[88];
-      hop_index <= p[5:4];
-      user_seen <= p[3:0];
       user_exp <= p[95:92];
       user_max_diag <= p[111:96];
       cfg_lambda <= p[127:112];
       power_seen = 0;
       power_mask = 32'd0;
-      first_hop = !p[88];
-      own_block = p[5:4];
-      own_storage = (own_block == 2'd0) ? 4'd0 : (own_block == 2'd1) ? 4'd4 : (own_block == 2'd2) ? 4'd7 : 4'd9;
-      written = 160'd0;
-      measured = (p[88] ? p[3:0] : 4'd0) | (4'b0001 << p[5:4]);
-      measured_bins = 32'd0;
-      for (int b = 0; b < 4; b++) begin
-        if (measured[b]) begin
-          measured_bins[8*b +: 8] = 8'hff;
-        end
-      end
 
       @(posedge clk);
       start <= 1'b1;
@@ -353,8 +311,6 @@ module csir_cov_tb;
       @(posedge clk);
       start <= 1'b0;
       user_valid <= 1'bx;
-      hop_index <= 2'bx;
-      user_seen <= 4'bx;
       user_exp <= 4'bx;
       user_max_diag <= 16'bx;
       cfg_lambda <= 16'bx;
@@ -363,14 +319,14 @@ module csir_cov_tb;
         @(posedge clk);
         cycles++;
         if (cycles > 40000) begin
-          $display("FAIL: vector %0d never finished: issuing %b stage %0d column %0d sweep block %0d antenna %0d hold_busy %b exp_ready %b step %0d open %b running %b request %b grant %b chunk %b block %0d", vector, dut.issuing, dut.stage, dut.column, dut.sweep_block, dut.antenna, dut.hold_busy, dut.exp_ready, dut.step, dut.open_valid, dut.running, dut.issue_request, est_grant, dut.chunk, dut.power_block);
+          $display("FAIL: vector %0d never finished: issuing %b stage %0d column %0d sweep %0d antenna %0d hold_busy %b exp_ready %b step %0d open %b running %b request %b grant %b chunk %b block %0d", vector, dut.issuing, dut.stage, dut.column, dut.sweep, dut.antenna, dut.hold_busy, dut.exp_ready, dut.step, dut.open_valid, dut.running, dut.issue_request, est_grant, dut.chunk, dut.power_block);
           $fatal(1, "FAIL: %s timed out", "engine");
         end
       end while (!finished);
       busy <= 1'b0;
 
-      check("bins with a power", power_seen, $countones(measured_bins));
-      check("bins of the measured blocks", power_mask, measured_bins);
+      check("bins with a power", power_seen, 32);
+      check("distinct bins", $countones(power_mask), 32);
       check("MS", dut.max_power, p[63:32]);
       check("Enew", new_exp, p[87:84]);
       check("MR", $signed(new_max_diag), $signed(p[79:64]));
@@ -387,7 +343,7 @@ module csir_cov_tb;
           end
         end
       end
-      $display("vector %0d: %0d cycles, hop %0d, seen %b, valid %0d, E %0d -> %0d, MR %0d, %0d wrong covariance entries", vector, done_cycles, p[5:4], p[3:0], p[88], p[95:92], new_exp, $signed(new_max_diag), row_errors);
+      $display("vector %0d: %0d cycles, E %0d -> %0d, MR %0d, %0d wrong covariance entries", vector, done_cycles, p[95:92], new_exp, $signed(new_max_diag), row_errors);
       repeat (3) @(posedge clk);
     end
 

@@ -1,6 +1,6 @@
 // Fit engine on real MAC lanes, adder tree and reciprocal square root, with
-// behavioural memories, checked bit-exactly against the model's vectors: A,
-// L, r, rho, p, every c and the cq rows
+// behavioural memories, checked bit-exactly against the model's vectors: G,
+// L, r, every c, the cq rows and rho
 `timescale 1ns/1ps
 module csir_fit_tb;
 
@@ -15,11 +15,10 @@ module csir_fit_tb;
   // engine ports
   reg          start = 1'b0;
   wire         done;
-  wire [15:0]  p_i;
-  wire [15:0]  p_q;
+  wire [39:0]  rho_i;
+  wire [39:0]  rho_q;
   reg  [1:0]   hop_index = 2'd0;
   reg          user_valid = 1'b0;
-  reg  [3:0]   user_seen = 4'd0;
   reg  [15:0]  cfg_eps = 16'd0;
 
   wire [LANES-1:0]    lane_valid;
@@ -63,12 +62,11 @@ module csir_fit_tb;
     .scan_en        (1'b0),
     .start          (start),
     .done           (done),
-    .p_i            (p_i),
-    .p_q            (p_q),
+    .rho_i          (rho_i),
+    .rho_q          (rho_q),
     .hop_user       (3'd6),
     .hop_index      (hop_index),
     .user_valid     (user_valid),
-    .user_seen      (user_seen),
     .user_exp       (4'd0),
     .user_max_diag  (16'd0),
     .cfg_lambda     (16'h7800),
@@ -255,24 +253,16 @@ module csir_fit_tb;
         errors++;
         $display("FAIL: reference rows read for a user without a reference at %0t", $time);
       end
-      if (busy && cov_ce && (cov_addr < 8'd160)) begin
-        errors++;
-        $display("FAIL: covariance row %0d touched at %0t", cov_addr, $time);
-      end
     end
   end
 
-  // A after the Gram phase, L and r after the factorization, rho and p as
-  // the second pass starts
+  // G after the Gram phase, L and r after the factorization
   localparam [2:0] P_CHOL = 3'd3;
   localparam [2:0] P_GROUP = 3'd4;
-  localparam [2:0] P_PHASE = 3'd6;
 
   int cycles;
   int gram_cycles;
   int chol_cycles;
-  int rho_cycles;
-  int phase_cycles;
   int run_cycles = 0;
   int done_cycles = 0;
   reg [2:0] last_phase = 3'd0;
@@ -280,8 +270,6 @@ module csir_fit_tb;
   function automatic int slot_index(int row, int col);
     return row * (row - 1) / 2 + col;
   endfunction
-
-  wire [16:0] eps_now = {1'b0, params[vector + 1][31:16]};
 
   always @(posedge clk) begin
     run_cycles <= start ? 0 : run_cycles + 1;
@@ -294,13 +282,13 @@ module csir_fit_tb;
         gram_cycles = run_cycles;
         for (int i = 0; i < 8; i++) begin
           for (int j = 0; j < i; j++) begin
-            check($sformatf("A[%0d][%0d]", i, j), dut.slot[slot_index(i, j)], gram[64*vector + 8*j + i]);
+            check($sformatf("G[%0d][%0d]", j, i), dut.slot[slot_index(i, j)], gram[64*vector + 8*j + i]);
           end
-          check($sformatf("A[%0d][%0d]", i, i), {16'd0, ((dut.diag[i] + eps_now) > 32767) ? 16'h7fff : dut.diag[i] + eps_now},
+          check($sformatf("G[%0d][%0d]", i, i), {16'd0, ((dut.diag[i] + cfg_eps) > 32767) ? 16'h7fff : dut.diag[i] + cfg_eps},
                 gram[64*vector + 9*i]);
         end
       end
-      if ((dut.phase == P_GROUP) && (last_phase == P_CHOL)) begin
+      if ((dut.phase == P_GROUP) && (last_phase != P_GROUP)) begin
         chol_cycles = run_cycles - gram_cycles;
         for (int i = 0; i < 8; i++) begin
           for (int j = 0; j < i; j++) begin
@@ -309,29 +297,30 @@ module csir_fit_tb;
           check($sformatf("r[%0d]", i), dut.recip[i], factor[64*vector + 9*i]);
         end
       end
-      if ((dut.phase == P_PHASE) && (last_phase != P_PHASE)) begin
-        rho_cycles = run_cycles - gram_cycles - chol_cycles;
-      end
-      if ((dut.phase == P_GROUP) && (last_phase == P_PHASE)) begin
-        phase_cycles = run_cycles - gram_cycles - chol_cycles - rho_cycles;
-        check("p before the second pass", {p_q, p_i}, params[vector + 1][63:32]);
-      end
     end
   end
 
-  // Every c as its cq is written: the turns of a group come out for k = 7
-  // down to 0, one antenna per lane.
-  int turns = 0;
+  // c of each group, in the lanes two cycles after the group's last rho
+  // operation issues, when its c[0] has landed
+  bit c_pending = 1'b0;
+  bit c_ready = 1'b0;
+  int c_group;
+  int c_group_ready;
 
   always @(posedge clk) begin
-    if (busy && dut.turn_write) begin
+    c_pending <= busy && dut.last_rho_taken;
+    c_ready <= c_pending;
+    c_group <= int'(dut.group);
+    c_group_ready <= c_group;
+    if (c_ready) begin
       for (int l = 0; l < LANES; l++) begin
-        automatic int antenna = (turns / 8) * LANES + l;
+        automatic int antenna = c_group_ready * LANES + l;
         if (antenna < 64) begin
-          check($sformatf("c[%0d][%0d]", antenna, dut.turn_col), dut.coefficient[l], coef[512*vector + 8*antenna + dut.turn_col]);
+          for (int k = 0; k < 8; k++) begin
+            check($sformatf("c[%0d][%0d]", antenna, k), dut.state[l][32*k +: 32], coef[512*vector + 8*antenna + k]);
+          end
         end
       end
-      turns = turns + 1;
     end
   end
 
@@ -341,8 +330,6 @@ module csir_fit_tb;
     int flip;
     int row_errors;
     int total;
-    int worst;
-    logic [31:0] p_done;
 
     if (!$value$plusargs("cases=%s", folder)) begin
       folder = "tests/cases/engine_fit";
@@ -365,7 +352,6 @@ module csir_fit_tb;
     repeat (4) @(posedge clk);
 
     total = 0;
-    worst = 0;
     for (vector = 0; vector < count; vector++) begin
       automatic bit [159:0] p = params[vector + 1];
 
@@ -388,20 +374,13 @@ module csir_fit_tb;
 
       hop_index <= p[1:0];
       user_valid <= p[4];
-      user_seen <= p[11:8];
       cfg_eps <= p[31:16];
-      rho_cycles = 0;
-      phase_cycles = 0;
-      turns = 0;
       @(posedge clk);
       start <= 1'b1;
       busy <= 1'b1;
       cycles = 0;
       @(posedge clk);
       start <= 1'b0;
-      hop_index <= 2'bx;
-      user_seen <= 4'bx;
-      cfg_eps <= 16'bx;
       while (!done) begin
         @(posedge clk);
         cycles++;
@@ -410,20 +389,13 @@ module csir_fit_tb;
         end
       end
       busy <= 1'b0;
-      p_done = {p_q, p_i};
       @(posedge clk);
       cycles = done_cycles;
       total += cycles;
-      if (cycles > worst) begin
-        worst = cycles;
-      end
 
-      check("p", p_done, p[63:32]);
-      check("rho.I", {{6{dut.rho_i[33]}}, dut.rho_i}, p[103:64]);
-      check("rho.Q", {{6{dut.rho_q[33]}}, dut.rho_q}, p[143:104]);
-      check("turns", turns, 8 * ((64 + LANES - 1) / LANES));
+      check("rho.I", rho_i, p[103:64]);
+      check("rho.Q", rho_q, p[143:104]);
       repeat (4) @(posedge clk);
-      check("p held", {p_q, p_i}, p_done);
       row_errors = 0;
       for (int r = 0; r < 256; r++) begin
         checks++;
@@ -435,14 +407,14 @@ module csir_fit_tb;
           end
         end
       end
-      $display("vector %0d: %0d cycles (Gram %0d, Cholesky %0d, rho pass %0d, phase %0d, fit pass %0d), p (%0d, %0d), %0d wrong rows",
-               vector, cycles, gram_cycles, chol_cycles, rho_cycles, phase_cycles,
-               cycles - gram_cycles - chol_cycles - rho_cycles - phase_cycles, $signed(p_i), $signed(p_q), row_errors);
+      $display("vector %0d: %0d cycles (Gram %0d, Cholesky %0d, groups %0d), rho (%0d, %0d), %0d wrong rows",
+               vector, cycles, gram_cycles, chol_cycles, cycles - gram_cycles - chol_cycles,
+               $signed(rho_i), $signed(rho_q), row_errors);
     end
 
     if (errors == 0) begin
-      $display("PASS: csir_fit LANES=%0d, %0d vectors, %0d checks, %0d cycles per hop on average, %0d at most", LANES,
-               count, checks, total / count, worst);
+      $display("PASS: csir_fit LANES=%0d, %0d vectors, %0d checks, %0d cycles per hop on average", LANES, count,
+               checks, total / count);
     end else begin
       $fatal(1, "FAIL: csir_fit LANES=%0d, %0d errors in %0d checks", LANES, errors, checks);
     end

@@ -14,9 +14,6 @@ module csir_subspace_tb;
   reg          start = 1'b0;
   wire         done;
   reg  [3:0]   user_exp = 4'd0;
-  reg  [1:0]   hop_index = 2'd0;
-  reg          user_valid = 1'b0;
-  reg  [3:0]   user_seen = 4'd0;
   reg  [15:0]  cfg_delta = 16'd0;
 
   wire [LANES-1:0]    lane_valid;
@@ -58,9 +55,8 @@ module csir_subspace_tb;
     .start          (start),
     .done           (done),
     .hop_user       (3'd6),
-    .hop_index      (hop_index),
-    .user_valid     (user_valid),
-    .user_seen      (user_seen),
+    .hop_index      (2'd2),
+    .user_valid     (1'b1),
     .user_exp       (user_exp),
     .user_max_diag  (16'd0),
     .cfg_lambda     (16'h7800),
@@ -216,7 +212,6 @@ module csir_subspace_tb;
   int checks = 0;
   int vector = 0;
   bit busy = 1'b0;
-  bit held = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n && !busy) begin
@@ -228,10 +223,6 @@ module csir_subspace_tb;
     if (rst_n && busy && (cov_we || bas_we || (bas_ce && (bas_addr[7:6] != 2'd0)) || est_ce || rsq_valid || hop_rd_en)) begin
       errors++;
       $display("FAIL: a memory access the engine must not make at %0t", $time);
-    end
-    if (rst_n && busy && held && cov_ce) begin
-      errors++;
-      $display("FAIL: vector %0d reads the covariance on a held hop at %0t", vector, $time);
     end
   end
 
@@ -277,12 +268,8 @@ module csir_subspace_tb;
         w_got[r] = {128{1'bx}};
       end
 
-      held = (((p[6] ? p[3:0] : 4'd0) | (4'b0001 << p[5:4])) != 4'b1111);
       user_exp <= p[111:108];
       cfg_delta <= p[127:112];
-      user_valid <= p[6];
-      hop_index <= p[5:4];
-      user_seen <= p[3:0];
       @(posedge clk);
       start <= 1'b1;
       busy <= 1'b1;
@@ -290,9 +277,6 @@ module csir_subspace_tb;
       start <= 1'b0;
       user_exp <= 4'bx;
       cfg_delta <= 16'bx;
-      user_valid <= 1'bx;
-      hop_index <= 2'bx;
-      user_seen <= 4'bx;
       cycles = 1;
       do begin
         @(posedge clk);
@@ -335,7 +319,7 @@ module csir_subspace_tb;
           $display("FAIL: vector %0d covariance row %0d changed", vector, r);
         end
       end
-      $display("vector %0d: %0d cycles, hop %0d, seen %b, valid %0d, held %0d, E %0d, delta %h, %0d wrong W entries", vector, done_cycles, p[5:4], p[3:0], p[6], held, p[111:108], p[127:112], entry_errors);
+      $display("vector %0d: %0d cycles, E %0d, delta %h, %0d wrong W entries", vector, done_cycles, p[111:108], p[127:112], entry_errors);
       repeat (3) @(posedge clk);
     end
 

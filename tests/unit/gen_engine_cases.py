@@ -67,7 +67,7 @@ def write(folder, name, lines, digits):
 
 # scenarios
 
-def tracked_hops(names):
+def tracked_hops(names=("tracking",)):
     hops = []
     for name in names:
         words, beats = gen_cases.read_case(name)
@@ -79,162 +79,81 @@ def tracked_hops(names):
     return hops
 
 
-def find_hop(hops, wanted):
-    return next(hop for hop in hops if wanted(hop))
-
-
-def max_diagonal(R):
-    return max(R[(n, n)][0] for n in range(model.BINS))
-
-
-def cov_vector(name, X, valid, E_old, MR_old, R_old, lam, h, seen, rng, drive_seen=None):
-    # drive_seen is what the bench drives on user_seen, where it differs from
-    # the state's mask (a first hop with stale bits)
-    seen = tuple(sorted(seen))
-    result = model.covariance(X, valid, E_old, MR_old, R_old, lam, h, seen)
+def cov_vector(name, X, valid, E_old, MR_old, R_old, lam, rng):
+    result = model.covariance(X, valid, E_old, MR_old, R_old, lam)
     before = covariance_image(R_old if valid else None, rng)
     after = list(before)
     after[:160] = model.covariance_rows(result["R"], None)[:160]
-    mask = sum(1 << index for index in (seen if drive_seen is None else drive_seen))
-    return {"name": name, "X": X, "valid": valid, "E_old": E_old, "MR_old": MR_old, "lam": lam, "h": h,
-            "seen": mask, "result": result, "before": before, "after": after}
-
-
-def changing(vector, change):
-    # the exponent change that the vector is named for
-    assert vector["result"]["dE"] == change, vector["name"]
-    return vector
-
-
-def hop_vector(name, hop, rng):
-    before = hop["before"]
-    return cov_vector(name, hop["X"], before["valid"], before["E"], before["MR"], before["R"], hop["cfg"]["lambda"],
-                      hop["hop_index"], before["seen"], rng)
+    return {"name": name, "X": X, "valid": valid, "E_old": E_old, "MR_old": MR_old, "lam": lam,
+            "result": result, "before": before, "after": after}
 
 
 def cov_vectors():
     rng = random.Random(20261224)
-    hops = tracked_hops(("tracking", "extremes", "static_multipath", "continuation"))
-    all_four = (0, 1, 2, 3)
+    # The tracking run has no hop on which the exponent rises, so the extremes
+    # run follows it.
+    hops = tracked_hops(("tracking", "extremes"))
     vectors = []
 
-    # hops of the reference cases
-    vectors.append(hop_vector("first hop, the other nine blocks written with zeros",
-                              find_hop(hops, lambda hop: not hop["before"]["valid"] and hop["hop_index"] == 0), rng))
-    vectors.append(hop_vector("new hop index after one, exponent falls by three",
-                              find_hop(hops, lambda hop: hop["before"]["seen"] == (0,) and hop["cov"]["dE"] == -3),
-                              rng))
-    vectors.append(hop_vector("new hop index after two, exponent falls by four",
-                              find_hop(hops, lambda hop: hop["before"]["seen"] == (0, 1) and hop["cov"]["dE"] == -4),
-                              rng))
-    vectors.append(hop_vector("last new hop index, four new blocks",
-                              find_hop(hops, lambda hop: hop["before"]["seen"] == (0, 1, 2) and hop["cov"]["new"]),
-                              rng))
-    vectors.append(hop_vector("seen hop index alone onto a saturated R",
-                              find_hop(hops, lambda hop: hop["before"]["seen"] == (0,) and not hop["cov"]["new"]), rng))
-    for h in (1, 2):
-        vectors.append(hop_vector(f"all four seen at hop index {h}, exponent stays",
-                                  find_hop(hops, lambda hop: hop["before"]["seen"] == all_four and hop["hop_index"] == h
-                                           and hop["cov"]["dE"] == 0), rng))
-    vectors.append(hop_vector("strong hop after a zero first hop, exponent 15 falls by eleven",
-                              find_hop(hops, lambda hop: hop["before"]["valid"] and hop["before"]["E"] == 15), rng))
+    first = next(hop for hop in hops if not hop["before"]["valid"])
+    vectors.append(cov_vector("first hop of a tracked user", first["X"], 0, 0, 0, None, first["cfg"]["lambda"], rng))
+    for wanted in (0, 1):
+        hop = next(hop for hop in hops if hop["before"]["valid"] and hop["cov"]["dE"] == wanted)
+        before = hop["before"]
+        vectors.append(cov_vector(f"tracked hop, exponent step {wanted:+d}", hop["X"], 1, before["E"], before["MR"],
+                                  before["R"], hop["cfg"]["lambda"], rng))
 
-    # first hops
-    first = vectors[0]
-    vectors.append(cov_vector("first hop at hop index 3 with stale seen bits", first["X"], 0, 9, 1234, None, 0x7800, 3,
-                              (), rng, drive_seen=(0, 1, 3)))
-    zero = [[(0, 0)] * model.BINS for _ in range(model.ANTENNAS)]
-    vectors.append(cov_vector("zero record, first hop", zero, 0, 0, 0, None, 0x7800, 2, (), rng))
+    # A full-scale record onto a saturated R forces the exponent down to 0.
+    loud = random_record(rng)
+    R_old = random_covariance(rng)
+    for n in range(model.BINS):
+        R_old[(n, n)] = (32767 if n == 5 else R_old[(n, n)][0], 0)
+    vectors.append(cov_vector("full-scale record onto a saturated R, exponent falls to 0", loud, 1, 6, 32767, R_old,
+                              0x4000, rng))
+
+    vectors.append(cov_vector("zero record, first hop", [[(0, 0)] * model.BINS for _ in range(model.ANTENNAS)], 0, 0, 0,
+                              None, 0x7800, rng))
     full = [[(2047 if (a + n) & 1 else -2047, -2047 if n & 2 else 2047) for n in range(model.BINS)]
             for a in range(model.ANTENNAS)]
-    vectors.append(cov_vector("full-scale record, first hop", full, 0, 0, 0, None, 0x7800, 1, (), rng))
+    vectors.append(cov_vector("full-scale record, first hop", full, 0, 0, 0, None, 0x7800, rng))
 
-    # exponent rises with small entries everywhere
-    small = random_covariance(rng, 2000)
-    vectors.append(changing(cov_vector("all four seen at hop index 2, exponent rises", random_record(rng, 60), 1, 5,
-                                       max_diagonal(small), small, 0x7800, 2, all_four, rng), 1))
-    small = random_covariance(rng, 1500)
-    vectors.append(changing(cov_vector("seen hop index alone at hop index 3, exponent rises", random_record(rng, 40),
-                                       1, 9, max_diagonal(small), small, 0x6000, 3, (3,), rng), 1))
+    quiet = random_record(rng, 40)
+    vectors.append(cov_vector("quiet record at exponent 12, random R", quiet, 1, 12, 900, random_covariance(rng, 1000),
+                              0x7fff, rng))
+    vectors.append(cov_vector("random record at exponent 15, random R", random_record(rng, 200), 1, 15, 20000,
+                              random_covariance(rng), 0x5555, rng))
 
-    # exponent falls with a lambda update
-    large = random_covariance(rng, 20000)
-    vectors.append(changing(cov_vector("all four seen at hop index 0, exponent falls by one", random_record(rng, 350),
-                                       1, 6, max_diagonal(large), large, 0x7800, 0, all_four, rng), -1))
-    vectors.append(changing(cov_vector("all four seen at hop index 3, exponent falls by several",
-                                       random_record(rng, 900), 1, 13, max_diagonal(large), large, 0x7fff, 3,
-                                       all_four, rng), -11))
-    vectors.append(changing(cov_vector("all four seen at hop index 1, exponent falls from 15 to 0", full, 1, 15,
-                                       max_diagonal(large), large, 0x4000, 1, all_four, rng), -15))
-
-    # saturation
-    loud = random_record(rng)
-    saturated = random_covariance(rng)
-    for n in range(model.BINS):
-        saturated[(n, n)] = (32767 if n == 21 else saturated[(n, n)][0], 0)
-    vectors.append(changing(cov_vector("full-scale record onto a saturated R, exponent falls to 0", loud, 1, 6, 32767,
-                                       saturated, 0x4000, 2, all_four, rng), -6))
-    quiet = random_covariance(rng, 1000)
-    vectors.append(cov_vector("quiet record at exponent 12, new hop index between seen ones", random_record(rng, 40), 1,
-                              12, max_diagonal(quiet), quiet, 0x7fff, 1, (0, 3), rng))
-
-    # held entries decide the exponent: a full-scale held diagonal keeps a new
-    # hop from staying, and one above 8191 keeps a quiet hop from rising
-    held = random_covariance(rng, 3000)
-    held[(3, 3)] = (32767, 0)
-    vector = cov_vector("held diagonal at 32767 makes a new hop index fall", random_record(rng, 300), 1, 4, 32767, held,
-                        0x7800, 1, (0, 2), rng)
-    alone = model.covariance(vector["X"], 1, 4, 0, held, 0x7800, 1, (0, 2))
-    assert vector["result"]["dE"] < 0 <= alone["dE"], "the held entries do not decide this exponent"
-    vectors.append(vector)
-    held = random_covariance(rng, 3000)
-    held[(9, 9)] = (8200, 0)
-    vector = cov_vector("held diagonal at 8200 keeps a quiet hop from rising", random_record(rng, 20), 1, 7, 8200, held,
-                        0x4000, 3, all_four, rng)
-    below = dict(held)
-    below[(9, 9)] = (8191, 0)
-    rising = model.covariance(vector["X"], 1, 7, 8191, below, 0x4000, 3, all_four)
-    assert vector["result"]["dE"] == 0 and rising["dE"] == 1, "the held entries do not decide this exponent"
-    vectors.append(vector)
+    # After an all-zero first hop the exponent must fall by several steps at once.
+    zero_R = {entry: (0, 0) for entry in model.STORED_ENTRIES}
+    vectors.append(cov_vector("strong record after a zero first hop, exponent 15 falls by several", first["X"], 1, 15, 0,
+                              zero_R, 0x7800, rng))
+    vectors.append(cov_vector("loud record onto a large R at exponent 13, exponent falls by several",
+                              random_record(rng, 900), 1, 13, 30000, random_covariance(rng, 30000), 0x7fff, rng))
+    vectors.append(cov_vector("full-scale record after a zero first hop, exponent falls to 0", full, 1, 15, 0, zero_R,
+                              0x4000, rng))
     return vectors
 
 
-def subspace_vector(name, R, B, E, delta, valid, h, seen, rng):
-    measured = set(seen if valid else ()) | {h}
-    held = len(measured) != model.BINS // model.HOP_BINS
-    mask = sum(1 << index for index in seen)
-    return {"name": name, "R": R, "B": B, "E": E, "delta": delta, "valid": valid, "h": h, "seen": mask, "held": held,
-            "W": model.subspace(R, B, E, delta, held), "cov": covariance_image(R, rng)}
-
-
-def hop_subspace_vector(name, hop, rng):
-    before = hop["before"]
-    return subspace_vector(name, hop["cov"]["R"], before["B"], hop["cov"]["Enew"], hop["cfg"]["delta"], before["valid"],
-                           hop["hop_index"], before["seen"], rng)
+def subspace_vector(name, R, B, E, delta, rng):
+    return {"name": name, "R": R, "B": B, "E": E, "delta": delta, "W": model.subspace(R, B, E, delta),
+            "cov": covariance_image(R, rng)}
 
 
 def subspace_vectors():
     rng = random.Random(20261225)
-    hops = tracked_hops(("static_multipath",))
+    hops = tracked_hops()
     vectors = []
-    vectors.append(hop_subspace_vector("first hop, start basis, held",
-                                       find_hop(hops, lambda hop: not hop["before"]["valid"]), rng))
-    vectors.append(hop_subspace_vector("second hop, held",
-                                       find_hop(hops, lambda hop: hop["before"]["seen"] == (0,)), rng))
-    vectors.append(hop_subspace_vector("last new hop index, tracked from here",
-                                       find_hop(hops, lambda hop: hop["before"]["seen"] == (0, 1, 2)), rng))
-    vectors.append(hop_subspace_vector("all four seen, tracked basis", [hop for hop in hops if hop["tracked"]][-1],
-                                       rng))
+    first = next(hop for hop in hops if not hop["before"]["valid"])
+    vectors.append(subspace_vector("first hop, start basis", first["cov"]["R"], first["before"]["B"],
+                                   first["cov"]["Enew"], first["cfg"]["delta"], rng))
+    tracked = [hop for hop in hops if hop["before"]["valid"]][-1]
+    vectors.append(subspace_vector("tracked hop, tracked basis", tracked["cov"]["R"], tracked["before"]["B"],
+                                   tracked["cov"]["Enew"], tracked["cfg"]["delta"], rng))
     random_basis = [[random_c16(rng) for _ in range(model.RANK)] for _ in range(model.BINS)]
     vectors.append(subspace_vector("full-scale random R and B, largest diagonal load", random_covariance(rng),
-                                   random_basis, 15, 0x7fff, 1, 0, (0, 1, 2, 3), rng))
-    vectors.append(subspace_vector("full-scale random R and B, held", random_covariance(rng), random_basis, 15, 0x7fff,
-                                   1, 3, (0, 1), rng))
+                                   random_basis, 15, 0x7fff, rng))
     small_basis = [[random_c16(rng, 3000) for _ in range(model.RANK)] for _ in range(model.BINS)]
-    vectors.append(subspace_vector("small random R and B", random_covariance(rng, 300), small_basis, 0, 0x0008, 1, 3,
-                                   (0, 1, 2), rng))
-    vectors.append(subspace_vector("first hop with stale seen bits, held", random_covariance(rng), small_basis, 3,
-                                   0x0040, 0, 3, (0, 1, 2), rng))
+    vectors.append(subspace_vector("small random R and B", random_covariance(rng, 300), small_basis, 0, 0x0008, rng))
     return vectors
 
 
@@ -247,7 +166,7 @@ def main():
         result = v["result"]
         params.append((v["lam"] << 112) | (model.to_field(v["MR_old"], 16) << 96) | (v["E_old"] << 92)
                       | (v["valid"] << 88) | (result["Enew"] << 84) | (model.to_field(result["MR"], 16) << 64)
-                      | (result["MS"] << 32) | (v["h"] << 4) | v["seen"])
+                      | (result["MS"] << 32))
     write(cov_folder, "params.hex", params, 32)
     write(cov_folder, "record.hex", [row for v in vectors for row in record_rows(v["X"])], 48)
     write(cov_folder, "cov_before.hex", [row for v in vectors for row in v["before"]], 32)
@@ -255,20 +174,17 @@ def main():
     write(cov_folder, "power.hex", [p for v in vectors for p in v["result"]["PS"]], 8)
     for index, v in enumerate(vectors):
         result = v["result"]
-        print(f"cov {index}: {v['name']}: hop {v['h']}, seen {v['seen']:04b}, valid {v['valid']}, "
-              f"E {v['E_old']} -> {result['Enew']}, MS {result['MS']}, MR {result['MR']}, blocks {result['blocks']}")
+        print(f"cov {index}: {v['name']}: E {v['E_old']} -> {result['Enew']}, MS {result['MS']}, MR {result['MR']}")
 
     sub_folder = os.path.join(CASES_DIR, "engine_subspace")
     os.makedirs(sub_folder, exist_ok=True)
     vectors = subspace_vectors()
-    write(sub_folder, "params.hex", [len(vectors)] + [(v["delta"] << 112) | (v["E"] << 108) | (v["valid"] << 6)
-                                                      | (v["h"] << 4) | v["seen"] for v in vectors], 32)
+    write(sub_folder, "params.hex", [len(vectors)] + [(v["delta"] << 112) | (v["E"] << 108) for v in vectors], 32)
     write(sub_folder, "cov.hex", [row for v in vectors for row in v["cov"]], 32)
     write(sub_folder, "basis.hex", [row for v in vectors for row in model.basis_rows(v["B"])], 32)
     write(sub_folder, "expect.hex", [row for v in vectors for row in model.basis_rows(v["W"])], 32)
     for index, v in enumerate(vectors):
-        print(f"subspace {index}: {v['name']}: hop {v['h']}, seen {v['seen']:04b}, valid {v['valid']}, "
-              f"held {int(v['held'])}, E {v['E']}, delta {v['delta']:#06x}")
+        print(f"subspace {index}: {v['name']}: E {v['E']}, delta {v['delta']:#06x}")
 
 
 if __name__ == "__main__":

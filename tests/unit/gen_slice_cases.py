@@ -90,20 +90,17 @@ def write_case(name, config, hops):
 
 
 def tracking_case():
-    # Three users in turn, each moving through its four hop indices and then
-    # two of them again, with a phase step between hops, one discarded hop, a
-    # restart that clears a user's measured hop indices, and a short
-    # discarded hop. The last two rounds find their hop index measured before.
+    # three users in turn, each moving through its four hops with a phase step
+    # between hops, one discarded hop, a restart and a short discarded hop
     rng = random.Random(11)
     users = {user: channel(rng, 12, 0.12) for user in (0, 3, 6)}
     hops = []
-    for round_index in range(6):
+    for round_index in range(4):
         for user in (0, 3, 6):
             phase = 0.7 * round_index + 0.4 * user
-            hop_index = round_index % 4
-            samples = hop_samples(users[user], hop_index, phase, 0.01, rng)
+            samples = hop_samples(users[user], round_index, phase, 0.01, rng)
             restart = int(user == 3 and round_index == 3)
-            hops.append((user, hop_index, restart, 1, samples))
+            hops.append((user, round_index, restart, 1, samples))
         if round_index == 1:
             hops.append((5, 2, 0, 0, model.HOP_BEATS))
         if round_index == 2:
@@ -113,11 +110,7 @@ def tracking_case():
 
 
 def extremes_case():
-    # A zero hop, a full-scale hop, a weak user and eps and delta at their
-    # floors. Four of the last five hops find their hop index measured
-    # before: the weak user's rho is used unshifted, the full-scale user's is
-    # shifted 17 places and the strong user's 9, and the repeated zero hop
-    # has none, so its p stays 1.
+    # a zero hop, a full-scale hop, a weak user and eps and delta at their floors
     rng = random.Random(23)
     weak = channel(rng, 2, 0.002)
     strong = channel(rng, 3, 0.3)
@@ -128,11 +121,6 @@ def extremes_case():
         (1, 1, 0, 1, hop_samples(strong, 1, 1.0, 0.002, rng)),
         (4, 3, 0, 1, hop_samples(weak, 3, 2.0, 0.0005, rng)),
         (2, 2, 0, 1, constant_hop((-2047, 2047))),
-        (4, 2, 0, 1, hop_samples(weak, 2, 2.5, 0.0005, rng)),
-        (2, 1, 0, 1, constant_hop((2047, -2047))),
-        (1, 0, 0, 1, hop_samples(strong, 0, 1.5, 0.002, rng)),
-        (5, 3, 0, 1, constant_hop((0, 0))),
-        (5, 3, 0, 1, constant_hop((0, 0))),
     ]
     config = {"lambda": model.clamp_lambda(0x4000), "eps": model.clamp_eps(0), "delta": model.clamp_delta(0)}
     write_case("slice_extremes", config, hops)

@@ -1,1 +1,1 @@
-s/wire       front_enable = start;/wire       front_enable = 1'b0;/
+s/(phase <= A_PHASE_WAIT)) || start || !rst_n;/(phase <= A_PHASE_WAIT)) || !rst_n;/

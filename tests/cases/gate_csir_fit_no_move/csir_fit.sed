@@ -1,2 +1,2 @@
 # the antenna gate ignores the loader
-s/wire antenna_enable = capture_state || step_time || /wire antenna_enable = capture_state || /
+s/wire antenna_enable = capture_state || move_window || /wire antenna_enable = capture_state || /

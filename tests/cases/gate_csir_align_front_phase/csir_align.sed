@@ -1,0 +1,1 @@
+s/(phase <= A_PHASE_WAIT))/(phase <= A_PHASE))/

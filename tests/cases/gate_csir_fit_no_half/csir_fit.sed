@@ -1,2 +1,0 @@
-# the factor gate ignores the halves of the earlier bins' entries
-s/ || capture_half || half_valid || / || capture_half || /
