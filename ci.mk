@@ -60,10 +60,15 @@ ci-lane-shift:
 ci-static:
 	$(MAKE) check-static
 
-# unit testbenches at the planned lane count
+# unit testbenches at the planned lane count, the Gram-Schmidt passes held to
+# the schedule's longest (plan, "Schedule of one hop")
+GS_PASS_CYCLES = 5858
+
 ci-units:
 	@for unit in $(UNITS); do \
-	  BUILD=build/unit/$$unit scripts/run_unit.sh $$unit > build/unit.$$unit.log 2>&1 \
+	  args=; \
+	  if [ $$unit = csir_gram_schmidt ]; then args=+max_pass_cycles=$(GS_PASS_CYCLES); fi; \
+	  BUILD=build/unit/$$unit scripts/run_unit.sh $$unit $$args > build/unit.$$unit.log 2>&1 \
 	    && echo "unit $$unit: pass" \
 	    || { tail -20 build/unit.$$unit.log; echo "unit $$unit: FAIL"; exit 1; }; \
 	done

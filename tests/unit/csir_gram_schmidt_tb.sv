@@ -144,6 +144,14 @@ module csir_gram_schmidt_tb;
   int done_cycle = 0;
   int start_cycle = 0;
 
+  // candidate draws and drops, the drops by the column that the candidate
+  // waits for, 8 after the last choice
+  int draws [0:1];
+  int late_draws = 0;
+  int drops [0:1];
+  int column_drops [0:8];
+  bit past_last = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n && busy && dut.scale_write) begin
       automatic int column = dut.scale_write_column;
@@ -172,6 +180,32 @@ module csir_gram_schmidt_tb;
     if (done) begin
       finished <= 1'b1;
       done_cycle <= cycle;
+    end
+  end
+
+  // Drops are counted where the engine clears a candidate under its floor,
+  // as the candidate's projection cools down. Once a column is decided, its
+  // candidates wait for the next column. The column counter wraps after the
+  // last reciprocal square root result, so what follows is counted apart.
+  always @(posedge clk) begin
+    if (rst_n && busy) begin
+      automatic int target = past_last ? 8 : dut.column_k + dut.decided;
+      for (int index = 0; index < 2; index++) begin
+        if (dut.candidate_draw[index]) begin
+          draws[index]++;
+          if (target == 8) begin
+            late_draws++;
+          end
+        end
+        if ((dut.slot_phase[dut.SLOT_PRIMARY + index] == dut.PHASE_COOL) && (dut.slot_timer[dut.SLOT_PRIMARY + index] == 3'd0)
+            && !dut.slot_zero[dut.SLOT_PRIMARY + index] && dut.candidate_drop[index]) begin
+          drops[index]++;
+          column_drops[target]++;
+        end
+      end
+      if (dut.rsq_result && (dut.column_k == 3'd7)) begin
+        past_last = 1'b1;
+      end
     end
   end
 
@@ -229,18 +263,22 @@ module csir_gram_schmidt_tb;
     end
   endtask
 
-  initial begin
-    string folder;
+  // settings from plusargs, and the longest pass over all folders
+  int flip;
+  bit pass_bounded;
+  int pass_limit;
+  int total = 0;
+  int longest_pass = 0;
+  string longest_name;
+
+  task automatic run_folder(input string folder);
     int count;
-    int flip;
     int entry_errors;
     int gap;
     int largest;
+    int pass_cycles;
     bit [7:0] replaced;
 
-    if (!$value$plusargs("cases=%s", folder)) begin
-      folder = "tests/cases/unit_gram_schmidt";
-    end
     $readmemh({folder, "/params.hex"}, params);
     $readmemh({folder, "/w.hex"}, w_rows);
     $readmemh({folder, "/q.hex"}, q_rows);
@@ -248,13 +286,7 @@ module csir_gram_schmidt_tb;
     if ((count < 1) || (count > MAX_VECTORS)) begin
       $fatal(1, "FAIL: no vectors read from %s", folder);
     end
-    if (!$value$plusargs("corrupt=%d", flip)) begin
-      flip = -1;
-    end
-
-    repeat (10) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (4) @(posedge clk);
+    $display("cases %s: %0d vectors", folder, count);
 
     for (int vector = 0; vector < count; vector++) begin
       replaced = params[vector + 1][7:0];
@@ -270,7 +302,16 @@ module csir_gram_schmidt_tb;
       for (int k = 0; k < 8; k++) begin
         writes[k] = 0;
       end
+      for (int k = 0; k < 9; k++) begin
+        column_drops[k] = 0;
+      end
       degenerate_pulses = 0;
+      draws[0] = 0;
+      draws[1] = 0;
+      drops[0] = 0;
+      drops[1] = 0;
+      late_draws = 0;
+      past_last = 1'b0;
       finished <= 1'b0;
       @(posedge clk);
       start <= 1'b1;
@@ -319,12 +360,57 @@ module csir_gram_schmidt_tb;
         errors++;
         $display("FAIL: vector %0d gap_max %0d, measured %0d", vector, gap_max, largest);
       end
-      $display("vector %0d: %0d cycles, degenerate %b, largest gap %0d, %0d wrong entries", vector, done_cycle - start_cycle, replaced, largest, entry_errors);
+
+      // pass length from the cycle of start to the cycle of done, both counted
+      pass_cycles = done_cycle - start_cycle;
+      $display("vector %0d: %0d cycles, degenerate %b, largest gap %0d, %0d wrong entries", vector, pass_cycles, replaced, largest, entry_errors);
+      $display("vector %0d: draws %0d primary and %0d backup, drops %0d primary and %0d backup, drops for columns 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d, after the last choice %0d draws and %0d drops",
+               vector, draws[0], draws[1], drops[0], drops[1], column_drops[0], column_drops[1], column_drops[2], column_drops[3],
+               column_drops[4], column_drops[5], column_drops[6], column_drops[7], late_draws, column_drops[8]);
+      if (pass_cycles > longest_pass) begin
+        longest_pass = pass_cycles;
+        $sformat(longest_name, "%s vector %0d", folder, vector);
+      end
+      if (pass_bounded) begin
+        checks++;
+        if (pass_cycles > pass_limit) begin
+          errors++;
+          $display("FAIL: %s vector %0d pass %0d cycles, over the bound of %0d", folder, vector, pass_cycles, pass_limit);
+        end
+      end
       repeat (3) @(posedge clk);
     end
+    total += count;
+  endtask
 
+  initial begin
+    string folder;
+
+    if (!$value$plusargs("corrupt=%d", flip)) begin
+      flip = -1;
+    end
+    // +max_pass_cycles=N fails every pass longer than N cycles
+    pass_bounded = $value$plusargs("max_pass_cycles=%d", pass_limit);
+
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+
+    // +cases=FOLDER runs that folder alone
+    if ($value$plusargs("cases=%s", folder)) begin
+      run_folder(folder);
+    end else begin
+      run_folder("tests/cases/unit_gram_schmidt");
+      run_folder("tests/cases/unit_gram_schmidt_drops");
+    end
+
+    if (pass_bounded) begin
+      $display("longest pass %0d cycles (%s), bound %0d", longest_pass, longest_name, pass_limit);
+    end else begin
+      $display("longest pass %0d cycles (%s), no bound given", longest_pass, longest_name);
+    end
     if (errors == 0) begin
-      $display("PASS: csir_gram_schmidt LANES=%0d, %0d vectors, %0d checks", LANES, count, checks);
+      $display("PASS: csir_gram_schmidt LANES=%0d, %0d vectors, %0d checks", LANES, total, checks);
     end else begin
       $fatal(1, "FAIL: csir_gram_schmidt LANES=%0d, %0d errors in %0d checks", LANES, errors, checks);
     end

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # Writes the unit vectors of the reciprocal square root, Gram-Schmidt and reference-transform engines.
 
+import cmath
+import math
 import os
 import random
 import sys
@@ -149,8 +151,7 @@ def gs_vectors(rng, hops):
     return vectors
 
 
-def gs_cases(rng, hops):
-    vectors = gs_vectors(rng, hops)
+def write_gs_folder(folder, vectors):
     params = [len(vectors)]
     w_rows = []
     q_rows = []
@@ -160,17 +161,76 @@ def gs_cases(rng, hops):
         params.append(mask)
         w_rows += model.basis_rows(W)
         q_rows += model.basis_rows(result["Q"])
-        print(f"gram_schmidt: {name}: degenerate {result['degenerate']}, replacements {result['replacement']}")
-    write("unit_gram_schmidt", "params.hex", params, 8)
-    write("unit_gram_schmidt", "w.hex", w_rows, 32)
-    write("unit_gram_schmidt", "q.hex", q_rows, 32)
+        print(f"{folder}: {name}: degenerate {result['degenerate']}, replacements {result['replacement']}, "
+              f"next candidates {result['drawn']}")
+    write(folder, "params.hex", params, 8)
+    write(folder, "w.hex", w_rows, 32)
+    write(folder, "q.hex", q_rows, 32)
+
+
+def gs_cases(rng, hops):
+    write_gs_folder("unit_gram_schmidt", gs_vectors(rng, hops))
+
+
+# Gram-Schmidt passes with the most candidate drops
+
+FRAME_SOURCES = list(range(9, 32))
+FRAME_LENGTH = 20000
+
+
+def frame_column(sources, harmonic, length=FRAME_LENGTH):
+    # Harmonic m of a frame spreads its energy evenly over the source DFT
+    # columns, and the harmonics of one source set are orthogonal, so each
+    # projection off one of them takes 1/len(sources) of a source's energy.
+    count = len(sources)
+    column = [0j] * model.BINS
+    for position, source in enumerate(sources):
+        weight = cmath.exp(2j * math.pi * harmonic * position / count) / math.sqrt(count)
+        for n in range(model.BINS):
+            column[n] += weight * (cmath.exp(-2j * math.pi * n * source / model.BINS) / math.sqrt(model.BINS))
+    return [(int(round(value.real * length)), int(round(value.imag * length))) for value in column]
+
+
+def frame_matrix(columns):
+    return [[columns[k][n] for k in range(model.RANK)] for n in range(model.BINS)]
+
+
+def drop_vectors(rng):
+    # The first six columns are harmonics of F[:,9] to F[:,31]. Each backup
+    # from F[:,31] down then keeps 18/23 of its energy after five projections
+    # and falls under its floor of 3/4 at the sixth, which it meets only in
+    # the last column, so all 23 fall there before F[:,8] holds.
+    frame = [frame_column(FRAME_SOURCES, m) for m in range(model.RANK)]
+    zero = [(0, 0)] * model.BINS
+    vectors = []
+    vectors.append(("frame, column 7 zero", frame_matrix(frame[:7] + [zero])))
+    vectors.append(("frame, columns 6 and 7 zero", frame_matrix(frame[:6] + [zero, zero])))
+    vectors.append(("frame, columns 6 and 7 copies of column 5", frame_matrix(frame[:6] + [frame[5], frame[5]])))
+    vectors.append(("frame in every column", frame_matrix(frame)))
+    noisy = [[(value[0] + rng.randint(-60, 60), value[1] + rng.randint(-60, 60)) for value in column]
+             for column in frame]
+    vectors.append(("frame with noise of up to 60", frame_matrix(noisy)))
+    small = [frame_column(FRAME_SOURCES, m, 3000) for m in range(model.RANK)]
+    vectors.append(("frame of length 3000", frame_matrix(small)))
+    loaded = [[random_c16(rng, 4000) for _ in range(model.BINS)] for _ in range(2)]
+    vectors.append(("frame, columns 6 and 7 random", frame_matrix(frame[:6] + loaded)))
+
+    # A frame over fewer sources leaves the backups below them whole, so fewer fall.
+    for count in (22, 21, 20):
+        sources = list(range(model.BINS - count, model.BINS))
+        vectors.append((f"frame over {count} sources", frame_matrix([frame_column(sources, m) for m in range(model.RANK)])))
+    return vectors
+
+
+def drop_cases(rng):
+    write_gs_folder("unit_gram_schmidt_drops", drop_vectors(rng))
 
 
 # reference transform: Bnew and Bold rows, the covariance memory before and after
 
-def covariance_image(cprime, rng):
+def covariance_image(coefficients, rng):
     rows = [rng.getrandbits(128) for _ in range(256)]
-    rows[160:] = model.covariance_rows(None, cprime)[160:]
+    rows[160:] = model.covariance_rows(None, coefficients)[160:]
     return rows
 
 
@@ -198,9 +258,9 @@ def ref_cases(rng, hops):
     bold_rows = []
     before = []
     after = []
-    for name, Bnew, Bold, cprime in vectors:
-        result = model.ref_update(Bnew, Bold, cprime)
-        image = covariance_image(cprime, rng)
+    for name, Bnew, Bold, coefficients in vectors:
+        result = model.ref_update(Bnew, Bold, coefficients)
+        image = covariance_image(coefficients, rng)
         bnew_rows += model.basis_rows(Bnew)
         bold_rows += model.basis_rows(Bold)
         before += image
@@ -213,12 +273,24 @@ def ref_cases(rng, hops):
     write("unit_ref_update", "cov_after.hex", after, 32)
 
 
+FOLDERS = ("unit_rsqrt", "unit_gram_schmidt", "unit_gram_schmidt_drops", "unit_ref_update")
+
+
 def main():
-    rng = random.Random(20261224)
-    rsqrt_cases(rng)
-    hops = tracked_hops()
-    gs_cases(random.Random(20261225), hops)
-    ref_cases(random.Random(20261226), hops)
+    folders = sys.argv[1:] or FOLDERS
+    for folder in folders:
+        if folder not in FOLDERS:
+            sys.exit(f"gen_gs_cases.py: no folder {folder}; the folders are {' '.join(FOLDERS)}")
+    if "unit_rsqrt" in folders:
+        rsqrt_cases(random.Random(20261224))
+    if "unit_gram_schmidt" in folders or "unit_ref_update" in folders:
+        hops = tracked_hops()
+    if "unit_gram_schmidt" in folders:
+        gs_cases(random.Random(20261225), hops)
+    if "unit_gram_schmidt_drops" in folders:
+        drop_cases(random.Random(20261227))
+    if "unit_ref_update" in folders:
+        ref_cases(random.Random(20261226), hops)
 
 
 if __name__ == "__main__":
