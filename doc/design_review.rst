@@ -302,10 +302,16 @@ the reviews. They are listed because the design does not mend them yet.
        channels"). The model's property tests and the testbench runs
        ``static_flat`` and ``static_multipath`` fail on the bound and stand
        as expected failures (``make check-static``).
-   * - At eight lanes the stitch is bound by the basis memory port and the
-       hop takes 12,837 cycles against 12,288.
+   * - At eight lanes the stitch is bound by the basis memory port. A hop of
+       the tracking case takes 12,945 cycles on average against 12,288, and
+       the longest hop that the schedule allows takes 16,308: every phase at
+       its longest, with a Gram-Schmidt pass that drops 23 backup candidates
+       in its last column (the plan, "Schedule of one hop").
      - low
-     - the slice is built at four lanes, where it takes 20,702 of 24,576.
+     - the slice is built at four lanes, where a hop of the tracking case
+       takes 21,088 cycles of 24,576. The longest hop that the schedule
+       allows there, 25,608 cycles, is 4% over the budget and needs such a
+       pass. The workload meets the target (``FIGURE hop_cycles``).
    * - The 12 um spine column cannot carry the top's north-south nets. Over a
        slice only M7 is free for signals, so about 1,300 nets of the
        stations and the egress merge cross the column's edge against about

@@ -393,28 +393,57 @@ The covariance phase is bound by the estimates memory port and by the lanes.
      - 1,036
    * - Gram-Schmidt
      - none (column registers)
-     - 1,380
-     - 878
+     - 5,858 (1,380)
+     - 4,198 (878)
    * - reference transform
      - basis read and write, reference read and write
      - 1,609
      - 809
-   * - hop interval (mean / max)
+   * - hop interval
      -
-     - 21,088 / 21,183
-     - 12,945 / 13,012
+     - 25,608 (21,088)
+     - 16,308 (12,945)
    * - budget (12,288 x 8 / ``LANES``)
      -
      - 24,576
      - 12,288
 
-The figures come from the slice testbench on the tracking case (12 hops,
-revision-2 RTL with the Gram-Schmidt choice of the section below). At eight
-lanes the stitch stays memory-bound and the hop is 6% over its budget, so the slice is built with ``LANES`` = 4, which also keeps
-its size near what one level's sign-off can hold on our machine. A hop buffer
-is released when the stitch has read the hop's samples for the last time,
-about 6,800 cycles into the hop at four lanes, so a slice always holds its
-next hop.
+Each figure is the longest that the phase can take, and the hop interval is
+their sum with three cycles of the sequencer's own steps. The figures in
+brackets are means of the tracking case on the slice testbench (12 hops). The
+sum holds while the next hop waits in its buffer and the spine takes each
+record before the next stitch starts, which it does unless the output stream
+is held back. Most phases run a fixed number of steps, and three depend on
+the data. The start basis is written only for a user without valid state.
+The covariance phase gives one cycle to each of the record's 256 egress
+reads, and its exponent search (at most 82 cycles) runs beside the passes
+without delaying them. The Gram-Schmidt pass depends on its candidates.
+
+Every column draws a new primary, and a candidate that falls under its floor
+is drawn again from its pool. A new candidate must be projected off every
+complete column but the newest before the newest column's last entry is
+written, so in the last column it costs a copy pass of 13 cycles and six
+projections of 23 (17 and 31 at four lanes). A replaced column adds only 3
+cycles to its gap. A backup falls once it has lost a quarter of its energy,
+and the 32 DFT columns together lose only six columns' energy to six
+orthonormal columns, so at most 23 backups fall in one pass. That is also as
+far as the backup pool reaches before it meets the primary's. The longest
+pass drops all 23 in the last column: a *W* whose first six columns are
+orthogonal sums of F[:,9] to F[:,31] with weights of equal size makes each
+backup lose 1/23 of its energy at each projection, so it passes five and
+falls at the sixth. On the Gram-Schmidt unit testbench (case
+``unit_gram_schmidt_drops``) that pass takes 4,198 cycles at eight lanes with
+column 7 zero and 5,858 at four with columns 6 and 7 zero. A pass of the
+tracking case drops at most one candidate, and its longest hops take 13,012
+and 21,183 cycles.
+
+At eight lanes the stitch stays memory-bound and the tracking case is 5% over
+its budget, so the slice is built with ``LANES`` = 4, which also keeps its
+size near what one level's sign-off can hold on our machine. There the
+tracking case keeps 14% of its budget, but the longest hop that the schedule
+allows is 4% over it. A hop buffer is released when the stitch has read the
+hop's samples for the last time, about 6,800 cycles into the hop at four
+lanes, so a slice always holds its next hop.
 
 Gram-Schmidt loop
 ~~~~~~~~~~~~~~~~~
@@ -524,8 +553,8 @@ are one batch from their end. The column's \|\ *p*\ \|^2 is formed in cycle
 
 Each accepted column costs two candidate projections in the background, each
 *W* column a norm pass and each draw a copy pass, so the pass takes 1,256 to
-1,392 cycles at four lanes on the unit vectors, against 673 to 975 before,
-and the hop stays within its budget (table above). The unit grew by 7,120
+1,499 cycles at four lanes on the unit vectors of ``unit_gram_schmidt`` and
+5,858 at most (table above). The unit grew by 7,120
 cells (next section).
 
 In the reference model this rule keeps every basis of 1,000 random low-rank
