@@ -298,10 +298,13 @@ the reviews. They are listed because the design does not mend them yet.
      - medium
      - open; properties of the algorithm in the plan, seen in a
        floating-point version too. Three changed fits, tried in the model,
-       miss the plan's bound on the three-path case (run record "Static
-       channels"). The model's property tests and the testbench runs
-       ``static_flat`` and ``static_multipath`` fail on the bound and stand
-       as expected failures (``make check-static``).
+       miss the plan's bound on the three-path case. A changed arithmetic
+       meets it in the model and the RTL, but its fit does not fit the
+       frozen outline, and it leaves steps between hop indices on other
+       channels (run record "Static channels", run 83). The model's property
+       tests and the testbench runs ``static_flat`` and ``static_multipath``
+       fail on the bound and stand as expected failures (``make
+       check-static``), and ``tb/pending`` lists the miss.
    * - At eight lanes the stitch is bound by the basis memory port. A hop of
        the tracking case takes 12,945 cycles on average against 12,288, and
        the longest hop that the schedule allows takes 16,308: every phase at

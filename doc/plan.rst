@@ -354,6 +354,11 @@ the flat case pulls the fit toward the aligned reference instead of toward
 zero and loads column *k* with ``EPS`` << 2\ *k*. It reaches 0.061 rad and
 -19.7 dB there, but only 0.30 rad and -6.7 dB on the multipath case, whose
 energy outside the tracked basis stays near -18 dB.
+A changed arithmetic that corrects the turned reference from each hop's
+residual, keeps the phase of a hop on new bins and builds the covariance from
+measured bins only meets the bound on both cases, but its fit takes more than
+twice the cells, and the slice no longer routes in its frozen outline (run
+record "Static channels", run 83).
 
 Schedule of one hop
 -------------------

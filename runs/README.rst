@@ -91,6 +91,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 80  csir_slice   whole sign-off (9697bc1)       +20.3    0         +4.5     --        0       153,758    `outline-signoff.rst`_
 81  csir_top     sign-off, stopped (9697bc1)    --       --        --       --        --      32,581     `outline-signoff.rst`_
 82  csir_top     whole sign-off (95b0310)       +67.5    0         +9.9     --        0       32,581     `outline-signoff.rst`_
+83  csir_slice   ECO, mended (1a138a6)          -146.3   -35458.3  -2.2     --        14,481  171,773    `static-channel.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

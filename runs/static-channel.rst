@@ -1,5 +1,5 @@
-Static channels (run 76)
-========================
+Static channels (runs 76 and 83)
+================================
 
 A static channel should stitch: every hop agrees with its prediction, so the
 phase *p* of the alignment stays near (32767, 0) and the 24 expanded bins of
@@ -88,6 +88,74 @@ one for the solve, and the alignment's product would move into the fit.
 None of the three meets the bound on the multipath case, so the RTL was not
 changed, and the expected records of the locked cases stay as they were.
 
+Run 83: an arithmetic that stitches, and does not fit the outline
+-----------------------------------------------------------------
+
+Floating-point runs showed that a fit toward the reference converges only
+if the phase errors of the alignment do not add up from hop to hop and if
+the loading of the reference follows what earlier hops measured, and that on
+a hop index not measured before the prediction is an extrapolation, off by
+0.3 to 0.45 rad on these cases, whose phase error stays between hop indices
+for good, since no hop measures two of them. Commits 781f3ce to 7ce031f
+therefore changed the arithmetic in five places, in the model, the RTL, the
+unit and top testbenches and the plan:
+
+* the fit predicts the hop's bins from the reference, turns the reference
+  onto the hop with *p*, and solves (*G* + *G'* / 2 + ``EPS``) *d* = *z* for
+  the correction that the residual asks for, with *G'* the Gram matrix of
+  the user's earlier bins;
+* *p* compares the hop with that prediction, and a hop on an index that the
+  user has not measured keeps its phase;
+* the reference stays in the phase of the hop that made it;
+* the covariance updates only the blocks that the hop's bins touch with a
+  measured partner, so expanded bins never meet each other;
+* the basis is held until every hop index has been measured.
+
+Both static cases then meet the bound, in the model and bit for bit in the
+testbench (``make check-static`` on commit 1a138a6):
+
+======================== ============= ============= ============= =============
+Run 83, records 5 to 12  flat, turn    flat, error   paths, turn   paths, error
+======================== ============= ============= ============= =============
+worst                    0.022 rad     -36.5 dB      0.018 rad     -28.5 dB
+======================== ============= ============= ============= =============
+
+A review of the changed plan, by cases worked through the model, found
+channels that still do not stitch, all from one property: a step of phase or
+gain between hop indices is never measured, so nothing pulls it back. A path
+at 8 bins or more (outside the start span) turns by 2.6 to 3.1 rad from the
+first round's extrapolation, a first round that arrives turned keeps its
+steps, and a jump to another channel, a change of level or slow fading leave
+new ones (0.14 to 3.1 rad). A path at 12.3 bins is also lost by the tracked
+basis after about 30 hops, which the arithmetic before did not do.
+
+The cost is in the fit. It makes a first pass over the antennas on a measured
+index and predicts twice, so it takes 6,490 cycles at four lanes against
+3,379, and it grew from 13,236 to 28,296 cells. The covariance now computes
+at most 4 of its 10 blocks and takes 4,453 cycles against 9,254, so the
+longest hop would be 23,820 cycles of 24,576. The slice, laid out from an
+empty build folder in its frozen outline, does not route:
+
+=========== ========== ======== ========== =========== ==========
+Stage       WNS (ps)   Hold     Violations Util. (%)   Cells
+=========== ========== ======== ========== =========== ==========
+synthesis   --         --       --         --          135,591
+placement   +29.9      -1.2     --         70.1        151,409
+clock tree  +7.9       +6.2     --         73.1        160,601
+global      -147.9     -135.1   --         --          --
+route       -169.6     -69.1    5,377      73.5        162,251
+ECO         -146.3     -2.2     14,481     75.3        171,773
+=========== ========== ======== ========== =========== ==========
+
+Global routing was congested where the fit, the lanes and the operand router
+meet, near the middle of the slice, and its worst paths ran from the fit's
+operand select into the lanes' input sums. After the ECO stage the worst
+paths are detours of the reset and the Gram-Schmidt operands, and most
+violations are end-of-line and spacing rules. The slice flow took 71
+minutes, which would also have taken CI past its budget. The design
+therefore went back to release 1.2's arithmetic (commit 9a808b5), and a fit
+with far fewer cells is the next step before the arithmetic can return.
+
 What stands
 -----------
 
@@ -101,5 +169,6 @@ What stands
   with 16 errors each. ``make check-static`` (82 to 84 s, in CI) passes only
   while both fail on the bound alone. The case ``static_bound_met``, whose
   channel is its own records, passes the bound and makes the target fail.
-* The miss is listed in the README. The pending list is the specification's
-  and is locked, so the miss has no row there.
+* The miss is listed in the README, and ``tb/pending`` holds it as
+  ``check-static`` with its figures, as the specification's locked list now
+  does.
