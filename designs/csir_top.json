@@ -85,7 +85,7 @@
    "+test=extremes",
    "+test=continuation",
    "+test=merge_order",
-   "+test=static_flat"
+   "+test=static_multipath"
   ]
  },
  "spec": "doc/interface.rst",

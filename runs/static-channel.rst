@@ -114,6 +114,32 @@ ones. At 12.3 bins the tracked basis also loses the path after about 30
 hops, which the arithmetic before the change did not. These stand as open
 findings, and two of them as expected failures of the model's tests.
 
+Run 83: the first RTL of the mended arithmetic
+----------------------------------------------
+
+In the first RTL (commit 1a138a6) the fit grew from 13,236 to 28,296 cells,
+and the slice, laid out from an empty build folder in its frozen outline, did
+not route:
+
+=========== ========== ======== ========== =========== ==========
+Stage       WNS (ps)   Hold     Violations Util. (%)   Cells
+=========== ========== ======== ========== =========== ==========
+synthesis   --         --       --         --          135,591
+placement   +29.9      -1.2     --         70.1        151,409
+clock tree  +7.9       +6.2     --         73.1        160,601
+global      -147.9     -135.1   --         --          --
+route       -169.6     -69.1    5,377      73.5        162,251
+ECO         -146.3     -2.2     14,481     75.3        171,773
+=========== ========== ======== ========== =========== ==========
+
+Global routing was congested where the fit, the lanes and the operand router
+meet, near the middle of the slice, and its worst paths ran from the fit's
+operand select into the lanes' input sums. After the ECO stage the worst
+paths were detours of the reset and the Gram-Schmidt operands, and most
+violations were end-of-line and spacing rules. The slice flow took 71
+minutes. The design went back to release 1.2's arithmetic on the main line
+(commit 9a808b5) while the fit was made leaner.
+
 Run 84: the same arithmetic with a leaner fit
 ---------------------------------------------
 
