@@ -85,7 +85,7 @@
    "+test=extremes",
    "+test=continuation",
    "+test=merge_order",
-   "+test=static_multipath"
+   "+test=phase_turns"
   ]
  },
  "spec": "doc/interface.rst",

@@ -370,6 +370,30 @@ def case_static_bound_missed():
                              "STATIC_CASES=static_bound_missed`` must fail)")
 
 
+# A slice 0 user on a static three-path channel whose hops arrive turned by a common phase from
+# the second round on, so that the turns from one hop to the next, which p takes back on a
+# measured hop index, reach every quadrant: rho.I and rho.Q both take either sign, far beyond the
+# 16 bits to which the fit's phase shifts rho.
+PHASE_TURNS_USER = 4
+PHASE_TURNS = [0.0, 0.0, 0.0, 0.0, 2.4, -1.9, 3.0, -2.6, 1.3, -0.7, -2.2, 2.8]
+
+
+def case_phase_turns():
+    rng = random.Random(111)
+    channel = multipath(rng, [0.0, 1.7, 4.2], [0.5, 0.3, 0.2], 566)
+    stimulus = Stimulus(rng)
+    for step, turn in enumerate(PHASE_TURNS):
+        hop_index = step % (model.BINS // model.HOP_BINS)
+        stimulus.send(stimulus.hop(PHASE_TURNS_USER, hop_index, hop_samples(channel, hop_index, rng, phase=turn,
+                                                                             noise=3)))
+    words = config_words({(PHASE_TURNS_USER % model.SLICES, "lambda"): 0x7800,
+                          (PHASE_TURNS_USER % model.SLICES, "eps"): 0x0100,
+                          (PHASE_TURNS_USER % model.SLICES, "delta"): 0x0040})
+    return stimulus, words, ("user 4 with hop indices 0 to 3 three times and no restart, three paths at delays 0, "
+                             "1.7 and 4.2 bins, the hops from the fifth on turned by 2.4, -1.9, 3.0, -2.6, 1.3, "
+                             "-0.7, -2.2 and 2.8 rad, so that the turns that p takes back reach every quadrant")
+
+
 CASES = {
     "workload": case_workload,
     "extremes": case_extremes,
@@ -381,6 +405,7 @@ CASES = {
     "static_multipath": case_static_multipath,
     "static_bound_met": case_static_bound_met,
     "static_bound_missed": case_static_bound_missed,
+    "phase_turns": case_phase_turns,
 }
 
 
@@ -434,6 +459,12 @@ def check_case(name, top):
         assert [result["hop_index"] for result in results[user]] == [step % 4 for step in range(STATIC_HOPS)]
         assert all(result["restart"] == 0 and result["before"]["valid"] == (step > 0)
                    for step, result in enumerate(results[user]))
+    elif name == "phase_turns":
+        assert counts == {PHASE_TURNS_USER: len(PHASE_TURNS)} and PHASE_TURNS_USER % model.SLICES == 0
+        rhos = [result["align"]["rho"] for result in results[PHASE_TURNS_USER][4:]]
+        far = 1 << 24
+        assert min(rho[0] for rho in rhos) < -far and max(rho[0] for rho in rhos) > far, rhos
+        assert min(rho[1] for rho in rhos) < -far and max(rho[1] for rho in rhos) > far, rhos
     elif name == "static_bound_missed":
         assert counts == {STATIC_USERS["static_flat"]: STATIC_HOPS}
     elif name == "static_bound_met":

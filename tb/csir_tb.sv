@@ -1903,7 +1903,7 @@ module csir_tb;
       "registers": run_registers();
       "restart": run_restart();
       "merge_order": run_merge_order();
-      "tracking", "extremes", "continuation": run_case(test_name);
+      "tracking", "extremes", "continuation", "phase_turns": run_case(test_name);
       "static_flat", "static_multipath", "static_bound_met", "static_bound_missed": run_static(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
