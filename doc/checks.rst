@@ -308,11 +308,12 @@ The five units now write each such field in a loop over the field number
 with a compare on the index, so Yosys writes no negative offset, and they
 draw mutants like the rest of the slice. The plan's section "Coding rules"
 keeps it that way, and ``check-selects`` enforces the rule. The slice's
-configuration still plants 15 deliberate test bugs from ``tests/faults/``,
-three in each of the five units, and the ``faults`` check requires each to
-make the bench fail. The runs that fail with each bug, from the
-Verilator bench on a patched copy, before the bench's eleventh run
-(``merge_order``) was added, which this table does not cover:
+configuration plants 16 deliberate test bugs from ``tests/faults/``: two
+in the align engine, five in the fit and three in each of the covariance
+engine, the reference update and the per-user state. The ``faults`` check
+requires each to make the bench fail. The runs that fail with each bug, from
+the simulator's bench (``scripts/run_bench.sh``, every run of the sign-off
+bench) on a patched copy of commit b2d3ad0:
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +325,6 @@ Verilator bench on a patched copy, before the bench's eleventh run
    * - ``align_round_bit``
      - The align engine's wide rounding takes its half bit one place too high
      - all but ``registers``
-   * - ``align_phase_conjugate``
-     - The align engine forms the phase from rho instead of its conjugate
-     - ``workload``, ``tracking``, ``extremes``, ``continuation``
    * - ``align_hop_bin_index``
      - The align engine writes neighbouring hop bins into each other's record places
      - all but ``registers``
@@ -339,43 +337,54 @@ Verilator bench on a patched copy, before the bench's eleventh run
    * - ``fit_gram_index``
      - The fit keeps the wrong basis entry for the Gram matrix
      - all but ``registers``
+   * - ``fit_phase_conjugate``
+     - The fit forms the phase from rho instead of its conjugate
+     - ``tracking``, ``phase_turns``
+   * - ``fit_shift_top_bit``
+     - The fit's four-place shift of rho.I fills the top bits with zeros instead of the sign, so a negative rho.I from -2^18 down turns positive
+     - ``phase_turns``
    * - ``cov_conjugate``
      - The covariance products x_i x_j are taken without the conjugate
-     - ``workload``, ``restart``, ``tracking``, ``extremes``, ``continuation``
+     - ``phase_turns``
    * - ``cov_round_bit``
      - The covariance sample adds its rounding half one place too low
-     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+     - ``phase_turns``
    * - ``cov_pair_index``
      - The covariance diagonal blocks take the first bin of a pair twice
-     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+     - ``phase_turns``
    * - ``ref_update_conjugate``
      - The reference update forms B_new^H B_old without the conjugate
-     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+     - ``workload``, ``tracking``, ``extremes``, ``continuation``, ``merge_order``, ``phase_turns``
    * - ``ref_update_round_half``
      - The reference update loses the rounding half of its real parts
-     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+     - ``workload``, ``tracking``, ``extremes``, ``continuation``, ``merge_order``, ``phase_turns``
    * - ``ref_update_field_index``
      - The reference update reads the old basis entry of the neighbouring column
-     - ``workload``, ``tracking``, ``extremes``, ``continuation``
+     - ``workload``, ``tracking``, ``extremes``, ``continuation``, ``merge_order``, ``phase_turns``
    * - ``user_state_lost_enable``
      - A hop's final write no longer sets the user's valid bit, so every hop is a first hop
-     - ``workload``, ``restart``, ``tracking``, ``extremes``, ``continuation``
+     - ``workload``, ``restart``, ``tracking``, ``extremes``, ``continuation``, ``merge_order``, ``phase_turns``
    * - ``user_state_exponent_index``
      - The block exponent is read from the neighbouring user
-     - ``continuation``
+     - ``phase_turns``
    * - ``user_state_max_diag_index``
      - The largest diagonal entry of R is read from the neighbouring user
-     - ``continuation``
+     - ``phase_turns``
 
-Two of the bugs first tried changed no record. A restart's clear of the
-per-user valid bit cannot show, because the sequencer takes the restart from
-the hop queue itself and the hop's last write sets the bit again, so it was
-replaced by the neighbouring user's largest diagonal entry. The neighbouring
-user's block exponent is read only by a hop that continues a user, and its
-effect reaches a record only at the user's third hop. No case had such a
-hop, so the ``continuation`` case now sends four hops to each of four users.
-Both index bugs fail it and no other run. The sign-off's own check catches
-all 15 (the record "Slice mutants and the planted faults").
+Six of the bugs fail ``phase_turns`` alone. In the mended arithmetic a
+hop's covariance, its exponent and *MR* reach a record only through a basis
+that has left the start basis, which happens once a user has measured all
+four hop indices, and no run of the bench but ``phase_turns`` sends a user
+a hop after that (read from the cases' hop lists). The locked cases' records therefore no longer
+depend on the covariance engine or on the per-user exponent. ``phase_turns``
+is also the only run with a hop that the phase turns back by more than
+90 degrees, which ``fit_shift_top_bit`` needs: its rho.I is negative and far
+beyond 16 bits. Before that run was added, the sign-off's faults check on
+the bench with ``static_multipath`` in its place caught 15 of the 16 and
+missed ``fit_shift_top_bit``. The restart's clear of the per-user valid bit
+cannot show, because the sequencer takes the restart from the hop queue
+itself and the hop's last write sets the bit again, so the state's third bug
+reads the neighbouring user's largest diagonal entry instead.
 
 Landing gate
 ------------
