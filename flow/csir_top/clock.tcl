@@ -292,6 +292,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set changed {}
   if {$target - $spine_arrival > $clock_balance_tolerance} {
     set changed spine
+    set goal(spine) $target
   } else {
     foreach name [concat $groups clk_reg] {
       if {![info exists goal($name)]} {
