@@ -10,7 +10,7 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # routing, its ECO stage and its own landing gate. Each level's last netlist
 # is then proved equal to its RTL, the slice's unit by unit, and the hand-off
 # views are built last.
-CI_STEPS = ci-model ci-lint ci-equiv-rtl ci-gate-proofs ci-lane-shift ci-static ci-lock ci-units ci-function-slice ci-function-top \
+CI_STEPS = ci-model ci-lint ci-gate-proofs ci-lane-shift ci-static ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice ci-mutants-slice \
   ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
   ci-place-top ci-early-top ci-mutants-top ci-floorplan-top ci-cts-top \
@@ -18,22 +18,39 @@ CI_STEPS = ci-model ci-lint ci-equiv-rtl ci-gate-proofs ci-lane-shift ci-static 
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
-.PHONY: ci-all $(CI_STEPS)
+.PHONY: ci-all $(CI_STEPS) $(CI_BACKGROUND)
 
 # Each step runs on its own and prints its time, and the first failure stops
-# the run.
+# the run. The RTL equivalence with release 1.1 spends most of its time in one
+# single-threaded proof, so it runs beside the other steps from the start, and
+# the run waits for it before it ends.
+CI_BACKGROUND = ci-equiv-rtl
+CI_BACKGROUND_LOG = build/ci-equiv-rtl.log
+
 ci-all:
-	@for step in $(CI_STEPS); do \
+	@mkdir -p build; \
+	background_start=$$(date +%s); \
+	echo "ci: $(CI_BACKGROUND) started beside the other steps (log in $(CI_BACKGROUND_LOG))"; \
+	$(CI_MAKE) $(CI_BACKGROUND) > $(CI_BACKGROUND_LOG) 2>&1 & background=$$!; \
+	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  echo "ci: $$step"; \
 	  if $(CI_MAKE) $$step; then \
 	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	    kill $$background 2> /dev/null; \
 	    exit 1; \
 	  fi; \
-	done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	done; \
+	if wait $$background; then \
+	  echo "ci: $(CI_BACKGROUND) passed in $$(( $$(date +%s) - background_start )) s"; \
+	else \
+	  tail -n 40 $(CI_BACKGROUND_LOG); \
+	  echo "ci: $(CI_BACKGROUND) FAILED after $$(( $$(date +%s) - background_start )) s"; \
+	  exit 1; \
+	fi; \
+	echo "ci: $(words $(CI_STEPS) $(CI_BACKGROUND)) passed, 0 failed"
 
 # reference model
 ci-model:
