@@ -114,7 +114,10 @@ def main():
             unit, label, kept, budget = item
             try:
                 status, verdict, seconds, bits, observed = run(unit, label, kept, budget)
-            except Exception as error:
+            except (Exception, SystemExit) as error:
+                # A cut that stops (a bound naming a register that the
+                # reference lacks, say) fails its unit instead of ending the
+                # worker, which would leave the unit without a result.
                 print(f'equiv_units: {unit} {label}: {error}', file=sys.stderr)
                 status, verdict, seconds, observed = 9, 'NOT-RUN', 0.0, 0
                 bits = sum(registers[number]['high'] - registers[number]['low'] + 1 for number in kept)
@@ -149,6 +152,10 @@ def main():
         split = status == 2 and (count > 1 or budget < options.wall)
         if status != 0 and not split:
             failed.append(f'{unit} {label}')
+    # A unit without a single job has no proof.
+    for unit in sorted(units):
+        if not any(result[0] == unit for result in results):
+            failed.append(f'{unit} (no job)')
     lines.append('')
     lines.append('{:<20} {:>6} {:>6} {:>9}'.format('unit', 'bits', 'jobs', 'seconds'))
     for unit in sorted(units):
