@@ -469,6 +469,15 @@ checked by the scan shift simulation.
 Bounds on cut index registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Since the leaner fit (commit 644acb8) the fit engine sends the lanes only
+registered operands, its ``op1_scale`` is no register of the synthesized
+reference, and no cut index of the fit reaches a read past an array's end.
+``formal/equiv_bounds.tsv`` therefore ties only the Gram-Schmidt engine's
+bound; ``u_fit`` proved equivalent without the fit's bound in 19 s on the
+slice's netlist of run 84. The fit's bound module and its proof stay in
+``make check-equiv-bounds``, which still proves it on the RTL. The rest of
+this section describes the bounds as they were made for run 49.
+
 With only the freedom of the x, thirteen registers went without an answer
 within 300 s: the pre-adder sums of every lane, ``in_sum_a`` of lane 0,
 ``in_b_i`` of lane 3 and the Gram-Schmidt engine's ``lane_a``,
