@@ -70,7 +70,12 @@ set slew_estimate_target 0.85
 set slew_routed_target 0.90
 set slew_setup_guard 150
 set slew_buffer BUFx4_ASAP7_75t_L
-set routed_rounds 3
+# Rounds of repair on routed wires, then one that only checks. A buffer that
+# the legalizer moves far from its net in one round can leave that net over
+# the limit, which the next round mends; with three rounds, run 84's last
+# buffer moved 4.8 um and left a Gram-Schmidt clock gate's test enable at
+# 369 ps in the check.
+set routed_rounds 5
 set slew_sized {}
 
 # Drive strength from a cell's name: INVxp33 is 0.33, BUFx6f is 6,
