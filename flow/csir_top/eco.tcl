@@ -62,17 +62,29 @@ foreach port [get_ports -filter "direction == input"] {
 # The repairs above read the route stage's wires, and routing their changes
 # moves the wires around them. Each round repairs the misses below the
 # margin on the extracted wires of the last round and routes its changes,
-# and the last round only reports.
-set routed_rounds 2
+# and the last round only reports. A round whose hold buffers leave setup
+# at SS within the margin also repairs setup to it, keeping every buffer: in
+# run 91 the hold buffers on an egress output left m_axis_csi_tdata[127] at
+# -1.0 ps. The round after it checks hold again.
+set routed_rounds 3
+set routed_setup_margin 5.0
 proc routed_round {round repair} {
   set ::hold_inserted 0
+  set setup_changes 0
   if {$repair} {
     delay_hold_misses ff
     read_constraints shift
     delay_hold_misses ss
     delay_hold_misses ff
     read_constraints func
+    lassign [endpoint_slacks max ss] setup_wns
+    if {$setup_wns < $::routed_setup_margin} {
+      set before [llength [[ord::get_db_block] getInsts]]
+      repair_timing -setup -setup_margin $::routed_setup_margin -skip_buffer_removal
+      set setup_changes [expr {max(1, [llength [[ord::get_db_block] getInsts]] - $before)}]
+      puts [format "eco: routed round %d, setup %.1f ps at SS repaired" $round $setup_wns]
+    }
   }
   puts "eco: routed round $round, $::hold_inserted delay buffers"
-  return $::hold_inserted
+  return [expr {$::hold_inserted + $setup_changes}]
 }
