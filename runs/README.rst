@@ -93,6 +93,13 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 82  csir_top     whole sign-off (95b0310)       +67.5    0         +9.9     --        0       32,581     `outline-signoff.rst`_
 83  csir_slice   ECO, mended (1a138a6)          -146.3   -35458.3  -2.2     --        14,481  171,773    `static-channel.rst`_
 84  csir_slice   ECO, leaner fit (644acb8)      +7.1     0         +4.6     --        0       160,159    `static-channel.rst`_
+85  csir_slice   faults only (b93453d)          --       --        --       --        --      --         `mended-signoff.rst`_
+86  csir_slice   whole sign-off, killed         --       --        --       --        --      160,159    `mended-signoff.rst`_
+87  csir_top     ECO, run 84's slice (2802c7a)  +50.3    0         +16.2    --        0       30,168     `mended-signoff.rst`_
+88  csir_slice   whole sign-off, slew (8104e0e) --       --        --       --        0       160,159    `mended-signoff.rst`_
+89  csir_slice   ECO, five routed rounds        +6.5     0         +4.4     --        0       160,161    `mended-signoff.rst`_
+91  csir_top     ECO on run 89's slice          -1.0     -1.0      +15.8    --        0       --         `mended-signoff.rst`_
+92  csir_top     ECO, setup in rounds (546acb6) +6.3     0         +20.0    --        0       31,898     `mended-signoff.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -121,3 +128,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _power.rst: power.rst
 .. _static-channel.rst: static-channel.rst
 .. _outline-signoff.rst: outline-signoff.rst
+.. _mended-signoff.rst: mended-signoff.rst
