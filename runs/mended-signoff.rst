@@ -34,7 +34,7 @@ sign-off", the fault table). ``fit_shift_top_bit`` first differs at record
 to 4.
 
 Run 86: a whole run that the disk and the memory stopped
--------------------------------------------------------
+--------------------------------------------------------
 
 The slice's whole run of commit b2d3ad0 (eight jobs, ``--record``) passed
 its lock, design, size, placement, structure, grid, bench, crossings and
@@ -45,7 +45,7 @@ out-of-memory killer, when a 17 GB process of the routing check met the
 simulator builds of other runs.
 
 Run 87: the top on run 84's slice
--------------------------------------
+---------------------------------
 
 The top's flow stopped in its clock-tree stage with ``can't read
 "goal(spine)"``. The mended slice's clock insertion is 349.8 ps at SS
