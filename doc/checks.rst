@@ -469,14 +469,17 @@ checked by the scan shift simulation.
 Bounds on cut index registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Since the leaner fit (commit 644acb8) the fit engine sends the lanes only
-registered operands, its ``op1_scale`` is no register of the synthesized
-reference, and no cut index of the fit reaches a read past an array's end.
-``formal/equiv_bounds.tsv`` therefore ties only the Gram-Schmidt engine's
-bound; ``u_fit`` proved equivalent without the fit's bound in 19 s on the
-slice's netlist of run 84. The fit's bound module and its proof stay in
-``make check-equiv-bounds``, which still proves it on the RTL. The rest of
-this section describes the bounds as they were made for run 49.
+Since the leaner fit (commit 644acb8) the fit engine selects its lane
+operands with the one-hot registers ``op1_a`` and ``op1_b``, and
+``op1_scale`` and ``op1_kind`` are no registers of the synthesized
+reference. Its bound (``formal/csir_fit_bound.v``) therefore reads the
+selects: the a slot is read where ``op1_a`` bit 4 (a slot operand) is set,
+or ``op1_b`` bit 2 (a chain start) with ``op1_row`` unlike ``op1_col``, and
+the b slot where ``op1_b`` bit 3 is set, each only with ``op1_valid``.
+``make check-equiv-bounds`` proves it on the RTL, and the same proof with
+``op1_valid`` taken out of the a slot's keep fails at step 7
+(``aslot_kept``, the check's own bad input, tried by hand on 28 December).
+The rest of this section describes the bounds as they were made for run 49.
 
 With only the freedom of the x, thirteen registers went without an answer
 within 300 s: the pre-adder sums of every lane, ``in_sum_a`` of lane 0,
@@ -529,11 +532,11 @@ bound, and needs none for the registers that it keeps.
      - Where
    * - ``u_fit.op1_aslot``
      - below 28
-     - ``op1_valid``, except a chain start on the diagonal (``K_CHAIN``
-       with ``op1_scale`` and ``op1_row`` equal to ``op1_col``)
+     - ``op1_valid`` with ``op1_a`` bit 4, or with ``op1_b`` bit 2 and
+       ``op1_row`` unlike ``op1_col``
    * - ``u_fit.op1_bslot``
      - below 28
-     - ``op1_valid`` without ``op1_scale``
+     - ``op1_valid`` with ``op1_b`` bit 3
    * - ``u_gram_schmidt.issue_select``
      - below 6
      - always

@@ -2,9 +2,9 @@
 module csir_fit_bound_check (
   input wire       clk,
   input wire       rst_n,
-  input wire [3:0] op1_kind,
+  input wire [7:0] op1_a,
+  input wire [9:0] op1_b,
   input wire       op1_valid,
-  input wire       op1_scale,
   input wire [2:0] op1_row,
   input wire [2:0] op1_col,
   input wire [4:0] op1_aslot,
@@ -32,9 +32,9 @@ module csir_fit_bound_check (
   wire [4:0] bslot_bound;
 
   csir_fit_bound u_bound (
-    .op1_kind        (op1_kind),
+    .op1_a           (op1_a),
+    .op1_b           (op1_b),
     .op1_valid       (op1_valid),
-    .op1_scale       (op1_scale),
     .op1_row         (op1_row),
     .op1_col         (op1_col),
     .op1_aslot       (op1_aslot),
@@ -55,9 +55,9 @@ endmodule
 bind csir_fit csir_fit_bound_check u_bound_check (
   .clk       (clk),
   .rst_n     (rst_n),
-  .op1_kind  (op1_kind),
+  .op1_a     (op1_a),
+  .op1_b     (op1_b),
   .op1_valid (op1_valid),
-  .op1_scale (op1_scale),
   .op1_row   (op1_row),
   .op1_col   (op1_col),
   .op1_aslot (op1_aslot),
