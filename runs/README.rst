@@ -98,8 +98,10 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 87  csir_top     ECO, run 84's slice (2802c7a)  +50.3    0         +16.2    --        0       30,168     `mended-signoff.rst`_
 88  csir_slice   whole sign-off, slew (8104e0e) --       --        --       --        0       160,159    `mended-signoff.rst`_
 89  csir_slice   ECO, five routed rounds        +6.5     0         +4.4     --        0       160,161    `mended-signoff.rst`_
+90  csir_slice   whole sign-off, FAIL (39b2c90) +18.6    0         +3.3     --        0       160,250    `mended-signoff.rst`_
 91  csir_top     ECO on run 89's slice          -1.0     -1.0      +15.8    --        0       --         `mended-signoff.rst`_
 92  csir_top     ECO, setup in rounds (546acb6) +6.3     0         +20.0    --        0       31,898     `mended-signoff.rst`_
+93  csir_slice   mutants only (405283d)         --       --        --       --        --      --         `mended-signoff.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

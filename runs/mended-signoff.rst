@@ -1,4 +1,4 @@
-Mended arithmetic: layout and sign-off (runs 85 to 92)
+Mended arithmetic: layout and sign-off (runs 85 to 93)
 ======================================================
 
 The mended hop arithmetic (run record "Static channels") came onto the main
@@ -100,3 +100,51 @@ margin, keeping every buffer, and gives the stage three rounds before its
 check. Its first round repaired from +0.5 ps, and the second found nothing
 to do (run 92): setup +6.3 ps and hold +20.0 ps in the router's timing,
 31,898 cells, 17.0% utilization, 3.8% SLVT and no router violation.
+
+Run 90: the slice's whole run on the layout of run 89
+-----------------------------------------------------
+
+``signoff run signoff/csir_slice.toml -j 6 --record`` on commit 39b2c90,
+beside the top's layout and our own checks, ended SIGNOFF FAIL after 2.7
+hours: 27 checks passed, and the mutants and faults checks failed
+(excerpt in ``runs/signoff/csir_slice-39b2c90.txt``). The figures of the
+passing checks:
+
+* setup +18.6 ps and hold +3.3 ps; electrical, slack, corners, clocks,
+  constraints and exceptions pass in both modes;
+* 52.13 mW on the workload against 85 mW, static drop 0.337% (VDD) and
+  0.268% (VSS) against 1%;
+* LVS, DRC, routing and gate-level simulation (24 of 24) pass;
+* 160,250 placed cells; the bench's hop takes 14,025 cycles at four lanes
+  (56,100 for the goal's 98,304), and the Gram-Schmidt gap is 37 cycles;
+* line coverage 97.96% and branch coverage 96.41%.
+
+The mutants check caught 25 of 30 (83.3% against 85%) and 20 of 20 control
+mutants. The survivors: the fit's ``rho_shifted`` held at 0 in the phase's
+far shift and its ``rho_sticky_i`` held at 1, the per-user exponent's write
+enable of one local user held at 0, the hop writer's survivor 17 (whose
+proof stands) and a Gram-Schmidt rounding compare. In the mended
+arithmetic a user's exponent and covariance reach a record only once the
+user has measured all four hop indices, and the bench had only one user of
+slice 0, in ``phase_turns``, that went further; the exponent's survivor
+is another local user's. The faults check caught 15 of 16 and missed
+``user_state_max_diag_index``, but its copies of the project were taken
+while the case ``phase_turns`` was being written again in the working
+folder (below), so it is not a clean result. The record's figures were not
+kept, since the run failed.
+
+Run 93: the mutants with the wider ``phase_turns``
+--------------------------------------------------
+
+Commit 405283d gives ``phase_turns`` five hops or more for every local
+user of slice 0, so that each one's exponent and covariance reach a
+record. ``signoff run signoff/csir_slice.toml --only mutants`` (six jobs,
+its own output folder) then caught 26 of 30 (86.7% against 85%) and 20 of
+20 control mutants, in 25 minutes. The exponent's survivor is caught, and
+the fit's ``rho_shifted`` and ``rho_sticky_i``, survivor 17 and the
+Gram-Schmidt rounding compare survive. On the simulator's bench
+(``scripts/run_bench.sh phase_turns`` on patched copies) 15 of the 16
+planted faults fail the wider run, but ``user_state_max_diag_index`` no
+longer does: the single-user run caught it at record 5, when the
+neighbouring users held no state. That fault needs a better test, and the
+whole runs of both levels are still to be made.
