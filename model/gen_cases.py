@@ -370,42 +370,52 @@ def case_static_bound_missed():
                              "STATIC_CASES=static_bound_missed`` must fail)")
 
 
-# A slice 0 user on a static three-path channel whose hops arrive turned by a common phase from
-# the second round on, so that the turns from one hop to the next, which p takes back on a
+# On every slice, a user on a static three-path channel whose hops arrive turned by a common phase
+# from the second round on, so that the turns from one hop to the next, which p takes back on a
 # measured hop index, reach every quadrant: rho.I and rho.Q both take either sign, far beyond the
-# 16 bits to which the fit's phase shifts rho. The other seven local users of slice 0 each send
-# one round and a fifth hop, turned, at amplitudes from a quarter to 1.4 times the first user's, so
-# that every local user's exponent, MR and covariance reach a record through a tracked basis.
+# 16 bits to which the fit's phase shifts rho. The other seven local users of each slice send one
+# round and a fifth hop, turned, at amplitudes from a quarter to 1.4 times the first user's, so that
+# every local user's exponent, MR and covariance reach a record through a tracked basis. Local user
+# 0, the first user's neighbour in the user state, starts only after the first user's sixth hop, so
+# that the first user's records 1 to 6 are made while its neighbour holds no state.
 PHASE_TURNS_USER = 4
 PHASE_TURNS = [0.0, 0.0, 0.0, 0.0, 2.4, -1.9, 3.0, -2.6, 1.3, -0.7, -2.2, 2.8]
 PHASE_TURNS_OTHERS = [0, 8, 12, 16, 20, 24, 28]
 PHASE_TURNS_LEVELS = [0.25, 0.5, 1.4, 1.2, 0.35, 0.7, 0.9]
 PHASE_TURNS_FIFTH = [2.1, -2.5, 1.7, -1.1, 2.9, -2.0, 0.6]
+PHASE_TURNS_LATE_FROM = 6
 
 
 def case_phase_turns():
     rng = random.Random(111)
-    channel = multipath(rng, [0.0, 1.7, 4.2], [0.5, 0.3, 0.2], 566)
-    others = [scaled(multipath(rng, [0.0, 1.1 + 0.4 * slot, 3.6], [0.5, 0.3, 0.2], 566), level)
-              for slot, level in enumerate(PHASE_TURNS_LEVELS)]
+    channels = []
+    for _ in range(model.SLICES):
+        channel = multipath(rng, [0.0, 1.7, 4.2], [0.5, 0.3, 0.2], 566)
+        others = [scaled(multipath(rng, [0.0, 1.1 + 0.4 * slot, 3.6], [0.5, 0.3, 0.2], 566), level)
+                  for slot, level in enumerate(PHASE_TURNS_LEVELS)]
+        channels.append((channel, others))
     stimulus = Stimulus(rng)
     for step, turn in enumerate(PHASE_TURNS):
-        hop_index = step % (model.BINS // model.HOP_BINS)
-        stimulus.send(stimulus.hop(PHASE_TURNS_USER, hop_index, hop_samples(channel, hop_index, rng, phase=turn,
-                                                                             noise=3)))
-        if step < 5:
+        for slice_index, (channel, others) in enumerate(channels):
+            hop_index = step % (model.BINS // model.HOP_BINS)
+            stimulus.send(stimulus.hop(PHASE_TURNS_USER + slice_index, hop_index,
+                                       hop_samples(channel, hop_index, rng, phase=turn, noise=3)))
             for slot, user in enumerate(PHASE_TURNS_OTHERS):
-                turn_other = PHASE_TURNS_FIFTH[slot] if step == 4 else 0.0
-                stimulus.send(stimulus.hop(user, hop_index, hop_samples(others[slot], hop_index, rng,
-                                                                        phase=turn_other, noise=3)))
-    words = config_words({(PHASE_TURNS_USER % model.SLICES, "lambda"): 0x7800,
-                          (PHASE_TURNS_USER % model.SLICES, "eps"): 0x0100,
-                          (PHASE_TURNS_USER % model.SLICES, "delta"): 0x0040})
-    return stimulus, words, ("user 4 with hop indices 0 to 3 three times and no restart, three paths at delays 0, "
-                             "1.7 and 4.2 bins, the hops from the fifth on turned by 2.4, -1.9, 3.0, -2.6, 1.3, "
-                             "-0.7, -2.2 and 2.8 rad, so that the turns that p takes back reach every quadrant; "
-                             "the other local users of slice 0 (0, 8, 12, 16, 20, 24 and 28) with five hops each, "
-                             "at 0.25 to 1.4 times the level, the fifth turned, so that each reaches a tracked basis")
+                first = PHASE_TURNS_LATE_FROM if user == 0 else 0
+                if first <= step < first + 5:
+                    other_index = (step - first) % (model.BINS // model.HOP_BINS)
+                    turn_other = PHASE_TURNS_FIFTH[slot] if step == first + 4 else 0.0
+                    stimulus.send(stimulus.hop(user + slice_index, other_index,
+                                               hop_samples(others[slot], other_index, rng, phase=turn_other,
+                                                           noise=3)))
+    words = config_words({(slice_index, name): value for slice_index in range(model.SLICES)
+                          for name, value in (("lambda", 0x7800), ("eps", 0x0100), ("delta", 0x0040))})
+    return stimulus, words, ("on every slice, local user 1 (users 4 to 7) with hop indices 0 to 3 three times and "
+                             "no restart, three paths at delays 0, 1.7 and 4.2 bins, the hops from the fifth on "
+                             "turned by 2.4, -1.9, 3.0, -2.6, 1.3, -0.7, -2.2 and 2.8 rad, so that the turns that "
+                             "p takes back reach every quadrant; the other local users with five hops each, at "
+                             "0.25 to 1.4 times the level, the fifth turned, so that each reaches a tracked "
+                             "basis; local user 0 starts after local user 1's sixth hop")
 
 
 CASES = {
@@ -474,17 +484,20 @@ def check_case(name, top):
         assert all(result["restart"] == 0 and result["before"]["valid"] == (step > 0)
                    for step, result in enumerate(results[user]))
     elif name == "phase_turns":
-        assert counts == {PHASE_TURNS_USER: len(PHASE_TURNS), **{user: 5 for user in PHASE_TURNS_OTHERS}}
-        assert all(user % model.SLICES == 0 for user in [PHASE_TURNS_USER] + PHASE_TURNS_OTHERS)
-        assert len({user >> 2 for user in [PHASE_TURNS_USER] + PHASE_TURNS_OTHERS}) == 8
-        # every local user's fifth record comes from a tracked basis
-        assert all(results[user][4]["tracked"] for user in [PHASE_TURNS_USER] + PHASE_TURNS_OTHERS)
-        exponents = {results[user][0]["cov"]["Enew"] for user in [PHASE_TURNS_USER] + PHASE_TURNS_OTHERS}
-        assert len(exponents) >= 3 and min(exponents) > 0, exponents
-        rhos = [result["align"]["rho"] for result in results[PHASE_TURNS_USER][4:]]
-        far = 1 << 24
-        assert min(rho[0] for rho in rhos) < -far and max(rho[0] for rho in rhos) > far, rhos
-        assert min(rho[1] for rho in rhos) < -far and max(rho[1] for rho in rhos) > far, rhos
+        firsts = [PHASE_TURNS_USER + s for s in range(model.SLICES)]
+        everyone = [user + s for s in range(model.SLICES) for user in [PHASE_TURNS_USER] + PHASE_TURNS_OTHERS]
+        assert counts == {user: len(PHASE_TURNS) if user in firsts else 5 for user in everyone}
+        assert len(everyone) == model.USERS and all(user >> 2 == 1 for user in firsts)
+        # every user's fifth record comes from a tracked basis
+        assert all(results[user][4]["tracked"] for user in everyone)
+        for s in range(model.SLICES):
+            exponents = {results[user + s][0]["cov"]["Enew"] for user in [PHASE_TURNS_USER] + PHASE_TURNS_OTHERS}
+            assert len(exponents) >= 3 and min(exponents) > 0, (s, exponents)
+        for user in firsts:
+            rhos = [result["align"]["rho"] for result in results[user][4:]]
+            far = 1 << 24
+            assert min(rho[0] for rho in rhos) < -far and max(rho[0] for rho in rhos) > far, (user, rhos)
+            assert min(rho[1] for rho in rhos) < -far and max(rho[1] for rho in rhos) > far, (user, rhos)
     elif name == "static_bound_missed":
         assert counts == {STATIC_USERS["static_flat"]: STATIC_HOPS}
     elif name == "static_bound_met":
