@@ -12,45 +12,30 @@ UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
 # views are built last.
 CI_STEPS = ci-model ci-lint ci-gate-proofs ci-lane-shift ci-static ci-lock ci-units ci-function-slice ci-function-top \
   ci-place-slice ci-early-slice ci-floorplan-slice ci-mutants-slice \
-  ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice \
+  ci-cts-slice ci-grt-slice ci-route-slice ci-eco-slice ci-gate-slice ci-equiv-slice \
   ci-place-top ci-early-top ci-mutants-top ci-floorplan-top ci-cts-top \
-  ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top ci-equiv-slice ci-handoff
+  ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top ci-handoff
+
+# The steps that only read what earlier steps built start in their turn and
+# run beside the layout steps that follow them, each with its own sign-off
+# folder and at most CI_BESIDE_JOBS cores. The RTL equivalence with release
+# 1.1 spends most of its time in one single-threaded proof, so it runs beside
+# the others from the start. scripts/ci_steps.sh waits for all of them, and
+# the first failure of any step ends the run.
+CI_BESIDE = ci-units ci-function-slice ci-function-top ci-early-slice ci-mutants-slice ci-equiv-slice \
+  ci-early-top ci-mutants-top
+CI_START = ci-equiv-rtl
+CI_BESIDE_JOBS = 4
+CI_SIGNOFF = build/ci/signoff
 
 CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
 
-.PHONY: ci-all $(CI_STEPS) $(CI_BACKGROUND)
-
-# Each step runs on its own and prints its time, and the first failure stops
-# the run. The RTL equivalence with release 1.1 spends most of its time in one
-# single-threaded proof, so it runs beside the other steps from the start, and
-# the run waits for it before it ends.
-CI_BACKGROUND = ci-equiv-rtl
-CI_BACKGROUND_LOG = build/ci-equiv-rtl.log
+.PHONY: ci-all $(CI_STEPS) $(CI_START)
 
 ci-all:
-	@mkdir -p build; \
-	background_start=$$(date +%s); \
-	echo "ci: $(CI_BACKGROUND) started beside the other steps (log in $(CI_BACKGROUND_LOG))"; \
-	$(CI_MAKE) $(CI_BACKGROUND) > $(CI_BACKGROUND_LOG) 2>&1 & background=$$!; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  echo "ci: $$step"; \
-	  if $(CI_MAKE) $$step; then \
-	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
-	    kill $$background 2> /dev/null; \
-	    exit 1; \
-	  fi; \
-	done; \
-	if wait $$background; then \
-	  echo "ci: $(CI_BACKGROUND) passed in $$(( $$(date +%s) - background_start )) s"; \
-	else \
-	  tail -n 40 $(CI_BACKGROUND_LOG); \
-	  echo "ci: $(CI_BACKGROUND) FAILED after $$(( $$(date +%s) - background_start )) s"; \
-	  exit 1; \
-	fi; \
-	echo "ci: $(words $(CI_STEPS) $(CI_BACKGROUND)) passed, 0 failed"
+	@mkdir -p build/ci
+	CI_STEPS="$(CI_STEPS)" CI_BESIDE="$(CI_BESIDE)" CI_START="$(CI_START)" CI_LOG_DIR=build/ci \
+	  scripts/ci_steps.sh "$(CI_MAKE)"
 
 # reference model
 ci-model:
@@ -62,7 +47,7 @@ ci-lint:
 
 # the units changed since release 1.1, proved equal to their release RTL
 ci-equiv-rtl:
-	$(MAKE) equiv-rtl
+	$(MAKE) equiv-rtl EQUIV_RTL_JOBS=$(CI_BESIDE_JOBS)
 
 # the clock gates' hold proofs with their failing cases
 ci-gate-proofs:
@@ -95,18 +80,20 @@ ci-lock:
 	signoff lock
 
 ci-function-top:
-	signoff run signoff/csir_top.toml --only lock,design,bench,coverage
+	signoff run signoff/csir_top.toml --only lock,design,bench,coverage -j $(CI_BESIDE_JOBS) \
+	  --out $(CI_SIGNOFF)/function-top
 
 ci-function-slice:
-	signoff run signoff/csir_slice.toml --only lock,design,bench,coverage
+	signoff run signoff/csir_slice.toml --only lock,design,bench,coverage -j $(CI_BESIDE_JOBS) \
+	  --out $(CI_SIGNOFF)/function-slice
 
 # mutants of each level's synthesized netlist against the sign-off bench; a
 # score that tb/pending lists ends the check open, which passes here
 ci-mutants-slice: ci-place-slice
-	signoff run signoff/csir_slice.toml --only mutants
+	signoff run signoff/csir_slice.toml --only mutants -j $(CI_BESIDE_JOBS) --out $(CI_SIGNOFF)/mutants-slice
 
 ci-mutants-top: ci-place-top
-	signoff run signoff/csir_top.toml --only mutants
+	signoff run signoff/csir_top.toml --only mutants -j $(CI_BESIDE_JOBS) --out $(CI_SIGNOFF)/mutants-top
 
 # layout at full size, as far as each level goes today
 ci-place-slice: place-slice
@@ -131,10 +118,12 @@ ci-gate-top: ci-eco-top
 
 # constraints and taps of each placed level
 ci-early-slice: ci-place-slice
-	signoff run signoff/csir_slice.toml --early build/csir_slice/place.def
+	signoff run signoff/csir_slice.toml --early build/csir_slice/place.def -j $(CI_BESIDE_JOBS) \
+	  --out $(CI_SIGNOFF)/early-slice
 
 ci-early-top: ci-place-top
-	signoff run signoff/csir_top.toml --early build/csir_top/place.def
+	signoff run signoff/csir_top.toml --early build/csir_top/place.def -j $(CI_BESIDE_JOBS) \
+	  --out $(CI_SIGNOFF)/early-top
 
 # floorplan, pin and scan targets of each placed level
 ci-floorplan-slice: ci-place-slice
