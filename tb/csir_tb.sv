@@ -1681,6 +1681,10 @@ module csir_tb;
     int gap;
     load_case(name);
     bring_up();
+    // Every slice sends records while the sink takes a beat in three cycles
+    // of ten, so that both pairs' links run out of credits and their beat
+    // FIFOs stay full while the next beats arrive.
+    if (name == "phase_turns") sink_ready_pct = 30;
     void'(push_item(0, stim_count));
     if (name == "extremes") begin
       // The sink stops in the first record until every slice has its next
