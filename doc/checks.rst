@@ -312,8 +312,9 @@ configuration plants 16 deliberate test bugs from ``tests/faults/``: two
 in the align engine, five in the fit and three in each of the covariance
 engine, the reference update and the per-user state. The ``faults`` check
 requires each to make the bench fail. The runs that fail with each bug, from
-the simulator's bench (``scripts/run_bench.sh``, every run of the sign-off
-bench) on a patched copy of commit b2d3ad0:
+the simulator's bench (``scripts/run_bench.sh``) on a patched copy of the
+project: every run of the sign-off bench at commit b2d3ad0, and
+``phase_turns`` again at commit 1c03b15, where it runs on every slice:
 
 .. list-table::
    :header-rows: 1
@@ -379,12 +380,14 @@ a hop after that (read from the cases' hop lists). The locked cases' records the
 depend on the covariance engine or on the per-user exponent. ``phase_turns``
 is also the only run with a hop that the phase turns back by more than
 90 degrees, which ``fit_shift_top_bit`` needs: its rho.I is negative and far
-beyond 16 bits. Before that run was added, the sign-off's faults check on
-the bench with ``static_multipath`` in its place caught 15 of the 16 and
-missed ``fit_shift_top_bit``. The restart's clear of the per-user valid bit
-cannot show, because the sequencer takes the restart from the hop queue
-itself and the hop's last write sets the bit again, so the state's third bug
-reads the neighbouring user's largest diagonal entry instead.
+beyond 16 bits. ``user_state_max_diag_index`` shows only while the
+neighbouring user's *MR* differs from the user's own by more than the block
+exponent takes up, which an empty neighbour does; ``phase_turns`` therefore
+starts each slice's local user 0 after local user 1's sixth hop, and the
+bug first differs at user 4's record 5. The restart's clear of the per-user
+valid bit cannot show, because the sequencer takes the restart from the hop
+queue itself and the hop's last write sets the bit again, so the state's
+third bug reads the neighbouring user's largest diagonal entry instead.
 
 Landing gate
 ------------
