@@ -60,8 +60,8 @@ versions:
 # on the stamp, so make reruns it for a change of content, never for a date.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Layout stage $(2) of block $(1): its stamp, its run and its database

@@ -16,13 +16,16 @@ CI_STEPS = ci-model ci-lint ci-gate-proofs ci-lane-shift ci-static ci-lock ci-un
   ci-place-top ci-early-top ci-mutants-top ci-floorplan-top ci-cts-top \
   ci-grt-top ci-route-top ci-eco-top ci-gate-top ci-equiv-top ci-handoff
 
-# The steps that only read what earlier steps built start in their turn and
-# run beside the layout steps that follow them, each with its own sign-off
-# folder and at most CI_BESIDE_JOBS cores. The RTL equivalence with release
-# 1.1 spends most of its time in one single-threaded proof, so it runs beside
-# the others from the start. scripts/ci_steps.sh waits for all of them, and
-# the first failure of any step ends the run.
-CI_BESIDE = ci-units ci-function-slice ci-function-top ci-early-slice ci-mutants-slice ci-equiv-slice \
+# The steps that build nothing that make tracks, and only read what earlier
+# steps built, start in their turn and run beside the steps that follow them,
+# each with its own sign-off folder and at most CI_BESIDE_JOBS cores. They
+# have no make prerequisites, since the order of CI_STEPS builds their inputs
+# and a second make must not judge the layout's stamps while the first
+# rebuilds them. The RTL equivalence with release 1.1 spends most of its time
+# in one single-threaded proof, so it runs beside the others from the start.
+# scripts/ci_steps.sh waits for all of them, and the first failure of any
+# step ends the run.
+CI_BESIDE = ci-gate-proofs ci-units ci-function-slice ci-function-top ci-early-slice ci-mutants-slice \
   ci-early-top ci-mutants-top
 CI_START = ci-equiv-rtl
 CI_BESIDE_JOBS = 4
@@ -51,7 +54,7 @@ ci-equiv-rtl:
 
 # the clock gates' hold proofs with their failing cases
 ci-gate-proofs:
-	$(MAKE) check-gate-proofs GATE_JOBS=$(THREADS)
+	$(MAKE) check-gate-proofs GATE_JOBS=$(CI_BESIDE_JOBS)
 
 # the MAC lane without its product shift against the release 1.1 lane
 ci-lane-shift:
@@ -89,10 +92,10 @@ ci-function-slice:
 
 # mutants of each level's synthesized netlist against the sign-off bench; a
 # score that tb/pending lists ends the check open, which passes here
-ci-mutants-slice: ci-place-slice
+ci-mutants-slice:
 	signoff run signoff/csir_slice.toml --only mutants -j $(CI_BESIDE_JOBS) --out $(CI_SIGNOFF)/mutants-slice
 
-ci-mutants-top: ci-place-top
+ci-mutants-top:
 	signoff run signoff/csir_top.toml --only mutants -j $(CI_BESIDE_JOBS) --out $(CI_SIGNOFF)/mutants-top
 
 # layout at full size, as far as each level goes today
@@ -117,11 +120,11 @@ ci-gate-top: ci-eco-top
 	$(MAKE) gate-top GATE_STAGE=eco
 
 # constraints and taps of each placed level
-ci-early-slice: ci-place-slice
+ci-early-slice:
 	signoff run signoff/csir_slice.toml --early build/csir_slice/place.def -j $(CI_BESIDE_JOBS) \
 	  --out $(CI_SIGNOFF)/early-slice
 
-ci-early-top: ci-place-top
+ci-early-top:
 	signoff run signoff/csir_top.toml --early build/csir_top/place.def -j $(CI_BESIDE_JOBS) \
 	  --out $(CI_SIGNOFF)/early-top
 
