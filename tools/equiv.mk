@@ -143,7 +143,12 @@ endef
 # the slice. An x of the reference lets any value pass there, and the rows
 # of the bounds table for the unit's instance in the slice hold its cut index
 # registers in range. The base is the RTL now with the patch taken back.
-EQUIV_RTL_UNITS = csir_fit csir_align csir_cov csir_ref_update csir_operand_router csir_subspace csir_rsqrt
+# The fit is not in the list. Its own netlist gave no answer whole within
+# 900 s, and cut by registers the groups op1_a, op1_b, op1_aslot, op1_bslot,
+# op1_row and op1_col each ended INCONCLUSIVE, since the fit's bound is left
+# out of a job that keeps any of its registers. The fit of the slice's last
+# netlist is proved equal to its RTL whole by equiv-slice-units instead.
+EQUIV_RTL_UNITS = csir_align csir_cov csir_ref_update csir_operand_router csir_subspace csir_rsqrt
 # The fit, align, covariance and subspace engines compute the mended hop
 # arithmetic since release 1.2, so they are left out of the base proof and
 # their unit benches hold them to the reference model instead.
