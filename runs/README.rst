@@ -102,6 +102,13 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 91  csir_top     ECO on run 89's slice          -1.0     -1.0      +15.8    --        0       --         `mended-signoff.rst`_
 92  csir_top     ECO, setup in rounds (546acb6) +6.3     0         +20.0    --        0       31,898     `mended-signoff.rst`_
 93  csir_slice   mutants only (405283d)         --       --        --       --        --      --         `mended-signoff.rst`_
+94  csir_top     mutants only (f75171c)         --       --        --       --        --      --         `phase-turns-slices.rst`_
+95  csir_slice   mutants only, stopped          --       --        --       --        --      --         `phase-turns-slices.rst`_
+96  csir_top     mutants only (1c03b15)         --       --        --       --        --      --         `phase-turns-slices.rst`_
+97  csir_slice   mutants only (1c03b15)         --       --        --       --        --      --         `phase-turns-slices.rst`_
+98  both         landing run, stamp race        --       --        --       --        --      --         `phase-turns-slices.rst`_
+99  both         landing run (b25ec41)          --       --        --       --        --      --         `phase-turns-slices.rst`_
+100 csir_slice   faults only (b25ec41)          --       --        --       --        --      --         `phase-turns-slices.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -131,3 +138,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _static-channel.rst: static-channel.rst
 .. _outline-signoff.rst: outline-signoff.rst
 .. _mended-signoff.rst: mended-signoff.rst
+.. _phase-turns-slices.rst: phase-turns-slices.rst
