@@ -157,7 +157,9 @@ The steps after the ECO stage then ran on the same clone, given by
 Summed, the steps in order take 5,260 s. The top's mutants start at about
 4,577 s and end at about 7,255 s, so the whole run would take about 2 h 1
 min, set by that step. This is an estimate from the two parts. The last
-commit has not run whole on a clean clone.
+commit has not run whole on a clean clone. On a clean clone of commit
+ea9d590, ``ci-equiv-rtl`` alone (four jobs) passed in 1,624 s: the release
+base and the six units' own netlists.
 
 Run 100: the planted faults
 ---------------------------
