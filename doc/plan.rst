@@ -261,7 +261,7 @@ user has not measured keeps its own phase (*p* = (32767, 0)), because the
 prediction there is an extrapolation from other bins. Its phase error would
 stay between the hop's bins and the others for good, since no later hop
 measures two hop indices at once. The floor makes a hop with no usable
-prediction (for example the one after an all-zero hop) keep its own phase
+prediction (for example the one after an all-zero first hop) keep its own phase
 too.
 
 Align: *c'*\ [*a*][*k*] = sat12(rnd(*p* *cq*\ [*a*][*k*], 15)), for the
