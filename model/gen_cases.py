@@ -80,6 +80,7 @@ class Stimulus:
         self.beats = []
         self.hops_sent = 0
         self.channel = None
+        self.turns = None
 
     def hop(self, user, hop_index, samples, restart=0, noisy_tuser=False):
         beats = model.hop_beats(user, hop_index, restart, samples)
@@ -294,27 +295,38 @@ def case_continuation():
                              "eps written 0, lambda at 0x7800, 0x4000, 0x7FFF and 0x6000")
 
 
-# static channels, one user each as local user 2 of slices 0 and 1
-STATIC_USERS = {"static_flat": 8, "static_multipath": 9}
+# static channels, one user each as local user 2 of slices 0 to 3
+STATIC_USERS = {"static_flat": 8, "static_multipath": 9, "static_early_path": 10, "static_turned": 11}
 STATIC_HOPS = 12
 
 
-def static_case(name, rng, channel):
+# A turn of static_turned is held as a signed 16-bit fraction of a full circle, so that
+# turns.hex gives exactly the turn that the hop's samples carry.
+def turn_angle(code):
+    return 2 * math.pi * code / 65536
+
+
+def static_case(name, rng, channel, turns=None):
     # The channel is quantized first, so that channel.hex holds exactly the samples sent.
     user = STATIC_USERS[name]
     stimulus = Stimulus(rng)
     stimulus.channel = [[complex(*quantize(value)) for value in response] for response in channel]
+    stimulus.turns = turns
     for step in range(STATIC_HOPS):
         hop_index = step % (model.BINS // model.HOP_BINS)
-        stimulus.send(stimulus.hop(user, hop_index, hop_samples(stimulus.channel, hop_index, rng)))
+        phase = turn_angle(turns[step]) if turns else 0.0
+        stimulus.send(stimulus.hop(user, hop_index, hop_samples(stimulus.channel, hop_index, rng, phase=phase)))
     words = config_words({(user % model.SLICES, "lambda"): 0x7800, (user % model.SLICES, "eps"): 0x0100,
                           (user % model.SLICES, "delta"): 0x0040})
     return stimulus, words
 
 
+def antenna_gains(rng):
+    return [complex(rng.gauss(0, 400), rng.gauss(0, 400)) for _ in range(model.ANTENNAS)]
+
+
 def flat_channel(rng):
-    gains = [complex(rng.gauss(0, 400), rng.gauss(0, 400)) for _ in range(model.ANTENNAS)]
-    return [[gain] * model.BINS for gain in gains]
+    return [[gain] * model.BINS for gain in antenna_gains(rng)]
 
 
 def case_static_flat():
@@ -331,6 +343,32 @@ def case_static_multipath():
     return stimulus, words, ("user 9 with hop indices 0 to 3 three times and no restart, three paths at delays 0, "
                              "2.3 and 5.1 bins with powers 0.5, 0.3 and 0.2 (I and Q of about 400 LSB rms), the "
                              "same in every hop, eps written 0x0100")
+
+
+# A path at a delay of -0.5 bins keeps only 49% of its energy in the start span, whose columns
+# are the delays 0 to 7.
+STATIC_EARLY_PATH_DELAY = -0.5
+
+
+def case_static_early_path():
+    rng = random.Random(112)
+    channel = [[gain * cmath.exp(-2j * math.pi * STATIC_EARLY_PATH_DELAY * n / model.BINS) for n in range(model.BINS)]
+               for gain in antenna_gains(rng)]
+    stimulus, words = static_case("static_early_path", rng, channel)
+    return stimulus, words, ("user 10 with hop indices 0 to 3 three times and no restart, one path half a bin early "
+                             "(delay -0.5 bins) with a gain an antenna (I and Q of 400 LSB rms), the same in every "
+                             "hop, eps written 0x0100")
+
+
+# the flat channel with every hop turned by a common phase of its own
+def case_static_turned():
+    rng = random.Random(113)
+    channel = flat_channel(rng)
+    turns = [rng.randrange(-32768, 32768) for _ in range(STATIC_HOPS)]
+    stimulus, words = static_case("static_turned", rng, channel, turns)
+    return stimulus, words, ("user 11 with hop indices 0 to 3 three times and no restart, the same value at every "
+                             "bin of an antenna (I and Q of 400 LSB rms), every hop turned by a common phase of "
+                             "its own drawn from -pi to pi (turns.hex), eps written 0x0100")
 
 
 # Every hop restarts at hop index 0, so every record is the same first record, and its own
@@ -427,6 +465,8 @@ CASES = {
     "continuation": case_continuation,
     "static_flat": case_static_flat,
     "static_multipath": case_static_multipath,
+    "static_early_path": case_static_early_path,
+    "static_turned": case_static_turned,
     "static_bound_met": case_static_bound_met,
     "static_bound_missed": case_static_bound_missed,
     "phase_turns": case_phase_turns,
@@ -542,12 +582,24 @@ def write_case(name, stimulus, words, top):
                 for value in response:
                     handle.write(f"{model.pack_sample((int(value.real), int(value.imag))):06x}\n")
 
+    if stimulus.turns is not None:
+        with open(os.path.join(folder, "turns.hex"), "w") as handle:
+            for code in stimulus.turns:
+                handle.write(f"{code & 0xFFFF:04x}\n")
+
 
 def read_channel(name):
     with open(os.path.join(CASES_DIR, name, "channel.hex")) as handle:
         samples = [model.unpack_sample(int(line, 16)) for line in handle if line.strip()]
     assert len(samples) == model.ANTENNAS * model.BINS, len(samples)
     return [[complex(*samples[model.BINS * a + n]) for n in range(model.BINS)] for a in range(model.ANTENNAS)]
+
+
+def read_turns(name):
+    with open(os.path.join(CASES_DIR, name, "turns.hex")) as handle:
+        codes = [int(line, 16) for line in handle if line.strip()]
+    assert len(codes) == STATIC_HOPS, len(codes)
+    return [turn_angle(code - 65536 if code >= 32768 else code) for code in codes]
 
 
 def read_case(name):
@@ -613,6 +665,11 @@ def write_readme(summaries):
         "       The model tests and the testbench compare each record of the case's user with it.",
         "       ``static_bound_met`` holds its records' own samples instead, and ``static_bound_missed``",
         "       the flat case's channel turned by 0.1 rad at hop index 2's bins.",
+        "   * - ``turns.hex``",
+        "     - ``static_turned`` only: one line per hop of its user, in hop order, of 4 hex digits, the",
+        "       hop's common phase *m* as a signed 16-bit fraction of a full circle (2 pi *m* / 65536 rad).",
+        "       Its channel.hex holds the channel before the turns, and each hop samples it turned by its",
+        "       own.",
         "",
         "Cases",
         "-----",
