@@ -30,7 +30,7 @@ failed=0
 start=$(date +%s)
 python3 -m pytest -q -s -p no:cacheprovider -k static tests/model > "$build/model.log" 2>&1
 status=$?
-grep -oE 'static_[a-z]+ record [0-9]+ .*' "$build/model.log" | sed 's/^/model: /'
+grep -oE 'static_[a-z_]+ record [0-9]+ .*' "$build/model.log" | sed 's/^/model: /'
 summary=$(tail -n 1 "$build/model.log")
 if [ $status -eq 0 ]; then
   echo "pass model tests in $(( $(date +%s) - start )) s: $summary"
@@ -63,12 +63,13 @@ for name in "$@"; do
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
   shown=$(grep -c 'ERROR: ' "$log")
   bounds=$(grep -c 'ERROR: stitch bound: ' "$log")
+  differ=$(grep -c 'ERROR: .* differs' "$log")
   checked=$(sed -n "s/^\[[0-9]*\] $name: \([0-9]*\) records checked.*/\1/p" "$log" | tail -n 1)
   figures=$(grep -c "^stitch $name record " "$log")
   if [ -z "$verdict" ]; then
     result="FAIL $name: no verdict"
   elif [ "$verdict" != "BENCH PASS" ]; then
-    result="FAIL $name: $verdict, of which $bounds on the stitch bounds"
+    result="FAIL $name: $verdict, of which $bounds on the stitch bounds, ${checked:-no} records checked, $differ differing from expect.hex"
     grep 'ERROR: ' "$log" | head -n 5
   elif [ "$shown" -ne 0 ] || [ "$bounds" -ne 0 ]; then
     result="FAIL $name: BENCH PASS with $shown errors shown"

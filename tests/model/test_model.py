@@ -423,7 +423,7 @@ def test_static_records_are_the_case_records(name):
     assert case_lines == [f"{(tuser << 192) | data:050x}" for record in records for tuser, data in record["beats"]]
 
 
-@pytest.mark.parametrize("name", list(gen_cases.STATIC_USERS))
+@pytest.mark.parametrize("name", [name for name in gen_cases.STATIC_USERS if name != "static_turned"])
 def test_static_channel_stitches(name):
     channel = gen_cases.read_channel(name)
     misses = []
@@ -431,6 +431,35 @@ def test_static_channel_stitches(name):
         turn, error = stitch_figures(record["X"], channel, record["hop_index"])
         print(f"{name} record {k} hop {record['hop_index']}: turn {turn:+.3f} rad, error {error:+.2f} dB")
         if k >= STATIC_FIRST_JUDGED and (abs(turn) > STATIC_TURN_LIMIT or error > STATIC_ERROR_LIMIT):
+            misses.append(k)
+    assert not misses, f"records {misses} miss {STATIC_TURN_LIMIT} rad or {STATIC_ERROR_LIMIT} dB"
+
+
+def coherence_figures(record, channel, hop_index, turn):
+    # Both parts of the record against the channel as turned for the hop: the
+    # measured bins' angle less the expanded bins' angle, and the error of the
+    # expanded bins after their best common phase.
+    rotation = cmath.exp(1j * turn)
+    turned = [[value * rotation for value in response] for response in channel]
+    measured, error = stitch_figures(record, turned, hop_index)
+    bins = range(model.HOP_BINS * hop_index, model.HOP_BINS * (hop_index + 1))
+    expanded = cmath.phase(sum(turned[a][n].conjugate() * as_complex(record[a][n])
+                               for a in range(model.ANTENNAS) for n in range(model.BINS) if n not in bins))
+    return measured, expanded, math.remainder(measured - expanded, 2 * math.pi), error
+
+
+# Every hop of static_turned carries its own common phase, so each record is
+# judged on its own coherence.
+def test_static_turned_records_coherent():
+    name = "static_turned"
+    channel = gen_cases.read_channel(name)
+    turns = gen_cases.read_turns(name)
+    misses = []
+    for k, record in enumerate(static_records(name)):
+        measured, expanded, coherence, error = coherence_figures(record["X"], channel, record["hop_index"], turns[k])
+        print(f"{name} record {k} hop {record['hop_index']}: measured {measured:+.3f} rad, expanded "
+              f"{expanded:+.3f} rad, coherence {coherence:+.3f} rad, error {error:+.2f} dB")
+        if k >= STATIC_FIRST_JUDGED and (abs(coherence) > STATIC_TURN_LIMIT or error > STATIC_ERROR_LIMIT):
             misses.append(k)
     assert not misses, f"records {misses} miss {STATIC_TURN_LIMIT} rad or {STATIC_ERROR_LIMIT} dB"
 
