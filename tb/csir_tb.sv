@@ -1741,13 +1741,19 @@ module csir_tb;
   // Every record of the case's one user is kept as it leaves egress, and
   // each is then compared with the channel that all hops sample: the turn of
   // its measured bins, and the error of its other 24 bins after their best
-  // common phase. Both bounds apply from the fifth record on.
+  // common phase. Both bounds apply from the fifth record on. In
+  // static_turned every hop carries a turn of its own from turns.hex, so a
+  // record is judged on the angle between its measured and expanded bins
+  // instead, both taken against the channel as turned for its hop.
   localparam real STITCH_TURN_LIMIT = 0.05;    // rad
   localparam real STITCH_ERROR_LIMIT = -20.0;  // dB
   localparam int STITCH_FIRST_JUDGED = 4;
   localparam int CHANNEL_SAMPLES = 64 * 32;
+  localparam int TURNS_MAX = 64;
+  localparam real TWO_PI = 6.283185307179586;
 
   logic [23:0] channel [CHANNEL_SAMPLES];
+  logic [15:0] hop_turns [TURNS_MAX];
   logic [199:0] kept_beats [$];
   bit keep_egress = 0;
 
@@ -1785,9 +1791,30 @@ module csir_tb;
     end
   endtask
 
+  // turns.hex: one line a hop, the turn as a signed fraction of 2^16 of a circle
+  task automatic load_turns(string name);
+    int fd;
+    string path;
+    path = {cases_dir, "/", name, "/turns.hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: no turns.hex", name));
+      finish_bench();
+    end
+    $fclose(fd);
+    for (int i = 0; i < TURNS_MAX; i++) hop_turns[i] = 'x;
+    $readmemh(path, hop_turns);
+  endtask
+
+  function automatic real turn_angle(logic [15:0] code);
+    return TWO_PI * $itor($signed(code)) / 65536.0;
+  endfunction
+
   // One loop over all 2048 samples of a record, so that Verilator does not
-  // unroll it.
-  task automatic stitch_figures(int first_beat, int hop_index, output real turn, output real error_db);
+  // unroll it. The channel is turned by channel_turn first; expanded is the
+  // angle of the expanded bins against it.
+  task automatic stitch_figures(int first_beat, int hop_index, real channel_turn, output real turn,
+                                output real expanded, output real error_db);
     real x_i [CHANNEL_SAMPLES];
     real x_q [CHANNEL_SAMPLES];
     real turn_i;
@@ -1796,10 +1823,14 @@ module csir_tb;
     real phase_q;
     real rotation_i;
     real rotation_q;
+    real channel_i;
+    real channel_q;
     real error;
     real energy;
 
     // turn at the measured bins, best phase at the others
+    channel_i = $cos(channel_turn);
+    channel_q = $sin(channel_turn);
     turn_i = 0.0;
     turn_q = 0.0;
     phase_i = 0.0;
@@ -1811,8 +1842,8 @@ module csir_tb;
       word = kept_beats[first_beat + i / 8][24 * (i % 8) +: 24];
       x_i[i] = sample_i(word);
       x_q[i] = sample_q(word);
-      y_i = sample_i(channel[i]);
-      y_q = sample_q(channel[i]);
+      y_i = sample_i(channel[i]) * channel_i - sample_q(channel[i]) * channel_q;
+      y_q = sample_i(channel[i]) * channel_q + sample_q(channel[i]) * channel_i;
       if ((i % 32) / 8 == hop_index) begin
         turn_i += y_i * x_i[i] + y_q * x_q[i];
         turn_q += y_i * x_q[i] - y_q * x_i[i];
@@ -1822,6 +1853,7 @@ module csir_tb;
       end
     end
     turn = $atan2(turn_q, turn_i);
+    expanded = -$atan2(phase_q, phase_i);
     rotation_i = $cos($atan2(phase_q, phase_i));
     rotation_q = $sin($atan2(phase_q, phase_i));
 
@@ -1834,8 +1866,8 @@ module csir_tb;
       real d_i;
       real d_q;
       if ((i % 32) / 8 == hop_index) continue;
-      y_i = sample_i(channel[i]);
-      y_q = sample_q(channel[i]);
+      y_i = sample_i(channel[i]) * channel_i - sample_q(channel[i]) * channel_q;
+      y_q = sample_i(channel[i]) * channel_q + sample_q(channel[i]) * channel_i;
       d_i = x_i[i] * rotation_i - x_q[i] * rotation_q - y_i;
       d_q = x_i[i] * rotation_q + x_q[i] * rotation_i - y_q;
       error += d_i * d_i + d_q * d_q;
@@ -1849,7 +1881,10 @@ module csir_tb;
   // as in every case, then their figures against the channel
   task automatic run_static(string name);
     int records;
+    bit turned;
+    turned = (name == "static_turned");
     load_channel(name);
+    if (turned) load_turns(name);
     keep_egress = 1;
     run_case(name);
     keep_egress = 0;
@@ -1860,7 +1895,10 @@ module csir_tb;
     for (int k = 0; k < records; k++) begin
       int user;
       int hop_index;
+      real channel_turn;
       real turn;
+      real expanded;
+      real coherence;
       real error_db;
       user = int'(kept_beats[k * RECORD_BEATS][196:192]);
       hop_index = int'(kept_beats[k * RECORD_BEATS][198:197]);
@@ -1868,10 +1906,28 @@ module csir_tb;
         fail($sformatf("static %s: record %0d is of user %0d, not %0d", name, k, user, good_user[0]));
         continue;
       end
-      stitch_figures(k * RECORD_BEATS, hop_index, turn, error_db);
-      $display("stitch %s record %0d hop %0d: turn %.3f rad, error %.2f dB", name, k, hop_index, turn, error_db);
+      if (turned && (k >= TURNS_MAX || $isunknown(hop_turns[k]))) begin
+        fail($sformatf("static %s: turns.hex holds no turn for record %0d", name, k));
+        continue;
+      end
+      channel_turn = turned ? turn_angle(hop_turns[k]) : 0.0;
+      stitch_figures(k * RECORD_BEATS, hop_index, channel_turn, turn, expanded, error_db);
+      if (turned) begin
+        // the difference wrapped to -pi to pi
+        coherence = turn - expanded;
+        if (coherence > TWO_PI / 2.0) coherence -= TWO_PI;
+        if (coherence < -TWO_PI / 2.0) coherence += TWO_PI;
+        $display("stitch %s record %0d hop %0d: measured %.3f rad, expanded %.3f rad, coherence %.3f rad, error %.2f dB",
+                 name, k, hop_index, turn, expanded, coherence, error_db);
+      end else begin
+        $display("stitch %s record %0d hop %0d: turn %.3f rad, error %.2f dB", name, k, hop_index, turn, error_db);
+      end
       if (k < STITCH_FIRST_JUDGED) continue;
-      if (turn > STITCH_TURN_LIMIT || turn < -STITCH_TURN_LIMIT) begin
+      if (turned && (coherence > STITCH_TURN_LIMIT || coherence < -STITCH_TURN_LIMIT)) begin
+        fail($sformatf("stitch bound: record %0d of user %0d has %.3f rad between its measured and expanded bins, beyond %.2f rad",
+                       k, user, coherence, STITCH_TURN_LIMIT));
+      end
+      if (!turned && (turn > STITCH_TURN_LIMIT || turn < -STITCH_TURN_LIMIT)) begin
         fail($sformatf("stitch bound: record %0d of user %0d turns by %.3f rad, beyond %.2f rad", k, user, turn,
                        STITCH_TURN_LIMIT));
       end
@@ -1908,7 +1964,8 @@ module csir_tb;
       "restart": run_restart();
       "merge_order": run_merge_order();
       "tracking", "extremes", "continuation", "phase_turns": run_case(test_name);
-      "static_flat", "static_multipath", "static_bound_met", "static_bound_missed": run_static(test_name);
+      "static_flat", "static_multipath", "static_early_path", "static_turned", "static_bound_met", "static_bound_missed":
+        run_static(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
