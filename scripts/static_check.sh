@@ -36,6 +36,7 @@ if [ $status -eq 0 ]; then
   echo "pass model tests in $(( $(date +%s) - start )) s: $summary"
   passed=$((passed + 1))
 else
+  grep -E '^(FAILED|ERROR) ' "$build/model.log" | sed 's/ - .*//'
   echo "FAIL model tests in $(( $(date +%s) - start )) s: $summary"
   failed=$((failed + 1))
 fi
