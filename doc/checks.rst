@@ -71,10 +71,14 @@ every target first copies what it reads into ``build/checks/inputs/``.
        case does not end in FAIL
    * - ``check-static``
      - ``scripts/static_check.sh``
-     - the model tests of ``static_flat`` and ``static_multipath``, then one
-       run of the top-level testbench a case: its records match
-       ``expect.hex`` and meet the plan's stitch bound (the plan, "Static
-       channels"), and ``static_bound_missed`` makes it fail
+     - the model tests of ``static_flat``, ``static_multipath``,
+       ``static_early_path`` and ``static_turned``, then one run of the
+       top-level testbench a case: its records match ``expect.hex`` and meet
+       the plan's stitch bound (the plan, "Static channels"), and
+       ``static_bound_missed`` makes it fail. ``static_turned`` is judged on
+       the angle between each record's measured and expanded bins, since its
+       hops carry turns of their own. The present design misses the bound on
+       ``static_early_path`` and ``static_turned``
      - a model test fails, a record differs from ``expect.hex``, a record
        from the fifth on misses the bound, or a run fails for any other
        reason
