@@ -116,6 +116,45 @@ def case_workload():
                                       "random multipath of 2 to 4 taps")
 
 
+
+# Two users a slice, local users 0 and 4 (one in each basis memory), sent in user order so that
+# each round gives every slice two hops. Each user runs hop indices 0 to 3 three times, so from
+# its fifth hop on it is tracked on a measured index. The paths' phases drift a little from one
+# hop to the next, as for a slowly moving user.
+SUSTAINED_USERS = [0, 1, 2, 3, 16, 17, 18, 19]
+SUSTAINED_ROUNDS = 12
+SUSTAINED_DRIFT = 0.04  # rad a hop, largest
+
+
+def drifting_multipath(rng, taps, max_delay, amplitude, drift):
+    delays = sorted(rng.uniform(0, max_delay) for _ in range(taps))
+    powers = [10 ** (-rng.uniform(0, 1.0) * index / max(1, taps - 1)) for index in range(taps)]
+    total = sum(powers)
+    gains = [[math.sqrt(power / total / 2) * complex(rng.gauss(0, 1), rng.gauss(0, 1)) for power in powers]
+             for _ in range(model.ANTENNAS)]
+    rates = [rng.uniform(-drift, drift) for _ in range(taps)]
+
+    def at(step):
+        return [[amplitude * sum(gain * cmath.exp(1j * rate * step - 2j * math.pi * n * delay / model.BINS)
+                                 for gain, rate, delay in zip(antenna, rates, delays))
+                 for n in range(model.BINS)]
+                for antenna in gains]
+    return at
+
+
+def case_sustained():
+    rng = random.Random(112)
+    stimulus = Stimulus(rng)
+    channels = [drifting_multipath(rng, rng.randint(2, 4), 8.0, 450, SUSTAINED_DRIFT) for _ in SUSTAINED_USERS]
+    for step in range(SUSTAINED_ROUNDS):
+        hop_index = step % (model.BINS // model.HOP_BINS)
+        for user, channel in zip(SUSTAINED_USERS, channels):
+            stimulus.send(stimulus.hop(user, hop_index, hop_samples(channel(step), hop_index, rng, noise=4)))
+    return stimulus, config_words(), ("users 0 to 3 and 16 to 19 (local users 0 and 4 of every slice) in order, "
+                                      "each with hop indices 0 to 3 three times and no restart, random multipath "
+                                      "of 2 to 4 taps whose phases drift by up to 0.04 rad a hop")
+
+
 def case_extremes():
     rng = random.Random(103)
     stimulus = Stimulus(rng)
@@ -458,6 +497,7 @@ def case_phase_turns():
 
 CASES = {
     "workload": case_workload,
+    "sustained": case_sustained,
     "extremes": case_extremes,
     "malformed": case_malformed,
     "restart": case_restart,
@@ -480,6 +520,16 @@ def check_case(name, top):
     counts = {user: len(records) for user, records in top.records.items() if records}
     if name == "workload":
         assert counts == {user: 2 if user < model.SLICES else 1 for user in range(model.USERS)}
+    elif name == "sustained":
+        assert counts == {user: SUSTAINED_ROUNDS for user in SUSTAINED_USERS}
+        assert sorted(user % model.SLICES for user in SUSTAINED_USERS) == sorted(2 * list(range(model.SLICES)))
+        assert {(user >> 2) >> 2 for user in SUSTAINED_USERS} == {0, 1}
+        # From the fifth hop on, every hop is on a measured index with all four measured, and is
+        # aligned to its prediction.
+        for user in SUSTAINED_USERS:
+            for result in results[user][4:]:
+                assert result["before"]["seen"] == (0, 1, 2, 3) and result["tracked"], user
+                assert result["align"]["rho"] != (0, 0), user
     elif name == "extremes":
         assert top.configs[2]["eps"] == 0x0100 and top.configs[0]["eps"] == 0x7FFF
         assert top.configs[1]["lambda"] == 0x4000 and top.configs[1]["delta"] == 0x7FFF
@@ -677,6 +727,11 @@ def write_readme(summaries):
         "Hops counts the hops sent, records the records expected, and the slice hops give the records",
         "that each slice computes, which sets the simulation length (about 20,500 cycles per hop and",
         "slice at four lanes).",
+        "",
+        "The testbench's workload run, which measures the throughput and gives the activity for power,",
+        "sends ``sustained``. From its fifth hop on, every user of that case sends hop indices that it",
+        "has measured, with all four measured, and the throughput is taken over those hops. The reset,",
+        "restart and merge-order runs send hops of ``workload``.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
