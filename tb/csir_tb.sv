@@ -1055,53 +1055,73 @@ module csir_tb;
 
   // Runs
 
-  // The sustained workload: users 0 to 3, one for each slice, with their
-  // first hops and then their second (the case's last four hops), so every
-  // slice also tracks a user that it already holds. No gap at ingest and a
-  // sink that is always ready.
+  // The sustained workload (case sustained): users 0 to 3 and 16 to 19, two
+  // on every slice, in user order, each with hop indices 0 to 3 three times.
+  // No gap at ingest and a sink that is always ready. A hop is tracked when
+  // its user has measured all four hop indices before it, as from its fifth
+  // hop on, and the figures are taken over tracked hops alone.
   task automatic run_workload();
     int lanes;
     int gap;
-    longint total;
-    longint mean;
     int hops;
-    load_case("workload");
+    logic [3:0] measured [USERS];
+    bit tracked [4][$];
+    longint total;
+    int spacings;
+    load_case("sustained");
     hops = good_first.size();
-    for (int n = 0; n < 8; n++) begin
-      int index;
-      index = n < 4 ? n : hops - 8 + n;
-      if (good_user[index] != n % 4 || good_hop[index] != n / 4) fail($sformatf("workload hop %0d is not hop %0d of user %0d", index, n / 4, n % 4));
+    for (int u = 0; u < USERS; u++) measured[u] = '0;
+    foreach (good_user[n]) begin
+      tracked[good_user[n] % 4].push_back(measured[good_user[n]] == 4'hF);
+      measured[good_user[n]][good_hop[n]] = 1'b1;
     end
     bring_up();
     check_caps(lanes);
-    void'(send_hops(0, 4));
-    void'(send_hops(hops - 4, 4));
-    wait_records(8, 2000000);
-    wait_hop_count(8);
+    void'(push_item(0, stim_count));
+    wait_records(hops, 2000000);
+    wait_hop_count(hops);
     check_counters(0, 0, 0);
     check_gs_gap(gap);
 
-    // Hop period: the spacing of each slice's two record starts. A slice's
-    // second hop waits in its other buffer, so it starts the cycle the first
-    // one finishes, and both records start the same time after their hop's
-    // start. The merge can hold a record start back by whole records, but in
-    // each round it serves one record of every slice, so the mean over the
-    // four slices cancels that.
+    // Hop interval: the spacing of a slice's record starts, between tracked
+    // hops. A slice's next hop waits in its other buffer, so it starts the
+    // cycle the one before finishes, and every tracked record starts within
+    // a few cycles of the same time after its hop's start. The merge can hold a record start back by
+    // whole records, but in each round it serves one record of every slice,
+    // so the mean over the four slices cancels that. A single spacing keeps
+    // it, so a slice's longest is an upper bound.
     total = 0;
+    spacings = 0;
     for (int s = 0; s < 4; s++) begin
-      int n;
-      longint spacing;
-      n = record_start[s].size();
-      if (n != 2) begin
-        fail($sformatf("slice %0d gave %0d records, not 2", s, n));
+      int count;
+      longint span;
+      longint longest;
+      if (record_start[s].size() != tracked[s].size()) begin
+        fail($sformatf("slice %0d gave %0d records, not %0d", s, record_start[s].size(), tracked[s].size()));
         continue;
       end
-      spacing = record_start[s][1] - record_start[s][0];
-      $display("slice %0d: record starts %0d cycles apart", s, spacing);
-      total += spacing;
+      count = 0;
+      span = 0;
+      longest = 0;
+      for (int k = 1; k < tracked[s].size(); k++) begin
+        if (tracked[s][k] && tracked[s][k - 1]) begin
+          longint spacing;
+          spacing = record_start[s][k] - record_start[s][k - 1];
+          if (spacing > longest) longest = spacing;
+          span += spacing;
+          count++;
+        end
+      end
+      if (count == 0) begin
+        fail($sformatf("slice %0d has no two tracked hops in a row", s));
+        continue;
+      end
+      $display("slice %0d: %0d tracked hop intervals, mean %0d, longest %0d cycles", s, count, span / count, longest);
+      total += span;
+      spacings += count;
     end
-    mean = total / 4;
-    $display("FIGURE hop_cycles %0d", mean);
+    if (spacings == 0) fail("no tracked hop interval measured");
+    else $display("FIGURE hop_cycles %0d", total / spacings);
     $display("FIGURE mac_lanes %0d", lanes);
     $display("FIGURE gs_gap_cycles %0d", gap);
   endtask
