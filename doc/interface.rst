@@ -173,7 +173,7 @@ and 1) or 9 less (slices 2 and 3).
 Egress takes the two pairs in turn and each pair takes its two slices in
 turn, one whole record at a time, so a record waits for at most three
 others. The four records of one hop interval need 4,096 cycles of the port,
-about a quarter of the workload's hop interval at four lanes and 40% at eight,
+about a fifth of the sustained workload's hop interval at four lanes and 40% at eight,
 so the links do not limit throughput. A sink that holds ``tready`` low stalls the record
 in flight, then the pair's link, then the slice, as before.
 

@@ -492,9 +492,12 @@ slice testbench's tracking case drops at most one candidate.
 
 On the slice testbench's tracking case (18 hops, six rounds of one user a
 slice) the hops take 16,394 cycles on average at four lanes and 19,370 at
-most, and 10,623 and 12,235 at eight. The sustained workload of the top-level
-testbench, whose users send at most two hops, takes 15,153 cycles a hop at
-four lanes. At eight lanes the longest hop that the schedule allows is 27% over
+most, and 10,623 and 12,235 at eight. On the sustained workload of the
+top-level testbench (two users a slice, each with hop indices 0 to 3 three
+times), a user's hops from the fifth on, which are on measured indices with
+all four measured, take 19,403 cycles on average at four lanes, 19,335 to
+19,471 by slice. The longest spacing of two record starts there is 20,566
+cycles, which includes any wait in the egress merge. At eight lanes the longest hop that the schedule allows is 27% over
 its budget, so the slice is built with ``LANES`` = 4, which also keeps its size
 near what one level's sign-off can hold on our machine. There the longest hop
 keeps 3% of its budget. A hop buffer is released when the stitch has read the
@@ -620,8 +623,8 @@ accepted. A column accepted just above its floor can still overlap the
 earlier ones by a few percent: 9 of the 1,000 cases reach 0.03, at worst
 0.249, and this stands as an expected failure of the model's tests. The
 workload case's users send at most two hops, so their bases are held and no
-column is replaced there. The continuation and static cases replace 14, 63
-and 35 columns.
+column is replaced there. The sustained, continuation and static cases
+replace 165, 14, 63 and 35 columns.
 
 Sizes
 -----
@@ -712,8 +715,8 @@ bits, and it ran south at full width from the south station's ``est_``
 registers to egress and in the 200-bit stream from the north merge to
 egress, while the north merge's FIFOs spread over the whole north half of
 the column. A record is sent at a low duty cycle, though: one 256-beat
-record per hop per slice, against a hop interval of about 15,000 cycles at
-four lanes on the workload. The table counts the nets across the edge of each half of the
+record per hop per slice, against a hop interval of about 19,400 cycles at
+four lanes on the sustained workload. The table counts the nets across the edge of each half of the
 column in the placed top, by the unit that drives them, traced back through
 repair buffers (a run that repair splits counts once for each piece that
 crosses).
@@ -904,9 +907,9 @@ Power budget
 ------------
 
 The slice may draw 85 mW and the whole block 350 mW on the sustained
-workload: the testbench's workload case at 952 ps, at the typical corner,
-as the sign-off's power check computes it from the routed layout with
-extracted parasitics. Each memory adds its stated internal power (1.4 mW a
+workload: the testbench's workload run (case ``sustained``) at 952 ps, at
+the typical corner, as the sign-off's power check computes it from the
+routed layout with extracted parasitics. Each memory adds its stated internal power (1.4 mW a
 256x128, 0.9 mW a 256x64 and 0.7 mW a 128x64, 18.8 mW a slice) to what its
 Liberty view gives. The top's figure counts each slice at the slice's own
 figure, so the budget leaves the spine about 10 mW.
