@@ -1,7 +1,7 @@
 #!/bin/sh
 # Static-channel stitching: static_check.sh [--build DIR] [--cases DIR] CASE ...
 #
-# The model's tests of the static cases must pass, and each case's testbench
+# The model tests of the named cases must pass, and each case's testbench
 # run must match every record with expect.hex and meet the stitch bounds from
 # the fifth record on, with the figures of every record printed.
 
@@ -26,13 +26,19 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-# model tests
+# model tests of the named cases
 start=$(date +%s)
-python3 -m pytest -q -s -p no:cacheprovider -k static tests/model > "$build/model.log" 2>&1
+selection=$(echo "$@" | sed 's/ / or /g')
+python3 -m pytest -q -s -rx -p no:cacheprovider -k "$selection" tests/model > "$build/model.log" 2>&1
 status=$?
 grep -oE 'static_[a-z_]+ record [0-9]+ .*' "$build/model.log" | sed 's/^/model: /'
 summary=$(tail -n 1 "$build/model.log")
-if [ $status -eq 0 ]; then
+# a static case marked as a listed miss still fails this check
+if [ $status -eq 0 ] && echo "$summary" | grep -q xfailed; then
+  grep -E '^XFAIL ' "$build/model.log" | sed 's/ - .*//'
+  echo "FAIL model tests in $(( $(date +%s) - start )) s: $summary, listed misses"
+  failed=$((failed + 1))
+elif [ $status -eq 0 ]; then
   echo "pass model tests in $(( $(date +%s) - start )) s: $summary"
   passed=$((passed + 1))
 else

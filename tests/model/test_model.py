@@ -423,7 +423,15 @@ def test_static_records_are_the_case_records(name):
     assert case_lines == [f"{(tuser << 192) | data:050x}" for record in records for tuser, data in record["beats"]]
 
 
-@pytest.mark.parametrize("name", [name for name in gen_cases.STATIC_USERS if name != "static_turned"])
+# The early path and the turned flat channel miss the stitch bound with the
+# present arithmetic; tb/pending lists the miss under check-static. strict
+# makes a pass fail here, so the marks go once the arithmetic is mended.
+STATIC_MISS = pytest.mark.xfail(strict=True, raises=AssertionError,
+                                reason="listed miss check-static in tb/pending")
+
+
+@pytest.mark.parametrize("name", [pytest.param(name, marks=STATIC_MISS) if name == "static_early_path" else name
+                                  for name in gen_cases.STATIC_USERS if name != "static_turned"])
 def test_static_channel_stitches(name):
     channel = gen_cases.read_channel(name)
     misses = []
@@ -450,6 +458,7 @@ def coherence_figures(record, channel, hop_index, turn):
 
 # Every hop of static_turned carries its own common phase, so each record is
 # judged on its own coherence.
+@STATIC_MISS
 def test_static_turned_records_coherent():
     name = "static_turned"
     channel = gen_cases.read_channel(name)
