@@ -139,7 +139,11 @@ what = "unread_input"
 names = ["cfg_lambda[15]", "cfg_delta[15]", "test_mode"]
 reason = "LAMBDA and DELTA are 15-bit values; test_mode acts in the spine"
 
-# power budget on the sustained workload (the plan, section "Power budget")
+# power budget on the sustained workload (the plan, section "Power budget"),
+# from the first tracked record of every slice on
+[power]
+from_ns = "tracked_from_ns"
+
 [[goal]]
 figure = "power_mw"
 max = 85

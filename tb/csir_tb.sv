@@ -1068,6 +1068,7 @@ module csir_tb;
     bit tracked [4][$];
     longint total;
     int spacings;
+    longint tracked_from;
     load_case("sustained");
     hops = good_first.size();
     for (int u = 0; u < USERS; u++) measured[u] = '0;
@@ -1122,6 +1123,20 @@ module csir_tb;
     end
     if (spacings == 0) fail("no tracked hop interval measured");
     else $display("FIGURE hop_cycles %0d", total / spacings);
+
+    // Power is taken from the time every slice has started its first
+    // tracked record, so the first round of each user stays out of it.
+    tracked_from = 0;
+    for (int s = 0; s < 4; s++) begin
+      foreach (tracked[s][k]) begin
+        if (tracked[s][k] && k < record_start[s].size()) begin
+          if (record_start[s][k] > tracked_from) tracked_from = record_start[s][k];
+          break;
+        end
+      end
+    end
+    if (tracked_from == 0) fail("no tracked record start");
+    else $display("FIGURE tracked_from_ns %0d", longint'(tracked_from * period_ns));
     $display("FIGURE mac_lanes %0d", lanes);
     $display("FIGURE gs_gap_cycles %0d", gap);
   endtask
