@@ -109,6 +109,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 98  both         landing run, stamp race        --       --        --       --        --      --         `phase-turns-slices.rst`_
 99  both         landing run (b25ec41)          --       --        --       --        --      --         `phase-turns-slices.rst`_
 100 csir_slice   faults only (b25ec41)          --       --        --       --        --      --         `phase-turns-slices.rst`_
+101 both         function checks (40fa68a)      --       --        --       --        --      --         `stitch-candidate.rst`_
+103 model        stitch study, candidate        --       --        --       --        --      --         `stitch-candidate.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -139,3 +141,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _outline-signoff.rst: outline-signoff.rst
 .. _mended-signoff.rst: mended-signoff.rst
 .. _phase-turns-slices.rst: phase-turns-slices.rst
+.. _stitch-candidate.rst: stitch-candidate.rst
