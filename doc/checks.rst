@@ -78,10 +78,12 @@ every target first copies what it reads into ``build/checks/inputs/``.
        ``static_bound_missed`` makes it fail. ``static_turned`` is judged on
        the angle between each record's measured and expanded bins, since its
        hops carry turns of their own. The present design misses the bound on
-       ``static_early_path`` and ``static_turned``
-     - a model test fails, a record differs from ``expect.hex``, a record
-       from the fifth on misses the bound, or a run fails for any other
-       reason
+       ``static_early_path`` and ``static_turned``, whose model tests are
+       expected failures; ``ci-static`` passes their failure only while
+       ``tb/pending`` lists ``check-static``
+     - a model test fails or is an expected failure, a record differs from
+       ``expect.hex``, a record from the fifth on misses the bound, or a run
+       fails for any other reason
    * - ``check-figures``
      - ``scripts/layout_figures.tcl``
      - utilization, SLVT share per level and flat, clock-tree slew

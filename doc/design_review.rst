@@ -300,6 +300,18 @@ Unless a row names other settings, the cases use ``LAMBDA`` 0x7800, ``EPS``
        0.018 rad, and the expanded bins within -36.5 and -28.5 dB.
      - model tests of the static cases; ``+test=static_flat`` and
        ``+test=static_multipath`` (``make check-static``)
+   * - One path half a bin early, and the flat channel with every hop turned
+       by a common phase of its own: from the fifth record 1.22 rad and
+       -4.5 dB, and 0.87 rad between a record's measured and expanded bins
+       and -5.7 dB.
+     - high
+     - open, listed as pending. A candidate (run record "Static channels
+       beyond the plan's two cases") aligns a hop on a new index across its
+       edge with a measured one, tracks the basis from the first hop and
+       builds the reference from the measured bins; in the model it gives
+       0.004 rad and -39.6 dB, and 0.005 rad and -39.5 dB.
+     - model tests (expected failures); ``+test=static_early_path`` and
+       ``+test=static_turned`` (``make check-static``)
    * - A static single path outside the start span: delays of 8 bins and
        more turn by 2.6 to 3.1 rad with the expanded bins +1 to +2.4 dB from
        the channel, after 64 hops too, and a delay of 5.5 bins reaches

@@ -401,6 +401,16 @@ Four other draws of each channel give 0.022 to 0.025 rad and -36.1 dB at worst
 on the flat channel, and 0.019 to 0.030 rad and -25.3 dB at worst on three
 paths (run record "Static channels").
 
+The arithmetic does not stitch every static channel. One path half a bin
+early (``static_early_path``) reaches 1.22 rad and -4.5 dB from the fifth
+record, and the flat channel with every hop turned by a phase of its own
+(``static_turned``) 0.87 rad between a record's measured and expanded bins
+and -5.7 dB. A hop on a new hop index keeps its own phase, and while the
+basis is held the reference cannot hold a path outside the start span over
+more than one index, so the first round leaves steps between the indices
+that no later hop measures. The miss is listed in the project's pending
+list.
+
 Schedule of one hop
 -------------------
 
