@@ -1,5 +1,8 @@
 include = "signoff/csir_slice.limits.toml"
 design = "designs/csir_slice.json"
+# The sustained workload runs about 440,000 cycles; on a netlist this takes
+# over an hour, so every time-out is tripled.
+patience = 3
 
 [[macro]]
 name = "fakeram_256x128"

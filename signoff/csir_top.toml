@@ -1,5 +1,8 @@
 include = "signoff/csir_top.limits.toml"
 design = "designs/csir_top.json"
+# The sustained workload runs about 440,000 cycles; on a netlist this takes
+# over an hour, so every time-out is tripled.
+patience = 3
 
 # clk_reg is clk divided by two in the SoC's clock generator, rising with a
 # rising edge of clk, so the two have a fixed phase and their paths are timed
