@@ -305,11 +305,15 @@ Unless a row names other settings, the cases use ``LAMBDA`` 0x7800, ``EPS``
        -4.5 dB, and 0.87 rad between a record's measured and expanded bins
        and -5.7 dB.
      - high
-     - open, listed as pending. A candidate (run record "Static channels
-       beyond the plan's two cases") aligns a hop on a new index across its
-       edge with a measured one, tracks the basis from the first hop and
-       builds the reference from the measured bins; in the model it gives
-       0.004 rad and -39.6 dB, and 0.005 rad and -39.5 dB.
+     - open, listed as pending. A revised candidate (run record "Static
+       channels beyond the plan's two cases", run 108) turns a hop on a new
+       index onto its measured neighbour with a predictor run from the hop's
+       own edge into the neighbour, tracks the basis from the first hop,
+       solves the reference over the measured bins in the first round and
+       lets an all-zero hop keep the user's state. In the model it gives
+       0.003 rad and -39.0 dB, and 0.005 rad and -35.3 dB, over five draws.
+       The first candidate missed at half level and below, at larger
+       ``DELTA`` and after an all-zero hop (run 107). Neither is in the RTL.
      - model tests (expected failures); ``+test=static_early_path`` and
        ``+test=static_turned`` (``make check-static``)
    * - A static single path outside the start span: delays of 8 bins and
@@ -322,15 +326,18 @@ Unless a row names other settings, the cases use ``LAMBDA`` 0x7800, ``EPS``
        energy to 0.05 after about 30 hops (the arithmetic before the change
        kept 0.999 but did not stitch either).
      - high
-     - open
+     - open; the revised candidate gives 0.003 rad at 5.5 bins and 0.006 rad
+       at 12 bins in the model (run 108)
      - model test of a path at 12.3 bins (expected failure)
    * - A first round that arrives turned (0, 0.9, -1.3 and 2.0 rad) keeps
        its steps for good: the records stay 0 dB or worse from the channel
        over 64 hops. Random phases on every hop give -6 dB (flat) and -2 dB
        (three paths).
      - high
-     - open; a hop on new bins keeps its phase because an alignment to the
-       extrapolation would leave the same kind of step on a static channel.
+     - open; the revised candidate gives 0.022 rad with the first round
+       turned and 0.011 rad with every hop turned in the model (run 108),
+       but 0.905 rad with turned hops in the order 0, 2, 1, 3, where an index
+       is first measured with no measured neighbour.
      - model test of a turned first round (expected failure)
    * - A static channel that jumps to another one after 12 hops: three paths
        to three others turn by 2.0 to 3.06 rad over records 45 to 60 in five
@@ -373,7 +380,9 @@ Unless a row names other settings, the cases use ``LAMBDA`` 0x7800, ``EPS``
        three hops, and the worst turn over the next 32 records is 0.060 rad
        against 0.024 rad without it.
      - low
-     - open
+     - open; in the revised candidate an all-zero hop keeps the user's state
+       (0.002 rad and -39.6 dB after an all-zero first hop in the model, run
+       108).
      - not covered by a test
    * - The residual was first given 13 bits, but a turned prediction's part
        reaches 2,895, so *e* reaches 4,852.

@@ -1,4 +1,4 @@
-Static channels beyond the plan's two cases, and the sustained workload (runs 101 to 104)
+Static channels beyond the plan's two cases, and the sustained workload (runs 101 to 108)
 =========================================================================================
 
 The mended hop arithmetic meets the plan's stitch bound on ``static_flat``
@@ -56,87 +56,146 @@ Floating-point runs of the hop arithmetic (the prototypes of
   -11 to -14 dB of the channel in the first round), so the reference carries
   the fit's compromise instead of what was measured there.
 
-The candidate
+The first candidate (run 103)
+-----------------------------
+
+The first candidate changed the model in four places. The subspace iteration
+ran from the first hop. A hop on a new index next to a measured one was
+turned across that edge by a three-tap linear predictor along the bins,
+estimated from the hop's own samples and run from the reference's three bins
+beyond the edge into the hop's first bin. The reference was rebuilt from the
+record's measured bins and the old reference at the earlier bins, projected
+onto the new basis. Gram-Schmidt shifted each arriving column up to 2^11 and
+kept columns down to 2^-10 of their start norm. On the plan's two cases and
+the two new ones it met the bound in five draws (worst 0.045 rad, three paths).
+
+A wider set of channels, levels, settings and hop orders showed where it was
+weak. ``python3 runs/stitch_study.py 5 runs/stitch_candidate1.patch`` runs
+the first candidate on the cases of the table below (run 107):
+
+* The projection is the reference's least-squares fit only when the basis is
+  orthonormal over the measured bins, which it is not before all four
+  indices are measured. After the first hop the reference reproduced its own
+  bins poorly, the more so at low levels, and the predictor's taps (up to 2.7 on three paths) carried that error into the
+  junction, whose error then stays with its index for good. Three paths
+  reached 0.099 rad at half level, 0.228 rad at a quarter, 0.083 rad with
+  ``DELTA`` 0x100 and 0.587 rad with 0x7FFF.
+* An all-zero hop entered the reference as zeros and cut every later
+  junction across it: 0.083 rad after an all-zero first hop, 2.522 rad with
+  an all-zero hop on index 1.
+* A hop on an index with no measured neighbour keeps its own phase, so a hop
+  order that is not a sweep leaves a step between groups of indices when the
+  hops are turned (0.895 rad in order 0, 2, 1, 3).
+* Its reference transform added about 800 cycles a hop, past the budget in
+  the plan's longest hop, and the fit had to write its coefficients
+  elsewhere, because the reference rows now keep the old reference.
+
+The revised candidate (run 108)
+-------------------------------
+
+``runs/stitch_candidate.patch`` now holds the revision. It keeps the first
+candidate's subspace iteration and Gram-Schmidt changes, and differs in three
+places.
+
+1. The junction runs the other way. The predictor is estimated on the hop's
+   samples in the direction away from the hop, runs from the hop's three bins
+   at the edge into the neighbour's nearest bin, and rho sums the reference
+   there against the prediction. The predictor's gain then acts on the hop's
+   samples, which are exact to their rounding, and the reference's error
+   enters once. The predictor is factored with the fit's Cholesky, pivot
+   floor and substitution.
+2. Until all four indices are measured, the new reference is solved rather
+   than projected: the same target is taken at 16 bits and solved with the
+   Gram matrix of the new basis over the measured bins, loaded with 16 on
+   the diagonal, again with the fit's Cholesky. With all four measured the
+   basis is orthonormal over the measured bins and the projection is the
+   solution.
+3. An all-zero hop measures nothing. It gets its record, and the user's state
+   stays as it was.
+
+``python3 runs/stitch_study.py 5`` prints the worst figures from the fifth
+record on (the fifth hop that carries samples), twelve hops, for the present
+arithmetic and the candidate (run 108). Draw 0 of the first four cases is the
+committed case, draws 1 to 4 are new, and each entry is the worst angle in
+rad and the worst expanded-bin error in dB.
+
+===================================== ===== ================ ================
+Case                                  Draws Present          Candidate
+===================================== ===== ================ ================
+flat                                  0-4   0.023 / -36.5    0.005 / -39.6
+three paths                           0-4   0.041 / -25.7    0.027 / -25.2
+path at -0.5 bins                     0-4   1.230 / -4.5     0.003 / -39.0
+flat, every hop turned                0-4   2.494 / +1.8     0.005 / -35.3
+path at 5.5 bins                      --    0.166 / -16.9    0.003 / -40.7
+path at 12 bins                       --    3.138 / +1.8     0.006 / -39.8
+three paths, first round turned       --    2.935 / +2.2     0.022 / -28.0
+three paths, every hop turned         --    2.939 / +1.7     0.011 / -25.6
+three paths, half level               --    0.028 / -25.3    0.016 / -24.4
+three paths, quarter level            --    0.030 / -23.0    0.034 / -21.2
+path at -0.5 bins, quarter level      --    1.642 / -3.0     0.030 / -25.5
+paths at 0 and 12 bins                --    0.371 / -1.8     0.031 / -28.1
+four paths                            --    0.013 / -25.2    0.011 / -24.6
+three paths, noise 4 LSB              --    0.024 / -25.3    0.049 / -25.6
+three paths, ``DELTA`` 0x100          --    0.027 / -26.4    0.017 / -25.2
+three paths, ``DELTA`` 0x7FFF         --    0.018 / -27.1    0.047 / -23.6
+three paths, ``EPS`` 0x400            --    0.033 / -24.0    0.017 / -25.9
+flat, all-zero first hop              --    0.006 / -36.7    0.002 / -39.6
+flat, all-zero hop on index 1         --    0.360 / -8.1     0.002 / -16.3
+three paths, order 3,2,1,0, turned    --    2.947 / +1.9     0.025 / -27.1
+three paths, order 0,2,1,3            --    0.017 / -26.7    0.011 / -25.9
+three paths, order 0,2,1,3, turned    --    2.915 / +1.9     0.905 / -4.5
+===================================== ===== ================ ================
+
+The candidate meets the bound in every case but the last two. With an
+all-zero hop on index 1 in the first round, indices 2 and 3 are first
+measured without a measured neighbour, and the fifth measured record (index
+1's first) expands to -16.3 dB; the records after it are within the bound.
+In order 0, 2, 1, 3 with turned hops, index 2 keeps its own phase, and
+nothing later joins it to index 0. Both remain open. A second junction
+against the neighbour above, turning that group's reference when a hop joins
+two groups, mended the flat channel in these orders but not three paths in a
+trial run, because the covariance keeps the blocks that were written across
+the step, so it was left out. Noise of 4 LSB and
+``DELTA`` 0x7FFF keep little margin (0.049 and 0.047 rad).
+
+Hardware plan
 -------------
 
-``runs/stitch_candidate.patch`` changes the model in four places:
+The reference transform needs the old reference, so the fit can no longer
+write its coefficients over the reference rows. The revision keeps every
+memory as it is and uses the estimates memory, which is free while no record
+is in it:
 
-1. The subspace iteration runs on every hop. Blocks of the covariance that
-   no hop has written yet are zero, so the new basis first spans the
-   measured bins and grows with every new hop index.
-2. A hop on a hop index that the user has not measured, next to one that it
-   has, is turned across that edge. The hop's own samples give a three-tap
-   linear predictor along the bins (normal equations at 16 bits, factored as
-   the fit's matrix with a pivot floor at 2^-12 of the mean diagonal entry),
-   which is exact for up to three paths and falls back to a lower order for
-   one or two. It runs from the reference's three bins beyond the edge into
-   the hop's first bin, and rho is the sum over antennas of the prediction
-   against the sample. A hop index with no measured neighbour keeps its
-   phase.
-3. The new reference is the record's measured bins at the hop's bins and
-   the old reference at the bins measured before, in the new basis, summed
-   over the measured bins only. The fit's correction no longer enters the
-   reference, and a static channel's reference holds exactly the last
-   measurement of every index.
-4. Gram-Schmidt shifts each arriving column of *W* up until its largest part
-   reaches 2^11, and its relative floor falls from 2^-8 to 2^-10 of the
-   column's start norm. With the basis tracked from the first hop, the
-   covariance's second and third directions sit inside columns that its
-   first one dominates, and the old floor replaced them by DFT columns.
-
-``python3 runs/stitch_study.py`` applies the patch to a copy of the model
-and prints the worst figures of records 5 to 12, present and candidate, in
-integer arithmetic. Draw 0 is the committed case, draws 1 to 4 are new, and
-the last four rows are cases of the design review (run 103):
-
-=================================== ==== ================= =================
-Case                                Draw Present           Candidate
-=================================== ==== ================= =================
-flat                                0    0.022 / -36.5     0.007 / -40.2
-three paths                         0    0.018 / -28.5     0.018 / -25.6
-path at -0.5 bins                   0    1.224 / -4.5      0.004 / -39.6
-flat, every hop turned              0    0.872 / -5.7      0.005 / -39.5
-flat                                1-4  0.023 / -36.5     0.009 / -34.7
-three paths                         1-4  0.041 / -25.7     0.045 / -25.5
-path at -0.5 bins                   1-4  1.230 / -4.5      0.011 / -39.4
-flat, every hop turned              1-4  2.494 / +1.8      0.010 / -37.1
-path at 5.5 bins                    --   0.166 / -16.9     0.011 / -40.8
-path at 12 bins                     --   3.138 / +1.8      0.018 / -37.8
-three paths, first round turned     --   2.935 / +2.2      0.020 / -26.2
-three paths, every hop turned       --   2.939 / +1.7      0.028 / -26.8
-=================================== ==== ================= =================
-
-Each entry is the worst angle in rad and the worst error in dB; rows 1-4
-give the worst of the four draws. The three-path case keeps the least
-margin: 0.045 rad in one draw.
-
-What failed on the way: aligning a new index to the start basis's
-extrapolation (0.45 rad off on a flat channel, from eight bins), a lag
-correlation across the edge (0.17 rad on three paths), the fit's own
-expansion as the reference's earlier bins (-15 dB at records 5 and 6), the
-predictor solved by its adjugate, which rounding spoils when one path
-makes the matrix rank-deficient (1.5 rad on the early path, with the old
-Gram-Schmidt floor and 0.17 rad on three paths), and the predictor's taps
-at the matrix's scale, which saturate on three paths (0.7 rad an edge).
+* The fit writes the coefficients of antenna *a* to estimates row 4 *a* + 3,
+  and the align reads them there before the stitch writes that antenna's
+  record rows. The fit therefore starts once the previous record has left.
+* The reference transform reads the record's hop row 4 *a* + *h* and writes
+  either the reference (all four indices measured) or the 16-bit target of
+  antenna *a* to two of its other rows.
+* The reference solve is a second run of the fit engine, with the Gram matrix
+  of the new basis over the measured bins. It reads the targets and writes
+  the reference rows. It runs only in a user's first round, whose hops are
+  the shortest.
+* The junction runs in the fit engine on a hop on a new index, in place of the
+  prediction that a measured index has, with the fit's Cholesky on a 3x3
+  matrix.
+* The hop writer flags an all-zero hop, and the sequencer ends it after the
+  stitch.
 
 Not done
 --------
 
-The candidate is not in the RTL, the bench or the expected records. With
-the patch, 24 of the model's 50 tests at commit 79de418 fail: the committed vectors of every
-case with a tracked hop (their records follow the old arithmetic), the
-tests of the held basis and of the first visit's phase, which state the old
-rule, and three Gram-Schmidt tests whose counts and orthogonality bounds
-follow the old floor. Its cost in cycles is estimated, not run: the
-predictor's sums take about 4,600 lane operations (about 1,150 cycles at
-four lanes) on a new index only, inside the 1,458 cycles by which a fit on
-a new index is shorter than one on a measured index; the reference's new
-term adds about 800 cycles to every hop, which takes the plan's longest hop
-from 23,827 to about 24,630 cycles at four lanes, 0.2% over the budget of
-24,576. The fit must then write its coefficients to the estimates memory,
-because the reference rows keep the old reference until the reference
-update, and the fit waits for the previous record to leave instead of the
-stitch.
+The candidate is not in the RTL, the bench or the expected records yet, so
+``make check-static`` still fails on the early path and the turned flat
+channel, as ``tb/pending`` lists. With the patch, the model's tests of the
+held basis, of a new index's own phase and of the Gram-Schmidt floor state
+the old rules and fail, as do the committed vectors of every case with a
+tracked hop. The added cycles are estimated, not run. The reference transform
+sums the hop's bins against the new basis (about 1,000 cycles at four lanes)
+but only 24 earlier bins instead of 32 for *M*, about 800 cycles more in all,
+which takes the plan's longest hop from 23,827 to about 24,630 cycles at four
+lanes, 0.2% over the budget of 24,576. The sustained workload's tracked hops
+(19,403 cycles on average) keep a margin of about 4,300 cycles.
 
 The sustained workload
 ----------------------
