@@ -111,6 +111,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 100 csir_slice   faults only (b25ec41)          --       --        --       --        --      --         `phase-turns-slices.rst`_
 101 both         function checks (40fa68a)      --       --        --       --        --      --         `stitch-candidate.rst`_
 103 model        stitch study, candidate        --       --        --       --        --      --         `stitch-candidate.rst`_
+105 csir_slice   power, sustained (25bbeca)     --       --        --       --        --      --         `stitch-candidate.rst`_
+106 csir_top     power, sustained (25bbeca)     --       --        --       --        --      --         `stitch-candidate.rst`_
 107 model        stitch study, first candidate  --       --        --       --        --      --         `stitch-candidate.rst`_
 108 model        stitch study, revised          --       --        --       --        --      --         `stitch-candidate.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================

@@ -224,3 +224,25 @@ levels on the bench of commit 40fa68a: every check passes, with
 ``bench_hop_cycles`` 19,403 at both levels, and the bench's twelve runs take
 270 s in Verilator against the 40 s that sign-off asks for. The workload
 alone takes 77 s on the simulator.
+
+The power check alone on this workload first gave no verdict: the slice's
+four netlists simulate about 100 ns of the run a second, so the workload
+needs about 70 minutes against the check's 40. With the sign-off's
+time-outs tripled (``patience = 3``, commit 74fe403) runs 105 and 106
+measure the power over the tracked window on the layouts of runs 89 and 92:
+
+==================== ============================== ===========
+Level                Power                          Budget
+==================== ============================== ===========
+``csir_slice``       55.07 mW (clock 7.21, memories  85 mW
+                     25.08, leakage 2.30)
+``csir_top``         215.84 mW, each slice counted   350 mW
+                     at its last whole run's
+                     52.13 mW
+==================== ============================== ===========
+
+The top's check takes each slice's figure from the slice's last whole
+sign-off, not from a power check alone, so with run 105's figure the top
+would come to 227.6 mW. Neither is a whole sign-off yet. A whole sign-off
+now also runs this workload eight times on the netlists in its gate-level
+check, which will make it hours longer.
