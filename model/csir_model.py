@@ -20,7 +20,7 @@ DELTA_RESET = 0x0040
 
 ACCUMULATOR_LIMIT = 1 << 39
 DEGENERATE_FLOOR = 1 << 14
-RELATIVE_FLOOR_SHIFT = 8
+RELATIVE_FLOOR_SHIFT = 10
 PRIMARY_FLOOR = 3 << 27
 BACKUP_FLOOR = 3 << 28
 TAKE_FLOOR = 1 << 26
@@ -136,6 +136,86 @@ DFT = dft_basis()
 START_BASIS = [row[:RANK] for row in DFT]
 
 
+# junction: the phase of a hop on a new index from its measured neighbour
+
+JUNCTION_TAPS = 3
+
+
+def junction(B, Y, h, cref, seen):
+    # A hop on a hop index that the user has not measured is turned onto the
+    # reference across its edge with a measured neighbour, the one below if
+    # that one was measured. The hop's own samples give a three-tap linear
+    # predictor along the bins, away from the hop and towards the neighbour,
+    # which is exact for up to three paths. It runs from the hop's three bins
+    # at the edge into the neighbour's nearest bin, where the reference holds
+    # what the user measured, and rho sums the reference there against the
+    # prediction over the antennas. The predictor's errors then stay with the
+    # hop's own samples, which are exact to their rounding; the reference's
+    # errors enter once, not through the predictor's taps.
+    first = HOP_BINS * h
+    if h - 1 in seen:
+        target = first - 1
+        order = list(range(HOP_BINS - 1, -1, -1))
+    elif h + 1 in seen:
+        target = first + HOP_BINS
+        order = list(range(HOP_BINS))
+    else:
+        return {"edge": None, "rho": (0, 0)}
+
+    taps = range(JUNCTION_TAPS)
+    gram_sums = {(i, l): [0, 0] for i in taps for l in taps if i <= l}
+    target_sums = [[0, 0] for _ in taps]
+    for samples in Y:
+        s = [samples[m] for m in order]
+        for m in range(JUNCTION_TAPS, HOP_BINS):
+            for i in taps:
+                for l in taps:
+                    if i <= l:
+                        product = cmul_conj(s[m - 1 - i], s[m - 1 - l])
+                        gram_sums[(i, l)][0] += product[0]
+                        gram_sums[(i, l)][1] += product[1]
+                product = cmul_conj(s[m - 1 - i], s[m])
+                target_sums[i][0] += product[0]
+                target_sums[i][1] += product[1]
+
+    # normal equations at 16 bits, factored as the fit's loaded matrix is,
+    # with the fit's pivot floor
+    parts = [abs(x) for pair in list(gram_sums.values()) + target_sums for x in pair]
+    shift = max(0, msb(max(1, max(parts))) - 14)
+    G = [[None] * JUNCTION_TAPS for _ in taps]
+    for (i, l), (real, imag) in gram_sums.items():
+        G[i][l] = (asr(accumulate(real), shift), asr(accumulate(imag), shift))
+        G[l][i] = conj(G[i][l])
+    # The predictor's taps reach 3 for three paths, so the target sums are
+    # taken two bits lower than the matrix to keep them under 16 bits.
+    v = [(asr(accumulate(real), shift + 2), asr(accumulate(imag), shift + 2)) for real, imag in target_sums]
+    L, r, _ = cholesky(G, PIVOT_FLOOR)
+    _, predictor = substitute(L, r, v)
+
+    real_sum = 0
+    imag_sum = 0
+    for a, samples in enumerate(Y):
+        real = 0
+        imag = 0
+        for i in taps:
+            product = cmul(predictor[i], samples[order[HOP_BINS - 1 - i]])
+            real += product[0]
+            imag += product[1]
+        predicted = cround(real, imag, 12, 16)
+        real = 0
+        imag = 0
+        for k in range(RANK):
+            product = cmul(B[target][k], cref[a][k])
+            real += product[0]
+            imag += product[1]
+        u = cround(real, imag, 11, 12)
+        product = cmul_conj(u, predicted)
+        real_sum += product[0]
+        imag_sum += product[1]
+    return {"edge": target, "G": G, "v": v, "L": L, "r": r, "predictor": predictor,
+            "rho": (accumulate(real_sum), accumulate(imag_sum))}
+
+
 # fit
 
 def gram(B, bins):
@@ -167,8 +247,9 @@ def phase(rho):
 
 
 def substitute(L, r, z):
-    u = [None] * RANK
-    for j in range(RANK):
+    size = len(z)
+    u = [None] * size
+    for j in range(size):
         real = z[j][0] << 14
         imag = z[j][1] << 14
         for k in range(j):
@@ -177,17 +258,42 @@ def substitute(L, r, z):
             imag -= product[1]
         t = cround(real, imag, 14, 16)
         u[j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
-    d = [None] * RANK
-    for j in range(RANK - 1, -1, -1):
+    d = [None] * size
+    for j in range(size - 1, -1, -1):
         real = u[j][0] << 14
         imag = u[j][1] << 14
-        for k in range(j + 1, RANK):
+        for k in range(j + 1, size):
             product = cmul_conj(L[k][j], d[k])
             real -= product[0]
             imag -= product[1]
         t = cround(real, imag, 14, 16)
         d[j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
     return u, d
+
+
+def cholesky(A, floor):
+    # A = L L^H with a unit-scaled L and reciprocal pivots r; each pivot is
+    # held at the floor or above, so none is zero or negative.
+    size = len(A)
+    L = [[(0, 0)] * size for _ in range(size)]
+    r = [0] * size
+    pivots = [0] * size
+    for j in range(size):
+        pivot = (A[j][j][0] << 14) - sum(magnitude2(L[j][k]) for k in range(j))
+        pivot = max(accumulate(pivot), floor)
+        pivots[j] = pivot
+        m, s, _ = rsqrt(pivot)
+        r[j] = sat16(rnd(m, s - 11))
+        for i in range(j + 1, size):
+            real = A[i][j][0] << 14
+            imag = A[i][j][1] << 14
+            for k in range(j):
+                product = cmul(L[i][k], conj(L[j][k]))
+                real -= product[0]
+                imag -= product[1]
+            t = cround(real, imag, 14, 16)
+            L[i][j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
+    return L, r, pivots
 
 
 def fit(B, Y, h, eps, cref=None, seen=()):
@@ -208,25 +314,7 @@ def fit(B, Y, h, eps, cref=None, seen=()):
             A[k][l] = (sat16(real), sat16(imag))
         A[k][k] = (sat16(A[k][k][0] + eps), 0)
 
-    # Cholesky with reciprocal pivots
-    L = [[(0, 0)] * RANK for _ in range(RANK)]
-    r = [0] * RANK
-    d = [0] * RANK
-    for j in range(RANK):
-        pivot = (A[j][j][0] << 14) - sum(magnitude2(L[j][k]) for k in range(j))
-        pivot = max(accumulate(pivot), PIVOT_FLOOR)
-        d[j] = pivot
-        m, s, _ = rsqrt(pivot)
-        r[j] = sat16(rnd(m, s - 11))
-        for i in range(j + 1, RANK):
-            real = A[i][j][0] << 14
-            imag = A[i][j][1] << 14
-            for k in range(j):
-                product = cmul(L[i][k], conj(L[j][k]))
-                real -= product[0]
-                imag -= product[1]
-            t = cround(real, imag, 14, 16)
-            L[i][j] = (sat16(rnd(t[0] * r[j], 12)), sat16(rnd(t[1] * r[j], 12)))
+    L, r, d = cholesky(A, PIVOT_FLOOR)
 
     # prediction at the hop's bins and its phase against the hop
     prediction = None
@@ -253,6 +341,8 @@ def fit(B, Y, h, eps, cref=None, seen=()):
                     real += product[0]
                     imag += product[1]
             rho = (accumulate(real), accumulate(imag))
+        else:
+            rho = junction(B, Y, h, cref, seen)["rho"]
     s_r, rho16, P, p = phase(rho)
 
     # per antenna: the prediction turned onto the hop, the correction from
@@ -426,13 +516,11 @@ def covariance(X, valid, E_old, MR_old, R_old, lam, h, seen=()):
 
 # subspace iteration
 
-def subspace(R, B, E, delta, held=False):
-    # A held basis is iterated on the full-scale load alone, so W is B
-    # scaled and the pass keeps the basis.
-    load = 32767 if held else min(delta << E, 32767)
+def subspace(R, B, E, delta):
+    load = min(delta << E, 32767)
     Rp = [[None] * BINS for _ in range(BINS)]
     for i, j in STORED_ENTRIES:
-        value = (0, 0) if held else R[(i, j)]
+        value = R[(i, j)]
         if i == j:
             value = (sat16(value[0] + load), value[1])
         Rp[i][j] = value
@@ -563,7 +651,13 @@ def gram_schmidt(W):
     projections = []
     candidates = Candidates()
     for k in range(RANK):
+        # A column arrives shifted up until its largest part reaches 2^11,
+        # which keeps the column's norm under 2^15 and gives a weak column the
+        # precision of a strong one.
         v = [W[n][k] for n in range(BINS)]
+        top = max(max(abs(value[0]), abs(value[1])) for value in v)
+        arrival = max(0, 11 - msb(top)) if top else 0
+        v = [(value[0] << arrival, value[1] << arrival) for value in v]
         norm_start = energy(v)
         v, column_projections = project_out(v, columns[:max(k - 1, 0)])
         norm_before = energy(v)
@@ -603,30 +697,67 @@ def tail_cycles(replaced, lanes=4):
 
 # reference transform
 
-def ref_update(Bnew, Bold, cq):
+REFERENCE_LOAD = 16
+
+
+def ref_update(Bnew, Bold, cref, X, h, seen=()):
+    # The new reference holds the record's measured bins at the hop's bins
+    # and the old reference at the bins measured before, in the new basis:
+    # the target T[a][k] = sum over the earlier bins of conj(Bnew) Bold cref
+    # plus sum over the hop's bins of conj(Bnew) x, at 2^19 times the
+    # reference's scale. With all four hop indices measured the basis is
+    # orthonormal over the measured bins and T is the least-squares fit. Before
+    # that it is solved with the Gram matrix of the new basis over the
+    # measured bins, loaded lightly, so the reference reproduces what the
+    # user measured there.
+    earlier = [n for n in range(BINS) if n // HOP_BINS in seen and n // HOP_BINS != h]
+    hop_bins = range(HOP_BINS * h, HOP_BINS * h + HOP_BINS)
+    measured = sorted(set(earlier) | set(hop_bins))
     M = [[None] * RANK for _ in range(RANK)]
     for k in range(RANK):
         for l in range(RANK):
             real = 0
             imag = 0
-            for n in range(BINS):
+            for n in earlier:
                 product = cmul_conj(Bnew[n][k], Bold[n][l])
                 real += product[0]
                 imag += product[1]
             M[k][l] = cround(real, imag, 15, 16)
-    cref = []
-    for coefficients in cq:
+    solved = len(measured) < BINS
+    G = L = r = None
+    if solved:
+        G = gram(Bnew, measured)
+        A = [row[:] for row in G]
+        for k in range(RANK):
+            A[k][k] = (sat16(A[k][k][0] + REFERENCE_LOAD), 0)
+        L, r, _ = cholesky(A, PIVOT_FLOOR)
+    T = []
+    cref_new = []
+    for a, record in enumerate(X):
         row = []
         for k in range(RANK):
             real = 0
             imag = 0
-            for l in range(RANK):
-                product = cmul(M[k][l], coefficients[l])
+            if cref is not None:
+                for l in range(RANK):
+                    product = cmul(M[k][l], cref[a][l])
+                    real += product[0]
+                    imag += product[1]
+            real <<= 4
+            imag <<= 4
+            for n in hop_bins:
+                product = cmul_conj(Bnew[n][k], record[n])
                 real += product[0]
                 imag += product[1]
-            row.append(cround(real, imag, 15, 12))
-        cref.append(row)
-    return {"M": M, "cref": cref}
+            row.append((accumulate(real), accumulate(imag)))
+        T.append(row)
+        if solved:
+            z = [cround(real, imag, 15, 16) for real, imag in row]
+            _, c = substitute(L, r, z)
+            cref_new.append([cround(value[0], value[1], 4, 12) for value in c])
+        else:
+            cref_new.append([cround(real, imag, 19, 12) for real, imag in row])
+    return {"M": M, "solved": solved, "G": G, "L": L, "r": r, "cref": cref_new}
 
 
 # configuration registers
@@ -678,25 +809,28 @@ class SliceModel:
         align_result.update(rho=fit_result["rho"], s_r=fit_result["s_r"], rho16=fit_result["rho16"],
                             P=fit_result["P"])
         X = stitch(B_old, align_result["p"], Y, align_result["cprime"], hop_index)
+        before = {"valid": valid, "seen": seen, "E": state["E"], "MR": state["MR"],
+                  "R": state["R"] if valid else None, "cref": cref_old, "B": B_old}
+        if not any(value != (0, 0) for samples in Y for value in samples):
+            # An all-zero hop measures nothing: it gets its record, and the
+            # user's state stays as it was.
+            return {"local_user": local_user, "hop_index": hop_index, "restart": restart, "cfg": dict(cfg),
+                    "Y": Y, "empty": True, "before": before, "fit": fit_result, "align": align_result, "X": X,
+                    "cov": None, "W": None, "gs": None, "ref": None, "cref": cref_old}
         cov_result = covariance(X, valid, state["E"], state["MR"], state["R"], cfg["lambda"], hop_index, seen)
         measured = tuple(sorted(set(seen) | {hop_index}))
 
-        # The basis is held until every bin has been measured, since the
-        # covariance has no entry for a pair of bins before both were.
-        tracked = len(measured) == BINS // HOP_BINS
-        W = subspace(cov_result["R"], B_old, cov_result["Enew"], cfg["delta"], held=not tracked)
+        W = subspace(cov_result["R"], B_old, cov_result["Enew"], cfg["delta"])
         gs_result = gram_schmidt(W)
-        ref_result = ref_update(gs_result["Q"], B_old, fit_result["cq"])
+        ref_result = ref_update(gs_result["Q"], B_old, cref_old, X, hop_index, seen)
         B_new = gs_result["Q"]
         cref_new = ref_result["cref"]
 
-        before = {"valid": valid, "seen": seen, "E": state["E"], "MR": state["MR"],
-                  "R": state["R"] if valid else None, "cref": cref_old, "B": B_old}
         state.update(valid=1, seen=measured, E=cov_result["Enew"], MR=cov_result["MR"], R=cov_result["R"],
                      cref=cref_new, B=B_new)
         return {"local_user": local_user, "hop_index": hop_index, "restart": restart, "cfg": dict(cfg),
-                "Y": Y, "before": before, "fit": fit_result, "align": align_result, "X": X,
-                "cov": cov_result, "tracked": tracked, "W": W, "gs": gs_result, "ref": ref_result,
+                "Y": Y, "empty": False, "before": before, "fit": fit_result, "align": align_result, "X": X,
+                "cov": cov_result, "W": W, "gs": gs_result, "ref": ref_result,
                 "cref": cref_new}
 
 
