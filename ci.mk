@@ -1,6 +1,6 @@
 # Landing checks, run by .ci/run as `make ci`
 
-UNITS = csir_mac_lane csir_rsqrt csir_fit csir_align csir_cov csir_subspace \
+UNITS = csir_mac_lane csir_rsqrt csir_sequencer csir_fit csir_align csir_cov csir_subspace \
   csir_gram_schmidt csir_ref_update csir_slice csir_spine
 
 # Steps in the order that fails fastest: the quick checks first, then each

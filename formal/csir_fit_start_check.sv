@@ -9,6 +9,7 @@ module csir_fit_start_check (
   input wire [2:0]   queue_user,
   input wire [1:0]   queue_index,
   input wire         queue_restart,
+  input wire         queue_zero,
   input wire [15:0]  cfg_lambda,
   input wire [15:0]  cfg_eps,
   input wire [15:0]  cfg_delta,
@@ -45,6 +46,7 @@ module csir_fit_start_check (
 );
 
   wire        fit_start;
+  wire        fit_reference_solve;
   wire        fit_done;
   wire [15:0] fit_p_i;
   wire [15:0] fit_p_q;
@@ -67,6 +69,7 @@ module csir_fit_start_check (
     .queue_user         (queue_user),
     .queue_index        (queue_index),
     .queue_restart      (queue_restart),
+    .queue_zero         (queue_zero),
     .queue_pop          (),
     .cfg_lambda         (cfg_lambda),
     .cfg_eps            (cfg_eps),
@@ -95,6 +98,7 @@ module csir_fit_start_check (
     .bas_addr           (),
     .bas_wdata          (),
     .fit_start          (fit_start),
+    .fit_reference_solve (fit_reference_solve),
     .fit_done           (fit_done),
     .fit_p_i            (fit_p_i),
     .fit_p_q            (fit_p_q),

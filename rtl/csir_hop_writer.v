@@ -1,8 +1,9 @@
 // Writes incoming hops into the ping-pong halves and queues the good ones.
 // A hop takes the free half at its first beat and fills rows 0..127 in beat
-// order. At hop_end a good hop joins a two-entry queue for the sequencer, and
-// a discarded one frees its half at once. Every freed half, by discard or by
-// the sequencer, gives one hop_release pulse, queued when two meet.
+// order. At hop_end a good hop joins a two-entry queue for the sequencer,
+// flagged when every one of its samples is (0, 0), and a discarded one frees
+// its half at once. Every freed half, by discard or by the sequencer, gives
+// one hop_release pulse, queued when two meet.
 module csir_hop_writer (
   input  wire        clk,
   input  wire        rst_n,
@@ -30,6 +31,7 @@ module csir_hop_writer (
   output wire [2:0]  queue_user,
   output wire [1:0]  queue_index,
   output wire        queue_restart,
+  output wire        queue_zero,
   input  wire        queue_pop,
 
   // half released by the sequencer
@@ -68,6 +70,16 @@ module csir_hop_writer (
     end
   end
 
+  // any nonzero sample bit so far; hop_end never comes with a beat
+  reg  write_nonzero;
+  wire beat_nonzero = |hop_data;
+
+  always @(posedge clk) begin
+    if (hop_valid) begin
+      write_nonzero <= beat_nonzero || (write_nonzero && !hop_first);
+    end
+  end
+
   assign mem_wr_en = hop_valid && (hop_first || !beat[7]);
   assign mem_wr_half = hop_first ? first_half : write_half;
   assign mem_wr_addr = hop_first ? 7'd0 : beat[6:0];
@@ -89,9 +101,9 @@ module csir_hop_writer (
 
   // queue of committed hops
   reg [1:0] entry_valid;
-  reg [6:0] entry [0:1];
+  reg [7:0] entry [0:1];
 
-  wire [6:0] commit_entry = {write_half, write_user, write_index, hop_restart};
+  wire [7:0] commit_entry = {!write_nonzero, write_half, write_user, write_index, hop_restart};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -144,6 +156,7 @@ module csir_hop_writer (
   end
 
   assign queue_valid = entry_valid[0];
+  assign queue_zero = entry[0][7];
   assign queue_half = entry[0][6];
   assign queue_user = entry[0][5:3];
   assign queue_index = entry[0][2:1];

@@ -1,10 +1,11 @@
 // Runs the slice one hop at a time. The sequencer is a phase table walked in
-// order: start basis, fit, wait for the previous record to leave, align and
-// stitch, covariance, subspace iteration, Gram-Schmidt, reference update and
-// the user state write. A user without valid state first gets the DFT start
-// basis written into its 64 basis rows, so that every engine reads B from
-// the basis memory. Every other phase starts its engine with a one-cycle
-// pulse and waits for its done.
+// order: start basis, fit, align and stitch, covariance, subspace iteration,
+// Gram-Schmidt, reference transform, reference solve and the user state
+// write. A user without valid state first gets the DFT start basis written
+// into its 64 basis rows. The fit and the reference transform both write the
+// estimates memory, so each waits until the record there has been read out.
+// An all-zero hop ends after its stitch and leaves the user's state as it
+// was, and the reference solve runs only while the user's mask is not full.
 module csir_sequencer (
   input  wire         clk,
   input  wire         rst_n,
@@ -15,6 +16,7 @@ module csir_sequencer (
   input  wire [2:0]   queue_user,
   input  wire [1:0]   queue_index,
   input  wire         queue_restart,
+  input  wire         queue_zero,
   output wire         queue_pop,
 
   input  wire [15:0]  cfg_lambda,
@@ -52,6 +54,7 @@ module csir_sequencer (
 
   // engines
   output reg          fit_start,
+  output wire         fit_reference_solve,
   input  wire         fit_done,
   input  wire [15:0]  fit_p_i,
   input  wire [15:0]  fit_p_q,
@@ -83,27 +86,30 @@ module csir_sequencer (
   output reg  [7:0]   sts_gs_gap
 );
 
-  localparam [3:0] PHASE_IDLE     = 4'd0;
-  localparam [3:0] PHASE_LOAD     = 4'd1;
-  localparam [3:0] PHASE_FIT      = 4'd2;
-  localparam [3:0] PHASE_DRAIN    = 4'd3;
-  localparam [3:0] PHASE_ALIGN    = 4'd4;
-  localparam [3:0] PHASE_COV      = 4'd5;
-  localparam [3:0] PHASE_SUBSPACE = 4'd6;
-  localparam [3:0] PHASE_GS       = 4'd7;
-  localparam [3:0] PHASE_REF      = 4'd8;
-  localparam [3:0] PHASE_FINISH   = 4'd9;
+  localparam [3:0] PHASE_IDLE       = 4'd0;
+  localparam [3:0] PHASE_LOAD       = 4'd1;
+  localparam [3:0] PHASE_FIT_WAIT   = 4'd2;
+  localparam [3:0] PHASE_FIT        = 4'd3;
+  localparam [3:0] PHASE_ALIGN      = 4'd4;
+  localparam [3:0] PHASE_COV        = 4'd5;
+  localparam [3:0] PHASE_SUBSPACE   = 4'd6;
+  localparam [3:0] PHASE_GS         = 4'd7;
+  localparam [3:0] PHASE_REF_WAIT   = 4'd8;
+  localparam [3:0] PHASE_REF        = 4'd9;
+  localparam [3:0] PHASE_SOLVE      = 4'd10;
+  localparam [3:0] PHASE_FINISH     = 4'd11;
 
   reg [3:0] phase;
   reg [5:0] load_count;
   reg [7:0] gap_max;
+  reg       hop_zero;
 
   wire load_last = (load_count == 6'd63);
 
   assign queue_pop = (phase == PHASE_IDLE) && queue_valid;
 
   // running engine, in the order fit, align, cov, subspace, Gram-Schmidt, reference
-  assign engine_active[0] = (phase == PHASE_FIT);
+  assign engine_active[0] = (phase == PHASE_FIT) || (phase == PHASE_SOLVE);
   assign engine_active[1] = (phase == PHASE_ALIGN);
   assign engine_active[2] = (phase == PHASE_COV);
   assign engine_active[3] = (phase == PHASE_SUBSPACE);
@@ -113,10 +119,17 @@ module csir_sequencer (
   assign release_en = align_samples_done;
   assign release_half = hop_half;
 
+  // the fit engine's second run of a first round, taken with its start
+  assign fit_reference_solve = (phase == PHASE_SOLVE);
+
   // the hop indices measured once this hop is done
   assign state_wr_seen = hop_seen | (4'd1 << hop_index);
 
-  // phase table
+  wire first_round = (state_wr_seen != 4'b1111);
+
+  // Phase table. The fit and the reference transform wait on egress_busy
+  // alone: egress_start leaves two cycles before the next hop can start, and
+  // the reader is busy from the cycle after it.
   always @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
@@ -142,36 +155,47 @@ module csir_sequencer (
       case (phase)
         PHASE_IDLE: begin
           if (queue_valid) begin
-            if (state_valid && !queue_restart) begin
+            if (!state_valid || queue_restart) begin
+              phase <= PHASE_LOAD;
+            end else if (egress_busy) begin
+              phase <= PHASE_FIT_WAIT;
+            end else begin
               phase <= PHASE_FIT;
               fit_start <= 1'b1;
-            end else begin
-              phase <= PHASE_LOAD;
             end
           end
         end
         PHASE_LOAD: begin
           if (load_last) begin
+            if (egress_busy) begin
+              phase <= PHASE_FIT_WAIT;
+            end else begin
+              phase <= PHASE_FIT;
+              fit_start <= 1'b1;
+            end
+          end
+        end
+        PHASE_FIT_WAIT: begin
+          if (!egress_busy) begin
             phase <= PHASE_FIT;
             fit_start <= 1'b1;
           end
         end
         PHASE_FIT: begin
           if (fit_done) begin
-            phase <= PHASE_DRAIN;
-          end
-        end
-        PHASE_DRAIN: begin
-          if (!egress_busy) begin
             phase <= PHASE_ALIGN;
             align_start <= 1'b1;
           end
         end
         PHASE_ALIGN: begin
           if (align_done) begin
-            phase <= PHASE_COV;
             egress_start <= 1'b1;
-            cov_start <= 1'b1;
+            if (hop_zero) begin
+              phase <= PHASE_FINISH;
+            end else begin
+              phase <= PHASE_COV;
+              cov_start <= 1'b1;
+            end
           end
         end
         PHASE_COV: begin
@@ -188,12 +212,33 @@ module csir_sequencer (
         end
         PHASE_GS: begin
           if (gs_done) begin
+            if (egress_busy) begin
+              phase <= PHASE_REF_WAIT;
+            end else begin
+              phase <= PHASE_REF;
+              ref_start <= 1'b1;
+            end
+          end
+        end
+        PHASE_REF_WAIT: begin
+          if (!egress_busy) begin
             phase <= PHASE_REF;
             ref_start <= 1'b1;
           end
         end
         PHASE_REF: begin
           if (ref_done) begin
+            if (first_round) begin
+              phase <= PHASE_SOLVE;
+              fit_start <= 1'b1;
+            end else begin
+              phase <= PHASE_FINISH;
+              state_wr_en <= 1'b1;
+            end
+          end
+        end
+        PHASE_SOLVE: begin
+          if (fit_done) begin
             phase <= PHASE_FINISH;
             state_wr_en <= 1'b1;
           end
@@ -215,6 +260,7 @@ module csir_sequencer (
       hop_user <= queue_user;
       hop_index <= queue_index;
       hop_half <= queue_half;
+      hop_zero <= queue_zero;
       hop_user_valid <= state_valid && !queue_restart;
       hop_seen <= (state_valid && !queue_restart) ? state_seen : 4'd0;
       hop_exp <= state_exp;
@@ -279,15 +325,18 @@ module csir_sequencer (
     end
   end
 
+  // A hop without Gram-Schmidt, an all-zero one, reports a gap of zero.
   always @(posedge clk) begin
     if (!rst_n) begin
       gap_max <= 8'd0;
       sts_gs_gap <= 8'd0;
     end else begin
-      if (gs_done) begin
+      if (queue_pop) begin
+        gap_max <= 8'd0;
+      end else if (gs_done) begin
         gap_max <= gs_gap_max;
       end
-      if (state_wr_en) begin
+      if (phase == PHASE_FINISH) begin
         sts_gs_gap <= gap_max;
       end
     end

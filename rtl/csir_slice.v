@@ -182,6 +182,7 @@ module csir_slice #(
   wire [2:0]   queue_user;
   wire [1:0]   queue_index;
   wire         queue_restart;
+  wire         queue_zero;
   wire         queue_pop;
   wire         release_en;
   wire         release_half;
@@ -207,6 +208,7 @@ module csir_slice #(
     .queue_user    (queue_user),
     .queue_index   (queue_index),
     .queue_restart (queue_restart),
+    .queue_zero    (queue_zero),
     .queue_pop     (queue_pop),
     .release_en    (release_en),
     .release_half  (release_half)
@@ -240,6 +242,7 @@ module csir_slice #(
 
   // sequencer
   wire         fit_start;
+  wire         fit_reference_solve;
   wire         fit_done;
   wire [15:0]  fit_p_i;
   wire [15:0]  fit_p_q;
@@ -279,6 +282,7 @@ module csir_slice #(
     .queue_user         (queue_user),
     .queue_index        (queue_index),
     .queue_restart      (queue_restart),
+    .queue_zero         (queue_zero),
     .queue_pop          (queue_pop),
     .cfg_lambda         (in_cfg_lambda),
     .cfg_eps            (in_cfg_eps),
@@ -307,6 +311,7 @@ module csir_slice #(
     .bas_addr           (src_bas_addr[8*SEQ +: 8]),
     .bas_wdata          (src_bas_wdata[128*SEQ +: 128]),
     .fit_start          (fit_start),
+    .fit_reference_solve (fit_reference_solve),
     .fit_done           (fit_done),
     .fit_p_i            (fit_p_i),
     .fit_p_q            (fit_p_q),

@@ -202,10 +202,12 @@ module csir_slice_tb;
   longint cycle = 0;
 
   // cycles spent in each sequencer phase, summed over the hops
-  localparam PHASES = 10;
+  localparam PHASES = 12;
   longint phase_cycles [0:PHASES-1];
-  string  phase_names [0:PHASES-1] = '{"idle", "start basis", "fit", "record drain", "align and stitch",
-                                       "covariance", "subspace", "Gram-Schmidt", "reference", "finish"};
+  string  phase_names [0:PHASES-1] = '{"idle", "start basis", "record wait before the fit", "fit",
+                                       "align and stitch", "covariance", "subspace", "Gram-Schmidt",
+                                       "record wait before the reference", "reference transform",
+                                       "reference solve", "finish"};
 
   initial begin
     for (int i = 0; i < PHASES; i++) begin
@@ -370,7 +372,7 @@ module csir_slice_tb;
              gap_worst, hops_total - hops_replaced, gap_replaced_worst, hops_replaced);
     $display("FIGURE slice_gs_gap_%0d %0d", LANES, gap_worst);
     $display("FIGURE slice_gs_gap_replaced_%0d %0d", LANES, gap_replaced_worst);
-    for (int i = 1; i < PHASES; i++) begin
+    for (int i = 0; i < PHASES; i++) begin
       $display("phase %s: %0d cycles per hop", phase_names[i], phase_cycles[i] / hops_total);
     end
     if (hops_total > 1) begin
