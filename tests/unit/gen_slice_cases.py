@@ -72,7 +72,9 @@ def write_case(name, config, hops):
             result = slice_model.process_hop(user, hop_index, restart, samples, config)
             for _, data in model.record_beats(user, hop_index, result["X"]):
                 expect.append(f"{(hop_index << 3) | user:02x}{data:048x}")
-            status.append(f"{len(result['gs']['degenerate']):02x}")
+            # an all-zero hop runs no Gram-Schmidt pass
+            replaced = len(result["gs"]["degenerate"]) if result["gs"] else 0
+            status.append(f"{replaced:02x}")
         else:
             rng = random.Random(len(stim))
             beats = [(rng.getrandbits(96), 0, 0) for _ in range(samples)]
@@ -117,7 +119,9 @@ def extremes_case():
     # floors. Four of the last five hops find their hop index measured
     # before: the weak user's rho is used unshifted, the full-scale user's is
     # shifted 17 places and the strong user's 9, and the repeated zero hop
-    # has none, so its p stays 1.
+    # has none, so its p stays 1. The last four hops leave a measured user's
+    # state as it was with an all-zero hop, and clear another's with an
+    # all-zero hop that carries a restart.
     rng = random.Random(23)
     weak = channel(rng, 2, 0.002)
     strong = channel(rng, 3, 0.3)
@@ -133,6 +137,10 @@ def extremes_case():
         (1, 0, 0, 1, hop_samples(strong, 0, 1.5, 0.002, rng)),
         (5, 3, 0, 1, constant_hop((0, 0))),
         (5, 3, 0, 1, constant_hop((0, 0))),
+        (4, 0, 0, 1, constant_hop((0, 0))),
+        (2, 3, 1, 1, constant_hop((0, 0))),
+        (2, 0, 0, 1, hop_samples(strong, 0, 0.5, 0.002, rng)),
+        (4, 1, 0, 1, hop_samples(weak, 1, 3.0, 0.0005, rng)),
     ]
     config = {"lambda": model.clamp_lambda(0x4000), "eps": model.clamp_eps(0), "delta": model.clamp_delta(0)}
     write_case("slice_extremes", config, hops)
