@@ -6,9 +6,6 @@
 // lanes a second group works bin i + 1 one cycle behind the first, on the same
 // basis row, and reads its own triangle rows in the cycles the first leaves
 // free. Each finished bin half goes to the Gram-Schmidt column registers.
-// Until every hop index has been measured the basis is held: the engine reads
-// no covariance row, every entry counts as 0 and the diagonal takes the
-// full-scale load, so W is B scaled by 2^-5.
 module csir_subspace #(
   parameter LANES = 4
 ) (
@@ -154,7 +151,6 @@ module csir_subspace #(
   reg        chunk;
   reg [4:0]  bin_j;
   reg [15:0] load;
-  reg        held;
 
   // Clock gate, open from start until done has cleared. The tag pipelines
   // have no reset, so the clock also runs for eight cycles after every reset
@@ -180,8 +176,6 @@ module csir_subspace #(
   );
 
   wire [29:0] load_wide = {15'd0, cfg_delta[14:0]} << user_exp;
-  wire [3:0]  measured = (user_valid ? user_seen : 4'd0) | (4'b0001 << hop_index);
-  wire        start_held = (measured != 4'b1111);
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
@@ -210,8 +204,7 @@ module csir_subspace #(
 
   always @(posedge engine_clk) begin
     if (start) begin
-      held <= start_held;
-      if (start_held || (load_wide > 30'd32767)) begin
+      if (load_wide > 30'd32767) begin
         load <= 16'd32767;
       end else begin
         load <= load_wide[15:0];
@@ -229,8 +222,8 @@ module csir_subspace #(
   // The first group reads a row at the start of each group of four upper
   // entries and at every entry below; the second group reads its own upper
   // row one cycle later.
-  wire first_read = !held && (!upper || (bin_j[1:0] == 2'd0));
-  wire second_read = !held && (GROUPS == 2) && upper && (bin_j[1:0] == 2'd1);
+  wire first_read = !upper || (bin_j[1:0] == 2'd0);
+  wire second_read = (GROUPS == 2) && upper && (bin_j[1:0] == 2'd1);
   wire [2:0] read_row = upper ? (second_read ? second_row : bin_i[2:0]) : bin_j[2:0];
   wire       read_column = upper ? bin_j[2] : bin_i[2];
 
@@ -299,7 +292,7 @@ module csir_subspace #(
   end
 
   always @(posedge engine_clk) begin
-    select_entry[0] <= held ? 32'd0 : row_now[32*first_field +: 32];
+    select_entry[0] <= row_now[32*first_field +: 32];
     select_tag[0] <= data_tag;
     select_diag[0] <= (data_i == data_j);
   end
@@ -341,7 +334,7 @@ module csir_subspace #(
       end
 
       always @(posedge engine_clk) begin
-        select_entry[1] <= held ? 32'd0 : second_now[32*second_field +: 32];
+        select_entry[1] <= second_now[32*second_field +: 32];
         select_tag[1] <= {select_tag[0][15:11], late_i, select_tag[0][5:0]};
         select_diag[1] <= (late_i == late_j);
       end

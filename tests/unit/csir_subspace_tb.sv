@@ -216,7 +216,7 @@ module csir_subspace_tb;
   int checks = 0;
   int vector = 0;
   bit busy = 1'b0;
-  bit held = 1'b0;
+  int cov_reads = 0;
 
   always @(posedge clk) begin
     if (rst_n && !busy) begin
@@ -229,11 +229,28 @@ module csir_subspace_tb;
       errors++;
       $display("FAIL: a memory access the engine must not make at %0t", $time);
     end
-    if (rst_n && busy && held && cov_ce) begin
-      errors++;
-      $display("FAIL: vector %0d reads the covariance on a held hop at %0t", vector, $time);
+    if (rst_n && busy && cov_ce) begin
+      cov_reads++;
     end
   end
+
+  // Every hop reads the stored triangle: a row for each group of four upper
+  // entries of a bin and each entry below it, and with two groups the second
+  // bin's own upper rows.
+  function automatic int expected_cov_reads();
+    int groups = (LANES >= 8) ? 2 : 1;
+    int reads = 0;
+    for (int i = 0; i < 32; i += groups) begin
+      for (int j = 0; j < 32; j++) begin
+        if ((j / 8) >= (i / 8)) begin
+          reads += ((j % 4) == 0) + ((groups == 2) && ((j % 4) == 1));
+        end else begin
+          reads += 1;
+        end
+      end
+    end
+    return 2 * reads;
+  endfunction
 
   initial begin
     string folder;
@@ -277,7 +294,7 @@ module csir_subspace_tb;
         w_got[r] = {128{1'bx}};
       end
 
-      held = (((p[6] ? p[3:0] : 4'd0) | (4'b0001 << p[5:4])) != 4'b1111);
+      cov_reads = 0;
       user_exp <= p[111:108];
       cfg_delta <= p[127:112];
       user_valid <= p[6];
@@ -335,7 +352,12 @@ module csir_subspace_tb;
           $display("FAIL: vector %0d covariance row %0d changed", vector, r);
         end
       end
-      $display("vector %0d: %0d cycles, hop %0d, seen %b, valid %0d, held %0d, E %0d, delta %h, %0d wrong W entries", vector, done_cycles, p[5:4], p[3:0], p[6], held, p[111:108], p[127:112], entry_errors);
+      checks++;
+      if (cov_reads != expected_cov_reads()) begin
+        errors++;
+        $display("FAIL: vector %0d read %0d covariance rows, expected %0d", vector, cov_reads, expected_cov_reads());
+      end
+      $display("vector %0d: %0d cycles, hop %0d, seen %b, valid %0d, E %0d, delta %h, %0d wrong W entries", vector, done_cycles, p[5:4], p[3:0], p[6], p[111:108], p[127:112], entry_errors);
       repeat (3) @(posedge clk);
     end
 

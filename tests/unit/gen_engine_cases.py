@@ -200,11 +200,9 @@ def cov_vectors():
 
 
 def subspace_vector(name, R, B, E, delta, valid, h, seen, rng):
-    measured = set(seen if valid else ()) | {h}
-    held = len(measured) != model.BINS // model.HOP_BINS
     mask = sum(1 << index for index in seen)
-    return {"name": name, "R": R, "B": B, "E": E, "delta": delta, "valid": valid, "h": h, "seen": mask, "held": held,
-            "W": model.subspace(R, B, E, delta, held), "cov": covariance_image(R, rng)}
+    return {"name": name, "R": R, "B": B, "E": E, "delta": delta, "valid": valid, "h": h, "seen": mask,
+            "W": model.subspace(R, B, E, delta), "cov": covariance_image(R, rng)}
 
 
 def hop_subspace_vector(name, hop, rng):
@@ -217,28 +215,46 @@ def subspace_vectors():
     rng = random.Random(20261225)
     hops = tracked_hops(("static_multipath",))
     vectors = []
-    vectors.append(hop_subspace_vector("first hop, start basis, held",
-                                       find_hop(hops, lambda hop: not hop["before"]["valid"]), rng))
-    vectors.append(hop_subspace_vector("second hop, held",
-                                       find_hop(hops, lambda hop: hop["before"]["seen"] == (0,)), rng))
-    vectors.append(hop_subspace_vector("last new hop index, tracked from here",
-                                       find_hop(hops, lambda hop: hop["before"]["seen"] == (0, 1, 2)), rng))
-    vectors.append(hop_subspace_vector("all four seen, tracked basis", [hop for hop in hops if hop["tracked"]][-1],
+    # The basis is iterated from the first hop on, whatever the user has measured.
+    vectors.append(hop_subspace_vector("first hop, start basis",
+                                       find_hop(hops, lambda hop: not hop["before"]["valid"] and not hop["empty"]), rng))
+    vectors.append(hop_subspace_vector("second hop",
+                                       find_hop(hops, lambda hop: hop["before"]["seen"] == (0,) and not hop["empty"]),
                                        rng))
+    vectors.append(hop_subspace_vector("last new hop index",
+                                       find_hop(hops, lambda hop: hop["before"]["seen"] == (0, 1, 2)
+                                                and not hop["empty"]), rng))
+    vectors.append(hop_subspace_vector("all four seen",
+                                       [hop for hop in hops if hop["before"]["seen"] == (0, 1, 2, 3)
+                                        and not hop["empty"]][-1], rng))
     random_basis = [[random_c16(rng) for _ in range(model.RANK)] for _ in range(model.BINS)]
     vectors.append(subspace_vector("full-scale random R and B, largest diagonal load", random_covariance(rng),
                                    random_basis, 15, 0x7fff, 1, 0, (0, 1, 2, 3), rng))
-    vectors.append(subspace_vector("full-scale random R and B, held", random_covariance(rng), random_basis, 15, 0x7fff,
-                                   1, 3, (0, 1), rng))
+    vectors.append(subspace_vector("full-scale random R and B, two indices seen", random_covariance(rng), random_basis,
+                                   15, 0x7fff, 1, 3, (0, 1), rng))
     small_basis = [[random_c16(rng, 3000) for _ in range(model.RANK)] for _ in range(model.BINS)]
     vectors.append(subspace_vector("small random R and B", random_covariance(rng, 300), small_basis, 0, 0x0008, 1, 3,
                                    (0, 1, 2), rng))
-    vectors.append(subspace_vector("first hop with stale seen bits, held", random_covariance(rng), small_basis, 3,
+    vectors.append(subspace_vector("first hop with stale seen bits", random_covariance(rng), small_basis, 3,
                                    0x0040, 0, 3, (0, 1, 2), rng))
     return vectors
 
 
+FOLDERS = ("engine_cov", "engine_subspace")
+
+
 def main():
+    folders = sys.argv[1:] or FOLDERS
+    for folder in folders:
+        if folder not in FOLDERS:
+            sys.exit(f"gen_engine_cases.py: no folder {folder}; the folders are {' '.join(FOLDERS)}")
+    if "engine_cov" in folders:
+        write_cov_folder()
+    if "engine_subspace" in folders:
+        write_subspace_folder()
+
+
+def write_cov_folder():
     cov_folder = os.path.join(CASES_DIR, "engine_cov")
     os.makedirs(cov_folder, exist_ok=True)
     vectors = cov_vectors()
@@ -258,6 +274,8 @@ def main():
         print(f"cov {index}: {v['name']}: hop {v['h']}, seen {v['seen']:04b}, valid {v['valid']}, "
               f"E {v['E_old']} -> {result['Enew']}, MS {result['MS']}, MR {result['MR']}, blocks {result['blocks']}")
 
+
+def write_subspace_folder():
     sub_folder = os.path.join(CASES_DIR, "engine_subspace")
     os.makedirs(sub_folder, exist_ok=True)
     vectors = subspace_vectors()
@@ -268,7 +286,7 @@ def main():
     write(sub_folder, "expect.hex", [row for v in vectors for row in model.basis_rows(v["W"])], 32)
     for index, v in enumerate(vectors):
         print(f"subspace {index}: {v['name']}: hop {v['h']}, seen {v['seen']:04b}, valid {v['valid']}, "
-              f"held {int(v['held'])}, E {v['E']}, delta {v['delta']:#06x}")
+              f"E {v['E']}, delta {v['delta']:#06x}")
 
 
 if __name__ == "__main__":
