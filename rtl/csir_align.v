@@ -1,8 +1,8 @@
 // Aligns the hop to the user's prediction and writes the record, with the
 // phase p that the fit found. The stitch walks the antennas in order: each
-// antenna's cq is read from the reference rows and turned into c' = p * cq on
-// the lanes, which only the expansion uses, so the rows keep cq for the
-// reference transform. A record row at the hop's bins is p * y with one lane
+// antenna's cq is read from estimates row 4a + 3, where the fit left it, and
+// turned into c' = p * cq on the lanes before the stitch writes that
+// antenna's record rows. A record row at the hop's bins is p * y with one lane
 // per bin. Every other bin is the expansion B c', two basis rows of four
 // columns on lanes 0..3 summed by the adder tree, so the basis memory streams
 // one row a cycle. The next antenna's c' is made while the current antenna's
@@ -62,9 +62,9 @@ module csir_align #(
   output wire [191:0]        est_wdata,
   input  wire [191:0]        est_rdata,
   input  wire                est_grant,
-  output reg                 cov_ce,
+  output wire                cov_ce,
   output wire                cov_we,
-  output reg  [7:0]          cov_addr,
+  output wire [7:0]          cov_addr,
   output wire [127:0]        cov_wdata,
   input  wire [127:0]        cov_rdata,
   output wire                bas_ce,
@@ -111,6 +111,8 @@ module csir_align #(
   assign lane_preload_q = {(40*LANES){1'b0}};
   assign rsq_valid = 1'b0;
   assign rsq_x = 40'd0;
+  assign cov_ce = 1'b0;
+  assign cov_addr = 8'd0;
   assign cov_we = 1'b0;
   assign cov_wdata = 128'd0;
   assign bas_we = 1'b0;
@@ -242,10 +244,8 @@ module csir_align #(
 
   // memory sequencers
   reg       coef_reading;
-  reg       coef_count;
   reg [5:0] coef_antenna;
   reg [3:0] coef_tag;
-  reg [3:0] coef_part;
   reg       samples_busy;
   reg       samples_count;
   reg [5:0] samples_antenna;
@@ -591,15 +591,19 @@ module csir_align #(
     end
   end
 
+  // A coefficient read waits for a cycle without a record write, since the
+  // two share the port.
+  wire coef_issue = coef_reading && !row_ready;
+
   always @(posedge engine_clk) begin
     if (!rst_n) begin
       est_ce <= 1'b0;
       est_we <= 1'b0;
       est_addr <= 8'd0;
     end else begin
-      est_ce <= row_ready;
+      est_ce <= row_ready || coef_issue;
       est_we <= row_ready;
-      est_addr <= row_ready ? {d5_antenna, d5_row} : 8'd0;
+      est_addr <= row_ready ? {d5_antenna, d5_row} : (coef_issue ? {coef_antenna, 2'd3} : 8'd0);
     end
   end
 
@@ -618,12 +622,7 @@ module csir_align #(
       end
     end
     if (coef_tag[3]) begin
-      case ({coef_antenna[0], coef_part[3]})
-        2'b00: next_coef[127:0] <= cov_rdata;
-        2'b01: next_coef[191:128] <= cov_rdata[63:0];
-        2'b10: next_coef[63:0] <= cov_rdata[127:64];
-        default: next_coef[191:64] <= cov_rdata;
-      endcase
+      next_coef <= est_rdata;
     end
   end
 
@@ -634,43 +633,23 @@ module csir_align #(
   end
 
   // Coefficient sequencer. As an antenna starts, cq of the next antenna is
-  // read from its two reference rows, of which row 161 + 3p holds the end of
-  // the even antenna of pair p and the start of the odd one.
-  wire       load_first = start && (phase == A_IDLE);
-  wire       coef_start = load_first || (antenna_start && (op2_antenna != 6'd63));
-  wire [7:0] pair_base = 8'd160 + 8'd3 * {3'd0, coef_antenna[5:1]};
-  wire [7:0] read_row = pair_base + {7'd0, coef_antenna[0]} + {7'd0, coef_count};
+  // read from its estimates row, which holds the eight coefficients packed
+  // as a record row's samples.
+  wire load_first = start && (phase == A_IDLE);
+  wire coef_start = load_first || (antenna_start && (op2_antenna != 6'd63));
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
       coef_reading <= 1'b0;
       coef_tag <= 4'd0;
     end else begin
-      coef_tag <= {coef_tag[2:0], coef_reading};
+      coef_tag <= {coef_tag[2:0], coef_issue};
       if (coef_start) begin
         coef_reading <= 1'b1;
-        coef_count <= 1'b0;
         coef_antenna <= load_first ? 6'd0 : op2_antenna + 6'd1;
-      end else if (coef_reading) begin
-        coef_count <= 1'b1;
-        if (coef_count) begin
-          coef_reading <= 1'b0;
-        end
+      end else if (coef_issue) begin
+        coef_reading <= 1'b0;
       end
-    end
-  end
-
-  always @(posedge engine_clk) begin
-    coef_part <= {coef_part[2:0], coef_count};
-  end
-
-  always @(posedge engine_clk) begin
-    if (!rst_n) begin
-      cov_ce <= 1'b0;
-      cov_addr <= 8'd0;
-    end else begin
-      cov_ce <= coef_reading;
-      cov_addr <= coef_reading ? read_row : 8'd0;
     end
   end
 

@@ -1,6 +1,7 @@
 // Align engine on real MAC lanes and adder tree, with behavioural memories,
 // checked bit-exactly against the model's vectors: every sample of the
-// record, and the reference rows left as the fit wrote them
+// record, each antenna's coefficients read before its record rows are
+// written, and the covariance memory left alone
 `timescale 1ns/1ps
 module csir_align_tb;
 
@@ -40,6 +41,7 @@ module csir_align_tb;
   wire                est_we;
   wire [7:0]          est_addr;
   wire [191:0]        est_wdata;
+  reg  [191:0]        est_rdata;
   wire                cov_ce;
   wire                cov_we;
   wire [7:0]          cov_addr;
@@ -93,7 +95,7 @@ module csir_align_tb;
     .est_we         (est_we),
     .est_addr       (est_addr),
     .est_wdata      (est_wdata),
-    .est_rdata      (192'd0),
+    .est_rdata      (est_rdata),
     .est_grant      (1'b1),
     .cov_ce         (cov_ce),
     .cov_we         (cov_we),
@@ -150,9 +152,12 @@ module csir_align_tb;
   reg [7:0]   cov_req_addr;
   reg [127:0] cov_req_wdata;
   reg [127:0] cov_macro_out;
+  reg         est_req_ce = 1'b0;
   reg         est_req_we = 1'b0;
   reg [7:0]   est_req_addr;
   reg [191:0] est_req_wdata;
+  reg [191:0] est_macro_out;
+  int         est_reads [0:255];
   reg [127:0] bas_mem [0:63];
   reg         bas_req_ce = 1'b0;
   reg [7:0]   bas_req_addr;
@@ -198,13 +203,21 @@ module csir_align_tb;
   end
 
   always @(posedge clk) begin
+    est_req_ce <= est_ce;
     est_req_we <= est_ce && est_we;
     est_req_addr <= est_addr;
     est_req_wdata <= est_wdata;
-    if (est_req_we) begin
+    if (est_req_ce && est_req_we) begin
       est_mem[est_req_addr] <= est_req_wdata;
       est_writes[est_req_addr] <= est_writes[est_req_addr] + 1;
     end
+    if (est_req_ce && !est_req_we) begin
+      est_macro_out <= est_mem[est_req_addr];
+      est_reads[est_req_addr] <= est_reads[est_req_addr] + 1;
+    end else begin
+      est_macro_out <= {192{1'bx}};
+    end
+    est_rdata <= est_macro_out;
   end
 
   // vectors
@@ -212,6 +225,7 @@ module csir_align_tb;
   reg [31:0]  basis [0:256*MAX_VECTORS-1];
   reg [95:0]  hop [0:128*MAX_VECTORS-1];
   reg [127:0] cov_rows [0:256*MAX_VECTORS-1];
+  reg [191:0] est_rows [0:256*MAX_VECTORS-1];
   reg [191:0] record [0:256*MAX_VECTORS-1];
 
   int errors = 0;
@@ -239,23 +253,39 @@ module csir_align_tb;
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
-      if ((lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || cov_we || (cov_wdata != 0)
-          || bas_we || (bas_wdata != 0) || (bas_addr[7:6] != 0)) begin
+      if ((lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || cov_ce || cov_we
+          || (cov_addr != 0) || (cov_wdata != 0) || bas_we || (bas_wdata != 0) || (bas_addr[7:6] != 0)) begin
         errors++;
         $display("FAIL: a port the engine does not own is driven at %0t", $time);
       end
     end
   end
 
-  // The reference rows are only read, and the hop samples are released once
-  // after their last read.
+  // An antenna's coefficients must be read before any of its record rows is
+  // written, and only its coefficient row is read.
+  always @(posedge clk) begin
+    if (rst_n && busy && est_req_ce && !est_req_we) begin
+      if (est_req_addr[1:0] != 2'd3) begin
+        errors++;
+        $display("FAIL: vector %0d reads estimates row %0d, which holds no coefficients", vector, est_req_addr);
+      end
+      for (int r = 0; r < 4; r++) begin
+        if (est_writes[{est_req_addr[7:2], r[1:0]}] != 0) begin
+          errors++;
+          $display("FAIL: vector %0d reads the coefficients of antenna %0d after its record row %0d", vector,
+                   est_req_addr[7:2], r);
+        end
+      end
+    end
+  end
+
+  // The hop samples are released once after their last read.
   int run_cycles = 0;
   int done_cycles = 0;
   int first_write_cycle = 0;
   int release_count = 0;
   int release_cycle = 0;
   int last_read_cycle = 0;
-  int cov_writes = 0;
 
   always @(posedge clk) begin
     run_cycles <= start ? 0 : run_cycles + 1;
@@ -265,9 +295,6 @@ module csir_align_tb;
     if (busy) begin
       if (est_ce && est_we && (first_write_cycle == 0)) begin
         first_write_cycle = run_cycles;
-      end
-      if (cov_ce && cov_we) begin
-        cov_writes++;
       end
       if (hop_rd_en) begin
         last_read_cycle = run_cycles;
@@ -298,6 +325,7 @@ module csir_align_tb;
     $readmemh({folder, "/basis.hex"}, basis);
     $readmemh({folder, "/hop.hex"}, hop);
     $readmemh({folder, "/cov.hex"}, cov_rows);
+    $readmemh({folder, "/est.hex"}, est_rows);
     $readmemh({folder, "/record.hex"}, record);
     count = params[0][31:0];
     if ((count < 1) || (count > MAX_VECTORS)) begin
@@ -314,8 +342,9 @@ module csir_align_tb;
 
       for (int r = 0; r < 256; r++) begin
         cov_mem[r] = cov_rows[256*vector + r];
-        est_mem[r] = {192{1'bx}};
+        est_mem[r] = est_rows[256*vector + r];
         est_writes[r] = 0;
+        est_reads[r] = 0;
       end
       for (int r = 0; r < 128; r++) begin
         hop_mem[r] = hop[128*vector + r];
@@ -336,7 +365,6 @@ module csir_align_tb;
       p_q <= p[63:48];
       release_count = 0;
       first_write_cycle = 0;
-      cov_writes = 0;
       @(posedge clk);
       start <= 1'b1;
       busy <= 1'b1;
@@ -364,11 +392,6 @@ module csir_align_tb;
         errors++;
         $display("FAIL: vector %0d released the hop samples %0d times", vector, release_count);
       end
-      checks++;
-      if (cov_writes != 0) begin
-        errors++;
-        $display("FAIL: vector %0d wrote the covariance memory %0d times", vector, cov_writes);
-      end
       row_errors = 0;
       for (int r = 0; r < 256; r++) begin
         checks++;
@@ -385,6 +408,11 @@ module csir_align_tb;
         if (est_writes[r] != 1) begin
           errors++;
           $display("FAIL: vector %0d record row %0d written %0d times", vector, r, est_writes[r]);
+        end
+        checks++;
+        if (est_reads[r] != ((r % 4) == 3)) begin
+          errors++;
+          $display("FAIL: vector %0d estimates row %0d read %0d times", vector, r, est_reads[r]);
         end
         for (int s = 0; s < 8; s++) begin
           check($sformatf("x[%0d][%0d]", r >> 2, 8 * (r & 3) + s), est_mem[r][24*s +: 24], record[256*vector + r][24*s +: 24]);

@@ -40,15 +40,30 @@ def write(name, lines, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
+def random_coefficients(rng):
+    return [[random_c16(rng, 2047) for _ in range(model.RANK)] for _ in range(model.ANTENNAS)]
+
+
+def coefficient_row(coefficients):
+    word = 0
+    for k, value in enumerate(coefficients):
+        word |= model.pack_sample(value) << (24 * k)
+    return word
+
+
 def vector(name, B, Y, h, p, cq, rng):
     align = model.align(p, cq)
     X = model.stitch(B, p, Y, align["cprime"], h)
 
-    # Rows other than the reference hold noise. The engine only reads the
-    # memory, so every row must keep its value.
+    # The fit leaves cq of antenna a in estimates row 4a + 3, and the other
+    # rows hold an older record. The covariance memory holds noise and a
+    # reference other than cq, which the engine must neither read nor change.
+    est = [rng.getrandbits(192) for _ in range(model.RECORD_BEATS)]
+    for a in range(model.ANTENNAS):
+        est[4 * a + 3] = coefficient_row(cq[a])
     rows = [rng.getrandbits(128) for _ in range(256)]
-    rows[160:] = model.covariance_rows(None, cq)[160:]
-    return {"name": name, "B": B, "Y": Y, "h": h, "p": p, "X": X, "rows": rows}
+    rows[160:] = model.covariance_rows(None, random_coefficients(rng))[160:]
+    return {"name": name, "B": B, "Y": Y, "h": h, "p": p, "X": X, "rows": rows, "est": est}
 
 
 def from_hop(name, hop, rng):
@@ -72,6 +87,10 @@ def vectors():
     static = case_hops("static_flat")
     first = next(hop for hop in static if not hop["before"]["valid"])
     result.append(from_hop("first hop of a static user, p = 1", first, rng))
+    joined = next(hop for hop in static if hop["before"]["valid"] and hop["hop_index"] not in hop["before"]["seen"]
+                  and hop["hop_index"] - 1 in hop["before"]["seen"])
+    result.append(from_hop(f"hop index {joined['hop_index']} new next to a measured one, p {joined['fit']['p']}",
+                           joined, rng))
     turned = [hop for hop in case_hops("tracking") + static if hop["hop_index"] in hop["before"]["seen"]]
     taken = set()
     for hop in turned:
@@ -83,7 +102,7 @@ def vectors():
     # corners of the format, so that c' and the hop bins saturate.
     for h, p in ((0, (32767, 32767)), (1, (-32767, 0)), (2, (0, -32767)), (3, (-32767, -32767))):
         B = [[random_c16(rng, 32767) for _ in range(model.RANK)] for _ in range(model.BINS)]
-        cq = [[random_c16(rng, 2047) for _ in range(model.RANK)] for _ in range(model.ANTENNAS)]
+        cq = random_coefficients(rng)
         Y = [[random_c16(rng, 2047) for _ in range(model.HOP_BINS)] for _ in range(model.ANTENNAS)]
         result.append(vector(f"full-scale random hop, hop index {h}, p {p}", B, Y, h, p, cq, rng))
     return result
@@ -99,6 +118,7 @@ def main():
     write("basis.hex", [c16(v["B"][n][k]) for v in found for n in range(model.BINS) for k in range(model.RANK)], 8)
     write("hop.hex", [beat[0] for v in found for beat in model.hop_beats(0, v["h"], 0, v["Y"])], 24)
     write("cov.hex", [row for v in found for row in v["rows"]], 32)
+    write("est.hex", [row for v in found for row in v["est"]], 48)
     write("record.hex", [row for v in found for row in record_rows(v["X"])], 48)
     for index, v in enumerate(found):
         print(f"align {index}: {v['name']}")
