@@ -975,7 +975,8 @@ class TopModel:
         result = self.slices[slice_index].process_hop(user >> 2, hop_index, restart, hop_samples(beats),
                                                       self.configs[slice_index])
         self.hop_count += 1
-        self.degenerate_count += len(result["gs"]["degenerate"])
+        if result["gs"] is not None:
+            self.degenerate_count += len(result["gs"]["degenerate"])
         record = {"user": user, "hop_index": hop_index, "restart": restart, "X": result["X"],
                   "beats": record_beats(user, hop_index, result["X"])}
         if self.keep_intermediates:
