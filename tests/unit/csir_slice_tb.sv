@@ -278,6 +278,18 @@ module csir_slice_tb;
     end
   end
 
+  // The egress reader owns the estimates port while a record leaves. Only
+  // the covariance phase, which waits on est_grant, may ask for it then.
+  always @(posedge clk) begin
+    if (rst_n && dut.egress_rd_en) begin
+      for (int source = 0; source < dut.SOURCES; source++) begin
+        if (source != dut.COV && (dut.src_est_ce[source] || dut.src_est_we[source])) begin
+          fail($sformatf("source %0d uses the estimates port while the record is read", source));
+        end
+      end
+    end
+  end
+
   // Reset for the minimum of 8 cycles. The caller drives its first beat
   // in the first cycle after the reset ends.
   task automatic reset_slice();
