@@ -15,6 +15,7 @@ module csir_fit #(
   input  wire                rst_n,
   input  wire                scan_en,
   input  wire                start,
+  input  wire                reference_solve,
   output reg                 done,
   output reg  [15:0]         p_i,
   output reg  [15:0]         p_q,
@@ -57,9 +58,9 @@ module csir_fit #(
   output reg                 hop_rd_en,
   output reg  [6:0]          hop_rd_addr,
   input  wire [95:0]         hop_rd_data,
-  output wire                est_ce,
-  output wire                est_we,
-  output wire [7:0]          est_addr,
+  output reg                 est_ce,
+  output reg                 est_we,
+  output reg  [7:0]          est_addr,
   output wire [191:0]        est_wdata,
   input  wire [191:0]        est_rdata,
   input  wire                est_grant,
@@ -79,12 +80,13 @@ module csir_fit #(
   localparam integer GROUPS = (64 + LANES - 1) / LANES;
   localparam integer GROUP_FINAL = GROUPS - 1;
   localparam integer NARROW_LAST = 2 * LANES + 4;
-  localparam integer WIDE_LAST = 4 * LANES + 4;
   localparam [5:0] LOAD_NARROW_LAST = NARROW_LAST[5:0];
-  localparam [5:0] LOAD_WIDE_LAST = WIDE_LAST[5:0];
   localparam [4:0] GROUP_LAST = GROUP_FINAL[4:0];
   localparam [6:0] GROUP_STRIDE = LANES[6:0];
   localparam [3:0] STEP_COUNT = LANES[3:0];
+
+  // diagonal load of a reference solve
+  localparam [15:0] REFERENCE_LOAD = 16'd16;
 
   // operation kinds
   localparam [3:0] K_GRAM = 4'd1;
@@ -157,10 +159,6 @@ module csir_fit #(
   integer position_read;
 
   // unused shared outputs
-  assign est_ce = 1'b0;
-  assign est_we = 1'b0;
-  assign est_addr = 8'd0;
-  assign est_wdata = 192'd0;
   assign bas_we = 1'b0;
   assign bas_wdata = 128'd0;
 
@@ -483,6 +481,7 @@ module csir_fit #(
   reg [2:0]  phase;
   reg [1:0]  hop;
   reg        ref_valid;
+  reg        solve;
   reg [3:0]  earlier;
   reg [15:0] eps;
 
@@ -606,7 +605,6 @@ module csir_fit #(
 
   // loader
   reg         load_busy;
-  reg         load_wide;
   reg         load_again;
   reg         again_ready;
   reg         load_out_en;
@@ -724,8 +722,8 @@ module csir_fit #(
     if (gram_issue && gram_step) begin
       gram_op_pass <= gram_pass;
       gram_op_rest <= gram_rest;
-      gram_op_first <= (gram_bin == 3'd0) && (!gram_rest || (gram_block == gram_head[1:0]));
-      gram_op_last <= (gram_bin == 3'd7) && (!gram_rest || !gram_next[2]);
+      gram_op_first <= (gram_bin == 3'd0) && (!gram_rest || ((gram_block == gram_head[1:0]) && !solve));
+      gram_op_last <= (gram_bin == 3'd7) && ((!gram_rest && !solve) || !gram_next[2]);
       gram_op_row <= gram_row;
       gram_op_bin <= gram_bin;
     end
@@ -761,7 +759,7 @@ module csir_fit #(
   wire       rhs_pop = op1_valid && ((op1_kind == K_RHS) || (op1_kind == K_PRED));
   wire       rhs_issue = rhs_reading && (((rhs_stored + rhs_flight) - {2'd0, rhs_pop}) < 3'd4);
   wire [2:0] rhs_stored_next = (rhs_stored + {2'd0, rhs_arrive}) - {2'd0, rhs_pop};
-  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && gram_chain_end;
+  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && gram_chain_end && !solve;
   wire [2:0] rhs_bin = rhs_predict ? rhs_outer : rhs_inner;
   wire [2:0] rhs_col = rhs_predict ? rhs_inner : rhs_outer;
   wire       rhs_section_end = (rhs_inner == 3'd7) && (rhs_outer == 3'd7);
@@ -900,14 +898,18 @@ module csir_fit #(
   // reference the predictions and each one's pair operation but the last,
   // which the program starts from, and the right-hand sides for one without.
   wire fill_pair_due = ref_valid && (fill_next != 3'd0);
+
+  // A reference solve has its right-hand sides from memory, so its
+  // factorization fills nothing.
+  wire fill_on = !solve;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [5:0] block_after_word = block_of(block + 6'd1);
   /* verilator lint_on UNUSEDSIGNAL */
   wire [2:0] fill_kind = ref_valid ? B_PRED : B_RHS;
-  wire       block_after_skip = fill_group && (block_after_word[5:3] == fill_kind);
+  wire       block_after_skip = (fill_group || solve) && (block_after_word[5:3] == fill_kind);
   wire [5:0] block_next = block_after_skip ? block + 6'd2 : block + 6'd1;
   wire [5:0] block_last = fit_pass ? BLOCK_FIT_LAST : BLOCK_RHO_LAST;
-  wire [5:0] block_first = ref_valid ? 6'd0 : BLOCK_FIT_FIRST;
+  wire [5:0] block_first = ref_valid ? 6'd0 : solve ? BLOCK_FIRST_MULT : BLOCK_FIT_FIRST;
   reg        block_end;
 
   // operation generator
@@ -920,7 +922,7 @@ module csir_fit #(
     gen_row = 3'd0;
     gen_col = 3'd0;
     gen_index = 3'd0;
-    gen_pass = {gram_op_rest, gram_op_pass};
+    gen_pass = {gram_op_rest && !solve, gram_op_pass};
     gen_conj = 1'b0;
     gen_aslot = 5'd0;
     gen_bslot = 5'd0;
@@ -1131,7 +1133,7 @@ module csir_fit #(
             gram_second <= 1'b0;
             gram_block <= hop_index;
             gram_rest <= 1'b0;
-            fit_pass <= !(user_valid && user_seen[hop_index]);
+            fit_pass <= reference_solve || !(user_valid && user_seen[hop_index]);
             fill_group <= 1'b1;
             fill_pair <= 1'b0;
           end
@@ -1177,7 +1179,7 @@ module csir_fit #(
                 if (gen_last) begin
                   chol_index <= 3'd0;
                   chol_row <= chol_col + 3'd1;
-                  chol_step <= (chol_col == 3'd7) ? C_FILL : C_COLUMN;
+                  chol_step <= (chol_col != 3'd7) ? C_COLUMN : fill_on ? C_FILL : C_FINISH;
                   if (chol_col == 3'd0) begin
                     fill_next <= 3'd0;
                   end
@@ -1191,7 +1193,7 @@ module csir_fit #(
                 if (gen_last) begin
                   chol_index <= 3'd0;
                   if (chol_row == 3'd7) begin
-                    chol_step <= (chol_col == 3'd3) ? C_SCALE : C_FILL;
+                    chol_step <= ((chol_col == 3'd3) || !fill_on) ? C_SCALE : C_FILL;
                     chol_row <= chol_col + 3'd1;
                   end else begin
                     chol_row <= chol_row + 3'd1;
@@ -1335,9 +1337,10 @@ module csir_fit #(
   always @(posedge engine_clk) begin
     if (start && (phase == P_IDLE)) begin
       hop <= hop_index;
-      ref_valid <= user_valid;
+      ref_valid <= user_valid && !reference_solve;
+      solve <= reference_solve;
       earlier <= user_valid ? (user_seen & ~(4'd1 << hop_index)) : 4'd0;
-      eps <= cfg_eps;
+      eps <= reference_solve ? REFERENCE_LOAD : cfg_eps;
     end
   end
 
@@ -2030,9 +2033,9 @@ module csir_fit #(
   // landed, and a step's reads come four cycles before its move. Once the
   // last right-hand side has read the residuals, the group's references are
   // read again into the sample buffers for the turns, and the state stays.
-  wire [5:0] read_rel = load_count - (load_wide ? 6'd3 : 6'd1);
-  wire [3:0] read_step = load_wide ? read_rel[5:2] : read_rel[4:1];
-  wire       read_time = load_busy && (load_count >= (load_wide ? 6'd3 : 6'd1)) && (!load_wide || !read_rel[1])
+  wire [5:0] read_rel = load_count - 6'd1;
+  wire [3:0] read_step = read_rel[4:1];
+  wire       read_time = load_busy && (load_count >= 6'd1)
     && (read_step < STEP_COUNT);
   wire [6:0] read_antenna = load_in_base + {3'd0, read_step};
   wire       read_sub = read_rel[0];
@@ -2040,17 +2043,17 @@ module csir_fit #(
   wire [7:0] read_pair_row = 8'd160 + 8'd3 * {3'd0, read_antenna[5:1]} + {7'd0, read_antenna[0]} + {7'd0, read_sub};
 
   wire [5:0] step_rel = load_count - 6'd5;
-  wire [3:0] step = load_wide ? step_rel[5:2] : step_rel[4:1];
+  wire [3:0] step = step_rel[4:1];
   wire       step_time = load_busy && (load_count >= 6'd5) && (step < STEP_COUNT);
-  wire       write_time = step_time && (!load_wide || !step_rel[1]);
+  wire       write_time = step_time;
   wire       write_sub = step_rel[0];
-  wire       first_arrival = step_time && (load_wide ? (step_rel[1:0] == 2'd2) : !step_rel[0]);
-  wire       move_now = step_time && (load_wide ? (step_rel[1:0] == 2'd3) : step_rel[0]);
-  wire       in_odd = load_in_base[0] ^ step[0];
+  wire       first_arrival = step_time && !step_rel[0];
+  wire       move_now = step_time && step_rel[0];
+  wire       in_odd = (load_in_base[0] ^ step[0]) && !solve;
   wire [6:0] out_antenna = load_out_base + {3'd0, step};
   wire       write_ok = write_time && load_out_en && !out_antenna[6];
   wire [7:0] out_pair_row = 8'd160 + 8'd3 * {3'd0, out_antenna[5:1]};
-  wire [5:0] load_last = load_wide ? LOAD_WIDE_LAST : LOAD_NARROW_LAST;
+  wire [5:0] load_last = LOAD_NARROW_LAST;
 
   // Pending work is always over by the time the fit returns to P_IDLE. The
   // terms stay in the engine's enable so that the hold proof closes by
@@ -2081,7 +2084,7 @@ module csir_fit #(
 
   // data of the reads behind the current step, zero where none was made
   wire [95:0]  arrived_hop = load_tag[3] ? hop_rd_data : 96'd0;
-  wire [127:0] arrived_cov = (load_tag[3] && ref_valid) ? cov_rdata : 128'd0;
+  wire [127:0] arrived_cov = ((load_tag[3] && ref_valid) ? cov_rdata : 128'd0) | ((load_tag[3] && solve) ? est_rdata[127:0] : 128'd0);
 
   reg [191:0] entering;
 
@@ -2112,11 +2115,9 @@ module csir_fit #(
         load_again <= 1'b0;
         again_ready <= 1'b0;
         if (start && (phase == P_IDLE)) begin
-          load_wide <= 1'b0;
           load_out_en <= 1'b0;
           load_in_base <= 7'd0;
         end else begin
-          load_wide <= fit_pass && ref_valid && (group != GROUP_LAST);
           load_out_en <= fit_pass;
           load_in_base <= load_next_pass ? 7'd0 : ({2'd0, group} + 7'd1) * GROUP_STRIDE;
         end
@@ -2125,7 +2126,6 @@ module csir_fit #(
         load_busy <= 1'b1;
         load_count <= 6'd0;
         load_again <= 1'b1;
-        load_wide <= 1'b0;
         load_out_en <= 1'b0;
         load_in_base <= {2'd0, group} * GROUP_STRIDE;
       end else if (load_busy) begin
@@ -2164,8 +2164,8 @@ module csir_fit #(
       cov_addr <= 8'd0;
       cov_wdata <= 128'd0;
     end else begin
-      hop_rd_en <= read_ok && !load_again;
-      hop_rd_addr <= (read_ok && !load_again) ? {read_antenna[5:0], read_sub} : 7'd0;
+      hop_rd_en <= read_ok && !load_again && !solve;
+      hop_rd_addr <= (read_ok && !load_again && !solve) ? {read_antenna[5:0], read_sub} : 7'd0;
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
       cov_addr <= 8'd0;
@@ -2173,7 +2173,7 @@ module csir_fit #(
       if (read_ok && ref_valid) begin
         cov_ce <= 1'b1;
         cov_addr <= read_pair_row;
-      end else if (write_ok && !write_sub) begin
+      end else if (write_ok && !write_sub && solve) begin
         cov_ce <= 1'b1;
         cov_we <= 1'b1;
         if (!out_antenna[0]) begin
@@ -2183,7 +2183,7 @@ module csir_fit #(
           cov_addr <= out_pair_row + 8'd2;
           cov_wdata <= leaving[191:64];
         end
-      end else if (write_ok && out_antenna[0]) begin
+      end else if (write_ok && out_antenna[0] && solve) begin
         cov_ce <= 1'b1;
         cov_we <= 1'b1;
         cov_addr <= out_pair_row + 8'd1;
@@ -2198,6 +2198,33 @@ module csir_fit #(
     end
   end
 
+  // The estimates port: a hop's cq of antenna a goes to row 4a + 3, and a
+  // reference solve reads the targets of antenna a from rows 4a + ((h + 1) & 3)
+  // and 4a + ((h + 2) & 3). The write data leave in the cycle after the
+  // request is registered, before the loader's move of that step.
+  wire [1:0] target_low_row = hop + 2'd1;
+  wire [1:0] target_high_row = hop + 2'd2;
+
+  always @(posedge engine_clk) begin
+    if (!rst_n) begin
+      est_ce <= 1'b0;
+      est_we <= 1'b0;
+      est_addr <= 8'd0;
+    end else begin
+      est_ce <= (read_ok && solve) || (write_ok && !write_sub && !solve);
+      est_we <= write_ok && !write_sub && !solve;
+      if (read_ok && solve) begin
+        est_addr <= {read_antenna[5:0], read_sub ? target_high_row : target_low_row};
+      end else if (write_ok && !write_sub && !solve) begin
+        est_addr <= {out_antenna[5:0], 2'b11};
+      end else begin
+        est_addr <= 8'd0;
+      end
+    end
+  end
+
+  assign est_wdata = est_we ? leaving : 192'd0;
+
   // Lane results into the antenna state, and the loader's moves, which bring
   // a new antenna's reference in at the top lane
   always @(posedge antenna_clk) begin
@@ -2205,7 +2232,12 @@ module csir_fit #(
       if (move_now && !load_again) begin
         if (m == LANES - 1) begin
           for (field = 0; field < 8; field = field + 1) begin
-            state[m][32*field +: 32] <= widen(entering[24*field +: 24]);
+            if (solve) begin
+              state[m][32*field +: 32] <= {arrived_cov[64 + 8*field + 4 +: 4], entering[24*field + 12 +: 12],
+                arrived_cov[64 + 8*field +: 4], entering[24*field +: 12]};
+            end else begin
+              state[m][32*field +: 32] <= widen(entering[24*field +: 24]);
+            end
           end
         end else begin
           state[m] <= state[m + 1];

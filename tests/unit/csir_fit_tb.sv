@@ -1,11 +1,12 @@
 // Fit engine on real MAC lanes, adder tree and reciprocal square root, with
 // behavioural memories, checked bit-exactly against the model's vectors: A,
-// L, r, rho, p, every c and the cq rows
+// L, r, the junction's factor and predictor, rho, p, every c, the cq rows in
+// the estimates memory and the reference rows of a reference solve
 `timescale 1ns/1ps
 module csir_fit_tb;
 
   parameter LANES = 4;
-  localparam MAX_VECTORS = 16;
+  localparam MAX_VECTORS = 32;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -14,6 +15,7 @@ module csir_fit_tb;
 
   // engine ports
   reg          start = 1'b0;
+  reg          reference_solve = 1'b0;
   wire         done;
   wire [15:0]  p_i;
   wire [15:0]  p_q;
@@ -46,6 +48,7 @@ module csir_fit_tb;
   wire                est_we;
   wire [7:0]          est_addr;
   wire [191:0]        est_wdata;
+  reg  [191:0]        est_rdata;
   wire                cov_ce;
   wire                cov_we;
   wire [7:0]          cov_addr;
@@ -62,6 +65,7 @@ module csir_fit_tb;
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .start          (start),
+    .reference_solve (reference_solve),
     .done           (done),
     .p_i            (p_i),
     .p_q            (p_q),
@@ -99,7 +103,7 @@ module csir_fit_tb;
     .est_we         (est_we),
     .est_addr       (est_addr),
     .est_wdata      (est_wdata),
-    .est_rdata      (192'd0),
+    .est_rdata      (est_rdata),
     .est_grant      (1'b1),
     .cov_ce         (cov_ce),
     .cov_we         (cov_we),
@@ -199,6 +203,29 @@ module csir_fit_tb;
     cov_rdata <= cov_macro_out;
   end
 
+  reg [191:0] est_mem [0:255];
+  reg         est_req_ce = 1'b0;
+  reg         est_req_we = 1'b0;
+  reg [7:0]   est_req_addr;
+  reg [191:0] est_req_wdata;
+  reg [191:0] est_macro_out;
+
+  always @(posedge clk) begin
+    est_req_ce <= est_ce;
+    est_req_we <= est_we;
+    est_req_addr <= est_addr;
+    est_req_wdata <= est_wdata;
+    if (est_req_ce) begin
+      if (est_req_we) begin
+        est_mem[est_req_addr] <= est_req_wdata;
+      end
+      est_macro_out <= est_mem[est_req_addr];
+    end else begin
+      est_macro_out <= {192{1'bx}};
+    end
+    est_rdata <= est_macro_out;
+  end
+
   // the user's 64 basis rows, read only
   always @(posedge clk) begin
     bas_req_ce <= bas_ce;
@@ -217,11 +244,16 @@ module csir_fit_tb;
   reg [95:0]  hop [0:128*MAX_VECTORS-1];
   reg [127:0] cov_before [0:256*MAX_VECTORS-1];
   reg [127:0] cov_fit [0:256*MAX_VECTORS-1];
+  reg [191:0] est_before [0:256*MAX_VECTORS-1];
+  reg [191:0] est_fit [0:256*MAX_VECTORS-1];
+  reg [31:0]  junction [0:32*MAX_VECTORS-1];
   reg [31:0]  gram [0:64*MAX_VECTORS-1];
   reg [31:0]  factor [0:64*MAX_VECTORS-1];
   reg [31:0]  coef [0:512*MAX_VECTORS-1];
 
   int errors = 0;
+  bit solving = 1'b0;
+  bit [1:0] solve_index = 2'd0;
   int checks = 0;
   int vector = 0;
   bit busy = 1'b0;
@@ -242,18 +274,34 @@ module csir_fit_tb;
       if (!busy && ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0)
                     || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0)
                     || bas_ce || (bas_addr != 0) || hop_rd_en || (hop_rd_addr != 0) || cov_ce || cov_we
-                    || (cov_addr != 0) || (cov_wdata != 0))) begin
+                    || (cov_addr != 0) || (cov_wdata != 0) || est_ce || est_we || (est_addr != 0)
+                    || (est_wdata != 0))) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
-      if (est_ce || est_we || (est_addr != 0) || (est_wdata != 0)
-          || bas_we || (bas_wdata != 0) || (bas_addr[7:6] != 0)) begin
+      if (bas_we || (bas_wdata != 0) || (bas_addr[7:6] != 0) || (!est_we && (est_wdata != 0))) begin
         errors++;
         $display("FAIL: a port the engine does not own is driven at %0t", $time);
       end
-      if (busy && !user_valid && cov_ce && !cov_we) begin
+      if (busy && (!user_valid || solving) && cov_ce && !cov_we) begin
         errors++;
-        $display("FAIL: reference rows read for a user without a reference at %0t", $time);
+        $display("FAIL: reference rows read for a user without a reference or in a solve at %0t", $time);
+      end
+      if (busy && cov_we && !solving) begin
+        errors++;
+        $display("FAIL: reference rows written outside a solve at %0t", $time);
+      end
+      if (busy && est_ce && est_we && (solving || (est_addr[1:0] != 2'd3))) begin
+        errors++;
+        $display("FAIL: estimates row %0d written at %0t", est_addr, $time);
+      end
+      if (busy && est_ce && !est_we && (!solving || ((est_addr[1:0] != solve_index + 2'd1) && (est_addr[1:0] != solve_index + 2'd2)))) begin
+        errors++;
+        $display("FAIL: estimates row %0d read at %0t", est_addr, $time);
+      end
+      if (busy && solving && hop_rd_en) begin
+        errors++;
+        $display("FAIL: hop read in a reference solve at %0t", $time);
       end
       if (busy && cov_ce && (cov_addr < 8'd160)) begin
         errors++;
@@ -281,7 +329,7 @@ module csir_fit_tb;
     return row * (row - 1) / 2 + col;
   endfunction
 
-  wire [16:0] eps_now = {1'b0, params[vector + 1][31:16]};
+  wire [16:0] eps_now = params[vector + 1][5] ? 17'd16 : {1'b0, params[vector + 1][31:16]};
 
   always @(posedge clk) begin
     run_cycles <= start ? 0 : run_cycles + 1;
@@ -340,6 +388,7 @@ module csir_fit_tb;
     int count;
     int flip;
     int row_errors;
+    int est_errors;
     int total;
     int worst;
     logic [31:0] p_done;
@@ -352,6 +401,9 @@ module csir_fit_tb;
     $readmemh({folder, "/hop.hex"}, hop);
     $readmemh({folder, "/cov_before.hex"}, cov_before);
     $readmemh({folder, "/cov_fit.hex"}, cov_fit);
+    $readmemh({folder, "/est_before.hex"}, est_before);
+    $readmemh({folder, "/est_fit.hex"}, est_fit);
+    $readmemh({folder, "/junction.hex"}, junction);
     $readmemh({folder, "/gram.hex"}, gram);
     $readmemh({folder, "/factor.hex"}, factor);
     $readmemh({folder, "/coef.hex"}, coef);
@@ -372,6 +424,9 @@ module csir_fit_tb;
       for (int r = 0; r < 256; r++) begin
         cov_mem[r] = cov_before[256*vector + r];
       end
+      for (int r = 0; r < 256; r++) begin
+        est_mem[r] = est_before[256*vector + r];
+      end
       for (int r = 0; r < 128; r++) begin
         hop_mem[r] = hop[128*vector + r];
       end
@@ -387,6 +442,9 @@ module csir_fit_tb;
       end
 
       hop_index <= p[1:0];
+      reference_solve <= p[5];
+      solving = p[5];
+      solve_index = p[1:0];
       user_valid <= p[4];
       user_seen <= p[11:8];
       cfg_eps <= p[31:16];
@@ -399,6 +457,7 @@ module csir_fit_tb;
       cycles = 0;
       @(posedge clk);
       start <= 1'b0;
+      reference_solve <= 1'bx;
       hop_index <= 2'bx;
       user_seen <= 4'bx;
       cfg_eps <= 16'bx;
@@ -435,9 +494,20 @@ module csir_fit_tb;
           end
         end
       end
-      $display("vector %0d: %0d cycles (Gram %0d, Cholesky %0d, rho pass %0d, phase %0d, fit pass %0d), p (%0d, %0d), %0d wrong rows",
+      est_errors = 0;
+      for (int r = 0; r < 256; r++) begin
+        checks++;
+        if (est_mem[r] !== est_fit[256*vector + r]) begin
+          errors++;
+          est_errors++;
+          if (est_errors <= 4) begin
+            $display("FAIL: vector %0d estimates row %0d = %h, expected %h", vector, r, est_mem[r], est_fit[256*vector + r]);
+          end
+        end
+      end
+      $display("vector %0d: %0d cycles (Gram %0d, Cholesky %0d, rho pass %0d, phase %0d, fit pass %0d), p (%0d, %0d), %0d wrong rows, %0d wrong estimates rows",
                vector, cycles, gram_cycles, chol_cycles, rho_cycles, phase_cycles,
-               cycles - gram_cycles - chol_cycles - rho_cycles - phase_cycles, $signed(p_i), $signed(p_q), row_errors);
+               cycles - gram_cycles - chol_cycles - rho_cycles - phase_cycles, $signed(p_i), $signed(p_q), row_errors, est_errors);
     end
 
     if (errors == 0) begin

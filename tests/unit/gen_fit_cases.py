@@ -43,19 +43,100 @@ def seen_mask(seen):
     return sum(1 << index for index in seen)
 
 
+def record_row(samples):
+    word = 0
+    for k, value in enumerate(samples):
+        word |= model.pack_sample(value) << (24 * k)
+    return word
+
+
+def target_rows(z, h):
+    # The targets of a reference solve, antenna a in estimates rows
+    # 4a + ((h + 1) & 3) and 4a + ((h + 2) & 3): the low twelve bits of each
+    # part packed as record samples, the first row taking bits 0 to 127 of
+    # that word and the second bits 128 to 191 in its bits 0 to 63, and the
+    # top four bits of each part in the second row's bits 64 to 127.
+    rows = {}
+    for a, coefficients in enumerate(z):
+        low = record_row([(value[0] & 0xFFF, value[1] & 0xFFF) for value in coefficients])
+        high = 0
+        for k, value in enumerate(coefficients):
+            high |= (((model.to_field(value[1], 16) >> 12) << 4) | (model.to_field(value[0], 16) >> 12)) << (8 * k)
+        rows[4 * a + ((h + 1) & 3)] = low & ((1 << 128) - 1)
+        rows[4 * a + ((h + 2) & 3)] = (low >> 128) | (high << 64)
+    return rows
+
+
 def vector(name, B, Y, h, eps, cref, seen, rng):
     seen = tuple(seen) if cref is not None else ()
     fit = model.fit(B, Y, h, eps, cref, seen)
+    junction = None
+    if cref is not None and h not in seen:
+        junction = model.junction(B, Y, h, cref, seen)
 
     # Rows the engine must leave alone hold noise, and so does the reference
-    # of a user without one, which the fit must not read.
+    # of a user without one, which the fit must not read. The reference rows
+    # keep the old reference, and cq goes to estimates row 4a + 3.
     before = [rng.getrandbits(128) for _ in range(256)]
     if cref is not None:
         before[160:] = reference_rows(cref)
-    after = list(before)
-    after[160:] = reference_rows(fit["cq"])
+    est_before = [rng.getrandbits(192) for _ in range(256)]
+    est_after = list(est_before)
+    for a, coefficients in enumerate(fit["cq"]):
+        est_after[4 * a + 3] = record_row(coefficients)
     return {"name": name, "B": B, "Y": Y, "h": h, "eps": eps, "valid": int(cref is not None), "seen": seen,
-            "fit": fit, "before": before, "after": after}
+            "solve": 0, "fit": fit, "junction": junction, "before": before, "after": list(before),
+            "est_before": est_before, "est_after": est_after}
+
+
+def solve_vector(name, hop, rng):
+    # A reference solve after the hop: the new basis, the targets z in the
+    # estimates rows and the new reference in the reference rows.
+    ref = hop["ref"]
+    before_state = hop["before"]
+    h = hop["hop_index"]
+    seen = before_state["seen"]
+    Bnew = hop["gs"]["Q"]
+    cref_old = before_state["cref"]
+    hop_bins = range(model.HOP_BINS * h, model.HOP_BINS * h + model.HOP_BINS)
+    z = []
+    for a, record in enumerate(hop["X"]):
+        row = []
+        for k in range(model.RANK):
+            real = 0
+            imag = 0
+            if cref_old is not None:
+                for l in range(model.RANK):
+                    product = model.cmul(ref["M"][k][l], cref_old[a][l])
+                    real += product[0]
+                    imag += product[1]
+            real <<= 4
+            imag <<= 4
+            for n in hop_bins:
+                product = model.cmul_conj(Bnew[n][k], record[n])
+                real += product[0]
+                imag += product[1]
+            row.append(model.cround(real, imag, 15, 16))
+        z.append(row)
+    c = [model.substitute(ref["L"], ref["r"], row)[1] for row in z]
+    if [[model.cround(v[0], v[1], 4, 12) for v in row] for row in c] != ref["cref"]:
+        raise RuntimeError(f"{name}: the targets do not give the model's reference")
+    A = [row[:] for row in ref["G"]]
+    for k in range(model.RANK):
+        A[k][k] = (model.sat16(A[k][k][0] + model.REFERENCE_LOAD), 0)
+
+    before = [rng.getrandbits(128) for _ in range(256)]
+    if cref_old is not None:
+        before[160:] = reference_rows(cref_old)
+    after = list(before)
+    after[160:] = reference_rows(ref["cref"])
+    est_before = [rng.getrandbits(192) for _ in range(256)]
+    for row, word in target_rows(z, h).items():
+        est_before[row] = word
+    fit = {"A": A, "L": ref["L"], "r": ref["r"], "c": c, "p": (32767, 0), "rho": (0, 0), "s_r": 0}
+    return {"name": name, "B": Bnew, "Y": hop["Y"], "h": h, "eps": 0x0400, "valid": before_state["valid"],
+            "seen": seen, "solve": 1, "fit": fit, "junction": None, "before": before, "after": after,
+            "est_before": est_before, "est_after": list(est_before)}
 
 
 def case_hops(case):
@@ -80,8 +161,8 @@ def vectors():
     # One user on hop indices 0 to 3 in turn, so its seen blocks grow to all four.
     hops = case_hops("static_multipath")
     result.append(from_hop("first hop, start basis, no reference", hops[0], rng))
-    result.append(from_hop("unseen index 1 after index 0, p = 1, GS of 8 bins", hops[1], rng))
-    result.append(from_hop("unseen index 3 after 0 to 2, p = 1, GS of 24 bins", hops[3], rng))
+    result.append(from_hop("junction of index 1 onto index 0, GS of 8 bins", hops[1], rng))
+    result.append(from_hop("junction of index 3 onto index 2, GS of 24 bins", hops[3], rng))
     result.append(from_hop("seen index 0 with all seen, rho pass, GS of 24 bins", hops[4], rng))
     result.append(from_hop("seen index 2 with all seen, rho pass, GS of 24 bins", hops[6], rng))
     result.append(from_hop("seen index 1 of seen 0 and 1, rho pass, GS of 8 bins", hops[2], rng, h=1, Y=hops[5]["Y"]))
@@ -118,7 +199,7 @@ def vectors():
             for a in range(model.ANTENNAS)]
     result.append(vector("full-scale hop on a random full-scale basis, all seen, eps at its floor", full_basis, full,
                          1, 0x0100, strong, (0, 1, 2, 3), rng))
-    result.append(vector("random hop on the start basis, largest eps, unseen index, GS of 16 bins",
+    result.append(vector("random hop on the start basis, largest eps, junction onto index 2, GS of 16 bins",
                          model.START_BASIS, random_samples(rng, 8), 1, 0x7fff, strong, (2, 3), rng))
 
     # A hop against its own full-scale prediction gives a residual near twice
@@ -127,8 +208,22 @@ def vectors():
                     for _ in range(model.BINS)]
     against = model.fit(corner_basis, zero, 2, 0x0100, strong, (0, 1))["prediction"]
     opposed = [[(-value[0], -value[1]) for value in row] for row in against]
-    result.append(vector("hop against a full-scale prediction on a full-scale basis, unseen index, z saturated",
+    result.append(vector("hop against a full-scale prediction on a full-scale basis, junction, z saturated",
                          corner_basis, opposed, 2, 0x0100, strong, (0, 1), rng))
+
+    # Junctions onto the index above, with no measured neighbour (rho 0) and
+    # on an all-zero hop, whose matrix is zero and every pivot at the floor
+    result.append(from_hop("junction of index 1 onto index 2 on measured samples", hops[2], rng, h=1,
+                           seen=(2, 3), Y=hops[5]["Y"]))
+    result.append(from_hop("junction of index 0 onto index 1, GS of 8 bins", hops[1], rng, h=0, seen=(1,)))
+    result.append(from_hop("unmeasured index 1 without a measured neighbour, rho 0", hops[4], rng, h=1, seen=(3,)))
+    result.append(from_hop("junction of an all-zero hop onto index 1", hops[4], rng, h=2, seen=(1,), Y=zero))
+
+    # reference solves of the first round
+    for hop in hops[:3]:
+        if hop["ref"]["solved"]:
+            measured = tuple(sorted(set(hop["before"]["seen"]) | {hop["hop_index"]}))
+            result.append(solve_vector(f"reference solve after index {hop['hop_index']}, measured {measured}", hop, rng))
     return result
 
 
@@ -141,7 +236,7 @@ def main():
     params = [len(found)]
     for v in found:
         fit = v["fit"]
-        params.append(v["h"] | (v["valid"] << 4) | (seen_mask(v["seen"]) << 8) | (v["eps"] << 16) | (c16(fit["p"]) << 32)
+        params.append(v["h"] | (v["valid"] << 4) | (v["solve"] << 5) | (seen_mask(v["seen"]) << 8) | (v["eps"] << 16) | (c16(fit["p"]) << 32)
                       | (model.to_field(fit["rho"][0], 40) << 64) | (model.to_field(fit["rho"][1], 40) << 104)
                       | (fit["s_r"] << 144))
     write("params.hex", params, 40)
@@ -149,6 +244,29 @@ def main():
     write("hop.hex", [beat[0] for v in found for beat in model.hop_beats(0, v["h"], 0, v["Y"])], 24)
     write("cov_before.hex", [row for v in found for row in v["before"]], 32)
     write("cov_fit.hex", [row for v in found for row in v["after"]], 32)
+    write("est_before.hex", [row for v in found for row in v["est_before"]], 48)
+    write("est_fit.hex", [row for v in found for row in v["est_after"]], 48)
+
+    # The junction's normal equations, factor and predictor, 32 words a
+    # vector: word 0 is 1 for a junction, words 1 to 3 the diagonal of G,
+    # 4 to 6 G[0][1], G[0][2] and G[1][2], 7 to 9 v, 10 to 12 L[1][0],
+    # L[2][0] and L[2][1], 13 to 15 r and 16 to 18 the predictor.
+    junction = []
+    for v in found:
+        words = [0] * 32
+        found_junction = v["junction"]
+        if found_junction is not None and found_junction["edge"] is not None:
+            G = found_junction["G"]
+            L = found_junction["L"]
+            words[0] = 1
+            words[1:4] = [c16(G[i][i]) for i in range(3)]
+            words[4:7] = [c16(G[0][1]), c16(G[0][2]), c16(G[1][2])]
+            words[7:10] = [c16(value) for value in found_junction["v"]]
+            words[10:13] = [c16(L[1][0]), c16(L[2][0]), c16(L[2][1])]
+            words[13:16] = list(found_junction["r"])
+            words[16:19] = [c16(value) for value in found_junction["predictor"]]
+        junction.extend(words)
+    write("junction.hex", junction, 8)
 
     # A as the engine holds it: position (i, j) below the diagonal keeps
     # conj(A[i][j]) at 8 j + i, the diagonal A[i][i] with eps at 9 i.
@@ -175,8 +293,8 @@ def main():
     write("coef.hex", [c16(value) for v in found for row in v["fit"]["c"] for value in row], 8)
     for index, v in enumerate(found):
         fit = v["fit"]
-        print(f"fit {index}: {v['name']}: h {v['h']}, valid {v['valid']}, seen {v['seen']}, eps {v['eps']:#06x}, "
-              f"rho {fit['rho']}, s_r {fit['s_r']}, P {fit['P']}, p {fit['p']}")
+        print(f"fit {index}: {v['name']}: h {v['h']}, valid {v['valid']}, solve {v['solve']}, seen {v['seen']}, "
+              f"eps {v['eps']:#06x}, rho {fit['rho']}, s_r {fit['s_r']}, p {fit['p']}")
 
 
 if __name__ == "__main__":
