@@ -101,6 +101,9 @@ module csir_fit #(
   localparam [3:0] K_TURN = 4'd10;
   localparam [3:0] K_SQUARE = 4'd11;
   localparam [3:0] K_PHASE = 4'd12;
+  localparam [3:0] K_JSUM = 4'd13;
+  localparam [3:0] K_JPRED = 4'd14;
+  localparam [3:0] K_JRHO = 4'd15;
 
   // lane commands
   localparam [1:0] OP_MAC = 2'd0;
@@ -119,6 +122,7 @@ module csir_fit #(
   localparam [2:0] P_GROUP = 3'd4;
   localparam [2:0] P_FLUSH = 3'd5;
   localparam [2:0] P_PHASE = 3'd6;
+  localparam [2:0] P_JSUM = 3'd7;
 
   // Cholesky steps
   localparam [2:0] C_PIVOT = 3'd0;
@@ -126,6 +130,16 @@ module csir_fit #(
   localparam [2:0] C_SCALE = 3'd2;
   localparam [2:0] C_FINISH = 3'd3;
   localparam [2:0] C_FILL = 3'd4;
+  localparam [2:0] C_BACK = 3'd5;
+  localparam [2:0] C_BACK_SCALE = 3'd6;
+
+  // junction sum steps
+  localparam [2:0] J_WAIT = 3'd0;
+  localparam [2:0] J_READ = 3'd1;
+  localparam [2:0] J_DRAIN = 3'd2;
+  localparam [2:0] J_LOAD = 3'd3;
+  localparam [2:0] J_SHIFT = 3'd4;
+  localparam [2:0] J_STORE = 3'd5;
 
   // steps from rho to p
   localparam [2:0] F_SETTLE = 3'd0;
@@ -396,6 +410,50 @@ module csir_fit #(
     end
   endfunction
 
+  // Junction sums, in the order G00, G11, G22, v0, v1, v2, G01, G02, G12.
+  // The hop is read in bin order, so a lane takes the later sample of its
+  // product from the beat and the earlier one a lag back: conj(earlier) later.
+  // The sum is then taken conjugated where the model's is conj(later)
+  // earlier, and only the products at the model's bins are kept, from the
+  // lowest later bin on. Each returns {conjugate, lag, lowest later bin}.
+  function [5:0] junction_pass;
+    input [3:0] sum;
+    input       down;
+    begin
+      case (sum)
+        4'd0: junction_pass = down ? {1'b0, 2'd0, 3'd1} : {1'b0, 2'd0, 3'd2};
+        4'd1: junction_pass = down ? {1'b0, 2'd0, 3'd2} : {1'b0, 2'd0, 3'd1};
+        4'd2: junction_pass = down ? {1'b0, 2'd0, 3'd3} : {1'b0, 2'd0, 3'd0};
+        4'd3: junction_pass = down ? {1'b1, 2'd1, 3'd1} : {1'b0, 2'd1, 3'd3};
+        4'd4: junction_pass = down ? {1'b1, 2'd2, 3'd2} : {1'b0, 2'd2, 3'd3};
+        4'd5: junction_pass = down ? {1'b1, 2'd3, 3'd3} : {1'b0, 2'd3, 3'd3};
+        4'd6: junction_pass = down ? {1'b0, 2'd1, 3'd2} : {1'b1, 2'd1, 3'd2};
+        4'd7: junction_pass = down ? {1'b0, 2'd2, 3'd3} : {1'b1, 2'd2, 3'd2};
+        default: junction_pass = down ? {1'b0, 2'd1, 3'd3} : {1'b1, 2'd1, 3'd1};
+      endcase
+    end
+  endfunction
+
+  // Factor positions of the junction: G off the diagonal at (1,0), (2,0)
+  // and (2,1), v as row 3, so that the factorization's row 3 is the forward
+  // substitution, the predictor as row 4 and the diagonal of G in row 5.
+  function [4:0] junction_slot;
+    input [3:0] sum;
+    begin
+      case (sum)
+        4'd0: junction_slot = 5'd10;
+        4'd1: junction_slot = 5'd11;
+        4'd2: junction_slot = 5'd12;
+        4'd3: junction_slot = 5'd3;
+        4'd4: junction_slot = 5'd4;
+        4'd5: junction_slot = 5'd5;
+        4'd6: junction_slot = 5'd0;
+        4'd7: junction_slot = 5'd1;
+        default: junction_slot = 5'd2;
+      endcase
+    end
+  endfunction
+
   // Group program, block kind and index. The first sixteen blocks predict the
   // hop's bins, each prediction followed by the pair operation of the bin
   // before it. The right-hand-side chains fill the latency of the forward
@@ -485,6 +543,40 @@ module csir_fit #(
   reg [3:0]  earlier;
   reg [15:0] eps;
 
+  // A hop on an unmeasured index with a measured neighbour takes rho from
+  // the junction, which runs first. jmode marks its factorization and pass.
+  reg        junction;
+  reg        junction_down;
+  reg        jmode;
+  reg [2:0]  jstep;
+  reg [3:0]  jsum;
+  reg [6:0]  jbeat;
+  reg [3:0]  jtag;
+  reg [3:0]  jtag_sub;
+  reg        op1_jsub;
+  reg [4:0]  jcount;
+  reg [4:0]  jshift;
+  reg [4:0]  jexp [0:5];
+
+  wire       below_seen = (hop_index != 2'd0) && user_seen[hop_index - 2'd1];
+  wire       above_seen = (hop_index != 2'd3) && user_seen[hop_index + 2'd1];
+  wire       junction_start = user_valid && !reference_solve && !user_seen[hop_index] && (below_seen || above_seen);
+  wire [1:0] target_block = junction_down ? hop - 2'd1 : hop + 2'd1;
+  wire [2:0] target_bin = junction_down ? 3'd7 : 3'd0;
+
+  // the sum of the current step, 9 to 14 aligning sums 0 to 5
+  wire [3:0] jsum_source = (jsum >= 4'd9) ? jsum - 4'd9 : jsum;
+  wire [5:0] jpass = junction_pass(jsum, junction_down);
+  wire       jpass_conj = jpass[5];
+  wire [1:0] jpass_lag = jpass[4:3];
+  wire [2:0] jpass_low = jpass[2:0];
+  wire [4:0] jslot = junction_slot(jsum_source);
+  wire       jread = (phase == P_JSUM) && (jstep == J_READ);
+  wire       jexact = jsum >= 4'd6;
+  wire       jfrom_slot = jsum >= 4'd9;
+  wire       jtarget = (jsum_source >= 4'd3) && (jsum_source <= 4'd5);
+  wire [4:0] jalign = (jtarget ? jshift + 5'd2 : jshift) - jexp[jsum_source[2:0]];
+
   // current pass, 0 for rho and 1 for the fit
   reg        fit_pass;
   reg        fill_group;
@@ -516,6 +608,7 @@ module csir_fit #(
   reg       group_wait;
   reg [5:0] block;
   reg [2:0] block_op;
+  reg [3:0] jop;
   reg [2:0] phase_step;
 
   // operation in the generator
@@ -679,10 +772,13 @@ module csir_fit #(
   // the step's multiplication then replaces t. A prediction chain leaves its
   // bin's prediction in the lane's prediction register, which the bin's pair
   // operation reads before the next prediction returns.
-  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB)) && d3_last) || (d3_kind == K_MULT));
+  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB) || (d3_kind == K_JPRED)) && d3_last)
+    || (d3_kind == K_MULT));
   wire capture_predicted = d3_valid && (d3_kind == K_PRED) && d3_last;
   wire capture_pivot = d3_valid && (d3_kind == K_CHAIN) && d3_last && (d3_row == d3_col);
-  wire capture_slot = d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE));
+  wire junction_store = (phase == P_JSUM) && (jstep == J_STORE);
+  wire capture_slot = (d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE)))
+    || junction_store;
   wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last && !d3_pass[1];
   wire capture_half = d3_valid && (d3_kind == K_GRAM) && d3_last && d3_pass[1];
   wire capture_residual = d3_valid && (d3_kind == K_RES);
@@ -760,6 +856,10 @@ module csir_fit #(
   wire       rhs_issue = rhs_reading && (((rhs_stored + rhs_flight) - {2'd0, rhs_pop}) < 3'd4);
   wire [2:0] rhs_stored_next = (rhs_stored + {2'd0, rhs_arrive}) - {2'd0, rhs_pop};
   wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && gram_chain_end && !solve;
+
+  // The junction's pass reads B at the neighbour's nearest bin, eight
+  // entries a group.
+  wire       rhs_start_junction;
   wire [2:0] rhs_bin = rhs_predict ? rhs_outer : rhs_inner;
   wire [2:0] rhs_col = rhs_predict ? rhs_inner : rhs_outer;
   wire       rhs_section_end = (rhs_inner == 3'd7) && (rhs_outer == 3'd7);
@@ -772,9 +872,10 @@ module csir_fit #(
       rhs_stored <= 3'd0;
     end else begin
       rhs_tag <= {rhs_tag[1:0], rhs_issue};
-      if (rhs_start) begin
+      if (rhs_start || rhs_start_junction) begin
         rhs_reading <= 1'b1;
-      end else if (rhs_issue && rhs_section_end && rhs_fit && !rhs_predict && (rhs_group == GROUP_LAST)) begin
+      end else if (rhs_issue && (jmode ? (rhs_inner == 3'd7) : (rhs_section_end && rhs_fit && !rhs_predict))
+                   && (rhs_group == GROUP_LAST)) begin
         rhs_reading <= 1'b0;
       end
       if (rhs_arrive) begin
@@ -785,12 +886,17 @@ module csir_fit #(
   end
 
   always @(posedge engine_clk) begin
-    if (rhs_start) begin
+    if (rhs_start || rhs_start_junction) begin
       rhs_outer <= 3'd0;
       rhs_inner <= 3'd0;
       rhs_group <= 5'd0;
       rhs_fit <= fit_pass;
       rhs_predict <= ref_valid;
+    end else if (rhs_issue && jmode) begin
+      rhs_inner <= rhs_inner + 3'd1;
+      if (rhs_inner == 3'd7) begin
+        rhs_group <= rhs_group + 5'd1;
+      end
     end else if (rhs_issue) begin
       rhs_inner <= rhs_inner + 3'd1;
       if (rhs_inner == 3'd7) begin
@@ -822,16 +928,17 @@ module csir_fit #(
   end
 
   assign bas_ce = gram_issue || rhs_issue;
-  assign bas_addr = gram_issue ? {2'b00, gram_block, gram_bin, gram_half} : rhs_issue ? {2'b00, hop, rhs_bin, rhs_col[2]} : 8'd0;
+  assign bas_addr = gram_issue ? {2'b00, gram_block, gram_bin, gram_half}
+    : rhs_issue ? {2'b00, jmode ? target_block : hop, jmode ? target_bin : rhs_bin, rhs_col[2]} : 8'd0;
 
   // Scoreboard. A value is waited for while its latest producer is at the
   // lanes or one stage back. Two stages back it returns in the cycle the
   // waiting operation would issue, which then takes it from the rounding.
-  wire       state_op1 = op1_valid && ((((op1_kind == K_RHS) || (op1_kind == K_SUB) || (op1_kind == K_PRED)) && op1_last)
+  wire       state_op1 = op1_valid && ((((op1_kind == K_RHS) || (op1_kind == K_SUB) || (op1_kind == K_PRED) || (op1_kind == K_JPRED)) && op1_last)
     || (op1_kind == K_MULT));
-  wire       state_d1 = d1_valid && ((((d1_kind == K_RHS) || (d1_kind == K_SUB) || (d1_kind == K_PRED)) && d1_last)
+  wire       state_d1 = d1_valid && ((((d1_kind == K_RHS) || (d1_kind == K_SUB) || (d1_kind == K_PRED) || (d1_kind == K_JPRED)) && d1_last)
     || (d1_kind == K_MULT));
-  wire       state_d2 = d2_valid && ((((d2_kind == K_RHS) || (d2_kind == K_SUB) || (d2_kind == K_PRED)) && d2_last)
+  wire       state_d2 = d2_valid && ((((d2_kind == K_RHS) || (d2_kind == K_SUB) || (d2_kind == K_PRED) || (d2_kind == K_JPRED)) && d2_last)
     || (d2_kind == K_MULT));
   wire [7:0] state_wait = (state_op1 ? (8'd1 << op1_col) : 8'd0) | (state_d1 ? (8'd1 << d1_col) : 8'd0);
   wire [7:0] state_soon = (state_d2 ? (8'd1 << d2_col) : 8'd0) & ~state_wait;
@@ -843,12 +950,10 @@ module csir_fit #(
   wire slot_d1 = d1_valid && (((d1_kind == K_CHAIN) && d1_last && (d1_row != d1_col)) || (d1_kind == K_SCALE));
   wire slot_d2 = d2_valid && (((d2_kind == K_CHAIN) && d2_last && (d2_row != d2_col)) || (d2_kind == K_SCALE));
 
-  function slot_busy;
-    input [4:0] position;
-    begin
-      slot_busy = (slot_op1 && (op1_dslot == position)) || (slot_d1 && (d1_dslot == position)) || (slot_d2 && (d2_dslot == position));
-    end
-  endfunction
+  wire a_slot_busy = (slot_op1 && (op1_dslot == op0_aslot)) || (slot_d1 && (d1_dslot == op0_aslot))
+    || (slot_d2 && (d2_dslot == op0_aslot));
+  wire b_slot_busy = (slot_op1 && (op1_dslot == op0_bslot)) || (slot_d1 && (d1_dslot == op0_bslot))
+    || (slot_d2 && (d2_dslot == op0_bslot));
 
   reg op0_ready;
   reg op0_forward;
@@ -860,14 +965,18 @@ module csir_fit #(
         op0_forward = state_soon[op0_index];
         op0_ready = state_ready[op0_index];
       end
-      K_RHO, K_RES: begin
+      K_RHO, K_RES, K_JRHO: begin
         op0_ready = state_ready[op0_index] && !state_soon[op0_index];
       end
       K_CHAIN: begin
-        op0_ready = op0_scale || !(slot_busy(op0_aslot) || slot_busy(op0_bslot));
+        if (jmode) begin
+          op0_ready = !(a_slot_busy || (!op0_scale && b_slot_busy));
+        end else begin
+          op0_ready = op0_scale || !(a_slot_busy || b_slot_busy);
+        end
       end
       K_SCALE: begin
-        op0_ready = !slot_busy(op0_aslot) && recip_valid[op0_col];
+        op0_ready = !a_slot_busy && recip_valid[op0_col];
       end
       K_RHS, K_PRED: begin
         op0_ready = (rhs_stored_next != 3'd0);
@@ -885,8 +994,12 @@ module csir_fit #(
   wire op0_load = !op0_valid || op0_take;
   wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_rho && !d5_rho;
 
+  assign rhs_start_junction = (phase == P_CHOL) && jmode && (chol_step == C_FINISH) && pipe_empty;
+
   wire [2:0] gram_row_last = gram_pass ? 3'd7 : 3'd3;
   wire [2:0] chain_last = chol_col;
+  wire [2:0] chol_row_last = jmode ? 3'd3 : 3'd7;
+  wire [2:0] back_term = chol_col + chol_index;
   wire [2:0] chol_term = chol_index - 3'd1;
 
   wire [5:0] block_word = block_of(block);
@@ -901,7 +1014,7 @@ module csir_fit #(
 
   // A reference solve has its right-hand sides from memory, so its
   // factorization fills nothing.
-  wire fill_on = !solve;
+  wire fill_on = !solve && !jmode;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [5:0] block_after_word = block_of(block + 6'd1);
   /* verilator lint_on UNUSEDSIGNAL */
@@ -948,7 +1061,8 @@ module csir_fit #(
             gen_first = (chol_index == 3'd0);
             gen_scale = gen_first;
             gen_last = (chol_index == chain_last);
-            gen_aslot = slot_of(chol_col, chol_term);
+            gen_conj = 1'b1;
+            gen_aslot = (jmode && gen_first) ? slot_of(3'd5, chol_col) : slot_of(chol_col, chol_term);
             gen_bslot = slot_of(chol_col, chol_term);
           end
           C_COLUMN: begin
@@ -960,9 +1074,34 @@ module csir_fit #(
             gen_first = (chol_index == 3'd0);
             gen_scale = gen_first;
             gen_last = (chol_index == chain_last);
+            gen_conj = !(jmode && (chol_row == 3'd3));
             gen_aslot = gen_first ? slot_of(chol_row, chol_col) : slot_of(chol_row, chol_term);
             gen_bslot = slot_of(chol_col, chol_term);
             gen_dslot = slot_of(chol_row, chol_col);
+          end
+          // back substitution of the junction: d[j] from u[j] in row 3 and
+          // the later d in row 4
+          C_BACK: begin
+            gen_valid = 1'b1;
+            gen_kind = K_CHAIN;
+            gen_row = 3'd4;
+            gen_col = chol_col;
+            gen_index = chol_index;
+            gen_first = (chol_index == 3'd0);
+            gen_scale = gen_first;
+            gen_last = (chol_index == 3'd2 - chol_col);
+            gen_conj = !gen_first;
+            gen_aslot = gen_first ? slot_of(3'd3, chol_col) : slot_of(3'd4, back_term);
+            gen_bslot = slot_of(back_term, chol_col);
+            gen_dslot = slot_of(3'd4, chol_col);
+          end
+          C_BACK_SCALE: begin
+            gen_valid = 1'b1;
+            gen_kind = K_SCALE;
+            gen_row = 3'd4;
+            gen_col = chol_col;
+            gen_aslot = slot_of(3'd4, chol_col);
+            gen_dslot = slot_of(3'd4, chol_col);
           end
           C_FILL: begin
             gen_valid = 1'b1;
@@ -999,6 +1138,25 @@ module csir_fit #(
       P_GROUP: begin
         gen_valid = !group_wait;
         gen_col = block_index;
+        if (jmode) begin
+          gen_col = 3'd0;
+          if (!jop[3]) begin
+            gen_kind = K_PRED;
+            gen_index = jop[2:0];
+            gen_first = (jop == 4'd0);
+            gen_last = (jop == 4'd7);
+          end else if (jop != 4'd11) begin
+            gen_kind = K_JPRED;
+            gen_row = {1'b0, jop[1:0]};
+            gen_index = junction_down ? {1'b0, jop[1:0]} : 3'd7 - {1'b0, jop[1:0]};
+            gen_first = (jop == 4'd8);
+            gen_last = (jop == 4'd10);
+            gen_bslot = slot_of(3'd4, {1'b0, jop[1:0]});
+          end else begin
+            gen_kind = K_JRHO;
+            gen_last = 1'b1;
+          end
+        end else begin
         case (block_kind)
           B_RHS: begin
             gen_kind = K_RHS;
@@ -1058,6 +1216,7 @@ module csir_fit #(
             block_end = 1'b1;
           end
         endcase
+        end
       end
       default: begin
         gen_valid = 1'b0;
@@ -1071,7 +1230,8 @@ module csir_fit #(
 
   wire gen_allowed = gen_valid && !((phase == P_GROUP) && last_generated);
   wire gen_take = op0_load && gen_allowed;
-  wire group_end = op0_take && (((op0_kind == K_RHO) && (op0_index == 3'd7)) || ((op0_kind == K_TURN) && (op0_index == 3'd0)));
+  wire group_end = op0_take && (((op0_kind == K_RHO) && (op0_index == 3'd7)) || ((op0_kind == K_TURN) && (op0_index == 3'd0))
+    || (op0_kind == K_JRHO));
 
   // rho as it is shifted down to 16 bits
   reg [33:0] rho_work_i;
@@ -1109,10 +1269,23 @@ module csir_fit #(
   wire rho_far = reaches(rho_work_i, rho_sticky_i, 1'b1) || reaches(rho_work_q, rho_sticky_q, 1'b1);
   wire rho_wide = reaches(rho_work_i, rho_sticky_i, 1'b0) || reaches(rho_work_q, rho_sticky_q, 1'b0);
 
+  // The same shifter normalizes a junction sum, counting its exponent, and
+  // shifts a sum or a stored value down by a known count.
+  wire norm_load = ((phase == P_PHASE) && (phase_step == F_NORM)) || ((phase == P_JSUM) && (jstep == J_LOAD));
+  wire norm_shift = ((phase == P_PHASE) && (phase_step == F_SHIFT)) || ((phase == P_JSUM) && (jstep == J_SHIFT));
+  wire norm_exact = (phase == P_JSUM) && jexact;
+  wire norm_far = norm_exact ? (jcount >= 5'd4) : rho_far;
+  wire norm_wide = norm_exact ? (jcount != 5'd0) : rho_wide;
+
+  // the junction's phase is known and the fit's Gram phase follows
+  wire junction_finish;
+
   // status that the phase counters read
   reg        rho_settled;
   reg        root_wait;
   reg        p_ready;
+
+  assign junction_finish = (phase == P_PHASE) && (phase_step == F_FINISH) && p_ready && jmode;
   reg        turn_write;
 
   // phase and counters
@@ -1121,22 +1294,81 @@ module csir_fit #(
       phase <= P_IDLE;
       done <= 1'b0;
       group_wait <= 1'b0;
+      jmode <= 1'b0;
     end else begin
       done <= 1'b0;
       case (phase)
         P_IDLE: begin
           if (start) begin
-            phase <= P_GRAM;
+            phase <= junction_start ? P_JSUM : P_GRAM;
             gram_pass <= 1'b0;
             gram_row <= 3'd0;
             gram_bin <= 3'd0;
             gram_second <= 1'b0;
             gram_block <= hop_index;
             gram_rest <= 1'b0;
-            fit_pass <= reference_solve || !(user_valid && user_seen[hop_index]);
+            fit_pass <= reference_solve || !(user_valid && (user_seen[hop_index] || junction_start));
             fill_group <= 1'b1;
             fill_pair <= 1'b0;
+            jmode <= junction_start;
+            jstep <= J_WAIT;
+            jsum <= 4'd0;
+            jshift <= 5'd0;
           end
+        end
+        P_JSUM: begin
+          case (jstep)
+            J_WAIT: begin
+              if (!load_busy) begin
+                jstep <= J_READ;
+                jbeat <= 7'd0;
+              end
+            end
+            J_READ: begin
+              jbeat <= jbeat + 7'd1;
+              if (jbeat == 7'd127) begin
+                jstep <= J_DRAIN;
+              end
+            end
+            J_DRAIN: begin
+              if (pipe_empty && (jtag == 4'd0) && rho_settled) begin
+                jstep <= J_LOAD;
+              end
+            end
+            J_LOAD: begin
+              jstep <= J_SHIFT;
+              jcount <= !jexact ? 5'd0 : jfrom_slot ? jalign : jshift;
+            end
+            J_SHIFT: begin
+              if (norm_far) begin
+                jcount <= jexact ? jcount - 5'd4 : jcount + 5'd4;
+              end else if (norm_wide) begin
+                jcount <= jexact ? jcount - 5'd1 : jcount + 5'd1;
+              end else begin
+                jstep <= J_STORE;
+              end
+            end
+            default: begin
+              if (!jexact) begin
+                jexp[jsum[2:0]] <= jcount;
+                if (jcount > jshift) begin
+                  jshift <= jcount;
+                end
+              end
+              jsum <= jsum + 4'd1;
+              if (jsum < 4'd8) begin
+                jstep <= J_READ;
+                jbeat <= 7'd0;
+              end else if (jsum < 4'd14) begin
+                jstep <= J_LOAD;
+              end else begin
+                phase <= P_CHOL;
+                chol_step <= C_PIVOT;
+                chol_col <= 3'd0;
+                chol_index <= 3'd0;
+              end
+            end
+          endcase
         end
         P_GRAM: begin
           if (!gram_step) begin
@@ -1192,7 +1424,7 @@ module csir_fit #(
               if (gen_take) begin
                 if (gen_last) begin
                   chol_index <= 3'd0;
-                  if (chol_row == 3'd7) begin
+                  if (chol_row == chol_row_last) begin
                     chol_step <= ((chol_col == 3'd3) || !fill_on) ? C_SCALE : C_FILL;
                     chol_row <= chol_col + 3'd1;
                   end else begin
@@ -1221,17 +1453,40 @@ module csir_fit #(
             end
             C_SCALE: begin
               if (gen_take) begin
-                if (chol_row == 3'd7) begin
-                  chol_step <= C_PIVOT;
-                  chol_col <= chol_col + 3'd1;
+                if (chol_row == chol_row_last) begin
+                  chol_step <= (jmode && (chol_col == 3'd2)) ? C_BACK : C_PIVOT;
+                  chol_col <= (jmode && (chol_col == 3'd2)) ? chol_col : chol_col + 3'd1;
                   chol_index <= 3'd0;
                 end else begin
                   chol_row <= chol_row + 3'd1;
                 end
               end
             end
+            C_BACK: begin
+              if (gen_take) begin
+                if (gen_last) begin
+                  chol_step <= C_BACK_SCALE;
+                end else begin
+                  chol_index <= chol_index + 3'd1;
+                end
+              end
+            end
+            C_BACK_SCALE: begin
+              if (gen_take) begin
+                chol_index <= 3'd0;
+                chol_col <= chol_col - 3'd1;
+                chol_step <= (chol_col == 3'd0) ? C_FINISH : C_BACK;
+              end
+            end
             default: begin
-              if (recip_valid[7] && pipe_empty) begin
+              if (jmode) begin
+                if (pipe_empty) begin
+                  phase <= P_GROUP;
+                  group <= 5'd0;
+                  group_wait <= 1'b1;
+                  jop <= 4'd0;
+                end
+              end else if (recip_valid[7] && pipe_empty) begin
                 phase <= P_GROUP;
                 group <= 5'd0;
                 group_wait <= 1'b1;
@@ -1249,6 +1504,7 @@ module csir_fit #(
           end else if (group_end) begin
             block <= block_first;
             block_op <= 3'd0;
+            jop <= 4'd0;
             fill_group <= 1'b0;
             if (group == GROUP_LAST) begin
               group <= 5'd0;
@@ -1263,6 +1519,8 @@ module csir_fit #(
               group <= group + 5'd1;
               group_wait <= 1'b1;
             end
+          end else if (gen_take && jmode) begin
+            jop <= jop + 4'd1;
           end else if (gen_take && (block != block_last)) begin
             if (block_end) begin
               block <= block_next;
@@ -1300,7 +1558,18 @@ module csir_fit #(
               end
             end
             F_FINISH: begin
-              if (p_ready) begin
+              if (p_ready && jmode) begin
+                phase <= P_GRAM;
+                jmode <= 1'b0;
+                gram_pass <= 1'b0;
+                gram_row <= 3'd0;
+                gram_bin <= 3'd0;
+                gram_second <= 1'b0;
+                gram_block <= hop;
+                gram_rest <= 1'b0;
+                fill_group <= 1'b1;
+                fill_pair <= 1'b0;
+              end else if (p_ready) begin
                 phase <= P_GROUP;
                 group_wait <= 1'b1;
               end
@@ -1328,7 +1597,7 @@ module csir_fit #(
       last_generated <= 1'b0;
     end else if (group_end || start) begin
       last_generated <= 1'b0;
-    end else if (gen_take && (phase == P_GROUP) && (block == block_last)) begin
+    end else if (gen_take && (phase == P_GROUP) && (jmode ? (jop == 4'd11) : (block == block_last))) begin
       last_generated <= 1'b1;
     end
   end
@@ -1337,6 +1606,8 @@ module csir_fit #(
   always @(posedge engine_clk) begin
     if (start && (phase == P_IDLE)) begin
       hop <= hop_index;
+      junction <= junction_start;
+      junction_down <= below_seen;
       ref_valid <= user_valid && !reference_solve;
       solve <= reference_solve;
       earlier <= user_valid ? (user_seen & ~(4'd1 << hop_index)) : 4'd0;
@@ -1374,8 +1645,23 @@ module csir_fit #(
     if (!rst_n) begin
       op1_valid <= 1'b0;
     end else begin
-      op1_valid <= op0_take;
+      op1_valid <= op0_take || jtag[2];
     end
+  end
+
+  // Junction sum reads. A product reaches the lanes in the cycle its beat
+  // is in the read data, four cycles after the read was decided.
+  always @(posedge engine_clk) begin
+    if (!rst_n) begin
+      jtag <= 4'd0;
+    end else begin
+      jtag <= {jtag[2:0], jread};
+    end
+  end
+
+  always @(posedge engine_clk) begin
+    jtag_sub <= {jtag_sub[2:0], jbeat[0]};
+    op1_jsub <= jtag_sub[2];
   end
 
   always @(posedge engine_clk) begin
@@ -1392,6 +1678,9 @@ module csir_fit #(
       op1_aslot <= op0_aslot;
       op1_bslot <= op0_bslot;
       op1_dslot <= op0_dslot;
+    end else if (jtag[2]) begin
+      op1_kind <= K_JSUM;
+      op1_last <= 1'b1;
     end
   end
 
@@ -1407,7 +1696,7 @@ module csir_fit #(
       d1_valid <= op1_valid;
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
-      d4_rho <= d3_valid && (d3_kind == K_RHO);
+      d4_rho <= d3_valid && ((d3_kind == K_RHO) || (d3_kind == K_JRHO) || (d3_kind == K_JSUM));
       d5_rho <= d4_rho;
     end
   end
@@ -1448,7 +1737,7 @@ module csir_fit #(
   // with conj_b.
   wire [16:0] pivot_sum = {1'b0, diag[op1_col]} + {1'b0, eps};
   wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
-  wire [31:0] chain_start = (op1_row == op1_col) ? {16'd0, pivot_value} : slot_a;
+  wire [31:0] chain_start = ((op1_row == op1_col) && !jmode) ? {16'd0, pivot_value} : slot_a;
 
   // Operands from the antenna buffers and the reciprocals are read a cycle
   // ahead with the indexes of the operation waiting to issue, so that no
@@ -1480,7 +1769,7 @@ module csir_fit #(
         if (op0_valid) begin
           // A user without a reference turns zero.
           case (op0_kind)
-            K_RHS, K_RHO, K_RES: pick_a[lane] <= widen14(sample_now);
+            K_RHS, K_RHO, K_RES, K_JPRED: pick_a[lane] <= widen14(sample_now);
             K_TURN: pick_a[lane] <= ref_valid ? widen14(sample_now) : 32'd0;
             default: pick_a[lane] <= state_now;
           endcase
@@ -1527,15 +1816,18 @@ module csir_fit #(
   localparam integer B_ENTRY = 7;
   localparam integer B_PREDICTED = 8;
   localparam integer B_PHASE = 9;
+  localparam integer A_JUNCTION = 8;
+  localparam integer B_JUNCTION = 10;
+  localparam integer B_SLOT_POSITIVE = 11;
 
-  reg [7:0] next_a;
-  reg [9:0] next_b;
+  reg [8:0]  next_a;
+  reg [11:0] next_b;
   reg [1:0] next_command;
   reg       next_conj;
   reg       next_all;
   reg       next_four;
-  reg [7:0] op1_a;
-  reg [9:0] op1_b;
+  reg [8:0]  op1_a;
+  reg [11:0] op1_b;
   reg [3:0] op1_basis_column;
   reg [1:0] op1_command;
   reg       op1_conj_b;
@@ -1544,8 +1836,8 @@ module csir_fit #(
   reg       op1_preload;
 
   always @(*) begin
-    next_a = 8'd0;
-    next_b = 10'd0;
+    next_a = 9'd0;
+    next_b = 12'd0;
     next_command = OP_CLR;
     next_conj = 1'b0;
     next_all = 1'b1;
@@ -1567,7 +1859,7 @@ module csir_fit #(
         next_a[A_SLOT] = !op0_scale;
         next_b[B_START] = op0_scale;
         next_b[B_SLOT] = !op0_scale;
-        next_conj = 1'b1;
+        next_conj = op0_conj;
       end
       K_SCALE: begin
         next_all = 1'b0;
@@ -1612,6 +1904,16 @@ module csir_fit #(
         next_b[B_PHASE] = 1'b1;
         next_conj = 1'b1;
       end
+      K_JPRED: begin
+        next_command = op0_first ? OP_CLR : OP_MAC;
+        next_a[A_PICK] = 1'b1;
+        next_b[B_SLOT_POSITIVE] = 1'b1;
+      end
+      K_JRHO: begin
+        next_a[A_PICK] = 1'b1;
+        next_b[B_PREDICTED] = 1'b1;
+        next_conj = 1'b1;
+      end
       K_MULT: begin
         next_a[A_FORWARD] = op0_forward;
         next_a[A_PICK] = !op0_forward;
@@ -1638,6 +1940,14 @@ module csir_fit #(
       op1_all <= next_all;
       op1_four <= next_four;
       op1_preload <= (op0_kind == K_RES);
+    end else if (jtag[2]) begin
+      op1_a <= 9'd1 << A_JUNCTION;
+      op1_b <= 12'd1 << B_JUNCTION;
+      op1_command <= OP_CLR;
+      op1_conj_b <= 1'b1;
+      op1_all <= 1'b1;
+      op1_four <= 1'b0;
+      op1_preload <= 1'b0;
     end
   end
 
@@ -1656,6 +1966,26 @@ module csir_fit #(
   reg [31:0] lane_a_word;
   reg [31:0] lane_b_word;
 
+  // Junction sum operands: the beat in the read data, lane j taking its
+  // sample j as the later sample and the sample a lag back, from this beat
+  // or the one before, as the earlier.
+  wire [4:0]   slot_read_index = (phase == P_JSUM) ? jslot : op1_aslot;
+  wire [191:0] junction_window = {hop_rd_data, first_hop};
+  reg  [3:0]   junction_keep;
+  reg  [31:0]  junction_lag [0:3];
+  reg  [3:0]   junction_bin;
+  reg  [2:0]   junction_back;
+  integer      position_lag;
+
+  always @(*) begin
+    for (position_lag = 0; position_lag < 4; position_lag = position_lag + 1) begin
+      junction_bin = {1'b0, op1_jsub, position_lag[1:0]};
+      junction_keep[position_lag] = (junction_bin >= {1'b0, jpass_low}) && (junction_bin <= {1'b0, jpass_low} + 4'd4);
+      junction_back = 3'd4 + {1'b0, position_lag[1:0]} - {1'b0, jpass_lag};
+      junction_lag[position_lag] = widen(junction_window[24*junction_back +: 24]);
+    end
+  end
+
   always @(*) begin
     entry_b = 32'd0;
     basis_b = 32'd0;
@@ -1663,7 +1993,7 @@ module csir_fit #(
       entry_b = entry_b | (rhs_read_hot[l] ? rhs_entries[l] : 32'd0);
       basis_b = basis_b | (op1_basis_column[l] ? bas_rdata[32*l +: 32] : 32'd0);
     end
-    slot_a = slot[op1_aslot];
+    slot_a = slot[slot_read_index];
     slot_b = slot[op1_bslot];
     slot_b_neg = {negate16(slot_b[31:16]), negate16(slot_b[15:0])};
     lane_valid = {LANES{1'b0}};
@@ -1682,7 +2012,8 @@ module csir_fit #(
         | ((op1_a[A_SLOT] && (l == 0)) ? slot_a : 32'd0)
         | ((op1_a[A_SCALE] && (l == 0)) ? SCALE_14 : 32'd0)
         | ((op1_a[A_RHO] && (l == 0)) ? {rho16_q, rho16_i} : 32'd0)
-        | ((op1_a[A_ROOT] && (l == 0)) ? {16'd0, root_m} : 32'd0);
+        | ((op1_a[A_ROOT] && (l == 0)) ? {16'd0, root_m} : 32'd0)
+        | ((op1_a[A_JUNCTION] && (l < 4) && junction_keep[l % 4]) ? widen(hop_rd_data[24*(l % 4) +: 24]) : 32'd0);
       lane_b_word = (op1_b[B_GRAM] ? gram_entry : 32'd0)
         | (op1_b[B_BASIS] ? basis_b : 32'd0)
         | (op1_b[B_START] ? chain_start : 32'd0)
@@ -1692,7 +2023,9 @@ module csir_fit #(
         | (op1_b[B_RHO] ? {rho16_q, rho16_i} : 32'd0)
         | (op1_b[B_ENTRY] ? entry_b : 32'd0)
         | (op1_b[B_PREDICTED] ? predicted[l] : 32'd0)
-        | (op1_b[B_PHASE] ? {p_q, p_i} : 32'd0);
+        | (op1_b[B_PHASE] ? {p_q, p_i} : 32'd0)
+        | (op1_b[B_SLOT_POSITIVE] ? slot_b : 32'd0)
+        | ((op1_b[B_JUNCTION] && (l < 4)) ? junction_lag[l % 4] : 32'd0);
       if (lane_valid[l]) begin
         lane_op[2*l +: 2] = op1_command;
         lane_a[32*l +: 32] = lane_a_word;
@@ -1763,6 +2096,10 @@ module csir_fit #(
     end
   endgenerate
 
+  // a junction sum's value, taken from the shifter
+  wire [4:0]  slot_write_index = junction_store ? jslot : d3_dslot;
+  wire [31:0] slot_write_value = junction_store ? {rho16_q, rho16_i} : result[0];
+
   genvar position;
 
   generate
@@ -1777,8 +2114,8 @@ module csir_fit #(
       always @(posedge factor_clk) begin
         if (gram_write && (gram_write_col == COL) && (gram_write_pass == PASS[0])) begin
           slot[position] <= gram_value[ROW % 4];
-        end else if (capture_slot && (d3_dslot == INDEX)) begin
-          slot[position] <= result[0];
+        end else if (capture_slot && (slot_write_index == INDEX)) begin
+          slot[position] <= slot_write_value;
         end
       end
     end
@@ -1834,7 +2171,7 @@ module csir_fit #(
         rsq_wait <= 1'b0;
       end
       recip_stage <= rsq_wait && rsq_out_valid;
-      if (start && (phase == P_IDLE)) begin
+      if ((start && (phase == P_IDLE)) || junction_finish) begin
         recip_valid <= 8'd0;
       end else if (recip_stage) begin
         recip_valid[pivot_col] <= 1'b1;
@@ -1865,8 +2202,13 @@ module csir_fit #(
   reg [13:0] rho_late_q;
   reg        rho_late;
 
+  // A junction sum is taken conjugated by adding the negated Q of each tree
+  // sum, and the sums are cleared once the normalization has loaded one.
+  wire rho_conjugate = (phase == P_JSUM) && jpass_conj;
+  wire rho_clear = (start && (phase == P_IDLE)) || ((phase == P_JSUM) && (jstep == J_LOAD));
+
   always @(posedge engine_clk) begin
-    if (start && (phase == P_IDLE)) begin
+    if (rho_clear) begin
       rho_low_i <= 21'd0;
       rho_low_q <= 21'd0;
       rho_high_i <= 14'd0;
@@ -1876,7 +2218,7 @@ module csir_fit #(
       rho_late <= d5_rho;
       if (d5_rho) begin
         rho_low_i <= {1'b0, rho_low_i[19:0]} + {1'b0, tree_sum_i[19:0]};
-        rho_low_q <= {1'b0, rho_low_q[19:0]} + {1'b0, tree_sum_q[19:0]};
+        rho_low_q <= {1'b0, rho_low_q[19:0]} + {1'b0, tree_sum_q[19:0] ^ {20{rho_conjugate}}} + {20'd0, rho_conjugate};
       end else begin
         rho_low_i[20] <= 1'b0;
         rho_low_q[20] <= 1'b0;
@@ -1890,7 +2232,7 @@ module csir_fit #(
   // other engines use the tree and it loads every cycle.
   always @(posedge clk) begin
     rho_late_i <= tree_sum_i[33:20];
-    rho_late_q <= tree_sum_q[33:20];
+    rho_late_q <= tree_sum_q[33:20] ^ {14{rho_conjugate}};
   end
 
   wire [33:0] rho_i = {rho_high_i, rho_low_i[19:0]};
@@ -1909,22 +2251,25 @@ module csir_fit #(
   reg        phase_stage_valid;
   reg        p_written;
 
+  wire [33:0] norm_source_i = ((phase == P_JSUM) && jfrom_slot) ? {{18{slot_a[15]}}, slot_a[15:0]} : rho_i;
+  wire [33:0] norm_source_q = ((phase == P_JSUM) && jfrom_slot) ? {{18{slot_a[31]}}, slot_a[31:16]} : rho_q;
+
   always @(posedge engine_clk) begin
-    if (phase == P_PHASE) begin
-      if (phase_step == F_NORM) begin
-        rho_work_i <= rho_i;
-        rho_work_q <= rho_q;
+    begin
+      if (norm_load) begin
+        rho_work_i <= norm_source_i;
+        rho_work_q <= norm_source_q;
         rho_shifted <= 1'b0;
         rho_sticky_i <= 1'b0;
         rho_sticky_q <= 1'b0;
       end
-      if ((phase_step == F_SHIFT) && rho_far) begin
+      if (norm_shift && norm_far) begin
         rho_work_i <= {{4{rho_work_i[33]}}, rho_work_i[33:4]};
         rho_work_q <= {{4{rho_work_q[33]}}, rho_work_q[33:4]};
         rho_shifted <= 1'b1;
         rho_sticky_i <= rho_sticky_i || (rho_work_i[3:0] != 4'd0);
         rho_sticky_q <= rho_sticky_q || (rho_work_q[3:0] != 4'd0);
-      end else if ((phase_step == F_SHIFT) && rho_wide) begin
+      end else if (norm_shift && norm_wide) begin
         rho_work_i <= {rho_work_i[33], rho_work_i[33:1]};
         rho_work_q <= {rho_work_q[33], rho_work_q[33:1]};
         rho_shifted <= 1'b1;
@@ -2062,11 +2407,13 @@ module csir_fit #(
     || gram_op || (gram_keep != 3'd0) || rhs_reading || (rhs_tag != 3'd0)
     || rsq_valid || rsq_wait || recip_stage || root_wait || phase_stage_valid || p_written || p_ready
     || rho_late || rho_low_i[20] || rho_low_q[20] || half_valid || turn_write
-    || load_busy || (load_tag != 4'd0) || hop_rd_en || cov_ce;
+    || load_busy || (load_tag != 4'd0) || hop_rd_en || cov_ce || est_ce || (jtag != 4'd0);
+
+  wire junction_beat = op1_valid && (op1_kind == K_JSUM);
 
   // factor and antenna buffer gates
   wire factor_enable = capture_gram || capture_half || half_valid || capture_slot;
-  wire antenna_enable = capture_state || step_time || capture_residual || capture_turn || turn_write;
+  wire antenna_enable = capture_state || step_time || junction_beat || capture_residual || capture_turn || turn_write;
 
   csir_clock_gate u_factor_gate (
     .CLK  (clk),
@@ -2138,10 +2485,13 @@ module csir_fit #(
     end
   end
 
+  // The junction sums keep the beat before the one at the lanes here.
   always @(posedge antenna_clk) begin
     if (first_arrival) begin
       first_hop <= arrived_hop;
       first_cov <= arrived_cov;
+    end else if (junction_beat) begin
+      first_hop <= hop_rd_data;
     end
   end
 
@@ -2164,8 +2514,8 @@ module csir_fit #(
       cov_addr <= 8'd0;
       cov_wdata <= 128'd0;
     end else begin
-      hop_rd_en <= read_ok && !load_again && !solve;
-      hop_rd_addr <= (read_ok && !load_again && !solve) ? {read_antenna[5:0], read_sub} : 7'd0;
+      hop_rd_en <= (read_ok && !load_again && !solve) || jread;
+      hop_rd_addr <= jread ? jbeat : (read_ok && !load_again && !solve) ? {read_antenna[5:0], read_sub} : 7'd0;
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
       cov_addr <= 8'd0;

@@ -324,6 +324,11 @@ module csir_fit_tb;
   int run_cycles = 0;
   int done_cycles = 0;
   reg [2:0] last_phase = 3'd0;
+  reg       last_jmode = 1'b0;
+  int sum_cycles;
+  int junction_factor_cycles;
+  int junction_cycles;
+  int junction_runs;
 
   function automatic int slot_index(int row, int col);
     return row * (row - 1) / 2 + col;
@@ -338,8 +343,38 @@ module csir_fit_tb;
     end
     if (busy) begin
       last_phase <= dut.phase;
-      if ((dut.phase == P_CHOL) && (last_phase != P_CHOL)) begin
-        gram_cycles = run_cycles;
+      last_jmode <= dut.jmode;
+
+      // the junction's sums as its factorization starts, its factor and
+      // predictor as its pass starts
+      if ((dut.phase == P_CHOL) && (last_phase != P_CHOL) && dut.jmode) begin
+        sum_cycles = run_cycles;
+        junction_runs++;
+        for (int i = 0; i < 3; i++) begin
+          check($sformatf("junction G[%0d][%0d]", i, i), dut.slot[10 + i], junction[32*vector + 1 + i]);
+          check($sformatf("junction v[%0d]", i), dut.slot[3 + i], junction[32*vector + 7 + i]);
+        end
+        check("junction G[0][1]", dut.slot[0], junction[32*vector + 4]);
+        check("junction G[0][2]", dut.slot[1], junction[32*vector + 5]);
+        check("junction G[1][2]", dut.slot[2], junction[32*vector + 6]);
+      end
+      if ((dut.phase == P_GROUP) && (last_phase == P_CHOL) && dut.jmode) begin
+        junction_factor_cycles = run_cycles - sum_cycles;
+        check("junction L[1][0]", dut.slot[0], junction[32*vector + 10]);
+        check("junction L[2][0]", dut.slot[1], junction[32*vector + 11]);
+        check("junction L[2][1]", dut.slot[2], junction[32*vector + 12]);
+        for (int i = 0; i < 3; i++) begin
+          check($sformatf("junction r[%0d]", i), dut.recip[i], junction[32*vector + 13 + i]);
+          check($sformatf("junction predictor[%0d]", i), dut.slot[6 + i], junction[32*vector + 16 + i]);
+        end
+      end
+      if (!dut.jmode && last_jmode) begin
+        junction_cycles = run_cycles;
+        check("p after the junction", {p_q, p_i}, params[vector + 1][63:32]);
+      end
+
+      if ((dut.phase == P_CHOL) && (last_phase != P_CHOL) && !dut.jmode) begin
+        gram_cycles = run_cycles - junction_cycles;
         for (int i = 0; i < 8; i++) begin
           for (int j = 0; j < i; j++) begin
             check($sformatf("A[%0d][%0d]", i, j), dut.slot[slot_index(i, j)], gram[64*vector + 8*j + i]);
@@ -348,8 +383,8 @@ module csir_fit_tb;
                 gram[64*vector + 9*i]);
         end
       end
-      if ((dut.phase == P_GROUP) && (last_phase == P_CHOL)) begin
-        chol_cycles = run_cycles - gram_cycles;
+      if ((dut.phase == P_GROUP) && (last_phase == P_CHOL) && !dut.jmode) begin
+        chol_cycles = run_cycles - junction_cycles - gram_cycles;
         for (int i = 0; i < 8; i++) begin
           for (int j = 0; j < i; j++) begin
             check($sformatf("L[%0d][%0d]", i, j), dut.slot[slot_index(i, j)], factor[64*vector + 8*i + j]);
@@ -357,7 +392,7 @@ module csir_fit_tb;
           check($sformatf("r[%0d]", i), dut.recip[i], factor[64*vector + 9*i]);
         end
       end
-      if ((dut.phase == P_PHASE) && (last_phase != P_PHASE)) begin
+      if ((dut.phase == P_PHASE) && (last_phase != P_PHASE) && !dut.jmode) begin
         rho_cycles = run_cycles - gram_cycles - chol_cycles;
       end
       if ((dut.phase == P_GROUP) && (last_phase == P_PHASE)) begin
@@ -450,6 +485,10 @@ module csir_fit_tb;
       cfg_eps <= p[31:16];
       rho_cycles = 0;
       phase_cycles = 0;
+      junction_cycles = 0;
+      sum_cycles = 0;
+      junction_factor_cycles = 0;
+      junction_runs = 0;
       turns = 0;
       @(posedge clk);
       start <= 1'b1;
@@ -481,6 +520,7 @@ module csir_fit_tb;
       check("rho.I", {{6{dut.rho_i[33]}}, dut.rho_i}, p[103:64]);
       check("rho.Q", {{6{dut.rho_q[33]}}, dut.rho_q}, p[143:104]);
       check("turns", turns, 8 * ((64 + LANES - 1) / LANES));
+      check("junction runs", junction_runs, junction[32*vector]);
       repeat (4) @(posedge clk);
       check("p held", {p_q, p_i}, p_done);
       row_errors = 0;
@@ -505,9 +545,9 @@ module csir_fit_tb;
           end
         end
       end
-      $display("vector %0d: %0d cycles (Gram %0d, Cholesky %0d, rho pass %0d, phase %0d, fit pass %0d), p (%0d, %0d), %0d wrong rows, %0d wrong estimates rows",
-               vector, cycles, gram_cycles, chol_cycles, rho_cycles, phase_cycles,
-               cycles - gram_cycles - chol_cycles - rho_cycles - phase_cycles, $signed(p_i), $signed(p_q), row_errors, est_errors);
+      $display("vector %0d: %0d cycles (junction %0d: sums %0d, factor %0d; Gram %0d, Cholesky %0d, rho pass %0d, phase %0d, fit pass %0d), p (%0d, %0d), %0d wrong rows, %0d wrong estimates rows",
+               vector, cycles, junction_cycles, sum_cycles, junction_factor_cycles, gram_cycles, chol_cycles, rho_cycles,
+               phase_cycles, cycles - junction_cycles - gram_cycles - chol_cycles - rho_cycles - phase_cycles, $signed(p_i), $signed(p_q), row_errors, est_errors);
     end
 
     if (errors == 0) begin
