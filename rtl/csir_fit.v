@@ -134,12 +134,10 @@ module csir_fit #(
   localparam [2:0] C_BACK_SCALE = 3'd6;
 
   // junction sum steps
-  localparam [2:0] J_WAIT = 3'd0;
-  localparam [2:0] J_READ = 3'd1;
-  localparam [2:0] J_DRAIN = 3'd2;
-  localparam [2:0] J_LOAD = 3'd3;
-  localparam [2:0] J_SHIFT = 3'd4;
-  localparam [2:0] J_STORE = 3'd5;
+  localparam [1:0] J_WAIT = 2'd0;
+  localparam [1:0] J_LOAD = 2'd1;
+  localparam [1:0] J_SHIFT = 2'd2;
+  localparam [1:0] J_STORE = 2'd3;
 
   // steps from rho to p
   localparam [2:0] F_SETTLE = 3'd0;
@@ -548,12 +546,20 @@ module csir_fit #(
   reg        junction;
   reg        junction_down;
   reg        jmode;
-  reg [2:0]  jstep;
+  reg [1:0]  jstep;
   reg [3:0]  jsum;
+  reg        jstarted;
+  reg        jreading;
+  reg [3:0]  jread_sum;
   reg [6:0]  jbeat;
+  reg [1:0]  jgap;
+  reg [3:0]  jcountdown;
   reg [3:0]  jtag;
   reg [3:0]  jtag_sub;
+  reg [11:0] jtag_sum;
   reg        op1_jsub;
+  reg [3:0]  op1_jsum;
+  reg [4:0]  jconjugate;
   reg [4:0]  jcount;
   reg [4:0]  jshift;
   reg [4:0]  jexp [0:5];
@@ -564,16 +570,16 @@ module csir_fit #(
   wire [1:0] target_block = junction_down ? hop - 2'd1 : hop + 2'd1;
   wire [2:0] target_bin = junction_down ? 3'd7 : 3'd0;
 
-  // the sum of the current step, 9 to 14 aligning sums 0 to 5
-  wire [3:0] jsum_source = (jsum >= 4'd9) ? jsum - 4'd9 : jsum;
-  wire [5:0] jpass = junction_pass(jsum, junction_down);
-  wire       jpass_conj = jpass[5];
+  // The normalizer takes sums 0 to 5, then aligns them to the shift that
+  // they set (steps 6 to 11), then takes sums 6 to 8 at that shift.
+  wire [3:0] jsum_source = (jsum >= 4'd6) ? jsum - 4'd6 : jsum;
+  wire [5:0] jpass = junction_pass(op1_jsum, junction_down);
   wire [1:0] jpass_lag = jpass[4:3];
   wire [2:0] jpass_low = jpass[2:0];
   wire [4:0] jslot = junction_slot(jsum_source);
-  wire       jread = (phase == P_JSUM) && (jstep == J_READ);
+  wire       jread = jreading && (jgap == 2'd0);
   wire       jexact = jsum >= 4'd6;
-  wire       jfrom_slot = jsum >= 4'd9;
+  wire       jfrom_slot = (jsum >= 4'd6) && (jsum < 4'd12);
   wire       jtarget = (jsum_source >= 4'd3) && (jsum_source <= 4'd5);
   wire [4:0] jalign = (jtarget ? jshift + 5'd2 : jshift) - jexp[jsum_source[2:0]];
 
@@ -1319,19 +1325,7 @@ module csir_fit #(
         P_JSUM: begin
           case (jstep)
             J_WAIT: begin
-              if (!load_busy) begin
-                jstep <= J_READ;
-                jbeat <= 7'd0;
-              end
-            end
-            J_READ: begin
-              jbeat <= jbeat + 7'd1;
-              if (jbeat == 7'd127) begin
-                jstep <= J_DRAIN;
-              end
-            end
-            J_DRAIN: begin
-              if (pipe_empty && (jtag == 4'd0) && rho_settled) begin
+              if (jcountdown == 4'd1) begin
                 jstep <= J_LOAD;
               end
             end
@@ -1356,11 +1350,10 @@ module csir_fit #(
                 end
               end
               jsum <= jsum + 4'd1;
-              if (jsum < 4'd8) begin
-                jstep <= J_READ;
-                jbeat <= 7'd0;
-              end else if (jsum < 4'd14) begin
+              if ((jsum >= 4'd5) && (jsum < 4'd11)) begin
                 jstep <= J_LOAD;
+              end else if (jsum != 4'd14) begin
+                jstep <= J_WAIT;
               end else begin
                 phase <= P_CHOL;
                 chol_step <= C_PIVOT;
@@ -1661,7 +1654,48 @@ module csir_fit #(
 
   always @(posedge engine_clk) begin
     jtag_sub <= {jtag_sub[2:0], jbeat[0]};
+    jtag_sum <= {jtag_sum[7:0], jread_sum};
     op1_jsub <= jtag_sub[2];
+    op1_jsum <= jtag_sum[11:8];
+  end
+
+  // The sums are read back to back, with two idle cycles between them so
+  // that the normalizer takes one sum from the accumulator, eleven cycles
+  // after its last read, before the next one's first product arrives.
+  always @(posedge engine_clk) begin
+    if (!rst_n || (start && (phase == P_IDLE))) begin
+      jstarted <= 1'b0;
+      jreading <= 1'b0;
+      jgap <= 2'd0;
+      jcountdown <= 4'd0;
+      jconjugate <= 5'd0;
+    end else begin
+      if ((phase == P_JSUM) && !jstarted) begin
+        jstarted <= 1'b1;
+        jreading <= 1'b1;
+        jread_sum <= 4'd0;
+        jbeat <= 7'd0;
+      end
+      if (jgap != 2'd0) begin
+        jgap <= jgap - 2'd1;
+      end
+      if (jread) begin
+        jbeat <= jbeat + 7'd1;
+        if (jbeat == 7'd127) begin
+          jgap <= 2'd2;
+          jread_sum <= jread_sum + 4'd1;
+          if (jread_sum == 4'd8) begin
+            jreading <= 1'b0;
+          end
+        end
+      end
+      if (jread && (jbeat == 7'd127)) begin
+        jcountdown <= 4'd10;
+      end else if (jcountdown != 4'd0) begin
+        jcountdown <= jcountdown - 4'd1;
+      end
+      jconjugate <= {jconjugate[3:0], op1_valid && (op1_kind == K_JSUM) && jpass[5]};
+    end
   end
 
   always @(posedge engine_clk) begin
@@ -2204,8 +2238,8 @@ module csir_fit #(
 
   // A junction sum is taken conjugated by adding the negated Q of each tree
   // sum, and the sums are cleared once the normalization has loaded one.
-  wire rho_conjugate = (phase == P_JSUM) && jpass_conj;
-  wire rho_clear = (start && (phase == P_IDLE)) || ((phase == P_JSUM) && (jstep == J_LOAD));
+  wire rho_conjugate = jconjugate[4];
+  wire rho_clear = (start && (phase == P_IDLE)) || ((phase == P_JSUM) && (jstep == J_LOAD) && !jfrom_slot);
 
   always @(posedge engine_clk) begin
     if (rho_clear) begin
@@ -2445,7 +2479,13 @@ module csir_fit #(
 
   wire [191:0] entering_hop = {arrived_hop, first_hop};
 
-  wire load_start_hop = (start && (phase == P_IDLE)) || group_end;
+  // The junction's pass starts the next group's load at its last
+  // prediction product, whose loader moves come after the group's rho.
+  // A junction hop loads its first group once the sums have read the hop.
+  wire junction_load = jmode && op0_take && (op0_kind == K_JPRED) && op0_last;
+  wire junction_first_load = (phase == P_JSUM) && jread && (jread_sum == 4'd8) && (jbeat == 7'd127);
+  wire load_start_hop = (start && (phase == P_IDLE) && !junction_start) || junction_first_load
+    || (group_end && !jmode) || junction_load;
   wire load_next_pass = !fit_pass && (group == GROUP_LAST);
   wire again_start = op0_take && (op0_kind == K_RHS) && (op0_col == 3'd7) && (op0_index == 3'd7) && fit_pass && ref_valid;
 
@@ -2461,7 +2501,7 @@ module csir_fit #(
         load_count <= 6'd0;
         load_again <= 1'b0;
         again_ready <= 1'b0;
-        if (start && (phase == P_IDLE)) begin
+        if ((start && (phase == P_IDLE)) || junction_first_load) begin
           load_out_en <= 1'b0;
           load_in_base <= 7'd0;
         end else begin
