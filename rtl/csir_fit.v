@@ -15,6 +15,7 @@ module csir_fit #(
   input  wire                rst_n,
   input  wire                scan_en,
   input  wire                start,
+  input  wire                reference_solve,
   output reg                 done,
   output reg  [15:0]         p_i,
   output reg  [15:0]         p_q,
@@ -57,9 +58,9 @@ module csir_fit #(
   output reg                 hop_rd_en,
   output reg  [6:0]          hop_rd_addr,
   input  wire [95:0]         hop_rd_data,
-  output wire                est_ce,
-  output wire                est_we,
-  output wire [7:0]          est_addr,
+  output reg                 est_ce,
+  output reg                 est_we,
+  output reg  [7:0]          est_addr,
   output wire [191:0]        est_wdata,
   input  wire [191:0]        est_rdata,
   input  wire                est_grant,
@@ -79,12 +80,13 @@ module csir_fit #(
   localparam integer GROUPS = (64 + LANES - 1) / LANES;
   localparam integer GROUP_FINAL = GROUPS - 1;
   localparam integer NARROW_LAST = 2 * LANES + 4;
-  localparam integer WIDE_LAST = 4 * LANES + 4;
   localparam [5:0] LOAD_NARROW_LAST = NARROW_LAST[5:0];
-  localparam [5:0] LOAD_WIDE_LAST = WIDE_LAST[5:0];
   localparam [4:0] GROUP_LAST = GROUP_FINAL[4:0];
   localparam [6:0] GROUP_STRIDE = LANES[6:0];
   localparam [3:0] STEP_COUNT = LANES[3:0];
+
+  // diagonal load of a reference solve
+  localparam [15:0] REFERENCE_LOAD = 16'd16;
 
   // operation kinds
   localparam [3:0] K_GRAM = 4'd1;
@@ -99,6 +101,9 @@ module csir_fit #(
   localparam [3:0] K_TURN = 4'd10;
   localparam [3:0] K_SQUARE = 4'd11;
   localparam [3:0] K_PHASE = 4'd12;
+  localparam [3:0] K_JSUM = 4'd13;
+  localparam [3:0] K_JPRED = 4'd14;
+  localparam [3:0] K_JRHO = 4'd15;
 
   // lane commands
   localparam [1:0] OP_MAC = 2'd0;
@@ -117,6 +122,7 @@ module csir_fit #(
   localparam [2:0] P_GROUP = 3'd4;
   localparam [2:0] P_FLUSH = 3'd5;
   localparam [2:0] P_PHASE = 3'd6;
+  localparam [2:0] P_JSUM = 3'd7;
 
   // Cholesky steps
   localparam [2:0] C_PIVOT = 3'd0;
@@ -124,6 +130,14 @@ module csir_fit #(
   localparam [2:0] C_SCALE = 3'd2;
   localparam [2:0] C_FINISH = 3'd3;
   localparam [2:0] C_FILL = 3'd4;
+  localparam [2:0] C_BACK = 3'd5;
+  localparam [2:0] C_BACK_SCALE = 3'd6;
+
+  // junction sum steps
+  localparam [1:0] J_WAIT = 2'd0;
+  localparam [1:0] J_LOAD = 2'd1;
+  localparam [1:0] J_SHIFT = 2'd2;
+  localparam [1:0] J_STORE = 2'd3;
 
   // steps from rho to p
   localparam [2:0] F_SETTLE = 3'd0;
@@ -157,10 +171,6 @@ module csir_fit #(
   integer position_read;
 
   // unused shared outputs
-  assign est_ce = 1'b0;
-  assign est_we = 1'b0;
-  assign est_addr = 8'd0;
-  assign est_wdata = 192'd0;
   assign bas_we = 1'b0;
   assign bas_wdata = 128'd0;
 
@@ -398,6 +408,50 @@ module csir_fit #(
     end
   endfunction
 
+  // Junction sums, in the order G00, G11, G22, v0, v1, v2, G01, G02, G12.
+  // The hop is read in bin order, so a lane takes the later sample of its
+  // product from the beat and the earlier one a lag back: conj(earlier) later.
+  // The sum is then taken conjugated where the model's is conj(later)
+  // earlier, and only the products at the model's bins are kept, from the
+  // lowest later bin on. Each returns {conjugate, lag, lowest later bin}.
+  function [5:0] junction_pass;
+    input [3:0] sum;
+    input       down;
+    begin
+      case (sum)
+        4'd0: junction_pass = down ? {1'b0, 2'd0, 3'd1} : {1'b0, 2'd0, 3'd2};
+        4'd1: junction_pass = down ? {1'b0, 2'd0, 3'd2} : {1'b0, 2'd0, 3'd1};
+        4'd2: junction_pass = down ? {1'b0, 2'd0, 3'd3} : {1'b0, 2'd0, 3'd0};
+        4'd3: junction_pass = down ? {1'b1, 2'd1, 3'd1} : {1'b0, 2'd1, 3'd3};
+        4'd4: junction_pass = down ? {1'b1, 2'd2, 3'd2} : {1'b0, 2'd2, 3'd3};
+        4'd5: junction_pass = down ? {1'b1, 2'd3, 3'd3} : {1'b0, 2'd3, 3'd3};
+        4'd6: junction_pass = down ? {1'b0, 2'd1, 3'd2} : {1'b1, 2'd1, 3'd2};
+        4'd7: junction_pass = down ? {1'b0, 2'd2, 3'd3} : {1'b1, 2'd2, 3'd2};
+        default: junction_pass = down ? {1'b0, 2'd1, 3'd3} : {1'b1, 2'd1, 3'd1};
+      endcase
+    end
+  endfunction
+
+  // Factor positions of the junction: G off the diagonal at (1,0), (2,0)
+  // and (2,1), v as row 3, so that the factorization's row 3 is the forward
+  // substitution, the predictor as row 4 and the diagonal of G in row 5.
+  function [4:0] junction_slot;
+    input [3:0] sum;
+    begin
+      case (sum)
+        4'd0: junction_slot = 5'd10;
+        4'd1: junction_slot = 5'd11;
+        4'd2: junction_slot = 5'd12;
+        4'd3: junction_slot = 5'd3;
+        4'd4: junction_slot = 5'd4;
+        4'd5: junction_slot = 5'd5;
+        4'd6: junction_slot = 5'd0;
+        4'd7: junction_slot = 5'd1;
+        default: junction_slot = 5'd2;
+      endcase
+    end
+  endfunction
+
   // Group program, block kind and index. The first sixteen blocks predict the
   // hop's bins, each prediction followed by the pair operation of the bin
   // before it. The right-hand-side chains fill the latency of the forward
@@ -483,8 +537,51 @@ module csir_fit #(
   reg [2:0]  phase;
   reg [1:0]  hop;
   reg        ref_valid;
+  reg        solve;
   reg [3:0]  earlier;
   reg [15:0] eps;
+
+  // A hop on an unmeasured index with a measured neighbour takes rho from
+  // the junction, which runs first. jmode marks its factorization and pass.
+  reg        junction;
+  reg        junction_down;
+  reg        jmode;
+  reg [1:0]  jstep;
+  reg [3:0]  jsum;
+  reg        jstarted;
+  reg        jreading;
+  reg [3:0]  jread_sum;
+  reg [6:0]  jbeat;
+  reg [1:0]  jgap;
+  reg [3:0]  jcountdown;
+  reg [3:0]  jtag;
+  reg [3:0]  jtag_sub;
+  reg [11:0] jtag_sum;
+  reg        op1_jsub;
+  reg [3:0]  op1_jsum;
+  reg [4:0]  jconjugate;
+  reg [4:0]  jcount;
+  reg [4:0]  jshift;
+  reg [4:0]  jexp [0:5];
+
+  wire       below_seen = (hop_index != 2'd0) && user_seen[hop_index - 2'd1];
+  wire       above_seen = (hop_index != 2'd3) && user_seen[hop_index + 2'd1];
+  wire       junction_start = user_valid && !reference_solve && !user_seen[hop_index] && (below_seen || above_seen);
+  wire [1:0] target_block = junction_down ? hop - 2'd1 : hop + 2'd1;
+  wire [2:0] target_bin = junction_down ? 3'd7 : 3'd0;
+
+  // The normalizer takes sums 0 to 5, then aligns them to the shift that
+  // they set (steps 6 to 11), then takes sums 6 to 8 at that shift.
+  wire [3:0] jsum_source = (jsum >= 4'd6) ? jsum - 4'd6 : jsum;
+  wire [5:0] jpass = junction_pass(op1_jsum, junction_down);
+  wire [1:0] jpass_lag = jpass[4:3];
+  wire [2:0] jpass_low = jpass[2:0];
+  wire [4:0] jslot = junction_slot(jsum_source);
+  wire       jread = jreading && (jgap == 2'd0);
+  wire       jexact = jsum >= 4'd6;
+  wire       jfrom_slot = (jsum >= 4'd6) && (jsum < 4'd12);
+  wire       jtarget = (jsum_source >= 4'd3) && (jsum_source <= 4'd5);
+  wire [4:0] jalign = (jtarget ? jshift + 5'd2 : jshift) - jexp[jsum_source[2:0]];
 
   // current pass, 0 for rho and 1 for the fit
   reg        fit_pass;
@@ -517,6 +614,7 @@ module csir_fit #(
   reg       group_wait;
   reg [5:0] block;
   reg [2:0] block_op;
+  reg [3:0] jop;
   reg [2:0] phase_step;
 
   // operation in the generator
@@ -606,7 +704,6 @@ module csir_fit #(
 
   // loader
   reg         load_busy;
-  reg         load_wide;
   reg         load_again;
   reg         again_ready;
   reg         load_out_en;
@@ -681,10 +778,13 @@ module csir_fit #(
   // the step's multiplication then replaces t. A prediction chain leaves its
   // bin's prediction in the lane's prediction register, which the bin's pair
   // operation reads before the next prediction returns.
-  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB)) && d3_last) || (d3_kind == K_MULT));
+  wire capture_state = d3_valid && ((((d3_kind == K_RHS) || (d3_kind == K_SUB) || (d3_kind == K_JPRED)) && d3_last)
+    || (d3_kind == K_MULT));
   wire capture_predicted = d3_valid && (d3_kind == K_PRED) && d3_last;
   wire capture_pivot = d3_valid && (d3_kind == K_CHAIN) && d3_last && (d3_row == d3_col);
-  wire capture_slot = d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE));
+  wire junction_store = (phase == P_JSUM) && (jstep == J_STORE);
+  wire capture_slot = (d3_valid && (((d3_kind == K_CHAIN) && d3_last && (d3_row != d3_col)) || (d3_kind == K_SCALE)))
+    || junction_store;
   wire capture_gram = d3_valid && (d3_kind == K_GRAM) && d3_last && !d3_pass[1];
   wire capture_half = d3_valid && (d3_kind == K_GRAM) && d3_last && d3_pass[1];
   wire capture_residual = d3_valid && (d3_kind == K_RES);
@@ -724,8 +824,8 @@ module csir_fit #(
     if (gram_issue && gram_step) begin
       gram_op_pass <= gram_pass;
       gram_op_rest <= gram_rest;
-      gram_op_first <= (gram_bin == 3'd0) && (!gram_rest || (gram_block == gram_head[1:0]));
-      gram_op_last <= (gram_bin == 3'd7) && (!gram_rest || !gram_next[2]);
+      gram_op_first <= (gram_bin == 3'd0) && (!gram_rest || ((gram_block == gram_head[1:0]) && !solve));
+      gram_op_last <= (gram_bin == 3'd7) && ((!gram_rest && !solve) || !gram_next[2]);
       gram_op_row <= gram_row;
       gram_op_bin <= gram_bin;
     end
@@ -761,7 +861,11 @@ module csir_fit #(
   wire       rhs_pop = op1_valid && ((op1_kind == K_RHS) || (op1_kind == K_PRED));
   wire       rhs_issue = rhs_reading && (((rhs_stored + rhs_flight) - {2'd0, rhs_pop}) < 3'd4);
   wire [2:0] rhs_stored_next = (rhs_stored + {2'd0, rhs_arrive}) - {2'd0, rhs_pop};
-  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && gram_chain_end;
+  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && gram_chain_end && !solve;
+
+  // The junction's pass reads B at the neighbour's nearest bin, eight
+  // entries a group.
+  wire       rhs_start_junction;
   wire [2:0] rhs_bin = rhs_predict ? rhs_outer : rhs_inner;
   wire [2:0] rhs_col = rhs_predict ? rhs_inner : rhs_outer;
   wire       rhs_section_end = (rhs_inner == 3'd7) && (rhs_outer == 3'd7);
@@ -774,9 +878,10 @@ module csir_fit #(
       rhs_stored <= 3'd0;
     end else begin
       rhs_tag <= {rhs_tag[1:0], rhs_issue};
-      if (rhs_start) begin
+      if (rhs_start || rhs_start_junction) begin
         rhs_reading <= 1'b1;
-      end else if (rhs_issue && rhs_section_end && rhs_fit && !rhs_predict && (rhs_group == GROUP_LAST)) begin
+      end else if (rhs_issue && (jmode ? (rhs_inner == 3'd7) : (rhs_section_end && rhs_fit && !rhs_predict))
+                   && (rhs_group == GROUP_LAST)) begin
         rhs_reading <= 1'b0;
       end
       if (rhs_arrive) begin
@@ -787,12 +892,17 @@ module csir_fit #(
   end
 
   always @(posedge engine_clk) begin
-    if (rhs_start) begin
+    if (rhs_start || rhs_start_junction) begin
       rhs_outer <= 3'd0;
       rhs_inner <= 3'd0;
       rhs_group <= 5'd0;
       rhs_fit <= fit_pass;
       rhs_predict <= ref_valid;
+    end else if (rhs_issue && jmode) begin
+      rhs_inner <= rhs_inner + 3'd1;
+      if (rhs_inner == 3'd7) begin
+        rhs_group <= rhs_group + 5'd1;
+      end
     end else if (rhs_issue) begin
       rhs_inner <= rhs_inner + 3'd1;
       if (rhs_inner == 3'd7) begin
@@ -824,16 +934,17 @@ module csir_fit #(
   end
 
   assign bas_ce = gram_issue || rhs_issue;
-  assign bas_addr = gram_issue ? {2'b00, gram_block, gram_bin, gram_half} : rhs_issue ? {2'b00, hop, rhs_bin, rhs_col[2]} : 8'd0;
+  assign bas_addr = gram_issue ? {2'b00, gram_block, gram_bin, gram_half}
+    : rhs_issue ? {2'b00, jmode ? target_block : hop, jmode ? target_bin : rhs_bin, rhs_col[2]} : 8'd0;
 
   // Scoreboard. A value is waited for while its latest producer is at the
   // lanes or one stage back. Two stages back it returns in the cycle the
   // waiting operation would issue, which then takes it from the rounding.
-  wire       state_op1 = op1_valid && ((((op1_kind == K_RHS) || (op1_kind == K_SUB) || (op1_kind == K_PRED)) && op1_last)
+  wire       state_op1 = op1_valid && ((((op1_kind == K_RHS) || (op1_kind == K_SUB) || (op1_kind == K_PRED) || (op1_kind == K_JPRED)) && op1_last)
     || (op1_kind == K_MULT));
-  wire       state_d1 = d1_valid && ((((d1_kind == K_RHS) || (d1_kind == K_SUB) || (d1_kind == K_PRED)) && d1_last)
+  wire       state_d1 = d1_valid && ((((d1_kind == K_RHS) || (d1_kind == K_SUB) || (d1_kind == K_PRED) || (d1_kind == K_JPRED)) && d1_last)
     || (d1_kind == K_MULT));
-  wire       state_d2 = d2_valid && ((((d2_kind == K_RHS) || (d2_kind == K_SUB) || (d2_kind == K_PRED)) && d2_last)
+  wire       state_d2 = d2_valid && ((((d2_kind == K_RHS) || (d2_kind == K_SUB) || (d2_kind == K_PRED) || (d2_kind == K_JPRED)) && d2_last)
     || (d2_kind == K_MULT));
   wire [7:0] state_wait = (state_op1 ? (8'd1 << op1_col) : 8'd0) | (state_d1 ? (8'd1 << d1_col) : 8'd0);
   wire [7:0] state_soon = (state_d2 ? (8'd1 << d2_col) : 8'd0) & ~state_wait;
@@ -845,12 +956,10 @@ module csir_fit #(
   wire slot_d1 = d1_valid && (((d1_kind == K_CHAIN) && d1_last && (d1_row != d1_col)) || (d1_kind == K_SCALE));
   wire slot_d2 = d2_valid && (((d2_kind == K_CHAIN) && d2_last && (d2_row != d2_col)) || (d2_kind == K_SCALE));
 
-  function slot_busy;
-    input [4:0] position;
-    begin
-      slot_busy = (slot_op1 && (op1_dslot == position)) || (slot_d1 && (d1_dslot == position)) || (slot_d2 && (d2_dslot == position));
-    end
-  endfunction
+  wire a_slot_busy = (slot_op1 && (op1_dslot == op0_aslot)) || (slot_d1 && (d1_dslot == op0_aslot))
+    || (slot_d2 && (d2_dslot == op0_aslot));
+  wire b_slot_busy = (slot_op1 && (op1_dslot == op0_bslot)) || (slot_d1 && (d1_dslot == op0_bslot))
+    || (slot_d2 && (d2_dslot == op0_bslot));
 
   reg op0_ready;
   reg op0_forward;
@@ -862,14 +971,18 @@ module csir_fit #(
         op0_forward = state_soon[op0_index];
         op0_ready = state_ready[op0_index];
       end
-      K_RHO, K_RES: begin
+      K_RHO, K_RES, K_JRHO: begin
         op0_ready = state_ready[op0_index] && !state_soon[op0_index];
       end
       K_CHAIN: begin
-        op0_ready = op0_scale || !(slot_busy(op0_aslot) || slot_busy(op0_bslot));
+        if (jmode) begin
+          op0_ready = !(a_slot_busy || (!op0_scale && b_slot_busy));
+        end else begin
+          op0_ready = op0_scale || !(a_slot_busy || b_slot_busy);
+        end
       end
       K_SCALE: begin
-        op0_ready = !slot_busy(op0_aslot) && recip_valid[op0_col];
+        op0_ready = !a_slot_busy && recip_valid[op0_col];
       end
       K_RHS, K_PRED: begin
         op0_ready = (rhs_stored_next != 3'd0);
@@ -887,8 +1000,12 @@ module csir_fit #(
   wire op0_load = !op0_valid || op0_take;
   wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_rho && !d5_rho;
 
+  assign rhs_start_junction = (phase == P_CHOL) && jmode && (chol_step == C_FINISH) && pipe_empty;
+
   wire [2:0] gram_row_last = gram_pass ? 3'd7 : 3'd3;
   wire [2:0] chain_last = chol_col;
+  wire [2:0] chol_row_last = jmode ? 3'd3 : 3'd7;
+  wire [2:0] back_term = chol_col + chol_index;
   wire [2:0] chol_term = chol_index - 3'd1;
 
   wire [5:0] block_word = block_of(block);
@@ -900,14 +1017,18 @@ module csir_fit #(
   // reference the predictions and each one's pair operation but the last,
   // which the program starts from, and the right-hand sides for one without.
   wire fill_pair_due = ref_valid && (fill_next != 3'd0);
+
+  // A reference solve has its right-hand sides from memory, so its
+  // factorization fills nothing.
+  wire fill_on = !solve && !jmode;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [5:0] block_after_word = block_of(block + 6'd1);
   /* verilator lint_on UNUSEDSIGNAL */
   wire [2:0] fill_kind = ref_valid ? B_PRED : B_RHS;
-  wire       block_after_skip = fill_group && (block_after_word[5:3] == fill_kind);
+  wire       block_after_skip = (fill_group || solve) && (block_after_word[5:3] == fill_kind);
   wire [5:0] block_next = block_after_skip ? block + 6'd2 : block + 6'd1;
   wire [5:0] block_last = fit_pass ? BLOCK_FIT_LAST : BLOCK_RHO_LAST;
-  wire [5:0] block_first = ref_valid ? 6'd0 : BLOCK_FIT_FIRST;
+  wire [5:0] block_first = ref_valid ? 6'd0 : solve ? BLOCK_FIRST_MULT : BLOCK_FIT_FIRST;
   reg        block_end;
 
   // operation generator
@@ -920,7 +1041,7 @@ module csir_fit #(
     gen_row = 3'd0;
     gen_col = 3'd0;
     gen_index = 3'd0;
-    gen_pass = {gram_op_rest, gram_op_pass};
+    gen_pass = {gram_op_rest && !solve, gram_op_pass};
     gen_conj = 1'b0;
     gen_aslot = 5'd0;
     gen_bslot = 5'd0;
@@ -946,7 +1067,8 @@ module csir_fit #(
             gen_first = (chol_index == 3'd0);
             gen_scale = gen_first;
             gen_last = (chol_index == chain_last);
-            gen_aslot = slot_of(chol_col, chol_term);
+            gen_conj = 1'b1;
+            gen_aslot = (jmode && gen_first) ? slot_of(3'd5, chol_col) : slot_of(chol_col, chol_term);
             gen_bslot = slot_of(chol_col, chol_term);
           end
           C_COLUMN: begin
@@ -958,9 +1080,34 @@ module csir_fit #(
             gen_first = (chol_index == 3'd0);
             gen_scale = gen_first;
             gen_last = (chol_index == chain_last);
+            gen_conj = !(jmode && (chol_row == 3'd3));
             gen_aslot = gen_first ? slot_of(chol_row, chol_col) : slot_of(chol_row, chol_term);
             gen_bslot = slot_of(chol_col, chol_term);
             gen_dslot = slot_of(chol_row, chol_col);
+          end
+          // back substitution of the junction: d[j] from u[j] in row 3 and
+          // the later d in row 4
+          C_BACK: begin
+            gen_valid = 1'b1;
+            gen_kind = K_CHAIN;
+            gen_row = 3'd4;
+            gen_col = chol_col;
+            gen_index = chol_index;
+            gen_first = (chol_index == 3'd0);
+            gen_scale = gen_first;
+            gen_last = (chol_index == 3'd2 - chol_col);
+            gen_conj = !gen_first;
+            gen_aslot = gen_first ? slot_of(3'd3, chol_col) : slot_of(3'd4, back_term);
+            gen_bslot = slot_of(back_term, chol_col);
+            gen_dslot = slot_of(3'd4, chol_col);
+          end
+          C_BACK_SCALE: begin
+            gen_valid = 1'b1;
+            gen_kind = K_SCALE;
+            gen_row = 3'd4;
+            gen_col = chol_col;
+            gen_aslot = slot_of(3'd4, chol_col);
+            gen_dslot = slot_of(3'd4, chol_col);
           end
           C_FILL: begin
             gen_valid = 1'b1;
@@ -997,6 +1144,25 @@ module csir_fit #(
       P_GROUP: begin
         gen_valid = !group_wait;
         gen_col = block_index;
+        if (jmode) begin
+          gen_col = 3'd0;
+          if (!jop[3]) begin
+            gen_kind = K_PRED;
+            gen_index = jop[2:0];
+            gen_first = (jop == 4'd0);
+            gen_last = (jop == 4'd7);
+          end else if (jop != 4'd11) begin
+            gen_kind = K_JPRED;
+            gen_row = {1'b0, jop[1:0]};
+            gen_index = junction_down ? {1'b0, jop[1:0]} : 3'd7 - {1'b0, jop[1:0]};
+            gen_first = (jop == 4'd8);
+            gen_last = (jop == 4'd10);
+            gen_bslot = slot_of(3'd4, {1'b0, jop[1:0]});
+          end else begin
+            gen_kind = K_JRHO;
+            gen_last = 1'b1;
+          end
+        end else begin
         case (block_kind)
           B_RHS: begin
             gen_kind = K_RHS;
@@ -1056,6 +1222,7 @@ module csir_fit #(
             block_end = 1'b1;
           end
         endcase
+        end
       end
       default: begin
         gen_valid = 1'b0;
@@ -1069,7 +1236,8 @@ module csir_fit #(
 
   wire gen_allowed = gen_valid && !((phase == P_GROUP) && last_generated);
   wire gen_take = op0_load && gen_allowed;
-  wire group_end = op0_take && (((op0_kind == K_RHO) && (op0_index == 3'd7)) || ((op0_kind == K_TURN) && (op0_index == 3'd0)));
+  wire group_end = op0_take && (((op0_kind == K_RHO) && (op0_index == 3'd7)) || ((op0_kind == K_TURN) && (op0_index == 3'd0))
+    || (op0_kind == K_JRHO));
 
   // rho as it is shifted down to 16 bits
   reg [33:0] rho_work_i;
@@ -1107,10 +1275,23 @@ module csir_fit #(
   wire rho_far = reaches(rho_work_i, rho_sticky_i, 1'b1) || reaches(rho_work_q, rho_sticky_q, 1'b1);
   wire rho_wide = reaches(rho_work_i, rho_sticky_i, 1'b0) || reaches(rho_work_q, rho_sticky_q, 1'b0);
 
+  // The same shifter normalizes a junction sum, counting its exponent, and
+  // shifts a sum or a stored value down by a known count.
+  wire norm_load = ((phase == P_PHASE) && (phase_step == F_NORM)) || ((phase == P_JSUM) && (jstep == J_LOAD));
+  wire norm_shift = ((phase == P_PHASE) && (phase_step == F_SHIFT)) || ((phase == P_JSUM) && (jstep == J_SHIFT));
+  wire norm_exact = (phase == P_JSUM) && jexact;
+  wire norm_far = norm_exact ? (jcount >= 5'd4) : rho_far;
+  wire norm_wide = norm_exact ? (jcount != 5'd0) : rho_wide;
+
+  // the junction's phase is known and the fit's Gram phase follows
+  wire junction_finish;
+
   // status that the phase counters read
   reg        rho_settled;
   reg        root_wait;
   reg        p_ready;
+
+  assign junction_finish = (phase == P_PHASE) && (phase_step == F_FINISH) && p_ready && jmode;
   reg        turn_write;
 
   // phase and counters
@@ -1119,22 +1300,68 @@ module csir_fit #(
       phase <= P_IDLE;
       done <= 1'b0;
       group_wait <= 1'b0;
+      jmode <= 1'b0;
     end else begin
       done <= 1'b0;
       case (phase)
         P_IDLE: begin
           if (start) begin
-            phase <= P_GRAM;
+            phase <= junction_start ? P_JSUM : P_GRAM;
             gram_pass <= 1'b0;
             gram_row <= 3'd0;
             gram_bin <= 3'd0;
             gram_second <= 1'b0;
             gram_block <= hop_index;
             gram_rest <= 1'b0;
-            fit_pass <= !(user_valid && user_seen[hop_index]);
+            fit_pass <= reference_solve || !(user_valid && (user_seen[hop_index] || junction_start));
             fill_group <= 1'b1;
             fill_pair <= 1'b0;
+            jmode <= junction_start;
+            jstep <= J_WAIT;
+            jsum <= 4'd0;
+            jshift <= 5'd0;
           end
+        end
+        P_JSUM: begin
+          case (jstep)
+            J_WAIT: begin
+              if (jcountdown == 4'd1) begin
+                jstep <= J_LOAD;
+              end
+            end
+            J_LOAD: begin
+              jstep <= J_SHIFT;
+              jcount <= !jexact ? 5'd0 : jfrom_slot ? jalign : jshift;
+            end
+            J_SHIFT: begin
+              if (norm_far) begin
+                jcount <= jexact ? jcount - 5'd4 : jcount + 5'd4;
+              end else if (norm_wide) begin
+                jcount <= jexact ? jcount - 5'd1 : jcount + 5'd1;
+              end else begin
+                jstep <= J_STORE;
+              end
+            end
+            default: begin
+              if (!jexact) begin
+                jexp[jsum[2:0]] <= jcount;
+                if (jcount > jshift) begin
+                  jshift <= jcount;
+                end
+              end
+              jsum <= jsum + 4'd1;
+              if ((jsum >= 4'd5) && (jsum < 4'd11)) begin
+                jstep <= J_LOAD;
+              end else if (jsum != 4'd14) begin
+                jstep <= J_WAIT;
+              end else begin
+                phase <= P_CHOL;
+                chol_step <= C_PIVOT;
+                chol_col <= 3'd0;
+                chol_index <= 3'd0;
+              end
+            end
+          endcase
         end
         P_GRAM: begin
           if (!gram_step) begin
@@ -1177,7 +1404,7 @@ module csir_fit #(
                 if (gen_last) begin
                   chol_index <= 3'd0;
                   chol_row <= chol_col + 3'd1;
-                  chol_step <= (chol_col == 3'd7) ? C_FILL : C_COLUMN;
+                  chol_step <= (chol_col != 3'd7) ? C_COLUMN : fill_on ? C_FILL : C_FINISH;
                   if (chol_col == 3'd0) begin
                     fill_next <= 3'd0;
                   end
@@ -1190,8 +1417,8 @@ module csir_fit #(
               if (gen_take) begin
                 if (gen_last) begin
                   chol_index <= 3'd0;
-                  if (chol_row == 3'd7) begin
-                    chol_step <= (chol_col == 3'd3) ? C_SCALE : C_FILL;
+                  if (chol_row == chol_row_last) begin
+                    chol_step <= ((chol_col == 3'd3) || !fill_on) ? C_SCALE : C_FILL;
                     chol_row <= chol_col + 3'd1;
                   end else begin
                     chol_row <= chol_row + 3'd1;
@@ -1219,17 +1446,40 @@ module csir_fit #(
             end
             C_SCALE: begin
               if (gen_take) begin
-                if (chol_row == 3'd7) begin
-                  chol_step <= C_PIVOT;
-                  chol_col <= chol_col + 3'd1;
+                if (chol_row == chol_row_last) begin
+                  chol_step <= (jmode && (chol_col == 3'd2)) ? C_BACK : C_PIVOT;
+                  chol_col <= (jmode && (chol_col == 3'd2)) ? chol_col : chol_col + 3'd1;
                   chol_index <= 3'd0;
                 end else begin
                   chol_row <= chol_row + 3'd1;
                 end
               end
             end
+            C_BACK: begin
+              if (gen_take) begin
+                if (gen_last) begin
+                  chol_step <= C_BACK_SCALE;
+                end else begin
+                  chol_index <= chol_index + 3'd1;
+                end
+              end
+            end
+            C_BACK_SCALE: begin
+              if (gen_take) begin
+                chol_index <= 3'd0;
+                chol_col <= chol_col - 3'd1;
+                chol_step <= (chol_col == 3'd0) ? C_FINISH : C_BACK;
+              end
+            end
             default: begin
-              if (recip_valid[7] && pipe_empty) begin
+              if (jmode) begin
+                if (pipe_empty) begin
+                  phase <= P_GROUP;
+                  group <= 5'd0;
+                  group_wait <= 1'b1;
+                  jop <= 4'd0;
+                end
+              end else if (recip_valid[7] && pipe_empty) begin
                 phase <= P_GROUP;
                 group <= 5'd0;
                 group_wait <= 1'b1;
@@ -1247,6 +1497,7 @@ module csir_fit #(
           end else if (group_end) begin
             block <= block_first;
             block_op <= 3'd0;
+            jop <= 4'd0;
             fill_group <= 1'b0;
             if (group == GROUP_LAST) begin
               group <= 5'd0;
@@ -1261,6 +1512,8 @@ module csir_fit #(
               group <= group + 5'd1;
               group_wait <= 1'b1;
             end
+          end else if (gen_take && jmode) begin
+            jop <= jop + 4'd1;
           end else if (gen_take && (block != block_last)) begin
             if (block_end) begin
               block <= block_next;
@@ -1298,7 +1551,18 @@ module csir_fit #(
               end
             end
             F_FINISH: begin
-              if (p_ready) begin
+              if (p_ready && jmode) begin
+                phase <= P_GRAM;
+                jmode <= 1'b0;
+                gram_pass <= 1'b0;
+                gram_row <= 3'd0;
+                gram_bin <= 3'd0;
+                gram_second <= 1'b0;
+                gram_block <= hop;
+                gram_rest <= 1'b0;
+                fill_group <= 1'b1;
+                fill_pair <= 1'b0;
+              end else if (p_ready) begin
                 phase <= P_GROUP;
                 group_wait <= 1'b1;
               end
@@ -1326,7 +1590,7 @@ module csir_fit #(
       last_generated <= 1'b0;
     end else if (group_end || start) begin
       last_generated <= 1'b0;
-    end else if (gen_take && (phase == P_GROUP) && (block == block_last)) begin
+    end else if (gen_take && (phase == P_GROUP) && (jmode ? (jop == 4'd11) : (block == block_last))) begin
       last_generated <= 1'b1;
     end
   end
@@ -1335,9 +1599,12 @@ module csir_fit #(
   always @(posedge engine_clk) begin
     if (start && (phase == P_IDLE)) begin
       hop <= hop_index;
-      ref_valid <= user_valid;
+      junction <= junction_start;
+      junction_down <= below_seen;
+      ref_valid <= user_valid && !reference_solve;
+      solve <= reference_solve;
       earlier <= user_valid ? (user_seen & ~(4'd1 << hop_index)) : 4'd0;
-      eps <= cfg_eps;
+      eps <= reference_solve ? REFERENCE_LOAD : cfg_eps;
     end
   end
 
@@ -1371,7 +1638,63 @@ module csir_fit #(
     if (!rst_n) begin
       op1_valid <= 1'b0;
     end else begin
-      op1_valid <= op0_take;
+      op1_valid <= op0_take || jtag[2];
+    end
+  end
+
+  // Junction sum reads. A product reaches the lanes in the cycle its beat
+  // is in the read data, four cycles after the read was decided.
+  always @(posedge engine_clk) begin
+    if (!rst_n) begin
+      jtag <= 4'd0;
+    end else begin
+      jtag <= {jtag[2:0], jread};
+    end
+  end
+
+  always @(posedge engine_clk) begin
+    jtag_sub <= {jtag_sub[2:0], jbeat[0]};
+    jtag_sum <= {jtag_sum[7:0], jread_sum};
+    op1_jsub <= jtag_sub[2];
+    op1_jsum <= jtag_sum[11:8];
+  end
+
+  // The sums are read back to back, with two idle cycles between them so
+  // that the normalizer takes one sum from the accumulator, eleven cycles
+  // after its last read, before the next one's first product arrives.
+  always @(posedge engine_clk) begin
+    if (!rst_n || (start && (phase == P_IDLE))) begin
+      jstarted <= 1'b0;
+      jreading <= 1'b0;
+      jgap <= 2'd0;
+      jcountdown <= 4'd0;
+      jconjugate <= 5'd0;
+    end else begin
+      if ((phase == P_JSUM) && !jstarted) begin
+        jstarted <= 1'b1;
+        jreading <= 1'b1;
+        jread_sum <= 4'd0;
+        jbeat <= 7'd0;
+      end
+      if (jgap != 2'd0) begin
+        jgap <= jgap - 2'd1;
+      end
+      if (jread) begin
+        jbeat <= jbeat + 7'd1;
+        if (jbeat == 7'd127) begin
+          jgap <= 2'd2;
+          jread_sum <= jread_sum + 4'd1;
+          if (jread_sum == 4'd8) begin
+            jreading <= 1'b0;
+          end
+        end
+      end
+      if (jread && (jbeat == 7'd127)) begin
+        jcountdown <= 4'd10;
+      end else if (jcountdown != 4'd0) begin
+        jcountdown <= jcountdown - 4'd1;
+      end
+      jconjugate <= {jconjugate[3:0], op1_valid && (op1_kind == K_JSUM) && jpass[5]};
     end
   end
 
@@ -1389,6 +1712,9 @@ module csir_fit #(
       op1_aslot <= op0_aslot;
       op1_bslot <= op0_bslot;
       op1_dslot <= op0_dslot;
+    end else if (jtag[2]) begin
+      op1_kind <= K_JSUM;
+      op1_last <= 1'b1;
     end
   end
 
@@ -1404,7 +1730,7 @@ module csir_fit #(
       d1_valid <= op1_valid;
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
-      d4_rho <= d3_valid && (d3_kind == K_RHO);
+      d4_rho <= d3_valid && ((d3_kind == K_RHO) || (d3_kind == K_JRHO) || (d3_kind == K_JSUM));
       d5_rho <= d4_rho;
     end
   end
@@ -1445,7 +1771,7 @@ module csir_fit #(
   // with conj_b.
   wire [16:0] pivot_sum = {1'b0, diag[op1_col]} + {1'b0, eps};
   wire [15:0] pivot_value = (pivot_sum[16] || pivot_sum[15]) ? 16'h7FFF : pivot_sum[15:0];
-  wire [31:0] chain_start = (op1_row == op1_col) ? {16'd0, pivot_value} : slot_a;
+  wire [31:0] chain_start = ((op1_row == op1_col) && !jmode) ? {16'd0, pivot_value} : slot_a;
 
   // Operands from the antenna buffers and the reciprocals are read a cycle
   // ahead with the indexes of the operation waiting to issue, so that no
@@ -1477,7 +1803,7 @@ module csir_fit #(
         if (op0_valid) begin
           // A user without a reference turns zero.
           case (op0_kind)
-            K_RHS, K_RHO, K_RES: pick_a[lane] <= widen14(sample_now);
+            K_RHS, K_RHO, K_RES, K_JPRED: pick_a[lane] <= widen14(sample_now);
             K_TURN: pick_a[lane] <= ref_valid ? widen14(sample_now) : 32'd0;
             default: pick_a[lane] <= state_now;
           endcase
@@ -1524,15 +1850,18 @@ module csir_fit #(
   localparam integer B_ENTRY = 7;
   localparam integer B_PREDICTED = 8;
   localparam integer B_PHASE = 9;
+  localparam integer A_JUNCTION = 8;
+  localparam integer B_JUNCTION = 10;
+  localparam integer B_SLOT_POSITIVE = 11;
 
-  reg [7:0] next_a;
-  reg [9:0] next_b;
+  reg [8:0]  next_a;
+  reg [11:0] next_b;
   reg [1:0] next_command;
   reg       next_conj;
   reg       next_all;
   reg       next_four;
-  reg [7:0] op1_a;
-  reg [9:0] op1_b;
+  reg [8:0]  op1_a;
+  reg [11:0] op1_b;
   reg [3:0] op1_basis_column;
   reg [1:0] op1_command;
   reg       op1_conj_b;
@@ -1541,8 +1870,8 @@ module csir_fit #(
   reg       op1_preload;
 
   always @(*) begin
-    next_a = 8'd0;
-    next_b = 10'd0;
+    next_a = 9'd0;
+    next_b = 12'd0;
     next_command = OP_CLR;
     next_conj = 1'b0;
     next_all = 1'b1;
@@ -1564,7 +1893,7 @@ module csir_fit #(
         next_a[A_SLOT] = !op0_scale;
         next_b[B_START] = op0_scale;
         next_b[B_SLOT] = !op0_scale;
-        next_conj = 1'b1;
+        next_conj = op0_conj;
       end
       K_SCALE: begin
         next_all = 1'b0;
@@ -1609,6 +1938,16 @@ module csir_fit #(
         next_b[B_PHASE] = 1'b1;
         next_conj = 1'b1;
       end
+      K_JPRED: begin
+        next_command = op0_first ? OP_CLR : OP_MAC;
+        next_a[A_PICK] = 1'b1;
+        next_b[B_SLOT_POSITIVE] = 1'b1;
+      end
+      K_JRHO: begin
+        next_a[A_PICK] = 1'b1;
+        next_b[B_PREDICTED] = 1'b1;
+        next_conj = 1'b1;
+      end
       K_MULT: begin
         next_a[A_FORWARD] = op0_forward;
         next_a[A_PICK] = !op0_forward;
@@ -1635,6 +1974,14 @@ module csir_fit #(
       op1_all <= next_all;
       op1_four <= next_four;
       op1_preload <= (op0_kind == K_RES);
+    end else if (jtag[2]) begin
+      op1_a <= 9'd1 << A_JUNCTION;
+      op1_b <= 12'd1 << B_JUNCTION;
+      op1_command <= OP_CLR;
+      op1_conj_b <= 1'b1;
+      op1_all <= 1'b1;
+      op1_four <= 1'b0;
+      op1_preload <= 1'b0;
     end
   end
 
@@ -1653,6 +2000,26 @@ module csir_fit #(
   reg [31:0] lane_a_word;
   reg [31:0] lane_b_word;
 
+  // Junction sum operands: the beat in the read data, lane j taking its
+  // sample j as the later sample and the sample a lag back, from this beat
+  // or the one before, as the earlier.
+  wire [4:0]   slot_read_index = (phase == P_JSUM) ? jslot : op1_aslot;
+  wire [191:0] junction_window = {hop_rd_data, first_hop};
+  reg  [3:0]   junction_keep;
+  reg  [31:0]  junction_lag [0:3];
+  reg  [3:0]   junction_bin;
+  reg  [2:0]   junction_back;
+  integer      position_lag;
+
+  always @(*) begin
+    for (position_lag = 0; position_lag < 4; position_lag = position_lag + 1) begin
+      junction_bin = {1'b0, op1_jsub, position_lag[1:0]};
+      junction_keep[position_lag] = (junction_bin >= {1'b0, jpass_low}) && (junction_bin <= {1'b0, jpass_low} + 4'd4);
+      junction_back = 3'd4 + {1'b0, position_lag[1:0]} - {1'b0, jpass_lag};
+      junction_lag[position_lag] = widen(junction_window[24*junction_back +: 24]);
+    end
+  end
+
   always @(*) begin
     entry_b = 32'd0;
     basis_b = 32'd0;
@@ -1660,7 +2027,7 @@ module csir_fit #(
       entry_b = entry_b | (rhs_read_hot[l] ? rhs_entries[l] : 32'd0);
       basis_b = basis_b | (op1_basis_column[l] ? bas_rdata[32*l +: 32] : 32'd0);
     end
-    slot_a = slot[op1_aslot];
+    slot_a = slot[slot_read_index];
     slot_b = slot[op1_bslot];
     slot_b_neg = {negate16(slot_b[31:16]), negate16(slot_b[15:0])};
     lane_valid = {LANES{1'b0}};
@@ -1679,7 +2046,8 @@ module csir_fit #(
         | ((op1_a[A_SLOT] && (l == 0)) ? slot_a : 32'd0)
         | ((op1_a[A_SCALE] && (l == 0)) ? SCALE_14 : 32'd0)
         | ((op1_a[A_RHO] && (l == 0)) ? {rho16_q, rho16_i} : 32'd0)
-        | ((op1_a[A_ROOT] && (l == 0)) ? {16'd0, root_m} : 32'd0);
+        | ((op1_a[A_ROOT] && (l == 0)) ? {16'd0, root_m} : 32'd0)
+        | ((op1_a[A_JUNCTION] && (l < 4) && junction_keep[l % 4]) ? widen(hop_rd_data[24*(l % 4) +: 24]) : 32'd0);
       lane_b_word = (op1_b[B_GRAM] ? gram_entry : 32'd0)
         | (op1_b[B_BASIS] ? basis_b : 32'd0)
         | (op1_b[B_START] ? chain_start : 32'd0)
@@ -1689,7 +2057,9 @@ module csir_fit #(
         | (op1_b[B_RHO] ? {rho16_q, rho16_i} : 32'd0)
         | (op1_b[B_ENTRY] ? entry_b : 32'd0)
         | (op1_b[B_PREDICTED] ? predicted[l] : 32'd0)
-        | (op1_b[B_PHASE] ? {p_q, p_i} : 32'd0);
+        | (op1_b[B_PHASE] ? {p_q, p_i} : 32'd0)
+        | (op1_b[B_SLOT_POSITIVE] ? slot_b : 32'd0)
+        | ((op1_b[B_JUNCTION] && (l < 4)) ? junction_lag[l % 4] : 32'd0);
       if (lane_valid[l]) begin
         lane_op[2*l +: 2] = op1_command;
         lane_a[32*l +: 32] = lane_a_word;
@@ -1760,6 +2130,10 @@ module csir_fit #(
     end
   endgenerate
 
+  // a junction sum's value, taken from the shifter
+  wire [4:0]  slot_write_index = junction_store ? jslot : d3_dslot;
+  wire [31:0] slot_write_value = junction_store ? {rho16_q, rho16_i} : result[0];
+
   genvar position;
 
   generate
@@ -1774,8 +2148,8 @@ module csir_fit #(
       always @(posedge factor_clk) begin
         if (gram_write && (gram_write_col == COL) && (gram_write_pass == PASS[0])) begin
           slot[position] <= gram_value[ROW % 4];
-        end else if (capture_slot && (d3_dslot == INDEX)) begin
-          slot[position] <= result[0];
+        end else if (capture_slot && (slot_write_index == INDEX)) begin
+          slot[position] <= slot_write_value;
         end
       end
     end
@@ -1831,7 +2205,7 @@ module csir_fit #(
         rsq_wait <= 1'b0;
       end
       recip_stage <= rsq_wait && rsq_out_valid;
-      if (start && (phase == P_IDLE)) begin
+      if ((start && (phase == P_IDLE)) || junction_finish) begin
         recip_valid <= 8'd0;
       end else if (recip_stage) begin
         recip_valid[pivot_col] <= 1'b1;
@@ -1862,8 +2236,13 @@ module csir_fit #(
   reg [13:0] rho_late_q;
   reg        rho_late;
 
+  // A junction sum is taken conjugated by adding the negated Q of each tree
+  // sum, and the sums are cleared once the normalization has loaded one.
+  wire rho_conjugate = jconjugate[4];
+  wire rho_clear = (start && (phase == P_IDLE)) || ((phase == P_JSUM) && (jstep == J_LOAD) && !jfrom_slot);
+
   always @(posedge engine_clk) begin
-    if (start && (phase == P_IDLE)) begin
+    if (rho_clear) begin
       rho_low_i <= 21'd0;
       rho_low_q <= 21'd0;
       rho_high_i <= 14'd0;
@@ -1873,7 +2252,7 @@ module csir_fit #(
       rho_late <= d5_rho;
       if (d5_rho) begin
         rho_low_i <= {1'b0, rho_low_i[19:0]} + {1'b0, tree_sum_i[19:0]};
-        rho_low_q <= {1'b0, rho_low_q[19:0]} + {1'b0, tree_sum_q[19:0]};
+        rho_low_q <= {1'b0, rho_low_q[19:0]} + {1'b0, tree_sum_q[19:0] ^ {20{rho_conjugate}}} + {20'd0, rho_conjugate};
       end else begin
         rho_low_i[20] <= 1'b0;
         rho_low_q[20] <= 1'b0;
@@ -1887,7 +2266,7 @@ module csir_fit #(
   // other engines use the tree and it loads every cycle.
   always @(posedge clk) begin
     rho_late_i <= tree_sum_i[33:20];
-    rho_late_q <= tree_sum_q[33:20];
+    rho_late_q <= tree_sum_q[33:20] ^ {14{rho_conjugate}};
   end
 
   wire [33:0] rho_i = {rho_high_i, rho_low_i[19:0]};
@@ -1906,22 +2285,25 @@ module csir_fit #(
   reg        phase_stage_valid;
   reg        p_written;
 
+  wire [33:0] norm_source_i = ((phase == P_JSUM) && jfrom_slot) ? {{18{slot_a[15]}}, slot_a[15:0]} : rho_i;
+  wire [33:0] norm_source_q = ((phase == P_JSUM) && jfrom_slot) ? {{18{slot_a[31]}}, slot_a[31:16]} : rho_q;
+
   always @(posedge engine_clk) begin
-    if (phase == P_PHASE) begin
-      if (phase_step == F_NORM) begin
-        rho_work_i <= rho_i;
-        rho_work_q <= rho_q;
+    begin
+      if (norm_load) begin
+        rho_work_i <= norm_source_i;
+        rho_work_q <= norm_source_q;
         rho_shifted <= 1'b0;
         rho_sticky_i <= 1'b0;
         rho_sticky_q <= 1'b0;
       end
-      if ((phase_step == F_SHIFT) && rho_far) begin
+      if (norm_shift && norm_far) begin
         rho_work_i <= {{4{rho_work_i[33]}}, rho_work_i[33:4]};
         rho_work_q <= {{4{rho_work_q[33]}}, rho_work_q[33:4]};
         rho_shifted <= 1'b1;
         rho_sticky_i <= rho_sticky_i || (rho_work_i[3:0] != 4'd0);
         rho_sticky_q <= rho_sticky_q || (rho_work_q[3:0] != 4'd0);
-      end else if ((phase_step == F_SHIFT) && rho_wide) begin
+      end else if (norm_shift && norm_wide) begin
         rho_work_i <= {rho_work_i[33], rho_work_i[33:1]};
         rho_work_q <= {rho_work_q[33], rho_work_q[33:1]};
         rho_shifted <= 1'b1;
@@ -2030,9 +2412,9 @@ module csir_fit #(
   // landed, and a step's reads come four cycles before its move. Once the
   // last right-hand side has read the residuals, the group's references are
   // read again into the sample buffers for the turns, and the state stays.
-  wire [5:0] read_rel = load_count - (load_wide ? 6'd3 : 6'd1);
-  wire [3:0] read_step = load_wide ? read_rel[5:2] : read_rel[4:1];
-  wire       read_time = load_busy && (load_count >= (load_wide ? 6'd3 : 6'd1)) && (!load_wide || !read_rel[1])
+  wire [5:0] read_rel = load_count - 6'd1;
+  wire [3:0] read_step = read_rel[4:1];
+  wire       read_time = load_busy && (load_count >= 6'd1)
     && (read_step < STEP_COUNT);
   wire [6:0] read_antenna = load_in_base + {3'd0, read_step};
   wire       read_sub = read_rel[0];
@@ -2040,17 +2422,17 @@ module csir_fit #(
   wire [7:0] read_pair_row = 8'd160 + 8'd3 * {3'd0, read_antenna[5:1]} + {7'd0, read_antenna[0]} + {7'd0, read_sub};
 
   wire [5:0] step_rel = load_count - 6'd5;
-  wire [3:0] step = load_wide ? step_rel[5:2] : step_rel[4:1];
+  wire [3:0] step = step_rel[4:1];
   wire       step_time = load_busy && (load_count >= 6'd5) && (step < STEP_COUNT);
-  wire       write_time = step_time && (!load_wide || !step_rel[1]);
+  wire       write_time = step_time;
   wire       write_sub = step_rel[0];
-  wire       first_arrival = step_time && (load_wide ? (step_rel[1:0] == 2'd2) : !step_rel[0]);
-  wire       move_now = step_time && (load_wide ? (step_rel[1:0] == 2'd3) : step_rel[0]);
-  wire       in_odd = load_in_base[0] ^ step[0];
+  wire       first_arrival = step_time && !step_rel[0];
+  wire       move_now = step_time && step_rel[0];
+  wire       in_odd = (load_in_base[0] ^ step[0]) && !solve;
   wire [6:0] out_antenna = load_out_base + {3'd0, step};
   wire       write_ok = write_time && load_out_en && !out_antenna[6];
   wire [7:0] out_pair_row = 8'd160 + 8'd3 * {3'd0, out_antenna[5:1]};
-  wire [5:0] load_last = load_wide ? LOAD_WIDE_LAST : LOAD_NARROW_LAST;
+  wire [5:0] load_last = LOAD_NARROW_LAST;
 
   // Pending work is always over by the time the fit returns to P_IDLE. The
   // terms stay in the engine's enable so that the hold proof closes by
@@ -2059,11 +2441,13 @@ module csir_fit #(
     || gram_op || (gram_keep != 3'd0) || rhs_reading || (rhs_tag != 3'd0)
     || rsq_valid || rsq_wait || recip_stage || root_wait || phase_stage_valid || p_written || p_ready
     || rho_late || rho_low_i[20] || rho_low_q[20] || half_valid || turn_write
-    || load_busy || (load_tag != 4'd0) || hop_rd_en || cov_ce;
+    || load_busy || (load_tag != 4'd0) || hop_rd_en || cov_ce || est_ce || (jtag != 4'd0);
+
+  wire junction_beat = op1_valid && (op1_kind == K_JSUM);
 
   // factor and antenna buffer gates
   wire factor_enable = capture_gram || capture_half || half_valid || capture_slot;
-  wire antenna_enable = capture_state || step_time || capture_residual || capture_turn || turn_write;
+  wire antenna_enable = capture_state || step_time || junction_beat || capture_residual || capture_turn || turn_write;
 
   csir_clock_gate u_factor_gate (
     .CLK  (clk),
@@ -2081,7 +2465,7 @@ module csir_fit #(
 
   // data of the reads behind the current step, zero where none was made
   wire [95:0]  arrived_hop = load_tag[3] ? hop_rd_data : 96'd0;
-  wire [127:0] arrived_cov = (load_tag[3] && ref_valid) ? cov_rdata : 128'd0;
+  wire [127:0] arrived_cov = ((load_tag[3] && ref_valid) ? cov_rdata : 128'd0) | ((load_tag[3] && solve) ? est_rdata[127:0] : 128'd0);
 
   reg [191:0] entering;
 
@@ -2095,7 +2479,13 @@ module csir_fit #(
 
   wire [191:0] entering_hop = {arrived_hop, first_hop};
 
-  wire load_start_hop = (start && (phase == P_IDLE)) || group_end;
+  // The junction's pass starts the next group's load at its last
+  // prediction product, whose loader moves come after the group's rho.
+  // A junction hop loads its first group once the sums have read the hop.
+  wire junction_load = jmode && op0_take && (op0_kind == K_JPRED) && op0_last;
+  wire junction_first_load = (phase == P_JSUM) && jread && (jread_sum == 4'd8) && (jbeat == 7'd127);
+  wire load_start_hop = (start && (phase == P_IDLE) && !junction_start) || junction_first_load
+    || (group_end && !jmode) || junction_load;
   wire load_next_pass = !fit_pass && (group == GROUP_LAST);
   wire again_start = op0_take && (op0_kind == K_RHS) && (op0_col == 3'd7) && (op0_index == 3'd7) && fit_pass && ref_valid;
 
@@ -2111,12 +2501,10 @@ module csir_fit #(
         load_count <= 6'd0;
         load_again <= 1'b0;
         again_ready <= 1'b0;
-        if (start && (phase == P_IDLE)) begin
-          load_wide <= 1'b0;
+        if ((start && (phase == P_IDLE)) || junction_first_load) begin
           load_out_en <= 1'b0;
           load_in_base <= 7'd0;
         end else begin
-          load_wide <= fit_pass && ref_valid && (group != GROUP_LAST);
           load_out_en <= fit_pass;
           load_in_base <= load_next_pass ? 7'd0 : ({2'd0, group} + 7'd1) * GROUP_STRIDE;
         end
@@ -2125,7 +2513,6 @@ module csir_fit #(
         load_busy <= 1'b1;
         load_count <= 6'd0;
         load_again <= 1'b1;
-        load_wide <= 1'b0;
         load_out_en <= 1'b0;
         load_in_base <= {2'd0, group} * GROUP_STRIDE;
       end else if (load_busy) begin
@@ -2138,10 +2525,13 @@ module csir_fit #(
     end
   end
 
+  // The junction sums keep the beat before the one at the lanes here.
   always @(posedge antenna_clk) begin
     if (first_arrival) begin
       first_hop <= arrived_hop;
       first_cov <= arrived_cov;
+    end else if (junction_beat) begin
+      first_hop <= hop_rd_data;
     end
   end
 
@@ -2164,8 +2554,8 @@ module csir_fit #(
       cov_addr <= 8'd0;
       cov_wdata <= 128'd0;
     end else begin
-      hop_rd_en <= read_ok && !load_again;
-      hop_rd_addr <= (read_ok && !load_again) ? {read_antenna[5:0], read_sub} : 7'd0;
+      hop_rd_en <= (read_ok && !load_again && !solve) || jread;
+      hop_rd_addr <= jread ? jbeat : (read_ok && !load_again && !solve) ? {read_antenna[5:0], read_sub} : 7'd0;
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
       cov_addr <= 8'd0;
@@ -2173,7 +2563,7 @@ module csir_fit #(
       if (read_ok && ref_valid) begin
         cov_ce <= 1'b1;
         cov_addr <= read_pair_row;
-      end else if (write_ok && !write_sub) begin
+      end else if (write_ok && !write_sub && solve) begin
         cov_ce <= 1'b1;
         cov_we <= 1'b1;
         if (!out_antenna[0]) begin
@@ -2183,7 +2573,7 @@ module csir_fit #(
           cov_addr <= out_pair_row + 8'd2;
           cov_wdata <= leaving[191:64];
         end
-      end else if (write_ok && out_antenna[0]) begin
+      end else if (write_ok && out_antenna[0] && solve) begin
         cov_ce <= 1'b1;
         cov_we <= 1'b1;
         cov_addr <= out_pair_row + 8'd1;
@@ -2198,6 +2588,33 @@ module csir_fit #(
     end
   end
 
+  // The estimates port: a hop's cq of antenna a goes to row 4a + 3, and a
+  // reference solve reads the targets of antenna a from rows 4a + ((h + 1) & 3)
+  // and 4a + ((h + 2) & 3). The write data leave in the cycle after the
+  // request is registered, before the loader's move of that step.
+  wire [1:0] target_low_row = hop + 2'd1;
+  wire [1:0] target_high_row = hop + 2'd2;
+
+  always @(posedge engine_clk) begin
+    if (!rst_n) begin
+      est_ce <= 1'b0;
+      est_we <= 1'b0;
+      est_addr <= 8'd0;
+    end else begin
+      est_ce <= (read_ok && solve) || (write_ok && !write_sub && !solve);
+      est_we <= write_ok && !write_sub && !solve;
+      if (read_ok && solve) begin
+        est_addr <= {read_antenna[5:0], read_sub ? target_high_row : target_low_row};
+      end else if (write_ok && !write_sub && !solve) begin
+        est_addr <= {out_antenna[5:0], 2'b11};
+      end else begin
+        est_addr <= 8'd0;
+      end
+    end
+  end
+
+  assign est_wdata = est_we ? leaving : 192'd0;
+
   // Lane results into the antenna state, and the loader's moves, which bring
   // a new antenna's reference in at the top lane
   always @(posedge antenna_clk) begin
@@ -2205,7 +2622,12 @@ module csir_fit #(
       if (move_now && !load_again) begin
         if (m == LANES - 1) begin
           for (field = 0; field < 8; field = field + 1) begin
-            state[m][32*field +: 32] <= widen(entering[24*field +: 24]);
+            if (solve) begin
+              state[m][32*field +: 32] <= {arrived_cov[64 + 8*field + 4 +: 4], entering[24*field + 12 +: 12],
+                arrived_cov[64 + 8*field +: 4], entering[24*field +: 12]};
+            end else begin
+              state[m][32*field +: 32] <= widen(entering[24*field +: 24]);
+            end
           end
         end else begin
           state[m] <= state[m + 1];
