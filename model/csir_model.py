@@ -141,7 +141,7 @@ START_BASIS = [row[:RANK] for row in DFT]
 JUNCTION_TAPS = 3
 
 
-def junction(B, Y, h, cref, seen):
+def junction(B, Y, h, cref, seen, side=None):
     # A hop on a hop index that the user has not measured is turned onto the
     # reference across its edge with a measured neighbour, the one below if
     # that one was measured. The hop's own samples give a three-tap linear
@@ -151,9 +151,10 @@ def junction(B, Y, h, cref, seen):
     # what the user measured, and rho sums the reference there against the
     # prediction over the antennas. The predictor's errors then stay with the
     # hop's own samples, which are exact to their rounding; the reference's
-    # errors enter once, not through the predictor's taps.
+    # errors enter once, not through the predictor's taps. Side 1 takes the
+    # neighbour above even where the one below was measured, for a join.
     first = HOP_BINS * h
-    if h - 1 in seen:
+    if side != 1 and h - 1 in seen:
         target = first - 1
         order = list(range(HOP_BINS - 1, -1, -1))
     elif h + 1 in seen:
@@ -214,6 +215,58 @@ def junction(B, Y, h, cref, seen):
         imag_sum += product[1]
     return {"edge": target, "G": G, "v": v, "L": L, "r": r, "predictor": predictor,
             "rho": (accumulate(real_sum), accumulate(imag_sum))}
+
+
+def joined_indices(h, seen):
+    # A hop on a new index between two measured ones joins the run of measured
+    # indices above it to the one below, whose phase the junction gave it.
+    if h in seen or h - 1 not in seen or h + 1 not in seen:
+        return ()
+    run = []
+    index = h + 1
+    while index in seen:
+        run.append(index)
+        index += 1
+    return tuple(run)
+
+
+def join(B, Y, h, cref, seen, p):
+    # The run above is measured against the hop across the upper edge, with
+    # the junction's predictor run the other way, and w turns it onto the
+    # hop as p turns the hop: w = p conj(t), t the phase of that junction.
+    run = joined_indices(h, seen)
+    if not run:
+        return None
+    above = junction(B, Y, h, cref, seen, side=1)
+    _, _, _, t = phase(above["rho"])
+    product = cmul_conj(t, p)
+    w = cround(product[0], product[1], 15, 16)
+    return {"run": run, "rho": above["rho"], "t": t, "w": w}
+
+
+def turn_basis(B, run, w):
+    # rows of the joined run times w
+    turned = [row[:] for row in B]
+    for n in range(BINS):
+        if n // HOP_BINS in run:
+            turned[n] = []
+            for value in B[n]:
+                product = cmul(w, value)
+                turned[n].append(cround(product[0], product[1], 15, 16))
+    return turned
+
+
+def turn_covariance(R, run, w, seen):
+    # R' = D R D^H for D = diag(w on the run, 1 elsewhere). The run lies
+    # above every other measured index, so only the blocks (I, J) with I
+    # measured below it and J in it change, by conj(w). The blocks of the hop
+    # are written afresh and those of an unmeasured index hold zeros.
+    turned = dict(R)
+    for i, j in STORED_ENTRIES:
+        if j // HOP_BINS in run and i // HOP_BINS in seen and i // HOP_BINS not in run:
+            product = cmul_conj(w, R[(i, j)])
+            turned[(i, j)] = cround(product[0], product[1], 15, 16)
+    return turned
 
 
 # fit
@@ -808,16 +861,27 @@ class SliceModel:
         align_result = align(fit_result["p"], fit_result["cq"])
         align_result.update(rho=fit_result["rho"], s_r=fit_result["s_r"], rho16=fit_result["rho16"],
                             P=fit_result["P"])
-        X = stitch(B_old, align_result["p"], Y, align_result["cprime"], hop_index)
         before = {"valid": valid, "seen": seen, "E": state["E"], "MR": state["MR"],
                   "R": state["R"] if valid else None, "cref": cref_old, "B": B_old}
-        if not any(value != (0, 0) for samples in Y for value in samples):
+        empty = not any(value != (0, 0) for samples in Y for value in samples)
+
+        # A join turns the run above onto the hop in the basis and the
+        # covariance before the stitch, so the reference B cref turns with it.
+        join_result = None if empty else join(B_old, Y, hop_index, cref_old, seen, fit_result["p"])
+        R_old = state["R"]
+        if join_result is not None:
+            B_old = turn_basis(B_old, join_result["run"], join_result["w"])
+            R_old = turn_covariance(R_old, join_result["run"], join_result["w"], seen)
+            join_result.update(B=B_old, R=R_old)
+
+        X = stitch(B_old, align_result["p"], Y, align_result["cprime"], hop_index)
+        if empty:
             # An all-zero hop measures nothing: it gets its record, and the
             # user's state stays as it was.
             return {"local_user": local_user, "hop_index": hop_index, "restart": restart, "cfg": dict(cfg),
-                    "Y": Y, "empty": True, "before": before, "fit": fit_result, "align": align_result, "X": X,
-                    "cov": None, "W": None, "gs": None, "ref": None, "cref": cref_old}
-        cov_result = covariance(X, valid, state["E"], state["MR"], state["R"], cfg["lambda"], hop_index, seen)
+                    "Y": Y, "empty": True, "before": before, "fit": fit_result, "join": None, "align": align_result,
+                    "X": X, "cov": None, "W": None, "gs": None, "ref": None, "cref": cref_old}
+        cov_result = covariance(X, valid, state["E"], state["MR"], R_old, cfg["lambda"], hop_index, seen)
         measured = tuple(sorted(set(seen) | {hop_index}))
 
         W = subspace(cov_result["R"], B_old, cov_result["Enew"], cfg["delta"])
@@ -829,8 +893,8 @@ class SliceModel:
         state.update(valid=1, seen=measured, E=cov_result["Enew"], MR=cov_result["MR"], R=cov_result["R"],
                      cref=cref_new, B=B_new)
         return {"local_user": local_user, "hop_index": hop_index, "restart": restart, "cfg": dict(cfg),
-                "Y": Y, "empty": False, "before": before, "fit": fit_result, "align": align_result, "X": X,
-                "cov": cov_result, "W": W, "gs": gs_result, "ref": ref_result,
+                "Y": Y, "empty": False, "before": before, "fit": fit_result, "join": join_result,
+                "align": align_result, "X": X, "cov": cov_result, "W": W, "gs": gs_result, "ref": ref_result,
                 "cref": cref_new}
 
 
