@@ -334,9 +334,22 @@ def case_continuation():
                              "eps written 0, lambda at 0x7800, 0x4000, 0x7FFF and 0x6000")
 
 
-# static channels, one user each as local user 2 of slices 0 to 3
-STATIC_USERS = {"static_flat": 8, "static_multipath": 9, "static_early_path": 10, "static_turned": 11}
+# static channels, one user each, as local user 2 of slices 0 to 3 and local user 3 of slice 0
+STATIC_USERS = {"static_flat": 8, "static_multipath": 9, "static_early_path": 10, "static_turned": 11,
+                "static_turned_order": 12}
 STATIC_HOPS = 12
+STATIC_SWEEP = [0, 1, 2, 3]
+
+# the hop indices of a case's twelve hops, where they are not the sweep 0 to 3
+STATIC_ORDERS = {"static_turned_order": [0, 2, 1, 3]}
+
+# The cases whose every hop carries a common phase of its own, judged on each record's coherence
+STATIC_TURNED = ["static_turned", "static_turned_order"]
+
+
+def static_hop_indices(name):
+    order = STATIC_ORDERS.get(name, STATIC_SWEEP)
+    return [order[step % len(order)] for step in range(STATIC_HOPS)]
 
 
 # A turn of static_turned is held as a signed 16-bit fraction of a full circle, so that
@@ -351,8 +364,7 @@ def static_case(name, rng, channel, turns=None):
     stimulus = Stimulus(rng)
     stimulus.channel = [[complex(*quantize(value)) for value in response] for response in channel]
     stimulus.turns = turns
-    for step in range(STATIC_HOPS):
-        hop_index = step % (model.BINS // model.HOP_BINS)
+    for step, hop_index in enumerate(static_hop_indices(name)):
         phase = turn_angle(turns[step]) if turns else 0.0
         stimulus.send(stimulus.hop(user, hop_index, hop_samples(stimulus.channel, hop_index, rng, phase=phase)))
     words = config_words({(user % model.SLICES, "lambda"): 0x7800, (user % model.SLICES, "eps"): 0x0100,
@@ -408,6 +420,18 @@ def case_static_turned():
     return stimulus, words, ("user 11 with hop indices 0 to 3 three times and no restart, the same value at every "
                              "bin of an antenna (I and Q of 400 LSB rms), every hop turned by a common phase of "
                              "its own drawn from -pi to pi (turns.hex), eps written 0x0100")
+
+
+# The three paths of static_multipath, every hop turned by a common phase of its own, and the hop
+# indices in the order 0, 2, 1, 3, so that index 2 is first measured with no measured neighbour.
+def case_static_turned_order():
+    rng = random.Random(114)
+    channel = multipath(rng, [0.0, 2.3, 5.1], [0.5, 0.3, 0.2], 566)
+    turns = [rng.randrange(-32768, 32768) for _ in range(STATIC_HOPS)]
+    stimulus, words = static_case("static_turned_order", rng, channel, turns)
+    return stimulus, words, ("user 12 with hop indices 0, 2, 1 and 3 three times and no restart, the three paths "
+                             "of ``static_multipath``, every hop turned by a common phase of its own drawn from "
+                             "-pi to pi (turns.hex), eps written 0x0100")
 
 
 # Every hop restarts at hop index 0, so every record is the same first record, and its own
@@ -507,6 +531,7 @@ CASES = {
     "static_multipath": case_static_multipath,
     "static_early_path": case_static_early_path,
     "static_turned": case_static_turned,
+    "static_turned_order": case_static_turned_order,
     "static_bound_met": case_static_bound_met,
     "static_bound_missed": case_static_bound_missed,
     "phase_turns": case_phase_turns,
@@ -528,14 +553,17 @@ def check_case(name, top):
         # aligned to its prediction.
         for user in SUSTAINED_USERS:
             for result in results[user][4:]:
-                assert result["before"]["seen"] == (0, 1, 2, 3) and result["tracked"], user
+                assert result["before"]["seen"] == (0, 1, 2, 3) and not result["empty"], user
                 assert result["align"]["rho"] != (0, 0), user
     elif name == "extremes":
         assert top.configs[2]["eps"] == 0x0100 and top.configs[0]["eps"] == 0x7FFF
         assert top.configs[1]["lambda"] == 0x4000 and top.configs[1]["delta"] == 0x7FFF
         assert counts == {0: 2, 1: 2, 2: 2, 7: 2}
-        assert results[0][0]["cov"]["MS"] == 0 and results[0][0]["cov"]["Enew"] == 15
-        assert results[2][1]["align"]["rho"] == (0, 0) and results[2][1]["before"]["valid"] == 1
+        # An all-zero hop leaves its user's state as it was, so user 0's second hop is its first
+        # measured one.
+        assert results[0][0]["empty"] and results[0][1]["before"]["valid"] == 0
+        assert results[2][1]["empty"] and results[2][1]["align"]["rho"] == (0, 0)
+        assert results[2][1]["before"]["valid"] == 1
         assert any(abs(value[0]) == 2047 for row in results[1][0]["X"] for value in row)
         # The weak hop of user 7 measures new bins, and the held block of its
         # first hop keeps the exponent where that block fits.
@@ -554,8 +582,8 @@ def check_case(name, top):
         assert WIDE_RHO_USER % model.SLICES == 0
         tops = [model.msb(max(abs(part) for part in result["align"]["rho"])) for result in results[WIDE_RHO_USER]]
         assert tops[0] == -1 and min(tops[1:]) >= 27, tops
-        # a second hop on new bins keeps its phase
-        assert all(results[user][1]["align"]["rho"] == (0, 0) for user in TRACKING_USERS)
+        # a second hop on a new index is turned onto its measured neighbour
+        assert all(results[user][1]["align"]["rho"] != (0, 0) for user in TRACKING_USERS)
     elif name == "continuation":
         assert counts == {user: 4 for user in CONTINUATION_USERS}
         assert all(result["before"]["valid"] == (hop > 0) for user in CONTINUATION_USERS
@@ -569,8 +597,8 @@ def check_case(name, top):
     elif name in STATIC_USERS:
         user = STATIC_USERS[name]
         assert counts == {user: STATIC_HOPS}
-        assert user >> 2 == 2 and top.configs[user % model.SLICES]["eps"] == 0x0100
-        assert [result["hop_index"] for result in results[user]] == [step % 4 for step in range(STATIC_HOPS)]
+        assert user >> 2 in (2, 3) and top.configs[user % model.SLICES]["eps"] == 0x0100
+        assert [result["hop_index"] for result in results[user]] == static_hop_indices(name)
         assert all(result["restart"] == 0 and result["before"]["valid"] == (step > 0)
                    for step, result in enumerate(results[user]))
     elif name == "phase_turns":
@@ -578,8 +606,8 @@ def check_case(name, top):
         everyone = [user + s for s in range(model.SLICES) for user in [PHASE_TURNS_USER] + PHASE_TURNS_OTHERS]
         assert counts == {user: len(PHASE_TURNS) if user in firsts else 5 for user in everyone}
         assert len(everyone) == model.USERS and all(user >> 2 == 1 for user in firsts)
-        # every user's fifth record comes from a tracked basis
-        assert all(results[user][4]["tracked"] for user in everyone)
+        # every user has measured all four hop indices before its fifth hop
+        assert all(results[user][4]["before"]["seen"] == (0, 1, 2, 3) for user in everyone)
         for s in range(model.SLICES):
             exponents = {results[user + s][0]["cov"]["Enew"] for user in [PHASE_TURNS_USER] + PHASE_TURNS_OTHERS}
             assert len(exponents) >= 3 and min(exponents) > 0, (s, exponents)
@@ -716,10 +744,10 @@ def write_readme(summaries):
         "       ``static_bound_met`` holds its records' own samples instead, and ``static_bound_missed``",
         "       the flat case's channel turned by 0.1 rad at hop index 2's bins.",
         "   * - ``turns.hex``",
-        "     - ``static_turned`` only: one line per hop of its user, in hop order, of 4 hex digits, the",
-        "       hop's common phase *m* as a signed 16-bit fraction of a full circle (2 pi *m* / 65536 rad).",
-        "       Its channel.hex holds the channel before the turns, and each hop samples it turned by its",
-        "       own.",
+        "     - ``static_turned`` and ``static_turned_order`` only: one line per hop of the case's user, in",
+        "       hop order, of 4 hex digits, the hop's common phase *m* as a signed 16-bit fraction of a full",
+        "       circle (2 pi *m* / 65536 rad). The case's channel.hex holds the channel before the turns,",
+        "       and each hop samples it turned by its own.",
         "",
         "Cases",
         "-----",
