@@ -72,7 +72,9 @@ def write_case(name, config, hops):
             result = slice_model.process_hop(user, hop_index, restart, samples, config)
             for _, data in model.record_beats(user, hop_index, result["X"]):
                 expect.append(f"{(hop_index << 3) | user:02x}{data:048x}")
-            status.append(f"{len(result['gs']['degenerate']):02x}")
+            # an all-zero hop runs no Gram-Schmidt pass
+            replaced = len(result["gs"]["degenerate"]) if result["gs"] else 0
+            status.append(f"{replaced:02x}")
         else:
             rng = random.Random(len(stim))
             beats = [(rng.getrandbits(96), 0, 0) for _ in range(samples)]
@@ -114,10 +116,12 @@ def tracking_case():
 
 def extremes_case():
     # A zero hop, a full-scale hop, a weak user and eps and delta at their
-    # floors. Four of the last five hops find their hop index measured
-    # before: the weak user's rho is used unshifted, the full-scale user's is
-    # shifted 17 places and the strong user's 9, and the repeated zero hop
-    # has none, so its p stays 1.
+    # floors. An all-zero hop leaves its user as it was, so user 1's later
+    # hop on index 0 is on a new index and is joined to index 1 above it
+    # (rho shifted 10 places), and user 5's two zero hops are both first hops
+    # whose p stays 1. The weak user's junction and revisit take rho
+    # unshifted, and the full-scale user's junction and revisit shift it 14
+    # and 17 places.
     rng = random.Random(23)
     weak = channel(rng, 2, 0.002)
     strong = channel(rng, 3, 0.3)
