@@ -1,6 +1,7 @@
 # Property tests of the reference model against the channels it is fed.
 
 import cmath
+import copy
 import functools
 import math
 import os
@@ -26,7 +27,7 @@ ONE = 1 << 30
 # can show which tests catch it: "rho" turns the hop by p's conjugate, as if
 # the fit took p from rho instead of conj(rho), "no_transform" keeps the
 # reference in the old basis, "no_stitch" writes the expansion at the measured
-# bins too.
+# bins too, and "no_junction" leaves a hop on a new index in its own phase.
 VARIANT = os.environ.get("CSIR_MODEL_VARIANT", "")
 ORIGINAL_PHASE = model.phase
 ORIGINAL_REF_UPDATE = model.ref_update
@@ -39,12 +40,17 @@ def phase_from_rho(rho):
     return s_r, rho16, P, p
 
 
-def ref_update_without_transform(Bnew, Bold, cq):
-    return dict(ORIGINAL_REF_UPDATE(Bnew, Bold, cq), cref=cq)
+def ref_update_without_transform(Bnew, Bold, cref, X, h, seen=()):
+    result = ORIGINAL_REF_UPDATE(Bnew, Bold, cref, X, h, seen)
+    return result if cref is None else dict(result, cref=cref)
 
 
 def expansion_only(B, p, Y, cprime, h):
     return [[model.cround(*sum_products(B[n], row), 11, 12) for n in range(model.BINS)] for row in cprime]
+
+
+def no_junction(B, Y, h, cref, seen):
+    return {"edge": None, "rho": (0, 0)}
 
 
 def sum_products(basis_row, coefficients):
@@ -65,6 +71,8 @@ def variant(monkeypatch):
         monkeypatch.setattr(model, "ref_update", ref_update_without_transform)
     elif VARIANT == "no_stitch":
         monkeypatch.setattr(model, "stitch", expansion_only)
+    elif VARIANT == "no_junction":
+        monkeypatch.setattr(model, "junction", no_junction)
     elif VARIANT:
         raise ValueError(f"unknown variant {VARIANT}")
 
@@ -211,39 +219,62 @@ def test_block_storage_layout():
     assert all(rows[row] == 0 for row in range(160, 256))
 
 
-# tracking outside the start span
+# tracking from the first hop
 
-# W carries B / 32 on a held hop, so one LSB of W is 32 of B.
-HELD_BASIS_ROUNDING = 32
+def subspace_reference(R, B, E, delta):
+    # W from every stored entry of R, each entry under the diagonal blocks
+    # being the conjugate of its mirror, and the load on the diagonal
+    load = min(delta << E, 32767)
+    W = []
+    for i in range(model.BINS):
+        row = []
+        for k in range(model.RANK):
+            real = 0
+            imag = 0
+            for j in range(model.BINS):
+                value = R[(i, j)] if (i, j) in R else model.conj(R[(j, i)])
+                if i == j:
+                    value = (model.sat16(value[0] + load), value[1])
+                product = model.cmul(value, B[j][k])
+                real += product[0]
+                imag += product[1]
+            row.append((model.sat16(model.rnd(real, 20)), model.sat16(model.rnd(imag, 20))))
+        W.append(row)
+    return W
 
 
-def test_basis_held_until_every_bin_measured():
+# A basis further than this from the start basis has moved by more than its rounding.
+START_DISTANCE = 1000
+
+# Each hop index of the first round brings about a quarter of a path's energy
+# into the basis.
+FIRST_HOP_GAIN = 0.2
+
+
+def test_subspace_runs_from_first_hop():
     # paths outside the start span
-    held_bases = []
+    first_bases = []
     for seed, delays in ((37, [12.3]), (38, [20.0, 27.5])):
         rng = random.Random(seed)
         channel = gen_cases.multipath(rng, delays, [1.0 / len(delays)] * len(delays), 500)
         start = captured_energy(model.START_BASIS, channel)
         slice_model = model.SliceModel()
-        bases = []
+        captured = []
         for hop_index in range(4):
             samples = gen_cases.hop_samples(channel, hop_index, rng, noise=3)
             result = slice_model.process_hop(0, hop_index, 0, samples, CONFIG)
-            B = result["gs"]["Q"]
-            if hop_index < 3:
-                assert not result["tracked"] and not result["gs"]["degenerate"]
-                assert all(abs(result["W"][n][k][part] - result["before"]["B"][n][k][part] / 32) <= 1
-                           for n in range(model.BINS) for k in range(model.RANK) for part in range(2))
-                assert basis_distance(B, model.START_BASIS) <= HELD_BASIS_ROUNDING
-                assert abs(captured_energy(B, channel) - start) < 1e-3
-                bases.append(B)
-            else:
-                assert result["tracked"]
-                assert basis_distance(B, model.START_BASIS) > 100 * HELD_BASIS_ROUNDING
-                assert captured_energy(B, channel) > 0.5
-        held_bases.append(bases)
-    # the covariance does not enter a held pass
-    assert held_bases[0] == held_bases[1]
+            cov = result["cov"]
+            assert result["W"] == subspace_reference(cov["R"], result["before"]["B"], cov["Enew"], CONFIG["delta"])
+            captured.append(captured_energy(result["gs"]["Q"], channel))
+            if hop_index == 0:
+                assert basis_distance(result["gs"]["Q"], model.START_BASIS) > START_DISTANCE
+                first_bases.append(result["gs"]["Q"])
+        print(f"delays {delays}: captured energy {start:.3f} at the start, then " +
+              " ".join(f"{value:.3f}" for value in captured))
+        assert start < 0.05
+        assert captured[0] > start + FIRST_HOP_GAIN and captured[3] > 0.5
+    # the covariance enters the first pass
+    assert first_bases[0] != first_bases[1]
 
 
 def test_subspace_leaves_start_span():
@@ -262,18 +293,14 @@ def test_subspace_leaves_start_span():
         captured_fast.append(captured_energy(fast.users[0]["B"], channel))
         captured_slow.append(captured_energy(slow.users[0]["B"], channel))
     assert start < 0.02
-    assert max(captured_fast[:3] + captured_slow[:3]) < 0.02
-    # Every block is new to the first tracked pass, so lambda has not entered yet.
-    assert captured_fast[3] == captured_slow[3]
+    # Every block of the first round is new, so lambda has not entered yet.
+    assert captured_fast[:4] == captured_slow[:4]
+    assert captured_slow[0] > start + FIRST_HOP_GAIN
     assert min(captured_fast[3:] + captured_slow[3:]) > 0.9
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="on a static path at 12.3 bins p settles at 0.9 to 2.25 rad by hop index from the fifth "
-                   "hop, and the covariance of these records keeps 0.045 of the path's energy in its leading "
-                   "direction; the basis follows it, and the captured energy falls from 0.995 at the fourth hop to "
-                   "0.052 at the 33rd (lambda 0x6000)")
 def test_basis_keeps_channel_outside_start_span():
+    # a static path at 12.3 bins over 40 hops at lambda 0x6000
     rng = random.Random(21)
     channel = gen_cases.multipath(rng, [12.3], [1.0], 500)
     slice_model = model.SliceModel()
@@ -290,53 +317,118 @@ def test_basis_keeps_channel_outside_start_span():
 # alignment
 
 PHASE_STEP_BOUND = 0.15
+JUNCTION_BOUND = 0.05
+
+
+def turned(channel, angle):
+    rotation = cmath.exp(1j * angle)
+    return [[value * rotation for value in response] for response in channel]
 
 
 def test_phase_step_removed_against_channel():
     # Delays sit inside the start span, where the prediction of the next hop's
     # bins is good enough to carry the phase. After a first round in phase each
-    # hop comes turned by one more step, and its record keeps the phase of the
-    # hop before, which the reference holds.
+    # hop comes turned by one more step. The reference holds the records, so
+    # every record comes back in the first round's phase.
     rng = random.Random(22)
     for user, step in enumerate(gen_cases.PHASE_STEPS):
         channel = gen_cases.multipath(rng, [2.2 + 0.3 * user, 3.4, 4.6 - 0.2 * user], [0.6, 0.3, 0.1], 450)
         slice_model = model.SliceModel()
-        previous = 0.0
         for k in range(12):
             hop_index = k % 4
             turn = step * max(0, k - 3)
             samples = gen_cases.hop_samples(channel, hop_index, rng, phase=turn, noise=4)
             result = slice_model.process_hop(0, hop_index, 0, samples, CONFIG)
-            reference = [[value * cmath.exp(1j * previous) for value in response] for response in channel]
-            phase, error = measured_error(result["X"], reference, hop_index)
+            phase, error = measured_error(result["X"], channel, hop_index)
             assert abs(phase) < PHASE_STEP_BOUND, (step, k, phase)
             assert error < PHASE_STEP_BOUND, (step, k, error)
-            previous = turn
 
 
-def test_first_visit_keeps_phase():
+def test_new_index_joined_to_measured_neighbour():
     rng = random.Random(36)
     channel = gen_cases.multipath(rng, [2.2, 3.4, 4.6], [0.6, 0.3, 0.1], 450)
     slice_model = model.SliceModel()
-    # a first round, then another after a restart
-    for restart, order, turns in ((0, [0, 1, 2, 3], [0.7, -2.1, 2.9, 1.4]), (1, [2, 0, 3, 1], [-0.4, 2.5, -1.7, 0.2])):
-        for position, (hop_index, turn) in enumerate(zip(order, turns)):
-            samples = gen_cases.hop_samples(channel, hop_index, rng, phase=turn, noise=4)
-            result = slice_model.process_hop(0, hop_index, restart if position == 0 else 0, samples, CONFIG)
-            assert result["fit"]["rho"] == (0, 0)
-            assert result["align"]["p"] == (32767, 0)
-            first = model.HOP_BINS * hop_index
-            assert [row[first:first + model.HOP_BINS] for row in result["X"]] == samples
-        assert slice_model.users[0]["seen"] == (0, 1, 2, 3)
-    # a revisit is turned onto the prediction
-    samples = gen_cases.hop_samples(channel, 2, rng, phase=1.0, noise=4)
-    result = slice_model.process_hop(0, 2, 0, samples, CONFIG)
-    assert result["fit"]["rho"] != (0, 0) and result["align"]["p"] != (32767, 0)
+
+    # A sweep: the first hop keeps its own phase, and each later one is turned
+    # onto the index below it, so the whole round takes the first hop's phase.
+    turns = [0.7, -2.1, 2.9, 1.4]
+    for hop_index, turn in enumerate(turns):
+        samples = gen_cases.hop_samples(channel, hop_index, rng, phase=turn, noise=4)
+        result = slice_model.process_hop(0, hop_index, 0, samples, CONFIG)
+        if hop_index == 0:
+            assert result["fit"]["rho"] == (0, 0) and result["align"]["p"] == (32767, 0)
+            assert [row[:model.HOP_BINS] for row in result["X"]] == samples
+        else:
+            assert result["fit"]["rho"] != (0, 0)
+        phase, _ = measured_error(result["X"], turned(channel, turns[0]), hop_index)
+        print(f"sweep, index {hop_index}: {phase:+.4f} rad against the first hop")
+        assert abs(phase) < JUNCTION_BOUND, (hop_index, phase)
+
+    # After a restart, in the order 2, 0, 3, 1. Index 0 has no measured
+    # neighbour and keeps its own phase, index 3 is turned onto index 2, and
+    # index 1, with both neighbours measured, onto index 0 below it.
+    order = [2, 0, 3, 1]
+    turns = [-0.4, 2.5, -1.7, 0.2]
+    own = {2: turns[0], 0: turns[1]}
+    joined = {3: 2, 1: 0}
+    for position, (hop_index, turn) in enumerate(zip(order, turns)):
+        samples = gen_cases.hop_samples(channel, hop_index, rng, phase=turn, noise=4)
+        result = slice_model.process_hop(0, hop_index, int(position == 0), samples, CONFIG)
+        assert (result["fit"]["rho"] == (0, 0)) == (hop_index in own)
+        reference = own[hop_index] if hop_index in own else own[joined[hop_index]]
+        phase, _ = measured_error(result["X"], turned(channel, reference), hop_index)
+        print(f"order 2, 0, 3, 1, index {hop_index}: {phase:+.4f} rad against its group")
+        assert abs(phase) < JUNCTION_BOUND, (hop_index, phase)
+    assert slice_model.users[0]["seen"] == (0, 1, 2, 3)
+
+
+# Three paths are exactly predicted by three taps along the bins, so the
+# prediction meets the channel to within the samples' rounding.
+PREDICTION_BOUND = 0.02
+
+
+def test_junction_predicts_neighbour_bin():
+    rng = random.Random(39)
+    channel = gen_cases.multipath(rng, [0.0, 2.3, 5.1], [0.5, 0.3, 0.2], 566)
+    turn = 1.9
+    # measured index, hop index, the neighbour's nearest bin and the hop's
+    # three bins at that edge, nearest first
+    for measured, hop_index, edge, taps in ((0, 1, 7, [8, 9, 10]), (2, 1, 16, [15, 14, 13]),
+                                            (2, 3, 23, [24, 25, 26])):
+        slice_model = model.SliceModel()
+        slice_model.process_hop(0, measured, 0, gen_cases.hop_samples(channel, measured, rng), CONFIG)
+        state = slice_model.users[0]
+        samples = gen_cases.hop_samples(channel, hop_index, rng, phase=turn)
+        result = model.junction(state["B"], samples, hop_index, state["cref"], state["seen"])
+        assert result["edge"] == edge
+
+        # The taps come at 4096 for 1.0.
+        error = 0.0
+        energy = 0.0
+        for a in range(model.ANTENNAS):
+            predicted = sum(as_complex(tap) / 4096 * as_complex(samples[a][n - model.HOP_BINS * hop_index])
+                            for tap, n in zip(result["predictor"], taps))
+            wanted = channel[a][edge] * cmath.exp(1j * turn)
+            error += abs(predicted - wanted) ** 2
+            energy += abs(wanted) ** 2
+        relative = math.sqrt(error / energy)
+        angle = math.remainder(cmath.phase(as_complex(result["rho"])) - turn, 2 * math.pi)
+        print(f"index {hop_index} from {measured}: prediction error {relative:.4f}, rho at {angle:+.4f} rad")
+        assert relative < PREDICTION_BOUND
+        # rho carries the hop's turn against the reference there
+        assert abs(angle) < JUNCTION_BOUND
+
+    # no measured neighbour
+    slice_model = model.SliceModel()
+    slice_model.process_hop(0, 0, 0, gen_cases.hop_samples(channel, 0, rng), CONFIG)
+    state = slice_model.users[0]
+    samples = gen_cases.hop_samples(channel, 2, rng, phase=turn)
+    assert model.junction(state["B"], samples, 2, state["cref"], state["seen"]) == {"edge": None, "rho": (0, 0)}
 
 
 def test_same_channel_after_basis_change():
-    # The first tracked pass replaces columns that keep less than 1/256 of
-    # their energy, and the reference follows the basis.
+    # Gram-Schmidt replaces columns that keep less than 1/1024 of their
+    # energy, and the reference follows the basis.
     rng = random.Random(23)
     for delays in ([3.0], [2.6, 3.9], [4.0]):
         channel = gen_cases.multipath(rng, delays, [1.0 / len(delays)] * len(delays), 500)
@@ -348,23 +440,25 @@ def test_same_channel_after_basis_change():
             result = slice_model.process_hop(0, hop_index, 0, samples, CONFIG)
             replaced += len(result["gs"]["degenerate"])
             if k >= 4:
-                assert basis_distance(result["before"]["B"], model.START_BASIS) > 100 * HELD_BASIS_ROUNDING
+                assert basis_distance(result["before"]["B"], model.START_BASIS) > START_DISTANCE
                 assert abs(p_angle(result)) < PHASE_STEP_BOUND, (delays, k, p_angle(result))
         assert replaced > 0, delays
 
 
 def test_phase_holds_for_flat_channel():
-    # At the reset EPS this channel reaches 0.11 rad at hop index 1 here and
-    # 0.14 rad later on (0.02 rad at EPS 0x0100), hence the wider bound.
+    # at the reset EPS
     rng = random.Random(24)
     channel = gen_cases.multipath(rng, [0.0], [1.0], 500)
     slice_model = model.SliceModel()
+    phases = []
     for k in range(16):
         hop_index = k % 4
         samples = gen_cases.hop_samples(channel, hop_index, rng, noise=3)
         result = slice_model.process_hop(0, hop_index, 0, samples, CONFIG)
         phase, _ = measured_error(result["X"], channel, hop_index)
-        assert abs(phase) < 0.25, (k, phase)
+        phases.append(phase)
+    print("phases " + " ".join(f"{phase:+.3f}" for phase in phases))
+    assert max(abs(phase) for phase in phases) < STATIC_TURN_LIMIT, phases
 
 
 def test_record_close_to_channel_at_all_bins():
@@ -412,7 +506,7 @@ def stitch_figures(record, channel, hop_index):
 def test_static_records_are_the_case_records(name):
     records = static_records(name)
     user = gen_cases.STATIC_USERS[name]
-    assert [record["hop_index"] for record in records] == [k % 4 for k in range(gen_cases.STATIC_HOPS)]
+    assert [record["hop_index"] for record in records] == gen_cases.static_hop_indices(name)
     assert len(gen_cases.read_channel(name)) == model.ANTENNAS
     folder = gen_cases.CASES_DIR + "/" + name
     with open(folder + "/expect_index.hex") as handle:
@@ -423,15 +517,25 @@ def test_static_records_are_the_case_records(name):
     assert case_lines == [f"{(tuser << 192) | data:050x}" for record in records for tuser, data in record["beats"]]
 
 
-# The early path and the turned flat channel miss the stitch bound with the
-# present arithmetic; tb/pending lists the miss under check-static. strict
-# makes a pass fail here, so the marks go once the arithmetic is mended.
-STATIC_MISS = pytest.mark.xfail(strict=True, raises=AssertionError,
-                                reason="listed miss check-static in tb/pending")
+# Static cases that miss the stitch bound with the present arithmetic;
+# tb/pending lists the miss under check-static. strict makes a pass fail
+# here, so a mark goes once its case stitches.
+STATIC_MISSES = {
+    "static_turned_order": pytest.mark.xfail(
+        strict=True, raises=AssertionError,
+        reason="listed miss check-static in tb/pending: in the order 0, 2, 1, 3 index 2 is first measured with no "
+        "measured neighbour and keeps its own phase, index 3 is joined to it and index 1 to index 0, and nothing "
+        "later joins the two pairs; from the fifth record 0.49 to 0.52 rad between a record's measured and expanded "
+        "bins and -9.1 to -8.9 dB"),
+}
 
 
-@pytest.mark.parametrize("name", [pytest.param(name, marks=STATIC_MISS) if name == "static_early_path" else name
-                                  for name in gen_cases.STATIC_USERS if name != "static_turned"])
+def static_cases(names):
+    return [pytest.param(name, marks=STATIC_MISSES[name]) if name in STATIC_MISSES else name for name in names]
+
+
+@pytest.mark.parametrize("name", static_cases(name for name in gen_cases.STATIC_USERS
+                                              if name not in gen_cases.STATIC_TURNED))
 def test_static_channel_stitches(name):
     channel = gen_cases.read_channel(name)
     misses = []
@@ -447,20 +551,18 @@ def coherence_figures(record, channel, hop_index, turn):
     # Both parts of the record against the channel as turned for the hop: the
     # measured bins' angle less the expanded bins' angle, and the error of the
     # expanded bins after their best common phase.
-    rotation = cmath.exp(1j * turn)
-    turned = [[value * rotation for value in response] for response in channel]
-    measured, error = stitch_figures(record, turned, hop_index)
+    turned_channel = turned(channel, turn)
+    measured, error = stitch_figures(record, turned_channel, hop_index)
     bins = range(model.HOP_BINS * hop_index, model.HOP_BINS * (hop_index + 1))
-    expanded = cmath.phase(sum(turned[a][n].conjugate() * as_complex(record[a][n])
+    expanded = cmath.phase(sum(turned_channel[a][n].conjugate() * as_complex(record[a][n])
                                for a in range(model.ANTENNAS) for n in range(model.BINS) if n not in bins))
     return measured, expanded, math.remainder(measured - expanded, 2 * math.pi), error
 
 
-# Every hop of static_turned carries its own common phase, so each record is
+# Every hop of a turned case carries its own common phase, so each record is
 # judged on its own coherence.
-@STATIC_MISS
-def test_static_turned_records_coherent():
-    name = "static_turned"
+@pytest.mark.parametrize("name", static_cases(gen_cases.STATIC_TURNED))
+def test_static_turned_records_coherent(name):
     channel = gen_cases.read_channel(name)
     turns = gen_cases.read_turns(name)
     misses = []
@@ -473,24 +575,24 @@ def test_static_turned_records_coherent():
     assert not misses, f"records {misses} miss {STATIC_TURN_LIMIT} rad or {STATIC_ERROR_LIMIT} dB"
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="a first visit keeps its phase, and the phase differences between the first round's "
-                   "blocks stay in the reference: a first round turned by 0.7, -2.1, 2.9 and 1.4 rad leaves p at "
-                   "-0.8 to -2.9 rad and the expanded bins at -1.5 to +1.9 dB from the same static channel nine "
-                   "rounds later")
 def test_turned_first_round_stitches_later():
+    # Each hop of the first round is turned by a phase of its own and joined
+    # to the index below, so the reference takes the first hop's phase, and
+    # the later hops, which are not turned, are turned onto it.
     rng = random.Random(36)
     channel = gen_cases.multipath(rng, [2.2, 3.4, 4.6], [0.6, 0.3, 0.1], 450)
     slice_model = model.SliceModel()
     turns = [0.7, -2.1, 2.9, 1.4]
+    reference = turned(channel, turns[0])
     misses = []
     for k in range(40):
         hop_index = k % 4
         samples = gen_cases.hop_samples(channel, hop_index, rng, phase=turns[k] if k < 4 else 0.0, noise=4)
         result = slice_model.process_hop(0, hop_index, 0, samples, CONFIG)
-        _, error = stitch_figures(result["X"], channel, hop_index)
-        print(f"hop {k} index {hop_index}: p at {p_angle(result):+.3f} rad, error {error:+.2f} dB")
-        if k >= 36 and (abs(p_angle(result)) > STATIC_TURN_LIMIT or error > STATIC_ERROR_LIMIT):
+        turn, error = stitch_figures(result["X"], reference, hop_index)
+        print(f"hop {k} index {hop_index}: p at {p_angle(result):+.3f} rad, record at {turn:+.3f} rad, "
+              f"error {error:+.2f} dB")
+        if k >= STATIC_FIRST_JUDGED and (abs(turn) > STATIC_TURN_LIMIT or error > STATIC_ERROR_LIMIT):
             misses.append(k)
     assert not misses, f"hops {misses} miss {STATIC_TURN_LIMIT} rad or {STATIC_ERROR_LIMIT} dB"
 
@@ -549,30 +651,49 @@ def test_covariance_updates_only_measured_blocks():
 
 # numerical extremes
 
-def test_zero_hop_then_normal_hops():
+def test_all_zero_hop_leaves_state_unchanged():
     rng = random.Random(26)
     channel = gen_cases.multipath(rng, [2.5, 4.0], [0.7, 0.3], 450)
-    slice_model = model.SliceModel()
-    zero = slice_model.process_hop(0, 0, 0, gen_cases.ZERO_HOP, CONFIG)
-    assert all(value == (0, 0) for row in zero["X"] for value in row)
-    assert zero["cov"]["Enew"] == 15
-    cross, norm = gram_errors(slice_model.users[0]["B"])
-    assert cross < ORTHOGONALITY_BOUND and norm < 0.01
-    for step in range(1, 8):
-        hop_index = step % 4
-        result = slice_model.process_hop(0, hop_index, 0, gen_cases.hop_samples(channel, hop_index, rng, noise=3), CONFIG)
-        bins = range(model.HOP_BINS * hop_index, model.HOP_BINS * hop_index + model.HOP_BINS)
-        assert sum(abs(value[0]) + abs(value[1]) for row in result["X"] for value in row) > 0
-        assert record_error_up_to_phase(result["X"], channel, bins) < 0.05
-        cross, norm = gram_errors(slice_model.users[0]["B"])
-        assert cross < ORTHOGONALITY_BOUND and norm < 0.01
+    sweep = [gen_cases.hop_samples(channel, k % 4, rng, noise=3) for k in range(8)]
+    # an all-zero hop first, on a new index, and on a measured one
+    for position, zero_index in ((0, 0), (1, 1), (5, 3)):
+        plain = model.SliceModel()
+        zeroed = model.SliceModel()
+        for k, samples in enumerate(sweep):
+            if k == position:
+                before = copy.deepcopy(zeroed.users[0])
+                zero = zeroed.process_hop(0, zero_index, 0, gen_cases.ZERO_HOP, CONFIG)
+                assert zero["empty"] and zero["cov"] is None and zero["gs"] is None and zero["ref"] is None
+                assert zeroed.users[0] == before
+                # the record still leaves, with zeros at the hop's bins
+                first = model.HOP_BINS * zero_index
+                assert len(zero["X"]) == model.ANTENNAS and all(len(row) == model.BINS for row in zero["X"])
+                assert all(value == (0, 0) for row in zero["X"] for value in row[first:first + model.HOP_BINS])
+            expected = plain.process_hop(0, k % 4, 0, samples, CONFIG)
+            result = zeroed.process_hop(0, k % 4, 0, samples, CONFIG)
+            assert not result["empty"] and result["X"] == expected["X"], (position, k)
+        assert zeroed.users[0] == plain.users[0]
+
+    # A restart on an all-zero hop still clears the user.
+    restarted = model.SliceModel()
+    for k, samples in enumerate(sweep[:5]):
+        restarted.process_hop(0, k % 4, 0, samples, CONFIG)
+    restarted.process_hop(0, 2, 1, gen_cases.ZERO_HOP, CONFIG)
+    assert restarted.users[0]["valid"] == 0
+    result = restarted.process_hop(0, 1, 0, sweep[1], CONFIG)
+    expected = model.SliceModel().process_hop(0, 1, 0, sweep[1], CONFIG)
+    assert result["before"]["valid"] == 0 and result["X"] == expected["X"]
 
 
-def test_strong_hop_after_zero_hop_unsaturated():
+def test_strong_hop_after_weak_hop_unsaturated():
+    # A weak first hop leaves the exponent at 15, and a hop at normal level
+    # takes it down in one step.
     rng = random.Random(30)
+    weak = gen_cases.multipath(rng, [2.5, 4.0], [0.7, 0.3], 3.0)
     channel = gen_cases.multipath(rng, [2.5, 4.0], [0.7, 0.3], 450)
     slice_model = model.SliceModel()
-    slice_model.process_hop(0, 0, 0, gen_cases.ZERO_HOP, CONFIG)
+    first = slice_model.process_hop(0, 0, 0, gen_cases.hop_samples(weak, 0, rng, noise=0.5), CONFIG)
+    assert first["cov"]["Enew"] == 15
     result = slice_model.process_hop(0, 1, 0, gen_cases.hop_samples(channel, 1, rng, noise=3), CONFIG)
     S = result["cov"]["S"]
     peak = max(abs(part) for sample in S.values() for part in sample)
@@ -581,6 +702,7 @@ def test_strong_hop_after_zero_hop_unsaturated():
 
 
 def test_exponent_recovers_after_zero_hop():
+    # An all-zero first hop leaves nothing behind.
     rng = random.Random(27)
     channel = gen_cases.multipath(rng, [2.5, 4.0], [0.7, 0.3], 450)
     fresh = model.SliceModel()
@@ -590,7 +712,7 @@ def test_exponent_recovers_after_zero_hop():
         samples = gen_cases.hop_samples(channel, step % 4, rng, noise=3)
         fresh.process_hop(0, step % 4, 0, samples, CONFIG)
         recovering.process_hop(0, step % 4, 0, samples, CONFIG)
-    assert recovering.users[0]["E"] <= fresh.users[0]["E"] + 1
+    assert recovering.users[0] == fresh.users[0]
 
 
 def test_weak_user():
@@ -625,12 +747,13 @@ def test_weak_user():
 def test_full_scale_hop_saturates_without_wrap():
     rng = random.Random(29)
     slice_model = model.SliceModel()
-    # the revisits turn the full-scale samples
+    # The hop on index 1 is joined to index 0, and the revisits are turned
+    # onto the prediction.
     for step, hop_index in enumerate((0, 1, 0, 1)):
         samples = [[(rng.choice((-2047, 2047, -2048)), rng.choice((-2047, 2047))) for _ in range(model.HOP_BINS)]
                    for _ in range(model.ANTENNAS)]
         result = slice_model.process_hop(0, hop_index, 0, samples, CONFIG)
-        assert (result["align"]["p"] != (32767, 0)) == (step >= 2)
+        assert (result["align"]["p"] != (32767, 0)) == (step >= 1)
         p = as_complex(result["align"]["p"]) / 32768
         clipped = 0
         for a in range(model.ANTENNAS):
@@ -652,21 +775,24 @@ def test_full_scale_hop_saturates_without_wrap():
 
 
 def test_degenerate_columns_replaced_by_orthonormal_ones():
+    # The first hop's covariance is the rank-one block of its own bins, so W
+    # keeps one direction and seven columns are replaced. Later passes keep
+    # more of the basis through the load.
     rng = random.Random(30)
     channel = gen_cases.rank_one(rng, [5.0], [1.0], 600)
     slice_model = model.SliceModel()
+    replaced = []
     for hop_index in range(4):
         result = slice_model.process_hop(0, hop_index, 0, gen_cases.hop_samples(channel, hop_index, rng),
                                          dict(CONFIG, delta=8))
-        assert result["tracked"] == (hop_index == 3)
-        if hop_index < 3:
-            assert not result["gs"]["degenerate"]
-    replacement = result["gs"]["replacement"]
-    assert result["gs"]["degenerate"] == sorted(replacement)
-    assert len(replacement) >= 4
-    check_tails(result["gs"])
-    cross, norm = gram_errors(result["gs"]["Q"])
-    assert cross < ORTHOGONALITY_BOUND and norm < 0.01
+        gs = result["gs"]
+        assert gs["degenerate"] == sorted(gs["replacement"])
+        check_tails(gs)
+        cross, norm = gram_errors(gs["Q"])
+        assert cross < ORTHOGONALITY_BOUND and norm < 0.01
+        replaced.append(len(gs["degenerate"]))
+    print(f"replaced columns by hop {replaced}")
+    assert replaced[0] == model.RANK - 1 and min(replaced) >= 1, replaced
 
 
 def low_rank_w(rng):
@@ -705,8 +831,71 @@ def check_tails(result):
 
 
 GAP_LIMIT = 40
-LOW_RANK_WORST_OVERLAP = 0.3
-LOW_RANK_TYPICAL_OVERLAP = 0.04
+LOW_RANK_TYPICAL_OVERLAP = 0.02
+
+
+def column(W, k):
+    return [W[n][k] for n in range(model.BINS)]
+
+
+def arrived(values):
+    # shifted up until the largest part reaches 2^11
+    top = max(max(abs(value[0]), abs(value[1])) for value in values)
+    shift = 0
+    while top and top << shift < 1 << 11:
+        shift += 1
+    return [(value[0] << shift, value[1] << shift) for value in values]
+
+
+def test_weak_columns_shifted_up_on_arrival():
+    # Columns of independent random entries from 2 to 2^9 LSB at most. Each
+    # arrives shifted up to a largest part of 2^11 to 2^12, so the pass gives
+    # the same basis as for the shifted columns, and none is replaced, though
+    # the weakest holds less than the absolute floor of 2^14.
+    rng = random.Random(40)
+    W = [[None] * model.RANK for _ in range(model.BINS)]
+    for k in range(model.RANK):
+        size = 2 << k
+        for n in range(model.BINS):
+            W[n][k] = (rng.randint(-size, size), rng.randint(-size, size))
+    assert model.energy(column(W, 0)) < model.DEGENERATE_FLOOR
+    shifted = [list(row) for row in W]
+    for k in range(model.RANK):
+        for n, value in enumerate(arrived(column(W, k))):
+            shifted[n][k] = value
+    assert shifted != W
+    result = model.gram_schmidt(W)
+    assert result["degenerate"] == []
+    assert result["Q"] == model.gram_schmidt(shifted)["Q"]
+    cross, norm = gram_errors(result["Q"])
+    assert cross < ORTHOGONALITY_BOUND and norm < 0.01
+
+
+def test_relative_floor():
+    # Column 1 is column 0 plus a random part. A column is regular while what
+    # is left of it before its last update keeps 2^14 + N0 / 1024, where N0 is
+    # its norm as it arrives.
+    rng = random.Random(41)
+    base = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(model.BINS)]
+    start = model.energy(arrived(base))
+    for fraction, regular in ((1 / 600, True), (1 / 2000, False)):
+        size = math.sqrt(3 * start * fraction / (2 * model.BINS))
+        W = [[(0, 0)] * model.RANK for _ in range(model.BINS)]
+        for n in range(model.BINS):
+            part = (round(rng.uniform(-size, size)), round(rng.uniform(-size, size)))
+            W[n][0] = base[n]
+            W[n][1] = (base[n][0] + part[0], base[n][1] + part[1])
+            for k in range(2, model.RANK):
+                W[n][k] = model.DFT[n][k + 8]
+        result = model.gram_schmidt(W)
+        norm_start = model.energy(arrived(column(W, 1)))
+        floor = model.DEGENERATE_FLOOR + (norm_start >> 10)
+        estimate = result["estimate"][1]
+        print(f"fraction {fraction:.5f}: estimate {estimate}, floor {floor}, N0 / 256 {norm_start >> 8}")
+        # each case is decided by the relative part alone
+        assert model.DEGENERATE_FLOOR < estimate < model.DEGENERATE_FLOOR + (norm_start >> 8)
+        assert (estimate >= floor) == regular
+        assert (1 in result["degenerate"]) == (not regular)
 
 
 def test_late_degenerate_column_with_rejected_first_candidate():
@@ -723,10 +912,10 @@ def test_late_degenerate_column_with_rejected_first_candidate():
     assert result["degenerate"] == [3]
     assert result["replacement"][3]["candidate"] == "backup"
     accepted = [[result["Q"][n][j] for n in range(model.BINS)] for j in range(2)]
-    before_last, _ = model.project_out([W[n][3] for n in range(model.BINS)], accepted)
+    before_last, _ = model.project_out(arrived(column(W, 3)), accepted)
     assert model.energy(before_last) > 1 << 20
-    start = model.energy([W[n][3] for n in range(model.BINS)])
-    assert result["estimate"][3] < model.DEGENERATE_FLOOR + (start >> model.RELATIVE_FLOOR_SHIFT)
+    start = model.energy(arrived(column(W, 3)))
+    assert result["estimate"][3] < model.DEGENERATE_FLOOR + (start >> 10)
     check_tails(result)
     assert max(model.tail_cycles(k in result["degenerate"]) for k in range(1, model.RANK)) == 40
     cross, norm = gram_errors(result["Q"])
@@ -740,31 +929,30 @@ def low_rank_results():
 
 
 def test_random_low_rank_bases_orthonormal():
-    # A column may be accepted with a length of 128 LSB, and its q then
-    # carries about 1% of rounding along earlier columns, which a large later
-    # projection onto it can pass on. Hence 0.3 for every basis, and 0.04 for
-    # 99% of them and for every basis whose columns all kept 2^18 or more.
+    # Every column arrives with its largest part at 2^11 or more, so the
+    # rounding of its projections stays small against it. Every basis must be
+    # within ORTHOGONALITY_BOUND (next test), and 99% of them, and every basis
+    # whose columns all kept 2^18 or more, within LOW_RANK_TYPICAL_OVERLAP.
     paths = {"regular": 0, "primary": 0, "backup": 0}
     overlaps = []
     for result in low_rank_results():
         check_tails(result)
         cross, norm = gram_errors(result["Q"])
         overlaps.append(cross)
-        assert cross < LOW_RANK_WORST_OVERLAP and norm < 0.01, (cross, norm, result["degenerate"])
+        assert norm < 0.01, (cross, norm, result["degenerate"])
         if min(result["N"]) >= 1 << 18:
             assert cross < LOW_RANK_TYPICAL_OVERLAP
         paths["regular"] += model.RANK - len(result["degenerate"])
         for info in result["replacement"].values():
             paths[info["candidate"]] += 1
     overlaps.sort()
-    print(f"overlap worst {overlaps[-1]:.4f}, 99th percentile {overlaps[-10]:.4f}, columns by path {paths}")
+    misses = sum(overlap >= ORTHOGONALITY_BOUND for overlap in overlaps)
+    print(f"overlap worst {overlaps[-1]:.4f}, 99th percentile {overlaps[-10]:.4f}, {misses} at "
+          f"{ORTHOGONALITY_BOUND} or more, columns by path {paths}")
     assert overlaps[-10] < LOW_RANK_TYPICAL_OVERLAP
     assert paths["primary"] > 100 and paths["backup"] > 0
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="columns accepted just above the norm floor carry rounding-sized overlaps: 9 of the 1000 "
-                   "low-rank bases miss 0.03, the worst by 0.249, where column 6 kept 1.03 times its floor")
 def test_low_rank_bases_within_orthogonality_bound():
     misses = [(draw, round(gram_errors(result["Q"])[0], 4)) for draw, result in enumerate(low_rank_results())
               if gram_errors(result["Q"])[0] >= ORTHOGONALITY_BOUND]
@@ -772,18 +960,120 @@ def test_low_rank_bases_within_orthogonality_bound():
 
 
 def test_workload_bases_orthonormal():
-    # No workload user measures all four hop indices, so every basis is the
-    # start basis held to rounding.
+    # Every basis of the workload case moves from the start basis in the
+    # user's first pass.
     words, beats = gen_cases.read_case("workload")
     top = model.TopModel(words, keep_intermediates=True)
     top.feed(beats)
+    worst = (0.0, 0.0)
     for user in range(model.USERS):
         for record in top.records[user]:
             result = record["result"]
-            assert not result["tracked"]
-            assert basis_distance(result["gs"]["Q"], model.START_BASIS) <= HELD_BASIS_ROUNDING
+            assert not result["empty"]
+            assert basis_distance(result["gs"]["Q"], model.START_BASIS) > START_DISTANCE
             cross, norm = gram_errors(result["gs"]["Q"])
-            assert cross < 0.002 and norm < 0.001, user
+            worst = (max(worst[0], cross), max(worst[1], norm))
+            assert cross < ORTHOGONALITY_BOUND and norm < 0.01, user
+    print(f"workload: overlap {worst[0]:.4f}, norm error {worst[1]:.4f} at worst")
+
+
+# reference transform
+
+REFERENCE_LOAD = 16
+
+
+def reference_target(Bnew, Bold, cref, X, hop_index, seen):
+    # M' over the bins measured before, not the hop's own, and T at 2^19 for 1.0
+    earlier = [n for n in range(model.BINS) if n // model.HOP_BINS in seen and n // model.HOP_BINS != hop_index]
+    bins = range(model.HOP_BINS * hop_index, model.HOP_BINS * (hop_index + 1))
+    M = []
+    for k in range(model.RANK):
+        row = []
+        for j in range(model.RANK):
+            total = sum(as_complex(Bnew[n][k]).conjugate() * as_complex(Bold[n][j]) for n in earlier)
+            row.append(model.cround(int(total.real), int(total.imag), 15, 16))
+        M.append(row)
+    T = []
+    for a, record in enumerate(X):
+        row = []
+        for k in range(model.RANK):
+            old = sum(as_complex(M[k][j]) * as_complex(cref[a][j]) for j in range(model.RANK)) if cref else 0
+            new = sum(as_complex(Bnew[n][k]).conjugate() * as_complex(record[n]) for n in bins)
+            total = old * 16 + new
+            row.append((int(total.real), int(total.imag)))
+        T.append(row)
+    return M, T
+
+
+def expansion(B, cref, bins):
+    return [[sum(as_complex(B[n][k]) * as_complex(coefficients[k]) for k in range(model.RANK)) / 2048
+             for n in bins] for coefficients in cref]
+
+
+def relative_error(values, wanted):
+    error = sum(abs(x - y) ** 2 for row, other in zip(values, wanted) for x, y in zip(row, other))
+    energy = sum(abs(y) ** 2 for row in wanted for y in row)
+    return math.sqrt(error / energy)
+
+
+def test_reference_transform():
+    rng = random.Random(42)
+    channel = gen_cases.multipath(rng, [0.0, 2.3, 5.1], [0.5, 0.3, 0.2], 566)
+    # a sweep and a second round, then a restart into the order 0, 2, 1, 3
+    plan = [(k % 4, 0) for k in range(6)] + [(0, 1), (2, 0), (1, 0), (3, 0), (0, 0)]
+    slice_model = model.SliceModel()
+    solved = []
+    for hop_index, restart in plan:
+        samples = gen_cases.hop_samples(channel, hop_index, rng, phase=rng.uniform(-math.pi, math.pi), noise=3)
+        result = slice_model.process_hop(0, hop_index, restart, samples, CONFIG)
+        before = result["before"]
+        Bnew = result["gs"]["Q"]
+        ref = result["ref"]
+        M, T = reference_target(Bnew, before["B"], before["cref"], result["X"], hop_index, before["seen"])
+        assert ref["M"] == M
+        measured = sorted({n for n in range(model.BINS)
+                           if n // model.HOP_BINS in set(before["seen"]) | {hop_index}})
+        full = len(measured) == model.BINS
+        assert ref["solved"] == (not full)
+        solved.append(ref["solved"])
+        if full:
+            cref = [[model.cround(*value, 19, 12) for value in row] for row in T]
+        else:
+            # first round: solved with the new basis's Gram matrix over the
+            # measured bins, loaded with 16 on the diagonal
+            A = model.gram(Bnew, measured)
+            for k in range(model.RANK):
+                A[k][k] = (model.sat16(A[k][k][0] + REFERENCE_LOAD), 0)
+            L, r, _ = model.cholesky(A, model.PIVOT_FLOOR)
+            cref = []
+            for row in T:
+                _, c = model.substitute(L, r, [model.cround(*value, 15, 16) for value in row])
+                cref.append([model.cround(*value, 4, 12) for value in c])
+        assert ref["cref"] == cref and slice_model.users[0]["cref"] == cref
+    assert solved == [True] * 3 + [False] * 3 + [True] * 3 + [False] * 2
+
+
+def test_first_round_reference_keeps_measured_bins():
+    # In the first round the new reference, expanded at the measured bins,
+    # gives back the record at the hop's bins and the old reference at the
+    # bins measured before, to the stitch bound.
+    rng = random.Random(43)
+    for level in (1.0, 0.25):
+        channel = gen_cases.multipath(rng, [0.0, 2.3, 5.1], [0.5, 0.3, 0.2], 566 * level)
+        slice_model = model.SliceModel()
+        for hop_index in range(3):
+            samples = gen_cases.hop_samples(channel, hop_index, rng, noise=3)
+            result = slice_model.process_hop(0, hop_index, 0, samples, CONFIG)
+            before = result["before"]
+            bins = range(model.HOP_BINS * hop_index, model.HOP_BINS * (hop_index + 1))
+            earlier = [n for n in range(model.BINS) if n // model.HOP_BINS in before["seen"]]
+            wanted = [[as_complex(row[n]) for n in bins] for row in result["X"]]
+            if earlier:
+                old = expansion(before["B"], before["cref"], earlier)
+                wanted = [row + other for row, other in zip(wanted, old)]
+            error = relative_error(expansion(result["gs"]["Q"], result["ref"]["cref"], list(bins) + earlier), wanted)
+            print(f"level {level}, hop index {hop_index}: {20 * math.log10(error):+.1f} dB")
+            assert 20 * math.log10(error) < STATIC_ERROR_LIMIT, (level, hop_index)
 
 
 # spine
