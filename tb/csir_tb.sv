@@ -1710,6 +1710,10 @@ module csir_tb;
     $display("restart near the take: hop restarted %0d, bit left %0d", results[3][2], pending[users[3]]);
   endtask
 
+  // Gram-Schmidt columns that the model replaces over the whole case
+  localparam int TRACKING_REPLACED = 34;
+  localparam int CONTINUATION_REPLACED = 10;
+
   // A model case checked record by record
   task automatic run_case(string name);
     logic [31:0] value;
@@ -1755,20 +1759,20 @@ module csir_tb;
     end
     wait_records(good_first.size(), 3000000);
     check_counters(malformed_hops, 0, 0);
-    // A user's basis is held until it has sent all four hop indices, so the
-    // tracking case's two-hop users replace no column, and the continuation
-    // case's fourth hops are the first to.
-    if (name == "tracking") begin
-      check_status(4'b0000, 4'b1000, "after hops of held bases");
-      check_reg(DEGENERATE_ADDR, 0, "DEGENERATE_COUNT after hops of held bases");
-    end
-    if (name == "continuation") begin
+    // The basis follows the covariance from a user's first hop, so the
+    // tracking case's users outside the start span and of rank one replace
+    // columns from their first hop on, and the continuation case's users in
+    // their second and third hops.
+    if (name == "tracking" || name == "continuation") begin
       // A hop's Gram-Schmidt pass runs after its record has left, so the
       // count is read once every hop is done.
       wait_hop_count(good_first.size());
-      check_status(4'b1000, 4'b1000, "after the first tracked hops");
+      check_status(4'b1000, 4'b1000, $sformatf("after the %s hops", name));
       axil_read(DEGENERATE_ADDR, value);
-      if (value == 0) fail("the first tracked hops replaced no Gram-Schmidt column");
+      if (value != (name == "tracking" ? TRACKING_REPLACED : CONTINUATION_REPLACED)) begin
+        fail($sformatf("DEGENERATE_COUNT reads %0d after the %s hops, expected %0d", value, name,
+                       name == "tracking" ? TRACKING_REPLACED : CONTINUATION_REPLACED));
+      end
     end
   endtask
 
@@ -1777,9 +1781,10 @@ module csir_tb;
   // each is then compared with the channel that all hops sample: the turn of
   // its measured bins, and the error of its other 24 bins after their best
   // common phase. Both bounds apply from the fifth record on. In
-  // static_turned every hop carries a turn of its own from turns.hex, so a
-  // record is judged on the angle between its measured and expanded bins
-  // instead, both taken against the channel as turned for its hop.
+  // static_turned and static_turned_order every hop carries a turn of its
+  // own from turns.hex, so a record is judged on the angle between its
+  // measured and expanded bins instead, both taken against the channel as
+  // turned for its hop.
   localparam real STITCH_TURN_LIMIT = 0.05;    // rad
   localparam real STITCH_ERROR_LIMIT = -20.0;  // dB
   localparam int STITCH_FIRST_JUDGED = 4;
@@ -1917,7 +1922,7 @@ module csir_tb;
   task automatic run_static(string name);
     int records;
     bit turned;
-    turned = (name == "static_turned");
+    turned = (name == "static_turned" || name == "static_turned_order");
     load_channel(name);
     if (turned) load_turns(name);
     keep_egress = 1;
@@ -1999,7 +2004,8 @@ module csir_tb;
       "restart": run_restart();
       "merge_order": run_merge_order();
       "tracking", "extremes", "continuation", "phase_turns": run_case(test_name);
-      "static_flat", "static_multipath", "static_early_path", "static_turned", "static_bound_met", "static_bound_missed":
+      "static_flat", "static_multipath", "static_early_path", "static_turned", "static_turned_order", "static_bound_met",
+      "static_bound_missed":
         run_static(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
