@@ -60,11 +60,12 @@ ci-gate-proofs:
 ci-lane-shift:
 	$(MAKE) check-lane-shift
 
-# Static channels: the plan's two cases must stitch in the model and in the
-# testbench. The cases that tb/pending lists under check-static run next, and
-# their failure passes here only while that row stands.
-STATIC_PLAN_CASES = static_flat static_multipath
-STATIC_OPEN_CASES = static_early_path static_turned
+# Static channels: the plan's cases, the early path and the turned flat
+# channel must stitch in the model and in the testbench. The cases that
+# tb/pending lists under check-static run next, and their failure passes here
+# only while that row stands.
+STATIC_PLAN_CASES = static_flat static_multipath static_early_path static_turned
+STATIC_OPEN_CASES = static_turned_order
 
 ci-static:
 	$(MAKE) check-static STATIC_CASES="$(STATIC_PLAN_CASES)"

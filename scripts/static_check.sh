@@ -26,9 +26,10 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-# model tests of the named cases
+# Model tests of the named cases, selected by their parameter in brackets,
+# since one case's name can start another's (static_turned_order).
 start=$(date +%s)
-selection=$(echo "$@" | sed 's/ / or /g')
+selection=$(echo "$@" | sed 's/[^ ][^ ]*/[&]/g; s/ / or /g')
 python3 -m pytest -q -s -rx -p no:cacheprovider -k "$selection" tests/model > "$build/model.log" 2>&1
 status=$?
 grep -oE 'static_[a-z_]+ record [0-9]+ .*' "$build/model.log" | sed 's/^/model: /'
