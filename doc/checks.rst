@@ -72,15 +72,16 @@ every target first copies what it reads into ``build/checks/inputs/``.
    * - ``check-static``
      - ``scripts/static_check.sh``
      - the model tests of ``static_flat``, ``static_multipath``,
-       ``static_early_path`` and ``static_turned``, then one run of the
-       top-level testbench a case: its records match ``expect.hex`` and meet
-       the plan's stitch bound (the plan, "Static channels"), and
-       ``static_bound_missed`` makes it fail. ``static_turned`` is judged on
-       the angle between each record's measured and expanded bins, since its
-       hops carry turns of their own. The present design misses the bound on
-       ``static_early_path`` and ``static_turned``, whose model tests are
-       expected failures; ``ci-static`` passes their failure only while
-       ``tb/pending`` lists ``check-static``
+       ``static_early_path``, ``static_turned`` and ``static_turned_order``
+       (those whose parameter is the case), then one run of the top-level
+       testbench a case: its records match ``expect.hex`` and meet the
+       plan's stitch bound (the plan, "Static channels"), and
+       ``static_bound_missed`` makes it fail. ``static_turned`` and
+       ``static_turned_order`` are judged on the angle between each record's
+       measured and expanded bins, since their hops carry turns of their
+       own. The arithmetic misses the bound on ``static_turned_order``,
+       whose model test is an expected failure. ``ci-static`` passes its
+       failure only while ``tb/pending`` lists ``check-static``
      - a model test fails or is an expected failure, a record differs from
        ``expect.hex``, a record from the fifth on misses the bound, or a run
        fails for any other reason

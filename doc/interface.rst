@@ -137,6 +137,17 @@ clears it. A software write of 1 to that bit on the same edge leaves the bit
 set, so the user restarts again at its next hop. A malformed hop does not take
 the bit.
 
+All-zero hops
+~~~~~~~~~~~~~
+
+A hop whose 512 samples are all zero gets its record and counts in
+``HOP_COUNT`` like any other hop, but it leaves its user's state unchanged.
+The covariance, basis, reference and measured hop indices keep their values,
+no Gram-Schmidt pass runs, so no column is replaced and ``GS_GAP_MAX`` takes
+no gap from it, and the user's next hop gives the record that it would give
+without the all-zero hop. A restart taken with an all-zero hop still clears
+the user, whose next hop is then its first.
+
 Egress stream
 -------------
 

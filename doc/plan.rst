@@ -148,9 +148,19 @@ Formats
    * - Quantity
      - Width
      - Scale (integer for 1.0)
-   * - hop sample *y*, record sample *x*, prediction *pr*
+   * - hop sample *y*, record sample *x*, prediction *pr*, junction
+       reference *u*
      - 12-bit I and Q
      - 2048
+   * - junction prediction *jp*
+     - 16-bit I and Q
+     - 2048
+   * - junction tap *w*
+     - 16-bit I and Q
+     - 4096
+   * - junction matrix *GJ* and target *vJ*
+     - 16-bit I and Q
+     - free: both are shifted by the same *sJ* (the target by two more)
    * - residual *e*
      - 14-bit I and Q (a turned prediction's part reaches 2,895)
      - 2048
@@ -176,6 +186,9 @@ Formats
    * - subspace product *W*, Gram-Schmidt residual *v*
      - 16-bit I and Q
      - free: each column is normalized afterwards
+   * - reference target *T*
+     - 40-bit I and Q
+     - 2^26
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -229,8 +242,9 @@ Fit:
   *pr*\ [*a*][*n*] = sat12(rnd(sum over *k* of *B*\ [*n*][*k*]
   *cref*\ [*a*][*k*], 11)) for *n* in *H*.
 * rho = sum over antennas and *n* in *H* of conj(*pr*\ [*a*][*n*])
-  *y*\ [*a*][*n*] if *h* is in the user's mask, and 0 otherwise. It fits in
-  34 bits.
+  *y*\ [*a*][*n*] if *h* is in the user's mask. Otherwise rho is the
+  junction's (below) if *h* - 1 or *h* + 1 is in the mask, and 0 if neither
+  is. Both fit in 34 bits.
 * *s_r* = max(0, msb(max(\|rho.I\|, \|rho.Q\|)) - 14), with msb(0) = -1, and
   rho16 = asr(rho, *s_r*), *P* = \|rho16\|^2. If *s_r* = 0 and *P* < 2^16,
   *p* = (32767, 0). Otherwise (*m*, *s*) = rsqrt(*P*) and
@@ -256,16 +270,43 @@ directions that no measured bin sees, which on a user's first hop are most of
 them. A user without a reference fits as (*G* + ``EPS``) *c* = *z*.
 
 The conjugate turns the prediction onto the hop: a hop that sees the channel
-turned by 90 degrees has rho = j \|pr\|^2 and *p* = -j. A hop on bins that the
-user has not measured keeps its own phase (*p* = (32767, 0)), because the
-prediction there is an extrapolation from other bins. Its phase error would
-stay between the hop's bins and the others for good, since no later hop
-measures two hop indices at once. The floor makes a hop with no usable
-prediction (for example the one after an all-zero first hop) keep its own phase
-too.
+turned by 90 degrees has rho = j \|pr\|^2 and *p* = -j.
+
+Junction: a hop on an index that the user has not measured is turned onto
+a measured neighbour across their common edge, the one below (*h* - 1) if
+it is in the mask and the one above (*h* + 1) otherwise. The edge bin *b*
+is 8 *h* - 1 below and 8 *h* + 8 above. Along the hop's bins towards that
+edge, *s*\ [*a*][*m*] = *y*\ [*a*][8 *h* + 7 - *m*] for the neighbour below and
+*y*\ [*a*][8 *h* + *m*] for the one above, *m* = 0 to 7, so *s*\ [*a*][8]
+would be the sample at *b*.
+
+* For *i* <= *l* in 0 to 2, sums over antennas and *m* = 3 to 7:
+  *GS*\ [*i*][*l*] = sum of conj(*s*\ [*a*][*m* - 1 - *i*])
+  *s*\ [*a*][*m* - 1 - *l*] and *VS*\ [*i*] = sum of
+  conj(*s*\ [*a*][*m* - 1 - *i*]) *s*\ [*a*][*m*].
+* *sJ* = max(0, msb(*t*) - 14), with *t* the largest magnitude among the
+  parts of all *GS* and *VS* (at least 1). *GJ*\ [*i*][*l*] =
+  asr(*GS*\ [*i*][*l*], *sJ*), the lower half by conjugation, and
+  *vJ*\ [*i*] = asr(*VS*\ [*i*], *sJ* + 2). The target is two bits lower
+  because the taps of three paths reach 3.
+* The taps *w* solve *GJ* *w* = *vJ* by the fit's Cholesky (floor 2^21) and
+  substitution on the 3 x 3 matrix.
+* Per antenna, *jp* = sat16(rnd(sum over *i* of *w*\ [*i*]
+  *s*\ [*a*][7 - *i*], 12)) and *u* = sat12(rnd(sum over *k* of
+  *B*\ [*b*][*k*] *cref*\ [*a*][*k*], 11)), the reference at *b*.
+* rho = sum over antennas of conj(*u*) *jp*.
+
+Three taps predict up to three paths exactly. The taps act on the hop's own
+samples, which are exact to their rounding, and the reference's error enters
+once, at *b*. A first round in hop order 0 to 3 then takes the phase of its
+first hop throughout. A hop with no measured neighbour keeps its own phase
+(*p* = (32767, 0)), as does a user's first hop. The floor on *P* makes a hop
+with no usable prediction keep its own phase too, for example an all-zero
+hop.
 
 Align: *c'*\ [*a*][*k*] = sat12(rnd(*p* *cq*\ [*a*][*k*], 15)), for the
-expansion only. The reference rows keep *cq*.
+expansion only. The reference is not taken from *cq*: the reference
+transform below makes it from the record.
 
 Stitch, the record:
 
@@ -310,9 +351,9 @@ the covariance rather than from the eight measured bins alone.
 * In the other blocks *R* = sat16(rnd(*R_old*, -*dE*)), and a first hop
   writes them with 0.
 
-After an all-zero first hop (*E* = 15, *R* = 0) a hop at normal level takes
-*E* down by eleven in one step, to 4 for a channel of amplitude 450, so its
-*S* is exact from the start. With a single step a hop, tested against a
+After a weak first hop (*E* = 15, a channel of amplitude 3) a hop at normal
+level takes *E* down by eleven in one step, to 4 for a channel of amplitude
+450, so its *S* is exact from the start. With a single step a hop, tested against a
 saturated *S*, the exponent of that user stayed at 15 and *S* stayed saturated
 over the next 119 hops at lambda = 0x7800. The covariance engine tests one
 candidate below *E_old* every five cycles on its own multiplier, so a fall
@@ -320,15 +361,16 @@ from 15 to 0 takes 75 cycles.
 
 Subspace iteration: *Rp* is *R* with ``min(DELTA << E, 32767)`` added to each
 diagonal real part (saturating), and *W*\ [*i*][*k*] =
-sat16(rnd(sum over *j* of *Rp*\ [*i*][*j*] *B*\ [*j*][*k*], 20)). Until the
-mask with *h* added holds all four hop indices, the covariance still lacks the
-blocks between unmeasured bins, and the basis is held: *Rp* is 32767 on the
-diagonal and 0 elsewhere, so *W* is *B* / 32 and Gram-Schmidt returns *B* to
-within rounding. Every hop runs every phase, and the fit and the covariance
-take longer as the mask fills (section "Schedule of one hop").
+sat16(rnd(sum over *j* of *Rp*\ [*i*][*j*] *B*\ [*j*][*k*], 20)). It runs
+from a user's first hop. The blocks between bins not yet measured hold 0,
+so there the load alone carries the basis. The fit and the covariance take
+longer as the mask fills (section "Schedule of one hop").
 
-Gram-Schmidt, modified, columns 0 to 7 in order, with *N0* the norm of
-column *k* of *W* as it arrives:
+Gram-Schmidt, modified, columns 0 to 7 in order. Column *k* of *W* arrives
+shifted left by max(0, 11 - msb(*t*)) places, with *t* the largest
+magnitude among its I and Q parts (no shift for a zero column), so that its
+largest part is 2^11 or more. A weak column then keeps the precision of a
+strong one. *N0* is the norm of the shifted column.
 
 * For each earlier column *j*: *pj* = sat16(rnd(sum over *n* of
   conj(*q_j*\ [*n*]) *v*\ [*n*], 15)) and *v*\ [*n*] = sat16(rnd((*v*\ [*n*]
@@ -336,7 +378,7 @@ column *k* of *W* as it arrives:
 * The column is judged before its last projection. With *N'* the norm of *v*
   projected off *q*\ :sub:`0` to *q*\ :sub:`k-2` and *p* its coefficient on
   *q*\ :sub:`k-1` (*N'* = *N0* and *p* = 0 for column 0), it is regular if
-  *N'* - \|\ *p*\ \|^2 >= 2^14 + asr(*N0*, 8). A regular column takes its
+  *N'* - \|\ *p*\ \|^2 >= 2^14 + asr(*N0*, 10). A regular column takes its
   last projection, *N* = sum over *n* of \|\ *v*\ [*n*]\ \|^2,
   (*m*, *s*) = rsqrt(*N*) and *q*\ [*n*] = sat16(rnd(*v*\ [*n*] *m*, *s*)).
 * Otherwise it is replaced, and the event is counted. Two candidates are
@@ -352,15 +394,39 @@ column *k* of *W* as it arrives:
   projected off *q*\ :sub:`k-1` and normalized with its own norm as above,
   and its pool draws again.
 
-Reference transform: the reference must follow the basis, or the next hop is
-aligned to coefficients of the old basis. *M*\ [*k*][*l*] = sat16(rnd(sum over
-*n* of conj(*Bnew*\ [*n*][*k*]) *B*\ [*n*][*l*], 15)) and
-*cref*\ [*a*][*k*] = sat12(rnd(sum over *l* of *M*\ [*k*][*l*]
-*cq*\ [*a*][*l*], 15)). The reference is kept in the phase of the hop that
-made it, so a static channel's reference does not wander with the phase
-errors of earlier alignments. The old basis stays in the basis memory until this
-step has read it, and the new basis is written there row by row after each
-row of the old one has been read.
+Reference transform: the new reference holds, in the new basis *Bnew*, the
+record at the hop's bins and the old reference at the bins measured before.
+
+* *M'*\ [*k*][*l*] = sat16(rnd(sum over *n* in *H'* of
+  conj(*Bnew*\ [*n*][*k*]) *B*\ [*n*][*l*], 15)). The sum leaves out the
+  hop's own bins and the bins not measured.
+* *T*\ [*a*][*k*] = ((sum over *l* of *M'*\ [*k*][*l*] *cref*\ [*a*][*l*])
+  << 4) + sum over *n* in *H* of conj(*Bnew*\ [*n*][*k*]) *x*\ [*a*][*n*],
+  with the first term 0 for a user without a reference.
+* If the mask with *h* added holds all four hop indices,
+  *cref*\ [*a*][*k*] = sat12(rnd(*T*\ [*a*][*k*], 19)).
+* Otherwise the reference is solved: *z*\ [*k*] = sat16(rnd(*T*\ [*a*][*k*],
+  15)), and *A* is the Gram matrix of *Bnew* over *H* and *H'* (as *G* of the
+  fit) with 16 added to each diagonal real part (saturated). Cholesky of
+  *A* and the substitution of the fit give *c*, and *cref*\ [*a*][*k*] =
+  sat12(rnd(*c*\ [*k*], 4)).
+
+With all four indices measured *Bnew* is orthonormal over the measured bins,
+and *T* is the least-squares fit. Before that it is not, so the first round
+solves, and the load of 16 (about 0.001) keeps the reference small in the
+directions that the measured bins do not see. Because the reference holds
+what the user measured, and not the fit's coefficients, the fit's compromise
+between hop indices does not enter it, and it keeps the phase of the records.
+The old basis stays in the basis memory until this step has read it, and the
+new basis is written there row by row after each row of the old one has been
+read.
+
+All-zero hop: a hop whose every sample is (0, 0) measures nothing. It is
+fitted, aligned and stitched as above, and its record is sent. The user's
+state then stays as it was: no covariance, subspace iteration, Gram-Schmidt
+or reference transform runs, and the mask and the valid bit do not change.
+A restart with such a hop still clears the user, whose next hop is then its
+first.
 
 Static channels
 ~~~~~~~~~~~~~~~
@@ -369,47 +435,61 @@ On a static channel the hops should stitch. We set the bound at the fifth
 record of a user: from there on, the angle of each hop's *p* must stay within
 0.05 rad of 0, and the 24 expanded bins of each record must come within
 -20 dB of the channel (the energy of their difference after the best common
-phase, over the channel's energy).
+phase, over the channel's energy). When every hop carries a common phase of
+its own, a record is judged on its coherence instead: the angle of its
+measured bins less that of its expanded bins, both against the channel as
+turned for the hop, must stay within 0.05 rad.
 
-Three parts of the arithmetic above serve it. The fit corrects the turned
+Four parts of the arithmetic above serve it. The fit corrects the turned
 reference with the hop's residual and gives the bins measured before half the
 weight of the hop's own, so it does not pull the coefficients toward zero in
-the directions that eight bins barely see. The reference stays in the phase of
-the hop that made it, and a hop on bins never measured is not turned, so no
-alignment error is carried from hop to hop. The covariance takes the expanded
-bins only against measured ones and the basis is held until every bin has
-been measured, so the basis learns the channel's part outside the start span.
+the directions that eight bins barely see. The junction turns a hop on a new
+index onto its measured neighbour, so the first round's indices share one
+phase. The reference holds the records' measured bins, solved onto the basis
+in the first round, so it carries no fit's compromise between indices. The
+subspace iteration follows the covariance from the first hop, and the
+covariance takes the expanded bins only against measured ones, so the basis
+learns the channel's part outside the start span.
 
-The two static cases (twelve hops of one user, hop indices 0 to 3 in turn,
-``LAMBDA`` 0x7800, ``EPS`` 0x0100, ``DELTA`` 0x0040) give, from the fifth
-record on:
+The static cases send twelve hops of one user, hop indices 0 to 3 in turn
+unless stated, with ``LAMBDA`` 0x7800, ``EPS`` 0x0100 and ``DELTA`` 0x0040.
+From the fifth record on they give:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Largest angle of *p*
+     - Largest angle
      - Expanded bins
    * - ``static_flat``, one value an antenna
-     - 0.022 rad
-     - -42.0 to -36.5 dB
+     - 0.005 rad
+     - -41.3 to -39.6 dB
    * - ``static_multipath``, paths at 0, 2.3 and 5.1 bins
      - 0.018 rad
-     - -31.9 to -28.5 dB
+     - -28.8 to -25.2 dB
+   * - ``static_early_path``, one path at -0.5 bins
+     - 0.001 rad
+     - -40.7 to -39.0 dB
+   * - ``static_turned``, the flat channel with every hop turned
+     - 0.002 rad (coherence)
+     - -42.4 to -39.6 dB
+   * - ``static_turned_order``, the three paths with every hop turned, hop
+       indices 0, 2, 1, 3
+     - 0.52 rad (coherence)
+     - -9.1 to -8.9 dB
 
-Four other draws of each channel give 0.022 to 0.025 rad and -36.1 dB at worst
-on the flat channel, and 0.019 to 0.030 rad and -25.3 dB at worst on three
-paths (run record "Static channels").
+Four other draws of each of the first four channels give at worst 0.005 rad
+and -40.5 dB on the flat channel, 0.027 rad and -25.6 dB on three paths,
+0.003 rad and -39.9 dB on the early path, and 0.005 rad and -35.3 dB on the
+turned flat channel (run record "Static channels beyond the plan's two
+cases").
 
-The arithmetic does not stitch every static channel. One path half a bin
-early (``static_early_path``) reaches 1.22 rad and -4.5 dB from the fifth
-record, and the flat channel with every hop turned by a phase of its own
-(``static_turned``) 0.87 rad between a record's measured and expanded bins
-and -5.7 dB. A hop on a new hop index keeps its own phase, and while the
-basis is held the reference cannot hold a path outside the start span over
-more than one index, so the first round leaves steps between the indices
-that no later hop measures. The miss is listed in the project's pending
-list.
+The arithmetic does not stitch every static channel. In
+``static_turned_order`` index 2 is first measured with neither neighbour
+measured and keeps its own phase. Index 1 is then joined to index 0 and
+index 3 to index 2, so the two pairs keep the step between the phases of
+their first hops, and no later hop measures across it. The miss is listed in
+the project's pending list.
 
 Schedule of one hop
 -------------------
@@ -625,16 +705,13 @@ Each accepted column costs two candidate projections in the background, each
 1,499 cycles at four lanes on the unit vectors and 5,858 at most (table
 above). The unit grew by 7,120 cells (next section).
 
-In the reference model this rule keeps every basis of 1,000 random low-rank
-cases orthonormal within 0.3 (99% within 0.04), where the previous search
+In the reference model, with the arrival shift and the relative floor of
+section "One hop", this rule keeps every basis of 1,000 random low-rank cases
+orthonormal within 0.021 (99% within 0.008), where the previous search
 reached 0.81 (99% within 0.37). The relative part of the floor replaces a
-column that keeps less than 1/256 of its energy, which the previous rule
-accepted. A column accepted just above its floor can still overlap the
-earlier ones by a few percent: 9 of the 1,000 cases reach 0.03, at worst
-0.249, and this stands as an expected failure of the model's tests. The
-workload case's users send at most two hops, so their bases are held and no
-column is replaced there. The sustained, continuation and static cases
-replace 165, 14, 63 and 35 columns.
+column that keeps less than 1/1024 of its energy. The workload, sustained,
+tracking and continuation cases replace 58, 37, 34 and 10 columns, and the
+static cases of section "Static channels" 12, 4, 8, 12 and 4.
 
 Sizes
 -----
