@@ -264,7 +264,7 @@ def test_subspace_runs_from_first_hop():
             samples = gen_cases.hop_samples(channel, hop_index, rng, noise=3)
             result = slice_model.process_hop(0, hop_index, 0, samples, CONFIG)
             cov = result["cov"]
-            assert result["W"] == subspace_reference(cov["R"], result["before"]["B"], cov["Enew"], CONFIG["delta"])
+            assert result["W"] == subspace_reference(cov["R"], held_basis(result), cov["Enew"], CONFIG["delta"])
             captured.append(captured_energy(result["gs"]["Q"], channel))
             if hop_index == 0:
                 assert basis_distance(result["gs"]["Q"], model.START_BASIS) > START_DISTANCE
@@ -380,6 +380,53 @@ def test_new_index_joined_to_measured_neighbour():
         print(f"order 2, 0, 3, 1, index {hop_index}: {phase:+.4f} rad against its group")
         assert abs(phase) < JUNCTION_BOUND, (hop_index, phase)
     assert slice_model.users[0]["seen"] == (0, 1, 2, 3)
+
+
+def test_join_turns_run_above_onto_hop():
+    # Order 0, 2, 1, 3 with every hop turned: index 2 keeps its own phase, and
+    # index 1, turned onto index 0, turns index 2's basis rows and the
+    # covariance blocks that cross to it onto itself.
+    rng = random.Random(41)
+    channel = gen_cases.multipath(rng, [0.0, 2.3, 5.1], [0.5, 0.3, 0.2], 566)
+    config = dict(CONFIG, eps=0x0100)
+    slice_model = model.SliceModel()
+    turns = [2.6, -1.2, 0.4, -2.8]
+    joins = 0
+    for position, hop_index in enumerate([0, 2, 1, 3, 0, 2, 1, 3]):
+        turn = turns[position % 4]
+        samples = gen_cases.hop_samples(channel, hop_index, rng, phase=turn, noise=2)
+        result = slice_model.process_hop(0, hop_index, 0, samples, config)
+        join = result["join"]
+        if position != 2:
+            assert join is None
+            continue
+        joins += 1
+        assert join["run"] == (2,)
+        before = result["before"]
+        for n in range(model.BINS):
+            for k in range(model.RANK):
+                value = before["B"][n][k]
+                if n // model.HOP_BINS == 2:
+                    product = model.cmul(join["w"], value)
+                    value = model.cround(product[0], product[1], 15, 16)
+                assert join["B"][n][k] == value
+        changed = 0
+        for i, j in model.STORED_ENTRIES:
+            value = before["R"][(i, j)]
+            if i // model.HOP_BINS == 0 and j // model.HOP_BINS == 2:
+                product = model.cmul_conj(join["w"], value)
+                value = model.cround(product[0], product[1], 15, 16)
+                changed += value != before["R"][(i, j)]
+            assert join["R"][(i, j)] == value
+        assert changed > 32
+        # the record's index 2 bins now carry index 0's phase
+        bins = range(2 * model.HOP_BINS, 3 * model.HOP_BINS)
+        correlation = sum(channel[a][n].conjugate() * as_complex(result["X"][a][n])
+                          for a in range(model.ANTENNAS) for n in bins)
+        angle = math.remainder(cmath.phase(correlation) - turns[0], 2 * math.pi)
+        print(f"join: index 2 at {angle:+.4f} rad against index 0's phase")
+        assert abs(angle) < JUNCTION_BOUND
+    assert joins == 1
 
 
 # Three paths are exactly predicted by three taps along the bins, so the
@@ -520,14 +567,7 @@ def test_static_records_are_the_case_records(name):
 # Static cases that miss the stitch bound with the present arithmetic;
 # tb/pending lists the miss under check-static. strict makes a pass fail
 # here, so a mark goes once its case stitches.
-STATIC_MISSES = {
-    "static_turned_order": pytest.mark.xfail(
-        strict=True, raises=AssertionError,
-        reason="listed miss check-static in tb/pending: in the order 0, 2, 1, 3 index 2 is first measured with no "
-        "measured neighbour and keeps its own phase, index 3 is joined to it and index 1 to index 0, and nothing "
-        "later joins the two pairs; from the fifth record 0.49 to 0.52 rad between a record's measured and expanded "
-        "bins and -9.1 to -8.9 dB"),
-}
+STATIC_MISSES = {}
 
 
 def static_cases(names):
@@ -599,6 +639,20 @@ def test_turned_first_round_stitches_later():
 
 # covariance blocks
 
+def held_basis(result):
+    # the basis that the hop's stitch and later phases read
+    if result["join"] is not None:
+        return result["join"]["B"]
+    return result["before"]["B"]
+
+
+def held_covariance(result):
+    # the covariance that the hop updates: turned first where the hop joins a run
+    if result["join"] is not None:
+        return result["join"]["R"]
+    return result["before"]["R"]
+
+
 def test_covariance_updates_only_measured_blocks():
     rng = random.Random(35)
     channel = gen_cases.multipath(rng, [2.5, 4.0], [0.7, 0.3], 450)
@@ -633,12 +687,12 @@ def test_covariance_updates_only_measured_blocks():
                 if first:
                     assert value == (0, 0)
                 else:
-                    old = result["before"]["R"][(i, j)]
+                    old = held_covariance(result)[(i, j)]
                     assert value == tuple(model.sat16(model.rnd(part, -cov["dE"])) for part in old)
             elif new:
                 assert value == cov["S"][(i, j)]
             elif cov["dE"] == 0:
-                old = result["before"]["R"][(i, j)]
+                old = held_covariance(result)[(i, j)]
                 sample = cov["S"][(i, j)]
                 assert value == tuple(model.sat16(model.rnd(((lam * o) << 1) + (((32768 - lam) * t) << 1), 16))
                                       for o, t in zip(old, sample))
@@ -1029,7 +1083,7 @@ def test_reference_transform():
         before = result["before"]
         Bnew = result["gs"]["Q"]
         ref = result["ref"]
-        M, T = reference_target(Bnew, before["B"], before["cref"], result["X"], hop_index, before["seen"])
+        M, T = reference_target(Bnew, held_basis(result), before["cref"], result["X"], hop_index, before["seen"])
         assert ref["M"] == M
         measured = sorted({n for n in range(model.BINS)
                            if n // model.HOP_BINS in set(before["seen"]) | {hop_index}})
