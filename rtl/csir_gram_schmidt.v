@@ -4,7 +4,8 @@
 // only the dependent tail of a column lies between two columns. The lanes take
 // one batch a cycle from six job slots. A column is judged degenerate from its
 // last coefficient before its updates, and the candidate chosen then takes its
-// place in the same tail.
+// place in the same tail. While W arrives we find each column's largest part,
+// and the column's norm pass shifts it left until that part reaches 2^11.
 module csir_gram_schmidt #(
   parameter LANES = 4
 ) (
@@ -138,6 +139,23 @@ module csir_gram_schmidt #(
   wire start_run = start && !running;
 
   // ---------------------------------------------------------------------------
+  // arrival scan, while W arrives: the four entries of each word are read back
+  // through the bin port, one a cycle, and each column keeps the position of
+  // its largest part's leading one, at most 11
+  reg        arrival_active;
+  reg  [1:0] arrival_count;
+  reg  [4:0] arrival_bin;
+  reg        arrival_half;
+  reg        queued_valid;
+  reg  [4:0] queued_bin;
+  reg        queued_half;
+  reg        arrival_read;
+  reg        arrival_read_first;
+  reg        arrival_top_valid;
+  reg        arrival_top_first;
+  wire [3:0] column_top [0:7];
+
+  // ---------------------------------------------------------------------------
   // column file, entry (c, n) at file_entry[32c + n], each with its own clock
   // gate; columns 8 and 9 hold the primary and the backup candidate
   wire [31:0] file_entry [0:319];
@@ -198,9 +216,9 @@ module csir_gram_schmidt #(
   // columns whose starting norm N0 is known
   reg [2:0] projected [0:7];
   reg [7:0] measured;
-  reg [27:0] start_term [1:7];
+  reg [25:0] start_term [1:7];
 
-  // regular test limit N' - 2^14 - asr(N0, 8), by column parity
+  // regular test limit N' - 2^14 - asr(N0, 10), by column parity
   reg signed [40:0] regular_limit [0:1];
 
   // candidates
@@ -262,7 +280,7 @@ module csir_gram_schmidt #(
   wire       critical_column_ready = (projected[critical_c] == critical_j) && !busy[critical_c] && measured[critical_c];
 
   // column 0 is judged on its own norm, every later column before its updates
-  wire [40:0] norm_floor = DEGENERATE_FLOOR + {9'd0, norm_value[39:8]};
+  wire [40:0] norm_floor = DEGENERATE_FLOOR + {11'd0, norm_value[39:10]};
   wire norm_accept = (column_k != 3'd0) || column_zero_replaced || ({1'b0, norm_value} >= norm_floor);
   wire verdict_reject = norm_check && !norm_accept;
   wire rsq_result = rsq_armed && (rsq_timer == 4'd0);
@@ -621,10 +639,10 @@ module csir_gram_schmidt #(
       if (allocate_first || allocate_second) begin
         slot_phase[allocate_first ? 2 : 3] <= pick_norm ? PHASE_UPDATE : PHASE_DOT;
         slot_batch[allocate_first ? 2 : 3] <= 3'd0;
-        slot_j[allocate_first ? 2 : 3] <= projected[pick];
+        slot_j[allocate_first ? 2 : 3] <= pick_norm ? pick : projected[pick];
         slot_c[allocate_first ? 2 : 3] <= {1'b0, pick};
         slot_zero[allocate_first ? 2 : 3] <= pick_norm;
-        slot_write[allocate_first ? 2 : 3] <= !pick_norm;
+        slot_write[allocate_first ? 2 : 3] <= 1'b1;
       end
     end
   end
@@ -649,16 +667,16 @@ module csir_gram_schmidt #(
 
   wire [2:0]  cooled_column = slot_c[cooled_slot][2:0];
   wire [39:0] cooled_norm = norm_sum[cooled_slot];
-  wire [27:0] cooled_term = slot_zero[cooled_slot] ? cooled_norm[35:8] : start_term[cooled_column];
+  wire [25:0] cooled_term = slot_zero[cooled_slot] ? cooled_norm[35:10] : start_term[cooled_column];
 
   always @(posedge clk) begin
     for (index = 1; index < 4; index = index + 1) begin
       if ((slot_phase[index] == PHASE_COOL) && (slot_timer[index] == 3'd0) && slot_zero[index]) begin
-        start_term[slot_c[index][2:0]] <= norm_sum[index][35:8];
+        start_term[slot_c[index][2:0]] <= norm_sum[index][35:10];
       end
     end
     if (cooled && (!slot_zero[cooled_slot] || (cooled_column == 3'd1))) begin
-      regular_limit[cooled_column[0]] <= $signed({1'b0, cooled_norm}) - $signed(DEGENERATE_FLOOR) - $signed({13'd0, cooled_term});
+      regular_limit[cooled_column[0]] <= $signed({1'b0, cooled_norm}) - $signed(DEGENERATE_FLOOR) - $signed({15'd0, cooled_term});
     end
   end
 
@@ -683,7 +701,7 @@ module csir_gram_schmidt #(
         column_zero_replaced <= 1'b0;
         critical_paced <= 1'b0;
         critical_rom <= 1'b0;
-        critical_write <= 1'b0;
+        critical_write <= 1'b1;
         critical_norm <= 1'b1;
         critical_zero <= 1'b1;
         critical_tail <= 1'b0;
@@ -772,6 +790,12 @@ module csir_gram_schmidt #(
   reg  [39:0] dot_sum_i [0:5];
   reg  [39:0] dot_sum_q [0:5];
 
+  // A norm pass of a W column multiplies each entry by 2^s on the lanes, with
+  // s = 11 less the column's top, and takes the product unrounded.
+  wire       issue_shift = issue_update && issue_zero && !issue_rom;
+  wire [3:0] issue_top = column_top[issue_v[2:0]];
+  wire [15:0] shift_factor = 16'h0800 >> issue_top;
+
   // -p of the job, from its own rounded dot product or a candidate's
   wire [15:0] update_p_i = sat16(dot_sum_i[issue_select][39:15]);
   wire [15:0] update_p_q = sat16(dot_sum_q[issue_select][39:15]);
@@ -838,13 +862,13 @@ module csir_gram_schmidt #(
           lane_valid[index] <= 1'b1;
           lane_op[2*index +: 2] <= issue_update ? OP_LOAD : OP_CLR;
           lane_conj[index] <= !issue_update;
-          preload_on[index] <= issue_update;
+          preload_on[index] <= issue_update && !issue_shift;
           if (!lane_in_range[index]) begin
             lane_a[32*index +: 32] <= 32'd0;
             lane_b[32*index +: 32] <= 32'd0;
             preload_v[32*index +: 32] <= 32'd0;
           end else if (issue_update) begin
-            lane_a[32*index +: 32] <= issue_zero ? 32'd0 : negative_p;
+            lane_a[32*index +: 32] <= issue_zero ? {16'd0, issue_shift ? shift_factor : 16'd0} : negative_p;
             lane_b[32*index +: 32] <= read_q[32*index +: 32];
             preload_v[32*index +: 32] <= issue_rom ? rom_v[32*index +: 32] : read_v[32*index +: 32];
           end else begin
@@ -879,6 +903,7 @@ module csir_gram_schmidt #(
   // result tags: stage t holds the batch decided t cycles before
   reg [7:1] tag_valid;
   reg [7:2] tag_update;
+  reg [5:2] tag_shift;
   reg [6:2] tag_write;
   reg [7:2] tag_norm;
   reg [7:2] tag_first;
@@ -897,6 +922,7 @@ module csir_gram_schmidt #(
 
   always @(posedge clk) begin
     tag_update <= {tag_update[6:2], issue_update};
+    tag_shift <= {tag_shift[4:2], issue_shift};
     tag_write <= {tag_write[5:2], issue_write};
     tag_norm <= {tag_norm[6:2], issue_norm};
     tag_first <= {tag_first[6:2], issue_first};
@@ -937,8 +963,8 @@ module csir_gram_schmidt #(
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_update
       localparam [5:0] LANE_INDEX = lane;
       wire [5:0]  bin_wide = {3'd0, tag_batch[5]} * LANE_COUNT + LANE_INDEX;
-      wire [15:0] rounded_i = sat16(lane_acc_i[40*lane + 15 +: 25]);
-      wire [15:0] rounded_q = sat16(lane_acc_q[40*lane + 15 +: 25]);
+      wire [15:0] rounded_i = tag_shift[5] ? lane_acc_i[40*lane +: 16] : sat16(lane_acc_i[40*lane + 15 +: 25]);
+      wire [15:0] rounded_q = tag_shift[5] ? lane_acc_q[40*lane +: 16] : sat16(lane_acc_q[40*lane + 15 +: 25]);
 
       assign tag_in_range[lane] = (bin_wide < 6'd32);
 
@@ -1104,6 +1130,8 @@ module csir_gram_schmidt #(
   always @(posedge clk) begin
     if (!rst_n) begin
       read_bin <= 5'd0;
+    end else if (arrival_active) begin
+      read_bin <= arrival_bin;
     end else if (running) begin
       read_bin <= scale_go ? 5'd0 : scale_bin;
     end else begin
@@ -1111,8 +1139,16 @@ module csir_gram_schmidt #(
     end
   end
 
+  // The scan ends a few cycles after the last word, long before the first
+  // scale of a pass, so it can take the bin port and the column stage first.
   always @(posedge clk) begin
-    scale_stage_column[2] <= scale_go ? column_k : scale_column;
+    if (scale_go) begin
+      scale_stage_column[2] <= column_k;
+    end else if (arrival_active) begin
+      scale_stage_column[2] <= {arrival_half, arrival_count};
+    end else begin
+      scale_stage_column[2] <= scale_column;
+    end
     scale_stage_bin[2] <= scale_go ? 5'd0 : scale_bin;
     scale_stage_column[3] <= scale_stage_column[2];
     scale_stage_bin[3] <= scale_stage_bin[2];
@@ -1131,6 +1167,86 @@ module csir_gram_schmidt #(
   always @(posedge clk) begin
     scale_v <= q_rd_data[32*scale_stage_column[2] +: 32];
   end
+
+  // arrival scan: a word waits in the queue while the one before is read
+  wire arrival_last = arrival_active && (arrival_count == 2'd3);
+  wire arrival_next = !arrival_active || arrival_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_active <= 1'b0;
+      queued_valid <= 1'b0;
+      arrival_read <= 1'b0;
+      arrival_top_valid <= 1'b0;
+    end else begin
+      arrival_read <= arrival_active;
+      arrival_top_valid <= arrival_read;
+      if (arrival_next) begin
+        arrival_active <= queued_valid || gs_w_valid;
+        queued_valid <= queued_valid && gs_w_valid;
+      end else if (gs_w_valid) begin
+        queued_valid <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    arrival_count <= arrival_next ? 2'd0 : arrival_count + 2'd1;
+    arrival_read_first <= (arrival_bin == 5'd0);
+    arrival_top_first <= arrival_read_first;
+    if (arrival_next) begin
+      arrival_bin <= queued_valid ? queued_bin : gs_w_bin;
+      arrival_half <= queued_valid ? queued_half : gs_w_half;
+    end
+    if (gs_w_valid && (!arrival_next || queued_valid)) begin
+      queued_bin <= gs_w_bin;
+      queued_half <= gs_w_half;
+    end
+  end
+
+  // Leading one of the scanned entry's larger part, held at 11 from 2^11 up.
+  // W is saturated symmetrically, so no part is -2^15.
+  wire [14:0] scanned = magnitude(scale_v[15:0]) | magnitude(scale_v[31:16]);
+  reg  [3:0]  scanned_top;
+  integer     position;
+
+  always @(*) begin
+    scanned_top = 4'd0;
+    for (position = 1; position < 11; position = position + 1) begin
+      if (scanned[position]) begin
+        scanned_top = position[3:0];
+      end
+    end
+    if (scanned[14:11] != 4'd0) begin
+      scanned_top = 4'd11;
+    end
+  end
+
+  // The first bin of a pass starts each column's top afresh.
+  wire [2:0] scanned_column = scale_stage_column[3];
+  wire [3:0] top_before = column_top[scanned_column];
+  wire [3:0] top_next = (arrival_top_first || (scanned_top > top_before)) ? scanned_top : top_before;
+
+  generate
+    for (column = 0; column < 8; column = column + 1) begin : g_top
+      localparam [2:0] TOP_COLUMN = column;
+      wire      top_clk;
+      reg [3:0] top_value;
+
+      csir_clock_gate u_gate (
+        .CLK  (clk),
+        .ENA  (arrival_top_valid && (scanned_column == TOP_COLUMN)),
+        .SE   (scan_en),
+        .GCLK (top_clk)
+      );
+
+      always @(posedge top_clk) begin
+        top_value <= top_next;
+      end
+
+      assign column_top[column] = top_value;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rsq_result) begin

@@ -220,8 +220,10 @@ module csir_gram_schmidt_tb;
   end
 
   // W changes on the falling edge: Verilator lets a gated register see a
-  // value that the bench drives on the same rising edge.
-  task automatic load_w(input int vector, input int flip);
+  // value that the bench drives on the same rising edge. The words come in
+  // pairs eight cycles apart, as fast as the engine scans them; the subspace
+  // engine sends one word or two in a row every 32 cycles.
+  task automatic load_w(input int vector, input int flip, input bit quick);
     for (int r = 0; r < 64; r++) begin
       @(negedge clk);
       gs_w_valid <= 1'b1;
@@ -232,14 +234,55 @@ module csir_gram_schmidt_tb;
         gs_w_data[70] <= !w_rows[64*vector + r][70];
         $display("corrupting W row 21 of vector %0d", vector);
       end
+      if (r[0]) begin
+        @(negedge clk);
+        gs_w_valid <= 1'b0;
+        gs_w_bin <= 5'd0;
+        gs_w_half <= 1'b0;
+        gs_w_data <= 128'd0;
+        if (!(quick && (r == 63))) begin
+          repeat (5) @(negedge clk);
+        end
+      end
     end
-    @(negedge clk);
-    gs_w_valid <= 1'b0;
-    gs_w_bin <= 5'd0;
-    gs_w_half <= 1'b0;
-    gs_w_data <= 128'd0;
-    @(posedge clk);
+    if (!quick) begin
+      @(posedge clk);
+    end
   endtask
+
+  // The scan holds two words, and it must be over before the first scale
+  // of a pass takes the bin port. The engine relies on a column's last entry
+  // being scanned before the column's norm pass issues, which a pass that
+  // starts in the cycle after the last word puts to the test.
+  int scan_overlap = 0;
+  bit [7:0] scan_pending;
+
+  always @(*) begin
+    for (int c = 0; c < 8; c++) begin
+      scan_pending[c] = (dut.arrival_active && (dut.arrival_half == c / 4) && (dut.arrival_count <= c % 4))
+                        || (dut.queued_valid && (dut.queued_half == c / 4))
+                        || (dut.arrival_read && (dut.scale_stage_column[2] == c))
+                        || (dut.arrival_top_valid && (dut.scale_stage_column[3] == c));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && busy && (scan_pending != 8'd0)) begin
+      scan_overlap++;
+    end
+    if (rst_n && dut.issue_valid && dut.issue_shift && scan_pending[dut.issue_v[2:0]]) begin
+      errors++;
+      $display("FAIL: the norm pass of column %0d issues while its half is still scanned at %0t", dut.issue_v, $time);
+    end
+    if (rst_n && gs_w_valid && dut.arrival_active && !dut.arrival_last && dut.queued_valid) begin
+      errors++;
+      $display("FAIL: a W word arrives while two wait for the scan at %0t", $time);
+    end
+    if (rst_n && dut.scale_go && (dut.arrival_active || dut.arrival_read || dut.arrival_top_valid)) begin
+      errors++;
+      $display("FAIL: the scale starts while the arrival scan runs at %0t", $time);
+    end
+  end
 
   // Q through the read port, bins in a scrambled order, data one cycle after the bin
   task automatic check_q(input int vector, output int entry_errors);
@@ -271,13 +314,16 @@ module csir_gram_schmidt_tb;
   int longest_pass = 0;
   string longest_name;
 
-  task automatic run_folder(input string folder);
+  // Every fourth vector of a folder with quick starts begins its pass in the
+  // cycle after its last W word.
+  task automatic run_folder(input string folder, input bit quick_starts);
     int count;
     int entry_errors;
     int gap;
     int largest;
     int pass_cycles;
     bit [7:0] replaced;
+    bit quick;
 
     $readmemh({folder, "/params.hex"}, params);
     $readmemh({folder, "/w.hex"}, w_rows);
@@ -290,15 +336,8 @@ module csir_gram_schmidt_tb;
 
     for (int vector = 0; vector < count; vector++) begin
       replaced = params[vector + 1][7:0];
-      load_w(vector, flip);
-      for (int request = 0; request < 5 + vector; request++) begin
-        foreign_valid <= 1'b1;
-        foreign_x <= 40'd12345 * (request + 1);
-        @(posedge clk);
-      end
-      foreign_valid <= 1'b0;
-      foreign_x <= 40'd0;
-      repeat (6) @(posedge clk);
+      quick = quick_starts && ((vector % 4) == 0);
+      scan_overlap = 0;
       for (int k = 0; k < 8; k++) begin
         writes[k] = 0;
       end
@@ -313,10 +352,27 @@ module csir_gram_schmidt_tb;
       late_draws = 0;
       past_last = 1'b0;
       finished <= 1'b0;
-      @(posedge clk);
-      start <= 1'b1;
-      busy <= 1'b1;
-      start_cycle = cycle;
+      load_w(vector, flip, quick);
+      if (quick) begin
+        // on the falling edge after the last word, so the pass starts in the
+        // next cycle
+        start <= 1'b1;
+        busy <= 1'b1;
+        start_cycle = cycle - 1;
+      end else begin
+        for (int request = 0; request < 5 + vector; request++) begin
+          foreign_valid <= 1'b1;
+          foreign_x <= 40'd12345 * (request + 1);
+          @(posedge clk);
+        end
+        foreign_valid <= 1'b0;
+        foreign_x <= 40'd0;
+        repeat (6) @(posedge clk);
+        @(posedge clk);
+        start <= 1'b1;
+        busy <= 1'b1;
+        start_cycle = cycle;
+      end
       @(posedge clk);
       start <= 1'b0;
       do begin
@@ -335,6 +391,15 @@ module csir_gram_schmidt_tb;
           errors++;
           $display("FAIL: vector %0d wrote %0d entries of q%0d", vector, writes[k], k);
         end
+      end
+      if (quick) begin
+        checks++;
+        if (scan_overlap == 0) begin
+          errors++;
+          $display("FAIL: vector %0d started right after its last W word, but its pass never met the scan", vector);
+        end
+        $display("vector %0d: started right after its last W word, the scan ran %0d cycles into the pass", vector,
+                 scan_overlap);
       end
       checks++;
       if (degenerate_pulses != $countones(replaced)) begin
@@ -398,10 +463,10 @@ module csir_gram_schmidt_tb;
 
     // +cases=FOLDER runs that folder alone
     if ($value$plusargs("cases=%s", folder)) begin
-      run_folder(folder);
+      run_folder(folder, 1'b0);
     end else begin
-      run_folder("tests/cases/unit_gram_schmidt");
-      run_folder("tests/cases/unit_gram_schmidt_drops");
+      run_folder("tests/cases/unit_gram_schmidt", 1'b1);
+      run_folder("tests/cases/unit_gram_schmidt_drops", 1'b0);
     end
 
     if (pass_bounded) begin

@@ -76,12 +76,12 @@ def dft_column(c, scale=1):
 
 def gs_vectors(rng, hops):
     vectors = []
-    first = next(hop for hop in hops if not hop["before"]["valid"])
+    first = next(hop for hop in hops if not hop["before"]["valid"] and not hop["empty"])
     vectors.append(("first hop of a tracked user", first["W"]))
-    tracked = [hop for hop in hops if hop["tracked"]][-1]
+    tracked = [hop for hop in hops if len(set(hop["before"]["seen"]) | {hop["hop_index"]}) == 4 and not hop["empty"]][-1]
     vectors.append(("tracked hop", tracked["W"]))
     vectors.append(("full-scale random W, saturated projections", random_matrix(rng)))
-    vectors.append(("small random W near the floor", random_matrix(rng, 12)))
+    vectors.append(("small random W, shifted up by 8 on arrival", random_matrix(rng, 12)))
 
     # Column 1 is zero, and its primary F[:,1] is column 0, so the backup is
     # taken. Columns 2 and 3 are longer than 2^15, so the copy in column 3
@@ -149,6 +149,36 @@ def gs_vectors(rng, hops):
     set_column(W, 6, [(value[0] // 2 + W[n][3][0] // 8, value[1] // 2) for n, value in enumerate(dft_column(6))])
     set_column(W, 7, [W[n][6] for n in range(model.BINS)])
     vectors.append(("columns 5 and 7 degenerate at their last projections, column 5 on its backup", W))
+
+    # Each column's largest part sits at its own bin and part, at a value
+    # that sets its arrival shift, negative powers of two included, and the
+    # other parts stay below it.
+    tops = (1, -1024, 2047, -2048, 2048, -3, 255, -32767)
+    places = (31, 0, 17, 1, 30, 8, 16, 23)
+    W = [[None] * model.RANK for _ in range(model.BINS)]
+    for k, top in enumerate(tops):
+        below = abs(top) - 1
+        for n in range(model.BINS):
+            W[n][k] = (rng.randint(-below, below), rng.randint(-below, below))
+        W[places[k]][k] = (top, W[places[k]][k][1]) if k % 2 else (W[places[k]][k][0], top)
+    vectors.append(("arrival shifts of 11, 10, 4, 1 and 0, largest parts at the first and last bins", W))
+
+    # Columns 1 and 3 are columns 0 and 2 with a small residual of their own,
+    # which leaves column 1 under the relative floor asr(N0, 10) but over
+    # asr(N0, 12), and column 3 over asr(N0, 10) but under asr(N0, 8).
+    W = random_matrix(rng, 3000)
+    for n in range(model.BINS):
+        for k, limit in ((1, 70), (3, 150)):
+            residual = random_c16(rng, limit)
+            W[n][k] = (W[n][k - 1][0] + residual[0], W[n][k - 1][1] + residual[1])
+    result = model.gram_schmidt(W)
+    for k, low, high in ((1, 12, 10), (3, 10, 8)):
+        column = [W[n][k] for n in range(model.BINS)]
+        assert max(max(abs(part) for part in value) for value in column) >= 1 << 11, "the column is shifted"
+        start = model.energy(column)
+        floor = model.DEGENERATE_FLOOR
+        assert floor + (start >> low) <= result["estimate"][k] < floor + (start >> high), f"column {k} misses its floors"
+    vectors.append(("columns 1 and 3 between the relative floors of shifts 12, 10 and 8", W))
     return vectors
 
 
