@@ -141,7 +141,10 @@ module csir_gram_schmidt #(
   // ---------------------------------------------------------------------------
   // arrival scan, while W arrives: the four entries of each word are read back
   // through the bin port, one a cycle, and each column keeps the position of
-  // its largest part's leading one, at most 11
+  // its largest part's leading one, at most 11. The scan holds two words, and
+  // the subspace engine sends one or two every 32 cycles. A pass starts a
+  // cycle after the last word at the earliest, which still leaves each
+  // column's last entry scanned before the column's norm pass issues.
   reg        arrival_active;
   reg  [1:0] arrival_count;
   reg  [4:0] arrival_bin;
@@ -963,8 +966,11 @@ module csir_gram_schmidt #(
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_update
       localparam [5:0] LANE_INDEX = lane;
       wire [5:0]  bin_wide = {3'd0, tag_batch[5]} * LANE_COUNT + LANE_INDEX;
-      wire [15:0] rounded_i = tag_shift[5] ? lane_acc_i[40*lane +: 16] : sat16(lane_acc_i[40*lane + 15 +: 25]);
-      wire [15:0] rounded_q = tag_shift[5] ? lane_acc_q[40*lane +: 16] : sat16(lane_acc_q[40*lane + 15 +: 25]);
+      wire [15:0] rounded_i = sat16(lane_acc_i[40*lane + 15 +: 25]);
+      wire [15:0] rounded_q = sat16(lane_acc_q[40*lane + 15 +: 25]);
+      // a shifted W entry is the product as it stands
+      wire [15:0] updated_i = tag_shift[5] ? lane_acc_i[40*lane +: 16] : rounded_i;
+      wire [15:0] updated_q = tag_shift[5] ? lane_acc_q[40*lane +: 16] : rounded_q;
 
       assign tag_in_range[lane] = (bin_wide < 6'd32);
 
@@ -973,8 +979,8 @@ module csir_gram_schmidt #(
       always @(posedge clk) begin
         if (tag_valid[5] && tag_update[5]) begin
           if (tag_in_range[lane]) begin
-            update_value[32*lane +: 32] <= {rounded_q, rounded_i};
-            square_value[30*lane +: 30] <= {magnitude(rounded_q), magnitude(rounded_i)};
+            update_value[32*lane +: 32] <= {updated_q, updated_i};
+            square_value[30*lane +: 30] <= {magnitude(updated_q), magnitude(updated_i)};
           end else begin
             update_value[32*lane +: 32] <= 32'd0;
             square_value[30*lane +: 30] <= 30'd0;
