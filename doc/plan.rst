@@ -265,7 +265,10 @@ prediction (for example the one after an all-zero first hop) keep its own phase
 too.
 
 Align: *c'*\ [*a*][*k*] = sat12(rnd(*p* *cq*\ [*a*][*k*], 15)), for the
-expansion only. The reference rows keep *cq*.
+expansion only. The fit leaves *cq* of antenna *a* in estimates row 4 *a* + 3,
+packed as a record row's samples, and the align reads it there before the
+stitch writes that antenna's record rows. The reference rows keep the old
+reference.
 
 Stitch, the record:
 
@@ -320,15 +323,16 @@ from 15 to 0 takes 75 cycles.
 
 Subspace iteration: *Rp* is *R* with ``min(DELTA << E, 32767)`` added to each
 diagonal real part (saturating), and *W*\ [*i*][*k*] =
-sat16(rnd(sum over *j* of *Rp*\ [*i*][*j*] *B*\ [*j*][*k*], 20)). Until the
-mask with *h* added holds all four hop indices, the covariance still lacks the
-blocks between unmeasured bins, and the basis is held: *Rp* is 32767 on the
-diagonal and 0 elsewhere, so *W* is *B* / 32 and Gram-Schmidt returns *B* to
-within rounding. Every hop runs every phase, and the fit and the covariance
-take longer as the mask fills (section "Schedule of one hop").
+sat16(rnd(sum over *j* of *Rp*\ [*i*][*j*] *B*\ [*j*][*k*], 20)), from a
+user's first hop on. Every hop runs every phase, and the fit and the
+covariance take longer as the mask fills (section "Schedule of one hop").
 
-Gram-Schmidt, modified, columns 0 to 7 in order, with *N0* the norm of
-column *k* of *W* as it arrives:
+Gram-Schmidt, modified, columns 0 to 7 in order. Column *k* of *W* arrives
+shifted left by max(0, 11 - msb(*T*)) bits, with *T* the largest part
+(\|I\| or \|Q\|) of the column, and a zero column is left as it is, so the
+largest part of every other column lies between 2^11 and 2^15. *N0* is the
+norm of the shifted column. The engine finds *T* while *W* arrives, and the
+column's norm pass does the shift.
 
 * For each earlier column *j*: *pj* = sat16(rnd(sum over *n* of
   conj(*q_j*\ [*n*]) *v*\ [*n*], 15)) and *v*\ [*n*] = sat16(rnd((*v*\ [*n*]
@@ -336,7 +340,7 @@ column *k* of *W* as it arrives:
 * The column is judged before its last projection. With *N'* the norm of *v*
   projected off *q*\ :sub:`0` to *q*\ :sub:`k-2` and *p* its coefficient on
   *q*\ :sub:`k-1` (*N'* = *N0* and *p* = 0 for column 0), it is regular if
-  *N'* - \|\ *p*\ \|^2 >= 2^14 + asr(*N0*, 8). A regular column takes its
+  *N'* - \|\ *p*\ \|^2 >= 2^14 + asr(*N0*, 10). A regular column takes its
   last projection, *N* = sum over *n* of \|\ *v*\ [*n*]\ \|^2,
   (*m*, *s*) = rsqrt(*N*) and *q*\ [*n*] = sat16(rnd(*v*\ [*n*] *m*, *s*)).
 * Otherwise it is replaced, and the event is counted. Two candidates are
@@ -523,7 +527,19 @@ normalized, every later column is projected off it in the background, so only
 the dependent tail lies between the last entry of one column and the first
 entry of the next. Its own squarers form the norm of the updated entries, and
 two multipliers of its own do the scale, so the lanes are free for the
-background projections. The stages at four lanes, counted from the write of
+background projections.
+
+The arrival shift costs no cycle of the pass. While *W* arrives, the engine
+reads each word's four entries back through its bin port, one a cycle, and
+keeps for each column the leading one of its largest part, at most 11, in
+four bits. A word waits in a queue of one behind the word being read, which
+the subspace engine's rate of one or two words every 32 cycles never fills.
+The column's norm pass then puts 2^\ *s* on the lanes in place of the
+projection coefficient, takes the product without rounding and writes the
+column back. A pass starts a cycle after the last word at the earliest, and
+by then the entries that the first norm passes need are read.
+
+The stages at four lanes, counted from the write of
 the last entry of *q*\ :sub:`k-1`, are:
 
 .. list-table::
