@@ -264,9 +264,9 @@ an output that it lost is first proved zero there. The equivalence checker
 then proves each gated unit's own netlist, synthesized with every register
 kept, equal to its RTL with the gates. The units run side by side, as many
 at a time as ``THREADS``, and each proof that has no answer within an hour
-fails. The fit, align, covariance and subspace engines are left out of the
-first proof, since they compute the mended hop arithmetic (plan, "One hop")
-and cannot equal release 1.1. Their unit benches hold them to the reference
+fails. The fit, align, covariance, subspace and Gram-Schmidt engines are
+left out of the first proof, since they compute the mended hop arithmetic
+(plan, "One hop") and cannot equal release 1.1. Their unit benches hold them to the reference
 model, and the second proof still covers their gates. The slice itself is
 covered by the sign-off's equivalence of its layout netlist and by the
 bench.
@@ -827,10 +827,10 @@ December:
      - the router's equivalence leaves signals unproven and the script
        fails
    * - ``equiv_rtl/since_9f39ff6.patch`` with a wall of 5 s
-     - ``scripts/rtl_equal.sh --jobs 2 --wall 5`` for the Gram-Schmidt
-       engine and the hop memory
-     - the engine's proof has no answer within 5 s and the script fails;
-       the hop memory's proof passes
+     - ``scripts/rtl_equal.sh --jobs 2 --wall 5`` for the reference update
+       and the hop memory
+     - the reference update's proof has no answer within 5 s and the script
+       fails; the hop memory's proof passes
    * - ``gate_*``: 31 sed cases on copies of ``rtl/`` and ``formal/``
      - run by ``check-gate-proofs`` itself
      - each proof ends in FAIL as it should
