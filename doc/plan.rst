@@ -305,8 +305,11 @@ with no usable prediction keep its own phase too, for example an all-zero
 hop.
 
 Align: *c'*\ [*a*][*k*] = sat12(rnd(*p* *cq*\ [*a*][*k*], 15)), for the
-expansion only. The reference is not taken from *cq*: the reference
-transform below makes it from the record.
+expansion only. The fit leaves *cq* of antenna *a* in estimates row 4 *a* + 3,
+packed as a record row's samples, and the align reads it there before the
+stitch writes that antenna's record rows. The reference rows keep the old
+reference, and the reference transform below makes the new one from the
+record.
 
 Stitch, the record:
 
@@ -370,7 +373,8 @@ Gram-Schmidt, modified, columns 0 to 7 in order. Column *k* of *W* arrives
 shifted left by max(0, 11 - msb(*t*)) places, with *t* the largest
 magnitude among its I and Q parts (no shift for a zero column), so that its
 largest part is 2^11 or more. A weak column then keeps the precision of a
-strong one. *N0* is the norm of the shifted column.
+strong one. *N0* is the norm of the shifted column. The engine finds the largest part while *W*
+arrives, and the column's norm pass does the shift.
 
 * For each earlier column *j*: *pj* = sat16(rnd(sum over *n* of
   conj(*q_j*\ [*n*]) *v*\ [*n*], 15)) and *v*\ [*n*] = sat16(rnd((*v*\ [*n*]
@@ -603,7 +607,19 @@ normalized, every later column is projected off it in the background, so only
 the dependent tail lies between the last entry of one column and the first
 entry of the next. Its own squarers form the norm of the updated entries, and
 two multipliers of its own do the scale, so the lanes are free for the
-background projections. The stages at four lanes, counted from the write of
+background projections.
+
+The arrival shift costs no cycle of the pass. While *W* arrives, the engine
+reads each word's four entries back through its bin port, one a cycle, and
+keeps for each column the leading one of its largest part, at most 11, in
+four bits. A word waits in a queue of one behind the word being read, which
+the subspace engine's rate of one or two words every 32 cycles never fills.
+The column's norm pass then puts 2^\ *s* on the lanes in place of the
+projection coefficient, takes the product without rounding and writes the
+column back. A pass starts a cycle after the last word at the earliest, and
+by then the entries that the first norm passes need are read.
+
+The stages at four lanes, counted from the write of
 the last entry of *q*\ :sub:`k-1`, are:
 
 .. list-table::
