@@ -116,12 +116,14 @@ def tracking_case():
 
 def extremes_case():
     # A zero hop, a full-scale hop, a weak user and eps and delta at their
-    # floors. Four of the last five hops find their hop index measured
-    # before: the weak user's rho is used unshifted, the full-scale user's is
-    # shifted 17 places and the strong user's 9, and the repeated zero hop
-    # has none, so its p stays 1. The last four hops leave a measured user's
-    # state as it was with an all-zero hop, and clear another's with an
-    # all-zero hop that carries a restart.
+    # floors. An all-zero hop leaves its user as it was, so user 1's later
+    # hop on index 0 is on a new index and is joined to index 1 above it
+    # (rho shifted 10 places), and user 5's two zero hops are both first hops
+    # whose p stays 1. The weak user's junction and revisit take rho
+    # unshifted, and the full-scale user's junction and revisit shift it 14
+    # and 17 places. The last four hops leave a measured user's state as it
+    # was with an all-zero hop, and clear another's with an all-zero hop that
+    # carries a restart.
     rng = random.Random(23)
     weak = channel(rng, 2, 0.002)
     strong = channel(rng, 3, 0.3)
