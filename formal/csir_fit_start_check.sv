@@ -133,6 +133,7 @@ module csir_fit_start_check (
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (fit_start),
+    .reference_solve (fit_reference_solve),
     .done           (fit_done),
     .p_i            (fit_p_i),
     .p_q            (fit_p_q),

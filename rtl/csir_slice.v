@@ -370,6 +370,7 @@ module csir_slice #(
     .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .start          (fit_start),
+    .reference_solve (fit_reference_solve),
     .done           (fit_done),
     .p_i            (fit_p_i),
     .p_q            (fit_p_q),
