@@ -655,6 +655,7 @@ module csir_slice #(
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
+    .user_seen      (seq_seen),
     .user_exp       (seq_exp),
     .user_max_diag  (seq_max_diag),
     .cfg_lambda     (seq_lambda),

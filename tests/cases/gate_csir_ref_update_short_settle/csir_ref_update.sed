@@ -1,2 +1,2 @@
-# one settling cycle fewer than the product tag pipeline is long
-s/localparam \[2:0\] SETTLE = PRODUCT_LAST;/localparam [2:0] SETTLE = PRODUCT_LAST - 1;/
+# one settling cycle fewer than the result tag pipeline is long
+s/localparam \[2:0\] SETTLE = RESULT;/localparam [2:0] SETTLE = RESULT - 1;/
