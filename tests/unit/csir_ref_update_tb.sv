@@ -3,7 +3,9 @@
 module csir_ref_update_tb;
 
   parameter LANES = 4;
-  localparam MAX_VECTORS = 8;
+  localparam MAX_VECTORS = 80;
+  // the longest a tracked hop may take at four lanes
+  localparam TRACKED_BUDGET = 2447;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -17,6 +19,9 @@ module csir_ref_update_tb;
   // engine ports
   reg          start = 1'b0;
   wire         done;
+  reg  [1:0]   hop_index = 2'd0;
+  reg          user_valid = 1'b0;
+  reg  [3:0]   user_seen = 4'd0;
   wire [4:0]   q_rd_bin;
   wire [255:0] q_rd_data;
 
@@ -37,6 +42,7 @@ module csir_ref_update_tb;
   wire                est_we;
   wire [7:0]          est_addr;
   wire [191:0]        est_wdata;
+  reg  [191:0]        est_rdata;
   wire                cov_ce;
   wire                cov_we;
   wire [7:0]          cov_addr;
@@ -55,8 +61,9 @@ module csir_ref_update_tb;
     .start          (start),
     .done           (done),
     .hop_user       (3'd6),
-    .hop_index      (2'd2),
-    .user_valid     (1'b1),
+    .hop_index      (hop_index),
+    .user_valid     (user_valid),
+    .user_seen      (user_seen),
     .user_exp       (4'd0),
     .user_max_diag  (16'd0),
     .cfg_lambda     (16'h7800),
@@ -87,7 +94,7 @@ module csir_ref_update_tb;
     .est_we         (est_we),
     .est_addr       (est_addr),
     .est_wdata      (est_wdata),
-    .est_rdata      (192'd0),
+    .est_rdata      (est_rdata),
     .est_grant      (1'b1),
     .cov_ce         (cov_ce),
     .cov_we         (cov_we),
@@ -134,6 +141,7 @@ module csir_ref_update_tb;
 
   // memories at the router's three-cycle read latency; the basis memory holds the user's 64 rows
   reg [127:0] cov_mem [0:255];
+  reg [191:0] est_mem [0:255];
   reg [127:0] bas_mem [0:63];
 
   reg         cov_req_ce = 1'b0;
@@ -141,10 +149,16 @@ module csir_ref_update_tb;
   reg [7:0]   cov_req_addr;
   reg [127:0] cov_req_wdata;
   reg [127:0] cov_macro_out;
+  reg         est_req_ce = 1'b0;
+  reg         est_req_we = 1'b0;
+  reg [7:0]   est_req_addr;
+  reg [191:0] est_req_wdata;
+  reg [191:0] est_macro_out;
   reg         bas_req_ce = 1'b0;
   reg         bas_req_we = 1'b0;
   reg [5:0]   bas_req_addr;
   reg [127:0] bas_req_wdata;
+  reg [127:0] bas_macro_out;
 
   always @(posedge clk) begin
     cov_req_ce <= cov_ce;
@@ -162,30 +176,20 @@ module csir_ref_update_tb;
     cov_rdata <= cov_macro_out;
   end
 
-  reg [127:0] bas_macro_out;
-
-  // Every basis row must be read for M before Q is written into it, and never after.
-  bit row_read [0:63];
-  bit row_written [0:63];
-  int row_writes [0:63];
-
   always @(posedge clk) begin
-    if (rst_n && busy && bas_ce) begin
-      if (bas_we) begin
-        if (!row_read[bas_addr[5:0]]) begin
-          errors++;
-          $display("FAIL: basis row %0d written before it was read", bas_addr[5:0]);
-        end
-        row_written[bas_addr[5:0]] = 1'b1;
-        row_writes[bas_addr[5:0]]++;
-      end else begin
-        if (row_written[bas_addr[5:0]]) begin
-          errors++;
-          $display("FAIL: basis row %0d read after Q was written into it", bas_addr[5:0]);
-        end
-        row_read[bas_addr[5:0]] = 1'b1;
+    est_req_ce <= est_ce;
+    est_req_we <= est_we;
+    est_req_addr <= est_addr;
+    est_req_wdata <= est_wdata;
+    if (est_req_ce) begin
+      if (est_req_we) begin
+        est_mem[est_req_addr] <= est_req_wdata;
       end
+      est_macro_out <= est_mem[est_req_addr];
+    end else begin
+      est_macro_out <= {192{1'bx}};
     end
+    est_rdata <= est_macro_out;
   end
 
   always @(posedge clk) begin
@@ -204,12 +208,43 @@ module csir_ref_update_tb;
     bas_rdata <= bas_macro_out;
   end
 
-  // vectors
+  // the mode of the running vector, for the access checks
+  bit [3:0] earlier_bins;
+  bit       full_mask;
+
+  // Every basis row of a bin measured before the hop must be read for M before Q is
+  // written into it, and no row is read after.
+  bit row_read [0:63];
+  bit row_written [0:63];
+  int row_writes [0:63];
+
+  always @(posedge clk) begin
+    if (rst_n && busy && bas_ce) begin
+      if (bas_we) begin
+        if (earlier_bins[bas_addr[5:4]] && !row_read[bas_addr[5:0]]) begin
+          errors++;
+          $display("FAIL: basis row %0d written before it was read", bas_addr[5:0]);
+        end
+        row_written[bas_addr[5:0]] = 1'b1;
+        row_writes[bas_addr[5:0]]++;
+      end else begin
+        if (row_written[bas_addr[5:0]]) begin
+          errors++;
+          $display("FAIL: basis row %0d read after Q was written into it", bas_addr[5:0]);
+        end
+        row_read[bas_addr[5:0]] = 1'b1;
+      end
+    end
+  end
+
+  // vectors: params {tracked, 1'b0, valid, mask[3:0], hop index[1:0]}
   reg [31:0]  params [0:MAX_VECTORS];
   reg [127:0] bnew_rows [0:64*MAX_VECTORS-1];
   reg [127:0] bold_rows [0:64*MAX_VECTORS-1];
   reg [127:0] cov_before [0:256*MAX_VECTORS-1];
   reg [127:0] cov_after [0:256*MAX_VECTORS-1];
+  reg [191:0] est_before [0:256*MAX_VECTORS-1];
+  reg [191:0] est_after [0:256*MAX_VECTORS-1];
 
   // edges from the one that samples start to the one that samples done
   int run_cycles = 0;
@@ -229,7 +264,6 @@ module csir_ref_update_tb;
     end
   end
 
-
   always @(posedge clk) begin
     if (rst_n && !busy) begin
       if ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0) || (lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || (q_rd_bin != 0) || hop_rd_en || (hop_rd_addr != 0) || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we || (cov_addr != 0) || (cov_wdata != 0) || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0)) begin
@@ -237,9 +271,29 @@ module csir_ref_update_tb;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
     end
-    if (rst_n && busy && ((bas_ce && (bas_addr[7:6] != 2'd0)) || (cov_ce && (cov_addr < 8'd160)) || est_ce || rsq_valid || hop_rd_en)) begin
-      errors++;
-      $display("FAIL: a memory access the engine must not make at %0t", $time);
+    if (rst_n && busy) begin
+      // the user's basis rows, the reference rows, and the record's hop row
+      // of each antenna or the two target rows after it
+      if ((bas_ce && (bas_addr[7:6] != 2'd0)) || rsq_valid || hop_rd_en || (cov_ce && (cov_addr < 8'd160))) begin
+        errors++;
+        $display("FAIL: a memory access the engine must not make at %0t", $time);
+      end
+      if (est_ce && !est_we && (est_addr[1:0] != hop_index)) begin
+        errors++;
+        $display("FAIL: estimates row %0d read, not a row of hop index %0d, at %0t", est_addr, hop_index, $time);
+      end
+      if (est_we && (full_mask || ((est_addr[1:0] != hop_index + 2'd1) && (est_addr[1:0] != hop_index + 2'd2)))) begin
+        errors++;
+        $display("FAIL: estimates row %0d written at %0t", est_addr, $time);
+      end
+      if ((cov_we && !full_mask) || (cov_ce && (earlier_bins == 4'd0))) begin
+        errors++;
+        $display("FAIL: reference row %0d %s at %0t", cov_addr, cov_we ? "written" : "read", $time);
+      end
+      if (bas_ce && !bas_we && !earlier_bins[bas_addr[5:4]]) begin
+        errors++;
+        $display("FAIL: basis row %0d read, not a bin measured before the hop, at %0t", bas_addr, $time);
+      end
     end
   end
 
@@ -248,7 +302,11 @@ module csir_ref_update_tb;
     int count;
     int cycles;
     int flip;
+    int flip_q;
     int row_errors;
+    int tracked_longest;
+    int tracked;
+    bit [3:0] mask;
 
     if (!$value$plusargs("cases=%s", folder)) begin
       folder = "tests/cases/unit_ref_update";
@@ -258,21 +316,36 @@ module csir_ref_update_tb;
     $readmemh({folder, "/bold.hex"}, bold_rows);
     $readmemh({folder, "/cov_before.hex"}, cov_before);
     $readmemh({folder, "/cov_after.hex"}, cov_after);
+    $readmemh({folder, "/est_before.hex"}, est_before);
+    $readmemh({folder, "/est_after.hex"}, est_after);
     count = params[0];
     if ((count < 1) || (count > MAX_VECTORS)) begin
       $fatal(1, "FAIL: no vectors read from %s", folder);
     end
+    // A flipped bit of one vector's record sample or Q entry must fail it.
     if (!$value$plusargs("corrupt=%d", flip)) begin
       flip = -1;
     end
+    if (!$value$plusargs("corrupt_q=%d", flip_q)) begin
+      flip_q = -1;
+    end
+    tracked_longest = 0;
+    tracked = 0;
 
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
 
     for (int vector = 0; vector < count; vector++) begin
+      hop_index <= params[vector + 1][1:0];
+      user_seen <= params[vector + 1][5:2];
+      user_valid <= params[vector + 1][6];
+      mask = params[vector + 1][6] ? params[vector + 1][5:2] : 4'd0;
+      earlier_bins = mask & ~(4'd1 << params[vector + 1][1:0]);
+      full_mask = ((mask | (4'd1 << params[vector + 1][1:0])) == 4'hf);
       for (int r = 0; r < 256; r++) begin
         cov_mem[r] = cov_before[256*vector + r];
+        est_mem[r] = est_before[256*vector + r];
       end
       for (int r = 0; r < 64; r++) begin
         bas_mem[r] = bold_rows[64*vector + r];
@@ -282,8 +355,12 @@ module csir_ref_update_tb;
         row_writes[r] = 0;
       end
       if (flip == vector) begin
-        q_file[4][126] = !q_file[4][126];
-        $display("corrupting Bnew row 8 of vector %0d", vector);
+        est_mem[4*5 + params[vector + 1][1:0]][24*3 + 10] = !est_mem[4*5 + params[vector + 1][1:0]][24*3 + 10];
+        $display("corrupting a record sample of antenna 5 in vector %0d", vector);
+      end
+      if (flip_q == vector) begin
+        q_file[8*params[vector + 1][1:0] + 2][5] = !q_file[8*params[vector + 1][1:0] + 2][5];
+        $display("corrupting Q at bin %0d of vector %0d", 8*params[vector + 1][1:0] + 2, vector);
       end
 
       @(posedge clk);
@@ -312,6 +389,14 @@ module csir_ref_update_tb;
             $display("FAIL: vector %0d covariance row %0d = %h, expected %h", vector, r, cov_mem[r], cov_after[256*vector + r]);
           end
         end
+        checks++;
+        if (est_mem[r] !== est_after[256*vector + r]) begin
+          errors++;
+          row_errors++;
+          if (row_errors <= 4) begin
+            $display("FAIL: vector %0d estimates row %0d = %h, expected %h", vector, r, est_mem[r], est_after[256*vector + r]);
+          end
+        end
       end
       for (int r = 0; r < 64; r++) begin
         checks++;
@@ -324,11 +409,29 @@ module csir_ref_update_tb;
           errors++;
           $display("FAIL: vector %0d basis row %0d written %0d times", vector, r, row_writes[r]);
         end
+        checks++;
+        if (earlier_bins[r >> 4] && !row_read[r]) begin
+          errors++;
+          $display("FAIL: vector %0d basis row %0d of a bin measured before was never read", vector, r);
+        end
       end
-      $display("vector %0d: %0d cycles, %0d wrong covariance rows", vector, done_cycles, row_errors);
+      if (params[vector + 1][8]) begin
+        tracked++;
+        if (done_cycles > tracked_longest) begin
+          tracked_longest = done_cycles;
+        end
+        checks++;
+        if ((LANES == 4) && (done_cycles > TRACKED_BUDGET)) begin
+          errors++;
+          $display("FAIL: vector %0d, a tracked hop, took %0d cycles, over %0d", vector, done_cycles, TRACKED_BUDGET);
+        end
+      end
+      $display("vector %0d (hop index %0d, mask %b, valid %0d): %0d cycles, %0d wrong rows", vector,
+               params[vector + 1][1:0], params[vector + 1][5:2], params[vector + 1][6], done_cycles, row_errors);
       repeat (3) @(posedge clk);
     end
 
+    $display("longest of %0d tracked hops: %0d cycles", tracked, tracked_longest);
     if (errors == 0) begin
       $display("PASS: csir_ref_update LANES=%0d, %0d vectors, %0d checks", LANES, count, checks);
     end else begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Writes the unit vectors of the reciprocal square root, Gram-Schmidt and reference-transform engines.
+# Writes the unit vectors of the reciprocal square root and Gram-Schmidt engines.
 
 import cmath
 import math
@@ -227,54 +227,7 @@ def drop_cases(rng):
     write_gs_folder("unit_gram_schmidt_drops", drop_vectors(rng))
 
 
-# reference transform: Bnew and Bold rows, the covariance memory before and after
-
-def covariance_image(coefficients, rng):
-    rows = [rng.getrandbits(128) for _ in range(256)]
-    rows[160:] = model.covariance_rows(None, coefficients)[160:]
-    return rows
-
-
-def random_coefficients(rng, limit=2047):
-    return [[(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(model.RANK)]
-            for _ in range(model.ANTENNAS)]
-
-
-def ref_vectors(rng, hops):
-    vectors = []
-    first = next(hop for hop in hops if not hop["before"]["valid"])
-    vectors.append(("first hop of a tracked user", first["gs"]["Q"], first["before"]["B"], first["fit"]["cq"]))
-    tracked = [hop for hop in hops if hop["tracked"]][-1]
-    vectors.append(("tracked hop", tracked["gs"]["Q"], tracked["before"]["B"], tracked["fit"]["cq"]))
-    vectors.append(("full-scale random bases and coefficients, saturated M and cref", random_matrix(rng),
-                    random_matrix(rng), random_coefficients(rng)))
-    vectors.append(("same basis, small coefficients", tracked["gs"]["Q"], tracked["gs"]["Q"],
-                    random_coefficients(rng, 20)))
-    return vectors
-
-
-def ref_cases(rng, hops):
-    vectors = ref_vectors(rng, hops)
-    bnew_rows = []
-    bold_rows = []
-    before = []
-    after = []
-    for name, Bnew, Bold, coefficients in vectors:
-        result = model.ref_update(Bnew, Bold, coefficients)
-        image = covariance_image(coefficients, rng)
-        bnew_rows += model.basis_rows(Bnew)
-        bold_rows += model.basis_rows(Bold)
-        before += image
-        after += image[:160] + model.covariance_rows(None, result["cref"])[160:]
-        print(f"ref_update: {name}")
-    write("unit_ref_update", "params.hex", [len(vectors)], 8)
-    write("unit_ref_update", "bnew.hex", bnew_rows, 32)
-    write("unit_ref_update", "bold.hex", bold_rows, 32)
-    write("unit_ref_update", "cov_before.hex", before, 32)
-    write("unit_ref_update", "cov_after.hex", after, 32)
-
-
-FOLDERS = ("unit_rsqrt", "unit_gram_schmidt", "unit_gram_schmidt_drops", "unit_ref_update")
+FOLDERS = ("unit_rsqrt", "unit_gram_schmidt", "unit_gram_schmidt_drops")
 
 
 def main():
@@ -284,14 +237,10 @@ def main():
             sys.exit(f"gen_gs_cases.py: no folder {folder}; the folders are {' '.join(FOLDERS)}")
     if "unit_rsqrt" in folders:
         rsqrt_cases(random.Random(20261224))
-    if "unit_gram_schmidt" in folders or "unit_ref_update" in folders:
-        hops = tracked_hops()
     if "unit_gram_schmidt" in folders:
-        gs_cases(random.Random(20261225), hops)
+        gs_cases(random.Random(20261225), tracked_hops())
     if "unit_gram_schmidt_drops" in folders:
         drop_cases(random.Random(20261227))
-    if "unit_ref_update" in folders:
-        ref_cases(random.Random(20261226), hops)
 
 
 if __name__ == "__main__":
