@@ -150,9 +150,10 @@ endef
 # netlist is proved equal to its RTL whole by equiv-slice-units instead.
 EQUIV_RTL_UNITS = csir_align csir_cov csir_ref_update csir_operand_router csir_subspace csir_rsqrt
 # The fit, align, covariance and subspace engines compute the mended hop
-# arithmetic since release 1.2, so they are left out of the base proof and
-# their unit benches hold them to the reference model instead.
-EQUIV_RTL_EQUAL = csir_ref_update csir_operand_router csir_rsqrt csir_mac_lane csir_gram_schmidt:csir_dft_rom \
+# arithmetic since release 1.2, and the reference transform the revised
+# target, so they are left out of the base proof and their unit benches hold
+# them to the reference model instead.
+EQUIV_RTL_EQUAL = csir_operand_router csir_rsqrt csir_mac_lane csir_gram_schmidt:csir_dft_rom \
   csir_mem_hop csir_mem_est csir_mem_cov csir_mem_basis
 EQUIV_RTL_PATCH = tests/cases/equiv_rtl/since_9f39ff6.patch
 # modules below a unit, besides its clock gates
