@@ -573,11 +573,10 @@ module csir_ref_update #(
   // 4a + ((h + 1) & 3) (k < 4) and 4a + ((h + 2) & 3) (k >= 4), coefficient
   // 4 r + j at bits 32 j + 31 to 32 j. At eight lanes an antenna gives two
   // rows at once, and the second leaves from the pending register in the
-  // next cycle.
+  // next cycle, before the count moves on.
   reg [6:0]         result_count;
   reg [PENDING-1:0] pending;
   reg               second_valid;
-  reg [7:0]         second_address;
 
   // the sums and the pending part at the width of eight lanes
   wire [127:0] pending_wide = pending;
@@ -596,7 +595,6 @@ module csir_ref_update #(
   reg [7:0]   write_address;
   reg [127:0] pending_next;
   reg         second_next;
-  reg [7:0]   second_address_next;
 
   always @(*) begin
     write_now = 1'b0;
@@ -604,7 +602,6 @@ module csir_ref_update #(
     write_address = 8'd0;
     pending_next = pending_wide;
     second_next = 1'b0;
-    second_address_next = second_address;
     if (result_transform) begin
       if (!full) begin
         write_now = 1'b1;
@@ -613,7 +610,6 @@ module csir_ref_update #(
         if (WIDE) begin
           pending_next = sum16[255:128];
           second_next = 1'b1;
-          second_address_next = {result_antenna, target_second};
         end
       end else if (WIDE) begin
         write_now = 1'b1;
@@ -626,7 +622,6 @@ module csir_ref_update #(
           write_address = result_rows + 8'd1;
           pending_next = sum12[191:64];
           second_next = 1'b1;
-          second_address_next = result_rows + 8'd2;
         end
       end else begin
         case ({result_odd, result_chunk})
@@ -655,7 +650,7 @@ module csir_ref_update #(
     end else if (second_valid) begin
       write_now = 1'b1;
       write_word = pending_wide;
-      write_address = second_address;
+      write_address = full ? result_rows + 8'd2 : {result_antenna, target_second};
     end
   end
 
@@ -666,7 +661,7 @@ module csir_ref_update #(
     end else begin
       if ((state == STATE_IDLE) && start) begin
         result_count <= 7'd0;
-      end else if (result_transform) begin
+      end else if ((result_transform && !second_next) || second_valid) begin
         result_count <= result_count + 7'd1;
       end
       second_valid <= second_next;
@@ -676,7 +671,6 @@ module csir_ref_update #(
   always @(posedge engine_clk) begin
     if (result_transform) begin
       pending <= pending_next[PENDING-1:0];
-      second_address <= second_address_next;
     end
   end
 
