@@ -548,7 +548,6 @@ module csir_fit #(
   reg        jmode;
   reg [1:0]  jstep;
   reg [3:0]  jsum;
-  reg        jstarted;
   reg        jreading;
   reg [3:0]  jread_sum;
   reg [6:0]  jbeat;
@@ -1000,7 +999,7 @@ module csir_fit #(
   wire op0_load = !op0_valid || op0_take;
   wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_rho && !d5_rho;
 
-  assign rhs_start_junction = (phase == P_CHOL) && jmode && (chol_step == C_FINISH) && pipe_empty;
+  assign rhs_start_junction = (phase == P_JSUM) && (jstep == J_STORE) && (jsum == 4'd14);
 
   wire [2:0] gram_row_last = gram_pass ? 3'd7 : 3'd3;
   wire [2:0] chain_last = chol_col;
@@ -1101,12 +1100,13 @@ module csir_fit #(
             gen_bslot = slot_of(back_term, chol_col);
             gen_dslot = slot_of(3'd4, chol_col);
           end
+          // d[2] is u[2] scaled, so it needs no chain.
           C_BACK_SCALE: begin
             gen_valid = 1'b1;
             gen_kind = K_SCALE;
             gen_row = 3'd4;
             gen_col = chol_col;
-            gen_aslot = slot_of(3'd4, chol_col);
+            gen_aslot = (chol_col == 3'd2) ? slot_of(3'd3, 3'd2) : slot_of(3'd4, chol_col);
             gen_dslot = slot_of(3'd4, chol_col);
           end
           C_FILL: begin
@@ -1447,7 +1447,7 @@ module csir_fit #(
             C_SCALE: begin
               if (gen_take) begin
                 if (chol_row == chol_row_last) begin
-                  chol_step <= (jmode && (chol_col == 3'd2)) ? C_BACK : C_PIVOT;
+                  chol_step <= (jmode && (chol_col == 3'd2)) ? C_BACK_SCALE : C_PIVOT;
                   chol_col <= (jmode && (chol_col == 3'd2)) ? chol_col : chol_col + 3'd1;
                   chol_index <= 3'd0;
                 end else begin
@@ -1473,7 +1473,7 @@ module csir_fit #(
             end
             default: begin
               if (jmode) begin
-                if (pipe_empty) begin
+                begin
                   phase <= P_GROUP;
                   group <= 5'd0;
                   group_wait <= 1'b1;
@@ -1659,30 +1659,26 @@ module csir_fit #(
     op1_jsum <= jtag_sum[11:8];
   end
 
-  // The sums are read back to back, with two idle cycles between them so
-  // that the normalizer takes one sum from the accumulator, eleven cycles
-  // after its last read, before the next one's first product arrives.
+  // The sums are read back to back, with one idle cycle between them, so
+  // that the normalizer takes one sum from the accumulator eleven cycles
+  // after its last read, in the cycle in which the next one's first
+  // product arrives.
   always @(posedge engine_clk) begin
     if (!rst_n || (start && (phase == P_IDLE))) begin
-      jstarted <= 1'b0;
-      jreading <= 1'b0;
+      jreading <= rst_n && junction_start;
+      jread_sum <= 4'd0;
+      jbeat <= 7'd0;
       jgap <= 2'd0;
       jcountdown <= 4'd0;
       jconjugate <= 5'd0;
     end else begin
-      if ((phase == P_JSUM) && !jstarted) begin
-        jstarted <= 1'b1;
-        jreading <= 1'b1;
-        jread_sum <= 4'd0;
-        jbeat <= 7'd0;
-      end
       if (jgap != 2'd0) begin
         jgap <= jgap - 2'd1;
       end
       if (jread) begin
         jbeat <= jbeat + 7'd1;
         if (jbeat == 7'd127) begin
-          jgap <= 2'd2;
+          jgap <= 2'd1;
           jread_sum <= jread_sum + 4'd1;
           if (jread_sum == 4'd8) begin
             jreading <= 1'b0;
@@ -2239,10 +2235,12 @@ module csir_fit #(
   // A junction sum is taken conjugated by adding the negated Q of each tree
   // sum, and the sums are cleared once the normalization has loaded one.
   wire rho_conjugate = jconjugate[4];
-  wire rho_clear = (start && (phase == P_IDLE)) || ((phase == P_JSUM) && (jstep == J_LOAD) && !jfrom_slot);
+  // The normalizer takes a junction sum in the cycle before the next sum's
+  // first product arrives, which then starts the sums again.
+  wire rho_restart = (phase == P_JSUM) && (jstep == J_LOAD) && !jfrom_slot;
 
   always @(posedge engine_clk) begin
-    if (rho_clear) begin
+    if (start && (phase == P_IDLE)) begin
       rho_low_i <= 21'd0;
       rho_low_q <= 21'd0;
       rho_high_i <= 14'd0;
@@ -2251,14 +2249,23 @@ module csir_fit #(
     end else begin
       rho_late <= d5_rho;
       if (d5_rho) begin
-        rho_low_i <= {1'b0, rho_low_i[19:0]} + {1'b0, tree_sum_i[19:0]};
-        rho_low_q <= {1'b0, rho_low_q[19:0]} + {1'b0, tree_sum_q[19:0] ^ {20{rho_conjugate}}} + {20'd0, rho_conjugate};
+        rho_low_i <= {1'b0, rho_restart ? 20'd0 : rho_low_i[19:0]} + {1'b0, tree_sum_i[19:0]};
+        rho_low_q <= {1'b0, rho_restart ? 20'd0 : rho_low_q[19:0]} + {1'b0, tree_sum_q[19:0] ^ {20{rho_conjugate}}}
+          + {20'd0, rho_conjugate};
+      end else if (rho_restart) begin
+        rho_low_i <= 21'd0;
+        rho_low_q <= 21'd0;
       end else begin
         rho_low_i[20] <= 1'b0;
         rho_low_q[20] <= 1'b0;
       end
-      rho_high_i <= rho_high_i + (rho_late ? rho_late_i : 14'd0) + {13'd0, rho_low_i[20]};
-      rho_high_q <= rho_high_q + (rho_late ? rho_late_q : 14'd0) + {13'd0, rho_low_q[20]};
+      if (rho_restart) begin
+        rho_high_i <= 14'd0;
+        rho_high_q <= 14'd0;
+      end else begin
+        rho_high_i <= rho_high_i + (rho_late ? rho_late_i : 14'd0) + {13'd0, rho_low_i[20]};
+        rho_high_q <= rho_high_q + (rho_late ? rho_late_q : 14'd0) + {13'd0, rho_low_q[20]};
+      end
     end
   end
 
@@ -2479,10 +2486,12 @@ module csir_fit #(
 
   wire [191:0] entering_hop = {arrived_hop, first_hop};
 
-  // The junction's pass starts the next group's load at its last
-  // prediction product, whose loader moves come after the group's rho.
+  // The junction's pass starts the next group's load at its first
+  // prediction product. The program issues without stalls from there, so
+  // the loader's first move comes after the capture of the prediction and
+  // after the group's rho has read it.
   // A junction hop loads its first group once the sums have read the hop.
-  wire junction_load = jmode && op0_take && (op0_kind == K_JPRED) && op0_last;
+  wire junction_load = jmode && op0_take && (op0_kind == K_JPRED) && op0_first;
   wire junction_first_load = (phase == P_JSUM) && jread && (jread_sum == 4'd8) && (jbeat == 7'd127);
   wire load_start_hop = (start && (phase == P_IDLE) && !junction_start) || junction_first_load
     || (group_end && !jmode) || junction_load;

@@ -365,6 +365,13 @@ module csir_fit_tb;
         check("junction L[2][1]", dut.slot[2], junction[32*vector + 12]);
         for (int i = 0; i < 3; i++) begin
           check($sformatf("junction r[%0d]", i), dut.recip[i], junction[32*vector + 13 + i]);
+        end
+      end
+      // The predictor's last step may still be on its way as the pass
+      // starts, so it is checked as the pass's first product reads it.
+      if ((dut.phase == P_GROUP) && dut.jmode && (dut.group == 0) && dut.op0_valid && (dut.op0_kind == 4'd14)
+          && dut.op0_first && dut.op0_take) begin
+        for (int i = 0; i < 3; i++) begin
           check($sformatf("junction predictor[%0d]", i), dut.slot[6 + i], junction[32*vector + 16 + i]);
         end
       end
