@@ -4,6 +4,7 @@ module csir_fit_gate_env (
   input wire         rst_n,
   input wire         scan_en,
   input wire         start,
+  input wire         reference_solve,
   input wire [1:0]   hop_index,
   input wire         user_valid,
   input wire [3:0]   user_seen,
@@ -18,6 +19,7 @@ module csir_fit_gate_env (
   input wire         rsq_zero,
   input wire [95:0]  hop_rd_data,
   input wire [127:0] cov_rdata,
+  input wire [191:0] est_rdata,
   input wire [127:0] bas_rdata
 );
 
@@ -56,6 +58,7 @@ module csir_fit_gate_env (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .start          (start),
+    .reference_solve (reference_solve),
     .done           (),
     .p_i            (),
     .p_q            (),
@@ -93,7 +96,7 @@ module csir_fit_gate_env (
     .est_we         (),
     .est_addr       (),
     .est_wdata      (),
-    .est_rdata      (192'd0),
+    .est_rdata      (est_rdata),
     .est_grant      (1'b0),
     .cov_ce         (),
     .cov_we         (),

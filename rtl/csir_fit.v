@@ -6,8 +6,13 @@
 // lane: on a hop index seen before, a first pass predicts the hop's bins from
 // the reference and sums rho, from which p follows, and every hop's last pass
 // predicts again, fits the residual, adds the turned reference and writes cq
-// over it. Operations issue in program order behind a small scoreboard, and
-// an operand that returns in the cycle of issue is taken from the rounding.
+// to estimates row 4a + 3. A hop on a new index next to a measured one first
+// runs the junction, a 3-tap predictor solved on the same factor positions,
+// whose pass gives rho. A reference solve factors the new basis's Gram matrix
+// over the measured bins and turns the targets in the estimates memory into
+// the reference rows. Operations issue in program order behind a small
+// scoreboard, and an operand that returns in the cycle of issue is taken
+// from the rounding.
 module csir_fit #(
   parameter LANES = 4
 ) (
@@ -1017,8 +1022,8 @@ module csir_fit #(
   // which the program starts from, and the right-hand sides for one without.
   wire fill_pair_due = ref_valid && (fill_next != 3'd0);
 
-  // A reference solve has its right-hand sides from memory, so its
-  // factorization fills nothing.
+  // A reference solve has its right-hand sides from memory and the
+  // junction's factorization comes before any group, so neither fills.
   wire fill_on = !solve && !jmode;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [5:0] block_after_word = block_of(block + 6'd1);
@@ -2597,10 +2602,17 @@ module csir_fit #(
     end
   end
 
-  // The estimates port: a hop's cq of antenna a goes to row 4a + 3, and a
-  // reference solve reads the targets of antenna a from rows 4a + ((h + 1) & 3)
-  // and 4a + ((h + 2) & 3). The write data leave in the cycle after the
-  // request is registered, before the loader's move of that step.
+  // The estimates port: a hop's cq of antenna a goes to row 4a + 3, packed
+  // as a record row, and a reference solve reads the targets z of antenna a
+  // from rows 4a + ((h + 1) & 3) (first) and 4a + ((h + 2) & 3) (second).
+  // With LOW the 192-bit word of z's low twelve bits, coefficient k at bits
+  // 24k + 23 to 24k as {Q[11:0], I[11:0]}, and HIGH the 64-bit word of its
+  // top four bits, coefficient k at bits 8k + 7 to 8k as {Q[15:12], I[15:12]},
+  // the first row holds LOW[127:0] in bits 127 to 0 and the second LOW[191:128]
+  // in bits 63 to 0 and HIGH in bits 127 to 64. Bits 191 to 128 of both rows
+  // are not read. The loader then assembles z as it assembles a reference.
+  // The write data leave in the cycle after the request is registered,
+  // before the loader's move of that step.
   wire [1:0] target_low_row = hop + 2'd1;
   wire [1:0] target_high_row = hop + 2'd2;
 
