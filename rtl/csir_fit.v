@@ -2491,12 +2491,12 @@ module csir_fit #(
 
   wire [191:0] entering_hop = {arrived_hop, first_hop};
 
-  // The junction's pass starts the next group's load at its first
-  // prediction product. The program issues without stalls from there, so
-  // the loader's first move comes after the capture of the prediction and
-  // after the group's rho has read it.
-  // A junction hop loads its first group once the sums have read the hop.
-  wire junction_load = jmode && op0_take && (op0_kind == K_JPRED) && op0_first;
+  // The junction's pass starts the next group's load at the last product
+  // of u. The program issues without stalls from there, so the loader's
+  // first move comes in the cycle in which the group's rho issues, which
+  // takes the prediction from its capture in that cycle. A junction hop
+  // loads its first group once the sums have read the hop.
+  wire junction_load = jmode && op0_take && (op0_kind == K_PRED) && op0_last;
   wire junction_first_load = (phase == P_JSUM) && jread && (jread_sum == 4'd8) && (jbeat == 7'd127);
   wire load_start_hop = (start && (phase == P_IDLE) && !junction_start) || junction_first_load
     || (group_end && !jmode) || junction_load;
