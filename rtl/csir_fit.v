@@ -2477,7 +2477,8 @@ module csir_fit #(
 
   // data of the reads behind the current step, zero where none was made
   wire [95:0]  arrived_hop = load_tag[3] ? hop_rd_data : 96'd0;
-  wire [127:0] arrived_cov = ((load_tag[3] && ref_valid) ? cov_rdata : 128'd0) | ((load_tag[3] && solve) ? est_rdata[127:0] : 128'd0);
+  wire [127:0] load_data = solve ? est_rdata[127:0] : cov_rdata;
+  wire [127:0] arrived_cov = (load_tag[3] && (ref_valid || solve)) ? load_data : 128'd0;
 
   reg [191:0] entering;
 
