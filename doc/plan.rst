@@ -114,7 +114,8 @@ No memory row is read before it is written. A user whose valid bit is clear
 takes its basis from the DFT table and has no reference, and its first hop
 writes the covariance whole. Beside the valid bit, the exponent *E* and *MR*,
 the state of a user holds its mask of measured hop indices: bit *h* is set
-once the user has sent a hop of index *h* since its valid bit was last clear.
+once the user has sent a hop of index *h* that carries samples since its
+valid bit was last clear. An all-zero hop sets no bit.
 
 Arithmetic
 ----------
@@ -164,7 +165,8 @@ Formats
    * - residual *e*
      - 14-bit I and Q (a turned prediction's part reaches 2,895)
      - 2048
-   * - basis *B*, orthonormal column *q*, phase *p*, transform *M*
+   * - basis *B*, orthonormal column *q*, phase *p*, transform *M*, join
+       phase *ta* and turn *wa*
      - 16-bit I and Q
      - 32768
    * - Gram matrix *G*, Cholesky factor *L*
@@ -303,6 +305,40 @@ first hop throughout. A hop with no measured neighbour keeps its own phase
 (*p* = (32767, 0)), as does a user's first hop. The floor on *P* makes a hop
 with no usable prediction keep its own phase too, for example an all-zero
 hop.
+
+Join: a hop on a new index *h* whose neighbours *h* - 1 and *h* + 1 are both
+measured is turned onto the one below, as above. The measured indices from
+*h* + 1 up to the first index not in the mask form the run above, and they
+still carry the phase of the first hop among them. The join turns that run
+onto the hop before the stitch:
+
+* A second junction, against the neighbour above (edge bin 8 *h* + 8), gives
+  its own rho, and *ta* is the phase that the fit's rule above makes of it,
+  as *p* is made of the first.
+* *wa* = sat16(rnd(conj(*ta*) *p*, 15)), taken per part. *ta* turns the hop
+  onto the run, so conj(*ta*) turns the run onto the hop, and *p* the hop
+  onto the neighbour below.
+* Every basis entry of a bin of the run becomes sat16(rnd(*wa*
+  *B*\ [*n*][*k*], 15)).
+* Every stored covariance entry (*i*, *j*) with *i* in a measured index
+  below the run and *j* in the run becomes sat16(rnd(conj(*wa*)
+  *R*\ [*i*][*j*], 15)).
+
+The covariance step is *R'* = *D* *R* *D*\ :sup:`H` with *D* = *wa* on the
+run's bins and 1 elsewhere, and \|\ *wa*\ \|^2 taken as 1. The blocks
+within the run therefore keep their entries, the hop's own blocks are
+written afresh by the covariance phase, and the blocks of unmeasured indices
+hold zeros, so no other entry changes. The turned basis and covariance stand for the old ones in the rest of the hop:
+the stitch, the covariance update, the subspace iteration and the reference
+transform. The reference *B* *cref* at the run's bins therefore turns by *wa*
+too, through *M'*.
+
+For example, in hop order 0, 2, 1, 3 index 2 is first measured with no
+measured neighbour and keeps its own phase. The hop on index 1 joins it to
+index 0 (the run is index 2 alone), and the hop on index 3 is then joined to
+index 2 by the junction. A join needs an index that is still new between two
+measured ones, so it happens at most once per user between restarts, in the
+first round, and never on an all-zero hop.
 
 Align: *c'*\ [*a*][*k*] = sat12(rnd(*p* *cq*\ [*a*][*k*], 15)), for the
 expansion only. The reference is not taken from *cq*: the reference
@@ -444,16 +480,19 @@ Four parts of the arithmetic above serve it. The fit corrects the turned
 reference with the hop's residual and gives the bins measured before half the
 weight of the hop's own, so it does not pull the coefficients toward zero in
 the directions that eight bins barely see. The junction turns a hop on a new
-index onto its measured neighbour, so the first round's indices share one
-phase. The reference holds the records' measured bins, solved onto the basis
-in the first round, so it carries no fit's compromise between indices. The
-subspace iteration follows the covariance from the first hop, and the
+index onto its measured neighbour, and the join turns a measured run above
+it onto the hop as well, so the first round's indices share one phase in any
+hop order. The reference holds the records' measured bins, solved onto the
+basis in the first round, so it carries no fit's compromise between indices.
+The subspace iteration follows the covariance from the first hop, and the
 covariance takes the expanded bins only against measured ones, so the basis
 learns the channel's part outside the start span.
 
 The static cases send twelve hops of one user, hop indices 0 to 3 in turn
 unless stated, with ``LAMBDA`` 0x7800, ``EPS`` 0x0100 and ``DELTA`` 0x0040.
-From the fifth record on they give:
+In the model, from the fifth record on, they give the figures below, and
+every case meets the bound. The model tests of the static cases print them
+record by record (``python3 -m pytest -q -s tests/model -k static``).
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +514,8 @@ From the fifth record on they give:
      - -42.4 to -39.6 dB
    * - ``static_turned_order``, the three paths with every hop turned, hop
        indices 0, 2, 1, 3
-     - 0.52 rad (coherence)
-     - -9.1 to -8.9 dB
+     - 0.019 rad (coherence)
+     - -31.0 to -27.4 dB
 
 Four other draws of each of the first four channels give at worst 0.005 rad
 and -40.5 dB on the flat channel, 0.027 rad and -25.6 dB on three paths,
@@ -484,12 +523,11 @@ and -40.5 dB on the flat channel, 0.027 rad and -25.6 dB on three paths,
 turned flat channel (run record "Static channels beyond the plan's two
 cases").
 
-The arithmetic does not stitch every static channel. In
-``static_turned_order`` index 2 is first measured with neither neighbour
-measured and keeps its own phase. Index 1 is then joined to index 0 and
-index 3 to index 2, so the two pairs keep the step between the phases of
-their first hops, and no later hop measures across it. The miss is listed in
-the project's pending list.
+``static_turned_order`` needs the join. Its third hop, on index 1, is the
+only join of the committed cases. Without it, the junction would turn index
+1 onto index 0 and index 3 onto index 2, the two pairs would keep the step
+between the phases of their first hops, and no later hop would measure
+across it. The model then gives 0.52 rad and -8.9 dB from the fifth record.
 
 Schedule of one hop
 -------------------
@@ -562,6 +600,17 @@ cycle to each of the record's 256 egress reads. Its exponent search (at most
 82 cycles) runs beside the passes without delaying them. The Gram-Schmidt pass depends on its
 candidates. The fit, covariance and subspace figures come from their unit
 testbenches, the align and stitch figure from the slice testbench.
+
+The join is not in the RTL yet, so its cost is an estimate that has not been
+run. The fit engine runs the second junction after the first: nine sums that
+each read the hop's 128 rows, the 3 x 3 factorization and substitution, and a
+pass over the antennas, about 1,450 cycles at four or eight lanes, because
+the hop memory's port bounds the sums. A turn pass then reads, turns by *wa*
+and writes back at most 32 basis rows (the 16 bins of a run of two indices)
+and 32 covariance rows (two blocks), about 150 cycles. A join happens at most
+once per user between restarts, on a hop of its first round, so it lengthens
+that one hop by about 1,600 cycles and leaves the tracked hops that the table
+sums unchanged.
 
 Every column draws a new primary, and a candidate that falls under its floor
 is drawn again from its pool. A new candidate must be projected off every
