@@ -419,8 +419,23 @@ the reviews. They are listed because the design does not mend them yet.
        low-rank *W* give an overlap of 0.03 or more, at worst 0.249 (a column
        at 1.03 times its floor).
      - low
-     - open; a property of the replacement rule in the plan. The model test
-       of low-rank bases stands as an expected failure.
+     - mended in the model by the arrival shift and the relative floor
+       (plan, "One hop"): every basis of the 1,000 is orthonormal within
+       0.021, and the model tests of low-rank bases pass.
+   * - Gram-Schmidt's norm estimate does not cover a column longer than about
+       2^15. Its coefficient on *q*\ :sub:`k-1` then saturates at 16 bits,
+       the estimate exceeds the norm by 2 Re(conj(*p*) (*c* - *p*)), and a
+       column along *q*\ :sub:`k-1` passes as regular: in the model a column
+       equal to column *k* - 1 with a real coefficient is accepted from a
+       length of 32,787, and *q*\ :sub:`k` equals *q*\ :sub:`k-1`. A
+       positive semidefinite *Rp* keeps every column under about 32,780,
+       but the covariance is not always positive semidefinite, and *N0* can
+       reach 2^31.
+     - low
+     - open; the floor covers the estimate's rounding for *N0* from 2^22 to
+       2^30 (plan, "Replacement chosen before the last updates"). No
+       committed case and no random low-rank basis comes near (the largest
+       *N0* is 2^29.85), and no test covers it.
    * - At eight lanes no hop may take more than 15,593 cycles, 27% over the
        budget of 12,288: the longest fit (3,777), a Gram-Schmidt pass that
        drops 23 backup candidates in its last column (4,198) and the other

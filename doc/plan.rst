@@ -692,16 +692,50 @@ the two coefficients satisfy \|\ *pP*\ \|^2 + \|\ *pB*\ \|^2 <= 2^30. A
 primary that is passed over lost more than 3/8 - 1/16 of 2^30 to
 *q*\ :sub:`k-1`, so the backup loses less than 11/16 and keeps more than
 3/4 - 11/16 = 1/16 of 2^30. Every replacement is therefore taken with a norm
-of at least about 2^26 (a length of 8,192), far above the floor. The
-estimate *N'* - \|\ *p*\ \|^2 differs from the norm after the update by the
-rounding of *p* (up to 1.42 sqrt(*N'*)), by the error of \|\ *q*\ \|^2
-(within 2^-12 of 2^30 after normalization) and by the rounding of the 32
-entries (up to 8 sqrt(*N*) + 16), which asr(*N0*, 8) covers since *N'* <=
-*N0*. A regular column is thus accepted with a norm above about 15,000, as
-before, and never with less than 1/256 of its starting energy, which also
-bounds the error that large earlier projections carry into it. The pools
+of at least about 2^26 (a length of 8,192), far above the floor. The pools
 cannot meet in practice. In 1,000 random low-rank bases the primary never
 went above DFT column 8 and the backup never below 29.
+
+The estimate *N'* - \|\ *p*\ \|^2 differs from the norm *N* after the
+update in three ways. With *c* the exact coefficient (the sum of conj(*q*)
+*v* over 2^15), *p* is *c* rounded, which moves the norm by up to
+1.42 \|\ *p*\ \|. The norm of *q*\ :sub:`k-1` is within 4 x 10^-4 of
+2^30, because the reciprocal square root is within 7.3 x 10^-5 and the
+rounding of the entries adds up to 2^-12, and this moves the norm by up to
+4 x 10^-4 \|\ *p*\ \|^2. The rounding of the 32 updated entries adds up to
+8 sqrt(*N*) + 16. Each earlier projection lengthens the column by at most
+4.7 (0.71 from its coefficient and 4 from its entries), so \|\ *p*\ \|^2 <=
+*N'* <= (sqrt(*N0*) + 29)^2.
+
+After the arrival shift a column that is not zero has *N0* from 2^22 (a
+single part of 2^11) to 2^30. A shifted column has every part under 2^12,
+and an unshifted one is *Rp* *B* / 2^20, whose length is at most the largest
+eigenvalue of *Rp* over 32, since the columns of *B* are 2^15 long. For a
+positive semidefinite *Rp* that eigenvalue is at most the trace, 32 x 32767,
+so the length stays under about 32,780. Up to 2^30 the floor covers the
+three errors. A column that just passes still keeps at least about 14,800
+(at *N0* = 2^22) and at least 1/1,900 of *N0*. Below an *N0* of about 2^23
+the absolute part of the floor carries this, and above it the relative part
+alone. A regular column is therefore never accepted with less than about
+14,800, or with less than 1/1,900 of its starting energy, which also bounds
+the error that large earlier projections carry into it. A zero column has
+*N'* = 0 and is always replaced. In the 1,000 random low-rank bases and in
+every committed case the difference stays within 0.42 of its bound, and the
+smallest accepted column keeps 46,137, and 1/995 of its *N0*.
+
+Above 2^30 the floor does not cover the estimate. A column longer than
+32,767 can have a coefficient whose part exceeds 16 bits, which saturates,
+and the estimate then exceeds the norm by 2 Re(conj(*p*) (*c* - *p*)), so a
+column along *q*\ :sub:`k-1` can pass as regular. In the model a column
+equal to column *k* - 1 with a real coefficient is replaced up to a length
+of 32,770 and accepted from 32,787 on, and *q*\ :sub:`k` then equals
+*q*\ :sub:`k-1`. The earlier projections saturate in the same way. A
+positive semidefinite *Rp* stays at the edge of this range, but the
+covariance need not be positive semidefinite when its blocks come from
+different hops. An entry of *W* is at most about 8,192 in magnitude, so
+such an *Rp* can give *N0* up to 2^31. No committed case and no random
+low-rank basis comes near (the largest *N0* is 2^29.85), and the design
+review lists the weakness (section "Open findings").
 
 The stages at four lanes, counted from the write of the last entry of
 *q*\ :sub:`k-1`, are:
