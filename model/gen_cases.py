@@ -431,7 +431,8 @@ def case_static_turned_order():
     stimulus, words = static_case("static_turned_order", rng, channel, turns)
     return stimulus, words, ("user 12 with hop indices 0, 2, 1 and 3 three times and no restart, the three paths "
                              "of ``static_multipath``, every hop turned by a common phase of its own drawn from "
-                             "-pi to pi (turns.hex), eps written 0x0100")
+                             "-pi to pi (turns.hex), eps written 0x0100; its third hop, on index 1, joins index 2 "
+                             "to index 0, the only join of these cases")
 
 
 # Every hop restarts at hop index 0, so every record is the same first record, and its own
@@ -543,6 +544,18 @@ CASES = {
 def check_case(name, top):
     results = {user: [record["result"] for record in records] for user, records in top.records.items()}
     counts = {user: len(records) for user, records in top.records.items() if records}
+
+    # Only static_turned_order's third hop joins: index 1 turns index 2, which was measured with no
+    # measured neighbour, onto index 0.
+    joins = [(user, step) for user, user_results in results.items()
+             for step, result in enumerate(user_results) if result["join"] is not None]
+    if name == "static_turned_order":
+        user = STATIC_USERS[name]
+        assert joins == [(user, 2)], joins
+        assert results[user][2]["hop_index"] == 1 and results[user][2]["join"]["run"] == (2,)
+    else:
+        assert not joins, joins
+
     if name == "workload":
         assert counts == {user: 2 if user < model.SLICES else 1 for user in range(model.USERS)}
     elif name == "sustained":
@@ -760,6 +773,10 @@ def write_readme(summaries):
         "sends ``sustained``. From its fifth hop on, every user of that case sends hop indices that it",
         "has measured, with all four measured, and the throughput is taken over those hops. The reset,",
         "restart and merge-order runs send hops of ``workload``.",
+        "",
+        "``make check-static`` holds the records of the five static cases to the plan's stitch bound.",
+        "The model meets it on all five. The present RTL does not have the join yet, so its run of",
+        "``static_turned_order`` fails, and ``tb/pending`` lists the miss.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
