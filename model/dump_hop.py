@@ -21,11 +21,23 @@ def memory_images(before, after, local_user):
     def hex_rows(rows, digits):
         return [f"{row:0{digits}x}" for row in rows]
 
+    basis_before = hex_rows(model.basis_rows(before["B"]), 32)
+    covariance_before = hex_rows(model.covariance_rows(before["R"], before["cref"]), 32)
+
+    # An all-zero hop writes no state, so the memories keep their rows.
+    if after["empty"]:
+        basis_after = basis_before
+        covariance_after = covariance_before
+    else:
+        basis_after = hex_rows(model.basis_rows(after["gs"]["Q"]), 32)
+        covariance_after = hex_rows(model.covariance_rows(after["cov"]["R"], after["ref"]["cref"]), 32)
+
     return {
-        "basis_rows_before": hex_rows(model.basis_rows(before["B"]), 32),
-        "basis_rows_after": hex_rows(model.basis_rows(after["gs"]["Q"]), 32),
-        "covariance_rows_before": hex_rows(model.covariance_rows(before["R"], before["cref"]), 32),
-        "covariance_rows_after": hex_rows(model.covariance_rows(after["cov"]["R"], after["ref"]["cref"]), 32),
+        "basis_rows_before": basis_before,
+        "basis_rows_after": basis_after,
+        "covariance_rows_before": covariance_before,
+        "covariance_rows_after": covariance_after,
+        "state_after": "unchanged, all-zero hop" if after["empty"] else "written",
         "basis_memory": local_user >> 2,
         "basis_row_offset": (local_user & 3) * 64,
     }
@@ -51,6 +63,8 @@ def main():
     output["memory"] = memory_images(result["before"], result, result["local_user"])
     json.dump(output, sys.stdout, separators=(",", ":"))
     sys.stdout.write("\n")
+    if result["empty"]:
+        print(f"user {arguments.user} hop {arguments.n} is all-zero: the state is unchanged", file=sys.stderr)
 
 
 if __name__ == "__main__":
