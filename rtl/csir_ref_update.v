@@ -1,14 +1,12 @@
-// Reference transform: T[a][k] = (M' cref_old[a])[k] << 4 + sum over the hop's bins of
-// conj(Bnew[n][k]) x[a][n], with M' = Bnew^H Bold over the bins measured before this hop.
-// M' is summed first, lane j taking row k = j (+ 4 per chunk) of it, and each lane keeps its
-// rows in a circular shift register, so the transform reads M' at a fixed place. Each antenna
-// then takes one chunk of eight lane steps per four (or eight) outputs over the hop's bins and
-// eight more over the old reference, with the record row and the reference read just before
-// they are needed and every rounded result written to memory in the cycle the lanes show it.
-// With all four hop indices measured the result is the new reference, otherwise it is the
-// reference solve's 16-bit target in two estimates rows of the antenna. Q is copied into the
-// user's basis rows while the lanes work on the old reference, or before the antennas when
-// no earlier bin is measured.
+// Reference transform: T[a][k] = (M' cref_old[a])[k] << 4 plus the record's hop bins against
+// conj(Bnew), with M' = Bnew^H Bold over the bins measured before the hop. We sum M' first, lane
+// j taking rows j and j + 4 (row j alone at eight lanes), and keep each lane's rows in a circular
+// shift register, so the antennas read M' at a fixed place. Each antenna then takes eight lane
+// steps over the hop's bins and eight over the old reference per chunk of outputs, with its
+// record row and reference read just in time and every rounded sum written as the lanes show it:
+// the new reference once all four hop indices are measured, otherwise the reference solve's
+// 16-bit target in two estimates rows. Q goes into the user's basis rows during the reference
+// steps, or ahead of the antennas when no earlier bin is measured.
 module csir_ref_update #(
   parameter LANES = 4
 ) (
@@ -377,7 +375,6 @@ module csir_ref_update #(
 
   // ---------------------------------------------------------------------------
   // Q read port: the bin of a product or hop slot, or of the copied row
-  reg       q_stage_valid;
   reg [4:0] q_stage_bin;
 
   wire       q_wanted = product_issue || (transform_issue && !part) || copy_issue;
@@ -386,13 +383,11 @@ module csir_ref_update #(
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
-      q_stage_valid <= 1'b0;
       q_stage_bin <= 5'd0;
       q_rd_bin <= 5'd0;
     end else begin
-      q_stage_valid <= q_wanted;
       q_stage_bin <= q_wanted ? q_bin : 5'd0;
-      q_rd_bin <= q_stage_valid ? q_stage_bin : 5'd0;
+      q_rd_bin <= q_stage_bin;
     end
   end
 
