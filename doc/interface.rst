@@ -351,7 +351,7 @@ Port               Dir   Width Contents
 ``cfg_delta``      in    16    clamped ``DELTA``
 ``sts_hop_done``   out   1     pulse: a hop finished
 ``sts_degenerate`` out   1     pulse per replaced Gram-Schmidt column
-``sts_gs_gap``     out   8     with ``sts_hop_done``: largest gap of that hop
+``sts_gs_gap``     out   8     with ``sts_hop_done``: largest gap of that hop, 0 for an all-zero hop
 ``est_valid``      out   1     one record beat
 ``est_data``       out   192   beat as on ``m_axis_csi_tdata``
 ``est_last``       out   1     beat 255

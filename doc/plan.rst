@@ -588,7 +588,7 @@ The covariance phase is bound by the estimates memory port and by the lanes.
      - 12,288
 
 Each figure is the longest that the phase can take, and the hop interval is
-their sum for a user with valid state, with three cycles of the sequencer's
+their sum for a user with valid state, with two cycles of the sequencer's
 own steps. A user's first hop takes the start basis and the figures in
 brackets instead, and stays shorter. The sum holds while the next hop waits
 in its buffer and the spine takes each record before the next stitch starts,
@@ -604,6 +604,18 @@ cycle to each of the record's 256 egress reads. Its exponent search (at most
 82 cycles) runs beside the passes without delaying them. The Gram-Schmidt pass depends on its
 candidates. The fit, covariance and subspace figures come from their unit
 testbenches, the align and stitch figure from the slice testbench.
+
+The fit leaves *cq* in the estimates memory, so the sequencer starts it only
+once the previous record has been read out, and the reference transform,
+which writes the targets of a first-round hop into the record's other rows,
+waits for the same. On a tracked hop the record leaves during the covariance
+phase, so neither wait costs a cycle, and the sequencer's own steps are the
+cycle that takes the hop from its queue and the one that writes the user
+state. A hop whose user has not measured all four hop indices afterwards
+runs the fit engine once more, as the reference solve, after the reference
+transform. An all-zero hop ends after its stitch: its record leaves, and the
+user's state is not written, so a restart on it still leaves the state
+cleared. The next hop's fit then waits for that record.
 
 The join is not in the RTL yet, so its cost is an estimate that has not been
 run. The fit engine runs the second junction after the first: nine sums that
