@@ -477,6 +477,10 @@ module csir_fit_tb;
         hop_mem[77][30] = !hop_mem[77][30];
         $display("corrupting hop beat 77 of vector %0d", vector);
       end
+      if ($value$plusargs("corrupt_targets=%d", flip) && (flip == vector)) begin
+        est_mem[4*21 + ((p[1:0] + 2'd1) & 2'd3)][40] = !est_mem[4*21 + ((p[1:0] + 2'd1) & 2'd3)][40];
+        $display("corrupting the targets of antenna 21 in vector %0d", vector);
+      end
       for (int r = 0; r < 64; r++) begin
         for (int e = 0; e < 4; e++) begin
           bas_mem[r][32*e +: 32] = basis[256*vector + 8*(r >> 1) + 4*(r & 1) + e];
