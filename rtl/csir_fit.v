@@ -542,7 +542,7 @@ module csir_fit #(
   reg [2:0]  phase;
   reg [1:0]  hop;
   reg        ref_valid;
-  reg        solve;
+  reg        solving;
   reg [3:0]  earlier;
   reg [15:0] eps;
 
@@ -828,8 +828,8 @@ module csir_fit #(
     if (gram_issue && gram_step) begin
       gram_op_pass <= gram_pass;
       gram_op_rest <= gram_rest;
-      gram_op_first <= (gram_bin == 3'd0) && (!gram_rest || ((gram_block == gram_head[1:0]) && !solve));
-      gram_op_last <= (gram_bin == 3'd7) && ((!gram_rest && !solve) || !gram_next[2]);
+      gram_op_first <= (gram_bin == 3'd0) && (!gram_rest || ((gram_block == gram_head[1:0]) && !solving));
+      gram_op_last <= (gram_bin == 3'd7) && ((!gram_rest && !solving) || !gram_next[2]);
       gram_op_row <= gram_row;
       gram_op_bin <= gram_bin;
     end
@@ -865,7 +865,7 @@ module csir_fit #(
   wire       rhs_pop = op1_valid && ((op1_kind == K_RHS) || (op1_kind == K_PRED));
   wire       rhs_issue = rhs_reading && (((rhs_stored + rhs_flight) - {2'd0, rhs_pop}) < 3'd4);
   wire [2:0] rhs_stored_next = (rhs_stored + {2'd0, rhs_arrive}) - {2'd0, rhs_pop};
-  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && gram_chain_end && !solve;
+  wire       rhs_start = gram_issue && gram_pass && (gram_row == 3'd7) && gram_chain_end && !solving;
 
   // The junction's pass reads B at the neighbour's nearest bin, eight
   // entries a group.
@@ -1024,15 +1024,15 @@ module csir_fit #(
 
   // A reference solve has its right-hand sides from memory and the
   // junction's factorization comes before any group, so neither fills.
-  wire fill_on = !solve && !jmode;
+  wire fill_on = !solving && !jmode;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [5:0] block_after_word = block_of(block + 6'd1);
   /* verilator lint_on UNUSEDSIGNAL */
   wire [2:0] fill_kind = ref_valid ? B_PRED : B_RHS;
-  wire       block_after_skip = (fill_group || solve) && (block_after_word[5:3] == fill_kind);
+  wire       block_after_skip = (fill_group || solving) && (block_after_word[5:3] == fill_kind);
   wire [5:0] block_next = block_after_skip ? block + 6'd2 : block + 6'd1;
   wire [5:0] block_last = fit_pass ? BLOCK_FIT_LAST : BLOCK_RHO_LAST;
-  wire [5:0] block_first = ref_valid ? 6'd0 : solve ? BLOCK_FIRST_MULT : BLOCK_FIT_FIRST;
+  wire [5:0] block_first = ref_valid ? 6'd0 : solving ? BLOCK_FIRST_MULT : BLOCK_FIT_FIRST;
   reg        block_end;
 
   // operation generator
@@ -1045,7 +1045,7 @@ module csir_fit #(
     gen_row = 3'd0;
     gen_col = 3'd0;
     gen_index = 3'd0;
-    gen_pass = {gram_op_rest && !solve, gram_op_pass};
+    gen_pass = {gram_op_rest && !solving, gram_op_pass};
     gen_conj = 1'b0;
     gen_aslot = 5'd0;
     gen_bslot = 5'd0;
@@ -1607,7 +1607,7 @@ module csir_fit #(
       junction <= junction_start;
       junction_down <= below_seen;
       ref_valid <= user_valid && !reference_solve;
-      solve <= reference_solve;
+      solving <= reference_solve;
       earlier <= user_valid ? (user_seen & ~(4'd1 << hop_index)) : 4'd0;
       eps <= reference_solve ? REFERENCE_LOAD : cfg_eps;
     end
@@ -2440,7 +2440,7 @@ module csir_fit #(
   wire       write_sub = step_rel[0];
   wire       first_arrival = step_time && !step_rel[0];
   wire       move_now = step_time && step_rel[0];
-  wire       in_odd = (load_in_base[0] ^ step[0]) && !solve;
+  wire       in_odd = (load_in_base[0] ^ step[0]) && !solving;
   wire [6:0] out_antenna = load_out_base + {3'd0, step};
   wire       write_ok = write_time && load_out_en && !out_antenna[6];
   wire [7:0] out_pair_row = 8'd160 + 8'd3 * {3'd0, out_antenna[5:1]};
@@ -2477,8 +2477,8 @@ module csir_fit #(
 
   // data of the reads behind the current step, zero where none was made
   wire [95:0]  arrived_hop = load_tag[3] ? hop_rd_data : 96'd0;
-  wire [127:0] load_data = solve ? est_rdata[127:0] : cov_rdata;
-  wire [127:0] arrived_cov = (load_tag[3] && (ref_valid || solve)) ? load_data : 128'd0;
+  wire [127:0] load_data = solving ? est_rdata[127:0] : cov_rdata;
+  wire [127:0] arrived_cov = (load_tag[3] && (ref_valid || solving)) ? load_data : 128'd0;
 
   reg [191:0] entering;
 
@@ -2569,8 +2569,8 @@ module csir_fit #(
       cov_addr <= 8'd0;
       cov_wdata <= 128'd0;
     end else begin
-      hop_rd_en <= (read_ok && !load_again && !solve) || jread;
-      hop_rd_addr <= jread ? jbeat : (read_ok && !load_again && !solve) ? {read_antenna[5:0], read_sub} : 7'd0;
+      hop_rd_en <= (read_ok && !load_again && !solving) || jread;
+      hop_rd_addr <= jread ? jbeat : (read_ok && !load_again && !solving) ? {read_antenna[5:0], read_sub} : 7'd0;
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
       cov_addr <= 8'd0;
@@ -2578,7 +2578,7 @@ module csir_fit #(
       if (read_ok && ref_valid) begin
         cov_ce <= 1'b1;
         cov_addr <= read_pair_row;
-      end else if (write_ok && !write_sub && solve) begin
+      end else if (write_ok && !write_sub && solving) begin
         cov_ce <= 1'b1;
         cov_we <= 1'b1;
         if (!out_antenna[0]) begin
@@ -2588,7 +2588,7 @@ module csir_fit #(
           cov_addr <= out_pair_row + 8'd2;
           cov_wdata <= leaving[191:64];
         end
-      end else if (write_ok && out_antenna[0] && solve) begin
+      end else if (write_ok && out_antenna[0] && solving) begin
         cov_ce <= 1'b1;
         cov_we <= 1'b1;
         cov_addr <= out_pair_row + 8'd1;
@@ -2623,11 +2623,11 @@ module csir_fit #(
       est_we <= 1'b0;
       est_addr <= 8'd0;
     end else begin
-      est_ce <= (read_ok && solve) || (write_ok && !write_sub && !solve);
-      est_we <= write_ok && !write_sub && !solve;
-      if (read_ok && solve) begin
+      est_ce <= (read_ok && solving) || (write_ok && !write_sub && !solving);
+      est_we <= write_ok && !write_sub && !solving;
+      if (read_ok && solving) begin
         est_addr <= {read_antenna[5:0], read_sub ? target_high_row : target_low_row};
-      end else if (write_ok && !write_sub && !solve) begin
+      end else if (write_ok && !write_sub && !solving) begin
         est_addr <= {out_antenna[5:0], 2'b11};
       end else begin
         est_addr <= 8'd0;
@@ -2644,7 +2644,7 @@ module csir_fit #(
       if (move_now && !load_again) begin
         if (m == LANES - 1) begin
           for (field = 0; field < 8; field = field + 1) begin
-            if (solve) begin
+            if (solving) begin
               state[m][32*field +: 32] <= {arrived_cov[64 + 8*field + 4 +: 4], entering[24*field + 12 +: 12],
                 arrived_cov[64 + 8*field +: 4], entering[24*field +: 12]};
             end else begin
