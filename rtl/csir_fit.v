@@ -548,7 +548,6 @@ module csir_fit #(
 
   // A hop on an unmeasured index with a measured neighbour takes rho from
   // the junction, which runs first. jmode marks its factorization and pass.
-  reg        junction;
   reg        junction_down;
   reg        jmode;
   reg [1:0]  jstep;
@@ -559,7 +558,7 @@ module csir_fit #(
   reg [1:0]  jgap;
   reg [3:0]  jcountdown;
   reg [3:0]  jtag;
-  reg [3:0]  jtag_sub;
+  reg [2:0]  jtag_sub;
   reg [11:0] jtag_sum;
   reg        op1_jsub;
   reg [3:0]  op1_jsum;
@@ -1604,7 +1603,6 @@ module csir_fit #(
   always @(posedge engine_clk) begin
     if (start && (phase == P_IDLE)) begin
       hop <= hop_index;
-      junction <= junction_start;
       junction_down <= below_seen;
       ref_valid <= user_valid && !reference_solve;
       solving <= reference_solve;
@@ -1658,7 +1656,7 @@ module csir_fit #(
   end
 
   always @(posedge engine_clk) begin
-    jtag_sub <= {jtag_sub[2:0], jbeat[0]};
+    jtag_sub <= {jtag_sub[1:0], jbeat[0]};
     jtag_sum <= {jtag_sum[7:0], jread_sum};
     op1_jsub <= jtag_sub[2];
     op1_jsum <= jtag_sum[11:8];
@@ -2424,7 +2422,7 @@ module csir_fit #(
   // landed, and a step's reads come four cycles before its move. Once the
   // last right-hand side has read the residuals, the group's references are
   // read again into the sample buffers for the turns, and the state stays.
-  wire [5:0] read_rel = load_count - 6'd1;
+  wire [4:0] read_rel = load_count[4:0] - 5'd1;
   wire [3:0] read_step = read_rel[4:1];
   wire       read_time = load_busy && (load_count >= 6'd1)
     && (read_step < STEP_COUNT);
@@ -2433,7 +2431,7 @@ module csir_fit #(
   wire       read_ok = read_time && !read_antenna[6];
   wire [7:0] read_pair_row = 8'd160 + 8'd3 * {3'd0, read_antenna[5:1]} + {7'd0, read_antenna[0]} + {7'd0, read_sub};
 
-  wire [5:0] step_rel = load_count - 6'd5;
+  wire [4:0] step_rel = load_count[4:0] - 5'd5;
   wire [3:0] step = step_rel[4:1];
   wire       step_time = load_busy && (load_count >= 6'd5) && (step < STEP_COUNT);
   wire       write_time = step_time;
