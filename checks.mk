@@ -95,6 +95,7 @@ GATE_CASES = \
   gate_csir_align_busy:csir_align \
   gate_csir_align_flush:csir_align \
   gate_csir_align_front_start:csir_align \
+  gate_csir_align_front_turn:csir_align \
   gate_csir_align_start:csir_align \
   gate_csir_cov_buffer_last:csir_cov \
   gate_csir_cov_exp_no_reset:csir_cov \

@@ -6,7 +6,9 @@
 // per bin. Every other bin is the expansion B c', two basis rows of four
 // columns on lanes 0..3 summed by the adder tree, so the basis memory streams
 // one row a cycle. The next antenna's c' is made while the current antenna's
-// rows run.
+// rows run. On a join hop a turn pass runs first: the run of measured indices
+// above the hop is turned by w in its basis rows and in the covariance blocks
+// that cross from the indices below, so the stitch reads the turned basis.
 module csir_align #(
   parameter LANES = 4
 ) (
@@ -18,12 +20,16 @@ module csir_align #(
   output reg                 samples_done,
   input  wire [15:0]         p_i,
   input  wire [15:0]         p_q,
+  input  wire                join_hop,
+  input  wire [15:0]         join_w_i,
+  input  wire [15:0]         join_w_q,
 
   /* verilator lint_off UNUSEDSIGNAL */
   // hop context
   input  wire [2:0]          hop_user,
   input  wire [1:0]          hop_index,
   input  wire                user_valid,
+  input  wire [3:0]          user_seen,
   input  wire [3:0]          user_exp,
   input  wire [15:0]         user_max_diag,
   input  wire [15:0]         cfg_lambda,
@@ -36,7 +42,7 @@ module csir_align #(
   output reg  [2*LANES-1:0]  lane_op,
   output reg  [32*LANES-1:0] lane_a,
   output reg  [32*LANES-1:0] lane_b,
-  output wire [LANES-1:0]    lane_conj,
+  output reg  [LANES-1:0]    lane_conj,
   output wire [40*LANES-1:0] lane_preload_i,
   output wire [40*LANES-1:0] lane_preload_q,
   input  wire [40*LANES-1:0] lane_acc_i,
@@ -62,15 +68,15 @@ module csir_align #(
   output wire [191:0]        est_wdata,
   input  wire [191:0]        est_rdata,
   input  wire                est_grant,
-  output wire                cov_ce,
-  output wire                cov_we,
-  output wire [7:0]          cov_addr,
-  output wire [127:0]        cov_wdata,
+  output reg                 cov_ce,
+  output reg                 cov_we,
+  output reg  [7:0]          cov_addr,
+  output reg  [127:0]        cov_wdata,
   input  wire [127:0]        cov_rdata,
-  output wire                bas_ce,
-  output wire                bas_we,
-  output wire [7:0]          bas_addr,
-  output wire [127:0]        bas_wdata,
+  output reg                 bas_ce,
+  output reg                 bas_we,
+  output reg  [7:0]          bas_addr,
+  output reg  [127:0]        bas_wdata,
   input  wire [127:0]        bas_rdata
   /* verilator lint_on UNUSEDSIGNAL */
 );
@@ -83,6 +89,7 @@ module csir_align #(
   localparam [1:0] CPRIME_LAST = CPRIME_FINAL[1:0];
 
   // operation kinds
+  localparam [1:0] K_TURN = 2'd0;
   localparam [1:0] K_CPRIME = 2'd1;
   localparam [1:0] K_EXPAND = 2'd2;
   localparam [1:0] K_HOP = 2'd3;
@@ -98,6 +105,8 @@ module csir_align #(
   localparam [2:0] A_SETTLE = 3'd3;
   localparam [2:0] A_STITCH = 3'd4;
   localparam [2:0] A_FINISH = 3'd5;
+  localparam [2:0] A_TURN = 3'd6;
+  localparam [2:0] A_TURN_DRAIN = 3'd7;
 
   integer l;
   integer m;
@@ -106,17 +115,10 @@ module csir_align #(
   integer field;
 
   // unused shared outputs
-  assign lane_conj = {LANES{1'b0}};
   assign lane_preload_i = {(40*LANES){1'b0}};
   assign lane_preload_q = {(40*LANES){1'b0}};
   assign rsq_valid = 1'b0;
   assign rsq_x = 40'd0;
-  assign cov_ce = 1'b0;
-  assign cov_addr = 8'd0;
-  assign cov_we = 1'b0;
-  assign cov_wdata = 128'd0;
-  assign bas_we = 1'b0;
-  assign bas_wdata = 128'd0;
 
   // c12 sample to c16
   function [31:0] widen;
@@ -152,12 +154,40 @@ module csir_align #(
       end
     end
   endfunction
+
+  // sat16(rnd(value, 15)), or zero while enable is low
+  function [15:0] round16;
+    input [39:0] value;
+    input        enable;
+    reg [25:0] sum;
+    reg        over;
+    begin
+      sum = {value[39], value[39:15]} + {25'd0, value[14]};
+      over = (!sum[25] && (sum[24:15] != 10'd0)) || (sum[25] && ((sum[24:15] != 10'h3FF) || (sum[14:0] == 15'd0)));
+      if (!enable) begin
+        round16 = 16'd0;
+      end else if (over) begin
+        round16 = sum[25] ? 16'h8001 : 16'h7FFF;
+      end else begin
+        round16 = sum[15:0];
+      end
+    end
+  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   // hop context
   reg [2:0]  phase;
   reg [1:0]  hop;
   reg [31:0] p;
+  reg [31:0] p_hold;
+
+  // Turn pass. A count c walks four slots a pair of rows: the basis reads in
+  // slots 0 and 1, the covariance in 2 and 3. A row is written six cycles
+  // after its read, in the other memory's read slots, so each 1RW memory
+  // sees a read and a write every four cycles and the lanes one row a cycle.
+  reg [5:0] turn_count;
+  reg       turn_basis_long;
+  reg       turn_cov_long;
 
   // stitch counters. An expansion row takes 16 steps, bin then half.
   reg [4:0] pair;
@@ -253,6 +283,24 @@ module csir_align #(
   reg [3:0] samples_last;
 
   wire pipe_empty = !op0_valid && !op2_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_valid && !d5_valid;
+
+  // Turned rows. The run starts at index h + 1 and holds one or two indices,
+  // basis rows 16 (h + 1) onwards. Its crossing blocks are (0, 2) and
+  // (0, 3) for h = 1, and (0, 3) and (1, 3) for h = 2, (0, 3) only where
+  // index 0 is measured.
+  wire [4:0] turn_item = {turn_count[5:2], turn_count[0]};
+  wire       turn_cov_slot = turn_count[1];
+  wire       turn_read = (phase == A_TURN) && (!turn_item[4] || (turn_cov_slot ? turn_cov_long : turn_basis_long));
+  wire [3:0] turn_block = hop[1] ? ((turn_cov_long && !turn_item[4]) ? 4'd3 : 4'd6) : {3'b001, turn_item[4]};
+  wire [7:0] turn_addr = turn_cov_slot ? {turn_block, turn_item[3:0]} : {3'b001, hop[1] | turn_item[4], turn_item[3:0]};
+  wire       turn_bas_read = turn_read && !turn_cov_slot;
+  wire       turn_cov_read = turn_read && turn_cov_slot;
+  wire       turn_write = d3_valid && (d3_kind == K_TURN);
+  wire       turn_bas_write = turn_write && !d3_index[0];
+  wire       turn_cov_write = turn_write && d3_index[0];
+  wire       turn_last = (turn_count == ((turn_basis_long || turn_cov_long) ? 6'd63 : 6'd31));
+  wire       turn_finish = (phase == A_TURN_DRAIN) && pipe_empty;
+
   wire hop_row = (row == hop);
   wire pass_end = (pass == PASS_LAST);
   wire row_end = hop_row ? pass_end : (step == 4'd15);
@@ -261,12 +309,12 @@ module csir_align #(
   // After a reset the operation stages, which have no reset, still shift for
   // eight cycles, so flush_count keeps the gate open until they hold the
   // idle operation. The front clock serves the hop context and p, which load
-  // only at start.
+  // only at start and at the end of a turn pass.
   reg  [3:0] flush_count;
   wire       engine_clk;
   wire       front_clk;
   wire       engine_enable = start || (phase != A_IDLE) || done || (flush_count != 4'd0) || !rst_n;
-  wire       front_enable = start;
+  wire       front_enable = start || turn_finish;
 
   csir_clock_gate u_engine_gate (
     .CLK  (clk),
@@ -299,6 +347,11 @@ module csir_align #(
     gen_antenna_first = 1'b0;
     gen_samples_next = 1'b0;
     case (phase)
+      A_TURN: begin
+        gen_valid = turn_read;
+        gen_kind = K_TURN;
+        gen_index = {3'd0, turn_count[1]};
+      end
       A_FIRST_CPRIME: begin
         gen_valid = (wait_count == 4'd0);
         gen_kind = K_CPRIME;
@@ -329,8 +382,44 @@ module csir_align #(
   // basis row of an expansion step: bin 8 row + step[3:1], half step[0]
   wire expand_read = (phase == A_STITCH) && !cprime_section && !hop_row;
 
-  assign bas_ce = expand_read;
-  assign bas_addr = expand_read ? {2'b00, row, step} : 8'd0;
+  always @(*) begin
+    bas_ce = expand_read || turn_bas_read || turn_bas_write;
+    bas_we = turn_bas_write;
+    bas_addr = 8'd0;
+    if (expand_read) begin
+      bas_addr = {2'b00, row, step};
+    end else if (turn_bas_read) begin
+      bas_addr = turn_addr;
+    end else if (turn_bas_write) begin
+      bas_addr = {d3_antenna, d3_row};
+    end
+    cov_ce = turn_cov_read || turn_cov_write;
+    cov_we = turn_cov_write;
+    cov_addr = 8'd0;
+    if (turn_cov_read) begin
+      cov_addr = turn_addr;
+    end else if (turn_cov_write) begin
+      cov_addr = {d3_antenna, d3_row};
+    end
+  end
+
+  // turned entries from lanes 0..3, zero outside their writes
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_turned
+      always @(*) begin
+        bas_wdata[32*entry +: 32] = {round16(lane_acc_q[40*entry +: 40], turn_bas_write),
+                                     round16(lane_acc_i[40*entry +: 40], turn_bas_write)};
+        cov_wdata[32*entry +: 32] = {round16(lane_acc_q[40*entry +: 40], turn_cov_write),
+                                     round16(lane_acc_i[40*entry +: 40], turn_cov_write)};
+      end
+    end
+  endgenerate
+
+  // a join hop between two measured indices
+  wire turn_start = join_hop && (((hop_index == 2'd1) && user_seen[0] && user_seen[2] && !user_seen[1])
+                                 || ((hop_index == 2'd2) && user_seen[1] && user_seen[3] && !user_seen[2]));
 
   // phase and counters
   always @(posedge engine_clk) begin
@@ -342,8 +431,22 @@ module csir_align #(
       case (phase)
         A_IDLE: begin
           if (start) begin
-            phase <= A_LOAD;
+            phase <= turn_start ? A_TURN : A_LOAD;
             wait_count <= 4'd8;
+            turn_count <= 6'd0;
+          end
+        end
+        A_TURN: begin
+          turn_count <= turn_count + 6'd1;
+          if (turn_last) begin
+            phase <= A_TURN_DRAIN;
+          end
+        end
+        A_TURN_DRAIN: begin
+          if (pipe_empty) begin
+            phase <= A_FIRST_CPRIME;
+            cprime_step <= 2'd0;
+            wait_count <= 4'd0;
           end
         end
         A_LOAD: begin
@@ -419,11 +522,17 @@ module csir_align #(
     end
   end
 
-  // hop context
+  // Hop context. Through a turn pass p holds w, which the lanes take from
+  // there, and gets the hop's phase back at its end.
   always @(posedge front_clk) begin
     if (start && (phase == A_IDLE)) begin
       hop <= hop_index;
-      p <= {p_q, p_i};
+      p <= turn_start ? {join_w_q, join_w_i} : {p_q, p_i};
+      p_hold <= {p_q, p_i};
+      turn_basis_long <= (hop_index == 2'd1) && user_seen[3];
+      turn_cov_long <= (hop_index == 2'd1) ? user_seen[3] : user_seen[0];
+    end else if (turn_finish) begin
+      p <= p_hold;
     end
   end
 
@@ -446,8 +555,8 @@ module csir_align #(
     op0_row_done <= gen_row_done;
     op0_antenna_first <= gen_antenna_first;
     op0_samples_next <= gen_samples_next;
-    op0_antenna <= {pair, odd};
-    op0_row <= row;
+    op0_antenna <= (phase == A_TURN) ? turn_addr[7:2] : {pair, odd};
+    op0_row <= (phase == A_TURN) ? turn_addr[1:0] : row;
     op2_kind <= op0_kind;
     op2_index <= op0_index;
     op2_row_done <= op0_row_done;
@@ -509,12 +618,14 @@ module csir_align #(
 
   // Lane commands. An expansion step puts the four columns of its basis row
   // on lanes 0..3 against c' of the same columns, and clears any further
-  // lane, because the tree sums every lane.
+  // lane, because the tree sums every lane. A turned row takes w times its
+  // four basis entries, or conj(w) times its four covariance entries.
   always @(*) begin
     lane_valid = {LANES{1'b0}};
     lane_op = {(2*LANES){1'b0}};
     lane_a = {(32*LANES){1'b0}};
     lane_b = {(32*LANES){1'b0}};
+    lane_conj = {LANES{1'b0}};
     slot = 0;
     bin = 0;
     if (op1_valid) begin
@@ -534,6 +645,13 @@ module csir_align #(
             if (bin < 8) begin
               lane_a[32*l +: 32] = widen(samples[24*bin +: 24]);
               lane_b[32*l +: 32] = p;
+            end
+          end
+          K_TURN: begin
+            if (l < 4) begin
+              lane_a[32*l +: 32] = op1_index[0] ? cov_rdata[32*l +: 32] : bas_rdata[32*l +: 32];
+              lane_b[32*l +: 32] = p;
+              lane_conj[l] = op1_index[0];
             end
           end
           default: begin

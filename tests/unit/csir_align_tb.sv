@@ -1,12 +1,13 @@
 // Align engine on real MAC lanes and adder tree, with behavioural memories,
 // checked bit-exactly against the model's vectors: every sample of the
 // record, each antenna's coefficients read before its record rows are
-// written, and the covariance memory left alone
+// written, and the basis and covariance memories after the hop, with the
+// rows of a join turned once each before the first record row
 `timescale 1ns/1ps
 module csir_align_tb;
 
   parameter LANES = 4;
-  localparam MAX_VECTORS = 16;
+  localparam MAX_VECTORS = 24;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -20,6 +21,10 @@ module csir_align_tb;
   reg  [15:0]  p_i = 16'd0;
   reg  [15:0]  p_q = 16'd0;
   reg  [1:0]   hop_index = 2'd0;
+  reg  [3:0]   user_seen = 4'd0;
+  reg          join_hop = 1'b0;
+  reg  [15:0]  join_w_i = 16'd0;
+  reg  [15:0]  join_w_q = 16'd0;
 
   wire [LANES-1:0]    lane_valid;
   wire [2*LANES-1:0]  lane_op;
@@ -62,9 +67,13 @@ module csir_align_tb;
     .samples_done   (samples_done),
     .p_i            (p_i),
     .p_q            (p_q),
+    .join_hop       (join_hop),
+    .join_w_i       (join_w_i),
+    .join_w_q       (join_w_q),
     .hop_user       (3'd2),
     .hop_index      (hop_index),
     .user_valid     (1'b1),
+    .user_seen      (user_seen),
     .user_exp       (4'd0),
     .user_max_diag  (16'd0),
     .cfg_lambda     (16'h7800),
@@ -141,6 +150,8 @@ module csir_align_tb;
   // data registered, so data show three cycles after the address.
   reg [95:0]  hop_mem [0:127];
   reg [127:0] cov_mem [0:255];
+  int         cov_reads [0:255];
+  int         cov_writes [0:255];
   reg [191:0] est_mem [0:255];
   int         est_writes [0:255];
 
@@ -159,8 +170,11 @@ module csir_align_tb;
   reg [191:0] est_macro_out;
   int         est_reads [0:255];
   reg [127:0] bas_mem [0:63];
+  int         bas_writes [0:63];
   reg         bas_req_ce = 1'b0;
+  reg         bas_req_we = 1'b0;
   reg [7:0]   bas_req_addr;
+  reg [127:0] bas_req_wdata;
   reg [127:0] bas_macro_out;
 
   always @(posedge clk) begin
@@ -182,6 +196,9 @@ module csir_align_tb;
     if (cov_req_ce) begin
       if (cov_req_we) begin
         cov_mem[cov_req_addr] <= cov_req_wdata;
+        cov_writes[cov_req_addr] <= cov_writes[cov_req_addr] + 1;
+      end else begin
+        cov_reads[cov_req_addr] <= cov_reads[cov_req_addr] + 1;
       end
       cov_macro_out <= cov_mem[cov_req_addr];
     end else begin
@@ -190,11 +207,17 @@ module csir_align_tb;
     cov_rdata <= cov_macro_out;
   end
 
-  // the user's 64 basis rows, read only
+  // the user's 64 basis rows
   always @(posedge clk) begin
     bas_req_ce <= bas_ce;
+    bas_req_we <= bas_we;
     bas_req_addr <= bas_addr;
+    bas_req_wdata <= bas_wdata;
     if (bas_req_ce) begin
+      if (bas_req_we) begin
+        bas_mem[bas_req_addr[5:0]] <= bas_req_wdata;
+        bas_writes[bas_req_addr[5:0]] <= bas_writes[bas_req_addr[5:0]] + 1;
+      end
       bas_macro_out <= bas_mem[bas_req_addr[5:0]];
     end else begin
       bas_macro_out <= {128{1'bx}};
@@ -221,10 +244,13 @@ module csir_align_tb;
   end
 
   // vectors
-  reg [63:0]  params [0:MAX_VECTORS];
+  reg [95:0]  params [0:MAX_VECTORS];
   reg [31:0]  basis [0:256*MAX_VECTORS-1];
+  reg [31:0]  basis_after [0:256*MAX_VECTORS-1];
   reg [95:0]  hop [0:128*MAX_VECTORS-1];
   reg [127:0] cov_rows [0:256*MAX_VECTORS-1];
+  reg [127:0] cov_after [0:256*MAX_VECTORS-1];
+  reg [255:0] turned [0:2*MAX_VECTORS-1];
   reg [191:0] est_rows [0:256*MAX_VECTORS-1];
   reg [191:0] record [0:256*MAX_VECTORS-1];
 
@@ -243,20 +269,25 @@ module csir_align_tb;
     end
   endtask
 
-  // shared outputs are zero while idle, ports the engine does not own always
+  // Shared outputs are zero while idle, ports the engine does not own always.
+  // Write data are zero outside their writes.
   always @(posedge clk) begin
     if (rst_n) begin
       if (!busy && ((lane_valid != 0) || (lane_op != 0) || (lane_a != 0) || (lane_b != 0) || (lane_conj != 0)
-                    || bas_ce || (bas_addr != 0) || hop_rd_en || (hop_rd_addr != 0)
+                    || bas_ce || bas_we || (bas_addr != 0) || (bas_wdata != 0) || hop_rd_en || (hop_rd_addr != 0)
                     || est_ce || est_we || (est_addr != 0) || (est_wdata != 0) || cov_ce || cov_we
                     || (cov_addr != 0) || (cov_wdata != 0))) begin
         errors++;
         $display("FAIL: a shared output is not zero while idle at %0t", $time);
       end
-      if ((lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || cov_ce || cov_we
-          || (cov_addr != 0) || (cov_wdata != 0) || bas_we || (bas_wdata != 0) || (bas_addr[7:6] != 0)) begin
+      if ((lane_preload_i != 0) || (lane_preload_q != 0) || rsq_valid || (rsq_x != 0) || (bas_addr[7:6] != 0)) begin
         errors++;
         $display("FAIL: a port the engine does not own is driven at %0t", $time);
+      end
+      if ((bas_we && !bas_ce) || (cov_we && !cov_ce) || (!bas_we && (bas_wdata != 0))
+          || (!cov_we && (cov_wdata != 0))) begin
+        errors++;
+        $display("FAIL: a write enable without its request, or write data outside a write, at %0t", $time);
       end
     end
   end
@@ -310,10 +341,20 @@ module csir_align_tb;
     end
   end
 
+  // The turn pass ends before the stitch writes its first record row.
+  int late_turn_writes = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && busy && (bas_we || cov_we) && (first_write_cycle != 0)) begin
+      late_turn_writes++;
+    end
+  end
+
   initial begin
     string folder;
     int count;
     int flip;
+    int wrong_w;
     int row_errors;
     int total;
     int cycles;
@@ -323,8 +364,11 @@ module csir_align_tb;
     end
     $readmemh({folder, "/params.hex"}, params);
     $readmemh({folder, "/basis.hex"}, basis);
+    $readmemh({folder, "/basis_after.hex"}, basis_after);
     $readmemh({folder, "/hop.hex"}, hop);
     $readmemh({folder, "/cov.hex"}, cov_rows);
+    $readmemh({folder, "/cov_after.hex"}, cov_after);
+    $readmemh({folder, "/turned.hex"}, turned);
     $readmemh({folder, "/est.hex"}, est_rows);
     $readmemh({folder, "/record.hex"}, record);
     count = params[0][31:0];
@@ -338,10 +382,13 @@ module csir_align_tb;
 
     total = 0;
     for (vector = 0; vector < count; vector++) begin
-      automatic bit [63:0] p = params[vector + 1];
+      automatic bit [95:0] p = params[vector + 1];
+      automatic bit [31:0] w = p[95:64];
 
       for (int r = 0; r < 256; r++) begin
         cov_mem[r] = cov_rows[256*vector + r];
+        cov_reads[r] = 0;
+        cov_writes[r] = 0;
         est_mem[r] = est_rows[256*vector + r];
         est_writes[r] = 0;
         est_reads[r] = 0;
@@ -358,13 +405,24 @@ module csir_align_tb;
         for (int e = 0; e < 4; e++) begin
           bas_mem[r][32*e +: 32] = basis[256*vector + 8*(r >> 1) + 4*(r & 1) + e];
         end
+        bas_writes[r] = 0;
+      end
+      // w conjugated, to see the turn checks fail
+      if ($value$plusargs("conj_w=%d", wrong_w) && (wrong_w == vector)) begin
+        w[31:16] = -w[31:16];
+        $display("conjugating w of vector %0d", vector);
       end
 
       hop_index <= p[1:0];
+      user_seen <= p[7:4];
+      join_hop <= p[8];
+      join_w_i <= w[15:0];
+      join_w_q <= w[31:16];
       p_i <= p[47:32];
       p_q <= p[63:48];
       release_count = 0;
       first_write_cycle = 0;
+      late_turn_writes = 0;
       @(posedge clk);
       start <= 1'b1;
       busy <= 1'b1;
@@ -374,6 +432,10 @@ module csir_align_tb;
       p_i <= 16'bx;
       p_q <= 16'bx;
       hop_index <= 2'bx;
+      user_seen <= 4'bx;
+      join_hop <= 1'bx;
+      join_w_i <= 16'bx;
+      join_w_q <= 16'bx;
       while (!done) begin
         @(posedge clk);
         cycles++;
@@ -392,16 +454,48 @@ module csir_align_tb;
         errors++;
         $display("FAIL: vector %0d released the hop samples %0d times", vector, release_count);
       end
+      // memories after the hop, and each turned row read and written once
       row_errors = 0;
       for (int r = 0; r < 256; r++) begin
         checks++;
-        if (cov_mem[r] !== cov_rows[256*vector + r]) begin
+        if (cov_mem[r] !== cov_after[256*vector + r]) begin
           errors++;
           row_errors++;
           if (row_errors <= 4) begin
-            $display("FAIL: vector %0d covariance row %0d = %h, expected %h", vector, r, cov_mem[r], cov_rows[256*vector + r]);
+            $display("FAIL: vector %0d covariance row %0d = %h, expected %h", vector, r, cov_mem[r], cov_after[256*vector + r]);
           end
         end
+        checks++;
+        if ((cov_reads[r] != turned[2*vector + 1][r]) || (cov_writes[r] != turned[2*vector + 1][r])) begin
+          errors++;
+          $display("FAIL: vector %0d covariance row %0d read %0d and written %0d times", vector, r, cov_reads[r],
+                   cov_writes[r]);
+        end
+      end
+      row_errors = 0;
+      for (int r = 0; r < 64; r++) begin
+        for (int e = 0; e < 4; e++) begin
+          checks++;
+          if (bas_mem[r][32*e +: 32] !== basis_after[256*vector + 8*(r >> 1) + 4*(r & 1) + e]) begin
+            errors++;
+            row_errors++;
+            if (row_errors <= 4) begin
+              $display("FAIL: vector %0d basis B[%0d][%0d] = %h, expected %h", vector, r >> 1, 4*(r & 1) + e,
+                       bas_mem[r][32*e +: 32], basis_after[256*vector + 8*(r >> 1) + 4*(r & 1) + e]);
+            end
+          end
+        end
+        checks++;
+        if (bas_writes[r] != turned[2*vector][r]) begin
+          errors++;
+          $display("FAIL: vector %0d basis row %0d written %0d times", vector, r, bas_writes[r]);
+        end
+      end
+      checks++;
+      if (late_turn_writes != 0) begin
+        errors++;
+        $display("FAIL: vector %0d writes %0d basis or covariance rows after its first record row", vector,
+                 late_turn_writes);
       end
       for (int r = 0; r < 256; r++) begin
         checks++;
@@ -418,8 +512,8 @@ module csir_align_tb;
           check($sformatf("x[%0d][%0d]", r >> 2, 8 * (r & 3) + s), est_mem[r][24*s +: 24], record[256*vector + r][24*s +: 24]);
         end
       end
-      $display("vector %0d: %0d cycles, first record row at cycle %0d, samples released at cycle %0d after the last read at %0d",
-               vector, cycles, first_write_cycle, release_cycle, last_read_cycle);
+      $display("vector %0d: %0d cycles%s, first record row at cycle %0d, samples released at cycle %0d after the last read at %0d",
+               vector, cycles, p[8] ? " (join)" : "", first_write_cycle, release_cycle, last_read_cycle);
     end
 
     if (errors == 0) begin

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Writes the align engine's unit vectors into tests/cases/engine_align/ from the reference model.
 
+import math
 import os
 import random
 import sys
@@ -51,24 +52,100 @@ def coefficient_row(coefficients):
     return word
 
 
-def vector(name, B, Y, h, p, cq, rng):
+def covariance_entries(rows):
+    # the stored entries held in covariance rows 0 to 159
+    R = {}
+    for i, j in model.STORED_ENTRIES:
+        block = model.BLOCKS.index((i >> 3, j >> 3))
+        word = rows[16 * block + 2 * (i & 7) + ((j & 7) >> 2)] >> (32 * (j & 3))
+        R[(i, j)] = (model.from_field(word, 16), model.from_field(word >> 16, 16))
+    return R
+
+
+def turned_rows(h, seen):
+    # basis and covariance rows that a join rewrites, as bit masks
+    run = model.joined_indices(h, seen)
+    basis = 0
+    for index in run:
+        basis |= ((1 << 16) - 1) << (16 * index)
+    covariance = 0
+    for (I, J) in model.BLOCKS:
+        if J in run and I in seen and I not in run:
+            covariance |= ((1 << 16) - 1) << (16 * model.BLOCKS.index((I, J)))
+    return basis, covariance
+
+
+def vector(name, B, Y, h, p, cq, rng, seen=(), join=None, rows=None, B_after=None, rows_after=None, X=None):
     align = model.align(p, cq)
-    X = model.stitch(B, p, Y, align["cprime"], h)
+    stitched = model.stitch(B if B_after is None else B_after, p, Y, align["cprime"], h)
+    if X is not None and X != stitched:
+        raise AssertionError(f"{name}: the model's record differs from the stitch of its turned basis")
 
     # The fit leaves cq of antenna a in estimates row 4a + 3, and the other
-    # rows hold an older record. The covariance memory holds noise and a
-    # reference other than cq, which the engine must neither read nor change.
+    # rows hold an older record. Without a join the covariance memory holds
+    # noise and a reference other than cq, which the engine must neither read
+    # nor change.
     est = [rng.getrandbits(192) for _ in range(model.RECORD_BEATS)]
     for a in range(model.ANTENNAS):
         est[4 * a + 3] = coefficient_row(cq[a])
-    rows = [rng.getrandbits(128) for _ in range(256)]
-    rows[160:] = model.covariance_rows(None, random_coefficients(rng))[160:]
-    return {"name": name, "B": B, "Y": Y, "h": h, "p": p, "X": X, "rows": rows, "est": est}
+    if rows is None:
+        rows = [rng.getrandbits(128) for _ in range(256)]
+        rows[160:] = model.covariance_rows(None, random_coefficients(rng))[160:]
+    basis_mask, covariance_mask = turned_rows(h, seen) if join is not None else (0, 0)
+    return {"name": name, "B": B, "Y": Y, "h": h, "p": p, "X": stitched, "rows": rows, "est": est,
+            "seen": seen, "join": join, "B_after": B if B_after is None else B_after,
+            "rows_after": rows if rows_after is None else rows_after, "masks": (basis_mask, covariance_mask)}
 
 
 def from_hop(name, hop, rng):
     fit = hop["fit"]
-    return vector(name, hop["before"]["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng)
+    before = hop["before"]
+    join = hop["join"]
+    if join is None:
+        if before["valid"]:
+            rows = model.covariance_rows(before["R"], before["cref"])
+            return vector(name, before["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng,
+                          seen=before["seen"], rows=rows, X=hop["X"])
+        return vector(name, before["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng, X=hop["X"])
+    rows = model.covariance_rows(before["R"], before["cref"])
+    rows_after = model.covariance_rows(join["R"], before["cref"])
+    return vector(name, before["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng, seen=before["seen"],
+                  join=join["w"], rows=rows, B_after=join["B"], rows_after=rows_after, X=hop["X"])
+
+
+def order_hops(order, seed, zero_last=False):
+    # One user on the three paths of the static cases, every hop turned by a
+    # phase of its own, with the hop indices in the order given.
+    rng = random.Random(seed)
+    channel = gen_cases.multipath(rng, [0.0, 2.3, 5.1], [0.5, 0.3, 0.2], 566)
+    slice_model = model.SliceModel()
+    cfg = {"lambda": 0x7800, "eps": 0x0100, "delta": 0x0040}
+    hops = []
+    for step, h in enumerate(order):
+        Y = gen_cases.hop_samples(channel, h, rng, phase=rng.uniform(-math.pi, math.pi))
+        if zero_last and step == len(order) - 1:
+            Y = gen_cases.ZERO_HOP
+        hops.append(slice_model.process_hop(0, h, 0, Y, cfg))
+    return hops
+
+
+def random_join(name, h, seen, w, rng):
+    # Full-scale basis and covariance turned by a w of full magnitude, so that
+    # the turned entries saturate.
+    B = [[random_c16(rng, 32767) for _ in range(model.RANK)] for _ in range(model.BINS)]
+    cq = random_coefficients(rng)
+    Y = [[random_c16(rng, 2047) for _ in range(model.HOP_BINS)] for _ in range(model.ANTENNAS)]
+    p = random_c16(rng, 32767)
+    rows = [rng.getrandbits(128) for _ in range(256)]
+    cref = random_coefficients(rng)
+    rows[160:] = model.covariance_rows(None, cref)[160:]
+    R = covariance_entries(rows)
+    if model.covariance_rows(R, cref) != rows:
+        raise AssertionError("covariance rows do not read back")
+    run = model.joined_indices(h, seen)
+    rows_after = model.covariance_rows(model.turn_covariance(R, run, w, seen), cref)
+    return vector(name, B, Y, h, p, cq, rng, seen=seen, join=w, rows=rows, B_after=model.turn_basis(B, run, w),
+                  rows_after=rows_after)
 
 
 def case_hops(case):
@@ -105,21 +182,53 @@ def vectors():
         cq = random_coefficients(rng)
         Y = [[random_c16(rng, 2047) for _ in range(model.HOP_BINS)] for _ in range(model.ANTENNAS)]
         result.append(vector(f"full-scale random hop, hop index {h}, p {p}", B, Y, h, p, cq, rng))
+
+    # Joins: a hop on a new index between two measured ones turns the run
+    # above it by the model's w, with runs of one and two indices and one or
+    # two crossing blocks.
+    for order, seed in (((0, 2, 1), 1201), ((0, 2, 3, 1), 1202), ((0, 1, 3, 2), 1203), ((1, 3, 2), 1204)):
+        hop = order_hops(order, seed)[-1]
+        if hop["join"] is None:
+            raise AssertionError(f"order {order} ends without a join")
+        seen = "".join(str(index) for index in hop["before"]["seen"])
+        result.append(from_hop(f"join of hop index {hop['hop_index']} with {seen} measured, run "
+                               f"{hop['join']['run']}, w {hop['join']['w']}", hop, rng))
+
+    # An all-zero hop between two measured indices has no join and turns
+    # nothing.
+    hop = order_hops((0, 2, 1), 1205, zero_last=True)[-1]
+    if hop["join"] is not None or not hop["empty"]:
+        raise AssertionError("the all-zero hop joins")
+    result.append(from_hop("all-zero hop of hop index 1 with 02 measured, no join", hop, rng))
+
+    result.append(random_join("full-scale random join, hop index 1 with 023 measured, w (-32767, 32767)", 1,
+                              (0, 2, 3), (-32767, 32767), rng))
+    result.append(random_join("full-scale random join, hop index 2 with 013 measured, w (30000, -21000)", 2,
+                              (0, 1, 3), (30000, -21000), rng))
     return result
 
 
 def main():
     os.makedirs(FOLDER, exist_ok=True)
     found = vectors()
+    # {w, p, join, seen, h}
     params = [len(found)]
     for v in found:
-        params.append(v["h"] | (c16(v["p"]) << 32))
-    write("params.hex", params, 16)
+        seen = sum(1 << index for index in v["seen"])
+        join = v["join"] is not None
+        w = c16(v["join"]) if join else 0
+        params.append(v["h"] | (seen << 4) | (int(join) << 8) | (c16(v["p"]) << 32) | (w << 64))
+    write("params.hex", params, 24)
     write("basis.hex", [c16(v["B"][n][k]) for v in found for n in range(model.BINS) for k in range(model.RANK)], 8)
+    write("basis_after.hex", [c16(v["B_after"][n][k]) for v in found for n in range(model.BINS)
+                              for k in range(model.RANK)], 8)
     write("hop.hex", [beat[0] for v in found for beat in model.hop_beats(0, v["h"], 0, v["Y"])], 24)
     write("cov.hex", [row for v in found for row in v["rows"]], 32)
+    write("cov_after.hex", [row for v in found for row in v["rows_after"]], 32)
     write("est.hex", [row for v in found for row in v["est"]], 48)
     write("record.hex", [row for v in found for row in record_rows(v["X"])], 48)
+    # rows that the engine rewrites: basis rows in the first line, covariance rows in the second
+    write("turned.hex", [mask for v in found for mask in v["masks"]], 64)
     for index, v in enumerate(found):
         print(f"align {index}: {v['name']}")
 

@@ -1,1 +1,1 @@
-s/wire       front_enable = start;/wire       front_enable = 1'b0;/
+s/wire       front_enable = start || turn_finish;/wire       front_enable = turn_finish;/

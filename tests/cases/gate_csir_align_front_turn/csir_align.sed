@@ -1,0 +1,1 @@
+s/wire       front_enable = start || turn_finish;/wire       front_enable = start;/
