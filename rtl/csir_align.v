@@ -71,12 +71,12 @@ module csir_align #(
   output reg                 cov_ce,
   output reg                 cov_we,
   output reg  [7:0]          cov_addr,
-  output reg  [127:0]        cov_wdata,
+  output wire [127:0]        cov_wdata,
   input  wire [127:0]        cov_rdata,
   output reg                 bas_ce,
   output reg                 bas_we,
   output reg  [7:0]          bas_addr,
-  output reg  [127:0]        bas_wdata,
+  output wire [127:0]        bas_wdata,
   input  wire [127:0]        bas_rdata
   /* verilator lint_on UNUSEDSIGNAL */
 );
@@ -129,22 +129,12 @@ module csir_align #(
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
-  // sat12(rnd(value, shift)), shift 11 or 15
+  // sat12(rnd(value, 11))
   function [11:0] round12;
     input [39:0] value;
-    input        wide;
-    reg [28:0] field;
-    reg        half_bit;
     reg [29:0] sum;
     begin
-      if (wide) begin
-        field = {value[39], value[39], value[39], value[39], value[39:15]};
-        half_bit = value[14];
-      end else begin
-        field = value[39:11];
-        half_bit = value[10];
-      end
-      sum = {field[28], field} + {29'd0, half_bit};
+      sum = {value[39], value[39:11]} + {29'd0, value[10]};
       if (!sum[29] && (sum[28:11] != 18'd0)) begin
         round12 = 12'h7FF;
       end else if (sum[29] && ((sum[28:11] != 18'h3FFFF) || (sum[10:0] == 11'd0))) begin
@@ -155,21 +145,40 @@ module csir_align #(
     end
   endfunction
 
-  // sat16(rnd(value, 15)), or zero while enable is low
-  function [15:0] round16;
+  // rnd(value, 15), which both saturations below take
+  function [25:0] round15;
     input [39:0] value;
-    input        enable;
-    reg [25:0] sum;
-    reg        over;
     begin
-      sum = {value[39], value[39:15]} + {25'd0, value[14]};
-      over = (!sum[25] && (sum[24:15] != 10'd0)) || (sum[25] && ((sum[24:15] != 10'h3FF) || (sum[14:0] == 15'd0)));
-      if (!enable) begin
-        round16 = 16'd0;
-      end else if (over) begin
-        round16 = sum[25] ? 16'h8001 : 16'h7FFF;
+      round15 = {value[39], value[39:15]} + {25'd0, value[14]};
+    end
+  endfunction
+
+  function [11:0] sat12;
+    input [25:0] sum;
+    begin
+      if (!sum[25] && (sum[24:11] != 14'd0)) begin
+        sat12 = 12'h7FF;
+      end else if (sum[25] && ((sum[24:11] != 14'h3FFF) || (sum[10:0] == 11'd0))) begin
+        sat12 = 12'h801;
       end else begin
-        round16 = sum[15:0];
+        sat12 = sum[11:0];
+      end
+    end
+  endfunction
+
+  // sat16, or zero while enable is low
+  function [15:0] sat16;
+    input [25:0] sum;
+    input        enable;
+    begin
+      if (!enable) begin
+        sat16 = 16'd0;
+      end else if (!sum[25] && (sum[24:15] != 10'd0)) begin
+        sat16 = 16'h7FFF;
+      end else if (sum[25] && ((sum[24:15] != 10'h3FF) || (sum[14:0] == 15'd0))) begin
+        sat16 = 16'h8001;
+      end else begin
+        sat16 = sum[15:0];
       end
     end
   endfunction
@@ -403,17 +412,28 @@ module csir_align #(
     end
   end
 
+  // lane results rounded by 15 places, for c', the hop bins and turned entries
+  wire [25:0] lane_round_i [0:LANES-1];
+  wire [25:0] lane_round_q [0:LANES-1];
+
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane_round
+      assign lane_round_i[lane] = round15(lane_acc_i[40*lane +: 40]);
+      assign lane_round_q[lane] = round15(lane_acc_q[40*lane +: 40]);
+    end
+  endgenerate
+
   // turned entries from lanes 0..3, zero outside their writes
   genvar entry;
 
   generate
     for (entry = 0; entry < 4; entry = entry + 1) begin : g_turned
-      always @(*) begin
-        bas_wdata[32*entry +: 32] = {round16(lane_acc_q[40*entry +: 40], turn_bas_write),
-                                     round16(lane_acc_i[40*entry +: 40], turn_bas_write)};
-        cov_wdata[32*entry +: 32] = {round16(lane_acc_q[40*entry +: 40], turn_cov_write),
-                                     round16(lane_acc_i[40*entry +: 40], turn_cov_write)};
-      end
+      assign bas_wdata[32*entry +: 32] = {sat16(lane_round_q[entry], turn_bas_write),
+                                          sat16(lane_round_i[entry], turn_bas_write)};
+      assign cov_wdata[32*entry +: 32] = {sat16(lane_round_q[entry], turn_cov_write),
+                                          sat16(lane_round_i[entry], turn_cov_write)};
     end
   endgenerate
 
@@ -669,11 +689,9 @@ module csir_align #(
   // lane results of c' and the hop bins, rounded to c12
   wire [23:0] rounded [0:LANES-1];
 
-  genvar lane;
-
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_round
-      assign rounded[lane] = {round12(lane_acc_q[40*lane +: 40], 1'b1), round12(lane_acc_i[40*lane +: 40], 1'b1)};
+      assign rounded[lane] = {sat12(lane_round_q[lane]), sat12(lane_round_i[lane])};
     end
   endgenerate
 
@@ -689,7 +707,7 @@ module csir_align #(
     hop_ready <= hop_late;
   end
 
-  wire [23:0] expanded = {round12(tree_sum_q[39:0], 1'b0), round12(tree_sum_i[39:0], 1'b0)};
+  wire [23:0] expanded = {round12(tree_sum_q[39:0]), round12(tree_sum_i[39:0])};
   wire        bin_done = d5_valid && (d5_kind == K_EXPAND) && d5_index[0];
   wire        hop_done = d5_valid && (d5_kind == K_HOP);
   wire        row_ready = (bin_done || hop_done) && d5_row_done;
