@@ -190,10 +190,11 @@ module csir_align #(
   reg [31:0] p;
   reg [31:0] p_hold;
 
-  // Turn pass. A count c walks four slots a pair of rows: the basis reads in
-  // slots 0 and 1, the covariance in 2 and 3. A row is written six cycles
-  // after its read, in the other memory's read slots, so each 1RW memory
-  // sees a read and a write every four cycles and the lanes one row a cycle.
+  // Turn pass. The count gives each pair of rows four slots, basis reads in
+  // slots 0 and 1 and covariance reads in 2 and 3. A row is written six
+  // cycles after its read, in the other memory's read slots, so each 1RW
+  // memory takes two reads and two writes every four cycles and the lanes
+  // one row a cycle.
   reg [5:0] turn_count;
   reg       turn_basis_long;
   reg       turn_cov_long;
@@ -294,9 +295,9 @@ module csir_align #(
   wire pipe_empty = !op0_valid && !op2_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_valid && !d5_valid;
 
   // Turned rows. The run starts at index h + 1 and holds one or two indices,
-  // basis rows 16 (h + 1) onwards. Its crossing blocks are (0, 2) and
-  // (0, 3) for h = 1, and (0, 3) and (1, 3) for h = 2, (0, 3) only where
-  // index 0 is measured.
+  // basis rows 16 (h + 1) onwards. For h = 1 its crossing blocks are (0, 2)
+  // and, with index 3 in the run, (0, 3). For h = 2 they are (1, 3) and,
+  // with index 0 measured, (0, 3) ahead of it.
   wire [4:0] turn_item = {turn_count[5:2], turn_count[0]};
   wire       turn_cov_slot = turn_count[1];
   wire       turn_read = (phase == A_TURN) && (!turn_item[4] || (turn_cov_slot ? turn_cov_long : turn_basis_long));
