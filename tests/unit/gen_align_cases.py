@@ -101,13 +101,10 @@ def from_hop(name, hop, rng):
     fit = hop["fit"]
     before = hop["before"]
     join = hop["join"]
+    rows = model.covariance_rows(before["R"], before["cref"]) if before["valid"] else None
     if join is None:
-        if before["valid"]:
-            rows = model.covariance_rows(before["R"], before["cref"])
-            return vector(name, before["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng,
-                          seen=before["seen"], rows=rows, X=hop["X"])
-        return vector(name, before["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng, X=hop["X"])
-    rows = model.covariance_rows(before["R"], before["cref"])
+        return vector(name, before["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng, seen=before["seen"],
+                      rows=rows, X=hop["X"])
     rows_after = model.covariance_rows(join["R"], before["cref"])
     return vector(name, before["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng, seen=before["seen"],
                   join=join["w"], rows=rows, B_after=join["B"], rows_after=rows_after, X=hop["X"])
