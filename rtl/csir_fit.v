@@ -2438,7 +2438,7 @@ module csir_fit #(
   wire       write_sub = step_rel[0];
   wire       first_arrival = step_time && !step_rel[0];
   wire       move_now = step_time && step_rel[0];
-  wire       in_odd = (load_in_base[0] ^ step[0]) && !solving;
+  wire       in_odd = load_in_base[0] ^ step[0];
   wire [6:0] out_antenna = load_out_base + {3'd0, step};
   wire       write_ok = write_time && load_out_en && !out_antenna[6];
   wire [7:0] out_pair_row = 8'd160 + 8'd3 * {3'd0, out_antenna[5:1]};
@@ -2602,18 +2602,14 @@ module csir_fit #(
   end
 
   // The estimates port: a hop's cq of antenna a goes to row 4a + 3, packed
-  // as a record row, and a reference solve reads the targets z of antenna a
-  // from rows 4a + ((h + 1) & 3) (first) and 4a + ((h + 2) & 3) (second).
-  // With LOW the 192-bit word of z's low twelve bits, coefficient k at bits
-  // 24k + 23 to 24k as {Q[11:0], I[11:0]}, and HIGH the 64-bit word of its
-  // top four bits, coefficient k at bits 8k + 7 to 8k as {Q[15:12], I[15:12]},
-  // the first row holds LOW[127:0] in bits 127 to 0 and the second LOW[191:128]
-  // in bits 63 to 0 and HIGH in bits 127 to 64. Bits 191 to 128 of both rows
-  // are not read. The loader then assembles z as it assembles a reference.
-  // The write data leave in the cycle after the request is registered,
-  // before the loader's move of that step.
-  wire [1:0] target_low_row = hop + 2'd1;
-  wire [1:0] target_high_row = hop + 2'd2;
+  // as a record row. A reference solve reads the targets z of antenna a as
+  // the reference transform writes them, coefficients 0 to 3 from row
+  // 4a + ((h + 1) & 3) and 4 to 7 from row 4a + ((h + 2) & 3), coefficient
+  // 4r + j at bits 32j + 31 to 32j of row r as {Q, I}. Bits 191 to 128 are
+  // not read. The write data leave in the cycle after the request is
+  // registered, before the loader's move of that step.
+  wire [1:0] target_first_row = hop + 2'd1;
+  wire [1:0] target_second_row = hop + 2'd2;
 
   always @(posedge engine_clk) begin
     if (!rst_n) begin
@@ -2624,7 +2620,7 @@ module csir_fit #(
       est_ce <= (read_ok && solving) || (write_ok && !write_sub && !solving);
       est_we <= write_ok && !write_sub && !solving;
       if (read_ok && solving) begin
-        est_addr <= {read_antenna[5:0], read_sub ? target_high_row : target_low_row};
+        est_addr <= {read_antenna[5:0], read_sub ? target_second_row : target_first_row};
       end else if (write_ok && !write_sub && !solving) begin
         est_addr <= {out_antenna[5:0], 2'b11};
       end else begin
@@ -2640,14 +2636,11 @@ module csir_fit #(
   always @(posedge antenna_clk) begin
     for (m = 0; m < LANES; m = m + 1) begin
       if (move_now && !load_again) begin
-        if (m == LANES - 1) begin
+        if ((m == LANES - 1) && solving) begin
+          state[m] <= {arrived_cov, first_cov};
+        end else if (m == LANES - 1) begin
           for (field = 0; field < 8; field = field + 1) begin
-            if (solving) begin
-              state[m][32*field +: 32] <= {arrived_cov[64 + 8*field + 4 +: 4], entering[24*field + 12 +: 12],
-                arrived_cov[64 + 8*field +: 4], entering[24*field +: 12]};
-            end else begin
-              state[m][32*field +: 32] <= widen(entering[24*field +: 24]);
-            end
+            state[m][32*field +: 32] <= widen(entering[24*field +: 24]);
           end
         end else begin
           state[m] <= state[m + 1];

@@ -51,19 +51,17 @@ def record_row(samples):
 
 
 def target_rows(z, h):
-    # The targets of a reference solve, antenna a in estimates rows
-    # 4a + ((h + 1) & 3) and 4a + ((h + 2) & 3): the low twelve bits of each
-    # part packed as record samples, the first row taking bits 0 to 127 of
-    # that word and the second bits 128 to 191 in its bits 0 to 63, and the
-    # top four bits of each part in the second row's bits 64 to 127.
+    # The targets of a reference solve as the reference transform writes
+    # them: coefficients 0 to 3 of antenna a in estimates row 4a + ((h + 1) & 3)
+    # and 4 to 7 in row 4a + ((h + 2) & 3), coefficient 4r + j at bits 32j to
+    # 32j + 31 of row r, and bits 128 to 191 zero.
     rows = {}
     for a, coefficients in enumerate(z):
-        low = record_row([(value[0] & 0xFFF, value[1] & 0xFFF) for value in coefficients])
-        high = 0
-        for k, value in enumerate(coefficients):
-            high |= (((model.to_field(value[1], 16) >> 12) << 4) | (model.to_field(value[0], 16) >> 12)) << (8 * k)
-        rows[4 * a + ((h + 1) & 3)] = low & ((1 << 128) - 1)
-        rows[4 * a + ((h + 2) & 3)] = (low >> 128) | (high << 64)
+        for part in range(2):
+            word = 0
+            for j in range(4):
+                word |= c16(coefficients[4 * part + j]) << (32 * j)
+            rows[4 * a + ((h + 1 + part) & 3)] = word
     return rows
 
 
