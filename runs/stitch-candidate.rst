@@ -117,7 +117,8 @@ places.
 record on (the fifth hop that carries samples), twelve hops, for the present
 arithmetic and the candidate (run 108). Draw 0 of the first four cases is the
 committed case, draws 1 to 4 are new, and each entry is the worst angle in
-rad and the worst expanded-bin error in dB.
+rad and the worst expanded-bin error in dB. Both candidate patches apply to
+the model of commit 8cccaf6, and the study script of that commit runs them.
 
 ===================================== ===== ================ ================
 Case                                  Draws Present          Candidate

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-# Stitch figures of the present arithmetic and of a candidate patch of the
-# model, for runs/stitch-candidate.rst.
+# Stitch figures of the committed model and of the model with a patch applied.
 #
-#   python3 runs/stitch_study.py [draws] [patch]   (default runs/stitch_candidate.patch)
+#   python3 runs/stitch_study.py [--orders] [draws] [patch]
 
+import argparse
 import cmath
 import importlib.util
+import itertools
 import math
 import multiprocessing
 import os
@@ -18,30 +19,55 @@ import tempfile
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(REPO, "model"))
 
-import csir_model as present  # noqa: E402
+import csir_model as committed  # noqa: E402
 import gen_cases  # noqa: E402
 
 CONFIG = {"lambda": 0x7800, "eps": 0x0100, "delta": 0x0040}
 HOPS = 12
 FIRST_JUDGED = 4
+ANGLE_BOUND = 0.05
+ERROR_BOUND = -20.0
+ORDER_DRAWS = 3
 
 
-PATCH = os.path.join(REPO, "runs", "stitch_candidate.patch")
+# models
 
-
-def load_candidate(folder):
-    # the model with the candidate patch applied, imported under its own name
+def patched_copy(patch, folder):
     path = os.path.join(folder, "csir_model.py")
     shutil.copy(os.path.join(REPO, "model", "csir_model.py"), path)
-    subprocess.run(["patch", "-s", path, PATCH], check=True)
-    spec = importlib.util.spec_from_file_location("candidate_model", path)
+
+    # No fuzz and no reversed guess, so a patch made for another model fails
+    # here instead of landing somewhere near.
+    run = subprocess.run(["patch", "--forward", "--batch", "--fuzz=0", "--no-backup-if-mismatch",
+                          "--reject-file=-", path, patch],
+                         stdin=subprocess.DEVNULL, capture_output=True, text=True)
+    if run.returncode != 0:
+        sys.exit(f"{patch} does not apply to model/csir_model.py:\n{run.stdout}{run.stderr}")
+    with open(path) as patched, open(os.path.join(REPO, "model", "csir_model.py")) as model:
+        if patched.read() == model.read():
+            sys.exit(f"{patch} leaves model/csir_model.py as it is")
+    return path
+
+
+def load(path):
+    spec = importlib.util.spec_from_file_location("patched_model", path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
     return module
 
 
+MODELS = [committed]
+
+
+def start_worker(path):
+    if path:
+        MODELS.append(load(path))
+
+
+# channels
+
 def one_path(rng, delay, level=1.0):
-    return [[level * gain * cmath.exp(-2j * math.pi * delay * n / present.BINS) for n in range(present.BINS)]
+    return [[level * gain * cmath.exp(-2j * math.pi * delay * n / committed.BINS) for n in range(committed.BINS)]
             for gain in gen_cases.antenna_gains(rng)]
 
 
@@ -54,12 +80,11 @@ def random_turns(rng):
 
 
 SWEEP = [0, 1, 2, 3]
-ZERO = "zero"
 
 
-def case(name, channel, turns=None, coherence=False, order=SWEEP, noise=0.0, config=None, zero_at=None):
+def case(name, channel, turns=None, coherence=False, order=SWEEP, noise=0.0, config=None, zero_at=None, draw="-"):
     return {"name": name, "channel": channel, "turns": turns, "coherence": coherence, "order": order,
-            "noise": noise, "config": dict(CONFIG, **(config or {})), "zero_at": zero_at}
+            "noise": noise, "config": dict(CONFIG, **(config or {})), "zero_at": zero_at, "draw": draw}
 
 
 def scenarios(draws):
@@ -78,8 +103,9 @@ def scenarios(draws):
             early = one_path(rng, -0.5)
             turned = gen_cases.flat_channel(rng)
             turns = random_turns(rng)
-        cases += [case("flat", flat), case("three paths", paths), case("path at -0.5 bins", early),
-                  case("flat, every hop turned", turned, turns, True)]
+        cases += [case("flat", flat, draw=draw), case("three paths", paths, draw=draw),
+                  case("path at -0.5 bins", early, draw=draw),
+                  case("flat, every hop turned", turned, turns, True, draw=draw)]
     rng = random.Random(2000)
     turns = random_turns(rng)
     cases += [case("path at 5.5 bins", one_path(rng, 5.5)),
@@ -103,14 +129,31 @@ def scenarios(draws):
     return cases
 
 
+def every_order(draws):
+    # Each order and draw seeds its own generator, so the sweep does not
+    # depend on how many draws are taken.
+    cases = []
+    for order in itertools.permutations(range(4)):
+        label = ",".join(str(index) for index in order)
+        for draw in range(draws):
+            rng = random.Random(5000 + 31 * draw + sum(index * 4 ** k for k, index in enumerate(order)))
+            turns = random_turns(rng)
+            cases.append(case(f"three paths, order {label}", three_paths(rng), turns, True, list(order), draw=draw))
+            cases.append(case(f"flat, order {label}", gen_cases.flat_channel(rng), turns, True, list(order),
+                              draw=draw))
+    return cases
+
+
+# figures
+
 def figures(record, channel, hop_index, coherence):
     # angle of the measured bins against the channel (less that of the
     # expanded bins for a turned case), and error of the expanded bins after
     # their best common phase
-    measured = range(present.HOP_BINS * hop_index, present.HOP_BINS * (hop_index + 1))
-    expanded = [n for n in range(present.BINS) if n not in measured]
+    measured = range(committed.HOP_BINS * hop_index, committed.HOP_BINS * (hop_index + 1))
+    expanded = [n for n in range(committed.BINS) if n not in measured]
     x = [[complex(*value) for value in row] for row in record]
-    antennas = range(present.ANTENNAS)
+    antennas = range(committed.ANTENNAS)
     turn = cmath.phase(sum(channel[a][n].conjugate() * x[a][n] for a in antennas for n in measured))
     spread = cmath.phase(sum(channel[a][n].conjugate() * x[a][n] for a in antennas for n in expanded))
     angle = cmath.phase(cmath.exp(1j * (turn - spread))) if coherence else turn
@@ -133,11 +176,12 @@ def worst(model, scenario):
         phase = scenario["turns"][step] if scenario["turns"] else 0.0
         samples = gen_cases.hop_samples(channel, hop_index, rng, phase=phase, noise=scenario["noise"])
         if step == scenario["zero_at"]:
-            samples = [[(0, 0)] * present.HOP_BINS for _ in range(present.ANTENNAS)]
+            samples = [[(0, 0)] * committed.HOP_BINS for _ in range(committed.ANTENNAS)]
         result = slice_model.process_hop(0, hop_index, 0, samples, scenario["config"])
         if step == scenario["zero_at"]:
             continue
         measured += 1
+
         # An all-zero hop measures nothing, so the bound starts at the fifth hop that does.
         if measured > FIRST_JUDGED:
             angle, error = figures(result["X"], channel, hop_index, scenario["coherence"])
@@ -146,30 +190,71 @@ def worst(model, scenario):
     return max(angles), max(errors)
 
 
-CANDIDATE = None
+def every_model(scenario):
+    return [worst(model, scenario) for model in MODELS]
 
 
-def both(scenario):
-    global CANDIDATE
-    if CANDIDATE is None:
-        CANDIDATE = load_candidate(tempfile.mkdtemp())
-    return worst(present, scenario), worst(CANDIDATE, scenario)
+def met(figure):
+    return figure[0] <= ANGLE_BOUND and figure[1] <= ERROR_BOUND
+
+
+# report
+
+def entry(figure):
+    return f"{figure[0]:6.3f} {figure[1]:+6.1f} {'met' if met(figure) else 'missed':6s}"
+
+
+def report(cases, results, titles):
+    print(f"{'case':36s} {'draw':>4s}" + "".join(f"  {title:>20s}" for title in titles))
+    for scenario, figures_of in zip(cases, results):
+        print(f"{scenario['name']:36s} {scenario['draw']!s:>4s}" + "".join(f"  {entry(f)}" for f in figures_of))
+
+
+def worst_of_draws(cases, results, titles):
+    groups = {}
+    for scenario, figures_of in zip(cases, results):
+        if scenario["draw"] == "-":
+            continue
+        group = groups.setdefault(scenario["name"], [(0.0, -math.inf)] * len(titles))
+        groups[scenario["name"]] = [(max(a[0], b[0]), max(a[1], b[1])) for a, b in zip(group, figures_of)]
+    print("\nworst over the draws")
+    for name, group in groups.items():
+        print(f"{name:36s} {'all':>4s}" + "".join(f"  {entry(f)}" for f in group))
+
+
+def misses(cases, results, titles):
+    print()
+    for column, title in enumerate(titles):
+        count = sum(not met(figures_of[column]) for figures_of in results)
+        print(f"{title}: {count} of {len(cases)} miss the bound")
 
 
 def main():
-    global PATCH
-    draws = int(sys.argv[1]) if len(sys.argv) > 1 else 5
-    if len(sys.argv) > 2:
-        PATCH = os.path.abspath(sys.argv[2])
-    cases = scenarios(draws)
-    with multiprocessing.Pool(int(os.environ.get("JOBS", "8"))) as pool:
-        results = pool.map(both, cases)
-    print(f"{'case':36s} {'draw':>4s}  {'present':>16s}  {'candidate':>16s}  bound")
-    for index, (scenario, (before, after)) in enumerate(zip(cases, results)):
-        draw = index // 4 if index < 4 * draws else "-"
-        verdict = "met" if after[0] <= 0.05 and after[1] <= -20.0 else "missed"
-        print(f"{scenario['name']:36s} {draw!s:>4s}  {before[0]:6.3f} {before[1]:+7.1f}  "
-              f"{after[0]:6.3f} {after[1]:+7.1f}  {verdict}")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--orders", action="store_true", help="every hop order, turned, instead of the rows")
+    parser.add_argument("draws", nargs="?", type=int)
+    parser.add_argument("patch", nargs="?")
+    arguments = parser.parse_args()
+
+    titles = ["committed"]
+    if arguments.orders:
+        cases = every_order(arguments.draws or ORDER_DRAWS)
+    else:
+        cases = scenarios(arguments.draws or 5)
+
+    with tempfile.TemporaryDirectory() as folder:
+        path = None
+        if arguments.patch:
+            path = patched_copy(os.path.abspath(arguments.patch), folder)
+            titles.append(os.path.basename(arguments.patch))
+        jobs = int(os.environ.get("JOBS", "4"))
+        with multiprocessing.Pool(jobs, initializer=start_worker, initargs=(path,)) as pool:
+            results = pool.map(every_model, cases, chunksize=1)
+
+    report(cases, results, titles)
+    if not arguments.orders:
+        worst_of_draws(cases, results, titles)
+    misses(cases, results, titles)
 
 
 if __name__ == "__main__":
