@@ -115,6 +115,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 106 csir_top     power, sustained (25bbeca)     --       --        --       --        --      --         `stitch-candidate.rst`_
 107 model        stitch study, first candidate  --       --        --       --        --      --         `stitch-candidate.rst`_
 108 model        stitch study, revised          --       --        --       --        --      --         `stitch-candidate.rst`_
+112 model        stitch study, join (815a31f)   --       --        --       --        --      --         `stitch-repair.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -146,3 +147,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _mended-signoff.rst: mended-signoff.rst
 .. _phase-turns-slices.rst: phase-turns-slices.rst
 .. _stitch-candidate.rst: stitch-candidate.rst
+.. _stitch-repair.rst: stitch-repair.rst
