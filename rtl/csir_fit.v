@@ -8,7 +8,9 @@
 // predicts again, fits the residual, adds the turned reference and writes cq
 // to estimates row 4a + 3. A hop on a new index next to a measured one first
 // runs the junction, a 3-tap predictor solved on the same factor positions,
-// whose pass gives rho. A reference solve factors the new basis's Gram matrix
+// whose pass gives rho. On a join, a hop on a new index between two measured
+// ones, the junction runs again towards the index above and w turns that
+// side onto the hop. A reference solve factors the new basis's Gram matrix
 // over the measured bins and turns the targets in the estimates memory into
 // the reference rows. Operations issue in program order behind a small
 // scoreboard, and an operand that returns in the cycle of issue is taken
@@ -24,6 +26,9 @@ module csir_fit #(
   output reg                 done,
   output reg  [15:0]         p_i,
   output reg  [15:0]         p_q,
+  output reg                 fit_join,
+  output reg  [15:0]         fit_w_i,
+  output reg  [15:0]         fit_w_q,
 
   /* verilator lint_off UNUSEDSIGNAL */
   // hop context
@@ -94,6 +99,7 @@ module csir_fit #(
   localparam [15:0] REFERENCE_LOAD = 16'd16;
 
   // operation kinds
+  localparam [3:0] K_JOIN = 4'd0;
   localparam [3:0] K_GRAM = 4'd1;
   localparam [3:0] K_CHAIN = 4'd2;
   localparam [3:0] K_SCALE = 4'd3;
@@ -148,6 +154,7 @@ module csir_fit #(
   localparam [2:0] F_SETTLE = 3'd0;
   localparam [2:0] F_NORM = 3'd1;
   localparam [2:0] F_SHIFT = 3'd2;
+  localparam [2:0] F_JOIN = 3'd3;
   localparam [2:0] F_SQUARE = 3'd4;
   localparam [2:0] F_ROOT = 3'd5;
   localparam [2:0] F_PRODUCT = 3'd6;
@@ -437,22 +444,47 @@ module csir_fit #(
     end
   endfunction
 
-  // Factor positions of the junction: G off the diagonal at (1,0), (2,0)
-  // and (2,1), v as row 3, so that the factorization's row 3 is the forward
-  // substitution, the predictor as row 4 and the diagonal of G in row 5.
-  function [4:0] junction_slot;
-    input [3:0] sum;
+  // Normalizer steps of the junction. Steps 0 to 5 take sums 0 to 5 (G00,
+  // G11, G22, v0, v1, v2) to their own exponents at positions 13 to 18, and
+  // steps 6 to 11 align them into the factor's positions: G off the diagonal
+  // at (1,0), (2,0) and (2,1), v as row 3, so that the factorization's row 3
+  // is the forward substitution, the predictor as row 4 and the diagonal of G
+  // in row 5. Steps 12 to 14 take sums 6 to 8 (G01, G02, G12) at the shift.
+  // A join reads five sums more, those of the other side that the first
+  // nine do not hold (G22, v0, v1, v2 and G01 of the side above), in steps
+  // 15 to 19 to positions 19 to 23, and steps 20 to 28 align the side
+  // above's matrix from them and from sums 0, 1, 3 and 4, since the hop's
+  // samples taken the other way round give the same products. Each returns
+  // {target, exponent, read position, write position}.
+  function [14:0] junction_route;
+    input [4:0] step;
     begin
-      case (sum)
-        4'd0: junction_slot = 5'd10;
-        4'd1: junction_slot = 5'd11;
-        4'd2: junction_slot = 5'd12;
-        4'd3: junction_slot = 5'd3;
-        4'd4: junction_slot = 5'd4;
-        4'd5: junction_slot = 5'd5;
-        4'd6: junction_slot = 5'd0;
-        4'd7: junction_slot = 5'd1;
-        default: junction_slot = 5'd2;
+      case (step)
+        5'd6: junction_route = {1'b0, 4'd0, 5'd13, 5'd10};
+        5'd7: junction_route = {1'b0, 4'd1, 5'd14, 5'd11};
+        5'd8: junction_route = {1'b0, 4'd2, 5'd15, 5'd12};
+        5'd9: junction_route = {1'b1, 4'd3, 5'd16, 5'd3};
+        5'd10: junction_route = {1'b1, 4'd4, 5'd17, 5'd4};
+        5'd11: junction_route = {1'b1, 4'd5, 5'd18, 5'd5};
+        5'd12: junction_route = {1'b0, 4'd0, 5'd0, 5'd0};
+        5'd13: junction_route = {1'b0, 4'd0, 5'd0, 5'd1};
+        5'd14: junction_route = {1'b0, 4'd0, 5'd0, 5'd2};
+        5'd20: junction_route = {1'b0, 4'd1, 5'd14, 5'd10};
+        5'd21: junction_route = {1'b0, 4'd0, 5'd13, 5'd11};
+        5'd22: junction_route = {1'b0, 4'd6, 5'd19, 5'd12};
+        5'd23: junction_route = {1'b1, 4'd7, 5'd20, 5'd3};
+        5'd24: junction_route = {1'b1, 4'd8, 5'd21, 5'd4};
+        5'd25: junction_route = {1'b1, 4'd9, 5'd22, 5'd5};
+        5'd26: junction_route = {1'b0, 4'd10, 5'd23, 5'd0};
+        5'd27: junction_route = {1'b0, 4'd4, 5'd17, 5'd1};
+        5'd28: junction_route = {1'b0, 4'd3, 5'd16, 5'd2};
+        default: begin
+          if (step >= 5'd15) begin
+            junction_route = {1'b0, step[3:0] - 4'd9, 5'd0, step + 5'd4};
+          end else begin
+            junction_route = {1'b0, step[3:0], 5'd0, step + 5'd13};
+          end
+        end
       endcase
     end
   endfunction
@@ -551,7 +583,7 @@ module csir_fit #(
   reg        junction_down;
   reg        jmode;
   reg [1:0]  jstep;
-  reg [3:0]  jsum;
+  reg [4:0]  jsum;
   reg        jreading;
   reg [3:0]  jread_sum;
   reg [6:0]  jbeat;
@@ -565,26 +597,43 @@ module csir_fit #(
   reg [4:0]  jconjugate;
   reg [4:0]  jcount;
   reg [4:0]  jshift;
-  reg [4:0]  jexp [0:5];
+  reg [4:0]  jshift_above;
+  reg [4:0]  jexp [0:10];
+
+  // A join runs the junction a second time, towards the index above, and
+  // its phase t waits in the w registers until w = conj(t) p replaces it.
+  reg        joining;
+  reg        join_second;
+  reg        join_energy;
 
   wire       below_seen = (hop_index != 2'd0) && user_seen[hop_index - 2'd1];
   wire       above_seen = (hop_index != 2'd3) && user_seen[hop_index + 2'd1];
   wire       junction_start = user_valid && !reference_solve && !user_seen[hop_index] && (below_seen || above_seen);
+  wire       join_start = junction_start && below_seen && above_seen;
+  wire [3:0] jread_last = joining ? 4'd13 : 4'd8;
   wire [1:0] target_block = junction_down ? hop - 2'd1 : hop + 2'd1;
   wire [2:0] target_bin = junction_down ? 3'd7 : 3'd0;
 
   // The normalizer takes sums 0 to 5, then aligns them to the shift that
-  // they set (steps 6 to 11), then takes sums 6 to 8 at that shift.
-  wire [3:0] jsum_source = (jsum >= 4'd6) ? jsum - 4'd6 : jsum;
-  wire [5:0] jpass = junction_pass(op1_jsum, junction_down);
+  // they set (steps 6 to 11), then takes sums 6 to 8 at that shift. The
+  // extra sums of a join are read as the side above reads them.
+  wire       jpass_extra = op1_jsum >= 4'd9;
+  wire [3:0] jpass_sum = jpass_extra ? op1_jsum - 4'd7 : op1_jsum;
+  wire [5:0] jpass = junction_pass(jpass_sum, junction_down && !jpass_extra);
   wire [1:0] jpass_lag = jpass[4:3];
   wire [2:0] jpass_low = jpass[2:0];
-  wire [4:0] jslot = junction_slot(jsum_source);
+  wire [14:0] jroute = junction_route(jsum);
+  wire [4:0] jslot_read = jroute[9:5];
+  wire [4:0] jslot_write = jroute[4:0];
+  wire [3:0] jexp_index = jroute[13:10];
+  wire       jtarget = jroute[14];
   wire       jread = jreading && (jgap == 2'd0);
-  wire       jexact = jsum >= 4'd6;
-  wire       jfrom_slot = (jsum >= 4'd6) && (jsum < 4'd12);
-  wire       jtarget = (jsum_source >= 4'd3) && (jsum_source <= 4'd5);
-  wire [4:0] jalign = (jtarget ? jshift + 5'd2 : jshift) - jexp[jsum_source[2:0]];
+  wire       jnormal = (jsum <= 5'd5) || ((jsum >= 5'd15) && (jsum <= 5'd19));
+  wire       jexact = !jnormal;
+  wire       jfrom_slot = ((jsum >= 5'd6) && (jsum <= 5'd11)) || (jsum >= 5'd20);
+  wire       jabove = (jsum <= 5'd1) || ((jsum >= 5'd15) && (jsum <= 5'd18));
+  wire [4:0] jshift_now = (jsum >= 5'd20) ? jshift_above : jshift;
+  wire [4:0] jalign = (jtarget ? jshift_now + 5'd2 : jshift_now) - jexp[jexp_index];
 
   // current pass, 0 for rho and 1 for the fit
   reg        fit_pass;
@@ -752,7 +801,7 @@ module csir_fit #(
   always @(posedge engine_clk) begin
     case (d2_kind)
       K_GRAM: round_shift <= 2'd3;
-      K_RHS: round_shift <= 2'd2;
+      K_RHS, K_JOIN: round_shift <= 2'd2;
       K_CHAIN: round_shift <= 2'd1;
       K_SUB: round_shift <= 2'd1;
       default: round_shift <= 2'd0;
@@ -1003,7 +1052,7 @@ module csir_fit #(
   wire op0_load = !op0_valid || op0_take;
   wire pipe_empty = !op0_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_rho && !d5_rho;
 
-  assign rhs_start_junction = (phase == P_JSUM) && (jstep == J_STORE) && (jsum == 4'd14);
+  assign rhs_start_junction = (phase == P_JSUM) && (jstep == J_STORE) && ((jsum == 5'd14) || (jsum == 5'd28));
 
   wire [2:0] gram_row_last = gram_pass ? 3'd7 : 3'd3;
   wire [2:0] chain_last = chol_col;
@@ -1142,8 +1191,8 @@ module csir_fit #(
         endcase
       end
       P_PHASE: begin
-        gen_valid = (phase_step == F_SQUARE) || (phase_step == F_PRODUCT);
-        gen_kind = (phase_step == F_SQUARE) ? K_SQUARE : K_PHASE;
+        gen_valid = (phase_step == F_SQUARE) || (phase_step == F_PRODUCT) || (phase_step == F_JOIN);
+        gen_kind = (phase_step == F_SQUARE) ? K_SQUARE : (phase_step == F_JOIN) ? K_JOIN : K_PHASE;
       end
       P_GROUP: begin
         gen_valid = !group_wait;
@@ -1296,6 +1345,7 @@ module csir_fit #(
   reg        p_ready;
 
   assign junction_finish = (phase == P_PHASE) && (phase_step == F_FINISH) && p_ready && jmode;
+  wire join_turn = junction_finish && joining && !join_second;
   reg        turn_write;
 
   // phase and counters
@@ -1321,9 +1371,12 @@ module csir_fit #(
             fill_group <= 1'b1;
             fill_pair <= 1'b0;
             jmode <= junction_start;
+            joining <= join_start;
+            join_second <= 1'b0;
             jstep <= J_WAIT;
-            jsum <= 4'd0;
+            jsum <= 5'd0;
             jshift <= 5'd0;
+            jshift_above <= 5'd0;
           end
         end
         P_JSUM: begin
@@ -1347,16 +1400,19 @@ module csir_fit #(
               end
             end
             default: begin
-              if (!jexact) begin
-                jexp[jsum[2:0]] <= jcount;
-                if (jcount > jshift) begin
+              if (jnormal) begin
+                jexp[jexp_index] <= jcount;
+                if ((jsum <= 5'd5) && (jcount > jshift)) begin
                   jshift <= jcount;
                 end
+                if (jabove && (jcount > jshift_above)) begin
+                  jshift_above <= jcount;
+                end
               end
-              jsum <= jsum + 4'd1;
-              if ((jsum >= 4'd5) && (jsum < 4'd11)) begin
+              jsum <= jsum + 5'd1;
+              if (((jsum >= 5'd5) && (jsum < 5'd11)) || ((jsum >= 5'd20) && (jsum < 5'd28))) begin
                 jstep <= J_LOAD;
-              end else if (jsum != 4'd14) begin
+              end else if (!(((jsum == 5'd14) && !joining) || (jsum == 5'd19) || (jsum == 5'd28))) begin
                 jstep <= J_WAIT;
               end else begin
                 phase <= P_CHOL;
@@ -1555,7 +1611,15 @@ module csir_fit #(
               end
             end
             F_FINISH: begin
-              if (p_ready && jmode) begin
+              if (join_turn) begin
+                phase <= P_JSUM;
+                jstep <= J_LOAD;
+                jsum <= 5'd20;
+                join_second <= 1'b1;
+                fit_pass <= 1'b0;
+              end else if (p_ready && join_second) begin
+                phase_step <= F_JOIN;
+              end else if (p_ready && jmode) begin
                 phase <= P_GRAM;
                 jmode <= 1'b0;
                 gram_pass <= 1'b0;
@@ -1569,6 +1633,23 @@ module csir_fit #(
               end else if (p_ready) begin
                 phase <= P_GROUP;
                 group_wait <= 1'b1;
+              end
+            end
+            // w issues behind t, and the fit's Gram operations behind w
+            F_JOIN: begin
+              if (gen_take) begin
+                phase <= P_GRAM;
+                phase_step <= F_FINISH;
+                jmode <= 1'b0;
+                join_second <= 1'b0;
+                gram_pass <= 1'b0;
+                gram_row <= 3'd0;
+                gram_bin <= 3'd0;
+                gram_second <= 1'b0;
+                gram_block <= hop;
+                gram_rest <= 1'b0;
+                fill_group <= 1'b1;
+                fill_pair <= 1'b0;
               end
             end
             default: begin
@@ -1608,6 +1689,8 @@ module csir_fit #(
       solving <= reference_solve;
       earlier <= user_valid ? (user_seen & ~(4'd1 << hop_index)) : 4'd0;
       eps <= reference_solve ? REFERENCE_LOAD : cfg_eps;
+    end else if (join_turn) begin
+      junction_down <= 1'b0;
     end
   end
 
@@ -1683,7 +1766,7 @@ module csir_fit #(
         if (jbeat == 7'd127) begin
           jgap <= 2'd1;
           jread_sum <= jread_sum + 4'd1;
-          if (jread_sum == 4'd8) begin
+          if (jread_sum == jread_last) begin
             jreading <= 1'b0;
           end
         end
@@ -1852,15 +1935,17 @@ module csir_fit #(
   localparam integer A_JUNCTION = 8;
   localparam integer B_JUNCTION = 10;
   localparam integer B_SLOT_POSITIVE = 11;
+  localparam integer A_PHASE = 9;
+  localparam integer B_JOIN = 12;
 
-  reg [8:0]  next_a;
-  reg [11:0] next_b;
+  reg [9:0]  next_a;
+  reg [12:0] next_b;
   reg [1:0] next_command;
   reg       next_conj;
   reg       next_all;
   reg       next_four;
-  reg [8:0]  op1_a;
-  reg [11:0] op1_b;
+  reg [9:0]  op1_a;
+  reg [12:0] op1_b;
   reg [3:0] op1_basis_column;
   reg [1:0] op1_command;
   reg       op1_conj_b;
@@ -1869,8 +1954,8 @@ module csir_fit #(
   reg       op1_preload;
 
   always @(*) begin
-    next_a = 9'd0;
-    next_b = 12'd0;
+    next_a = 10'd0;
+    next_b = 13'd0;
     next_command = OP_CLR;
     next_conj = 1'b0;
     next_all = 1'b1;
@@ -1947,6 +2032,12 @@ module csir_fit #(
         next_b[B_PREDICTED] = 1'b1;
         next_conj = 1'b1;
       end
+      K_JOIN: begin
+        next_all = 1'b0;
+        next_a[A_PHASE] = 1'b1;
+        next_b[B_JOIN] = 1'b1;
+        next_conj = 1'b1;
+      end
       K_MULT: begin
         next_a[A_FORWARD] = op0_forward;
         next_a[A_PICK] = !op0_forward;
@@ -1974,8 +2065,8 @@ module csir_fit #(
       op1_four <= next_four;
       op1_preload <= (op0_kind == K_RES);
     end else if (jtag[2]) begin
-      op1_a <= 9'd1 << A_JUNCTION;
-      op1_b <= 12'd1 << B_JUNCTION;
+      op1_a <= 10'd1 << A_JUNCTION;
+      op1_b <= 13'd1 << B_JUNCTION;
       op1_command <= OP_CLR;
       op1_conj_b <= 1'b1;
       op1_all <= 1'b1;
@@ -2002,7 +2093,7 @@ module csir_fit #(
   // Junction sum operands: the beat in the read data, lane j taking its
   // sample j as the later sample and the sample a lag back, from this beat
   // or the one before, as the earlier.
-  wire [4:0]   slot_read_index = (phase == P_JSUM) ? jslot : op1_aslot;
+  wire [4:0]   slot_read_index = (phase == P_JSUM) ? jslot_read : op1_aslot;
   wire [191:0] junction_window = {hop_rd_data, first_hop};
   reg  [3:0]   junction_keep;
   reg  [31:0]  junction_lag [0:3];
@@ -2046,6 +2137,7 @@ module csir_fit #(
         | ((op1_a[A_SCALE] && (l == 0)) ? SCALE_14 : 32'd0)
         | ((op1_a[A_RHO] && (l == 0)) ? {rho16_q, rho16_i} : 32'd0)
         | ((op1_a[A_ROOT] && (l == 0)) ? {16'd0, root_m} : 32'd0)
+        | ((op1_a[A_PHASE] && (l == 0)) ? {p_q, p_i} : 32'd0)
         | ((op1_a[A_JUNCTION] && (l < 4) && junction_keep[l % 4]) ? widen(hop_rd_data[24*(l % 4) +: 24]) : 32'd0);
       lane_b_word = (op1_b[B_GRAM] ? gram_entry : 32'd0)
         | (op1_b[B_BASIS] ? basis_b : 32'd0)
@@ -2058,6 +2150,7 @@ module csir_fit #(
         | (op1_b[B_PREDICTED] ? predicted[l] : 32'd0)
         | (op1_b[B_PHASE] ? {p_q, p_i} : 32'd0)
         | (op1_b[B_SLOT_POSITIVE] ? slot_b : 32'd0)
+        | ((op1_b[B_JOIN] && (l == 0)) ? {fit_w_q, fit_w_i} : 32'd0)
         | ((op1_b[B_JUNCTION] && (l < 4)) ? junction_lag[l % 4] : 32'd0);
       if (lane_valid[l]) begin
         lane_op[2*l +: 2] = op1_command;
@@ -2130,7 +2223,7 @@ module csir_fit #(
   endgenerate
 
   // a junction sum's value, taken from the shifter
-  wire [4:0]  slot_write_index = junction_store ? jslot : d3_dslot;
+  wire [4:0]  slot_write_index = junction_store ? jslot_write : d3_dslot;
   wire [31:0] slot_write_value = junction_store ? {rho16_q, rho16_i} : result[0];
 
   genvar position;
@@ -2240,7 +2333,7 @@ module csir_fit #(
   wire rho_conjugate = jconjugate[4];
   // The normalizer takes a junction sum in the cycle before the next sum's
   // first product arrives, which then starts the sums again.
-  wire rho_restart = (phase == P_JSUM) && (jstep == J_LOAD) && !jfrom_slot;
+  wire rho_restart = (phase == P_JSUM) && (jstep == J_LOAD) && (!jfrom_slot || (jsum == 5'd20));
 
   always @(posedge engine_clk) begin
     if (start && (phase == P_IDLE)) begin
@@ -2356,9 +2449,38 @@ module csir_fit #(
     if (start && (phase == P_IDLE)) begin
       p_i <= 16'h7FFF;
       p_q <= 16'd0;
-    end else if (phase_stage_valid) begin
+    end else if (phase_stage_valid && !join_second) begin
       p_i <= phase_default ? 16'h7FFF : finish16(phase_stage_i);
       p_q <= phase_default ? 16'd0 : finish16(phase_stage_q);
+    end
+  end
+
+  // t of the second junction, then w. Every sample of the hop is in one of
+  // the diagonal sums of G of the two sides, so a hop that leaves every
+  // junction sum zero is all zero, and it gets no join.
+  wire capture_join = d3_valid && (d3_kind == K_JOIN);
+
+  always @(posedge engine_clk) begin
+    if (phase_stage_valid && join_second) begin
+      fit_w_i <= phase_default ? 16'h7FFF : finish16(phase_stage_i);
+      fit_w_q <= phase_default ? 16'd0 : finish16(phase_stage_q);
+    end else if (capture_join) begin
+      fit_w_i <= result[0][15:0];
+      fit_w_q <= result[0][31:16];
+    end
+  end
+
+  always @(posedge engine_clk) begin
+    if (!rst_n || (start && (phase == P_IDLE))) begin
+      fit_join <= 1'b0;
+      join_energy <= 1'b0;
+    end else begin
+      if (junction_store && ((rho16_i != 16'd0) || (rho16_q != 16'd0))) begin
+        join_energy <= 1'b1;
+      end
+      if (capture_join) begin
+        fit_join <= join_energy;
+      end
     end
   end
 
@@ -2496,7 +2618,7 @@ module csir_fit #(
   // takes the prediction from its capture in that cycle. A junction hop
   // loads its first group once the sums have read the hop.
   wire junction_load = jmode && op0_take && (op0_kind == K_PRED) && op0_last;
-  wire junction_first_load = (phase == P_JSUM) && jread && (jread_sum == 4'd8) && (jbeat == 7'd127);
+  wire junction_first_load = (phase == P_JSUM) && jread && (jread_sum == jread_last) && (jbeat == 7'd127);
   wire load_start_hop = (start && (phase == P_IDLE) && !junction_start) || junction_first_load
     || (group_end && !jmode) || junction_load;
   wire load_next_pass = !fit_pass && (group == GROUP_LAST);

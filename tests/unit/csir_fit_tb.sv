@@ -1,7 +1,8 @@
 // Fit engine on real MAC lanes, adder tree and reciprocal square root, with
 // behavioural memories, checked bit-exactly against the model's vectors: A,
-// L, r, the junction's factor and predictor, rho, p, every c, the cq rows in
-// the estimates memory and the reference rows of a reference solve
+// L, r, the junctions' factors and predictors, rho, p, the join's flag and w,
+// every c, the cq rows in the estimates memory and the reference rows of a
+// reference solve
 `timescale 1ns/1ps
 module csir_fit_tb;
 
@@ -19,6 +20,9 @@ module csir_fit_tb;
   wire         done;
   wire [15:0]  p_i;
   wire [15:0]  p_q;
+  wire         fit_join;
+  wire [15:0]  fit_w_i;
+  wire [15:0]  fit_w_q;
   reg  [1:0]   hop_index = 2'd0;
   reg          user_valid = 1'b0;
   reg  [3:0]   user_seen = 4'd0;
@@ -69,6 +73,9 @@ module csir_fit_tb;
     .done           (done),
     .p_i            (p_i),
     .p_q            (p_q),
+    .fit_join       (fit_join),
+    .fit_w_i        (fit_w_i),
+    .fit_w_q        (fit_w_q),
     .hop_user       (3'd6),
     .hop_index      (hop_index),
     .user_valid     (user_valid),
@@ -246,12 +253,13 @@ module csir_fit_tb;
   reg [127:0] cov_fit [0:256*MAX_VECTORS-1];
   reg [191:0] est_before [0:256*MAX_VECTORS-1];
   reg [191:0] est_fit [0:256*MAX_VECTORS-1];
-  reg [31:0]  junction [0:32*MAX_VECTORS-1];
+  reg [31:0]  junction [0:64*MAX_VECTORS-1];
   reg [31:0]  gram [0:64*MAX_VECTORS-1];
   reg [31:0]  factor [0:64*MAX_VECTORS-1];
   reg [31:0]  coef [0:512*MAX_VECTORS-1];
 
   int errors = 0;
+  int shown = 20;
   bit solving = 1'b0;
   bit [1:0] solve_index = 2'd0;
   int checks = 0;
@@ -262,7 +270,7 @@ module csir_fit_tb;
     checks++;
     if (got !== want) begin
       errors++;
-      if (errors <= 20) begin
+      if (errors <= shown) begin
         $display("FAIL: vector %0d %s = %h, expected %h", vector, what, got, want);
       end
     end
@@ -329,6 +337,10 @@ module csir_fit_tb;
   int junction_factor_cycles;
   int junction_cycles;
   int junction_runs;
+  int run_base;
+  int phase_runs;
+  logic [79:0] rho_first;
+  logic [79:0] rho_second;
 
   function automatic int slot_index(int row, int col);
     return row * (row - 1) / 2 + col;
@@ -345,26 +357,31 @@ module csir_fit_tb;
       last_phase <= dut.phase;
       last_jmode <= dut.jmode;
 
-      // the junction's sums as its factorization starts, its factor and
+      // each junction's sums as its factorization starts, its factor and
       // predictor as its pass starts
       if ((dut.phase == P_CHOL) && (last_phase != P_CHOL) && dut.jmode) begin
-        sum_cycles = run_cycles;
-        junction_runs++;
-        for (int i = 0; i < 3; i++) begin
-          check($sformatf("junction G[%0d][%0d]", i, i), dut.slot[10 + i], junction[32*vector + 1 + i]);
-          check($sformatf("junction v[%0d]", i), dut.slot[3 + i], junction[32*vector + 7 + i]);
+        if (junction_runs == 0) begin
+          sum_cycles = run_cycles;
         end
-        check("junction G[0][1]", dut.slot[0], junction[32*vector + 4]);
-        check("junction G[0][2]", dut.slot[1], junction[32*vector + 5]);
-        check("junction G[1][2]", dut.slot[2], junction[32*vector + 6]);
+        junction_runs++;
+        run_base = 64*vector + 32*(junction_runs - 1);
+        for (int i = 0; i < 3; i++) begin
+          check($sformatf("junction %0d G[%0d][%0d]", junction_runs, i, i), dut.slot[10 + i], junction[run_base + 1 + i]);
+          check($sformatf("junction %0d v[%0d]", junction_runs, i), dut.slot[3 + i], junction[run_base + 7 + i]);
+        end
+        check($sformatf("junction %0d G[0][1]", junction_runs), dut.slot[0], junction[run_base + 4]);
+        check($sformatf("junction %0d G[0][2]", junction_runs), dut.slot[1], junction[run_base + 5]);
+        check($sformatf("junction %0d G[1][2]", junction_runs), dut.slot[2], junction[run_base + 6]);
       end
       if ((dut.phase == P_GROUP) && (last_phase == P_CHOL) && dut.jmode) begin
-        junction_factor_cycles = run_cycles - sum_cycles;
-        check("junction L[1][0]", dut.slot[0], junction[32*vector + 10]);
-        check("junction L[2][0]", dut.slot[1], junction[32*vector + 11]);
-        check("junction L[2][1]", dut.slot[2], junction[32*vector + 12]);
+        if (junction_runs == 1) begin
+          junction_factor_cycles = run_cycles - sum_cycles;
+        end
+        check($sformatf("junction %0d L[1][0]", junction_runs), dut.slot[0], junction[run_base + 10]);
+        check($sformatf("junction %0d L[2][0]", junction_runs), dut.slot[1], junction[run_base + 11]);
+        check($sformatf("junction %0d L[2][1]", junction_runs), dut.slot[2], junction[run_base + 12]);
         for (int i = 0; i < 3; i++) begin
-          check($sformatf("junction r[%0d]", i), dut.recip[i], junction[32*vector + 13 + i]);
+          check($sformatf("junction %0d r[%0d]", junction_runs, i), dut.recip[i], junction[run_base + 13 + i]);
         end
       end
       // The predictor's last step may still be on its way as the pass
@@ -372,8 +389,17 @@ module csir_fit_tb;
       if ((dut.phase == P_GROUP) && dut.jmode && (dut.group == 0) && dut.op0_valid && (dut.op0_kind == 4'd14)
           && dut.op0_first && dut.op0_take) begin
         for (int i = 0; i < 3; i++) begin
-          check($sformatf("junction predictor[%0d]", i), dut.slot[6 + i], junction[32*vector + 16 + i]);
+          check($sformatf("junction %0d predictor[%0d]", junction_runs, i), dut.slot[6 + i], junction[run_base + 16 + i]);
         end
+      end
+      // rho as the phase takes it, the one of p first and a join's second
+      if ((dut.phase == P_PHASE) && (dut.phase_step == 3'd1)) begin
+        if (phase_runs == 0) begin
+          rho_first = {{6{dut.rho_q[33]}}, dut.rho_q, {6{dut.rho_i[33]}}, dut.rho_i};
+        end else begin
+          rho_second = {{6{dut.rho_q[33]}}, dut.rho_q, {6{dut.rho_i[33]}}, dut.rho_i};
+        end
+        phase_runs++;
       end
       if (!dut.jmode && last_jmode) begin
         junction_cycles = run_cycles;
@@ -434,7 +460,10 @@ module csir_fit_tb;
     int total;
     int worst;
     logic [31:0] p_done;
+    logic [31:0] w_done;
 
+    // +shown=N prints the first N failed checks
+    void'($value$plusargs("shown=%d", shown));
     if (!$value$plusargs("cases=%s", folder)) begin
       folder = "tests/cases/engine_fit";
     end
@@ -500,6 +529,7 @@ module csir_fit_tb;
       sum_cycles = 0;
       junction_factor_cycles = 0;
       junction_runs = 0;
+      phase_runs = 0;
       turns = 0;
       @(posedge clk);
       start <= 1'b1;
@@ -528,12 +558,27 @@ module csir_fit_tb;
       end
 
       check("p", p_done, p[63:32]);
-      check("rho.I", {{6{dut.rho_i[33]}}, dut.rho_i}, p[103:64]);
-      check("rho.Q", {{6{dut.rho_q[33]}}, dut.rho_q}, p[143:104]);
+      if (phase_runs == 0) begin
+        rho_first = {{6{dut.rho_q[33]}}, dut.rho_q, {6{dut.rho_i[33]}}, dut.rho_i};
+      end
+      check("rho.I", rho_first[39:0], p[103:64]);
+      check("rho.Q", rho_first[79:40], p[143:104]);
+      check("phases", phase_runs, (junction[64*vector] != 0) ? junction[64*vector] : (p[4] && !p[5] && p[8 + p[1:0]]) ? 1 : 0);
       check("turns", turns, 8 * ((64 + LANES - 1) / LANES));
-      check("junction runs", junction_runs, junction[32*vector]);
+      check("junction runs", junction_runs, junction[64*vector]);
+      check("join", fit_join, junction[64*vector + 19]);
+      if (junction[64*vector] == 2) begin
+        check("second rho.I", rho_second[39:0], {junction[64*vector + 23][7:0], junction[64*vector + 21]});
+        check("second rho.Q", rho_second[79:40], {junction[64*vector + 24][7:0], junction[64*vector + 22]});
+      end
+      if (junction[64*vector + 19][0]) begin
+        check("w", {fit_w_q, fit_w_i}, junction[64*vector + 20]);
+      end
+      w_done = {fit_w_q, fit_w_i};
       repeat (4) @(posedge clk);
       check("p held", {p_q, p_i}, p_done);
+      check("join held", fit_join, junction[64*vector + 19]);
+      check("w held", {fit_w_q, fit_w_i}, w_done);
       row_errors = 0;
       for (int r = 0; r < 256; r++) begin
         checks++;
