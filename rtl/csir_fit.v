@@ -454,8 +454,10 @@ module csir_fit #(
   // nine do not hold (G22, v0, v1, v2 and G01 of the side above), in steps
   // 15 to 19 to positions 19 to 23, and steps 20 to 28 align the side
   // above's matrix from them and from sums 0, 1, 3 and 4, since the hop's
-  // samples taken the other way round give the same products. Each returns
-  // {target, exponent, read position, write position}.
+  // samples taken the other way round give the same products. The extra
+  // sums' exponents take the places of those of sums 2 and 5, which steps 8
+  // and 11 have used. Each returns {target, exponent, read position, write
+  // position}.
   function [14:0] junction_route;
     input [4:0] step;
     begin
@@ -469,22 +471,21 @@ module csir_fit #(
         5'd12: junction_route = {1'b0, 4'd0, 5'd0, 5'd0};
         5'd13: junction_route = {1'b0, 4'd0, 5'd0, 5'd1};
         5'd14: junction_route = {1'b0, 4'd0, 5'd0, 5'd2};
+        5'd15: junction_route = {1'b0, 4'd2, 5'd0, 5'd19};
+        5'd16: junction_route = {1'b0, 4'd5, 5'd0, 5'd20};
+        5'd17: junction_route = {1'b0, 4'd6, 5'd0, 5'd21};
+        5'd18: junction_route = {1'b0, 4'd7, 5'd0, 5'd22};
+        5'd19: junction_route = {1'b0, 4'd8, 5'd0, 5'd23};
         5'd20: junction_route = {1'b0, 4'd1, 5'd14, 5'd10};
         5'd21: junction_route = {1'b0, 4'd0, 5'd13, 5'd11};
-        5'd22: junction_route = {1'b0, 4'd6, 5'd19, 5'd12};
-        5'd23: junction_route = {1'b1, 4'd7, 5'd20, 5'd3};
-        5'd24: junction_route = {1'b1, 4'd8, 5'd21, 5'd4};
-        5'd25: junction_route = {1'b1, 4'd9, 5'd22, 5'd5};
-        5'd26: junction_route = {1'b0, 4'd10, 5'd23, 5'd0};
+        5'd22: junction_route = {1'b0, 4'd2, 5'd19, 5'd12};
+        5'd23: junction_route = {1'b1, 4'd5, 5'd20, 5'd3};
+        5'd24: junction_route = {1'b1, 4'd6, 5'd21, 5'd4};
+        5'd25: junction_route = {1'b1, 4'd7, 5'd22, 5'd5};
+        5'd26: junction_route = {1'b0, 4'd8, 5'd23, 5'd0};
         5'd27: junction_route = {1'b0, 4'd4, 5'd17, 5'd1};
         5'd28: junction_route = {1'b0, 4'd3, 5'd16, 5'd2};
-        default: begin
-          if (step >= 5'd15) begin
-            junction_route = {1'b0, step[3:0] - 4'd9, 5'd0, step + 5'd4};
-          end else begin
-            junction_route = {1'b0, step[3:0], 5'd0, step + 5'd13};
-          end
-        end
+        default: junction_route = {1'b0, step[3:0], 5'd0, step + 5'd13};
       endcase
     end
   endfunction
@@ -598,7 +599,7 @@ module csir_fit #(
   reg [4:0]  jcount;
   reg [4:0]  jshift;
   reg [4:0]  jshift_above;
-  reg [4:0]  jexp [0:10];
+  reg [4:0]  jexp [0:8];
 
   // A join runs the junction a second time, towards the index above, and
   // its phase t waits in the w registers until w = conj(t) p replaces it.
