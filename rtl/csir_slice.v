@@ -246,6 +246,9 @@ module csir_slice #(
   wire         fit_done;
   wire [15:0]  fit_p_i;
   wire [15:0]  fit_p_q;
+  wire         fit_join;
+  wire [15:0]  fit_w_i;
+  wire [15:0]  fit_w_q;
   wire         align_start;
   wire         align_done;
   wire         align_samples_done;
@@ -374,6 +377,9 @@ module csir_slice #(
     .done           (fit_done),
     .p_i            (fit_p_i),
     .p_q            (fit_p_q),
+    .fit_join       (fit_join),
+    .fit_w_i        (fit_w_i),
+    .fit_w_q        (fit_w_q),
     .hop_user       (seq_user),
     .hop_index      (seq_index),
     .user_valid     (seq_user_valid),
