@@ -60,17 +60,10 @@ ci-gate-proofs:
 ci-lane-shift:
 	$(MAKE) check-lane-shift
 
-# Static channels: the plan's cases, the early path and the turned flat
-# channel must stitch in the model and in the testbench. The cases that
-# tb/pending lists under check-static run next, and their failure passes here
-# only while that row stands.
-STATIC_PLAN_CASES = static_flat static_multipath static_early_path static_turned
-STATIC_OPEN_CASES = static_turned_order
-
+# Static channels: every static case must stitch in the model and in the
+# testbench.
 ci-static:
-	$(MAKE) check-static STATIC_CASES="$(STATIC_PLAN_CASES)"
-	@$(MAKE) check-static STATIC_CASES="$(STATIC_OPEN_CASES)" CHECK_DIR=build/checks/open \
-	  || { grep -q '^check-static ' tb/pending && echo "check-static: open, listed in tb/pending"; }
+	$(MAKE) check-static
 
 # unit testbenches at the planned lane count, the Gram-Schmidt passes held to
 # the schedule's longest (plan, "Schedule of one hop")

@@ -79,10 +79,7 @@ every target first copies what it reads into ``build/checks/inputs/``.
        ``static_bound_missed`` makes it fail. ``static_turned`` and
        ``static_turned_order`` are judged on the angle between each record's
        measured and expanded bins, since their hops carry turns of their
-       own. The model meets the bound on all five. The RTL does not have
-       the join yet, so its run of ``static_turned_order`` fails, and
-       ``ci-static`` passes that failure only while ``tb/pending`` lists
-       ``check-static``
+       own
      - a model test fails or is an expected failure, a record differs from
        ``expect.hex``, a record from the fifth on misses the bound, or a run
        fails for any other reason

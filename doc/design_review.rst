@@ -347,8 +347,8 @@ arithmetic is being built, and its figures come from the testbench runs of
        in the order 0, 2, 1, 3, where index 2 is first measured with no
        measured neighbour and joined to index 0 by the hop on index 1,
        ``static_turned_order`` gives 0.019 rad and -27.4 dB, against
-       0.52 rad and -8.9 dB without the join. The RTL does not have the
-       join yet, and ``tb/pending`` lists that case.
+       0.52 rad and -8.9 dB without the join, and the testbench's run of
+       the RTL gives the same records (run 113).
      - model test of a turned first round, model test of the join, and
        ``+test=static_turned_order`` (``make check-static``)
    * - A static channel that jumps to another one after 12 hops: three paths
