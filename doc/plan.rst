@@ -556,8 +556,8 @@ The covariance phase is bound by the estimates memory port and by the lanes.
    * - fit: Gram matrices, Cholesky, prediction and rho, phase, residual,
        substitution
      - basis read, hop read, reference read and write
-     - 6,497 (3,361)
-     - 3,777 (1,897)
+     - 6,375 (3,361)
+     - 3,663 (1,897)
    * - align and stitch
      - basis read, hop read, reference read, estimates write
      - 3,349
@@ -575,13 +575,13 @@ The covariance phase is bound by the estimates memory port and by the lanes.
      - 5,858
      - 4,198
    * - reference transform
-     - basis read and write, reference read and write
-     - 1,609
-     - 809
+     - basis read and write, reference read and write, estimates read
+     - 2,440 (1,096)
+     - 1,225 (585)
    * - hop interval
      -
-     - 23,827
-     - 15,593
+     - 24,535
+     - 15,894
    * - budget (12,288 x 8 / ``LANES``)
      -
      - 24,576
@@ -593,12 +593,12 @@ own steps. A user's first hop takes the start basis and the figures in
 brackets instead, and stays shorter. The sum holds while the next hop waits
 in its buffer and the spine takes each record before the next stitch starts,
 which it does unless the output stream is held back. Three phases depend on
-the data. The fit runs its first pass over the antennas only on a hop index
-that the user has measured before, and its second Gram matrix grows with the
-earlier bins: 5,039 cycles at four lanes on a new index with the other three
-measured, 6,497 on a measured one. Its phase shifts rho down to 16 bits
-four places or one place a cycle, at most seven shifts for 34 bits, and the
-unit testbench's longest fit (6,495 cycles) takes five. The covariance phase
+the data. The fit's second Gram matrix grows with the earlier bins, and on a
+measured hop index it runs a first pass over the antennas for the
+prediction: 6,375 cycles at four lanes on a measured index with the other
+three measured. On a new index the junction takes its place, 6,585 cycles
+at most, and a join adds the second junction, 7,763 at most (unit
+testbench). The covariance phase
 computes only the blocks that the hop updates, four at most, and gives one
 cycle to each of the record's 256 egress reads. Its exponent search (at most
 82 cycles) runs beside the passes without delaying them. The Gram-Schmidt pass depends on its
@@ -617,16 +617,17 @@ transform. An all-zero hop ends after its stitch: its record leaves, and the
 user's state is not written, so a restart on it still leaves the state
 cleared. The next hop's fit then waits for that record.
 
-The join is not in the RTL yet, so its cost is an estimate that has not been
-run. The fit engine runs the second junction after the first: nine sums that
-each read the hop's 128 rows, the 3 x 3 factorization and substitution, and a
-pass over the antennas, about 1,450 cycles at four or eight lanes, because
-the hop memory's port bounds the sums. A turn pass then reads, turns by *wa*
-and writes back at most 32 basis rows (the 16 bins of a run of two indices)
-and 32 covariance rows (two blocks), about 150 cycles. A join happens at most
-once per user between restarts, on a hop of its first round, so it lengthens
-that one hop by about 1,600 cycles and leaves the tracked hops that the table
-sums unchanged.
+The reference solve takes at most 2,746 cycles at four lanes and 1,738 at
+eight. For the join the fit engine runs the second junction after the
+first, reading five more sums over the hop and reusing four of the first
+junction's, about 1,180 cycles more than the junction alone. The align
+engine then turns at most 32 basis rows and 32 covariance rows by *w* before
+the stitch, one row a cycle, at most 63 cycles more at four lanes. A join
+happens at most once per user between restarts, on a hop of its first
+round. First-round hops are therefore longer than the table's sum: with
+the join and the reference solve the phases' longest figures add up to
+28,604 cycles at four lanes, 16% over the budget. The throughput that the
+interface promises holds for tracked hops.
 
 Every column draws a new primary, and a candidate that falls under its floor
 is drawn again from its pool. A new candidate must be projected off every
@@ -646,16 +647,16 @@ columns 6 and 7 zero (the case ``unit_gram_schmidt_drops``). A pass of the
 slice testbench's tracking case drops at most one candidate.
 
 On the slice testbench's tracking case (18 hops, six rounds of one user a
-slice) the hops take 16,394 cycles on average at four lanes and 19,370 at
-most, and 10,623 and 12,235 at eight. On the sustained workload of the
+slice) the hops take 19,465 cycles on average at four lanes and 21,890 at
+most, and 12,715 and 14,460 at eight. On the sustained workload of the
 top-level testbench (two users a slice, each with hop indices 0 to 3 three
 times), a user's hops from the fifth on, which are on measured indices with
-all four measured, take 19,403 cycles on average at four lanes, 19,335 to
-19,471 by slice. The longest spacing of two record starts there is 20,566
+all four measured, take 19,971 cycles on average at four lanes, 19,970 to
+19,972 by slice. The longest spacing of two record starts there is 19,986
 cycles, which includes any wait in the egress merge. At eight lanes the longest hop that the schedule allows is 27% over
 its budget, so the slice is built with ``LANES`` = 4, which also keeps its size
-near what one level's sign-off can hold on our machine. There the longest hop
-keeps 3% of its budget. A hop buffer is released when the stitch has read the
+near what one level's sign-off can hold on our machine. There the longest tracked hop
+keeps 41 cycles of its budget. A hop buffer is released when the stitch has read the
 hop's samples for the last time, before the covariance phase starts, so a
 slice always holds its next hop.
 
