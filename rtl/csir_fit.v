@@ -2095,21 +2095,21 @@ module csir_fit #(
   // sample j as the later sample and the sample a lag back, from this beat
   // or the one before, as the earlier.
   wire [4:0]   slot_read_index = (phase == P_JSUM) ? jslot_read : op1_aslot;
+  genvar       lag_position;
   wire [191:0] junction_window = {hop_rd_data, first_hop};
-  reg  [3:0]   junction_keep;
-  reg  [31:0]  junction_lag [0:3];
-  reg  [3:0]   junction_bin;
-  reg  [2:0]   junction_back;
-  integer      position_lag;
+  wire [3:0]   junction_keep;
+  wire [31:0]  junction_lag [0:3];
 
-  always @(*) begin
-    for (position_lag = 0; position_lag < 4; position_lag = position_lag + 1) begin
-      junction_bin = {1'b0, op1_jsub, position_lag[1:0]};
-      junction_keep[position_lag] = (junction_bin >= {1'b0, jpass_low}) && (junction_bin <= {1'b0, jpass_low} + 4'd4);
-      junction_back = 3'd4 + {1'b0, position_lag[1:0]} - {1'b0, jpass_lag};
-      junction_lag[position_lag] = widen(junction_window[24*junction_back +: 24]);
+  generate
+    for (lag_position = 0; lag_position < 4; lag_position = lag_position + 1) begin : g_junction_lag
+      localparam [2:0] POSITION = lag_position;
+      wire [3:0] bin = {1'b0, op1_jsub, POSITION[1:0]};
+      wire [2:0] back = 3'd4 + POSITION - {1'b0, jpass_lag};
+
+      assign junction_keep[lag_position] = (bin >= {1'b0, jpass_low}) && (bin <= {1'b0, jpass_low} + 4'd4);
+      assign junction_lag[lag_position] = widen(junction_window[24*back +: 24]);
     end
-  end
+  endgenerate
 
   always @(*) begin
     entry_b = 32'd0;
