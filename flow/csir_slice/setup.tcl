@@ -19,6 +19,11 @@ set scan_strips 6
 
 # placement
 set place_density 0.70
+# The placer's draw moves the overflow of global routing by up to a third:
+# over draws 1 to 5 of the same netlist it came to 30,804, 21,170, 27,480,
+# 27,356 and 25,241 tracks, always worst over the south basis memory's pin
+# corner, and draw 1 did not pass the route stage's global routing.
+set place_routability {-random_seed 2}
 set place_padding {u_gram_schmidt.* 4}
 
 # layers

@@ -24,7 +24,11 @@ if {[info exists place_padding]} {
 global_placement -density $place_density -skip_io
 stitch_scan_chains scan_in scan_out $scan_first_bit $scan_chains $scan_strips
 
-global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+set place_options {}
+if {[info exists place_routability]} {
+  set place_options $place_routability
+}
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place {*}$place_options
 
 # memory clock gates
 # A gate that clocks a memory stands beside the memory's clock pin, so that
