@@ -286,11 +286,8 @@ records' measured bins, and an all-zero hop leaves the user's state as it
 was (plan, "One hop"). The changed plan was reviewed again by working cases
 through the reference model. Unless a row names other settings, the cases
 use ``LAMBDA`` 0x7800, ``EPS`` 0x0100, ``DELTA`` 0x0040 and hop indices 0 to
-3 in turn. The figures below are the model's. The RTL of the revised
-arithmetic is being built, and its figures come from the testbench runs of
-``make check-static``.
-
-.. RTL figures: check-static
+3 in turn. The figures below are the model's. On the five static cases the
+testbench's records of the RTL match the model's (run 113).
 
 .. list-table::
    :header-rows: 1
