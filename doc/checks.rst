@@ -484,12 +484,19 @@ Since the leaner fit (commit 644acb8) the fit engine selects its lane
 operands with the one-hot registers ``op1_a`` and ``op1_b``, and
 ``op1_scale`` and ``op1_kind`` are no registers of the synthesized
 reference. Its bound (``formal/csir_fit_bound.v``) therefore reads the
-selects: the a slot is read where ``op1_a`` bit 4 (a slot operand) is set,
-or ``op1_b`` bit 2 (a chain start) with ``op1_row`` unlike ``op1_col``, and
-the b slot where ``op1_b`` bit 3 is set, each only with ``op1_valid``.
-``make check-equiv-bounds`` proves it on the RTL, and the same proof with
-``op1_valid`` taken out of the a slot's keep fails at step 7
-(``aslot_kept``, the check's own bad input, tried by hand on 28 December).
+selects. With the junction these are 9 and 12 bits wide. The a slot is read
+where ``op1_a`` bit 4 (a slot operand) is set, or ``op1_b`` bit 2 (a chain
+start) with ``op1_row`` unlike ``op1_col`` or with ``jmode`` (the junction's
+factor starts its diagonal chains from a slot). The b slot is read where
+``op1_b`` bit 3 (negated) or bit 11 (as it is) is set. Each read counts only
+with ``op1_valid``. While the junction sums its products (phase
+``P_JSUM``) the slot array is read at the sum's own slot, at most 12, and
+not at ``op1_aslot``, so that read needs no bound.
+``make check-equiv-bounds`` proves the bound on the RTL, and the same proof
+with ``op1_valid`` taken out of the a slot's keep fails at step 7
+(``aslot_kept``, the check's own bad input, tried by hand on 28 December
+and again on the revised fit on 30 December, where PDR answers FAIL within
+a second and SymbiYosys ends in ERROR while it converts the trace).
 The rest of this section describes the bounds as they were made for run 49.
 
 With only the freedom of the x, thirteen registers went without an answer
@@ -544,10 +551,10 @@ bound, and needs none for the registers that it keeps.
    * - ``u_fit.op1_aslot``
      - below 28
      - ``op1_valid`` with ``op1_a`` bit 4, or with ``op1_b`` bit 2 and
-       ``op1_row`` unlike ``op1_col``
+       either ``op1_row`` unlike ``op1_col`` or ``jmode``
    * - ``u_fit.op1_bslot``
      - below 28
-     - ``op1_valid`` with ``op1_b`` bit 3
+     - ``op1_valid`` with ``op1_b`` bit 3 or bit 11
    * - ``u_gram_schmidt.issue_select``
      - below 6
      - always

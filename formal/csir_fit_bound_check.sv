@@ -2,13 +2,14 @@
 module csir_fit_bound_check (
   input wire       clk,
   input wire       rst_n,
-  input wire [7:0] op1_a,
-  input wire [9:0] op1_b,
-  input wire       op1_valid,
-  input wire [2:0] op1_row,
-  input wire [2:0] op1_col,
-  input wire [4:0] op1_aslot,
-  input wire [4:0] op1_bslot
+  input wire [8:0]  op1_a,
+  input wire [11:0] op1_b,
+  input wire        op1_valid,
+  input wire [2:0]  op1_row,
+  input wire [2:0]  op1_col,
+  input wire        jmode,
+  input wire [4:0]  op1_aslot,
+  input wire [4:0]  op1_bslot
 );
 
   // Power-up is free and the first cycle resets. The claim holds from the
@@ -37,6 +38,7 @@ module csir_fit_bound_check (
     .op1_valid       (op1_valid),
     .op1_row         (op1_row),
     .op1_col         (op1_col),
+    .jmode           (jmode),
     .op1_aslot       (op1_aslot),
     .op1_bslot       (op1_bslot),
     .op1_aslot_bound (aslot_bound),
@@ -60,6 +62,7 @@ bind csir_fit csir_fit_bound_check u_bound_check (
   .op1_valid (op1_valid),
   .op1_row   (op1_row),
   .op1_col   (op1_col),
+  .jmode     (jmode),
   .op1_aslot (op1_aslot),
   .op1_bslot (op1_bslot)
 );
