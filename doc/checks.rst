@@ -238,7 +238,16 @@ gate in front of it is open or in test. It then replaces the gates by wires
 and writes the design for the unit's ``formal/UNIT_gate.sby``, which proves
 the assertions from reset by k-induction or PDR. A pass shows that the gates
 never drop an edge on which a register would change, so the gated unit
-behaves as the ungated one. ``scripts/gate_proofs.sh`` runs the proofs and
+behaves as the ungated one. Each assertion is named by its gate, so a
+proof can be split into one task a gate, each of which keeps that gate's
+assertions only. The tasks run one after another within the proof's time,
+and every one must pass. The fit's proof is split in this way. With the
+junction and the reference solve, its three gates together gave no answer
+within 1,800 s, while the engine gate alone took 329 s on a quiet machine
+and 833 s at a load of about 20, and the factor and antenna gates less than
+a minute each. Proving each gate's assertions on its own
+proves all of them, since they are claims about the same reachable states.
+``scripts/gate_proofs.sh`` runs the proofs and
 the cases in ``tests/cases/gate_*``, each of which drops a term of an
 enable, shortens a settling count or breaks an assumption, and must make
 its proof fail. The script refuses a design in which an array is left as a

@@ -11,6 +11,7 @@
 # change, so the gated design equals the ungated one.
 
 import os
+import re
 import sys
 
 from pyosys import libyosys as ys
@@ -87,6 +88,11 @@ for gate in gates:
     by_output[key(port(gate, "GCLK"))] = gate
 
 
+def gate_label(gate):
+    """The gate's hierarchical name as a plain identifier, u_fit_u_engine_gate for u_fit.u_engine_gate."""
+    return re.sub(r"\W", "_", gate.name.str().lstrip("\\"))
+
+
 def chain(clock):
     """Enable terms of all gates in front of a clock net, outermost last."""
     terms = []
@@ -96,7 +102,7 @@ def chain(clock):
         if gate.name.str() in seen:
             fail("gate loop at " + gate.name.str())
         seen.add(gate.name.str())
-        terms.append((port(gate, "ENA"), port(gate, "SE")))
+        terms.append((port(gate, "ENA"), port(gate, "SE"), gate_label(gate)))
         clock = port(gate, "CLK")
     return terms
 
@@ -126,13 +132,14 @@ for cell in list(module.cells_.values()):
     state = port(cell, "Q")
     same = module.addEq(ys.IdString("$gate_hold_same_" + str(asserts)), data, state, ys.SigSpec(module.addWire(ys.IdString("$gate_hold_same_y_" + str(asserts)))), False)
     condition = ys.SigSpec(same.getPort(ys.IdString("\\Y")))
-    for index, (enable, scan) in enumerate(terms):
+    for index, (enable, scan, label) in enumerate(terms):
         wire = module.addWire(ys.IdString("$gate_hold_open_" + str(asserts) + "_" + str(index)))
         module.addOr(ys.IdString("$gate_hold_or_" + str(asserts) + "_" + str(index)), enable, scan, ys.SigSpec(wire), False)
         # the register may only move while every gate in front of it is open
         held = module.addWire(ys.IdString("$gate_hold_ok_" + str(asserts) + "_" + str(index)))
         module.addOr(ys.IdString("$gate_hold_ok_or_" + str(asserts) + "_" + str(index)), ys.SigSpec(wire), condition, ys.SigSpec(held), False)
-        module.addAssert(ys.IdString("$gate_hold_assert_" + str(asserts) + "_" + str(index)), ys.SigSpec(held), ys.SigSpec(ys.State.S1, 1))
+        # named by the gate, so that a proof can take one gate's assertions
+        module.addAssert(ys.IdString("$gate_hold_assert_" + label + "_" + str(asserts)), ys.SigSpec(held), ys.SigSpec(ys.State.S1, 1))
     counts[key(clock)] = counts.get(key(clock), 0) + state.size()
     asserts += 1
 

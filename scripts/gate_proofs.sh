@@ -4,10 +4,11 @@
 # For each UNIT, formal/UNIT_gate.ys reads the RTL with the gate as a black
 # box, scripts/gate_hold.py adds the hold assertions for the registers behind
 # each gate under the environment module UNIT_gate_env, and
-# formal/UNIT_gate.sby proves them. Every case then edits one file of a copy
-# of rtl/ and formal/ with its sed scripts in tests/cases/CASE/ and must make
-# the proof fail. An error, a time-out or a sed script that changes nothing
-# counts as a failure.
+# formal/UNIT_gate.sby proves them. A proof with tasks (one a gate) runs
+# them one after another and fails at the first that fails. Every case then
+# edits one file of a copy of rtl/ and formal/ with its sed scripts in
+# tests/cases/CASE/ and must make the proof fail. An error, a time-out or a
+# sed script that changes nothing counts as a failure.
 
 cd "$(dirname "$0")/.."
 
@@ -34,7 +35,18 @@ prove() {
     cd "$1" || exit 3
     GATE_HOLD_READ=formal/$2_gate.ys GATE_HOLD_TOP=$2_gate_env GATE_HOLD_OUT=formal/$2_gate.il \
       timeout 600 yosys -q -y scripts/gate_hold.py || exit 3
-    timeout 1800 sby -f -d run "formal/$2_gate.sby"
+    tasks=$(sby --dumptasks "formal/$2_gate.sby") || exit 3
+    if [ -z "$tasks" ]; then
+      timeout 1800 sby -f -d run "formal/$2_gate.sby"
+      exit
+    fi
+
+    # tasks in their order within the same 1,800 s, up to the first that fails
+    end=$((SECONDS + 1800))
+    for task in $tasks; do
+      [ $SECONDS -lt $end ] || exit 124
+      timeout $((end - SECONDS)) sby -f -d "run_$task" "formal/$2_gate.sby" "$task" || exit
+    done
   ) > "$3" 2>&1
 }
 
