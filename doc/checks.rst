@@ -247,6 +247,8 @@ within 1,800 s, while the engine gate alone took 329 s on a quiet machine
 and 833 s at a load of about 20, and the factor and antenna gates less than
 a minute each. Proving each gate's assertions on its own
 proves all of them, since they are claims about the same reachable states.
+Note that PDR gives each of many assertions a share of time in turn, so a
+proof's length varies with the machine's load.
 ``scripts/gate_proofs.sh`` runs the proofs and
 the cases in ``tests/cases/gate_*``, each of which drops a term of an
 enable, shortens a settling count or breaks an assumption, and must make
