@@ -137,4 +137,66 @@ script does not run them, and the three tried patches are not kept.
 RTL, layout and sign-off
 ------------------------
 
-This section follows with runs 113 to 117.
+The RTL follows the model's hardware plan (run record "Static channels
+beyond the plan's two cases", section "Hardware plan"), with the join added:
+the fit engine runs the second junction and gives *w*, and the align engine
+turns the run's basis rows and crossing covariance rows, one row a cycle,
+before the stitch. The reference transform keeps *M'* in one shift register
+a lane and writes its results as the lanes give them, which makes it 2,117
+cells smaller than before on its own synthesis.
+
+Run 113 is the testbenches on the revised RTL (commit f26af8c; the fit's
+later rewrite of its lag operands, eb861fd, synthesizes to the same
+netlist). Every unit testbench passes at four and eight lanes, the new
+sequencer testbench included, the slice testbench passes at both, the
+top-level testbench passes its twelve runs in Verilator (9.1 min), and
+``make check-static`` passes all five static cases, each matching
+``expect.hex`` in all twelve records:
+
+=========================== ==================== ==================== =====
+Figure                      Mended (run 101)     Revised (run 113)    Limit
+=========================== ==================== ==================== =====
+``hop_cycles``, 4 lanes     19,403               19,971               24,576
+``gs_gap_cycles``           40                   40                   40
+slice tracking, 4 lanes     --                   19,465 mean, 21,890  --
+slice tracking, 8 lanes     --                   12,715 mean, 14,460  --
+longest tracked hop, plan   23,827               24,535               24,576
+=========================== ==================== ==================== =====
+
+Two faults were found on the way. The fit read the reference solve's
+targets in another packing than the reference transform wrote: each unit
+testbench passed against its own generator, and the slice testbench failed
+from each user's second record until the fit took the transform's packing.
+The mutant flow's netlist reader merged the junction's lag operands, written
+as a loop over a shared variable, into the hop read register, so the
+mutants' testbench did not build (``BLKANDNBLK``); as a generate loop of
+wires they synthesize to the same netlist and the reader takes them.
+
+Run 114 is the slice's layout of the revised netlist (126,950 cells
+synthesized). Global routing passed but overflowed far more than the mended
+netlist's (9,671 tracks over the adjusted capacity at commit 8cccaf6), and
+the overflow moved with the placer's draw:
+
+==== ================ ================= =========================
+Draw Overflow (edges)  Tracks over 115%  Route stage
+==== ================ ================= =========================
+1    30,804           8,553             global routing failed
+2    21,170           4,952             detailed routing ran
+3    27,480           6,131             --
+4    27,356           5,484             --
+5    25,241           5,388             --
+==== ================ ================= =========================
+
+Every draw is worst over the south basis memory's north-east corner
+(about 100, 81 um), where the memory rows leave M5 and M6 alone to the
+wires that the Gram-Schmidt column file, the operand router and the new
+write buses of the align engine (basis and covariance) and of the fit and
+the reference transform (estimates) bring together. Two tries on draw 1 and
+2 did not help: the basis memories' pin edge kept clear by 4 or 8 um
+(29,873 and 27,301 edges), and a strip of lower density along the memory
+rows, which the legal placement refused over the row-end taps. The flow
+pins draw 2. Its detailed route came down to 2,721 violations after five
+iterations in 20 minutes at three threads, more slowly than the trial
+netlist of commit e302b44, which routed clean in 8 minutes. The outcome of
+the landing run's route and the whole sign-off of both levels are not in
+this record.
