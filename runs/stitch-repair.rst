@@ -195,7 +195,10 @@ the reference transform (estimates) bring together. Two tries on draw 1 and
 2 did not help: the basis memories' pin edge kept clear by 4 or 8 um
 (29,873 and 27,301 edges), and a strip of lower density along the memory
 rows, which the legal placement refused over the row-end taps. The flow
-pins draw 2. Its detailed route came down to 2,721 violations after five
+pins draw 2, although after global routing its setup slack is -126.3 ps
+(TNS -16.9 ns), on Gram-Schmidt paths from the issue registers through
+their select tree to the lane operands, where draw 1 had +4.2 ps. Its
+detailed route came down to 2,721 violations after five
 iterations in 20 minutes at three threads, more slowly than the trial
 netlist of commit e302b44, which routed clean in 8 minutes. The outcome of
 the landing run's route and the whole sign-off of both levels are not in
