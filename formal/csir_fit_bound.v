@@ -1,7 +1,7 @@
 // Fit engine's slot indexes at the lanes, held below 28 where a slot is read
 module csir_fit_bound (
-  input  wire [8:0]  op1_a,
-  input  wire [11:0] op1_b,
+  input  wire [9:0]  op1_a,
+  input  wire [12:0] op1_b,
   input  wire        op1_valid,
   input  wire [2:0]  op1_row,
   input  wire [2:0]  op1_col,

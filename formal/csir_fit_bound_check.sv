@@ -2,8 +2,8 @@
 module csir_fit_bound_check (
   input wire       clk,
   input wire       rst_n,
-  input wire [8:0]  op1_a,
-  input wire [11:0] op1_b,
+  input wire [9:0]  op1_a,
+  input wire [12:0] op1_b,
   input wire        op1_valid,
   input wire [2:0]  op1_row,
   input wire [2:0]  op1_col,
