@@ -238,17 +238,23 @@ gate in front of it is open or in test. It then replaces the gates by wires
 and writes the design for the unit's ``formal/UNIT_gate.sby``, which proves
 the assertions from reset by k-induction or PDR. A pass shows that the gates
 never drop an edge on which a register would change, so the gated unit
-behaves as the ungated one. Each assertion is named by its gate, so a
-proof can be split into one task a gate, each of which keeps that gate's
-assertions only. The tasks run one after another within the proof's time,
-and every one must pass. The fit's proof is split in this way. With the
-junction and the reference solve, its three gates together gave no answer
-within 1,800 s, while the engine gate alone took 329 s on a quiet machine
-and 833 s at a load of about 20, and the factor and antenna gates less than
-a minute each. Proving each gate's assertions on its own
-proves all of them, since they are claims about the same reachable states.
-Note that PDR gives each of many assertions a share of time in turn, so a
-proof's length varies with the machine's load.
+behaves as the ungated one. Each assertion is named by its gate and its
+register, so a proof can be split into tasks that keep some of the
+assertions only, one gate or a few registers. The tasks run one after
+another within the proof's time, up to the first that fails, and every one
+must pass. Proving the assertions in parts proves all of them, since each
+is a claim about the same reachable states.
+
+The fit's proof is split in this way. With the junction and the reference
+solve, its three gates together gave no answer within 1,800 s. Split by
+gate, the engine gate took 833 s at a load of about 20 and the factor and
+antenna gates less than a minute each. The junction's countdown
+(``jcountdown``) was the engine gate's last register to be proved. In a
+task of its own it takes about 15 s, and the engine's other 205 registers
+about four minutes at a load of about 12. PDR gives each of many
+assertions a share of time in turn, so a proof's length also varies with
+the machine's load.
+
 ``scripts/gate_proofs.sh`` runs the proofs and
 the cases in ``tests/cases/gate_*``, each of which drops a term of an
 enable, shortens a settling count or breaks an assumption, and must make

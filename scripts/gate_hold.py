@@ -130,6 +130,7 @@ for cell in list(module.cells_.values()):
         continue
     data = port(cell, "D")
     state = port(cell, "Q")
+    register = re.sub(r"\W", "_", ys.log_signal(state).lstrip("\\")).strip("_")
     same = module.addEq(ys.IdString("$gate_hold_same_" + str(asserts)), data, state, ys.SigSpec(module.addWire(ys.IdString("$gate_hold_same_y_" + str(asserts)))), False)
     condition = ys.SigSpec(same.getPort(ys.IdString("\\Y")))
     for index, (enable, scan, label) in enumerate(terms):
@@ -138,8 +139,10 @@ for cell in list(module.cells_.values()):
         # the register may only move while every gate in front of it is open
         held = module.addWire(ys.IdString("$gate_hold_ok_" + str(asserts) + "_" + str(index)))
         module.addOr(ys.IdString("$gate_hold_ok_or_" + str(asserts) + "_" + str(index)), ys.SigSpec(wire), condition, ys.SigSpec(held), False)
-        # named by the gate, so that a proof can take one gate's assertions
-        module.addAssert(ys.IdString("$gate_hold_assert_" + label + "_" + str(asserts)), ys.SigSpec(held), ys.SigSpec(ys.State.S1, 1))
+        # named by the gate and the register, so that a proof can take one
+        # gate's assertions or set some registers apart
+        name = "$gate_hold_assert_" + label + "_" + str(asserts) + "_" + register
+        module.addAssert(ys.IdString(name), ys.SigSpec(held), ys.SigSpec(ys.State.S1, 1))
     counts[key(clock)] = counts.get(key(clock), 0) + state.size()
     asserts += 1
 
