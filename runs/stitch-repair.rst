@@ -203,3 +203,20 @@ iterations in 20 minutes at three threads, more slowly than the trial
 netlist of commit e302b44, which routed clean in 8 minutes. The outcome of
 the landing run's route and the whole sign-off of both levels are not in
 this record.
+
+Run 115 is the slice's mutants check alone on the revised RTL (``signoff
+run signoff/csir_slice.toml --only mutants``, commit 7d2be70): 24 of 30
+caught (80%, against 85% and 26 of 30), control 16 of 20. Two mutants hung
+the bench and count as caught. The six survivors:
+
+* 0: the reset value of the Gram-Schmidt engine's ``preload_on`` inverted
+  in one bit;
+* 4 and 27: the align engine's ``record_row`` index, a constant bit and
+  its ``hop_done`` term;
+* 20: the estimates memory's ``ce`` stuck at 1;
+* 22: the fit's ``rho_sticky_i`` stuck at 1;
+* 25: a bit of the Gram-Schmidt saturation compare of lane 2 stuck at 1.
+
+The check could not try the survivors for equivalence (its ABC run
+aborted on an assertion). None has a better test yet, so ``tb/pending``
+lists the miss.
