@@ -220,3 +220,13 @@ the bench and count as caught. The six survivors:
 The check could not try the survivors for equivalence (its ABC run
 aborted on an assertion). None has a better test yet, so ``tb/pending``
 lists the miss.
+
+Run 116 is the slice's layout steps of the landing run, run alone on a
+clean clone at eight threads (commit 1edf2d2, ``make -f Makefile -f ci.mk
+ci-gate-slice``, 97 minutes). The detailed route stopped itself after ten
+rounds at 2,292 violations (the count fell from 1,378 to 1,440 in its last
+16 passes), and the ECO stage ended with 4,625 violations and setup at
+-36.9 ps (TNS -4.9 ns) at SS, hold +2.3 ps at FF, 161,465 cells. The
+landing gate fails on those two and passes every other item. Both stand
+in ``tb/pending``. The cause is the congestion of run 114; no fix of it
+was tried yet.
