@@ -120,6 +120,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 114 csir_slice   global route, draw 2 (2d4e994) -126.3   -16938    -15.0    21,170 e  --      155,815    `stitch-repair.rst`_
 115 csir_slice   mutants, revised (7d2be70)     --       --        --       --        --      --         `stitch-repair.rst`_
 116 csir_slice   ECO, draw 2 (1edf2d2)          -36.9    -4891     +2.3     --        4,625   161,465    `stitch-repair.rst`_
+117 csir_top     mutants, revised (1edf2d2)     --       --        --       --        --      --         `stitch-repair.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

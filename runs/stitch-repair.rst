@@ -230,3 +230,10 @@ rounds at 2,292 violations (the count fell from 1,378 to 1,440 in its last
 landing gate fails on those two and passes every other item. Both stand
 in ``tb/pending``. The cause is the congestion of run 114; no fix of it
 was tried yet.
+
+Run 117 is the landing run on a clean clone of commit 1edf2d2 (``.ci/run``,
+eight threads, empty HOME). Every step passed through ``ci-handoff``, the
+slice's gate with its two misses listed, but ``ci-mutants-top`` failed
+because the top now catches 26 of 30 (86.7%, control 17 of 20) and
+``tb/pending`` still listed the top's old miss of 25 of 30. The row goes.
+The slice's ECO stage alone took 3,487 s of the run's about 2 h 45 min.
