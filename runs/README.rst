@@ -126,7 +126,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 120 csir_slice   placement, mended (39b2c90)    --       --        --       --        --      --         `revised-signoff.rst`_
 121 csir_slice   placement, region, failed      --       --        --       --        --      --         `revised-signoff.rst`_
 122 csir_slice   global route, region, failed   --       --        --       --        --      --         `revised-signoff.rst`_
-123 csir_slice   global route, file padding     -120.9   -24562    -36.4    29,578 e  --      159,001       `revised-signoff.rst`_
+123 csir_slice   global route, file padding     -120.9   -24562    -36.4    29,578 e  --      159,001    `revised-signoff.rst`_
 124 csir_slice   global route, region, failed   --       --        --       --        --      --         `revised-signoff.rst`_
 125 csir_slice   global route, region, failed   --       --        --       --        --      --         `revised-signoff.rst`_
 126 csir_slice   global route, region, failed   --       --        --       --        --      --         `revised-signoff.rst`_
