@@ -133,6 +133,9 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 127 csir_slice   global route, region, failed   --       --        --       --        --      --         `revised-signoff.rst`_
 128 csir_slice   global route, region, failed   --       --        --       --        --      --         `revised-signoff.rst`_
 129 csir_slice   global route, region, failed   --       --        --       --        --      --         `revised-signoff.rst`_
+130 csir_slice   bench record (6935d27)         --       --        --       --        --      --         `revised-signoff.rst`_
+131 csir_top     bench record (6935d27)         --       --        --       --        --      --         `revised-signoff.rst`_
+132 csir_slice   ECO, repeat (6935d27)          -36.9    -4891     +2.3     --        4,625   161,465    `revised-signoff.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

@@ -48,6 +48,26 @@ sums too), ``ref_update_conjugate``, ``ref_update_round_half`` and
 every one by the bench's workload run (55 to 88 errors for the four
 rewritten ones).
 
+Record
+------
+
+The revised RTL shortens the sustained workload's tracked hops, so the
+bench's figures moved off the record (19,971 cycles a hop against 21,153).
+Runs 130 and 131 are the bench and goals checks with ``--record``
+(``signoff run signoff/csir_slice.toml --only bench,goals --record``, and
+the same for the top, commit 6935d27): the bench passes 15 of 15 items on
+the slice and 16 of 16 on the top, and each level's record takes
+``bench_hop_cycles`` 19,971, ``hop_lane_cycles`` 79,884 against the goal of
+98,304, and ``bench_tracked_from_ns`` 157,968. The goals check fails in
+these runs only for the figures that they leave out (die area and power).
+The layout's figures stay as recorded: the slice's cell area and the top's
+hold slack stand in ``tb/pending`` until a layout closes.
+
+Run 132 repeats the slice's route and ECO stages at eight threads from the
+same netlist and settings (commit 6935d27): setup -36.9 ps (TNS -4,891.3
+ps), hold +2.3 ps, 161,465 cells and 4,625 router violations, as in run 116, so the pinned draw
+repeats exactly.
+
 Placement trials
 ----------------
 
