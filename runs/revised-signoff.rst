@@ -113,7 +113,17 @@ the congestion to the box's edge (runs 124, 125). A region for another unit
 in the south-east pocket only moved the crowding north of the pocket (run
 129). None of these is taken, and the flow stays as run 114.
 
-Not done in this round: a floorplan change within the plan's arrangement
-(the memories' order in the rows, the estimate memories' stack), a smaller
-column file wiring, and a layout of the top on the revised slice. The
+Run 133 tried the floorplan instead: the estimate memories' stack moved
+one memory (44.5 um) north along the spine edge, so that the south-east
+pocket opens to the east below it (in ``flow/csir_slice/floorplan.tcl``,
+each estimate memory at ``($index + 1) * $step``). Global routing passed,
+but the crowding moved under the stack (137% near 153.9, 65.0 um), with
+7,751 tracks over 115% and an overflow of 36,255 at the incremental
+route's first pass, against 4,952 and 22,871 for the flow as it stands.
+Setup was -187.0 ps and hold -153.7 ps after global routing. It is not
+taken either.
+
+Not done in this round: another order of the memories in their rows, a
+column file with less wiring, and a layout of the top on the revised
+slice. The
 misses of run 118 stand in ``tb/pending`` with their figures.
