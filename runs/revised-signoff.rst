@@ -32,8 +32,9 @@ all come from the congested route of runs 114 and 116. The ECO stage left
 cells by the south basis memory's north-east corner (110 to 112 um by 80
 to 91 um), and the shorts that the report names are on that unit's nets
 and clock nets. The top's minimum period is the slice's own
-setup miss seen through its view. The top's hold and slew misses and its
-DRC items were not looked into in this round.
+setup miss seen through its view. The top's hold misses are described
+under run 134 below; its slew miss and its DRC items were not looked into
+in this round.
 
 Deliberate test bugs
 --------------------
@@ -67,6 +68,25 @@ Run 132 repeats the slice's route and ECO stages at eight threads from the
 same netlist and settings (commit 6935d27): setup -36.9 ps (TNS -4,891.3
 ps), hold +2.3 ps, 161,465 cells and 4,625 router violations, as in run 116, so the pinned draw
 repeats exactly.
+
+Run 134 builds the top again on run 132's slice (``make eco-top``, commit
+979c4e5, 16 minutes at twelve threads) and runs its timing checks alone
+(``signoff run signoff/csir_top.toml --only slack,electrical``). It gives
+run 118's figures: hold -10.3 ps at FF on 39 endpoints, the minimum period
+of the slice's view and the slew on ``run_receive_37/A``. Every hold miss
+is a path of the configuration crossing from ``clk_reg`` to ``clk``::
+
+     347.6 ^ u_regs.g_slice_cfg[3].delta_q[12]$_DFFE_PP_/CLK
+     528.9 ^ u_crossing.g_config[3].delta_q[12]$_DFFE_PP_/D   data arrival
+     539.2   data required time
+     -10.4   slack (VIOLATED)
+
+The ECO stage's hold rounds and the landing gate time the layout on the
+router's own extraction, and on it these paths meet the stage's 20 ps
+margin (the gate reports hold +20.0 ps at FF). The stage's final report,
+on the parasitics that OpenROAD extracts from the DEF, gives -10.4 ps, as
+sign-off does. The hold sessions that run on that extraction repair only
+paths from the input ports. No fix was tried in this round.
 
 Placement trials
 ----------------
