@@ -138,6 +138,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 132 csir_slice   ECO, repeat (6935d27)          -36.9    -4891     +2.3     --        4,625   161,465    `revised-signoff.rst`_
 133 csir_slice   global route, estimates north  -187.0   -49380    -153.7   36,255 e  --      --         `revised-signoff.rst`_
 134 csir_top     ECO and timing (979c4e5)       +61.8    0         -10.3    --        0       31,345     `revised-signoff.rst`_
+135 csir_top     ECO, crossing hold             +61.8    0         +12.1    --        0       --         `revised-signoff.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

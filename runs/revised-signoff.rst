@@ -32,9 +32,9 @@ all come from the congested route of runs 114 and 116. The ECO stage left
 cells by the south basis memory's north-east corner (110 to 112 um by 80
 to 91 um), and the shorts that the report names are on that unit's nets
 and clock nets. The top's minimum period is the slice's own
-setup miss seen through its view. The top's hold misses are described
-under run 134 below; its slew miss and its DRC items were not looked into
-in this round.
+setup miss seen through its view. The top's hold misses were repaired
+(runs 134 and 135 below); its slew miss and its DRC items were not looked
+into in this round.
 
 Deliberate test bugs
 --------------------
@@ -86,7 +86,28 @@ router's own extraction, and on it these paths meet the stage's 20 ps
 margin (the gate reports hold +20.0 ps at FF). The stage's final report,
 on the parasitics that OpenROAD extracts from the DEF, gives -10.4 ps, as
 sign-off does. The hold sessions that run on that extraction repair only
-paths from the input ports. No fix was tried in this round.
+paths from the input ports.
+
+Run 135 takes the crossing into those sessions: the hold session at each
+corner and mode also repairs the paths from ``clk_reg`` to ``clk``, with a
+delay buffer in front of the capturing register (``flow/csir_top/ports.tcl``).
+At FF in func mode it put in 114 delay buffers, and the other five sessions
+none::
+
+    before: 886 port paths, worst -10.37 ps at u_crossing.g_config[3].delta_q[12]$_DFFE_PP_/D, margin 12.0 ps
+    after: 114 delay buffers, worst 12.15 ps at u_crossing.g_config[3].lambda_q[3]$_DFFE_PP_/D
+
+========================== ============ ============
+Top, ECO stage             Run 134      Run 135
+========================== ============ ============
+Setup at SS (sign-off)     +61.8 ps     +61.8 ps
+Hold at FF (sign-off)      -10.3 ps     +12.1 ps
+Hold endpoints that miss   39           0
+Landing gate               13 pass      13 pass
+========================== ============ ============
+
+Sign-off's slack check (``--only slack,electrical``) now fails only the
+minimum period of the slice's view, and its electrical check the one slew.
 
 Placement trials
 ----------------

@@ -88,14 +88,24 @@ if {$step eq "tree"} {
 # Every port path short of the margin gets a delay buffer a round, in front
 # of the first load after the port's own buffer, so that other paths into
 # the register keep their time.
+# The configuration crossing from clk_reg to clk is repaired here as well:
+# on the router's own extraction its paths meet the ECO stage's margin, but
+# on this extraction, as in sign-off, they came 10.4 ps short (run 134).
+# Their delay buffer goes in front of the capturing register.
 proc port_paths {} {
-  find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint
+  set paths [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {[llength [get_clocks -quiet clk_reg]] && [llength [get_clocks -quiet clk]]} {
+    lappend paths {*}[find_timing_paths -path_delay min -from [get_clocks clk_reg] -to [get_clocks clk] \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  }
+  return $paths
 }
 
 proc delay_pin {path} {
   set points [get_property $path points]
-  if {[llength $points] >= 5} {
+  set start [get_property [lindex $points 0] pin]
+  if {[llength $points] >= 5 && [get_property $start is_port]} {
     return [get_property [lindex $points 3] pin]
   }
   return [get_property [lindex $points end] pin]
