@@ -109,7 +109,8 @@ until then. ``tready`` is also low while ``CTRL.ENABLE`` is 0.
 
 Throughput holds when hops arrive in user order (or any order that gives each
 slice one hop in four), at most one hop per 12,288 x 8 / ``LANES`` cycles per
-slice. A faster source is held off by ``tready``. Hops for one slice that come
+slice, for tracked hops. A hop of a user's first round can take up to 28,604
+cycles at four lanes (the plan, "Schedule of one hop"). A faster source is held off by ``tready``. Hops for one slice that come
 in a burst wait in the buffers and block ingest for all slices while the
 addressed slice is full.
 

@@ -475,7 +475,9 @@ On a static channel the hops should stitch. We set the bound at the fifth
 record of a user: from there on, the angle of each hop's *p* must stay within
 0.05 rad of 0, and the 24 expanded bins of each record must come within
 -20 dB of the channel (the energy of their difference after the best common
-phase, over the channel's energy). When every hop carries a common phase of
+phase, over the channel's energy). The bound holds at the static cases'
+setting of ``LAMBDA`` 0x7800, ``EPS`` 0x0100 and ``DELTA`` 0x0040, and is
+not promised at others. When every hop carries a common phase of
 its own, a record is judged on its coherence instead: the angle of its
 measured bins less that of its expanded bins, both against the channel as
 turned for the hop, must stay within 0.05 rad.
@@ -626,8 +628,8 @@ the stitch, one row a cycle, at most 63 cycles more at four lanes. A join
 happens at most once per user between restarts, on a hop of its first
 round. First-round hops are therefore longer than the table's sum: with
 the join and the reference solve the phases' longest figures add up to
-28,604 cycles at four lanes, 16% over the budget. The throughput that the
-interface promises holds for tracked hops.
+28,604 cycles at four lanes, 16% over the budget, which the interface
+allows for them ("Ingest stream").
 
 Every column draws a new primary, and a candidate that falls under its floor
 is drawn again from its pool. A new candidate must be projected off every

@@ -25,12 +25,12 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 11  csir_slice   ECO on the route (935203b)     +1.5     0         +6.2     --        2,183   144,422    `slice-route.rst`_
 12  csir_top     placement (d792f04)            +98.9    0         +9.7     --        --      23,511     `top-route.rst`_
 13  csir_top     clock tree, trunk (d792f04)    +60.5    0         +8.9     --        --      27,865     `top-route.rst`_
-14  csir_top     global route, failed (d792f04) --       --        --       --        --      --         `top-route.rst`_
+14  csir_top     global route, failed (d792f04) --       --        --       44,742 t  --      --         `top-route.rst`_
 15  csir_slice   route, file view (3e3cd1b)     +7.0     0         -37.6    3,289 e   0       140,510    `slice-route.rst`_
 16  csir_slice   ECO on the route (3e3cd1b)     +6.8     0         +5.5     --        0       144,349    `slice-route.rst`_
 20  csir_top     clock tree, rerun (ad4ce72)    +45.8    0         +9.7     --        --      28,349     `top-column.rst`_
-21  csir_top     global route, failed (ad4ce72) --       --        --       --        --      --         `top-column.rst`_
-22  csir_top     global route, failed (682c856) --       --        --       --        --      --         `top-column.rst`_
+21  csir_top     global route, failed (ad4ce72) --       --        --       49,803 t  --      --         `top-column.rst`_
+22  csir_top     global route, failed (682c856) --       --        --       29,551 t  --      --         `top-column.rst`_
 23  csir_top     global route (4e88483)         -2.0     -3.4      +3.4     747 t     --      27,561     `top-column.rst`_
 24  csir_top     route (4e88483)                -237.7   -46,849.3 +2.3     --        475     27,561     `top-column.rst`_
 25  csir_top     synthesis (ccc0221)            --       --        --       --        --      17,835     `top-column.rst`_
