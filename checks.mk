@@ -142,7 +142,8 @@ check-lane-shift:
 # Static channels: the model tests of the static cases, then one testbench
 # run a case, which must match its records and meet the stitch bounds.
 # STATIC_CASES_DIR points the runs at another folder.
-STATIC_CASES = static_flat static_multipath static_early_path static_turned static_turned_order
+STATIC_CASES = static_flat static_multipath static_early_path static_turned static_turned_order \
+  static_four_paths static_four_paths_order
 STATIC_CASES_DIR ?= tests/cases
 
 check-static:

@@ -334,14 +334,14 @@ def case_continuation():
                              "eps written 0, lambda at 0x7800, 0x4000, 0x7FFF and 0x6000")
 
 
-# static channels, one user each, as local user 2 of slices 0 to 3 and local user 3 of slice 0
+# static channels, one user each, as local user 2 of slices 0 to 3 and local user 3 of slices 0 to 2
 STATIC_USERS = {"static_flat": 8, "static_multipath": 9, "static_early_path": 10, "static_turned": 11,
-                "static_turned_order": 12}
+                "static_turned_order": 12, "static_four_paths": 13, "static_four_paths_order": 14}
 STATIC_HOPS = 12
 STATIC_SWEEP = [0, 1, 2, 3]
 
 # the hop indices of a case's twelve hops, where they are not the sweep 0 to 3
-STATIC_ORDERS = {"static_turned_order": [0, 2, 1, 3]}
+STATIC_ORDERS = {"static_turned_order": [0, 2, 1, 3], "static_four_paths_order": [0, 2, 1, 3]}
 
 # The cases whose every hop carries a common phase of its own, judged on each record's coherence
 STATIC_TURNED = ["static_turned", "static_turned_order"]
@@ -432,7 +432,35 @@ def case_static_turned_order():
     return stimulus, words, ("user 12 with hop indices 0, 2, 1 and 3 three times and no restart, the three paths "
                              "of ``static_multipath``, every hop turned by a common phase of its own drawn from "
                              "-pi to pi (turns.hex), eps written 0x0100; its third hop, on index 1, joins index 2 "
-                             "to index 0, the only join of these cases")
+                             "to index 0")
+
+
+# Four paths at delays 0, 1.7, 3.9 and 6.2 bins with powers 0.4, 0.3, 0.2 and 0.1, the same
+# channel in hop order 0 to 3 and in hop order 0, 2, 1, 3. In the second, index 2 is measured
+# before index 1, so the first record that pairs indices 0 and 2 expands index 0's bins.
+STATIC_FOUR_PATHS_DELAYS = [0.0, 1.7, 3.9, 6.2]
+STATIC_FOUR_PATHS_POWERS = [0.4, 0.3, 0.2, 0.1]
+
+
+def four_paths_channel():
+    rng = random.Random(115)
+    return rng, multipath(rng, STATIC_FOUR_PATHS_DELAYS, STATIC_FOUR_PATHS_POWERS, 566)
+
+
+def case_static_four_paths():
+    rng, channel = four_paths_channel()
+    stimulus, words = static_case("static_four_paths", rng, channel)
+    return stimulus, words, ("user 13 with hop indices 0 to 3 three times and no restart, four paths at delays 0, "
+                             "1.7, 3.9 and 6.2 bins with powers 0.4, 0.3, 0.2 and 0.1 (I and Q of about 400 LSB "
+                             "rms), the same in every hop, eps written 0x0100")
+
+
+def case_static_four_paths_order():
+    rng, channel = four_paths_channel()
+    stimulus, words = static_case("static_four_paths_order", rng, channel)
+    return stimulus, words, ("user 14 with hop indices 0, 2, 1 and 3 three times and no restart, the four paths "
+                             "of ``static_four_paths``, the same in every hop, eps written 0x0100; its third hop, "
+                             "on index 1, joins index 2 to index 0")
 
 
 # Every hop restarts at hop index 0, so every record is the same first record, and its own
@@ -533,6 +561,8 @@ CASES = {
     "static_early_path": case_static_early_path,
     "static_turned": case_static_turned,
     "static_turned_order": case_static_turned_order,
+    "static_four_paths": case_static_four_paths,
+    "static_four_paths_order": case_static_four_paths_order,
     "static_bound_met": case_static_bound_met,
     "static_bound_missed": case_static_bound_missed,
     "phase_turns": case_phase_turns,
@@ -545,11 +575,11 @@ def check_case(name, top):
     results = {user: [record["result"] for record in records] for user, records in top.records.items()}
     counts = {user: len(records) for user, records in top.records.items() if records}
 
-    # Only static_turned_order's third hop joins: index 1 turns index 2, which was measured with no
-    # measured neighbour, onto index 0.
+    # Only the third hop of the cases in hop order 0, 2, 1, 3 joins: index 1 turns index 2, which
+    # was measured with no measured neighbour, onto index 0.
     joins = [(user, step) for user, user_results in results.items()
              for step, result in enumerate(user_results) if result["join"] is not None]
-    if name == "static_turned_order":
+    if name in ("static_turned_order", "static_four_paths_order"):
         user = STATIC_USERS[name]
         assert joins == [(user, 2)], joins
         assert results[user][2]["hop_index"] == 1 and results[user][2]["join"]["run"] == (2,)
@@ -774,8 +804,9 @@ def write_readme(summaries):
         "has measured, with all four measured, and the throughput is taken over those hops. The reset,",
         "restart and merge-order runs send hops of ``workload``.",
         "",
-        "``make check-static`` holds the records of the five static cases to the plan's stitch bound.",
-        "The model and the RTL meet it on all five.",
+        "``make check-static`` holds the records of the seven static cases to the plan's stitch bound.",
+        "The model and the RTL meet it on six. ``static_four_paths_order`` misses it at its fifth record,",
+        "and ``tb/pending`` lists the miss.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

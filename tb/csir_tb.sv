@@ -2004,8 +2004,8 @@ module csir_tb;
       "restart": run_restart();
       "merge_order": run_merge_order();
       "tracking", "extremes", "continuation", "phase_turns": run_case(test_name);
-      "static_flat", "static_multipath", "static_early_path", "static_turned", "static_turned_order", "static_bound_met",
-      "static_bound_missed":
+      "static_flat", "static_multipath", "static_early_path", "static_turned", "static_turned_order", "static_four_paths",
+      "static_four_paths_order", "static_bound_met", "static_bound_missed":
         run_static(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -567,7 +567,10 @@ def test_static_records_are_the_case_records(name):
 # Static cases that miss the stitch bound with the present arithmetic;
 # tb/pending lists the miss under check-static. strict makes a pass fail
 # here, so a mark goes once its case stitches.
-STATIC_MISSES = {}
+STATIC_MISSES = {
+    "static_four_paths_order": pytest.mark.xfail(strict=True, reason="the fifth record's expanded bins come "
+                                                 "-16.4 dB from the channel"),
+}
 
 
 def static_cases(names):
