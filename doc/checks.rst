@@ -72,8 +72,9 @@ every target first copies what it reads into ``build/checks/inputs/``.
    * - ``check-static``
      - ``scripts/static_check.sh``
      - the model tests of ``static_flat``, ``static_multipath``,
-       ``static_early_path``, ``static_turned`` and ``static_turned_order``
-       (those whose parameter is the case), then one run of the top-level
+       ``static_early_path``, ``static_turned``, ``static_turned_order``,
+       ``static_four_paths`` and ``static_four_paths_order`` (those whose
+       parameter is the case), then one run of the top-level
        testbench a case: its records match ``expect.hex`` and meet the
        plan's stitch bound (the plan, "Static channels"), and
        ``static_bound_missed`` makes it fail. ``static_turned`` and

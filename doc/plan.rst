@@ -351,10 +351,22 @@ Stitch, the record:
 
 * *x*\ [*a*][*n*] = sat12(rnd(*p* *y*\ [*a*][*n*], 15)) for *n* in *H*;
 * *x*\ [*a*][*n*] = sat12(rnd(sum over *k* of *B*\ [*n*][*k*]
-  *c'*\ [*a*][*k*], 11)) for the other 24 bins.
+  *v*\ [*a*][*k*], 11)) for the other 24 bins, with *v* = *cref* at the
+  bins of *H'* when *h* is not in the user's mask and its valid bit is set,
+  and *v* = *c'* everywhere else.
 
 Because the measured bins enter the record, the covariance sees energy outside
 the span of *B*, and the basis can leave its starting span.
+
+A hop on a new index fits eight bins that barely see the indices measured
+before, so its *c'* expands them far from the channel, while the covariance
+blocks that pair the hop's index with them are first written from this
+record. The reference holds what the user measured there, so those blocks
+start from it instead. *B* is the basis after the join's turn, so *B* *cref*
+turns with the join. The align engine reads the two reference rows that
+hold *cref* of an antenna (rows 160 + 3 (*a* >> 1) + (*a* & 1) and the one
+after) while the previous antenna's rows run. On a hop index that the user
+has measured, the record is expanded from *c'* alone.
 
 Covariance: a hop updates the blocks (*I*, *J*) of the stored triangle with
 *I* = *h* and *J* in the mask with *h* added, or *J* = *h* and *I* in it, four
@@ -486,7 +498,9 @@ weight of the hop's own, so it does not pull the coefficients toward zero in
 the directions that eight bins barely see. The junction turns a hop on a new
 index onto its measured neighbour, and the join turns a measured run above
 it onto the hop as well, so the first round's indices share one phase in any
-hop order. The reference holds the records' measured bins, solved onto the
+hop order. The record of such a hop expands the indices measured before from
+the reference, so the covariance blocks between them and the new index start
+from what the user measured. The reference holds the records' measured bins, solved onto the
 basis in the first round, so it carries no fit's compromise between indices.
 The subspace iteration follows the covariance from the first hop, and the
 covariance takes the expanded bins only against measured ones, so the basis
@@ -505,33 +519,41 @@ record by record (``python3 -m pytest -q -s tests/model -k static``).
      - Largest angle
      - Expanded bins
    * - ``static_flat``, one value an antenna
-     - 0.005 rad
-     - -41.3 to -39.6 dB
+     - 0.002 rad
+     - -45.3 to -42.9 dB
    * - ``static_multipath``, paths at 0, 2.3 and 5.1 bins
-     - 0.018 rad
-     - -28.8 to -25.2 dB
+     - 0.005 rad
+     - -43.6 to -41.8 dB
    * - ``static_early_path``, one path at -0.5 bins
-     - 0.001 rad
-     - -40.7 to -39.0 dB
+     - 0.002 rad
+     - -43.5 to -41.8 dB
    * - ``static_turned``, the flat channel with every hop turned
-     - 0.002 rad (coherence)
-     - -42.4 to -39.6 dB
+     - 0.001 rad (coherence)
+     - -44.4 to -41.8 dB
    * - ``static_turned_order``, the three paths with every hop turned, hop
        indices 0, 2, 1, 3
-     - 0.019 rad (coherence)
-     - -31.0 to -27.4 dB
+     - 0.003 rad (coherence)
+     - -43.1 to -39.8 dB
+   * - ``static_four_paths``, paths at 0, 1.7, 3.9 and 6.2 bins
+     - 0.005 rad
+     - -42.7 to -40.8 dB
+   * - ``static_four_paths_order``, the four paths, hop indices 0, 2, 1, 3
+     - 0.006 rad
+     - -42.7 to -41.3 dB
 
-Four other draws of each of the first four channels give at worst 0.005 rad
-and -40.5 dB on the flat channel, 0.027 rad and -25.6 dB on three paths,
-0.003 rad and -39.9 dB on the early path, and 0.005 rad and -35.3 dB on the
-turned flat channel (run record "Static channels beyond the plan's two
-cases").
+Four other draws of each of the first four channels give at worst 0.002 rad
+and -42.0 dB on the flat channel, 0.003 rad and -37.8 dB on three paths,
+0.004 rad and -41.1 dB on the early path, and 0.004 rad and -40.8 dB on the
+turned flat channel. Ten other draws of the four paths, in both hop orders,
+turned and not, give at worst 0.020 rad and -36.2 dB (run record "Expansion
+from the reference").
 
-``static_turned_order`` needs the join. Its third hop, on index 1, is the
-only join of the committed cases. Without it, the junction would turn index
-1 onto index 0 and index 3 onto index 2, the two pairs would keep the step
-between the phases of their first hops, and no later hop would measure
-across it. The model then gives 0.52 rad and -8.9 dB from the fifth record.
+``static_turned_order`` needs the join. Its third hop, on index 1, joins
+index 2 to index 0, as does that of ``static_four_paths_order``. Without the
+join, the junction would turn index 1 onto index 0 and index 3 onto index 2,
+the two pairs would keep the step between the phases of their first hops,
+and no later hop would measure across it. The model then gives 0.53 rad and
+-8.9 dB from the fifth record on ``static_turned_order``.
 
 Schedule of one hop
 -------------------
@@ -822,8 +844,8 @@ section "One hop", this rule keeps every basis of 1,000 random low-rank cases
 orthonormal within 0.021 (99% within 0.008), where the previous search
 reached 0.81 (99% within 0.37). The relative part of the floor replaces a
 column that keeps less than 1/1024 of its energy. The workload, sustained,
-tracking and continuation cases replace 58, 37, 34 and 10 columns, and the
-static cases of section "Static channels" 12, 4, 8, 12 and 4.
+tracking and continuation cases replace 66, 127, 39 and 34 columns, and the
+static cases of section "Static channels" 23, 16, 17, 23, 17, 12 and 13.
 
 Sizes
 -----

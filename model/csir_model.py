@@ -452,10 +452,15 @@ def align(p, cq):
 
 # stitch
 
-def stitch(B, p, Y, cprime, h):
+def stitch(B, p, Y, cprime, h, cref=None, from_reference=()):
+    # On a hop index that the user has not measured, the bins of the indices
+    # in from_reference, those measured before, are expanded from the
+    # reference rather than from c'. The fit of a new index barely sees them,
+    # and the covariance blocks that pair them with the hop are written from
+    # this record alone.
     first = HOP_BINS * h
     X = []
-    for samples, coefficients in zip(Y, cprime):
+    for a, (samples, coefficients) in enumerate(zip(Y, cprime)):
         record = []
         for n in range(BINS):
             if first <= n < first + HOP_BINS:
@@ -463,10 +468,11 @@ def stitch(B, p, Y, cprime, h):
                 record.append(cround(product[0], product[1], 15, 12))
             else:
                 basis_row = B[n]
+                source = cref[a] if n // HOP_BINS in from_reference else coefficients
                 real = 0
                 imag = 0
                 for k in range(RANK):
-                    product = cmul(basis_row[k], coefficients[k])
+                    product = cmul(basis_row[k], source[k])
                     real += product[0]
                     imag += product[1]
                 record.append(cround(real, imag, 11, 12))
@@ -874,7 +880,8 @@ class SliceModel:
             R_old = turn_covariance(R_old, join_result["run"], join_result["w"], seen)
             join_result.update(B=B_old, R=R_old)
 
-        X = stitch(B_old, align_result["p"], Y, align_result["cprime"], hop_index)
+        from_reference = seen if valid and hop_index not in seen else ()
+        X = stitch(B_old, align_result["p"], Y, align_result["cprime"], hop_index, cref_old, from_reference)
         if empty:
             # An all-zero hop measures nothing: it gets its record, and the
             # user's state stays as it was.

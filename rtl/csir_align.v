@@ -5,10 +5,13 @@
 // antenna's record rows. A record row at the hop's bins is p * y with one lane
 // per bin. Every other bin is the expansion B c', two basis rows of four
 // columns on lanes 0..3 summed by the adder tree, so the basis memory streams
-// one row a cycle. The next antenna's c' is made while the current antenna's
-// rows run. On a join hop a turn pass runs first: the run of measured indices
-// above the hop is turned by w in its basis rows and in the covariance blocks
-// that cross from the indices below, so the stitch reads the turned basis.
+// one row a cycle. On a hop index that the user has not measured, the rows of
+// the indices measured before expand the reference cref instead, which comes
+// from the covariance memory's reference rows. The next antenna's c' and cref
+// are made while the current antenna's rows run. On a join hop a turn pass
+// runs first: the run of measured indices above the hop is turned by w in its
+// basis rows and in the covariance blocks that cross from the indices below,
+// so the stitch reads the turned basis.
 module csir_align #(
   parameter LANES = 4
 ) (
@@ -275,12 +278,17 @@ module csir_align #(
   reg [5:0] d5_antenna;
   reg [1:0] d5_row;
 
-  // coefficients of the next and the current antenna, hop samples of an
-  // antenna, the record row
+  // coefficients and references of the next and the current antenna, hop
+  // samples of an antenna, the record row
   reg [191:0] next_coef;
   reg [191:0] current;
+  reg [191:0] ref_next;
+  reg [191:0] ref_current;
   reg [191:0] samples;
   reg [191:0] record_row;
+
+  // record rows expanded from the reference
+  reg [3:0] ref_rows;
 
   // memory sequencers
   reg       coef_reading;
@@ -291,6 +299,11 @@ module csir_align #(
   reg [5:0] samples_antenna;
   reg [3:0] samples_tag;
   reg [3:0] samples_last;
+  reg       ref_reading;
+  reg       ref_second;
+  reg [5:0] ref_antenna;
+  reg [2:0] ref_tag;
+  reg [2:0] ref_tag_second;
 
   wire pipe_empty = !op0_valid && !op2_valid && !op1_valid && !d1_valid && !d2_valid && !d3_valid && !d4_valid && !d5_valid;
 
@@ -389,6 +402,10 @@ module csir_align #(
   wire gen_take = gen_valid;
   wire antenna_start = op2_valid && op2_antenna_first;
 
+  // Reference rows. Antennas 2p and 2p + 1 share rows 160 + 3p to 162 + 3p,
+  // so antenna a reads rows 160 + 3 (a >> 1) + (a & 1) and the one after.
+  wire [7:0] ref_row = 8'd160 + 8'd3 * {3'd0, ref_antenna[5:1]} + {7'd0, ref_antenna[0]} + {7'd0, ref_second};
+
   // basis row of an expansion step: bin 8 row + step[3:1], half step[0]
   wire expand_read = (phase == A_STITCH) && !cprime_section && !hop_row;
 
@@ -403,13 +420,15 @@ module csir_align #(
     end else if (turn_bas_write) begin
       bas_addr = {d3_antenna, d3_row};
     end
-    cov_ce = turn_cov_read || turn_cov_write;
+    cov_ce = turn_cov_read || turn_cov_write || ref_reading;
     cov_we = turn_cov_write;
     cov_addr = 8'd0;
     if (turn_cov_read) begin
       cov_addr = turn_addr;
     end else if (turn_cov_write) begin
       cov_addr = {d3_antenna, d3_row};
+    end else if (ref_reading) begin
+      cov_addr = ref_row;
     end
   end
 
@@ -441,6 +460,10 @@ module csir_align #(
   // a join hop between two measured indices
   wire turn_start = join_hop && (((hop_index == 2'd1) && user_seen[0] && user_seen[2] && !user_seen[1])
                                  || ((hop_index == 2'd2) && user_seen[1] && user_seen[3] && !user_seen[2]));
+
+  // a hop on an index that the user has not measured expands the measured
+  // ones from the reference
+  wire [3:0] ref_start_rows = (user_valid && !user_seen[hop_index]) ? user_seen : 4'd0;
 
   // phase and counters
   always @(posedge engine_clk) begin
@@ -531,7 +554,7 @@ module csir_align #(
           end
         end
         A_FINISH: begin
-          if (pipe_empty && !coef_reading) begin
+          if (pipe_empty && !coef_reading && !ref_reading && (ref_tag == 3'd0)) begin
             phase <= A_IDLE;
             done <= 1'b1;
           end
@@ -552,6 +575,7 @@ module csir_align #(
       p_hold <= {p_q, p_i};
       turn_basis_long <= (hop_index == 2'd1) && user_seen[3];
       turn_cov_long <= (hop_index == 2'd1) ? user_seen[3] : user_seen[0];
+      ref_rows <= ref_start_rows;
     end else if (turn_finish) begin
       p <= p_hold;
     end
@@ -638,9 +662,12 @@ module csir_align #(
   end
 
   // Lane commands. An expansion step puts the four columns of its basis row
-  // on lanes 0..3 against c' of the same columns, and clears any further
-  // lane, because the tree sums every lane. A turned row takes w times its
-  // four basis entries, or conj(w) times its four covariance entries.
+  // on lanes 0..3 against c' or cref of the same columns, and clears any
+  // further lane, because the tree sums every lane. A turned row takes w
+  // times its four basis entries, or conj(w) times its four covariance
+  // entries.
+  wire [191:0] expand_coef = ref_rows[op1_row] ? ref_current : current;
+
   always @(*) begin
     lane_valid = {LANES{1'b0}};
     lane_op = {(2*LANES){1'b0}};
@@ -679,7 +706,7 @@ module csir_align #(
             if (l < 4) begin
               lane_op[2*l +: 2] = op1_index[0] ? OP_MAC : OP_CLR;
               lane_a[32*l +: 32] = bas_rdata[32*l +: 32];
-              lane_b[32*l +: 32] = widen(current[24*(4*op1_index[0] + l) +: 24]);
+              lane_b[32*l +: 32] = widen(expand_coef[24*(4*op1_index[0] + l) +: 24]);
             end
           end
         endcase
@@ -766,6 +793,7 @@ module csir_align #(
   always @(posedge engine_clk) begin
     if (antenna_start) begin
       current <= next_coef;
+      ref_current <= ref_next;
     end
   end
 
@@ -786,6 +814,56 @@ module csir_align #(
         coef_antenna <= load_first ? 6'd0 : op2_antenna + 6'd1;
       end else if (coef_issue) begin
         coef_reading <= 1'b0;
+      end
+    end
+  end
+
+  // Reference sequencer. On a hop index that the user has not measured, the
+  // next antenna's cref is read as an antenna starts, like its cq. A join hop
+  // reads the first antenna's after its turn pass, which holds the
+  // covariance port until then.
+  wire       ref_start = (load_first && !turn_start && (ref_start_rows != 4'd0))
+                         || ((turn_finish || (antenna_start && (op2_antenna != 6'd63))) && (ref_rows != 4'd0));
+
+  always @(posedge engine_clk) begin
+    if (!rst_n) begin
+      ref_reading <= 1'b0;
+      ref_tag <= 3'd0;
+    end else begin
+      ref_tag <= {ref_tag[1:0], ref_reading};
+      if (ref_start) begin
+        ref_reading <= 1'b1;
+      end else if (ref_second) begin
+        ref_reading <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge engine_clk) begin
+    ref_tag_second <= {ref_tag_second[1:0], ref_second};
+    if (ref_start) begin
+      ref_second <= 1'b0;
+      ref_antenna <= (load_first || turn_finish) ? 6'd0 : op2_antenna + 6'd1;
+    end else if (ref_reading) begin
+      ref_second <= 1'b1;
+    end
+  end
+
+  // An even antenna's cref is the first row and the low half of the second,
+  // an odd one's the high half of the first and the second row.
+  always @(posedge engine_clk) begin
+    if (ref_tag[2]) begin
+      if (!ref_antenna[0] && !ref_tag_second[2]) begin
+        ref_next[127:0] <= cov_rdata;
+      end
+      if (!ref_antenna[0] && ref_tag_second[2]) begin
+        ref_next[191:128] <= cov_rdata[63:0];
+      end
+      if (ref_antenna[0] && !ref_tag_second[2]) begin
+        ref_next[63:0] <= cov_rdata[127:64];
+      end
+      if (ref_antenna[0] && ref_tag_second[2]) begin
+        ref_next[191:64] <= cov_rdata;
       end
     end
   end

@@ -1711,8 +1711,8 @@ module csir_tb;
   endtask
 
   // Gram-Schmidt columns that the model replaces over the whole case
-  localparam int TRACKING_REPLACED = 34;
-  localparam int CONTINUATION_REPLACED = 10;
+  localparam int TRACKING_REPLACED = 39;
+  localparam int CONTINUATION_REPLACED = 34;
 
   // A model case checked record by record
   task automatic run_case(string name);

@@ -45,7 +45,7 @@ def ref_update_without_transform(Bnew, Bold, cref, X, h, seen=()):
     return result if cref is None else dict(result, cref=cref)
 
 
-def expansion_only(B, p, Y, cprime, h):
+def expansion_only(B, p, Y, cprime, h, cref=None, from_reference=()):
     return [[model.cround(*sum_products(B[n], row), 11, 12) for n in range(model.BINS)] for row in cprime]
 
 
@@ -567,10 +567,7 @@ def test_static_records_are_the_case_records(name):
 # Static cases that miss the stitch bound with the present arithmetic;
 # tb/pending lists the miss under check-static. strict makes a pass fail
 # here, so a mark goes once its case stitches.
-STATIC_MISSES = {
-    "static_four_paths_order": pytest.mark.xfail(strict=True, reason="the fifth record's expanded bins come "
-                                                 "-16.4 dB from the channel"),
-}
+STATIC_MISSES = {}
 
 
 def static_cases(names):

@@ -2,7 +2,8 @@
 // checked bit-exactly against the model's vectors: every sample of the
 // record, each antenna's coefficients read before its record rows are
 // written, and the basis and covariance memories after the hop, with the
-// rows of a join turned once each before the first record row
+// rows of a join turned once each before the first record row and the
+// reference rows read once per antenna on a hop index not measured before
 `timescale 1ns/1ps
 module csir_align_tb;
 
@@ -22,6 +23,7 @@ module csir_align_tb;
   reg  [15:0]  p_q = 16'd0;
   reg  [1:0]   hop_index = 2'd0;
   reg  [3:0]   user_seen = 4'd0;
+  reg          user_valid = 1'b0;
   reg          join_hop = 1'b0;
   reg  [15:0]  join_w_i = 16'd0;
   reg  [15:0]  join_w_q = 16'd0;
@@ -72,7 +74,7 @@ module csir_align_tb;
     .join_w_q       (join_w_q),
     .hop_user       (3'd2),
     .hop_index      (hop_index),
-    .user_valid     (1'b1),
+    .user_valid     (user_valid),
     .user_seen      (user_seen),
     .user_exp       (4'd0),
     .user_max_diag  (16'd0),
@@ -415,6 +417,7 @@ module csir_align_tb;
 
       hop_index <= p[1:0];
       user_seen <= p[7:4];
+      user_valid <= p[9];
       join_hop <= p[8];
       join_w_i <= w[15:0];
       join_w_q <= w[31:16];
@@ -433,6 +436,7 @@ module csir_align_tb;
       p_q <= 16'bx;
       hop_index <= 2'bx;
       user_seen <= 4'bx;
+      user_valid <= 1'bx;
       join_hop <= 1'bx;
       join_w_i <= 16'bx;
       join_w_q <= 16'bx;
@@ -454,9 +458,16 @@ module csir_align_tb;
         errors++;
         $display("FAIL: vector %0d released the hop samples %0d times", vector, release_count);
       end
-      // memories after the hop, and each turned row read and written once
+      // Memories after the hop, and each turned row read and written once.
+      // Expanding from the reference reads two of the three rows that
+      // antennas 2p and 2p + 1 share for each of them, so the middle row
+      // twice.
       row_errors = 0;
       for (int r = 0; r < 256; r++) begin
+        automatic int reads = turned[2*vector + 1][r];
+        if ((p[15:12] != 4'd0) && (r >= 160)) begin
+          reads += (((r - 160) % 3) == 1) ? 2 : 1;
+        end
         checks++;
         if (cov_mem[r] !== cov_after[256*vector + r]) begin
           errors++;
@@ -466,10 +477,10 @@ module csir_align_tb;
           end
         end
         checks++;
-        if ((cov_reads[r] != turned[2*vector + 1][r]) || (cov_writes[r] != turned[2*vector + 1][r])) begin
+        if ((cov_reads[r] != reads) || (cov_writes[r] != turned[2*vector + 1][r])) begin
           errors++;
-          $display("FAIL: vector %0d covariance row %0d read %0d and written %0d times", vector, r, cov_reads[r],
-                   cov_writes[r]);
+          $display("FAIL: vector %0d covariance row %0d read %0d and written %0d times, expected %0d and %0d", vector, r,
+                   cov_reads[r], cov_writes[r], reads, turned[2*vector + 1][r]);
         end
       end
       row_errors = 0;
@@ -512,8 +523,9 @@ module csir_align_tb;
           check($sformatf("x[%0d][%0d]", r >> 2, 8 * (r & 3) + s), est_mem[r][24*s +: 24], record[256*vector + r][24*s +: 24]);
         end
       end
-      $display("vector %0d: %0d cycles%s, first record row at cycle %0d, samples released at cycle %0d after the last read at %0d",
-               vector, cycles, p[8] ? " (join)" : "", first_write_cycle, release_cycle, last_read_cycle);
+      $display("vector %0d: %0d cycles%s%s, first record row at cycle %0d, samples released at cycle %0d after the last read at %0d",
+               vector, cycles, p[8] ? " (join)" : "", (p[15:12] != 4'd0) ? " (reference)" : "", first_write_cycle,
+               release_cycle, last_read_cycle);
     end
 
     if (errors == 0) begin

@@ -62,6 +62,18 @@ def covariance_entries(rows):
     return R
 
 
+def reference_coefficients(rows):
+    # the reference held in covariance rows 160 to 255
+    cref = []
+    for pair in range(model.ANTENNAS // 2):
+        word = 0
+        for part in range(3):
+            word |= rows[160 + 3 * pair + part] << (128 * part)
+        for e in range(2):
+            cref.append([model.unpack_sample(word >> (24 * (8 * e + k))) for k in range(model.RANK)])
+    return cref
+
+
 def turned_rows(h, seen):
     # basis and covariance rows that a join rewrites, as bit masks
     run = model.joined_indices(h, seen)
@@ -75,25 +87,30 @@ def turned_rows(h, seen):
     return basis, covariance
 
 
-def vector(name, B, Y, h, p, cq, rng, seen=(), join=None, rows=None, B_after=None, rows_after=None, X=None):
-    align = model.align(p, cq)
-    stitched = model.stitch(B if B_after is None else B_after, p, Y, align["cprime"], h)
-    if X is not None and X != stitched:
-        raise AssertionError(f"{name}: the model's record differs from the stitch of its turned basis")
-
+def vector(name, B, Y, h, p, cq, rng, seen=(), join=None, rows=None, B_after=None, rows_after=None, X=None,
+           valid=1):
     # The fit leaves cq of antenna a in estimates row 4a + 3, and the other
-    # rows hold an older record. Without a join the covariance memory holds
-    # noise and a reference other than cq, which the engine must neither read
-    # nor change.
+    # rows hold an older record. The covariance memory holds noise and a
+    # reference other than cq. The engine reads the reference rows only on a
+    # hop index that a valid user has not measured, and changes only the rows
+    # of a join.
     est = [rng.getrandbits(192) for _ in range(model.RECORD_BEATS)]
     for a in range(model.ANTENNAS):
         est[4 * a + 3] = coefficient_row(cq[a])
     if rows is None:
         rows = [rng.getrandbits(128) for _ in range(256)]
         rows[160:] = model.covariance_rows(None, random_coefficients(rng))[160:]
+
+    align = model.align(p, cq)
+    from_reference = tuple(seen) if valid and h not in seen else ()
+    stitched = model.stitch(B if B_after is None else B_after, p, Y, align["cprime"], h, reference_coefficients(rows),
+                            from_reference)
+    if X is not None and X != stitched:
+        raise AssertionError(f"{name}: the model's record differs from the stitch of its turned basis")
     basis_mask, covariance_mask = turned_rows(h, seen) if join is not None else (0, 0)
     return {"name": name, "B": B, "Y": Y, "h": h, "p": p, "X": stitched, "rows": rows, "est": est,
-            "seen": seen, "join": join, "B_after": B if B_after is None else B_after,
+            "seen": seen, "valid": valid, "from_reference": from_reference, "join": join,
+            "B_after": B if B_after is None else B_after,
             "rows_after": rows if rows_after is None else rows_after, "masks": (basis_mask, covariance_mask)}
 
 
@@ -104,10 +121,11 @@ def from_hop(name, hop, rng):
     rows = model.covariance_rows(before["R"], before["cref"]) if before["valid"] else None
     if join is None:
         return vector(name, before["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng, seen=before["seen"],
-                      rows=rows, X=hop["X"])
+                      rows=rows, X=hop["X"], valid=before["valid"])
     rows_after = model.covariance_rows(join["R"], before["cref"])
     return vector(name, before["B"], hop["Y"], hop["hop_index"], fit["p"], fit["cq"], rng, seen=before["seen"],
-                  join=join["w"], rows=rows, B_after=join["B"], rows_after=rows_after, X=hop["X"])
+                  join=join["w"], rows=rows, B_after=join["B"], rows_after=rows_after, X=hop["X"],
+                  valid=before["valid"])
 
 
 def order_hops(order, seed, zero_last=False):
@@ -156,8 +174,10 @@ def vectors():
     rng = random.Random(20261227)
     result = []
 
-    # A first hop keeps its own phase. A later hop at a hop index that its
-    # user has measured before gets p from the fit, one of each hop index.
+    # A first hop keeps its own phase. A hop on a new index next to a measured
+    # one expands the measured index from the reference. A later hop at a hop
+    # index that its user has measured before gets p from the fit, one of
+    # each hop index.
     static = case_hops("static_flat")
     first = next(hop for hop in static if not hop["before"]["valid"])
     result.append(from_hop("first hop of a static user, p = 1", first, rng))
@@ -179,6 +199,18 @@ def vectors():
         cq = random_coefficients(rng)
         Y = [[random_c16(rng, 2047) for _ in range(model.HOP_BINS)] for _ in range(model.ANTENNAS)]
         result.append(vector(f"full-scale random hop, hop index {h}, p {p}", B, Y, h, p, cq, rng))
+
+    # A first hop after a restart drives the mask of its user's earlier
+    # state, which must not make it read the reference. A hop on a new index
+    # of a valid user reads the reference of the indices measured before.
+    for h, seen, valid in ((1, (0, 2), 0), (3, (0, 1), 1), (0, (1, 2, 3), 1)):
+        B = [[random_c16(rng, 32767) for _ in range(model.RANK)] for _ in range(model.BINS)]
+        cq = random_coefficients(rng)
+        Y = [[random_c16(rng, 2047) for _ in range(model.HOP_BINS)] for _ in range(model.ANTENNAS)]
+        p = random_c16(rng, 32767)
+        label = "first hop with stale bits" if not valid else "new index"
+        result.append(vector(f"full-scale random hop, {label}, hop index {h}, mask {seen}", B, Y, h, p, cq, rng,
+                             seen=seen, valid=valid))
 
     # Joins: a hop on a new index between two measured ones turns the run
     # above it by the model's w, with runs of one and two indices and one or
@@ -208,13 +240,15 @@ def vectors():
 def main():
     os.makedirs(FOLDER, exist_ok=True)
     found = vectors()
-    # {w, p, join, seen, h}
+    # {w, p, reference rows, valid, join, seen, h}
     params = [len(found)]
     for v in found:
         seen = sum(1 << index for index in v["seen"])
         join = v["join"] is not None
         w = c16(v["join"]) if join else 0
-        params.append(v["h"] | (seen << 4) | (int(join) << 8) | (c16(v["p"]) << 32) | (w << 64))
+        from_reference = sum(1 << index for index in v["from_reference"])
+        params.append(v["h"] | (seen << 4) | (int(join) << 8) | (int(v["valid"]) << 9) | (from_reference << 12)
+                      | (c16(v["p"]) << 32) | (w << 64))
     write("params.hex", params, 24)
     write("basis.hex", [c16(v["B"][n][k]) for v in found for n in range(model.BINS) for k in range(model.RANK)], 8)
     write("basis_after.hex", [c16(v["B_after"][n][k]) for v in found for n in range(model.BINS)

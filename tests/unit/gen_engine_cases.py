@@ -80,7 +80,23 @@ def tracked_hops(names):
 
 
 def find_hop(hops, wanted):
-    return next(hop for hop in hops if wanted(hop))
+    # An all-zero hop runs no covariance or subspace phase, so it is never
+    # taken, whatever it matches.
+    return next(hop for hop in hops if not hop["empty"] and wanted(hop))
+
+
+def weak_then_strong():
+    # A weak first hop (a channel of amplitude 3) leaves the exponent at 15,
+    # and a hop at normal level takes it down in one step. An all-zero first
+    # hop leaves the user's state as it was, so no case hop starts from 15.
+    rng = random.Random(30)
+    weak = gen_cases.multipath(rng, [2.5, 4.0], [0.7, 0.3], 3.0)
+    channel = gen_cases.multipath(rng, [2.5, 4.0], [0.7, 0.3], 450)
+    config = {"lambda": 0x7800, "eps": 0x0400, "delta": 0x0040}
+    slice_model = model.SliceModel()
+    first = slice_model.process_hop(0, 0, 0, gen_cases.hop_samples(weak, 0, rng, noise=0.5), config)
+    assert first["cov"]["Enew"] == 15, first["cov"]["Enew"]
+    return slice_model.process_hop(0, 1, 0, gen_cases.hop_samples(channel, 1, rng, noise=3), config)
 
 
 def max_diagonal(R):
@@ -136,8 +152,8 @@ def cov_vectors():
         vectors.append(hop_vector(f"all four seen at hop index {h}, exponent stays",
                                   find_hop(hops, lambda hop: hop["before"]["seen"] == all_four and hop["hop_index"] == h
                                            and hop["cov"]["dE"] == 0), rng))
-    vectors.append(hop_vector("strong hop after a zero first hop, exponent 15 falls by eleven",
-                              find_hop(hops, lambda hop: hop["before"]["valid"] and hop["before"]["E"] == 15), rng))
+    vectors.append(changing(hop_vector("strong hop after a weak first hop, exponent 15 falls by eleven",
+                                       weak_then_strong(), rng), -11))
 
     # first hops
     first = vectors[0]
