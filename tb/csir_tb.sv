@@ -1711,8 +1711,8 @@ module csir_tb;
   endtask
 
   // Gram-Schmidt columns that the model replaces over the whole case
-  localparam int TRACKING_REPLACED = 34;
-  localparam int CONTINUATION_REPLACED = 10;
+  localparam int TRACKING_REPLACED = 39;
+  localparam int CONTINUATION_REPLACED = 34;
 
   // A model case checked record by record
   task automatic run_case(string name);
@@ -2004,8 +2004,8 @@ module csir_tb;
       "restart": run_restart();
       "merge_order": run_merge_order();
       "tracking", "extremes", "continuation", "phase_turns": run_case(test_name);
-      "static_flat", "static_multipath", "static_early_path", "static_turned", "static_turned_order", "static_bound_met",
-      "static_bound_missed":
+      "static_flat", "static_multipath", "static_early_path", "static_turned", "static_turned_order", "static_four_paths",
+      "static_four_paths_order", "static_bound_met", "static_bound_missed":
         run_static(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase

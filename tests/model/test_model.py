@@ -45,7 +45,7 @@ def ref_update_without_transform(Bnew, Bold, cref, X, h, seen=()):
     return result if cref is None else dict(result, cref=cref)
 
 
-def expansion_only(B, p, Y, cprime, h):
+def expansion_only(B, p, Y, cprime, h, cref=None, from_reference=()):
     return [[model.cround(*sum_products(B[n], row), 11, 12) for n in range(model.BINS)] for row in cprime]
 
 
