@@ -81,7 +81,7 @@ endef
 # csir_slice
 csir_slice_synth_inputs = $(RTL) $(SYNTH_SCRIPT) constraints/csir_slice.func.sdc
 csir_slice_floorplan_inputs = build/csir_slice/synth/csir_slice.v $(REGFILE_LEF) flow/csir_slice/floorplan.tcl constraints/csir_slice.func.sdc
-csir_slice_place_inputs = build/csir_slice/floorplan.odb constraints/csir_slice.func.sdc
+csir_slice_place_inputs = build/csir_slice/floorplan.odb constraints/csir_slice.func.sdc flow/csir_slice/column_file.tcl
 csir_slice_cts_inputs = build/csir_slice/place.odb flow/csir_slice/clock.tcl constraints/csir_slice.func.sdc
 csir_slice_grt_inputs = build/csir_slice/cts.odb constraints/csir_slice.func.sdc
 csir_slice_route_inputs = build/csir_slice/grt.odb constraints/csir_slice.func.sdc

@@ -26,6 +26,12 @@ set place_density 0.70
 set place_routability {-random_seed 2}
 set place_padding {u_gram_schmidt.* 4}
 
+# The Gram-Schmidt column file is placed as an array in this box (x0 y0 x1
+# y1 in um) ahead of global placement, west of the lanes and clear of the
+# south basis memory's pin corner.
+set place_ahead {column_file.tcl}
+set column_file_box {1.0 88.0 65.0 212.0}
+
 # layers
 set signal_layers M2-M6
 

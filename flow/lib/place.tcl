@@ -21,6 +21,14 @@ if {[info exists place_padding]} {
   }
 }
 
+# cells that the block places itself, held FIRM through global placement
+set placed_ahead {}
+if {[info exists place_ahead]} {
+  foreach script $place_ahead {
+    source $flow_dir/$block_name/$script
+  }
+}
+
 global_placement -density $place_density -skip_io
 stitch_scan_chains scan_in scan_out $scan_first_bit $scan_chains $scan_strips
 
@@ -29,6 +37,9 @@ if {[info exists place_routability]} {
   set place_options $place_routability
 }
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place {*}$place_options
+foreach inst $placed_ahead {
+  $inst setPlacementStatus PLACED
+}
 
 # memory clock gates
 # A gate that clocks a memory stands beside the memory's clock pin, so that
