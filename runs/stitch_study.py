@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Stitch figures of the committed model and of the model with a patch applied.
 #
-#   python3 runs/stitch_study.py [--orders] [draws] [patch]
+#   python3 runs/stitch_study.py [--orders | --four-paths] [draws] [patch]
 
 import argparse
 import cmath
@@ -144,6 +144,21 @@ def every_order(draws):
     return cases
 
 
+def four_paths(draws):
+    # the channel of the static cases static_four_paths and
+    # static_four_paths_order, drawn again, in both orders, turned and not
+    cases = []
+    for draw in range(draws):
+        rng = random.Random(7000 + draw)
+        channel = gen_cases.multipath(rng, gen_cases.STATIC_FOUR_PATHS_DELAYS, gen_cases.STATIC_FOUR_PATHS_POWERS, 566)
+        turns = random_turns(rng)
+        for order in ([0, 1, 2, 3], [0, 2, 1, 3]):
+            label = ",".join(str(index) for index in order)
+            cases.append(case(f"four paths, order {label}", channel, order=order, draw=draw))
+            cases.append(case(f"four paths, order {label}, turned", channel, turns, True, order, draw=draw))
+    return cases
+
+
 # figures
 
 def figures(record, channel, hop_index, coherence):
@@ -232,6 +247,8 @@ def misses(cases, results, titles):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--orders", action="store_true", help="every hop order, turned, instead of the rows")
+    parser.add_argument("--four-paths", action="store_true",
+                        help="draws of the four-path static channel in orders 0,1,2,3 and 0,2,1,3 instead of the rows")
     parser.add_argument("draws", nargs="?", type=int)
     parser.add_argument("patch", nargs="?")
     arguments = parser.parse_args()
@@ -239,6 +256,8 @@ def main():
     titles = ["committed"]
     if arguments.orders:
         cases = every_order(arguments.draws or ORDER_DRAWS)
+    elif arguments.four_paths:
+        cases = four_paths(arguments.draws or 10)
     else:
         cases = scenarios(arguments.draws or 5)
 
