@@ -279,15 +279,17 @@ A static channel did not stitch: the alignment turned a flat channel by
 -0.20 to -0.37 rad a hop and a three-path one by -0.12 to -0.43 rad, and the
 expanded bins stayed -4.4 to -0.3 dB from the channel (run 76). The fit now
 corrects the turned reference with the hop's residual, a hop on a new index
-is turned onto a measured neighbour by the junction and the join, the
+is turned onto a measured neighbour by the junction and the join, its
+record expands the indices measured before from the reference, the
 covariance takes expanded bins only against measured ones, the subspace
 iteration follows the covariance from the first hop, the reference keeps the
 records' measured bins, and an all-zero hop leaves the user's state as it
 was (plan, "One hop"). The changed plan was reviewed again by working cases
 through the reference model. Unless a row names other settings, the cases
 use ``LAMBDA`` 0x7800, ``EPS`` 0x0100, ``DELTA`` 0x0040 and hop indices 0 to
-3 in turn. The figures below are the model's. On the five static cases the
-testbench's records of the RTL match the model's (run 113).
+3 in turn. The figures below are the model's, from run 137 where no other
+run is named. On the seven static cases the testbench's records of the RTL
+match the model's (run 138).
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +302,8 @@ testbench's records of the RTL match the model's (run 113).
    * - The two static cases, a flat channel and three paths at 0, 2.3 and
        5.1 bins.
      - high
-     - fixed: from the fifth record the angle of *p* stays within 0.005 and
-       0.018 rad, and the expanded bins within -39.6 and -25.2 dB.
+     - fixed: from the fifth record the angle of *p* stays within 0.002 and
+       0.005 rad, and the expanded bins within -42.9 and -41.8 dB.
      - model tests of the static cases; ``+test=static_flat`` and
        ``+test=static_multipath`` (``make check-static``)
    * - One path half a bin early, and the flat channel with every hop turned
@@ -313,10 +315,9 @@ testbench's records of the RTL match the model's (run 113).
        neighbour with a predictor run from the hop's own edge into the
        neighbour, the basis follows the covariance from the first hop, and
        the reference is solved over the measured bins in the first round.
-       From the fifth record the committed cases give 0.001 rad and
-       -39.0 dB, and 0.002 rad and -39.6 dB, and four more draws of each
-       0.003 rad and -39.9 dB, and 0.005 rad and -35.3 dB (run record
-       "Static channels beyond the plan's two cases", run 108).
+       From the fifth record the committed cases give 0.002 rad and
+       -41.8 dB, and 0.001 rad and -41.8 dB, and four more draws of each
+       0.004 rad and -41.1 dB, and 0.004 rad and -40.8 dB.
      - model tests of the static cases; ``+test=static_early_path`` and
        ``+test=static_turned`` (``make check-static``)
    * - A static single path outside the start span: delays of 8 bins and
@@ -331,7 +332,7 @@ testbench's records of the RTL match the model's (run 113).
      - high
      - fixed: the basis follows the covariance from the first hop, and the
        junction carries the phase across the first round. The model gives
-       0.003 rad at 5.5 bins and 0.006 rad at 12 bins (run 108).
+       0.002 rad at 5.5 bins and 0.009 rad at 12 bins.
      - model test of a path at 12.3 bins
    * - A first round that arrives turned (0, 0.9, -1.3 and 2.0 rad) keeps
        its steps for good: the records stay 0 dB or worse from the channel
@@ -339,15 +340,33 @@ testbench's records of the RTL match the model's (run 113).
        (three paths).
      - high
      - fixed: the junction and the join give the first round one phase in
-       any hop order. The model gives 0.022 rad with the first round turned
-       and 0.011 rad with every hop turned (run 108). With every hop turned
+       any hop order. The model gives 0.005 rad with the first round turned
+       and 0.004 rad with every hop turned. With every hop turned
        in the order 0, 2, 1, 3, where index 2 is first measured with no
        measured neighbour and joined to index 0 by the hop on index 1,
-       ``static_turned_order`` gives 0.019 rad and -27.4 dB, against
-       0.52 rad and -8.9 dB without the join, and the testbench's run of
-       the RTL gives the same records (run 113).
+       ``static_turned_order`` gives 0.003 rad and -39.8 dB, against
+       0.53 rad and -8.9 dB without the join, and the testbench's run of
+       the RTL gives the same records (run 138).
      - model test of a turned first round, model test of the join, and
        ``+test=static_turned_order`` (``make check-static``)
+   * - Four paths at 0, 1.7, 3.9 and 6.2 bins in hop order 0, 2, 1, 3 miss
+       the bound at the fifth record (-16.4 dB), and ten more draws of the
+       channel in both orders, turned and not, miss it in 18 of 40 cases
+       (-15.1 dB at worst). A hop on a new index expanded the indices
+       measured before from its own fit, which barely sees them, and the
+       covariance blocks between them and the new index were first written
+       from that record: index 0 came -16.4 dB and -10.2 dB from the
+       channel in the records of the hops on indices 2 and 1.
+     - high
+     - fixed: on a new index the record expands the indices measured
+       before from the reference (plan, "One hop"). The case gives 0.006 rad
+       and -41.3 dB, the ten draws 0.020 rad and -36.2 dB at worst, and the
+       flat channel with an all-zero hop on index 1, which missed before
+       (-16.3 dB), -40.4 dB.
+     - model tests of ``static_four_paths`` and
+       ``static_four_paths_order``, ``+test=static_four_paths_order``
+       (``make check-static``), the align unit testbench's vectors on new
+       indices
    * - A static channel that jumps to another one after 12 hops: three paths
        to three others turn by 2.0 to 3.06 rad over records 45 to 60 in five
        draws, and a flat channel to another reaches 0.14 rad and -22.6 dB.
@@ -395,7 +414,7 @@ testbench's records of the RTL match the model's (run 113).
      - fixed: an all-zero hop gets its record and leaves the user's state
        as it was, so the hops after it give the records that they give
        without it. After an all-zero first hop the flat channel gives
-       0.002 rad and -39.6 dB in the model (run 108).
+       0.002 rad and -43.1 dB in the model.
      - model test of an all-zero hop; ``+test=extremes``
    * - The residual was first given 13 bits, but a turned prediction's part
        reaches 2,895, so *e* reaches 4,852.

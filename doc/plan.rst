@@ -669,13 +669,13 @@ columns 6 and 7 zero (the case ``unit_gram_schmidt_drops``). A pass of the
 slice testbench's tracking case drops at most one candidate.
 
 On the slice testbench's tracking case (18 hops, six rounds of one user a
-slice) the hops take 19,465 cycles on average at four lanes and 21,890 at
-most, and 12,715 and 14,460 at eight. On the sustained workload of the
+slice) the hops take 19,450 cycles on average at four lanes and 21,859 at
+most, and 12,703 and 14,441 at eight. On the sustained workload of the
 top-level testbench (two users a slice, each with hop indices 0 to 3 three
 times), a user's hops from the fifth on, which are on measured indices with
-all four measured, take 19,971 cycles on average at four lanes, 19,970 to
-19,972 by slice. The longest spacing of two record starts there is 19,986
-cycles, which includes any wait in the egress merge. At eight lanes the longest hop that the schedule allows is 27% over
+all four measured, take 20,018 cycles on average at four lanes, 19,951 to
+20,086 by slice (run 138). The longest spacing of two record starts there is
+21,025 cycles, which includes any wait in the egress merge. At eight lanes the longest hop that the schedule allows is 27% over
 its budget, so the slice is built with ``LANES`` = 4, which also keeps its size
 near what one level's sign-off can hold on our machine. There the longest tracked hop
 keeps 41 cycles of its budget. A hop buffer is released when the stitch has read the

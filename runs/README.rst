@@ -139,6 +139,10 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 133 csir_slice   global route, estimates north  -187.0   -49380    -153.7   36,255 e  --      --         `revised-signoff.rst`_
 134 csir_top     ECO and timing (979c4e5)       +61.8    0         -10.3    --        0       31,345     `revised-signoff.rst`_
 135 csir_top     ECO, crossing hold             +61.8    0         +12.1    --        0       --         `revised-signoff.rst`_
+136 both         static checks, miss (83a258e)  --       --        --       --        --      --         `reference-expansion.rst`_
+137 model        stitch study, reference        --       --        --       --        --      --         `reference-expansion.rst`_
+138 both         function checks (3ae7f28)      --       --        --       --        --      --         `reference-expansion.rst`_
+139 both         CI steps, clone (b557027)      --       --        --       --        --      --         `reference-expansion.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -172,3 +176,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _stitch-candidate.rst: stitch-candidate.rst
 .. _stitch-repair.rst: stitch-repair.rst
 .. _revised-signoff.rst: revised-signoff.rst
+.. _reference-expansion.rst: reference-expansion.rst
