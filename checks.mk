@@ -72,7 +72,7 @@ check-equiv-bounds:
 # Proofs behind the written reasons of mutant survivors, with the cases in
 # tests/cases/ that must make each proof fail
 SURVIVOR_PROOFS = csir_gram_schmidt_compare csir_hop_writer_pending csir_align_release csir_fit_start \
-  csir_cov_row
+  csir_cov_row csir_align_record_index csir_align_record_write
 SURVIVOR_CASES = survivor_compare_constant:csir_gram_schmidt_compare \
   survivor_pending_end_twice:csir_hop_writer_pending \
   survivor_pending_release_twice:csir_hop_writer_pending \
@@ -82,7 +82,11 @@ SURVIVOR_CASES = survivor_compare_constant:csir_gram_schmidt_compare \
   survivor_start_no_wait:csir_fit_start \
   survivor_row_no_reset:csir_cov_row \
   survivor_row_late_write:csir_cov_row \
-  survivor_row_field_2:csir_cov_row
+  survivor_row_field_2:csir_cov_row \
+  survivor_record_index_field_1:csir_align_record_index \
+  survivor_record_index_stride_2:csir_align_record_index \
+  survivor_record_write_field_6:csir_align_record_write \
+  survivor_record_write_stride_3:csir_align_record_write
 
 check-survivor-proofs:
 	@mkdir -p $(CHECK_DIR)
