@@ -52,7 +52,8 @@ every target first copies what it reads into ``build/checks/inputs/``.
    * - ``check-survivor-proofs``
      - ``scripts/survivor_proofs.sh`` with ``formal/``
      - the proofs behind survivors 17 and 23 of the slice's mutant check
-       and survivors 103 and 104 of the top's pass, and ten cases in
+       (run 59's draw), survivors 4 and 27 of its present draw, and
+       survivors 103 and 104 of the top's pass, and fourteen cases in
        ``tests/cases/survivor_*`` make them fail
      - a proof does not end in PASS, or a case does not end in FAIL
    * - ``check-lane-shift``
