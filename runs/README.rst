@@ -143,6 +143,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 137 model        stitch study, reference        --       --        --       --        --      --         `reference-expansion.rst`_
 138 both         function checks (3ae7f28)      --       --        --       --        --      --         `reference-expansion.rst`_
 139 both         CI steps, clone (b557027)      --       --        --       --        --      --         `reference-expansion.rst`_
+176 csir_slice   mutants, present (3005d46)     --       --        --       --        --      --         `slice-mutants.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

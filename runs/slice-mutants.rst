@@ -477,3 +477,152 @@ leaves survivors 17 and 23::
 
 The ``faults`` check, now with 16 planted faults, and gate-level simulation
 were not run on the longer tracking run.
+
+Survivors 4 and 27 of the revised align engine
+----------------------------------------------
+
+The align engine now stitches a hop on a new index from the reference rows,
+so the mutant check was run again on that RTL (run 176, commit 3005d46),
+with the slice netlist synthesized from the same commit in ``build/csir_slice``:
+
+.. code-block:: text
+
+   signoff run signoff/csir_slice.toml --only mutants -j 3 --out build/mut/out -v   # 2,759 s
+
+It gave the same figures and the same survivors as run 115:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 2755 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+           pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+           note: survivors were not tried for equivalence: yosys-abc exited with -6:
+           ... abcFanio.c:92: void abc::Abc_ObjAddFanin(...): Assertion ... failed.
+
+Three mutants hung the bench in ``+test=reset_phase`` and count as caught
+(18, 24 and 108). The check's own equivalence proof aborted in ABC as in run
+115, so no survivor was replaced. The survivors of the draw over all
+modules:
+
+=== ================================================================ ==========================
+No. Change (``mutants.csv``)                                         Answer
+=== ================================================================ ==========================
+0   ``csir_gram_schmidt.v:854``: bit 0 of the reset constant of      none yet
+    ``preload_on`` inverted
+4   ``csir_align.v:751``: bit 0 of a constant inverted in            proved equivalent (below)
+    ``{31'd0, d5_index[0]} * LANES + m``
+20  ``csir_mem_est.v:25``: ``mem_est_ce`` stuck at 1 at the first    none yet
+    estimates memory
+22  ``csir_fit.v:2395``: ``rho_sticky_i`` stuck at 1                 none yet
+25  ``csir_gram_schmidt.v:117``: bit 14 of the 25-bit operand of     proved equivalent by
+    ``$signed(value) > 25'sd32767`` stuck at 1 in lane 2's           ``csir_gram_schmidt_compare``
+    ``rounded_i``                                                    (survivor 23 above)
+27  ``csir_align.v:751``: ``hop_done`` stuck at 1 in                 proved equivalent (below)
+    ``hop_done && (... == field)``
+=== ================================================================ ==========================
+
+Survivor 25 is the same change as run 59's survivor 23, and the compare
+proof that answers it passes on this RTL. The control draw leaves 93, 103,
+105 and 106, and meets its bar.
+
+Both align survivors sit in the write of the hop bins into the record row:
+
+.. code-block:: verilog
+
+   for (m = 0; m < LANES; m = m + 1) begin
+     for (field = 0; field < 8; field = field + 1) begin
+       if (hop_done && (({31'd0, d5_index[0]} * LANES + m) == field)) begin
+         record_row[24*field +: 24] <= hop_ready[24*m +: 24];
+
+Yosys unrolls the loops into one term for each lane *m* and field *f*. At
+four lanes the sum 4 ``d5_index[0]`` + *m* is *m* or *m* + 4, so only 8 of
+the 32 terms can ever hold. Most of the others stay in the netlist as an
+adder and a compare that are always false, and the mutant flow draws from
+them. In the
+mutated Verilog:
+
+.. code-block:: verilog
+
+   assign _04042_ = 1'h1 ^ _04203_[4];
+   assign _09760_ = { _11341_[0], 2'h0 } + _04042_;   // lane 1, d5_index[0]
+   assign _09762_ = _09760_ == 2'h2;                   // field 2
+   assign _04067_ = _09723_ | _04203_[27];             // hop_done
+   assign _09805_ = _04067_ && _09804_;                // _09804_: lane 2's sum == 3'h5
+
+With d for ``d5_index[0]``, mutant 4 turns lane 1's compare with field 2
+from 4d + 1 = 2 into 4d = 2, and neither holds for d = 0 or 1. Mutant 27
+drops ``hop_done`` from lane 2's term for field 5, whose sum is 2 or 6 and
+never 5. Both terms stay 0 in every state and for every input, so no test
+can catch either mutant, and no rule of the engine's inputs is needed to
+show it.
+
+``formal/csir_align_record_index.sby`` and
+``formal/csir_align_record_write.sby`` prove this on the align engine's own
+RTL at four lanes, the slice's setting, in the way of the compare proof.
+Yosys reads ``csir_align`` with the passes that the mutant flow runs before
+it draws (``read_slang``, ``proc``, ``flatten`` and its ``opt_expr``,
+``opt_reduce`` and ``wreduce`` steps). The term is then found by structure:
+the one mux that takes the lane's first bit of ``hop_ready`` and lies in the
+mux chain of the field's bits of ``record_row``, with ``hop_done`` at its
+select term, and for survivor 4 the adder with a one-bit constant behind
+that term's compare. The script stops if it does not find exactly one.
+Every register is cut into an input and an output, ``mutate`` plants the
+change under a control input that both copies share, as the mutant flow
+plants it, and a miter asserts that every output and every register's next
+value agree. PDR proves each miter in about 4 s.
+
+Each proof has two cases that must make it fail. Every counterexample is
+found in frame 0, with the mutant on:
+
+================================== ======================================= ========================================
+Case                               Change                                  Counterexample
+================================== ======================================= ========================================
+``survivor_record_index_field_1``  the same mutant in lane 1's term for    a hop row's first pass (``d5_kind`` 3,
+                                   field 1                                 ``d5_index`` 0), without lane 1's write
+                                                                           into field 1
+``survivor_record_index_stride_2`` RTL with the passes two fields apart    a second pass (``d5_index`` 1), which
+                                   (``* 2 + m``)                           writes lane 1 into field 2
+``survivor_record_write_field_6``  the same mutant in lane 2's term for    an expansion step (``d5_kind`` 2,
+                                   field 6                                 ``d5_index`` 13) overwritten by lane 2
+``survivor_record_write_stride_3`` RTL with the passes three fields apart  an expansion step (``d5_index`` 11)
+                                   (``* 3 + m``)                           overwritten by lane 2 in field 5
+================================== ======================================= ========================================
+
+The stride cases show that the proof follows the RTL: once lane 2's sum
+can reach field 5, the same structural search finds the term and the miter
+fails. ``make check-survivor-proofs`` on commit 67b5f30 ran the seven
+proofs and fourteen cases in 172 s:
+
+.. code-block:: text
+
+   csir_gram_schmidt_compare: ... DONE (PASS, rc=0)
+   csir_align_record_index: ... DONE (PASS, rc=0)
+   csir_align_record_write: ... DONE (PASS, rc=0)
+   survivor_record_index_field_1: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_4278 at
+   survivor_record_index_stride_2: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_4278 at
+   survivor_record_write_field_6: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_4276 at
+   survivor_record_write_stride_3: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_4276 at
+   survivor proofs: pass
+
+The other five proofs passed and their ten cases failed as before.
+
+======================================== ======================== ========================
+Figure                                   before (run 115)         after (run 176)
+======================================== ======================== ========================
+mutants caught (all)                     24 of 30                 24 of 30
+mutants caught (control)                 16 of 20                 16 of 20
+survivors answered by a proof            none listed              4, 25 and 27
+survivors without an answer              0, 4, 20, 22, 25, 27     0, 20, 22
+======================================== ======================== ========================
+
+Not done
+~~~~~~~~
+
+The mutant check still counts 4, 25 and 27 as survivors, because its own
+proof aborts before it tries them. Had it decided them, it would have drawn
+other mutants in their place. The score therefore stays under the bar, and
+``tb/pending`` keeps the row. Survivors 0, 20 and 22 have no better test
+yet. The proofs cover the align engine alone as Yosys reads it, not the
+flattened slice that the check mutated, whose terms were compared by hand
+above. The mutant check was not run again after the proofs, which change
+no RTL and no bench.
