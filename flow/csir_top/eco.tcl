@@ -4,6 +4,36 @@
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 
+# Repair puts a hold buffer beside the pin that drives the net, and where
+# the loads lie far from it the delay cell drives the whole wire: the ingest
+# registers 71 um from their port buffers saw 0.42 ns of slew in sign-off.
+# A new hold buffer whose loads lie farther than this is moved to their
+# middle, so the port buffer drives the long wire.
+set hold_reach [ord::microns_to_dbu 20.0]
+set hold_moved 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || [dict exists $before [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x0 y0
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set reach 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {$count == 0 || $reach <= $hold_reach} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr hold_moved
+}
+puts "eco: $hold_moved hold buffers moved to their loads"
+
 # Hold misses that repair leaves, such as a scan input fed from a long run
 # that repair may not touch, get a chain of delay buffers in front of the
 # pin, one for each 8 ps short of the ECO's hold margin (a BUFx2 gives about
