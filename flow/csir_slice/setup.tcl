@@ -19,10 +19,11 @@ set scan_strips 6
 
 # placement
 set place_density 0.70
-# The placer's draw moves the overflow of global routing by up to a third:
-# over draws 1 to 5 of the same netlist it came to 30,804, 21,170, 27,480,
-# 27,356 and 25,241 tracks, always worst over the south basis memory's pin
-# corner, and draw 1 did not pass the route stage's global routing.
+# The placer's draw moves the overflow of global routing by up to 40%: with
+# the column file as an array, draws 1 to 5 of the same netlist came to
+# 7,085, 5,229, 5,608, 7,264 and 5,212 tracks over the adjusted capacity.
+# Every draw routed globally, and draws 2 and 4 both closed in the ECO stage,
+# within 0.4 ps of setup slack of each other.
 set place_routability {-random_seed 2}
 set place_padding {u_gram_schmidt.* 4}
 
