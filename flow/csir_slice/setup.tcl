@@ -22,9 +22,10 @@ set place_density 0.70
 # The placer's draw moves the overflow of global routing by up to 40%: with
 # the column file as an array, draws 1 to 5 of the same netlist came to
 # 7,085, 5,229, 5,608, 7,264 and 5,212 tracks over the adjusted capacity.
-# Every draw routed globally, and draws 2 and 4 both closed in the ECO stage,
-# within 0.4 ps of setup slack of each other.
-set place_routability {-random_seed 2}
+# Every draw routed globally. On the RTL with the stitch's expansion from
+# the reference, draw 2 left setup at -3.2 ps after the ECO stage, where
+# repair found no more to do, and draws 3 and 4 closed at +11.2 and +11.3 ps.
+set place_routability {-random_seed 4}
 set place_padding {u_gram_schmidt.* 4}
 
 # The Gram-Schmidt column file is placed as an array in this box (x0 y0 x1
