@@ -143,6 +143,14 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 137 model        stitch study, reference        --       --        --       --        --      --         `reference-expansion.rst`_
 138 both         function checks (3ae7f28)      --       --        --       --        --      --         `reference-expansion.rst`_
 139 both         CI steps, clone (b557027)      --       --        --       --        --      --         `reference-expansion.rst`_
+140 csir_slice   global route, array, failed    --       --        --       --        --      --         `slice-array.rst`_
+141 csir_slice   ECO, array, first script       +10.2    0         +5.2     6,126 e   0       148,723    `slice-array.rst`_
+142 csir_slice   ECO, array (050ca20)           +9.9     0         +4.2     5,229 e   0       146,429    `slice-array.rst`_
+143 csir_slice   global route, array, draw 1    -59.0    -374.5    +5.0     7,085 e   --      146,136    `slice-array.rst`_
+144 csir_slice   global route, array, draw 3    -19.3    -24.0     +4.8     5,608 e   --      144,953    `slice-array.rst`_
+145 csir_slice   ECO, array, draw 4             +10.3    0         +4.9     7,264 e   0       147,626    `slice-array.rst`_
+146 csir_slice   global route, array, draw 5    -64.8    -6245.5   +5.5     5,212 e   --      147,336    `slice-array.rst`_
+147 csir_slice   sign-off slack, electrical     +24.0    0         +4.0     --        --      --         `slice-array.rst`_
 176 csir_slice   mutants, present (3005d46)     --       --        --       --        --      --         `slice-mutants.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
@@ -178,3 +186,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _stitch-repair.rst: stitch-repair.rst
 .. _revised-signoff.rst: revised-signoff.rst
 .. _reference-expansion.rst: reference-expansion.rst
+.. _slice-array.rst: slice-array.rst
