@@ -152,6 +152,14 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 146 csir_slice   global route, array, draw 5    -64.8    -6245.5   +5.5     5,212 e   --      147,336    `slice-array.rst`_
 147 csir_slice   sign-off slack, electrical     +24.0    0         +4.0     --        --      --         `slice-array.rst`_
 176 csir_slice   mutants, present (3005d46)     --       --        --       --        --      --         `slice-mutants.rst`_
+180 csir_top     ECO on draw-2 slice            +43.1    0         +20.0    --        0       --         `mended-layout.rst`_
+181 csir_top     ECO, hold buffers moved        +43.0    0         +20.0    --        0       --         `mended-layout.rst`_
+182 csir_slice   ECO, draw 2 (3005d46)          -3.2     -12.3     +4.6     --        0       150,149    `mended-layout.rst`_
+183 csir_slice   sign-off slack, draw 2         +12.9    0         +4.2     --        --      --         `mended-layout.rst`_
+184 csir_slice   ECO, draw 4                    +11.3    0         +5.1     --        0       148,607    `mended-layout.rst`_
+185 csir_slice   ECO, draw 3                    +11.2    0         +4.3     --        0       148,868    `mended-layout.rst`_
+186 csir_slice   ECO, draw 4 (4a3b103)          +11.3    0         +5.1     --        0       148,607    `mended-layout.rst`_
+187 csir_top     ECO (4a3b103)                  +12.2    0         +12.4    --        0       32,448     `mended-layout.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst
@@ -187,3 +195,4 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 .. _revised-signoff.rst: revised-signoff.rst
 .. _reference-expansion.rst: reference-expansion.rst
 .. _slice-array.rst: slice-array.rst
+.. _mended-layout.rst: mended-layout.rst
