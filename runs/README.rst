@@ -160,6 +160,11 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 185 csir_slice   ECO, draw 3                    +11.2    0         +4.3     --        0       148,868    `mended-layout.rst`_
 186 csir_slice   ECO, draw 4 (4a3b103)          +11.3    0         +5.1     --        0       148,607    `mended-layout.rst`_
 187 csir_top     ECO (4a3b103)                  +12.2    0         +12.4    --        0       32,448     `mended-layout.rst`_
+188 csir_slice   sign-off, out of memory        --       --        --       --        --      --         `mended-layout.rst`_
+189 both         CI steps, clone (4a3b103)      --       --        --       --        --      --         `mended-layout.rst`_
+190 csir_slice   sign-off, layout checks        +28.5    0         +3.8     --        0       --         `mended-layout.rst`_
+193 both         sign-off record groups         +32.3    0         +10.6    --        --      --         `mended-layout.rst`_
+194 both         own checks (c8234e6)           +12.2    0         +5.1     --        --      --         `mended-layout.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

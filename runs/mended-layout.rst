@@ -91,7 +91,34 @@ after 14 minutes, with the run's own process at 18.7 GB and its timing and
 simulation jobs beside it, and the kernel stopped the run. By then lock,
 placement, size, design, grid, structure, bench (15 of 15), crossings and
 equiv (6 of 6) had passed. A whole run at eight jobs does not fit in this
-machine's 47 GB, so the checks were run again in groups (run 190).
+machine's 47 GB, so the checks were run again in groups, each with its own
+``--out`` and the record renewed for the checks that it ran:
+
+=== ====================================================== ===================================
+Run Checks (``--only``)                                    Result
+=== ====================================================== ===================================
+190 lvs, drc, routing, parasitics, slack, electrical       all pass; setup +28.5 ps at SS,
+    (slice, ``-j 6 --record``)                             hold +3.8 ps at FF; DRC on 106 of
+                                                           527 windows
+193 size, placement, bench (slice); size, placement,      all pass; 20,018 cycles a tracked
+    bench, slack, electrical (top), ``--record``           hop at both levels
+=== ====================================================== ===================================
+
+The record (``runs/signoff.csv``) now holds the slice's slack, wire
+length, synthesized cells, cell area and bench figures and the top's
+slack, cell area and bench figures of these runs. The top's wire length
+and the power figures are still those of the earlier layouts.
+
+Run 194 is our own checks on the two ECO stages: ``make checks`` with
+``CHECK_STAGE=eco``, the flat timing again with both levels' extracted
+parasitics (12 of 12 sessions, setup +12.2 ps at SS and hold +5.1 ps at
+FF), ``make equiv-slice-units`` (19 of 19 units equivalent, 2,684 s at two
+jobs) and ``make equiv-top-layout`` (EQUIVALENT). The first flat timing
+of that run was given no parasitics and failed, which is the check's own
+behaviour without them, not a fact of the layout. The equivalence bounds'
+fit proof passed in 77 s inside ``equiv-slice-units`` and ran for 57
+minutes without an answer in ``make checks``, where it was stopped, so it
+counts as not passed there.
 
 Run 189 is the first landing steps on a fresh clone of commit 4a3b103
 (``make -f Makefile -f ci.mk ci-model ci-lint ci-lane-shift ci-static
