@@ -165,6 +165,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 190 csir_slice   sign-off, layout checks        +28.5    0         +3.8     --        0       --         `mended-layout.rst`_
 193 both         sign-off record groups         +32.3    0         +10.6    --        --      --         `mended-layout.rst`_
 194 both         own checks (c8234e6)           +12.2    0         +5.1     --        --      --         `mended-layout.rst`_
+195 csir_top     sign-off routing               --       --        --       --        0       --         `mended-layout.rst`_
 === ============ ============================== ======== ========= ======== ========= ======= ========== ============================
 
 .. _first-synthesis.rst: first-synthesis.rst

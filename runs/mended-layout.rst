@@ -102,12 +102,13 @@ Run Checks (``--only``)                                    Result
                                                            527 windows
 193 size, placement, bench (slice); size, placement,      all pass; 20,018 cycles a tracked
     bench, slack, electrical (top), ``--record``           hop at both levels
+195 routing (top, ``-j 3 --record``)                      pass, 6 of 6
 === ====================================================== ===================================
 
 The record (``runs/signoff.csv``) now holds the slice's slack, wire
 length, synthesized cells, cell area and bench figures and the top's
-slack, cell area and bench figures of these runs. The top's wire length
-and the power figures are still those of the earlier layouts.
+slack, cell area, wire length and bench figures of these runs. The power
+figures are still those of the earlier layouts.
 
 Run 194 is our own checks on the two ECO stages: ``make checks`` with
 ``CHECK_STAGE=eco``, the flat timing again with both levels' extracted

@@ -33,4 +33,4 @@ csir_top,power_mw,232.821
 csir_top,setup_slack_ns,0.032332
 csir_top,synth_cells,17831
 csir_top,timed_endpoints,34400
-csir_top,wire_length_um,465430
+csir_top,wire_length_um,453864
