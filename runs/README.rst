@@ -163,6 +163,8 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 188 csir_slice   sign-off, out of memory        --       --        --       --        --      --         `mended-layout.rst`_
 189 both         CI steps, clone (4a3b103)      --       --        --       --        --      --         `mended-layout.rst`_
 190 csir_slice   sign-off, layout checks        +28.5    0         +3.8     --        0       --         `mended-layout.rst`_
+191 csir_slice   sign-off, other checks         --       --        --       --        --      --         `mended-layout.rst`_
+192 csir_slice   sign-off power, unfinished     --       --        --       --        --      --         `mended-layout.rst`_
 193 both         sign-off record groups         +32.3    0         +10.6    --        --      --         `mended-layout.rst`_
 194 both         own checks (c8234e6)           +12.2    0         +5.1     --        --      --         `mended-layout.rst`_
 195 csir_top     sign-off routing               --       --        --       --        0       --         `mended-layout.rst`_

@@ -100,6 +100,12 @@ Run Checks (``--only``)                                    Result
 190 lvs, drc, routing, parasitics, slack, electrical       all pass; setup +28.5 ps at SS,
     (slice, ``-j 6 --record``)                             hold +3.8 ps at FF; DRC on 106 of
                                                            527 windows
+191 macros, corners, coverage, clocks, sdc,              macros, corners and coverage pass;
+    constrained, exceptions, rtl (slice, ``-j 3``)         the others had not finished when
+                                                           the run was stopped
+192 power, ir (slice, ``-j 2 --record``)                   not finished: the workload's
+                                                           gate-level activity run was still
+                                                           going when the run was stopped
 193 size, placement, bench (slice); size, placement,      all pass; 20,018 cycles a tracked
     bench, slack, electrical (top), ``--record``           hop at both levels
 195 routing (top, ``-j 3 --record``)                      pass, 6 of 6
@@ -119,7 +125,10 @@ of that run was given no parasitics and failed, which is the check's own
 behaviour without them, not a fact of the layout. The equivalence bounds'
 fit proof passed in 77 s inside ``equiv-slice-units`` and ran for 57
 minutes without an answer in ``make checks``, where it was stopped, so it
-counts as not passed there.
+counts as not passed there. On a fresh clone of commit 7eceadf the same
+proof ran for 16 minutes without an answer beside the other runs and was
+stopped too. Its run time varies that much from run to run on the same
+input, and it was not looked into further.
 
 Run 189 is the first landing steps on a fresh clone of commit 4a3b103
 (``make -f Makefile -f ci.mk ci-model ci-lint ci-lane-shift ci-static
