@@ -100,7 +100,7 @@ Run Checks (``--only``)                                    Result
 190 lvs, drc, routing, parasitics, slack, electrical       all pass; setup +28.5 ps at SS,
     (slice, ``-j 6 --record``)                             hold +3.8 ps at FF; DRC on 106 of
                                                            527 windows
-191 macros, corners, coverage, clocks, sdc,              macros, corners and coverage pass;
+191 macros, corners, coverage, clocks, sdc,              macros, corners, coverage and rtl pass;
     constrained, exceptions, rtl (slice, ``-j 3``)         the others had not finished when
                                                            the run was stopped
 192 power, ir (slice, ``-j 2 --record``)                   not finished: the workload's
