@@ -213,8 +213,8 @@ def junction(B, Y, h, cref, seen, side=None):
         product = cmul_conj(u, predicted)
         real_sum += product[0]
         imag_sum += product[1]
-    return {"edge": target, "G": G, "v": v, "L": L, "r": r, "predictor": predictor,
-            "rho": (accumulate(real_sum), accumulate(imag_sum))}
+    return {"edge": target, "gram_sums": gram_sums, "target_sums": target_sums, "G": G, "v": v, "L": L, "r": r,
+            "predictor": predictor, "rho": (accumulate(real_sum), accumulate(imag_sum))}
 
 
 def joined_indices(h, seen):

@@ -515,6 +515,49 @@ PHASE_TURNS_LEVELS = [0.25, 0.5, 1.4, 1.2, 0.35, 0.7, 0.9]
 PHASE_TURNS_FIFTH = [2.1, -2.5, 1.7, -1.1, 2.9, -2.0, 0.6]
 PHASE_TURNS_LATE_FROM = 6
 
+# After its five hops, user 0 (slice 0, where the slice level plants its mutants) restarts and
+# sends hop index 0 and then index 1, so that the second hop runs the junction towards bin 7. Its
+# samples grow by -1.5 from bin to bin towards that edge at every antenna, which makes the first
+# target sum v0 about -1.5 times G00 and the largest of the junction's sums. The scale is set by
+# bisection and the last antenna carries the remainder, so v0 is exactly -2^27 with a small
+# imaginary part. The normalizer then holds -2^15 after twelve places with no set bit shifted
+# out, and only its sticky bit tells it that the sum still reaches 2^15.
+EXACT_SUM_USER = 0
+EXACT_SUM_MSB = 27
+EXACT_SUM_GROWTH = -1.5
+
+
+def exact_sum_hop(rng):
+    order = list(range(model.HOP_BINS - 1, -1, -1))
+    target = -(1 << EXACT_SUM_MSB)
+    zeros = [[(0, 0)] * model.RANK for _ in range(model.ANTENNAS)]
+
+    def first_sum(samples):
+        return model.junction(model.START_BASIS, samples, 1, zeros, (0,))["target_sums"][0][0]
+
+    def grown(gains, scale):
+        return [[quantize(scale * gain * EXACT_SUM_GROWTH ** order[n]) for n in range(model.HOP_BINS)]
+                for gain in gains]
+
+    while True:
+        gains = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(model.ANTENNAS - 1)]
+        low, high = 10.0, 200.0
+        for _ in range(60):
+            middle = (low + high) / 2
+            if first_sum(grown(gains, middle) + [[(0, 0)] * model.HOP_BINS]) > target:
+                low = middle
+            else:
+                high = middle
+        for scale in (low, high):
+            samples = grown(gains, scale)
+            remainder = target - first_sum(samples + [[(0, 0)] * model.HOP_BINS])
+            if abs(remainder) <= 2047:
+                # v0 gains conj(1) * remainder from bins 9 and 8 of the last antenna
+                last = [(0, 0)] * model.HOP_BINS
+                last[0] = (remainder, 0)
+                last[1] = (1, 0)
+                return samples + [last]
+
 
 def case_phase_turns():
     rng = random.Random(111)
@@ -538,6 +581,10 @@ def case_phase_turns():
                     stimulus.send(stimulus.hop(user + slice_index, other_index,
                                                hop_samples(others[slot], other_index, rng, phase=turn_other,
                                                            noise=3)))
+    slice_others = channels[EXACT_SUM_USER % model.SLICES][1]
+    own = slice_others[PHASE_TURNS_OTHERS.index(EXACT_SUM_USER - EXACT_SUM_USER % model.SLICES)]
+    stimulus.send(stimulus.hop(EXACT_SUM_USER, 0, hop_samples(own, 0, rng, noise=3), restart=1))
+    stimulus.send(stimulus.hop(EXACT_SUM_USER, 1, exact_sum_hop(rng)))
     words = config_words({(slice_index, name): value for slice_index in range(model.SLICES)
                           for name, value in (("lambda", 0x7800), ("eps", 0x0100), ("delta", 0x0040))})
     return stimulus, words, ("on every slice, local user 1 (users 4 to 7) with hop indices 0 to 3 three times and "
@@ -545,7 +592,9 @@ def case_phase_turns():
                              "turned by 2.4, -1.9, 3.0, -2.6, 1.3, -0.7, -2.2 and 2.8 rad, so that the turns that "
                              "p takes back reach every quadrant; the other local users with five hops each, at "
                              "0.25 to 1.4 times the level, the fifth turned, so that each reaches a tracked "
-                             "basis; local user 0 starts after local user 1's sixth hop")
+                             "basis; local user 0 starts after local user 1's sixth hop, and user 0 then restarts "
+                             "and sends hop indices 0 and 1, the second growing by -1.5 a bin towards index 0, so "
+                             "that its junction's first target sum is exactly -2^27 and the largest sum")
 
 
 CASES = {
@@ -647,7 +696,8 @@ def check_case(name, top):
     elif name == "phase_turns":
         firsts = [PHASE_TURNS_USER + s for s in range(model.SLICES)]
         everyone = [user + s for s in range(model.SLICES) for user in [PHASE_TURNS_USER] + PHASE_TURNS_OTHERS]
-        assert counts == {user: len(PHASE_TURNS) if user in firsts else 5 for user in everyone}
+        assert counts == {user: len(PHASE_TURNS) if user in firsts else 7 if user == EXACT_SUM_USER else 5
+                          for user in everyone}
         assert len(everyone) == model.USERS and all(user >> 2 == 1 for user in firsts)
         # every user has measured all four hop indices before its fifth hop
         assert all(results[user][4]["before"]["seen"] == (0, 1, 2, 3) for user in everyone)
@@ -659,6 +709,19 @@ def check_case(name, top):
             far = 1 << 24
             assert min(rho[0] for rho in rhos) < -far and max(rho[0] for rho in rhos) > far, (user, rhos)
             assert min(rho[1] for rho in rhos) < -far and max(rho[1] for rho in rhos) > far, (user, rhos)
+        # The junction's v0 is exactly -2^27 and every other part of its sums lies below 2^27, so
+        # the sum alone sets the shift, in slice 0.
+        assert EXACT_SUM_USER % model.SLICES == 0
+        first, second = results[EXACT_SUM_USER][5:]
+        assert first["restart"] == 1 and first["hop_index"] == 0 and second["hop_index"] == 1
+        assert second["before"]["seen"] == (0,)
+        junction = model.junction(second["before"]["B"], second["Y"], 1, second["before"]["cref"], (0,))
+        bound = 1 << EXACT_SUM_MSB
+        exact = junction["target_sums"][0]
+        others = [part for pair in list(junction["gram_sums"].values()) + junction["target_sums"][1:] for part in pair]
+        assert junction["edge"] == model.HOP_BINS - 1 and exact[0] == -bound and abs(exact[1]) < bound, exact
+        assert max(abs(part) for part in others) < bound, others
+        assert junction["rho"] == second["align"]["rho"] != (0, 0)
     elif name == "static_bound_missed":
         assert counts == {STATIC_USERS["static_flat"]: STATIC_HOPS}
     elif name == "static_bound_met":
