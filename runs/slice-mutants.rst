@@ -513,7 +513,8 @@ No. Change (``mutants.csv``)                                         Answer
     ``{31'd0, d5_index[0]} * LANES + m``
 20  ``csir_mem_est.v:25``: ``mem_est_ce`` stuck at 1 at the first    none yet
     estimates memory
-22  ``csir_fit.v:2395``: ``rho_sticky_i`` stuck at 1                 none yet
+22  ``csir_fit.v:2395``: ``rho_sticky_i`` stuck at 1                 caught by ``phase_turns``
+                                                                     since (below)
 25  ``csir_gram_schmidt.v:117``: bit 14 of the 25-bit operand of     proved equivalent by
     ``$signed(value) > 25'sd32767`` stuck at 1 in lane 2's           ``csir_gram_schmidt_compare``
     ``rounded_i``                                                    (survivor 23 above)
@@ -621,8 +622,164 @@ Not done
 The mutant check still counts 4, 25 and 27 as survivors, because its own
 proof aborts before it tries them. Had it decided them, it would have drawn
 other mutants in their place. The score therefore stays under the bar, and
-``tb/pending`` keeps the row. Survivors 0, 20 and 22 have no better test
-yet. The proofs cover the align engine alone as Yosys reads it, not the
-flattened slice that the check mutated, whose terms were compared by hand
-above. The mutant check was not run again after the proofs, which change
-no RTL and no bench.
+``tb/pending`` keeps the row. Survivors 0 and 20 have no better test
+yet, and survivor 22 has one since (next section). The proofs cover the
+align engine alone as Yosys reads it, not the flattened slice that the
+check mutated, whose terms were compared by hand above. The mutant check
+was not run again after the proofs, which change no RTL and no bench.
+
+Survivor 22, the sticky bit of rho.I
+------------------------------------
+
+Survivor 22 holds ``rho_sticky_i`` at 1 in the fit (``csir_fit.v:2395``,
+the always block of the normalizer). The normalizer shifts a 34-bit sum
+down while a part reaches 2\ :sup:`15+s` in magnitude, four places at a
+time while one reaches 2\ :sup:`18+s`. The shift floors, so a negative part
+that has come down to exactly -2\ :sup:`15` (or -2\ :sup:`18` at a
+four-place step) still reaches only if no set bit was shifted out, which is
+what the sticky bit records. With the bit stuck at 1, an I part of exactly
+-2\ :sup:`15+k` stops one place early, at shift *k* with the 16-bit value
+-32,768 instead of at *k* + 1 with -16,384. The Q part must stay below
+2\ :sup:`15+k` in magnitude for this to show, or it sets the same shift on
+its own. Nothing else in the fit reads the bit.
+
+The normalizer takes three kinds of input:
+
+=============================== ======================== ==================
+Input                           Shift decided by         Mutant visible
+=============================== ======================== ==================
+rho of the phase step (measured ``reaches``, so the      only with rho.I at
+index or junction)              sticky bit               an exact power of
+                                                         two
+junction sums 0 to 5 (G00, G11, ``reaches``, so the      only if the sum
+G22, v0, v1, v2) and a join's   sticky bit               sets the
+sums 15 to 19                                            junction's shift
+slot values (steps 6 to 11 and  ``jcount``, a known      never
+20 to 28), off-diagonal sums    count
+(steps 12 to 14)
+=============================== ======================== ==================
+
+A slot value of 0x8000, which the alignment steps read, cannot show the
+mutant. With ``jfrom_slot`` the step is exact, and ``norm_far`` and ``norm_wide`` come from ``jcount``
+and never from ``reaches``.
+
+A junction sum's exponent only matters if it is the largest of sums 0 to
+5, because the others are aligned to that shift in exact steps, and
+-2\ :sup:`14` shifted by *j* - *k* - 1 places is the same as
+-2\ :sup:`15` shifted by *j* - *k*. The diagonal sums of G are never
+negative. So we need a target sum v\ :sub:`i` at exactly
+-2\ :sup:`15+k` whose msb lies above every other part of the junction's
+sums. The mutant then takes the whole 3 x 3 system one place higher, its
+16-bit entries round differently, and the predictor, rho, *p* and the
+record all change. The rho of a measured index would do the same at,
+say, rho.I = -2\ :sup:`30`, but that rho sums 512 products of the
+reference and the fit's coefficients, which a stimulus does not set
+directly. A target sum is a sum of products of the hop's own samples,
+which the stimulus sets directly.
+
+The phase_turns case now ends with two hops of user 0, in slice 0 where the
+slice level plants its mutants. User 0 restarts with a hop on index 0 and
+then sends index 1, whose junction runs towards bin 7. At every antenna the
+samples grow by -1.5 a bin towards that edge, so v0 = sum
+conj(s\ :sub:`m-1`) s\ :sub:`m` is about -1.5 times G00 and the largest
+sum. The generator sets the scale by bisection and puts the remainder on
+the last antenna (-318 at bin 8 and 1 at bin 9), and it asserts the sums:
+
+=========== ============== ==========
+Sum         Real           Imaginary
+=========== ============== ==========
+v0          -134,217,728   -505,658
+v1          89,714,182     449,949
+v2          -59,810,164    -303,936
+G00         93,037,071     0
+G11         41,674,735     0
+G22         18,522,534     0
+G01         -62,258,882    74,770
+=========== ============== ==========
+
+v0 is -2\ :sup:`27` and every other part lies below 2\ :sup:`27`. The
+normalizer holds -2\ :sup:`15` after twelve places with nothing shifted
+out, and the RTL takes the thirteenth place, as the model's msb rule does.
+The mutant stops at twelve. A scratch copy of the model (not kept) that
+takes the shift from each sum's exponent with the mutant's rule gives, for
+user 0's record 6:
+
+=================== ======================= =======================
+Figure              RTL and model           mutant
+=================== ======================= =======================
+junction shift      13                      12
+G00, v0 at 16 bits  11,357, -4,096          22,714, -8,192
+predictor tap 0     (-6,109, -37)           (-6,367, 7)
+*p*                 (19,027, -26,678)       (19,020, -26,684)
+record beats        --                      61 of 256 differ
+=================== ======================= =======================
+
+No other record of the case changes in that copy, so before the two hops
+the case could not catch the mutant. The bench was built with the command of
+``scripts/run_bench.sh --verilator`` at two make jobs, and each run was
+started by hand:
+
+.. code-block:: text
+
+   python3 model/gen_cases.py                 # only phase_turns and the cases' README change
+   python3 -m pytest -q -p no:cacheprovider tests/model                         # 66 passed, 93 s
+   build/tb/verilator/obj/bench +verilator+seed+1 +test=phase_turns +period_ns=0.952
+   poppy sim --top csir_tb --seed 1 --threads 2 ... +test=phase_turns +period_ns=0.952
+
+We applied the mutant by hand in a scratch copy of ``rtl/``, ``models/``
+and ``tb/`` under ``build/``, built the same way. The register was renamed,
+and a wire tied to 1 took its name, so every read of ``rho_sticky_i`` sees
+1 and the register still loads:
+
+.. code-block:: text
+
+   <   reg rho_sticky_i;
+   >   reg rho_sticky_i_held;
+   >   wire rho_sticky_i = 1'b1;
+   (and the three writes go to rho_sticky_i_held)
+
+The RTL passes the new case in Verilator and in the simulator, and the
+mutant fails it at the record that the model copy named:
+
+.. code-block:: text
+
+   RTL, Verilator:    phase_turns: 190 records checked, 0 cut records, 2011614 cycles / BENCH PASS
+   RTL, simulator:    phase_turns: 190 records checked, 0 cut records, 2011622 cycles / BENCH PASS
+   mutant, Verilator: [1904757000] ERROR: user 0 record 6 (case record 6) beat 1 differs
+                      BENCH FAIL: 1 errors
+
+The same mutant copy passes the case as it was at commit 371ecf3, as the
+model copy said it would::
+
+   mutant, old case: phase_turns: 188 records checked, 0 cut records, 2011616 cycles / BENCH PASS
+
+The bench has the twelve runs that sign-off allows, so the new hops went
+into an existing run. Of the cases that the bench's runs send, phase_turns
+is the only one outside the lock. The two hops cost no simulated time,
+because slice 0 had room for them before the run's last record:
+
+=================================== ================== ==================
+Figure                              before (371ecf3)   after
+=================================== ================== ==================
+phase_turns hops (in slice 0)       188 (47)           190 (49)
+phase_turns cycles                  2,011,616          2,011,614
+phase_turns run, Verilator          497 s              508 s
+=================================== ================== ==================
+
+The run times are wall times on this machine while a whole sign-off of the
+slice ran beside them (load 9 to 11), with the bench built at ``-O1``. At
+commit 371ecf3 the twelve runs took 661 s added up, run two at a time, of
+which phase_turns took 438 s and the workload 128 s. That is far
+over the 40 s that sign-off asks for before the change, and the change adds
+no run and no simulated cycle. The sign-off's own figure for the bench was
+not taken.
+
+Not run
+~~~~~~~
+
+The sign-off's mutant check was not run on this case, so the score stays at
+24 of 30 (run 176) and ``tb/pending`` keeps the row. Whether the check's
+draw still holds the mutant, and counts it caught in ``phase_turns``, is
+therefore not shown. The faults check, gate-level simulation, coverage and
+the top's mutant check were not run on the new case either, and the
+simulator ran the RTL alone, not the mutant.
