@@ -72,7 +72,7 @@ check-equiv-bounds:
 # Proofs behind the written reasons of mutant survivors, with the cases in
 # tests/cases/ that must make each proof fail
 SURVIVOR_PROOFS = csir_gram_schmidt_compare csir_hop_writer_pending csir_align_release csir_fit_start \
-  csir_cov_row csir_align_record_index csir_align_record_write
+  csir_cov_row csir_align_record_index csir_align_record_write csir_gram_schmidt_preload csir_mem_est_enable
 SURVIVOR_CASES = survivor_compare_constant:csir_gram_schmidt_compare \
   survivor_pending_end_twice:csir_hop_writer_pending \
   survivor_pending_release_twice:csir_hop_writer_pending \
@@ -86,7 +86,11 @@ SURVIVOR_CASES = survivor_compare_constant:csir_gram_schmidt_compare \
   survivor_record_index_field_1:csir_align_record_index \
   survivor_record_index_stride_2:csir_align_record_index \
   survivor_record_write_field_6:csir_align_record_write \
-  survivor_record_write_stride_3:csir_align_record_write
+  survivor_record_write_stride_3:csir_align_record_write \
+  survivor_preload_held:csir_gram_schmidt_preload \
+  survivor_preload_command_held:csir_gram_schmidt_preload \
+  survivor_est_enable_scan:csir_mem_est_enable \
+  survivor_est_enable_write:csir_mem_est_enable
 
 check-survivor-proofs:
 	@mkdir -p $(CHECK_DIR)

@@ -52,8 +52,8 @@ every target first copies what it reads into ``build/checks/inputs/``.
    * - ``check-survivor-proofs``
      - ``scripts/survivor_proofs.sh`` with ``formal/``
      - the proofs behind survivors 17 and 23 of the slice's mutant check
-       (run 59's draw), survivors 4 and 27 of its present draw, and
-       survivors 103 and 104 of the top's pass, and fourteen cases in
+       (run 59's draw), survivors 0, 4, 20 and 27 of its present draw, and
+       survivors 103 and 104 of the top's pass, and eighteen cases in
        ``tests/cases/survivor_*`` make them fail
      - a proof does not end in PASS, or a case does not end in FAIL
    * - ``check-lane-shift``
@@ -868,7 +868,7 @@ December:
        its carry-in
      - run by ``check-lane-shift`` itself
      - 41 pairs left unproven, as it should
-   * - ``survivor_*``: ten sed cases on copies of ``formal/`` and ``rtl/``
+   * - ``survivor_*``: eighteen sed cases on copies of ``formal/`` and ``rtl/``
      - run by ``check-survivor-proofs`` itself
      - each proof ends in FAIL as it should (the records "Slice mutants and
        the planted faults" and "Top survivors after release 1.0")

@@ -2,9 +2,9 @@
 # Proofs behind written survivor reasons: survivor_proofs.sh --build DIR PROOF... --cases CASE:PROOF...
 #
 # Every proof in formal/ must pass. Every case then edits one file of a copy
-# of rtl/ and formal/ with its sed scripts in tests/cases/CASE/ and must make
-# its proof end in FAIL, which shows that the proof can fail. An error, a
-# time-out or a sed script that changes nothing counts as a failure.
+# of rtl/, formal/ and models/ with its sed scripts in tests/cases/CASE/ and
+# must make its proof end in FAIL, which shows that the proof can fail. An
+# error, a time-out or a sed script that changes nothing counts as a failure.
 
 cd "$(dirname "$0")/.."
 
@@ -37,7 +37,7 @@ for entry in $cases; do
   proof=${entry#*:}
   copy=$build/cases/$case_name
   mkdir -p "$copy"
-  cp -r rtl formal "$copy/"
+  cp -r rtl formal models "$copy/"
   scripts=$(ls tests/cases/"$case_name"/*.sed 2>/dev/null)
   if [ -z "$scripts" ]; then
     echo "$case_name: FAIL, no sed script"
