@@ -621,8 +621,189 @@ Not done
 The mutant check still counts 4, 25 and 27 as survivors, because its own
 proof aborts before it tries them. Had it decided them, it would have drawn
 other mutants in their place. The score therefore stays under the bar, and
-``tb/pending`` keeps the row. Survivors 0, 20 and 22 have no better test
-yet. The proofs cover the align engine alone as Yosys reads it, not the
+``tb/pending`` keeps the row. Survivors 0, 20 and 22 had no better test
+then (survivors 0 and 20 are answered in the next section). The proofs cover the align engine alone as Yosys reads it, not the
 flattened slice that the check mutated, whose terms were compared by hand
 above. The mutant check was not run again after the proofs, which change
 no RTL and no bench.
+
+Survivors 0 and 20 of run 176
+-----------------------------
+
+Neither survivor can change an output of the slice, and a proof of our own
+stands behind each. Neither needed a new bench run.
+
+Survivor 0, the reset constant of ``preload_on``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts bit 0 of the constant that the Gram-Schmidt engine loads
+into ``preload_on`` under reset (``csir_gram_schmidt.v:854``, the branch
+whose assignment is now line 860). Lane 0's ``preload_on`` is then 1 after
+every edge that sees ``slice_rst_n`` low, and the first edge after the
+reset clears it or loads it from an issue, as in the RTL. ``preload_v`` is
+cleared by the same reset, so the engine offers lane 0 a preload of 2\
+:sup:`14` (the rounding half alone) where the RTL offers 0, and the router
+ORs it into lane 0's preload.
+
+We followed that preload into the lane. The lane registers it beside its
+command, ``in_preload`` with ``in_valid`` and ``mul_preload`` with
+``mul_valid``, on the same gated clock, and the accumulator takes
+``mul_preload`` only when ``mul_valid`` is set and the command is a LOAD.
+``in_valid`` and ``mul_valid`` are cleared while ``slice_rst_n`` is low.
+At the first edge after the reset the lane takes the router's valid, and
+every register that drives it is cleared by the same reset, with its clock
+gate opened by reset: the fit's ``op1_valid``, ``op1_all`` and ``op1_four``,
+the align engine's ``op1_valid``, the covariance engine's ``fetch_valid``
+and ``fetch_tag``, the subspace engine's ``select_valid``, the Gram-Schmidt
+engine's ``lane_valid`` and the reference update's ``tag_valid``. The
+reset's preload therefore moves down the lane with its valid low, and the
+next command replaces it at the same edges. It can wait in ``in_preload``
+while the lane's gate is shut, but no accumulator takes it, and nothing else
+reads the preload.
+
+``formal/csir_gram_schmidt_preload.sby`` proves this on the whole slice as
+the mutant flow reads it (``read_slang``, ``proc``, ``flatten`` and its
+clean-up), with the memories cut out. The term is found by structure, as
+the one mux in front of ``preload_on``'s register whose select is
+``slice_rst_n`` and whose output feeds that register alone, and ``mutate``
+plants the inversion there, at ``csir_gram_schmidt.v:854``. The clock gates
+are read as the kit's cell, a latch that is open while the clock is low and
+an AND (``formal/csir_clock_gate_latch.v``), and the clock is an input of
+the proof, so the lanes' gated clock is modelled edge by edge. Three groups
+of registers stay state in each copy: ``preload_on`` and lane 0's four
+preload registers, which the mutant can change, lane 0's ``in_valid`` and
+``mul_valid``, and the registers above, found as those that drive the lanes'
+valid through logic alone. Every other register becomes an input and an
+output that both copies share, so its value is free in every step. We
+compare every next value and output that the registers which can differ
+reach through logic, bit by bit: lane 0's accumulators and the preload
+inputs of lanes 1 to 3. The script stops if that reach holds another kept
+register or a gate's latch, so everything outside it is the same function
+of the same inputs in both copies. PDR proves the miter in about 2 minutes.
+
+The proof assumes:
+
+* that both copies start from zeros, the clock and the gates' latches
+  included, as the sign-off's own proof starts. A start that both copies
+  share differs from this only until the first edge in reset, which clears
+  every kept valid register, but that was reasoned and not proved;
+* nothing about the ports. ``rst_n``, ``scan_en`` and every data and control
+  input are free in every step, and ``test_mode`` is read by nothing;
+* that the fit's ``widen.sample`` register is not part of the design. The
+  front end makes the static input of the fit's ``widen`` function a
+  register of the clocked block that calls it (``csir_fit.v:2766``) and
+  connects its output to ``hop_rd_data[95:72]`` as well, so that net has two
+  drivers (Yosys ``check`` warns for all 24 bits). The proof deletes that
+  register and keeps the net's real driver.
+
+Two cases make it fail, each a change to the engine that lets the reset's
+preload reach an accumulator. In both counterexamples the mutant's
+``in_preload`` of lane 0 differs while ``in_valid`` is set. After the next
+edge ``mul_valid`` is set, the lane's command (a register cut free) is a
+LOAD, and the accumulator's next value differs.
+
+=================================== =========================================== =====================
+Case                                Change                                      Fails at
+=================================== =========================================== =====================
+``survivor_preload_held``           ``preload_on`` held between commands        step 9 (clock steps)
+                                    instead of cleared, so the reset's 1 meets
+                                    the fit's next command on lane 0
+``survivor_preload_command_held``   ``lane_valid`` and ``lane_op`` kept         step 7
+                                    through reset, so the engine's last
+                                    command leaves with the reset's preload
+=================================== =========================================== =====================
+
+Survivor 20, the first estimates memory's enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ties ``ce_in`` of ``g_part[0].u_ram`` to 1 (``csir_mem_est.v:25``).
+That memory's clock comes from a clock gate enabled by the same ``ce``,
+with its test enable on ``scan_en``. The kit's model of ``fakeram_256x64``,
+which the sign-off corrects only in its write, and our own model in
+``models/`` act only on a rising edge of ``clk``. With ``ce_in`` high they
+read the addressed row and write it when ``we_in`` is high, and without it
+the read data become unknown. With ``scan_en`` at 0 the gate passes an edge
+only when ``ce`` was high while the clock was low, so at every edge that
+the memory sees, ``ce_in`` is 1 in the RTL as well. Between edges the pin
+acts on nothing.
+
+With ``scan_en`` high the gate passes every edge, and at an edge without
+``ce`` the mutant reads the addressed row where the RTL leaves the read data
+unknown. It writes nothing more, because every engine asserts ``est_we`` only
+together with ``est_ce`` and the router's ``mem_est_we`` implies
+``mem_est_ce``. Every reader of ``est_rdata`` takes it only at its read
+latency after a read of its own, with ``ce``: the egress reader's beats
+(``est_data`` loads only with ``beat_valid``), the align engine's
+``coef_tag``, the reference update's ``record_tag``, the covariance engine's
+``data_valid`` and the fit's loads while ``solving``. So even then no
+output changes, but that was read from the RTL and not proved. The sign-off
+holds ``scan_en`` and ``test_mode`` at 0 (``[[inserted]]`` in
+``signoff/csir_slice.toml``), and its rule sets aside a survivor that shows
+only when a clock gate's test pin rises.
+
+``formal/csir_mem_est_enable.sby`` proves the first part on
+``csir_mem_est``. After the mutant flow's passes the script checks that the
+first part's memory takes its clock from a gate whose ``ENA`` is ``ce`` and
+whose ``SE`` is ``scan_en``, ties ``scan_en`` to 0, and plants the stuck-at-1
+on that instance's ``ce_in`` as the mutant flow plants it. Each memory is
+then cut down to the pins that it samples at its rising edges
+(``formal/fakeram_256x64_pins.v``), with a bit that toggles at every edge,
+so that a lost or an extra edge shows as well as a differing pin, and those
+records are compared in every step. Since any model of the memory acts only
+on what it samples at its edges, equal records mean equal behaviour. The
+gates are the latch model above, ``ce``, ``we``, ``addr`` and ``wdata`` are
+free in every step, the mutant is on from the start, and both copies start
+from zeros. PDR proves it in 2 s. The assumption is ``scan_en`` at 0, and
+two cases make the proof fail at the first rising edge:
+
+=============================== ============================================ =======================================
+Case                            Change                                       Counterexample
+=============================== ============================================ =======================================
+``survivor_est_enable_scan``    ``scan_en`` left free                        ``scan_en`` high and ``ce`` low: the
+                                                                             memory samples ``ce_in`` 1 against 0
+``survivor_est_enable_write``   the stuck-at-1 on ``we_in`` instead          a read with ``ce``: ``we_in`` 1
+                                                                             against 0, a write
+=============================== ============================================ =======================================
+
+Runs
+~~~~
+
+``make check-survivor-proofs`` on commit deb0a89, with the sign-off of the
+slice running beside it, ran the nine proofs and eighteen cases in 8 min
+37 s and passed:
+
+.. code-block:: text
+
+   csir_gram_schmidt_preload: ... DONE (PASS, rc=0)
+   csir_mem_est_enable: ... DONE (PASS, rc=0)
+   survivor_preload_held: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_87194 at None step 9
+   survivor_preload_command_held: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_87194 at None step 7
+   survivor_est_enable_scan: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_76 at  step 1
+   survivor_est_enable_write: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_77 at  step 1
+   survivor proofs: pass
+
+The preload proof took 116 s and its cases 91 s and 96 s, the enable proof
+2 s and its cases 1 s each. The other seven proofs passed and their
+fourteen cases failed as before.
+
+============================================ ====================== ======================
+Figure                                       before (run 176)       after
+============================================ ====================== ======================
+survivors answered by a proof                4, 25 and 27           0, 4, 20, 25 and 27
+survivors without an answer                  0, 20, 22              22
+``make check-survivor-proofs``               7 proofs, 14 cases     9 proofs, 18 cases,
+                                                                    8 min 37 s
+============================================ ====================== ======================
+
+Not done
+~~~~~~~~
+
+The mutant check was not run again, so it still counts survivors 0 and 20
+as it did in run 176, where its own proof aborted in ABC before it tried any
+survivor. The score stays at 24 of 30 until the check itself replaces them,
+and ``tb/pending`` keeps the row. No bench run was added, so the bench and
+its time are unchanged and were not measured. Survivor 22 has no answer
+yet. The front end's second driver of ``hop_rd_data[95:72]`` in the fit was
+found here and not followed further: how the mutant flow's written Verilog
+and its simulation resolve it was not examined, though every bench run
+passed with no mutant on in run 176.
