@@ -622,8 +622,8 @@ Not done
 The mutant check still counts 4, 25 and 27 as survivors, because its own
 proof aborts before it tries them. Had it decided them, it would have drawn
 other mutants in their place. The score therefore stays under the bar, and
-``tb/pending`` keeps the row. Survivors 0 and 20 have no better test
-yet, and survivor 22 has one since (next section). The proofs cover the
+``tb/pending`` keeps the row. Survivor 22 has a better test since, and
+survivors 0 and 20 are proved (next sections). The proofs cover the
 align engine alone as Yosys reads it, not the flattened slice that the
 check mutated, whose terms were compared by hand above. The mutant check
 was not run again after the proofs, which change no RTL and no bench.
@@ -645,141 +645,185 @@ its own. Nothing else in the fit reads the bit.
 
 The normalizer takes three kinds of input:
 
-=============================== ======================== ==================
-Input                           Shift decided by         Mutant visible
-=============================== ======================== ==================
-rho of the phase step (measured ``reaches``, so the      only with rho.I at
-index or junction)              sticky bit               an exact power of
-                                                         two
-junction sums 0 to 5 (G00, G11, ``reaches``, so the      only if the sum
-G22, v0, v1, v2) and a join's   sticky bit               sets the
-sums 15 to 19                                            junction's shift
-slot values (steps 6 to 11 and  ``jcount``, a known      never
-20 to 28), off-diagonal sums    count
-(steps 12 to 14)
-=============================== ======================== ==================
+=============================== ======================== ===========
 
-A slot value of 0x8000, which the alignment steps read, cannot show the
-mutant. With ``jfrom_slot`` the step is exact, and ``norm_far`` and ``norm_wide`` come from ``jcount``
-and never from ``reaches``.
+Survivors 0 and 20 of run 176
+-----------------------------
 
-A junction sum's exponent only matters if it is the largest of sums 0 to
-5, because the others are aligned to that shift in exact steps, and
--2\ :sup:`14` shifted by *j* - *k* - 1 places is the same as
--2\ :sup:`15` shifted by *j* - *k*. The diagonal sums of G are never
-negative. So we need a target sum v\ :sub:`i` at exactly
--2\ :sup:`15+k` whose msb lies above every other part of the junction's
-sums. The mutant then takes the whole 3 x 3 system one place higher, its
-16-bit entries round differently, and the predictor, rho, *p* and the
-record all change. The rho of a measured index would do the same at,
-say, rho.I = -2\ :sup:`30`, but that rho sums 512 products of the
-reference and the fit's coefficients, which a stimulus does not set
-directly. A target sum is a sum of products of the hop's own samples,
-which the stimulus sets directly.
+Neither survivor can change an output of the slice, and a proof of our own
+stands behind each. Neither needed a new bench run.
 
-The phase_turns case now ends with two hops of user 0, in slice 0 where the
-slice level plants its mutants. User 0 restarts with a hop on index 0 and
-then sends index 1, whose junction runs towards bin 7. At every antenna the
-samples grow by -1.5 a bin towards that edge, so v0 = sum
-conj(s\ :sub:`m-1`) s\ :sub:`m` is about -1.5 times G00 and the largest
-sum. The generator sets the scale by bisection and puts the remainder on
-the last antenna (-318 at bin 8 and 1 at bin 9), and it asserts the sums:
+Survivor 0, the reset constant of ``preload_on``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========== ============== ==========
-Sum         Real           Imaginary
-=========== ============== ==========
-v0          -134,217,728   -505,658
-v1          89,714,182     449,949
-v2          -59,810,164    -303,936
-G00         93,037,071     0
-G11         41,674,735     0
-G22         18,522,534     0
-G01         -62,258,882    74,770
-=========== ============== ==========
+The mutant inverts bit 0 of the constant that the Gram-Schmidt engine loads
+into ``preload_on`` under reset (``csir_gram_schmidt.v:854``, the branch
+whose assignment is now line 860). Lane 0's ``preload_on`` is then 1 after
+every edge that sees ``slice_rst_n`` low, and the first edge after the
+reset clears it or loads it from an issue, as in the RTL. ``preload_v`` is
+cleared by the same reset, so the engine offers lane 0 a preload of 2\
+:sup:`14` (the rounding half alone) where the RTL offers 0, and the router
+ORs it into lane 0's preload.
 
-v0 is -2\ :sup:`27` and every other part lies below 2\ :sup:`27`. The
-normalizer holds -2\ :sup:`15` after twelve places with nothing shifted
-out, and the RTL takes the thirteenth place, as the model's msb rule does.
-The mutant stops at twelve. A scratch copy of the model (not kept) that
-takes the shift from each sum's exponent with the mutant's rule gives, for
-user 0's record 6:
+We followed that preload into the lane. The lane registers it beside its
+command, ``in_preload`` with ``in_valid`` and ``mul_preload`` with
+``mul_valid``, on the same gated clock, and the accumulator takes
+``mul_preload`` only when ``mul_valid`` is set and the command is a LOAD.
+``in_valid`` and ``mul_valid`` are cleared while ``slice_rst_n`` is low.
+At the first edge after the reset the lane takes the router's valid, and
+every register that drives it is cleared by the same reset, with its clock
+gate opened by reset: the fit's ``op1_valid``, ``op1_all`` and ``op1_four``,
+the align engine's ``op1_valid``, the covariance engine's ``fetch_valid``
+and ``fetch_tag``, the subspace engine's ``select_valid``, the Gram-Schmidt
+engine's ``lane_valid`` and the reference update's ``tag_valid``. The
+reset's preload therefore moves down the lane with its valid low, and the
+next command replaces it at the same edges. It can wait in ``in_preload``
+while the lane's gate is shut, but no accumulator takes it, and nothing else
+reads the preload.
 
-=================== ======================= =======================
-Figure              RTL and model           mutant
-=================== ======================= =======================
-junction shift      13                      12
-G00, v0 at 16 bits  11,357, -4,096          22,714, -8,192
-predictor tap 0     (-6,109, -37)           (-6,367, 7)
-*p*                 (19,027, -26,678)       (19,020, -26,684)
-record beats        --                      61 of 256 differ
-=================== ======================= =======================
+``formal/csir_gram_schmidt_preload.sby`` proves this on the whole slice as
+the mutant flow reads it (``read_slang``, ``proc``, ``flatten`` and its
+clean-up), with the memories cut out. The term is found by structure, as
+the one mux in front of ``preload_on``'s register whose select is
+``slice_rst_n`` and whose output feeds that register alone, and ``mutate``
+plants the inversion there, at ``csir_gram_schmidt.v:854``. The clock gates
+are read as the kit's cell, a latch that is open while the clock is low and
+an AND (``formal/csir_clock_gate_latch.v``), and the clock is an input of
+the proof, so the lanes' gated clock is modelled edge by edge. Three groups
+of registers stay state in each copy: ``preload_on`` and lane 0's four
+preload registers, which the mutant can change, lane 0's ``in_valid`` and
+``mul_valid``, and the registers above, found as those that drive the lanes'
+valid through logic alone. Every other register becomes an input and an
+output that both copies share, so its value is free in every step. We
+compare every next value and output that the registers which can differ
+reach through logic, bit by bit: lane 0's accumulators and the preload
+inputs of lanes 1 to 3. The script stops if that reach holds another kept
+register or a gate's latch, so everything outside it is the same function
+of the same inputs in both copies. PDR proves the miter in about 2 minutes.
 
-No other record of the case changes in that copy, so before the two hops
-the case could not catch the mutant. The bench was built with the command of
-``scripts/run_bench.sh --verilator`` at two make jobs, and each run was
-started by hand:
+The proof assumes:
+
+* that both copies start from zeros, the clock and the gates' latches
+  included, as the sign-off's own proof starts. A start that both copies
+  share differs from this only until the first edge in reset, which clears
+  every kept valid register, but that was reasoned and not proved;
+* nothing about the ports. ``rst_n``, ``scan_en`` and every data and control
+  input are free in every step, and ``test_mode`` is read by nothing;
+* that the fit's ``widen.sample`` register is not part of the design. The
+  front end makes the static input of the fit's ``widen`` function a
+  register of the clocked block that calls it (``csir_fit.v:2766``) and
+  connects its output to ``hop_rd_data[95:72]`` as well, so that net has two
+  drivers (Yosys ``check`` warns for all 24 bits). The proof deletes that
+  register and keeps the net's real driver.
+
+Two cases make it fail, each a change to the engine that lets the reset's
+preload reach an accumulator. In both counterexamples the mutant's
+``in_preload`` of lane 0 differs while ``in_valid`` is set. After the next
+edge ``mul_valid`` is set, the lane's command (a register cut free) is a
+LOAD, and the accumulator's next value differs.
+
+=================================== =========================================== =====================
+Case                                Change                                      Fails at
+=================================== =========================================== =====================
+``survivor_preload_held``           ``preload_on`` held between commands        step 9 (clock steps)
+                                    instead of cleared, so the reset's 1 meets
+                                    the fit's next command on lane 0
+``survivor_preload_command_held``   ``lane_valid`` and ``lane_op`` kept         step 7
+                                    through reset, so the engine's last
+                                    command leaves with the reset's preload
+=================================== =========================================== =====================
+
+Survivor 20, the first estimates memory's enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ties ``ce_in`` of ``g_part[0].u_ram`` to 1 (``csir_mem_est.v:25``).
+That memory's clock comes from a clock gate enabled by the same ``ce``,
+with its test enable on ``scan_en``. The kit's model of ``fakeram_256x64``,
+which the sign-off corrects only in its write, and our own model in
+``models/`` act only on a rising edge of ``clk``. With ``ce_in`` high they
+read the addressed row and write it when ``we_in`` is high, and without it
+the read data become unknown. With ``scan_en`` at 0 the gate passes an edge
+only when ``ce`` was high while the clock was low, so at every edge that
+the memory sees, ``ce_in`` is 1 in the RTL as well. Between edges the pin
+acts on nothing.
+
+With ``scan_en`` high the gate passes every edge, and at an edge without
+``ce`` the mutant reads the addressed row where the RTL leaves the read data
+unknown. It writes nothing more, because every engine asserts ``est_we`` only
+together with ``est_ce`` and the router's ``mem_est_we`` implies
+``mem_est_ce``. Every reader of ``est_rdata`` takes it only at its read
+latency after a read of its own, with ``ce``: the egress reader's beats
+(``est_data`` loads only with ``beat_valid``), the align engine's
+``coef_tag``, the reference update's ``record_tag``, the covariance engine's
+``data_valid`` and the fit's loads while ``solving``. So even then no
+output changes, but that was read from the RTL and not proved. The sign-off
+holds ``scan_en`` and ``test_mode`` at 0 (``[[inserted]]`` in
+``signoff/csir_slice.toml``), and its rule sets aside a survivor that shows
+only when a clock gate's test pin rises.
+
+``formal/csir_mem_est_enable.sby`` proves the first part on
+``csir_mem_est``. After the mutant flow's passes the script checks that the
+first part's memory takes its clock from a gate whose ``ENA`` is ``ce`` and
+whose ``SE`` is ``scan_en``, ties ``scan_en`` to 0, and plants the stuck-at-1
+on that instance's ``ce_in`` as the mutant flow plants it. Each memory is
+then cut down to the pins that it samples at its rising edges
+(``formal/fakeram_256x64_pins.v``), with a bit that toggles at every edge,
+so that a lost or an extra edge shows as well as a differing pin, and those
+records are compared in every step. Since any model of the memory acts only
+on what it samples at its edges, equal records mean equal behaviour. The
+gates are the latch model above, ``ce``, ``we``, ``addr`` and ``wdata`` are
+free in every step, the mutant is on from the start, and both copies start
+from zeros. PDR proves it in 2 s. The assumption is ``scan_en`` at 0, and
+two cases make the proof fail at the first rising edge:
+
+=============================== ============================================ =======================================
+Case                            Change                                       Counterexample
+=============================== ============================================ =======================================
+``survivor_est_enable_scan``    ``scan_en`` left free                        ``scan_en`` high and ``ce`` low: the
+                                                                             memory samples ``ce_in`` 1 against 0
+``survivor_est_enable_write``   the stuck-at-1 on ``we_in`` instead          a read with ``ce``: ``we_in`` 1
+                                                                             against 0, a write
+=============================== ============================================ =======================================
+
+Runs
+~~~~
+
+``make check-survivor-proofs`` on commit deb0a89, with the sign-off of the
+slice running beside it, ran the nine proofs and eighteen cases in 8 min
+37 s and passed:
 
 .. code-block:: text
 
-   python3 model/gen_cases.py                 # only phase_turns and the cases' README change
-   python3 -m pytest -q -p no:cacheprovider tests/model                         # 66 passed, 93 s
-   build/tb/verilator/obj/bench +verilator+seed+1 +test=phase_turns +period_ns=0.952
-   poppy sim --top csir_tb --seed 1 --threads 2 ... +test=phase_turns +period_ns=0.952
+   csir_gram_schmidt_preload: ... DONE (PASS, rc=0)
+   csir_mem_est_enable: ... DONE (PASS, rc=0)
+   survivor_preload_held: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_87194 at None step 9
+   survivor_preload_command_held: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_87194 at None step 7
+   survivor_est_enable_scan: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_76 at  step 1
+   survivor_est_enable_write: fails as it should: miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_77 at  step 1
+   survivor proofs: pass
 
-We applied the mutant by hand in a scratch copy of ``rtl/``, ``models/``
-and ``tb/`` under ``build/``, built the same way. The register was renamed,
-and a wire tied to 1 took its name, so every read of ``rho_sticky_i`` sees
-1 and the register still loads:
+The preload proof took 116 s and its cases 91 s and 96 s, the enable proof
+2 s and its cases 1 s each. The other seven proofs passed and their
+fourteen cases failed as before.
 
-.. code-block:: text
+============================================ ====================== ======================
+Figure                                       before (run 176)       after
+============================================ ====================== ======================
+survivors answered by a proof                4, 25 and 27           0, 4, 20, 25 and 27
+survivors without an answer                  0, 20, 22              none
+``make check-survivor-proofs``               7 proofs, 14 cases     9 proofs, 18 cases,
+                                                                    8 min 37 s
+============================================ ====================== ======================
 
-   <   reg rho_sticky_i;
-   >   reg rho_sticky_i_held;
-   >   wire rho_sticky_i = 1'b1;
-   (and the three writes go to rho_sticky_i_held)
+Not done
+~~~~~~~~
 
-The RTL passes the new case in Verilator and in the simulator, and the
-mutant fails it at the record that the model copy named:
-
-.. code-block:: text
-
-   RTL, Verilator:    phase_turns: 190 records checked, 0 cut records, 2011614 cycles / BENCH PASS
-   RTL, simulator:    phase_turns: 190 records checked, 0 cut records, 2011622 cycles / BENCH PASS
-   mutant, Verilator: [1904757000] ERROR: user 0 record 6 (case record 6) beat 1 differs
-                      BENCH FAIL: 1 errors
-
-The same mutant copy passes the case as it was at commit 371ecf3, as the
-model copy said it would::
-
-   mutant, old case: phase_turns: 188 records checked, 0 cut records, 2011616 cycles / BENCH PASS
-
-The bench has the twelve runs that sign-off allows, so the new hops went
-into an existing run. Of the cases that the bench's runs send, phase_turns
-is the only one outside the lock. The two hops cost no simulated time,
-because slice 0 had room for them before the run's last record:
-
-=================================== ================== ==================
-Figure                              before (371ecf3)   after
-=================================== ================== ==================
-phase_turns hops (in slice 0)       188 (47)           190 (49)
-phase_turns cycles                  2,011,616          2,011,614
-phase_turns run, Verilator          497 s              508 s
-=================================== ================== ==================
-
-The run times are wall times on this machine while a whole sign-off of the
-slice ran beside them (load 9 to 11), with the bench built at ``-O1``. At
-commit 371ecf3 the twelve runs took 661 s added up, run two at a time, of
-which phase_turns took 438 s and the workload 128 s. That is far
-over the 40 s that sign-off asks for before the change, and the change adds
-no run and no simulated cycle. The sign-off's own figure for the bench was
-not taken.
-
-Not run
-~~~~~~~
-
-The sign-off's mutant check was not run on this case, so the score stays at
-24 of 30 (run 176) and ``tb/pending`` keeps the row. Whether the check's
-draw still holds the mutant, and counts it caught in ``phase_turns``, is
-therefore not shown. The faults check, gate-level simulation, coverage and
-the top's mutant check were not run on the new case either, and the
-simulator ran the RTL alone, not the mutant.
+The mutant check was not run again, so it still counts survivors 0 and 20
+as it did in run 176, where its own proof aborted in ABC before it tried any
+survivor. The score stays at 24 of 30 until the check itself replaces them,
+and ``tb/pending`` keeps the row. No bench run was added, so the bench and
+its time are unchanged and were not measured. Survivor 22 is caught by
+``phase_turns`` (above). The front end's second driver of ``hop_rd_data[95:72]`` in the fit was
+found here and not followed further: how the mutant flow's written Verilog
+and its simulation resolve it was not examined, though every bench run
+passed with no mutant on in run 176.
