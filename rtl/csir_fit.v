@@ -367,7 +367,7 @@ module csir_fit #(
   endfunction
 
   // c12 sample to c16
-  function [31:0] widen;
+  function automatic [31:0] widen;
     input [23:0] sample;
     begin
       widen = {{4{sample[23]}}, sample[23:12], {4{sample[11]}}, sample[11:0]};
