@@ -26,7 +26,7 @@ csir_top,die_area_um2,231244
 csir_top,excepted_endpoints,20
 csir_top,exceptions,12
 csir_top,hold_slack_ns,0.010627
-csir_top,hop_lane_cycles,79884
+csir_top,hop_lane_cycles,80072
 csir_top,max_delays_ns,4.856
 csir_top,period_ns,0.952
 csir_top,power_mw,232.821
