@@ -168,7 +168,7 @@ Run Level        Stage reached                  WNS (ps) TNS (ps)  Hold     Over
 193 both         sign-off record groups         +32.3    0         +10.6    --        --      --         `mended-layout.rst`_
 194 both         own checks (c8234e6)           +12.2    0         +5.1     --        --      --         `mended-layout.rst`_
 195 csir_top     sign-off routing               --       --        --       --        0       --         `mended-layout.rst`_
-196 csir_slice   whole sign-off (371ecf3)       --       --        --       --        --      --         `survivor-signoff.rst`_
+196 csir_slice   whole sign-off (371ecf3)       +28.5    0         +3.8     --        --      --         `survivor-signoff.rst`_
 197 csir_top     whole sign-off (13d01c9)       +32.3    0         +10.6    --        0       --         `survivor-signoff.rst`_
 198 csir_slice   mutants (13d01c9)              --       --        --       --        --      --         `survivor-signoff.rst`_
 199 csir_slice   mutants, automatic widen       --       --        --       --        --      --         `survivor-signoff.rst`_

@@ -11,10 +11,10 @@ csir_slice,exceptions,4
 csir_slice,hold_slack_ns,0.003799
 csir_slice,hop_lane_cycles,80072
 csir_slice,period_ns,0.952
-csir_slice,power_mw,56.3547
+csir_slice,power_mw,56.8891
 csir_slice,setup_slack_ns,0.02854
 csir_slice,synth_cells,128549
-csir_slice,timed_endpoints,126932
+csir_slice,timed_endpoints,131090
 csir_slice,wire_length_um,1.47209e+06
 csir_top,bench_gs_gap_cycles,40
 csir_top,bench_hop_cycles,20018
